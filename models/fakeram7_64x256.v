@@ -1,0 +1,24 @@
+module fakeram7_64x256 (
+  output reg [256-1:0] rd_out,
+  input      [6-1:0] addr_in,
+  input               we_in,
+  input      [256-1:0] wd_in,
+  input               clk,
+  input               ce_in
+);
+
+  reg [256-1:0] mem [0:64-1];
+
+  // read data is defined only in the cycle after a read
+  always @(posedge clk) begin
+    if (ce_in && we_in) begin
+      mem[addr_in] <= wd_in;
+      rd_out <= {256{1'bx}};
+    end else if (ce_in) begin
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= {256{1'bx}};
+    end
+  end
+
+endmodule
