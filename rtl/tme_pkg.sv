@@ -80,6 +80,7 @@ package tme_pkg;
 
   // pipeline and queues
   localparam int BANK_LATENCY = 5;
+  localparam int DELIVERY_OUT = 3;
   localparam int INSERT_QUEUE_DEPTH = 8;
   localparam int DLV_QUEUE_DEPTH = 32;
   localparam int POOL_DEPTH = 8;

@@ -1,0 +1,113 @@
+module tme_delivery_notify
+  import tme_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 reset,
+
+  input  logic                 record_valid,
+  input  logic                 record_unexpected,
+  input  logic                 record_write,
+  input  logic [18:0]          record_lines,
+  input  logic [123:0]         record_data,
+  output logic                 record_ready,
+
+  input  logic                 hwr_valid,
+  input  logic                 hwr_last,
+  input  logic                 hwr_ready,
+
+  output logic                 cpl_valid,
+  output logic [CPL_WIDTH-1:0] cpl_data,
+  input  logic                 cpl_ready,
+
+  output logic                 unx_valid,
+  output logic [UNX_WIDTH-1:0] unx_data,
+  input  logic                 unx_ready,
+
+  output logic [31:0]          sts_ring_wrptr
+);
+
+  localparam int DEPTH = 4;
+  localparam int RECORD_WIDTH = 2 + 19 + 124;
+
+  logic [RECORD_WIDTH-1:0] entries [DEPTH];
+  logic [1:0]             write_pointer;
+  logic [1:0]             read_pointer;
+  logic [2:0]             count;
+  logic [3:0]             last_count;
+
+  logic                   head_unexpected;
+  logic                   head_write;
+  logic [18:0]            head_lines;
+  logic [123:0]           head_data;
+  logic                   last_accept;
+  logic                   eligible;
+  logic                   cpl_load;
+  logic                   unx_load;
+  logic                   pop;
+  logic [83:0]            cpl_fields;
+  logic [123:0]           unx_fields;
+
+  // record queue
+  assign record_ready = count != 3'(DEPTH);
+
+  always_ff @(posedge clk) begin
+    if (record_valid) begin
+      entries[write_pointer] <= {record_unexpected, record_write, record_lines, record_data};
+    end
+  end
+
+  assign {head_unexpected, head_write, head_lines, head_data} = entries[read_pointer];
+
+  // a record with a host write waits until that message's last beat was accepted
+  assign last_accept = hwr_valid & hwr_ready & hwr_last;
+  assign eligible = (count != '0) & (~head_write | (last_count != '0));
+  assign cpl_load = ~cpl_valid | cpl_ready;
+  assign unx_load = ~unx_valid | unx_ready;
+  assign pop = eligible & (head_unexpected ? unx_load : cpl_load);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      count <= '0;
+      last_count <= '0;
+      sts_ring_wrptr <= '0;
+    end else begin
+      write_pointer <= write_pointer + {1'b0, record_valid};
+      read_pointer <= read_pointer + {1'b0, pop};
+      count <= count + {2'b0, record_valid} - {2'b0, pop};
+      last_count <= last_count + {3'b0, last_accept} - {3'b0, pop & head_write};
+      if (pop & head_unexpected) begin
+        sts_ring_wrptr <= sts_ring_wrptr + {13'b0, head_lines};
+      end
+    end
+  end
+
+  // output registers
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      cpl_valid <= 1'b0;
+      unx_valid <= 1'b0;
+    end else begin
+      if (cpl_load) begin
+        cpl_valid <= pop & ~head_unexpected;
+      end
+      if (unx_load) begin
+        unx_valid <= pop & head_unexpected;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop & ~head_unexpected) begin
+      cpl_fields <= head_data[83:0];
+    end
+    if (pop & head_unexpected) begin
+      unx_fields <= head_data;
+    end
+  end
+
+  assign cpl_data = {44'b0, cpl_fields};
+  assign unx_data = {4'b0, unx_fields};
+
+endmodule
