@@ -1,0 +1,463 @@
+module tme_bank #(
+  parameter int WAYS = 8
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic [3:0]   scan_in,
+  output logic [3:0]   scan_out,
+
+  input  logic         req_lookup_valid,
+  input  logic [71:0]  req_lookup_key,
+  input  logic [5:0]   req_lookup_set,
+  input  logic         req_insert_valid,
+  input  logic [71:0]  req_insert_key,
+  input  logic [5:0]   req_insert_set,
+  input  logic [45:0]  req_insert_seq,
+  input  logic [127:0] req_insert_desc,
+  input  logic         req_commit_valid,
+  input  logic [5:0]   req_commit_set,
+  input  logic [2:0]   req_commit_way,
+  input  logic         req_release_valid,
+  input  logic [5:0]   req_release_set,
+  input  logic [2:0]   req_release_way,
+  input  logic         req_inject_valid,
+  input  logic [5:0]   req_inject_set,
+  input  logic [2:0]   req_inject_way,
+  input  logic [127:0] req_inject_mask,
+  input  logic [45:0]  req_now_seq,
+
+  output logic         rsp_lookup_valid,
+  output logic         rsp_lookup_hit,
+  output logic [2:0]   rsp_lookup_way,
+  output logic [45:0]  rsp_lookup_seq,
+  output logic [127:0] rsp_lookup_desc,
+  output logic         rsp_insert_credit,
+  output logic         rsp_return_valid,
+  input  logic         rsp_return_ready,
+  output logic [5:0]   rsp_return_set,
+  output logic [31:0]  rsp_return_cookie,
+  output logic [3:0]   rsp_return_status,
+  output logic         rsp_ecc_corrected
+);
+
+  localparam int WORDS = WAYS / 2;
+  localparam int SIGNATURE_WIDTH = 3;
+  localparam int SLOTS = tme_pkg::INSERT_QUEUE_DEPTH;
+
+  // scan chains are stitched after synthesis
+  assign scan_out = 4'd0;
+
+  // local reset register
+  logic rst_n_q;
+  logic reset;
+
+  always_ff @(posedge clk) begin
+    rst_n_q <= rst_n;
+  end
+
+  assign reset = !rst_n_q;
+
+  // input port registers
+  logic         lookup_valid;
+  logic [71:0]  lookup_key;
+  logic [5:0]   lookup_set;
+  logic         insert_valid;
+  logic [71:0]  insert_key;
+  logic [5:0]   insert_set;
+  logic [45:0]  insert_seq;
+  logic [127:0] insert_desc;
+  logic         commit_valid;
+  logic [5:0]   commit_set;
+  logic [2:0]   commit_way;
+  logic         release_valid;
+  logic [5:0]   release_set;
+  logic [2:0]   release_way;
+  logic         inject_valid;
+  logic [5:0]   inject_set;
+  logic [2:0]   inject_way;
+  logic [127:0] inject_mask;
+  logic [45:0]  now_seq;
+
+  // the valid port registers follow rst_n itself, so a request in the first cycle after reset is kept
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookup_valid <= 1'b0;
+      insert_valid <= 1'b0;
+      commit_valid <= 1'b0;
+      release_valid <= 1'b0;
+      inject_valid <= 1'b0;
+    end else begin
+      lookup_valid <= req_lookup_valid;
+      insert_valid <= req_insert_valid;
+      commit_valid <= req_commit_valid;
+      release_valid <= req_release_valid;
+      inject_valid <= req_inject_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lookup_key <= req_lookup_key;
+    lookup_set <= req_lookup_set;
+    insert_key <= req_insert_key;
+    insert_set <= req_insert_set;
+    insert_seq <= req_insert_seq;
+    insert_desc <= req_insert_desc;
+    commit_set <= req_commit_set;
+    commit_way <= req_commit_way;
+    release_set <= req_release_set;
+    release_way <= req_release_way;
+    now_seq <= req_now_seq;
+  end
+
+  // the injection target is held until the read-modify-write unit has used it
+  always_ff @(posedge clk) begin
+    if (req_inject_valid) begin
+      inject_set <= req_inject_set;
+      inject_way <= req_inject_way;
+      inject_mask <= req_inject_mask;
+    end
+  end
+
+  // signatures
+  logic [SIGNATURE_WIDTH-1:0] lookup_signature;
+  logic [SIGNATURE_WIDTH-1:0] insert_signature;
+
+  tme_bank_signature #(
+    .SIGNATURE_WIDTH (SIGNATURE_WIDTH)
+  ) u_lookup_signature (
+    .key       (lookup_key),
+    .signature (lookup_signature)
+  );
+
+  tme_bank_signature #(
+    .SIGNATURE_WIDTH (SIGNATURE_WIDTH)
+  ) u_insert_signature (
+    .key       (insert_key),
+    .signature (insert_signature)
+  );
+
+  // set state
+  logic [WAYS-1:0]                      table_lookup_valid;
+  logic [WAYS-1:0]                      table_lookup_held;
+  logic [WAYS-1:0][SIGNATURE_WIDTH-1:0] table_lookup_signature;
+  logic [5:0]                           select_set;
+  logic [WAYS-1:0][WAYS-1:0]            select_older;
+  logic [5:0]                           rmw_table_set;
+  logic [WAYS-1:0]                      rmw_table_valid;
+  logic [WAYS-1:0]                      rmw_table_held;
+  logic [2:0]                           alloc_way;
+  logic                                 hold_valid;
+  logic [5:0]                           hold_set;
+  logic [2:0]                           hold_way;
+  logic                                 invalidate_valid;
+  logic [5:0]                           invalidate_set;
+  logic [2:0]                           invalidate_way;
+
+  tme_bank_table #(
+    .WAYS            (WAYS),
+    .SIGNATURE_WIDTH (SIGNATURE_WIDTH)
+  ) u_table (
+    .clk              (clk),
+    .reset            (reset),
+    .lookup_set       (lookup_set),
+    .lookup_valid     (table_lookup_valid),
+    .lookup_held      (table_lookup_held),
+    .lookup_signature (table_lookup_signature),
+    .select_set       (select_set),
+    .select_older     (select_older),
+    .rmw_set          (rmw_table_set),
+    .rmw_valid        (rmw_table_valid),
+    .rmw_held         (rmw_table_held),
+    .alloc_valid      (insert_valid),
+    .alloc_set        (insert_set),
+    .alloc_signature  (insert_signature),
+    .alloc_way        (alloc_way),
+    .commit_valid     (commit_valid),
+    .commit_set       (commit_set),
+    .commit_way       (commit_way),
+    .release_valid    (release_valid),
+    .release_set      (release_set),
+    .release_way      (release_way),
+    .hold_valid       (hold_valid),
+    .hold_set         (hold_set),
+    .hold_way         (hold_way),
+    .invalidate_valid (invalidate_valid),
+    .invalidate_set   (invalidate_set),
+    .invalidate_way   (invalidate_way)
+  );
+
+  // pending-insert queue
+  logic [2:0]              push_slot;
+  logic [SLOTS-1:0]        slot_live;
+  logic [SLOTS-1:0]        slot_tag_done;
+  logic [SLOTS-1:0][5:0]   slot_set;
+  logic [SLOTS-1:0][2:0]   slot_way;
+  logic [SLOTS-1:0][71:0]  slot_key;
+  logic [SLOTS-1:0][45:0]  slot_seq;
+  logic [SLOTS-1:0][127:0] slot_desc;
+  logic                    tag_done_valid;
+  logic [2:0]              tag_done_slot;
+  logic [1:0]              desc_blocked;
+  logic                    desc_write;
+  logic [2:0]              desc_write_slot;
+  logic [2:0]              desc_write_way;
+  logic [SLOTS-1:0]        lookup_pinned;
+  logic [SLOTS-1:0]        rmw_pinned;
+
+  tme_bank_queue #(
+    .SLOTS (SLOTS)
+  ) u_queue (
+    .clk               (clk),
+    .reset             (reset),
+    .push_valid        (insert_valid),
+    .push_set          (insert_set),
+    .push_way          (alloc_way),
+    .push_key          (insert_key),
+    .push_seq          (insert_seq),
+    .push_desc         (insert_desc),
+    .push_slot         (push_slot),
+    .slot_tag_done     (slot_tag_done),
+    .slot_set          (slot_set),
+    .slot_way          (slot_way),
+    .slot_key          (slot_key),
+    .slot_seq          (slot_seq),
+    .slot_desc         (slot_desc),
+    .tag_done_valid    (tag_done_valid),
+    .tag_done_slot     (tag_done_slot),
+    .desc_blocked      (desc_blocked),
+    .desc_write        (desc_write),
+    .desc_write_slot   (desc_write_slot),
+    .cancel_valid      (commit_valid),
+    .cancel_set        (commit_set),
+    .cancel_way        (commit_way),
+    .slot_live         (slot_live),
+    .pinned            (lookup_pinned | rmw_pinned),
+    .credit            (rsp_insert_credit)
+  );
+
+  // lookup pipeline
+  logic [WORDS-1:0]        lookup_tag_read;
+  logic [WORDS-1:0][255:0] tag_read_data;
+  logic [WORDS-1:0]        rmw_tag_access;
+  logic [WORDS-1:0]        rmw_buffer_write;
+  logic                    rmw_tag_write;
+  logic [5:0]              rmw_tag_set;
+  logic [255:0]            rmw_tag_write_data;
+  logic [1:0]              desc_reserved;
+  logic [1:0]              lookup_desc_read;
+  logic [7:0]              lookup_desc_address;
+  logic [1:0][127:0]       desc_read_data;
+  logic                    ecc_valid;
+  logic [5:0]              ecc_set;
+  logic [1:0]              ecc_word;
+  logic                    response_valid;
+  logic                    response_hit;
+  logic [2:0]              response_way;
+  logic [45:0]             response_seq;
+  logic [127:0]            response_desc;
+
+  tme_bank_lookup #(
+    .WAYS            (WAYS),
+    .SIGNATURE_WIDTH (SIGNATURE_WIDTH),
+    .SLOTS           (SLOTS)
+  ) u_lookup (
+    .clk              (clk),
+    .reset            (reset),
+    .lookup_valid     (lookup_valid),
+    .lookup_key       (lookup_key),
+    .lookup_set       (lookup_set),
+    .lookup_signature (lookup_signature),
+    .table_valid      (table_lookup_valid),
+    .table_held       (table_lookup_held),
+    .table_signature  (table_lookup_signature),
+    .select_set       (select_set),
+    .select_older     (select_older),
+    .insert_valid     (insert_valid),
+    .insert_set       (insert_set),
+    .insert_key       (insert_key),
+    .insert_way       (alloc_way),
+    .insert_slot      (push_slot),
+    .slot_valid       (slot_live),
+    .slot_tag_done    (slot_tag_done),
+    .slot_set         (slot_set),
+    .slot_way         (slot_way),
+    .slot_key         (slot_key),
+    .slot_seq         (slot_seq),
+    .slot_desc        (slot_desc),
+    .pinned           (lookup_pinned),
+    .invalidate_valid (invalidate_valid),
+    .invalidate_set   (invalidate_set),
+    .invalidate_way   (invalidate_way),
+    .hold_valid       (hold_valid),
+    .hold_set         (hold_set),
+    .hold_way         (hold_way),
+    .tag_read         (lookup_tag_read),
+    .tag_read_data    (tag_read_data),
+    .buffer_write      (rmw_buffer_write),
+    .buffer_write_set  (rmw_tag_set),
+    .buffer_write_data (rmw_tag_write_data),
+    .desc_reserved    (desc_reserved),
+    .desc_read        (lookup_desc_read),
+    .desc_address     (lookup_desc_address),
+    .desc_read_data   (desc_read_data),
+    .ecc_valid        (ecc_valid),
+    .ecc_set          (ecc_set),
+    .ecc_word         (ecc_word),
+    .response_valid   (response_valid),
+    .response_hit     (response_hit),
+    .response_way     (response_way),
+    .response_seq     (response_seq),
+    .response_desc    (response_desc)
+  );
+
+  // read-modify-write unit and patrol scrubber
+  logic       return_busy;
+  logic       return_request;
+  logic [5:0] return_set;
+  logic [2:0] return_way;
+  logic [3:0] return_status;
+  logic       ecc_corrected;
+
+  tme_bank_rmw #(
+    .WAYS  (WAYS),
+    .SLOTS (SLOTS)
+  ) u_rmw (
+    .clk              (clk),
+    .reset            (reset),
+    .inject_valid     (inject_valid),
+    .inject_set       (inject_set),
+    .inject_way       (inject_way),
+    .inject_mask      (inject_mask),
+    .ecc_valid        (ecc_valid),
+    .ecc_set          (ecc_set),
+    .ecc_word         (ecc_word),
+    .now_seq          (now_seq),
+    .slot_live        (slot_live),
+    .slot_tag_done    (slot_tag_done),
+    .slot_set         (slot_set),
+    .slot_way         (slot_way),
+    .slot_key         (slot_key),
+    .slot_seq         (slot_seq),
+    .slot_pinned      (rmw_pinned),
+    .tag_done_valid   (tag_done_valid),
+    .tag_done_slot    (tag_done_slot),
+    .table_set        (rmw_table_set),
+    .table_valid      (rmw_table_valid),
+    .table_held       (rmw_table_held),
+    .hold_valid       (hold_valid),
+    .hold_set         (hold_set),
+    .hold_way         (hold_way),
+    .invalidate_valid (invalidate_valid),
+    .invalidate_set   (invalidate_set),
+    .invalidate_way   (invalidate_way),
+    .tag_busy         (lookup_tag_read),
+    .tag_read_data    (tag_read_data),
+    .tag_access       (rmw_tag_access),
+    .buffer_write     (rmw_buffer_write),
+    .tag_write        (rmw_tag_write),
+    .tag_set          (rmw_tag_set),
+    .tag_write_data   (rmw_tag_write_data),
+    .return_busy      (return_busy),
+    .return_valid     (return_request),
+    .return_set       (return_set),
+    .return_way       (return_way),
+    .return_status    (return_status),
+    .ecc_corrected    (ecc_corrected)
+  );
+
+  assign rsp_ecc_corrected = ecc_corrected;
+
+  // returns of aged and uncorrectable entries
+  logic [1:0] return_desc_read;
+  logic [7:0] return_desc_address;
+
+  tme_bank_return u_return (
+    .clk            (clk),
+    .reset          (reset),
+    .request_valid  (return_request),
+    .request_set    (return_set),
+    .request_way    (return_way),
+    .request_status (return_status),
+    .busy           (return_busy),
+    .desc_reserved  (desc_reserved),
+    .desc_read      (return_desc_read),
+    .desc_address   (return_desc_address),
+    .desc_read_data (desc_read_data),
+    .return_valid   (rsp_return_valid),
+    .return_ready   (rsp_return_ready),
+    .return_set     (rsp_return_set),
+    .return_cookie  (rsp_return_cookie),
+    .return_status  (rsp_return_status)
+  );
+
+  // tag srams, ways 2i and 2i+1 in sram i
+  for (genvar i = 0; i < WORDS; i++) begin : g_tag
+    logic       enable;
+    logic       write;
+    logic [5:0] address;
+
+    assign enable = lookup_tag_read[i] || rmw_tag_access[i];
+    assign write = !lookup_tag_read[i] && rmw_tag_access[i] && rmw_tag_write;
+    assign address = lookup_tag_read[i] ? lookup_set : rmw_tag_set;
+
+    tme_sram_64x256 u_sram (
+      .clk        (clk),
+      .enable     (enable),
+      .write      (write),
+      .address    (address),
+      .write_data (rmw_tag_write_data),
+      .read_data  (tag_read_data[i])
+    );
+  end
+
+  // descriptor srams: lookup read first, then a return's cookie read, then a queued write
+  assign desc_blocked = desc_reserved | return_desc_read;
+  assign desc_write_way = slot_way[desc_write_slot];
+
+  for (genvar j = 0; j < 2; j++) begin : g_desc
+    logic       enable;
+    logic       write;
+    logic [7:0] address;
+
+    assign write = desc_write && desc_write_way[2] == 1'(j);
+    assign enable = lookup_desc_read[j] || return_desc_read[j] || write;
+
+    always_comb begin
+      if (lookup_desc_read[j]) begin
+        address = lookup_desc_address;
+      end else if (return_desc_read[j]) begin
+        address = return_desc_address;
+      end else begin
+        address = {slot_set[desc_write_slot], desc_write_way[1:0]};
+      end
+    end
+
+    tme_sram_256x128 u_sram (
+      .clk        (clk),
+      .enable     (enable),
+      .write      (write),
+      .address    (address),
+      .write_data (slot_desc[desc_write_slot]),
+      .read_data  (desc_read_data[j])
+    );
+  end
+
+  // output port registers
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rsp_lookup_valid <= 1'b0;
+      rsp_lookup_hit <= 1'b0;
+      rsp_lookup_way <= 3'd0;
+      rsp_lookup_seq <= 46'd0;
+      rsp_lookup_desc <= 128'd0;
+    end else begin
+      rsp_lookup_valid <= response_valid;
+      rsp_lookup_hit <= response_hit;
+      rsp_lookup_way <= response_way;
+      rsp_lookup_seq <= response_seq;
+      rsp_lookup_desc <= response_desc;
+    end
+  end
+
+endmodule

@@ -1,0 +1,480 @@
+module tme_bank_lookup #(
+  parameter int WAYS = 8,
+  parameter int SIGNATURE_WIDTH = 4,
+  parameter int SLOTS = 8
+) (
+  input  logic                                  clk,
+  input  logic                                  reset,
+
+  // lookup from the port register
+  input  logic                                  lookup_valid,
+  input  logic [71:0]                           lookup_key,
+  input  logic [5:0]                            lookup_set,
+  input  logic [SIGNATURE_WIDTH-1:0]            lookup_signature,
+
+  // set state
+  input  logic [WAYS-1:0]                       table_valid,
+  input  logic [WAYS-1:0]                       table_held,
+  input  logic [WAYS-1:0][SIGNATURE_WIDTH-1:0]  table_signature,
+  output logic [5:0]                            select_set,
+  input  logic [WAYS-1:0][WAYS-1:0]             select_older,
+
+  // insert allocated in this cycle
+  input  logic                                  insert_valid,
+  input  logic [5:0]                            insert_set,
+  input  logic [71:0]                           insert_key,
+  input  logic [2:0]                            insert_way,
+  input  logic [2:0]                            insert_slot,
+
+  // pending-insert queue
+  input  logic [SLOTS-1:0]                      slot_valid,
+  input  logic [SLOTS-1:0]                      slot_tag_done,
+  input  logic [SLOTS-1:0][5:0]                 slot_set,
+  input  logic [SLOTS-1:0][2:0]                 slot_way,
+  input  logic [SLOTS-1:0][71:0]                slot_key,
+  input  logic [SLOTS-1:0][45:0]                slot_seq,
+  input  logic [SLOTS-1:0][127:0]               slot_desc,
+  output logic [SLOTS-1:0]                      pinned,
+
+  // entries that leave the set
+  input  logic                                  invalidate_valid,
+  input  logic [5:0]                            invalidate_set,
+  input  logic [2:0]                            invalidate_way,
+  output logic                                  hold_valid,
+  output logic [5:0]                            hold_set,
+  output logic [2:0]                            hold_way,
+
+  // tag srams
+  output logic [WAYS/2-1:0]                     tag_read,
+  input  logic [WAYS/2-1:0][255:0]              tag_read_data,
+  input  logic [WAYS/2-1:0]                     buffer_write,
+  input  logic [5:0]                            buffer_write_set,
+  input  logic [255:0]                          buffer_write_data,
+
+  // descriptor srams
+  output logic [1:0]                            desc_reserved,
+  output logic [1:0]                            desc_read,
+  output logic [7:0]                            desc_address,
+  input  logic [1:0][127:0]                     desc_read_data,
+
+  // error seen by a lookup
+  output logic                                  ecc_valid,
+  output logic [5:0]                            ecc_set,
+  output logic [1:0]                            ecc_word,
+
+  // response, registered at the port
+  output logic                                  response_valid,
+  output logic                                  response_hit,
+  output logic [2:0]                            response_way,
+  output logic [45:0]                           response_seq,
+  output logic [127:0]                          response_desc
+);
+
+  localparam int WORDS = WAYS / 2;
+
+  // stage 1: set state, queue search, tag read
+  logic [WAYS-1:0]        s1_tag_pending;
+  logic [WAYS-1:0]        s1_pending_match;
+  logic [WAYS-1:0]        s1_alive;
+  logic [WAYS-1:0]        s1_need;
+  logic [WAYS-1:0]        s1_kill;
+  logic [SLOTS-1:0]       s1_reference;
+  logic [WORDS-1:0]       s1_use_buffer;
+  logic                   insert_here;
+
+  // stage 2: decode and compare
+  logic                   s2_valid;
+  logic [71:0]            s2_key;
+  logic [5:0]             s2_set;
+  logic [WAYS-1:0]        s2_alive;
+  logic [WAYS-1:0]        s2_need;
+  logic [WAYS-1:0]        s2_tag_pending;
+  logic [WAYS-1:0]        s2_pending_match;
+  logic [SLOTS-1:0]       s2_reference;
+  logic [WORDS-1:0]       s2_read;
+  logic [WORDS-1:0][255:0] s2_word;
+  logic [WAYS-1:0][7:0]   s2_syndrome;
+  logic [WAYS-1:0]        s2_equal;
+  logic [WAYS-1:0]        s2_one_difference;
+  logic [WAYS-1:0][7:0]   s2_difference_column;
+  logic [WAYS-1:0]        s2_sram_candidate;
+  logic [WAYS-1:0]        s2_kill;
+
+  // stage 3: oldest select, descriptor read
+  logic                   s3_valid;
+  logic [5:0]             s3_set;
+  logic [WAYS-1:0][WAYS-1:0] s3_older;
+  logic [WAYS-1:0]        s3_pending_match;
+  logic [WAYS-1:0]        s3_sram_candidate;
+  logic [WAYS-1:0][7:0]   s3_syndrome;
+  logic [WAYS-1:0]        s3_key_error;
+  logic [WAYS-1:0]        s3_double;
+  logic [WAYS-1:0]        s3_error;
+  logic [WORDS-1:0]       s3_word_error;
+  logic [WAYS-1:0]        s3_equal;
+  logic [WAYS-1:0]        s3_one_difference;
+  logic [WAYS-1:0][7:0]   s3_difference_column;
+  logic [WAYS-1:0]        s3_match;
+  logic [WAYS-1:0]        s3_tag_pending;
+  logic [SLOTS-1:0]       s3_reference;
+  logic [WAYS-1:0][45:0]  s3_seq;
+  logic [WAYS-1:0]        s3_candidate;
+  logic [WAYS-1:0]        s3_winner;
+  logic [SLOTS-1:0]       s3_slot_select;
+  logic                   s3_hit;
+  logic [2:0]             s3_way;
+  logic                   s3_from_queue;
+  logic                   s3_winner_pending;
+  logic [45:0]            s3_slot_seq;
+  logic [45:0]            s3_entry_seq;
+  logic [7:0]             s3_entry_syndrome;
+  logic [127:0]           s3_slot_desc;
+
+  // stage 4: descriptor
+  logic                   s4_valid;
+  logic                   s4_hit;
+  logic [2:0]             s4_way;
+  logic [45:0]            s4_seq;
+  logic [7:0]             s4_syndrome;
+  logic [45:0]            s4_seq_flip;
+  logic                   s4_from_queue;
+  logic [127:0]           s4_queue_desc;
+
+  // write-through buffer of the last set read
+  logic [5:0]             buffer_set;
+  logic [WORDS-1:0]       buffer_word_valid;
+  logic [WORDS-1:0][255:0] buffer_data;
+
+  // stage 1
+  assign insert_here = insert_valid && insert_set == lookup_set;
+
+  always_comb begin
+    s1_tag_pending = '0;
+    s1_pending_match = '0;
+    s1_reference = '0;
+    for (int k = 0; k < SLOTS; k++) begin
+      if (slot_valid[k] && slot_set[k] == lookup_set) begin
+        if (!slot_tag_done[k]) begin
+          s1_tag_pending[slot_way[k]] = 1'b1;
+        end
+        if (slot_key[k] == lookup_key && !table_held[slot_way[k]]) begin
+          s1_reference[k] = 1'b1;
+          if (!slot_tag_done[k]) begin
+            s1_pending_match[slot_way[k]] = 1'b1;
+          end
+        end
+      end
+    end
+    if (insert_here) begin
+      s1_tag_pending[insert_way] = 1'b1;
+      if (insert_key == lookup_key) begin
+        s1_reference[insert_slot] = 1'b1;
+        s1_pending_match[insert_way] = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      s1_alive[w] = (table_valid[w] || (insert_here && int'(insert_way) == w)) && !table_held[w];
+      s1_need[w] = s1_alive[w] && !s1_tag_pending[w] && table_signature[w] == lookup_signature;
+    end
+  end
+
+  // read only the words that may hit and are not in the buffer
+  always_comb begin
+    for (int i = 0; i < WORDS; i++) begin
+      s1_use_buffer[i] = buffer_word_valid[i] && buffer_set == lookup_set;
+      tag_read[i] = lookup_valid && (s1_need[2 * i] || s1_need[2 * i + 1]) && !s1_use_buffer[i];
+    end
+  end
+
+  // entries that leave the set or become held at this edge; a commit needs no kill, as its entry is held
+  always_comb begin
+    s1_kill = '0;
+    s2_kill = '0;
+    if (invalidate_valid && invalidate_set == lookup_set) begin
+      s1_kill[invalidate_way] = 1'b1;
+    end
+    if (hold_valid && hold_set == lookup_set) begin
+      s1_kill[hold_way] = 1'b1;
+    end
+    if (invalidate_valid && invalidate_set == s2_set) begin
+      s2_kill[invalidate_way] = 1'b1;
+    end
+    if (hold_valid && hold_set == s2_set) begin
+      s2_kill[hold_way] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      s2_valid <= 1'b0;
+    end else begin
+      s2_valid <= lookup_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s2_key <= lookup_key;
+    s2_set <= lookup_set;
+    s2_alive <= s1_alive & ~s1_kill & {WAYS{lookup_valid}};
+    s2_need <= s1_need;
+    s2_tag_pending <= s1_tag_pending;
+    s2_pending_match <= s1_pending_match;
+    s2_reference <= s1_reference & {SLOTS{lookup_valid}};
+    s2_read <= tag_read;
+  end
+
+  // buffer set and word presence
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      buffer_word_valid <= '0;
+      buffer_set <= 6'd0;
+    end else if (|tag_read) begin
+      if (lookup_set == buffer_set) begin
+        buffer_word_valid <= buffer_word_valid | tag_read;
+      end else begin
+        buffer_set <= lookup_set;
+        buffer_word_valid <= tag_read;
+      end
+    end
+  end
+
+  // buffer data: the read-modify-write unit's word wins over read data
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < WORDS; i++) begin
+      if (buffer_write[i] && buffer_write_set == buffer_set) begin
+        buffer_data[i] <= buffer_write_data;
+      end else if (s2_read[i]) begin
+        buffer_data[i] <= tag_read_data[i];
+      end
+    end
+  end
+
+  // stage 2
+  always_comb begin
+    for (int i = 0; i < WORDS; i++) begin
+      s2_word[i] = s2_read[i] ? tag_read_data[i] : buffer_data[i];
+    end
+  end
+
+  // syndrome and the key compare as read, side by side; the correction is applied in stage 3
+  for (genvar w = 0; w < WAYS; w++) begin : g_decode
+    tme_secded_dec u_decode (
+      .code         (s2_word[w / 2][128 * (w % 2) +: 128]),
+      .data         (),
+      .single_error (),
+      .double_error (),
+      .syndrome     (s2_syndrome[w])
+    );
+
+    tme_bank_key_compare u_compare (
+      .stored_key        (s2_word[w / 2][128 * (w % 2) +: 72]),
+      .key               (s2_key),
+      .equal             (s2_equal[w]),
+      .one_difference    (s2_one_difference[w]),
+      .difference_column (s2_difference_column[w])
+    );
+  end
+
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      s2_sram_candidate[w] = s2_alive[w] && s2_need[w];
+    end
+  end
+
+  // the age order is read a cycle early: only entries allocated later than this read
+  // are missing from it, and none of them can be a candidate of this lookup
+  assign select_set = s2_set;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      s3_valid <= 1'b0;
+    end else begin
+      s3_valid <= s2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s3_set <= s2_set;
+    s3_older <= select_older;
+    s3_pending_match <= s2_pending_match & s2_alive & ~s2_kill & {WAYS{s2_valid}};
+    s3_sram_candidate <= s2_sram_candidate & ~s2_kill & {WAYS{s2_valid}};
+    s3_syndrome <= s2_syndrome;
+    s3_equal <= s2_equal;
+    s3_one_difference <= s2_one_difference;
+    s3_difference_column <= s2_difference_column;
+    s3_tag_pending <= s2_tag_pending;
+    s3_reference <= s2_reference & {SLOTS{s2_valid}};
+    for (int w = 0; w < WAYS; w++) begin
+      s3_seq[w] <= s2_word[w / 2][128 * (w % 2) + 72 +: 46];
+    end
+  end
+
+  // stage 3
+
+  // errors named by the syndrome
+  for (genvar w = 0; w < WAYS; w++) begin : g_syndrome
+    tme_bank_syndrome_decode u_syndrome (
+      .syndrome  (s3_syndrome[w]),
+      .key_error (s3_key_error[w]),
+      .seq_flip  ()
+    );
+
+    assign s3_double[w] = s3_syndrome[w] != 8'd0 && !(^s3_syndrome[w]);
+    assign s3_error[w] = s3_sram_candidate[w] && s3_syndrome[w] != 8'd0;
+  end
+
+  // write-back request for the first word with an error
+  always_comb begin
+    for (int i = 0; i < WORDS; i++) begin
+      s3_word_error[i] = s3_error[2 * i] || s3_error[2 * i + 1];
+    end
+    ecc_valid = 1'b0;
+    ecc_word = 2'd0;
+    for (int i = WORDS - 1; i >= 0; i--) begin
+      if (s3_word_error[i]) begin
+        ecc_valid = 1'b1;
+        ecc_word = 2'(i);
+      end
+    end
+  end
+
+  assign ecc_set = s3_set;
+
+  // a key bit named by the syndrome must be the only difference
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      if (s3_key_error[w]) begin
+        s3_match[w] = s3_pending_match[w] || (s3_sram_candidate[w] && s3_one_difference[w] && s3_difference_column[w] == s3_syndrome[w]);
+      end else begin
+        s3_match[w] = s3_pending_match[w] || (s3_sram_candidate[w] && !s3_double[w] && s3_equal[w]);
+      end
+    end
+  end
+
+  // an entry that the scrubber invalidates in this cycle is no candidate
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      s3_candidate[w] = s3_match[w] && !(invalidate_valid && invalidate_set == s3_set && int'(invalidate_way) == w);
+    end
+  end
+
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      s3_winner[w] = s3_candidate[w];
+      for (int j = 0; j < WAYS; j++) begin
+        if (j != w && s3_candidate[j] && !s3_older[w][j]) begin
+          s3_winner[w] = 1'b0;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    s3_way = 3'd0;
+    for (int w = 0; w < WAYS; w++) begin
+      if (s3_winner[w]) begin
+        s3_way = s3_way | 3'(w);
+      end
+    end
+  end
+
+  assign s3_hit = |s3_candidate;
+
+  // winner still in the queue: its descriptor, and its sequence number if the tag is unwritten
+  always_comb begin
+    for (int k = 0; k < SLOTS; k++) begin
+      s3_slot_select[k] = s3_reference[k] && s3_winner[slot_way[k]];
+    end
+  end
+
+  always_comb begin
+    s3_slot_seq = '0;
+    s3_slot_desc = '0;
+    s3_entry_seq = '0;
+    s3_entry_syndrome = '0;
+    for (int k = 0; k < SLOTS; k++) begin
+      if (s3_slot_select[k]) begin
+        s3_slot_seq = s3_slot_seq | slot_seq[k];
+        s3_slot_desc = s3_slot_desc | slot_desc[k];
+      end
+    end
+    for (int w = 0; w < WAYS; w++) begin
+      if (s3_winner[w]) begin
+        s3_entry_seq = s3_entry_seq | s3_seq[w];
+        s3_entry_syndrome = s3_entry_syndrome | s3_syndrome[w];
+      end
+    end
+  end
+
+  assign s3_from_queue = |s3_slot_select;
+  assign s3_winner_pending = |(s3_winner & s3_tag_pending);
+
+  // descriptor read driven by the select into the sram edge
+  always_comb begin
+    for (int j = 0; j < 2; j++) begin
+      desc_reserved[j] = 1'b0;
+      for (int w = 0; w < WAYS; w++) begin
+        if ((w / 4) == j && (s3_pending_match[w] || s3_sram_candidate[w])) begin
+          desc_reserved[j] = 1'b1;
+        end
+      end
+    end
+  end
+
+  assign desc_read[0] = s3_hit && !s3_from_queue && !s3_way[2];
+  assign desc_read[1] = s3_hit && !s3_from_queue && s3_way[2];
+  assign desc_address = {s3_set, s3_way[1:0]};
+
+  assign hold_valid = s3_hit;
+  assign hold_set = s3_set;
+  assign hold_way = s3_way;
+
+  // queue slots that a lookup in flight may still read
+  assign pinned = (s1_reference & {SLOTS{lookup_valid}}) | s2_reference | s3_reference;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      s4_valid <= 1'b0;
+      s4_hit <= 1'b0;
+    end else begin
+      s4_valid <= s3_valid;
+      s4_hit <= s3_hit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s4_way <= s3_way;
+    s4_seq <= s3_winner_pending ? s3_slot_seq : s3_entry_seq;
+    s4_syndrome <= s3_winner_pending ? 8'd0 : s3_entry_syndrome;
+    s4_from_queue <= s3_from_queue;
+    s4_queue_desc <= s3_slot_desc;
+  end
+
+  // stage 4: a sequence number read with a single-bit error is corrected here
+  tme_bank_syndrome_decode u_seq_syndrome (
+    .syndrome  (s4_syndrome),
+    .key_error (),
+    .seq_flip  (s4_seq_flip)
+  );
+
+  assign response_valid = s4_valid;
+  assign response_hit = s4_hit;
+  assign response_way = s4_hit ? s4_way : 3'd0;
+  assign response_seq = s4_hit ? (s4_seq ^ s4_seq_flip) : 46'd0;
+
+  always_comb begin
+    if (!s4_hit) begin
+      response_desc = '0;
+    end else if (s4_from_queue) begin
+      response_desc = s4_queue_desc;
+    end else if (s4_way[2]) begin
+      response_desc = desc_read_data[1];
+    end else begin
+      response_desc = desc_read_data[0];
+    end
+  end
+
+endmodule

@@ -1,0 +1,1244 @@
+module tme_bank_unit_tb;
+
+  localparam int WAYS = 8;
+  localparam int LATENCY = 5;
+  localparam int CREDITS = 8;
+  localparam int WRITE_ONLY_CREDIT_CYCLES = 7;
+  localparam logic [45:0] AGE_LIMIT = 46'd1 << 44;
+
+  logic         clk;
+  logic         rst_n;
+  logic         req_lookup_valid;
+  logic [71:0]  req_lookup_key;
+  logic [5:0]   req_lookup_set;
+  logic         req_insert_valid;
+  logic [71:0]  req_insert_key;
+  logic [5:0]   req_insert_set;
+  logic [45:0]  req_insert_seq;
+  logic [127:0] req_insert_desc;
+  logic         req_commit_valid;
+  logic [5:0]   req_commit_set;
+  logic [2:0]   req_commit_way;
+  logic         req_release_valid;
+  logic [5:0]   req_release_set;
+  logic [2:0]   req_release_way;
+  logic         req_inject_valid;
+  logic [5:0]   req_inject_set;
+  logic [2:0]   req_inject_way;
+  logic [127:0] req_inject_mask;
+  logic [45:0]  req_now_seq;
+  logic         rsp_lookup_valid;
+  logic         rsp_lookup_hit;
+  logic [2:0]   rsp_lookup_way;
+  logic [45:0]  rsp_lookup_seq;
+  logic [127:0] rsp_lookup_desc;
+  logic         rsp_insert_credit;
+  logic         rsp_return_valid;
+  logic         rsp_return_ready;
+  logic [5:0]   rsp_return_set;
+  logic [31:0]  rsp_return_cookie;
+  logic [3:0]   rsp_return_status;
+  logic         rsp_ecc_corrected;
+  logic [3:0]   scan_out;
+
+  tme_bank dut (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .scan_en           (1'b0),
+    .scan_in           (4'd0),
+    .scan_out          (scan_out),
+    .req_lookup_valid  (req_lookup_valid),
+    .req_lookup_key    (req_lookup_key),
+    .req_lookup_set    (req_lookup_set),
+    .req_insert_valid  (req_insert_valid),
+    .req_insert_key    (req_insert_key),
+    .req_insert_set    (req_insert_set),
+    .req_insert_seq    (req_insert_seq),
+    .req_insert_desc   (req_insert_desc),
+    .req_commit_valid  (req_commit_valid),
+    .req_commit_set    (req_commit_set),
+    .req_commit_way    (req_commit_way),
+    .req_release_valid (req_release_valid),
+    .req_release_set   (req_release_set),
+    .req_release_way   (req_release_way),
+    .req_inject_valid  (req_inject_valid),
+    .req_inject_set    (req_inject_set),
+    .req_inject_way    (req_inject_way),
+    .req_inject_mask   (req_inject_mask),
+    .req_now_seq       (req_now_seq),
+    .rsp_lookup_valid  (rsp_lookup_valid),
+    .rsp_lookup_hit    (rsp_lookup_hit),
+    .rsp_lookup_way    (rsp_lookup_way),
+    .rsp_lookup_seq    (rsp_lookup_seq),
+    .rsp_lookup_desc   (rsp_lookup_desc),
+    .rsp_insert_credit (rsp_insert_credit),
+    .rsp_return_valid  (rsp_return_valid),
+    .rsp_return_ready  (rsp_return_ready),
+    .rsp_return_set    (rsp_return_set),
+    .rsp_return_cookie (rsp_return_cookie),
+    .rsp_return_status (rsp_return_status),
+    .rsp_ecc_corrected (rsp_ecc_corrected)
+  );
+
+  // clock
+  int period_ps;
+
+  initial begin
+    clk = 1'b0;
+    if (!$value$plusargs("period_ns=%d", period_ps)) begin
+      period_ps = 1;
+    end
+    period_ps = period_ps * 1000;
+    forever begin
+      #(period_ps / 2 * 1ps);
+      clk = !clk;
+    end
+  end
+
+  int cycle;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // reference: one record per stored posting
+  typedef struct {
+    bit           held;
+    bit           doomed;
+    logic [71:0]  key;
+    logic [5:0]   set;
+    logic [2:0]   way;
+    logic [45:0]  seq;
+    logic [127:0] desc;
+    longint       order;
+  } entry_type;
+
+  typedef struct {
+    int           due;
+    bit           hit;
+    logic [2:0]   way;
+    logic [45:0]  seq;
+    logic [127:0] desc;
+    logic [5:0]   set;
+    int           race;
+  } expect_type;
+
+  typedef struct {
+    logic [5:0]   set;
+    logic [2:0]   way;
+    int           ready;
+  } held_type;
+
+  typedef struct {
+    logic [5:0]   set;
+    logic [31:0]  cookie;
+    logic [3:0]   status;
+  } return_type;
+
+  // entries aged while lookups race for them: either outcome is right, both at once is not
+  entry_type  race_entries[32];
+  bit         race_held[32];
+  bit         race_returned[32];
+  int         race_release[32];
+  int         race_pause[32];
+  int         race_hits;
+  int         next_race;
+  bit         race_mode;
+
+  entry_type  entries[$];
+  expect_type expected[$];
+  held_type   held_list[$];
+  return_type returns_expected[$];
+  int         set_count[64];
+  bit [WAYS-1:0] way_used[64];
+  longint     order_counter;
+  logic [45:0] seq_counter;
+  int         credits;
+  int         min_credits;
+  int         errors;
+  int         lookups;
+  int         hits;
+  int         inserts;
+  int         commits;
+  int         releases;
+  int         corrected;
+  int         returned;
+  int         blocked;
+  int         pending_hits;
+  bit         return_stall;
+  int         hold_delay;
+
+  // requests of the next cycle
+  bit           next_insert;
+  logic [71:0]  next_insert_key;
+  logic [5:0]   next_insert_set;
+  logic [127:0] next_insert_desc;
+  bit           next_lookup;
+  logic [71:0]  next_lookup_key;
+  logic [5:0]   next_lookup_set;
+  bit           next_commit;
+  logic [5:0]   next_commit_set;
+  logic [2:0]   next_commit_way;
+  bit           next_release;
+  logic [5:0]   next_release_set;
+  logic [2:0]   next_release_way;
+  bit           next_inject;
+  logic [5:0]   next_inject_set;
+  logic [2:0]   next_inject_way;
+  logic [127:0] next_inject_mask;
+  logic [45:0]  now_seq;
+  bit           now_override;
+
+  task automatic fail(input string text);
+    errors++;
+    if (errors < 20) begin
+      $display("BENCH FAIL cycle %0d: %s", cycle, text);
+    end
+  endtask
+
+  function automatic logic [5:0] set_of(input logic [71:0] key);
+    return key[5:0] ^ key[37:32] ^ key[61:56];
+  endfunction
+
+  function automatic logic [2:0] way_of(input logic [71:0] key);
+    for (int i = 0; i < entries.size(); i++) begin
+      if (entries[i].key == key) begin
+        return entries[i].way;
+      end
+    end
+    return 3'd0;
+  endfunction
+
+  function automatic int find_entry(input logic [5:0] set, input logic [2:0] way);
+    for (int i = 0; i < entries.size(); i++) begin
+      if (entries[i].set == set && entries[i].way == way) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  // reference order inside one cycle: insert, lookup, then commit and release
+  task automatic model_cycle();
+    if (next_insert) begin
+      entry_type entry;
+      int way;
+      way = -1;
+      for (int w = WAYS - 1; w >= 0; w--) begin
+        if (!way_used[next_insert_set][w]) begin
+          way = w;
+        end
+      end
+      if (way < 0 || credits == 0) begin
+        fail("bench inserted into a full set or without credit");
+      end
+      entry.held = 1'b0;
+      entry.doomed = 1'b0;
+      entry.key = next_insert_key;
+      entry.set = next_insert_set;
+      entry.way = 3'(way);
+      entry.seq = seq_counter;
+      entry.desc = next_insert_desc;
+      entry.order = order_counter;
+      entries.push_back(entry);
+      way_used[next_insert_set][way] = 1'b1;
+      set_count[next_insert_set]++;
+      credits--;
+      if (credits < min_credits) begin
+        min_credits = credits;
+      end
+      inserts++;
+    end
+    if (next_lookup) begin
+      expect_type item;
+      int best;
+      best = -1;
+      for (int i = 0; i < entries.size(); i++) begin
+        if (entries[i].set == next_lookup_set && entries[i].key == next_lookup_key && !entries[i].held && !entries[i].doomed) begin
+          if (best < 0 || entries[i].order < entries[best].order) begin
+            best = i;
+          end
+        end
+      end
+      item.due = 0;
+      item.race = next_race;
+      item.set = next_lookup_set;
+      item.hit = best >= 0;
+      item.way = 3'd0;
+      item.seq = 46'd0;
+      item.desc = 128'd0;
+      if (best >= 0) begin
+        entries[best].held = 1'b1;
+        item.way = entries[best].way;
+        item.seq = entries[best].seq;
+        item.desc = entries[best].desc;
+      end
+      expected.push_back(item);
+      lookups++;
+    end
+    if (next_commit) begin
+      int i;
+      i = find_entry(next_commit_set, next_commit_way);
+      if (i < 0 || !entries[i].held) begin
+        fail("bench committed an entry that is not held");
+      end else begin
+        entries.delete(i);
+        way_used[next_commit_set][next_commit_way] = 1'b0;
+        set_count[next_commit_set]--;
+        commits++;
+      end
+    end
+    if (next_release) begin
+      int i;
+      i = find_entry(next_release_set, next_release_way);
+      if (race_mode) begin
+        releases++;
+      end else if (i < 0 || !entries[i].held) begin
+        fail("bench released an entry that is not held");
+      end else begin
+        entries[i].held = 1'b0;
+        releases++;
+      end
+    end
+  endtask
+
+  // drive one cycle
+  task automatic step();
+    model_cycle();
+    req_insert_valid <= next_insert;
+    req_insert_key <= next_insert_key;
+    req_insert_set <= next_insert_set;
+    req_insert_seq <= seq_counter;
+    req_insert_desc <= next_insert_desc;
+    req_lookup_valid <= next_lookup;
+    req_lookup_key <= next_lookup_key;
+    req_lookup_set <= next_lookup_set;
+    req_commit_valid <= next_commit;
+    req_commit_set <= next_commit_set;
+    req_commit_way <= next_commit_way;
+    req_release_valid <= next_release;
+    req_release_set <= next_release_set;
+    req_release_way <= next_release_way;
+    req_inject_valid <= next_inject;
+    req_inject_set <= next_inject_set;
+    req_inject_way <= next_inject_way;
+    req_inject_mask <= next_inject_mask;
+    req_now_seq <= now_override ? now_seq : seq_counter;
+    if (next_insert) begin
+      seq_counter = seq_counter + 46'd1;
+      order_counter++;
+    end
+    next_insert = 1'b0;
+    next_lookup = 1'b0;
+    next_commit = 1'b0;
+    next_release = 1'b0;
+    next_inject = 1'b0;
+    @(posedge clk);
+  endtask
+
+  task automatic idle(input int count);
+    for (int i = 0; i < count; i++) begin
+      step();
+    end
+  endtask
+
+  task automatic insert(input logic [71:0] key);
+    next_insert = 1'b1;
+    next_insert_key = key;
+    next_insert_set = set_of(key);
+    next_insert_desc = {$urandom, $urandom, $urandom, $urandom};
+  endtask
+
+  task automatic lookup(input logic [71:0] key);
+    next_lookup = 1'b1;
+    next_lookup_key = key;
+    next_lookup_set = set_of(key);
+  endtask
+
+  task automatic commit(input logic [5:0] set, input logic [2:0] way);
+    next_commit = 1'b1;
+    next_commit_set = set;
+    next_commit_way = way;
+  endtask
+
+  task automatic release_entry(input logic [5:0] set, input logic [2:0] way);
+    next_release = 1'b1;
+    next_release_set = set;
+    next_release_way = way;
+  endtask
+
+  task automatic inject(input logic [5:0] set, input logic [2:0] way, input logic [127:0] mask);
+    next_inject = 1'b1;
+    next_inject_set = set;
+    next_inject_way = way;
+    next_inject_mask = mask;
+  endtask
+
+  // commit or release the entries that responses reported held
+  task automatic settle_held(input bit release_them);
+    while (held_list.size() > 0 || expected.size() > 0) begin
+      if (held_list.size() > 0 && held_list[0].ready <= cycle) begin
+        if (release_them) begin
+          release_entry(held_list[0].set, held_list[0].way);
+        end else begin
+          commit(held_list[0].set, held_list[0].way);
+        end
+        void'(held_list.pop_front());
+      end
+      step();
+    end
+  endtask
+
+  task automatic wait_drained(input int limit);
+    int waited;
+    waited = 0;
+    while ((credits != CREDITS || expected.size() != 0) && waited < limit) begin
+      step();
+      waited++;
+    end
+    if (credits != CREDITS) begin
+      fail($sformatf("pending-insert queue did not drain, %0d credits", credits));
+    end
+  endtask
+
+  // key of a given set, with an index that makes it unique
+  function automatic logic [71:0] key_in(input logic [5:0] set, input int index);
+    logic [71:0] key;
+    key = {16'(index * 7 + 1), 24'(index * 13 + 3), 32'(index)};
+    key[5:0] = set ^ key[37:32] ^ key[61:56];
+    return key;
+  endfunction
+
+  // response checks; a lookup sampled at the port is due LATENCY edges later
+  int due_cycles[$];
+  int return_cycles[$];
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if ($isunknown({rsp_lookup_valid, rsp_insert_credit, rsp_return_valid, rsp_ecc_corrected, scan_out})) begin
+        fail("control output unknown");
+      end
+      if (rsp_lookup_valid && $isunknown({rsp_lookup_hit, rsp_lookup_way, rsp_lookup_seq, rsp_lookup_desc})) begin
+        fail("lookup response unknown");
+      end
+      if (req_lookup_valid) begin
+        due_cycles.push_back(cycle + LATENCY);
+      end
+      if (rsp_lookup_valid) begin
+        if (expected.size() == 0) begin
+          fail("response without lookup");
+        end else begin
+          expect_type item;
+          item = expected.pop_front();
+          item.due = (due_cycles.size() > 0) ? due_cycles.pop_front() : -1;
+          if (item.due != cycle) begin
+            fail($sformatf("response in cycle %0d, due %0d", cycle, item.due));
+          end
+          if (item.race >= 0) begin
+            if (rsp_lookup_hit) begin
+              if (race_returned[item.race] || rsp_lookup_seq !== race_entries[item.race].seq
+                  || rsp_lookup_desc !== race_entries[item.race].desc) begin
+                fail($sformatf("race entry %0d hit after its return or with wrong contents", item.race));
+              end
+              race_held[item.race] = 1'b1;
+              race_release[item.race] = cycle + 8 + int'($urandom_range(15, 0));
+              race_hits++;
+            end
+          end else if (rsp_lookup_hit !== item.hit) begin
+            fail($sformatf("set %0d hit %b, expected %b", item.set, rsp_lookup_hit, item.hit));
+          end else if (item.hit) begin
+            if (rsp_lookup_way !== item.way || rsp_lookup_seq !== item.seq || rsp_lookup_desc !== item.desc) begin
+              fail($sformatf("set %0d way %0d seq %0d, expected way %0d seq %0d (desc match %b)", item.set,
+                             rsp_lookup_way, rsp_lookup_seq, item.way, item.seq, rsp_lookup_desc === item.desc));
+            end
+            begin
+              held_type held;
+              held.set = item.set;
+              held.way = item.way;
+              held.ready = cycle + 1 + int'($urandom_range(3, 0)) + hold_delay;
+              held_list.push_back(held);
+            end
+            hits++;
+          end
+        end
+      end else if (due_cycles.size() != 0 && due_cycles[0] <= cycle) begin
+        fail("response missing");
+        void'(expected.pop_front());
+        void'(due_cycles.pop_front());
+      end
+      if (rsp_insert_credit) begin
+        credits++;
+      end
+      if (rsp_ecc_corrected) begin
+        corrected++;
+      end
+      if (rsp_return_valid && rsp_return_ready) begin
+        int found;
+        found = -1;
+        for (int r = 0; r < 32; r++) begin
+          if (race_entries[r].set == rsp_return_set && race_entries[r].desc[127:96] == rsp_return_cookie && !race_returned[r]) begin
+            if (race_held[r]) begin
+              fail($sformatf("race entry %0d returned while held", r));
+            end
+            race_returned[r] = 1'b1;
+            found = -2;
+          end
+        end
+        for (int i = 0; i < returns_expected.size() && found == -1; i++) begin
+          if (returns_expected[i].set == rsp_return_set && returns_expected[i].cookie == rsp_return_cookie
+              && returns_expected[i].status == rsp_return_status) begin
+            found = i;
+          end
+        end
+        if (found == -1) begin
+          fail($sformatf("unexpected return set %0d cookie %h status %0d", rsp_return_set, rsp_return_cookie, rsp_return_status));
+        end else if (found >= 0) begin
+          returns_expected.delete(found);
+        end
+        return_cycles.push_back(cycle);
+        for (int i = 0; i < entries.size(); i++) begin
+          if (entries[i].set == rsp_return_set && entries[i].desc[127:96] == rsp_return_cookie) begin
+            way_used[entries[i].set][entries[i].way] = 1'b0;
+            set_count[entries[i].set]--;
+            entries.delete(i);
+            break;
+          end
+        end
+        returned++;
+      end
+      rsp_return_ready <= return_stall ? 1'($urandom_range(1, 0)) : 1'b1;
+    end
+  end
+
+  // doom an entry: it must come back on the return port with this status
+  task automatic expect_return(input logic [5:0] set, input logic [2:0] way, input logic [3:0] status);
+    int i;
+    return_type item;
+    i = find_entry(set, way);
+    if (i < 0) begin
+      fail("bench expects a return of no entry");
+    end else begin
+      entries[i].doomed = 1'b1;
+      item.set = set;
+      item.cookie = entries[i].desc[127:96];
+      item.status = status;
+      returns_expected.push_back(item);
+    end
+  endtask
+
+  task automatic wait_returns(input int limit);
+    int waited;
+    waited = 0;
+    while (returns_expected.size() != 0 && waited < limit) begin
+      step();
+      waited++;
+    end
+    if (returns_expected.size() != 0) begin
+      fail($sformatf("%0d returns missing after %0d cycles", returns_expected.size(), limit));
+      returns_expected.delete();
+    end
+  endtask
+
+  // basic insert, lookup, oldest select, queue hits, commit, release
+  task automatic test_basic();
+    logic [71:0] key;
+    logic [5:0]  set;
+    set = 6'd9;
+    key = key_in(set, 1);
+
+    // miss on an empty set, then a hit from the queue in the next cycle
+    lookup(key);
+    step();
+    insert(key);
+    step();
+    lookup(key);
+    step();
+    idle(8);
+    settle_held(1'b0);
+
+    // same-cycle insert and lookup
+    insert(key);
+    lookup(key);
+    step();
+    idle(8);
+    settle_held(1'b0);
+
+    // eight ways of one key, taken oldest first with some released and taken again
+    for (int i = 0; i < WAYS; i++) begin
+      insert(key);
+      step();
+    end
+    idle(30);
+    for (int i = 0; i < 3; i++) begin
+      lookup(key);
+      step();
+    end
+    idle(8);
+    settle_held(1'b1);
+    for (int i = 0; i < 5; i++) begin
+      lookup(key);
+      step();
+    end
+    idle(8);
+    settle_held(1'b0);
+
+    // freed low ways refilled, so way order and age order differ
+    for (int i = 0; i < 4; i++) begin
+      insert(key);
+      step();
+    end
+    for (int i = 0; i < 8; i++) begin
+      lookup(key);
+      step();
+    end
+    idle(8);
+    settle_held(1'b0);
+
+    // other keys in the same set are skipped, held entries skipped
+    insert(key_in(set, 2));
+    step();
+    insert(key);
+    step();
+    insert(key_in(set, 3));
+    step();
+    insert(key);
+    step();
+    lookup(key);
+    step();
+    lookup(key);
+    step();
+    lookup(key);
+    step();
+    lookup(key_in(set, 3));
+    step();
+    lookup(key_in(set, 2));
+    step();
+    lookup(key_in(set, 2));
+    step();
+    idle(8);
+    settle_held(1'b0);
+    wait_drained(200);
+  endtask
+
+  // a lookup every cycle, an insert every fourth cycle
+  task automatic test_throughput();
+    logic [5:0] busy_set;
+    int start_inserts;
+    int start_lookups;
+    int start_cycle;
+    busy_set = 6'd21;
+    start_inserts = inserts;
+    start_lookups = lookups;
+    start_cycle = cycle;
+    min_credits = credits;
+    for (int t = 0; t < 1200; t++) begin
+      int pick;
+      pick = $urandom_range(9, 0);
+      if (pick < 6) begin
+        lookup(key_in(busy_set, $urandom_range(3, 0)));
+      end else begin
+        logic [5:0] other;
+        other = 6'($urandom_range(63, 0));
+        lookup(key_in(other, $urandom_range(3, 0)));
+      end
+      if (t % 4 == 0) begin
+        logic [5:0] target;
+        target = (t % 8 == 0) ? busy_set : 6'($urandom_range(63, 0));
+
+        // set 41 is kept empty for the error test
+        if (target == 6'd41) begin
+          target = 6'd42;
+        end
+        if (credits == 0) begin
+          blocked++;
+        end else if (set_count[target] < WAYS) begin
+          insert(key_in(target, $urandom_range(3, 0)));
+        end
+      end
+      if (held_list.size() > 0 && held_list[0].ready <= cycle) begin
+        commit(held_list[0].set, held_list[0].way);
+        void'(held_list.pop_front());
+      end
+      step();
+    end
+    $display("throughput: %0d cycles, %0d lookups, %0d inserts, fewest credits %0d, inserts blocked %0d",
+             cycle - start_cycle, lookups - start_lookups, inserts - start_inserts, min_credits, blocked);
+    if (blocked != 0 || min_credits < 2) begin
+      fail("pending-insert queue does not keep up with an insert every fourth cycle");
+    end
+    idle(8);
+    settle_held(1'b0);
+    wait_drained(200);
+  endtask
+
+  // single-bit errors corrected in line and written back, double-bit errors returned
+  task automatic test_ecc();
+    logic [71:0] key_a;
+    logic [71:0] key_b;
+    logic [5:0]  set;
+    logic [2:0]  way_a;
+    logic [2:0]  way_b;
+    int count_before;
+    int returned_before;
+    int injected;
+    set = 6'd40;
+    key_a = key_in(set, 11);
+    key_b = key_in(set, 12);
+    insert(key_a);
+    step();
+    insert(key_b);
+    step();
+    wait_drained(100);
+
+    way_a = way_of(key_a);
+    way_b = way_of(key_b);
+
+    // key bit: the stored key still hits, the key as read does not
+    count_before = corrected;
+    inject(set, way_a, 128'd1 << 10);
+    idle(20);
+    lookup(key_a ^ (72'd1 << 10));
+    step();
+    lookup(key_a);
+    step();
+    idle(8);
+    settle_held(1'b1);
+    idle(40);
+    if (corrected != count_before + 1) begin
+      fail($sformatf("single-bit error in a key: %0d corrections, expected 1", corrected - count_before));
+    end
+
+    // a second bit is a single error only if the first was written back
+    count_before = corrected;
+    returned_before = returned;
+    inject(set, way_a, 128'd1 << 80);
+    idle(20);
+    lookup(key_a);
+    step();
+    idle(8);
+    settle_held(1'b1);
+    idle(40);
+    if (corrected != count_before + 1 || returned != returned_before) begin
+      fail("single-bit error was not written back");
+    end
+
+    // key bit 63 named by the syndrome; bits 6 and 21 lie inside its column and keep the
+    // signature (fold modulo 3), so only the single-difference check rejects this key
+    count_before = corrected;
+    inject(set, way_a, 128'd1 << 63);
+    idle(20);
+    lookup(key_a ^ (72'd1 << 6) ^ (72'd1 << 21));
+    step();
+    lookup(key_a);
+    step();
+    idle(8);
+    settle_held(1'b1);
+    idle(40);
+    if (corrected != count_before + 1) begin
+      fail("single-bit error in key bit 63 was not corrected once");
+    end
+
+    // double-bit error outside the key: the key still compares equal as read, yet it must miss
+    key_a = key_in(set, 15);
+    insert(key_a);
+    step();
+    wait_drained(100);
+    way_a = way_of(key_a);
+    expect_return(set, way_a, 4'd5);
+    inject(set, way_a, (128'd1 << 80) | (128'd1 << 125));
+    idle(12);
+    lookup(key_a);
+    step();
+    wait_returns(1500);
+    key_a = key_in(set, 11);
+    way_a = way_of(key_a);
+
+    // check bit, found by the scrubber alone
+    count_before = corrected;
+    inject(set, way_b, 128'd1 << 125);
+    idle(1500);
+    if (corrected != count_before + 1) begin
+      fail("scrubber did not correct a check-bit error");
+    end
+
+    // double-bit error: invalidated and returned with its cookie
+    expect_return(set, way_b, 4'd5);
+    inject(set, way_b, (128'd1 << 3) | (128'd1 << 70));
+    wait_returns(1500);
+    lookup(key_b);
+    step();
+    idle(8);
+
+    // a held entry is not scrubbed until it is released
+    lookup(key_a);
+    step();
+    idle(8);
+    count_before = returned;
+    inject(set, way_a, (128'd1 << 10) | (128'd1 << 100));
+    idle(1500);
+    if (returned != count_before) begin
+      fail("held entry was scrubbed");
+    end
+    expect_return(set, way_a, 4'd5);
+    settle_held(1'b1);
+    wait_returns(1500);
+    lookup(key_a);
+    step();
+    idle(8);
+
+    // both ways of one word: the second removal waits for the next visit
+    set = 6'd41;
+    key_a = key_in(set, 13);
+    key_b = key_in(set, 14);
+    insert(key_a);
+    step();
+    insert(key_b);
+    step();
+    wait_drained(100);
+    way_a = way_of(key_a);
+    way_b = way_of(key_b);
+    if (way_a[2:1] != way_b[2:1]) begin
+      fail("bench expected both entries in one word");
+    end
+    expect_return(set, way_a, 4'd5);
+    expect_return(set, way_b, 4'd5);
+    inject(set, way_a, (128'd1 << 0) | (128'd1 << 127));
+    idle(8);
+    inject(set, way_b, (128'd1 << 50) | (128'd1 << 51));
+    step();
+    injected = cycle;
+    return_cycles.delete();
+    wait_returns(3000);
+
+    // found together, the second is returned at the next visit, not a sweep later
+    if (return_cycles.size() == 2 && return_cycles[0] > injected + 8 && return_cycles[1] - return_cycles[0] > 100) begin
+      fail($sformatf("second removal of one word took %0d cycles", return_cycles[1] - return_cycles[0]));
+    end
+    wait_drained(100);
+  endtask
+
+  // entries 2^44 postings old are returned, held ones only after release
+  task automatic test_aging();
+    logic [5:0] set;
+    logic [45:0] first;
+    set = 6'd50;
+
+    // every entry stored so far is far older than the new counter
+    for (int i = 0; i < entries.size(); i++) begin
+      expect_return(entries[i].set, entries[i].way, 4'd4);
+    end
+    seq_counter = 46'h3fff_ffff_fff0;
+    first = seq_counter;
+    now_override = 1'b1;
+    now_seq = seq_counter;
+    for (int i = 0; i < 4; i++) begin
+      insert(key_in(set, 20 + i));
+      step();
+      now_seq = seq_counter;
+    end
+    wait_drained(100);
+
+    lookup(key_in(set, 21));
+    step();
+    idle(8);
+    return_stall = 1'b1;
+    wait_returns(3000);
+
+    // one short of the limit: none of the new entries goes
+    now_seq = first + AGE_LIMIT - 46'd1;
+    idle(1200);
+
+    // the first is due, the held second only after its release
+    now_seq = first + AGE_LIMIT + 46'd1;
+    expect_return(set, way_of(key_in(set, 20)), 4'd4);
+    wait_returns(1500);
+    expect_return(set, way_of(key_in(set, 21)), 4'd4);
+    idle(600);
+    if (returns_expected.size() != 1) begin
+      fail("held entry was aged");
+    end
+    settle_held(1'b1);
+    wait_returns(1500);
+    return_stall = 1'b0;
+    now_override = 1'b0;
+  endtask
+
+  // reset in mid-traffic clears every table; requests in the first cycle after reset are served
+  task automatic test_reset();
+    logic [71:0] key;
+    int drain_start;
+    key = key_in(6'd30, 5);
+    for (int t = 0; t < 40; t++) begin
+      if (t % 3 == 0 && credits > 0 && set_count[6'd30] < WAYS) begin
+        insert(key);
+      end
+      if (t % 2 == 1) begin
+        lookup(key);
+      end
+      step();
+    end
+    rst_n <= 1'b0;
+    repeat (20) @(posedge clk);
+    entries.delete();
+    expected.delete();
+    due_cycles.delete();
+    held_list.delete();
+    returns_expected.delete();
+    for (int s = 0; s < 64; s++) begin
+      set_count[s] = 0;
+      way_used[s] = '0;
+    end
+    credits = CREDITS;
+    rst_n <= 1'b1;
+
+    // first cycle after reset: a lookup that must miss and an insert
+    lookup(key);
+    insert(key);
+    step();
+    lookup(key);
+    step();
+    idle(8);
+    settle_held(1'b0);
+    wait_drained(100);
+
+    // the bank is empty again: an insert into a free word is written without a read
+    insert(key_in(6'd5, 70));
+    step();
+    drain_start = cycle;
+    while (credits != CREDITS && cycle < drain_start + 50) begin
+      step();
+    end
+    $display("reset: credit of an insert into a free word back after %0d cycles", cycle - drain_start);
+    if (cycle - drain_start > WRITE_ONLY_CREDIT_CYCLES) begin
+      fail("insert into a free word was not written without a read");
+    end
+    lookup(key_in(6'd5, 70));
+    step();
+    idle(8);
+    settle_held(1'b0);
+  endtask
+
+  // a queue slot must stay while a lookup in flight still reads it: the lookup arrives as the
+  // posting is written, and a new posting may take the freed slot right behind it
+  task automatic test_pin();
+    for (int trial = 0; trial < 24; trial++) begin
+      logic [71:0] key;
+      logic [71:0] other;
+      // the second posting goes to another empty set, so it takes the same way number
+      key = key_in(6'(40 + trial % 12), 80);
+      other = key_in(6'(52 + trial % 12), 81);
+      insert(key);
+      step();
+      idle(1 + trial % 6);
+      lookup(key);
+      step();
+      idle(trial / 6);
+      insert(other);
+      step();
+      idle(10);
+      lookup(other);
+      step();
+      idle(8);
+      settle_held(1'b0);
+      wait_drained(100);
+    end
+  endtask
+
+  // one key looked up every cycle while postings of that key arrive every fourth cycle
+  task automatic test_same_key();
+    logic [71:0] key;
+    int start_inserts;
+    key = key_in(6'd33, 40);
+
+    // entries stay held for a while, as they do in the final select's pool
+    hold_delay = 20;
+    start_inserts = inserts;
+    min_credits = credits;
+    blocked = 0;
+    for (int t = 0; t < 800; t++) begin
+      lookup(key);
+      if (t % 4 == 0) begin
+        if (credits == 0 || set_count[6'd33] >= WAYS) begin
+          blocked++;
+        end else begin
+          insert(key);
+        end
+      end
+      if (held_list.size() > 0 && held_list[0].ready <= cycle) begin
+        commit(held_list[0].set, held_list[0].way);
+        void'(held_list.pop_front());
+      end
+      step();
+    end
+    hold_delay = 0;
+    $display("same key: %0d inserts, fewest credits %0d, inserts blocked %0d", inserts - start_inserts, min_credits, blocked);
+    if (blocked != 0 || min_credits < 2) begin
+      fail("pending-insert queue does not keep up with a same-key stream");
+    end
+    idle(8);
+    settle_held(1'b0);
+    wait_drained(200);
+  endtask
+
+  // an entry consumed while its tag is still queued: the queue must drop it
+  task automatic test_cancel();
+    logic [71:0] key_x;
+    logic [71:0] key_y;
+    logic [5:0]  target;
+    target = 6'd60;
+    key_x = key_in(target, 31);
+    key_y = key_in(target, 32);
+
+    // one entry in each set first, so the burst below needs read-modify-write
+    for (int i = 0; i < 8; i++) begin
+      insert(key_in(6'(52 + i), 30));
+      step();
+    end
+    wait_drained(200);
+
+    // seven slow inserts, then the one that is consumed before it is written
+    for (int i = 0; i < 7; i++) begin
+      insert(key_in(6'(52 + i), 33));
+      step();
+    end
+    insert(key_x);
+    lookup(key_x);
+    step();
+    while (held_list.size() == 0) begin
+      step();
+    end
+    commit(held_list[0].set, held_list[0].way);
+    void'(held_list.pop_front());
+    step();
+    while (credits == 0) begin
+      step();
+    end
+    insert(key_y);
+    step();
+    for (int i = 0; i < 30; i++) begin
+      lookup((i % 2 == 0) ? key_x : key_y);
+      step();
+    end
+    idle(8);
+    settle_held(1'b0);
+    wait_drained(200);
+  endtask
+
+  // a lookup's hold and the removal of an aged entry in the same cycle: the removal is started
+  // by a write-back that a corrected error in the other way of the word requests, so its timing
+  // follows the lookups, and the entry's lookup is placed a few cycles behind
+  task automatic race_insert(input int r, input logic [71:0] key, input logic [5:0] set, input logic [2:0] way);
+    race_entries[r].key = key;
+    race_entries[r].set = set;
+    race_entries[r].way = way;
+    race_entries[r].desc = {$urandom, $urandom, $urandom, $urandom};
+    race_entries[r].seq = seq_counter;
+    race_held[r] = 1'b0;
+    race_returned[r] = 1'b0;
+    next_insert = 1'b1;
+    next_insert_key = key;
+    next_insert_set = set;
+    next_insert_desc = race_entries[r].desc;
+    step();
+    entries.delete(entries.size() - 1);
+    way_used[set] = '0;
+    set_count[set] = 0;
+  endtask
+
+  task automatic race_lookup(input int r);
+    lookup(race_entries[r].key);
+    next_race = r;
+    step();
+    next_race = -1;
+  endtask
+
+  task automatic race_release_all(input int count);
+    for (int t = 0; t < count; t++) begin
+      for (int q = 0; q < 32; q++) begin
+        if (race_held[q] && race_release[q] <= cycle && !next_release) begin
+          release_entry(race_entries[q].set, race_entries[q].way);
+          race_held[q] = 1'b0;
+        end
+      end
+      step();
+    end
+  endtask
+
+  task automatic test_race();
+    race_mode = 1'b1;
+    now_override = 1'b1;
+    for (int trial = 0; trial < 16; trial++) begin
+      logic [5:0] set;
+      int aged_entry;
+      int other_entry;
+      set = 6'(8 + trial);
+      aged_entry = 2 * trial;
+      other_entry = 2 * trial + 1;
+      now_seq = seq_counter;
+      race_insert(aged_entry, key_in(set, 60), set, 3'd0);
+      now_seq = seq_counter;
+      race_insert(other_entry, key_in(set, 61), set, 3'd1);
+      now_seq = seq_counter;
+      wait_drained(100);
+      inject(set, 3'd1, 128'd1 << 10);
+      idle(12);
+
+      // the first entry is exactly at the limit, the second one short of it
+      now_seq = race_entries[aged_entry].seq + AGE_LIMIT;
+      race_lookup(other_entry);
+      idle(1 + trial % 8);
+      race_lookup(aged_entry);
+      race_release_all(60);
+      now_seq = race_entries[other_entry].seq + AGE_LIMIT;
+      race_release_all(600);
+    end
+    for (int r = 0; r < 32; r++) begin
+      if (!race_returned[r]) begin
+        fail($sformatf("race entry %0d never returned", r));
+      end
+    end
+    $display("race: %0d hits", race_hits);
+    race_mode = 1'b0;
+    now_override = 1'b0;
+    idle(8);
+  endtask
+
+  // random traffic against the reference
+  task automatic test_random(input int count);
+    for (int t = 0; t < count; t++) begin
+      logic [5:0] set;
+      set = 6'($urandom_range(3, 0) * 16 + 3);
+      if ($urandom_range(2, 0) == 0) begin
+        lookup(key_in(set, $urandom_range(2, 0)));
+      end
+      if ($urandom_range(2, 0) == 0 && credits > 0) begin
+        logic [5:0] target;
+        target = 6'($urandom_range(3, 0) * 16 + 3);
+        if (set_count[target] < WAYS) begin
+          insert(key_in(target, $urandom_range(2, 0)));
+        end
+      end
+      if (held_list.size() > 0 && held_list[0].ready <= cycle) begin
+        if ($urandom_range(3, 0) == 0) begin
+          release_entry(held_list[0].set, held_list[0].way);
+        end else begin
+          commit(held_list[0].set, held_list[0].way);
+        end
+        void'(held_list.pop_front());
+      end
+      step();
+    end
+    idle(8);
+    settle_held(1'b0);
+    wait_drained(200);
+  endtask
+
+  // watchdog
+  initial begin
+    #(200us);
+    $error("BENCH FAIL watchdog");
+    $finish;
+  end
+
+  string test;
+
+  initial begin
+    int seed;
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "all";
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+    errors = 0;
+    credits = CREDITS;
+    min_credits = CREDITS;
+    seq_counter = 46'd0;
+    order_counter = 0;
+    now_seq = 46'd0;
+    now_override = 1'b0;
+    return_stall = 1'b0;
+    hold_delay = 0;
+    next_race = -1;
+    race_mode = 1'b0;
+    race_hits = 0;
+    for (int r = 0; r < 32; r++) begin
+      race_entries[r].set = 6'd0;
+      race_entries[r].desc = '0;
+      race_returned[r] = 1'b1;
+      race_held[r] = 1'b0;
+    end
+    for (int s = 0; s < 64; s++) begin
+      set_count[s] = 0;
+      way_used[s] = '0;
+    end
+    next_insert = 1'b0;
+    next_lookup = 1'b0;
+    next_commit = 1'b0;
+    next_release = 1'b0;
+    next_inject = 1'b0;
+    next_insert_key = '0;
+    next_insert_set = '0;
+    next_insert_desc = '0;
+    next_lookup_key = '0;
+    next_lookup_set = '0;
+    next_commit_set = '0;
+    next_commit_way = '0;
+    next_release_set = '0;
+    next_release_way = '0;
+    next_inject_set = '0;
+    next_inject_way = '0;
+    next_inject_mask = '0;
+    rsp_return_ready = 1'b1;
+    rst_n = 1'b0;
+    req_lookup_valid = 1'b0;
+    req_insert_valid = 1'b0;
+    req_commit_valid = 1'b0;
+    req_release_valid = 1'b0;
+    req_inject_valid = 1'b0;
+    req_now_seq = '0;
+    repeat (10) @(posedge clk);
+    rst_n <= 1'b1;
+    @(posedge clk);
+    if (test == "all" || test == "basic") begin
+      test_basic();
+    end
+    if (test == "all" || test == "same_key") begin
+      test_same_key();
+    end
+    if (test == "all" || test == "cancel") begin
+      test_cancel();
+    end
+    if (test == "all" || test == "throughput") begin
+      test_throughput();
+    end
+    if (test == "all" || test == "random") begin
+      test_random(3000);
+    end
+    if (test == "all" || test == "ecc") begin
+      test_ecc();
+    end
+    if (test == "all" || test == "aging") begin
+      test_aging();
+    end
+    if (test == "all" || test == "reset") begin
+      test_reset();
+    end
+    if (test == "all" || test == "pin") begin
+      test_pin();
+    end
+    if (test == "all" || test == "race") begin
+      test_race();
+    end
+    idle(20);
+    $display("bank unit: %0d lookups, %0d hits, %0d inserts, %0d commits, %0d releases, %0d corrected, %0d returned, %0d errors",
+             lookups, hits, inserts, commits, releases, corrected, returned, errors);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $error("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
