@@ -1,0 +1,71 @@
+# views
+set macro_masters {fakeram7_64x256}
+set block_masters {}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* ICG*}
+
+# floorplan
+set target_utilization 0.54
+set repair_growth 0.06
+set die_width 148.608
+set core_margin 1.08
+# the core grows by pairs of rows
+set height_step 0.54
+set site_name asap7sc7p5t
+set signal_layers M2-M5
+set clock_layers M2-M5
+set top_routing_layer M5
+
+# macros
+# the staging memories stand in the four corners, pins towards the middle: the
+# payload enters between the west pair and host writes leave between the east pair
+set macro_halo 2.0
+set narrow_gap 20.0
+set macro_slots {
+  {fakeram7_64x256 {0} {0} east}
+  {fakeram7_64x256 {$core_w - $width(fakeram7_64x256)} {0} west}
+  {fakeram7_64x256 {0} {$core_h - $height(fakeram7_64x256)} east}
+  {fakeram7_64x256 {$core_w - $width(fakeram7_64x256)} {$core_h - $height(fakeram7_64x256)} west}
+}
+
+# pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_sides {
+  {pay_* west}
+  {hwr_* east}
+  {cpl_* south}
+  {unx_* south}
+  {* north}
+}
+set clock_port clk
+
+# taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# power
+set rail_width 0.018
+set strap_layer M5
+set strap_width 0.12
+set strap_pitch 2.88
+set strap_offset 1.44
+set supply_pin_layers M5
+set upper_straps {}
+set upper_connections {}
+set memory_connections {}
+set block_connections {}
+
+# scan
+set scan_chains {
+  {clk {0 1 2 3}}
+}
+set scan_first_stages {}
+set scan_band_rows 20
+
+# placement
+set place_density 0.45
+set port_buffer BUFx4f_ASAP7_75t_R
+
+# pictures
+set picture_resolution 0.25
+set density_resolution 0.5

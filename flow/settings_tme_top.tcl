@@ -1,0 +1,105 @@
+# views
+set macro_masters {fakeram7_64x256 fakeram7_128x64}
+set block_masters {tme_bank tme_delivery}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* ICG*}
+
+# floorplan
+# the die is built from the partitions: two bank columns, the centre column as
+# wide as the delivery partition, channels between them and a strip along the
+# south edge for the port buffers
+set target_utilization 0.54
+set repair_growth 0.06
+set channel 12.0
+set strip 12.0
+set core_margin 0.0
+# the die grows by whole sites that are also whole M5 tracks, and by pairs of rows
+set width_step 0.432
+set height_step 0.54
+set site_name asap7sc7p5t
+set signal_layers M2-M7
+set clock_layers M2-M7
+set top_routing_layer M7
+
+# macros
+# the banks keep their ports towards the centre column through their
+# orientation; the wildcard memories stand at the north edge of the top region
+# with their pins towards the select logic between them
+set macro_halo 2.0
+set narrow_gap 20.0
+set macro_slots {
+  {tme_bank {0} {$strip} R0}
+  {tme_bank {0} {$strip + $height(tme_bank) + $channel} MX}
+  {tme_bank {$core_w - $width(tme_bank)} {$strip} MY}
+  {tme_bank {$core_w - $width(tme_bank)} {$strip + $height(tme_bank) + $channel} R180}
+  {tme_delivery {$width(tme_bank) + $channel} {$strip} R0}
+  {fakeram7_128x64 {$width(tme_bank) + $channel + $width(tme_delivery) - $width(fakeram7_128x64)} {$core_h - 2 * $height(fakeram7_128x64) - 2 * $macro_halo} west}
+  {fakeram7_128x64 {$width(tme_bank) + $channel + $width(tme_delivery) - $width(fakeram7_128x64)} {$core_h - $height(fakeram7_128x64)} west}
+  {fakeram7_64x256 {$width(tme_bank) + $channel} {$core_h - $height(fakeram7_64x256)} east}
+}
+
+# pins
+# the south edge carries the wide ports in the order of the neighbouring
+# blocks, each bus from its least significant bit; the handshake pins of the
+# payload and host write ports stand at the end of their group nearer the
+# delivery partition. Clocks, resets, the APB and scan enter at the middle of
+# the north edge, the core clock exactly there
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_edge_margin 4.0
+set south_order {
+  pay_data pay_valid pay_last pay_ready
+  hdr_valid hdr_data hdr_ready
+  unx_valid unx_data unx_ready
+  post_valid post_data post_ready
+  cpl_valid cpl_data cpl_ready
+  hwr_valid hwr_last hwr_ready hwr_data hwr_addr hwr_strb
+}
+set north_order {
+  scan_in scan_en apb_paddr apb_pwdata apb_psel apb_penable apb_pwrite pclk presetn
+  clk
+  rst_n apb_prdata apb_pready apb_pslverr apb_irq scan_out
+}
+set north_pitch_tracks 4
+set clock_port clk
+
+# taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# power
+# vias from the upper straps down to M5 stack through M6 and M7, whose default
+# cut arrays break the kit's cut spacing, so the connections set a cut pitch
+set rail_width 0.018
+set strap_layer M5
+set strap_width 0.12
+set strap_pitch 2.88
+set strap_offset 1.44
+set supply_pin_layers {M9}
+set upper_straps {
+  {M8 0.48 8.64 2.16}
+  {M9 0.48 8.64 2.16}
+}
+set upper_connections {
+  {M5 M8 {0.34 0.08}}
+  {M8 M9 {}}
+}
+set memory_connections {}
+set block_connections {
+  {M5 M8 {0.34 0.08}}
+}
+
+# scan
+set scan_chains {
+  {clk {20 21 22 23}}
+  {pclk {24}}
+}
+set scan_first_stages {*sync*stage\\\[0\\\]*}
+set scan_band_rows 40
+
+# placement
+set place_density 0.5
+set port_buffer BUFx4f_ASAP7_75t_R
+
+# pictures
+set picture_resolution 0.25
+set density_resolution 0.5

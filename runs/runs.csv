@@ -1,0 +1,21 @@
+run,level,netlist cell area um2,outline um,stage reached,setup WNS ps,setup TNS ps,hold WNS ps,overflow gcells,DRC,core area um2,utilization,SLVT share,record
+bank-place-1,tme_bank,7319.1,229.392 x 146.880,detailed placement,-137.3,-10804.7,4.1,66,not run,32885.0,0.5392,0.1020,bank-place-2.rst
+bank-place-2,tme_bank,7242.0,228.096 x 146.880,detailed placement,-156.1,-6624.0,6.1,0,not run,32697.5,0.5395,0.0923,bank-place-2.rst
+top-place-1,tme_top,7353.7,618.624 x 318.060,detailed placement,-657.7,-1076826.0,23.0,0,not run,196759.5,,0.0918,top-place-2.rst
+bank-place-3,tme_bank,6732.8,186.192 x 173.880,detailed placement,-46.7,-583.2,3.5,317,not run,31602.0,0.5408,0.1030,top-place-2.rst
+delivery-place-1,tme_delivery,6508.2,138.240 x 195.480,detailed placement,-101.9,-7307.0,4.7,0,not run,26307.0,0.5416,0.0817,delivery-place-3.rst
+delivery-place-2,tme_delivery,6508.2,148.608 x 181.440,detailed placement,-400.0,-38287.8,5.6,0,not run,26255.2,0.5408,0.0720,delivery-place-3.rst
+delivery-place-3,tme_delivery,6508.2,148.608 x 181.440,detailed placement,-377.1,-40863.3,1.3,0,not run,26255.2,0.5419,0.0831,delivery-place-3.rst
+top-place-2,tme_top,7353.7,545.184 x 372.060,detailed placement,-234.4,-45076.0,24.3,0,not run,202841.2,,0.0643,top-place-2.rst
+bank-place-4,tme_bank,6732.8,186.192 x 173.880,detailed placement,-56.0,-582.2,5.6,112,not run,31602.0,0.5401,0.0969,bank-place-5.rst
+bank-place-5,tme_bank,6732.8,186.192 x 173.880,detailed placement,-45.3,-429.5,5.7,0,not run,31602.0,0.5407,0.0967,bank-place-5.rst
+top-place-3,tme_top,7353.7,545.184 x 372.060,detailed placement,-221.9,-10077.7,23.5,0,not run,202841.2,,0.0719,top-place-5.rst
+bank-place-6,tme_bank,6732.8,186.192 x 173.880,detailed placement,-45.6,-429.1,15.0,0,not run,31602.0,0.5413,0.0852,bank-place-6.rst
+delivery-place-4,tme_delivery,6508.2,148.608 x 181.440,detailed placement,-387.5,-43830.3,11.0,0,not run,26255.2,0.5439,0.0456,bank-place-6.rst
+top-place-4,tme_top,7353.7,545.184 x 372.060,detailed placement,-235.1,-53313.2,23.3,0,not run,202841.2,,0.0516,top-place-5.rst
+top-place-5,tme_top,7353.7,545.184 x 372.060,detailed placement,-422.5,-225151.9,24.0,0,not run,202841.2,,0.0664,top-place-5.rst
+delivery-place-5,tme_delivery,6508.2,148.608 x 181.440,detailed placement,-41.9,-1278.2,12.8,0,not run,26255.2,0.5416,0.0423,delivery-place-5.rst
+top-place-6,tme_top,7353.7,545.184 x 372.060,detailed placement,-152.1,-2208.0,23.6,0,not run,202841.2,,0.0551,delivery-place-5.rst
+bank-place-7,tme_bank,6725.9,186.192 x 173.880,detailed placement,-7.8,-17.7,10.3,0,not run,31602.0,0.5399,0.0533,top-place-8.rst
+top-place-7,tme_top,7353.7,545.184 x 372.060,detailed placement,-138.7,-3900.0,21.0,0,not run,202841.2,,0.0536,top-place-8.rst
+top-place-8,tme_top,7353.7,545.184 x 372.060,detailed placement,-205.1,-4036.7,21.7,0,not run,202841.2,,0.0535,top-place-8.rst
