@@ -1,0 +1,12 @@
+Greeneye-TME
+============
+
+Greeneye-TME is the receive tag-matching engine of a 400 Gb/s HPC NIC, built in ASAP7 at 1.0 GHz.
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   design_review
+   integration

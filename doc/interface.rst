@@ -1,0 +1,626 @@
+Greeneye-TME interface
+======================
+
+This document specifies what is seen at the ports and registers of ``tme_top``. The matching and
+ordering rules that decide each outcome are given in :doc:`specification`.
+
+Every streaming interface uses a valid/ready handshake. A transfer takes place at a rising edge of
+``clk`` at which both ``valid`` and ``ready`` are 1. Once ``valid`` is asserted it stays asserted,
+with stable data, until the transfer. The engine obeys this on its outputs and assumes it on its
+inputs. Every bus is numbered LSB first, and byte *i* of a bus is bits 8i+7 to 8i.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 8 60
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - Core clock, 1.0 GHz.
+   * - ``rst_n``
+     - in
+     - 1
+     - Core reset, active low, asynchronous assertion.
+   * - ``pclk``
+     - in
+     - 1
+     - APB clock, 100 MHz, asynchronous to ``clk``.
+   * - ``presetn``
+     - in
+     - 1
+     - APB reset, active low, asynchronous assertion.
+   * - ``post_valid``, ``post_ready``
+     - in, out
+     - 1
+     - Posting handshake.
+   * - ``post_data``
+     - in
+     - 256
+     - Posting (see Posting).
+   * - ``hdr_valid``, ``hdr_ready``
+     - in, out
+     - 1
+     - Header handshake.
+   * - ``hdr_data``
+     - in
+     - 128
+     - Header (see Header).
+   * - ``pay_valid``, ``pay_ready``
+     - in, out
+     - 1
+     - Payload flit handshake.
+   * - ``pay_last``
+     - in
+     - 1
+     - Last flit of a message.
+   * - ``pay_data``
+     - in
+     - 512
+     - Payload flit, message byte 0 in bits 7:0.
+   * - ``unx_valid``, ``unx_ready``
+     - out, in
+     - 1
+     - Unexpected notification handshake.
+   * - ``unx_data``
+     - out
+     - 128
+     - Unexpected notification (see Unexpected notification).
+   * - ``cpl_valid``, ``cpl_ready``
+     - out, in
+     - 1
+     - Completion handshake.
+   * - ``cpl_data``
+     - out
+     - 128
+     - Completion (see Completion).
+   * - ``hwr_valid``, ``hwr_ready``
+     - out, in
+     - 1
+     - Host write handshake, one beat a transfer.
+   * - ``hwr_last``
+     - out
+     - 1
+     - Last beat of a message.
+   * - ``hwr_addr``
+     - out
+     - 64
+     - Line address of the beat, 64-byte aligned (bits 5:0 are 0).
+   * - ``hwr_strb``
+     - out
+     - 64
+     - Byte strobes, bit i for byte i of ``hwr_data``.
+   * - ``hwr_data``
+     - out
+     - 512
+     - Write data.
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1
+     - APB control, synchronous to ``pclk``.
+   * - ``apb_paddr``
+     - in
+     - 12
+     - Byte address. Bits 1:0 are ignored.
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - Write data.
+   * - ``apb_prdata``
+     - out
+     - 32
+     - Read data.
+   * - ``apb_pready``
+     - out
+     - 1
+     - 1 whenever the APB domain is out of reset, so accesses have no wait state.
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - 1 for an access to an unmapped address.
+   * - ``apb_irq``
+     - out
+     - 1
+     - Interrupt, level, in the APB domain.
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan enable, 0 in functional operation.
+   * - ``scan_in``
+     - in
+     - 25
+     - Scan chain inputs.
+   * - ``scan_out``
+     - out
+     - 25
+     - Scan chain outputs, 0 until the chains are stitched.
+
+Posting
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Bits
+     - Field
+     - Description
+   * - 31:0
+     - tag
+     - Key: message tag.
+   * - 55:32
+     - source
+     - Key: source rank.
+   * - 71:56
+     - context
+     - Key: communication context.
+   * - 72
+     - src_any
+     - Source wildcard. The posting matches any source.
+   * - 73
+     - tag_any
+     - Tag wildcard. The posting matches any tag.
+   * - 127:74
+     - reserved
+     - Written as 0, ignored.
+   * - 191:128
+     - address
+     - Buffer byte address.
+   * - 223:192
+     - length
+     - Buffer length in bytes.
+   * - 255:224
+     - cookie
+     - Returned unchanged in the completion.
+
+A posting with ``src_any`` or ``tag_any`` set is stored in the wildcard table, which holds two
+postings for each of its 64 sets. Any other posting is stored in the bank and set chosen by the
+key's hash, which hold ``WAYS`` postings a set.
+
+Header
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Bits
+     - Field
+     - Description
+   * - 71:0
+     - key
+     - Tag, source and context, laid out as in the posting.
+   * - 95:72
+     - length
+     - Message length in bytes.
+   * - 119:96
+     - message id
+     - Returned in the completion or the notification.
+   * - 127:120
+     - reserved
+     - Ignored.
+
+Payload flits
+-------------
+
+A message of length L has ceil(L/64) flits, and its last flit has ``pay_last`` set. A message of
+length 0 has no flit. Flits arrive in header order, all flits of one message before the first flit
+of the next. Byte k of the message is byte (k mod 64) of flit floor(k/64). Bytes of the last flit
+beyond the message length are ignored.
+
+The engine counts a message's flits from its length. A message ends at its counted last flit, or
+at an earlier flit with ``pay_last`` set, whichever comes first. A message whose counted last flit
+does not carry ``pay_last``, or that ends early on ``pay_last``, has a length error. The bytes that
+it delivered are written as for a correct message, and the next flit starts the next message.
+
+Flits may be presented before or after their header. ``pay_ready`` falls while the 128-flit
+staging memory is full.
+
+Host writes
+-----------
+
+A matched message with buffer address A writes L' = min(L, buffer length) bytes, to addresses A to
+A + L' - 1. Message byte k goes to address A + k. The beats cover the lines floor(A/64) to
+floor((A + L' - 1)/64) in increasing order. The first beat's strobes start at byte A mod 64, the
+last beat's strobes end at byte (A + L' - 1) mod 64, and every beat between has all 64 strobes set.
+``hwr_last`` marks the message's last beat. A message with L' = 0 has no host write.
+
+An unexpected message whose payload is written to the ring takes ceil(L/64) consecutive ring lines
+from the write pointer. Line n is at address ``base + 64 * (n mod size)``, so a message can wrap
+from the end of the ring to its base. Every full line has all 64 strobes set, and the last line has
+strobes for bytes 0 to (L - 1) mod 64.
+
+Host writes leave in message order. The beats of one message are not interleaved with those of
+another.
+
+Unexpected-payload ring
+-----------------------
+
+The ring is described by its base (64-byte aligned), its size in 64-byte lines (a power of two
+from 1 to 2^20), the engine's write pointer and the host's read pointer. Both pointers count lines,
+are 32 bits wide and run freely, and are compared modulo 2^32. The ring holds used = write pointer
+- read pointer lines. An unexpected message of L bytes fits when used + ceil(L/64) <= size. A
+message that fits is written, and the write pointer advances by ceil(L/64). A message that does
+not fit, or arrives while the ring is disabled, is discarded whole, and the write pointer is
+unchanged. A message of length 0 takes no line and always counts as written.
+
+Unexpected notification
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Bits
+     - Field
+     - Description
+   * - 71:0
+     - key
+     - The header's key.
+   * - 95:72
+     - length
+     - The header's message length.
+   * - 119:96
+     - message id
+     - The header's message id.
+   * - 123:120
+     - status
+     - See below.
+   * - 127:124
+     - reserved
+     - 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Status
+     - Meaning
+   * - 0
+     - Payload written to the ring (also for a message of length 0).
+   * - 1
+     - Payload discarded, ring disabled.
+   * - 2
+     - Payload discarded, ring full.
+   * - 3
+     - Length error. The payload, as far as it was delivered, is in the ring.
+
+Completion
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Bits
+     - Field
+     - Description
+   * - 31:0
+     - cookie
+     - The posting's cookie.
+   * - 55:32
+     - message id
+     - The header's message id, 0 for a returned posting.
+   * - 79:56
+     - bytes
+     - Bytes written to the buffer, 0 for a returned posting.
+   * - 83:80
+     - status
+     - See below.
+   * - 127:84
+     - reserved
+     - 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Status
+     - Meaning
+   * - 0
+     - Matched, payload delivered.
+   * - 1
+     - Matched, truncated. The message was longer than the buffer, and the first buffer-length
+       bytes were written.
+   * - 2
+     - Matched, length error (``pay_last`` disagreed with the length). This status takes
+       precedence over status 1.
+   * - 3
+     - Posting returned, overflow state (its set was full, or the overflow state was already set).
+   * - 4
+     - Posting returned, aged (2^44 or more postings behind the current one).
+   * - 5
+     - Posting returned, uncorrectable ECC error in its entry.
+
+Order of completions and notifications
+--------------------------------------
+
+Completions and unexpected notifications form one stream in header order, into which the returned
+postings are merged. An item is presented only after the previous item of the stream has been
+transferred, on whichever port it left. A completion or notification of a message with payload is
+presented at the earliest in the cycle after the transfer of the message's last host-write beat,
+or after its last flit was taken when nothing was written. For a message without payload it is
+presented as soon as its verdict reaches the head of the verdict queue.
+
+APB registers
+-------------
+
+All registers are 32 bits wide at byte addresses. ``apb_pready`` is 1 whenever the APB domain is
+out of reset. An access to an address not listed gives ``apb_pslverr`` = 1 and, for a read,
+``apb_prdata`` = 0. A write to a read-only register is ignored without an error, and a read of a
+write-only register returns 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 17 8 12 54
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x544D4501
+     - Identification constant.
+   * - 0x004
+     - STATUS
+     - RO
+     - 0x0
+     - 0 overflow, 1 clear_refused, 2 cfg_valid, 3 ring_full.
+   * - 0x008
+     - OVF_CLEAR
+     - WO
+     - 0x0
+     - 15:0 host's count of returned postings processed, modulo 2^16.
+   * - 0x00C
+     - RETURNED
+     - RO
+     - 0x0
+     - 15:0 engine's count of postings returned (status 3, 4 and 5), modulo 2^16.
+   * - 0x010
+     - RING_BASE_LO
+     - RW
+     - 0x0
+     - 31:6 ring base bits 31:6. Bits 5:0 read 0.
+   * - 0x014
+     - RING_BASE_HI
+     - RW
+     - 0x0
+     - 31:0 ring base bits 63:32.
+   * - 0x018
+     - RING_CTRL
+     - RW
+     - 0x0
+     - 0 enable, 12:8 size_log2 (size = 2^size_log2 lines, 0 to 20).
+   * - 0x01C
+     - RING_RDPTR
+     - RW
+     - 0x0
+     - Host read pointer in lines.
+   * - 0x020
+     - RING_WRPTR
+     - RO
+     - 0x0
+     - Engine write pointer in lines.
+   * - 0x030
+     - CNT_HEADERS
+     - RO
+     - 0x0
+     - Headers accepted.
+   * - 0x034
+     - CNT_MATCHED
+     - RO
+     - 0x0
+     - Headers matched.
+   * - 0x038
+     - CNT_UNEXPECTED
+     - RO
+     - 0x0
+     - Headers unmatched.
+   * - 0x03C
+     - CNT_POSTINGS
+     - RO
+     - 0x0
+     - Postings accepted.
+   * - 0x040
+     - CNT_ECC_CORR
+     - RO
+     - 0x0
+     - Corrected single-bit errors.
+   * - 0x044
+     - CNT_ECC_UNCORR
+     - RO
+     - 0x0
+     - Double-bit errors.
+   * - 0x048
+     - CNT_DISCARD
+     - RO
+     - 0x0
+     - Unexpected payloads discarded.
+   * - 0x050
+     - INJ_TARGET
+     - RW
+     - 0x0
+     - 2:0 unit (0 to 3 bank, 4 wildcard), 13:8 set, 18:16 way (wildcard: bit 16 only).
+   * - 0x054
+     - INJ_BIT_A
+     - RW
+     - 0x0
+     - 6:0 first codeword bit, 8 enable.
+   * - 0x058
+     - INJ_BIT_B
+     - RW
+     - 0x0
+     - 6:0 second codeword bit, 8 enable.
+   * - 0x05C
+     - INJ_GO
+     - WO
+     - 0x0
+     - Writing 1 to bit 0 injects once.
+   * - 0x060
+     - IRQ_STATUS
+     - RW1C
+     - 0x0
+     - 0 overflow entered, 1 ECC corrected, 2 ECC uncorrected, 3 discard, 4 length error.
+   * - 0x064
+     - IRQ_ENABLE
+     - RW
+     - 0x0
+     - Same bits as IRQ_STATUS.
+
+Status and counters
+~~~~~~~~~~~~~~~~~~~
+
+The counters, STATUS, RETURNED and RING_WRPTR are kept in the core domain and reach the APB domain
+as one bundle through a handshake that repeats continuously. A read returns the last bundle
+received, so these registers lag the core by the time of one handshake. The counters are 32 bits
+wide and wrap. ``STATUS.cfg_valid`` is 1 while the core holds a configuration copy.
+``STATUS.clear_refused`` is updated by every OVF_CLEAR write that reaches the core: it is set when
+the write is refused and cleared when it is accepted. ``STATUS.ring_full`` is set when an unexpected
+payload is discarded because the ring is full, and cleared by a core reset.
+
+After ``presetn`` the status registers read 0 until the first bundle arrives, and then show the
+core's values, which ``presetn`` does not clear. After ``rst_n`` they show the cleared core values
+once the next bundle arrives.
+
+Configuration
+~~~~~~~~~~~~~
+
+RING_BASE_LO, RING_BASE_HI, RING_CTRL and RING_RDPTR are copied into the core through a
+request/acknowledge handshake after each write, and take effect in the core when the copy arrives.
+Values of size_log2 above 20 are reserved. The ring's base and size are changed only while the ring
+is disabled.
+
+Error injection
+~~~~~~~~~~~~~~~
+
+A write of 1 to INJ_GO sends one injection request to the unit, set and way in INJ_TARGET. The
+mask has a 1 at each enabled bit of INJ_BIT_A and INJ_BIT_B. It is XORed into that way's stored
+128-bit codeword (bits 127:120 are the check bits) by one read-modify-write, without recomputing
+the check bits. One enabled bit gives a correctable error and two give an uncorrectable error when
+the entry is next read by a lookup or the scrubber. An injection into a way that holds no posting
+changes only stored bits that nothing reads.
+
+Interrupt
+~~~~~~~~~
+
+An IRQ_STATUS bit is set in the APB domain when the matching event appears in a received bundle:
+entry into the overflow state, or a change of the corrected-error, uncorrected-error, discard or
+length-error count. Writing 1 to a bit clears it. ``apb_irq`` is 1 while any bit of IRQ_STATUS and
+IRQ_ENABLE are both 1.
+
+Resets at the ports
+-------------------
+
+``post_ready``, ``hdr_ready`` and ``pay_ready`` fall as soon as either ``rst_n`` or ``presetn`` is
+asserted, through a gate on the raw reset inputs, so no input port accepts a transfer at an edge
+at which either reset is low. After both resets have been released they stay low until the core
+holds a configuration copy, which takes at most 100 cycles of ``clk`` after the later release. A
+transfer presented in the first cycle after a reset ends therefore waits until ``ready`` rises.
+
+After ``rst_n`` is asserted, ``hwr_valid``, ``cpl_valid`` and ``unx_valid`` fall within two edges of
+``clk``. A transfer completed on these ports before they fall counts as delivered. ``presetn`` alone
+does not stop them.
+
+``apb_pready`` is 0 while ``presetn`` is low and for the three ``pclk`` edges that release the APB
+domain's synchronizer. An APB access presented in that time waits, and completes in the first
+cycle in which the APB domain is out of reset.
+
+Requests that meet
+------------------
+
+The table gives the outcome wherever two requests can meet on one entry, set, word, register or
+port, or states that their order is free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Case
+     - Outcome
+   * - A posting and a header accepted in the same cycle
+     - The posting is ordered first, and the header can match it.
+   * - A header accepted before a posting
+     - The header cannot match the posting, even if its lookup takes place after the posting is
+       stored.
+   * - Two headers that match one stored posting
+     - The header that is earlier in the stream consumes it. The later header consumes the next
+       oldest matching posting, or leaves as unexpected. This holds for bank and wildcard postings
+       and for headers in consecutive cycles.
+   * - A bank posting and a wildcard posting that both match a header
+     - The older by sequence number is consumed. The other stays stored for later headers.
+   * - A consume and an insert in one set
+     - Both take effect, and the new posting never takes the consumed posting's place in the age
+       order. The way freed by the consume counts as free for postings accepted 12 or more cycles
+       after the consuming header. For a posting accepted earlier, the order is free: the set may
+       still count as full, and the posting is then returned with status 3.
+   * - A scrub, ECC write-back or error injection and an insert in one tag word
+     - The read-modify-write unit takes them one at a time and holds the word from its read to its
+       write, so both take effect. The insert is never lost, and a correction is never undone.
+   * - An error injection and a lookup of the same entry
+     - The order is free. The lookup sees the entry either before or after the injection.
+   * - A verdict and its payload, in either order
+     - The host writes and the completion are the same. Flits that arrive first are staged, and
+       flits that arrive after the verdict pass straight through.
+   * - A host write and its message's completion or notification
+     - The completion or notification is presented at the earliest in the cycle after the
+       message's last beat is transferred. The order between host writes of a later message and
+       the completion of an earlier one is free.
+   * - A returned posting and message completions
+     - The return enters the completion stream after its posting was accepted. Its position
+       relative to message completions is free.
+   * - A full set and a younger posting
+     - The younger posting is returned with status 3, whatever its set and even if its set has room,
+       and so is every later posting until an OVF_CLEAR is accepted.
+   * - OVF_CLEAR and returns still queued in the engine
+     - The clear is accepted only if its count equals the engine's count of returns decided so far,
+       including returns still queued and a return decided in the same cycle. Otherwise it is
+       refused, ``STATUS.clear_refused`` is set and the overflow state stays. Postings accepted
+       before the clear reaches the core are returned.
+   * - A write to RING_RDPTR and an unexpected message
+     - The fit decision uses the core's copy. Whether a message decided while the write is crossing
+       sees the old or the new pointer is free.
+   * - An APB write while ``presetn`` is low
+     - The write has no effect and waits with ``apb_pready`` at 0. If it is still presented when the
+       APB domain leaves reset, it completes then and takes effect.
+   * - An APB write while ``rst_n`` is low
+     - A configuration write is stored in the APB domain and reaches the core with the fresh copy
+       after release. An OVF_CLEAR or INJ_GO write is discarded.
+   * - A transfer on an input port at the edge where a reset is asserted
+     - The transfer does not take place, because ``ready`` falls with the reset.
+   * - A header while a pool drain is in progress
+     - ``hdr_ready`` is 0 until the drain ends. The outcome of every header is unchanged.
+   * - A posting that crosses an unexpected header still in flight
+     - The stream order decides. The header, ahead of the posting, leaves as unexpected, and the
+       posting is stored. See the host's duties below.
+   * - An aged or ECC return and postings still stored
+     - Open. The returned posting can be older than postings still stored, and a later header
+       then consumes a younger stored posting ahead of it. See the host's duties below.
+
+Host duties and open cases
+--------------------------
+
+The host keeps its own list of postings that the engine returned and of unexpected notifications.
+It matches a new receive against its unexpected list before posting it, and matches every
+unexpected notification against the postings that it holds. It counts every completion with
+status 3, 4 or 5 and writes that count to OVF_CLEAR once it has matched those postings.
+
+The engine does not protect against the following cases, which remain open.
+
+* A posting that the host makes while a matching unexpected header is still in flight is stored,
+  because the header is ahead of it in the stream. The engine does not detect this and has no
+  command to withdraw a stored posting. The posting is consumed by the next header with a matching
+  key, or is returned when it ages out. The host must not post a receive that can match a header
+  whose notification it may not yet have received, or must accept that outcome.
+* An aged return (status 4) or an ECC return (status 5) gives the host a posting that can be older
+  than postings still stored. An aged return sets the overflow state, which stops new storage, but
+  a later header still consumes the younger stored posting first. An ECC return does not set the
+  overflow state.
