@@ -1,0 +1,240 @@
+module tme_top_returns
+  import tme_pkg::*;
+(
+  input  logic                                  clk,
+  input  logic                                  rst_n,
+
+  // postings returned at admission
+  input  logic                                  admit_return_valid,
+  input  logic [DESC_COOKIE_WIDTH-1:0]          admit_return_cookie,
+
+  // entries returned by the banks (units 0 to 3) and the wildcard unit (unit 4)
+  input  logic [BANKS:0]                        source_valid,
+  output logic [BANKS:0]                        source_ready,
+  input  logic [BANKS:0][SET_WIDTH-1:0]         source_set,
+  input  logic [BANKS:0][DESC_COOKIE_WIDTH-1:0] source_cookie,
+  input  logic [BANKS:0][3:0]                   source_status,
+
+  // a unit return when it is queued, and when it is sent on
+  output logic                                  unit_return_taken,
+  output logic [3:0]                            unit_return_status,
+  output logic                                  return_sent,
+  output logic [2:0]                            return_sent_unit,
+  output logic [SET_WIDTH-1:0]                  return_sent_set,
+
+  // header verdicts
+  input  logic                                  verdict_valid,
+  input  logic                                  verdict_matched,
+  input  logic                                  verdict_wild,
+  input  logic [KEY_WIDTH-1:0]                  verdict_key,
+  input  logic [LENGTH_WIDTH-1:0]               verdict_length,
+  input  logic [MSG_ID_WIDTH-1:0]               verdict_msg_id,
+  input  logic [DESC_WIDTH-1:0]                 verdict_desc,
+  input  logic [DESC_WIDTH-1:0]                 wild_read_desc,
+
+  // admission state
+  input  logic [8:1]                            stage_valid,
+  input  logic                                  hdr_open,
+  input  logic                                  post_open,
+  input  logic                                  post_stage_valid,
+
+  // verdict port register
+  output logic                                  dlv_valid,
+  output logic [1:0]                            dlv_kind,
+  output logic [KEY_WIDTH-1:0]                  dlv_key,
+  output logic [LENGTH_WIDTH-1:0]               dlv_length,
+  output logic [MSG_ID_WIDTH-1:0]               dlv_msg_id,
+  output logic [DESC_WIDTH-1:0]                 dlv_desc,
+  output logic [3:0]                            dlv_status,
+  input  logic                                  dlv_credit,
+
+  output logic                                  hdr_return_ok,
+  output logic                                  post_return_ok
+);
+
+  localparam int SOURCES = BANKS + 1;
+  localparam int FIFO_DEPTH = 4;
+  localparam int CREDIT_WIDTH = $clog2(DLV_QUEUE_DEPTH + 1);
+
+  // return queue
+  logic [DESC_COOKIE_WIDTH-1:0] fifo_cookie [FIFO_DEPTH];
+  logic [3:0]                   fifo_status [FIFO_DEPTH];
+  logic [2:0]                   fifo_unit [FIFO_DEPTH];
+  logic [SET_WIDTH-1:0]         fifo_set [FIFO_DEPTH];
+  logic [2:0]                   fifo_count;
+  logic [2:0]                   fifo_slot;
+  logic                         push;
+  logic [DESC_COOKIE_WIDTH-1:0] push_cookie;
+  logic [3:0]                   push_status;
+  logic [2:0]                   push_unit;
+  logic                         pop;
+
+  // unit returns
+  logic [SOURCES-1:0]           grant;
+  logic [2:0]                   pointer;
+  logic [SOURCES-1:0]           request;
+  logic [SOURCES-1:0]           pick;
+  logic                         grant_allowed;
+  logic [DESC_COOKIE_WIDTH-1:0] capture_cookie;
+  logic [2:0]                   capture_unit;
+  logic [SET_WIDTH-1:0]         capture_set;
+  logic                         capture_valid;
+
+  // verdict credits
+  logic [CREDIT_WIDTH-1:0]      credit;
+  logic                         credit_in;
+  logic [3:0]                   bubbles;
+  logic [3:0]                   claims;
+
+  // round-robin grant to one unit at a time
+  assign grant_allowed = ~capture_valid & ~|grant & (claims + 4'd2 <= 4'(FIFO_DEPTH));
+  assign request = source_valid;
+
+  always_comb begin
+    logic [SOURCES-1:0] ahead;
+    logic [SOURCES-1:0] candidates;
+    for (int s = 0; s < SOURCES; s++) begin
+      ahead[s] = request[s] & (3'(s) >= pointer);
+    end
+    candidates = (|ahead) ? ahead : request;
+    pick = '0;
+    for (int s = SOURCES - 1; s >= 0; s--) begin
+      if (candidates[s]) begin
+        pick = '0;
+        pick[s] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant <= '0;
+      pointer <= '0;
+    end else begin
+      grant <= grant_allowed ? pick : '0;
+      if (grant_allowed && |pick) begin
+        pointer <= (pointer == 3'(SOURCES - 1)) ? 3'd0 : pointer + 1'b1;
+      end
+    end
+  end
+
+  assign source_ready = grant;
+
+  // capture register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      capture_valid <= 1'b0;
+    end else if (|(grant & source_valid)) begin
+      capture_valid <= 1'b1;
+    end else if (unit_return_taken) begin
+      capture_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (|(grant & source_valid)) begin
+      capture_set <= '0;
+      capture_cookie <= '0;
+      unit_return_status <= '0;
+      capture_unit <= '0;
+      for (int s = 0; s < SOURCES; s++) begin
+        if (grant[s]) begin
+          capture_set <= source_set[s];
+          capture_cookie <= source_cookie[s];
+          unit_return_status <= source_status[s];
+          capture_unit <= 3'(s);
+        end
+      end
+    end
+  end
+
+  // a taken return waits for a cycle without a return at admission
+  assign unit_return_taken = capture_valid & ~admit_return_valid;
+
+  // return queue; unit 7 marks a posting returned at admission
+  assign push = admit_return_valid | unit_return_taken;
+  assign push_cookie = admit_return_valid ? admit_return_cookie : capture_cookie;
+  assign push_status = admit_return_valid ? CPL_RETURN_OVERFLOW : unit_return_status;
+  assign push_unit = admit_return_valid ? 3'd7 : capture_unit;
+  assign pop = (fifo_count != '0) & ~verdict_valid & (credit >= CREDIT_WIDTH'(3));
+
+  // the queue shifts towards entry 0 on every pop, so its head is a register
+  assign fifo_slot = pop ? fifo_count - 3'd1 : fifo_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fifo_count <= '0;
+    end else begin
+      fifo_count <= fifo_count + 3'(push) - 3'(pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < FIFO_DEPTH; k++) begin
+      if (push && fifo_slot == 3'(k)) begin
+        fifo_cookie[k] <= push_cookie;
+        fifo_status[k] <= push_status;
+        fifo_unit[k] <= push_unit;
+        fifo_set[k] <= capture_set;
+      end else if (pop && k < FIFO_DEPTH - 1) begin
+        fifo_cookie[k] <= fifo_cookie[k+1];
+        fifo_status[k] <= fifo_status[k+1];
+        fifo_unit[k] <= fifo_unit[k+1];
+        fifo_set[k] <= fifo_set[k+1];
+      end
+    end
+  end
+
+  // the set of a unit return is freed as it leaves
+  assign return_sent = pop & (fifo_unit[0] != 3'd7);
+  assign return_sent_unit = fifo_unit[0];
+  assign return_sent_set = fifo_set[0];
+
+  // verdict port register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dlv_valid <= 1'b0;
+    end else begin
+      dlv_valid <= verdict_valid | pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    dlv_kind <= verdict_valid ? (verdict_matched ? VERDICT_MATCHED : VERDICT_UNEXPECTED) : VERDICT_RETURNED;
+    dlv_key <= verdict_key;
+    dlv_length <= verdict_valid ? verdict_length : '0;
+    dlv_msg_id <= verdict_valid ? verdict_msg_id : '0;
+    dlv_status <= verdict_valid ? 4'd0 : fifo_status[0];
+    if (verdict_valid) begin
+      dlv_desc <= verdict_wild ? wild_read_desc : verdict_desc;
+    end else begin
+      dlv_desc <= {fifo_cookie[0], {(DESC_WIDTH - DESC_COOKIE_WIDTH){1'b0}}};
+    end
+  end
+
+  // verdict credits; a header takes its credit at admission
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_in <= 1'b0;
+      credit <= CREDIT_WIDTH'(DLV_QUEUE_DEPTH);
+    end else begin
+      credit_in <= dlv_credit;
+      credit <= credit + CREDIT_WIDTH'(credit_in) - CREDIT_WIDTH'(stage_valid[1]) - CREDIT_WIDTH'(pop);
+    end
+  end
+
+  // a queued return needs a cycle without a header at the final select
+  always_comb begin
+    bubbles = 4'(~hdr_open);
+    for (int s = 1; s <= 8; s++) begin
+      bubbles = bubbles + 4'(~stage_valid[s]);
+    end
+  end
+
+  assign hdr_return_ok = (credit >= CREDIT_WIDTH'(4)) & ({1'b0, fifo_count} <= bubbles);
+
+  // room for every return that may still be queued
+  assign claims = 4'(fifo_count) + 4'(admit_return_valid) + 4'(post_stage_valid) + 4'(post_open) + 4'(capture_valid) + 4'(|grant);
+  assign post_return_ok = claims + 4'd1 <= 4'(FIFO_DEPTH);
+
+endmodule

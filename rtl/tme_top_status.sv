@@ -1,0 +1,131 @@
+module tme_top_status
+  import tme_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+
+  // events
+  input  logic                   header_accepted,
+  input  logic                   posting_accepted,
+  input  logic                   verdict_valid,
+  input  logic                   verdict_matched,
+  input  logic [BANKS-1:0]       bank_ecc_corrected,
+  input  logic                   wild_ecc_corrected,
+  input  logic                   unit_return_taken,
+  input  logic [3:0]             unit_return_status,
+
+  // delivery status, port registers here
+  input  logic [31:0]            delivery_ring_wrptr,
+  input  logic                   delivery_discard,
+  input  logic                   delivery_length_error,
+  input  logic                   cfg_ring_enable,
+
+  // error injection from the register file
+  input  logic                   inject_valid,
+  input  logic [2:0]             inject_unit,
+  input  logic [SET_WIDTH-1:0]   inject_set,
+  input  logic [2:0]             inject_way,
+  input  logic [ENTRY_WIDTH-1:0] inject_mask,
+  output logic [BANKS-1:0]       bank_inject_valid,
+  output logic [SET_WIDTH-1:0]   bank_inject_set,
+  output logic [2:0]             bank_inject_way,
+  output logic [ENTRY_WIDTH-1:0] bank_inject_mask,
+  output logic                   wild_inject_valid,
+  output logic [SET_WIDTH-1:0]   wild_inject_set,
+  output logic                   wild_inject_way,
+  output logic [ENTRY_WIDTH-1:0] wild_inject_mask,
+
+  // to the register file
+  output logic [31:0]            sts_ring_wrptr,
+  output logic                   sts_ring_full,
+  output logic [31:0]            cnt_headers,
+  output logic [31:0]            cnt_matched,
+  output logic [31:0]            cnt_unexpected,
+  output logic [31:0]            cnt_postings,
+  output logic [31:0]            cnt_ecc_corrected,
+  output logic [31:0]            cnt_ecc_uncorrected,
+  output logic [31:0]            cnt_discard,
+  output logic [31:0]            cnt_length_error
+);
+
+  logic [BANKS-1:0] bank_corrected;
+  logic             discard;
+  logic             length_error;
+  logic [2:0]       corrected_events;
+  logic             matched;
+  logic             unexpected;
+
+  // port registers of the partitions' status
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_corrected <= '0;
+      discard <= 1'b0;
+      length_error <= 1'b0;
+      sts_ring_wrptr <= '0;
+    end else begin
+      bank_corrected <= bank_ecc_corrected;
+      discard <= delivery_discard;
+      length_error <= delivery_length_error;
+      sts_ring_wrptr <= delivery_ring_wrptr;
+    end
+  end
+
+  always_comb begin
+    corrected_events = 3'(wild_ecc_corrected);
+    for (int b = 0; b < BANKS; b++) begin
+      corrected_events = corrected_events + 3'(bank_corrected[b]);
+    end
+  end
+
+  assign matched = verdict_valid & verdict_matched;
+  assign unexpected = verdict_valid & ~verdict_matched;
+
+  // event counters
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cnt_headers <= '0;
+      cnt_matched <= '0;
+      cnt_unexpected <= '0;
+      cnt_postings <= '0;
+      cnt_ecc_corrected <= '0;
+      cnt_ecc_uncorrected <= '0;
+      cnt_discard <= '0;
+      cnt_length_error <= '0;
+      sts_ring_full <= 1'b0;
+    end else begin
+      cnt_headers <= cnt_headers + 32'(header_accepted);
+      cnt_matched <= cnt_matched + 32'(matched);
+      cnt_unexpected <= cnt_unexpected + 32'(unexpected);
+      cnt_postings <= cnt_postings + 32'(posting_accepted);
+      cnt_ecc_corrected <= cnt_ecc_corrected + 32'(corrected_events);
+      cnt_ecc_uncorrected <= cnt_ecc_uncorrected + 32'(unit_return_taken & (unit_return_status == CPL_RETURN_ECC));
+      cnt_discard <= cnt_discard + 32'(discard);
+      cnt_length_error <= cnt_length_error + 32'(length_error);
+      // a discard with the ring enabled means the ring was full
+      sts_ring_full <= sts_ring_full | (discard & cfg_ring_enable);
+    end
+  end
+
+  // injection to the banks, port registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_inject_valid <= '0;
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        bank_inject_valid[b] <= inject_valid & (inject_unit == 3'(b));
+      end
+    end
+  end
+
+  // target and mask come straight from the register file's core-side registers, which hold
+  // them from before the request pulse until the next request
+  assign bank_inject_set = inject_set;
+  assign bank_inject_way = inject_way;
+  assign bank_inject_mask = inject_mask;
+
+  assign wild_inject_valid = inject_valid & (inject_unit == 3'd4);
+  assign wild_inject_set = inject_set;
+  assign wild_inject_way = inject_way[0];
+  assign wild_inject_mask = inject_mask;
+
+endmodule

@@ -1,0 +1,843 @@
+`timescale 1ns/1ps
+
+module tme_top_unit_tb;
+
+  import tme_pkg::*;
+
+  logic         clk;
+  logic         pclk;
+  logic         rst_n;
+  logic         presetn;
+  logic         pay_valid;
+  logic         pay_last;
+  logic [511:0] pay_data;
+  logic         pay_ready;
+  logic         hdr_valid;
+  logic [127:0] hdr_data;
+  logic         hdr_ready;
+  logic         unx_valid;
+  logic [127:0] unx_data;
+  logic         unx_ready;
+  logic         post_valid;
+  logic [255:0] post_data;
+  logic         post_ready;
+  logic         cpl_valid;
+  logic [127:0] cpl_data;
+  logic         cpl_ready;
+  logic         hwr_valid;
+  logic         hwr_last;
+  logic [511:0] hwr_data;
+  logic [63:0]  hwr_addr;
+  logic [63:0]  hwr_strb;
+  logic         hwr_ready;
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [11:0]  apb_paddr;
+  logic [31:0]  apb_pwdata;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         apb_irq;
+  logic         scan_en;
+  logic [24:0]  scan_in;
+  logic [24:0]  scan_out;
+
+  tme_top dut (.*);
+
+  // clocks, core 1 ns and apb 10 ns, unrelated phases
+  initial begin
+    clk = 1'b0;
+    forever #0.5 clk = ~clk;
+  end
+
+  initial begin
+    pclk = 1'b0;
+    #0.37;
+    forever #5 pclk = ~pclk;
+  end
+
+  // bookkeeping
+  int unsigned cycle;
+  int          errors;
+  int          checks;
+
+  typedef struct {
+    bit          is_post;
+    logic [71:0] key;
+    bit          src_any;
+    bit          tag_any;
+    int unsigned id;
+  } stream_t;
+
+  stream_t     stream [$];
+  int          got_cookie [int];
+  int          got_kind [int];
+  int          returned_status [int];
+  int unsigned accept_cycle [$];
+  int          latency_errors;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // +trace_overflow prints the overflow state and the clear requests
+  bit trace_overflow;
+  logic last_overflow;
+
+  always @(posedge clk) begin
+    last_overflow <= dut.sts_overflow;
+    if (trace_overflow && dut.ovf_clear_valid) begin
+      $display("%0t clear request %0d, returned %0d", $time, dut.ovf_clear_count, dut.sts_returned);
+    end
+    if (trace_overflow && last_overflow !== dut.sts_overflow) begin
+      $display("%0t overflow %b", $time, dut.sts_overflow);
+    end
+  end
+
+  // the cases must reach the pool, the forwarding and the drain
+  int pool_added;
+  int pool_taken;
+  int pool_released;
+  int forwarded;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      pool_added += int'(dut.u_select.to_pool);
+      pool_taken += int'(dut.u_select.take_pool);
+      pool_released += int'(|dut.bank_release_valid);
+      forwarded += int'(dut.u_select.header && ((dut.wild_result_hit0 && dut.u_select.consumed0) || (dut.wild_result_hit1 && dut.u_select.consumed1)));
+    end
+  end
+
+  // the stream as the ports accept it, a posting ahead of a header of the same cycle
+  always @(posedge clk) begin
+    stream_t entry;
+    if (post_valid && post_ready) begin
+      entry.is_post = 1'b1;
+      entry.key = post_data[71:0];
+      entry.src_any = post_data[72];
+      entry.tag_any = post_data[73];
+      entry.id = post_data[255:224];
+      stream.push_back(entry);
+    end
+    if (hdr_valid && hdr_ready) begin
+      entry.is_post = 1'b0;
+      entry.key = hdr_data[71:0];
+      entry.src_any = 1'b0;
+      entry.tag_any = 1'b0;
+      entry.id = hdr_data[119:96];
+      stream.push_back(entry);
+      accept_cycle.push_back(cycle);
+    end
+  end
+
+  // header verdicts leave the top's verdict register at edge 10
+  always @(posedge clk) begin
+    int unsigned accepted;
+    if (rst_n && dut.dlv_valid && dut.dlv_kind != VERDICT_RETURNED) begin
+      accepted = accept_cycle.pop_front();
+      if (cycle != accepted + 10) begin
+        latency_errors++;
+        $display("ERROR latency: header accepted in cycle %0d reached the verdict register in cycle %0d", accepted, cycle);
+      end
+    end
+  end
+
+  // completions and unexpected notifications
+  always @(posedge clk) begin
+    if (cpl_valid && cpl_ready) begin
+      if (cpl_data[83:80] >= 4'd3) begin
+        returned_status[int'(cpl_data[31:0])] = int'(cpl_data[83:80]);
+      end else begin
+        got_kind[int'(cpl_data[55:32])] = 1;
+        got_cookie[int'(cpl_data[55:32])] = int'(cpl_data[31:0]);
+      end
+    end
+    if (unx_valid && unx_ready) begin
+      got_kind[int'(unx_data[119:96])] = 2;
+    end
+  end
+
+  function automatic bit key_match(stream_t posting, logic [71:0] key);
+    return posting.key[71:56] == key[71:56]
+      && (posting.src_any || posting.key[55:32] == key[55:32])
+      && (posting.tag_any || posting.key[31:0] == key[31:0]);
+  endfunction
+
+  task automatic check(bit condition, string what);
+    checks++;
+    if (!condition) begin
+      errors++;
+      $display("ERROR %0t: %s", $time, what);
+    end
+  endtask
+
+  // replay of the stream: each header takes the oldest stored matching posting ahead of it
+  task automatic check_stream(string name);
+    bit taken [int];
+    int expected;
+    int errors_before;
+    errors_before = errors;
+    foreach (stream[i]) begin
+      if (!stream[i].is_post) begin
+        expected = -1;
+        for (int j = 0; j < i; j++) begin
+          if (stream[j].is_post && !taken.exists(j) && !returned_status.exists(int'(stream[j].id)) && key_match(stream[j], stream[i].key)) begin
+            expected = j;
+            break;
+          end
+        end
+        if (!got_kind.exists(int'(stream[i].id))) begin
+          check(0, $sformatf("%s: header %0d has no verdict", name, stream[i].id));
+        end else if (expected < 0) begin
+          check(got_kind[int'(stream[i].id)] == 2, $sformatf("%s: header %0d should be unexpected, got a match", name, stream[i].id));
+        end else begin
+          taken[expected] = 1'b1;
+          check(got_kind[int'(stream[i].id)] == 1 && got_cookie[int'(stream[i].id)] == int'(stream[expected].id),
+            $sformatf("%s: header %0d should take posting %0d, got kind %0d cookie %0d", name, stream[i].id, stream[expected].id,
+              got_kind[int'(stream[i].id)], got_kind[int'(stream[i].id)] == 1 ? got_cookie[int'(stream[i].id)] : -1));
+        end
+      end
+    end
+    $display("case %s: %0d stream entries, %0d postings returned, %0d pool entries added so far, %0d new errors",
+      name, stream.size(), returned_status.size(), pool_added, errors - errors_before);
+    stream.delete();
+    got_kind.delete();
+    got_cookie.delete();
+    returned_status.delete();
+  endtask
+
+  // keys
+  function automatic logic [71:0] make_key(int context_id, int source, int tag);
+    return {16'(context_id), 24'(source), 32'(tag)};
+  endfunction
+
+  function automatic logic [255:0] make_post(logic [71:0] key, bit src_any, bit tag_any, int cookie);
+    logic [255:0] data;
+    data = '0;
+    data[71:0] = key;
+    data[72] = src_any;
+    data[73] = tag_any;
+    data[191:128] = 64'h1000;
+    data[223:192] = 32'd4096;
+    data[255:224] = 32'(cookie);
+    return data;
+  endfunction
+
+  function automatic logic [127:0] make_hdr(logic [71:0] key, int msg_id);
+    return {8'd0, 24'(msg_id), 24'd0, key};
+  endfunction
+
+  // core cycles for the status bundle to reach the apb registers
+  localparam int STATUS_DELAY = 150;
+
+  // drivers: values change on the falling edge, transfers happen on the rising edge
+  task automatic send_post(logic [71:0] key, bit src_any, bit tag_any, int cookie);
+    @(negedge clk);
+    while (!post_ready) @(negedge clk);
+    post_valid = 1'b1;
+    post_data = make_post(key, src_any, tag_any, cookie);
+    @(negedge clk);
+    post_valid = 1'b0;
+  endtask
+
+  task automatic send_hdr(logic [71:0] key, int msg_id);
+    @(negedge clk);
+    while (!hdr_ready) @(negedge clk);
+    hdr_valid = 1'b1;
+    hdr_data = make_hdr(key, msg_id);
+    @(negedge clk);
+    hdr_valid = 1'b0;
+  endtask
+
+  task automatic send_both(logic [71:0] post_key, bit src_any, bit tag_any, int cookie, logic [71:0] hdr_key, int msg_id);
+    @(negedge clk);
+    while (!(post_ready && hdr_ready)) @(negedge clk);
+    post_valid = 1'b1;
+    post_data = make_post(post_key, src_any, tag_any, cookie);
+    hdr_valid = 1'b1;
+    hdr_data = make_hdr(hdr_key, msg_id);
+    @(negedge clk);
+    post_valid = 1'b0;
+    hdr_valid = 1'b0;
+  endtask
+
+  task automatic settle(int cycles);
+    repeat (cycles) @(negedge clk);
+  endtask
+
+  // apb
+  task automatic apb_write(logic [11:0] address, logic [31:0] data);
+    @(negedge pclk);
+    apb_psel = 1'b1;
+    apb_pwrite = 1'b1;
+    apb_paddr = address;
+    apb_pwdata = data;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    @(posedge pclk);
+    while (!apb_pready) @(posedge pclk);
+    @(negedge pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+  endtask
+
+  task automatic apb_read(logic [11:0] address, output logic [31:0] data);
+    @(negedge pclk);
+    apb_psel = 1'b1;
+    apb_pwrite = 1'b0;
+    apb_paddr = address;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    @(posedge pclk);
+    while (!apb_pready) @(posedge pclk);
+    data = apb_prdata;
+    @(negedge pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  task automatic reset_all();
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    settle(220);
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    @(negedge clk);
+    while (!(post_ready && hdr_ready)) @(negedge clk);
+    stream.delete();
+    accept_cycle.delete();
+    returned_status.delete();
+    got_kind.delete();
+    got_cookie.delete();
+    // in the four-state simulator no control signal of the top may be unknown after reset
+    check(!$isunknown({post_ready, hdr_ready, pay_ready, dut.bank_lookup_valid, dut.bank_insert_valid,
+      dut.bank_commit_valid, dut.bank_release_valid, dut.bank_inject_valid, dut.bank_return_ready,
+      dut.wild_insert_valid, dut.wild_lookup_valid, dut.wild_read_valid, dut.wild_consume_valid,
+      dut.wild_inject_valid, dut.wild_return_ready, dut.dlv_valid, dut.sts_overflow, dut.sts_clear_refused}),
+      "control signals known after reset");
+  endtask
+
+  // cases
+  task automatic case_same_cycle();
+    logic [71:0] key;
+    key = make_key(1, 5, 7);
+    send_both(key, 0, 0, 101, key, 1);
+    send_both(make_key(2, 5, 7), 1, 0, 102, make_key(2, 9, 7), 2);
+    send_both(make_key(3, 5, 7), 0, 1, 103, make_key(3, 5, 99), 3);
+    // a header one cycle ahead of its posting must not see it
+    fork
+      send_hdr(make_key(4, 1, 1), 4);
+      begin
+        @(negedge clk);
+        send_post(make_key(4, 1, 1), 0, 0, 104);
+      end
+    join
+    send_hdr(make_key(4, 1, 1), 5);
+    settle(40);
+    check(got_kind.exists(1) && got_kind[1] == 1 && got_cookie[1] == 101, "bank posting and header in one cycle");
+    check(got_kind.exists(2) && got_kind[2] == 1 && got_cookie[2] == 102, "wildcard posting and header in one cycle");
+    check(got_kind.exists(4) && got_kind[4] == 2, "header ahead of its posting is unexpected");
+    check_stream("same_cycle");
+  endtask
+
+  task automatic case_back_to_back();
+    logic [71:0] key;
+    key = make_key(10, 3, 3);
+    send_post(key, 0, 0, 201);
+    send_post(key, 0, 0, 202);
+    send_post(key, 0, 0, 203);
+    settle(4);
+    fork
+      send_hdr(key, 11);
+      begin
+        @(negedge clk);
+        send_hdr(key, 12);
+      end
+      begin
+        @(negedge clk);
+        @(negedge clk);
+        send_hdr(key, 13);
+      end
+    join
+    settle(40);
+    check(got_cookie.exists(11) && got_cookie[11] == 201, "first of three back-to-back headers");
+    check(got_cookie.exists(12) && got_cookie[12] == 202, "second of three back-to-back headers");
+    check(got_cookie.exists(13) && got_cookie[13] == 203, "third of three back-to-back headers");
+    check_stream("back_to_back");
+  endtask
+
+  task automatic case_wildcard_older();
+    logic [71:0] key;
+    key = make_key(20, 4, 8);
+    // wildcard posting older than two bank postings: the bank entry held by the first
+    // header goes to the pool and the second header takes it, not the next bank entry
+    send_post(make_key(20, 0, 8), 1, 0, 301);
+    send_post(key, 0, 0, 302);
+    send_post(key, 0, 0, 303);
+    settle(4);
+    fork
+      send_hdr(key, 21);
+      begin
+        @(negedge clk);
+        send_hdr(key, 22);
+      end
+      begin
+        @(negedge clk);
+        @(negedge clk);
+        send_hdr(key, 23);
+      end
+    join
+    settle(40);
+    check(got_cookie.exists(21) && got_cookie[21] == 301, "older wildcard posting wins");
+    check(got_cookie.exists(22) && got_cookie[22] == 302, "held bank entry goes to the next header");
+    check(got_cookie.exists(23) && got_cookie[23] == 303, "third header takes the last bank entry");
+    // bank posting older than a wildcard posting
+    send_post(key, 0, 0, 304);
+    send_post(make_key(20, 0, 8), 1, 0, 305);
+    settle(4);
+    send_hdr(key, 24);
+    send_hdr(key, 25);
+    settle(40);
+    check(got_cookie.exists(24) && got_cookie[24] == 304, "older bank posting wins");
+    check(got_cookie.exists(25) && got_cookie[25] == 305, "then the wildcard posting");
+    // two wildcard postings in one set, both older than a bank posting, headers back to back
+    send_post(make_key(21, 0, 9), 1, 0, 306);
+    send_post(make_key(21, 0, 0), 1, 1, 307);
+    send_post(make_key(21, 4, 9), 0, 0, 308);
+    settle(4);
+    fork
+      send_hdr(make_key(21, 4, 9), 26);
+      begin
+        @(negedge clk);
+        send_hdr(make_key(21, 4, 9), 27);
+      end
+      begin
+        @(negedge clk);
+        @(negedge clk);
+        send_hdr(make_key(21, 4, 9), 28);
+      end
+    join
+    settle(60);
+    check(got_cookie.exists(26) && got_cookie[26] == 306, "oldest of two wildcard postings");
+    check(got_cookie.exists(27) && got_cookie[27] == 307, "second wildcard posting, first one forwarded as consumed");
+    check(got_cookie.exists(28) && got_cookie[28] == 308, "bank posting from the pool last");
+    check(dut.u_select.pool_valid == '0, "pool drained after the headers stop");
+    check_stream("wildcard_older");
+  endtask
+
+  // held bank entries left in the pool are released, by count and when headers stop
+  task automatic case_pool_drain();
+    for (int k = 0; k < 4; k++) begin
+      send_post(make_key(70 + k, 0, 3), 1, 0, 700 + k);
+      send_post(make_key(70 + k, 1, 3), 0, 0, 710 + k);
+    end
+    settle(4);
+    for (int k = 0; k < 4; k++) begin
+      send_hdr(make_key(70 + k, 1, 3), 80 + k);
+    end
+    for (int k = 0; k < 12; k++) begin
+      send_hdr(make_key(79, 1, k), 90 + k);
+    end
+    settle(10);
+    check(dut.u_select.pool_valid == '0, "four pool entries released while headers arrive");
+    for (int k = 0; k < 4; k++) begin
+      send_hdr(make_key(70 + k, 1, 3), 84 + k);
+    end
+    settle(30);
+    for (int k = 0; k < 4; k++) begin
+      check(got_cookie.exists(80 + k) && got_cookie[80 + k] == 700 + k, "wildcard posting first");
+      check(got_cookie.exists(84 + k) && got_cookie[84 + k] == 710 + k, "released bank entry found again");
+    end
+    send_post(make_key(74, 0, 3), 1, 0, 704);
+    send_post(make_key(74, 1, 3), 0, 0, 714);
+    settle(4);
+    send_hdr(make_key(74, 1, 3), 88);
+    settle(40);
+    check(dut.u_select.pool_valid == '0, "single pool entry released when headers stop");
+    send_hdr(make_key(74, 1, 3), 89);
+    settle(30);
+    check(got_cookie.exists(89) && got_cookie[89] == 714, "released entry matched after an idle drain");
+    check_stream("pool_drain");
+  endtask
+
+  task automatic case_overflow();
+    logic [71:0] key;
+    logic [31:0] value;
+    key = make_key(30, 1, 1);
+    for (int i = 0; i < 9; i++) begin
+      send_post(key, 0, 0, 400 + i);
+    end
+    send_post(make_key(31, 2, 2), 0, 0, 409);
+    settle(30);
+    check(returned_status.exists(408) && returned_status[408] == 3, "ninth posting to a full set returned");
+    check(returned_status.exists(409) && returned_status[409] == 3, "next posting returned in the overflow state");
+    settle(STATUS_DELAY);
+    apb_read(12'h004, value);
+    check(value[0] == 1'b1, $sformatf("STATUS.overflow set (STATUS %h)", value));
+    settle(STATUS_DELAY);
+    apb_read(12'h00C, value);
+    check(value[15:0] == 16'd2, "RETURNED counts two postings");
+    for (int i = 0; i < 8; i++) begin
+      send_hdr(key, 40 + i);
+    end
+    settle(30);
+    for (int i = 0; i < 8; i++) begin
+      check(got_cookie.exists(40 + i) && got_cookie[40 + i] == 400 + i, $sformatf("header %0d takes posting %0d in order", 40 + i, 400 + i));
+    end
+    // refused clear: the host's count disagrees
+    apb_write(12'h008, 32'd1);
+    settle(20);
+    settle(STATUS_DELAY);
+    apb_read(12'h004, value);
+    check(value[1:0] == 2'b11, "OVF_CLEAR with a wrong count refused");
+    send_post(key, 0, 0, 410);
+    settle(20);
+    check(returned_status.exists(410), "posting still returned after a refused clear");
+    // accepted clear
+    apb_write(12'h008, 32'd3);
+    settle(20);
+    settle(STATUS_DELAY);
+    apb_read(12'h004, value);
+    check(value[1:0] == 2'b00, "OVF_CLEAR with the right count accepted");
+    send_post(key, 0, 0, 411);
+    settle(4);
+    send_hdr(key, 48);
+    settle(30);
+    check(got_cookie.exists(48) && got_cookie[48] == 411, "posting stored after the clear");
+    // a wildcard set holds two postings
+    send_post(make_key(32, 0, 5), 1, 0, 412);
+    send_post(make_key(32, 0, 0), 1, 1, 413);
+    send_post(make_key(32, 0, 6), 1, 0, 414);
+    settle(30);
+    check(returned_status.exists(414) && returned_status[414] == 3, "third posting to a wildcard set returned");
+    send_hdr(make_key(32, 7, 5), 49);
+    send_hdr(make_key(32, 7, 6), 50);
+    settle(30);
+    check(got_cookie.exists(49) && got_cookie[49] == 412, "wildcard posting in order after overflow");
+    check(got_cookie.exists(50) && got_cookie[50] == 413, "both wildcard postings kept");
+    apb_write(12'h008, 32'd4);
+    settle(20);
+    settle(STATUS_DELAY);
+    apb_read(12'h004, value);
+    check(value[1:0] == 2'b00, "second OVF_CLEAR accepted");
+    check_stream("overflow");
+  endtask
+
+  task automatic case_error_return();
+    logic [71:0] key;
+    logic [31:0] value;
+    int          bank;
+    int          set;
+    logic [7:0]  crc;
+    key = make_key(40, 6, 6);
+    crc = 8'd0;
+    for (int i = 71; i >= 0; i--) begin
+      logic feedback;
+      feedback = crc[7] ^ key[i];
+      crc = {crc[6:0], 1'b0} ^ (feedback ? 8'h07 : 8'h00);
+    end
+    bank = int'(crc[1:0]);
+    set = int'(crc[7:2]);
+    // the bank chooses the way, so every way of the set gets the double error
+    send_post(key, 0, 0, 501);
+    settle(10);
+    apb_write(12'h054, 32'h100);
+    apb_write(12'h058, 32'h101);
+    for (int way = 0; way < 8; way++) begin
+      apb_write(12'h050, {13'd0, 3'(way), 2'd0, 6'(set), 5'd0, 3'(bank)});
+      apb_write(12'h05C, 32'd1);
+    end
+    settle(30);
+    send_hdr(key, 60);
+    settle(100);
+    check(returned_status.exists(501) && returned_status[501] == 5, "entry with an uncorrectable error returned");
+    check(got_kind.exists(60) && got_kind[60] == 2, "header finds no posting");
+    send_post(key, 0, 0, 502);
+    settle(10);
+    send_hdr(key, 61);
+    settle(40);
+    check(got_cookie.exists(61) && got_cookie[61] == 502, "set usable after the return");
+    settle(STATUS_DELAY);
+    apb_read(12'h00C, value);
+    check(value[15:0] == 16'd1, "RETURNED counts the error return");
+    apb_read(12'h044, value);
+    check(value == 32'd1, "CNT_ECC_UNCORR counts the error return");
+    check_stream("error_return");
+  endtask
+
+  task automatic case_reset_gating();
+    logic [71:0] key;
+    key = make_key(50, 1, 2);
+    send_post(key, 0, 0, 601);
+    settle(4);
+    // core reset between edges with both inputs valid
+    @(negedge clk);
+    check(post_ready && hdr_ready && pay_ready, "all readies high before the reset");
+    post_valid = 1'b1;
+    post_data = make_post(key, 0, 0, 602);
+    hdr_valid = 1'b1;
+    hdr_data = make_hdr(key, 70);
+    #0.2;
+    rst_n = 1'b0;
+    #0.1;
+    check(!post_ready && !hdr_ready && !pay_ready, "readies fall as soon as rst_n is asserted");
+    @(posedge clk);
+    #0.1;
+    post_valid = 1'b0;
+    hdr_valid = 1'b0;
+    settle(200);
+    rst_n = 1'b1;
+    stream.delete();
+    accept_cycle.delete();
+    begin
+      int waited;
+      waited = 0;
+      @(negedge clk);
+      while (!dut.cfg_valid) begin
+        check(!post_ready && !hdr_ready && !pay_ready, $sformatf("readies low without a configuration copy, cycle %0d after release", waited));
+        waited++;
+        @(negedge clk);
+      end
+      check(waited >= 3, "configuration copy not before the reset synchronizer releases");
+      repeat (2) @(negedge clk);
+      check(post_ready && hdr_ready && pay_ready, "readies high two cycles after the configuration copy");
+    end
+    // apb reset alone keeps the tables
+    send_post(key, 0, 0, 603);
+    settle(4);
+    @(negedge clk);
+    #0.2;
+    presetn = 1'b0;
+    #0.1;
+    check(!post_ready && !hdr_ready && !pay_ready, "readies fall as soon as presetn is asserted");
+    settle(200);
+    presetn = 1'b1;
+    @(negedge clk);
+    check(!post_ready && !hdr_ready, "readies low right after presetn is released");
+    while (!(post_ready && hdr_ready)) @(negedge clk);
+    send_hdr(key, 71);
+    settle(30);
+    check(got_cookie.exists(71) && got_cookie[71] == 603, "posting kept over an apb reset");
+    check_stream("reset_gating");
+  endtask
+
+  // random traffic on few keys, checked by replay; the host clears the overflow state now and then
+  // each run has contexts of its own, because the replay knows only its own postings
+  task automatic case_random(string name, int context_base, int count, int wildcard_percent, int header_pause_percent, int header_lead);
+    int post_id;
+    int hdr_id;
+    int done;
+    int posted;
+    posted = 0;
+    post_id = 100000 * context_base;
+    hdr_id = 100000 + 10000 * context_base;
+    done = 0;
+    fork
+      begin
+        for (int i = 0; i < count; i++) begin
+          int kind;
+          kind = $urandom_range(0, 99);
+          // the host stops posting once postings come back
+          while (dut.sts_overflow) @(negedge clk);
+          send_post(make_key($urandom_range(context_base, context_base + 3), $urandom_range(1, 2), $urandom_range(1, 3)),
+            kind < wildcard_percent / 2, kind >= wildcard_percent / 2 && kind < wildcard_percent, post_id);
+          post_id++;
+          posted++;
+          settle($urandom_range(0, 6));
+        end
+        done++;
+      end
+      begin
+        for (int i = 0; i < count; i++) begin
+          // headers keep at most header_lead ahead of the postings
+          while (i > posted + header_lead) @(negedge clk);
+          send_hdr(make_key($urandom_range(context_base, context_base + 3), $urandom_range(1, 2), $urandom_range(1, 3)), hdr_id);
+          hdr_id++;
+          if ($urandom_range(0, 99) < header_pause_percent) begin
+            settle($urandom_range(0, 5));
+          end
+        end
+        settle(40);
+        done++;
+      end
+      begin
+        logic [31:0] value;
+        logic [31:0] returned;
+        while (done < 2) begin
+          settle(50);
+          apb_read(12'h004, value);
+          if (value[0]) begin
+            settle(40);
+            apb_read(12'h00C, returned);
+            apb_write(12'h008, returned);
+          end
+        end
+      end
+    join
+    settle(60);
+    check_stream(name);
+  endtask
+
+  // every header here finds a bank entry and a wildcard entry in its sets, so each one
+  // reserves a pool slot; the rate is bounded by the reservation
+  task automatic case_risky_rate();
+    int unsigned start;
+    int unsigned cycles;
+    for (int k = 0; k < 48; k++) begin
+      send_post(make_key(91, 1, k), 0, 0, 900 + k);
+    end
+    send_post(make_key(91, 0, 0), 1, 1, 999);
+    settle(20);
+    start = cycle;
+    for (int k = 0; k < 48; k++) begin
+      @(negedge clk);
+      while (!hdr_ready) @(negedge clk);
+      hdr_valid = 1'b1;
+      hdr_data = make_hdr(make_key(91, 1, k), 201000 + k);
+    end
+    @(negedge clk);
+    hdr_valid = 1'b0;
+    cycles = cycle - start;
+    $display("header rate with a bank and a wildcard entry in every header's sets: 48 headers in %0d cycles", cycles);
+    check(cycles <= 96, "reservation keeps at least half the header rate");
+    settle(40);
+    send_hdr(make_key(91, 7, 7), 201100);
+    settle(30);
+    for (int k = 0; k < 48; k++) begin
+      check(got_cookie.exists(201000 + k) && got_cookie[201000 + k] == 900 + k, "bank entry older than the wildcard entry");
+    end
+    check(got_cookie.exists(201100) && got_cookie[201100] == 999, "wildcard entry left for the last header");
+    check_stream("risky_rate");
+  endtask
+
+  // ten headers in a row, each leaving its bank entry in the pool: admission holds them back
+  task automatic case_pool_reservation();
+    int stalls;
+    for (int k = 0; k < 10; k++) begin
+      send_post(make_key(16 * (16 + k), 0, 5), 1, 0, 800 + k);
+      send_post(make_key(16 * (16 + k), 1, 5), 0, 0, 810 + k);
+    end
+    settle(4);
+    stalls = 0;
+    for (int k = 0; k < 10; k++) begin
+      @(negedge clk);
+      while (!hdr_ready) begin
+        stalls++;
+        @(negedge clk);
+      end
+      hdr_valid = 1'b1;
+      hdr_data = make_hdr(make_key(16 * (16 + k), 1, 5), 300 + k);
+    end
+    @(negedge clk);
+    hdr_valid = 1'b0;
+    settle(40);
+    check(stalls > 0, "headers held back while the pool could fill");
+    for (int k = 0; k < 10; k++) begin
+      send_hdr(make_key(16 * (16 + k), 1, 5), 310 + k);
+    end
+    settle(40);
+    for (int k = 0; k < 10; k++) begin
+      check(got_cookie.exists(300 + k) && got_cookie[300 + k] == 800 + k, "wildcard posting taken first");
+      check(got_cookie.exists(310 + k) && got_cookie[310 + k] == 810 + k, "bank posting taken second");
+    end
+    check_stream("pool_reservation");
+  endtask
+
+  // headers that can leave nothing in the pool are taken every cycle
+  task automatic case_header_rate();
+    int accepted;
+    int start;
+    fork
+      begin
+        for (int i = 0; i < 300; i++) begin
+          @(negedge clk);
+          while (!hdr_ready) @(negedge clk);
+          hdr_valid = 1'b1;
+          hdr_data = make_hdr(make_key(90, 1, i), 200000 + i);
+        end
+        @(negedge clk);
+        hdr_valid = 1'b0;
+      end
+      begin
+        settle(20);
+        accepted = 0;
+        start = cycle;
+        repeat (200) begin
+          @(posedge clk);
+          accepted += int'(hdr_valid && hdr_ready);
+        end
+      end
+    join
+    $display("header rate without postings: %0d headers in 200 cycles", accepted);
+    check(accepted >= 198, "a header every cycle");
+    settle(40);
+    check_stream("header_rate");
+  endtask
+
+  // watchdog
+  initial begin
+    #2000000;
+    $display("ERROR watchdog");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  initial begin
+    cycle = 0;
+    trace_overflow = $test$plusargs("trace_overflow");
+    pool_added = 0;
+    pool_taken = 0;
+    pool_released = 0;
+    forwarded = 0;
+    errors = 0;
+    checks = 0;
+    latency_errors = 0;
+    pay_valid = 1'b0;
+    pay_last = 1'b0;
+    pay_data = '0;
+    hdr_valid = 1'b0;
+    hdr_data = '0;
+    post_valid = 1'b0;
+    post_data = '0;
+    unx_ready = 1'b1;
+    cpl_ready = 1'b1;
+    hwr_ready = 1'b1;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = '0;
+    apb_pwdata = '0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    reset_all();
+    case_same_cycle();
+    case_back_to_back();
+    case_wildcard_older();
+    case_pool_drain();
+    case_overflow();
+    reset_all();
+    case_error_return();
+    case_reset_gating();
+    reset_all();
+    case_pool_reservation();
+    case_header_rate();
+    case_risky_rate();
+    case_random("random_bank", 60, 600, 10, 25, 1000);
+    case_random("random_wild", 64, 600, 40, 5, 1000);
+    case_random("random_busy", 68, 1500, 25, 0, 2);
+    check(latency_errors == 0, "every header verdict at edge 10");
+    $display("pool entries added %0d, taken %0d, released %0d; wildcard candidates forwarded as consumed %0d", pool_added, pool_taken, pool_released, forwarded);
+    check(pool_added > 0 && pool_taken > 0 && pool_released > 0 && forwarded > 0, "pool, drain and forwarding reached");
+    $display("checks %0d, errors %0d", checks, errors);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
