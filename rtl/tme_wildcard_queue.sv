@@ -1,0 +1,195 @@
+module tme_wildcard_queue
+  import tme_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        rst_n,
+
+  // new posting at the tail
+  input  logic                        push_valid,
+  input  logic [SET_WIDTH-1:0]        push_set,
+  input  logic                        push_way,
+  input  logic [ENTRY_WIDTH-1:0]      push_code,
+  input  logic [DESC_WIDTH-1:0]       push_desc,
+
+  // consume of a posting that may still be queued
+  input  logic                        kill_valid,
+  input  logic [SET_WIDTH-1:0]        kill_set,
+  input  logic                        kill_way,
+
+  // lookup search
+  input  logic [KEY_WIDTH-1:0]        search_key,
+  input  logic [SET_WIDTH-1:0]        search_set,
+  output logic [1:0]                  search_pending,
+  output logic [1:0]                  search_hit,
+  output logic [1:0][SEQ_WIDTH-1:0]   search_seq,
+
+  // ways whose entry word is not yet written
+  input  logic [SET_WIDTH-1:0]        drain_query_set,
+  output logic [1:0]                  drain_query_pending,
+  input  logic [SET_WIDTH-1:0]        check_query_set,
+  output logic [1:0]                  check_query_pending,
+
+  // descriptors not yet written
+  input  logic [SET_WIDTH-1:0]        read_query_set,
+  input  logic                        read_query_way,
+  output logic                        read_query_hit,
+  output logic [DESC_WIDTH-1:0]       read_query_desc,
+  input  logic [SET_WIDTH-1:0]        cookie_query_set,
+  input  logic                        cookie_query_way,
+  output logic                        cookie_query_pending,
+
+  // oldest entry word to write
+  output logic                        head_valid,
+  output logic [2:0]                  head_slot,
+  output logic [SET_WIDTH-1:0]        head_set,
+  output logic                        head_way,
+  output logic [ENTRY_WIDTH-1:0]      head_code,
+  input  logic                        head_done,
+
+  // oldest descriptor to write
+  output logic                        desc_head_valid,
+  output logic [SET_WIDTH-1:0]        desc_head_set,
+  output logic                        desc_head_way,
+  output logic [DESC_WIDTH-1:0]       desc_head_desc,
+  input  logic                        desc_head_done,
+
+  output logic                        credit
+);
+
+  localparam int DEPTH = INSERT_QUEUE_DEPTH;
+
+  logic [DEPTH-1:0]                  occupied;
+  logic [DEPTH-1:0]                  live;
+  logic [DEPTH-1:0]                  tag_done;
+  logic [DEPTH-1:0]                  desc_done;
+  logic [DEPTH-1:0][SET_WIDTH-1:0]   slot_set;
+  logic [DEPTH-1:0]                  slot_way;
+  logic [DEPTH-1:0][ENTRY_WIDTH-1:0] slot_code;
+  logic [DEPTH-1:0][DESC_WIDTH-1:0]  slot_desc;
+
+  logic [2:0] tail;
+  logic [2:0] tag_pointer;
+  logic [2:0] desc_pointer;
+  logic [2:0] free_pointer;
+
+  logic [DEPTH-1:0] slot_match;
+  logic             tag_advance;
+  logic             desc_advance;
+  logic             free_advance;
+
+  // key compare per slot
+  for (genvar slot = 0; slot < DEPTH; slot++) begin : g_match
+    tme_wildcard_match u_match (
+      .entry (slot_code[slot][ENTRY_DATA_WIDTH-1:0]),
+      .key   (search_key),
+      .match (slot_match[slot])
+    );
+  end
+
+  // searches
+  always_comb begin
+    logic [DEPTH-1:0] word_pending;
+    logic [DEPTH-1:0] desc_pending;
+    search_pending = '0;
+    search_hit = '0;
+    search_seq = '0;
+    drain_query_pending = '0;
+    check_query_pending = '0;
+    read_query_hit = 1'b0;
+    read_query_desc = '0;
+    cookie_query_pending = 1'b0;
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      word_pending[slot] = occupied[slot] & live[slot] & ~tag_done[slot];
+      desc_pending[slot] = occupied[slot] & live[slot] & ~desc_done[slot];
+      for (int way = 0; way < 2; way++) begin
+        if (word_pending[slot] && slot_set[slot] == search_set && slot_way[slot] == way[0]) begin
+          search_pending[way] = 1'b1;
+          search_hit[way] = search_hit[way] | slot_match[slot];
+          search_seq[way] = search_seq[way] | slot_code[slot][WILDCARD_SEQ_LSB +: SEQ_WIDTH];
+        end
+        if (word_pending[slot] && slot_set[slot] == drain_query_set && slot_way[slot] == way[0]) begin
+          drain_query_pending[way] = 1'b1;
+        end
+        if (word_pending[slot] && slot_set[slot] == check_query_set && slot_way[slot] == way[0]) begin
+          check_query_pending[way] = 1'b1;
+        end
+      end
+      if (desc_pending[slot] && slot_set[slot] == read_query_set && slot_way[slot] == read_query_way) begin
+        read_query_hit = 1'b1;
+        read_query_desc = read_query_desc | slot_desc[slot];
+      end
+      if (desc_pending[slot] && slot_set[slot] == cookie_query_set && slot_way[slot] == cookie_query_way) begin
+        cookie_query_pending = 1'b1;
+      end
+    end
+  end
+
+  // heads
+  assign head_valid = occupied[tag_pointer] & live[tag_pointer] & ~tag_done[tag_pointer];
+  assign head_slot = tag_pointer;
+  assign head_set = slot_set[tag_pointer];
+  assign head_way = slot_way[tag_pointer];
+  assign head_code = slot_code[tag_pointer];
+
+  assign desc_head_valid = occupied[desc_pointer] & live[desc_pointer] & ~desc_done[desc_pointer];
+  assign desc_head_set = slot_set[desc_pointer];
+  assign desc_head_way = slot_way[desc_pointer];
+  assign desc_head_desc = slot_desc[desc_pointer];
+
+  // a consumed entry is skipped by both pointers without a write
+  assign tag_advance = occupied[tag_pointer] & ~tag_done[tag_pointer] & (head_done | ~live[tag_pointer]);
+  assign desc_advance = occupied[desc_pointer] & ~desc_done[desc_pointer] & (desc_head_done | ~live[desc_pointer]);
+  assign free_advance = occupied[free_pointer] & tag_done[free_pointer] & desc_done[free_pointer];
+
+  // slot data
+  always_ff @(posedge clk) begin
+    if (push_valid) begin
+      slot_set[tail] <= push_set;
+      slot_way[tail] <= push_way;
+      slot_code[tail] <= push_code;
+      slot_desc[tail] <= push_desc;
+    end
+  end
+
+  // slot state and pointers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      occupied <= '0;
+      live <= '0;
+      tag_done <= '0;
+      desc_done <= '0;
+      tail <= '0;
+      tag_pointer <= '0;
+      desc_pointer <= '0;
+      free_pointer <= '0;
+      credit <= 1'b0;
+    end else begin
+      for (int slot = 0; slot < DEPTH; slot++) begin
+        if (kill_valid && occupied[slot] && slot_set[slot] == kill_set && slot_way[slot] == kill_way) begin
+          live[slot] <= 1'b0;
+        end
+      end
+      if (tag_advance) begin
+        tag_done[tag_pointer] <= 1'b1;
+        tag_pointer <= tag_pointer + 3'd1;
+      end
+      if (desc_advance) begin
+        desc_done[desc_pointer] <= 1'b1;
+        desc_pointer <= desc_pointer + 3'd1;
+      end
+      if (free_advance) begin
+        occupied[free_pointer] <= 1'b0;
+        free_pointer <= free_pointer + 3'd1;
+      end
+      credit <= free_advance;
+      if (push_valid) begin
+        occupied[tail] <= 1'b1;
+        live[tail] <= 1'b1;
+        tag_done[tail] <= 1'b0;
+        desc_done[tail] <= 1'b0;
+        tail <= tail + 3'd1;
+      end
+    end
+  end
+
+endmodule

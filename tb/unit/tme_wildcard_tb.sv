@@ -1,0 +1,986 @@
+`timescale 1ns/1ps
+
+module tme_wildcard_tb;
+  import tme_pkg::*;
+
+  localparam int LATENCY = 7;
+  localparam int SCRUB_INTERVAL = 64;
+
+  logic                         clk;
+  logic                         rst_n;
+  logic                         insert_valid;
+  logic [KEY_WIDTH-1:0]         insert_key;
+  logic                         insert_src_any;
+  logic                         insert_tag_any;
+  logic [SET_WIDTH-1:0]         insert_set;
+  logic [SEQ_WIDTH-1:0]         insert_seq;
+  logic [DESC_WIDTH-1:0]        insert_desc;
+  logic                         insert_credit;
+  logic                         lookup_valid;
+  logic [KEY_WIDTH-1:0]         lookup_key;
+  logic [SET_WIDTH-1:0]         lookup_set;
+  logic                         result_valid;
+  logic                         result_hit0;
+  logic                         result_way0;
+  logic [SEQ_WIDTH-1:0]         result_seq0;
+  logic                         result_hit1;
+  logic                         result_way1;
+  logic [SEQ_WIDTH-1:0]         result_seq1;
+  logic                         read_valid;
+  logic [SET_WIDTH-1:0]         read_set;
+  logic                         read_way;
+  logic [DESC_WIDTH-1:0]        read_desc;
+  logic                         consume_valid;
+  logic [SET_WIDTH-1:0]         consume_set;
+  logic                         consume_way;
+  logic                         inject_valid;
+  logic [SET_WIDTH-1:0]         inject_set;
+  logic                         inject_way;
+  logic [ENTRY_WIDTH-1:0]       inject_mask;
+  logic [SEQ_WIDTH-1:0]         now_seq;
+  logic                         return_valid;
+  logic                         return_ready;
+  logic [SET_WIDTH-1:0]         return_set;
+  logic [DESC_COOKIE_WIDTH-1:0] return_cookie;
+  logic [3:0]                   return_status;
+  logic                         ecc_corrected;
+
+  tme_wildcard #(
+    .SCRUB_INTERVAL (SCRUB_INTERVAL)
+  ) dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .insert_valid   (insert_valid),
+    .insert_key     (insert_key),
+    .insert_src_any (insert_src_any),
+    .insert_tag_any (insert_tag_any),
+    .insert_set     (insert_set),
+    .insert_seq     (insert_seq),
+    .insert_desc    (insert_desc),
+    .insert_credit  (insert_credit),
+    .lookup_valid   (lookup_valid),
+    .lookup_key     (lookup_key),
+    .lookup_set     (lookup_set),
+    .result_valid   (result_valid),
+    .result_hit0    (result_hit0),
+    .result_way0    (result_way0),
+    .result_seq0    (result_seq0),
+    .result_hit1    (result_hit1),
+    .result_way1    (result_way1),
+    .result_seq1    (result_seq1),
+    .read_valid     (read_valid),
+    .read_set       (read_set),
+    .read_way       (read_way),
+    .read_desc      (read_desc),
+    .consume_valid  (consume_valid),
+    .consume_set    (consume_set),
+    .consume_way    (consume_way),
+    .inject_valid   (inject_valid),
+    .inject_set     (inject_set),
+    .inject_way     (inject_way),
+    .inject_mask    (inject_mask),
+    .now_seq        (now_seq),
+    .return_valid   (return_valid),
+    .return_ready   (return_ready),
+    .return_set     (return_set),
+    .return_cookie  (return_cookie),
+    .return_status  (return_status),
+    .ecc_corrected  (ecc_corrected)
+  );
+
+  initial clk = 1'b0;
+  always #0.5 clk = !clk;
+
+  // reference table
+  bit                    model_valid [SETS][2];
+  logic [KEY_WIDTH-1:0]  model_key [SETS][2];
+  bit                    model_src_any [SETS][2];
+  bit                    model_tag_any [SETS][2];
+  logic [SEQ_WIDTH-1:0]  model_seq [SETS][2];
+  logic [DESC_WIDTH-1:0] model_desc [SETS][2];
+  bit                    model_reserved [SETS][2];
+  bit                    model_doomed [SETS][2];
+
+  // lookups in flight, by cycle of issue
+  typedef struct {
+    longint               cycle;
+    logic [SET_WIDTH-1:0] set;
+    bit [1:0]             must;
+    bit [1:0]             may;
+    logic [SEQ_WIDTH-1:0] seq [2];
+  } lookup_t;
+
+  lookup_t lookups [$];
+
+  longint cycle;
+  int     errors;
+  int     credits;
+  logic [SEQ_WIDTH-1:0] next_seq;
+  bit     consumed_seq [logic [SEQ_WIDTH-1:0]];
+  int     lookups_checked;
+  int     hits_seen;
+  int     consumes_done;
+  int     inserts_done;
+  int     corrected_pulses;
+  int     returns_seen;
+  int     pending_hits;
+
+  // next-cycle consume and descriptor check
+  bit                    consume_next;
+  logic [SET_WIDTH-1:0]  consume_next_set;
+  bit                    consume_next_way;
+  bit                    desc_check_next;
+  logic [DESC_WIDTH-1:0] desc_expected;
+
+  // return bookkeeping
+  bit                    expect_return;
+  logic [DESC_COOKIE_WIDTH-1:0] expect_cookie;
+  logic [3:0]            expect_status;
+  logic [SET_WIDTH-1:0]  expect_set;
+
+  string test;
+  int    seed;
+
+  function automatic logic [SET_WIDTH-1:0] set_of(logic [KEY_WIDTH-1:0] key);
+    logic [15:0] context_value;
+    context_value = key[CONTEXT_LSB +: CONTEXT_WIDTH];
+    return context_value[15:10] ^ context_value[9:4] ^ {context_value[3:0], 2'b00};
+  endfunction
+
+  function automatic bit model_matches(int set, int way, logic [KEY_WIDTH-1:0] key);
+    logic [KEY_WIDTH-1:0] stored;
+    stored = model_key[set][way];
+    return stored[71:56] == key[71:56]
+           && (model_src_any[set][way] || stored[55:32] == key[55:32])
+           && (model_tag_any[set][way] || stored[31:0] == key[31:0]);
+  endfunction
+
+  function automatic bit older(logic [SEQ_WIDTH-1:0] first, logic [SEQ_WIDTH-1:0] second);
+    logic [SEQ_WIDTH-1:0] difference;
+    difference = first - second;
+    return difference[SEQ_WIDTH-1];
+  endfunction
+
+  task automatic fail(string message);
+    errors++;
+    if (errors < 20) begin
+      $display("BENCH FAIL cycle %0d: %s", cycle, message);
+    end
+  endtask
+
+  // small key space so that lookups find postings
+  function automatic logic [KEY_WIDTH-1:0] random_key(int contexts);
+    logic [15:0] context_value;
+    logic [23:0] source_value;
+    logic [31:0] tag_value;
+    context_value = 16'h0100 + 16'($urandom_range(0, contexts - 1)) * 16'h0410;
+    source_value = 24'($urandom_range(0, 3));
+    tag_value = 32'h0000_1000 + 32'($urandom_range(0, 3));
+    return {context_value, source_value, tag_value};
+  endfunction
+
+  task automatic idle_inputs();
+    insert_valid = 1'b0;
+    lookup_valid = 1'b0;
+    read_valid = 1'b0;
+    consume_valid = 1'b0;
+    inject_valid = 1'b0;
+  endtask
+
+  // one posting into the model and onto the port, in the current cycle
+  task automatic drive_insert(logic [KEY_WIDTH-1:0] key, bit src_any, bit tag_any);
+    int set;
+    int way;
+    set = set_of(key);
+    way = (!model_valid[set][0] && !model_reserved[set][0]) ? 0 : 1;
+    if (model_valid[set][way] || model_reserved[set][way]) begin
+      fail("bench inserted into a full set");
+    end
+    insert_valid = 1'b1;
+    insert_key = key;
+    insert_src_any = src_any;
+    insert_tag_any = tag_any;
+    insert_set = 6'(set);
+    insert_seq = next_seq;
+    insert_desc = {$urandom, $urandom, $urandom, $urandom};
+    model_valid[set][way] = 1'b1;
+    model_key[set][way] = key;
+    model_src_any[set][way] = src_any;
+    model_tag_any[set][way] = tag_any;
+    model_seq[set][way] = next_seq;
+    model_desc[set][way] = insert_desc;
+    model_doomed[set][way] = 1'b0;
+    next_seq = next_seq + 1'b1;
+    credits--;
+    inserts_done++;
+  endtask
+
+  // expected result of a lookup issued now; consumes of this cycle may or may not be seen
+  task automatic drive_lookup(logic [KEY_WIDTH-1:0] key, bit [1:0] consumed_now_mask, logic [SEQ_WIDTH-1:0] consumed_now_seq,
+                              bit consumed_now_match);
+    lookup_t entry;
+    int set;
+    set = set_of(key);
+    lookup_valid = 1'b1;
+    lookup_key = key;
+    lookup_set = 6'(set);
+    entry.cycle = cycle;
+    entry.set = 6'(set);
+    entry.must = '0;
+    entry.may = '0;
+    for (int way = 0; way < 2; way++) begin
+      entry.seq[way] = model_seq[set][way];
+      if (model_valid[set][way] && model_matches(set, way, key) && model_doomed[set][way]) begin
+        entry.may[way] = 1'b1;
+      end else if (model_valid[set][way] && model_matches(set, way, key)) begin
+        entry.must[way] = 1'b1;
+      end else if (consumed_now_mask[way] && consumed_now_match) begin
+        entry.may[way] = 1'b1;
+        entry.seq[way] = consumed_now_seq;
+      end
+    end
+    lookups.push_back(entry);
+  endtask
+
+  // check one result against the lookup issued LATENCY cycles ago
+  task automatic check_result(output bit chosen, output int chosen_way, output logic [SET_WIDTH-1:0] chosen_set);
+    lookup_t entry;
+    bit [1:0] reported;
+    logic [SEQ_WIDTH-1:0] reported_seq [2];
+    chosen = 1'b0;
+    chosen_way = 0;
+    chosen_set = '0;
+    if (lookups.size() == 0) begin
+      fail("result without a lookup");
+      return;
+    end
+    entry = lookups.pop_front();
+    if (entry.cycle + LATENCY != cycle) begin
+      fail($sformatf("result of the lookup of cycle %0d came %0d cycles later", entry.cycle, cycle - entry.cycle));
+    end
+    lookups_checked++;
+    reported = '0;
+    if (result_hit0) begin
+      reported[result_way0] = 1'b1;
+      reported_seq[result_way0] = result_seq0;
+    end
+    if (result_hit1) begin
+      if (!result_hit0 || result_way1 == result_way0) begin
+        fail("second candidate without a distinct first");
+      end
+      reported[result_way1] = 1'b1;
+      reported_seq[result_way1] = result_seq1;
+      if (!older(result_seq0, result_seq1)) begin
+        fail("candidates not oldest first");
+      end
+    end
+    for (int way = 0; way < 2; way++) begin
+      if (entry.must[way] && !reported[way]) begin
+        fail($sformatf("set %0d way %0d seq %0h missed", entry.set, way, entry.seq[way]));
+      end else if (reported[way] && !entry.must[way] && !entry.may[way]) begin
+        fail($sformatf("set %0d way %0d reported seq %0h that does not match", entry.set, way, reported_seq[way]));
+      end else if (reported[way] && reported_seq[way] != entry.seq[way]) begin
+        fail($sformatf("set %0d way %0d seq %0h, expected %0h", entry.set, way, reported_seq[way], entry.seq[way]));
+      end
+    end
+    if (reported != 2'b00) begin
+      hits_seen++;
+    end
+
+    // the final select consumes the oldest candidate that no header ahead has taken
+    for (int index = 0; index < 2; index++) begin
+      bit hit;
+      bit way;
+      logic [SEQ_WIDTH-1:0] seq;
+      hit = index == 0 ? result_hit0 : result_hit1;
+      way = index == 0 ? result_way0 : result_way1;
+      seq = index == 0 ? result_seq0 : result_seq1;
+      if (hit && !chosen && !consumed_seq.exists(seq)) begin
+        chosen = 1'b1;
+        chosen_way = int'(way);
+        chosen_set = entry.set;
+      end
+    end
+  endtask
+
+  task automatic reset_all();
+    idle_inputs();
+    insert_key = '0;
+    insert_src_any = 1'b0;
+    insert_tag_any = 1'b0;
+    insert_set = '0;
+    insert_seq = '0;
+    insert_desc = '0;
+    lookup_key = '0;
+    lookup_set = '0;
+    read_set = '0;
+    read_way = 1'b0;
+    consume_set = '0;
+    consume_way = 1'b0;
+    inject_set = '0;
+    inject_way = 1'b0;
+    inject_mask = '0;
+    return_ready = 1'b0;
+    rst_n = 1'b0;
+    for (int set = 0; set < SETS; set++) begin
+      for (int way = 0; way < 2; way++) begin
+        model_valid[set][way] = 1'b0;
+        model_reserved[set][way] = 1'b0;
+        model_doomed[set][way] = 1'b0;
+      end
+    end
+    lookups.delete();
+    credits = INSERT_QUEUE_DEPTH;
+    consume_next = 1'b0;
+    desc_check_next = 1'b0;
+    expect_return = 1'b0;
+    now_seq = next_seq;
+    repeat (5) @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  // one cycle of the emulated top: sample, decide, drive
+  int  mode_insert_percent;
+  int  mode_lookup_percent;
+  int  mode_consume_percent;
+  int  mode_contexts;
+  int  mode_inject_percent;
+  bit  mode_check_credit;
+  bit  allow_inserts;
+  bit  allow_lookups;
+  bit                   force_insert;
+  logic [KEY_WIDTH-1:0] force_insert_key;
+  bit                   force_lookup;
+  logic [KEY_WIDTH-1:0] force_lookup_key;
+
+  task automatic step();
+    bit                    chosen;
+    int                    chosen_way;
+    logic [SET_WIDTH-1:0]  chosen_set;
+    bit [1:0]              consumed_now_mask;
+    logic [SEQ_WIDTH-1:0]  consumed_now_seq;
+    int                    consumed_now_set;
+    logic [KEY_WIDTH-1:0]  consumed_now_key;
+    bit                    consumed_now_src_any;
+    bit                    consumed_now_tag_any;
+
+    @(negedge clk);
+    cycle++;
+    idle_inputs();
+
+    // outputs of this cycle
+    if (insert_credit) begin
+      credits++;
+      if (credits > INSERT_QUEUE_DEPTH) begin
+        fail("more credits than queue entries");
+      end
+    end
+    if (ecc_corrected) begin
+      corrected_pulses++;
+    end
+    if (desc_check_next) begin
+      if (read_desc !== desc_expected) begin
+        fail($sformatf("descriptor %h, expected %h", read_desc, desc_expected));
+      end
+      desc_check_next = 1'b0;
+    end
+    return_ready = $urandom_range(0, 1) == 1;
+    if (return_valid && return_ready) begin
+      returns_seen++;
+      if (!expect_return) begin
+        fail($sformatf("unexpected return of set %0d cookie %h", return_set, return_cookie));
+      end else if (return_cookie != expect_cookie || return_status != expect_status || return_set != expect_set) begin
+        fail($sformatf("return set %0d cookie %h status %0d, expected set %0d cookie %h status %0d", return_set,
+                       return_cookie, return_status, expect_set, expect_cookie, expect_status));
+      end
+      expect_return = 1'b0;
+      for (int way = 0; way < 2; way++) begin
+        if (model_reserved[return_set][way]) begin
+          model_reserved[return_set][way] = 1'b0;
+        end
+      end
+    end
+
+    // consume decided in the previous cycle
+    consumed_now_mask = '0;
+    consumed_now_seq = '0;
+    consumed_now_set = 0;
+    consumed_now_key = '0;
+    consumed_now_src_any = 1'b0;
+    consumed_now_tag_any = 1'b0;
+    if (consume_next) begin
+      consume_valid = 1'b1;
+      consume_set = consume_next_set;
+      consume_way = consume_next_way;
+      consumed_now_mask[consume_next_way] = 1'b1;
+      consumed_now_set = int'(consume_next_set);
+      consumed_now_seq = model_seq[consume_next_set][consume_next_way];
+      consumed_now_key = model_key[consume_next_set][consume_next_way];
+      consumed_now_src_any = model_src_any[consume_next_set][consume_next_way];
+      consumed_now_tag_any = model_tag_any[consume_next_set][consume_next_way];
+      model_valid[consume_next_set][consume_next_way] = 1'b0;
+      consume_next = 1'b0;
+      consumes_done++;
+    end
+
+    // results, with descriptor read and consume
+    if (result_valid) begin
+      check_result(chosen, chosen_way, chosen_set);
+
+      // like the final select, read the candidate's descriptor before deciding
+      if (chosen) begin
+        read_valid = 1'b1;
+        read_set = chosen_set;
+        read_way = chosen_way[0];
+        desc_check_next = 1'b1;
+        desc_expected = model_desc[chosen_set][chosen_way];
+      end
+      if (chosen && $urandom_range(0, 99) < mode_consume_percent) begin
+        consume_next = 1'b1;
+        consume_next_set = chosen_set;
+        consume_next_way = chosen_way[0];
+        consumed_seq[model_seq[chosen_set][chosen_way]] = 1'b1;
+      end
+    end else if (lookups.size() != 0 && lookups[0].cycle + LATENCY <= cycle) begin
+      fail("result missing");
+      void'(lookups.pop_front());
+    end
+
+    // posting
+    if (force_insert) begin
+      drive_insert(force_insert_key, 1'b1, 1'b0);
+      force_insert = 1'b0;
+    end else if (allow_inserts && credits > 0 && $urandom_range(0, 99) < mode_insert_percent) begin
+      logic [KEY_WIDTH-1:0] key;
+      int set;
+      int kind;
+      key = random_key(mode_contexts);
+      set = set_of(key);
+      kind = $urandom_range(0, 2);
+      if (!(model_valid[set][0] || model_reserved[set][0]) || !(model_valid[set][1] || model_reserved[set][1])) begin
+        drive_insert(key, kind != 1, kind != 0);
+      end
+    end
+
+    // header lookup
+    if (force_lookup || (allow_lookups && $urandom_range(0, 99) < mode_lookup_percent)) begin
+      logic [KEY_WIDTH-1:0] key;
+      bit match_consumed;
+      key = force_lookup ? force_lookup_key : random_key(mode_contexts);
+      force_lookup = 1'b0;
+      match_consumed = 1'b0;
+      if (consumed_now_mask != 2'b00 && set_of(key) == 6'(consumed_now_set)) begin
+        match_consumed = consumed_now_key[71:56] == key[71:56]
+                         && (consumed_now_src_any || consumed_now_key[55:32] == key[55:32])
+                         && (consumed_now_tag_any || consumed_now_key[31:0] == key[31:0]);
+        // a posting into the freed way in this cycle replaces the consumed one
+        for (int way = 0; way < 2; way++) begin
+          if (consumed_now_mask[way] && model_valid[consumed_now_set][way]) begin
+            consumed_now_mask[way] = 1'b0;
+          end
+        end
+      end
+      drive_lookup(key, consumed_now_mask, consumed_now_seq, match_consumed);
+    end
+
+    // single-bit injection into a stored posting
+    if ($urandom_range(0, 999) < mode_inject_percent) begin
+      int set;
+      int way;
+      set = int'(set_of(random_key(mode_contexts)));
+      way = $urandom_range(0, 1);
+      inject_valid = 1'b1;
+      inject_set = 6'(set);
+      inject_way = way[0];
+      inject_mask = '0;
+      inject_mask[$urandom_range(0, ENTRY_WIDTH - 1)] = 1'b1;
+    end
+
+    now_seq = next_seq;
+  endtask
+
+  task automatic drain(int cycles);
+    allow_inserts = 1'b0;
+    allow_lookups = 1'b0;
+    repeat (cycles) step();
+    if (lookups.size() != 0) begin
+      fail("lookups still in flight");
+    end
+  endtask
+
+  // random traffic with checks of every result
+  task automatic run_random(int cycles);
+    mode_insert_percent = 30;
+    mode_lookup_percent = 80;
+    mode_consume_percent = 70;
+    mode_contexts = 6;
+    mode_inject_percent = 0;
+    allow_inserts = 1'b1;
+    allow_lookups = 1'b1;
+    repeat (cycles) step();
+    drain(40);
+  endtask
+
+  // a posting and a matching header in the same cycle and one cycle apart
+  task automatic run_same_cycle();
+    logic [KEY_WIDTH-1:0] key;
+    mode_consume_percent = 0;
+    allow_inserts = 1'b0;
+    allow_lookups = 1'b0;
+    for (int gap = 0; gap < 3; gap++) begin
+      key = {16'h2A00 + 16'(gap), 24'h000005, 32'h0000_0007};
+      @(negedge clk);
+      cycle++;
+      idle_inputs();
+      drive_insert(key, 1'b1, 1'b0);
+      if (gap == 0) begin
+        drive_lookup(key, 2'b00, '0, 1'b0);
+      end
+      now_seq = next_seq;
+      repeat (gap) begin
+        @(negedge clk);
+        cycle++;
+        idle_inputs();
+        if (insert_credit) begin
+          credits++;
+        end
+      end
+      if (gap != 0) begin
+        drive_lookup(key, 2'b00, '0, 1'b0);
+      end
+      repeat (LATENCY) begin
+        @(negedge clk);
+        cycle++;
+        idle_inputs();
+        if (insert_credit) begin
+          credits++;
+        end
+        if (result_valid) begin
+          bit chosen;
+          int chosen_way;
+          logic [SET_WIDTH-1:0] chosen_set;
+          check_result(chosen, chosen_way, chosen_set);
+          if (!result_hit0) begin
+            fail($sformatf("posting %0d cycles before its header was not found", gap));
+          end
+        end
+      end
+    end
+    drain(20);
+  endtask
+
+  // error injection into one stored posting, looked up afterwards
+  task automatic inject_and_look(int set, int way, int first_bit, int second_bit);
+    @(negedge clk);
+    cycle++;
+    idle_inputs();
+    inject_valid = 1'b1;
+    inject_set = 6'(set);
+    inject_way = way[0];
+    inject_mask = '0;
+    inject_mask[first_bit] = 1'b1;
+    if (second_bit >= 0) begin
+      inject_mask[second_bit] = 1'b1;
+    end
+    repeat (10) step();
+  endtask
+
+  task automatic run_ecc();
+    logic [KEY_WIDTH-1:0] key;
+    logic [KEY_WIDTH-1:0] other_key;
+    int set;
+    int target_way;
+    int corrected_before;
+    mode_consume_percent = 0;
+    mode_inject_percent = 0;
+    allow_inserts = 1'b0;
+    allow_lookups = 1'b0;
+
+    // two postings in one set, both written to the memory
+    key = {16'h3C00, 24'h000001, 32'h0000_0042};
+    other_key = {16'h3C00, 24'h000002, 32'h0000_0043};
+    set = set_of(key);
+    @(negedge clk);
+    cycle++;
+    idle_inputs();
+    drive_insert(key, 1'b1, 1'b0);
+    now_seq = next_seq;
+    @(negedge clk);
+    cycle++;
+    idle_inputs();
+    drive_insert(other_key, 1'b0, 1'b1);
+    now_seq = next_seq;
+    drain(30);
+
+    // single-bit error in way 0: found, corrected and counted once
+    corrected_before = corrected_pulses;
+    inject_and_look(set, 0, 17, -1);
+    @(negedge clk);
+    cycle++;
+    idle_inputs();
+    drive_lookup(key, 2'b00, '0, 1'b0);
+    drain(20);
+    @(negedge clk);
+    cycle++;
+    idle_inputs();
+    drive_lookup(key, 2'b00, '0, 1'b0);
+    drain(20);
+    if (corrected_pulses != corrected_before + 1) begin
+      fail($sformatf("%0d corrected pulses for one single-bit error", corrected_pulses - corrected_before));
+    end
+
+    // check-bit error in way 1
+    corrected_before = corrected_pulses;
+    inject_and_look(set, 1, 123, -1);
+    @(negedge clk);
+    cycle++;
+    idle_inputs();
+    drive_lookup(other_key, 2'b00, '0, 1'b0);
+    drain(20);
+    if (corrected_pulses != corrected_before + 1) begin
+      fail($sformatf("%0d corrected pulses for one check-bit error", corrected_pulses - corrected_before));
+    end
+
+    // double-bit error in way 1: not reported, returned with its cookie
+    expect_return = 1'b1;
+    expect_cookie = model_desc[set][1][DESC_COOKIE_LSB +: DESC_COOKIE_WIDTH];
+    expect_status = CPL_RETURN_ECC;
+    expect_set = 6'(set);
+    model_valid[set][1] = 1'b0;
+    model_reserved[set][1] = 1'b1;
+    inject_and_look(set, 1, 3, 90);
+    @(negedge clk);
+    cycle++;
+    idle_inputs();
+    lookup_valid = 1'b1;
+    lookup_key = other_key;
+    lookup_set = 6'(set);
+    begin
+      lookup_t entry;
+      entry.cycle = cycle;
+      entry.set = 6'(set);
+      entry.must = '0;
+      entry.may = '0;
+      entry.seq[0] = model_seq[set][0];
+      entry.seq[1] = model_seq[set][1];
+      lookups.push_back(entry);
+    end
+    drain(60);
+    if (expect_return) begin
+      fail("double-bit error not returned");
+    end
+
+    // the freed way takes a new posting
+    @(negedge clk);
+    cycle++;
+    idle_inputs();
+    drive_insert(other_key, 1'b0, 1'b1);
+    now_seq = next_seq;
+    drain(30);
+    @(negedge clk);
+    cycle++;
+    idle_inputs();
+    drive_lookup(other_key, 2'b00, '0, 1'b0);
+    drain(20);
+
+    // the scrubber corrects an error that no lookup reads
+    corrected_before = corrected_pulses;
+    inject_and_look(set, 0, 60, -1);
+    drain(SCRUB_INTERVAL * SETS + 100);
+    if (corrected_pulses != corrected_before + 1) begin
+      fail($sformatf("scrubber gave %0d corrected pulses", corrected_pulses - corrected_before));
+    end
+
+    // the scrubber returns a posting 2^44 postings old
+    expect_return = 1'b1;
+    expect_cookie = model_desc[set][0][DESC_COOKIE_LSB +: DESC_COOKIE_WIDTH];
+    expect_status = CPL_RETURN_AGED;
+    expect_set = 6'(set);
+    next_seq = model_seq[set][0] + (SEQ_WIDTH'(1) << AGE_LIMIT_LOG2);
+    model_valid[set][0] = 1'b0;
+    model_reserved[set][0] = 1'b1;
+    drain(SCRUB_INTERVAL * SETS + 100);
+    if (expect_return) begin
+      fail("aged posting not returned");
+    end
+    @(negedge clk);
+    cycle++;
+    idle_inputs();
+    drive_lookup(key, 2'b00, '0, 1'b0);
+    drain(20);
+
+    // a double-bit error found by one header while an earlier header consumes the posting: the
+    // consume wins and no return follows, whether it comes before the return starts or within its
+    // window
+    for (int gap = 3; gap >= 0; gap--) begin
+      other_key = {16'h3C00, 24'h000004, 32'h0000_0077 + 32'(gap)};
+      scripted(1'b1, other_key, 1'b0, '0);
+      target_way = model_valid[set][0] && model_key[set][0] == other_key ? 0 : 1;
+      drain(20);
+      scripted(1'b0, '0, 1'b1, other_key);
+      drain(20);
+      mode_consume_percent = 100;
+      scripted(1'b0, '0, 1'b1, other_key);
+      @(negedge clk);
+      cycle++;
+      idle_inputs();
+      inject_valid = 1'b1;
+      inject_set = 6'(set);
+      inject_way = target_way[0];
+      inject_mask = '0;
+      inject_mask[5] = 1'b1;
+      inject_mask[77] = 1'b1;
+      model_doomed[set][target_way] = 1'b1;
+      repeat (gap) step();
+      scripted(1'b0, '0, 1'b1, other_key);
+      drain(60);
+      if (model_valid[set][target_way]) begin
+        fail("posting with a double-bit error not consumed by the earlier header");
+      end
+      mode_consume_percent = 0;
+    end
+    mode_consume_percent = 0;
+  endtask
+
+  function automatic logic [KEY_WIDTH-1:0] key_in_set(int set, int tag);
+    return {16'(set) << 4, 24'h000001, 32'(tag)};
+  endfunction
+
+  task automatic scripted(bit do_insert, logic [KEY_WIDTH-1:0] insert_key_value, bit do_lookup,
+                          logic [KEY_WIDTH-1:0] lookup_key_value);
+    force_insert = do_insert;
+    force_insert_key = insert_key_value;
+    force_lookup = do_lookup;
+    force_lookup_key = lookup_key_value;
+    step();
+  endtask
+
+  // postings found while still queued: descriptor reads from the queue and consumes of queued entries
+  task automatic run_pending();
+    logic [KEY_WIDTH-1:0] burst_key [10];
+    logic [KEY_WIDTH-1:0] thrash_key [20];
+    logic [KEY_WIDTH-1:0] thrash_header [20];
+    logic [KEY_WIDTH-1:0] queued_key;
+    logic [KEY_WIDTH-1:0] blocker_key;
+    mode_consume_percent = 100;
+    allow_inserts = 1'b0;
+    allow_lookups = 1'b0;
+
+    // a descriptor read while back-to-back reads keep the descriptor writes waiting
+    for (int index = 0; index < 10; index++) begin
+      burst_key[index] = key_in_set(20 + index / 2, 'h700 + index);
+      scripted(1'b1, burst_key[index], 1'b0, '0);
+    end
+    drain(20);
+    queued_key = key_in_set(40, 'h900);
+    for (int index = 0; index < 11; index++) begin
+      if (index < 6) begin
+        scripted(1'b0, '0, 1'b1, burst_key[index]);
+      end else if (index == 6) begin
+        scripted(1'b1, queued_key, 1'b1, burst_key[6]);
+      end else if (index == 7) begin
+        scripted(1'b0, '0, 1'b1, queued_key);
+      end else begin
+        scripted(1'b0, '0, 1'b1, burst_key[index - 1]);
+      end
+    end
+    drain(30);
+
+    // twenty sets whose headers hit the signature and miss the key, so every lookup reads the memory
+    for (int index = 0; index < 20; index++) begin
+      thrash_key[index] = key_in_set(index < 15 ? 25 + index : 26 + index, 'h100);
+      thrash_header[index] = key_in_set(index < 15 ? 25 + index : 26 + index, 'h1);
+      scripted(1'b1, thrash_key[index], 1'b0, '0);
+    end
+    blocker_key = key_in_set(53, 'h200);
+    scripted(1'b1, blocker_key, 1'b0, '0);
+    queued_key = key_in_set(54, 'h55);
+    scripted(1'b1, queued_key, 1'b0, '0);
+    drain(20);
+    scripted(1'b0, '0, 1'b1, queued_key);
+    drain(20);
+
+    // the word of set 54 now holds the consumed posting; its successor stays queued behind a blocker
+    for (int index = 0; index < 40; index++) begin
+      bit do_insert;
+      logic [KEY_WIDTH-1:0] insert_value;
+      logic [KEY_WIDTH-1:0] lookup_value;
+      do_insert = index == 6 || index == 7;
+      insert_value = index == 6 ? key_in_set(53, 'h201) : queued_key;
+      lookup_value = thrash_header[index % 20];
+      if (index == 9 || index == 17 || index == 18) begin
+        lookup_value = queued_key;
+      end
+      scripted(do_insert, insert_value, 1'b1, lookup_value);
+    end
+    drain(60);
+  endtask
+
+  // R3: headers of one context every cycle, each reading the descriptor of the same candidate,
+  // and postings to other sets every fourth cycle
+  task automatic run_throughput();
+    logic [KEY_WIDTH-1:0] resident_key;
+    logic [KEY_WIDTH-1:0] header_key;
+    int hot_set;
+    int offered;
+    int accepted;
+    int stalled;
+    longint start;
+    mode_consume_percent = 0;
+    allow_inserts = 1'b0;
+    allow_lookups = 1'b0;
+
+    // a long-lived posting that every header matches but, as an older bank posting wins, never consumes
+    resident_key = {16'h5500, 24'h000000, 32'h0000_0001};
+    header_key = {16'h5500, 24'h000009, 32'h0000_0001};
+    hot_set = set_of(resident_key);
+    @(negedge clk);
+    cycle++;
+    idle_inputs();
+    drive_insert(resident_key, 1'b1, 1'b0);
+    now_seq = next_seq;
+    drain(20);
+
+    offered = 0;
+    accepted = 0;
+    stalled = 0;
+    start = cycle;
+    for (int index = 0; index < 480; index++) begin
+      @(negedge clk);
+      cycle++;
+      idle_inputs();
+      if (insert_credit) begin
+        credits++;
+      end
+      if (desc_check_next) begin
+        if (read_desc !== desc_expected) begin
+          fail($sformatf("descriptor %h, expected %h", read_desc, desc_expected));
+        end
+        desc_check_next = 1'b0;
+      end
+      if (result_valid) begin
+        bit chosen;
+        int chosen_way;
+        logic [SET_WIDTH-1:0] chosen_set;
+        check_result(chosen, chosen_way, chosen_set);
+        if (chosen) begin
+          read_valid = 1'b1;
+          read_set = chosen_set;
+          read_way = chosen_way[0];
+          desc_check_next = 1'b1;
+          desc_expected = model_desc[chosen_set][chosen_way];
+        end
+      end
+      drive_lookup(header_key, 2'b00, '0, 1'b0);
+      if (index % 4 == 0) begin
+        logic [KEY_WIDTH-1:0] key;
+        int set;
+        offered++;
+        key = {16'h0000 + 16'((index / 4) % 64) * 16'h0010, 24'h000003, 32'(index)};
+        set = set_of(key);
+        if (set == hot_set || (model_valid[set][0] && model_valid[set][1])) begin
+          offered--;
+        end else if (credits > 0) begin
+          drive_insert(key, 1'b1, 1'b0);
+          accepted++;
+        end else begin
+          stalled++;
+        end
+      end
+      now_seq = next_seq;
+    end
+    $display("FIGURE wildcard_post_permille %0d", accepted * 1000 / int'(cycle - start));
+    $display("throughput: %0d postings offered, %0d accepted, %0d without a credit, %0d cycles", offered, accepted,
+             stalled, cycle - start);
+    if (hits_seen < 400) begin
+      fail($sformatf("only %0d of the headers found the long-lived posting", hits_seen));
+    end
+    if (stalled != 0) begin
+      fail("postings every fourth cycle ran out of queue credits");
+    end
+    drain(60);
+  endtask
+
+  initial begin
+    errors = 0;
+    cycle = 0;
+    lookups_checked = 0;
+    hits_seen = 0;
+    consumes_done = 0;
+    inserts_done = 0;
+    corrected_pulses = 0;
+    returns_seen = 0;
+    pending_hits = 0;
+    allow_inserts = 1'b0;
+    allow_lookups = 1'b0;
+    force_insert = 1'b0;
+    force_lookup = 1'b0;
+    mode_consume_percent = 0;
+    mode_inject_percent = 0;
+    mode_contexts = 6;
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "random";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    void'($urandom(seed));
+
+    // sequence numbers start close to the wrap so that the oldest-first order crosses it
+    next_seq = '1 - SEQ_WIDTH'(300);
+    reset_all();
+
+    case (test)
+      "random": begin
+        run_same_cycle();
+        run_random(6000);
+      end
+      "inject": begin
+        mode_inject_percent = 0;
+        run_random(500);
+        mode_insert_percent = 30;
+        mode_lookup_percent = 80;
+        mode_consume_percent = 60;
+        mode_inject_percent = 40;
+        allow_inserts = 1'b1;
+        allow_lookups = 1'b1;
+        repeat (6000) step();
+        mode_inject_percent = 0;
+        drain(60);
+      end
+      "ecc": begin
+        run_ecc();
+      end
+      "pending": begin
+        run_pending();
+      end
+      "throughput": begin
+        run_throughput();
+      end
+      default: begin
+        fail($sformatf("unknown test %s", test));
+      end
+    endcase
+
+    drain(40);
+    if (credits != INSERT_QUEUE_DEPTH) begin
+      fail($sformatf("%0d credits after the queue drained", credits));
+    end
+    $display("%s: %0d lookups checked, %0d with hits, %0d postings, %0d consumes, %0d corrected, %0d returns",
+             test, lookups_checked, hits_seen, inserts_done, consumes_done, corrected_pulses, returns_seen);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", errors);
+    end
+    $finish;
+  end
+
+  // watchdog
+  initial begin
+    #2000000;
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+endmodule
