@@ -1,0 +1,1538 @@
+class tme_tb_test;
+
+  virtual tme_tb_if vif;
+  tme_ref_model     model;
+  tme_scoreboard    sb;
+  tme_apb_driver    apb;
+  tme_stream        post_q;
+  tme_stream        header_q;
+  tme_stream        payload_q;
+  tme_sink_control  cpl_sink;
+  tme_sink_control  unx_sink;
+  tme_sink_control  hwr_sink;
+  real              period_ns;
+  int unsigned      next_msg_id;
+  int unsigned      next_cookie;
+
+  // random traffic over a small key space so that headers meet postings often
+  int unsigned      traffic_wildcard_percent;
+  int unsigned      traffic_zero_percent;
+  int unsigned      traffic_max_length;
+  int unsigned      traffic_contexts;
+  int unsigned      traffic_queue;
+
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_STATUS = 12'h004;
+  localparam logic [11:0] REG_OVF_CLEAR = 12'h008;
+  localparam logic [11:0] REG_RETURNED = 12'h00c;
+  localparam logic [11:0] REG_RING_BASE_LO = 12'h010;
+  localparam logic [11:0] REG_RING_BASE_HI = 12'h014;
+  localparam logic [11:0] REG_RING_CTRL = 12'h018;
+  localparam logic [11:0] REG_RING_RDPTR = 12'h01c;
+  localparam logic [11:0] REG_RING_WRPTR = 12'h020;
+  localparam logic [11:0] REG_CNT_HEADERS = 12'h030;
+  localparam logic [11:0] REG_CNT_MATCHED = 12'h034;
+  localparam logic [11:0] REG_CNT_UNEXPECTED = 12'h038;
+  localparam logic [11:0] REG_CNT_POSTINGS = 12'h03c;
+  localparam logic [11:0] REG_CNT_ECC_CORR = 12'h040;
+  localparam logic [11:0] REG_CNT_ECC_UNCORR = 12'h044;
+  localparam logic [11:0] REG_CNT_DISCARD = 12'h048;
+  localparam logic [11:0] REG_INJ_TARGET = 12'h050;
+  localparam logic [11:0] REG_INJ_BIT_A = 12'h054;
+  localparam logic [11:0] REG_INJ_BIT_B = 12'h058;
+  localparam logic [11:0] REG_INJ_GO = 12'h05c;
+  localparam logic [11:0] REG_IRQ_STATUS = 12'h060;
+  localparam logic [11:0] REG_IRQ_ENABLE = 12'h064;
+
+  localparam real APB_PERIOD_NS = 10.0;
+  localparam real RESET_MIN_NS = 200.0;
+
+  function new(virtual tme_tb_if vif, tme_scoreboard sb, real period_ns);
+    this.vif = vif;
+    this.sb = sb;
+    this.model = sb.model;
+    this.period_ns = period_ns;
+    apb = new(vif);
+    post_q = new();
+    header_q = new();
+    payload_q = new();
+    cpl_sink = new();
+    unx_sink = new();
+    hwr_sink = new();
+    next_msg_id = 1;
+    next_cookie = 1;
+    traffic_wildcard_percent = 30;
+    traffic_zero_percent = 10;
+    traffic_max_length = 300;
+    traffic_contexts = 4;
+    traffic_queue = 4;
+  endfunction
+
+  task run(string test_name);
+    power_up();
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "burst": test_burst();
+      "ordering": test_ordering();
+      "overflow": test_overflow();
+      "ecc": test_ecc();
+      "payload": test_payload();
+      "backpressure": test_backpressure();
+      "reset_core": test_reset_core();
+      "reset_apb": test_reset_apb();
+      "reset_both": test_reset_both();
+      "random": test_random();
+      default: sb.error($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  endtask
+
+    task step(int unsigned cycles);
+      repeat (cycles) begin
+        @(negedge vif.clk);
+      end
+    endtask
+
+    task apb_step(int unsigned cycles);
+      repeat (cycles) begin
+        @(negedge vif.pclk);
+      end
+    endtask
+
+    // apb
+    task apb_write(logic [11:0] address, logic [31:0] data);
+      logic [31:0] read_data;
+      bit ok;
+      bit slverr;
+      apb.access(1'b1, address, data, read_data, ok, slverr);
+      if (!ok || slverr) begin
+        sb.error($sformatf("apb write to %03h: ok %0d slverr %0d", address, ok, slverr));
+      end
+    endtask
+
+    task apb_read(logic [11:0] address, output logic [31:0] data);
+      bit ok;
+      bit slverr;
+      apb.access(1'b0, address, 32'd0, data, ok, slverr);
+      if (!ok || slverr) begin
+        sb.error($sformatf("apb read of %03h: ok %0d slverr %0d", address, ok, slverr));
+      end
+    endtask
+
+    task apb_expect(logic [11:0] address, logic [31:0] expected, logic [31:0] mask, string name);
+      logic [31:0] data;
+      apb_read(address, data);
+      if ((data & mask) != (expected & mask)) begin
+        sb.error($sformatf("%s reads %08h, expected %08h (mask %08h)", name, data, expected, mask));
+      end
+    endtask
+
+    // the status bundle crosses continuously; this waits long enough for a fresh one
+    task status_settle();
+      apb_step(10);
+    endtask
+
+    // configuration reaches the core copy through the handshake
+    task config_settle();
+      apb_step(10);
+      step(8);
+    endtask
+
+    task ring_program(bit enable, logic [63:0] base, int size_log2, logic [31:0] rdptr);
+      apb_write(REG_RING_BASE_LO, base[31:0]);
+      apb_write(REG_RING_BASE_HI, base[63:32]);
+      apb_write(REG_RING_RDPTR, rdptr);
+      apb_write(REG_RING_CTRL, {19'd0, 5'(size_log2), 7'd0, enable});
+      model.apb_config.enable = enable;
+      model.apb_config.base = {base[63:6], 6'd0};
+      model.apb_config.size_log2 = 5'(size_log2);
+      model.apb_config.rdptr = rdptr;
+    endtask
+
+    // only while nothing is in flight
+    task ring_setup(bit enable, logic [63:0] base, int size_log2, logic [31:0] rdptr);
+      ring_program(enable, base, size_log2, rdptr);
+      config_settle();
+      model.core_config = model.apb_config;
+    endtask
+
+    task ring_read_pointer(logic [31:0] rdptr);
+      apb_write(REG_RING_RDPTR, rdptr);
+      model.apb_config.rdptr = rdptr;
+      config_settle();
+      model.core_config = model.apb_config;
+    endtask
+
+    task wait_ready(int unsigned limit, string what);
+      int unsigned waited;
+      waited = 0;
+      while (!(vif.post_ready && vif.hdr_ready && vif.pay_ready)) begin
+        step(1);
+        waited++;
+        if (waited > limit) begin
+          sb.error($sformatf("readies not back %0d cycles after %s", limit, what));
+          return;
+        end
+      end
+    endtask
+
+    // both resets fall shortly after time 0, so that the design sees an edge from whatever state it starts in,
+    // and are held for the specification's minimum length
+    task power_up();
+      #(0.3ns);
+      drive_rst_n = 1'b0;
+      drive_presetn = 1'b0;
+      -> drive_change;
+      #(RESET_MIN_NS * 1ns);
+      #(0.07ns);
+      drive_presetn = 1'b1;
+      -> drive_change;
+      drive_rst_n = 1'b1;
+      -> drive_change;
+      wait_ready(2000, "power-up reset");
+      ring_setup(1'b1, 64'h0000_0080_0000_0000, 16, 32'd0);
+    endtask
+
+    // stimulus
+    function logic [31:0] new_cookie();
+      logic [31:0] cookie;
+      cookie = next_cookie * 32'h9e3779b1;
+      next_cookie++;
+      if (cookie == 0) begin
+        cookie = 32'hffff_ffff;
+      end
+      return cookie;
+    endfunction
+
+    function logic [63:0] buffer_address(int unsigned offset);
+      logic [63:0] address;
+      address = {8'h00, 24'(random_word()), 26'(random_word()), 6'd0};
+      return address + 64'(offset);
+    endfunction
+
+    function logic [31:0] post_push(logic [71:0] key, bit src_any, bit tag_any,
+                                              logic [63:0] address, logic [31:0] buffer_length);
+      logic [31:0] cookie;
+      int unit;
+      int set;
+      cookie = new_cookie();
+      model.posting_place(key, src_any, tag_any, unit, set);
+      if (!sb.pending_posts.exists(unit * 64 + set)) begin
+        sb.pending_posts[unit * 64 + set] = 0;
+      end
+      sb.pending_posts[unit * 64 + set]++;
+      post_q.push(posting_word(key, src_any, tag_any, address, buffer_length, cookie));
+      return cookie;
+    endfunction
+
+    // length_error 1: one flit more than the length gives, pay_last only on it;
+    // 2: pay_last on the flit before the length's last, and no flit after it
+    function int unsigned header_push(logic [71:0] key, int unsigned length, int length_error = 0);
+      int unsigned msg_id;
+      int unsigned flits;
+      int unsigned sent;
+      msg_id = next_msg_id;
+      next_msg_id = (next_msg_id + 1) & 24'hffffff;
+      if (next_msg_id == 0) begin
+        next_msg_id = 1;
+      end
+      flits = flit_count(length);
+      sent = flits;
+      if (length_error == 1 && flits > 0) begin
+        sent = flits + 1;
+      end
+      if (length_error == 2 && flits > 1) begin
+        sent = flits - 1;
+      end
+      if (sent != flits) begin
+        model.length_error_ids[msg_id] = sent;
+      end
+      header_q.push(header_word(key, length, msg_id));
+      for (int unsigned i = 0; i < sent; i++) begin
+        payload_q.push({i == sent - 1, message_flit(msg_id, i)});
+      end
+      return msg_id;
+    endfunction
+
+    function bit sources_empty();
+      return post_q.pending() == 0 && header_q.pending() == 0 && payload_q.pending() == 0;
+    endfunction
+
+    task hold_sources(bit hold);
+      post_q.hold = hold;
+      header_q.hold = hold;
+      payload_q.hold = hold;
+    endtask
+
+    // every accepted transfer has come out and nothing is left to send
+    task wait_idle(int unsigned limit, string what);
+      int unsigned waited;
+      waited = 0;
+      while (!(sources_empty() && sb.idle() && !vif.hwr_valid && !vif.cpl_valid && !vif.unx_valid)) begin
+        step(1);
+        waited++;
+        if (waited > limit) begin
+          sb.error($sformatf("%s: not drained after %0d cycles: postings %0d headers %0d flits %0d queued, %0d notifications and %0d returns outstanding",
+                             what, limit, post_q.pending(), header_q.pending(), payload_q.pending(),
+                             sb.notify_queue.size(), sb.return_queue.size()));
+          return;
+        end
+      end
+      step(4);
+    endtask
+
+    // generator side of the set count: the posting is stored whatever the consume timing
+    function bit posting_safe(logic [71:0] key, bit src_any, bit tag_any);
+      int unit;
+      int set;
+      int low;
+      int high;
+      model.posting_place(key, src_any, tag_any, unit, set);
+      model.count_bounds(unit, set, sb.cycle, low, high);
+      if (sb.pending_posts.exists(unit * 64 + set)) begin
+        high += sb.pending_posts[unit * 64 + set];
+      end
+      return high < model.capacity(unit) && !model.overflow;
+    endfunction
+
+    // the host's view of the status registers against the model
+    task check_status(string where);
+      logic [31:0] data;
+      status_settle();
+      apb_expect(REG_ID, 32'h544d4501, 32'hffff_ffff, {where, ": ID"});
+      apb_expect(REG_CNT_HEADERS, model.count_headers, 32'hffff_ffff, {where, ": CNT_HEADERS"});
+      apb_expect(REG_CNT_MATCHED, model.count_matched, 32'hffff_ffff, {where, ": CNT_MATCHED"});
+      apb_expect(REG_CNT_UNEXPECTED, model.count_unexpected, 32'hffff_ffff, {where, ": CNT_UNEXPECTED"});
+      apb_expect(REG_CNT_POSTINGS, model.count_postings, 32'hffff_ffff, {where, ": CNT_POSTINGS"});
+      apb_expect(REG_RETURNED, model.returned_count, 32'h0000_ffff, {where, ": RETURNED"});
+      apb_expect(REG_CNT_DISCARD, model.count_discard, 32'hffff_ffff, {where, ": CNT_DISCARD"});
+      apb_expect(REG_CNT_ECC_UNCORR, model.count_ecc_uncorrected, 32'hffff_ffff, {where, ": CNT_ECC_UNCORR"});
+      apb_expect(REG_RING_WRPTR, model.write_pointer, 32'hffff_ffff, {where, ": RING_WRPTR"});
+      apb_read(REG_STATUS, data);
+      if (!data[2]) begin
+        sb.error($sformatf("%s: STATUS.cfg_valid is 0", where));
+      end
+      if (!model.overflow_unknown && data[0] != model.overflow) begin
+        sb.error($sformatf("%s: STATUS.overflow %0d, expected %0d", where, data[0], model.overflow));
+      end
+      if (data[3] != model.ring_full_seen) begin
+        sb.error($sformatf("%s: STATUS.ring_full %0d, expected %0d", where, data[3], model.ring_full_seen));
+      end
+    endtask
+
+    task finish_run();
+      wait_idle(20000, "end of run");
+      sb.final_check();
+      $display("transfers: postings %0d headers %0d flits %0d notifications %0d host writes %0d in %0d cycles",
+               sb.count_post, sb.count_header, sb.count_flit, sb.count_notify, sb.count_write, sb.cycle);
+      if (sb.errors > 0) begin
+        $display("%0d errors", sb.errors);
+        $display("BENCH FAIL");
+      end else begin
+        $display("BENCH PASS");
+      end
+      $finish;
+    endtask
+
+    // random traffic
+
+    function logic [71:0] traffic_key();
+      return make_key(16'h0100 + 16'(random_range(0, traffic_contexts - 1)),
+                      24'(random_range(1, 4)), 32'(random_range(1, 6)));
+    endfunction
+
+    task traffic_post();
+      logic [71:0] key;
+      bit src_any;
+      bit tag_any;
+      int unsigned kind;
+      int unsigned length;
+      key = traffic_key();
+      src_any = 1'b0;
+      tag_any = 1'b0;
+      if (random_range(0, 99) < traffic_wildcard_percent) begin
+        kind = random_range(0, 2);
+        src_any = (kind != 1);
+        tag_any = (kind != 0);
+      end
+      if (!posting_safe(key, src_any, tag_any)) begin
+        return;
+      end
+      length = random_range(0, traffic_max_length + 64);
+      void'(post_push(key, src_any, tag_any, buffer_address(random_range(0, 1) ? 0 : random_range(0, 63)), length));
+    endtask
+
+    task traffic_header();
+      logic [71:0] key;
+      int unsigned length;
+      key = traffic_key();
+      if (random_range(0, 9) == 0) begin
+        key = make_key(16'h0200 + 16'(random_range(0, 15)), 24'(random_word()), random_word());
+      end
+      if (random_range(0, 99) < traffic_zero_percent) begin
+        length = 0;
+      end else if (random_range(0, 3) == 0) begin
+        length = random_range(1, 64);
+      end else begin
+        length = random_range(1, traffic_max_length);
+      end
+      void'(header_push(key, length));
+    endtask
+
+    task random_traffic(int unsigned cycles, int unsigned post_percent, int unsigned header_percent);
+      repeat (cycles) begin
+        step(1);
+        if (!vif.rst_n || !vif.presetn) begin
+          continue;
+        end
+        if (post_q.pending() < traffic_queue && random_range(0, 99) < post_percent) begin
+          traffic_post();
+        end
+        if (header_q.pending() < traffic_queue && payload_q.pending() < 4 * traffic_queue &&
+            random_range(0, 99) < header_percent) begin
+          traffic_header();
+        end
+      end
+    endtask
+
+    // expected outcome of a directed case, written from the rules rather than taken from the model
+    task expect_outcome(int unsigned msg_id, logic [31:0] cookie, string name);
+      if (!sb.predicted.exists(msg_id)) begin
+        sb.error($sformatf("%s: message %0d was never accepted", name, msg_id));
+      end else if (sb.predicted[msg_id] != cookie) begin
+        sb.error($sformatf("%s: model gives cookie %08h to message %0d, the rules give %08h",
+                           name, sb.predicted[msg_id], msg_id, cookie));
+        model.dump();
+      end
+    endtask
+
+    // releases the held posting and header sources at the given cycles
+    task launch(int unsigned post_at, int unsigned header_at, string name);
+      longint start;
+      int unsigned last;
+      last = (post_at > header_at) ? post_at : header_at;
+      sb.post_cycles.delete();
+      sb.header_cycles.delete();
+      sb.record_accepts = 1'b1;
+      payload_q.hold = 1'b0;
+      for (int unsigned t = 0; t <= last; t++) begin
+        if (t == post_at) begin
+          post_q.hold = 1'b0;
+        end
+        if (t == header_at) begin
+          header_q.hold = 1'b0;
+        end
+        step(1);
+      end
+      wait_idle(2000, name);
+      sb.record_accepts = 1'b0;
+      if (sb.post_cycles.size() == 0 || sb.header_cycles.size() == 0) begin
+        sb.error($sformatf("%s not exercised: nothing accepted", name));
+      end else if (sb.header_cycles[0] - sb.post_cycles[0] != longint'(header_at) - longint'(post_at)) begin
+        sb.error($sformatf("%s not exercised: first posting accepted in cycle %0d, first header in cycle %0d",
+                           name, sb.post_cycles[0], sb.header_cycles[0]));
+      end
+    endtask
+
+    task inject(int unit, int set, int way, int bit_a, int bit_b);
+      apb_write(REG_INJ_TARGET, 32'(unit) | (32'(set) << 8) | (32'(way) << 16));
+      apb_write(REG_INJ_BIT_A, 32'(bit_a) | 32'h100);
+      apb_write(REG_INJ_BIT_B, (bit_b >= 0) ? (32'(bit_b) | 32'h100) : 32'd0);
+      apb_write(REG_INJ_GO, 32'd1);
+    endtask
+
+    task overflow_clear(int unsigned count, bit expect_accept, string name);
+      logic [31:0] status;
+      apb_write(REG_OVF_CLEAR, count);
+      config_settle();
+      if (model.overflow_clear(count) != expect_accept) begin
+        sb.error($sformatf("%s: model %s the clear, the rules %s it", name,
+                           expect_accept ? "refuses" : "accepts", expect_accept ? "accept" : "refuse"));
+      end
+      status_settle();
+      apb_read(REG_STATUS, status);
+      if (expect_accept && status[0]) begin
+        sb.error($sformatf("%s: OVF_CLEAR with the engine's count left STATUS.overflow set", name));
+      end
+      if (!expect_accept && !status[1]) begin
+        sb.error($sformatf("%s: refused OVF_CLEAR did not set STATUS.clear_refused", name));
+      end
+    endtask
+
+    task irq_expect(int cause, string name);
+      logic [31:0] data;
+      status_settle();
+      apb_read(REG_IRQ_STATUS, data);
+      if (!data[cause]) begin
+        sb.error($sformatf("%s: IRQ_STATUS bit %0d not set (%08h)", name, cause, data));
+      end
+      if (!vif.apb_irq) begin
+        sb.error($sformatf("%s: apb_irq low with IRQ_STATUS %08h enabled", name, data));
+      end
+      apb_write(REG_IRQ_STATUS, 32'(1) << cause);
+      apb_read(REG_IRQ_STATUS, data);
+      if (data[cause]) begin
+        sb.error($sformatf("%s: IRQ_STATUS bit %0d not cleared by writing 1", name, cause));
+      end
+    endtask
+
+    // sustained traffic; match is a header lookup completed (matched or unexpected), counted as the
+    // completions of matched messages plus the unexpected notifications transferred in the window
+    task test_workload();
+      int unsigned headers;
+      int unsigned head_start;
+      longint window;
+      longint start;
+      longint notify_start;
+      longint flit_start;
+      longint post_start;
+      real start_ns;
+      logic [71:0] keys[$];
+      logic [71:0] key;
+      headers = 2000;
+      void'($value$plusargs("headers=%d", headers));
+      window = 1000;
+      head_start = 16;
+      hold_sources(1'b1);
+      post_q.gap = 4;
+      for (int unsigned j = 0; j < headers / 4; j++) begin
+        key = make_key(16'(random_range(0, 16'h7fff)), 24'(random_word()), random_word());
+        keys.push_back(key);
+        void'(post_push(key, 1'b0, 1'b0, buffer_address(0), 64));
+      end
+      for (int unsigned i = 0; i < headers; i++) begin
+        if (i % 4 == 0 && i / 4 >= head_start) begin
+          void'(header_push(keys[i / 4 - head_start], 64));
+        end else begin
+          void'(header_push(make_key(16'hf000 + 16'(i % 4096), 24'(i), 32'(i)), 64));
+        end
+      end
+      hold_sources(1'b0);
+      step(400);
+      start = sb.cycle;
+      start_ns = $realtime / 1ns;
+      notify_start = sb.count_notify;
+      flit_start = sb.count_flit;
+      post_start = sb.count_post;
+      step(int'(window));
+      $display("FIGURE match_permille %0d", (sb.count_notify - notify_start) * 1000 / window);
+      $display("FIGURE flit_permille %0d", (sb.count_flit - flit_start) * 1000 / window);
+      $display("FIGURE post_permille %0d", (sb.count_post - post_start) * 1000 / window);
+      $display("FIGURE window_start_ns %0d", longint'(start_ns));
+      $display("FIGURE window_end_ns %0d", longint'($realtime / 1ns));
+      wait_idle(20000, "workload");
+      post_q.gap = 1;
+      check_status("workload");
+    endtask
+
+    // header accept to the first host write of a matched message whose flit is already staged
+    task measure_latency(logic [71:0] post_key, bit src_any, bit tag_any, logic [71:0] header_key,
+                                   output longint latency);
+      int unsigned msg_id;
+      logic [31:0] cookie;
+      cookie = post_push(post_key, src_any, tag_any, buffer_address(0), 64);
+      wait_idle(1000, "latency posting");
+      step(50);
+      header_q.hold = 1'b1;
+      msg_id = header_push(header_key, 64);
+      for (int waited = 0; payload_q.pending() > 0; waited++) begin
+        if (waited > 2000) begin
+          sb.error("latency: the staged flit was never accepted");
+          break;
+        end
+        step(1);
+      end
+      step(30);
+      sb.hwr_first_armed = 1'b1;
+      header_q.hold = 1'b0;
+      wait_idle(1000, "latency");
+      expect_outcome(msg_id, cookie, "latency");
+      latency = sb.hwr_first_cycle - sb.last_header_cycle;
+    endtask
+
+    task test_latency();
+      longint bank_latency;
+      longint wildcard_latency;
+      longint worst;
+      measure_latency(make_key(16'h0042, 24'h000123, 32'h0000_0777), 1'b0, 1'b0,
+                      make_key(16'h0042, 24'h000123, 32'h0000_0777), bank_latency);
+      measure_latency(make_key(16'h0043, 24'h000000, 32'h0000_0888), 1'b1, 1'b0,
+                      make_key(16'h0043, 24'h000005, 32'h0000_0888), wildcard_latency);
+      worst = (bank_latency > wildcard_latency) ? bank_latency : wildcard_latency;
+      $display("latency header accept to first host write: bank match %0d, wildcard match %0d cycles (DELIVERY_OUT %0d)",
+               bank_latency, wildcard_latency, DELIVERY_OUT);
+      $display("FIGURE latency_cycles %0d", worst - DELIVERY_OUT);
+      if (worst - DELIVERY_OUT > 12) begin
+        sb.error($sformatf("latency to the delivery partition's verdict register is %0d cycles, the specification's limit is 12",
+                           worst - DELIVERY_OUT));
+      end
+    endtask
+
+    // headers every cycle against postings every fourth cycle; returns lookups per 1000 cycles
+    task burst_window(int unsigned headers, output longint rate);
+      longint notify_start;
+      hold_sources(1'b0);
+      step(150);
+      notify_start = sb.count_notify;
+      step(500);
+      rate = (sb.count_notify - notify_start) * 2;
+      wait_idle(10000, "burst");
+      post_q.gap = 1;
+    endtask
+
+    task test_burst();
+      logic [71:0] key;
+      logic [15:0] contexts[16];
+      longint rate;
+      int unsigned headers;
+      headers = 800;
+
+      // one key into one bank set: a posting every fourth cycle, a header on that key every cycle
+      key = make_key(16'h0500, 24'h000007, 32'h0000_0042);
+      hold_sources(1'b1);
+      post_q.gap = 4;
+      for (int unsigned i = 0; i < headers / 4; i++) begin
+        void'(post_push(key, 1'b0, 1'b0, buffer_address(0), 0));
+      end
+      for (int unsigned i = 0; i < headers; i++) begin
+        void'(header_push(key, 0));
+      end
+      burst_window(headers, rate);
+      $display("RATE same_key_permille %0d", rate);
+
+      // any-source postings every fourth cycle over eight contexts, headers on their tag every cycle
+      for (int i = 0; i < 16; i++) begin
+        contexts[i] = 16'h0600 + 16'(i * 16'h0411);
+      end
+      hold_sources(1'b1);
+      post_q.gap = 4;
+      for (int unsigned i = 0; i < headers / 4; i++) begin
+        void'(post_push(make_key(contexts[i % 8], 24'h0, 32'h0000_0099), 1'b1, 1'b0, buffer_address(0), 0));
+      end
+      for (int unsigned i = 0; i < headers; i++) begin
+        void'(header_push(make_key(contexts[(i / 4) % 8], 24'(i % 5 + 1), 32'h0000_0099), 0));
+      end
+      burst_window(headers, rate);
+      $display("RATE wildcard_spread_permille %0d", rate);
+
+      // headers of one context read one wildcard set that holds a long-lived entry; wildcard postings
+      // every fourth cycle go to sixteen other contexts and are matched sixty-four cycles later
+      void'(post_push(make_key(16'h0701, 24'h0, 32'h0000_7777), 1'b1, 1'b0, buffer_address(0), 0));
+      wait_idle(1000, "long-lived entry");
+      hold_sources(1'b1);
+      post_q.gap = 4;
+      for (int unsigned i = 0; i < headers / 4; i++) begin
+        void'(post_push(make_key(contexts[i % 16], 24'h0, 32'h0000_00aa), 1'b1, 1'b0, buffer_address(0), 0));
+      end
+      for (int unsigned i = 0; i < headers; i++) begin
+        if (i % 4 == 0 && i / 4 >= 16) begin
+          void'(header_push(make_key(contexts[(i / 4 - 16) % 16], 24'(i % 7 + 1), 32'h0000_00aa), 0));
+        end else begin
+          void'(header_push(make_key(16'h0701, 24'(i % 7 + 1), 32'(i % 64 + 1)), 0));
+        end
+      end
+      burst_window(headers, rate);
+      $display("RATE wildcard_context_permille %0d", rate);
+      check_status("burst");
+    endtask
+
+    task test_ordering();
+      logic [31:0] cookie;
+      logic [31:0] cookie_b;
+      logic [31:0] cookie_w;
+      logic [31:0] data;
+      logic [71:0] key;
+      logic [71:0] key_b;
+      int gap_low;
+      int gap_high;
+      int unsigned msg_id;
+      int unsigned msg_b;
+      int unsigned msg_c;
+      bit ok;
+      bit slverr;
+
+      // registers
+      apb_expect(REG_ID, 32'h544d4501, 32'hffff_ffff, "ID");
+      apb.access(1'b0, 12'hffc, 32'd0, data, ok, slverr);
+      if (!ok || !slverr || data != 0) begin
+        sb.error($sformatf("unmapped read: ok %0d pslverr %0d prdata %08h, expected pslverr 1 and prdata 0", ok, slverr, data));
+      end
+      apb_write(REG_IRQ_ENABLE, 32'h0000_0015);
+      apb_expect(REG_IRQ_ENABLE, 32'h0000_0015, 32'h0000_001f, "IRQ_ENABLE");
+      apb_write(REG_IRQ_ENABLE, 32'h0);
+      apb_expect(REG_RING_BASE_LO, 32'h0000_0000, 32'hffff_ffff, "RING_BASE_LO");
+      apb_expect(REG_RING_BASE_HI, 32'h0000_0080, 32'hffff_ffff, "RING_BASE_HI");
+      apb_expect(REG_RING_CTRL, 32'h0000_1001, 32'h0000_1f01, "RING_CTRL");
+      apb_write(REG_INJ_TARGET, 32'h0005_2a03);
+      apb_write(REG_INJ_BIT_A, 32'h0000_017f);
+      apb_write(REG_INJ_BIT_B, 32'h0000_0055);
+      apb_expect(REG_INJ_TARGET, 32'h0005_2a03, 32'h0007_3f07, "INJ_TARGET");
+      apb_expect(REG_INJ_BIT_A, 32'h0000_017f, 32'h0000_017f, "INJ_BIT_A");
+      apb_expect(REG_INJ_BIT_B, 32'h0000_0055, 32'h0000_017f, "INJ_BIT_B");
+
+      // the low six bits of the ring base read 0; the read pointer reads back
+      ring_program(1'b1, 64'h0000_0080_0000_0000 | 64'h3f, 16, 32'd0);
+      apb_expect(REG_RING_BASE_LO, 32'h0000_0000, 32'hffff_ffff, "RING_BASE_LO low bits");
+      apb_write(REG_RING_RDPTR, 32'h0000_0000);
+      apb_expect(REG_RING_RDPTR, 32'h0000_0000, 32'hffff_ffff, "RING_RDPTR");
+      config_settle();
+
+      // wildcard posting and header in one cycle: the posting is first
+      hold_sources(1'b1);
+      cookie = post_push(make_key(16'h0101, 24'h0, 32'd7), 1'b1, 1'b0, buffer_address(3), 256);
+      msg_id = header_push(make_key(16'h0101, 24'd3, 32'd7), 100);
+      launch(0, 0, "wildcard posting and header in one cycle");
+      expect_outcome(msg_id, cookie, "wildcard posting and header in one cycle");
+
+      // the same for a tag wildcard and for both wildcards, in one cycle and one cycle apart
+      for (int kind = 0; kind < 4; kind++) begin
+        hold_sources(1'b1);
+        cookie = post_push(make_key(16'h0150 + 16'(kind), 24'd3, 32'd0), 1'b1 && kind >= 2, 1'b1, buffer_address(0), 64);
+        msg_id = header_push(make_key(16'h0150 + 16'(kind), 24'd3, 32'd9), 64);
+        launch(0, kind % 2, $sformatf("%s posting %0d cycles before its header", kind >= 2 ? "any-any" : "any-tag", kind % 2));
+        expect_outcome(msg_id, cookie, $sformatf("%s posting %0d cycles before its header", kind >= 2 ? "any-any" : "any-tag", kind % 2));
+      end
+
+      // a wildcard posting and its header in one cycle, d cycles after an older wildcard of the same set was
+      // consumed by another header
+      gap_low = 1;
+      gap_high = 12;
+      void'($value$plusargs("consume_gap_low=%d", gap_low));
+      void'($value$plusargs("consume_gap_high=%d", gap_high));
+      for (int d = gap_low; d <= gap_high; d++) begin
+        logic [15:0] context_id;
+        context_id = 16'h0160 + 16'(d);
+        cookie_w = post_push(make_key(context_id, 24'd0, 32'd3), 1'b1, 1'b0, buffer_address(0), 64);
+        wait_idle(1000, "older wildcard");
+        hold_sources(1'b1);
+        msg_id = header_push(make_key(context_id, 24'd4, 32'd3), 64);
+        payload_q.hold = 1'b0;
+        header_q.hold = 1'b0;
+        step(d);
+        cookie = post_push(make_key(context_id, 24'd2, 32'd0), 1'b0, 1'b1, buffer_address(0), 64);
+        msg_b = header_push(make_key(context_id, 24'd2, 32'd2), 64);
+        post_q.hold = 1'b0;
+        wait_idle(1000, "wildcard behind a consumed wildcard");
+        expect_outcome(msg_id, cookie_w, $sformatf("older wildcard consumed %0d cycles ahead", d));
+        expect_outcome(msg_b, cookie, $sformatf("wildcard posting and header in one cycle, %0d cycles after a consume in its set", d));
+
+        // the same with bank postings of one key
+        key = make_key(context_id, 24'd5, 32'd5);
+        cookie_b = post_push(key, 1'b0, 1'b0, buffer_address(0), 64);
+        wait_idle(1000, "older bank posting");
+        hold_sources(1'b1);
+        msg_id = header_push(key, 64);
+        payload_q.hold = 1'b0;
+        header_q.hold = 1'b0;
+        step(d);
+        cookie = post_push(key, 1'b0, 1'b0, buffer_address(0), 64);
+        msg_b = header_push(key, 64);
+        post_q.hold = 1'b0;
+        wait_idle(1000, "bank posting behind a consumed one");
+        expect_outcome(msg_id, cookie_b, $sformatf("older bank posting consumed %0d cycles ahead", d));
+        expect_outcome(msg_b, cookie, $sformatf("bank posting and header in one cycle, %0d cycles after a consume in its set", d));
+      end
+
+      // one cycle apart
+      hold_sources(1'b1);
+      cookie = post_push(make_key(16'h0102, 24'h0, 32'd7), 1'b1, 1'b0, buffer_address(0), 64);
+      msg_id = header_push(make_key(16'h0102, 24'd3, 32'd7), 64);
+      launch(0, 1, "wildcard posting one cycle before its header");
+      expect_outcome(msg_id, cookie, "wildcard posting one cycle before its header");
+
+      // header one cycle before the wildcard posting: unexpected, the posting stays for the next header
+      hold_sources(1'b1);
+      cookie = post_push(make_key(16'h0103, 24'h0, 32'd7), 1'b1, 1'b0, buffer_address(0), 64);
+      msg_id = header_push(make_key(16'h0103, 24'd3, 32'd7), 64);
+      launch(1, 0, "wildcard header one cycle before its posting");
+      expect_outcome(msg_id, 32'd0, "wildcard header one cycle before its posting");
+      msg_id = header_push(make_key(16'h0103, 24'd4, 32'd7), 64);
+      wait_idle(1000, "wildcard posting behind an unmatched header");
+      expect_outcome(msg_id, cookie, "wildcard posting behind an unmatched header");
+
+      // bank posting and header in one cycle, and one cycle apart
+      key = make_key(16'h0111, 24'd1, 32'd1);
+      hold_sources(1'b1);
+      cookie = post_push(key, 1'b0, 1'b0, buffer_address(5), 64);
+      msg_id = header_push(key, 64);
+      launch(0, 0, "bank posting and header in one cycle");
+      expect_outcome(msg_id, cookie, "bank posting and header in one cycle");
+      hold_sources(1'b1);
+      cookie = post_push(key, 1'b0, 1'b0, buffer_address(0), 64);
+      msg_id = header_push(key, 64);
+      launch(0, 1, "bank posting one cycle before its header");
+      expect_outcome(msg_id, cookie, "bank posting one cycle before its header");
+
+      // a posting for key K accepted while an unmatched header for K is in flight is behind it, so it is stored
+      hold_sources(1'b1);
+      cookie = post_push(key, 1'b0, 1'b0, buffer_address(0), 64);
+      msg_id = header_push(key, 64);
+      launch(1, 0, "bank posting one cycle behind an unmatched header");
+      expect_outcome(msg_id, 32'd0, "bank posting one cycle behind an unmatched header");
+      key_b = make_key(16'h0113, 24'd1, 32'd1);
+      hold_sources(1'b1);
+      cookie_b = post_push(key_b, 1'b0, 1'b0, buffer_address(0), 64);
+      msg_b = header_push(key_b, 64);
+      launch(3, 0, "bank posting three cycles behind an unmatched header");
+      expect_outcome(msg_b, 32'd0, "bank posting three cycles behind an unmatched header");
+      msg_id = header_push(key, 64);
+      msg_b = header_push(key_b, 64);
+      wait_idle(1000, "postings stored behind unmatched headers");
+      expect_outcome(msg_id, cookie, "first posting stored behind an unmatched header");
+      expect_outcome(msg_b, cookie_b, "second posting stored behind an unmatched header");
+
+      // two headers on one key in consecutive cycles: the second gets the next posting
+      key = make_key(16'h0112, 24'd2, 32'd2);
+      cookie = post_push(key, 1'b0, 1'b0, buffer_address(0), 64);
+      cookie_b = post_push(key, 1'b0, 1'b0, buffer_address(0), 64);
+      wait_idle(1000, "two postings");
+      hold_sources(1'b1);
+      msg_id = header_push(key, 64);
+      msg_b = header_push(key, 64);
+      msg_c = header_push(key, 64);
+      header_q.hold = 1'b0;
+      payload_q.hold = 1'b0;
+      post_q.hold = 1'b0;
+      wait_idle(1000, "headers in consecutive cycles");
+      expect_outcome(msg_id, cookie, "first of consecutive headers");
+      expect_outcome(msg_b, cookie_b, "second of consecutive headers");
+      expect_outcome(msg_c, 32'd0, "third of consecutive headers");
+
+      // the same with both postings still in flight
+      hold_sources(1'b1);
+      cookie = post_push(key, 1'b0, 1'b0, buffer_address(0), 64);
+      cookie_b = post_push(key, 1'b0, 1'b0, buffer_address(0), 64);
+      msg_id = header_push(key, 64);
+      msg_b = header_push(key, 64);
+      launch(0, 1, "consecutive headers behind postings in flight");
+      expect_outcome(msg_id, cookie, "first header behind postings in flight");
+      expect_outcome(msg_b, cookie_b, "second header behind postings in flight");
+
+      // wildcard older than bank: the wildcard is taken first, the bank posting by the next header
+      key = make_key(16'h0121, 24'd9, 32'd9);
+      cookie_w = post_push(make_key(16'h0121, 24'd0, 32'd9), 1'b1, 1'b0, buffer_address(0), 64);
+      cookie_b = post_push(key, 1'b0, 1'b0, buffer_address(0), 64);
+      wait_idle(1000, "wildcard then bank");
+      hold_sources(1'b1);
+      msg_id = header_push(key, 64);
+      msg_b = header_push(key, 64);
+      msg_c = header_push(key, 64);
+      hold_sources(1'b0);
+      wait_idle(1000, "wildcard older than bank");
+      expect_outcome(msg_id, cookie_w, "wildcard older than bank, first header");
+      expect_outcome(msg_b, cookie_b, "wildcard older than bank, second header");
+      expect_outcome(msg_c, 32'd0, "wildcard older than bank, third header");
+
+      // bank older than wildcard
+      key = make_key(16'h0122, 24'd9, 32'd9);
+      cookie_b = post_push(key, 1'b0, 1'b0, buffer_address(0), 64);
+      cookie_w = post_push(make_key(16'h0122, 24'd9, 32'd0), 1'b0, 1'b1, buffer_address(0), 64);
+      wait_idle(1000, "bank then wildcard");
+      hold_sources(1'b1);
+      msg_id = header_push(key, 64);
+      msg_b = header_push(key, 64);
+      hold_sources(1'b0);
+      wait_idle(1000, "bank older than wildcard");
+      expect_outcome(msg_id, cookie_b, "bank older than wildcard, first header");
+      expect_outcome(msg_b, cookie_w, "bank older than wildcard, second header");
+
+      // wildcard older than bank, all in flight with the headers
+      key = make_key(16'h0123, 24'd4, 32'd4);
+      hold_sources(1'b1);
+      cookie_w = post_push(make_key(16'h0123, 24'd0, 32'd0), 1'b1, 1'b1, buffer_address(0), 64);
+      cookie_b = post_push(key, 1'b0, 1'b0, buffer_address(0), 64);
+      msg_id = header_push(key, 64);
+      msg_b = header_push(key, 64);
+      launch(0, 1, "wildcard and bank postings in flight");
+      expect_outcome(msg_id, cookie_w, "wildcard in flight older than bank");
+      expect_outcome(msg_b, cookie_b, "bank in flight after wildcard");
+
+      // the bank candidate left in the pool is released and found again later
+      key = make_key(16'h0124, 24'd4, 32'd4);
+      cookie_w = post_push(make_key(16'h0124, 24'd0, 32'd4), 1'b1, 1'b0, buffer_address(0), 64);
+      cookie_b = post_push(key, 1'b0, 1'b0, buffer_address(0), 64);
+      wait_idle(1000, "pool postings");
+      msg_id = header_push(key, 64);
+      wait_idle(1000, "pool first header");
+      step(200);
+      msg_b = header_push(key, 64);
+      wait_idle(1000, "pool second header");
+      expect_outcome(msg_id, cookie_w, "pool: wildcard first");
+      expect_outcome(msg_b, cookie_b, "pool: released bank posting found later");
+
+      // wildcard sets are shared by contexts, bank sets by keys: neither matches across them
+      for (int c = 16'h0130; c < 16'h0200; c++) begin
+        if (c != 16'h0131 && wildcard_set(16'(c)) == wildcard_set(16'h0131)) begin
+          cookie = post_push(make_key(16'(c), 24'd0, 32'd5), 1'b1, 1'b0, buffer_address(0), 64);
+          msg_id = header_push(make_key(16'h0131, 24'd1, 32'd5), 64);
+          wait_idle(1000, "shared wildcard set");
+          expect_outcome(msg_id, 32'd0, "other context in the same wildcard set");
+          msg_id = header_push(make_key(16'(c), 24'd1, 32'd5), 64);
+          wait_idle(1000, "shared wildcard set");
+          expect_outcome(msg_id, cookie, "own context in a shared wildcard set");
+          break;
+        end
+      end
+
+      // two wildcard postings in one set: oldest first whichever bit it uses
+      cookie = post_push(make_key(16'h0140, 24'd0, 32'd6), 1'b1, 1'b0, buffer_address(0), 64);
+      cookie_b = post_push(make_key(16'h0140, 24'd6, 32'd0), 1'b0, 1'b1, buffer_address(0), 64);
+      wait_idle(1000, "two wildcards");
+      msg_id = header_push(make_key(16'h0140, 24'd6, 32'd6), 64);
+      msg_b = header_push(make_key(16'h0140, 24'd6, 32'd6), 64);
+      msg_c = header_push(make_key(16'h0140, 24'd7, 32'd7), 64);
+      wait_idle(1000, "two wildcards");
+      expect_outcome(msg_id, cookie, "older wildcard first");
+      expect_outcome(msg_b, cookie_b, "younger wildcard second");
+      expect_outcome(msg_c, 32'd0, "no wildcard left");
+
+      // stress the same rules at full rate
+      traffic_contexts = 2;
+      random_traffic(1500, 50, 90);
+      wait_idle(20000, "ordering traffic");
+      check_status("ordering");
+    endtask
+
+    task test_overflow();
+      logic [71:0] key;
+      logic [31:0] cookies[$];
+      logic [31:0] cookie;
+      logic [31:0] cookie_w;
+      int unsigned msg_id;
+      int unit;
+      int set;
+      apb_write(REG_IRQ_ENABLE, 32'h0000_001f);
+
+      // fill one bank set
+      key = make_key(16'h0300, 24'h11, 32'h22);
+      for (int i = 0; i < BANK_WAYS; i++) begin
+        cookies.push_back(post_push(key, 1'b0, 1'b0, buffer_address(i), 128));
+      end
+      wait_idle(2000, "fill bank set");
+
+      // the ninth posting is returned and sets the overflow state
+      cookie = post_push(key, 1'b0, 1'b0, buffer_address(0), 128);
+      wait_idle(2000, "ninth posting");
+      if (!model.overflow) begin
+        sb.error("overflow: model did not return the ninth posting to a full set");
+      end
+      irq_expect(0, "overflow entered");
+
+      // every posting is returned in the overflow state, also one to another set
+      void'(post_push(key, 1'b0, 1'b0, buffer_address(0), 128));
+      void'(post_push(make_key(16'h0301, 24'h1, 32'h1), 1'b0, 1'b0, buffer_address(0), 128));
+      void'(post_push(make_key(16'h0301, 24'h0, 32'h1), 1'b1, 1'b0, buffer_address(0), 128));
+      wait_idle(2000, "postings in overflow state");
+
+      // a header frees a way, the next posting is still returned so that older stored ones keep their order
+      msg_id = header_push(key, 100);
+      wait_idle(2000, "header in overflow state");
+      expect_outcome(msg_id, cookies[0], "oldest posting of the full set");
+      void'(post_push(key, 1'b0, 1'b0, buffer_address(0), 128));
+      wait_idle(2000, "posting after a freed way");
+
+      // a header with no stored match leaves as unexpected
+      msg_id = header_push(make_key(16'h0301, 24'h1, 32'h1), 64);
+      wait_idle(2000, "unexpected in overflow state");
+      expect_outcome(msg_id, 32'd0, "returned postings are not matched");
+
+      // a wrong count is refused
+      overflow_clear(sb.returns_seen + 3, 1'b0, "OVF_CLEAR with a wrong count");
+      void'(post_push(key, 1'b0, 1'b0, buffer_address(0), 128));
+      wait_idle(2000, "posting after refused clear");
+
+      // a returned posting whose completion is still queued counts, so the host's lower count is refused
+      cpl_sink.ready_percent = 0;
+      void'(post_push(key, 1'b0, 1'b0, buffer_address(0), 128));
+      step(100);
+      overflow_clear(sb.returns_seen, 1'b0, "OVF_CLEAR while a returned completion is queued");
+      cpl_sink.ready_percent = 100;
+      wait_idle(2000, "queued return");
+
+      // the host's full count is accepted
+      overflow_clear(sb.returns_seen, 1'b1, "OVF_CLEAR with the engine's count");
+      cookie = post_push(key, 1'b0, 1'b0, buffer_address(9), 128);
+      wait_idle(2000, "posting after clear");
+      for (int i = 1; i < BANK_WAYS; i++) begin
+        msg_id = header_push(key, 128);
+        wait_idle(2000, "drain bank set");
+        expect_outcome(msg_id, cookies[i], "stored postings in order after clear");
+      end
+      msg_id = header_push(key, 128);
+      wait_idle(2000, "drain bank set");
+      expect_outcome(msg_id, cookie, "posting stored after clear comes last");
+      msg_id = header_push(key, 128);
+      wait_idle(2000, "drain bank set");
+      expect_outcome(msg_id, 32'd0, "bank set empty");
+
+      // third wildcard posting to one wildcard set
+      cookie = post_push(make_key(16'h0310, 24'h0, 32'h5), 1'b1, 1'b0, buffer_address(0), 64);
+      cookie_w = post_push(make_key(16'h0310, 24'h6, 32'h0), 1'b0, 1'b1, buffer_address(0), 64);
+      wait_idle(2000, "fill wildcard set");
+      void'(post_push(make_key(16'h0310, 24'h0, 32'h9), 1'b1, 1'b0, buffer_address(0), 64));
+      wait_idle(2000, "third wildcard posting");
+      if (!model.overflow) begin
+        sb.error("overflow: model did not return the third wildcard posting");
+      end
+      msg_id = header_push(make_key(16'h0310, 24'h6, 32'h5), 64);
+      wait_idle(2000, "wildcard set header");
+      expect_outcome(msg_id, cookie, "oldest wildcard of the full set");
+      msg_id = header_push(make_key(16'h0310, 24'h6, 32'h5), 64);
+      wait_idle(2000, "wildcard set header");
+      expect_outcome(msg_id, cookie_w, "second wildcard of the full set");
+      msg_id = header_push(make_key(16'h0310, 24'h1, 32'h9), 64);
+      wait_idle(2000, "wildcard set header");
+      expect_outcome(msg_id, 32'd0, "returned wildcard posting is not matched");
+      overflow_clear(sb.returns_seen, 1'b1, "OVF_CLEAR after the wildcard set");
+
+      // a full set, and a younger wildcard posting for the same key one cycle later: the top decides at
+      // admission, so the younger one is returned too
+      key = make_key(16'h0320, 24'h3, 32'h3);
+      cookies.delete();
+      for (int i = 0; i < BANK_WAYS; i++) begin
+        cookies.push_back(post_push(key, 1'b0, 1'b0, buffer_address(0), 64));
+      end
+      wait_idle(2000, "fill second bank set");
+      hold_sources(1'b1);
+      void'(post_push(key, 1'b0, 1'b0, buffer_address(0), 64));
+      void'(post_push(make_key(16'h0320, 24'h0, 32'h3), 1'b1, 1'b0, buffer_address(0), 64));
+      sb.post_cycles.delete();
+      sb.record_accepts = 1'b1;
+      hold_sources(1'b0);
+      wait_idle(2000, "full set then younger wildcard");
+      sb.record_accepts = 1'b0;
+      if (sb.post_cycles.size() != 2 || !model.overflow) begin
+        sb.error("overflow: full set and younger wildcard case not exercised");
+      end else begin
+
+        // post_ready may fall for a cycle after each posting, so the nearest follower is accepted
+        $display("note: younger wildcard posting accepted %0d cycles after the full set's posting",
+                 sb.post_cycles[1] - sb.post_cycles[0]);
+        if (sb.post_cycles[1] - sb.post_cycles[0] > 2) begin
+          sb.error("overflow: the younger wildcard posting was not accepted right behind the full set's posting");
+        end
+      end
+      msg_id = header_push(key, 64);
+      wait_idle(2000, "header after full set and wildcard");
+      expect_outcome(msg_id, cookies[0], "oldest bank posting, not the returned wildcard");
+      overflow_clear(sb.returns_seen, 1'b1, "OVF_CLEAR after the younger wildcard case");
+      for (int i = 1; i < BANK_WAYS; i++) begin
+        msg_id = header_push(key, 64);
+      end
+      wait_idle(4000, "drain second bank set");
+
+      check_status("overflow");
+    endtask
+
+    task test_ecc();
+      logic [71:0] key;
+      logic [31:0] cookies[$];
+      logic [31:0] data;
+      int unsigned msg_id;
+      int unit;
+      int set;
+      int unsigned corrected;
+      bit injecting;
+      apb_write(REG_IRQ_ENABLE, 32'h0000_001f);
+
+      // single-bit errors in every way of a full bank set
+      key = make_key(16'h0400, 24'h1, 32'h1);
+      model.posting_place(key, 1'b0, 1'b0, unit, set);
+      for (int i = 0; i < BANK_WAYS; i++) begin
+        cookies.push_back(post_push(key, 1'b0, 1'b0, buffer_address(i * 7), 64));
+      end
+      wait_idle(2000, "fill set for single-bit errors");
+      for (int way = 0; way < BANK_WAYS; way++) begin
+        inject(unit, set, way, (way * 17 + 3) % 128, -1);
+      end
+      step(100);
+      for (int i = 0; i < BANK_WAYS; i++) begin
+        msg_id = header_push(key, 64);
+        wait_idle(2000, "single-bit error lookups");
+        expect_outcome(msg_id, cookies[i], "corrected entries match in order");
+      end
+      status_settle();
+      apb_read(REG_CNT_ECC_CORR, data);
+      if (data < 1 || data > BANK_WAYS) begin
+        sb.error($sformatf("CNT_ECC_CORR %0d after %0d single-bit errors in valid entries", data, BANK_WAYS));
+      end
+      corrected = data;
+      irq_expect(1, "ecc corrected");
+
+      // single-bit errors in both ways of a wildcard set, one of them in a check bit
+      cookies.delete();
+      cookies.push_back(post_push(make_key(16'h0410, 24'h0, 32'h3), 1'b1, 1'b0, buffer_address(1), 64));
+      cookies.push_back(post_push(make_key(16'h0410, 24'h0, 32'h3), 1'b1, 1'b0, buffer_address(2), 64));
+      wait_idle(2000, "fill wildcard set");
+      inject(WILDCARD_UNIT, wildcard_set(16'h0410), 0, 5, -1);
+      inject(WILDCARD_UNIT, wildcard_set(16'h0410), 1, 126, -1);
+      step(100);
+      msg_id = header_push(make_key(16'h0410, 24'h4, 32'h3), 64);
+      wait_idle(2000, "wildcard single-bit");
+      expect_outcome(msg_id, cookies[0], "corrected wildcard entries in order");
+      msg_id = header_push(make_key(16'h0410, 24'h5, 32'h3), 64);
+      wait_idle(2000, "wildcard single-bit");
+      expect_outcome(msg_id, cookies[1], "corrected wildcard entries in order");
+      status_settle();
+      apb_read(REG_CNT_ECC_CORR, data);
+      if (data <= corrected) begin
+        sb.error($sformatf("CNT_ECC_CORR %0d did not grow after wildcard single-bit errors", data));
+      end
+
+      // injections land while postings are inserted into the same set
+      key = make_key(16'h0420, 24'h2, 32'h2);
+      model.posting_place(key, 1'b0, 1'b0, unit, set);
+      cookies.delete();
+      post_q.gap = 24;
+      for (int i = 0; i < BANK_WAYS; i++) begin
+        cookies.push_back(post_push(key, 1'b0, 1'b0, buffer_address(i * 9), 100));
+      end
+      for (int way = 0; way < BANK_WAYS; way++) begin
+        inject(unit, set, way, (way * 29 + 11) % 120, -1);
+      end
+      wait_idle(4000, "inserts during injections");
+      post_q.gap = 1;
+      step(100);
+      for (int i = 0; i < BANK_WAYS; i++) begin
+        msg_id = header_push(key, 100);
+      end
+      wait_idle(4000, "lookups after inserts during injections");
+
+      // a double-bit error: exactly one posting of the set is returned with status 5, the others match in order
+      key = make_key(16'h0430, 24'h3, 32'h3);
+      model.posting_place(key, 1'b0, 1'b0, unit, set);
+      for (int i = 0; i < BANK_WAYS; i++) begin
+        void'(post_push(key, 1'b0, 1'b0, buffer_address(0), 0));
+      end
+      wait_idle(2000, "fill set for a double-bit error");
+      inject(unit, set, 5, 10, 77);
+      model.inject_double(unit, set);
+      step(100);
+      for (int i = 0; i < BANK_WAYS; i++) begin
+        void'(header_push(key, 0));
+        wait_idle(2000, "double-bit error lookups");
+      end
+
+      // whether an ecc return enters the overflow state is not specified; the clear with the full count is accepted
+      status_settle();
+      apb_read(REG_STATUS, data);
+      $display("note: STATUS.overflow after an ecc return is %0d", data[0]);
+      overflow_clear(sb.returns_seen, 1'b1, "OVF_CLEAR after the bank ecc return");
+
+      // the same in a wildcard set
+      void'(post_push(make_key(16'h0440, 24'h0, 32'h4), 1'b0, 1'b1, buffer_address(0), 0));
+      void'(post_push(make_key(16'h0440, 24'h0, 32'h4), 1'b1, 1'b1, buffer_address(0), 0));
+      wait_idle(2000, "fill wildcard set for a double-bit error");
+      inject(WILDCARD_UNIT, wildcard_set(16'h0440), 1, 0, 119);
+      model.inject_double(WILDCARD_UNIT, wildcard_set(16'h0440));
+      step(100);
+      for (int i = 0; i < 2; i++) begin
+        void'(header_push(make_key(16'h0440, 24'h0, 32'h4), 0));
+        wait_idle(2000, "wildcard double-bit error lookups");
+      end
+      irq_expect(2, "ecc uncorrected");
+
+      status_settle();
+      apb_read(REG_STATUS, data);
+      $display("note: STATUS.overflow after an ecc return is %0d", data[0]);
+      overflow_clear(sb.returns_seen, 1'b1, "OVF_CLEAR after the wildcard ecc return");
+      check_status("ecc");
+    endtask
+
+    task test_payload();
+      int unsigned lengths[10] = '{0, 1, 63, 64, 65, 127, 128, 129, 1000, 4096};
+      int unsigned offsets[4] = '{0, 1, 17, 63};
+      logic [71:0] key;
+      int unsigned msg_id;
+      int unsigned stalls;
+      int unsigned length;
+      apb_write(REG_IRQ_ENABLE, 32'h0000_001f);
+
+      // every length against aligned and misaligned buffers, flits before and after their headers
+      foreach (lengths[i]) begin
+        foreach (offsets[j]) begin
+          key = make_key(16'h0800 + 16'(i), 24'(j), 32'h1);
+          void'(post_push(key, 1'b0, 1'b0, buffer_address(offsets[j]), lengths[i] + ((i + j) % 2) * 37));
+          void'(header_push(key, lengths[i]));
+        end
+        header_q.idle_percent = (i % 3) * 30;
+        payload_q.idle_percent = ((i + 1) % 3) * 30;
+      end
+      wait_idle(20000, "lengths and offsets");
+      header_q.idle_percent = 0;
+      payload_q.idle_percent = 0;
+
+      // truncation: the first buffer-length bytes are written
+      void'(post_push(make_key(16'h0820, 24'h1, 32'h1), 1'b0, 1'b0, buffer_address(5), 100));
+      void'(header_push(make_key(16'h0820, 24'h1, 32'h1), 300));
+      void'(post_push(make_key(16'h0820, 24'h2, 32'h1), 1'b0, 1'b0, buffer_address(0), 0));
+      void'(header_push(make_key(16'h0820, 24'h2, 32'h1), 64));
+      void'(post_push(make_key(16'h0820, 24'h3, 32'h1), 1'b0, 1'b0, buffer_address(0), 64));
+      void'(header_push(make_key(16'h0820, 24'h3, 32'h1), 200));
+      void'(post_push(make_key(16'h0820, 24'h4, 32'h1), 1'b0, 1'b0, buffer_address(63), 129));
+      void'(header_push(make_key(16'h0820, 24'h4, 32'h1), 130));
+      wait_idle(4000, "truncation");
+
+      // pay_last against the length: one flit too many, one flit short, one too many on a single flit
+      void'(post_push(make_key(16'h0821, 24'h1, 32'h1), 1'b0, 1'b0, buffer_address(0), 192));
+      void'(header_push(make_key(16'h0821, 24'h1, 32'h1), 192, 1));
+      void'(post_push(make_key(16'h0821, 24'h2, 32'h1), 1'b0, 1'b0, buffer_address(9), 192));
+      void'(header_push(make_key(16'h0821, 24'h2, 32'h1), 192, 2));
+      void'(post_push(make_key(16'h0821, 24'h3, 32'h1), 1'b0, 1'b0, buffer_address(0), 64));
+      void'(header_push(make_key(16'h0821, 24'h3, 32'h1), 64, 1));
+      void'(post_push(make_key(16'h0821, 24'h4, 32'h1), 1'b0, 1'b0, buffer_address(0), 64));
+      void'(header_push(make_key(16'h0821, 24'h4, 32'h1), 64));
+      wait_idle(4000, "pay_last mismatch");
+      irq_expect(4, "length error");
+
+      // a long message whose flits arrive long before its header fills the staging memory
+      key = make_key(16'h0822, 24'h1, 32'h1);
+      void'(post_push(key, 1'b0, 1'b0, buffer_address(32), 200 * 64));
+      wait_idle(2000, "long message posting");
+      header_q.hold = 1'b1;
+      void'(header_push(key, 200 * 64));
+      stalls = 0;
+      repeat (400) begin
+        step(1);
+        if (vif.pay_valid && !vif.pay_ready) begin
+          stalls++;
+        end
+      end
+      if (stalls == 0) begin
+        sb.error("a 200-flit message without its header never stalled the payload port");
+      end
+      header_q.hold = 1'b0;
+      wait_idle(4000, "long message");
+
+      // unexpected messages into a ring of 16 lines: fill, full, zero length, wrap
+      ring_setup(1'b1, 64'h0000_00a0_0000_1000, 4, 32'd0);
+      foreach (lengths[i]) begin
+        if (lengths[i] <= 200) begin
+          void'(header_push(make_key(16'h0830, 24'(i), 32'h1), lengths[i]));
+        end
+      end
+      void'(header_push(make_key(16'h0830, 24'h10, 32'h1), 300));
+      void'(header_push(make_key(16'h0830, 24'h11, 32'h1), 0));
+      void'(header_push(make_key(16'h0830, 24'h12, 32'h1), 100));
+      wait_idle(4000, "ring fill");
+      if (!model.ring_full_seen) begin
+        sb.error("ring: the sequence did not reach a full ring");
+      end
+      irq_expect(3, "discard");
+      ring_read_pointer(model.write_pointer - 32'd2);
+      void'(header_push(make_key(16'h0830, 24'h13, 32'h1), 400));
+      void'(header_push(make_key(16'h0830, 24'h14, 32'h1), 130, 1));
+      void'(header_push(make_key(16'h0830, 24'h15, 32'h1), 130, 2));
+      wait_idle(4000, "ring wrap");
+
+      // a disabled ring discards payloads; a zero-length message is still written
+      ring_setup(1'b0, 64'h0000_00a0_0000_1000, 4, model.write_pointer);
+      void'(header_push(make_key(16'h0831, 24'h1, 32'h1), 64));
+      void'(header_push(make_key(16'h0831, 24'h2, 32'h1), 0));
+      void'(header_push(make_key(16'h0831, 24'h3, 32'h1), 65));
+      wait_idle(4000, "ring disabled");
+      ring_setup(1'b1, 64'h0000_00a0_0000_1000, 12, model.write_pointer);
+      void'(header_push(make_key(16'h0831, 24'h4, 32'h1), 65));
+      wait_idle(4000, "ring enabled again");
+      check_status("payload");
+    endtask
+
+    task test_backpressure();
+      int unsigned stalled;
+      traffic_queue = 8;
+      cpl_sink.ready_percent = 50;
+      unx_sink.ready_percent = 50;
+      hwr_sink.ready_percent = 50;
+      post_q.idle_percent = 20;
+      header_q.idle_percent = 20;
+      payload_q.idle_percent = 20;
+      random_traffic(1200, 40, 80);
+
+      // every output stopped at once while inputs keep coming
+      cpl_sink.ready_percent = 0;
+      unx_sink.ready_percent = 0;
+      hwr_sink.ready_percent = 0;
+      post_q.idle_percent = 0;
+      header_q.idle_percent = 0;
+      payload_q.idle_percent = 0;
+      fork
+        random_traffic(400, 50, 100);
+        begin
+          stalled = 0;
+          repeat (400) begin
+            step(1);
+            if ((vif.hdr_valid && !vif.hdr_ready) || (vif.pay_valid && !vif.pay_ready)) begin
+              stalled++;
+            end
+          end
+        end
+      join
+      if (stalled == 0) begin
+        sb.error("no input stalled while every output was stopped for 400 cycles");
+      end
+      cpl_sink.ready_percent = 20;
+      unx_sink.ready_percent = 80;
+      hwr_sink.ready_percent = 30;
+      random_traffic(800, 40, 80);
+      cpl_sink.ready_percent = 100;
+      unx_sink.ready_percent = 100;
+      hwr_sink.ready_percent = 100;
+      wait_idle(20000, "backpressure");
+      check_status("backpressure");
+    endtask
+
+    task test_random();
+      int unsigned cycles;
+      cycles = 3000;
+      void'($value$plusargs("cycles=%d", cycles));
+      traffic_contexts = random_range(1, 4);
+      traffic_max_length = random_range(64, 600);
+      traffic_wildcard_percent = random_range(0, 60);
+      traffic_queue = random_range(1, 8);
+      for (int unsigned done = 0; done < cycles; done += 1000) begin
+        cpl_sink.ready_percent = random_range(0, 3) == 0 ? 100 : random_range(30, 100);
+        unx_sink.ready_percent = random_range(0, 3) == 0 ? 100 : random_range(30, 100);
+        hwr_sink.ready_percent = random_range(0, 3) == 0 ? 100 : random_range(30, 100);
+        post_q.idle_percent = random_range(0, 50);
+        header_q.idle_percent = random_range(0, 50);
+        payload_q.idle_percent = random_range(0, 30);
+        random_traffic(1000, random_range(20, 60), random_range(40, 100));
+        if (random_range(0, 2) == 0) begin
+          cpl_sink.ready_percent = 100;
+          unx_sink.ready_percent = 100;
+          hwr_sink.ready_percent = 100;
+          wait_idle(20000, "random quiet point");
+          ring_read_pointer(model.write_pointer - 32'(random_range(0, 16)));
+        end
+      end
+      cpl_sink.ready_percent = 100;
+      unx_sink.ready_percent = 100;
+      hwr_sink.ready_percent = 100;
+      wait_idle(20000, "random");
+      check_status("random");
+    endtask
+
+
+    // the host side restarts too: every input presents a fresh transfer from the first cycle after the reset
+    task restart_sources();
+      logic [71:0] key;
+      post_q.flush();
+      header_q.flush();
+      payload_q.flush();
+      key = make_key(16'h0900, 24'(random_word()), random_word());
+      void'(post_push(key, 1'b0, 1'b0, buffer_address(random_range(0, 63)), 64));
+      void'(header_push(key, 64));
+      void'(header_push(make_key(16'h0901, 24'(random_word()), random_word()), 64));
+    endtask
+
+    task settle_to(realtime deadline);
+      if ($realtime < deadline) begin
+        #(deadline - $realtime);
+      end
+    endtask
+
+    // which: 1 rst_n, 2 presetn, 3 both at once; asserted between edges at the minimum length
+    task reset_pulse(int which);
+      realtime start;
+      longint start_cycle;
+
+      // every input presents a transfer when the reset falls
+      for (int i = 0; i < 3; i++) begin
+        void'(post_push(make_key(16'h0902, 24'(random_word()), random_word()), 1'b0, 1'b0, buffer_address(0), 128));
+        void'(header_push(make_key(16'h0903, 24'(random_word()), random_word()), 128));
+      end
+      step(1);
+      #(period_ns * 0.23ns);
+      if (!(vif.post_valid && vif.hdr_valid && vif.pay_valid)) begin
+        sb.error($sformatf("reset %0d falls with inputs valid: posting %0d header %0d payload %0d, expected all",
+                           which, vif.post_valid, vif.hdr_valid, vif.pay_valid));
+      end
+      start = $realtime;
+      start_cycle = sb.cycle;
+      if (which & 2) begin
+        drive_presetn = 1'b0;
+        -> drive_change;
+      end
+      if (which & 1) begin
+        drive_rst_n = 1'b0;
+        -> drive_change;
+      end
+      step(20);
+      if (which & 1) begin
+        restart_sources();
+      end
+      settle_to(start + RESET_MIN_NS * 1ns);
+      $display("reset %0d asserted in cycle %0d for %0.1f ns, released in cycle %0d", which, start_cycle,
+               ($realtime - start) / 1ns, sb.cycle);
+      if (which & 2) begin
+        drive_presetn = 1'b1;
+        -> drive_change;
+      end
+      if (which & 1) begin
+        drive_rst_n = 1'b1;
+        -> drive_change;
+      end
+    endtask
+
+    // an apb access in the first apb cycle after presetn rises
+    task apb_access_after_reset(string name);
+      logic [31:0] data;
+      bit ok;
+      bit slverr;
+      apb.access(1'b1, REG_IRQ_ENABLE, 32'h0000_000a, data, ok, slverr, 1'b1);
+      if (!ok || slverr) begin
+        sb.error($sformatf("%s: apb write in the first cycle after presetn: ok %0d slverr %0d", name, ok, slverr));
+      end
+      apb_expect(REG_IRQ_ENABLE, 32'h0000_000a, 32'h0000_001f, {name, ": IRQ_ENABLE written in the first cycle after presetn"});
+    endtask
+
+    // presetn first, rst_n a little later, overlapping
+    task staggered_reset();
+      realtime start;
+      step(1);
+      #(period_ns * 0.61ns);
+      start = $realtime;
+      drive_presetn = 1'b0;
+      -> drive_change;
+      #(37.3ns);
+      drive_rst_n = 1'b0;
+      -> drive_change;
+      step(20);
+      restart_sources();
+      settle_to(start + RESET_MIN_NS * 1ns);
+      drive_presetn = 1'b1;
+      -> drive_change;
+      settle_to(start + 37.3ns + RESET_MIN_NS * 1ns);
+      drive_rst_n = 1'b1;
+      -> drive_change;
+    endtask
+
+    // a reset in each core cycle of an apb write and its transfer to the core copy
+    task sweep_config_transfer(int which);
+      int unsigned span;
+      int unsigned stride;
+      int unsigned fine_low;
+      int unsigned fine_high;
+      int unsigned fine_stride;
+      logic [31:0] base_low;
+      logic [31:0] data;
+      bit ok;
+      bit slverr;
+      bit done;
+      // the register is written 15 cycles after psel rises and the core copy follows through the handshake,
+      // so cycles 14 to 41 are swept one by one for rst_n and every third one when presetn is asserted, whose
+      // steps take twice as long (the ring is set up again after each)
+      span = 64;
+      fine_low = 14;
+      fine_high = 42;
+      fine_stride = (which == 1) ? 1 : 3;
+      stride = 10;
+      void'($value$plusargs("sweep_span=%d", span));
+      void'($value$plusargs("sweep_stride=%d", stride));
+      void'($value$plusargs("sweep_fine_stride=%d", fine_stride));
+      for (int unsigned offset = 0; offset < span;
+           offset += (offset >= fine_low && offset < fine_high) ? fine_stride : stride) begin
+        wait_idle(4000, "before transfer sweep step");
+        base_low = 32'h0100_0000 + (32'(offset) << 12);
+        done = 1'b0;
+        fork
+          begin
+            apb.access(1'b1, REG_RING_BASE_LO, base_low, data, ok, slverr);
+            done = 1'b1;
+          end
+        join_none
+        wait (vif.apb_psel);
+        model.apb_config.base[31:0] = base_low;
+        step(offset);
+        #(period_ns * 0.3ns);
+        if (which & 2) begin
+          drive_presetn = 1'b0;
+          -> drive_change;
+        end
+        if (which & 1) begin
+          drive_rst_n = 1'b0;
+          -> drive_change;
+        end
+        #(RESET_MIN_NS * 1ns);
+        if (which & 2) begin
+          drive_presetn = 1'b1;
+          -> drive_change;
+        end
+        if (which & 1) begin
+          drive_rst_n = 1'b1;
+          -> drive_change;
+        end
+        wait (done);
+        wait_ready(2000, $sformatf("reset at offset %0d of a configuration transfer", offset));
+
+        // the core's copy must be the register file's value: the new base, or the default after presetn
+        void'(header_push(make_key(16'h0a00, 24'(offset), 32'h1), 64));
+        wait_idle(4000, "message after transfer sweep step");
+        if (which & 2) begin
+          ring_setup(1'b1, 64'h0000_00c0_0000_0000, 16, 32'd0);
+        end
+      end
+    endtask
+
+    task test_reset_core();
+      fork
+        random_traffic(1000, 40, 80);
+        begin
+          step(300);
+          reset_pulse(1);
+          wait_ready(2000, "rst_n in mid-traffic");
+          step(300);
+          reset_pulse(1);
+          wait_ready(2000, "second rst_n in mid-traffic");
+        end
+      join
+      wait_idle(20000, "traffic after rst_n");
+      check_status("rst_n alone");
+      sweep_config_transfer(1);
+      check_status("rst_n during configuration transfers");
+    endtask
+
+    task test_reset_apb();
+      if ($test$plusargs("sweep_only")) begin
+        sweep_config_transfer(2);
+        check_status("presetn during configuration transfers");
+        return;
+      end
+      fork
+        random_traffic(800, 40, 80);
+        begin
+          step(400);
+          reset_pulse(2);
+          apb_access_after_reset("presetn in mid-traffic");
+        end
+      join
+      wait_idle(20000, "traffic after presetn");
+      ring_setup(1'b1, 64'h0000_00c0_0000_0000, 16, 32'd0);
+      random_traffic(400, 40, 80);
+      wait_idle(20000, "traffic after ring set up again");
+      check_status("presetn alone");
+      sweep_config_transfer(2);
+      check_status("presetn during configuration transfers");
+    endtask
+
+    task test_reset_both();
+      fork
+        random_traffic(1000, 40, 80);
+        begin
+          step(300);
+          reset_pulse(3);
+          apb_access_after_reset("both resets in mid-traffic");
+          step(300);
+          staggered_reset();
+          apb_access_after_reset("staggered resets");
+        end
+      join
+      wait_idle(20000, "traffic after both resets");
+      ring_setup(1'b1, 64'h0000_00c0_0000_0000, 16, 32'd0);
+      check_status("both resets");
+      sweep_config_transfer(3);
+      check_status("both resets during configuration transfers");
+    endtask
+
+endclass
