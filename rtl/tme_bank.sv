@@ -58,13 +58,17 @@ module tme_bank #(
 
   assign reset = !rst_n_q;
 
-  // input port registers
+  // input port registers; the lookup and insert sets have copies that drive only the set-state
+  // reads, whose fan-out sets the time of the tag sram read and of the allocation
   logic         lookup_valid;
   logic [71:0]  lookup_key;
   logic [5:0]   lookup_set;
+  logic [5:0]   lookup_available_set;
+  logic [SIGNATURE_WIDTH-1:0][5:0] lookup_signature_sets;
   logic         insert_valid;
   logic [71:0]  insert_key;
   logic [5:0]   insert_set;
+  logic [5:0]   insert_state_set;
   logic [45:0]  insert_seq;
   logic [127:0] insert_desc;
   logic         commit_valid;
@@ -99,8 +103,11 @@ module tme_bank #(
   always_ff @(posedge clk) begin
     lookup_key <= req_lookup_key;
     lookup_set <= req_lookup_set;
+    lookup_available_set <= req_lookup_set;
+    lookup_signature_sets <= {SIGNATURE_WIDTH{req_lookup_set}};
     insert_key <= req_insert_key;
     insert_set <= req_insert_set;
+    insert_state_set <= req_insert_set;
     insert_seq <= req_insert_seq;
     insert_desc <= req_insert_desc;
     commit_set <= req_commit_set;
@@ -138,18 +145,23 @@ module tme_bank #(
   );
 
   // set state
-  logic [WAYS-1:0]                      table_lookup_valid;
-  logic [WAYS-1:0]                      table_lookup_held;
+  logic [WAYS-1:0]                      table_lookup_available;
+  logic [WAYS-1:0]                      table_lookup_fresh;
   logic [WAYS-1:0][SIGNATURE_WIDTH-1:0] table_lookup_signature;
   logic [5:0]                           select_set;
-  logic [WAYS-1:0][WAYS-1:0]            select_older;
+  logic [WAYS*(WAYS-1)/2-1:0]           select_pairs;
   logic [5:0]                           rmw_table_set;
+  logic [5:0]                           rmw_table_held_set;
   logic [WAYS-1:0]                      rmw_table_valid;
   logic [WAYS-1:0]                      rmw_table_held;
   logic [2:0]                           alloc_way;
-  logic                                 hold_valid;
-  logic [5:0]                           hold_set;
-  logic [2:0]                           hold_way;
+  logic [WAYS-1:0]                      alloc_last;
+  logic                                 last_hold_valid;
+  logic [5:0]                           last_hold_set;
+  logic [WAYS-1:0]                      last_hold_ways;
+  logic                                 retire_valid;
+  logic [5:0]                           retire_set;
+  logic [2:0]                           retire_way;
   logic                                 invalidate_valid;
   logic [5:0]                           invalidate_set;
   logic [2:0]                           invalidate_way;
@@ -158,33 +170,38 @@ module tme_bank #(
     .WAYS            (WAYS),
     .SIGNATURE_WIDTH (SIGNATURE_WIDTH)
   ) u_table (
-    .clk              (clk),
-    .reset            (reset),
-    .lookup_set       (lookup_set),
-    .lookup_valid     (table_lookup_valid),
-    .lookup_held      (table_lookup_held),
-    .lookup_signature (table_lookup_signature),
-    .select_set       (select_set),
-    .select_older     (select_older),
-    .rmw_set          (rmw_table_set),
-    .rmw_valid        (rmw_table_valid),
-    .rmw_held         (rmw_table_held),
-    .alloc_valid      (insert_valid),
-    .alloc_set        (insert_set),
-    .alloc_signature  (insert_signature),
-    .alloc_way        (alloc_way),
-    .commit_valid     (commit_valid),
-    .commit_set       (commit_set),
-    .commit_way       (commit_way),
-    .release_valid    (release_valid),
-    .release_set      (release_set),
-    .release_way      (release_way),
-    .hold_valid       (hold_valid),
-    .hold_set         (hold_set),
-    .hold_way         (hold_way),
-    .invalidate_valid (invalidate_valid),
-    .invalidate_set   (invalidate_set),
-    .invalidate_way   (invalidate_way)
+    .clk                   (clk),
+    .reset                 (reset),
+    .lookup_set            (lookup_set),
+    .lookup_available_set  (lookup_available_set),
+    .lookup_signature_sets (lookup_signature_sets),
+    .lookup_available      (table_lookup_available),
+    .lookup_fresh          (table_lookup_fresh),
+    .lookup_signature      (table_lookup_signature),
+    .select_set            (select_set),
+    .select_pairs          (select_pairs),
+    .rmw_set               (rmw_table_set),
+    .rmw_held_set          (rmw_table_held_set),
+    .rmw_valid             (rmw_table_valid),
+    .rmw_held              (rmw_table_held),
+    .alloc_valid           (insert_valid),
+    .alloc_set             (insert_set),
+    .alloc_state_set       (insert_state_set),
+    .alloc_signature       (insert_signature),
+    .alloc_way             (alloc_way),
+    .alloc_last            (alloc_last),
+    .commit_valid          (commit_valid),
+    .commit_set            (commit_set),
+    .commit_way            (commit_way),
+    .release_valid         (release_valid),
+    .release_set           (release_set),
+    .release_way           (release_way),
+    .hold_valid            (last_hold_valid),
+    .hold_set              (last_hold_set),
+    .hold_ways             (last_hold_ways),
+    .invalidate_valid      (invalidate_valid),
+    .invalidate_set        (invalidate_set),
+    .invalidate_way        (invalidate_way)
   );
 
   // pending-insert queue
@@ -195,6 +212,9 @@ module tme_bank #(
   logic [SLOTS-1:0][2:0]   slot_way;
   logic [SLOTS-1:0][71:0]  slot_key;
   logic [SLOTS-1:0][45:0]  slot_seq;
+  logic [SLOTS-1:0][7:0]   slot_check;
+  logic [SLOTS-1:0][SIGNATURE_WIDTH-1:0] slot_signature;
+  logic [127:0]            insert_code;
   logic [SLOTS-1:0][127:0] slot_desc;
   logic                    tag_done_valid;
   logic [2:0]              tag_done_slot;
@@ -204,9 +224,18 @@ module tme_bank #(
   logic [2:0]              desc_write_way;
   logic [SLOTS-1:0]        lookup_pinned;
   logic [SLOTS-1:0]        rmw_pinned;
+  logic [SLOTS-1:0]        slot_held;
+
+  // check bits of a posting, computed as it enters the queue
+  tme_secded_enc u_insert_encode (
+    .data ({2'b00, insert_seq, insert_key}),
+    .code (insert_code)
+  );
 
   tme_bank_queue #(
-    .SLOTS (SLOTS)
+    .WAYS            (WAYS),
+    .SLOTS           (SLOTS),
+    .SIGNATURE_WIDTH (SIGNATURE_WIDTH)
   ) u_queue (
     .clk               (clk),
     .reset             (reset),
@@ -215,6 +244,8 @@ module tme_bank #(
     .push_way          (alloc_way),
     .push_key          (insert_key),
     .push_seq          (insert_seq),
+    .push_check        (insert_code[127:120]),
+    .push_signature    (insert_signature),
     .push_desc         (insert_desc),
     .push_slot         (push_slot),
     .slot_tag_done     (slot_tag_done),
@@ -222,6 +253,8 @@ module tme_bank #(
     .slot_way          (slot_way),
     .slot_key          (slot_key),
     .slot_seq          (slot_seq),
+    .slot_check        (slot_check),
+    .slot_signature    (slot_signature),
     .slot_desc         (slot_desc),
     .tag_done_valid    (tag_done_valid),
     .tag_done_slot     (tag_done_slot),
@@ -233,6 +266,13 @@ module tme_bank #(
     .cancel_way        (commit_way),
     .slot_live         (slot_live),
     .pinned            (lookup_pinned | rmw_pinned),
+    .hold_valid        (last_hold_valid),
+    .hold_set          (last_hold_set),
+    .hold_ways         (last_hold_ways),
+    .release_valid     (release_valid),
+    .release_set       (release_set),
+    .release_way       (release_way),
+    .slot_held         (slot_held),
     .credit            (rsp_insert_credit)
   );
 
@@ -268,15 +308,15 @@ module tme_bank #(
     .lookup_key       (lookup_key),
     .lookup_set       (lookup_set),
     .lookup_signature (lookup_signature),
-    .table_valid      (table_lookup_valid),
-    .table_held       (table_lookup_held),
+    .table_available  (table_lookup_available),
+    .table_fresh      (table_lookup_fresh),
     .table_signature  (table_lookup_signature),
     .select_set       (select_set),
-    .select_older     (select_older),
+    .select_pairs     (select_pairs),
     .insert_valid     (insert_valid),
     .insert_set       (insert_set),
     .insert_key       (insert_key),
-    .insert_way       (alloc_way),
+    .insert_fresh     (alloc_last),
     .insert_slot      (push_slot),
     .slot_valid       (slot_live),
     .slot_tag_done    (slot_tag_done),
@@ -285,13 +325,18 @@ module tme_bank #(
     .slot_key         (slot_key),
     .slot_seq         (slot_seq),
     .slot_desc        (slot_desc),
+    .slot_signature   (slot_signature),
+    .slot_held        (slot_held),
     .pinned           (lookup_pinned),
     .invalidate_valid (invalidate_valid),
     .invalidate_set   (invalidate_set),
     .invalidate_way   (invalidate_way),
-    .hold_valid       (hold_valid),
-    .hold_set         (hold_set),
-    .hold_way         (hold_way),
+    .retire_valid     (retire_valid),
+    .retire_set       (retire_set),
+    .retire_way       (retire_way),
+    .last_hold_valid  (last_hold_valid),
+    .last_hold_set    (last_hold_set),
+    .last_hold_ways   (last_hold_ways),
     .tag_read         (lookup_tag_read),
     .tag_read_data    (tag_read_data),
     .buffer_write      (rmw_buffer_write),
@@ -339,15 +384,20 @@ module tme_bank #(
     .slot_way         (slot_way),
     .slot_key         (slot_key),
     .slot_seq         (slot_seq),
+    .slot_check       (slot_check),
     .slot_pinned      (rmw_pinned),
     .tag_done_valid   (tag_done_valid),
     .tag_done_slot    (tag_done_slot),
     .table_set        (rmw_table_set),
+    .table_held_set   (rmw_table_held_set),
     .table_valid      (rmw_table_valid),
     .table_held       (rmw_table_held),
-    .hold_valid       (hold_valid),
-    .hold_set         (hold_set),
-    .hold_way         (hold_way),
+    .last_hold_valid  (last_hold_valid),
+    .last_hold_set    (last_hold_set),
+    .last_hold_ways   (last_hold_ways),
+    .retire_valid     (retire_valid),
+    .retire_set       (retire_set),
+    .retire_way       (retire_way),
     .invalidate_valid (invalidate_valid),
     .invalidate_set   (invalidate_set),
     .invalidate_way   (invalidate_way),
@@ -391,7 +441,8 @@ module tme_bank #(
     .return_status  (rsp_return_status)
   );
 
-  // tag srams, ways 2i and 2i+1 in sram i
+  // tag srams, ways 2i and 2i+1 in sram i; the read-modify-write unit's request comes from its
+  // state register and the lookup's read wins, so the lookup's cone alone reaches the sram pins
   for (genvar i = 0; i < WORDS; i++) begin : g_tag
     logic       enable;
     logic       write;
@@ -411,7 +462,8 @@ module tme_bank #(
     );
   end
 
-  // descriptor srams: lookup read first, then a return's cookie read, then a queued write
+  // descriptor srams: lookup read first, then a return's cookie read, then a queued write;
+  // a lookup reserves its sram a cycle ahead, so the reservation alone steers the address
   assign desc_blocked = desc_reserved | return_desc_read;
   assign desc_write_way = slot_way[desc_write_slot];
 
@@ -424,7 +476,7 @@ module tme_bank #(
     assign enable = lookup_desc_read[j] || return_desc_read[j] || write;
 
     always_comb begin
-      if (lookup_desc_read[j]) begin
+      if (desc_reserved[j]) begin
         address = lookup_desc_address;
       end else if (return_desc_read[j]) begin
         address = return_desc_address;

@@ -13,17 +13,17 @@ module tme_bank_lookup #(
   input  logic [SIGNATURE_WIDTH-1:0]            lookup_signature,
 
   // set state
-  input  logic [WAYS-1:0]                       table_valid,
-  input  logic [WAYS-1:0]                       table_held,
+  input  logic [WAYS-1:0]                       table_available,
+  input  logic [WAYS-1:0]                       table_fresh,
   input  logic [WAYS-1:0][SIGNATURE_WIDTH-1:0]  table_signature,
   output logic [5:0]                            select_set,
-  input  logic [WAYS-1:0][WAYS-1:0]             select_older,
+  input  logic [WAYS*(WAYS-1)/2-1:0]            select_pairs,
 
-  // insert allocated in this cycle
+  // insert presented in this cycle, and the way allocated for it, a cycle later
   input  logic                                  insert_valid,
   input  logic [5:0]                            insert_set,
   input  logic [71:0]                           insert_key,
-  input  logic [2:0]                            insert_way,
+  input  logic [WAYS-1:0]                       insert_fresh,
   input  logic [2:0]                            insert_slot,
 
   // pending-insert queue
@@ -34,15 +34,20 @@ module tme_bank_lookup #(
   input  logic [SLOTS-1:0][71:0]                slot_key,
   input  logic [SLOTS-1:0][45:0]                slot_seq,
   input  logic [SLOTS-1:0][127:0]               slot_desc,
+  input  logic [SLOTS-1:0][SIGNATURE_WIDTH-1:0] slot_signature,
+  input  logic [SLOTS-1:0]                      slot_held,
   output logic [SLOTS-1:0]                      pinned,
 
   // entries that leave the set
   input  logic                                  invalidate_valid,
   input  logic [5:0]                            invalidate_set,
   input  logic [2:0]                            invalidate_way,
-  output logic                                  hold_valid,
-  output logic [5:0]                            hold_set,
-  output logic [2:0]                            hold_way,
+  input  logic                                  retire_valid,
+  input  logic [5:0]                            retire_set,
+  input  logic [2:0]                            retire_way,
+  output logic                                  last_hold_valid,
+  output logic [5:0]                            last_hold_set,
+  output logic [WAYS-1:0]                       last_hold_ways,
 
   // tag srams
   output logic [WAYS/2-1:0]                     tag_read,
@@ -71,14 +76,20 @@ module tme_bank_lookup #(
 );
 
   localparam int WORDS = WAYS / 2;
+  localparam int PAIRS = WAYS * (WAYS - 1) / 2;
+
+  function automatic int pair(input int i, input int j);
+    return i * WAYS - i * (i + 1) / 2 + j - i - 1;
+  endfunction
 
   // stage 1: set state, queue search, tag read
-  logic [WAYS-1:0]        s1_tag_pending;
+  logic [WAYS-1:0]        s1_queue_pending;
   logic [WAYS-1:0]        s1_pending_match;
   logic [WAYS-1:0]        s1_alive;
   logic [WAYS-1:0]        s1_need;
   logic [WAYS-1:0]        s1_kill;
   logic [SLOTS-1:0]       s1_reference;
+  logic [SLOTS-1:0]       s1_pin;
   logic [WORDS-1:0]       s1_use_buffer;
   logic                   insert_here;
 
@@ -90,8 +101,13 @@ module tme_bank_lookup #(
   logic [WAYS-1:0]        s2_need;
   logic [WAYS-1:0]        s2_tag_pending;
   logic [WAYS-1:0]        s2_pending_match;
+  logic                   s2_insert_here;
+  logic                   s2_insert_match;
+  logic [WAYS-1:0]        s2_insert_ways;
   logic [SLOTS-1:0]       s2_reference;
+  logic [WAYS-1:0]        s2_queued;
   logic [WORDS-1:0]       s2_read;
+  logic [WORDS-1:0]       s2_word_select;
   logic [WORDS-1:0][255:0] s2_word;
   logic [WAYS-1:0][7:0]   s2_syndrome;
   logic [WAYS-1:0]        s2_equal;
@@ -103,45 +119,55 @@ module tme_bank_lookup #(
   // stage 3: oldest select, descriptor read
   logic                   s3_valid;
   logic [5:0]             s3_set;
+  logic [PAIRS-1:0]       s3_pairs;
   logic [WAYS-1:0][WAYS-1:0] s3_older;
   logic [WAYS-1:0]        s3_pending_match;
   logic [WAYS-1:0]        s3_sram_candidate;
   logic [WAYS-1:0][7:0]   s3_syndrome;
-  logic [WAYS-1:0]        s3_key_error;
-  logic [WAYS-1:0]        s3_double;
+  logic [WAYS-1:0][7:0]   s3_residue;
+  logic [WAYS-1:0]        s3_key_intact;
   logic [WAYS-1:0]        s3_error;
   logic [WORDS-1:0]       s3_word_error;
   logic [WAYS-1:0]        s3_equal;
   logic [WAYS-1:0]        s3_one_difference;
-  logic [WAYS-1:0][7:0]   s3_difference_column;
   logic [WAYS-1:0]        s3_match;
   logic [WAYS-1:0]        s3_tag_pending;
   logic [SLOTS-1:0]       s3_reference;
+  logic [WAYS-1:0]        s3_queued;
   logic [WAYS-1:0][45:0]  s3_seq;
   logic [WAYS-1:0]        s3_candidate;
+  logic [WAYS-1:0]        s3_held_ahead;
   logic [WAYS-1:0]        s3_winner;
-  logic [SLOTS-1:0]       s3_slot_select;
   logic                   s3_hit;
   logic [2:0]             s3_way;
   logic                   s3_from_queue;
   logic                   s3_winner_pending;
-  logic [45:0]            s3_slot_seq;
   logic [45:0]            s3_entry_seq;
   logic [7:0]             s3_entry_syndrome;
-  logic [127:0]           s3_slot_desc;
 
-  // stage 4: descriptor
+  // stage 4: descriptor and sequence number
   logic                   s4_valid;
   logic                   s4_hit;
   logic [2:0]             s4_way;
+  logic [WAYS-1:0]        s4_winner;
+  logic [SLOTS-1:0]       s4_reference;
   logic [45:0]            s4_seq;
   logic [7:0]             s4_syndrome;
   logic [45:0]            s4_seq_flip;
   logic                   s4_from_queue;
-  logic [127:0]           s4_queue_desc;
+  logic                   s4_winner_pending;
+  logic [SLOTS-1:0]       s4_slot_select;
+  logic [45:0]            s4_slot_seq;
+  logic [127:0]           s4_slot_desc;
+
+  // the hold of stage 3, and its copy a cycle later, which the set state and the queue apply
+  logic                   hold_valid;
+  logic [5:0]             hold_set;
+  logic [WAYS-1:0]        hold_ways;
 
   // write-through buffer of the last set read
   logic [5:0]             buffer_set;
+  logic [5:0]             buffer_next_set;
   logic [WORDS-1:0]       buffer_word_valid;
   logic [WORDS-1:0][255:0] buffer_data;
 
@@ -149,15 +175,19 @@ module tme_bank_lookup #(
   assign insert_here = insert_valid && insert_set == lookup_set;
 
   always_comb begin
-    s1_tag_pending = '0;
+    s1_queue_pending = '0;
     s1_pending_match = '0;
     s1_reference = '0;
+    s1_pin = '0;
     for (int k = 0; k < SLOTS; k++) begin
       if (slot_valid[k] && slot_set[k] == lookup_set) begin
-        if (!slot_tag_done[k]) begin
-          s1_tag_pending[slot_way[k]] = 1'b1;
+        if (slot_signature[k] == lookup_signature && !slot_held[k]) begin
+          s1_pin[k] = 1'b1;
         end
-        if (slot_key[k] == lookup_key && !table_held[slot_way[k]]) begin
+        if (!slot_tag_done[k]) begin
+          s1_queue_pending[slot_way[k]] = 1'b1;
+        end
+        if (slot_key[k] == lookup_key && !slot_held[k]) begin
           s1_reference[k] = 1'b1;
           if (!slot_tag_done[k]) begin
             s1_pending_match[slot_way[k]] = 1'b1;
@@ -165,45 +195,52 @@ module tme_bank_lookup #(
         end
       end
     end
-    if (insert_here) begin
-      s1_tag_pending[insert_way] = 1'b1;
-      if (insert_key == lookup_key) begin
-        s1_reference[insert_slot] = 1'b1;
-        s1_pending_match[insert_way] = 1'b1;
-      end
+    if (insert_here && insert_key == lookup_key) begin
+      s1_reference[insert_slot] = 1'b1;
     end
   end
 
+  // a way allocated in the last cycle is alive before the set state shows it, and the way of
+  // this cycle's insert joins in stage 2; both have their tags queued, so the sram read waits
+  // for neither allocation
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
-      s1_alive[w] = (table_valid[w] || (insert_here && int'(insert_way) == w)) && !table_held[w];
-      s1_need[w] = s1_alive[w] && !s1_tag_pending[w] && table_signature[w] == lookup_signature;
+      s1_alive[w] = table_available[w] || table_fresh[w];
+      s1_need[w] = table_available[w] && !s1_queue_pending[w] && table_signature[w] == lookup_signature;
     end
   end
 
-  // read only the words that may hit and are not in the buffer
+  // read only the words that may hit and are not in the buffer; while the buffer takes another
+  // set, its words are not used
   always_comb begin
     for (int i = 0; i < WORDS; i++) begin
-      s1_use_buffer[i] = buffer_word_valid[i] && buffer_set == lookup_set;
+      s1_use_buffer[i] = buffer_word_valid[i] && buffer_set == lookup_set && buffer_next_set == buffer_set;
       tag_read[i] = lookup_valid && (s1_need[2 * i] || s1_need[2 * i + 1]) && !s1_use_buffer[i];
     end
   end
 
-  // entries that leave the set or become held at this edge; a commit needs no kill, as its entry is held
+  // entries that leave the set at this edge, or that a lookup ahead has held since the set state
+  // was read: each stage drops the hold of the cycle before it, from the registered copy, so no
+  // stage waits for the select of the lookup ahead; a commit needs no kill, as its entry is held
   always_comb begin
     s1_kill = '0;
     s2_kill = '0;
     if (invalidate_valid && invalidate_set == lookup_set) begin
       s1_kill[invalidate_way] = 1'b1;
     end
-    if (hold_valid && hold_set == lookup_set) begin
-      s1_kill[hold_way] = 1'b1;
+    if (last_hold_valid && last_hold_set == lookup_set) begin
+      s1_kill = s1_kill | last_hold_ways;
     end
     if (invalidate_valid && invalidate_set == s2_set) begin
       s2_kill[invalidate_way] = 1'b1;
     end
-    if (hold_valid && hold_set == s2_set) begin
-      s2_kill[hold_way] = 1'b1;
+    if (last_hold_valid && last_hold_set == s2_set) begin
+      s2_kill = s2_kill | last_hold_ways;
+    end
+
+    // an entry that the scrubber may remove in the next cycle, when this lookup selects
+    if (retire_valid && retire_set == s2_set) begin
+      s2_kill[retire_way] = 1'b1;
     end
   end
 
@@ -220,23 +257,29 @@ module tme_bank_lookup #(
     s2_set <= lookup_set;
     s2_alive <= s1_alive & ~s1_kill & {WAYS{lookup_valid}};
     s2_need <= s1_need;
-    s2_tag_pending <= s1_tag_pending;
+    s2_tag_pending <= s1_queue_pending;
     s2_pending_match <= s1_pending_match;
+    s2_insert_here <= insert_here && lookup_valid;
+    s2_insert_match <= insert_here && lookup_valid && insert_key == lookup_key;
     s2_reference <= s1_reference & {SLOTS{lookup_valid}};
     s2_read <= tag_read;
+    s2_word_select <= tag_read;
   end
 
-  // buffer set and word presence
+  // buffer set and word presence follow the reads a cycle late, with the data, so that the sram
+  // read decision is no input of theirs
+  assign buffer_next_set = (|s2_read) ? s2_set : buffer_set;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       buffer_word_valid <= '0;
       buffer_set <= 6'd0;
-    end else if (|tag_read) begin
-      if (lookup_set == buffer_set) begin
-        buffer_word_valid <= buffer_word_valid | tag_read;
+    end else if (|s2_read) begin
+      if (s2_set == buffer_set) begin
+        buffer_word_valid <= buffer_word_valid | s2_read;
       end else begin
-        buffer_set <= lookup_set;
-        buffer_word_valid <= tag_read;
+        buffer_set <= s2_set;
+        buffer_word_valid <= s2_read;
       end
     end
   end
@@ -244,7 +287,7 @@ module tme_bank_lookup #(
   // buffer data: the read-modify-write unit's word wins over read data
   always_ff @(posedge clk) begin
     for (int i = 0; i < WORDS; i++) begin
-      if (buffer_write[i] && buffer_write_set == buffer_set) begin
+      if (buffer_write[i] && buffer_write_set == buffer_next_set) begin
         buffer_data[i] <= buffer_write_data;
       end else if (s2_read[i]) begin
         buffer_data[i] <= tag_read_data[i];
@@ -252,10 +295,10 @@ module tme_bank_lookup #(
     end
   end
 
-  // stage 2
+  // stage 2; the read flags have a copy that selects the word alone, as both fan out to every bit
   always_comb begin
     for (int i = 0; i < WORDS; i++) begin
-      s2_word[i] = s2_read[i] ? tag_read_data[i] : buffer_data[i];
+      s2_word[i] = s2_word_select[i] ? tag_read_data[i] : buffer_data[i];
     end
   end
 
@@ -284,6 +327,19 @@ module tme_bank_lookup #(
     end
   end
 
+  // an insert of the lookup's own cycle has the way that the set state allocated then
+  assign s2_insert_ways = s2_insert_here ? insert_fresh : '0;
+
+  // ways whose posting is still in the queue; the slots stay pinned while this lookup runs
+  always_comb begin
+    s2_queued = '0;
+    for (int k = 0; k < SLOTS; k++) begin
+      if (s2_reference[k]) begin
+        s2_queued[slot_way[k]] = 1'b1;
+      end
+    end
+  end
+
   // the age order is read a cycle early: only entries allocated later than this read
   // are missing from it, and none of them can be a candidate of this lookup
   assign select_set = s2_set;
@@ -296,33 +352,47 @@ module tme_bank_lookup #(
     end
   end
 
+  // the residue is zero when the syndrome names the one key bit that differs
   always_ff @(posedge clk) begin
     s3_set <= s2_set;
-    s3_older <= select_older;
-    s3_pending_match <= s2_pending_match & s2_alive & ~s2_kill & {WAYS{s2_valid}};
+    s3_pairs <= select_pairs;
+    s3_pending_match <= (s2_pending_match | (s2_insert_match ? insert_fresh : '0)) & (s2_alive | s2_insert_ways) & ~s2_kill & {WAYS{s2_valid}};
     s3_sram_candidate <= s2_sram_candidate & ~s2_kill & {WAYS{s2_valid}};
     s3_syndrome <= s2_syndrome;
+    s3_residue <= s2_syndrome ^ s2_difference_column;
     s3_equal <= s2_equal;
     s3_one_difference <= s2_one_difference;
-    s3_difference_column <= s2_difference_column;
-    s3_tag_pending <= s2_tag_pending;
+    s3_tag_pending <= s2_tag_pending | s2_insert_ways;
     s3_reference <= s2_reference & {SLOTS{s2_valid}};
+    s3_queued <= s2_queued & {WAYS{s2_valid}};
     for (int w = 0; w < WAYS; w++) begin
       s3_seq[w] <= s2_word[w / 2][128 * (w % 2) + 72 +: 46];
     end
   end
 
   // stage 3
+  always_comb begin
+    for (int i = 0; i < WAYS; i++) begin
+      for (int j = 0; j < WAYS; j++) begin
+        if (i < j) begin
+          s3_older[i][j] = s3_pairs[pair(i, j)];
+        end else if (i > j) begin
+          s3_older[i][j] = !s3_pairs[pair(j, i)];
+        end else begin
+          s3_older[i][j] = 1'b1;
+        end
+      end
+    end
+  end
 
   // errors named by the syndrome
   for (genvar w = 0; w < WAYS; w++) begin : g_syndrome
     tme_bank_syndrome_decode u_syndrome (
-      .syndrome  (s3_syndrome[w]),
-      .key_error (s3_key_error[w]),
-      .seq_flip  ()
+      .syndrome   (s3_syndrome[w]),
+      .key_intact (s3_key_intact[w]),
+      .seq_flip   ()
     );
 
-    assign s3_double[w] = s3_syndrome[w] != 8'd0 && !(^s3_syndrome[w]);
     assign s3_error[w] = s3_sram_candidate[w] && s3_syndrome[w] != 8'd0;
   end
 
@@ -343,21 +413,19 @@ module tme_bank_lookup #(
 
   assign ecc_set = s3_set;
 
-  // a key bit named by the syndrome must be the only difference
+  // equal as read with the key intact, or one key bit differs and the syndrome names it
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
-      if (s3_key_error[w]) begin
-        s3_match[w] = s3_pending_match[w] || (s3_sram_candidate[w] && s3_one_difference[w] && s3_difference_column[w] == s3_syndrome[w]);
-      end else begin
-        s3_match[w] = s3_pending_match[w] || (s3_sram_candidate[w] && !s3_double[w] && s3_equal[w]);
-      end
+      s3_match[w] = s3_pending_match[w] || (s3_sram_candidate[w] && ((s3_equal[w] && s3_key_intact[w]) || (s3_one_difference[w] && s3_residue[w] == 8'd0)));
     end
   end
 
-  // an entry that the scrubber invalidates in this cycle is no candidate
+  // an entry that the scrubber invalidates in this cycle, or that the lookup ahead held, is no
+  // candidate
   always_comb begin
+    s3_held_ahead = (last_hold_valid && last_hold_set == s3_set) ? last_hold_ways : '0;
     for (int w = 0; w < WAYS; w++) begin
-      s3_candidate[w] = s3_match[w] && !(invalidate_valid && invalidate_set == s3_set && int'(invalidate_way) == w);
+      s3_candidate[w] = s3_match[w] && !s3_held_ahead[w] && !(invalidate_valid && invalidate_set == s3_set && int'(invalidate_way) == w);
     end
   end
 
@@ -382,25 +450,13 @@ module tme_bank_lookup #(
   end
 
   assign s3_hit = |s3_candidate;
+  assign s3_from_queue = |(s3_winner & s3_queued);
+  assign s3_winner_pending = |(s3_winner & s3_tag_pending);
 
-  // winner still in the queue: its descriptor, and its sequence number if the tag is unwritten
+  // sequence number and syndrome of the winner as read
   always_comb begin
-    for (int k = 0; k < SLOTS; k++) begin
-      s3_slot_select[k] = s3_reference[k] && s3_winner[slot_way[k]];
-    end
-  end
-
-  always_comb begin
-    s3_slot_seq = '0;
-    s3_slot_desc = '0;
     s3_entry_seq = '0;
     s3_entry_syndrome = '0;
-    for (int k = 0; k < SLOTS; k++) begin
-      if (s3_slot_select[k]) begin
-        s3_slot_seq = s3_slot_seq | slot_seq[k];
-        s3_slot_desc = s3_slot_desc | slot_desc[k];
-      end
-    end
     for (int w = 0; w < WAYS; w++) begin
       if (s3_winner[w]) begin
         s3_entry_seq = s3_entry_seq | s3_seq[w];
@@ -408,9 +464,6 @@ module tme_bank_lookup #(
       end
     end
   end
-
-  assign s3_from_queue = |s3_slot_select;
-  assign s3_winner_pending = |(s3_winner & s3_tag_pending);
 
   // descriptor read driven by the select into the sram edge
   always_comb begin
@@ -424,16 +477,31 @@ module tme_bank_lookup #(
     end
   end
 
-  assign desc_read[0] = s3_hit && !s3_from_queue && !s3_way[2];
-  assign desc_read[1] = s3_hit && !s3_from_queue && s3_way[2];
+  assign desc_read[0] = |(s3_winner[3:0] & ~s3_queued[3:0]);
+  assign desc_read[1] = |(s3_winner[7:4] & ~s3_queued[7:4]);
   assign desc_address = {s3_set, s3_way[1:0]};
 
   assign hold_valid = s3_hit;
   assign hold_set = s3_set;
-  assign hold_way = s3_way;
+  assign hold_ways = s3_winner;
 
-  // queue slots that a lookup in flight may still read
-  assign pinned = (s1_reference & {SLOTS{lookup_valid}}) | s2_reference | s3_reference;
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      last_hold_valid <= 1'b0;
+    end else begin
+      last_hold_valid <= hold_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    last_hold_set <= hold_set;
+    last_hold_ways <= hold_ways;
+  end
+
+  // queue slots that a lookup in flight may still read. Stage 4 reads a slot that stage 3 pinned,
+  // which is not written again before the next edge. Stage 1 pins by signature, a superset of
+  // the key match that needs no 72-bit compare.
+  assign pinned = (s1_pin & {SLOTS{lookup_valid}}) | s2_reference | s3_reference;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -447,29 +515,58 @@ module tme_bank_lookup #(
 
   always_ff @(posedge clk) begin
     s4_way <= s3_way;
-    s4_seq <= s3_winner_pending ? s3_slot_seq : s3_entry_seq;
-    s4_syndrome <= s3_winner_pending ? 8'd0 : s3_entry_syndrome;
+    s4_winner <= s3_winner;
+    s4_reference <= s3_reference;
+    s4_seq <= s3_entry_seq;
+    s4_syndrome <= s3_entry_syndrome;
     s4_from_queue <= s3_from_queue;
-    s4_queue_desc <= s3_slot_desc;
+    s4_winner_pending <= s3_winner_pending;
   end
 
-  // stage 4: a sequence number read with a single-bit error is corrected here
+  // stage 4: the winner's queue slot, if it has one
+  always_comb begin
+    for (int k = 0; k < SLOTS; k++) begin
+      s4_slot_select[k] = s4_reference[k] && s4_winner[slot_way[k]];
+    end
+  end
+
+  always_comb begin
+    s4_slot_seq = '0;
+    s4_slot_desc = '0;
+    for (int k = 0; k < SLOTS; k++) begin
+      if (s4_slot_select[k]) begin
+        s4_slot_seq = s4_slot_seq | slot_seq[k];
+        s4_slot_desc = s4_slot_desc | slot_desc[k];
+      end
+    end
+  end
+
+  // a sequence number read with a single-bit error is corrected here
   tme_bank_syndrome_decode u_seq_syndrome (
-    .syndrome  (s4_syndrome),
-    .key_error (),
-    .seq_flip  (s4_seq_flip)
+    .syndrome   (s4_syndrome),
+    .key_intact (),
+    .seq_flip   (s4_seq_flip)
   );
 
   assign response_valid = s4_valid;
   assign response_hit = s4_hit;
   assign response_way = s4_hit ? s4_way : 3'd0;
-  assign response_seq = s4_hit ? (s4_seq ^ s4_seq_flip) : 46'd0;
+
+  always_comb begin
+    if (!s4_hit) begin
+      response_seq = '0;
+    end else if (s4_winner_pending) begin
+      response_seq = s4_slot_seq;
+    end else begin
+      response_seq = s4_seq ^ s4_seq_flip;
+    end
+  end
 
   always_comb begin
     if (!s4_hit) begin
       response_desc = '0;
     end else if (s4_from_queue) begin
-      response_desc = s4_queue_desc;
+      response_desc = s4_slot_desc;
     end else if (s4_way[2]) begin
       response_desc = desc_read_data[1];
     end else begin

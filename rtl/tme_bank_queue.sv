@@ -1,5 +1,7 @@
 module tme_bank_queue #(
-  parameter int SLOTS = 8
+  parameter int WAYS = 8,
+  parameter int SLOTS = 8,
+  parameter int SIGNATURE_WIDTH = 3
 ) (
   input  logic                    clk,
   input  logic                    reset,
@@ -10,6 +12,8 @@ module tme_bank_queue #(
   input  logic [2:0]              push_way,
   input  logic [71:0]             push_key,
   input  logic [45:0]             push_seq,
+  input  logic [7:0]              push_check,
+  input  logic [SIGNATURE_WIDTH-1:0] push_signature,
   input  logic [127:0]            push_desc,
   output logic [2:0]              push_slot,
 
@@ -19,6 +23,8 @@ module tme_bank_queue #(
   output logic [SLOTS-1:0][2:0]   slot_way,
   output logic [SLOTS-1:0][71:0]  slot_key,
   output logic [SLOTS-1:0][45:0]  slot_seq,
+  output logic [SLOTS-1:0][7:0]   slot_check,
+  output logic [SLOTS-1:0][SIGNATURE_WIDTH-1:0] slot_signature,
   output logic [SLOTS-1:0][127:0] slot_desc,
 
   // tag word written by the read-modify-write unit
@@ -39,6 +45,16 @@ module tme_bank_queue #(
   // slots that a lookup in flight still reads
   input  logic [SLOTS-1:0]        pinned,
 
+  // held state of each slot's entry, kept here as in the set state so that the queue search
+  // does not wait for the set-state read
+  input  logic                    hold_valid,
+  input  logic [5:0]              hold_set,
+  input  logic [WAYS-1:0]         hold_ways,
+  input  logic                    release_valid,
+  input  logic [5:0]              release_set,
+  input  logic [2:0]              release_way,
+  output logic [SLOTS-1:0]        slot_held,
+
   output logic                    credit
 );
 
@@ -47,6 +63,11 @@ module tme_bank_queue #(
   logic [SLOTS-1:0] cancelled;
   logic [SLOTS-1:0] complete;
   logic [SLOTS-1:0] free_now;
+  logic [SLOTS-1:0] desc_waiting;
+  logic             desc_next_valid;
+  logic [2:0]       desc_next_slot;
+  logic             desc_candidate_valid;
+  logic [2:0]       desc_candidate_slot;
 
   // lowest empty slot
   always_comb begin
@@ -60,17 +81,35 @@ module tme_bank_queue #(
 
   assign slot_live = slot_valid & ~cancelled;
 
-  // lowest slot whose descriptor can be written now
+  // the lowest slot with an unwritten descriptor is chosen a cycle ahead, so the sram pins see
+  // only registers and the lookup's reservation. A slot just written is chosen once more, which
+  // leaves one descriptor write every other cycle.
   always_comb begin
-    desc_write = 1'b0;
-    desc_write_slot = 3'd0;
+    desc_waiting = slot_live & ~desc_done;
+    desc_next_valid = |desc_waiting;
+    desc_next_slot = 3'd0;
     for (int k = SLOTS - 1; k >= 0; k--) begin
-      if (slot_live[k] && !desc_done[k] && !desc_blocked[slot_way[k][2]]) begin
-        desc_write = 1'b1;
-        desc_write_slot = 3'(k);
+      if (desc_waiting[k]) begin
+        desc_next_slot = 3'(k);
       end
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      desc_candidate_valid <= 1'b0;
+    end else begin
+      desc_candidate_valid <= desc_next_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    desc_candidate_slot <= desc_next_slot;
+  end
+
+  assign desc_write_slot = desc_candidate_slot;
+  assign desc_write = desc_candidate_valid && slot_live[desc_candidate_slot] && !desc_done[desc_candidate_slot]
+                      && !desc_blocked[slot_way[desc_candidate_slot][2]];
 
   // one slot freed a cycle, so one credit pulse each
   assign complete = slot_valid & slot_tag_done & desc_done & ~pinned;
@@ -108,6 +147,12 @@ module tme_bank_queue #(
         slot_tag_done[k] <= 1'b1;
         desc_done[k] <= 1'b1;
       end
+      if (release_valid && slot_set[k] == release_set && slot_way[k] == release_way) begin
+        slot_held[k] <= 1'b0;
+      end
+      if (hold_valid && slot_set[k] == hold_set && hold_ways[slot_way[k]]) begin
+        slot_held[k] <= 1'b1;
+      end
       if (tag_done_valid && int'(tag_done_slot) == k) begin
         slot_tag_done[k] <= 1'b1;
       end
@@ -117,12 +162,15 @@ module tme_bank_queue #(
     end
     if (push_valid) begin
       cancelled[push_slot] <= 1'b0;
+      slot_held[push_slot] <= 1'b0;
       slot_tag_done[push_slot] <= 1'b0;
       desc_done[push_slot] <= 1'b0;
       slot_set[push_slot] <= push_set;
       slot_way[push_slot] <= push_way;
       slot_key[push_slot] <= push_key;
       slot_seq[push_slot] <= push_seq;
+      slot_check[push_slot] <= push_check;
+      slot_signature[push_slot] <= push_signature;
       slot_desc[push_slot] <= push_desc;
     end
   end

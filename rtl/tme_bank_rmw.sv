@@ -22,17 +22,22 @@ module tme_bank_rmw #(
   input  logic [SLOTS-1:0][2:0]    slot_way,
   input  logic [SLOTS-1:0][71:0]   slot_key,
   input  logic [SLOTS-1:0][45:0]   slot_seq,
+  input  logic [SLOTS-1:0][7:0]    slot_check,
   output logic [SLOTS-1:0]         slot_pinned,
   output logic                     tag_done_valid,
   output logic [2:0]               tag_done_slot,
 
   // set state
   output logic [5:0]               table_set,
+  output logic [5:0]               table_held_set,
   input  logic [WAYS-1:0]          table_valid,
   input  logic [WAYS-1:0]          table_held,
-  input  logic                     hold_valid,
-  input  logic [5:0]               hold_set,
-  input  logic [2:0]               hold_way,
+  input  logic                     last_hold_valid,
+  input  logic [5:0]               last_hold_set,
+  input  logic [WAYS-1:0]          last_hold_ways,
+  output logic                     retire_valid,
+  output logic [5:0]               retire_set,
+  output logic [2:0]               retire_way,
   output logic                     invalidate_valid,
   output logic [5:0]               invalidate_set,
   output logic [2:0]               invalidate_way,
@@ -58,12 +63,14 @@ module tme_bank_rmw #(
 
   localparam int WORDS = WAYS / 2;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     IDLE,
+    PREPARE,
     READ,
     CAPTURE,
     CORRECT,
     AGE,
+    CHECK,
     DECIDE,
     APPLY,
     WRITE
@@ -79,13 +86,20 @@ module tme_bank_rmw #(
   state_type      state;
   op_type         op;
   logic [5:0]     set_q;
+  logic [5:0]     set_next;
+  logic [5:0]     table_set_q;
+  logic [5:0]     table_held_set_q;
   logic [1:0]     word_q;
+  logic [WAYS/2-1:0] word_select_q;
   logic           half_q;
   logic [2:0]     slot_q;
   logic [255:0]   new_q;
   logic [1:0]     single_q;
   logic [1:0]     double_q;
-  logic [1:0]     aged_q;
+  logic [1:0]     remove_q;
+  logic           busy_at_check_q;
+  logic [1:0]     correct_q;
+  logic           remove_half_q;
   logic           write_needed_q;
   logic           invalidate_half_q;
   logic [3:0]     status_q;
@@ -93,6 +107,8 @@ module tme_bank_rmw #(
   logic [1:0]     corrected_count;
   logic [1:0]     corrected_q;
   logic [7:0]     scrub_pointer;
+  logic           scrub_ready;
+  logic           scrub_advance;
 
   logic           inject_pending;
   logic           ecc_pending;
@@ -104,57 +120,87 @@ module tme_bank_rmw #(
   logic             insert_any;
   logic             insert_ready;
   logic [2:0]       next_slot;
+  logic [SLOTS-1:0] next_one_hot;
+  logic [5:0]       next_set;
+  logic [2:0]       next_way;
   logic             candidate_valid;
   logic [2:0]       candidate_slot;
+  logic [5:0]       candidate_set;
+  logic [2:0]       candidate_way;
   logic [2:0]       insert_slot;
-  logic [2:0]       encode_slot;
   logic [127:0]     insert_code;
   logic [5:0]       scrub_set;
+  logic [5:0]       next_scrub_set;
   logic [1:0]       scrub_word;
-  logic [2:0]       other_way;
 
   // decision on the word read
   logic [255:0]      read_word;
   logic [1:0][127:0] captured;
-  logic [1:0][119:0] decoded;
+  logic [1:0][119:0] flip;
   logic [1:0]        single_error;
   logic [1:0]        double_error;
   logic [1:0][7:0]   syndrome;
+  logic [1:0][7:0]   syndrome_q;
   logic [1:0]        queued;
   logic [1:0]        written;
   logic [1:0]        live;
   logic [1:0]        aged;
+  logic [1:0]        borrow;
+  logic [1:0]        borrow_q;
+  logic [1:0]        now_high_q;
+  logic [1:0]        held_now;
+  logic [1:0]        last_held;
+  logic [1:0]        sampled_written;
+  logic [1:0]        sampled_held;
+  logic [1:0]        written_q;
+  logic [1:0]        held_q;
   logic [1:0]        correct;
   logic [1:0]        remove;
   logic [1:0][3:0]   remove_status;
   logic              remove_taken;
   logic              remove_half;
   logic              remove_cancel;
-  logic              access_free;
+  logic              granted;
+  logic              granted_q;
+  logic              write_check_q;
+  logic              written_now;
+  logic              write_retry;
   logic              finish;
-  logic              start;
   op_type            start_op;
   logic [5:0]        start_set;
   logic [1:0]        start_word;
   logic              start_half;
-  logic              start_read;
-  logic              start_write;
+  logic              other_free;
   logic              scrub_skip;
 
   assign scrub_set = scrub_pointer[7:2];
+  assign next_scrub_set = 6'((scrub_pointer + 8'd1) >> 2);
   assign scrub_word = scrub_pointer[1:0];
 
-  // the next insert is chosen a cycle ahead and checked again when it starts
+  // the next insert is chosen a cycle ahead and checked again when it starts; the insert
+  // in progress is never chosen
   always_comb begin
     insert_waiting = slot_live & ~slot_tag_done;
-    if (tag_done_valid) begin
-      insert_waiting[tag_done_slot] = 1'b0;
+    if ((state != IDLE || write_check_q) && op == OP_INSERT) begin
+      insert_waiting[slot_q] = 1'b0;
     end
     insert_any = |insert_waiting;
+    for (int k = 0; k < SLOTS; k++) begin
+      next_one_hot[k] = insert_waiting[k];
+      for (int j = 0; j < k; j++) begin
+        if (insert_waiting[j]) begin
+          next_one_hot[k] = 1'b0;
+        end
+      end
+    end
     next_slot = 3'd0;
-    for (int k = SLOTS - 1; k >= 0; k--) begin
-      if (insert_waiting[k]) begin
-        next_slot = 3'(k);
+    next_set = 6'd0;
+    next_way = 3'd0;
+    for (int k = 0; k < SLOTS; k++) begin
+      if (next_one_hot[k]) begin
+        next_slot = next_slot | 3'(k);
+        next_set = next_set | slot_set[k];
+        next_way = next_way | slot_way[k];
       end
     end
   end
@@ -169,26 +215,34 @@ module tme_bank_rmw #(
 
   always_ff @(posedge clk) begin
     candidate_slot <= next_slot;
+    candidate_set <= next_set;
+    candidate_way <= next_way;
   end
 
   assign insert_slot = candidate_slot;
   assign insert_ready = candidate_valid && slot_live[candidate_slot] && !slot_tag_done[candidate_slot];
 
-  // set state read: the candidate in idle, the word's set afterwards
+  // set state read, from copies of set_q that drive nothing else; in idle they hold the
+  // scrub word's set
   always_comb begin
-    if (state != IDLE) begin
-      table_set = set_q;
-    end else if (insert_ready) begin
-      table_set = slot_set[insert_slot];
-    end else begin
-      table_set = scrub_set;
+    set_next = set_q;
+    if (state == IDLE && !write_retry) begin
+      if (start_op != OP_SCRUB) begin
+        set_next = start_set;
+      end else if (!scrub_ready || scrub_advance) begin
+        set_next = scrub_advance ? next_scrub_set : scrub_set;
+      end else if (scrub_skip) begin
+        set_next = next_scrub_set;
+      end
     end
   end
+
+  assign table_set = table_set_q;
+  assign table_held_set = table_held_set_q;
 
   // next operation: injection, lookup write-back, insert, then scrub
   always_comb begin
     start_half = 1'b0;
-    start_write = 1'b0;
     scrub_skip = 1'b0;
     if (inject_pending) begin
       start_op = OP_INJECT;
@@ -201,10 +255,9 @@ module tme_bank_rmw #(
       start_word = ecc_word_q;
     end else if (insert_ready) begin
       start_op = OP_INSERT;
-      start_set = slot_set[insert_slot];
-      start_word = slot_way[insert_slot][2:1];
-      start_half = slot_way[insert_slot][0];
-      start_write = !table_valid[other_way];
+      start_set = candidate_set;
+      start_word = candidate_way[2:1];
+      start_half = candidate_way[0];
     end else begin
       start_op = OP_SCRUB;
       start_set = scrub_set;
@@ -215,58 +268,81 @@ module tme_bank_rmw #(
         scrub_skip = 1'b1;
       end
     end
-    start = (state == IDLE) && !scrub_skip;
-    start_read = start && !start_write && !tag_busy[start_word];
   end
 
-  // entry code of the insert
-  assign encode_slot = (state == IDLE) ? insert_slot : slot_q;
+  // entry code of the insert; its check bits were computed as it entered the queue
+  assign insert_code = {slot_check[slot_q], 2'b00, slot_seq[slot_q], slot_key[slot_q]};
 
-  tme_secded_enc u_encode (
-    .data ({2'b00, slot_seq[encode_slot], slot_key[encode_slot]}),
-    .code (insert_code)
-  );
+  assign other_free = !table_valid[{word_q, !half_q}];
 
-  assign other_way = {slot_way[insert_slot][2:1], !slot_way[insert_slot][0]};
-
-  // the word read is held in new_q and corrected there in the next cycle
-  assign read_word = tag_read_data[word_q];
-
-  for (genvar h = 0; h < 2; h++) begin : g_decode
-    tme_secded_dec u_decode (
-      .code         (new_q[128 * h +: 128]),
-      .data         (decoded[h]),
-      .single_error (single_error[h]),
-      .double_error (double_error[h]),
-      .syndrome     (syndrome[h])
-    );
-  end
-
-  // corrected halves
+  // the word read is held in new_q with its syndromes and corrected there in the next cycle
   always_comb begin
-    for (int h = 0; h < 2; h++) begin
-      captured[h] = new_q[128 * h +: 128];
-      if (single_error[h]) begin
-        captured[h][119:0] = decoded[h];
-
-        // a weight-one syndrome names a check bit
-        if ((syndrome[h] & (syndrome[h] - 8'd1)) == 8'd0) begin
-          captured[h][127:120] = new_q[128 * h + 120 +: 8] ^ syndrome[h];
-        end
+    read_word = '0;
+    for (int i = 0; i < WORDS; i++) begin
+      if (word_select_q[i]) begin
+        read_word = read_word | tag_read_data[i];
       end
     end
   end
 
-  // age of each corrected entry, one cycle ahead of the decision
+  for (genvar h = 0; h < 2; h++) begin : g_decode
+    tme_secded_dec u_syndrome (
+      .code         (read_word[128 * h +: 128]),
+      .data         (),
+      .single_error (),
+      .double_error (),
+      .syndrome     (syndrome[h])
+    );
+
+    // a decoder given the registered syndrome as check bits and zero data returns the flip mask
+    tme_secded_dec u_correct (
+      .code         ({syndrome_q[h], 120'd0}),
+      .data         (flip[h]),
+      .single_error (single_error[h]),
+      .double_error (double_error[h]),
+      .syndrome     ()
+    );
+  end
+
+  // corrected halves; a weight-one syndrome names a check bit
   always_comb begin
     for (int h = 0; h < 2; h++) begin
-      logic [45:0] age;
-      age = now_seq - new_q[128 * h + 72 +: 46];
-      aged[h] = age[45:44] != 2'b00;
+      captured[h][119:0] = new_q[128 * h +: 120] ^ flip[h];
+      for (int row = 0; row < 8; row++) begin
+        captured[h][120 + row] = new_q[128 * h + 120 + row] ^ (syndrome_q[h] == 8'(1 << row));
+      end
     end
   end
 
-  // removal and correction of entries that are stored and written
+  // age of each corrected entry. The borrow of the low 44 bits of now_seq - seq is taken a cycle
+  // ahead as a tree, since a plain compare maps to a ripple chain.
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      logic [63:0] less;
+      logic [63:0] same;
+      for (int b = 0; b < 64; b++) begin
+        if (b < 44) begin
+          less[b] = !now_seq[b] && new_q[128 * h + 72 + b];
+          same[b] = now_seq[b] == new_q[128 * h + 72 + b];
+        end else begin
+          less[b] = 1'b0;
+          same[b] = 1'b1;
+        end
+      end
+      for (int span = 1; span < 64; span = span * 2) begin
+        for (int b = 0; b < 64; b = b + 2 * span) begin
+          less[b] = less[b + span] || (same[b + span] && less[b]);
+          same[b] = same[b + span] && same[b];
+        end
+      end
+      borrow[h] = less[0];
+      aged[h] = (now_high_q - new_q[128 * h + 116 +: 2] - 2'(borrow_q[h])) != 2'b00;
+    end
+  end
+
+  // removal and correction of entries that are stored and written. The set state and the queue
+  // are sampled in the age cycle: a written entry can become held there but not unwritten, and
+  // the holds of both cycles are taken.
   always_comb begin
     for (int h = 0; h < 2; h++) begin
       logic [2:0] way;
@@ -277,8 +353,12 @@ module tme_bank_rmw #(
           queued[h] = 1'b1;
         end
       end
-      written[h] = table_valid[way] && !queued[h];
-      live[h] = written[h] && !table_held[way];
+      sampled_written[h] = table_valid[way] && !queued[h];
+      last_held[h] = last_hold_valid && last_hold_set == set_q && last_hold_ways[way];
+      sampled_held[h] = table_held[way] || last_held[h];
+      written[h] = written_q[h];
+      held_now[h] = held_q[h] || last_held[h];
+      live[h] = written[h] && !held_now[h];
 
       // held entries are corrected but never removed
       remove[h] = 1'b0;
@@ -287,7 +367,7 @@ module tme_bank_rmw #(
       if (written[h]) begin
         if (double_q[h]) begin
           remove[h] = live[h];
-        end else if (aged_q[h]) begin
+        end else if (aged[h]) begin
           remove[h] = live[h];
           remove_status[h] = 4'd4;
         end else if (single_q[h]) begin
@@ -297,44 +377,53 @@ module tme_bank_rmw #(
     end
   end
 
-  // one removal per word visit; a removal that the lookup holds in this cycle is dropped
+  // one removal per word visit. The lookup that selects in the decision cycle leaves the entry
+  // alone, and a hold in the check cycle cancels the removal. The return unit only goes from
+  // busy to free, so free at the check means free at the decision.
+  assign remove_half = !remove[0];
+
   always_comb begin
-    remove_half = !remove[0];
-    remove_cancel = hold_valid && hold_set == set_q && hold_way == {word_q, remove_half};
-    remove_taken = (|remove) && !return_busy && !remove_cancel;
+    remove_cancel = last_hold_valid && last_hold_set == set_q && last_hold_ways[{word_q, remove_half_q}];
+    remove_taken = (|remove_q) && !busy_at_check_q && !remove_cancel;
   end
 
-  // sram access
-  assign access_free = !tag_busy[word_q];
-  assign tag_set = (state == IDLE) ? start_set : set_q;
-  assign tag_write = (state == WRITE);
+  assign retire_valid = (state == CHECK) && remove[remove_half] && !return_busy;
+  assign retire_set = set_q;
+  assign retire_way = {word_q, remove_half};
+
+  // sram access comes from registers and the lookup's read wins. The unit learns from granted_q
+  // a cycle later whether its access went through, so the lookup's cone ends at the sram pins.
+  assign granted = !tag_busy[word_q];
+  assign written_now = write_check_q && granted_q;
+  assign write_retry = write_check_q && !granted_q;
+  assign tag_set = set_q;
+  assign tag_write = (state == WRITE) || (state == IDLE && write_retry);
   assign tag_write_data = new_q;
 
   always_comb begin
     tag_access = '0;
-    if (start_read) begin
-      tag_access[start_word] = 1'b1;
-    end
-    if ((state == READ || state == WRITE) && access_free) begin
+    if (state == PREPARE || state == READ || state == CAPTURE || tag_write) begin
       tag_access[word_q] = 1'b1;
     end
   end
 
-  // the set buffer takes the word in every cycle of the write state, so its enable comes from registers;
+  // the set buffer takes the word in every cycle of a write, so its enable comes from registers;
   // the word is the same logical content before and after the sram write
   always_comb begin
     buffer_write = '0;
-    if (state == WRITE) begin
+    if (tag_write) begin
       buffer_write[word_q] = 1'b1;
     end
   end
 
-  assign tag_done_valid = (state == WRITE) && access_free && op == OP_INSERT;
+  // a write is confirmed in the idle cycle after it, which may start the next operation
+  assign tag_done_valid = (state == IDLE) && written_now && op == OP_INSERT;
   assign tag_done_slot = slot_q;
+  assign scrub_advance = (state == IDLE) && written_now && op == OP_SCRUB && !deferred_q;
 
   always_comb begin
     slot_pinned = '0;
-    if (state != IDLE && op == OP_INSERT) begin
+    if ((state != IDLE || write_check_q) && op == OP_INSERT) begin
       slot_pinned[slot_q] = 1'b1;
     end
   end
@@ -351,9 +440,8 @@ module tme_bank_rmw #(
   always_comb begin
     finish = 1'b0;
     case (state)
-      DECIDE: finish = !remove_taken && !(|correct);
+      DECIDE: finish = !remove_taken && !(|correct_q);
       APPLY: finish = !write_needed_q;
-      WRITE: finish = access_free;
       default: finish = 1'b0;
     endcase
   end
@@ -363,7 +451,13 @@ module tme_bank_rmw #(
     if (reset) begin
       state <= IDLE;
       op <= OP_SCRUB;
+      write_check_q <= 1'b0;
+      granted_q <= 1'b0;
+      set_q <= 6'd0;
+      table_set_q <= 6'd0;
+      table_held_set_q <= 6'd0;
       scrub_pointer <= 8'd0;
+      scrub_ready <= 1'b1;
       inject_pending <= 1'b0;
       ecc_pending <= 1'b0;
       corrected_count <= 2'd0;
@@ -376,9 +470,14 @@ module tme_bank_rmw #(
         ecc_word_q <= ecc_word;
       end
 
+      granted_q <= granted;
+      set_q <= set_next;
+      table_set_q <= set_next;
+      table_held_set_q <= set_next;
+
       // corrected-error pulses
       ecc_corrected <= corrected_count != 2'd0;
-      if (state == WRITE && access_free) begin
+      if (state == IDLE && written_now) begin
         corrected_count <= corrected_count + corrected_q - {1'b0, corrected_count != 2'd0};
       end else if (corrected_count != 2'd0) begin
         corrected_count <= corrected_count - 2'd1;
@@ -386,51 +485,69 @@ module tme_bank_rmw #(
 
       case (state)
         IDLE: begin
-          deferred_q <= 1'b0;
-          op <= start_op;
-          set_q <= start_set;
-          word_q <= start_word;
-          half_q <= start_half;
-          slot_q <= insert_slot;
-          if (scrub_skip) begin
-            scrub_pointer <= scrub_pointer + 8'd1;
-          end else if (start_write) begin
-            // the other way is free, so the word is written without a read
-            new_q <= start_half ? {insert_code, 128'd0} : {128'd0, insert_code};
-            write_needed_q <= 1'b1;
-            corrected_q <= 2'd0;
-            state <= WRITE;
-          end else if (start_read) begin
-            state <= CAPTURE;
-          end else begin
-            state <= READ;
+          // a write that did not go through is asked again, else the next operation starts. A scrub
+          // step waits a cycle until set_q, which addresses the set state, holds the scrub set.
+          if (!write_retry) begin
+            write_check_q <= 1'b0;
+            deferred_q <= 1'b0;
+            op <= start_op;
+            word_q <= start_word;
+            word_select_q <= WORDS'(1) << start_word;
+            half_q <= start_half;
+            slot_q <= insert_slot;
+            if (start_op != OP_SCRUB) begin
+              scrub_ready <= 1'b0;
+              state <= (start_op == OP_INSERT) ? PREPARE : READ;
+            end else if (!scrub_ready || scrub_advance) begin
+              scrub_ready <= 1'b1;
+            end else if (scrub_skip) begin
+              scrub_pointer <= scrub_pointer + 8'd1;
+            end else begin
+              state <= READ;
+            end
+            if (start_op == OP_FIX) begin
+              ecc_pending <= 1'b0;
+            end
+
+            // an injection takes its mask along, so a later one may arrive while it runs
+            if (start_op == OP_INJECT) begin
+              inject_pending <= 1'b0;
+              new_q <= {inject_mask, inject_mask};
+            end
+            if (scrub_advance) begin
+              scrub_pointer <= scrub_pointer + 8'd1;
+            end
           end
-          if (start_op == OP_FIX) begin
-            ecc_pending <= 1'b0;
-          end
+        end
+        PREPARE: begin
+          // with the other way free the word is written without a read, and the copy of the entry
+          // in the other half is never read as an entry
+          new_q <= {insert_code, insert_code};
+          write_needed_q <= 1'b1;
+          corrected_q <= 2'd0;
+          state <= other_free ? WRITE : CAPTURE;
         end
         READ: begin
           // a scrub step gives way to a waiting insert
-          if (op == OP_SCRUB && insert_any) begin
-            state <= IDLE;
-          end else if (access_free) begin
-            state <= CAPTURE;
-          end
+          state <= (op == OP_SCRUB && insert_any) ? IDLE : CAPTURE;
         end
         CAPTURE: begin
-          if (op == OP_INSERT) begin
+          if (!granted_q) begin
+            if (op == OP_SCRUB && insert_any) begin
+              state <= IDLE;
+            end
+          end else if (op == OP_INSERT) begin
             // the other way is written back as read
-            new_q <= half_q ? {insert_code, read_word[127:0]} : {read_word[255:128], insert_code};
-            write_needed_q <= 1'b1;
-            corrected_q <= 2'd0;
+            new_q <= half_q ? {new_q[255:128], read_word[127:0]} : {read_word[255:128], new_q[127:0]};
             state <= WRITE;
           end else if (op == OP_INJECT) begin
-            new_q <= half_q ? {read_word[255:128] ^ inject_mask, read_word[127:0]} : {read_word[255:128], read_word[127:0] ^ inject_mask};
+            new_q <= half_q ? {read_word[255:128] ^ new_q[255:128], read_word[127:0]} : {read_word[255:128], read_word[127:0] ^ new_q[127:0]};
             write_needed_q <= 1'b1;
             corrected_q <= 2'd0;
             state <= WRITE;
           end else begin
             new_q <= read_word;
+            syndrome_q <= syndrome;
             state <= CORRECT;
           end
         end
@@ -441,18 +558,30 @@ module tme_bank_rmw #(
           state <= AGE;
         end
         AGE: begin
-          aged_q <= aged;
+          written_q <= sampled_written;
+          held_q <= sampled_held;
+          borrow_q <= borrow;
+          now_high_q <= now_seq[45:44];
+          state <= CHECK;
+        end
+        CHECK: begin
+          remove_q <= remove;
+          correct_q <= correct;
+          remove_half_q <= remove_half;
+          busy_at_check_q <= return_busy;
+          status_q <= remove_status[remove_half];
           state <= DECIDE;
         end
         DECIDE: begin
-          write_needed_q <= |correct;
-          corrected_q <= 2'(correct[0]) + 2'(correct[1]);
-          invalidate_half_q <= remove_half;
-          status_q <= remove_status[remove_half];
-          deferred_q <= (remove[0] && remove[1]) || ((|remove) && !remove_taken);
+          write_needed_q <= |correct_q;
+          corrected_q <= 2'(correct_q[0]) + 2'(correct_q[1]);
+          invalidate_half_q <= remove_half_q;
+          if ((remove_q[0] && remove_q[1]) || ((|remove_q) && !remove_taken)) begin
+            deferred_q <= 1'b1;
+          end
           if (remove_taken) begin
             state <= APPLY;
-          end else if (|correct) begin
+          end else if (|correct_q) begin
             state <= WRITE;
           end
         end
@@ -462,20 +591,25 @@ module tme_bank_rmw #(
           end
         end
         WRITE: begin
+          write_check_q <= 1'b1;
+          state <= IDLE;
+        end
+        default: begin
+          state <= IDLE;
+          scrub_ready <= 1'b0;
         end
       endcase
 
+      // a step that ends without a write moves the scrub pointer here
       if (finish) begin
         state <= IDLE;
-        if (op == OP_INJECT) begin
-          inject_pending <= 1'b0;
-        end
-        if (op == OP_SCRUB && !(state == DECIDE ? ((remove[0] && remove[1]) || ((|remove) && !remove_taken)) : deferred_q)) begin
+        if (op == OP_SCRUB && !(state == DECIDE ? (deferred_q || (remove_q[0] && remove_q[1]) || ((|remove_q) && !remove_taken)) : deferred_q)) begin
           scrub_pointer <= scrub_pointer + 8'd1;
+          scrub_ready <= 1'b0;
         end
       end
 
-      // an injection arriving as the last one finishes is kept
+      // an injection arriving as the last one starts is kept
       if (inject_valid) begin
         inject_pending <= 1'b1;
       end

@@ -7,24 +7,29 @@ module tme_bank_table #(
 
   // lookup read
   input  logic [5:0]                            lookup_set,
-  output logic [WAYS-1:0]                       lookup_valid,
-  output logic [WAYS-1:0]                       lookup_held,
+  input  logic [5:0]                            lookup_available_set,
+  input  logic [SIGNATURE_WIDTH-1:0][5:0]       lookup_signature_sets,
+  output logic [WAYS-1:0]                       lookup_available,
+  output logic [WAYS-1:0]                       lookup_fresh,
   output logic [WAYS-1:0][SIGNATURE_WIDTH-1:0]  lookup_signature,
 
   // age read for the oldest select
   input  logic [5:0]                            select_set,
-  output logic [WAYS-1:0][WAYS-1:0]             select_older,
+  output logic [WAYS*(WAYS-1)/2-1:0]            select_pairs,
 
   // read-modify-write read
   input  logic [5:0]                            rmw_set,
+  input  logic [5:0]                            rmw_held_set,
   output logic [WAYS-1:0]                       rmw_valid,
   output logic [WAYS-1:0]                       rmw_held,
 
   // allocation
   input  logic                                  alloc_valid,
   input  logic [5:0]                            alloc_set,
+  input  logic [5:0]                            alloc_state_set,
   input  logic [SIGNATURE_WIDTH-1:0]            alloc_signature,
   output logic [2:0]                            alloc_way,
+  output logic [WAYS-1:0]                       alloc_last,
 
   // updates
   input  logic                                  commit_valid,
@@ -35,7 +40,7 @@ module tme_bank_table #(
   input  logic [2:0]                            release_way,
   input  logic                                  hold_valid,
   input  logic [5:0]                            hold_set,
-  input  logic [2:0]                            hold_way,
+  input  logic [WAYS-1:0]                       hold_ways,
   input  logic                                  invalidate_valid,
   input  logic [5:0]                            invalidate_set,
   input  logic [2:0]                            invalidate_way
@@ -43,6 +48,7 @@ module tme_bank_table #(
 
   logic [63:0][WAYS-1:0]                      valid;
   logic [63:0][WAYS-1:0]                      held;
+  logic [63:0][WAYS-1:0]                      available;
   logic [63:0][WAYS-1:0][SIGNATURE_WIDTH-1:0] signature;
 
   // one bit for each pair i < j: way i was allocated before way j
@@ -53,51 +59,97 @@ module tme_bank_table #(
   endfunction
 
   logic [63:0][PAIRS-1:0]                     older;
-  logic [PAIRS-1:0]                           select_pairs;
 
-  logic [WAYS-1:0] alloc_free;
+  // an allocation is written one cycle late, with bypasses to the reads that need it
+  logic [5:0]                                 order_set;
+  logic [SIGNATURE_WIDTH-1:0]                 order_signature;
+  logic [WAYS-1:0]                            order_ways;
 
-  // read ports
-  assign lookup_valid = valid[lookup_set];
-  assign lookup_held = held[lookup_set];
-  assign lookup_signature = signature[lookup_set];
+  // copies of the allocation for the bypasses, apart from the write decoders' fan-out
+  logic [5:0]                                 bypass_set;
+  logic [WAYS-1:0]                            bypass_ways;
+  logic [WAYS-1:0]                            alloc_ways;
+
+  logic [WAYS-1:0]                            alloc_free;
+
+  // read ports; an entry allocated in the last cycle is fresh: its tag is still queued, so
+  // only the lookup's candidate list needs it
+  always_comb begin
+    for (int s = 0; s < 64; s++) begin
+      available[s] = valid[s] & ~held[s];
+    end
+  end
+
+  assign lookup_available = available[lookup_available_set];
+  assign lookup_fresh = (bypass_set == lookup_set) ? bypass_ways : '0;
   assign rmw_valid = valid[rmw_set];
-  assign rmw_held = held[rmw_set];
-
-  assign select_pairs = older[select_set];
+  assign rmw_held = held[rmw_held_set];
 
   always_comb begin
-    for (int i = 0; i < WAYS; i++) begin
-      for (int j = 0; j < WAYS; j++) begin
-        if (i < j) begin
-          select_older[i][j] = select_pairs[pair(i, j)];
-        end else if (i > j) begin
-          select_older[i][j] = !select_pairs[pair(j, i)];
-        end else begin
-          select_older[i][j] = 1'b1;
+    for (int w = 0; w < WAYS; w++) begin
+      for (int b = 0; b < SIGNATURE_WIDTH; b++) begin
+        lookup_signature[w][b] = signature[lookup_signature_sets[b]][w][b];
+      end
+    end
+  end
+
+  always_comb begin
+    select_pairs = older[select_set];
+    if (bypass_set == select_set) begin
+      for (int i = 0; i < WAYS; i++) begin
+        for (int j = i + 1; j < WAYS; j++) begin
+          if (bypass_ways[j]) begin
+            select_pairs[pair(i, j)] = 1'b1;
+          end else if (bypass_ways[i]) begin
+            select_pairs[pair(i, j)] = 1'b0;
+          end
         end
       end
     end
   end
 
-  // lowest free way
-  assign alloc_free = ~valid[alloc_set];
+  // lowest free way; a commit in the same cycle frees its way first
+  always_comb begin
+    alloc_free = ~valid[alloc_state_set];
+    if (bypass_set == alloc_set) begin
+      alloc_free = alloc_free & ~bypass_ways;
+    end
+    if (commit_valid && commit_set == alloc_set) begin
+      alloc_free[commit_way] = 1'b1;
+    end
+  end
 
   always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      alloc_ways[w] = alloc_free[w];
+      for (int j = 0; j < w; j++) begin
+        if (alloc_free[j]) begin
+          alloc_ways[w] = 1'b0;
+        end
+      end
+    end
     alloc_way = 3'd0;
-    for (int w = WAYS - 1; w >= 0; w--) begin
-      if (alloc_free[w]) begin
-        alloc_way = 3'(w);
+    for (int w = 0; w < WAYS; w++) begin
+      if (alloc_ways[w]) begin
+        alloc_way = alloc_way | 3'(w);
       end
     end
   end
 
-  // valid and held
+  assign alloc_last = bypass_ways;
+
+  // valid and held; a new entry is never held, and a hold of an older entry comes last
   always_ff @(posedge clk) begin
     if (reset) begin
       valid <= '0;
       held <= '0;
     end else begin
+      for (int w = 0; w < WAYS; w++) begin
+        if (order_ways[w]) begin
+          valid[order_set][w] <= 1'b1;
+          held[order_set][w] <= 1'b0;
+        end
+      end
       if (commit_valid) begin
         valid[commit_set][commit_way] <= 1'b0;
         held[commit_set][commit_way] <= 1'b0;
@@ -108,27 +160,41 @@ module tme_bank_table #(
       if (invalidate_valid) begin
         valid[invalidate_set][invalidate_way] <= 1'b0;
       end
-      if (hold_valid) begin
-        held[hold_set][hold_way] <= 1'b1;
-      end
-      if (alloc_valid) begin
-        valid[alloc_set][alloc_way] <= 1'b1;
-        held[alloc_set][alloc_way] <= 1'b0;
+      for (int w = 0; w < WAYS; w++) begin
+        if (hold_valid && hold_ways[w]) begin
+          held[hold_set][w] <= 1'b1;
+        end
       end
     end
   end
 
-  // signature and age order of a new entry
   always_ff @(posedge clk) begin
-    if (alloc_valid) begin
-      signature[alloc_set][alloc_way] <= alloc_signature;
-      for (int i = 0; i < WAYS; i++) begin
-        for (int j = i + 1; j < WAYS; j++) begin
-          if (j == int'(alloc_way)) begin
-            older[alloc_set][pair(i, j)] <= 1'b1;
-          end else if (i == int'(alloc_way)) begin
-            older[alloc_set][pair(i, j)] <= 1'b0;
-          end
+    if (reset) begin
+      order_ways <= '0;
+      bypass_ways <= '0;
+    end else begin
+      order_ways <= alloc_ways & {WAYS{alloc_valid}};
+      bypass_ways <= alloc_ways & {WAYS{alloc_valid}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    order_set <= alloc_set;
+    order_signature <= alloc_signature;
+    bypass_set <= alloc_set;
+  end
+
+  // signature and age order: the new entry is younger than every other way of its set
+  always_ff @(posedge clk) begin
+    for (int w = 0; w < WAYS; w++) begin
+      if (order_ways[w]) begin
+        signature[order_set][w] <= order_signature;
+      end
+    end
+    for (int i = 0; i < WAYS; i++) begin
+      for (int j = i + 1; j < WAYS; j++) begin
+        if (order_ways[i] || order_ways[j]) begin
+          older[order_set][pair(i, j)] <= order_ways[j];
         end
       end
     end

@@ -3,7 +3,7 @@ module tme_bank_unit_tb;
   localparam int WAYS = 8;
   localparam int LATENCY = 5;
   localparam int CREDITS = 8;
-  localparam int WRITE_ONLY_CREDIT_CYCLES = 7;
+  localparam int WRITE_ONLY_CREDIT_CYCLES = 9;
   localparam logic [45:0] AGE_LIMIT = 46'd1 << 44;
 
   logic         clk;
@@ -218,8 +218,21 @@ module tme_bank_unit_tb;
     return -1;
   endfunction
 
-  // reference order inside one cycle: insert, lookup, then commit and release
+  // reference order inside one cycle: commit, insert, lookup, then release; a commit frees its
+  // way for an insert of the same cycle, and its entry is held, so no lookup can take it
   task automatic model_cycle();
+    if (next_commit) begin
+      int i;
+      i = find_entry(next_commit_set, next_commit_way);
+      if (i < 0 || !entries[i].held) begin
+        fail("bench committed an entry that is not held");
+      end else begin
+        entries.delete(i);
+        way_used[next_commit_set][next_commit_way] = 1'b0;
+        set_count[next_commit_set]--;
+        commits++;
+      end
+    end
     if (next_insert) begin
       entry_type entry;
       int way;
@@ -275,18 +288,6 @@ module tme_bank_unit_tb;
       end
       expected.push_back(item);
       lookups++;
-    end
-    if (next_commit) begin
-      int i;
-      i = find_entry(next_commit_set, next_commit_way);
-      if (i < 0 || !entries[i].held) begin
-        fail("bench committed an entry that is not held");
-      end else begin
-        entries.delete(i);
-        way_used[next_commit_set][next_commit_way] = 1'b0;
-        set_count[next_commit_set]--;
-        commits++;
-      end
     end
     if (next_release) begin
       int i;
@@ -693,11 +694,14 @@ module tme_bank_unit_tb;
     way_a = way_of(key_a);
     way_b = way_of(key_b);
 
-    // key bit: the stored key still hits, the key as read does not
+    // key bit: the stored key still hits, the key as read does not, nor a key one bit off the
+    // key as read (bits 10 and 13 keep the signature) in a bit that the syndrome does not name
     count_before = corrected;
     inject(set, way_a, 128'd1 << 10);
     idle(20);
     lookup(key_a ^ (72'd1 << 10));
+    step();
+    lookup(key_a ^ (72'd1 << 10) ^ (72'd1 << 13));
     step();
     lookup(key_a);
     step();
@@ -1024,6 +1028,41 @@ module tme_bank_unit_tb;
     wait_drained(200);
   endtask
 
+  // a commit frees its way for an insert of the same cycle, also in a full set, and a lookup of
+  // that cycle finds the new posting in the freed way
+  task automatic test_commit_insert();
+    logic [5:0]  set;
+    logic [71:0] key;
+    logic [71:0] other;
+    set = 6'd44;
+    key = key_in(set, 90);
+    other = key_in(set, 91);
+    for (int i = 0; i < WAYS; i++) begin
+      insert(key);
+      step();
+    end
+    wait_drained(200);
+    lookup(key);
+    step();
+    while (held_list.size() == 0 || held_list[0].ready > cycle) begin
+      step();
+    end
+    commit(held_list[0].set, held_list[0].way);
+    void'(held_list.pop_front());
+    insert(other);
+    lookup(other);
+    step();
+    lookup(other);
+    step();
+    for (int i = 0; i < WAYS - 1; i++) begin
+      lookup(key);
+      step();
+    end
+    idle(8);
+    settle_held(1'b0);
+    wait_drained(200);
+  endtask
+
   // a lookup's hold and the removal of an aged entry in the same cycle: the removal is started
   // by a write-back that a corrected error in the other way of the word requests, so its timing
   // follows the lookups, and the entry's lookup is placed a few cycles behind
@@ -1208,6 +1247,9 @@ module tme_bank_unit_tb;
     end
     if (test == "all" || test == "cancel") begin
       test_cancel();
+    end
+    if (test == "all" || test == "commit_insert") begin
+      test_commit_insert();
     end
     if (test == "all" || test == "throughput") begin
       test_throughput();
