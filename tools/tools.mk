@@ -1,0 +1,133 @@
+# tools and their settings
+FLOW_HOME ?= /opt/orfs/flow
+THREADS ?= 4
+KIT_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SYNTHESIS_TOOL := gatesyn
+LAYOUT_TOOL := laypnr
+PICTURE_TOOL := openroad
+SIMULATOR := poppy
+EQUIVALENCE_TOOL := eqcheck
+
+# synthesis of level $(1) from its rtl files $(2)
+define synthesize
+	mkdir -p $(BUILD)/$(1)/synth
+	FLOW_HOME=$(FLOW_HOME) FLOW_THREADS=$(THREADS) FLOW_BLOCKS=$(BUILD)/blocks \
+	  $(SYNTHESIS_TOOL) --run-record $(BUILD)/$(1)/synth/record.txt \
+	  tools/synth.tcl $(1) $(BUILD)/$(1)/synth constraints/$(1)_func.sdc $(2) \
+	  > $(BUILD)/$(1)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/$(1)/synth/synth.log; exit 1; }
+	grep -h "FLOW-040\|^cells\|^worst slack" $(BUILD)/$(1)/synth/synth.log
+	awk '$$3 ~ /_ASAP7_75t_/ { cells += $$1; if ($$3 ~ /_SL$$/) fast += $$1 } \
+	  END { printf "cells %d\nslvt_cells %d\nslvt_share %.4f\n", cells, fast, fast / cells }' \
+	  $(BUILD)/$(1)/synth/cell_usage.txt | tee $(BUILD)/$(1)/synth/counts.txt
+endef
+
+# one layout stage of level $(1): the script flow/$(2).tcl, with more settings $(3)
+FLOW_ENV = FLOW_LEVEL=$(1) FLOW_RESULTS=$(BUILD)/$(1)/flow FLOW_HOME=$(FLOW_HOME) \
+  FLOW_THREADS=$(THREADS) FLOW_SDC=constraints/$(1)_func.sdc \
+  FLOW_NETLIST=$(BUILD)/$(1)/synth/synth.v FLOW_BLOCKS=$(BUILD)/blocks
+define layout_stage
+	mkdir -p $(BUILD)/$(1)/flow/logs
+	$(FLOW_ENV) $(3) $(LAYOUT_TOOL) -exit -no_init -no_splash -threads $(THREADS) \
+	  -log $(BUILD)/$(1)/flow/logs/$(2).log flow/$(2).tcl > /dev/null 2>&1 \
+	  || { tail -30 $(BUILD)/$(1)/flow/logs/$(2).log; exit 1; }
+endef
+
+# the placed database of level $(1) held to its constraints, macros and supplies; for the cases
+# in tests/cases, $(2) is a fault planted before the checks and $(4) a faulty constraints file
+# every timer warning fails it: a name that matches nothing, an empty exception, a bad command
+LAYOUT_WARNINGS := ^\[WARNING STA-
+define check_placed
+	mkdir -p $(BUILD)/$(1)/flow/logs
+	$(FLOW_ENV) $(if $(4),FLOW_SDC=$(4)) CHECK_STAGE=3_5_place_detail CHECK_HOOK=$(2) $(LAYOUT_TOOL) -exit -no_init \
+	  -no_splash -threads $(THREADS) -log $(BUILD)/$(1)/flow/logs/check_placed$(3).log \
+	  scripts/check_placed.tcl > /dev/null 2>&1 \
+	  || { grep -h "^CHECK" $(BUILD)/$(1)/flow/logs/check_placed$(3).log; exit 1; }
+	! grep "$(LAYOUT_WARNINGS)" $(BUILD)/$(1)/flow/logs/check_placed$(3).log
+	grep -h "^CHECK" $(BUILD)/$(1)/flow/logs/check_placed$(3).log
+endef
+
+# netlist and def of level $(1) from the stage $(2)
+define export_layout
+	$(FLOW_ENV) EXPORT_STAGE=$(2) $(LAYOUT_TOOL) -exit -no_init -no_splash -threads $(THREADS) \
+	  -log $(BUILD)/$(1)/flow/logs/export.log scripts/export_layout.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/flow/logs/export.log; exit 1; }
+endef
+
+# gds of the routed level $(1): its cells, macros and, at the top, the partitions merged in;
+# the kit's SRAM macros have no layout, so they may stay empty
+PYTHON_EXE ?= /opt/eda/bin/python
+KIT := $(FLOW_HOME)/platforms/asap7
+define stream
+	$(PYTHON_EXE) flow/stream.py --technology $(KIT)/KLayout/asap7.lyt \
+	  --def $(BUILD)/$(1)/flow/final/$(1).def --top $(1) \
+	  --lef $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	    $(foreach macro,$(MACROS_$(1)),$(KIT)/lef/$(macro).lef) \
+	    $(if $(filter tme_top,$(1)),$(foreach partition,$(PARTITIONS),$(BUILD)/blocks/$(partition).lef)) \
+	  --gds $(foreach vt,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	  $(if $(filter tme_top,$(1)),--blocks $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/flow/final/$(partition).gds)) \
+	  --allow-empty 'fakeram.*' --out $$@ > $(BUILD)/$(1)/flow/logs/stream.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/flow/logs/stream.log; exit 1; }
+endef
+
+# picture of the placed level $(1)
+define picture
+	$(FLOW_ENV) QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -exit -no_init -no_splash \
+	  -log $(BUILD)/$(1)/flow/logs/picture.log flow/picture.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/flow/logs/picture.log; exit 1; }
+endef
+
+# equivalence of the netlist $(2) of level $(1) against its rtl files $(3); eqcheck refuses
+# links and inputs in its working folder, so it runs in the real folder with its inputs below
+define equivalence
+	rm -rf $(BUILD)/$(1)/equivalence
+	mkdir -p $(BUILD)/$(1)/equivalence/in
+	$(SYNTHESIS_TOOL) ref --top $(1) $(foreach library,$(call cell_libraries,$(1)),--lib $(library)) \
+	  $(if $(filter tme_top,$(1)),--blackbox tme_bank --blackbox tme_delivery) \
+	  --remove-port scan_out --findings $(BUILD)/$(1)/equivalence/in/findings.txt \
+	  -o $(BUILD)/$(1)/equivalence/in/ref.v $(3) > $(BUILD)/$(1)/equivalence/ref.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/equivalence/ref.log; exit 1; }
+	tclsh tools/equivalence_job.tcl $(1) $(2) $(BUILD)/$(1)/synth/stages $(BUILD)/$(1)/equivalence \
+	  $(call cell_libraries,$(1))
+	cd $$(realpath $(BUILD)/$(1)/equivalence) && $(EQUIVALENCE_TOOL) --config job.yaml \
+	  > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status
+endef
+
+# libraries that a netlist of level $(1) uses: slow-corner cells of every threshold, since the
+# layout may swap flops and buffers, then its macros
+cell_libraries = $(foreach vt,LVT RVT SLVT,$(KIT_LIBS)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+    $(KIT_LIBS)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    $(KIT_LIBS)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+    $(KIT_LIBS)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+    $(KIT_LIBS)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz) \
+  $(foreach macro,$(MACROS_$(1)),$(KIT_LIBS)/$(macro).lib)
+MACROS_tme_bank := fakeram7_64x256 fakeram_256x128
+MACROS_tme_delivery := fakeram7_64x256
+MACROS_tme_top := fakeram7_64x256 fakeram7_128x64
+
+# one bench run in the simulator, four-state: $(1) is the run's plusargs
+define simulate
+	mkdir -p $(BUILD)/simulation
+	$(SIMULATOR) sim --threads $(THREADS) --top tme_tb -I tb $(SIMULATION_FILES) $(1) \
+	  > $(BUILD)/simulation/$(subst +,,$(subst =,_,$(subst $(space),_,$(1)))).log 2>&1
+endef
+space := $(subst ,, )
+
+# sign-off runs
+SIGNOFF := signoff
+
+# floorplan and scan targets of the placed level $(1); $(2) is another settings file, for the
+# cases in tests/cases
+define check_floorplan
+	mkdir -p $(BUILD)/$(1)/flow/logs
+	$(FLOW_ENV) $(if $(2),CHECK_SETTINGS=$(2)) $(LAYOUT_TOOL) -exit -no_init -no_splash \
+	  -threads $(THREADS) -log $(BUILD)/$(1)/flow/logs/check_floorplan$(3).log \
+	  scripts/check_floorplan.tcl > /dev/null 2>&1; status=$$?; \
+	  grep -h "^CHECK" $(BUILD)/$(1)/flow/logs/check_floorplan$(3).log; exit $$status
+endef
+
+# the installed design tools and the kit, which no package provides
+.PHONY: check-tools
+check-tools:
+	@for tool in $(SYNTHESIS_TOOL) $(LAYOUT_TOOL) $(EQUIVALENCE_TOOL) $(PICTURE_TOOL) signoff; do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+	@test -d $(FLOW_HOME)/platforms/asap7 || { echo "missing kit: asap7 platform"; exit 1; }
