@@ -1,0 +1,195 @@
+BUILD := build
+LEVELS := tme_bank tme_delivery tme_top
+PARTITIONS := tme_bank tme_delivery
+MUTANTS ?= 0
+
+include tools/tools.mk
+
+.DELETE_ON_ERROR:
+.PHONY: all ci test check-designs function early model signoff views handoff clean FORCE \
+  $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) check-placed-$(level) \
+    check-cases-$(level) abstract-$(level) views-$(level) route-$(level) picture-$(level) function-$(level) equivalence-$(level) early-$(level) check-floorplan-$(level) check-floorplan-cases-$(level))
+
+all: $(foreach level,$(LEVELS),synth-$(level))
+
+# rtl and bench files, as each level's design file lists them
+design_list = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d[sys.argv[2]] if sys.argv[2] == "files" else d["bench"]["files"]))' designs/$(1).json $(2))
+$(foreach level,$(LEVELS),$(eval RTL_$(level) := $(call design_list,$(level),files)))
+SIMULATION_FILES := $(RTL_tme_top) $(wildcard models/*.v) $(call design_list,tme_top,bench)
+
+# every rtl and bench file of the repository is listed in the top's design file
+check-designs:
+	@missing=$$(for file in rtl/*.sv tb/*.sv; do grep -q "\"$$file\"" designs/tme_top.json || echo $$file; done); \
+	  if [ -n "$$missing" ]; then echo "not in designs/tme_top.json: $$missing"; exit 1; fi
+
+# content stamps
+# a stamp holds the hashes of a stage's inputs and its command words, and is rewritten only when
+# these change, so a stage runs again when an input's content changes and not when its date does
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(2)'; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@D) changed"; fi
+endef
+
+# synthesis
+CONSTRAINTS = constraints/$(1)_func.sdc constraints/$(1).sdc constraints/tme_derates.sdc
+define synthesis_rules
+$(BUILD)/$(1)/synth/inputs.sha: FORCE
+	$$(call stamp,$(RTL_$(1)) $(call CONSTRAINTS,$(1)) tools/synth.tcl $(wildcard $(BUILD)/blocks/*.lib),$(1) $(RTL_$(1)))
+$(BUILD)/$(1)/synth/synth.v: $(BUILD)/$(1)/synth/inputs.sha
+	$$(call synthesize,$(1),$(RTL_$(1)))
+synth-$(1): $(BUILD)/$(1)/synth/synth.v
+endef
+$(foreach level,$(LEVELS),$(eval $(call synthesis_rules,$(level))))
+
+# layout stages up to detailed placement; each is a script in flow/ and a database named after it
+STAGES := floorplan:1_1_floorplan macros:1_2_macros pins:1_3_pins taps:1_4_taps \
+  scan_swap:2_1_scan_swap power:2_2_power place_initial:3_1_place_initial \
+  scan_stitch:3_2_scan_stitch place:3_3_place_global resize:3_4_resize \
+  detail_place:3_5_place_detail
+stage_script = $(firstword $(subst :, ,$(1)))
+stage_name = $(lastword $(subst :, ,$(1)))
+define stage_rules
+$(BUILD)/$(1)/flow/$(call stage_name,$(2)).sha: $(3) FORCE
+	$$(call stamp,$(3) flow/$(call stage_script,$(2)).tcl flow/common.tcl $(wildcard flow/settings_$(1).tcl) $(call CONSTRAINTS,$(1)),$(1) $(2))
+$(BUILD)/$(1)/flow/$(call stage_name,$(2)).odb: $(BUILD)/$(1)/flow/$(call stage_name,$(2)).sha
+	$$(call layout_stage,$(1),$(call stage_script,$(2)))
+endef
+define level_stages
+$(eval previous := $(BUILD)/$(1)/synth/synth.v)
+$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(1),$(stage),$(previous)))$(eval previous := $(BUILD)/$(1)/flow/$(call stage_name,$(stage)).odb))
+floorplan-$(1): $(BUILD)/$(1)/flow/2_2_power.odb
+place-$(1): $(BUILD)/$(1)/flow/place_metrics.txt $(BUILD)/$(1)/flow/placed.v
+$(BUILD)/$(1)/flow/place_metrics.txt: $(BUILD)/$(1)/flow/3_5_place_detail.odb flow/report.tcl
+	$$(call layout_stage,$(1),report)
+	cp $(BUILD)/$(1)/flow/reports/place_metrics.txt $$@
+$(BUILD)/$(1)/flow/placed.v: $(BUILD)/$(1)/flow/3_5_place_detail.odb scripts/export_layout.tcl
+	$$(call export_layout,$(1),3_5_place_detail)
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_stages,$(level))))
+
+# clock tree, routing and fill; the top builds its tree as the scripted h-tree
+ROUTE_STAGES = $(if $(filter tme_top,$(1)),htree,cts):4_1_cts global_route:5_1_global_route \
+  detailed_route:5_2_route eco:5_3_eco fill:6_1_fill
+define route_stages
+$(eval previous := $(BUILD)/$(1)/flow/3_5_place_detail.odb)
+$(foreach stage,$(call ROUTE_STAGES,$(1)),$(eval $(call stage_rules,$(1),$(stage),$(previous)))$(eval previous := $(BUILD)/$(1)/flow/$(call stage_name,$(stage)).odb))
+route-$(1): $(BUILD)/$(1)/flow/final/$(1).gds
+$(BUILD)/$(1)/flow/6_final.odb: $(BUILD)/$(1)/flow/6_1_fill.odb flow/final.tcl
+	mkdir -p $(BUILD)/$(1)/flow/final
+	$$(call layout_stage,$(1),final)
+$(BUILD)/$(1)/flow/final/$(1).gds: $(BUILD)/$(1)/flow/6_final.odb flow/stream.py
+	$$(call stream,$(1))
+endef
+$(foreach level,$(LEVELS),$(eval $(call route_stages,$(level))))
+
+# partition views for the top: from the placed partition for a first top floorplan, and one
+# view a corner from the routed partition; the constraints leave out their driving cells here,
+# since a timing view would count the clock port's driver into every arc
+$(addprefix abstract-,$(PARTITIONS)): abstract-%: $(BUILD)/blocks/%.lib
+$(BUILD)/blocks/%.lib: $(BUILD)/%/flow/3_5_place_detail.odb flow/abstract.tcl
+	$(call layout_stage,$*,abstract,SDC_NO_DRIVERS=1)
+$(addprefix views-,$(PARTITIONS)): views-%: $(BUILD)/blocks/%_slow.lib $(BUILD)/blocks/%_fast.lib
+$(BUILD)/blocks/%_slow.lib: $(BUILD)/%/flow/6_final.odb flow/abstract_corner.tcl
+	$(call layout_stage,$*,abstract_corner,SDC_NO_DRIVERS=1 ABSTRACT_CORNER=slow)
+$(BUILD)/blocks/%_fast.lib: $(BUILD)/%/flow/6_final.odb flow/abstract_corner.tcl
+	$(call layout_stage,$*,abstract_corner,SDC_NO_DRIVERS=1 ABSTRACT_CORNER=fast)
+
+# the top's floorplan places the partitions by their views
+$(BUILD)/tme_top/flow/1_1_floorplan.sha: $(foreach partition,$(PARTITIONS),$(BUILD)/blocks/$(partition).lib)
+
+# placed-design checks: constraints, macros and supplies
+$(addprefix check-placed-,$(LEVELS)): check-placed-%: $(BUILD)/%/flow/3_5_place_detail.odb
+	$(call check_placed,$*,,)
+
+# each check of check_placed is seen to fail once on a planted fault
+CASES := $(basename $(notdir $(wildcard tests/cases/placed_*)))
+$(addprefix check-cases-,$(LEVELS)): check-cases-%: $(BUILD)/%/flow/3_5_place_detail.odb
+	@for case in $(CASES); do \
+	  if $(MAKE) --no-print-directory check-case-$*-$$case > /dev/null 2>&1; then \
+	    echo "$$case: not caught"; exit 1; else echo "$$case: caught"; fi; \
+	done
+case_level = $(word 1,$(subst -, ,$(1)))
+case_file = $(wildcard tests/cases/$(word 2,$(subst -, ,$(1))).*)
+check-case-%:
+	$(call check_placed,$(call case_level,$*),$(filter %.tcl,$(call case_file,$*)),_$(word 2,$(subst -, ,$*)),$(filter %.sdc,$(call case_file,$*)))
+
+# picture of a placed level
+$(addprefix picture-,$(LEVELS)): picture-%: $(BUILD)/%/flow/3_5_place_detail.odb
+	$(call picture,$*)
+
+# equivalence of a level's last netlist against its rtl: the placed one where the level was
+# placed, else the synthesized one
+$(addprefix equivalence-,$(LEVELS)): equivalence-%: $(BUILD)/%/synth/synth.v
+	$(call equivalence,$*,$(if $(wildcard $(BUILD)/$*/flow/placed.v),$(BUILD)/$*/flow/placed.v,$(BUILD)/$*/synth/synth.v),$(RTL_$*))
+
+# sign-off of the constraints and taps before routing: a level on its placed def, else on its
+# synthesized netlist
+$(addprefix early-,$(LEVELS)): early-%: $(BUILD)/%/synth/synth.v
+	$(SIGNOFF) run signoff/$*.toml --early $(if $(wildcard $(BUILD)/$*/flow/placed.def),$(BUILD)/$*/flow/placed.def,$(BUILD)/$*/synth/synth.v)
+
+# continuous integration
+# each step runs even when an earlier one failed, and the last line counts them
+ONLY := lock,design,bench$(if $(filter 1,$(MUTANTS)),$(comma)mutants)
+comma := ,
+# the levels of a step run side by side
+CI_JOBS ?= 3
+CI_STEPS := check-designs function place-tme_bank check-placed-tme_bank check-cases-tme_bank equivalence-tme_bank early \
+  check-floorplan-tme_bank check-floorplan-cases-tme_bank
+ci:
+	@passed=0; failed=0; for step in $(CI_STEPS); do start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory -j $(CI_JOBS) -O $$step; then passed=$$((passed + 1)); result=passed; \
+	  else failed=$$((failed + 1)); result=FAILED; fi; \
+	  echo "step $$step $$result in $$(($$(date +%s) - start)) s"; done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+function: $(addprefix function-,$(LEVELS))
+early: $(addprefix early-,$(LEVELS))
+
+$(addprefix function-,$(LEVELS)): function-%:
+	$(SIGNOFF) run signoff/$*.toml --only $(ONLY)
+
+test: ci
+
+# floorplan and scan targets of a placed level, and the check seen to fail on its cases
+$(addprefix check-floorplan-,$(LEVELS)): check-floorplan-%: $(BUILD)/%/flow/3_5_place_detail.odb
+	$(call check_floorplan,$*,,)
+
+FLOORPLAN_CASES := $(wildcard tests/cases/floorplan_*.tcl)
+$(addprefix check-floorplan-cases-,$(LEVELS)): check-floorplan-cases-%: $(BUILD)/%/flow/3_5_place_detail.odb
+	@for case in $(FLOORPLAN_CASES); do \
+	  if $(MAKE) --no-print-directory check-floorplan-case-$*-$$(basename $$case .tcl) > /dev/null 2>&1; then \
+	    echo "$$case: not caught"; exit 1; else echo "$$case: caught"; fi; \
+	done
+check-floorplan-case-%:
+	$(call check_floorplan,$(call case_level,$*),tests/cases/$(word 2,$(subst -, ,$*)).tcl,_$(word 2,$(subst -, ,$*)))
+
+# four-state simulation of one bench run: make simulate-TEST
+simulate-%:
+	$(call simulate,+test=$*)
+
+# protocol models
+model:
+	$(MAKE) -C model
+
+# full sign-off of every level, partitions first
+signoff: $(foreach level,$(LEVELS),synth-$(level))
+	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml;) true
+
+# hand-off views; these need the routed top, which the flow does not reach yet, so the target
+# fails until it does
+VIEWS := $(BUILD)/views
+FINAL := $(BUILD)/tme_top/flow/final
+handoff: views
+views: route-tme_top
+	mkdir -p $(VIEWS)
+	cp $(FINAL)/tme_top.gds $(FINAL)/tme_top.v $(FINAL)/tme_top.spef $(FINAL)/tme_top.def $(VIEWS)/
+	$(call layout_stage,tme_top,abstract_corner,SDC_NO_DRIVERS=1 ABSTRACT_CORNER=slow)
+	$(call layout_stage,tme_top,abstract_corner,SDC_NO_DRIVERS=1 ABSTRACT_CORNER=fast)
+	cp $(BUILD)/blocks/tme_top.lef $(BUILD)/blocks/tme_top_slow.lib $(BUILD)/blocks/tme_top_fast.lib $(VIEWS)/
+	cp constraints/tme_top*.sdc constraints/tme_derates.sdc $(VIEWS)/
+
+clean:
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/blocks $(VIEWS) $(BUILD)/simulation
+
+FORCE:
