@@ -1,5 +1,5 @@
 module tme_bank #(
-  parameter int WAYS = 8
+  parameter int WAYS = tme_pkg::WAYS
 ) (
   input  logic         clk,
   input  logic         rst_n,

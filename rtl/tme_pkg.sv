@@ -61,7 +61,8 @@ package tme_pkg;
   localparam int SEQ_WIDTH = 46;
   localparam int AGE_LIMIT_LOG2 = 44;
 
-  // tables
+  // tables; WAYS is the bank's ways per set, 6 to 8
+  localparam int WAYS = 8;
   localparam int SETS = 64;
   localparam int SET_WIDTH = 6;
   localparam int BANKS = 4;

@@ -57,9 +57,6 @@ module tme_top
   output logic [24:0]  scan_out
 );
 
-  // ways per bank set, the banks' default
-  localparam int BANK_WAYS = 8;
-
   // resets
   logic core_rst_n;
   logic apb_rst_n;
@@ -189,6 +186,8 @@ module tme_top
   logic                    hdr_allowed;
   logic                    post_open;
   logic                    hdr_open;
+  logic                    post_open_next;
+  logic                    pay_cfg_valid;
   logic                    post_stage_valid;
   logic [KEY_WIDTH-1:0]    post_stage_key;
   logic                    post_stage_src_any;
@@ -196,11 +195,14 @@ module tme_top
   logic [DESC_WIDTH-1:0]   post_stage_desc;
   logic [SEQ_WIDTH-1:0]    post_stage_seq;
   logic [7:0]              post_stage_crc;
+  logic                    post_stage_wild;
+  logic [SET_WIDTH-1:0]    post_stage_wild_set;
   logic                    hdr_stage_valid;
   logic [KEY_WIDTH-1:0]    hdr_stage_key;
   logic [LENGTH_WIDTH-1:0] hdr_stage_length;
   logic [MSG_ID_WIDTH-1:0] hdr_stage_msg_id;
   logic [7:0]              hdr_stage_crc;
+  logic [SET_WIDTH-1:0]    hdr_stage_wild_set;
 
   // admission
   logic                    credit_ok;
@@ -251,9 +253,20 @@ module tme_top
     .apb_rst_n_core (apb_rst_n_core)
   );
 
-  // payload ready falls as soon as either raw reset is asserted
-  assign pay_ready = delivery_pay_ready & cfg_valid & rst_n & presetn;
-  assign delivery_pay_valid = pay_valid & pay_ready;
+  // payload ready falls as soon as either raw reset is asserted; the flit taken by the delivery
+  // partition is qualified by the synchronized resets, which fall at the same moment
+  assign pay_ready = delivery_pay_ready & pay_cfg_valid & rst_n & presetn;
+  assign delivery_pay_valid = pay_valid & delivery_pay_ready & pay_cfg_valid & core_rst_n & apb_rst_n_core;
+
+  // cfg_valid reaches the payload ready through a register of its own, to split the wire from the
+  // register file to the south edge; it falls only with a reset, which gates the ready at once
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      pay_cfg_valid <= 1'b0;
+    end else begin
+      pay_cfg_valid <= cfg_valid;
+    end
+  end
 
   // ingress
   assign post_allowed = cfg_valid & credit_ok & post_return_ok;
@@ -262,6 +275,7 @@ module tme_top
   tme_top_ingress u_ingress (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .config_rst_n       (apb_rst_n_core),
     .port_rst_n         (rst_n),
     .port_presetn       (presetn),
     .post_valid         (post_valid),
@@ -274,6 +288,7 @@ module tme_top
     .hdr_allowed        (hdr_allowed),
     .post_open          (post_open),
     .hdr_open           (hdr_open),
+    .post_open_next     (post_open_next),
     .post_stage_valid   (post_stage_valid),
     .post_stage_key     (post_stage_key),
     .post_stage_src_any (post_stage_src_any),
@@ -281,18 +296,19 @@ module tme_top
     .post_stage_desc    (post_stage_desc),
     .post_stage_seq     (post_stage_seq),
     .post_stage_crc     (post_stage_crc),
+    .post_stage_wild    (post_stage_wild),
+    .post_stage_wild_set (post_stage_wild_set),
     .hdr_stage_valid    (hdr_stage_valid),
     .hdr_stage_key      (hdr_stage_key),
     .hdr_stage_length   (hdr_stage_length),
     .hdr_stage_msg_id   (hdr_stage_msg_id),
     .hdr_stage_crc      (hdr_stage_crc),
+    .hdr_stage_wild_set (hdr_stage_wild_set),
     .now_seq            (bank_now_seq)
   );
 
   // admission of postings
-  tme_top_admission #(
-    .WAYS (BANK_WAYS)
-  ) u_admission (
+  tme_top_admission u_admission (
     .clk                 (clk),
     .rst_n               (core_rst_n),
     .post_stage_valid    (post_stage_valid),
@@ -302,6 +318,8 @@ module tme_top
     .post_stage_desc     (post_stage_desc),
     .post_stage_seq      (post_stage_seq),
     .post_stage_crc      (post_stage_crc),
+    .post_stage_wild     (post_stage_wild),
+    .post_stage_wild_set (post_stage_wild_set),
     .bank_insert_valid   (bank_insert_valid),
     .bank_insert_key     (bank_insert_key),
     .bank_insert_set     (bank_insert_set),
@@ -347,6 +365,7 @@ module tme_top
     .hdr_stage_length  (hdr_stage_length),
     .hdr_stage_msg_id  (hdr_stage_msg_id),
     .hdr_stage_crc     (hdr_stage_crc),
+    .hdr_stage_wild_set (hdr_stage_wild_set),
     .bank_set_used     (bank_set_used),
     .wild_set_used     (wild_set_used),
     .post_in_flight    (post_in_flight),
@@ -444,6 +463,7 @@ module tme_top
     .stage_valid         (stage_valid),
     .hdr_open            (hdr_open),
     .post_open           (post_open),
+    .post_open_next      (post_open_next),
     .post_stage_valid    (post_stage_valid),
     .dlv_valid           (dlv_valid),
     .dlv_kind            (dlv_kind),
@@ -473,6 +493,7 @@ module tme_top
     .delivery_discard      (delivery_discard),
     .delivery_length_error (delivery_length_error),
     .cfg_ring_enable       (cfg_ring_enable),
+    .cfg_valid             (cfg_valid),
     .inject_valid          (inject_valid),
     .inject_unit           (inject_unit),
     .inject_set            (inject_set),

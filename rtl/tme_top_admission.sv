@@ -1,8 +1,6 @@
 module tme_top_admission
   import tme_pkg::*;
-#(
-  parameter int WAYS = 8
-) (
+(
   input  logic                          clk,
   input  logic                          rst_n,
 
@@ -14,6 +12,8 @@ module tme_top_admission
   input  logic [DESC_WIDTH-1:0]         post_stage_desc,
   input  logic [SEQ_WIDTH-1:0]          post_stage_seq,
   input  logic [7:0]                    post_stage_crc,
+  input  logic                          post_stage_wild,
+  input  logic [SET_WIDTH-1:0]          post_stage_wild_set,
 
   // bank inserts, port registers
   output logic [BANKS-1:0]              bank_insert_valid,
@@ -97,18 +97,21 @@ module tme_top_admission
   logic [BANKS-1:0]       bank_credit_in;
   logic [BANKS-1:0]       bank_credit_low;
 
-  logic [1:0]             return_events;
+  logic [15:0]            returned_kept;
+  logic [15:0]            returned_returned;
   logic [15:0]            returned_plus1;
   logic [15:0]            returned_plus2;
   logic                   clear_match;
+  logic                   clear_match_kept;
+  logic                   clear_match_returned;
   logic                   clear_accept;
   logic                   aged_taken;
 
   // sets of the posting
   assign post_bank = post_stage_crc[1:0];
   assign post_set = post_stage_crc[7:2];
-  assign post_wild_set = post_stage_key[CONTEXT_LSB+10 +: 6] ^ post_stage_key[CONTEXT_LSB+4 +: 6] ^ {post_stage_key[CONTEXT_LSB +: 4], 2'b00};
-  assign post_wild = post_stage_src_any | post_stage_tag_any;
+  assign post_wild_set = post_stage_wild_set;
+  assign post_wild = post_stage_wild;
 
   // admission decision
   assign bank_full = bank_set_full[{post_bank, post_set}];
@@ -117,8 +120,8 @@ module tme_top_admission
   assign store = post_stage_valid & ~overflow & ~set_full;
   assign return_now = post_stage_valid & ~store;
 
-  // wildcard insert straight from the posting register
-  assign wild_insert_valid = store & post_wild;
+  // wildcard insert straight from the posting register, by a cone apart from the bank's hash
+  assign wild_insert_valid = post_stage_valid & post_wild & ~overflow & ~wild_full;
   assign wild_insert_key = post_stage_key;
   assign wild_insert_src_any = post_stage_src_any;
   assign wild_insert_tag_any = post_stage_tag_any;
@@ -155,8 +158,10 @@ module tme_top_admission
     end
   end
 
+  // the cookie is taken with every posting, so the store decision drives no enable; the next
+  // posting reaches the register after the return has been queued
   always_ff @(posedge clk) begin
-    if (return_now) begin
+    if (post_stage_valid) begin
       admit_return_cookie <= post_stage_desc[DESC_COOKIE_LSB +: DESC_COOKIE_WIDTH];
     end
   end
@@ -277,28 +282,28 @@ module tme_top_admission
     end
   end
 
-  // the posting in the register may still take one credit
+  // up to three postings may take a credit before it is counted: one in the posting register or
+  // just behind it, one accepted now and one that the registered ready still admits
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      bank_credit_low[b] = bank_credit[b] < 4'd2;
+      bank_credit_low[b] = bank_credit[b] < 4'd3;
     end
   end
 
-  assign credit_ok = ~|bank_credit_low & (wild_credit >= 4'd2);
+  assign credit_ok = ~|bank_credit_low & (wild_credit >= 4'd3);
 
   // overflow state and its clear
   assign aged_taken = unit_return_taken & (unit_return_status == CPL_RETURN_AGED);
-  assign return_events = {1'b0, return_now} + {1'b0, unit_return_taken};
   assign returned_plus1 = returned_count + 16'd1;
   assign returned_plus2 = returned_count + 16'd2;
 
-  always_comb begin
-    case (return_events)
-      2'd0: clear_match = ovf_clear_count == returned_count;
-      2'd1: clear_match = ovf_clear_count == returned_plus1;
-      default: clear_match = ovf_clear_count == returned_plus2;
-    endcase
-  end
+  // compares and counts are formed for both outcomes of this cycle's store decision, which then
+  // only selects
+  assign clear_match_kept = unit_return_taken ? ovf_clear_count == returned_plus1 : ovf_clear_count == returned_count;
+  assign clear_match_returned = unit_return_taken ? ovf_clear_count == returned_plus2 : ovf_clear_count == returned_plus1;
+  assign clear_match = return_now ? clear_match_returned : clear_match_kept;
+  assign returned_kept = unit_return_taken ? returned_plus1 : returned_count;
+  assign returned_returned = unit_return_taken ? returned_plus2 : returned_plus1;
 
   assign clear_accept = ovf_clear_valid & clear_match;
 
@@ -312,7 +317,7 @@ module tme_top_admission
       if (ovf_clear_valid) begin
         clear_refused <= ~clear_accept;
       end
-      returned_count <= returned_count + 16'(return_events);
+      returned_count <= return_now ? returned_returned : returned_kept;
     end
   end
 

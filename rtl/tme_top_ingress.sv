@@ -3,6 +3,7 @@ module tme_top_ingress
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    config_rst_n,
   input  logic                    port_rst_n,
   input  logic                    port_presetn,
 
@@ -17,6 +18,7 @@ module tme_top_ingress
   input  logic                    hdr_allowed,
   output logic                    post_open,
   output logic                    hdr_open,
+  output logic                    post_open_next,
 
   output logic                    post_stage_valid,
   output logic [KEY_WIDTH-1:0]    post_stage_key,
@@ -25,51 +27,61 @@ module tme_top_ingress
   output logic [DESC_WIDTH-1:0]   post_stage_desc,
   output logic [SEQ_WIDTH-1:0]    post_stage_seq,
   output logic [7:0]              post_stage_crc,
+  output logic                    post_stage_wild,
+  output logic [SET_WIDTH-1:0]    post_stage_wild_set,
   output logic                    hdr_stage_valid,
   output logic [KEY_WIDTH-1:0]    hdr_stage_key,
   output logic [LENGTH_WIDTH-1:0] hdr_stage_length,
   output logic [MSG_ID_WIDTH-1:0] hdr_stage_msg_id,
   output logic [7:0]              hdr_stage_crc,
+  output logic [SET_WIDTH-1:0]    hdr_stage_wild_set,
 
   output logic [SEQ_WIDTH-1:0]    now_seq
 );
 
+  // wildcard set, a fold of the context
+  function automatic logic [SET_WIDTH-1:0] wild_set(input logic [CONTEXT_WIDTH-1:0] context_field);
+    return context_field[15:10] ^ context_field[9:4] ^ {context_field[3:0], 2'b00};
+  endfunction
+
   logic post_ready_q;
   logic hdr_ready_q;
+  logic post_allowed_q;
   logic post_accept;
   logic hdr_accept;
-
-  localparam int PARTS = 8;
-  localparam int PART_WIDTH = KEY_WIDTH / PARTS;
-
-  logic [PARTS-1:0][7:0] post_crc_part;
-  logic [PARTS-1:0][7:0] hdr_crc_part;
-  logic [PARTS-1:0][7:0] post_stage_crc_part;
-  logic [PARTS-1:0][7:0] hdr_stage_crc_part;
 
   // readies fall as soon as either raw reset is asserted
   assign post_ready = post_ready_q & port_rst_n & port_presetn;
   assign hdr_ready = hdr_ready_q & port_rst_n & port_presetn;
 
-  assign post_accept = post_valid & post_ready;
-  assign hdr_accept = hdr_valid & hdr_ready;
+  // the accepts take the synchronized presetn instead, which falls at the same moment as the raw
+  // one, so the port registers see no raw reset and a transfer that the gated ready refused is not
+  // taken; a core reset clears the valid registers themselves
+  assign post_accept = post_valid & post_ready_q & config_rst_n;
+  assign hdr_accept = hdr_valid & hdr_ready_q & config_rst_n;
 
   assign post_open = post_ready_q;
   assign hdr_open = hdr_ready_q;
+  assign post_open_next = post_allowed_q;
 
-  // registered readies, postings at most every other cycle
+  // registered readies, postings at most every other cycle; the posting conditions are registered
+  // where they are formed, so the ready register at the port has one gate in front, and every
+  // count that admits a posting allows for one more in the cycle after
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      post_allowed_q <= 1'b0;
       post_ready_q <= 1'b0;
       hdr_ready_q <= 1'b0;
     end else begin
-      post_ready_q <= post_allowed & ~post_accept;
+      post_allowed_q <= post_allowed;
+      post_ready_q <= post_allowed_q & ~post_accept;
       hdr_ready_q <= hdr_allowed;
     end
   end
 
-  // sequence counter; it steps one cycle after the accept, which is early enough because
-  // postings are at least two cycles apart
+  // sequence counter; it steps at the end of the cycle in which the posting is in its port
+  // register, so there it still holds the posting's own number, and the next posting, two cycles
+  // later at the earliest, finds it stepped
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       now_seq <= '0;
@@ -78,66 +90,42 @@ module tme_top_ingress
     end
   end
 
-  // the crc is linear, so each eighth of the key is hashed before the register and the
-  // parts are added after it, to split the hash between two cycles
-  for (genvar part = 0; part < PARTS; part++) begin : g_hash
-    tme_top_hash u_post_hash (
-      .key (KEY_WIDTH'(post_data[part*PART_WIDTH +: PART_WIDTH]) << (part * PART_WIDTH)),
-      .crc (post_crc_part[part])
-    );
+  assign post_stage_seq = now_seq;
 
-    tme_top_hash u_hdr_hash (
-      .key (KEY_WIDTH'(hdr_data[part*PART_WIDTH +: PART_WIDTH]) << (part * PART_WIDTH)),
-      .crc (hdr_crc_part[part])
-    );
-  end
-
-  always_comb begin
-    post_stage_crc = '0;
-    hdr_stage_crc = '0;
-    for (int part = 0; part < PARTS; part++) begin
-      post_stage_crc = post_stage_crc ^ post_stage_crc_part[part];
-      hdr_stage_crc = hdr_stage_crc ^ hdr_stage_crc_part[part];
-    end
-  end
-
-  // posting register
+  // port registers; the data are taken in every cycle and qualified by the valid bits, and only
+  // the wildcard bits and the context fold, two xor levels, are formed ahead of them
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       post_stage_valid <= 1'b0;
-    end else begin
-      post_stage_valid <= post_accept;
-    end
-  end
-
-  // data registers follow the registered ready, so the input valid drives only the valid bits
-  always_ff @(posedge clk) begin
-    if (post_ready_q) begin
-      post_stage_crc_part <= post_crc_part;
-      post_stage_key <= post_data[KEY_WIDTH-1:0];
-      post_stage_src_any <= post_data[POST_SRC_ANY];
-      post_stage_tag_any <= post_data[POST_TAG_ANY];
-      post_stage_desc <= post_data[POST_DESC_LSB +: DESC_WIDTH];
-      post_stage_seq <= now_seq;
-    end
-  end
-
-  // header register
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
       hdr_stage_valid <= 1'b0;
     end else begin
+      post_stage_valid <= post_accept;
       hdr_stage_valid <= hdr_accept;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (hdr_ready_q) begin
-      hdr_stage_crc_part <= hdr_crc_part;
-      hdr_stage_key <= hdr_data[KEY_WIDTH-1:0];
-      hdr_stage_length <= hdr_data[HDR_LENGTH_LSB +: LENGTH_WIDTH];
-      hdr_stage_msg_id <= hdr_data[HDR_MSG_ID_LSB +: MSG_ID_WIDTH];
-    end
+    post_stage_key <= post_data[KEY_WIDTH-1:0];
+    post_stage_src_any <= post_data[POST_SRC_ANY];
+    post_stage_tag_any <= post_data[POST_TAG_ANY];
+    post_stage_wild <= post_data[POST_SRC_ANY] | post_data[POST_TAG_ANY];
+    post_stage_wild_set <= wild_set(post_data[CONTEXT_LSB +: CONTEXT_WIDTH]);
+    post_stage_desc <= post_data[POST_DESC_LSB +: DESC_WIDTH];
+    hdr_stage_key <= hdr_data[KEY_WIDTH-1:0];
+    hdr_stage_wild_set <= wild_set(hdr_data[CONTEXT_LSB +: CONTEXT_WIDTH]);
+    hdr_stage_length <= hdr_data[HDR_LENGTH_LSB +: LENGTH_WIDTH];
+    hdr_stage_msg_id <= hdr_data[HDR_MSG_ID_LSB +: MSG_ID_WIDTH];
   end
+
+  // key hash behind the port registers
+  tme_top_hash u_post_hash (
+    .key (post_stage_key),
+    .crc (post_stage_crc)
+  );
+
+  tme_top_hash u_hdr_hash (
+    .key (hdr_stage_key),
+    .crc (hdr_stage_crc)
+  );
 
 endmodule

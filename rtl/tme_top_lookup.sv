@@ -10,6 +10,7 @@ module tme_top_lookup
   input  logic [LENGTH_WIDTH-1:0] hdr_stage_length,
   input  logic [MSG_ID_WIDTH-1:0] hdr_stage_msg_id,
   input  logic [7:0]              hdr_stage_crc,
+  input  logic [SET_WIDTH-1:0]    hdr_stage_wild_set,
 
   // occupancy, for the pool reservation
   input  logic [BANKS*SETS-1:0]   bank_set_used,
@@ -58,7 +59,7 @@ module tme_top_lookup
   // home bank and sets
   assign lookup_bank = hdr_stage_crc[1:0];
   assign lookup_set = hdr_stage_crc[7:2];
-  assign lookup_wild_set = hdr_stage_key[CONTEXT_LSB+10 +: 6] ^ hdr_stage_key[CONTEXT_LSB+4 +: 6] ^ {hdr_stage_key[CONTEXT_LSB +: 4], 2'b00};
+  assign lookup_wild_set = hdr_stage_wild_set;
 
   // wildcard lookup straight from the header register
   assign wild_lookup_valid = hdr_stage_valid;

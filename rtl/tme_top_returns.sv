@@ -36,6 +36,7 @@ module tme_top_returns
   input  logic [8:1]                            stage_valid,
   input  logic                                  hdr_open,
   input  logic                                  post_open,
+  input  logic                                  post_open_next,
   input  logic                                  post_stage_valid,
 
   // verdict port register
@@ -234,7 +235,7 @@ module tme_top_returns
   assign hdr_return_ok = (credit >= CREDIT_WIDTH'(4)) & ({1'b0, fifo_count} <= bubbles);
 
   // room for every return that may still be queued
-  assign claims = 4'(fifo_count) + 4'(admit_return_valid) + 4'(post_stage_valid) + 4'(post_open) + 4'(capture_valid) + 4'(|grant);
+  assign claims = 4'(fifo_count) + 4'(admit_return_valid) + 4'(post_stage_valid) + 4'(post_open) + 4'(post_open_next) + 4'(capture_valid) + 4'(|grant);
   assign post_return_ok = claims + 4'd1 <= 4'(FIFO_DEPTH);
 
 endmodule

@@ -59,7 +59,10 @@ module tme_top_select
   output logic                              hdr_pool_ok
 );
 
-  localparam int HISTORY = 6;
+  // the wildcard unit itself sees a consume presented in the cycle of its lookup, and a posting
+  // inserted into the freed way in that cycle is seen too, so only the consumes of the seven
+  // cycles after the lookup are filtered here
+  localparam int HISTORY = 5;
   localparam int POOL_COUNT_WIDTH = $clog2(POOL_DEPTH + 1);
 
   typedef enum logic [1:0] {
@@ -104,6 +107,7 @@ module tme_top_select
   logic                       previous_took_pool;
   logic                       previous_added;
   logic                       key_same_previous;
+  logic                       wild_set_same_previous;
   logic                       removed;
   logic                       added;
   logic                       use_first;
@@ -224,6 +228,7 @@ module tme_top_select
     second_seq <= near_second_seq;
     consumed_early <= near_consumed;
     key_same_previous <= near_key == final_key;
+    wild_set_same_previous <= near_wild_set == final_wild_set;
     added_seq <= rsp_seq;
   end
 
@@ -262,7 +267,7 @@ module tme_top_select
   // wildcard candidates consumed by the headers ahead
   always_comb begin
     for (int w = 0; w < 2; w++) begin
-      consumed_way[w] = consumed_early[w] | (wild_consume_valid & (wild_consume_set == final_wild_set) & (wild_consume_way == w[0]));
+      consumed_way[w] = consumed_early[w] | (wild_consume_valid & wild_set_same_previous & (wild_consume_way == w[0]));
     end
   end
 
@@ -272,9 +277,10 @@ module tme_top_select
   assign wild1 = wild_result_hit1 & ~consumed1;
   assign wild_any = wild0 | wild1;
 
-  // descriptor read for the wildcard candidate, before the decision is known
+  // descriptor read for the wildcard candidate, before the decision is known; the read does not
+  // wait for the consume filter, which only picks the way
   assign header = stage_valid[8];
-  assign wild_read_valid = header & wild_any;
+  assign wild_read_valid = header & (wild_result_hit0 | wild_result_hit1);
   assign wild_read_set = final_wild_set;
   assign wild_read_way = wild0 ? wild_result_way0 : wild_result_way1;
 

@@ -19,6 +19,7 @@ module tme_top_status
   input  logic                   delivery_discard,
   input  logic                   delivery_length_error,
   input  logic                   cfg_ring_enable,
+  input  logic                   cfg_valid,
 
   // error injection from the register file
   input  logic                   inject_valid,
@@ -50,23 +51,37 @@ module tme_top_status
 
   logic [BANKS-1:0] bank_corrected;
   logic             discard;
+  logic [2:0]       ring_enabled;
   logic             length_error;
   logic [2:0]       corrected_events;
   logic             matched;
+  logic             uncorrected;
   logic             unexpected;
 
-  // port registers of the partitions' status
+  // status events registered first, the partitions' at their ports
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bank_corrected <= '0;
+      uncorrected <= 1'b0;
       discard <= 1'b0;
       length_error <= 1'b0;
       sts_ring_wrptr <= '0;
     end else begin
       bank_corrected <= bank_ecc_corrected;
+      uncorrected <= unit_return_taken & (unit_return_status == CPL_RETURN_ECC);
       discard <= delivery_discard;
       length_error <= delivery_length_error;
       sts_ring_wrptr <= delivery_ring_wrptr;
+    end
+  end
+
+  // the ring state that the delivery partition judged the discard by: its configuration register,
+  // its discard register and the port register here make three cycles
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ring_enabled <= '0;
+    end else begin
+      ring_enabled <= {ring_enabled[1:0], cfg_ring_enable & cfg_valid};
     end
   end
 
@@ -98,11 +113,11 @@ module tme_top_status
       cnt_unexpected <= cnt_unexpected + 32'(unexpected);
       cnt_postings <= cnt_postings + 32'(posting_accepted);
       cnt_ecc_corrected <= cnt_ecc_corrected + 32'(corrected_events);
-      cnt_ecc_uncorrected <= cnt_ecc_uncorrected + 32'(unit_return_taken & (unit_return_status == CPL_RETURN_ECC));
+      cnt_ecc_uncorrected <= cnt_ecc_uncorrected + 32'(uncorrected);
       cnt_discard <= cnt_discard + 32'(discard);
       cnt_length_error <= cnt_length_error + 32'(length_error);
       // a discard with the ring enabled means the ring was full
-      sts_ring_full <= sts_ring_full | (discard & cfg_ring_enable);
+      sts_ring_full <= sts_ring_full | (discard & ring_enabled[2]);
     end
   end
 

@@ -428,6 +428,39 @@ module tme_top_unit_tb;
     check_stream("wildcard_older");
   endtask
 
+  // a consume, an insert and a lookup of one set in one cycle: a posting and its header follow
+  // the consuming header by 1 to 12 cycles, so one gap brings all three together at the wildcard
+  // unit and one at the bank
+  task automatic case_consume_insert();
+    for (int gap = 1; gap <= 12; gap++) begin
+      send_post(make_key(100 + gap, 0, 3), 1, 0, 800 + gap);
+      settle(4);
+      fork
+        send_hdr(make_key(100 + gap, 4, 3), 800 + gap);
+        begin
+          repeat (gap) @(negedge clk);
+          send_both(make_key(100 + gap, 2, 0), 0, 1, 820 + gap, make_key(100 + gap, 2, 2), 820 + gap);
+        end
+      join
+      settle(30);
+      check(got_cookie.exists(800 + gap) && got_cookie[800 + gap] == 800 + gap, $sformatf("wildcard consume, gap %0d: first header", gap));
+      check(got_cookie.exists(820 + gap) && got_cookie[820 + gap] == 820 + gap, $sformatf("wildcard consume, gap %0d: posting and header in one cycle", gap));
+      send_post(make_key(120 + gap, 5, 5), 0, 0, 840 + gap);
+      settle(4);
+      fork
+        send_hdr(make_key(120 + gap, 5, 5), 840 + gap);
+        begin
+          repeat (gap) @(negedge clk);
+          send_both(make_key(120 + gap, 5, 5), 0, 0, 860 + gap, make_key(120 + gap, 5, 5), 860 + gap);
+        end
+      join
+      settle(30);
+      check(got_cookie.exists(840 + gap) && got_cookie[840 + gap] == 840 + gap, $sformatf("bank commit, gap %0d: first header", gap));
+      check(got_cookie.exists(860 + gap) && got_cookie[860 + gap] == 860 + gap, $sformatf("bank commit, gap %0d: posting and header in one cycle", gap));
+    end
+    check_stream("consume_insert");
+  endtask
+
   // held bank entries left in the pool are released, by count and when headers stop
   task automatic case_pool_drain();
     for (int k = 0; k < 4; k++) begin
@@ -816,6 +849,7 @@ module tme_top_unit_tb;
     case_same_cycle();
     case_back_to_back();
     case_wildcard_older();
+    case_consume_insert();
     case_pool_drain();
     case_overflow();
     reset_all();
