@@ -2,15 +2,17 @@ Design review
 =============
 
 The plan was reviewed before design work from the requirements and the plan alone, and again
-after the architecture changed. Each row gives a failing case that the review showed,
-its severity, the fix now in the design or the reason for none, and the test or run that covers
-it. Bench runs are named by their plusargs.
+after the architecture changed. Each row gives a failing case that the review showed, its
+severity, the fix now in the design or the reason for none, and the test or run that covers it.
+Rows M1 to M7 are faults that the project's own work found later: the protocol models, the
+testbench and synthesis. Testbench runs are named by their ``+test`` value (tb/tme_tb_test.svh),
+unit benches by their file in tb/unit/, and layout runs by their record in runs/.
 
 .. list-table::
    :header-rows: 1
    :widths: 5 35 9 31 20
 
-   * - 
+   * -
      - Failing case
      - Severity
      - Fix, or reason for none
@@ -22,7 +24,8 @@ it. Bench runs are named by their plusargs.
      - serious
      - The wildcard unit keeps accepted but unwritten postings in a pending-insert queue that
        every lookup searches, as each bank does.
-     - ``+test=wildcard`` (same cycle and one cycle apart), message model
+     - ordering (same cycle, one cycle apart, header first, for source, tag and both wildcards,
+       and in one cycle 1 to 12 cycles after a consume in the same set), message model
    * - R2
      - A wildcard receive posted every fourth cycle with headers on its tag every cycle. Headers
        waiting for an earlier header's bank verdict cut the rate to about 167 matches per 1000
@@ -31,7 +34,10 @@ it. Bench runs are named by their plusargs.
      - Headers never wait for one another. The bank holds its best match, and the final select
        takes headers in order with forwarding, consumes the older candidate and commits or
        releases the held entry.
-     - pipeline model, ``+test=hotset`` (reports its match rate)
+     - burst (any-source postings every fourth cycle over eight contexts, headers every cycle),
+       ordering (consecutive headers, pool cases), workload (1000 matches per 1000 cycles),
+       latency (14 cycles to the first host write), pipeline model. The case in one context is
+       M3.
    * - R3
      - Headers of one context read one wildcard set every cycle while wildcard postings need a
        read and a write every fourth cycle, 1.5 accesses a cycle on a single-port SRAM. A
@@ -39,7 +45,8 @@ it. Bench runs are named by their plusargs.
      - serious
      - Valid bits and key signatures in flip-flops, a write-through buffer of recently read sets,
        and write-only inserts into words whose other way is free.
-     - ``+test=hotset`` (one context, and a same-key burst into one bank)
+     - burst (one key into one bank set, and one context's headers every cycle on a set with a
+       long-lived entry while wildcard postings go to other contexts)
    * - R4
      - Eight postings fill a set, the ninth is returned, a header frees a way, and a tenth is
        stored. A later header matches the tenth although the host holds the older ninth. With
@@ -47,61 +54,73 @@ it. Bench runs are named by their plusargs.
      - serious
      - After the first overflow or aged return every posting is returned until the host clears
        the overflow state. Sequence numbers are 46 bits and entries age out after 2^44 postings.
-     - ``+test=overflow`` (ninth bank posting, third wildcard posting), message model
+     - overflow (ninth bank posting, third wildcard posting, matching headers after), message
+       model
    * - R5
      - ``rst_n`` alone clears the core's copy of the ring base while the APB half of the handshake
        is idle, and the next unexpected payload is written from base 0. ``presetn`` during a
        transfer lets the core capture a cleared value.
      - serious
      - Each reset is also synchronized into the other domain. The core takes a fresh
-       configuration copy after either reset and stays not ready until it has it. The minimum
-       reset length covers the other domain's synchronizer.
-     - ``+test=reset_core``, ``+test=reset_apb`` (mid-traffic, each cycle of a transfer, access
-       in the first cycle after)
+       configuration copy after either reset, replaces it whole, and stays not ready until it has
+       it. The minimum reset length covers the other domain's synchronizer.
+     - reset_core, reset_apb, reset_both (each reset alone and together in mid-traffic, a reset at
+       each core cycle 14 to 41 of a RING_BASE_LO write and its transfer, with a check of the ring
+       address used afterwards), reset_both also from a random start state
+       (``+verilator+rand+reset+2``), tme_apb_regs_tb.sv. reset_apb still fails, see M7.
    * - R6
      - A matched header of length 0 has no flit and no host write, so its completion never
        issues and every later completion waits behind it.
      - serious
      - A message of length 0 completes as soon as its verdict reaches the head. The flit count
        follows from the length, and a disagreeing ``pay_last`` gives a length error.
-     - ``+test=lengths``
+     - payload (matched lengths 0 to 4096 on four offsets, unexpected length 0 with the ring
+       enabled, disabled and full, ``pay_last`` one flit short and one flit long), burst
+       (length 0 at full rate)
    * - R7
      - The scrubber reads a word, an insert writes the free way, and the scrubber's write-back
        restores the old word. The way returns with a stale key and the new descriptor.
      - serious
      - Every tag-word write goes through one read-modify-write unit per bank that holds the word
        from its read to its write.
-     - ``+test=ecc`` (injection into a word while its other way is inserted), pipeline model
+     - ecc (single-bit injections into every way of a set while postings are inserted into it
+       every 24 cycles, then all matched with their descriptors), pipeline model. Whether an
+       injection and an insert met in one word is not visible at the ports.
    * - R8
      - ``post_valid`` and the registered ``post_ready`` are both 1 when ``rst_n`` falls between
        edges. The host counts the posting as accepted, and the reset ingress register drops it.
      - serious
      - Each outgoing ready is gated by the raw resets as soon as they are asserted, on a bounded
        asynchronous path.
-     - ``+test=reset_core``, ``+test=reset_apb``, ``+test=reset_both`` (resets between edges with
-       every input valid)
+     - reset_core, reset_apb, reset_both (every reset falls between edges with all three inputs
+       valid, readies checked low at every edge in reset and 1 ps after each reset falls, inputs
+       valid in the first cycle after)
    * - R9
      - The notification was drawn leaving the top while the delivery partition wrote the ring, so
        it left about two cycles before its ring data.
      - serious
-     - The delivery partition drives ``unx_`` from its south edge, in message order, after the
-       message's last host write.
-     - ``+test=ring``
+     - The delivery partition drives ``unx_`` from its south edge, in verdict order, after the
+       message's last host write was accepted.
+     - every run (a completion or notification must rise after the last host write of its
+       message was accepted), backpressure (output readies at 50%, stopped for 400 cycles, then
+       20%, 80% and 30% on the three ports)
    * - R10
      - SRAM inputs need about 50 ps of hold and a fast-corner scan flop gives about 38 ps. Five
        buffers an input make about 6,700 buffers in a bank, 13.9% of its cell area, over the 10%
        limit (estimate).
      - serious
-     - SRAM clock pins hang on the register tree, hold repair at SRAM inputs may use the kit's
-       delay cells, and partitions are sized with their hold buffers before the outline is frozen.
-     - hold-buffer area script on every routed partition (runs/)
+     - Each SRAM clock pin has a leaf buffer of its own on the register tree, hold repair at SRAM
+       inputs may use the kit's delay cells, and partitions are sized with their hold buffers.
+     - ``scripts/check_clock_targets.tcl`` on the routed levels: hold cells 1.16% and 1.11%
+       (bank-route-1, bank-route-2), 1.74% (delivery-route-1), 0.93% (top-route-1)
    * - Note
      - The eight-way oldest select through to the descriptor SRAM's setup was estimated at about
        1.0 ns at the slow corner in RVT (estimate).
      - none
-     - Not a fault. The select may be split over two cycles or replaced by an age order in
-       flip-flops.
-     - placed timing at the slow corner of the trial netlist (runs/)
+     - Not a fault. The bank keeps an age order in flip-flops for each set and registers the
+       syndrome before the key compare.
+     - bank-place-7 (-7.8 ps, within the placement target), bank-route-2 (+36.5 ps), both on the
+       typical-only SRAM models
    * - R11
      - The host posts a receive while a matching header is still in flight. The header is ahead
        in the stream and leaves as unexpected. The posting stays stored, and that header never
@@ -109,14 +128,16 @@ it. Bench runs are named by their plusargs.
      - serious
      - Open. Listed among the host's duties in the interface. The engine has no way to withdraw a
        stored posting.
-     - ``+test=ordering`` (checks the stream-order outcome)
+     - ordering (a posting one and three cycles behind an unmatched header for its key, then
+       matched by later headers)
    * - R12
      - A set fills, but the full state is seen only after younger postings to other sets have
        already been stored, so they are stored ahead of a returned posting.
      - serious
      - The top keeps the occupancy of every set and decides storage or return at admission, in
        stream order.
-     - ``+test=overflow``
+     - overflow (a full set with a younger wildcard posting for the same key two cycles behind,
+       the closest spacing that ``post_ready`` allows)
    * - R13
      - Two headers with the same key follow each other. The first holds the oldest bank entry but
        takes an older wildcard posting, and the second, which skipped the held entry, gets a
@@ -125,31 +146,100 @@ it. Bench runs are named by their plusargs.
      - A held entry that the final select rejects goes into a pool that is offered to later
        headers of the same bank and key. The pool is drained, and its entries released, only while
        no header is in flight.
-     - ``+test=ordering``, pipeline model
+     - ordering (pool cases), random (seeds 1, 5 and 11 against the reference model), pipeline
+       model and its pipeline_plain_release variant
    * - R14
      - The host clears the overflow state while a return it has not yet seen is still queued. It
        then holds a posting older than ones stored after the clear.
      - serious
      - OVF_CLEAR carries the host's count of processed returns, and the engine accepts it only if
        the count equals its own count of decided returns.
-     - ``+test=overflow`` (clear with a return in flight), message model
+     - overflow (a clear refused with a wrong count and with a returned completion held back by
+       ``cpl_ready``, then accepted), message model and its messages_no_count variant
    * - R15
      - An aged return hands the host a posting that is older than postings still stored, and a
        later header consumes a younger stored posting first.
      - minor
      - Open, listed. It needs a posting left unmatched for 2^44 postings, about 19.5 hours at
        the full posting rate.
-     - bank unit bench, which drives the current sequence number directly, since the top bench
-       cannot reach 2^44 postings
+     - tme_bank_unit_tb.sv aging case, which drives the current sequence number directly, and the
+       message model's messages_aging variant, which shows the case. The testbench cannot reach
+       2^44 postings.
    * - R16
      - Headers alternate between two sets of one bank, so its tag SRAMs are read every cycle and
        no insert reaches them. The pending-insert queue fills and every posting stops.
      - serious
      - Key signatures for each way, so that a lookup reads only words that may hit, and insert
        slots that the bank guarantees.
-     - ``+test=hotset`` (two-set alternation, reports its posting rate)
+     - tme_bank_unit_tb.sv throughput case (a lookup every cycle, most into one set, an insert
+       every fourth cycle, no insert blocked) and same_key case. The exact two-set alternation is
+       not run.
+   * - M1
+     - In the pipeline model, with the set count decremented at the final select, a posting admitted
+       right after reaches the bank before the commit that frees its way ("bank set count allows
+       an insert but no way is free").
+     - serious
+     - A consume by a header accepted in cycle *a* frees its place for postings accepted in
+       cycle *a + 9* or later, and the bank applies a commit before an insert of the same cycle.
+     - pipeline model, tme_bank_unit_tb.sv commit_insert case, ordering (posting and header in
+       one cycle 1 to 12 cycles after a consume)
+   * - M2
+     - In the pipeline model, a posting consumed while still in the pending-insert queue frees its
+       way, a new posting takes it, and the stale queued write marks the way as written, so a
+       lookup reads the old posting's tag word for the new owner.
+     - serious
+     - A commit of a way cancels any queued insert for that way.
+     - pipeline model, tme_bank_unit_tb.sv cancel case, tme_wildcard_tb.sv (consumes of queued
+       entries)
+   * - M3
+     - R2 in one context, with any-source postings every fourth cycle and headers on their tag
+       every cycle. A posting keeps its place until nine cycles after its consuming header, so
+       posting *k + 2* arrives while posting *k* still counts, the 2-way set is full and the
+       posting is returned with status 3.
+     - minor
+     - None in the design, since the release cycle follows from M1. The specification states the
+       limit of one wildcard posting every five cycles in one context, and the posting rate of one
+       every fourth cycle holds for wildcard postings spread over several sets.
+     - Not run as a passing case. The burst run spreads the postings over eight contexts, and runs
+       the one-context headers with the postings in sixteen other contexts.
+   * - M4
+     - In synthesis, the top's own logic is about 53,700 cells against the 24,000 of its sign-off
+       limit (12,000 planned), and each bank about 45,800 against 22,000.
+     - serious
+     - Open. The outline was derived again from the synthesized partitions (top-place-2), and the
+       top region holds the top (top-route-1 closes at +27.6 ps). ``WAYS`` stays at 8, since 6
+       ways still gave 36,455 cells and a pending-insert queue that fell behind.
+     - sign-off cell count (not run), top-route-1
+   * - M5
+     - An ECC return (status 5), like an aged one, leaves the host holding a posting older than
+       postings still stored, and it does not even set the overflow state.
+     - minor
+     - Open, listed in the specification and among the host's duties.
+     - ecc (returns with status 5, STATUS.overflow printed as a note and not checked), the message
+       model's messages_aging variant for the same shape
+   * - M6
+     - In the testbench, a wildcard posting and its header in one cycle, 8 cycles after a consume
+       in the same wildcard set. The top's forwarding filter took the new posting, which the
+       wildcard unit had placed in the consumed way, for the consumed one, and the header left as
+       unexpected.
+     - serious
+     - Fixed. The top filters only the consumes of the cycles after the lookup, and the wildcard
+       unit hides a consume presented in its lookup's own cycle, which tme_wildcard_tb.sv requires.
+     - ordering with ``+consume_gap_low=8 +consume_gap_high=8``, random with ``+seed=5`` and
+       ``+seed=11``
+   * - M7
+     - In the testbench, ``presetn`` alone in mid-traffic. An unexpected message reserved in the
+       ring under the old configuration, whose flits arrive after the readies return, is written
+       at the default base (host address 0x0000_0000_0000_38c0) after the fresh copy has arrived.
+     - serious
+     - Open. The register file now keeps the core copy until the fresh one replaces it whole, and
+       ``STATUS.ring_full`` judges a discard by the configuration the delivery partition used. The
+       delivery partition must still keep the base and size with which it reserved a message's
+       lines.
+     - reset_apb, which fails (seed 1, first wrong host write in cycle 1119)
 
 Checked without a fault: partition and die areas, south-edge pin density (at most 4.8 pins per um
 against 15.6 tracks per um on M7), M6 tracks over the side banks for the payload and host-write
 buses, the syndrome stage, the port paths, the latency table, the H-tree insertion budget and the
-IR split.
+IR split. The areas and the outline were later derived again from the synthesized partitions
+(M4).

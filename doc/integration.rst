@@ -1,10 +1,12 @@
 Integration notes
 =================
 
-Greeneye-TME (``tme_top``) is a hard block of about 475 um by 318 um in ASAP7 (first estimate,
-fixed at RTL freeze). It sits between the receive pipeline, which drives its payload and header
-ports, and the host interface, which drives its posting port and takes its host writes,
-completions and unexpected notifications. Ports and registers are specified in :doc:`interface`.
+Greeneye-TME (``tme_top``) is a hard block of 545.2 um by 372.1 um in ASAP7, the outline derived
+from the synthesized partitions (top-place-2, unchanged through top-route-1). The outline is fixed
+at RTL freeze, and the RTL is not frozen yet. The block sits between the receive pipeline, which
+drives its payload and header ports, and the host interface, which drives its posting port and
+takes its host writes, completions and unexpected notifications. Ports and registers are
+specified in :doc:`interface`.
 
 Clocks
 ------
@@ -20,7 +22,8 @@ Clocks
    * - ``clk``
      - ``core_clk``
      - 1.0 ns
-     - Setup uncertainty 30 ps, hold 10 ps. Insertion delay up to 600 ps inside the block.
+     - Setup uncertainty 30 ps, hold 10 ps. Insertion delay up to 600 ps inside the block
+       (516.5 ps at the slow corner and 325.5 ps at the fast corner in top-route-1).
    * - ``pclk``
      - ``apb_clk``
      - 10 ns
@@ -28,21 +31,54 @@ Clocks
 
 In the ``shift`` mode both clocks run at 10 ns and ``scan_en`` is 1. The 25 scan chains are
 ``scan_in[24:0]`` and ``scan_out[24:0]``. Chain 24 is in the APB domain and the others in the core
-domain.
+domain. The scan ports carry 400 ps on ``core_clk`` and 4.5 ns on ``apb_clk`` in the ``func`` mode,
+and 3 ns in the ``shift`` mode.
 
 Resets
 ------
 
 ``rst_n`` and ``presetn`` are active low and may be asserted asynchronously, alone or together,
-in any order. Each must stay low for at least 200 ns. The block synchronizes the release itself.
-``rst_n`` clears all matching and delivery state, and every posting held in the block is lost.
-``presetn`` clears the APB registers, which disables the unexpected-payload ring until software
-configures it again. While either reset is low, and until the core has taken its configuration
-after release (at most 100 cycles of ``clk``), ``post_ready``, ``hdr_ready`` and ``pay_ready`` are
-0. Their fall on reset assertion is an asynchronous path inside the block.
+in any order. The block synchronizes the release itself, through three stages in each domain.
 
-Port budgets
-------------
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - Reset
+     - Minimum low
+     - Effect
+   * - ``rst_n``
+     - 200 ns
+     - Clears all matching and delivery state. Every posting held in the block is lost, and
+       messages in delivery get no further host write and no completion. ``hwr_valid``,
+       ``cpl_valid`` and ``unx_valid`` are 0 from the 17th ``clk`` cycle of the reset. APB
+       registers keep their values, and an OVF_CLEAR or INJ_GO request written during the reset
+       is dropped.
+   * - ``presetn``
+     - 200 ns
+     - Clears the APB registers, which disables the unexpected-payload ring until software
+       configures it again. Matching and delivery go on. ``apb_pready`` is 0 during the reset and
+       for three ``pclk`` edges after it.
+
+While either reset is low, ``post_ready``, ``hdr_ready`` and ``pay_ready`` are 0, and after the
+later release they stay 0 until the core has taken its configuration, which takes at most 100
+cycles of ``clk``. Their fall on reset assertion is an asynchronous path inside the block, bounded
+to one core period from the reset pins to the ready pins, so the neighbouring block sees ready at 0
+at its next edge. The 200 ns minimum covers the synchronizers of both domains, one configuration
+handshake and the pipeline.
+
+``presetn`` alone in mid-traffic does not yet meet its specification. An unexpected message whose
+ring lines were reserved before the reset, and whose payload arrives after it, can be written at
+the default ring base (host address 0 upwards). Until this is fixed, ``presetn`` alone should be
+applied only while no unexpected message is in delivery, or together with ``rst_n``.
+
+Port drivers, loads and budgets
+-------------------------------
+
+The constraints assume that every input, the clocks included, is driven by a
+``BUFx4_ASAP7_75t_R`` port buffer of the neighbouring block, and that every output drives 4 fF (a
+buffer input and the wire to it). A neighbour with a weaker driver or a heavier load takes the
+difference from its own budget.
 
 The budgets are input and output delays at the block pins, counted from the mean clock arrival at
 the block's registers. The minimum delays are 0 ps. Each interface's budget also applies to its
@@ -77,20 +113,57 @@ the block's registers. The minimum delays are 0 ps. Each interface's budget also
      - 4.5 ns
      - 4.5 ns
 
+With these budgets the routed top closes at +27.6 ps setup and +9.9 ps hold at the worst corner
+(top-route-1), and flat timing across both levels at +13.3 ps and +9.9 ps. These figures rest on
+the typical-only SRAM timing models with a 10% derate and are estimates.
+
 Pins
 ----
 
 All wide ports are on the south edge, from west to east: payload in, header in, unexpected out,
-posting in, completion out, host write out. Within an interface the pins run ``valid``, the other
-control bits, each bus LSB first, and ``ready``. The south pins are on M7. Clocks, resets, APB,
-interrupt and scan are at the middle of the north edge. The block routes signals on M1 to M7.
-M8 and M9 carry its power grid, and its static IR drop budget is 3% per rail.
+posting in, completion out, host write out. Each bus runs LSB first. The handshake pins of the
+payload group stand at its east end and those of the host write group at its west end, the ends
+nearer the delivery partition. The south pins are on M5 at one pitch over the edge less 4 um at
+each end. Clocks, resets, APB, interrupt and scan are on M5 at the middle of the north edge, with
+``clk`` exactly at the middle. The block routes signals on M1 to M7. M8 and M9 carry its power
+grid, and its static IR drop budget is 3% per rail, 2% of it in the top and 1% in each partition.
+The IR drop has not been analysed yet.
+
+Make targets
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Target
+     - Work
+   * - ``make ci``
+     - The CI run: the design-file check, the design and bench checks of every level through the
+       sign-off command (``--only lock,design,bench``), the flow of ``tme_bank`` through detailed
+       placement with its constraint, macro and supply checks and their planted faults,
+       equivalence of that netlist with the RTL, the early sign-off of every level, and the
+       floorplan check with its planted faults. Every step runs, and the last line counts the
+       passed and failed steps. ``MUTANTS=1`` adds the mutation step.
+   * - ``make signoff``
+     - Synthesizes every level and runs the full sign-off command on each, partitions first. It
+       reads the routed DEF and GDS of each level, so it needs the routed levels.
+   * - ``make views``, ``make handoff``
+     - Builds the hand-off views in build/views from the routed top (``route-tme_top``), as listed
+       below. ``handoff`` is the same target.
+   * - ``make model``
+     - Runs the two protocol models and their four planted-fault variants (outside CI). It needs
+       the Debian package ``rumur`` and a C compiler, and takes about 4 minutes with 4 threads.
+
+Further targets build one level's stages: ``synth-<level>``, ``place-<level>``,
+``route-<level>``, ``views-<partition>`` (the partition's timing view for each corner),
+``equivalence-<level>`` and ``early-<level>``.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views from a clean checkout and the installed tools into build/. None
-of them is kept in the repository.
+``make views`` builds the views from a clean checkout and the installed tools into build/views.
+None of them is kept in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -99,20 +172,25 @@ of them is kept in the repository.
    * - View
      - Source
    * - GDS
-     - The routed top merged with the routed partitions' GDS and the SRAM macros' GDS from the
-       kit.
+     - ``tme_top.gds``: the routed top merged with the routed partitions' GDS. The kit has no
+       layout for the SRAM macros, so they are empty cells in the GDS.
    * - LEF
-     - Abstract of the routed top, written by the router, with the pins, obstructions on M1 to M7
-       and the M8 and M9 supply straps.
+     - ``tme_top.lef``: abstract of the routed top with its pins and the occupied layers bloated as
+       obstructions.
    * - Liberty
-     - Timing model of the routed top at the slow and fast corners, each written in a session
-       with that corner alone, from an SDC without driving cells.
+     - ``tme_top_slow.lib`` and ``tme_top_fast.lib``: timing models of the routed top, each written
+       in a session with that corner alone, from an SDC without driving cells.
    * - Netlist
-     - Routed Verilog netlist of the top with the netlists of the partitions.
+     - ``tme_top.v``: routed Verilog netlist of the top, with the partitions as instances.
+   * - DEF
+     - ``tme_top.def``: the routed top.
    * - SPEF
-     - Parasitics extracted at the slow and fast corners, for the top and for each partition
-       instance.
+     - ``tme_top.spef``: parasitics extracted from the routed top.
    * - SDC
-     - The block's constraints for the ``func`` and ``shift`` modes, from constraints/.
+     - ``tme_top_func.sdc``, ``tme_top_shift.sdc``, ``tme_top.sdc`` and ``tme_derates.sdc`` from
+       constraints/.
 
-The sign-off state of each level and every measured figure are in runs/ (see the run table).
+The views are not built yet. top-route-1 took the top through its stages after placement one
+stage at a time, and ``make views`` has not been run, so build/views holds nothing. Sign-off, the
+shift mode's timing, DRC and LVS of the merged GDS and the IR drop have not been run at any level.
+The results of every run that was made are in runs/ (see ``runs/runs.csv``).

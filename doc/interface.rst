@@ -119,7 +119,8 @@ Ports
    * - ``apb_pready``
      - out
      - 1
-     - 1 whenever the APB domain is out of reset, so accesses have no wait state.
+     - 1 while the APB domain is out of reset, except while a second OVF_CLEAR or INJ_GO write
+       waits (see APB registers).
    * - ``apb_pslverr``
      - out
      - 1
@@ -181,7 +182,8 @@ Posting
 
 A posting with ``src_any`` or ``tag_any`` set is stored in the wildcard table, which holds two
 postings for each of its 64 sets. Any other posting is stored in the bank and set chosen by the
-key's hash, which hold ``WAYS`` postings a set.
+key's hash, which hold ``WAYS`` = 8 postings a set. ``post_ready`` is 0 in the cycle after every
+accepted posting, so postings are accepted at least two cycles apart.
 
 Header
 ------
@@ -209,32 +211,50 @@ Header
 Payload flits
 -------------
 
-A message of length L has ceil(L/64) flits, and its last flit has ``pay_last`` set. A message of
+A message of length L has N = ceil(L/64) flits, and its last flit has ``pay_last`` set. A message of
 length 0 has no flit. Flits arrive in header order, all flits of one message before the first flit
 of the next. Byte k of the message is byte (k mod 64) of flit floor(k/64). Bytes of the last flit
-beyond the message length are ignored.
+beyond the message length are ignored. Flits may be presented before or after their header.
 
-The engine counts a message's flits from its length. A message ends at its counted last flit, or
-at an earlier flit with ``pay_last`` set, whichever comes first. A message whose counted last flit
-does not carry ``pay_last``, or that ends early on ``pay_last``, has a length error. The bytes that
-it delivered are written as for a correct message, and the next flit starts the next message.
+Matched and unexpected messages take their flits from the payload stream. Returned postings take
+none. A message ends at the first of its N-th flit and a flit with ``pay_last`` = 1. A disagreement
+between ``pay_last`` and the length is a length error, and it is handled as follows.
 
-Flits may be presented before or after their header. ``pay_ready`` falls while the 128-flit
-staging memory is full.
+* ``pay_last`` early, on flit k < N - 1. The message ends at flit k. Flits 0 to k are written as
+  full 64-byte flits, within the buffer length. The completion has status 2 and reports
+  min(64(k + 1), delivered length) bytes written. The next flit belongs to the next message.
+* ``pay_last`` missing on flit N - 1. The N flits are written as the length says, and the
+  completion has status 2 with the delivered length as bytes written. Every further flit is then
+  dropped up to and including the next flit with ``pay_last`` = 1, and the next message starts
+  after it.
+
+A length error also counts once in the length-error event of IRQ_STATUS. Flits sent for a message
+of length 0 are not detected and are taken as the next message's flits.
+
+The delivery partition stages flits that arrive ahead of their verdict. It accepts 130 flits (128
+in its staging memory and 2 in its prefetch) before ``pay_ready`` falls while no verdict arrives.
 
 Host writes
 -----------
 
-A matched message with buffer address A writes L' = min(L, buffer length) bytes, to addresses A to
-A + L' - 1. Message byte k goes to address A + k. The beats cover the lines floor(A/64) to
-floor((A + L' - 1)/64) in increasing order. The first beat's strobes start at byte A mod 64, the
-last beat's strobes end at byte (A + L' - 1) mod 64, and every beat between has all 64 strobes set.
-``hwr_last`` marks the message's last beat. A message with L' = 0 has no host write.
+A matched message with buffer address A and buffer length B delivers L' = min(L, B) bytes, where a
+buffer length of 2^24 or more counts as 2^24 - 1. Its host writes cover the W bytes written, W = L'
+unless a length error ended the message early. Message byte k goes to address A + k. The beats
+cover the lines floor(A/64) to floor((A + W - 1)/64) in increasing order, so a buffer that is not
+64-byte aligned gets one extra beat when the last flit spills over a line. The first beat's strobes
+start at byte A mod 64, the last beat's strobes end at byte (A + W - 1) mod 64, and every beat
+between has all 64 strobes set. Data bytes outside ``hwr_strb`` are unspecified. Address arithmetic
+wraps modulo 2^64. ``hwr_last`` marks the message's last beat. A message that writes no byte has no
+host write.
+
+When L > B the message is truncated. The completion has status 1 and reports L' bytes written, and
+the flits past the delivered bytes are read and dropped. A buffer length of 0 gives no host write,
+status 1 and 0 bytes.
 
 An unexpected message whose payload is written to the ring takes ceil(L/64) consecutive ring lines
 from the write pointer. Line n is at address ``base + 64 * (n mod size)``, so a message can wrap
-from the end of the ring to its base. Every full line has all 64 strobes set, and the last line has
-strobes for bytes 0 to (L - 1) mod 64.
+from the end of the ring to its base. A ring line carries its flit unrotated. Every line has all 64
+strobes set except line N - 1, which has strobes for bytes 0 to (L - 1) mod 64.
 
 Host writes leave in message order. The beats of one message are not interleaved with those of
 another.
@@ -244,11 +264,21 @@ Unexpected-payload ring
 
 The ring is described by its base (64-byte aligned), its size in 64-byte lines (a power of two
 from 1 to 2^20), the engine's write pointer and the host's read pointer. Both pointers count lines,
-are 32 bits wide and run freely, and are compared modulo 2^32. The ring holds used = write pointer
-- read pointer lines. An unexpected message of L bytes fits when used + ceil(L/64) <= size. A
-message that fits is written, and the write pointer advances by ceil(L/64). A message that does
-not fit, or arrives while the ring is disabled, is discarded whole, and the write pointer is
-unchanged. A message of length 0 takes no line and always counts as written.
+are 32 bits wide and run freely, and are compared modulo 2^32. The ring holds the write pointer
+minus the read pointer (used) lines.
+
+Ring space is reserved when an unexpected verdict reaches the delivery partition, in verdict order
+and against the read pointer that the core holds at that time. A message of L bytes is reserved
+only if all its lines fit (used + ceil(L/64) <= size). The write pointer in RING_WRPTR advances by
+the reserved lines when the message's notification is issued, not at the reservation. A message
+that does not fit, or arrives while the ring is disabled, is discarded whole (status 2 or 1), and
+the write pointer is unchanged. A message of length 0 takes no line and gets status 0, also while
+the ring is disabled or full.
+
+A length error in a message whose ring space was reserved gives status 3. The write pointer still
+advances by ceil(L/64) lines. Lines that were not received are not written, and flits received
+beyond the N-th are dropped. A discard (status 1 or 2) takes precedence over a length error,
+which still counts as a length-error event.
 
 Unexpected notification
 -----------------------
@@ -283,13 +313,13 @@ Unexpected notification
    * - Status
      - Meaning
    * - 0
-     - Payload written to the ring (also for a message of length 0).
+     - Payload written to the ring, or a message of length 0.
    * - 1
      - Payload discarded, ring disabled.
    * - 2
      - Payload discarded, ring full.
    * - 3
-     - Length error. The payload, as far as it was delivered, is in the ring.
+     - Length error. The payload, as far as it was received, is in the ring.
 
 Completion
 ----------
@@ -341,20 +371,27 @@ Completion
 Order of completions and notifications
 --------------------------------------
 
-Completions and unexpected notifications form one stream in header order, into which the returned
-postings are merged. An item is presented only after the previous item of the stream has been
-transferred, on whichever port it left. A completion or notification of a message with payload is
-presented at the earliest in the cycle after the transfer of the message's last host-write beat,
-or after its last flit was taken when nothing was written. For a message without payload it is
-presented as soon as its verdict reaches the head of the verdict queue.
+Completions and unexpected notifications form one stream in verdict order, which is header order
+with the returned postings merged in. A record is presented (its ``valid`` rises) only after every
+record ahead of it in the stream was presented, and only after its own message's last host write
+was accepted (``hwr_valid``, ``hwr_ready`` and ``hwr_last`` at one edge). A message without a host
+write (length 0, returned, discarded, truncated to 0 bytes) needs none and is presented as soon as
+its verdict reaches the head of the verdict queue. The two ports accept independently, so a
+completion may be presented and accepted while an earlier notification still waits for
+``unx_ready``, and the order of acceptance across the two ports is free.
+
+A returned posting has its cookie, message id 0, bytes 0 and the status of its return. Its place
+among the header records is free. Returns with status 3 leave in posting order among themselves.
 
 APB registers
 -------------
 
-All registers are 32 bits wide at byte addresses. ``apb_pready`` is 1 whenever the APB domain is
-out of reset. An access to an address not listed gives ``apb_pslverr`` = 1 and, for a read,
-``apb_prdata`` = 0. A write to a read-only register is ignored without an error, and a read of a
-write-only register returns 0.
+All registers are 32 bits wide at byte addresses. ``apb_pready`` is 1 while the APB domain is out
+of reset, so accesses have no wait state, with one exception. An OVF_CLEAR write, or an INJ_GO
+write with bit 0 set, while the previous request of the same kind has not yet crossed to the core
+holds ``apb_pready`` at 0 until it has, and then completes. An access to an address not listed
+gives ``apb_pslverr`` = 1 and, for a read, ``apb_prdata`` = 0. A write to a read-only register is
+ignored without an error, and a read of a write-only register returns 0.
 
 .. list-table::
    :header-rows: 1
@@ -399,7 +436,7 @@ write-only register returns 0.
      - RING_CTRL
      - RW
      - 0x0
-     - 0 enable, 12:8 size_log2 (size = 2^size_log2 lines, 0 to 20).
+     - 0 enable, 12:8 size_log2 (size = 2^size_log2 lines).
    * - 0x01C
      - RING_RDPTR
      - RW
@@ -483,9 +520,10 @@ The counters, STATUS, RETURNED and RING_WRPTR are kept in the core domain and re
 as one bundle through a handshake that repeats continuously. A read returns the last bundle
 received, so these registers lag the core by the time of one handshake. The counters are 32 bits
 wide and wrap. ``STATUS.cfg_valid`` is 1 while the core holds a configuration copy.
-``STATUS.clear_refused`` is updated by every OVF_CLEAR write that reaches the core: it is set when
-the write is refused and cleared when it is accepted. ``STATUS.ring_full`` is set when an unexpected
-payload is discarded because the ring is full, and cleared by a core reset.
+``STATUS.clear_refused`` is updated by every OVF_CLEAR request that reaches the core. It is set
+when the request is refused and cleared when a request is accepted. ``STATUS.ring_full`` is set by
+the first unexpected payload discarded because the ring is full, and stays set until a core
+reset.
 
 After ``presetn`` the status registers read 0 until the first bundle arrives, and then show the
 core's values, which ``presetn`` does not clear. After ``rst_n`` they show the cleared core values
@@ -495,27 +533,40 @@ Configuration
 ~~~~~~~~~~~~~
 
 RING_BASE_LO, RING_BASE_HI, RING_CTRL and RING_RDPTR are copied into the core through a
-request/acknowledge handshake after each write, and take effect in the core when the copy arrives.
-Values of size_log2 above 20 are reserved. The ring's base and size are changed only while the ring
-is disabled.
+request/acknowledge handshake, which is sent again as soon as the previous copy is acknowledged.
+A write takes effect in the core when the next copy arrives. The core replaces its copy whole, so
+it never works from a mix of old and new fields. ``size_log2`` takes the values 0 to 20. The field
+holds 5 bits and reads back what was written, but values 21 to 31 are reserved and are not
+verified. The ring's base and size are changed only while the ring is disabled.
+
+OVF_CLEAR and INJ_GO requests travel with the next configuration copy, one request of each kind at
+a time. A request written while ``rst_n`` is low is dropped. Configuration writes made while
+``rst_n`` is low are kept in the APB domain and reach the core with the fresh copy after release.
 
 Error injection
 ~~~~~~~~~~~~~~~
 
-A write of 1 to INJ_GO sends one injection request to the unit, set and way in INJ_TARGET. The
-mask has a 1 at each enabled bit of INJ_BIT_A and INJ_BIT_B. It is XORed into that way's stored
-128-bit codeword (bits 127:120 are the check bits) by one read-modify-write, without recomputing
-the check bits. One enabled bit gives a correctable error and two give an uncorrectable error when
-the entry is next read by a lookup or the scrubber. An injection into a way that holds no posting
-changes only stored bits that nothing reads.
+A write of 1 to bit 0 of INJ_GO sends one injection request to the unit, set and way held in
+INJ_TARGET at the time of the write. The mask has a 1 at each enabled bit of INJ_BIT_A and
+INJ_BIT_B. It is XORed into that way's stored 128-bit codeword (bits 127:120 are the check bits) by
+one read-modify-write, without recomputing the check bits. One enabled bit gives a correctable
+error and two give an uncorrectable error when the entry is next read by a lookup or the
+scrubber. An injection into a way that holds no posting changes only stored bits that nothing
+reads. For the wildcard unit (unit 4) only bit 16 of the way field is used.
+
+Injections reach the core at least one configuration copy apart, since a second INJ_GO waits until
+the first has crossed. A bank or the wildcard unit keeps one injection waiting while another is
+applied, so no injection is lost at that spacing. Whether an injection and a lookup or insert of
+the same word meet in one cycle cannot be seen at the ports.
 
 Interrupt
 ~~~~~~~~~
 
-An IRQ_STATUS bit is set in the APB domain when the matching event appears in a received bundle:
-entry into the overflow state, or a change of the corrected-error, uncorrected-error, discard or
-length-error count. Writing 1 to a bit clears it. ``apb_irq`` is 1 while any bit of IRQ_STATUS and
-IRQ_ENABLE are both 1.
+An IRQ_STATUS bit is set in the APB domain when the matching event shows between two consecutive
+received bundles: entry into the overflow state, or a change of the corrected-error,
+uncorrected-error, discard or length-error count. Writing 1 to a bit clears it, and a cause that
+arrives in the cycle of the clearing write stays set. ``apb_irq`` is 1 while any bit of IRQ_STATUS
+and IRQ_ENABLE are both 1.
 
 Resets at the ports
 -------------------
@@ -523,12 +574,15 @@ Resets at the ports
 ``post_ready``, ``hdr_ready`` and ``pay_ready`` fall as soon as either ``rst_n`` or ``presetn`` is
 asserted, through a gate on the raw reset inputs, so no input port accepts a transfer at an edge
 at which either reset is low. After both resets have been released they stay low until the core
-holds a configuration copy, which takes at most 100 cycles of ``clk`` after the later release. A
+holds a configuration copy, and they rise within 100 cycles of ``clk`` after the later release. A
 transfer presented in the first cycle after a reset ends therefore waits until ``ready`` rises.
 
-After ``rst_n`` is asserted, ``hwr_valid``, ``cpl_valid`` and ``unx_valid`` fall within two edges of
-``clk``. A transfer completed on these ports before they fall counts as delivered. ``presetn`` alone
-does not stop them.
+While ``rst_n`` is low, ``hwr_valid``, ``cpl_valid`` and ``unx_valid`` are 0 from the 17th cycle of
+``clk`` on. A transfer completed on these ports before they fall counts as delivered, and a message
+cut by the reset gets no further host write and no completion. ``presetn`` alone does not stop
+them. An unexpected message accepted before ``presetn`` is handled with the configuration that the
+core held when its ring space was reserved, the old one or the default one. Messages accepted
+after the readies return use the default configuration (ring disabled).
 
 ``apb_pready`` is 0 while ``presetn`` is low and for the three ``pclk`` edges that release the APB
 domain's synchronizer. An APB access presented in that time waits, and completes in the first
@@ -559,9 +613,19 @@ port, or states that their order is free.
      - The older by sequence number is consumed. The other stays stored for later headers.
    * - A consume and an insert in one set
      - Both take effect, and the new posting never takes the consumed posting's place in the age
-       order. The way freed by the consume counts as free for postings accepted 12 or more cycles
-       after the consuming header. For a posting accepted earlier, the order is free: the set may
-       still count as full, and the posting is then returned with status 3.
+       order. A consume by a header accepted in cycle *a* frees its place for postings accepted in
+       cycle *a + 9* or later. A posting accepted earlier still finds the consumed posting counted.
+       If that makes the set full, the posting is returned with status 3 and the overflow state is
+       set. A posting and its matching header accepted in one cycle, any number of cycles after a
+       consume in the same set, match each other.
+   * - An entry returned by a bank or the wildcard unit and a posting to its set
+     - The returned entry's place is freed when its return is sent to the delivery partition.
+       A posting decided before that finds the place counted.
+   * - Wildcard postings of one context more often than one every five cycles, each consumed by
+       the next header
+     - A posting keeps its place until nine cycles after its consuming header was accepted, so the
+       third posting within that time finds the 2-way set full. It is returned with status 3 and
+       the overflow state is set.
    * - A scrub, ECC write-back or error injection and an insert in one tag word
      - The read-modify-write unit takes them one at a time and holds the word from its read to its
        write, so both take effect. The insert is never lost, and a correction is never undone.
@@ -577,14 +641,21 @@ port, or states that their order is free.
    * - A returned posting and message completions
      - The return enters the completion stream after its posting was accepted. Its position
        relative to message completions is free.
+   * - A completion presented while an earlier notification waits for ``unx_ready``
+     - The completion is presented in stream order and may be accepted first. The two ports
+       accept independently.
    * - A full set and a younger posting
      - The younger posting is returned with status 3, whatever its set and even if its set has room,
        and so is every later posting until an OVF_CLEAR is accepted.
    * - OVF_CLEAR and returns still queued in the engine
      - The clear is accepted only if its count equals the engine's count of returns decided so far,
        including returns still queued and a return decided in the same cycle. Otherwise it is
-       refused, ``STATUS.clear_refused`` is set and the overflow state stays. Postings accepted
-       before the clear reaches the core are returned.
+       refused, ``STATUS.clear_refused`` is set and the overflow state stays. The next accepted
+       clear resets ``STATUS.clear_refused``. Postings accepted before the clear reaches the core
+       are returned.
+   * - A second OVF_CLEAR, or a second INJ_GO, while the first has not crossed to the core
+     - The second write waits with ``apb_pready`` at 0 until the first has crossed, then
+       completes. Both reach the core, in the order written.
    * - A write to RING_RDPTR and an unexpected message
      - The fit decision uses the core's copy. Whether a message decided while the write is crossing
        sees the old or the new pointer is free.
@@ -593,7 +664,7 @@ port, or states that their order is free.
        APB domain leaves reset, it completes then and takes effect.
    * - An APB write while ``rst_n`` is low
      - A configuration write is stored in the APB domain and reaches the core with the fresh copy
-       after release. An OVF_CLEAR or INJ_GO write is discarded.
+       after release. An OVF_CLEAR or INJ_GO request is dropped.
    * - A transfer on an input port at the edge where a reset is asserted
      - The transfer does not take place, because ``ready`` falls with the reset.
    * - A header while a pool drain is in progress
@@ -603,7 +674,8 @@ port, or states that their order is free.
        posting is stored. See the host's duties below.
    * - An aged or ECC return and postings still stored
      - Open. The returned posting can be older than postings still stored, and a later header
-       then consumes a younger stored posting ahead of it. See the host's duties below.
+       then consumes a younger stored posting ahead of it. An aged return sets the overflow
+       state, and an ECC return does not. See the host's duties below.
 
 Host duties and open cases
 --------------------------
@@ -623,4 +695,7 @@ The engine does not protect against the following cases, which remain open.
 * An aged return (status 4) or an ECC return (status 5) gives the host a posting that can be older
   than postings still stored. An aged return sets the overflow state, which stops new storage, but
   a later header still consumes the younger stored posting first. An ECC return does not set the
-  overflow state.
+  overflow state, so storage goes on as well.
+* Wildcard postings of one context are returned with status 3 when they arrive more often than one
+  every five cycles while headers consume them (see Requests that meet). The host spreads such
+  postings over contexts or over time.

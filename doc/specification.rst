@@ -11,7 +11,8 @@ goes into a ring in host memory.
 The design runs at 1.0 GHz in ASAP7. It is built in two levels: four copies of the match-bank
 partition ``tme_bank`` and one delivery partition ``tme_delivery`` under the top level
 ``tme_top``, which holds the wildcard table, dispatch, the final select and the APB registers. It
-has about 120,000 placed cells and 31 SRAM macros. The port-level behaviour, field layouts and
+was planned at about 120,000 placed cells and has 31 SRAM macros. The synthesized levels are about
+twice the planned size (see Cell counts). The port-level behaviour, field layouts and
 registers are given in :doc:`interface`.
 
 Matching
@@ -68,25 +69,52 @@ Set occupancy and the overflow state
 A bank set holds ``WAYS`` postings and a wildcard set holds 2. The top keeps the occupancy of each
 of the 256 bank sets and 64 wildcard sets, counting stored postings, postings in flight and
 entries held by headers in flight. The decision is made at the top, at admission, in stream order.
+Postings are accepted at least two cycles apart, because ``post_ready`` is 0 for one cycle after
+every accepted posting, and each posting is counted before the next one is decided.
+
+A place is freed later than the consume that empties it, so that an insert admitted after the
+release never reaches a table before the commit or consume that freed its way. A consume by a
+header accepted in cycle *a*, of a bank or a wildcard posting, frees its place for postings
+accepted in cycle *a + 9* or later. A posting accepted earlier still finds the consumed posting
+counted. An entry that a bank or the wildcard unit returns (aged or uncorrectable) frees its place
+when its return is sent to the delivery partition, in a cycle that carries no header verdict.
 
 A posting whose set is full is not stored. It returns on the completion port with status 3, and
 the engine enters the overflow state. In the overflow state every posting is returned with status
 3, whatever its set, so no posting younger than a returned one is ever stored ahead of it. An aged
-return (status 4) also sets the overflow state. An entry returned after an uncorrectable ECC error
-(status 5) is counted with the returns but does not set the overflow state.
+return (status 4) also sets the overflow state. An ECC return (status 5) is counted with the
+returns but does not set the overflow state.
 
 The overflow state is cleared only by a write of OVF_CLEAR that carries the host's count of
 returned postings it has processed, modulo 2^16. The engine compares it with its own count of
 postings it has decided to return (status 3, 4 and 5), which includes returns still queued in the
-engine. The state is cleared only if the two counts are equal. Otherwise the write is refused and
-``STATUS.clear_refused`` is set. The host can therefore never clear the state while a return that
-it has not yet seen is on its way.
+engine and a return decided in the cycle of the compare. The state is cleared only if the two
+counts are equal. Otherwise the write is refused and ``STATUS.clear_refused`` is set. The bit is
+cleared by the next OVF_CLEAR that is accepted. The host can therefore never clear the state while
+a return that it has not yet seen is on its way.
 
 Postings that the host holds after an overflow return are younger than every stored posting,
 because the overflow state stops storage until the host has matched them. A header that finds no
-stored match leaves as unexpected, and the host matches it against those postings. Aged and ECC
-returns can be older than postings still stored. This case is open and is listed among the host's
-duties in the interface.
+stored match leaves as unexpected, and the host matches it against those postings.
+
+An ECC return, like an aged one, leaves the host holding a posting that can be older than postings
+still stored, and a later header then consumes a younger stored posting ahead of it. The aged
+return sets the overflow state, which stops further storage but does not undo the younger stored
+posting. The ECC return does not even set the overflow state. Both cases are open. The message
+model shows the aged case (see Protocol models), and the host's duties in :doc:`interface` list
+both.
+
+Wildcard rate in one context
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A wildcard posting keeps its place in its 2-way set from its admission until nine cycles after the
+header that consumes it was accepted, about ten cycles when that header follows the posting by
+one cycle. One context therefore sustains one wildcard posting every five cycles. At one posting
+every fourth cycle in one context, with headers on its tag every cycle, posting *k + 2* arrives
+eight cycles after posting *k*, before posting *k*'s place is free. The set counts as full, that
+posting is returned with status 3 and the overflow state is set. The rate of one posting every
+fourth cycle therefore holds for wildcard postings spread over several wildcard sets, and the host
+must send the wildcard postings of one context at most once every five cycles.
 
 ECC and scrubbing
 ~~~~~~~~~~~~~~~~~
@@ -118,8 +146,12 @@ Payload flits follow their headers in order. They are staged in SRAM until the m
 reaches the head of the verdict queue, and pass straight through once it has. A message of length
 0 has no flit. The aligner rotates each flit by the buffer offset (address bits 5:0) and merges
 the carry into the next beat, with byte strobes on the first and last beats. Completions and
-unexpected notifications leave in verdict order, each after its message's last host write has been
-accepted, or as soon as its verdict reaches the head for a message without payload.
+unexpected notifications are presented in verdict order, each after its message's last host write
+has been accepted, or as soon as its verdict reaches the head for a message without a host write.
+The two ports accept independently. A flit with ``pay_last`` ends its message early, a missing
+``pay_last`` makes the partition drop flits up to the next one, and either gives a length error.
+Ring space is reserved when an unexpected verdict reaches the partition. The interface gives these
+rules in full.
 
 Units
 -----
@@ -160,13 +192,22 @@ Held entries and the pool
 
 A bank marks the oldest match of each lookup as held rather than freeing it, and a later lookup
 skips held entries. The final select then sends a commit, which frees the entry, or keeps the
-entry in a pool of 8 when an older candidate won. A pool entry stays held in its bank and
-is offered to every later header of the same bank and key, so a second header with the same key
-still finds it. The pool is released to the banks only while no header is between the bank lookup
-and the final select. When the pool holds 4 or more entries, or any entry while header ingress is
-idle, the top stops admitting headers, waits until the pipeline is empty of headers, sends the
-releases, waits until the banks have seen them and resumes. A held entry is therefore visible in
-exactly one place at any time.
+entry in a pool of 8 when an older candidate won. A pool entry stays held in its bank and is
+offered to every later header of the same bank and key, so a second header with the same key
+still finds it.
+
+The pool is released to the banks only while no header is between the bank lookup and the final
+select. A drain starts when the pool holds 4 or more entries, or any entry after 15 cycles in which
+no header was accepted. The top then stops admitting headers, waits until the pipeline holds no
+header, sends the releases one a cycle, and resumes when the pool is empty. A held entry is
+therefore visible in exactly one place at any time.
+
+Admission keeps the pool from overflowing before a drain can start. Only a header whose bank set
+and wildcard set both hold postings can leave its bank entry in the pool, and a set also counts as
+occupied while a posting is in flight. A header is admitted only while the pool entries, the
+headers of that kind in flight and a reserve of three add up to at most 8. The reserve covers the
+headers that the registered ready may still admit and a header that takes a pool entry and leaves
+its own bank entry in the same cycle.
 
 Pipeline
 --------
@@ -223,17 +264,21 @@ without contention, against the specification's limit of 12. Every path between 
 and ends at a port register (edges 2 to 3, 7 to 8 and 10 to 11), so the wires across the channels
 get a whole cycle and no logic.
 
-The bench measures the latency at the ports. For a matched message whose first payload flit was
-accepted before its header, with ``hwr_ready`` held at 1 and no earlier message still in delivery,
-the first cycle with ``hwr_valid`` for that message is cycle *a + 11 + DELIVERY_OUT*, where
-``DELIVERY_OUT`` is the delivery partition's fixed number of cycles from its verdict register to
-``hwr_valid`` (a package constant, at most 3).
+The latency is measured at the ports. ``DELIVERY_OUT`` = 3 (in ``tme_pkg``) is the delivery
+partition's fixed number of cycles from its verdict register to ``hwr_valid``, through the message
+context, the rotate register and the host write output register. For a matched message whose
+first payload flit was accepted before its header, with ``hwr_ready`` held at
+1 and no earlier message still in delivery, the first cycle with ``hwr_valid`` is cycle
+*a + 11 + DELIVERY_OUT* = *a + 14*. The testbench's latency run measures 14 cycles for a bank
+match and 14 for a wildcard match, and reports 11 cycles to the verdict register. The delivery
+partition's unit bench measures the 3 cycles on its own.
 
-If placed timing shows that the oldest select needs SLVT cells, it is split over two cycles or
-replaced by an age order kept in flip-flops for each set, since inserts into a set arrive in
-sequence order. The select from the tag compare through to the descriptor SRAM's setup was
-estimated at about 1.0 ns at the slow corner in RVT (an estimate, since it rests on the typical-only
-SRAM models).
+The bank selects the oldest match from an age order that it keeps in flip-flops for each set,
+since inserts into a set arrive in sequence order, and it registers the syndrome before the key
+compare. With these the placed bank reached -7.8 ps at the slow corner, within the
+placement target of 5% of the period (bank-place-7), and the routed bank closed with +36.5 ps
+(bank-route-2). These figures rest on the
+typical-only SRAM models and are estimates.
 
 Throughput
 ----------
@@ -261,11 +306,17 @@ cycle. The reasons are as follows.
   The flit rate of one a cycle is therefore specified for aligned buffers.
 
 Header admission stops during a pool drain and when verdict credits, insert credits or wildcard
-queue credits run out. The throughput figures hold for workloads in which drains are rare.
+queue credits run out. The throughput figures hold for workloads in which drains are rare. The
+posting rate also needs wildcard postings spread over several wildcard sets (see Wildcard rate in
+one context).
 
-The workload run of the top bench prints ``FIGURE match_permille``, ``FIGURE flit_permille`` and
-``FIGURE post_permille``, each the count per 1000 cycles in a steady-state window. The goals are
-1000, 1000 and 250. The achieved figures are measured in runs/ (see the run table).
+The workload run of the testbench prints ``FIGURE match_permille``, ``FIGURE flit_permille`` and
+``FIGURE post_permille``, each the count per 1000 cycles in a steady-state window of 1000 cycles.
+The goals are 1000, 1000 and 250, and the workload run reaches all three (2,000 headers, 2,000
+flits and 500 postings in 2,884 cycles). The burst run reports the match rate of three hot-set
+streams as ``RATE`` lines: one key into one bank set, any-source postings over eight contexts, and
+one context's headers on a set that holds a long-lived entry. The testbench's figures are not yet
+kept as a record in runs/.
 
 Memories
 --------
@@ -311,13 +362,57 @@ models/. All their pins lie on one edge, on M4.
      - 4
      - two 512-bit pairs, 128 flits
 
-``WAYS`` is planned at 8 and accepted from 6 to 8 after trial synthesis, which gives 1,536 to 2,048
-bank postings plus 128 wildcard postings. At 6 ways a bank needs three tag SRAMs instead of four.
+``WAYS`` is 8, which gives 2,048 bank postings plus 128 wildcard postings (see Cell counts).
 
 The read access is about 240 ps from clock to data at the slow corner, and the SRAM inputs need
 about 50 to 60 ps of hold (both estimates). The power figures for IR analysis are 4 mW per 64x256,
 5 mW per 256x128 and 2 mW per 128x64 macro at full rate (estimates). That gives 26 mW for the
 macros of a bank, 16 mW for the delivery partition, 8 mW at the top and 128 mW in all.
+
+Cell counts
+-----------
+
+Every level is synthesized at full size. The first synthesis of all three levels from one RTL
+state (``make synth-<level>``) came out at about twice the planned size. In the bank most of the
+registers hold the set state that keeps lookups off the SRAMs (valid, held, key signature and age
+order for every way), the pending-insert queue and the write-through buffer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 18 32
+
+   * - Level
+     - Planned cells
+     - Sign-off limit
+     - First full synthesis
+     - Netlist placed and routed
+   * - ``tme_bank`` (each of four)
+     - 22,000
+     - 44,000
+     - 45,784 cells, 9,334 registers
+     - 6,726 um2 of cells, 9,398 registers (bank-place-7, bank-route-1, bank-route-2)
+   * - ``tme_delivery``
+     - 20,000
+     - 40,000
+     - 43,232 cells, 11,689 registers
+     - 6,508 um2 of cells, 11,656 registers (delivery-place-5, delivery-route-1)
+   * - ``tme_top``, own logic
+     - 12,000
+     - 24,000
+     - 53,687 cells, 13,861 registers
+     - 54,414 cells, 13,861 registers, 8,082 um2 (top-place-9, top-route-1)
+
+The sign-off limits are those of ``signoff/<level>.limits.toml``. The synthesis figures are read
+from each level's synthesis report, and no record in runs/ keeps them yet. The four banks, the
+delivery partition and the top's own logic together come to about 280,000 cells against the
+plan's 120,000. The top's own logic is more than twice its limit of 24,000, and this is open. The
+netlists placed in top-place-2, from which the outline was first derived, were earlier syntheses
+(bank about 51,000 cells, delivery 40,000, top 51,500).
+
+``WAYS`` was kept at 8. At 6 ways the bank synthesized to 36,455 cells (7,668 registers), still far
+above the 22,000 planned, and its unit bench showed the pending-insert queue falling behind in the
+same-key stream and in the case of an insert every fourth cycle. The 31 SRAMs of the specification
+are those of 8 ways.
 
 Clocks
 ------
@@ -369,14 +464,17 @@ their ``rst_n`` port and register it once more before use.
      - Clears the whole core domain: bank and wildcard tables, queues, the pool, counters, the
        overflow state, the returned count, the sequence counter and all delivery state. Postings
        held by the engine are lost, and messages in delivery are abandoned without completion.
-       APB registers keep their values. After release the core takes a fresh copy of the
-       configuration.
+       ``hwr_valid``, ``cpl_valid`` and ``unx_valid`` are 0 from the 17th cycle of ``rst_n`` low.
+       APB registers keep their values. An OVF_CLEAR or INJ_GO request written while the core is
+       in reset is dropped. After release the core takes a fresh copy of the configuration.
    * - ``presetn``
      - 200 ns
      - Clears the APB register file (configuration to its defaults, ring disabled) and both halves
        of the configuration and status handshakes. The core's tables, overflow state and counters
-       are kept and messages in flight continue, but the core drops its configuration copy and
-       takes the fresh default copy.
+       are kept and messages in flight continue. ``STATUS.cfg_valid`` falls at once, and the core
+       keeps its configuration copy until the fresh default copy replaces it whole. An unexpected
+       message whose ring lines were reserved before is written with the configuration under
+       which they were reserved.
 
 The minimum of 200 ns is 200 core cycles and 20 APB cycles. It covers the three-stage synchronizer
 of the APB domain (at most 40 ns with the phase of ``pclk``), one configuration handshake round
@@ -391,12 +489,18 @@ port accepts a transfer while the logic behind it is in reset. This asynchronous
 configuration copy, at most 100 cycles of ``clk`` after the later release. ``apb_pready`` is 0
 while the APB domain is in reset.
 
+The last rule of ``presetn`` alone is not met yet. The delivery partition forms each ring line
+address from the configuration it holds when it writes the line, so a message reserved under the
+old configuration whose flits arrive after the fresh copy is written at the default base. The
+testbench's reset_apb run shows it (see :doc:`design_review`).
+
 Scan
 ----
 
 Scan chains stay inside one level and one clock domain and are stitched by placement. There are 25
-chains, shifted at 100 MHz in the ``shift`` mode. Every chain is shifted end to end in simulation.
-The scan outputs are tied to 0 in the RTL until the chains are stitched.
+chains, shifted at 100 MHz in the ``shift`` mode. The scan outputs are tied to 0 in the RTL until
+the chains are stitched. The floorplan check (``scripts/check_floorplan.tcl``) counts the chains of
+each placed level. No simulation has yet shifted the stitched chains end to end.
 
 .. list-table::
    :header-rows: 1
@@ -426,8 +530,17 @@ Outline
 
 The die is a rectangle of about 3:2 with its long edge to the south. Its size is fixed at RTL
 freeze from the partitions' measured cell areas. Utilization is 54% in each partition, counting
-standard cells, taps and macros over the partition's core area. The first estimate follows from
-the macro sizes and the planned partition areas.
+standard cells, taps and macros over the partition's core area.
+
+Two banks are stacked on each side with a 12 um row channel between them, and a 12 um strip along
+the south edge holds the port buffers. The centre column between the bank columns, with a 12 um
+channel on each side, is as wide as the delivery partition. The delivery partition sits at the
+south of the centre column, and the top region north of it across a 12 um channel.
+
+First estimate
+^^^^^^^^^^^^^^
+
+The plan sized the outline from the macro sizes and the planned cell counts.
 
 .. list-table::
    :header-rows: 1
@@ -454,16 +567,71 @@ the macro sizes and the planned partition areas.
      - the remainder
      - 12,000 cells, no utilization target
 
-The allowance per cell must cover the scan flops, the growth in timing repair and the hold buffers.
-The cell areas of the trial netlists are measured in runs/ (see the run table), and the partition
-sizes follow from them.
+A bank about 147 um tall and 157 um wide gave a die height of about 318 um, a centre column about
+138 um wide, and a die of about 475 um by 318 um (about 151,000 um2, ratio 1.49).
 
-Two banks are stacked on each side with a 12 um row channel between them, and a 12 um strip along
-the south edge holds the port buffers. A bank about 147 um tall and 157 um wide then gives a die
-height of about 318 um. The centre column between the bank columns, with a 12 um channel on each side, is
-about 138 um wide, which makes the die about 475 um by 318 um (about 151,000 um2, ratio 1.49). The
-delivery partition, about 138 um by 123 um, sits at the south of the centre column, and the top
-region, about 138 um by 170 um, north of it across a 12 um channel.
+Outline from the synthesized partitions
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The synthesized partitions are about twice the planned size (see Cell counts), so the outline was
+derived again from their netlists (top-place-2). A partition's core area is
+
+.. code-block:: text
+
+   core area = ((cell area + scan growth) x 1.06 + taps + macros) / 0.54
+
+where the scan growth is 0.0729 um2 for each register (a scan flop against a plain one) and 1.06
+allows for growth in timing repair. The bank keeps a die height of 173.88 um, chosen for a die of
+about 3:2, and takes its width from its area in steps of 0.432 um. The delivery partition keeps
+the width of the centre column and takes its height from its area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 11 13 20 14 12
+
+   * - Level
+     - Cell area (um2)
+     - Registers
+     - Macros (um2)
+     - Die (um)
+     - Core (um2)
+     - Placed
+   * - ``tme_bank``
+     - 6,733
+     - 9,232
+     - 9,033
+     - 186.192 x 173.88
+     - 31,602
+     - 54.1% (bank-place-6)
+   * - ``tme_delivery``
+     - 6,508
+     - 11,656
+     - 6,224
+     - 148.608 x 181.44
+     - 26,255
+     - 54.2% (delivery-place-5)
+
+For the bank, 6,733 um2 of cells and 673 um2 of scan growth, times 1.06, give 7,850 um2. With
+about 250 um2 of taps and 9,033 um2 of macros the sum is 17,133 um2, which needs 31,728 um2 of core
+at 54%. On the core height of 171.72 um that is 184.8 um. The placed bank has 110 um2 of taps and
+grew by 4% in repair rather than 6%, so the core of 184.0 x 171.7 um placed at 54.1%. For the
+delivery partition, 6,508 um2 of cells and 850 um2 of scan growth, times 1.06, give 7,799 um2.
+With 6,224 um2 of macros and the taps this needs 26,255 um2 of core, which on the centre column's
+core width of 146.4 um gives a core height of 179.3 um.
+
+The die width is two banks of 186.192 um, two channels of 12 um and the delivery partition's
+148.608 um, 544.992 um in all, rounded up to 545.184 um in steps of 0.432 um. The die height is the
+12 um south strip, two banks of 173.88 um and the 12 um row channel, 371.76 um in all, rounded up
+to 372.06 um in steps of 0.54 um.
+
+The die is 545.2 x 372.1 um (202,841 um2, ratio 1.47). The top region is 148.6 x 166.6 um
+(24,760 um2), for the top's own cells and its three memories (2,278 um2). Keeping the first
+estimate's die height with the synthesized partitions (top-place-1, a die of 618.6 x 318.1 um,
+ratio 1.95, with banks of 229.4 x 146.9 um) left a top region of 138.2 x 98.6 um. That region was
+too small for the top's 9,650 um2 of placed cells, and the select logic spread into the channels
+(-657.7 ps). The outline has stayed the same from top-place-2 to
+top-route-1. The RTL is not frozen, so the outline moves with each new synthesis of the
+partitions until it is.
 
 .. code-block:: text
 
@@ -484,63 +652,64 @@ Macros sit at partition edges with their pin edges facing the logic, never facin
 across a narrow gap. Because the macro pins are on M4 on one edge, macros take only the R0, MX, MY
 and R180 orientations.
 
+Inside a bank the four tag memories stand in two columns that face each other across a 40 um
+compare gap, and the descriptor memories stand at the south edge, one back to back with the inner
+tag column and one at the east edge. The delivery partition has one staging memory in each corner
+with its pins towards the middle. The top's three memories stand at the north edge of the top
+region (bank-place-5, delivery-place-5).
+
 South-edge pins
 ~~~~~~~~~~~~~~~
 
-Every wide port sits on the south edge, in this order from west to east. Within an interface the
-pins run ``valid``, then the other control bits, then each bus LSB first, then ``ready``, matching
-the neighbouring receive-pipeline and host-interface blocks. The pins are on M7 (pitch 0.064 um,
-15.6 tracks per um).
+Every wide port sits on the south edge, in this order from west to east. Each bus runs LSB first,
+matching the neighbouring receive-pipeline and host-interface blocks. The handshake pins of the
+payload and host write groups stand at the end of their group nearer the delivery partition
+(top-place-8), and the table gives the order of every group. The pins are on M5, spread with
+one pitch of whole M5 tracks over the edge less 4 um at each end.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 56 12 12
+   :widths: 22 62 16
 
    * - Interface
      - Pins, west to east
      - Count
-     - Span (um)
    * - Payload in
-     - ``pay_valid``, ``pay_last``, ``pay_data[0..511]``, ``pay_ready``
+     - ``pay_data[0..511]``, ``pay_valid``, ``pay_last``, ``pay_ready``
      - 515
-     - 0 to 136
    * - Header in
      - ``hdr_valid``, ``hdr_data[0..127]``, ``hdr_ready``
      - 130
-     - 136 to 170
    * - Unexpected out
      - ``unx_valid``, ``unx_data[0..127]``, ``unx_ready``
      - 130
-     - 170 to 204
    * - Posting in
      - ``post_valid``, ``post_data[0..255]``, ``post_ready``
      - 258
-     - 204 to 272
    * - Completion out
      - ``cpl_valid``, ``cpl_data[0..127]``, ``cpl_ready``
      - 130
-     - 272 to 306
    * - Host write out
-     - ``hwr_valid``, ``hwr_last``, ``hwr_addr[0..63]``, ``hwr_strb[0..63]``,
-       ``hwr_data[0..511]``, ``hwr_ready``
+     - ``hwr_valid``, ``hwr_last``, ``hwr_ready``, ``hwr_data[0..511]``, ``hwr_addr[0..63]``,
+       ``hwr_strb[0..63]``
      - 643
-     - 306 to 475
 
-The 1,806 pins spread evenly over the 475 um edge give 3.8 pins per um. The payload pins lie under
-``u_bank0``, and the payload crosses it on M6 and M7 to the delivery partition's west edge. The
-host-write pins lie under ``u_bank2``, which the host writes cross from the delivery partition's
-east edge. The unexpected and completion pins lie under the delivery partition, which drives them
-from its south edge. The header and posting buses cross the delivery partition on M6 and M7 to the
-top region. Clocks, resets, APB and scan enter at the middle of the north edge.
+The 1,806 pins over the 545.2 um edge give 3.3 pins per um. The payload pins lie under
+``u_bank0``, and the payload crosses it to the delivery partition's west edge. The host-write pins
+lie under ``u_bank2``, which the host writes cross from the delivery partition's east edge. The
+unexpected and completion pins lie under the delivery partition, which drives them from its south
+edge. The header and posting buses cross the delivery partition to the top region. Clocks, resets,
+APB and scan enter at the middle of the north edge, the core clock exactly there.
 
 Partition pins
 ~~~~~~~~~~~~~~
 
 Each partition's pins face the centre column. A bank has about 770 signal pins, all on its inner
-edge on M4 (20.8 tracks per um), near the row channel, so that all four bank interfaces meet the
-top region. The delivery partition takes its verdicts and configuration on its north edge, the
-payload on its west edge, host writes on its east edge, and completions and unexpected
-notifications on its south edge.
+edge, on the stretch above the east descriptor memory (y 87 to 174 um of 174 um), so that all four
+bank interfaces meet the top region. The delivery partition takes its verdicts and configuration
+on its north edge, the payload on its west edge between the two west memories, host writes on its
+east edge between the two east memories, and completions and unexpected notifications on its south
+edge (delivery-place-5).
 
 Routing layers
 ~~~~~~~~~~~~~~
@@ -566,46 +735,72 @@ Each partition has M1 and M2 followpin rails, M5 straps that are its supply pins
 from M4 to M5. The top adds M8 and M9 straps with stacked vias down to the partitions' M5 straps
 and to its own cells' rails. The static IR drop limit of 3% per rail is shared between the levels,
 since their drops add: 1% within a partition (6.3 mV at 0.63 V) and 2% in the top (12.6 mV). The
-macro powers above are used for the analysis, so the drop figures are estimates. The measured drop
-at each level is in runs/ (see the run table).
+macro powers above are used for the analysis, so the drop figures will be estimates. The static
+IR drop has not been analysed yet at any level, and no run in runs/ measures it.
 
 Clock tree
 ----------
 
 The core clock enters at the middle of the north edge and runs down the centre column to a
 buffered H-tree on M6 and M7, routed with a non-default rule of double width and spacing. The tree
-has one tap in each of the five partitions: at the midpoint of each bank's inner edge and at the
-midpoint of the delivery partition's north edge. With the outline above, the four bank taps form
-an H of about 161 um by 159 um centred near the south edge of the top region. The delivery tap
-lies close to that centre, and its branch is matched to the bank branches in buffer count and wire
-length. Buffers stand at mirrored positions on every branch. The top's own registers hang on a
-sixth leaf, balanced to the same arrival.
+has one tap in each of the five partitions. The delivery tap is at the midpoint of the delivery
+partition's north edge. A bank's tap is at the middle of the open stretch of its inner edge
+(y 130.5 um of 173.9 um) rather than at the edge's midpoint, because the east descriptor memory
+takes y 1 to 85 um. The four banks are mirrored, so their taps stay symmetric.
+
+The H is mirrored about the bank taps' centre (x 272.59 um, y 191.89 um). Its centre buffer stands
+5.5 um into the top region above the delivery partition, the west and east branch buffers in the
+channels beside the centre column, and each bank leaf 3 um from its tap. The delivery tap lies
+under the centre, so its branch runs 68.6 um north to its branch buffer and back, which matches a
+bank branch's 139.9 um of wire and its two buffers. The top's own registers hang on a sixth leaf
+that mirrors the delivery leaf about that branch buffer. The twelve buffers are placed and wired
+by ``flow/htree.tcl``, and the tree builder runs only on the sixth leaf's net and on the APB clock.
+
+The banks and the delivery partition build their internal trees to one common target latency at
+the slow corner, from the clock pin to the mean arrival at their registers, so the top need not
+skew a tap. The target of the routed runs is 280 ps (bank-route-1, delivery-route-1). The
+partitions' settings (``clock_target_latency``) now carry 300 ps for the next runs, which have not
+been routed yet. Each partition keeps its registers within 40 ps of that target. Every SRAM
+clock pin gets a leaf buffer of its own beside the pin, driven from the net above a register leaf,
+because a memory clock pin loads its leaf with about 25 fF against under 1 fF for a register. The
+first routed run with these leaves is bank-route-2, where the memories are clocked 3.8 to 16.8 ps
+after the registers' mean. The delivery partition and the top have them in their scripts but not
+yet in a routed run. Hold repair at SRAM inputs may use the kit's delay cells.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 20 30
+   :widths: 40 14 46
 
    * - Target
      - Limit
-     - Corners
+     - Measured, slow and fast corner
    * - Tap arrivals, spread
      - 20 ps
-     - slow and fast
+     - 16.4 and 14.9 ps, extracted (top-route-1)
    * - Insertion delay, ``clk`` to any register
      - 600 ps
-     - slow and fast
+     - 516.5 and 325.5 ps, latest late arrival (top-route-1)
    * - Skew between any two registers
      - 100 ps
-     - slow and fast
+     - 56.5 and 48.1 ps between mean arrivals, 120.6 and 86.1 ps from the earliest early to the
+       latest late arrival with derates (top-route-1)
+   * - Partition tree, mean register arrival
+     - 280 ps (routed runs)
+     - bank 258.7 and 159.0 ps (bank-route-1), 259.9 and 159.8 ps (bank-route-2), delivery 266.6
+       and 162.2 ps (delivery-route-1)
+   * - Hold cells, share of cell area
+     - 10%
+     - bank 1.16% (bank-route-1) and 1.11% (bank-route-2), delivery 1.74% (delivery-route-1), top
+       0.93% (top-route-1)
 
-The banks and the delivery partition build their internal trees to one common target latency, so
-the top need not skew a tap. The insertion budget is 300 ps from ``clk`` to a tap and 250 ps from a
-tap to a register, which leaves 50 ps. Each partition keeps its registers within 40 ps of the
-common target latency, so that the skew between registers of two partitions stays within 20 ps
-plus 80 ps. SRAM clock pins hang on the register tree, not on a separate macro tree. Hold repair
-at SRAM inputs may use the kit's delay cells, and the partitions are sized with their hold buffers
-before the outline is frozen. The tap arrivals, insertion delay and skew are measured in runs/
-(see the run table).
+The tap arrivals are 1.8 ps apart by placement estimate, but on extracted wires the bank taps
+arrive 10 to 16 ps after the delivery tap, because the routed bank branches are longer than placed
+and each bank leaf drove its bank's root buffer where the delivery leaf drove a pad buffer. The
+partition scripts now give every partition's clock pin one pad buffer, which no routed top has
+used yet. Whether the skew target is read between mean
+arrivals or from the earliest early to the latest late arrival is open, and the second reading
+misses the 100 ps at the slow corner. The latest arrivals in top-route-1 are the wildcard
+memories' clock pins, which that run still joined to a register leaf.
 
 Partition port budgets
 ----------------------
@@ -689,21 +884,123 @@ time from the other side. For hold on paths between partitions, outputs carry an
 fastest clock-to-output at 40 ps or more, which covers the tap spread and the derate on the
 unshared clock branches at the fast corner. Ports that face the die pins take the top's minimum
 delays of 0 ps. In the ``shift`` mode every partition port has an input and
-output delay of 3.0 ns against the 10 ns period. Flat timing across both levels with extracted
-parasitics checks these budgets, and its slack is measured in runs/ (see the run table).
+output delay of 3.0 ns against the 10 ns period.
+
+Every partition input is driven by a ``BUFx4_ASAP7_75t_R`` and every output loads 4 fF, as at the
+top's pins. The timing views that the top reads are written without the driving cells, since a
+view would count the clock port's driver into every arc.
+
+Flat timing across both levels with extracted parasitics (top-route-1, on the final netlists of
+top-route-1, bank-route-1 and delivery-route-1) checks these budgets. Its worst setup slack is
++13.3 ps at the slow corner and +211.5 ps at the fast one, its worst hold slack +26.0 and +9.9 ps,
+and the worst hold on a path into or out of a partition +135.4 and +48.2 ps. The bank netlist of
+that run is the one before the bank's latest re-pipelining, and the shift mode was not timed.
 
 Protocol models
 ---------------
 
-The ordering rules are model-checked before the RTL is written, at the smallest size at which
-requests collide. The message model covers postings, headers, returns and the overflow clear. The
-pipeline model follows one bank set, one wildcard set and the final select cycle by cycle, with
-the held marks, the pool and its drain, forwarding, and one SRAM access a cycle shared between
-lookups and the read-modify-write unit. ``make model`` runs them. Their results, what they leave
-out and each counterexample's test are recorded in runs/ (see the run table).
+The ordering rules are model-checked with two models in model/, at the smallest size at which
+requests collide. ``make model`` compiles each one with ``-O2 -mcx16``,
+runs it for at most 300 s, and then runs four variants that each plant one fault and must fail
+with a stated message. Idle fields are undefined, so that equal states are not counted twice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Model
+     - Contents and size
+     - Checks
+   * - ``pipeline.m``
+     - A cycle-by-cycle model of one bank set of 2 ways with valid, held and written bits, its
+       tag word, a pending-insert queue of 2 and the read-modify-write unit, with one SRAM access
+       a cycle shared by lookups, inserts and scrub write-backs. It also holds one wildcard set of
+       2 ways, the final select 2 cycles after the lookup with a pool of 3, its drain and a
+       forwarding window of 3 cycles, commits and consumes that reach the tables a cycle later,
+       and the set counts. Two keys, 4 postings, 4 headers.
+     - Every final select equals the stream-order reference (order and ownership). A tag word
+       read for a valid way holds that way's posting (data). No commit or release of an entry
+       that is not held, no insert that the set count allows into a full set, no pool or
+       forwarding overflow, every held entry in flight or in the pool, no posting consumed twice.
+       Watchdogs of 14 cycles on header progress, header admission and pending inserts (deadlock
+       and starvation).
+   * - ``messages.m``
+     - Messages between the host, the top, one bank set and one wildcard set of 1 way each, with
+       ordered channels of 3 to and from the bank and a completion stream of 4 to the host. The
+       host keeps its list of returned postings and unexpected headers, matches them, and writes
+       the overflow clear with its count. Two keys, 4 postings, 3 headers.
+     - A message that its receiver's state does not expect is an error (an insert into a full
+       set, a commit or release of an entry not held, a bank answer out of order). The engine and
+       the host's own matching together follow the stream order. Every posting that the host
+       holds is younger than every stored posting.
+
+On this machine with 4 threads, ``make model`` explored 2,020,150 states of the pipeline model in
+27 s and 25,311,061 states of the message model in 159 s, and took 3 min 44 s with the four
+variants. Both models report no error.
+
+The models leave out the following. The pipeline model has shortened latencies (final select 2
+cycles after the lookup instead of 7, commits one cycle in flight), one set in each table, so no
+hash, no other bank and no other set counts, no key signatures or write-through buffer (a lookup
+reads the SRAM whenever a written way holds its key), wildcard inserts written at once instead of
+through a queue, and no ECC, aging, returns, overflow clear, delivery, resets or APB. Its drain
+starts as soon as the pool holds an entry, and its admission counts every header in flight, where
+the RTL waits for 4 entries or 15 idle cycles and counts only headers whose two sets are occupied.
+The message model has no cycle timing, no ECC, no delivery, no resets and no crossing, and its
+overflow clear is a single message.
+
+The models found two faults, and each became a rule.
+
+* Set count against commit. With a bank set's count decremented at the final select, a posting
+  admitted right after could reach the bank before the commit that freed its way ("bank set count
+  allows an insert but no way is free"). The top now frees a place only so late that an insert
+  admitted after the release reaches the table no earlier than the commit or consume (cycle
+  *a + 9*, see Set occupancy), and a bank applies a commit before an insert presented in the same
+  cycle. The bank unit bench runs it as its commit_insert case, and the testbench's ordering run
+  sweeps a posting and its header in one cycle 1 to 12 cycles after a consume in the same set.
+* Stale pending insert. A posting consumed while still in the pending-insert queue frees its way,
+  and a new posting can take that way. The old queue entry's write then marked the way as written,
+  and a lookup read the old posting's tag word for the new owner ("tag word holds another posting
+  (data)"). A commit of a way now cancels any queued insert for that way. The bank unit bench runs
+  it as its cancel case, and the wildcard unit bench consumes queued entries.
+
+The pipeline model also settled the pool's admission rule. Headers are refused while the pool
+entries and the headers that can still add one reach the pool's depth, or the pool overflows
+before a drain can start.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Variant
+     - Planted fault
+     - Expected failure
+   * - pipeline_short_forwarding
+     - Forwarding window cut from 3 cycles to 1.
+     - final select differs from the reference
+   * - pipeline_plain_release
+     - A bank candidate that loses is released at once instead of entering the pool.
+     - final select differs from the reference
+   * - messages_no_count
+     - OVF_CLEAR accepted without the count check.
+     - younger than every stored posting
+   * - messages_aging
+     - The scrubber may return an aged entry (aging on).
+     - younger than every stored posting
+
+The four variants failed as expected in the run above. The aging variant is not a planted fault
+in the design. It shows the open case of an aged return, in which the host holds a posting older
+than a stored one although the overflow state is set. An ECC return has the same effect and is
+not modelled separately.
 
 Status
 ------
 
-The RTL is not frozen. The outline is the first estimate above until the trial netlists have been
-measured.
+The RTL is not frozen, so the outline above moves with each new synthesis of the partitions. The
+bank has since been re-pipelined, and its new netlist has not been placed. Every level has been
+routed once to GDS (bank-route-1, bank-route-2, delivery-route-1, top-route-1), with the stages
+after placement run one by one rather than through the Makefile's route targets. The following
+have not been run: sign-off of any level, timing of the shift mode, DRC and LVS of the GDS, the
+static IR drop, and the hand-off views of ``make views``. The top's own logic is over its cell
+limit, ECC and aged returns can leave the host with an older posting, and ``presetn`` alone still
+lets the delivery partition write a reserved ring message at the default base (see
+:doc:`design_review`).
