@@ -285,7 +285,9 @@ module tme_apb_regs (
     end
   end
 
-  // configuration to the core, sent again as soon as the previous copy is acknowledged
+  // configuration to the core, sent again as soon as the previous copy is acknowledged; a reset
+  // of the apb domain alone clears cfg_valid but keeps the copy until the fresh one replaces it
+  // whole, so messages already admitted finish with the configuration they started with
   logic [CONFIG_WIDTH-1:0] config_source;
   logic [CONFIG_WIDTH-1:0] config_copy;
   logic                    config_update;
@@ -306,6 +308,7 @@ module tme_apb_regs (
     .source_taken       (config_taken),
     .destination_clk    (clk),
     .destination_rst_n  (core_side_rst_n),
+    .destination_data_rst_n (core_rst_n),
     .destination_data   (config_copy),
     .destination_update (config_update)
   );
@@ -373,6 +376,7 @@ module tme_apb_regs (
     .source_taken       (status_taken),
     .destination_clk    (pclk),
     .destination_rst_n  (apb_side_rst_n),
+    .destination_data_rst_n (apb_side_rst_n),
     .destination_data   (status_copy),
     .destination_update (status_update)
   );

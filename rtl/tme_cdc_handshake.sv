@@ -10,6 +10,7 @@ module tme_cdc_handshake #(
   // destination domain
   input  logic             destination_clk,
   input  logic             destination_rst_n,
+  input  logic             destination_data_rst_n,
   output logic [WIDTH-1:0] destination_data,
   output logic             destination_update
 );
@@ -59,16 +60,23 @@ module tme_cdc_handshake #(
   always_ff @(posedge destination_clk) begin
     if (!destination_rst_n) begin
       acknowledge <= 1'b0;
-      destination_data <= '0;
       destination_update <= 1'b0;
     end else begin
       destination_update <= capture;
       if (capture) begin
         acknowledge <= 1'b1;
-        destination_data <= hold;
       end else if (!request_synced) begin
         acknowledge <= 1'b0;
       end
+    end
+  end
+
+  // the copy may outlive a reset of the source domain, so it has a reset of its own
+  always_ff @(posedge destination_clk) begin
+    if (!destination_data_rst_n) begin
+      destination_data <= '0;
+    end else if (capture && destination_rst_n) begin
+      destination_data <= hold;
     end
   end
 

@@ -87,6 +87,7 @@ module tme_wildcard
   logic [SET_WIDTH-1:0]   return_entry_set;
   logic                   return_entry_way;
   logic                   cookie_pending;
+  logic                   cookie_request;
   logic                   cookie_read;
 
   // queue
@@ -103,6 +104,12 @@ module tme_wildcard
   logic                       head_way;
   logic [ENTRY_WIDTH-1:0]     head_code;
   logic                       head_done;
+  logic [SET_WIDTH-1:0]       head_same_set;
+  logic                       head_same_way;
+  logic [SET_WIDTH-1:0]       head_next_set;
+  logic                       head_next_way;
+  logic                       head_advance;
+  logic                       head_other_valid;
   logic                       desc_head_valid;
   logic [SET_WIDTH-1:0]       desc_head_set;
   logic                       desc_head_way;
@@ -137,8 +144,8 @@ module tme_wildcard
   logic                   read_issue;
   logic [1:0]             read_kind;
   logic [SET_WIDTH-1:0]   read_word_set;
-  logic                   modify_valid;
-  logic [SET_WIDTH-1:0]   modify_set;
+  logic                   check_modify;
+  logic [SET_WIDTH-1:0]   dirty_set;
 
   logic                   w2_valid;
   logic [1:0]             w2_kind;
@@ -392,18 +399,23 @@ module tme_wildcard
     end
   end
 
-  // a word read before a change to its set may no longer be written back or buffered
+  // a word read before a change to its set may no longer be written back or buffered; each source
+  // of a change is compared on its own, so the compares do not wait for the port's grant
+  logic w2_changed;
+  logic w3_changed;
+  logic read_changed;
+
   always_ff @(posedge clk) begin
     w2_kind <= read_kind;
     w2_set <= read_word_set;
-    w2_stale <= modify_valid && modify_set == read_word_set;
+    w2_stale <= read_changed;
     w3_kind <= w2_kind;
     w3_set <= w2_set;
-    w3_stale <= w2_stale || (modify_valid && modify_set == w2_set);
+    w3_stale <= w2_stale || w2_changed;
     w3_raw <= entry_read_data;
     w4_kind <= w3_kind;
     w4_set <= w3_set;
-    w4_stale <= w3_stale || (modify_valid && modify_set == w3_set);
+    w4_stale <= w3_stale || w3_changed;
     for (int way = 0; way < 2; way++) begin
       w4_bits[way] <= valid_bits[w3_set][way]
                       && !(consume_valid && consume_set == w3_set && consume_way == way[0])
@@ -569,7 +581,6 @@ module tme_wildcard
   logic [ENTRY_WIDTH-1:0] inject_pending_mask;
   logic [WORD_WIDTH-1:0]  inject_word_mask;
 
-  logic [1:0]             head_bits;
   logic                   head_preserve;
   logic [1:0]             head_resident_entry;
   logic                   head_resident;
@@ -593,9 +604,16 @@ module tme_wildcard
   logic                   scrub_grant;
   logic                   rmw_word_ready;
 
+  // the valid bit of the head's other way is taken a cycle late: a way that became valid since is
+  // still queued, so drain_pending covers it, and one that became free only costs a read; a head
+  // just pushed is held for that cycle by the queue
+  always_ff @(posedge clk) begin
+    head_other_valid <= head_advance ? valid_bits[head_next_set][!head_next_way]
+                                     : valid_bits[head_same_set][!head_same_way];
+  end
+
   always_comb begin
-    head_bits = valid_bits[head_set];
-    head_preserve = head_bits[!head_way] && !drain_pending[!head_way];
+    head_preserve = head_other_valid && !drain_pending[!head_way];
     for (int entry = 0; entry < 2; entry++) begin
       head_resident_entry[entry] = buffer_valid[entry] && buffer_set[entry] == head_set;
       inject_resident_entry[entry] = buffer_valid[entry] && buffer_set[entry] == inject_pending_set;
@@ -677,7 +695,7 @@ module tme_wildcard
       entry_address = write_set;
       read_kind = KIND_LOOKUP;
     end else if (dirty_request) begin
-      entry_address = buffer_set[dirty_entry];
+      entry_address = dirty_set;
       read_kind = KIND_LOOKUP;
     end else if (background_read_request) begin
       entry_address = background_read_set;
@@ -695,12 +713,21 @@ module tme_wildcard
                           && (w4_kind == KIND_LOOKUP || w4_kind == KIND_DRAIN || singles != 2'b00);
   assign check_mark_dirty = check_counts && !entry_write && check_resident && singles != 2'b00;
 
+  assign check_modify = check_allocate || check_mark_dirty;
+  assign dirty_set = buffer_set[dirty_entry];
+
+  // changes that make a word in the read pipeline stale
   always_comb begin
-    modify_valid = 1'b1;
-    modify_set = entry_address;
-    if (!entry_write) begin
-      modify_set = w4_set;
-      modify_valid = check_allocate || check_mark_dirty;
+    w2_changed = (write_grant && write_set == w2_set) || (dirty_grant && dirty_set == w2_set)
+                 || (check_modify && w4_set == w2_set);
+    w3_changed = (write_grant && write_set == w3_set) || (dirty_grant && dirty_set == w3_set)
+                 || (check_modify && w4_set == w3_set);
+    if (lookup_read) begin
+      read_changed = check_modify && w4_set == s1_set;
+    end else if (background_read_request) begin
+      read_changed = check_modify && w4_set == background_read_set;
+    end else begin
+      read_changed = check_modify && w4_set == scrub_set;
     end
   end
 
@@ -849,7 +876,7 @@ module tme_wildcard
     .consume_set      (consume_set),
     .consume_way      (consume_way),
     .cookie_pending   (cookie_pending),
-    .cookie_port_free (!memory_read),
+    .cookie_request   (cookie_request),
     .cookie_read      (cookie_read),
     .cookie_data      (desc_high_read_data[DESC_COOKIE_LSB-64 +: DESC_COOKIE_WIDTH]),
     .return_valid     (return_valid),
@@ -893,6 +920,11 @@ module tme_wildcard
     .head_way             (head_way),
     .head_code            (head_code),
     .head_done            (head_done),
+    .same_slot_set        (head_same_set),
+    .same_slot_way        (head_same_way),
+    .next_slot_set        (head_next_set),
+    .next_slot_way        (head_next_way),
+    .head_advance         (head_advance),
     .desc_head_valid      (desc_head_valid),
     .desc_head_set        (desc_head_set),
     .desc_head_way        (desc_head_way),
@@ -906,19 +938,36 @@ module tme_wildcard
   // last descriptor read is kept and such repeats leave the port to the queued writes
   assign cache_hit = cache_valid && cache_set == read_set && cache_way == read_way;
   assign memory_read = read_valid && !cache_hit;
-  assign desc_write = !memory_read && !cookie_read && desc_head_valid;
-  assign desc_low_enable = memory_read || desc_write;
-  assign desc_high_enable = memory_read || cookie_read || desc_write;
+
+  // read_way is decided late in the final select, so the port is set up for both ways and
+  // read_way picks one at the memory pins
+  logic [1:0]      memory_read_way;
+  logic [1:0]      cookie_read_way;
+  logic [1:0]      desc_write_way;
+  logic [1:0][6:0] desc_address_way;
 
   always_comb begin
-    if (memory_read) begin
-      desc_address = {read_set, read_way};
-    end else if (cookie_read) begin
-      desc_address = {return_entry_set, return_entry_way};
-    end else begin
-      desc_address = {desc_head_set, desc_head_way};
+    for (int way = 0; way < 2; way++) begin
+      memory_read_way[way] = read_valid && !(cache_valid && cache_set == read_set && cache_way == way[0]);
+      cookie_read_way[way] = cookie_request && !memory_read_way[way];
+      desc_write_way[way] = !memory_read_way[way] && !cookie_read_way[way] && desc_head_valid;
+      if (memory_read_way[way]) begin
+        desc_address_way[way] = {read_set, way[0]};
+      end else if (cookie_read_way[way]) begin
+        desc_address_way[way] = {return_entry_set, return_entry_way};
+      end else begin
+        desc_address_way[way] = {desc_head_set, desc_head_way};
+      end
     end
   end
+
+  // the two sides agree while read_valid is low, whatever read_way is then
+  assign cookie_read = read_way ? cookie_read_way[1] : cookie_read_way[0];
+  assign desc_write = read_way ? desc_write_way[1] : desc_write_way[0];
+  assign desc_address = read_way ? desc_address_way[1] : desc_address_way[0];
+  assign desc_low_enable = read_way ? memory_read_way[1] || desc_write_way[1] : memory_read_way[0] || desc_write_way[0];
+  assign desc_high_enable = read_way ? memory_read_way[1] || cookie_read_way[1] || desc_write_way[1]
+                                     : memory_read_way[0] || cookie_read_way[0] || desc_write_way[0];
 
   // a descriptor still queued is taken from the queue in the cycle after the read; it cannot be
   // written in between, since the read holds the descriptor port

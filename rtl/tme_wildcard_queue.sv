@@ -46,6 +46,13 @@ module tme_wildcard_queue
   output logic [ENTRY_WIDTH-1:0]      head_code,
   input  logic                        head_done,
 
+  // the slots of the present head and the one after it, and whether the present one advances
+  output logic [SET_WIDTH-1:0]        same_slot_set,
+  output logic                        same_slot_way,
+  output logic [SET_WIDTH-1:0]        next_slot_set,
+  output logic                        next_slot_way,
+  output logic                        head_advance,
+
   // oldest descriptor to write
   output logic                        desc_head_valid,
   output logic [SET_WIDTH-1:0]        desc_head_set,
@@ -71,6 +78,9 @@ module tme_wildcard_queue
   logic [2:0] tag_pointer;
   logic [2:0] desc_pointer;
   logic [2:0] free_pointer;
+
+  logic [SET_WIDTH-1:0] head_set_q;
+  logic                 head_way_q;
 
   logic [DEPTH-1:0] slot_match;
   logic             tag_advance;
@@ -125,11 +135,49 @@ module tme_wildcard_queue
   end
 
   // heads
-  assign head_valid = occupied[tag_pointer] & live[tag_pointer] & ~tag_done[tag_pointer];
+  assign head_valid = occupied[tag_pointer] & live[tag_pointer] & ~tag_done[tag_pointer] & ~head_fresh;
   assign head_slot = tag_pointer;
-  assign head_set = slot_set[tag_pointer];
-  assign head_way = slot_way[tag_pointer];
+  assign head_set = head_set_q;
+  assign head_way = head_way_q;
   assign head_code = slot_code[tag_pointer];
+
+  // the head's set and way start the entry-word port's control, so they come from flip-flops that
+  // follow the tag pointer; a head taken from the push inputs waits one cycle, so that nothing the
+  // port derives from the head's slot starts at those inputs
+  logic [2:0]           next_pointer;
+  logic                 same_push;
+  logic                 next_push;
+  logic [SET_WIDTH-1:0] same_set;
+  logic                 same_way;
+  logic [SET_WIDTH-1:0] next_set;
+  logic                 next_way;
+  logic                 head_fresh;
+
+  assign next_pointer = tag_pointer + 3'd1;
+  assign head_advance = tag_advance;
+  assign same_slot_set = slot_set[tag_pointer];
+  assign same_slot_way = slot_way[tag_pointer];
+  assign next_slot_set = slot_set[next_pointer];
+  assign next_slot_way = slot_way[next_pointer];
+  assign same_push = push_valid && tail == tag_pointer;
+  assign next_push = push_valid && tail == next_pointer;
+  assign same_set = same_push ? push_set : same_slot_set;
+  assign same_way = same_push ? push_way : same_slot_way;
+  assign next_set = next_push ? push_set : next_slot_set;
+  assign next_way = next_push ? push_way : next_slot_way;
+
+  always_ff @(posedge clk) begin
+    head_set_q <= tag_advance ? next_set : same_set;
+    head_way_q <= tag_advance ? next_way : same_way;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_fresh <= 1'b0;
+    end else begin
+      head_fresh <= tag_advance ? next_push : same_push;
+    end
+  end
 
   assign desc_head_valid = occupied[desc_pointer] & live[desc_pointer] & ~desc_done[desc_pointer];
   assign desc_head_set = slot_set[desc_pointer];

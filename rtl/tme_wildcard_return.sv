@@ -21,8 +21,8 @@ module tme_wildcard_return
 
   // cookie read from the upper descriptor half
   input  logic                         cookie_pending,
-  input  logic                         cookie_port_free,
-  output logic                         cookie_read,
+  output logic                         cookie_request,
+  input  logic                         cookie_read,
   input  logic [DESC_COOKIE_WIDTH-1:0] cookie_data,
 
   output logic                         return_valid,
@@ -53,7 +53,7 @@ module tme_wildcard_return
 
   assign start = state == IDLE && request_valid && !request_consumed;
   assign busy = state != IDLE;
-  assign cookie_read = state == COOKIE && !cookie_pending && cookie_port_free;
+  assign cookie_request = state == COOKIE && !cookie_pending;
 
   assign return_valid = state == OFFER;
   assign return_set = entry_set;

@@ -458,6 +458,62 @@ module tme_apb_regs_tb;
       end
     end
 
+    // presetn alone: the core keeps its whole copy while cfg_valid is low and then takes the
+    // default copy in one step, one cycle before cfg_valid rises
+    for (int offset = 0; offset < 12; offset++) begin
+      logic [63:0] old_base;
+      logic [31:0] old_rdptr;
+      bit          is_old;
+      bit          is_default;
+      int          default_cycles;
+      bit          mixed;
+      old_base = 64'h0000_0080_0000_0000 + 64'(offset) * 64'h1_0000_0040;
+      old_rdptr = 32'h1234_0000 + 32'(offset);
+      write_config(old_base, old_rdptr, 1'b1, 5'd16);
+      settle();
+      default_cycles = 0;
+      mixed = 1'b0;
+      config_check = 1'b0;
+      #(real'(offset) * 3.1 + 0.29);
+      presetn = 1'b0;
+      fork
+        begin
+          #200;
+          presetn = 1'b1;
+        end
+        begin
+          repeat (2) @(posedge clk);
+          #0.1;
+          if (cfg_valid !== 1'b0) begin
+            fail("cfg_valid still high two core cycles into presetn");
+          end
+          while (cfg_valid !== 1'b1) begin
+            is_old = cfg_ring_enable === 1'b1 && cfg_ring_base === old_base && cfg_ring_size_log2 === 5'd16
+                     && cfg_ring_rdptr === old_rdptr;
+            is_default = cfg_ring_enable === 1'b0 && cfg_ring_base === '0 && cfg_ring_size_log2 === '0
+                         && cfg_ring_rdptr === '0;
+            if (is_default) begin
+              default_cycles++;
+            end else if (!is_old || default_cycles != 0) begin
+              mixed = 1'b1;
+            end
+            @(posedge clk);
+            #0.1;
+          end
+        end
+      join
+      if (mixed || default_cycles > 1) begin
+        fail($sformatf("presetn alone at offset %0d: copy not held whole until the default one (%0d cycles of default)",
+                       offset, default_cycles));
+      end
+      if (cfg_ring_enable !== 1'b0 || cfg_ring_base !== '0 || cfg_ring_size_log2 !== '0 || cfg_ring_rdptr !== '0) begin
+        fail($sformatf("presetn alone at offset %0d: copy not the default one when cfg_valid rose", offset));
+      end
+      model_defaults();
+      settle();
+      config_check = 1'b1;
+    end
+
     // a reset in the middle of an apb write: presetn drops pready, the register stays at its default
     config_check = 1'b0;
     fork

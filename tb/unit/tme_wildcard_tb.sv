@@ -215,9 +215,9 @@ module tme_wildcard_tb;
     inserts_done++;
   endtask
 
-  // expected result of a lookup issued now; consumes of this cycle may or may not be seen
-  task automatic drive_lookup(logic [KEY_WIDTH-1:0] key, bit [1:0] consumed_now_mask, logic [SEQ_WIDTH-1:0] consumed_now_seq,
-                              bit consumed_now_match);
+  // expected result of a lookup issued now; a consume presented in this cycle is seen, since the
+  // final select filters only the consumes of later cycles
+  task automatic drive_lookup(logic [KEY_WIDTH-1:0] key);
     lookup_t entry;
     int set;
     set = set_of(key);
@@ -234,9 +234,6 @@ module tme_wildcard_tb;
         entry.may[way] = 1'b1;
       end else if (model_valid[set][way] && model_matches(set, way, key)) begin
         entry.must[way] = 1'b1;
-      end else if (consumed_now_mask[way] && consumed_now_match) begin
-        entry.may[way] = 1'b1;
-        entry.seq[way] = consumed_now_seq;
       end
     end
     lookups.push_back(entry);
@@ -350,6 +347,8 @@ module tme_wildcard_tb;
   bit  allow_lookups;
   bit                   force_insert;
   logic [KEY_WIDTH-1:0] force_insert_key;
+  bit                   force_insert_src_any;
+  bit                   force_insert_tag_any;
   bit                   force_lookup;
   logic [KEY_WIDTH-1:0] force_lookup_key;
 
@@ -357,12 +356,6 @@ module tme_wildcard_tb;
     bit                    chosen;
     int                    chosen_way;
     logic [SET_WIDTH-1:0]  chosen_set;
-    bit [1:0]              consumed_now_mask;
-    logic [SEQ_WIDTH-1:0]  consumed_now_seq;
-    int                    consumed_now_set;
-    logic [KEY_WIDTH-1:0]  consumed_now_key;
-    bit                    consumed_now_src_any;
-    bit                    consumed_now_tag_any;
 
     @(negedge clk);
     cycle++;
@@ -402,22 +395,10 @@ module tme_wildcard_tb;
     end
 
     // consume decided in the previous cycle
-    consumed_now_mask = '0;
-    consumed_now_seq = '0;
-    consumed_now_set = 0;
-    consumed_now_key = '0;
-    consumed_now_src_any = 1'b0;
-    consumed_now_tag_any = 1'b0;
     if (consume_next) begin
       consume_valid = 1'b1;
       consume_set = consume_next_set;
       consume_way = consume_next_way;
-      consumed_now_mask[consume_next_way] = 1'b1;
-      consumed_now_set = int'(consume_next_set);
-      consumed_now_seq = model_seq[consume_next_set][consume_next_way];
-      consumed_now_key = model_key[consume_next_set][consume_next_way];
-      consumed_now_src_any = model_src_any[consume_next_set][consume_next_way];
-      consumed_now_tag_any = model_tag_any[consume_next_set][consume_next_way];
       model_valid[consume_next_set][consume_next_way] = 1'b0;
       consume_next = 1'b0;
       consumes_done++;
@@ -448,8 +429,10 @@ module tme_wildcard_tb;
 
     // posting
     if (force_insert) begin
-      drive_insert(force_insert_key, 1'b1, 1'b0);
+      drive_insert(force_insert_key, force_insert_src_any, force_insert_tag_any);
       force_insert = 1'b0;
+      force_insert_src_any = 1'b1;
+      force_insert_tag_any = 1'b0;
     end else if (allow_inserts && credits > 0 && $urandom_range(0, 99) < mode_insert_percent) begin
       logic [KEY_WIDTH-1:0] key;
       int set;
@@ -465,22 +448,9 @@ module tme_wildcard_tb;
     // header lookup
     if (force_lookup || (allow_lookups && $urandom_range(0, 99) < mode_lookup_percent)) begin
       logic [KEY_WIDTH-1:0] key;
-      bit match_consumed;
       key = force_lookup ? force_lookup_key : random_key(mode_contexts);
       force_lookup = 1'b0;
-      match_consumed = 1'b0;
-      if (consumed_now_mask != 2'b00 && set_of(key) == 6'(consumed_now_set)) begin
-        match_consumed = consumed_now_key[71:56] == key[71:56]
-                         && (consumed_now_src_any || consumed_now_key[55:32] == key[55:32])
-                         && (consumed_now_tag_any || consumed_now_key[31:0] == key[31:0]);
-        // a posting into the freed way in this cycle replaces the consumed one
-        for (int way = 0; way < 2; way++) begin
-          if (consumed_now_mask[way] && model_valid[consumed_now_set][way]) begin
-            consumed_now_mask[way] = 1'b0;
-          end
-        end
-      end
-      drive_lookup(key, consumed_now_mask, consumed_now_seq, match_consumed);
+      drive_lookup(key);
     end
 
     // single-bit injection into a stored posting
@@ -534,7 +504,7 @@ module tme_wildcard_tb;
       idle_inputs();
       drive_insert(key, 1'b1, 1'b0);
       if (gap == 0) begin
-        drive_lookup(key, 2'b00, '0, 1'b0);
+        drive_lookup(key);
       end
       now_seq = next_seq;
       repeat (gap) begin
@@ -546,7 +516,7 @@ module tme_wildcard_tb;
         end
       end
       if (gap != 0) begin
-        drive_lookup(key, 2'b00, '0, 1'b0);
+        drive_lookup(key);
       end
       repeat (LATENCY) begin
         @(negedge clk);
@@ -618,12 +588,12 @@ module tme_wildcard_tb;
     @(negedge clk);
     cycle++;
     idle_inputs();
-    drive_lookup(key, 2'b00, '0, 1'b0);
+    drive_lookup(key);
     drain(20);
     @(negedge clk);
     cycle++;
     idle_inputs();
-    drive_lookup(key, 2'b00, '0, 1'b0);
+    drive_lookup(key);
     drain(20);
     if (corrected_pulses != corrected_before + 1) begin
       fail($sformatf("%0d corrected pulses for one single-bit error", corrected_pulses - corrected_before));
@@ -635,7 +605,7 @@ module tme_wildcard_tb;
     @(negedge clk);
     cycle++;
     idle_inputs();
-    drive_lookup(other_key, 2'b00, '0, 1'b0);
+    drive_lookup(other_key);
     drain(20);
     if (corrected_pulses != corrected_before + 1) begin
       fail($sformatf("%0d corrected pulses for one check-bit error", corrected_pulses - corrected_before));
@@ -680,7 +650,7 @@ module tme_wildcard_tb;
     @(negedge clk);
     cycle++;
     idle_inputs();
-    drive_lookup(other_key, 2'b00, '0, 1'b0);
+    drive_lookup(other_key);
     drain(20);
 
     // the scrubber corrects an error that no lookup reads
@@ -706,7 +676,7 @@ module tme_wildcard_tb;
     @(negedge clk);
     cycle++;
     idle_inputs();
-    drive_lookup(key, 2'b00, '0, 1'b0);
+    drive_lookup(key);
     drain(20);
 
     // a double-bit error found by one header while an earlier header consumes the posting: the
@@ -753,6 +723,96 @@ module tme_wildcard_tb;
     force_lookup = do_lookup;
     force_lookup_key = lookup_key_value;
     step();
+  endtask
+
+  // a wildcard insert, a lookup of the same set and the consume of an earlier posting there meet in
+  // one cycle: the header that took the earlier posting looked up gap cycles before, so at gap 8 its
+  // consume lands in the cycle of the new posting and the new header; the earlier posting is either
+  // still queued, in the buffer, or only in the memory after other sets pushed it out
+  task automatic run_consume_insert();
+    logic [KEY_WIDTH-1:0] first_key;
+    logic [KEY_WIDTH-1:0] first_header;
+    logic [KEY_WIDTH-1:0] second_key;
+    logic [KEY_WIDTH-1:0] second_header;
+    logic [KEY_WIDTH-1:0] filler_key;
+    int set;
+    int case_index;
+    drain(40);
+    reset_all();
+    mode_consume_percent = 100;
+    allow_inserts = 1'b0;
+    allow_lookups = 1'b0;
+    case_index = 0;
+    for (int age = 0; age < 3; age++) begin
+      for (int both = 0; both < 2; both++) begin
+        for (int gap = 1; gap <= 12; gap++) begin
+          set = 8 + case_index % 40;
+          first_key = {16'(set) << 4, 24'h000000, 32'h0000_0003};
+          first_header = {16'(set) << 4, 24'h000004, 32'h0000_0003};
+          second_key = {16'(set) << 4, 24'h000002, 32'h0000_0000};
+          second_header = both != 0 ? {16'(set) << 4, 24'h000002, 32'h0000_0003}
+                                    : {16'(set) << 4, 24'h000002, 32'h0000_0002};
+          case_index++;
+
+          // earlier posting, any source, then left queued, buffered or pushed out of the buffer
+          force_insert_src_any = 1'b1;
+          force_insert_tag_any = 1'b0;
+          scripted(1'b1, first_key, 1'b0, '0);
+          if (age == 1) begin
+            drain(10);
+          end else if (age == 2) begin
+            for (int index = 0; index < 3; index++) begin
+              filler_key = {16'(50 + index) << 4, 24'h000001, 32'(case_index)};
+              scripted(1'b1, filler_key, 1'b0, '0);
+              drain(10);
+              scripted(1'b0, '0, 1'b1, filler_key);
+              drain(12);
+            end
+          end
+
+          // the header that consumes it, then the new posting (any tag) and its header gap cycles later
+          scripted(1'b0, '0, 1'b1, first_header);
+          repeat (gap - 1) step();
+          force_insert_src_any = 1'b0;
+          force_insert_tag_any = 1'b1;
+          scripted(1'b1, second_key, 1'b1, second_header);
+          drain(20);
+          if (model_valid[set][0] || model_valid[set][1]) begin
+            fail($sformatf("age %0d gap %0d: set %0d not empty after both headers", age, gap, set));
+          end
+        end
+      end
+    end
+    drain(20);
+    mode_consume_percent = 0;
+  endtask
+
+  // a posting drained into a word whose other way holds an older posting that is no longer in the
+  // buffer: the drain must read the word and keep that way
+  task automatic run_preserve();
+    logic [KEY_WIDTH-1:0] older_key;
+    logic [KEY_WIDTH-1:0] younger_key;
+    logic [KEY_WIDTH-1:0] filler_key;
+    mode_consume_percent = 0;
+    allow_inserts = 1'b0;
+    allow_lookups = 1'b0;
+    for (int set = 2; set < 6; set++) begin
+      older_key = {16'(set) << 4, 24'h000007, 32'h0000_0021};
+      younger_key = {16'(set) << 4, 24'h000008, 32'h0000_0022};
+      scripted(1'b1, older_key, 1'b0, '0);
+      drain(10);
+      for (int index = 0; index < 3; index++) begin
+        filler_key = {16'(40 + 3 * (set - 2) + index) << 4, 24'h000001, 32'(set)};
+        scripted(1'b1, filler_key, 1'b0, '0);
+        drain(10);
+      end
+      scripted(1'b1, younger_key, 1'b0, '0);
+      drain(10);
+      scripted(1'b0, '0, 1'b1, older_key);
+      scripted(1'b0, '0, 1'b1, younger_key);
+      drain(20);
+    end
+    drain(20);
   endtask
 
   // postings found while still queued: descriptor reads from the queue and consumes of queued entries
@@ -871,7 +931,7 @@ module tme_wildcard_tb;
           desc_expected = model_desc[chosen_set][chosen_way];
         end
       end
-      drive_lookup(header_key, 2'b00, '0, 1'b0);
+      drive_lookup(header_key);
       if (index % 4 == 0) begin
         logic [KEY_WIDTH-1:0] key;
         int set;
@@ -914,6 +974,8 @@ module tme_wildcard_tb;
     allow_inserts = 1'b0;
     allow_lookups = 1'b0;
     force_insert = 1'b0;
+    force_insert_src_any = 1'b1;
+    force_insert_tag_any = 1'b0;
     force_lookup = 1'b0;
     mode_consume_percent = 0;
     mode_inject_percent = 0;
@@ -953,6 +1015,8 @@ module tme_wildcard_tb;
       end
       "pending": begin
         run_pending();
+        run_consume_insert();
+        run_preserve();
       end
       "throughput": begin
         run_throughput();
