@@ -50,11 +50,18 @@ module tme_delivery
 
   logic                    reset;
 
+  logic                    config_valid;
+  logic                    config_enable;
+  logic [57:0]             config_base_line;
+  logic [4:0]              config_size_log2;
+  logic [31:0]             ring_read_pointer;
+
   logic                    ring_enable;
   logic [57:0]             ring_base_line;
   logic [4:0]              ring_size_log2;
   logic [31:0]             ring_mask;
-  logic [31:0]             ring_read_pointer;
+  logic                    ring_held;
+  logic                    ring_change;
 
   logic                    flit_valid;
   logic                    flit_last;
@@ -96,12 +103,27 @@ module tme_delivery
 
   // configuration registers
   always_ff @(posedge clk) begin
-    ring_enable <= cfg_ring_enable & cfg_valid;
-    ring_base_line <= cfg_ring_base[63:6];
-    ring_size_log2 <= cfg_ring_size_log2;
+    config_valid <= cfg_valid;
+    config_enable <= cfg_ring_enable;
+    config_base_line <= cfg_ring_base[63:6];
+    config_size_log2 <= cfg_ring_size_log2;
     ring_read_pointer <= cfg_ring_rdptr;
-    for (int i = 0; i < 32; i++) begin
-      ring_mask[i] <= i < int'(ring_size_log2);
+  end
+
+  // ring copy used for reservation and ring writes
+  // it follows the configuration only while no message holds reserved ring lines, so every message is
+  // written with the base and size it was reserved under; a ring verdict waits while the two differ
+  assign ring_change = config_valid & ({config_enable, config_base_line, config_size_log2}
+                                       != {ring_enable, ring_base_line, ring_size_log2});
+
+  always_ff @(posedge clk) begin
+    if (!ring_held) begin
+      ring_enable <= config_enable;
+      ring_base_line <= config_base_line;
+      ring_size_log2 <= config_size_log2;
+      for (int i = 0; i < 32; i++) begin
+        ring_mask[i] <= i < int'(config_size_log2);
+      end
     end
   end
 
@@ -133,8 +155,10 @@ module tme_delivery
     .dlv_desc          (dlv_desc),
     .dlv_status        (dlv_status),
     .dlv_credit        (dlv_credit),
-    .ring_enable       (ring_enable),
+    .ring_enable       (ring_enable & config_valid),
+    .ring_change       (ring_change),
     .ring_mask         (ring_mask),
+    .ring_size_log2    (ring_size_log2),
     .ring_read_pointer (ring_read_pointer),
     .status_discard    (sts_discard),
     .head_valid        (verdict_valid),
@@ -173,6 +197,7 @@ module tme_delivery
     .flit_take           (flit_take),
     .ring_base_line      (ring_base_line),
     .ring_mask           (ring_mask),
+    .ring_held           (ring_held),
     .beat_ready          (beat_ready),
     .beat_valid          (beat_valid),
     .beat_offset         (beat_offset),

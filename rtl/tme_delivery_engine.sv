@@ -24,6 +24,7 @@ module tme_delivery_engine
 
   input  logic [57:0]             ring_base_line,
   input  logic [31:0]             ring_mask,
+  output logic                    ring_held,
 
   input  logic                    beat_ready,
   output logic                    beat_valid,
@@ -56,6 +57,7 @@ module tme_delivery_engine
   logic [5:0]              context_offset;
   logic [57:0]             context_line;
   logic                    context_ring;
+  logic                    context_reserved;
   logic [31:0]             context_ring_offset;
   logic [COUNT_WIDTH-1:0]  context_flits_left;
   logic [COUNT_WIDTH-1:0]  context_writes_left;
@@ -175,6 +177,9 @@ module tme_delivery_engine
   assign load = verdict_valid & (~context_valid | end_now);
   assign verdict_take = load;
 
+  // the ring copy stays fixed while the message in the context owns ring lines
+  assign ring_held = context_valid & context_reserved;
+
   // next host line, wrapping inside the ring
   assign next_ring_offset = (context_ring_offset + 32'd1) & ring_mask;
   assign next_line = (context_ring & (next_ring_offset == '0)) ? ring_base_line : context_line + 58'd1;
@@ -202,6 +207,7 @@ module tme_delivery_engine
       context_offset <= is_matched ? verdict_address[5:0] : 6'd0;
       context_line <= is_matched ? verdict_address[63:6] : ring_base_line + {26'b0, verdict_ring_offset};
       context_ring <= is_unexpected;
+      context_reserved <= is_unexpected & verdict_ring_accept;
       context_ring_offset <= verdict_ring_offset;
       context_flits_left <= is_returned ? '0 : flits;
       context_writes_left <= load_writes;

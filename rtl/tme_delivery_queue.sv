@@ -14,7 +14,9 @@ module tme_delivery_queue
   output logic                    dlv_credit,
 
   input  logic                    ring_enable,
+  input  logic                    ring_change,
   input  logic [31:0]             ring_mask,
+  input  logic [4:0]              ring_size_log2,
   input  logic [31:0]             ring_read_pointer,
   output logic                    status_discard,
 
@@ -35,7 +37,7 @@ module tme_delivery_queue
 
   // entry: kind, msg_id, length, flag, info
   // info of a matched verdict: cookie [119:88], delivered length [87:64], address [63:0]
-  // info of an unexpected verdict: status [107:104], ring offset [103:72], key [71:0]
+  // info of an unexpected verdict: key [71:0]; its flag marks a message that needs ring lines
   // info of a returned posting: cookie [119:88], status [67:64]
   localparam int INFO_WIDTH = 120;
   localparam int QUEUE_ENTRY_WIDTH = 2 + MSG_ID_WIDTH + LENGTH_WIDTH + 1 + INFO_WIDTH;
@@ -55,15 +57,6 @@ module tme_delivery_queue
   logic [LENGTH_WIDTH-1:0] buffer_length;
   logic                    truncate;
   logic [LENGTH_WIDTH-1:0] delivered;
-  logic [LENGTH_WIDTH-1:0] length_minus_one;
-  logic [31:0]             lines;
-  logic [31:0]             ring_write_pointer;
-  logic [31:0]             ring_used;
-  logic [32:0]             ring_need;
-  logic                    ring_fits;
-  logic                    ring_accept;
-  logic                    ring_discard;
-  logic [3:0]              ring_status;
   logic [INFO_WIDTH-1:0]   verdict_info;
   logic                    verdict_flag;
   logic [QUEUE_ENTRY_WIDTH-1:0] verdict_entry;
@@ -75,9 +68,23 @@ module tme_delivery_queue
   logic [QUEUE_ENTRY_WIDTH-1:0] head_register;
   logic [INFO_WIDTH-1:0]        head_info;
   logic                         head_flag;
+  logic                         head_present;
+  logic                         head_needs_ring;
+  logic [17:0]                  head_lines_full;
+  logic                         head_lines_part;
+
+  logic [31:0]                  ring_write_pointer;
+  logic [31:0]                  ring_used;
+  logic [32:0]                  ring_need;
+  logic [32:0]                  ring_size;
+  logic                         ring_fits;
+  logic                         ring_accept;
+  logic                         ring_discard;
+  logic [3:0]                   ring_status;
 
   logic [POINTER_WIDTH-1:0] write_pointer;
   logic [POINTER_WIDTH-1:0] read_pointer;
+  logic [POINTER_WIDTH-1:0] read_index;
   logic [POINTER_WIDTH:0]   count;
   logic                     stored;
   logic                     bypass;
@@ -111,38 +118,13 @@ module tme_delivery_queue
   assign truncate = verdict_length > buffer_length;
   assign delivered = truncate ? buffer_length : verdict_length;
 
-  // ring reservation in verdict order: a message fits when used + lines <= size,
-  // checked as used + lines - 1 < 2^size_log2
-  assign length_minus_one = verdict_length - 1'b1;
-  assign lines = {14'b0, verdict_length[LENGTH_WIDTH-1:6]} + {31'b0, |verdict_length[5:0]};
-  assign ring_used = ring_write_pointer - ring_read_pointer;
-  assign ring_need = {1'b0, ring_used} + {15'b0, length_minus_one[LENGTH_WIDTH-1:6]};
-  assign ring_fits = (ring_need & ~{1'b0, ring_mask}) == '0;
-  assign ring_accept = is_unexpected & (verdict_length != '0) & ring_enable & ring_fits;
-  assign ring_discard = is_unexpected & (verdict_length != '0) & ~ring_accept;
-  assign ring_status = ring_discard ? (ring_enable ? UNX_RING_FULL : UNX_RING_DISABLED) : UNX_WRITTEN;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      ring_write_pointer <= '0;
-      status_discard <= 1'b0;
-    end else begin
-      if (verdict_valid & ring_accept) begin
-        ring_write_pointer <= ring_write_pointer + lines;
-      end
-      status_discard <= verdict_valid & ring_discard;
-    end
-  end
-
   // entry packing
   always_comb begin
     verdict_info = {verdict_desc[DESC_COOKIE_LSB +: DESC_COOKIE_WIDTH], delivered, verdict_desc[DESC_ADDR_LSB +: DESC_ADDR_WIDTH]};
     verdict_flag = truncate;
     if (is_unexpected) begin
       verdict_info[KEY_WIDTH-1:0] = verdict_key;
-      verdict_info[103:72] = ring_write_pointer & ring_mask;
-      verdict_info[107:104] = ring_status;
-      verdict_flag = ring_accept;
+      verdict_flag = verdict_length != '0;
     end else if (!is_matched) begin
       verdict_info[67:64] = verdict_status;
     end
@@ -154,13 +136,16 @@ module tme_delivery_queue
   assign stored = count != '0;
   assign bypass = ~head_register_valid;
   assign head_entry = bypass ? verdict_entry : head_register;
-  assign head_valid = head_register_valid | verdict_valid;
+  assign head_present = head_register_valid | verdict_valid;
 
   assign head_free = ~head_register_valid | head_take;
   assign refill_from_storage = head_free & stored;
   assign refill_from_verdict = head_free & ~stored & verdict_valid & ~(bypass & head_take);
   assign push = verdict_valid & ~(bypass & head_take) & ~refill_from_verdict;
-  assign next_entry = stored ? entries[read_pointer] : verdict_entry;
+
+  // the pointers wrap before code 31, so that code reads entry 30 and the read is defined for every code
+  assign read_index = (read_pointer > POINTER_WIDTH'(STORAGE_DEPTH - 1)) ? POINTER_WIDTH'(STORAGE_DEPTH - 1) : read_pointer;
+  assign next_entry = stored ? entries[read_index] : verdict_entry;
 
   always_ff @(posedge clk) begin
     if (refill_from_storage | refill_from_verdict) begin
@@ -202,9 +187,37 @@ module tme_delivery_queue
   assign head_delivered = head_info[87:64];
   assign head_address = head_info[63:0];
   assign head_key = head_info[KEY_WIDTH-1:0];
-  assign head_ring_offset = head_info[103:72];
   assign head_truncated = head_flag;
-  assign head_ring_accept = head_flag;
-  assign head_status = (head_kind == VERDICT_UNEXPECTED) ? head_info[107:104] : head_info[67:64];
+  assign head_needs_ring = (head_kind == VERDICT_UNEXPECTED) & head_flag;
+  assign head_lines_full = head_length[LENGTH_WIDTH-1:6];
+  assign head_lines_part = |head_length[5:0];
+
+  // ring reservation at the head, in verdict order: a message fits when used + lines <= size,
+  // checked as used + lines < 2^size_log2 or equal to it
+  assign ring_used = ring_write_pointer - ring_read_pointer;
+  assign ring_need = {1'b0, ring_used} + {15'b0, head_lines_full} + {32'b0, head_lines_part};
+  assign ring_size = 33'd1 << ring_size_log2;
+  assign ring_fits = ((ring_need & ~{1'b0, ring_mask}) == '0) | (ring_need == ring_size);
+  assign ring_accept = head_needs_ring & ring_enable & ring_fits;
+  assign ring_discard = head_needs_ring & ~ring_accept;
+  assign ring_status = ring_discard ? (ring_enable ? UNX_RING_FULL : UNX_RING_DISABLED) : UNX_WRITTEN;
+
+  // a verdict that needs ring lines waits while the ring copy differs from the configuration
+  assign head_valid = head_present & ~(head_needs_ring & ring_change);
+  assign head_ring_accept = ring_accept;
+  assign head_ring_offset = ring_write_pointer & ring_mask;
+  assign head_status = (head_kind == VERDICT_UNEXPECTED) ? ring_status : head_info[67:64];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ring_write_pointer <= '0;
+      status_discard <= 1'b0;
+    end else begin
+      if (head_take & ring_accept) begin
+        ring_write_pointer <= ring_write_pointer + {14'b0, head_lines_full} + {31'b0, head_lines_part};
+      end
+      status_discard <= head_take & ring_discard;
+    end
+  end
 
 endmodule

@@ -16,6 +16,10 @@ module tme_delivery_unit_tb;
     logic [3:0]  status;
     int          flits_sent;
     int          seed;
+    bit          ring_given;
+    bit          ring_enable;
+    logic [63:0] ring_base;
+    int          ring_size_log2;
   } message_t;
 
   typedef struct {
@@ -124,6 +128,8 @@ module tme_delivery_unit_tb;
   bit          abort;
   bit          checking;
   int          reset_cycles;
+  bit          flits_hold;
+  int          flits_release;
 
   int          credits;
   int          fewest_credits;
@@ -227,6 +233,9 @@ module tme_delivery_unit_tb;
     longint size;
     longint used;
     int     lines;
+    bit          ring_enable;
+    logic [63:0] ring_base;
+    int          ring_size_log2;
 
     flits = flits_of_length(message.length);
     length_error = (message.length > 0) && (message.flits_sent != flits);
@@ -280,11 +289,14 @@ module tme_delivery_unit_tb;
       record.data[71:0] = message.key;
       record.data[95:72] = 24'(message.length);
       record.data[119:96] = message.msg_id;
-      size = longint'(1) << cfg_ring_size_log2;
+      ring_enable = message.ring_given ? message.ring_enable : cfg_ring_enable;
+      ring_base = message.ring_given ? message.ring_base : cfg_ring_base;
+      ring_size_log2 = message.ring_given ? message.ring_size_log2 : int'(cfg_ring_size_log2);
+      size = longint'(1) << ring_size_log2;
       used = (ring_write_expected - longint'(cfg_ring_rdptr)) & 64'hFFFF_FFFF;
       if (message.length == 0) begin
         record.data[123:120] = UNX_WRITTEN;
-      end else if (!cfg_ring_enable) begin
+      end else if (!ring_enable) begin
         record.data[123:120] = UNX_RING_DISABLED;
         discards_expected++;
       end else if (used + flits > size) begin
@@ -296,7 +308,7 @@ module tme_delivery_unit_tb;
         for (int j = 0; j < lines; j++) begin
           longint line_offset;
           line_offset = (ring_write_expected + j) % size;
-          beat.address = cfg_ring_base + 64'(line_offset * 64);
+          beat.address = ring_base + 64'(line_offset * 64);
           beat.last = j == lines - 1;
           beat.data = flit_of(message, j);
           for (int b = 0; b < 64; b++) begin
@@ -334,6 +346,19 @@ module tme_delivery_unit_tb;
     message.status = 4'd0;
     message.flits_sent = flits_of_length(length);
     message.seed = int'(next_random());
+    message.ring_given = 1'b0;
+    message.ring_enable = 1'b0;
+    message.ring_base = '0;
+    message.ring_size_log2 = 0;
+    return message;
+  endfunction
+
+  // the ring configuration a message must be reserved and written under, where it is not the phase's
+  function automatic message_t with_ring(message_t message, bit enable, logic [63:0] base, int size_log2);
+    message.ring_given = 1'b1;
+    message.ring_enable = enable;
+    message.ring_base = base;
+    message.ring_size_log2 = size_log2;
     return message;
   endfunction
 
@@ -440,6 +465,9 @@ module tme_delivery_unit_tb;
           end
         end
         while (gap_percent > 0 && random_below(100) < gap_percent) begin
+          @(negedge clk);
+        end
+        while (flits_hold && phase_flit_index >= flits_release && !abort) begin
           @(negedge clk);
         end
         pay_valid <= 1'b1;
@@ -896,6 +924,104 @@ module tme_delivery_unit_tb;
     end
   endtask
 
+  // unexpected filler messages bring the ring write pointer to line target of a ring of 2^size_log2 lines
+  task automatic ring_position(bit enable, logic [63:0] base, int size_log2, int target);
+    int lines;
+    set_ring(enable, base, size_log2, int'(ring_write_expected));
+    lines = int'((longint'(target) - ring_write_expected) & ((longint'(1) << size_log2) - 1));
+    if (lines > 0) begin
+      messages.push_back(make_unexpected(64 * lines));
+      run_phase("ring position");
+    end
+    set_ring(enable, base, size_log2, int'(ring_write_expected));
+  endtask
+
+  task automatic test_ring_change();
+    localparam logic [63:0] BASE_OLD = 64'h0000_0080_0000_0000;
+    localparam logic [63:0] BASE_NEW = 64'h0000_0000_7000_0000;
+    int timeout;
+    stall_percent = 0;
+    gap_percent = 0;
+    order_mode = 0;
+
+    // reserved under the old ring, its flits arrive after the configuration changed
+    ring_position(1'b1, BASE_OLD, 3, 6);
+    messages.push_back(with_ring(make_unexpected(200), 1'b1, BASE_OLD, 3));
+    messages.push_back(make_matched(100, 64'h1040, 1000));
+    messages.push_back(with_ring(make_unexpected(100), 1'b1, BASE_NEW, 4));
+    messages.push_back(with_ring(make_unexpected(0), 1'b1, BASE_NEW, 4));
+    messages.push_back(with_ring(make_unexpected(130), 1'b1, BASE_NEW, 4));
+    flits_hold = 1'b1;
+    flits_release = 0;
+    fork
+      run_phase("ring changed while reserved");
+      begin
+        repeat (20) @(negedge clk);
+        set_ring(1'b1, BASE_NEW, 4, int'(cfg_ring_rdptr));
+        repeat (20) @(negedge clk);
+        flits_hold = 1'b0;
+      end
+    join
+
+    // reserved, part written, then cfg_valid low and the default configuration, then the rest of its flits
+    ring_position(1'b1, BASE_NEW, 4, 12);
+    messages.push_back(with_ring(make_unexpected(6 * 64 - 10), 1'b1, BASE_NEW, 4));
+    messages.push_back(make_matched(64, 64'h2000, 1000));
+    messages.push_back(with_ring(make_unexpected(100), 1'b0, 64'd0, 0));
+    messages.push_back(with_ring(make_unexpected(0), 1'b0, 64'd0, 0));
+    messages.push_back(make_matched(80, 64'h3010, 1000));
+    flits_hold = 1'b1;
+    flits_release = 2;
+    fork
+      run_phase("ring copy across cfg_valid low");
+      begin
+        @(negedge clk);
+        while (phase_flit_index < 2) begin
+          @(negedge clk);
+        end
+        repeat (4) @(negedge clk);
+        cfg_valid <= 1'b0;
+        repeat (30) @(negedge clk);
+        cfg_ring_enable <= 1'b0;
+        cfg_ring_base <= '0;
+        cfg_ring_size_log2 <= '0;
+        @(negedge clk);
+        cfg_valid <= 1'b1;
+        repeat (10) @(negedge clk);
+        flits_hold = 1'b0;
+      end
+    join
+
+    // a reserved message whose flits are staged completes while cfg_valid is low
+    set_ring(1'b1, BASE_NEW, 4, int'(ring_write_expected));
+    messages.push_back(make_unexpected(150));
+    messages.push_back(make_matched(70, 64'h4008, 1000));
+    stall_percent = 100;
+    fork
+      run_phase("reserved message with cfg_valid low");
+      begin
+        @(negedge clk);
+        while (phase_flit_index < 5) begin
+          @(negedge clk);
+        end
+        repeat (10) @(negedge clk);
+        cfg_valid <= 1'b0;
+        repeat (4) @(negedge clk);
+        stall_percent = 0;
+        timeout = 0;
+        while (expected_records.size() != 0 && timeout < 100) begin
+          @(negedge clk);
+          timeout++;
+        end
+        if (expected_records.size() != 0) begin
+          report_error("reserved messages did not complete while cfg_valid was low");
+        end
+        cfg_valid <= 1'b1;
+      end
+    join
+    flits_hold = 1'b0;
+  endtask
+
   // main
   initial begin
     string test;
@@ -935,6 +1061,8 @@ module tme_delivery_unit_tb;
     abort = 1'b0;
     checking = 1'b1;
     reset_cycles = 0;
+    flits_hold = 1'b0;
+    flits_release = 0;
     cpl_waiting = 1'b0;
     unx_waiting = 1'b0;
     hwr_waiting = 1'b0;
@@ -971,6 +1099,7 @@ module tme_delivery_unit_tb;
     if (test == "all" || test == "stall") test_stall();
     if (test == "all" || test == "reset") test_reset();
     if (test == "all" || test == "throughput") test_throughput();
+    if (test == "all" || test == "ring_change") test_ring_change();
 
     $display("fewest verdict credits left: %0d", fewest_credits);
     $display("cycles %0d", cycle);
