@@ -14,6 +14,11 @@ class tme_scoreboard;
   logic [31:0]  predicted[int unsigned];
   int           pending_posts[int];
 
+  // host side: returned postings that the host holds, and every accepted posting by cookie
+  bit           host_hold;
+  tme_posting   host_held[$];
+  tme_posting   by_cookie[logic [31:0]];
+
   // port activity, read by the tests
   longint       count_post;
   longint       count_header;
@@ -45,6 +50,27 @@ class tme_scoreboard;
     last_header_cycle = -1;
     hwr_first_armed = 0;
     hwr_first_cycle = -1;
+    host_hold = 0;
+  endfunction
+
+  // the host has matched or posted again every returned posting it held
+  function void host_release();
+    host_held.delete();
+  endfunction
+
+  // a header must not take a stored posting younger than a matching posting that the host holds
+  function void host_check(tme_message message, logic [31:0] cookie);
+    tme_posting taken;
+    if (!host_hold || !by_cookie.exists(cookie)) begin
+      return;
+    end
+    taken = by_cookie[cookie];
+    foreach (host_held[i]) begin
+      if (model.posting_matches(host_held[i], message.key) && host_held[i].seq < taken.seq) begin
+        error($sformatf("message %0d took cookie %08h (seq %0d) while the host holds the older returned posting %08h (seq %0d)",
+                        message.msg_id, cookie, taken.seq, host_held[i].cookie, host_held[i].seq));
+      end
+    end
   endfunction
 
   function void error(string text);
@@ -88,6 +114,7 @@ class tme_scoreboard;
     return_queue.delete();
     returns_seen = 0;
     pending_posts.delete();
+    host_held.delete();
     model.core_reset();
   endfunction
 
@@ -110,6 +137,7 @@ class tme_scoreboard;
       post_cycles.push_back(cycle);
     end
     posting = model.post(word, cycle);
+    by_cookie[posting.cookie] = posting;
     if (pending_posts.exists(model.table_index(posting.unit, posting.set))) begin
       pending_posts[model.table_index(posting.unit, posting.set)]--;
     end
@@ -304,6 +332,9 @@ class tme_scoreboard;
           if (posting.cookie != cookie) begin
             error($sformatf("overflow return of cookie %08h, expected %08h", cookie, posting.cookie));
           end
+          if (host_hold && by_cookie.exists(cookie)) begin
+            host_held.push_back(by_cookie[cookie]);
+          end
         end
       end else if (status == CPL_RETURN_ECC) begin
         if (!model.vanish(cookie, cycle)) begin
@@ -334,6 +365,7 @@ class tme_scoreboard;
       return;
     end
     check_writes_done(message, valid_since, "completion");
+    host_check(message, cookie);
     if (msg_id != 24'(message.msg_id) || cookie != message.posting.cookie || status != message.status) begin
       error($sformatf("completion id %0d cookie %08h status %0d, expected id %0d cookie %08h status %0d",
                       msg_id, cookie, status, message.msg_id, message.posting.cookie, message.status));

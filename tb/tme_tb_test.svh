@@ -435,6 +435,39 @@ class tme_tb_test;
       end
     endtask
 
+    // waits until the posting (header 0) or header (1) counter reaches target
+    task wait_accepted(bit header, longint target, string name);
+      int unsigned waited;
+      waited = 0;
+      while ((header ? sb.count_header : sb.count_post) < target) begin
+        step(1);
+        waited++;
+        if (waited > 1000) begin
+          sb.error($sformatf("%s: not accepted after 1000 cycles", name));
+          return;
+        end
+      end
+    endtask
+
+    // releases the held headers and checks that they were accepted in consecutive cycles
+    task launch_headers(int unsigned count, string name);
+      sb.header_cycles.delete();
+      sb.record_accepts = 1'b1;
+      hold_sources(1'b0);
+      wait_idle(2000, name);
+      sb.record_accepts = 1'b0;
+      if (sb.header_cycles.size() != count) begin
+        sb.error($sformatf("%s not exercised: %0d headers accepted, expected %0d", name, sb.header_cycles.size(), count));
+        return;
+      end
+      for (int i = 1; i < count; i++) begin
+        if (sb.header_cycles[i] != sb.header_cycles[i - 1] + 1) begin
+          sb.error($sformatf("%s not exercised: header %0d accepted in cycle %0d, header %0d in cycle %0d",
+                             name, i - 1, sb.header_cycles[i - 1], i, sb.header_cycles[i]));
+        end
+      end
+    endtask
+
     task inject(int unit, int set, int way, int bit_a, int bit_b);
       apb_write(REG_INJ_TARGET, 32'(unit) | (32'(set) << 8) | (32'(way) << 16));
       apb_write(REG_INJ_BIT_A, 32'(bit_a) | 32'h100);
@@ -634,7 +667,152 @@ class tme_tb_test;
       end
       burst_window(headers, rate);
       $display("RATE wildcard_context_permille %0d", rate);
+      burst_two_sets();
       check_status("burst");
+    endtask
+
+    function logic [2:0] key_fold(logic [71:0] key);
+      logic [2:0] fold;
+      fold = '0;
+      for (int i = 0; i < 72; i++) begin
+        fold[i % 3] = fold[i % 3] ^ key[i];
+      end
+      return fold;
+    endfunction
+
+    // two sets of bank 0 hold four postings each that no header matches; headers on other keys of those two
+    // sets alternate every cycle while postings to the bank's other sets arrive every fourth cycle
+    task burst_two_sets();
+      logic [71:0] stored_keys[2][4];
+      logic [71:0] header_keys[2][8];
+      logic [71:0] post_keys[$];
+      logic [31:0] post_cookies[$];
+      int unsigned post_ids[$];
+      int set_count[64];
+      int sets[2];
+      int found[2];
+      int unsigned postings;
+      int unsigned headers;
+      int unsigned window;
+      int unsigned stall;
+      int unsigned longest;
+      longint post_start;
+      longint rate;
+      logic [71:0] key;
+      bit fits;
+      postings = 120;
+      headers = 500;
+      window = 400;
+
+      // long-standing postings, context 0x0b00
+      sets[0] = -1;
+      sets[1] = -1;
+      found[0] = 0;
+      found[1] = 0;
+      for (int unsigned tag = 1; found[0] < 4 || found[1] < 4; tag++) begin
+        key = make_key(16'h0b00, 24'h1, 32'(tag));
+        if (key_bank(key) != 0) begin
+          continue;
+        end
+        if (sets[0] < 0) begin
+          sets[0] = key_set(key);
+        end else if (sets[1] < 0 && key_set(key) != sets[0]) begin
+          sets[1] = key_set(key);
+        end
+        for (int s = 0; s < 2; s++) begin
+          if (key_set(key) == sets[s] && found[s] < 4) begin
+            stored_keys[s][found[s]] = key;
+            found[s]++;
+          end
+        end
+      end
+
+      // header keys of context 0x0b01 in the same two sets; each folds to the same three bits as a stored key,
+      // so that no key signature spares a header its tag read
+      found[0] = 0;
+      found[1] = 0;
+      for (int unsigned tag = 1; found[0] < 8 || found[1] < 8; tag++) begin
+        key = make_key(16'h0b01, 24'h2, 32'(tag));
+        if (key_bank(key) != 0) begin
+          continue;
+        end
+        for (int s = 0; s < 2; s++) begin
+          fits = 1'b0;
+          for (int k = 0; k < 4; k++) begin
+            if (key_fold(stored_keys[s][k]) == key_fold(key)) begin
+              fits = 1'b1;
+            end
+          end
+          if (key_set(key) == sets[s] && found[s] < 8 && fits) begin
+            header_keys[s][found[s]] = key;
+            found[s]++;
+          end
+        end
+      end
+
+      // postings of context 0x0b02 to the other sets of bank 0, at most two a set
+      foreach (set_count[i]) begin
+        set_count[i] = 0;
+      end
+      for (int unsigned tag = 1; post_keys.size() < postings; tag++) begin
+        key = make_key(16'h0b02, 24'h3, 32'(tag));
+        if (key_bank(key) == 0 && key_set(key) != sets[0] && key_set(key) != sets[1] && set_count[key_set(key)] < 2) begin
+          set_count[key_set(key)]++;
+          post_keys.push_back(key);
+        end
+      end
+
+      for (int s = 0; s < 2; s++) begin
+        for (int k = 0; k < 4; k++) begin
+          void'(post_push(stored_keys[s][k], 1'b0, 1'b0, buffer_address(0), 64));
+        end
+      end
+      wait_idle(1000, "two-set postings");
+
+      hold_sources(1'b1);
+      post_q.gap = 4;
+      for (int unsigned i = 0; i < postings; i++) begin
+        post_cookies.push_back(post_push(post_keys[i], 1'b0, 1'b0, buffer_address(0), 0));
+      end
+      for (int unsigned i = 0; i < headers; i++) begin
+        void'(header_push(header_keys[i % 2][(i / 2) % 8], 0));
+      end
+      hold_sources(1'b0);
+      step(20);
+      post_start = sb.count_post;
+      stall = 0;
+      longest = 0;
+      repeat (window) begin
+        step(1);
+        if (vif.post_valid && !vif.post_ready) begin
+          stall++;
+          if (stall > longest) begin
+            longest = stall;
+          end
+        end else begin
+          stall = 0;
+        end
+      end
+      rate = (sb.count_post - post_start) * 1000 / window;
+      $display("RATE two_set_post_permille %0d", rate);
+      $display("two sets: bank 0 sets %0d and %0d, longest post_ready stall %0d cycles", sets[0], sets[1], longest);
+      if (rate < 245) begin
+        sb.error($sformatf("two sets: %0d postings per 1000 cycles while headers alternate between two sets, expected 245 or more", rate));
+      end
+      if (longest > 3) begin
+        sb.error($sformatf("two sets: post_ready held a posting for %0d cycles", longest));
+      end
+      wait_idle(4000, "two-set headers");
+      post_q.gap = 1;
+
+      // every posting was stored: a header for each takes it
+      for (int unsigned i = 0; i < postings; i++) begin
+        post_ids.push_back(header_push(post_keys[i], 0));
+      end
+      wait_idle(4000, "two-set postings matched");
+      for (int unsigned i = 0; i < postings; i++) begin
+        expect_outcome(post_ids[i], post_cookies[i], "two sets: posting to another set stored");
+      end
     endtask
 
     task test_ordering();
@@ -649,6 +827,9 @@ class tme_tb_test;
       int unsigned msg_id;
       int unsigned msg_b;
       int unsigned msg_c;
+      int unsigned msg_d;
+      int unsigned notified;
+      int errors_before;
       bit ok;
       bit slverr;
 
@@ -782,6 +963,39 @@ class tme_tb_test;
       expect_outcome(msg_id, cookie, "first posting stored behind an unmatched header");
       expect_outcome(msg_b, cookie_b, "second posting stored behind an unmatched header");
 
+      // a posting that crosses an unexpected header: H1 waits for its payload while P1 is accepted, and H2 takes P1;
+      // P1 follows H1 at once (H1 still in the pipeline) and 20 cycles later (H1's verdict already delivered)
+      errors_before = sb.errors;
+      for (int late = 0; late < 2; late++) begin
+        key = make_key(16'h0114 + 16'(late), 24'd3, 32'd3);
+        hold_sources(1'b1);
+        msg_id = header_push(key, 128);
+        notified = sb.notifications_seen;
+        header_q.hold = 1'b0;
+        wait_accepted(1'b1, sb.count_header + 1, "crossing header H1");
+        step(late * 20);
+        cookie = post_push(key, 1'b0, 1'b0, buffer_address(0), 64);
+        post_q.hold = 1'b0;
+        wait_accepted(1'b0, sb.count_post + 1, "crossing posting P1");
+        if (sb.last_post_cycle - sb.last_header_cycle > 2 + 20 * late) begin
+          sb.error($sformatf("crossing not exercised: P1 accepted %0d cycles after H1", sb.last_post_cycle - sb.last_header_cycle));
+        end
+        step(20);
+        msg_b = header_push(key, 64);
+        wait_accepted(1'b1, sb.count_header + 1, "crossing header H2");
+        step(20);
+        if (sb.notifications_seen != notified || vif.unx_valid) begin
+          sb.error("crossing not exercised: the notification of H1 was presented before its payload was sent");
+        end
+        payload_q.hold = 1'b0;
+        wait_idle(1000, "crossing");
+        expect_outcome(msg_id, 32'd0, "crossing: H1 ahead of P1 leaves as unexpected");
+        expect_outcome(msg_b, cookie, "crossing: P1 taken by H2");
+      end
+      if (sb.errors == errors_before) begin
+        $display("NOTE crossing: H1 unexpected, P1 taken by H2");
+      end
+
       // two headers on one key in consecutive cycles: the second gets the next posting
       key = make_key(16'h0112, 24'd2, 32'd2);
       cookie = post_push(key, 1'b0, 1'b0, buffer_address(0), 64);
@@ -791,10 +1005,7 @@ class tme_tb_test;
       msg_id = header_push(key, 64);
       msg_b = header_push(key, 64);
       msg_c = header_push(key, 64);
-      header_q.hold = 1'b0;
-      payload_q.hold = 1'b0;
-      post_q.hold = 1'b0;
-      wait_idle(1000, "headers in consecutive cycles");
+      launch_headers(3, "headers in consecutive cycles");
       expect_outcome(msg_id, cookie, "first of consecutive headers");
       expect_outcome(msg_b, cookie_b, "second of consecutive headers");
       expect_outcome(msg_c, 32'd0, "third of consecutive headers");
@@ -818,11 +1029,27 @@ class tme_tb_test;
       msg_id = header_push(key, 64);
       msg_b = header_push(key, 64);
       msg_c = header_push(key, 64);
-      hold_sources(1'b0);
-      wait_idle(1000, "wildcard older than bank");
+      launch_headers(3, "wildcard older than bank");
       expect_outcome(msg_id, cookie_w, "wildcard older than bank, first header");
       expect_outcome(msg_b, cookie_b, "wildcard older than bank, second header");
       expect_outcome(msg_c, 32'd0, "wildcard older than bank, third header");
+
+      // a wildcard older than bank postings A and B: consecutive headers take the wildcard, then A, then B
+      key = make_key(16'h0125, 24'd5, 32'd5);
+      cookie_w = post_push(make_key(16'h0125, 24'd0, 32'd5), 1'b1, 1'b0, buffer_address(0), 64);
+      cookie = post_push(key, 1'b0, 1'b0, buffer_address(0), 64);
+      cookie_b = post_push(key, 1'b0, 1'b0, buffer_address(0), 64);
+      wait_idle(1000, "wildcard then two bank postings");
+      hold_sources(1'b1);
+      msg_id = header_push(key, 64);
+      msg_b = header_push(key, 64);
+      msg_c = header_push(key, 64);
+      msg_d = header_push(key, 64);
+      launch_headers(4, "wildcard older than two bank postings");
+      expect_outcome(msg_id, cookie_w, "wildcard older than A and B, first header");
+      expect_outcome(msg_b, cookie, "wildcard older than A and B, second header takes A");
+      expect_outcome(msg_c, cookie_b, "wildcard older than A and B, third header takes B");
+      expect_outcome(msg_d, 32'd0, "wildcard older than A and B, fourth header");
 
       // bank older than wildcard
       key = make_key(16'h0122, 24'd9, 32'd9);
@@ -900,9 +1127,16 @@ class tme_tb_test;
       logic [31:0] cookie;
       logic [31:0] cookie_w;
       int unsigned msg_id;
+      logic [31:0] cookie_first;
+      logic [31:0] cookie_second;
+      logic [31:0] status;
+      int unsigned returns_before;
+      int unsigned held;
       int unit;
       int set;
       apb_write(REG_IRQ_ENABLE, 32'h0000_001f);
+      sb.host_hold = 1'b1;
+      $display("NOTE aging: not reachable in simulation");
 
       // fill one bank set
       key = make_key(16'h0300, 24'h11, 32'h22);
@@ -944,17 +1178,45 @@ class tme_tb_test;
 
       // a returned posting whose completion is still queued counts, so the host's lower count is refused
       cpl_sink.ready_percent = 0;
-      void'(post_push(key, 1'b0, 1'b0, buffer_address(0), 128));
+      returns_before = sb.returns_seen;
+      cookie_first = post_push(key, 1'b0, 1'b0, buffer_address(0), 128);
       step(100);
+      if (sb.returns_seen != returns_before || !vif.cpl_valid) begin
+        sb.error("queued return not exercised: the returned completion was not held back");
+      end
       overflow_clear(sb.returns_seen, 1'b0, "OVF_CLEAR while a returned completion is queued");
+
+      // the refused clear leaves the overflow state, so the next posting is returned as well
+      cookie_second = post_push(key, 1'b0, 1'b0, buffer_address(0), 128);
+      wait_accepted(1'b0, sb.count_post + 1, "posting after the refused clear");
+      step(20);
       cpl_sink.ready_percent = 100;
       wait_idle(2000, "queued return");
+      if (sb.returns_seen != returns_before + 2) begin
+        sb.error($sformatf("overflow: %0d returns seen for the queued posting and the one behind the refused clear, expected 2",
+                           sb.returns_seen - returns_before));
+      end
 
-      // the host's full count is accepted
+      // the host's full count is accepted; while the host holds those two, a header takes only an older posting
       overflow_clear(sb.returns_seen, 1'b1, "OVF_CLEAR with the engine's count");
+      held = 0;
+      foreach (sb.host_held[i]) begin
+        if (sb.host_held[i].cookie == cookie_first || sb.host_held[i].cookie == cookie_second) begin
+          held++;
+        end
+      end
+      if (held != 2) begin
+        sb.error($sformatf("overflow: the host model holds %0d of the two returned postings, expected 2", held));
+      end
+      msg_id = header_push(key, 128);
+      wait_idle(2000, "header while the host holds returned postings");
+      expect_outcome(msg_id, cookies[1], "stored postings in order after clear");
+
+      // the host posts its held receives again
+      sb.host_release();
       cookie = post_push(key, 1'b0, 1'b0, buffer_address(9), 128);
       wait_idle(2000, "posting after clear");
-      for (int i = 1; i < BANK_WAYS; i++) begin
+      for (int i = 2; i < BANK_WAYS; i++) begin
         msg_id = header_push(key, 128);
         wait_idle(2000, "drain bank set");
         expect_outcome(msg_id, cookies[i], "stored postings in order after clear");
@@ -995,6 +1257,7 @@ class tme_tb_test;
       end
       wait_idle(2000, "fill second bank set");
       hold_sources(1'b1);
+      returns_before = sb.returns_seen;
       void'(post_push(key, 1'b0, 1'b0, buffer_address(0), 64));
       void'(post_push(make_key(16'h0320, 24'h0, 32'h3), 1'b1, 1'b0, buffer_address(0), 64));
       sb.post_cycles.delete();
@@ -1012,6 +1275,15 @@ class tme_tb_test;
         if (sb.post_cycles[1] - sb.post_cycles[0] > 2) begin
           sb.error("overflow: the younger wildcard posting was not accepted right behind the full set's posting");
         end
+      end
+      if (sb.returns_seen != returns_before + 2) begin
+        sb.error($sformatf("overflow: %0d of the full set's posting and the younger wildcard returned, expected both",
+                           sb.returns_seen - returns_before));
+      end
+      status_settle();
+      apb_read(REG_STATUS, status);
+      if (!status[0]) begin
+        sb.error("overflow: STATUS.overflow is 0 after the full set and the younger wildcard");
       end
       msg_id = header_push(key, 64);
       wait_idle(2000, "header after full set and wildcard");
