@@ -131,3 +131,59 @@ check-tools:
 	@for tool in $(SYNTHESIS_TOOL) $(LAYOUT_TOOL) $(EQUIVALENCE_TOOL) $(PICTURE_TOOL) signoff; do \
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
 	@test -d $(FLOW_HOME)/platforms/asap7 || { echo "missing kit: asap7 platform"; exit 1; }
+
+# cell models for netlist simulation, from the slow corner's liberty of every threshold, since
+# the kit's verilog models cover one threshold only; the scan shift drops the cells without logic
+CELL_MODEL_TOOL := yosys
+CELL_MODEL_LIBRARIES = $(filter-out $(KIT_LIBS)/fakeram%,$(call cell_libraries,tme_bank))
+define cell_models
+	mkdir -p $(@D)
+	$(CELL_MODEL_TOOL) -q -p '$(foreach library,$(CELL_MODEL_LIBRARIES),read_liberty -ignore_miss_func $(library);) \
+	  write_verilog -noattr $@.new' > $(@D)/cells.log 2>&1 || { tail -20 $(@D)/cells.log; exit 1; }
+	mv $@.new $@
+endef
+PHYSICAL_CELLS := ^ *(FILLER|TAPCELL|DECAP)[A-Za-z0-9_]* [^ ]+ \(\);$$
+
+# scan shift of the run $(1) through $(3) chains: $(2) is the level's netlist, then its
+# partitions', $(4) more defines, $(5) an edit of the level's netlist and $(6) plusargs; a netlist
+# older than the database that it was written from fails, and each partition's scan flops count
+# once for each instance
+define scan_shift
+	rm -rf $(SCAN_FOLDER)/$(1)
+	mkdir -p $(SCAN_FOLDER)/$(1)
+	for netlist in $(2); do test -f $$netlist || { echo "CHECK scan_shift FAIL no netlist $$netlist"; exit 1; }; \
+	  case $$netlist in */final/*) database=$$(dirname $$netlist)/../6_1_fill.odb ;; \
+	    *) database=$$(dirname $$netlist)/3_5_place_detail.odb ;; esac; \
+	  if [ $$database -nt $$netlist ]; then echo "CHECK scan_shift FAIL $$netlist is older than $$database"; exit 1; fi; done
+	grep -vE '$(PHYSICAL_CELLS)' $(firstword $(2)) $(if $(5),| awk -f $(5)) > $(SCAN_FOLDER)/$(1)/level.v
+	index=0; for netlist in $(wordlist 2,9,$(2)); do index=$$((index + 1)); \
+	  grep -vE '$(PHYSICAL_CELLS)' $$netlist > $(SCAN_FOLDER)/$(1)/partition_$$index.v; done
+	cd $(SCAN_FOLDER)/$(1) && flops=$$(grep -cE '^ *SDFH' level.v); \
+	  for partition in partition_*.v; do test -f $$partition || continue; \
+	    module=$$(sed -n 's/^module \([A-Za-z0-9_]*\).*/\1/p' $$partition | head -1); \
+	    flops=$$((flops + $$(grep -cE "^ *$$module " level.v) * $$(grep -cE '^ *SDFH' $$partition))); done; \
+	  echo "scan flops $$flops"; \
+	  $(SIMULATOR) sim --threads $(THREADS) --timescale 1ns/1ps --top scan_shift_tb -GCHAINS=$(3) \
+	    $(foreach define,$(4),+define+$(define)) $(CURDIR)/$(SCAN_FOLDER)/cells.v $(addprefix $(CURDIR)/,$(wildcard models/*.v)) \
+	    *.v $(CURDIR)/scripts/scan_shift_tb.sv +flops=$$flops $(6) > simulation.log 2>&1; status=$$?; \
+	  grep -h "^CHECK\|FATAL\|rror" simulation.log; exit $$status
+endef
+
+# four-state run of the top's rtl under $(2) from unknown registers through both resets, in the
+# folder $(1)
+define xcheck
+	rm -rf $(1)
+	mkdir -p $(1)
+	cd $(1) && $(SIMULATOR) sim --threads $(THREADS) --top xcheck_tb $(addprefix $(2)/,$(RTL_tme_top)) \
+	  $(addprefix $(CURDIR)/,$(wildcard models/*.v)) $(CURDIR)/scripts/xcheck_tb.sv > simulation.log 2>&1; status=$$?; \
+	  grep -h "^CHECK\|FATAL\|rror" simulation.log; exit $$status
+endef
+
+# the layout script $(2) of the target check $(1) on the database $(3), with the case's hook $(4)
+define target_check
+	mkdir -p $(TARGET_FOLDER)
+	test -f $(3) || { echo "CHECK database FAIL no database $(3)"; exit 1; }
+	CHECK_DATABASE=$(3) CHECK_HOOK=$(4) $(LAYOUT_TOOL) -exit -no_init -no_splash -threads $(THREADS) \
+	  -log $(TARGET_FOLDER)/$(1).log $(2) > /dev/null 2>&1; status=$$?; \
+	  grep -h "^CHECK\|ERROR" $(TARGET_FOLDER)/$(1).log; grep -q "^CHECK" $(TARGET_FOLDER)/$(1).log && exit $$status; exit 1
+endef
