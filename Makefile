@@ -193,3 +193,98 @@ clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/blocks $(VIEWS) $(BUILD)/simulation
 
 FORCE:
+
+# scan shift through every chain of each level's last netlist, the routed one where it exists
+SCAN_FOLDER := $(BUILD)/scan_shift
+SCAN_CHAINS_tme_bank := 4
+SCAN_CHAINS_tme_delivery := 4
+SCAN_CHAINS_tme_top := 25
+SCAN_DEFINES_tme_top := SCAN_APB_CLOCK
+SCAN_ARGUMENTS_tme_top := +apb_chain=24
+last_netlist = $(firstword $(wildcard $(BUILD)/$(1)/flow/final/$(1).v) $(BUILD)/$(1)/flow/placed.v)
+SCAN_NETLIST_tme_bank ?= $(call last_netlist,tme_bank)
+SCAN_NETLIST_tme_delivery ?= $(call last_netlist,tme_delivery)
+SCAN_NETLIST_tme_top ?= $(call last_netlist,tme_top)
+SCAN_NETLISTS_tme_top = $(SCAN_NETLIST_tme_top) $(SCAN_NETLIST_tme_bank) $(SCAN_NETLIST_tme_delivery)
+.PHONY: scan-shift scan-shift-cases $(addprefix scan-shift-,$(LEVELS))
+scan-shift: $(addprefix scan-shift-,$(LEVELS))
+$(SCAN_FOLDER)/cells.v:
+	$(call cell_models)
+$(addprefix scan-shift-,$(LEVELS)): scan-shift-%: $(SCAN_FOLDER)/cells.v
+	$(call scan_shift,$*$(SCAN_RUN),$(or $(SCAN_NETLISTS_$*),$(SCAN_NETLIST_$*)),$(SCAN_CHAINS_$*),SCAN_LEVEL=$* $(SCAN_DEFINES_$*),$(SCAN_EDIT),$(SCAN_ARGUMENTS_$*))
+
+# each case is seen to fail on the bank: an edit of its netlist, or a claim of chains
+SCAN_CASES := $(wildcard tests/cases/scan_*.awk tests/cases/scan_*.mk)
+scan-shift-cases: $(SCAN_FOLDER)/cells.v
+	@test -n "$(SCAN_CASES)" || { echo "no scan shift case in tests/cases"; exit 1; }
+	@for case in $(SCAN_CASES); do name=$$(basename $$case); \
+	  case $$case in *.awk) edit="SCAN_EDIT=$$case"; extra="" ;; *) edit=""; extra="-f $$case" ;; esac; \
+	  if $(MAKE) --no-print-directory -f Makefile $$extra scan-shift-tme_bank SCAN_RUN=_$${name%.*} $$edit > /dev/null 2>&1; \
+	  then echo "$$case: not caught"; exit 1; fi; \
+	  log=$(SCAN_FOLDER)/tme_bank_$${name%.*}/simulation.log; \
+	  grep -q "CHECK summary FAIL" $$log || { echo "$$case: the run failed without a verdict"; exit 1; }; \
+	  echo "$$case: caught, $$(grep -h '^CHECK .* FAIL' $$log | cut -d' ' -f2 | tr '\n' ' ')"; \
+	done
+
+# control outputs known after both resets, in a four-state run of the top's rtl; each case is an
+# rtl patch, applied to a copy, that the check must fail on
+XCHECK_FOLDER := $(BUILD)/xcheck
+XCHECK_ROOT ?= $(CURDIR)
+XCHECK_RUN ?= rtl
+XCHECK_CASES := $(wildcard tests/cases/xcheck_*.patch)
+.PHONY: xcheck xcheck-cases
+xcheck:
+	$(call xcheck,$(XCHECK_FOLDER)/$(XCHECK_RUN),$(XCHECK_ROOT))
+xcheck-cases:
+	@test -n "$(XCHECK_CASES)" || { echo "no four-state case in tests/cases"; exit 1; }
+	@for case in $(XCHECK_CASES); do name=$$(basename $$case .patch); copy=$(CURDIR)/$(XCHECK_FOLDER)/copy_$$name; \
+	  rm -rf $$copy; mkdir -p $$copy; cp -r rtl $$copy/; \
+	  patch -s -d $$copy -p1 < $$case || { echo "$$case: does not apply"; exit 1; }; \
+	  if $(MAKE) --no-print-directory xcheck XCHECK_ROOT=$$copy XCHECK_RUN=$$name > /dev/null 2>&1; then \
+	    echo "$$case: not caught"; exit 1; fi; \
+	  grep -q "CHECK xcheck FAIL" $(XCHECK_FOLDER)/$$name/simulation.log || { echo "$$case: the run failed without a verdict"; exit 1; }; \
+	  echo "$$case: caught, $$(grep -h '^CHECK xcheck:.* FAIL' $(XCHECK_FOLDER)/$$name/simulation.log | cut -d' ' -f2 | tr '\n' ' ')"; \
+	done
+
+# targets of the specification that the sign-off command does not measure: hold cells of each
+# routed level, SLVT share of each level, the top's channels and the latency; each check runs on
+# a level's last database, the hold check on its routed one, and is seen to fail on its cases
+TARGET_FOLDER := $(BUILD)/targets
+last_database = $(firstword $(wildcard $(BUILD)/$(1)/flow/6_final.odb) $(BUILD)/$(1)/flow/3_5_place_detail.odb)
+$(foreach level,$(LEVELS),$(eval DATABASE_$(level) ?= $(call last_database,$(level))))
+$(foreach level,$(LEVELS),$(eval ROUTED_$(level) ?= $(BUILD)/$(level)/flow/6_final.odb))
+LATENCY_LOG ?= $(BUILD)/simulation/test_latency.log
+.PHONY: check-targets check-target-cases check-hold-cells check-slvt check-channels check-latency \
+  $(addprefix check-hold-cells-,$(LEVELS)) $(addprefix check-slvt-,$(LEVELS))
+check-targets: check-hold-cells check-slvt check-channels check-latency
+check-hold-cells: $(addprefix check-hold-cells-,$(LEVELS))
+$(addprefix check-hold-cells-,$(LEVELS)): check-hold-cells-%:
+	$(call target_check,hold_cells_$*$(CASE_NAME),scripts/check_hold_cells.tcl,$(ROUTED_$*),$(CASE_HOOK))
+check-slvt: $(addprefix check-slvt-,$(LEVELS))
+$(addprefix check-slvt-,$(LEVELS)): check-slvt-%:
+	$(call target_check,slvt_$*$(CASE_NAME),scripts/check_slvt.tcl,$(DATABASE_$*),$(CASE_HOOK))
+check-channels:
+	$(call target_check,channels$(CASE_NAME),scripts/check_channels.tcl,$(DATABASE_tme_top),$(CASE_HOOK))
+check-latency: simulate-latency
+	tclsh scripts/check_latency.tcl $(LATENCY_LOG)
+
+# a case is caught when its run fails a check that the same run without it passes
+TARGET_CASES := $(wildcard tests/cases/hold_cells_*.tcl tests/cases/slvt_*.tcl tests/cases/channel_*.tcl)
+case_target = $(if $(filter hold_cells_%,$(1)),check-hold-cells-tme_bank,$(if $(filter slvt_%,$(1)),check-slvt-tme_bank,check-channels))
+check-target-cases:
+	@test -n "$(TARGET_CASES)" -a -n "$(wildcard tests/cases/latency_*.txt)" || { echo "no target case in tests/cases"; exit 1; }
+	@mkdir -p $(TARGET_FOLDER)
+	@$(foreach case,$(TARGET_CASES),name=$(basename $(notdir $(case))); target=$(call case_target,$(notdir $(case))); \
+	  $(MAKE) -s --no-print-directory $$target 2> /dev/null | grep " FAIL " | cut -d' ' -f2 | sort > $(TARGET_FOLDER)/base_$$name.txt; \
+	  $(MAKE) -s --no-print-directory $$target CASE_HOOK=$(case) CASE_NAME=_$$name 2> /dev/null | grep " FAIL " | cut -d' ' -f2 | sort \
+	    > $(TARGET_FOLDER)/case_$$name.txt; \
+	  caught=$$(comm -13 $(TARGET_FOLDER)/base_$$name.txt $(TARGET_FOLDER)/case_$$name.txt | tr '\n' ' '); \
+	  if [ -n "$$caught" ]; then echo "$(case): caught, $$caught"; else echo "$(case): not caught"; exit 1; fi;)
+	@for case in tests/cases/latency_*.txt; do \
+	  if tclsh scripts/check_latency.tcl $$case > /dev/null; then echo "$$case: not caught"; exit 1; \
+	  else echo "$$case: caught"; fi; done
+
+# the project's own checks beside the sign-off command, and the cases that each is seen to fail on
+.PHONY: project-checks project-check-cases
+project-checks: scan-shift xcheck check-targets
+project-check-cases: scan-shift-cases xcheck-cases check-target-cases

@@ -79,10 +79,11 @@
       "+test=backpressure",
       "+test=reset_core",
       "+test=reset_apb",
-      "+test=reset_both",
+      "+test=reset_both +verilator+rand+reset+2",
       "+test=random +seed=1"
     ],
-    "instance": "dut.u_delivery"
+    "instance": "dut.u_delivery",
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "tb/tme_ref_model.svh",

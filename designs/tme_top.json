@@ -91,9 +91,10 @@
       "+test=backpressure",
       "+test=reset_core",
       "+test=reset_apb",
-      "+test=reset_both",
+      "+test=reset_both +verilator+rand+reset+2",
       "+test=random +seed=1"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "tb/tme_ref_model.svh",
