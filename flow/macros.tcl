@@ -118,4 +118,42 @@ foreach macro [macro_instances] {
   create_blockage -region [list $x_low $y_low $x_high $y_high] -inst [$macro getName]
 }
 
+# the side that carries a macro's pins may keep placement further off, so that the wires from
+# the pins nearest its corners have room to leave before they meet cells; the strip is soft,
+# since the rows' end caps and taps stand in it
+proc pin_side {macro} {
+  set box [$macro getBBox]
+  set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+  set west 0
+  set east 0
+  foreach terminal [$macro getITerms] {
+    if {[[$terminal getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[[$terminal getBBox] xMax] < $middle} {
+      incr west
+    } else {
+      incr east
+    }
+  }
+  return [expr {$west >= $east ? "west" : "east"}]
+}
+if {[info exists pin_side_halo]} {
+  foreach macro [macro_instances] {
+    set box [$macro getBBox]
+    set y_low [expr {max([microns [$box yMin]] - $macro_halo, $core_y)}]
+    set y_high [expr {min([microns [$box yMax]] + $macro_halo, $core_y + $core_h)}]
+    if {[pin_side $macro] eq "west"} {
+      set x_high [expr {[microns [$box xMin]] - $macro_halo}]
+      set x_low [expr {max([microns [$box xMin]] - $pin_side_halo, $core_x)}]
+    } else {
+      set x_low [expr {[microns [$box xMax]] + $macro_halo}]
+      set x_high [expr {min([microns [$box xMax]] + $pin_side_halo, $core_x + $core_w)}]
+    }
+    if {$x_high > $x_low} {
+      create_blockage -region [list $x_low $y_low $x_high $y_high] -soft
+    }
+  }
+}
+
 save_stage 1_2_macros

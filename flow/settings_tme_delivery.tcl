@@ -66,6 +66,31 @@ set scan_band_rows 20
 set place_density 0.45
 set port_buffer BUFx4f_ASAP7_75t_R
 
+# clock tree
+# every partition builds its tree to one insertion delay at the slow corner, so that the
+# top's taps need no skew; the tree is padded at its root up to it
+set clock_target_latency 300
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_pad_buffer BUFx4_ASAP7_75t_L
+set clock_max_skew 30
+
+# repair after the tree
+# the memories' inputs need 50 ps of hold, so hold repair may use the kit's delay cells
+set setup_margin 10
+set hold_margin 10
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# routing and the repair round on the routed database
+set bottom_routing_layer M2
+# the router stops after this many iterations; the repair round routes the nets of any
+# marker left again
+set route_iterations 24
+set eco_setup_margin 0
+set eco_hold_margin 5
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
+
 # pictures
 set picture_resolution 0.25
 set density_resolution 0.5

@@ -17,7 +17,7 @@ set width_step 0.432
 set height_step 0.54
 set site_name asap7sc7p5t
 set signal_layers M2-M7
-set clock_layers M2-M7
+set clock_layers M6-M7
 set top_routing_layer M7
 
 # macros
@@ -99,6 +99,43 @@ set scan_band_rows 40
 # placement
 set place_density 0.5
 set port_buffer BUFx4f_ASAP7_75t_R
+
+# clock tree
+# the core clock runs from its pin down the centre column to an H-tree whose leaves drive one
+# tap on each partition and a sixth leaf for the top's own registers; wire and buffer masters
+# are the same on every branch
+set clock_wire_layer M6
+set htree_layers M6-M7
+set htree_rule htree_double
+set htree_root_buffer BUFx16f_ASAP7_75t_L
+set htree_branch_buffer BUFx12f_ASAP7_75t_L
+set htree_leaf_buffer BUFx8_ASAP7_75t_L
+# the centre buffer stands this far into the top region above the delivery partition, and
+# each leaf this far from its tap
+set htree_centre_clearance 5.5
+set htree_leaf_offset 3.0
+# the routed partitions reach their registers this late after the tap at the slow corner
+# (extracted: bank 293.5 ps in bank-route-4, delivery 292.2 ps in delivery-route-2)
+set partition_clock_latency 293
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_pad_buffer BUFx4_ASAP7_75t_L
+set clock_max_skew 30
+
+# repair after the tree
+# the memories' inputs need 50 ps of hold, so hold repair may use the kit's delay cells
+set setup_margin 10
+set hold_margin 10
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# routing and the repair round on the routed database
+set bottom_routing_layer M2
+# the router stops after this many iterations; the repair round routes the nets of any
+# marker left again
+set route_iterations 24
+set eco_setup_margin 0
+set eco_hold_margin 5
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 
 # pictures
 set picture_resolution 0.25

@@ -19,3 +19,13 @@ top-place-6,tme_top,7353.7,545.184 x 372.060,detailed placement,-152.1,-2208.0,2
 bank-place-7,tme_bank,6725.9,186.192 x 173.880,detailed placement,-7.8,-17.7,10.3,0,not run,31602.0,0.5399,0.0533,top-place-8.rst
 top-place-7,tme_top,7353.7,545.184 x 372.060,detailed placement,-138.7,-3900.0,21.0,0,not run,202841.2,,0.0536,top-place-8.rst
 top-place-8,tme_top,7353.7,545.184 x 372.060,detailed placement,-205.1,-4036.7,21.7,0,not run,202841.2,,0.0535,top-place-8.rst
+bank-route-1,tme_bank,6725.9,186.192 x 173.880,GDS,18.8,0.0,10.4,0,0 (router),31602.0,0.5529,0.1062,bank-route-1.rst
+delivery-route-1,tme_delivery,6508.2,148.608 x 181.440,GDS,13.0,0.0,10.2,0,0 (router),26255.2,0.5521,0.0493,delivery-route-1.rst
+bank-route-2,tme_bank,6725.9,186.192 x 173.880,GDS,36.5,0.0,10.1,0,0 (router),31602.0,0.5467,0.0796,bank-route-2.rst
+top-place-9,tme_top,8081.7,545.184 x 372.060,detailed placement,-271.3,-3556.3,24.4,0,not run,202841.2,,0.0517,top-route-1.rst
+top-route-1,tme_top,8081.7,545.184 x 372.060,GDS,27.6,0.0,9.9,0,0 (router),202841.2,,0.1437,top-route-1.rst
+delivery-route-2,tme_delivery,6508.2,148.608 x 181.440,GDS,11.7,0.0,9.7,0,0 (router),26255.2,0.5500,0.0592,delivery-route-2.rst
+bank-place-8,tme_bank,6568.1,184.896 x 173.880,detailed placement,7.4,0.0,15.0,0,not run,31379.4,0.5382,0.0264,bank-route-3.rst
+bank-route-3,tme_bank,6568.1,184.896 x 173.880,ECO (stopped),-48.4,-66.6,10.3,0,40 (router),31379.4,0.5439,0.0525,bank-route-3.rst
+bank-place-9,tme_bank,6568.1,184.896 x 173.880,detailed placement,-56.6,-356.7,15.3,0,not run,31379.4,0.5379,0.0350,bank-route-4.rst
+bank-route-4,tme_bank,6568.1,184.896 x 173.880,GDS,34.6,0.0,10.7,0,0 (router),31379.4,0.5447,0.0579,bank-route-4.rst

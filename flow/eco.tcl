@@ -1,0 +1,105 @@
+source [file join [file dirname [info script]] common.tcl]
+
+# a repair round on the routed database: the last setup, hold and slew misses are mended on
+# extracted wires, and only the nets that the repair touched are routed again
+load_stage_corners 5_2_route
+free_scan_enable
+unset_dont_use $hold_cells
+
+# nets of the markers that the detailed route left are routed again first, since a short or an
+# open stops the extraction; should it still refuse the layout, the repair runs on the global
+# routes' estimates
+set marked 0
+if {[file exists $reports/route_drc.rpt]} {
+  foreach line [split [read_file $reports/route_drc.rpt] "\n"] {
+    foreach {all name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [[block] findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr marked
+      }
+    }
+  }
+}
+if {$marked > 0} {
+  puts "eco: $marked nets of markers routed again"
+  detailed_route -output_drc $reports/eco_markers_drc.rpt -bottom_routing_layer $bottom_routing_layer \
+    -droute_end_iter $route_iterations -top_routing_layer $top_routing_layer
+}
+if {[catch {extract_for_timing $results/5_2_route.spef} message]} {
+  puts "eco: no extraction ($message), estimates from the global routes"
+  estimate_parasitics -global_routing
+}
+write_stage_metrics 5_3_eco_before
+
+# cells and connections before the repair
+proc layout_snapshot {} {
+  set snapshot [dict create]
+  foreach instance [[block] getInsts] {
+    dict set snapshot instance [$instance getName] \
+      [list [[$instance getMaster] getName] [$instance getLocation] [$instance getOrient]]
+  }
+  foreach net [[block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach terminal [$net getITerms] {
+      lappend pins [[$terminal getInst] getName]/[[$terminal getMTerm] getName]
+    }
+    dict set snapshot net [$net getName] [lsort $pins]
+  }
+  return $snapshot
+}
+set before_repair [layout_snapshot]
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin
+set before [instance_names]
+repair_timing -hold -hold_margin $eco_hold_margin
+record_hold_cells $before
+detailed_placement
+
+# wires of the nets whose pins changed or moved are taken up
+set after_repair [layout_snapshot]
+set moved {}
+dict for {name state} [dict get $after_repair instance] {
+  if {![dict exists $before_repair instance $name] || [dict get $before_repair instance $name] ne $state} {
+    dict set moved $name 1
+  }
+}
+set touched 0
+foreach net [[block] getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  set changed [expr {![dict exists $before_repair net $name] || [dict get $before_repair net $name] ne [dict get $after_repair net $name]}]
+  if {!$changed} {
+    foreach terminal [$net getITerms] {
+      if {[dict exists $moved [[$terminal getInst] getName]]} {
+        set changed 1
+        break
+      }
+    }
+  }
+  if {$changed} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr touched
+  }
+}
+
+puts "eco: [dict size $moved] cells new, resized or moved, $touched nets routed again"
+global_route -end_incremental
+detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer $bottom_routing_layer \
+  -droute_end_iter $route_iterations \
+  -top_routing_layer $top_routing_layer
+
+save_stage 5_3_eco
+write_route_metrics 5_3_eco $reports/eco_drc.rpt
+extract_for_timing $results/5_3_eco.spef
+write_stage_metrics 5_3_eco

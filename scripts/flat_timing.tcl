@@ -1,0 +1,89 @@
+# flat timing across both levels at one corner: every level's final netlist, the top's
+# parasitics and each partition instance's own, under the top's constraints and derates
+set corner $::env(FLAT_CORNER)
+set reports $::env(FLAT_REPORTS)
+set results [dict create \
+  tme_top $::env(FLAT_TOP_RESULTS) \
+  tme_bank $::env(FLAT_BANK_RESULTS) \
+  tme_delivery $::env(FLAT_DELIVERY_RESULTS)]
+set partitions {u_bank0 tme_bank u_bank1 tme_bank u_bank2 tme_bank u_bank3 tme_bank u_delivery tme_delivery}
+file mkdir $reports
+
+# libraries of the corner
+set library_folder $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set process [dict get {slow SS fast FF} $corner]
+foreach vt {R L SL} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    read_liberty [lindex [lsort [glob $library_folder/asap7sc7p5t_${group}_${vt}VT_${process}_nldm_2*.lib*]] 0]
+  }
+  read_liberty $library_folder/asap7sc7p5t_SEQ_${vt}VT_${process}_nldm_220123.lib
+}
+foreach macro {fakeram7_64x256 fakeram_256x128 fakeram7_128x64} {
+  read_liberty $library_folder/$macro.lib
+}
+
+# netlists, partitions first so that the top links to them
+foreach level {tme_bank tme_delivery tme_top} {
+  read_verilog [dict get $results $level]/final/$level.v
+}
+link_design tme_top
+
+set ::clock_tree_built 1
+read_sdc constraints/tme_top_func.sdc
+read_spef [dict get $results tme_top]/final/tme_top.spef
+foreach {instance level} $partitions {
+  read_spef -path $instance [dict get $results $level]/final/$level.spef
+}
+
+# whole design
+set summary [open $reports/flat_$corner.txt w]
+puts $summary "corner $corner"
+foreach side {max min} {
+  set path [lindex [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack] 0]
+  puts $summary [format "%s_wns_ps %.1f %s" [dict get {max setup min hold} $side] \
+    [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+}
+
+# hold on every path that leaves or enters a partition
+set registers [dict create]
+foreach register [all_registers -cells] {
+  set name [get_full_name $register]
+  set owner top
+  foreach {instance level} $partitions {
+    if {[string match $instance/* $name]} {
+      set owner $instance
+    }
+  }
+  dict lappend registers $owner $register
+}
+foreach {instance level} $partitions {
+  set inside [dict get $registers $instance]
+  set outside {}
+  dict for {owner cells} $registers {
+    if {$owner ne $instance} {
+      lappend outside {*}$cells
+    }
+  }
+  foreach {direction from to} [list out $inside $outside in $outside $inside] {
+    set paths [find_timing_paths -path_delay min -from $from -to $to -group_path_count 1 -sort_by_slack]
+    if {[llength $paths] == 0} {
+      puts $summary "hold_${instance}_${direction}_ps none"
+      continue
+    }
+    set path [lindex $paths 0]
+    puts $summary [format "hold_%s_%s_ps %.1f %s -> %s" $instance $direction [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+}
+
+# clock arrival at every register and memory of both levels, midway between early and late,
+# and the latest late arrival with derates
+set arrivals [::clock_arrival::sinks core_clk]
+set values [dict values [dict get $arrivals [lindex [dict keys $arrivals] 0]]]
+puts $summary [format "register_arrival_ps min %.1f max %.1f count %d" \
+  [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [llength $values]]
+report_clock_latency > $reports/flat_${corner}_latency.txt
+close $summary
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $reports/flat_${corner}_setup.txt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $reports/flat_${corner}_hold.txt
+puts [exec cat $reports/flat_$corner.txt]
