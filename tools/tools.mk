@@ -65,7 +65,7 @@ define stream
 	    $(if $(filter tme_top,$(1)),$(foreach partition,$(PARTITIONS),$(BUILD)/blocks/$(partition).lef)) \
 	  --gds $(foreach vt,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
 	  $(if $(filter tme_top,$(1)),--blocks $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/flow/final/$(partition).gds)) \
-	  --allow-empty 'fakeram.*' --out $$@ > $(BUILD)/$(1)/flow/logs/stream.log 2>&1 \
+	  --allow-empty 'fakeram.*' --out $@ > $(BUILD)/$(1)/flow/logs/stream.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/flow/logs/stream.log; exit 1; }
 endef
 
