@@ -107,7 +107,7 @@ module tme_bank_lookup #(
   logic [SLOTS-1:0]       s2_reference;
   logic [WAYS-1:0]        s2_queued;
   logic [WORDS-1:0]       s2_read;
-  logic [WORDS-1:0]       s2_word_select;
+  logic [WORDS-1:0][3:0]  s2_word_select;
   logic [WORDS-1:0][255:0] s2_word;
   logic [WAYS-1:0][7:0]   s2_syndrome;
   logic [WAYS-1:0]        s2_equal;
@@ -130,6 +130,7 @@ module tme_bank_lookup #(
   logic [WORDS-1:0]       s3_word_error;
   logic [WAYS-1:0]        s3_equal;
   logic [WAYS-1:0]        s3_one_difference;
+  logic [WAYS-1:0]        s3_near;
   logic [WAYS-1:0]        s3_match;
   logic [WAYS-1:0]        s3_tag_pending;
   logic [SLOTS-1:0]       s3_reference;
@@ -165,11 +166,20 @@ module tme_bank_lookup #(
   logic [5:0]             hold_set;
   logic [WAYS-1:0]        hold_ways;
 
-  // write-through buffer of the last set read
-  logic [5:0]             buffer_set;
-  logic [5:0]             buffer_next_set;
-  logic [WORDS-1:0]       buffer_word_valid;
-  logic [WORDS-1:0][255:0] buffer_data;
+  // write-through buffer of the last two sets read: entry 0 is the one that stage 2 reads, and
+  // a lookup that needs entry 1 swaps the two. A set read anew enters as entry 1 and moves to
+  // entry 0 unless the lookup behind uses entry 0, so the entry left out is the older one.
+  logic [1:0][5:0]              buffer_set;
+  logic [1:0][5:0]              buffer_next_set;
+  logic [1:0][WORDS-1:0]        buffer_word_valid;
+  logic [1:0][WORDS-1:0]        buffer_next_word_valid;
+  logic [1:0][WORDS-1:0][255:0] buffer_data;
+  logic [1:0][WORDS-1:0][255:0] buffer_next_data;
+  logic [1:0]                   buffer_holds;
+  logic [1:0]                   buffer_merge;
+  logic                         buffer_replace;
+  logic                         buffer_swap;
+  logic                         buffer_exchange;
 
   // stage 1
   assign insert_here = insert_valid && insert_set == lookup_set;
@@ -210,11 +220,13 @@ module tme_bank_lookup #(
     end
   end
 
-  // read only the words that may hit and are not in the buffer; while the buffer takes another
-  // set, its words are not used
+  // read only the words that may hit and are in neither buffered set; entry 1 is not used while
+  // another set replaces it at this edge
+  assign buffer_swap = lookup_valid && buffer_set[1] == lookup_set && !buffer_replace && buffer_set[0] != lookup_set;
+
   always_comb begin
     for (int i = 0; i < WORDS; i++) begin
-      s1_use_buffer[i] = buffer_word_valid[i] && buffer_set == lookup_set && buffer_next_set == buffer_set;
+      s1_use_buffer[i] = (buffer_set[0] == lookup_set && buffer_word_valid[0][i]) || (buffer_swap && buffer_word_valid[1][i]);
       tag_read[i] = lookup_valid && (s1_need[2 * i] || s1_need[2 * i + 1]) && !s1_use_buffer[i];
     end
   end
@@ -263,42 +275,80 @@ module tme_bank_lookup #(
     s2_insert_match <= insert_here && lookup_valid && insert_key == lookup_key;
     s2_reference <= s1_reference & {SLOTS{lookup_valid}};
     s2_read <= tag_read;
-    s2_word_select <= tag_read;
+    for (int i = 0; i < WORDS; i++) begin
+      s2_word_select[i] <= {4{tag_read[i]}};
+    end
   end
 
-  // buffer set and word presence follow the reads a cycle late, with the data, so that the sram
-  // read decision is no input of theirs
-  assign buffer_next_set = (|s2_read) ? s2_set : buffer_set;
+  // buffered sets and word presence follow the reads a cycle late, with the data, so that the
+  // sram read decision is no input of theirs
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      buffer_holds[e] = buffer_set[e] == s2_set;
+    end
+    buffer_merge[0] = (|s2_read) && buffer_holds[0];
+    buffer_merge[1] = (|s2_read) && buffer_holds[1] && !buffer_holds[0];
+    buffer_replace = (|s2_read) && !buffer_holds[0] && !buffer_holds[1];
+    buffer_next_set[0] = buffer_set[0];
+    buffer_next_set[1] = buffer_replace ? s2_set : buffer_set[1];
+    buffer_next_word_valid[0] = buffer_merge[0] ? (buffer_word_valid[0] | s2_read) : buffer_word_valid[0];
+    if (buffer_merge[1]) begin
+      buffer_next_word_valid[1] = buffer_word_valid[1] | s2_read;
+    end else if (buffer_replace) begin
+      buffer_next_word_valid[1] = s2_read;
+    end else begin
+      buffer_next_word_valid[1] = buffer_word_valid[1];
+    end
+  end
+
+  assign buffer_exchange = buffer_replace ? !(lookup_valid && buffer_set[0] == lookup_set) : buffer_swap;
+
+  // read data never finds its set in entry 1 alone
+  assert property (@(posedge clk) disable iff (reset) !((|s2_read) && buffer_holds[1] && !buffer_holds[0]));
+
+  // buffer data: the read-modify-write unit's word wins over read data
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      for (int i = 0; i < WORDS; i++) begin
+        if (buffer_write[i] && buffer_write_set == buffer_next_set[e]) begin
+          buffer_next_data[e][i] = buffer_write_data;
+        end else if (s2_read[i] && (buffer_merge[e] || (e == 1 && buffer_replace))) begin
+          buffer_next_data[e][i] = tag_read_data[i];
+        end else begin
+          buffer_next_data[e][i] = buffer_data[e][i];
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       buffer_word_valid <= '0;
-      buffer_set <= 6'd0;
-    end else if (|s2_read) begin
-      if (s2_set == buffer_set) begin
-        buffer_word_valid <= buffer_word_valid | s2_read;
-      end else begin
-        buffer_set <= s2_set;
-        buffer_word_valid <= s2_read;
-      end
+      buffer_set <= '0;
+    end else if (buffer_exchange) begin
+      buffer_word_valid <= {buffer_next_word_valid[0], buffer_next_word_valid[1]};
+      buffer_set <= {buffer_next_set[0], buffer_next_set[1]};
+    end else begin
+      buffer_word_valid <= buffer_next_word_valid;
+      buffer_set <= buffer_next_set;
     end
   end
 
-  // buffer data: the read-modify-write unit's word wins over read data
   always_ff @(posedge clk) begin
-    for (int i = 0; i < WORDS; i++) begin
-      if (buffer_write[i] && buffer_write_set == buffer_next_set) begin
-        buffer_data[i] <= buffer_write_data;
-      end else if (s2_read[i]) begin
-        buffer_data[i] <= tag_read_data[i];
-      end
+    if (buffer_exchange) begin
+      buffer_data <= {buffer_next_data[0], buffer_next_data[1]};
+    end else begin
+      buffer_data <= buffer_next_data;
     end
   end
 
-  // stage 2; the read flags have a copy that selects the word alone, as both fan out to every bit
+  // stage 2; the read flags have four copies that select the word alone, a quarter each, as
+  // the select fans out to every bit
   always_comb begin
     for (int i = 0; i < WORDS; i++) begin
-      s2_word[i] = s2_word_select[i] ? tag_read_data[i] : buffer_data[i];
+      for (int q = 0; q < 4; q++) begin
+        s2_word[i][64 * q +: 64] = s2_word_select[i][q] ? tag_read_data[i][64 * q +: 64] : buffer_data[0][i][64 * q +: 64];
+      end
     end
   end
 
@@ -362,6 +412,7 @@ module tme_bank_lookup #(
     s3_residue <= s2_syndrome ^ s2_difference_column;
     s3_equal <= s2_equal;
     s3_one_difference <= s2_one_difference;
+    s3_near <= s2_equal | s2_one_difference;
     s3_tag_pending <= s2_tag_pending | s2_insert_ways;
     s3_reference <= s2_reference & {SLOTS{s2_valid}};
     s3_queued <= s2_queued & {WAYS{s2_valid}};
@@ -465,12 +516,14 @@ module tme_bank_lookup #(
     end
   end
 
-  // descriptor read driven by the select into the sram edge
+  // descriptor read driven by the select into the sram edge. Only a way whose key is equal or
+  // one bit off as read reserves its sram, so that lookups whose signatures alone agree leave the
+  // cycle to the queue's descriptor writes; the flag has its own register, apart from the match.
   always_comb begin
     for (int j = 0; j < 2; j++) begin
       desc_reserved[j] = 1'b0;
       for (int w = 0; w < WAYS; w++) begin
-        if ((w / 4) == j && (s3_pending_match[w] || s3_sram_candidate[w])) begin
+        if ((w / 4) == j && (s3_pending_match[w] || (s3_sram_candidate[w] && s3_near[w]))) begin
           desc_reserved[j] = 1'b1;
         end
       end

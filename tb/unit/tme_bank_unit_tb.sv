@@ -4,6 +4,7 @@ module tme_bank_unit_tb;
   localparam int LATENCY = 5;
   localparam int CREDITS = 8;
   localparam int WRITE_ONLY_CREDIT_CYCLES = 9;
+  localparam int SIGNATURE_WIDTH = 3;
   localparam logic [45:0] AGE_LIMIT = 46'd1 << 44;
 
   logic         clk;
@@ -672,6 +673,122 @@ module tme_bank_unit_tb;
     wait_drained(200);
   endtask
 
+  // key signature as the bank folds it, to pick keys that no signature spares a tag read
+  function automatic logic [SIGNATURE_WIDTH-1:0] key_fold(input logic [71:0] key);
+    logic [SIGNATURE_WIDTH-1:0] fold;
+    fold = '0;
+    for (int i = 0; i < 72; i++) begin
+      fold[i % SIGNATURE_WIDTH] = fold[i % SIGNATURE_WIDTH] ^ key[i];
+    end
+    return fold;
+  endfunction
+
+  // two sets hold four entries each that no lookup matches; lookups on other keys whose
+  // signatures equal a stored one go to one of them or alternate between the two every cycle,
+  // while inserts to the other sets arrive every fourth cycle and must all be taken
+  task automatic test_two_sets(input int hot);
+    logic [5:0]  sets[2];
+    logic [71:0] stored[2][4];
+    logic [71:0] probes[2][8];
+    logic [71:0] posted[$];
+    int          found;
+    int          start_inserts;
+    int          start_cycle;
+    int          rate;
+    int          target;
+    int          per_set[64];
+    bit          fits;
+
+    // the two least filled sets
+    sets[0] = 6'd0;
+    sets[1] = 6'd1;
+    for (int s = 0; s < 64; s++) begin
+      if (s != 41 && set_count[s] < set_count[sets[0]]) begin
+        sets[0] = 6'(s);
+      end
+    end
+    for (int s = 0; s < 64; s++) begin
+      if (s != 41 && 6'(s) != sets[0] && (sets[1] == sets[0] || set_count[s] < set_count[sets[1]])) begin
+        sets[1] = 6'(s);
+      end
+    end
+    for (int h = 0; h < 2; h++) begin
+      for (int k = 0; k < 4; k++) begin
+        stored[h][k] = key_in(sets[h], 100 + k);
+        insert(stored[h][k]);
+        step();
+      end
+    end
+    wait_drained(200);
+
+    for (int h = 0; h < 2; h++) begin
+      found = 0;
+      for (int index = 200; found < 8; index++) begin
+        fits = 1'b0;
+        for (int k = 0; k < 4; k++) begin
+          if (key_fold(stored[h][k]) == key_fold(key_in(sets[h], index))) begin
+            fits = 1'b1;
+          end
+        end
+        if (fits) begin
+          probes[h][found] = key_in(sets[h], index);
+          found++;
+        end
+      end
+    end
+
+    foreach (per_set[s]) begin
+      per_set[s] = 0;
+    end
+    start_inserts = inserts;
+    start_cycle = cycle;
+    min_credits = credits;
+    blocked = 0;
+    target = 0;
+    for (int t = 0; t < 400; t++) begin
+      lookup(probes[t % hot][(t / hot) % 8]);
+      if (t % 4 == 0) begin
+        // at most two new entries in each other set
+        while (6'(target) == sets[0] || 6'(target) == sets[1] || target == 41 || per_set[target] >= 2
+               || set_count[target] >= WAYS - 1) begin
+          target = (target + 1) % 64;
+        end
+        if (credits == 0) begin
+          blocked++;
+        end else begin
+          posted.push_back(key_in(6'(target), 300 + per_set[target]));
+          insert(posted[$]);
+          per_set[target]++;
+          target = (target + 1) % 64;
+        end
+      end
+      step();
+    end
+    rate = (inserts - start_inserts) * 1000 / (cycle - start_cycle);
+    $display("two sets: lookups on %0d of sets %0d and %0d, %0d inserts per 1000 cycles, fewest credits %0d, inserts blocked %0d",
+             hot, sets[0], sets[1], rate, min_credits, blocked);
+    if (blocked != 0 || min_credits < 2) begin
+      fail($sformatf("two sets: %0d inserts per 1000 cycles while lookups go to %0d occupied sets, expected 250", rate, hot));
+    end
+    idle(8);
+    wait_drained(400);
+
+    // every insert was stored, and the stored entries are still there
+    foreach (posted[i]) begin
+      lookup(posted[i]);
+      step();
+    end
+    for (int h = 0; h < 2; h++) begin
+      for (int k = 0; k < 4; k++) begin
+        lookup(stored[h][k]);
+        step();
+      end
+    end
+    idle(8);
+    settle_held(1'b0);
+    wait_drained(200);
+  endtask
+
   // single-bit errors corrected in line and written back, double-bit errors returned
   task automatic test_ecc();
     logic [71:0] key_a;
@@ -1253,6 +1370,10 @@ module tme_bank_unit_tb;
     end
     if (test == "all" || test == "throughput") begin
       test_throughput();
+    end
+    if (test == "all" || test == "two_sets") begin
+      test_two_sets(2);
+      test_two_sets(1);
     end
     if (test == "all" || test == "random") begin
       test_random(3000);
