@@ -53,7 +53,7 @@ set htree [list \
   [list htree_centre $htree_root_buffer $axis_x $centre_y htree_trunk] \
   [list htree_west $htree_branch_buffer $channel_x $axis_y htree_centre] \
   [list htree_east $htree_branch_buffer [expr {2 * $axis_x - $channel_x}] $axis_y htree_centre] \
-  [list htree_delivery_branch $htree_branch_buffer $axis_x $delivery_branch_y htree_centre] \
+  [list htree_delivery_branch $htree_delivery_buffer $axis_x $delivery_branch_y htree_centre] \
   [list htree_tap_u_delivery $htree_leaf_buffer [lindex $tap(u_delivery) 0] $delivery_leaf_y htree_delivery_branch] \
   [list htree_top $htree_leaf_buffer $axis_x $top_leaf_y htree_delivery_branch]]
 foreach name $banks {

@@ -9,8 +9,11 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* ICG*}
 # south edge for the port buffers
 set target_utilization 0.54
 set repair_growth 0.06
-set channel 12.0
-set strip 12.0
+# the specification allows channels of 12 um; the die's rounding to whole sites and the macros'
+# shift onto the tracks add up to 0.3 um, so the plan aims below it and centres the delivery
+# partition between the bank columns
+set channel 11.7
+set strip 11.7
 set core_margin 0.0
 # the die grows by whole sites that are also whole M5 tracks, and by pairs of rows
 set width_step 0.432
@@ -31,7 +34,7 @@ set macro_slots {
   {tme_bank {0} {$strip + $height(tme_bank) + $channel} MX}
   {tme_bank {$core_w - $width(tme_bank)} {$strip} MY}
   {tme_bank {$core_w - $width(tme_bank)} {$strip + $height(tme_bank) + $channel} R180}
-  {tme_delivery {$width(tme_bank) + $channel} {$strip} R0}
+  {tme_delivery {($core_w - $width(tme_delivery)) / 2} {$strip} R0}
   {fakeram7_128x64 {$width(tme_bank) + $channel + $width(tme_delivery) - $width(fakeram7_128x64)} {$core_h - 2 * $height(fakeram7_128x64) - 2 * $macro_halo} west}
   {fakeram7_128x64 {$width(tme_bank) + $channel + $width(tme_delivery) - $width(fakeram7_128x64)} {$core_h - $height(fakeram7_128x64)} west}
   {fakeram7_64x256 {$width(tme_bank) + $channel} {$core_h - $height(fakeram7_64x256)} east}
@@ -110,13 +113,16 @@ set htree_rule htree_double
 set htree_root_buffer BUFx16f_ASAP7_75t_L
 set htree_branch_buffer BUFx12f_ASAP7_75t_L
 set htree_leaf_buffer BUFx8_ASAP7_75t_L
+# the delivery branch's buffer is a size smaller: on routed wires the bank branches, which run
+# through the channels, came 12 to 16 ps after the delivery branch with equal buffers
+set htree_delivery_buffer BUFx6f_ASAP7_75t_L
 # the centre buffer stands this far into the top region above the delivery partition, and
 # each leaf this far from its tap
 set htree_centre_clearance 5.5
 set htree_leaf_offset 3.0
 # the routed partitions reach their registers this late after the tap at the slow corner
-# (extracted: bank 293.5 ps in bank-route-4, delivery 292.2 ps in delivery-route-2)
-set partition_clock_latency 293
+# (extracted: bank 273.4 ps in bank-route-5, delivery 286.9 ps in delivery-route-4)
+set partition_clock_latency 276
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_pad_buffer BUFx4_ASAP7_75t_L

@@ -29,3 +29,12 @@ bank-place-8,tme_bank,6568.1,184.896 x 173.880,detailed placement,7.4,0.0,15.0,0
 bank-route-3,tme_bank,6568.1,184.896 x 173.880,ECO (stopped),-48.4,-66.6,10.3,0,40 (router),31379.4,0.5439,0.0525,bank-route-3.rst
 bank-place-9,tme_bank,6568.1,184.896 x 173.880,detailed placement,-56.6,-356.7,15.3,0,not run,31379.4,0.5379,0.0350,bank-route-4.rst
 bank-route-4,tme_bank,6568.1,184.896 x 173.880,GDS,34.6,0.0,10.7,0,0 (router),31379.4,0.5447,0.0579,bank-route-4.rst
+top-place-11,tme_top,7909.2,542.592 x 372.060,detailed placement,-155.5,-1761.9,17.0,0,not run,201876.8,,0.0536,top-route-2.rst
+top-route-2,tme_top,7909.2,542.592 x 372.060,GDS,10.3,0.0,10.7,0,0 (router),201876.8,,0.0935,top-route-2.rst
+bank-place-10,tme_bank,7422.7,195.264 x 173.880,detailed placement,33.9,0.0,13.7,0,not run,33159.8,0.5387,0.0332,bank-route-5.rst
+bank-route-5,tme_bank,7422.7,195.264 x 173.880,GDS,39.1,0.0,10.0,0,0 (router),33159.8,0.5451,0.0328,bank-route-5.rst
+delivery-place-6,tme_delivery,6623.2,148.608 x 183.060,detailed placement,-110.0,-4156.5,12.9,0,not run,26492.4,0.5404,0.0356,bank-route-5.rst
+delivery-route-4,tme_delivery,6623.2,148.608 x 183.060,GDS,1.0,0.0,11.0,0,0 (router),26492.4,0.5488,0.0365,bank-route-5.rst
+delivery-route-3,tme_delivery,6623.2,148.608 x 183.060,GDS,1.0,0.0,11.0,0,0 (router),26492.4,0.5488,0.0365,delivery-route-3.rst
+top-place-12,tme_top,7936.4,562.896 x 371.520,detailed placement,-115.4,-2737.8,17.3,0,not run,209127.1,,0.0601,top-route-3.rst
+top-route-3,tme_top,7936.4,562.896 x 371.520,GDS,39.5,0.0,8.8,0,0 (router),209127.1,,0.0981,top-route-3.rst
