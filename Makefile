@@ -35,12 +35,15 @@ endef
 CONSTRAINTS = constraints/$(1)_func.sdc constraints/$(1).sdc constraints/tme_derates.sdc
 define synthesis_rules
 $(BUILD)/$(1)/synth/inputs.sha: FORCE
-	$$(call stamp,$(RTL_$(1)) $(call CONSTRAINTS,$(1)) tools/synth.tcl $(wildcard $(BUILD)/blocks/*.lib),$(1) $(RTL_$(1)))
+	$$(call stamp,$(RTL_$(1)) $(call CONSTRAINTS,$(1)) tools/synth.tcl $(if $(filter tme_top,$(1)),$(foreach partition,$(PARTITIONS),$(BUILD)/blocks/$(partition).lib)),$(1) $(RTL_$(1)))
 $(BUILD)/$(1)/synth/synth.v: $(BUILD)/$(1)/synth/inputs.sha
 	$$(call synthesize,$(1),$(RTL_$(1)))
 synth-$(1): $(BUILD)/$(1)/synth/synth.v
 endef
 $(foreach level,$(LEVELS),$(eval $(call synthesis_rules,$(level))))
+
+# the top's synthesis times its partitions by their routed slow views
+$(BUILD)/tme_top/synth/inputs.sha: $(foreach partition,$(PARTITIONS),$(BUILD)/blocks/$(partition)_slow.lib)
 
 # layout stages up to detailed placement; each is a script in flow/ and a database named after it
 STAGES := floorplan:1_1_floorplan macros:1_2_macros pins:1_3_pins taps:1_4_taps \
@@ -95,8 +98,9 @@ $(BUILD)/blocks/%_slow.lib: $(BUILD)/%/flow/6_final.odb flow/abstract_corner.tcl
 $(BUILD)/blocks/%_fast.lib: $(BUILD)/%/flow/6_final.odb flow/abstract_corner.tcl
 	$(call layout_stage,$*,abstract_corner,SDC_NO_DRIVERS=1 ABSTRACT_CORNER=fast)
 
-# the top's floorplan places the partitions by their views
-$(BUILD)/tme_top/flow/1_1_floorplan.sha: $(foreach partition,$(PARTITIONS),$(BUILD)/blocks/$(partition).lib)
+# the top is placed on the routed partitions' views, one a corner; the slow one also writes the
+# lef and the liberty that the top's synthesis reads
+$(BUILD)/tme_top/flow/1_1_floorplan.sha: $(foreach partition,$(PARTITIONS),$(BUILD)/blocks/$(partition)_slow.lib $(BUILD)/blocks/$(partition)_fast.lib)
 
 # placed-design checks: constraints, macros and supplies
 $(addprefix check-placed-,$(LEVELS)): check-placed-%: $(BUILD)/%/flow/3_5_place_detail.odb

@@ -113,9 +113,10 @@ set htree_rule htree_double
 set htree_root_buffer BUFx16f_ASAP7_75t_L
 set htree_branch_buffer BUFx12f_ASAP7_75t_L
 set htree_leaf_buffer BUFx8_ASAP7_75t_L
-# the delivery branch's buffer is a size smaller: on routed wires the bank branches, which run
-# through the channels, came 12 to 16 ps after the delivery branch with equal buffers
-set htree_delivery_buffer BUFx6f_ASAP7_75t_L
+# on routed wires the bank branches, which run through the channels, come 12 to 16 ps after the
+# delivery branch; a smaller buffer on the delivery branch (BUFx6f) evened the slow corner only,
+# and moved the partitions' latest registers 12 ps later, so the branches keep one master
+set htree_delivery_buffer $htree_branch_buffer
 # the centre buffer stands this far into the top region above the delivery partition, and
 # each leaf this far from its tap
 set htree_centre_clearance 5.5
