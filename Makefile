@@ -35,15 +35,13 @@ endef
 CONSTRAINTS = constraints/$(1)_func.sdc constraints/$(1).sdc constraints/tme_derates.sdc
 define synthesis_rules
 $(BUILD)/$(1)/synth/inputs.sha: FORCE
-	$$(call stamp,$(RTL_$(1)) $(call CONSTRAINTS,$(1)) tools/synth.tcl $(if $(filter tme_top,$(1)),$(foreach partition,$(PARTITIONS),$(BUILD)/blocks/$(partition).lib)),$(1) $(RTL_$(1)))
+	$$(call stamp,$(RTL_$(1)) $(call CONSTRAINTS,$(1)) tools/synth.tcl $(if $(filter tme_top,$(1)),$(wildcard $(foreach partition,$(PARTITIONS),$(BUILD)/blocks/$(partition).lib))),$(1) $(RTL_$(1)))
 $(BUILD)/$(1)/synth/synth.v: $(BUILD)/$(1)/synth/inputs.sha
 	$$(call synthesize,$(1),$(RTL_$(1)))
 synth-$(1): $(BUILD)/$(1)/synth/synth.v
 endef
 $(foreach level,$(LEVELS),$(eval $(call synthesis_rules,$(level))))
 
-# the top's synthesis times its partitions by their routed slow views
-$(BUILD)/tme_top/synth/inputs.sha: $(foreach partition,$(PARTITIONS),$(BUILD)/blocks/$(partition)_slow.lib)
 
 # layout stages up to detailed placement; each is a script in flow/ and a database named after it
 STAGES := floorplan:1_1_floorplan macros:1_2_macros pins:1_3_pins taps:1_4_taps \
