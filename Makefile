@@ -90,15 +90,19 @@ $(foreach level,$(LEVELS),$(eval $(call route_stages,$(level))))
 $(addprefix abstract-,$(PARTITIONS)): abstract-%: $(BUILD)/blocks/%.lib
 $(BUILD)/blocks/%.lib: $(BUILD)/%/flow/3_5_place_detail.odb flow/abstract.tcl
 	$(call layout_stage,$*,abstract,SDC_NO_DRIVERS=1)
-$(addprefix views-,$(PARTITIONS)): views-%: $(BUILD)/blocks/%_slow.lib $(BUILD)/blocks/%_fast.lib
+$(addprefix views-,$(PARTITIONS)): views-%: $(BUILD)/blocks/%_slow.lib $(BUILD)/blocks/%_typical.lib \
+  $(BUILD)/blocks/%_fast.lib
 $(BUILD)/blocks/%_slow.lib: $(BUILD)/%/flow/6_final.odb flow/abstract_corner.tcl
 	$(call layout_stage,$*,abstract_corner,SDC_NO_DRIVERS=1 ABSTRACT_CORNER=slow)
 $(BUILD)/blocks/%_fast.lib: $(BUILD)/%/flow/6_final.odb flow/abstract_corner.tcl
 	$(call layout_stage,$*,abstract_corner,SDC_NO_DRIVERS=1 ABSTRACT_CORNER=fast)
+$(BUILD)/blocks/%_typical.lib: $(BUILD)/%/flow/6_final.odb flow/abstract_corner.tcl
+	$(call layout_stage,$*,abstract_corner,SDC_NO_DRIVERS=1 ABSTRACT_CORNER=typical)
 
 # the top is placed on the routed partitions' views, one a corner; the slow one also writes the
 # lef and the liberty that the top's synthesis reads
-$(BUILD)/tme_top/flow/1_1_floorplan.sha: $(foreach partition,$(PARTITIONS),$(BUILD)/blocks/$(partition)_slow.lib $(BUILD)/blocks/$(partition)_fast.lib)
+$(BUILD)/tme_top/flow/1_1_floorplan.sha: $(foreach partition,$(PARTITIONS),$(BUILD)/blocks/$(partition)_slow.lib \
+  $(BUILD)/blocks/$(partition)_typical.lib $(BUILD)/blocks/$(partition)_fast.lib)
 
 # placed-design checks: constraints, macros and supplies
 $(addprefix check-placed-,$(LEVELS)): check-placed-%: $(BUILD)/%/flow/3_5_place_detail.odb

@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] common.tcl]
 # one corner a session: with both loaded, the fast view would take the slow clock-to-output;
 # the constraints leave out the driving cells, which a view would count into every arc
 set corner $::env(ABSTRACT_CORNER)
-set corner_processes [dict create $corner [dict get $corner_processes $corner]]
+set corner_processes [dict create $corner [dict get {slow SS typical TT fast FF} $corner]]
 read_corner_libraries
 read_db $results/6_final.odb
 set ::clock_tree_built 1

@@ -64,6 +64,8 @@ foreach name $banks {
 }
 
 # sinks off the clock net
+# each buffer drives a net of its name with _clock added, since a netlist cannot give a cell and
+# a net one name
 # the partitions go to their leaves and the top's registers to the sixth leaf; the memories
 # join the register tree once it stands, as in the partitions
 set clock_net [[[block] findBTerm $clock_port] getNet]
@@ -100,27 +102,27 @@ foreach entry $htree {
   }
   $instance setLocation [database_units $left] [database_units $bottom]
   $instance setPlacementStatus FIRM
-  set net [odb::dbNet_create [block] $name]
+  set net [odb::dbNet_create [block] ${name}_clock]
   $net setSigType CLOCK
   [$instance findITerm Y] connect $net
   if {$input eq $clock_port} {
     [$instance findITerm A] connect $clock_net
   } else {
-    [$instance findITerm A] connect [[block] findNet $input]
+    [$instance findITerm A] connect [[block] findNet ${input}_clock]
   }
   puts [format "htree %s %s at %.3f %.3f" $name $master $left $bottom]
 }
 foreach name [array names partition_pin] {
-  $partition_pin($name) connect [[block] findNet htree_tap_$name]
+  $partition_pin($name) connect [[block] findNet htree_tap_${name}_clock]
 }
 foreach terminal $register_pins {
-  $terminal connect [[block] findNet htree_top]
+  $terminal connect [[block] findNet htree_top_clock]
 }
 global_connect
 detailed_placement
 
 # the top's own tree below the sixth leaf, and the apb clock's
-set tree_nets [list htree_top]
+set tree_nets [list htree_top_clock]
 set apb_net [[[block] findBTerm pclk] getNet]
 if {[llength [$apb_net getITerms]] > 0} {
   lappend tree_nets [$apb_net getName]
@@ -131,7 +133,7 @@ clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -root_buf $cl
 
 # memory clock pins on the register tree of the core clock
 foreach pin $memory_pins {
-  hang_memory_clock $pin clknet*_htree_top
+  hang_memory_clock $pin clknet*_htree_top_clock
 }
 
 # the sixth leaf's registers balanced to the partitions' registers
@@ -151,7 +153,7 @@ proc mean_tap_arrival {corner} {
 }
 set partition_names [lsort [array names partition_pin]]
 set target [expr {[mean_tap_arrival slow] + $partition_clock_latency}]
-pad_clock_net htree_top $clock_pad_buffer $target
+pad_clock_net htree_top_clock $clock_pad_buffer $target
 
 detailed_placement
 
@@ -165,7 +167,7 @@ foreach instance [[block] getInsts] {
 }
 foreach net [[block] getNets] {
   set name [$net getName]
-  if {[string match htree_* $name] && ![string match htree_tap_* $name] && $name ne "htree_top"} {
+  if {[string match htree_* $name] && ![string match htree_tap_* $name] && $name ne "htree_top_clock"} {
     assign_ndr -ndr $htree_rule -net $name
     set_dont_touch $name
   }

@@ -62,3 +62,26 @@ model = ["models/fakeram_256x128.v"]
 [[macro]]
 name = "fakeram7_128x64"
 model = ["models/fakeram7_128x64.v"]
+
+# fields that the interface defines as zero, and the line address's offset bits
+[[allow]]
+what = "constant_output"
+names = [
+  "cpl_data[84]", "cpl_data[85]", "cpl_data[86]", "cpl_data[87]", "cpl_data[88]", "cpl_data[89]",
+  "cpl_data[90]", "cpl_data[91]", "cpl_data[92]", "cpl_data[93]", "cpl_data[94]", "cpl_data[95]",
+  "cpl_data[96]", "cpl_data[97]", "cpl_data[98]", "cpl_data[99]", "cpl_data[100]",
+  "cpl_data[101]", "cpl_data[102]", "cpl_data[103]", "cpl_data[104]", "cpl_data[105]",
+  "cpl_data[106]", "cpl_data[107]", "cpl_data[108]", "cpl_data[109]", "cpl_data[110]",
+  "cpl_data[111]", "cpl_data[112]", "cpl_data[113]", "cpl_data[114]", "cpl_data[115]",
+  "cpl_data[116]", "cpl_data[117]", "cpl_data[118]", "cpl_data[119]", "cpl_data[120]",
+  "cpl_data[121]", "cpl_data[122]", "cpl_data[123]", "cpl_data[124]", "cpl_data[125]",
+  "cpl_data[126]", "cpl_data[127]", "unx_data[124]", "unx_data[125]", "unx_data[126]",
+  "unx_data[127]", "hwr_addr[0]", "hwr_addr[1]", "hwr_addr[2]", "hwr_addr[3]", "hwr_addr[4]",
+  "hwr_addr[5]"
+]
+reason = "completion bits 127:84 and notification bits 127:124 are reserved and zero, and host writes go to 64-byte lines, so hwr_addr bits 5:0 are zero"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_ring_base[0]", "cfg_ring_base[1]", "cfg_ring_base[2]", "cfg_ring_base[3]", "cfg_ring_base[4]", "cfg_ring_base[5]"]
+reason = "the ring base is 64-byte aligned, so its bits 5:0 are ignored"
