@@ -651,7 +651,13 @@ module tme_wildcard
           write_request = 1'b1;
           write_is_drain = 1'b1;
           write_word = head_resident ? buffer_word[head_resident_entry[1]] : '0;
-          write_word[head_way*ENTRY_WIDTH +: ENTRY_WIDTH] = head_code;
+          // the way is written with constant selects, because a variable one is re-emitted for the
+          // mutant runs as a select with a negative base, which the simulator reads as zero
+          if (head_way) begin
+            write_word[ENTRY_WIDTH +: ENTRY_WIDTH] = head_code;
+          end else begin
+            write_word[0 +: ENTRY_WIDTH] = head_code;
+          end
         end else begin
           background_read_request = 1'b1;
         end
@@ -665,7 +671,11 @@ module tme_wildcard
         write_request = 1'b1;
         write_is_drain = 1'b1;
         write_word = w4_word;
-        write_word[head_way*ENTRY_WIDTH +: ENTRY_WIDTH] = head_code;
+        if (head_way) begin
+          write_word[ENTRY_WIDTH +: ENTRY_WIDTH] = head_code;
+        end else begin
+          write_word[0 +: ENTRY_WIDTH] = head_code;
+        end
       end
     end
   end
