@@ -303,9 +303,6 @@ module tme_bank_lookup #(
 
   assign buffer_exchange = buffer_replace ? !(lookup_valid && buffer_set[0] == lookup_set) : buffer_swap;
 
-  // read data never finds its set in entry 1 alone
-  assert property (@(posedge clk) disable iff (reset) !((|s2_read) && buffer_holds[1] && !buffer_holds[0]));
-
   // buffer data: the read-modify-write unit's word wins over read data
   always_comb begin
     for (int e = 0; e < 2; e++) begin

@@ -197,6 +197,14 @@ module tme_bank_unit_tb;
     end
   endtask
 
+  // the two-set buffer never finds read data's set in entry 1 alone; checked here and not in the
+  // rtl, where a random start state before the first reset edge would trip it
+  always @(posedge clk) begin
+    if (!dut.reset && (|dut.u_lookup.s2_read) && dut.u_lookup.buffer_holds[1] && !dut.u_lookup.buffer_holds[0]) begin
+      fail("read data found its set in buffer entry 1 alone");
+    end
+  end
+
   function automatic logic [5:0] set_of(input logic [71:0] key);
     return key[5:0] ^ key[37:32] ^ key[61:56];
   endfunction
