@@ -1,7 +1,7 @@
 BUILD := build
 LEVELS := tme_bank tme_delivery tme_top
 PARTITIONS := tme_bank tme_delivery
-MUTANTS ?= 0
+MUTANTS ?= 1
 
 include tools/tools.mk
 
@@ -136,8 +136,11 @@ $(addprefix early-,$(LEVELS)): early-%: $(BUILD)/%/synth/synth.v
 
 # continuous integration
 # each step runs even when an earlier one failed, and the last line counts them
-ONLY := lock,design,bench$(if $(filter 1,$(MUTANTS)),$(comma)mutants)
 comma := ,
+# the top's mutants are drawn over the RTL of every level, so CI runs them at the top alone;
+# each draw takes about 40 minutes
+ONLY := lock,design,bench
+ONLY_tme_top := $(ONLY)$(if $(filter 1,$(MUTANTS)),$(comma)mutants)
 # the levels of a step run side by side
 CI_JOBS ?= 3
 CI_STEPS := check-designs function place-tme_bank check-placed-tme_bank check-cases-tme_bank equivalence-tme_bank early \
@@ -153,7 +156,7 @@ function: $(addprefix function-,$(LEVELS))
 early: $(addprefix early-,$(LEVELS))
 
 $(addprefix function-,$(LEVELS)): function-%:
-	$(SIGNOFF) run signoff/$*.toml --only $(ONLY)
+	$(SIGNOFF) run signoff/$*.toml --only $(or $(ONLY_$*),$(ONLY))
 
 test: ci
 

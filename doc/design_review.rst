@@ -4,8 +4,8 @@ Design review
 The plan was reviewed before design work from the requirements and the plan alone, and again
 after the architecture changed. Each row gives a failing case that the review showed, its
 severity, the fix now in the design or the reason for none, and the test or run that covers it.
-Rows M1 to M7 are faults that the project's own work found later: the protocol models, the
-testbench and synthesis. Testbench runs are named by their ``+test`` value (tb/tme_tb_test.svh),
+Rows M1 to M8 are faults that the project's own work found later: the protocol models, the
+testbench, synthesis and the sign-off command's mutant check. Testbench runs are named by their ``+test`` value (tb/tme_tb_test.svh),
 unit benches by their file in tb/unit/, and layout runs by their record in runs/.
 
 .. list-table::
@@ -67,7 +67,8 @@ unit benches by their file in tb/unit/, and layout runs by their record in runs/
      - reset_core, reset_apb, reset_both (each reset alone and together in mid-traffic, a reset at
        each core cycle 14 to 41 of a RING_BASE_LO write and its transfer, with a check of the ring
        address used afterwards), reset_both also from a random start state
-       (``+verilator+rand+reset+2``), tme_apb_regs_tb.sv. reset_apb still fails, see M7.
+       (``+verilator+rand+reset+2``), tme_apb_regs_tb.sv. reset_apb passes since commit 3842ac1
+       (M7).
    * - R6
      - A matched header of length 0 has no flit and no host write, so its completion never
        issues and every later completion waits behind it.
@@ -111,16 +112,16 @@ unit benches by their file in tb/unit/, and layout runs by their record in runs/
      - serious
      - Each SRAM clock pin has a leaf buffer of its own on the register tree, hold repair at SRAM
        inputs may use the kit's delay cells, and partitions are sized with their hold buffers.
-     - ``scripts/check_clock_targets.tcl`` on the routed levels: hold cells 1.16% and 1.11%
-       (bank-route-1, bank-route-2), 1.74% (delivery-route-1), 0.93% (top-route-1)
+     - ``scripts/check_clock_targets.tcl`` on the routed levels: hold cells 0.73% (bank-route-5),
+       2.06% (delivery-route-3), 1.12% (top-route-3)
    * - Note
      - The eight-way oldest select through to the descriptor SRAM's setup was estimated at about
        1.0 ns at the slow corner in RVT (estimate).
      - none
      - Not a fault. The bank keeps an age order in flip-flops for each set and registers the
        syndrome before the key compare.
-     - bank-place-7 (-7.8 ps, within the placement target), bank-route-2 (+36.5 ps), both on the
-       typical-only SRAM models
+     - bank-place-7 (-7.8 ps, within the placement target), bank-route-2 (+36.5 ps), bank-route-5
+       (+39.1 ps), all on the typical-only SRAM models
    * - R11
      - The host posts a receive while a matching header is still in flight. The header is ahead
        in the stream and leaves as unexpected. The posting stays stored, and that header never
@@ -169,11 +170,16 @@ unit benches by their file in tb/unit/, and layout runs by their record in runs/
      - Headers alternate between two sets of one bank, so its tag SRAMs are read every cycle and
        no insert reaches them. The pending-insert queue fills and every posting stops.
      - serious
-     - Key signatures for each way, so that a lookup reads only words that may hit, and insert
-       slots that the bank guarantees.
-     - tme_bank_unit_tb.sv throughput case (a lookup every cycle, most into one set, an insert
-       every fourth cycle, no insert blocked) and same_key case. The exact two-set alternation is
-       not run.
+     - Key signatures for each way, so that a lookup reads only words that may hit, and a
+       write-through buffer of the last two sets read. The descriptor SRAM is reserved only for a
+       way whose key is equal or one bit off as read, since a reservation for every signature
+       match kept queued descriptors from ever being written. The bank reserves no insert slot,
+       and the lookup still wins every SRAM. Lookups that rotate over three occupied sets defeat
+       the buffer and are open (237 inserts per 1000 cycles in a variant of two_sets outside the
+       repository).
+     - burst (two_set_post_permille, 35 before commit a7a58cc and 250 since), tme_bank_unit_tb.sv
+       two_sets case (the alternation and one of its sets alone, an insert every fourth cycle),
+       throughput and same_key cases
    * - M1
      - In the pipeline model, with the set count decremented at the final select, a posting admitted
        right after reaches the bank before the commit that frees its way ("bank set count allows
@@ -204,12 +210,13 @@ unit benches by their file in tb/unit/, and layout runs by their record in runs/
        the one-context headers with the postings in sixteen other contexts.
    * - M4
      - In synthesis, the top's own logic is about 53,700 cells against the 24,000 of its sign-off
-       limit (12,000 planned), and each bank about 45,800 against 22,000.
+       limit (12,000 planned), and each bank about 45,800 against 22,000. The two-set buffer of
+       R16 took the bank to 51,505 cells (commit a7a58cc).
      - serious
      - Open. The outline was derived again from the synthesized partitions (top-place-2), and the
-       top region holds the top (top-route-1 closes at +27.6 ps). ``WAYS`` stays at 8, since 6
+       top region holds the top (top-route-3 closes at +39.5 ps). ``WAYS`` stays at 8, since 6
        ways still gave 36,455 cells and a pending-insert queue that fell behind.
-     - sign-off cell count (not run), top-route-1
+     - sign-off cell count (listed in signoff/pending), top-route-3
    * - M5
      - An ECC return (status 5), like an aged one, leaves the host holding a posting older than
        postings still stored, and it does not even set the overflow state.
@@ -232,11 +239,26 @@ unit benches by their file in tb/unit/, and layout runs by their record in runs/
        ring under the old configuration, whose flits arrive after the readies return, is written
        at the default base (host address 0x0000_0000_0000_38c0) after the fresh copy has arrived.
      - serious
-     - Open. The register file now keeps the core copy until the fresh one replaces it whole, and
+     - Fixed. The register file keeps the core copy until the fresh one replaces it whole, and
        ``STATUS.ring_full`` judges a discard by the configuration the delivery partition used. The
-       delivery partition must still keep the base and size with which it reserved a message's
-       lines.
-     - reset_apb, which fails (seed 1, first wrong host write in cycle 1119)
+       delivery partition keeps its own copy of the ring enable, base and size for the reservation
+       and every ring line address, and takes a new one only while no message holds reserved
+       lines. It reserves lines when the engine takes the verdict at the head of the queue, where
+       such a verdict waits while a change is pending. While ``cfg_valid`` is 0 nothing is
+       reserved and a message is discarded with status 1.
+     - reset_apb, which failed before commit 3842ac1 (seed 1, first wrong host write in cycle
+       1119) and passes since (seeds 1, 2, 3, 5 and 11, and from a random start),
+       tme_delivery_unit_tb.sv ring_change case
+   * - M8
+     - In the sign-off command's mutant check, which reads the RTL through Yosys, the top bench
+       failed 10 of its 12 runs with no mutant on (burst from cycle 2256). The variable part-select
+       write of a wildcard entry word in rtl/tme_wildcard.sv was written out as a part-select with
+       a negative base, which the simulator reads differently from the RTL (way 1 left at 0).
+     - serious
+     - Fixed. The RTL writes the two halves of the word by a plain if/else with constant selects,
+       and the emitted module has no variable part-select left. Function is unchanged.
+     - mutant check of the top (baseline 12 of 12 runs pass after the fix, its result in runs/),
+       tme_wildcard_tb.sv on the RTL and on the emitted module
 
 Checked without a fault: partition and die areas, south-edge pin density (at most 4.8 pins per um
 against 15.6 tracks per um on M7), M6 tracks over the side banks for the payload and host-write

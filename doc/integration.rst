@@ -1,9 +1,10 @@
 Integration notes
 =================
 
-Greeneye-TME (``tme_top``) is a hard block of 545.2 um by 372.1 um in ASAP7, the outline derived
-from the synthesized partitions (top-place-2, unchanged through top-route-1). The outline is fixed
-at RTL freeze, and the RTL is not frozen yet. The block sits between the receive pipeline, which
+Greeneye-TME (``tme_top``) is a hard block of 562.9 um by 371.5 um in ASAP7 (top-route-3), the
+outline derived from the synthesized partitions (banks of 195.264 x 173.880 um, a delivery
+partition of 148.608 x 183.060 um). The outline is fixed at RTL freeze, and the RTL is not frozen
+yet. The block sits between the receive pipeline, which
 drives its payload and header ports, and the host interface, which drives its posting port and
 takes its host writes, completions and unexpected notifications. Ports and registers are
 specified in :doc:`interface`.
@@ -23,7 +24,7 @@ Clocks
      - ``core_clk``
      - 1.0 ns
      - Setup uncertainty 30 ps, hold 10 ps. Insertion delay up to 600 ps inside the block
-       (516.5 ps at the slow corner and 325.5 ps at the fast corner in top-route-1).
+       (509.9 ps at the slow corner and 318.8 ps at the fast corner in top-route-3).
    * - ``pclk``
      - ``apb_clk``
      - 10 ns
@@ -67,10 +68,10 @@ to one core period from the reset pins to the ready pins, so the neighbouring bl
 at its next edge. The 200 ns minimum covers the synchronizers of both domains, one configuration
 handshake and the pipeline.
 
-``presetn`` alone in mid-traffic does not yet meet its specification. An unexpected message whose
-ring lines were reserved before the reset, and whose payload arrives after it, can be written at
-the default ring base (host address 0 upwards). Until this is fixed, ``presetn`` alone should be
-applied only while no unexpected message is in delivery, or together with ``rst_n``.
+An unexpected message whose ring lines were reserved before ``presetn``, and whose payload
+arrives after it, is written at the ring base and size under which it was reserved. Messages
+taken while the core holds no configuration copy are discarded with status 1, and messages after it use the
+default configuration (ring disabled) until software configures the ring again.
 
 Port drivers, loads and budgets
 -------------------------------
@@ -113,8 +114,9 @@ the block's registers. The minimum delays are 0 ps. Each interface's budget also
      - 4.5 ns
      - 4.5 ns
 
-With these budgets the routed top closes at +27.6 ps setup and +9.9 ps hold at the worst corner
-(top-route-1), and flat timing across both levels at +13.3 ps and +9.9 ps. These figures rest on
+With these budgets the routed top closes at +39.5 ps setup (slow corner) and +8.8 ps hold (fast
+corner) with the partitions by their views (top-route-3), and flat timing across both levels at
++37.8 ps and +8.8 ps. These figures rest on
 the typical-only SRAM timing models with a 10% derate and are estimates.
 
 Pins
@@ -127,7 +129,8 @@ nearer the delivery partition. The south pins are on M5 at one pitch over the ed
 each end. Clocks, resets, APB, interrupt and scan are on M5 at the middle of the north edge, with
 ``clk`` exactly at the middle. The block routes signals on M1 to M7. M8 and M9 carry its power
 grid, and its static IR drop budget is 3% per rail, 2% of it in the top and 1% in each partition.
-The IR drop has not been analysed yet.
+The partitions meet their 1% in the sign-off command's static analysis (bank-route-2,
+delivery-route-3), and the top's share has not been analysed.
 
 Make targets
 ------------
@@ -151,6 +154,12 @@ Make targets
    * - ``make views``, ``make handoff``
      - Builds the hand-off views in build/views from the routed top (``route-tme_top``), as listed
        below. ``handoff`` is the same target.
+   * - ``make project-checks``
+     - The project's own checks beside the sign-off command: the scan shift simulation of every
+       chain of every level's routed netlist, the four-state simulation of the top's RTL through
+       both resets, the hold-cell and SLVT shares, the channel widths and the latency.
+       ``make project-check-cases`` runs each check on its bad cases in tests/cases/, where each
+       must fail.
    * - ``make model``
      - Runs the two protocol models and their four planted-fault variants (outside CI). It needs
        the Debian package ``rumur`` and a C compiler, and takes about 4 minutes with 4 threads.
@@ -190,7 +199,14 @@ None of them is kept in the repository.
      - ``tme_top_func.sdc``, ``tme_top_shift.sdc``, ``tme_top.sdc`` and ``tme_derates.sdc`` from
        constraints/.
 
-The views are not built yet. top-route-1 took the top through its stages after placement one
-stage at a time, and ``make views`` has not been run, so build/views holds nothing. Sign-off, the
-shift mode's timing, DRC and LVS of the merged GDS and the IR drop have not been run at any level.
-The results of every run that was made are in runs/ (see ``runs/runs.csv``).
+The views are not built yet, since ``make views`` has not been run. Every level has been routed
+to GDS through the route targets (bank-route-5, delivery-route-3, and the top through
+``make route-tme_top``) and by hand (top-route-3, the final top). The sign-off command ran on the
+bank's database of bank-route-2 for its timing, layout, decks, structure and crossings groups
+(18 checks pass, no antenna rules in the kit, DRC on 69 of 342 windows with 31,858 markers in 8
+rules that stock blocks break too, LVS traced from the metal to the cells' pins). It ran in full on
+the delivery partition's database of delivery-route-3, which misses setup by 4.9 ps on 7 endpoints
+from ``cpl_ready`` and fails the gate-level simulation on an assertion of the bank's lookup. The
+top's sign-off has not been completed, and its coverage check alone passes. The shift mode's
+timing and DRC and LVS of the merged GDS have not been run. The specification's Status section
+gives these results, and runs/ keeps the records of the layout runs (see ``runs/runs.csv``).

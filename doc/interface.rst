@@ -267,8 +267,8 @@ from 1 to 2^20), the engine's write pointer and the host's read pointer. Both po
 are 32 bits wide and run freely, and are compared modulo 2^32. The ring holds the write pointer
 minus the read pointer (used) lines.
 
-Ring space is reserved when an unexpected verdict reaches the delivery partition, in verdict order
-and against the read pointer that the core holds at that time. A message of L bytes is reserved
+Ring space is reserved when the engine takes an unexpected verdict at the head of its verdict
+queue, in verdict order and against the read pointer that the core holds at that time. A message of L bytes is reserved
 only if all its lines fit (used + ceil(L/64) <= size). The write pointer in RING_WRPTR advances by
 the reserved lines when the message's notification is issued, not at the reservation. A message
 that does not fit, or arrives while the ring is disabled, is discarded whole (status 2 or 1), and
@@ -279,6 +279,14 @@ A length error in a message whose ring space was reserved gives status 3. The wr
 advances by ceil(L/64) lines. Lines that were not received are not written, and flits received
 beyond the N-th are dropped. A discard (status 1 or 2) takes precedence over a length error,
 which still counts as a length-error event.
+
+Every message is written with the ring enable, base and size under which its lines were reserved.
+The core holds its own copy of these three fields for the ring and takes a new configuration only
+while no message holds reserved lines. A change that arrives while lines are held waits until
+that message has received its last flit, and meanwhile an unexpected message of nonzero length at
+the head of the verdict queue waits too, with every verdict behind it. While ``STATUS.cfg_valid``
+is 0 no lines are reserved, and an unexpected message taken then is discarded with status 1. The
+read pointer is not part of the copy and is taken in every cycle.
 
 Unexpected notification
 -----------------------

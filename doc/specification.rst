@@ -150,8 +150,10 @@ unexpected notifications are presented in verdict order, each after its message'
 has been accepted, or as soon as its verdict reaches the head for a message without a host write.
 The two ports accept independently. A flit with ``pay_last`` ends its message early, a missing
 ``pay_last`` makes the partition drop flits up to the next one, and either gives a length error.
-Ring space is reserved when an unexpected verdict reaches the partition. The interface gives these
-rules in full.
+Ring space is reserved when the engine takes an unexpected verdict at the head of the verdict
+queue. The partition keeps its own copy of the ring enable, base and size, and uses it for the
+reservation and for every ring line address of the message. The interface gives these rules in
+full.
 
 Units
 -----
@@ -181,11 +183,11 @@ Units
      - One for each reset in each domain, four in all.
    * - Match bank (four copies)
      - 64 sets of ``WAYS`` entries, valid, held and key-signature flip-flops, pending-insert queue
-       of 8, write-through buffer of the last set read, oldest select, read-modify-write unit,
+       of 8, write-through buffer of the last two sets read, oldest select, read-modify-write unit,
        scrubber, returns.
    * - Delivery
      - Verdict queue of 32, payload staging in two 512-bit SRAM pairs, aligner, host writes,
-       ring pointer, completions and unexpected notifications.
+       ring configuration copy and pointer, completions and unexpected notifications.
 
 Held entries and the pool
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -277,7 +279,7 @@ The bank selects the oldest match from an age order that it keeps in flip-flops 
 since inserts into a set arrive in sequence order, and it registers the syndrome before the key
 compare. With these the placed bank reached -7.8 ps at the slow corner, within the
 placement target of 5% of the period (bank-place-7), and the routed bank closed with +36.5 ps
-(bank-route-2). These figures rest on the
+(bank-route-2) and, with the two-set buffer, +39.1 ps (bank-route-5). These figures rest on the
 typical-only SRAM models and are estimates.
 
 Throughput
@@ -290,12 +292,15 @@ cycle. The reasons are as follows.
   final select handles one header a cycle and resolves a later header's conflict with an earlier
   one by forwarding, so headers never wait for one another.
 * A bank reads a tag SRAM only for a word that holds a valid, unheld way whose key signature equals
-  the header's. The last set read is kept in a write-through buffer, so a burst of headers into one
-  set reads the SRAMs once.
-* An insert into a word whose other way is free is a single write. Inserts take the SRAM cycles
-  that lookups leave, and each bank reserves insert slots so that one insert every fourth cycle
-  drains from its pending-insert queue (depth 8) even while lookups arrive every cycle. A posting
-  is visible to lookups from the queue until its tag word is written.
+  the header's. The last two sets read are kept in a write-through buffer, so headers into one set,
+  or alternating between two sets, read the tag SRAMs once for each set.
+* An insert into a word whose other way is free is a single write. A lookup always wins the SRAMs,
+  and inserts take the cycles that lookups leave. The descriptor SRAM is reserved only for a way
+  whose key is equal to the header's or one bit off as read, so a signature match alone does not
+  hold back a queued descriptor write. One insert every fourth cycle then drains from the
+  pending-insert queue (depth 8) while lookups arrive every cycle, as long as the lookups that
+  need a tag SRAM go to at most two sets of the bank. A posting is visible to lookups from the
+  queue until its tag word is written.
 * The wildcard unit keeps each entry's valid bit and an 8-bit key signature in flip-flops, and its
   most recently read sets in a write-through buffer, so it reads its SRAM only for a likely hit
   outside that buffer.
@@ -313,10 +318,18 @@ one context).
 The workload run of the testbench prints ``FIGURE match_permille``, ``FIGURE flit_permille`` and
 ``FIGURE post_permille``, each the count per 1000 cycles in a steady-state window of 1000 cycles.
 The goals are 1000, 1000 and 250, and the workload run reaches all three (2,000 headers, 2,000
-flits and 500 postings in 2,884 cycles). The burst run reports the match rate of three hot-set
-streams as ``RATE`` lines: one key into one bank set, any-source postings over eight contexts, and
-one context's headers on a set that holds a long-lived entry. The testbench's figures are not yet
-kept as a record in runs/.
+flits and 500 postings in 2,884 cycles). The burst run prints four ``RATE`` lines: the match rate
+of one key into one bank set, of any-source postings over eight contexts and of one context's
+headers on a set that holds a long-lived entry, and ``two_set_post_permille``, the posting rate
+while headers alternate between two occupied sets of one bank and postings go to its other sets
+every fourth cycle. The last one was 35 before commit a7a58cc and is 250 since, with no stall of
+``post_ready``. The bank unit bench's two_sets test runs the same case at the bank's ports. The
+testbench's figures are not yet kept as a record in runs/.
+
+Lookups that rotate over three occupied sets of one bank defeat the two-set buffer. In a variant
+of the two_sets test outside the repository they let 237 inserts per 1000 cycles through, against
+the 250 of one posting every fourth cycle. This case is open, and the testbench does not run it.
+A header one key bit off a stored key also still reserves the descriptor SRAM.
 
 Memories
 --------
@@ -390,22 +403,24 @@ order for every way), the pending-insert queue and the write-through buffer.
      - 22,000
      - 44,000
      - 45,784 cells, 9,334 registers
-     - 6,726 um2 of cells, 9,398 registers (bank-place-7, bank-route-1, bank-route-2)
+     - 51,505 cells, 10,616 registers, 7,423 um2 (commit a7a58cc, bank-place-10, bank-route-5)
    * - ``tme_delivery``
      - 20,000
      - 40,000
      - 43,232 cells, 11,689 registers
-     - 6,508 um2 of cells, 11,656 registers (delivery-place-5, delivery-route-1)
+     - 41,818 cells, 11,755 registers, 6,623 um2 (commit 3842ac1, delivery-route-3)
    * - ``tme_top``, own logic
      - 12,000
      - 24,000
      - 53,687 cells, 13,861 registers
-     - 54,414 cells, 13,861 registers, 8,082 um2 (top-place-9, top-route-1)
+     - 53,400 cells, 13,708 registers, 7,936 um2 (top-place-12, top-route-3)
 
 The sign-off limits are those of ``signoff/<level>.limits.toml``. The synthesis figures are read
 from each level's synthesis report, and no record in runs/ keeps them yet. The four banks, the
-delivery partition and the top's own logic together come to about 280,000 cells against the
-plan's 120,000. The top's own logic is more than twice its limit of 24,000, and this is open. The
+delivery partition and the top's own logic together come to about 300,000 cells against the
+plan's 120,000 (four banks of 51,505, 41,818 and 53,400 in the netlists of bank-route-5,
+delivery-route-3 and top-route-3). The two-set buffer of commit a7a58cc added 6,700 cells to each
+bank. The top's own logic is more than twice its limit of 24,000, and this is open. The
 netlists placed in top-place-2, from which the outline was first derived, were earlier syntheses
 (bank about 51,000 cells, delivery 40,000, top 51,500).
 
@@ -489,10 +504,16 @@ port accepts a transfer while the logic behind it is in reset. This asynchronous
 configuration copy, at most 100 cycles of ``clk`` after the later release. ``apb_pready`` is 0
 while the APB domain is in reset.
 
-The last rule of ``presetn`` alone is not met yet. The delivery partition forms each ring line
-address from the configuration it holds when it writes the line, so a message reserved under the
-old configuration whose flits arrive after the fresh copy is written at the default base. The
-testbench's reset_apb run shows it (see :doc:`design_review`).
+The delivery partition keeps its own copy of the ring enable, base and size, and forms the
+reservation and every ring line address of a message from it. It reserves a message's lines when
+the engine takes its verdict at the head of the verdict queue, and takes a new configuration from
+``cfg_*`` only while no message holds reserved lines. While a change is pending and lines are
+held, an unexpected verdict at the head that would reserve lines waits, and the verdicts behind it
+wait with it. While ``cfg_valid`` is 0 no lines are reserved, and a message taken then is discarded
+with status 1. A message reserved before ``presetn`` is therefore written at the base and with the
+size under which it was reserved, also when its flits arrive after the fresh default copy. The
+testbench's reset_apb run checks this and passes since commit 3842ac1 (see :doc:`design_review`,
+M7).
 
 Scan
 ----
@@ -500,7 +521,13 @@ Scan
 Scan chains stay inside one level and one clock domain and are stitched by placement. There are 25
 chains, shifted at 100 MHz in the ``shift`` mode. The scan outputs are tied to 0 in the RTL until
 the chains are stitched. The floorplan check (``scripts/check_floorplan.tcl``) counts the chains of
-each placed level. No simulation has yet shifted the stitched chains end to end.
+each placed level. The scan shift simulation of ``make project-checks`` (``scripts/scan_shift_tb.sv``)
+shifts a pattern through every chain of every level's routed netlist and checks its length, its
+order and that every scan flop is passed. After the two-set change a bank's four chains hold 2,654
+flops each (bank-route-5). The delivery partition's four chains were shifted with 2,914 flops each
+on the netlist of delivery-route-1, and the netlist of delivery-route-3 has chains of 2,938 and
+2,939 flops. The top's 25 chains are shifted with the partitions inside. The run fails on the cases
+``tests/cases/scan_cut_chain.awk`` and ``tests/cases/scan_extra_chain.mk``.
 
 .. list-table::
    :header-rows: 1
@@ -573,8 +600,9 @@ A bank about 147 um tall and 157 um wide gave a die height of about 318 um, a ce
 Outline from the synthesized partitions
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The synthesized partitions are about twice the planned size (see Cell counts), so the outline was
-derived again from their netlists (top-place-2). A partition's core area is
+The synthesized partitions are about twice the planned size (see Cell counts), so the outline is
+derived from their netlists. It was first derived in top-place-2 and was last derived for the
+netlists of bank-place-10 and delivery-place-6. A partition's core area is
 
 .. code-block:: text
 
@@ -597,41 +625,43 @@ the width of the centre column and takes its height from its area.
      - Core (um2)
      - Placed
    * - ``tme_bank``
-     - 6,733
-     - 9,232
+     - 7,423
+     - 10,616
      - 9,033
-     - 186.192 x 173.88
-     - 31,602
-     - 54.1% (bank-place-6)
+     - 195.264 x 173.88
+     - 33,160
+     - 53.9% (bank-place-10)
    * - ``tme_delivery``
-     - 6,508
-     - 11,656
+     - 6,623
+     - 11,755
      - 6,224
-     - 148.608 x 181.44
-     - 26,255
-     - 54.2% (delivery-place-5)
+     - 148.608 x 183.06
+     - 26,492
+     - 54.0% (delivery-place-6)
 
-For the bank, 6,733 um2 of cells and 673 um2 of scan growth, times 1.06, give 7,850 um2. With
-about 250 um2 of taps and 9,033 um2 of macros the sum is 17,133 um2, which needs 31,728 um2 of core
-at 54%. On the core height of 171.72 um that is 184.8 um. The placed bank has 110 um2 of taps and
-grew by 4% in repair rather than 6%, so the core of 184.0 x 171.7 um placed at 54.1%. For the
-delivery partition, 6,508 um2 of cells and 850 um2 of scan growth, times 1.06, give 7,799 um2.
-With 6,224 um2 of macros and the taps this needs 26,255 um2 of core, which on the centre column's
-core width of 146.4 um gives a core height of 179.3 um.
+For the bank, 7,423 um2 of cells and 774 um2 of scan growth, times 1.06, give 8,688 um2. With
+9,033 um2 of macros and the taps the sum is about 17,800 um2, which needs about 33,000 um2 of core
+at 54%. The core of bank-place-10 is 33,160 um2 on the core height of 171.72 um. For the delivery
+partition, 6,623 um2 of cells and 857 um2 of scan growth, times 1.06, give 7,929 um2. With
+6,224 um2 of macros and the taps this needs about 26,300 um2 of core, and on the centre column's
+core width of 146.4 um the core of delivery-place-6 is 26,492 um2, 180.9 um high.
 
-The die width is two banks of 186.192 um, two channels of 12 um and the delivery partition's
-148.608 um, 544.992 um in all, rounded up to 545.184 um in steps of 0.432 um. The die height is the
-12 um south strip, two banks of 173.88 um and the 12 um row channel, 371.76 um in all, rounded up
-to 372.06 um in steps of 0.54 um.
+The die width is two banks of 195.264 um, the delivery partition's 148.608 um and two channels of
+about 11.7 um, 562.896 um in all on whole sites. The die height is the 11.71 um south strip, two
+banks of 173.88 um and the row channel, 371.520 um in all. The channels and the strip aim at
+11.7 um, so that the macros' shift onto the tracks keeps them within 12 um, and
+``scripts/check_channels.tcl`` measures channels of 11.69 to 11.90 um and a strip of 11.71 um in
+top-route-3.
 
-The die is 545.2 x 372.1 um (202,841 um2, ratio 1.47). The top region is 148.6 x 166.6 um
-(24,760 um2), for the top's own cells and its three memories (2,278 um2). Keeping the first
-estimate's die height with the synthesized partitions (top-place-1, a die of 618.6 x 318.1 um,
-ratio 1.95, with banks of 229.4 x 146.9 um) left a top region of 138.2 x 98.6 um. That region was
-too small for the top's 9,650 um2 of placed cells, and the select logic spread into the channels
-(-657.7 ps). The outline has stayed the same from top-place-2 to
-top-route-1. The RTL is not frozen, so the outline moves with each new synthesis of the
-partitions until it is.
+The die is 562.9 x 371.5 um (209,127 um2, ratio 1.52, top-place-12 and top-route-3). The top
+region above the delivery partition holds the top's own cells and its three memories (2,278 um2).
+Keeping the first estimate's die height with the synthesized partitions (top-place-1, a die of
+618.6 x 318.1 um, ratio 1.95, with banks of 229.4 x 146.9 um) left a top region of 138.2 x 98.6
+um. That region was too small for the top's 9,650 um2 of placed cells, and the select logic spread
+into the channels (-657.7 ps). The outline of top-place-2 (545.2 x 372.1 um) held through
+top-route-1, top-route-2 narrowed it to 542.6 um for the bank of bank-route-4, and top-place-12
+widened it to 562.9 um for the two-set bank of bank-route-5. The RTL is not frozen, so the outline
+moves with each new synthesis of the partitions until it is.
 
 .. code-block:: text
 
@@ -694,7 +724,7 @@ one pitch of whole M5 tracks over the edge less 4 um at each end.
        ``hwr_strb[0..63]``
      - 643
 
-The 1,806 pins over the 545.2 um edge give 3.3 pins per um. The payload pins lie under
+The 1,806 pins over the 562.9 um edge give 3.2 pins per um. The payload pins lie under
 ``u_bank0``, and the payload crosses it to the delivery partition's west edge. The host-write pins
 lie under ``u_bank2``, which the host writes cross from the delivery partition's east edge. The
 unexpected and completion pins lie under the delivery partition, which drives them from its south
@@ -735,8 +765,10 @@ Each partition has M1 and M2 followpin rails, M5 straps that are its supply pins
 from M4 to M5. The top adds M8 and M9 straps with stacked vias down to the partitions' M5 straps
 and to its own cells' rails. The static IR drop limit of 3% per rail is shared between the levels,
 since their drops add: 1% within a partition (6.3 mV at 0.63 V) and 2% in the top (12.6 mV). The
-macro powers above are used for the analysis, so the drop figures will be estimates. The static
-IR drop has not been analysed yet at any level, and no run in runs/ measures it.
+macro powers above are used for the analysis, so the drop figures are estimates. The sign-off
+command's static IR drop check (``ir``) passed at the partitions' 1% bound on the bank's database
+of bank-route-2 and on the delivery partition's of delivery-route-3. The top's drop has not been
+analysed, and no record in runs/ keeps these results yet.
 
 Clock tree
 ----------
@@ -748,24 +780,24 @@ partition's north edge. A bank's tap is at the middle of the open stretch of its
 (y 130.5 um of 173.9 um) rather than at the edge's midpoint, because the east descriptor memory
 takes y 1 to 85 um. The four banks are mirrored, so their taps stay symmetric.
 
-The H is mirrored about the bank taps' centre (x 272.59 um, y 191.89 um). Its centre buffer stands
-5.5 um into the top region above the delivery partition, the west and east branch buffers in the
-channels beside the centre column, and each bank leaf 3 um from its tap. The delivery tap lies
-under the centre, so its branch runs 68.6 um north to its branch buffer and back, which matches a
-bank branch's 139.9 um of wire and its two buffers. The top's own registers hang on a sixth leaf
+The H is mirrored about the centre of the four bank taps. Its centre buffer stands in the top
+region above the delivery partition, the west and east branch buffers in the channels beside the
+centre column, and each bank leaf about 3 um from its tap. The delivery tap lies under the centre,
+so its branch runs north to its branch buffer and back, to match the wire and the two buffers of a
+bank branch. In top-route-3 the routed branches are 123.0 um (west), 129.2 um (east) and 145.2 um
+(delivery). The top's own registers hang on a sixth leaf
 that mirrors the delivery leaf about that branch buffer. The twelve buffers are placed and wired
 by ``flow/htree.tcl``, and the tree builder runs only on the sixth leaf's net and on the APB clock.
 
 The banks and the delivery partition build their internal trees to one common target latency at
 the slow corner, from the clock pin to the mean arrival at their registers, so the top need not
-skew a tap. The target of the routed runs is 280 ps (bank-route-1, delivery-route-1). The
-partitions' settings (``clock_target_latency``) now carry 300 ps for the next runs, which have not
-been routed yet. Each partition keeps its registers within 40 ps of that target. Every SRAM
+skew a tap. The target (``clock_target_latency``) is 300 ps in bank-route-5 and
+delivery-route-3, and was 280 ps in bank-route-1 and delivery-route-1. Each partition keeps its
+registers within 40 ps of that target. Every SRAM
 clock pin gets a leaf buffer of its own beside the pin, driven from the net above a register leaf,
 because a memory clock pin loads its leaf with about 25 fF against under 1 fF for a register. The
 first routed run with these leaves is bank-route-2, where the memories are clocked 3.8 to 16.8 ps
-after the registers' mean. The delivery partition and the top have them in their scripts but not
-yet in a routed run. Hold repair at SRAM inputs may use the kit's delay cells.
+after the registers' mean, and the delivery partition has them from delivery-route-2. Hold repair at SRAM inputs may use the kit's delay cells.
 
 .. list-table::
    :header-rows: 1
@@ -776,31 +808,30 @@ yet in a routed run. Hold repair at SRAM inputs may use the kit's delay cells.
      - Measured, slow and fast corner
    * - Tap arrivals, spread
      - 20 ps
-     - 16.4 and 14.9 ps, extracted (top-route-1)
+     - 16.1 and 12.3 ps, extracted (top-route-3)
    * - Insertion delay, ``clk`` to any register
      - 600 ps
-     - 516.5 and 325.5 ps, latest late arrival (top-route-1)
+     - 509.9 and 318.8 ps, latest late arrival (top-route-3)
    * - Skew between any two registers
      - 100 ps
-     - 56.5 and 48.1 ps between mean arrivals, 120.6 and 86.1 ps from the earliest early to the
-       latest late arrival with derates (top-route-1)
+     - 30.8 and 29.4 ps between mean arrivals across both levels, 95.5 and 67.3 ps from the
+       earliest early to the latest late arrival with derates (top-route-3)
    * - Partition tree, mean register arrival
-     - 280 ps (routed runs)
-     - bank 258.7 and 159.0 ps (bank-route-1), 259.9 and 159.8 ps (bank-route-2), delivery 266.6
-       and 162.2 ps (delivery-route-1)
+     - 300 ps
+     - bank 273.4 and 168.2 ps (bank-route-5), delivery 286.9 and 172.9 ps (delivery-route-3)
    * - Hold cells, share of cell area
      - 10%
-     - bank 1.16% (bank-route-1) and 1.11% (bank-route-2), delivery 1.74% (delivery-route-1), top
-       0.93% (top-route-1)
+     - bank 0.73% (bank-route-5), delivery 2.06% (delivery-route-3), top 1.12% (top-route-3)
 
-The tap arrivals are 1.8 ps apart by placement estimate, but on extracted wires the bank taps
-arrive 10 to 16 ps after the delivery tap, because the routed bank branches are longer than placed
-and each bank leaf drove its bank's root buffer where the delivery leaf drove a pad buffer. The
-partition scripts now give every partition's clock pin one pad buffer, which no routed top has
-used yet. Whether the skew target is read between mean
-arrivals or from the earliest early to the latest late arrival is open, and the second reading
-misses the 100 ps at the slow corner. The latest arrivals in top-route-1 are the wildcard
-memories' clock pins, which that run still joined to a register leaf.
+The target is met by estimate, and the extracted arrivals fall below it. The two partitions
+arrive 13.5 ps apart because each clock pin gets at least one pad buffer and the pad buffers come
+in steps of about 24 ps. The taps are 1 to 3 ps
+apart by placement estimate, but on extracted wires the bank taps arrive 12 to 16 ps after the
+delivery tap (top-route-1 to top-route-3), since the routed bank branches detour in the channels.
+A weaker delivery branch buffer evened the slow corner but not the fast one and took the derated
+skew to 100.9 ps (top-route-4), so the settings keep the buffers of top-route-3. The tap spread
+is within its 20 ps with about 4 ps to spare. Both readings of the skew target, between mean
+arrivals and from the earliest early to the latest late arrival, are met in top-route-3.
 
 Partition port budgets
 ----------------------
@@ -890,11 +921,12 @@ Every partition input is driven by a ``BUFx4_ASAP7_75t_R`` and every output load
 top's pins. The timing views that the top reads are written without the driving cells, since a
 view would count the clock port's driver into every arc.
 
-Flat timing across both levels with extracted parasitics (top-route-1, on the final netlists of
-top-route-1, bank-route-1 and delivery-route-1) checks these budgets. Its worst setup slack is
-+13.3 ps at the slow corner and +211.5 ps at the fast one, its worst hold slack +26.0 and +9.9 ps,
-and the worst hold on a path into or out of a partition +135.4 and +48.2 ps. The bank netlist of
-that run is the one before the bank's latest re-pipelining, and the shift mode was not timed.
+Flat timing across both levels with extracted parasitics (top-route-3, on the final netlists of
+top-route-3, bank-route-5 and delivery-route-4) checks these budgets. Its worst setup slack is
++37.8 ps at the slow corner and +221.3 ps at the fast one, and its worst hold slack +26.9 and
++8.8 ps. Every path into or out of a partition meets hold by at least +140.5 ps at the slow corner
+and +58.0 ps at the fast one (both into ``u_bank3``). delivery-route-4 is the hand run of the
+same RTL and scripts as delivery-route-3 and gave the same figures. The shift mode was not timed.
 
 Protocol models
 ---------------
@@ -995,12 +1027,38 @@ not modelled separately.
 Status
 ------
 
-The RTL is not frozen, so the outline above moves with each new synthesis of the partitions. The
-bank has since been re-pipelined, and its new netlist has not been placed. Every level has been
-routed once to GDS (bank-route-1, bank-route-2, delivery-route-1, top-route-1), with the stages
-after placement run one by one rather than through the Makefile's route targets. The following
-have not been run: sign-off of any level, timing of the shift mode, DRC and LVS of the GDS, the
-static IR drop, and the hand-off views of ``make views``. The top's own logic is over its cell
-limit, ECC and aged returns can leave the host with an older posting, and ``presetn`` alone still
-lets the delivery partition write a reserved ring message at the default base (see
+The RTL is not frozen, so the outline above moves with each new synthesis of the partitions.
+Every level has been routed to GDS through the Makefile's route targets (bank-route-5,
+delivery-route-3, and the top through ``make route-tme_top``) and by hand (top-route-3 is the
+final top). The sign-off command has been run as follows, and no level is signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Level and database
+     - Result
+   * - ``tme_bank``, bank-route-2
+     - Timing, layout, decks, structure and crossings groups only. 18 checks pass, and the antenna
+       check does not apply because the kit has no antenna rules. DRC ran on 69 of the die's 342
+       windows and left 31,858 markers in 8 rules that stock blocks break too, which the command
+       does not judge. LVS traced the metal to the cells' pins, since ASAP7 has no LVS deck.
+   * - ``tme_delivery``, delivery-route-3
+     - Full sign-off. Setup misses by 4.9 ps at the slow corner on 7 endpoints from ``cpl_ready``,
+       listed in signoff/pending. The structure check failed on reserved constant outputs and on
+       the ring base's bits 5:0, which are now listed under ``[[allow]]`` in
+       signoff/tme_delivery.toml with their reasons. The static IR drop (``ir``) passes at 1%. The
+       gate-level simulation (``gatesim``) failed every run of the synthesized netlist on an
+       assertion of the bank's lookup (``tme_bank_lookup.sv`` line 307). Every other check that
+       the run reached passed.
+   * - ``tme_top``
+     - Not completed. Coverage alone (``--only coverage``) passes with at least 90% of lines and
+       branches. The mutant check's result is in runs/ (see :doc:`design_review`, M8).
+
+The project's own checks (``make project-checks``) are the scan shift simulation of every chain
+of every level's routed netlist, a four-state simulation of the top's RTL in which all 35 control
+outputs are known after both resets, the shares of hold cells and SLVT cells, the channel widths
+and the latency. Each is seen to fail on its bad case in tests/cases/. The shift mode has not
+been timed, and the hand-off views of ``make views`` are not built yet. The top's own logic is
+over its cell limit, and ECC and aged returns can leave the host with an older posting (see
 :doc:`design_review`).
