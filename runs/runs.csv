@@ -39,3 +39,4 @@ delivery-route-3,tme_delivery,6623.2,148.608 x 183.060,GDS,1.0,0.0,11.0,0,0 (rou
 top-place-12,tme_top,7936.4,562.896 x 371.520,detailed placement,-115.4,-2737.8,17.3,0,not run,209127.1,,0.0601,top-route-3.rst
 top-route-3,tme_top,7936.4,562.896 x 371.520,GDS,39.5,0.0,8.8,0,0 (router),209127.1,,0.0981,top-route-3.rst
 top-route-4,tme_top,7936.4,562.896 x 371.520,GDS,10.9,0.0,8.6,0,0 (router),209127.1,,0.1025,top-route-4.rst
+top-route-5,tme_top,7936.3,562.896 x 371.520,GDS,0.9,0.0,10.5,0,0 (router),209127.1,,0.1012,top-route-5.rst
