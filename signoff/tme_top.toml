@@ -68,3 +68,30 @@ reason = "request and acknowledge of each configuration and status handshake, ea
 scheme = "qualified"
 from = ["u_apb_regs.*.hold"]
 reason = "the handshake's data, held stable from the request until the acknowledge returns and captured under the synchronized request"
+
+# reserved fields and the byte offset of the register address
+[[allow]]
+what = "unread_input"
+names = [
+  "apb_paddr[0]", "apb_paddr[1]", "hdr_data[120]", "hdr_data[121]", "hdr_data[122]",
+  "hdr_data[123]", "hdr_data[124]", "hdr_data[125]", "hdr_data[126]", "hdr_data[127]",
+  "post_data[74]", "post_data[75]", "post_data[76]", "post_data[77]", "post_data[78]",
+  "post_data[79]", "post_data[80]", "post_data[81]", "post_data[82]", "post_data[83]",
+  "post_data[84]", "post_data[85]", "post_data[86]", "post_data[87]", "post_data[88]",
+  "post_data[89]", "post_data[90]", "post_data[91]", "post_data[92]", "post_data[93]",
+  "post_data[94]", "post_data[95]", "post_data[96]", "post_data[97]", "post_data[98]",
+  "post_data[99]", "post_data[100]", "post_data[101]", "post_data[102]", "post_data[103]",
+  "post_data[104]", "post_data[105]", "post_data[106]", "post_data[107]", "post_data[108]",
+  "post_data[109]", "post_data[110]", "post_data[111]", "post_data[112]", "post_data[113]",
+  "post_data[114]", "post_data[115]", "post_data[116]", "post_data[117]", "post_data[118]",
+  "post_data[119]", "post_data[120]", "post_data[121]", "post_data[122]", "post_data[123]",
+  "post_data[124]", "post_data[125]", "post_data[126]", "post_data[127]"
+]
+reason = "posting bits 127:74 and header bits 127:120 are reserved and ignored, and APB registers are 32-bit words, so apb_paddr bits 1:0 are ignored"
+
+# constant bits of the delivery partition's outputs
+[[crossing]]
+scheme = "static"
+from = ["u_delivery.cpl_data", "u_delivery.unx_data", "u_delivery.hwr_addr"]
+to = ["cpl_data", "unx_data", "hwr_addr"]
+reason = "the reserved completion and notification bits and the line address's offset bits are tied to zero inside the delivery partition, whose view gives them no clock"
