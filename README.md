@@ -55,9 +55,12 @@ misses that are known stand in `signoff/pending`.
   more margin), listed reserved constant outputs that are now allowed with their reasons, and
   failed gate-level simulation on an assertion in the bank's RTL that a random start state
   tripped before reset; the assertion has since moved into the bank's unit bench.
-- The top's sign-off has not been completed. Its own logic (53,217 cells) is over the 36,000
-  that its planned size allows, and the mutant draw at the top catches 21 of 30 and 13 of 20
-  against bars of 26 and 14 (runs/mutants-1.rst): both are listed.
+- The top's sign-off has not been completed. A partial run on top-route-5 passed grid and
+  placement, and showed reserved input bits and the delivery partition's tied-off outputs, which
+  are now listed with their reasons; those tied-off outputs also have no timed path in the top's
+  constraints (listed). Its own logic (53,217 cells) is over the 36,000 that its planned size
+  allows, and the mutant draw at the top catches 21 of 30 and 13 of 20 against bars of 26 and 14
+  (runs/mutants-1.rst): both are listed.
 - The two protocol models find no error; the pipeline model found two faults that the RTL now
   avoids. A posting that crosses an unexpected header still in flight, and aged or ECC returns,
   can leave the host with a posting older than stored ones: these are open cases of the
