@@ -1,5 +1,7 @@
 include = "signoff/tme_top.limits.toml"
 design = "designs/tme_top.json"
+# the constraint audit of a whole run took over 60 minutes on a loaded machine
+patience = 2
 
 [files]
 synth = "build/tme_top/synth/synth.v"

@@ -49,12 +49,15 @@ misses that are known stand in `signoff/pending`.
   structure and crossing check of the sign-off command (18 checks; antenna not applicable to
   the kit). ASAP7 has no LVS deck, so LVS traced metal to the cells' pins, and the DRC deck ran
   on 69 of 342 windows.
-- The delivery partition's whole sign-off run on delivery-route-3 passed lock, design, bench,
-  coverage, mutants, size, equivalence, rtl, crossings, placement, routing, grid, power, IR, DRC
-  and LVS. It missed setup by 4.9 ps on 7 endpoints (listed; the flow's repair round is to keep
-  more margin), listed reserved constant outputs that are now allowed with their reasons, and
-  failed gate-level simulation on an assertion in the bank's RTL that a random start state
-  tripped before reset; the assertion has since moved into the bank's unit bench.
+- The delivery partition's whole sign-off run on delivery-route-3 (SIGNOFF FAIL, 20 checks
+  passed) passed lock, design, bench, coverage, mutants, size, equivalence, rtl, crossings,
+  placement, routing, grid, power, IR, DRC and LVS. It missed setup by 4.9 ps on 7 endpoints
+  (listed; the flow's repair round is to keep more margin), listed reserved constant outputs
+  that are now allowed with their reasons, failed gate-level simulation on an assertion in the
+  bank's RTL that a random start state tripped before reset (the assertion has since moved into
+  the bank's unit bench), and could not finish its constraint audit (sdc, exceptions, clocks,
+  constrained) within 60 minutes on a loaded machine, so the configuration now doubles the
+  time-outs. runs/signoff.csv has no recorded run yet.
 - The top's sign-off has not been completed. A partial run on top-route-5 passed grid and
   placement, and showed reserved input bits and the delivery partition's tied-off outputs, which
   are now listed with their reasons; those tied-off outputs also have no timed path in the top's
