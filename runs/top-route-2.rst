@@ -89,7 +89,7 @@ partitions meets hold by 48.5 ps or more at the fast corner.
 of the levels' cell area, taps within 13.7 and 10.6 ps, insertion 528.8 and 330.3 ps, register
 arrivals 48.3 and 40.0 ps apart. Counted with the derates, from the earliest early to the latest
 late arrival, the registers lie 114.3 ps apart at the slow corner, over the specification's
-100 ps; this reading is left to the lead. The stage figures from the ECO on were taken with
+100 ps; which reading the limit means is not settled here. The stage figures from the ECO on were taken with
 setup checks off the scan enable (``free_scan_enable``), which before that reached the APB
 registers as a core-to-APB path and set the top's stage WNS (-95.5 ps at global route).
 
