@@ -118,6 +118,19 @@ module tme_delivery_engine
     end
   endfunction
 
+  // increment with the carries formed as a prefix tree, since the next line is needed in every
+  // cycle of a write burst
+  function automatic logic [57:0] next_line_of(input logic [57:0] line);
+    logic [57:0] ones;
+    ones = line;
+    for (int distance = 1; distance < 58; distance = distance * 2) begin
+      for (int i = 57; i >= distance; i--) begin
+        ones[i] = ones[i] & ones[i - distance];
+      end
+    end
+    next_line_of = line ^ {ones[56:0], 1'b1};
+  endfunction
+
   function automatic logic [COUNT_WIDTH-1:0] flit_count(input logic [LENGTH_WIDTH-1:0] bytes);
     flit_count = {1'b0, bytes[LENGTH_WIDTH-1:6]} + {{(COUNT_WIDTH-1){1'b0}}, |bytes[5:0]};
   endfunction
@@ -182,7 +195,7 @@ module tme_delivery_engine
 
   // next host line, wrapping inside the ring
   assign next_ring_offset = (context_ring_offset + 32'd1) & ring_mask;
-  assign next_line = (context_ring & (next_ring_offset == '0)) ? ring_base_line : context_line + 58'd1;
+  assign next_line = (context_ring & (next_ring_offset == '0)) ? ring_base_line : next_line_of(context_line);
 
   // context
   always_ff @(posedge clk) begin

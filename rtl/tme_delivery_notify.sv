@@ -34,6 +34,7 @@ module tme_delivery_notify
   logic [1:0]             read_pointer;
   logic [2:0]             count;
   logic [3:0]             last_count;
+  logic [3:0]             last_count_kept;
 
   logic                   head_unexpected;
   logic                   head_write;
@@ -41,11 +42,15 @@ module tme_delivery_notify
   logic [123:0]           head_data;
   logic                   last_accept;
   logic                   eligible;
-  logic                   cpl_load;
-  logic                   unx_load;
   logic                   pop;
+  logic                   cpl_push;
+  logic                   unx_push;
   logic [83:0]            cpl_fields;
   logic [123:0]           unx_fields;
+  logic                   cpl_spare_valid;
+  logic [83:0]            cpl_spare_fields;
+  logic                   unx_spare_valid;
+  logic [123:0]           unx_spare_fields;
 
   // record queue
   assign record_ready = count != 3'(DEPTH);
@@ -61,9 +66,15 @@ module tme_delivery_notify
   // a record with a host write waits until that message's last beat was accepted
   assign last_accept = hwr_valid & hwr_ready & hwr_last;
   assign eligible = (count != '0) & (~head_write | (last_count != '0));
-  assign cpl_load = ~cpl_valid | cpl_ready;
-  assign unx_load = ~unx_valid | unx_ready;
-  assign pop = eligible & (head_unexpected ? unx_load : cpl_load);
+
+  // the late ready selects between counts formed ahead of it
+  assign last_count_kept = last_count - {3'b0, pop & head_write};
+
+  // a record leaves only while both spare registers are empty, so that the ready inputs reach
+  // only the output registers and no record is presented ahead of one held in a spare
+  assign pop = eligible & ~cpl_spare_valid & ~unx_spare_valid;
+  assign cpl_push = pop & ~head_unexpected;
+  assign unx_push = pop & head_unexpected;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -76,34 +87,48 @@ module tme_delivery_notify
       write_pointer <= write_pointer + {1'b0, record_valid};
       read_pointer <= read_pointer + {1'b0, pop};
       count <= count + {2'b0, record_valid} - {2'b0, pop};
-      last_count <= last_count + {3'b0, last_accept} - {3'b0, pop & head_write};
+      last_count <= last_accept ? last_count_kept + 4'd1 : last_count_kept;
       if (pop & head_unexpected) begin
         sts_ring_wrptr <= sts_ring_wrptr + {13'b0, head_lines};
       end
     end
   end
 
-  // output registers
+  // output registers, each with a spare register that takes a record while the output stalls
   always_ff @(posedge clk) begin
     if (reset) begin
       cpl_valid <= 1'b0;
+      cpl_spare_valid <= 1'b0;
       unx_valid <= 1'b0;
+      unx_spare_valid <= 1'b0;
     end else begin
-      if (cpl_load) begin
-        cpl_valid <= pop & ~head_unexpected;
+      if (~cpl_valid | cpl_ready) begin
+        cpl_valid <= cpl_spare_valid | cpl_push;
+        cpl_spare_valid <= 1'b0;
+      end else if (cpl_push) begin
+        cpl_spare_valid <= 1'b1;
       end
-      if (unx_load) begin
-        unx_valid <= pop & head_unexpected;
+      if (~unx_valid | unx_ready) begin
+        unx_valid <= unx_spare_valid | unx_push;
+        unx_spare_valid <= 1'b0;
+      end else if (unx_push) begin
+        unx_spare_valid <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pop & ~head_unexpected) begin
-      cpl_fields <= head_data[83:0];
+    if ((~cpl_valid | cpl_ready) & (cpl_spare_valid | cpl_push)) begin
+      cpl_fields <= cpl_spare_valid ? cpl_spare_fields : head_data[83:0];
     end
-    if (pop & head_unexpected) begin
-      unx_fields <= head_data;
+    if (cpl_push & cpl_valid & ~cpl_ready) begin
+      cpl_spare_fields <= head_data[83:0];
+    end
+    if ((~unx_valid | unx_ready) & (unx_spare_valid | unx_push)) begin
+      unx_fields <= unx_spare_valid ? unx_spare_fields : head_data;
+    end
+    if (unx_push & unx_valid & ~unx_ready) begin
+      unx_spare_fields <= head_data;
     end
   end
 
