@@ -87,7 +87,9 @@ set bottom_routing_layer M2
 # the router stops after this many iterations; the repair round routes the nets of any
 # marker left again
 set route_iterations 24
-set eco_setup_margin 0
+# sign-off's extraction read 6 ps more than the flow's on the completion-ready paths
+# (delivery-route-3), so the repair round keeps 15 ps in hand
+set eco_setup_margin 15
 set eco_hold_margin 5
 set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 
