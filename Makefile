@@ -181,25 +181,61 @@ simulate-%:
 model:
 	$(MAKE) -C model
 
-# full sign-off of every level, partitions first
-signoff: $(foreach level,$(LEVELS),synth-$(level))
-	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml;) true
+# full sign-off: every level rebuilt to its gds, the hand-off views, the sign-off command on each
+# level, partitions first, then the project's own checks and the cases that each must fail on;
+# every step runs, and the target fails at the end if any step failed
+SIGNOFF_JOBS ?= 4
+SIGNOFF_ARGS ?=
+SIGNOFF_STEPS := views project-checks project-check-cases flat-timing check-clock-targets check-clock-target-cases
+signoff: route-tme_top
+	@failed=""; for level in $(LEVELS); do start=$$(date +%s); \
+	  if $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); then result=passed; \
+	  else result=FAILED; failed="$$failed $$level"; fi; \
+	  echo "sign-off of $$level $$result in $$(($$(date +%s) - start)) s"; done; \
+	for step in $(SIGNOFF_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then echo "step $$step passed"; \
+	  else echo "step $$step FAILED"; failed="$$failed $$step"; fi; done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
-# hand-off views; these need the routed top, which the flow does not reach yet, so the target
-# fails until it does
+# flat timing across both levels at the slow and the fast corner, and the clock and hold-cell
+# targets checked on it; the cases tighten the limits and must fail
+FLAT := $(BUILD)/flat
+FLAT_INPUTS := $(foreach level,$(LEVELS),$(BUILD)/$(level)/flow/6_final.odb) scripts/flat_timing.tcl \
+  constraints/tme_top_func.sdc constraints/tme_top.sdc constraints/tme_derates.sdc
+.PHONY: flat-timing check-clock-targets check-clock-target-cases
+flat-timing: $(FLAT)/flat_slow.txt $(FLAT)/flat_fast.txt
+$(FLAT)/flat_%.txt: $(FLAT_INPUTS)
+	$(call flat_timing,$*)
+CLOCK_TARGET_ENV = CHECK_RESULTS="$(foreach level,$(LEVELS),$(BUILD)/$(level)/flow)" \
+  CHECK_TAPS=$(BUILD)/tme_top/flow/reports/htree_taps_6_final.txt CHECK_FLAT=$(FLAT)
+check-clock-targets: flat-timing
+	$(CLOCK_TARGET_ENV) tclsh scripts/check_clock_targets.tcl
+CLOCK_TARGET_CASES := $(wildcard tests/cases/clock_limits_*.txt)
+check-clock-target-cases: flat-timing
+	@test -n "$(CLOCK_TARGET_CASES)" || { echo "no clock target case in tests/cases"; exit 1; }
+	@for case in $(CLOCK_TARGET_CASES); do \
+	  if $(CLOCK_TARGET_ENV) CHECK_LIMITS="$$(cat $$case)" tclsh scripts/check_clock_targets.tcl > /dev/null; then \
+	    echo "$$case: not caught"; exit 1; else echo "$$case: caught"; fi; done
+
+# hand-off views of every level: gds, lef, liberty of each corner, netlist, parasitics,
+# placement and constraints; the top's own views are written one corner a session, like the
+# partitions'
 VIEWS := $(BUILD)/views
-FINAL := $(BUILD)/tme_top/flow/final
 handoff: views
-views: route-tme_top
-	mkdir -p $(VIEWS)
-	cp $(FINAL)/tme_top.gds $(FINAL)/tme_top.v $(FINAL)/tme_top.spef $(FINAL)/tme_top.def $(VIEWS)/
-	$(call layout_stage,tme_top,abstract_corner,SDC_NO_DRIVERS=1 ABSTRACT_CORNER=slow)
-	$(call layout_stage,tme_top,abstract_corner,SDC_NO_DRIVERS=1 ABSTRACT_CORNER=fast)
-	cp $(BUILD)/blocks/tme_top.lef $(BUILD)/blocks/tme_top_slow.lib $(BUILD)/blocks/tme_top_fast.lib $(VIEWS)/
-	cp constraints/tme_top*.sdc constraints/tme_derates.sdc $(VIEWS)/
+views: route-tme_top $(foreach partition,$(PARTITIONS),views-$(partition)) \
+  $(foreach corner,slow typical fast,$(BUILD)/blocks/tme_top_$(corner).lib)
+	rm -rf $(VIEWS)
+	$(foreach level,$(LEVELS),mkdir -p $(VIEWS)/$(level) && \
+	  cp $(foreach kind,gds v spef def,$(BUILD)/$(level)/flow/final/$(level).$(kind)) $(BUILD)/blocks/$(level).lef \
+	    $(foreach corner,slow typical fast,$(BUILD)/blocks/$(level)_$(corner).lib) \
+	    constraints/$(level)*.sdc constraints/tme_derates.sdc $(VIEWS)/$(level)/ &&) true
+	ls -l $(VIEWS)/*
+$(foreach corner,slow typical fast,$(BUILD)/blocks/tme_top_$(corner).lib): $(BUILD)/blocks/tme_top_%.lib: \
+  $(BUILD)/tme_top/flow/6_final.odb flow/abstract_corner.tcl
+	$(call layout_stage,tme_top,abstract_corner,SDC_NO_DRIVERS=1 ABSTRACT_CORNER=$*)
 
 clean:
-	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/blocks $(VIEWS) $(BUILD)/simulation
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/blocks $(VIEWS) $(BUILD)/simulation $(FLAT)
 
 FORCE:
 

@@ -4,8 +4,12 @@ set tap_limit_ps 20.0
 set insertion_limit_ps 600.0
 set skew_limit_ps 100.0
 set hold_share_limit 0.10
+set slack_floor_ps 0.0
 if {[info exists ::env(CHECK_LIMITS)]} {
-  lassign $::env(CHECK_LIMITS) tap_limit_ps insertion_limit_ps skew_limit_ps hold_share_limit
+  lassign $::env(CHECK_LIMITS) tap_limit_ps insertion_limit_ps skew_limit_ps hold_share_limit slack_floor_ps
+  if {$slack_floor_ps eq ""} {
+    set slack_floor_ps 0.0
+  }
 }
 set failures 0
 
@@ -38,9 +42,9 @@ foreach results $::env(CHECK_RESULTS) {
     }
   }
   if {$share eq ""} {
-    result hold_cells:[file tail $results] 0 "no hold_cell_share in the final metrics"
+    result hold_cells:[file tail [file dirname $results]] 0 "no hold_cell_share in the final metrics"
   } else {
-    result hold_cells:[file tail $results] [expr {$share < $hold_share_limit}] \
+    result hold_cells:[file tail [file dirname $results]] [expr {$share < $hold_share_limit}] \
       [format "%.2f%% of the cell area, limit %.0f%%" [expr {100 * $share}] [expr {100 * $hold_share_limit}]]
   }
 }
@@ -86,6 +90,24 @@ foreach corner {slow fast} {
   result skew:$corner [expr {$skew <= $skew_limit_ps}] \
     [format "registers arrive from %.1f to %.1f ps, %.1f ps apart, limit %.0f ps" $earliest $last $skew $skew_limit_ps]
   puts [format "NOTE skew:$corner with the 5%% derates, earliest early to latest late arrival: %.1f ps" $derated_skew]
+}
+
+# flat setup and hold at each corner, and hold on the paths into and out of every partition
+foreach corner {slow fast} {
+  set slacks 0
+  foreach line [read_lines $::env(CHECK_FLAT)/flat_${corner}.txt] {
+    if {[regexp {^(setup_wns|hold_wns|hold_u_\S+)_ps (\S+)} $line -> name slack]} {
+      incr slacks
+      if {$slack eq "none"} {
+        result flat:$corner:$name 0 "no path"
+      } else {
+        result flat:$corner:$name [expr {$slack >= $slack_floor_ps}] "$slack ps, floor $slack_floor_ps ps"
+      }
+    }
+  }
+  if {$slacks == 0} {
+    result flat:$corner 0 "no slack in the flat timing report"
+  }
 }
 
 puts "CHECK summary [expr {$failures == 0 ? "PASS" : "FAIL"}] $failures failed"
