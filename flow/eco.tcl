@@ -32,6 +32,43 @@ if {[catch {extract_for_timing $results/5_2_route.spef} message]} {
 }
 write_stage_metrics 5_3_eco_before
 
+# every signal port meets buffers or inverters alone: a repair that remaps a port buffer into its
+# load leaves the port on logic, which the sign-off command fails; such loads, or such a driver,
+# get a new port buffer
+proc buffer_bare_ports {buffer} {
+  set clocks {clk pclk}
+  set added 0
+  foreach port [[block] getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [lsearch $clocks [$port getName]] >= 0} {
+      continue
+    }
+    set bare {}
+    set driver ""
+    foreach terminal [$net getITerms] {
+      set master [[$terminal getInst] getMaster]
+      if {[$master isBlock] || [regexp {^(BUF|HB|INV|CKINV)} [$master getName]]} {
+        continue
+      }
+      if {[$terminal isOutputSignal]} {
+        set driver $terminal
+      } else {
+        lappend bare [sta::find_pin [[$terminal getInst] getName]/[[$terminal getMTerm] getName]]
+      }
+    }
+    if {[$port getIoType] eq "INPUT" && [llength $bare] > 0} {
+      insert_buffer -buffer_cell $buffer -load_pins $bare \
+        -buffer_name port_buffer_$added -net_name port_net_$added
+      incr added
+    } elseif {[$port getIoType] eq "OUTPUT" && $driver ne ""} {
+      insert_buffer -buffer_cell $buffer -net [get_nets [$net getName]] \
+        -buffer_name port_buffer_$added -net_name port_net_$added
+      incr added
+    }
+  }
+  puts "ports buffered again: $added"
+}
+
 # cells and connections before the repair
 proc layout_snapshot {} {
   set snapshot [dict create]
@@ -59,6 +96,7 @@ repair_timing -setup -setup_margin $eco_setup_margin
 set before [instance_names]
 repair_timing -hold -hold_margin $eco_hold_margin
 record_hold_cells $before
+buffer_bare_ports $port_buffer
 detailed_placement
 
 # wires of the nets whose pins changed or moved are taken up
