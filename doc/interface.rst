@@ -140,7 +140,8 @@ Ports
    * - ``scan_out``
      - out
      - 25
-     - Scan chain outputs, 0 until the chains are stitched.
+     - Scan chain outputs, 0 until the chains are stitched. Bits 19:0, the partitions' chains,
+       are 0 while ``scan_en`` is 0.
 
 Posting
 -------

@@ -148,7 +148,10 @@ reaches the head of the verdict queue, and pass straight through once it has. A 
 the carry into the next beat, with byte strobes on the first and last beats. Completions and
 unexpected notifications are presented in verdict order, each after its message's last host write
 has been accepted, or as soon as its verdict reaches the head for a message without a host write.
-The two ports accept independently. A flit with ``pay_last`` ends its message early, a missing
+The two ports accept independently. Each port has an output register and a spare register
+behind it: a record leaves the partition's record queue only while both spares are empty, so
+``cpl_ready`` and ``unx_ready`` reach only the output registers, and a record held in a spare
+keeps every later record back. A flit with ``pay_last`` ends its message early, a missing
 ``pay_last`` makes the partition drop flits up to the next one, and either gives a length error.
 Ring space is reserved when the engine takes an unexpected verdict at the head of the verdict
 queue. The partition keeps its own copy of the ring enable, base and size, and uses it for the
@@ -464,8 +467,10 @@ Resets
 Both resets are active low, asserted asynchronously and released through a three-stage
 synchronizer in their own domain. Each is also synchronized into the other domain, so either reset
 clears both halves of every handshake. Registers otherwise use synchronous reset, since no ASAP7
-scan flop has an asynchronous reset. The partitions receive the top's synchronized core reset on
-their ``rst_n`` port and register it once more before use.
+scan flop has an asynchronous reset. The top registers its synchronized core reset once for each
+partition, in a register placed at that partition's pin, and each partition registers its
+``rst_n`` once more before use, so the partitions enter and leave reset one cycle after the top.
+The top sends them no request in that cycle, since its readies wait for the configuration copy.
 
 .. list-table::
    :header-rows: 1

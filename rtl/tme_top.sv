@@ -62,6 +62,10 @@ module tme_top
   logic apb_rst_n;
   logic core_rst_n_apb;
   logic apb_rst_n_core;
+  logic [BANKS:0] partition_rst_n;
+
+  // chain outputs of the partitions, before the scan enable gate
+  logic [19:0] partition_scan_out;
 
   // bank requests, shared data and one valid per bank
   logic [BANKS-1:0]      bank_lookup_valid;
@@ -148,6 +152,11 @@ module tme_top
   // payload handshake behind the reset gating
   logic                   delivery_pay_valid;
   logic                   delivery_pay_ready;
+
+  // delivery outputs with reserved bits, tied here so that the top's ports need no arc
+  logic [HOST_ADDR_WIDTH-1:0] delivery_hwr_addr;
+  logic [CPL_WIDTH-1:0]   delivery_cpl_data;
+  logic [UNX_WIDTH-1:0]   delivery_unx_data;
 
   // configuration copy in the core domain
   logic                   cfg_valid;
@@ -252,6 +261,14 @@ module tme_top
     .core_rst_n_apb (core_rst_n_apb),
     .apb_rst_n_core (apb_rst_n_core)
   );
+
+  // each partition takes the synchronized core reset through a register of its own, which is
+  // placed at its pin; the partitions therefore enter and leave reset one cycle after the top,
+  // and the top sends them no request in that cycle, since its readies wait for the
+  // configuration copy
+  always_ff @(posedge clk) begin
+    partition_rst_n <= {(BANKS+1){core_rst_n}};
+  end
 
   // payload ready falls as soon as either raw reset is asserted; the flit taken by the delivery
   // partition is qualified by the synchronized resets, which fall at the same moment
@@ -522,10 +539,10 @@ module tme_top
   // match banks
   tme_bank u_bank0 (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (partition_rst_n[0]),
     .scan_en            (scan_en),
     .scan_in            (scan_in[3:0]),
-    .scan_out           (scan_out[3:0]),
+    .scan_out           (partition_scan_out[3:0]),
     .req_lookup_valid   (bank_lookup_valid[0]),
     .req_lookup_key     (bank_lookup_key),
     .req_lookup_set     (bank_lookup_set),
@@ -561,10 +578,10 @@ module tme_top
 
   tme_bank u_bank1 (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (partition_rst_n[1]),
     .scan_en            (scan_en),
     .scan_in            (scan_in[7:4]),
-    .scan_out           (scan_out[7:4]),
+    .scan_out           (partition_scan_out[7:4]),
     .req_lookup_valid   (bank_lookup_valid[1]),
     .req_lookup_key     (bank_lookup_key),
     .req_lookup_set     (bank_lookup_set),
@@ -600,10 +617,10 @@ module tme_top
 
   tme_bank u_bank2 (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (partition_rst_n[2]),
     .scan_en            (scan_en),
     .scan_in            (scan_in[11:8]),
-    .scan_out           (scan_out[11:8]),
+    .scan_out           (partition_scan_out[11:8]),
     .req_lookup_valid   (bank_lookup_valid[2]),
     .req_lookup_key     (bank_lookup_key),
     .req_lookup_set     (bank_lookup_set),
@@ -639,10 +656,10 @@ module tme_top
 
   tme_bank u_bank3 (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (partition_rst_n[3]),
     .scan_en            (scan_en),
     .scan_in            (scan_in[15:12]),
-    .scan_out           (scan_out[15:12]),
+    .scan_out           (partition_scan_out[15:12]),
     .req_lookup_valid   (bank_lookup_valid[3]),
     .req_lookup_key     (bank_lookup_key),
     .req_lookup_set     (bank_lookup_set),
@@ -679,10 +696,10 @@ module tme_top
   // delivery partition
   tme_delivery u_delivery (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (partition_rst_n[BANKS]),
     .scan_en            (scan_en),
     .scan_in            (scan_in[19:16]),
-    .scan_out           (scan_out[19:16]),
+    .scan_out           (partition_scan_out[19:16]),
     .pay_valid          (delivery_pay_valid),
     .pay_last           (pay_last),
     .pay_data           (pay_data),
@@ -690,14 +707,14 @@ module tme_top
     .hwr_valid          (hwr_valid),
     .hwr_last           (hwr_last),
     .hwr_data           (hwr_data),
-    .hwr_addr           (hwr_addr),
+    .hwr_addr           (delivery_hwr_addr),
     .hwr_strb           (hwr_strb),
     .hwr_ready          (hwr_ready),
     .cpl_valid          (cpl_valid),
-    .cpl_data           (cpl_data),
+    .cpl_data           (delivery_cpl_data),
     .cpl_ready          (cpl_ready),
     .unx_valid          (unx_valid),
-    .unx_data           (unx_data),
+    .unx_data           (delivery_unx_data),
     .unx_ready          (unx_ready),
     .dlv_valid          (dlv_valid),
     .dlv_kind           (dlv_kind),
@@ -716,6 +733,11 @@ module tme_top
     .sts_discard        (delivery_discard),
     .sts_length_error   (delivery_length_error)
   );
+
+  // reserved output bits
+  assign hwr_addr = {delivery_hwr_addr[HOST_ADDR_WIDTH-1:6], 6'd0};
+  assign cpl_data = {{(CPL_WIDTH - CPL_STATUS_LSB - 4){1'b0}}, delivery_cpl_data[CPL_STATUS_LSB+3:0]};
+  assign unx_data = {{(UNX_WIDTH - UNX_STATUS_LSB - 4){1'b0}}, delivery_unx_data[UNX_STATUS_LSB+3:0]};
 
   // wildcard table
   tme_wildcard u_wildcard (
@@ -802,6 +824,10 @@ module tme_top
     .cnt_discard         (cnt_discard),
     .cnt_length_error    (cnt_length_error)
   );
+
+  // the partitions' chain outputs pass only while scan_en is 1, so that in the func mode, with
+  // scan_en at 0, the scan outputs are constant and carry no path from a partition to a pin
+  assign scan_out[19:0] = partition_scan_out & {20{scan_en}};
 
   // scan outputs of the top's own chains are stitched by the flow
   assign scan_out[24:20] = '0;

@@ -44,11 +44,12 @@ module tme_top_ingress
     return context_field[15:10] ^ context_field[9:4] ^ {context_field[3:0], 2'b00};
   endfunction
 
-  logic post_ready_q;
-  logic hdr_ready_q;
-  logic post_allowed_q;
-  logic post_accept;
-  logic hdr_accept;
+  logic       post_ready_q;
+  logic       hdr_ready_q;
+  logic       post_allowed_q;
+  logic       post_accept;
+  logic       hdr_accept;
+  logic [7:0] hdr_crc;
 
   // readies fall as soon as either raw reset is asserted
   assign post_ready = post_ready_q & port_rst_n & port_presetn;
@@ -92,8 +93,15 @@ module tme_top_ingress
 
   assign post_stage_seq = now_seq;
 
+  // header hash ahead of its port register; the lookup sits far from the header pins, so the
+  // cycle after the register carries only the wire and the set-state select
+  tme_top_hash u_hdr_hash (
+    .key (hdr_data[KEY_WIDTH-1:0]),
+    .crc (hdr_crc)
+  );
+
   // port registers; the data are taken in every cycle and qualified by the valid bits, and only
-  // the wildcard bits and the context fold, two xor levels, are formed ahead of them
+  // the header hash, the wildcard bits and the context fold are formed ahead of them
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       post_stage_valid <= 1'b0;
@@ -112,20 +120,16 @@ module tme_top_ingress
     post_stage_wild_set <= wild_set(post_data[CONTEXT_LSB +: CONTEXT_WIDTH]);
     post_stage_desc <= post_data[POST_DESC_LSB +: DESC_WIDTH];
     hdr_stage_key <= hdr_data[KEY_WIDTH-1:0];
+    hdr_stage_crc <= hdr_crc;
     hdr_stage_wild_set <= wild_set(hdr_data[CONTEXT_LSB +: CONTEXT_WIDTH]);
     hdr_stage_length <= hdr_data[HDR_LENGTH_LSB +: LENGTH_WIDTH];
     hdr_stage_msg_id <= hdr_data[HDR_MSG_ID_LSB +: MSG_ID_WIDTH];
   end
 
-  // key hash behind the port registers
+  // posting hash behind its port register
   tme_top_hash u_post_hash (
     .key (post_stage_key),
     .crc (post_stage_crc)
-  );
-
-  tme_top_hash u_hdr_hash (
-    .key (hdr_stage_key),
-    .crc (hdr_stage_crc)
   );
 
 endmodule

@@ -86,6 +86,7 @@ module tme_top_returns
   logic                         credit_in;
   logic [3:0]                   bubbles;
   logic [3:0]                   claims;
+  logic [1:0]                   verdict_copy;
 
   // round-robin grant to one unit at a time
   assign grant_allowed = ~capture_valid & ~|grant & (claims + 4'd2 <= 4'(FIFO_DEPTH));
@@ -191,6 +192,18 @@ module tme_top_returns
   assign return_sent_unit = fifo_unit[0];
   assign return_sent_set = fifo_set[0];
 
+  // the port registers sit at the delivery partition's pins, far from the final select, so their
+  // multiplexers take copies of the verdict valid register, formed here from the same stage bit
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      verdict_copy <= '0;
+    end else begin
+      verdict_copy <= {2{stage_valid[8]}};
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) verdict_copy == {2{verdict_valid}});
+
   // verdict port register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -201,12 +214,12 @@ module tme_top_returns
   end
 
   always_ff @(posedge clk) begin
-    dlv_kind <= verdict_valid ? (verdict_matched ? VERDICT_MATCHED : VERDICT_UNEXPECTED) : VERDICT_RETURNED;
+    dlv_kind <= verdict_copy[0] ? (verdict_matched ? VERDICT_MATCHED : VERDICT_UNEXPECTED) : VERDICT_RETURNED;
     dlv_key <= verdict_key;
-    dlv_length <= verdict_valid ? verdict_length : '0;
-    dlv_msg_id <= verdict_valid ? verdict_msg_id : '0;
-    dlv_status <= verdict_valid ? 4'd0 : fifo_status[0];
-    if (verdict_valid) begin
+    dlv_length <= verdict_copy[0] ? verdict_length : '0;
+    dlv_msg_id <= verdict_copy[0] ? verdict_msg_id : '0;
+    dlv_status <= verdict_copy[0] ? 4'd0 : fifo_status[0];
+    if (verdict_copy[1]) begin
       dlv_desc <= verdict_wild ? wild_read_desc : verdict_desc;
     end else begin
       dlv_desc <= {fifo_cookie[0], {(DESC_WIDTH - DESC_COOKIE_WIDTH){1'b0}}};

@@ -92,7 +92,7 @@ module tme_wildcard
 
   // queue
   logic [1:0]                 search_pending;
-  logic [1:0]                 search_hit;
+  logic [INSERT_QUEUE_DEPTH-1:0][1:0] search_slot_hit;
   logic [1:0][SEQ_WIDTH-1:0]  search_seq;
   logic [1:0]                 drain_pending;
   logic [1:0]                 check_pending;
@@ -300,7 +300,7 @@ module tme_wildcard
   logic                       lookup_resident;
   logic                       lookup_entry;
   logic [1:0][1:0]            buffer_hit;
-  logic [1:0]                 early_hit;
+  logic [1:0]                 buffer_live;
   logic [1:0][SEQ_WIDTH-1:0]  early_seq;
   logic [1:0]                 late;
   logic                       lookup_read;
@@ -327,11 +327,10 @@ module tme_wildcard
     lookup_resident = |lookup_resident_entry;
     lookup_entry = lookup_resident_entry[1];
     for (int way = 0; way < 2; way++) begin
+      buffer_live[way] = lookup_resident && s1_live[way];
       if (search_pending[way]) begin
-        early_hit[way] = search_hit[way];
         early_seq[way] = search_seq[way];
       end else begin
-        early_hit[way] = lookup_resident && s1_live[way] && buffer_hit[lookup_entry][way];
         early_seq[way] = buffer_word[lookup_entry][way*ENTRY_WIDTH + WILDCARD_SEQ_LSB +: SEQ_WIDTH];
       end
       late[way] = !search_pending[way] && !lookup_resident && s1_need[way] && !s1_cleared[way];
@@ -350,6 +349,12 @@ module tme_wildcard
   logic [1:0]                 s3_early_hit;
   logic [1:0]                 s4_early_hit;
   logic [1:0][SEQ_WIDTH-1:0]  s2_early_seq;
+  logic [1:0][1:0]            s2_buffer_hit;
+  logic [1:0]                 s2_buffer_live;
+  logic                       s2_buffer_entry;
+  logic [1:0]                 s2_search_pending;
+  logic [INSERT_QUEUE_DEPTH-1:0][1:0] s2_search_slot_hit;
+  logic [1:0]                 s2_search_hit;
   logic [1:0][SEQ_WIDTH-1:0]  s3_early_seq;
   logic [1:0][SEQ_WIDTH-1:0]  s4_early_seq;
   logic [1:0]                 s2_late;
@@ -378,12 +383,30 @@ module tme_wildcard
     s2_key <= s1_key;
     s3_key <= s2_key;
     s4_key <= s3_key;
-    s2_early_hit <= early_hit;
+    s2_buffer_hit <= buffer_hit;
+    s2_buffer_live <= buffer_live;
+    s2_buffer_entry <= lookup_entry;
+    s2_search_pending <= search_pending;
+    s2_search_slot_hit <= search_slot_hit;
     s3_early_hit <= s2_early_hit;
     s4_early_hit <= s3_early_hit;
     s2_early_seq <= early_seq;
     s3_early_seq <= s2_early_seq;
     s4_early_seq <= s3_early_seq;
+  end
+
+  // the key compares of stage 1, of the buffer and of each queue slot, are registered before
+  // their select, which takes the stage 1 state registered beside them, so stage 2 gives the
+  // same early result one cycle later
+  always_comb begin
+    for (int way = 0; way < 2; way++) begin
+      s2_search_hit[way] = 1'b0;
+      for (int slot = 0; slot < INSERT_QUEUE_DEPTH; slot++) begin
+        s2_search_hit[way] = s2_search_hit[way] | s2_search_slot_hit[slot][way];
+      end
+      s2_early_hit[way] = s2_search_pending[way] ? s2_search_hit[way]
+                                                 : s2_buffer_live[way] && s2_buffer_hit[s2_buffer_entry][way];
+    end
   end
 
   // entry-word read pipeline, shared by lookups, drains, injection and the scrubber
@@ -911,7 +934,7 @@ module tme_wildcard
     .search_key           (s1_key),
     .search_set           (s1_set),
     .search_pending       (search_pending),
-    .search_hit           (search_hit),
+    .search_slot_hit      (search_slot_hit),
     .search_seq           (search_seq),
     .drain_query_set      (head_set),
     .drain_query_pending  (drain_pending),

@@ -20,7 +20,7 @@ module tme_wildcard_queue
   input  logic [KEY_WIDTH-1:0]        search_key,
   input  logic [SET_WIDTH-1:0]        search_set,
   output logic [1:0]                  search_pending,
-  output logic [1:0]                  search_hit,
+  output logic [INSERT_QUEUE_DEPTH-1:0][1:0] search_slot_hit,
   output logic [1:0][SEQ_WIDTH-1:0]   search_seq,
 
   // ways whose entry word is not yet written
@@ -101,7 +101,7 @@ module tme_wildcard_queue
     logic [DEPTH-1:0] word_pending;
     logic [DEPTH-1:0] desc_pending;
     search_pending = '0;
-    search_hit = '0;
+    search_slot_hit = '0;
     search_seq = '0;
     drain_query_pending = '0;
     check_query_pending = '0;
@@ -114,7 +114,7 @@ module tme_wildcard_queue
       for (int way = 0; way < 2; way++) begin
         if (word_pending[slot] && slot_set[slot] == search_set && slot_way[slot] == way[0]) begin
           search_pending[way] = 1'b1;
-          search_hit[way] = search_hit[way] | slot_match[slot];
+          search_slot_hit[slot][way] = slot_match[slot];
           search_seq[way] = search_seq[way] | slot_code[slot][WILDCARD_SEQ_LSB +: SEQ_WIDTH];
         end
         if (word_pending[slot] && slot_set[slot] == drain_query_set && slot_way[slot] == way[0]) begin

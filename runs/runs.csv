@@ -40,3 +40,6 @@ top-place-12,tme_top,7936.4,562.896 x 371.520,detailed placement,-115.4,-2737.8,
 top-route-3,tme_top,7936.4,562.896 x 371.520,GDS,39.5,0.0,8.8,0,0 (router),209127.1,,0.0981,top-route-3.rst
 top-route-4,tme_top,7936.4,562.896 x 371.520,GDS,10.9,0.0,8.6,0,0 (router),209127.1,,0.1025,top-route-4.rst
 top-route-5,tme_top,7936.3,562.896 x 371.520,GDS,0.9,0.0,10.5,0,0 (router),209127.1,,0.1012,top-route-5.rst
+delivery-place-7,tme_delivery,not recorded,148.608 x 185.220,detailed placement,-151.2,-6897.9,12.5,0,not run,26808.8,0.5406,0.0412,delivery-route-5.rst
+delivery-place-8,tme_delivery,6603.4,148.608 x 185.220,detailed placement,-28.1,-231.6,13.4,0,not run,26808.8,0.5400,0.0322,delivery-route-5.rst
+delivery-route-5,tme_delivery,6603.4,148.608 x 185.220,GDS,26.6,0.0,11.2,0,0 (router),26808.8,0.5481,0.0215,delivery-route-5.rst

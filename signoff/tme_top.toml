@@ -90,10 +90,3 @@ names = [
   "post_data[124]", "post_data[125]", "post_data[126]", "post_data[127]"
 ]
 reason = "posting bits 127:74 and header bits 127:120 are reserved and ignored, and APB registers are 32-bit words, so apb_paddr bits 1:0 are ignored"
-
-# constant bits of the delivery partition's outputs
-[[crossing]]
-scheme = "static"
-from = ["u_delivery.cpl_data", "u_delivery.unx_data", "u_delivery.hwr_addr"]
-to = ["cpl_data", "unx_data", "hwr_addr"]
-reason = "the reserved completion and notification bits and the line address's offset bits are tied to zero inside the delivery partition, whose view gives them no clock"
