@@ -246,7 +246,7 @@ cover the lines floor(A/64) to floor((A + W - 1)/64) in increasing order, so a b
 start at byte A mod 64, the last beat's strobes end at byte (A + W - 1) mod 64, and every beat
 between has all 64 strobes set. Data bytes outside ``hwr_strb`` are unspecified. Address arithmetic
 wraps modulo 2^64. ``hwr_last`` marks the message's last beat. A message that writes no byte has no
-host write.
+host write. While ``hwr_valid`` is 0, ``hwr_last`` and ``hwr_strb`` are 0.
 
 When L > B the message is truncated. The completion has status 1 and reports L' bytes written, and
 the flits past the delivered bytes are read and dropped. A buffer length of 0 gives no host write,

@@ -77,6 +77,7 @@ module tme_tb;
   bit           hwr_held;
   longint       cpl_since;
   longint       unx_since;
+  bit           reset_seen;
   logic [127:0] cpl_data_q;
   logic [127:0] unx_data_q;
   logic [640:0] hwr_word_q;
@@ -111,6 +112,7 @@ module tme_tb;
     cpl_held = 1'b0;
     unx_held = 1'b0;
     hwr_held = 1'b0;
+    reset_seen = 1'b0;
     cpl_since = 0;
     unx_since = 0;
     cpl_data_q = '0;
@@ -155,6 +157,9 @@ module tme_tb;
         if (core_reset_cycles > 16 && (bus.cpl_valid || bus.unx_valid || bus.hwr_valid)) begin
           sb.error($sformatf("output valid %0d cycles into the core reset: completion %0d unexpected %0d host write %0d",
                              core_reset_cycles, bus.cpl_valid, bus.unx_valid, bus.hwr_valid));
+        end
+        if (core_reset_cycles > 16) begin
+          reset_seen = 1'b1;
         end
         cpl_held = 1'b0;
         unx_held = 1'b0;
@@ -234,6 +239,11 @@ module tme_tb;
         if (bus.pay_valid && bus.pay_ready) begin
           sb.count_flit++;
         end
+      end
+
+      // no beat is presented: last and strobes are 0, once the reset has acted
+      if (reset_seen && !bus.hwr_valid && (bus.hwr_last || bus.hwr_strb != '0)) begin
+        sb.error($sformatf("hwr_last %0d and hwr_strb %016h while hwr_valid is 0", bus.hwr_last, bus.hwr_strb));
       end
 
       // a failed run stops once it has enough to diagnose

@@ -668,7 +668,135 @@ class tme_tb_test;
       burst_window(headers, rate);
       $display("RATE wildcard_context_permille %0d", rate);
       burst_two_sets();
+      burst_wildcard_sets();
+      wildcard_queue_full();
       check_status("burst");
+    endtask
+
+    // three wildcard sets hold a tag-wildcard posting of source 0x77 each, and headers of other sources rotate
+    // over their contexts, so that every lookup reads the wildcard SRAM and no queued insert is written
+    // meanwhile; wildcard postings to other sets fill the pending-insert queue and are matched afterwards
+    task wildcard_queue_full();
+      logic [31:0] stored_cookies[3];
+      logic [31:0] queued_cookies[12];
+      int unsigned stored_ids[3];
+      int unsigned queued_ids[12];
+      logic [15:0] contexts[$];
+      int low;
+      int high;
+      for (int k = 0; k < 64 && contexts.size() < 15; k++) begin
+        model.count_bounds(WILDCARD_UNIT, wildcard_set(16'h0d00 + 16'(k << 4)), sb.cycle, low, high);
+        if (high == 0) begin
+          contexts.push_back(16'h0d00 + 16'(k << 4));
+        end
+      end
+      if (contexts.size() < 15) begin
+        sb.error($sformatf("wildcard queue: only %0d empty wildcard sets", contexts.size()));
+        return;
+      end
+      for (int s = 0; s < 3; s++) begin
+        stored_cookies[s] = post_push(make_key(contexts[s], 24'h77, 32'h0), 1'b0, 1'b1, buffer_address(0), 0);
+      end
+      wait_idle(1000, "wildcard postings read by every lookup");
+      hold_sources(1'b1);
+      for (int i = 0; i < 12; i++) begin
+        queued_cookies[i] = post_push(make_key(contexts[3 + i], 24'h0, 32'h0000_00bb), 1'b1, 1'b0, buffer_address(0), 0);
+      end
+      for (int i = 0; i < 150; i++) begin
+        void'(header_push(make_key(contexts[i % 3], 24'(i % 5 + 1), 32'(i + 1)), 0));
+      end
+      header_q.hold = 1'b0;
+      payload_q.hold = 1'b0;
+      step(4);
+      post_q.hold = 1'b0;
+      wait_idle(4000, "wildcard postings behind lookups");
+      for (int s = 0; s < 3; s++) begin
+        stored_ids[s] = header_push(make_key(contexts[s], 24'h77, 32'h5), 0);
+      end
+      for (int i = 0; i < 12; i++) begin
+        queued_ids[i] = header_push(make_key(contexts[3 + i], 24'h6, 32'h0000_00bb), 0);
+      end
+      wait_idle(4000, "wildcard postings behind lookups matched");
+      for (int s = 0; s < 3; s++) begin
+        expect_outcome(stored_ids[s], stored_cookies[s], "wildcard posting read by every lookup");
+      end
+      for (int i = 0; i < 12; i++) begin
+        expect_outcome(queued_ids[i], queued_cookies[i], "wildcard posting queued behind lookups");
+      end
+    endtask
+
+    // headers rotate every cycle over three wildcard sets that hold no posting while wildcard postings
+    // to other empty sets arrive every fourth cycle, two to a set; contexts 0x0c00 + 16k fold to set k ^ 3
+    task burst_wildcard_sets();
+      logic [31:0] post_cookies[$];
+      int unsigned post_ids[$];
+      logic [15:0] contexts[$];
+      int low;
+      int high;
+      int unsigned postings;
+      int unsigned headers;
+      int unsigned window;
+      int unsigned stall;
+      int unsigned longest;
+      longint post_start;
+      longint rate;
+      headers = 400;
+      window = 300;
+      for (int k = 0; k < 64; k++) begin
+        model.count_bounds(WILDCARD_UNIT, wildcard_set(16'h0c00 + 16'(k << 4)), sb.cycle, low, high);
+        if (high == 0) begin
+          contexts.push_back(16'h0c00 + 16'(k << 4));
+        end
+      end
+      postings = 2 * (contexts.size() - 3);
+      if (postings < 80) begin
+        sb.error($sformatf("wildcard sets: only %0d empty wildcard sets", contexts.size()));
+      end
+      hold_sources(1'b1);
+      post_q.gap = 4;
+      for (int unsigned i = 0; i < postings; i++) begin
+        post_cookies.push_back(post_push(make_key(contexts[3 + i % (contexts.size() - 3)], 24'h0, 32'h0000_00aa), 1'b1, 1'b0,
+                                         buffer_address(0), 0));
+      end
+      for (int unsigned i = 0; i < headers; i++) begin
+        void'(header_push(make_key(contexts[i % 3], 24'(i % 5 + 1), 32'(i % 64 + 1)), 0));
+      end
+      hold_sources(1'b0);
+      step(20);
+      post_start = sb.count_post;
+      stall = 0;
+      longest = 0;
+      repeat (window) begin
+        step(1);
+        if (vif.post_valid && !vif.post_ready) begin
+          stall++;
+          if (stall > longest) begin
+            longest = stall;
+          end
+        end else begin
+          stall = 0;
+        end
+      end
+      rate = (sb.count_post - post_start) * 1000 / window;
+      $display("RATE wildcard_three_set_post_permille %0d", rate);
+      $display("wildcard sets: longest post_ready stall %0d cycles", longest);
+      if (rate < 245) begin
+        sb.error($sformatf("wildcard sets: %0d postings per 1000 cycles while headers rotate over three empty wildcard sets, expected 245 or more", rate));
+      end
+      if (longest > 3) begin
+        sb.error($sformatf("wildcard sets: post_ready held a posting for %0d cycles", longest));
+      end
+      wait_idle(4000, "wildcard-set headers");
+      post_q.gap = 1;
+
+      // every posting was stored: headers take them oldest first
+      for (int unsigned i = 0; i < postings; i++) begin
+        post_ids.push_back(header_push(make_key(contexts[3 + i % (contexts.size() - 3)], 24'h5, 32'h0000_00aa), 0));
+      end
+      wait_idle(4000, "wildcard-set postings matched");
+      for (int unsigned i = 0; i < postings; i++) begin
+        expect_outcome(post_ids[i], post_cookies[i], "wildcard sets: posting stored");
+      end
     endtask
 
     function logic [2:0] key_fold(logic [71:0] key);
@@ -815,6 +943,100 @@ class tme_tb_test;
       end
     endtask
 
+    // three bank 3 sets hold one posting each that no header matches. Headers rotate over other keys of those
+    // sets with the same key signature, so that every lookup reads tag SRAM 0 and postings to word 0 of other
+    // sets wait in the pending-insert queue. A header that takes one of the three postings, and then headers
+    // for the postings still queued, must find every one.
+    task pending_queue_lookups();
+      logic [71:0] stored_keys[3];
+      logic [71:0] header_keys[3][4];
+      logic [71:0] queued_keys[6];
+      logic [31:0] stored_cookies[3];
+      logic [31:0] queued_cookies[6];
+      int unsigned stored_ids[3];
+      int unsigned queued_ids[6];
+      int sets[3];
+      int found[3];
+      int used[64];
+      int count;
+      logic [71:0] key;
+      bit fits;
+
+      foreach (used[i]) begin
+        used[i] = 0;
+      end
+      count = 0;
+      for (int unsigned tag = 1; count < 3; tag++) begin
+        key = make_key(16'h0f00, 24'h1, 32'(tag));
+        if (key_bank(key) == 3 && used[key_set(key)] == 0) begin
+          used[key_set(key)] = 1;
+          sets[count] = key_set(key);
+          stored_keys[count] = key;
+          count++;
+        end
+      end
+      foreach (found[s]) begin
+        found[s] = 0;
+      end
+      for (int unsigned tag = 1; found[0] < 4 || found[1] < 4 || found[2] < 4; tag++) begin
+        key = make_key(16'h0f01, 24'h2, 32'(tag));
+        for (int s = 0; s < 3; s++) begin
+          fits = key_bank(key) == 3 && key_set(key) == sets[s] && key_fold(key) == key_fold(stored_keys[s]);
+          if (fits && found[s] < 4) begin
+            header_keys[s][found[s]] = key;
+            found[s]++;
+          end
+        end
+      end
+      count = 0;
+      for (int unsigned tag = 1; count < 6; tag++) begin
+        key = make_key(16'h0f02, 24'h3, 32'(tag));
+        if (key_bank(key) == 3 && used[key_set(key)] == 0) begin
+          used[key_set(key)] = 1;
+          queued_keys[count] = key;
+          count++;
+        end
+      end
+
+      for (int s = 0; s < 3; s++) begin
+        stored_cookies[s] = post_push(stored_keys[s], 1'b0, 1'b0, buffer_address(0), 0);
+      end
+      wait_idle(1000, "postings read by every lookup");
+      hold_sources(1'b1);
+      for (int i = 0; i < 6; i++) begin
+        queued_cookies[i] = post_push(queued_keys[i], 1'b0, 1'b0, buffer_address(0), 0);
+      end
+      for (int i = 0; i < 30; i++) begin
+        void'(header_push(header_keys[i % 3][(i / 3) % 4], 0));
+      end
+      stored_ids[0] = header_push(stored_keys[0], 0);
+      for (int i = 0; i < 8; i++) begin
+        void'(header_push(header_keys[i % 3][(i / 3) % 4], 0));
+      end
+      queued_ids[4] = header_push(queued_keys[4], 0);
+      for (int i = 0; i < 30; i++) begin
+        void'(header_push(header_keys[i % 3][(i / 3) % 4], 0));
+      end
+      for (int i = 0; i < 6; i++) begin
+        if (i != 4) begin
+          queued_ids[i] = header_push(queued_keys[i], 0);
+        end
+      end
+      stored_ids[1] = header_push(stored_keys[1], 0);
+      stored_ids[2] = header_push(stored_keys[2], 0);
+      header_q.hold = 1'b0;
+      payload_q.hold = 1'b0;
+      step(4);
+      post_q.hold = 1'b0;
+      wait_idle(2000, "lookups of queued postings");
+      for (int s = 0; s < 3; s++) begin
+        expect_outcome(stored_ids[s], stored_cookies[s], "posting read by every lookup");
+      end
+      for (int i = 0; i < 6; i++) begin
+        expect_outcome(queued_ids[i], queued_cookies[i], "posting found in the pending-insert queue");
+      end
+    endtask
+
     task test_ordering();
       logic [31:0] cookie;
       logic [31:0] cookie_b;
@@ -822,6 +1044,9 @@ class tme_tb_test;
       logic [31:0] data;
       logic [71:0] key;
       logic [71:0] key_b;
+      logic [31:0] pool_wild[8];
+      logic [31:0] pool_bank[8];
+      int unsigned pool_msg[8];
       int gap_low;
       int gap_high;
       int unsigned msg_id;
@@ -1088,6 +1313,53 @@ class tme_tb_test;
       expect_outcome(msg_id, cookie_w, "pool: wildcard first");
       expect_outcome(msg_b, cookie_b, "pool: released bank posting found later");
 
+      // eight headers back to back each leave their bank posting in the pool behind an older wildcard, so
+      // the pool fills as far as admission lets it before the drain; later headers find every one
+      for (int i = 0; i < 8; i++) begin
+        pool_wild[i] = post_push(make_key(16'h0180 + 16'(i), 24'd0, 32'd4), 1'b1, 1'b0, buffer_address(0), 64);
+      end
+      for (int i = 0; i < 8; i++) begin
+        pool_bank[i] = post_push(make_key(16'h0180 + 16'(i), 24'd4, 32'd4), 1'b0, 1'b0, buffer_address(0), 64);
+      end
+      wait_idle(2000, "pool fill postings");
+      hold_sources(1'b1);
+      for (int i = 0; i < 8; i++) begin
+        pool_msg[i] = header_push(make_key(16'h0180 + 16'(i), 24'd4, 32'd4), 64);
+      end
+      hold_sources(1'b0);
+      wait_idle(2000, "pool fill headers");
+      for (int i = 0; i < 8; i++) begin
+        expect_outcome(pool_msg[i], pool_wild[i], "pool fill: wildcard first");
+        pool_msg[i] = header_push(make_key(16'h0180 + 16'(i), 24'd4, 32'd4), 64);
+      end
+      wait_idle(2000, "pool fill released");
+      for (int i = 0; i < 8; i++) begin
+        expect_outcome(pool_msg[i], pool_bank[i], "pool fill: every released bank posting found later");
+      end
+
+      // a wildcard posting written into a set whose other way holds an older posting, while a posting of
+      // another set waits behind it: the older posting is kept. Two more sets are written first, so that
+      // neither set is in the write-through buffer; contexts 0x0e00 + 16k fold to five wildcard sets.
+      cookie_w = post_push(make_key(16'h0e00, 24'd0, 32'd1), 1'b1, 1'b0, buffer_address(0), 64);
+      cookie = post_push(make_key(16'h0e10, 24'd0, 32'd1), 1'b1, 1'b0, buffer_address(0), 64);
+      void'(post_push(make_key(16'h0e20, 24'd0, 32'd1), 1'b1, 1'b0, buffer_address(0), 64));
+      void'(post_push(make_key(16'h0e30, 24'd0, 32'd1), 1'b1, 1'b0, buffer_address(0), 64));
+      wait_idle(1000, "older wildcard postings");
+      void'(post_push(make_key(16'h0e00, 24'd0, 32'd1), 1'b1, 1'b0, buffer_address(0), 64));
+      cookie_b = post_push(make_key(16'h0e10, 24'd0, 32'd1), 1'b1, 1'b0, buffer_address(0), 64);
+      void'(post_push(make_key(16'h0e40, 24'd0, 32'd1), 1'b1, 1'b0, buffer_address(0), 64));
+      wait_idle(1000, "wildcard postings into occupied sets");
+      msg_id = header_push(make_key(16'h0e00, 24'd2, 32'd1), 64);
+      msg_b = header_push(make_key(16'h0e10, 24'd2, 32'd1), 64);
+      msg_c = header_push(make_key(16'h0e10, 24'd2, 32'd1), 64);
+      for (int k = 0; k < 5; k++) begin
+        void'(header_push(make_key(16'h0e00 + 16'(k << 4), 24'd3, 32'd1), 64));
+      end
+      wait_idle(1000, "wildcard postings into occupied sets matched");
+      expect_outcome(msg_id, cookie_w, "older wildcard of the first set kept");
+      expect_outcome(msg_b, cookie, "older wildcard of the second set kept");
+      expect_outcome(msg_c, cookie_b, "younger wildcard of the second set");
+
       // wildcard sets are shared by contexts, bank sets by keys: neither matches across them
       for (int c = 16'h0130; c < 16'h0200; c++) begin
         if (c != 16'h0131 && wildcard_set(16'(c)) == wildcard_set(16'h0131)) begin
@@ -1113,6 +1385,8 @@ class tme_tb_test;
       expect_outcome(msg_id, cookie, "older wildcard first");
       expect_outcome(msg_b, cookie_b, "younger wildcard second");
       expect_outcome(msg_c, 32'd0, "no wildcard left");
+
+      pending_queue_lookups();
 
       // stress the same rules at full rate
       traffic_contexts = 2;
@@ -1294,6 +1568,56 @@ class tme_tb_test;
       end
       wait_idle(4000, "drain second bank set");
 
+      // set 7 of bank 3 filled, emptied and filled again, so that its count passes every value twice
+      key = make_key(16'h0330, 24'h1, 32'h0);
+      for (int unsigned tag = 1; key_bank(key) != 3 || key_set(key) != 7; tag++) begin
+        key = make_key(16'h0330, 24'h1, 32'(tag));
+      end
+      for (int round = 0; round < 2; round++) begin
+        cookies.delete();
+        for (int i = 0; i < BANK_WAYS; i++) begin
+          cookies.push_back(post_push(key, 1'b0, 1'b0, buffer_address(0), 64));
+        end
+        wait_idle(2000, "fill set 7 of bank 3");
+        returns_before = sb.returns_seen;
+        void'(post_push(key, 1'b0, 1'b0, buffer_address(0), 64));
+        wait_idle(2000, "ninth posting to set 7 of bank 3");
+        if (sb.returns_seen != returns_before + 1) begin
+          sb.error($sformatf("overflow: the ninth posting to set 7 of bank 3 was not returned in round %0d", round));
+        end
+        overflow_clear(sb.returns_seen, 1'b1, "OVF_CLEAR after set 7 of bank 3");
+        sb.host_release();
+        for (int i = 0; i < BANK_WAYS; i++) begin
+          msg_id = header_push(key, 64);
+          wait_idle(2000, "empty set 7 of bank 3");
+          expect_outcome(msg_id, cookies[i], "set 7 of bank 3 in order");
+        end
+      end
+
+      // with completions stopped, returned postings fill the delivery partition's verdict queue and
+      // then the return queue at the top until post_ready stays low; they still leave in posting order
+      for (int i = 0; i < BANK_WAYS; i++) begin
+        void'(post_push(key, 1'b0, 1'b0, buffer_address(0), 64));
+      end
+      wait_idle(2000, "fill set 7 of bank 3 again");
+      cpl_sink.ready_percent = 0;
+      void'(post_push(key, 1'b0, 1'b0, buffer_address(0), 64));
+      for (int i = 0; i < 60; i++) begin
+        void'(post_push(make_key(16'h0340, 24'(i), 32'h1), 1'b0, 1'b0, buffer_address(0), 64));
+      end
+      step(400);
+      if (post_q.pending() == 0) begin
+        sb.error("return queues not exercised: every posting was accepted while completions were stopped");
+      end
+      cpl_sink.ready_percent = 100;
+      wait_idle(4000, "returns behind stopped completions");
+      overflow_clear(sb.returns_seen, 1'b1, "OVF_CLEAR after returns behind stopped completions");
+      sb.host_release();
+      for (int i = 0; i < BANK_WAYS; i++) begin
+        void'(header_push(key, 64));
+      end
+      wait_idle(2000, "empty set 7 of bank 3 again");
+
       check_status("overflow");
     endtask
 
@@ -1302,9 +1626,19 @@ class tme_tb_test;
       logic [31:0] cookies[$];
       logic [31:0] data;
       int unsigned msg_id;
+      int unsigned msg_b;
       int unit;
       int set;
       int unsigned corrected;
+      int unsigned waited;
+      logic [71:0] scrub_keys[3];
+      logic [71:0] set_keys[5];
+      logic [71:0] stream_keys[$];
+      logic [31:0] stream_cookies[$];
+      int unsigned stream_ids[$];
+      int set_count[64];
+      int key_bit;
+      int found;
       bit injecting;
       apb_write(REG_IRQ_ENABLE, 32'h0000_001f);
 
@@ -1409,6 +1743,168 @@ class tme_tb_test;
       apb_read(REG_STATUS, data);
       $display("note: STATUS.overflow after an ecc return is %0d", data[0]);
       overflow_clear(sb.returns_seen, 1'b1, "OVF_CLEAR after the wildcard ecc return");
+
+      // a double-bit error in the way that the last consume named, while the consume port is idle
+      void'(post_push(make_key(16'h0450, 24'h0, 32'h5), 1'b1, 1'b0, buffer_address(0), 0));
+      wait_idle(2000, "wildcard posting before a consume");
+      void'(header_push(make_key(16'h0450, 24'h1, 32'h5), 0));
+      wait_idle(2000, "wildcard consume of way 0");
+      void'(post_push(make_key(16'h0450, 24'h0, 32'h6), 1'b1, 1'b0, buffer_address(0), 0));
+      wait_idle(2000, "wildcard posting into the consumed way");
+      inject(WILDCARD_UNIT, wildcard_set(16'h0450), 0, 3, 64);
+      model.inject_double(WILDCARD_UNIT, wildcard_set(16'h0450));
+      step(100);
+      void'(header_push(make_key(16'h0450, 24'h1, 32'h6), 0));
+      wait_idle(2000, "double-bit error in the consumed way");
+      overflow_clear(sb.returns_seen, 1'b1, "OVF_CLEAR after the ecc return of the consumed way");
+
+      // a double-bit error in way 3 of a bank 2 set whose way 1 was consumed, so that the scrubber reaches
+      // the word right after one with a free way; no lookup reads the set, and the scrubber returns the entry
+      found = 0;
+      for (int unsigned tag = 1; found < 3; tag++) begin
+        key = make_key(16'h0460, 24'h1, 32'(tag));
+        if (key_bank(key) == 2 && (found == 0 || key_set(key) == set)) begin
+          set = key_set(key);
+          scrub_keys[found] = key;
+          found++;
+        end
+      end
+      cookies.delete();
+      for (int i = 0; i < 4; i++) begin
+        cookies.push_back(post_push(scrub_keys[(i < 3) ? i : 2], 1'b0, 1'b0, buffer_address(0), 0));
+      end
+      wait_idle(2000, "postings for the scrubber");
+      msg_id = header_push(scrub_keys[1], 0);
+      wait_idle(2000, "way 1 consumed");
+      expect_outcome(msg_id, cookies[1], "way 1 consumed before the scrub");
+      inject(2, set, 3, 10, 77);
+      model.inject_double(2, set);
+      waited = 0;
+      while (model.ecc_pending.exists(model.table_index(2, set)) && waited < 4000) begin
+        step(1);
+        waited++;
+      end
+      if (model.ecc_pending.exists(model.table_index(2, set))) begin
+        sb.error($sformatf("the scrubber did not return the entry with a double-bit error in set %0d of bank 2 within 4000 cycles", set));
+      end
+      msg_id = header_push(scrub_keys[0], 0);
+      void'(header_push(scrub_keys[2], 0));
+      void'(header_push(scrub_keys[2], 0));
+      wait_idle(2000, "lookups after the scrubber's return");
+      expect_outcome(msg_id, cookies[0], "way 0 kept by the scrubber");
+      overflow_clear(sb.returns_seen, 1'b1, "OVF_CLEAR after the scrubber's ecc return");
+
+      // a single-bit error in key bit 14 of way 4 of a bank 3 set, looked up while postings to the bank's
+      // other sets keep its read-modify-write unit busy, so that the scrubber cannot correct it first
+      found = 0;
+      for (int unsigned tag = 1; found < 5; tag++) begin
+        key = make_key(16'h0470, 24'h1, 32'(tag));
+        if (key_bank(key) == 3 && (found == 0 || key_set(key) == set)) begin
+          set = key_set(key);
+          set_keys[found] = key;
+          found++;
+        end
+      end
+      foreach (set_count[i]) begin
+        set_count[i] = 0;
+      end
+      for (int unsigned tag = 1; stream_keys.size() < 160; tag++) begin
+        key = make_key(16'h0471, 24'h1, 32'(tag));
+        if (key_bank(key) == 3 && key_set(key) != set && set_count[key_set(key)] < 3) begin
+          set_count[key_set(key)]++;
+          stream_keys.push_back(key);
+        end
+      end
+      cookies.delete();
+      for (int i = 0; i < 5; i++) begin
+        cookies.push_back(post_push(set_keys[i], 1'b0, 1'b0, buffer_address(0), 0));
+      end
+      wait_idle(2000, "postings of one bank 3 set");
+      key_bit = 14;
+      void'($value$plusargs("key_bit=%d", key_bit));
+      hold_sources(1'b1);
+      foreach (stream_keys[i]) begin
+        stream_cookies.push_back(post_push(stream_keys[i], 1'b0, 1'b0, buffer_address(0), 0));
+      end
+      hold_sources(1'b0);
+      step(10);
+      inject(3, set, 4, key_bit, -1);
+      step(120);
+      if (post_q.pending() == 0) begin
+        sb.error("key-bit error not exercised: the postings to bank 3 ended before the lookup");
+      end
+      msg_id = header_push(set_keys[4], 0);
+      wait_idle(4000, "key-bit error lookup");
+      expect_outcome(msg_id, cookies[4], "way 4 matched through its corrected key bit");
+      foreach (stream_keys[i]) begin
+        stream_ids.push_back(header_push(stream_keys[i], 0));
+      end
+      for (int i = 0; i < 4; i++) begin
+        void'(header_push(set_keys[i], 0));
+      end
+      wait_idle(4000, "bank 3 postings matched");
+      foreach (stream_keys[i]) begin
+        expect_outcome(stream_ids[i], stream_cookies[i], "bank 3 postings stored while the key-bit error waited");
+      end
+
+      // two single-bit errors in one bank 0 entry, a lookup of another key of the same signature between
+      // them, and postings to the bank's other sets meanwhile: the lookup writes the first error back,
+      // so the entry holds one error when its own header looks it up
+      key = make_key(16'h0480, 24'h1, 32'h1);
+      for (int unsigned tag = 2; key_bank(key) != 0; tag++) begin
+        key = make_key(16'h0480, 24'h1, 32'(tag));
+      end
+      set = key_set(key);
+      set_keys[0] = key;
+      for (int unsigned tag = 1; tag < 100000; tag++) begin
+        set_keys[1] = make_key(16'h0481, 24'h2, 32'(tag));
+        if (key_bank(set_keys[1]) == 0 && key_set(set_keys[1]) == set && key_fold(set_keys[1]) == key_fold(key)) begin
+          break;
+        end
+      end
+      foreach (set_count[i]) begin
+        set_count[i] = 0;
+      end
+      stream_keys.delete();
+      stream_cookies.delete();
+      stream_ids.delete();
+      for (int unsigned tag = 1; stream_keys.size() < 189; tag++) begin
+        key = make_key(16'h0482, 24'h1, 32'(tag));
+        if (key_bank(key) == 0 && key_set(key) != set && set_count[key_set(key)] < 3) begin
+          set_count[key_set(key)]++;
+          stream_keys.push_back(key);
+        end
+      end
+      cookies.delete();
+      cookies.push_back(post_push(set_keys[0], 1'b0, 1'b0, buffer_address(0), 0));
+      wait_idle(2000, "posting with two single-bit errors");
+      hold_sources(1'b1);
+      foreach (stream_keys[i]) begin
+        stream_cookies.push_back(post_push(stream_keys[i], 1'b0, 1'b0, buffer_address(0), 0));
+      end
+      hold_sources(1'b0);
+      step(10);
+      inject(0, set, 0, 20, -1);
+      step(120);
+      msg_b = header_push(set_keys[1], 0);
+      step(20);
+      inject(0, set, 0, 90, -1);
+      step(120);
+      if (post_q.pending() == 0) begin
+        sb.error("write-back not exercised: the postings to bank 0 ended before the second error");
+      end
+      msg_id = header_push(set_keys[0], 0);
+      wait_idle(4000, "lookup after two single-bit errors");
+      expect_outcome(msg_b, 32'd0, "a lookup of the same signature and another key");
+      expect_outcome(msg_id, cookies[0], "entry written back between two single-bit errors");
+      foreach (stream_keys[i]) begin
+        stream_ids.push_back(header_push(stream_keys[i], 0));
+      end
+      wait_idle(4000, "bank 0 postings matched");
+      foreach (stream_keys[i]) begin
+        expect_outcome(stream_ids[i], stream_cookies[i], "bank 0 postings stored between two single-bit errors");
+      end
+
       check_status("ecc");
     endtask
 
