@@ -104,11 +104,13 @@ MACROS_tme_bank := fakeram7_64x256 fakeram_256x128
 MACROS_tme_delivery := fakeram7_64x256
 MACROS_tme_top := fakeram7_64x256 fakeram7_128x64
 
-# one bench run in the simulator, four-state: $(1) is the run's plusargs
+# one bench run in the simulator, four-state: $(1) is the run's plusargs; the bench's delays are
+# in ps, which the default time unit would round to zero; the run passes on its last line alone
 define simulate
 	mkdir -p $(BUILD)/simulation
-	$(SIMULATOR) sim --threads $(THREADS) --top tme_tb -I tb $(SIMULATION_FILES) $(1) \
+	$(SIMULATOR) sim --threads $(THREADS) --timescale 1ns/1ps --top tme_tb -I tb $(SIMULATION_FILES) $(1) \
 	  > $(BUILD)/simulation/$(subst +,,$(subst =,_,$(subst $(space),_,$(1)))).log 2>&1
+	tail -1 $(BUILD)/simulation/$(subst +,,$(subst =,_,$(subst $(space),_,$(1)))).log | grep -q '^BENCH PASS'
 endef
 space := $(subst ,, )
 
