@@ -173,7 +173,17 @@ $(addprefix check-floorplan-cases-,$(LEVELS)): check-floorplan-cases-%: $(BUILD)
 check-floorplan-case-%:
 	$(call check_floorplan,$(call case_level,$*),tests/cases/$(word 2,$(subst -, ,$*)).tcl,_$(word 2,$(subst -, ,$*)))
 
-# four-state simulation of one bench run: make simulate-TEST
+# four-state simulation of one bench run: make simulate-TEST; simulate-bench runs every run of
+# the top's design file
+.PHONY: simulate-bench simulate-arguments
+simulate-bench:
+	@python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' designs/tme_top.json | { \
+	  while read arguments; do \
+	    if $(MAKE) --no-print-directory simulate-arguments ARGUMENTS="$$arguments" > /dev/null 2>&1; then \
+	      echo "CHECK simulate:$$arguments PASS"; else echo "CHECK simulate:$$arguments FAIL"; failed=1; fi; \
+	  done; test -z "$$failed"; }
+simulate-arguments:
+	$(call simulate,$(ARGUMENTS))
 simulate-%:
 	$(call simulate,+test=$*)
 
@@ -331,5 +341,5 @@ check-target-cases:
 
 # the project's own checks beside the sign-off command, and the cases that each is seen to fail on
 .PHONY: project-checks project-check-cases
-project-checks: scan-shift xcheck check-targets
+project-checks: scan-shift xcheck check-targets simulate-bench
 project-check-cases: scan-shift-cases xcheck-cases check-target-cases
