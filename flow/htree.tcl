@@ -42,8 +42,12 @@ set delivery_leaf_y [expr {[microns [$delivery_box yMax]] + $htree_leaf_offset}]
 # wire and buffer count, and the sixth leaf mirrors the delivery leaf about the branch buffer
 set bank_branch [expr {abs($axis_x - $channel_x) + abs($centre_y - $axis_y)}]
 set bank_leaf [expr {abs([lindex $tap([lindex $banks 0]) 1] - $axis_y) + abs($channel_x - [lindex $tap([lindex $banks 0]) 0]) - $htree_leaf_offset}]
-set delivery_branch_y [expr {($bank_branch + $bank_leaf + $centre_y + $delivery_leaf_y) / 2}]
-set top_leaf_y [expr {2 * $delivery_branch_y - $delivery_leaf_y}]
+# the extension moves the branch buffer north; the sixth leaf keeps its mirrored height and moves
+# east by twice the extension, so that its wire grows as much as the delivery leaf's
+set delivery_mirror_y [expr {($bank_branch + $bank_leaf + $centre_y + $delivery_leaf_y) / 2}]
+set delivery_branch_y [expr {$delivery_mirror_y + $htree_delivery_extension}]
+set top_leaf_y [expr {2 * $delivery_mirror_y - $delivery_leaf_y}]
+set top_leaf_x [expr {$axis_x + 2 * $htree_delivery_extension}]
 lassign [pin_centre [[block] findBTerm $clock_port]] port_x port_y
 set root_y [expr {$port_y - 4.0}]
 
@@ -55,7 +59,7 @@ set htree [list \
   [list htree_east $htree_branch_buffer [expr {2 * $axis_x - $channel_x}] $axis_y htree_centre] \
   [list htree_delivery_branch $htree_delivery_buffer $axis_x $delivery_branch_y htree_centre] \
   [list htree_tap_u_delivery $htree_leaf_buffer [lindex $tap(u_delivery) 0] $delivery_leaf_y htree_delivery_branch] \
-  [list htree_top $htree_leaf_buffer $axis_x $top_leaf_y htree_delivery_branch]]
+  [list htree_top $htree_leaf_buffer $top_leaf_x $top_leaf_y htree_delivery_branch]]
 foreach name $banks {
   lassign $tap($name) x y
   set side [expr {$x < $axis_x ? "west" : "east"}]

@@ -117,6 +117,11 @@ set htree_leaf_buffer BUFx8_ASAP7_75t_L
 # delivery branch; a smaller buffer on the delivery branch (BUFx6f) evened the slow corner only,
 # and moved the partitions' latest registers 12 ps later, so the branches keep one master
 set htree_delivery_buffer $htree_branch_buffer
+# the delivery branch buffer stands this much further north, which lengthens the delivery and
+# sixth leaves' wire by twice as much; on top-route-6 the routed bank taps came 15.4 to 19.1 ps
+# after the delivery tap at the slow corner and 12.2 to 15.4 ps at the fast one, and the wire
+# delay, unlike the buffers', is the same at both corners
+set htree_delivery_extension 18.0
 # the centre buffer stands this far into the top region above the delivery partition, and
 # each leaf this far from its tap
 set htree_centre_clearance 5.5
