@@ -41,3 +41,9 @@ reason = "scan flops are swapped in after the floorplan and stitched after a fir
 [[macro]]
 name = "fakeram7_128x64"
 model = ["models/fakeram7_128x64.v"]
+
+# the bank's own bench, which drives the partition's ports directly
+[[extra_bench]]
+top = "tme_bank_unit_tb"
+files = ["tb/unit/tme_bank_unit_tb.sv"]
+plusargs = ["+test=all +seed=1", "+test=all +seed=2 +verilator+rand+reset+2"]

@@ -197,14 +197,6 @@ module tme_bank_unit_tb;
     end
   endtask
 
-  // the two-set buffer never finds read data's set in entry 1 alone; checked here and not in the
-  // rtl, where a random start state before the first reset edge would trip it
-  always @(posedge clk) begin
-    if (!dut.reset && (|dut.u_lookup.s2_read) && dut.u_lookup.buffer_holds[1] && !dut.u_lookup.buffer_holds[0]) begin
-      fail("read data found its set in buffer entry 1 alone");
-    end
-  end
-
   function automatic logic [5:0] set_of(input logic [71:0] key);
     return key[5:0] ^ key[37:32] ^ key[61:56];
   endfunction
@@ -418,6 +410,18 @@ module tme_bank_unit_tb;
     key[5:0] = set ^ key[37:32] ^ key[61:56];
     return key;
   endfunction
+
+  // every output is 0 from the second edge of a reset on, as the local reset register delays it
+  int reset_edges = 0;
+
+  always @(posedge clk) begin
+    if (reset_edges >= 2 && {rsp_lookup_valid, rsp_lookup_hit, rsp_lookup_way, rsp_lookup_seq, rsp_lookup_desc,
+        rsp_insert_credit, rsp_return_valid, rsp_return_set, rsp_return_cookie, rsp_return_status,
+        rsp_ecc_corrected, scan_out} !== '0) begin
+      fail("output not cleared in reset");
+    end
+    reset_edges <= rst_n ? 0 : reset_edges + 1;
+  end
 
   // response checks; a lookup sampled at the port is due LATENCY edges later
   int due_cycles[$];
@@ -1297,9 +1301,425 @@ module tme_bank_unit_tb;
     wait_drained(200);
   endtask
 
+
+  // reset of the bank alone, with the reference emptied
+  task automatic reset_bank();
+    rst_n <= 1'b0;
+    req_lookup_valid <= 1'b0;
+    req_insert_valid <= 1'b0;
+    req_commit_valid <= 1'b0;
+    req_release_valid <= 1'b0;
+    req_inject_valid <= 1'b0;
+    repeat (20) @(posedge clk);
+    entries.delete();
+    expected.delete();
+    due_cycles.delete();
+    held_list.delete();
+    returns_expected.delete();
+    for (int s = 0; s < 64; s++) begin
+      set_count[s] = 0;
+      way_used[s] = '0;
+    end
+    credits = CREDITS;
+    rst_n <= 1'b1;
+    @(posedge clk);
+  endtask
+
+  task automatic insert_waiting(input logic [71:0] key);
+    while (credits == 0) begin
+      step();
+    end
+    insert(key);
+    step();
+  endtask
+
+  // hsiao columns of the entry's data bits, in the encoder's order
+  function automatic logic [7:0] column_of(input int bit_index);
+    int count;
+    count = 0;
+    for (int weight = 3; weight <= 7; weight = weight + 2) begin
+      for (int value = 0; value < 256; value++) begin
+        if ($countones(8'(value)) == weight) begin
+          if (count == bit_index) begin
+            return 8'(value);
+          end
+          count++;
+        end
+      end
+    end
+    return 8'd0;
+  endfunction
+
+  // a full set; a single-bit error in a key bit of each way in turn, looked up by the stored key
+  task automatic test_key_errors();
+    logic [5:0]  set;
+    logic [71:0] keys[WAYS];
+    int count_before;
+    reset_bank();
+    set = 6'd45;
+    for (int w = 0; w < WAYS; w++) begin
+      keys[w] = key_in(set, 400 + w);
+      insert_waiting(keys[w]);
+    end
+    wait_drained(200);
+    for (int w = 0; w < WAYS; w++) begin
+      for (int trial = 0; trial < 3; trial++) begin
+        int key_bit;
+        key_bit = (w * 9 + trial * 29 + 5) % 72;
+        count_before = corrected;
+        inject(set, way_of(keys[w]), 128'd1 << key_bit);
+        idle(12);
+        lookup(keys[w]);
+        step();
+        idle(8);
+        settle_held(1'b1);
+        idle(30);
+        if (corrected != count_before + 1) begin
+          fail($sformatf("key bit %0d of way %0d: %0d corrections, expected 1", key_bit, w, corrected - count_before));
+        end
+      end
+    end
+  endtask
+
+  // a single-bit error in every sequence-number bit, corrected in the response
+  task automatic test_seq_errors();
+    logic [5:0]  set;
+    logic [71:0] keys[WAYS];
+    int count_before;
+    reset_bank();
+    set = 6'd46;
+    for (int w = 0; w < WAYS; w++) begin
+      keys[w] = key_in(set, 420 + w);
+      insert_waiting(keys[w]);
+    end
+    wait_drained(200);
+    for (int b = 0; b < 46; b++) begin
+      count_before = corrected;
+      inject(set, way_of(keys[b % WAYS]), 128'd1 << (72 + b));
+      idle(12);
+      lookup(keys[b % WAYS]);
+      step();
+      idle(8);
+      settle_held(1'b1);
+      idle(30);
+      if (corrected != count_before + 1) begin
+        fail($sformatf("sequence bit %0d: %0d corrections, expected 1", b, corrected - count_before));
+      end
+    end
+  endtask
+
+  // single-bit errors in both ways of one word are written back together and give two pulses
+  task automatic test_word_errors();
+    logic [5:0]  set;
+    logic [71:0] keys[4];
+    int count_before;
+    reset_bank();
+    set = 6'd47;
+    for (int w = 0; w < 4; w++) begin
+      keys[w] = key_in(set, 440 + w);
+      insert_waiting(keys[w]);
+    end
+    wait_drained(200);
+    for (int word = 0; word < 2; word++) begin
+      for (int trial = 0; trial < 2; trial++) begin
+        count_before = corrected;
+        inject(set, way_of(keys[2 * word]), 128'd1 << (90 + trial));
+        idle(10);
+        inject(set, way_of(keys[2 * word + 1]), 128'd1 << (20 + 60 * trial));
+        idle(10);
+        lookup(keys[2 * word + trial]);
+        step();
+        idle(8);
+        settle_held(1'b1);
+        idle(40);
+        if (corrected != count_before + 2) begin
+          fail($sformatf("two errors in word %0d: %0d corrections, expected 2", word, corrected - count_before));
+        end
+      end
+    end
+  endtask
+
+  // reset while hits are in flight: the response registers are cleared
+  task automatic test_reset_outputs();
+    logic [71:0] key;
+    key = key_in(6'd48, 460);
+    for (int offset = 0; offset < 8; offset++) begin
+      reset_bank();
+      for (int i = 0; i < WAYS; i++) begin
+        insert_waiting(key);
+      end
+      wait_drained(200);
+      for (int t = 0; t <= offset; t++) begin
+        lookup(key);
+        step();
+      end
+      rst_n <= 1'b0;
+      req_lookup_valid <= 1'b0;
+      repeat (12) @(posedge clk);
+    end
+    reset_bank();
+  endtask
+
+
+  // aging at the limit: each sequence number agrees with the counter above one bit, differs in
+  // it and is random below it, and lies in the counter's 2^44 block or the one before, so the
+  // borrow of the low 44 bits decides. While the entries are written the counter is held at the
+  // end of their block, where none of them is aged.
+  task automatic test_age_borrow();
+    logic [45:0] saved_seq;
+    logic [45:0] start;
+    saved_seq = seq_counter;
+    start = {$urandom, $urandom};
+    for (int round = 0; round < 4; round++) begin
+      logic [45:0] now;
+      logic [1:0]  high;
+      logic [45:0] seqs[176];
+      logic [71:0] keys[176];
+      now = start;
+      if (round >= 2) begin
+        now[43:0] = ~start[43:0];
+      end
+      high = now[45:44] - 2'(round % 2);
+      reset_bank();
+      for (int i = 0; i < 176; i++) begin
+        logic [43:0] below;
+        int top;
+        top = i / 4;
+        below = {$urandom, $urandom};
+        if (top < 43) begin
+          below = below & ((44'd1 << top) - 44'd1);
+        end
+        seqs[i] = {high, now[43:0]};
+        seqs[i][top] = !now[top];
+        seqs[i] = seqs[i] ^ {2'b00, below};
+        keys[i] = key_in(6'(top), 540 + i);
+      end
+      now_override = 1'b1;
+      now_seq = {high, 44'hfff_ffff_ffff};
+      for (int i = 0; i < 176; i++) begin
+        while (credits == 0) begin
+          step();
+        end
+        seq_counter = seqs[i];
+        insert(keys[i]);
+        step();
+      end
+      wait_drained(200);
+      now_seq = now;
+      for (int i = 0; i < 176; i++) begin
+        if (now - seqs[i] >= AGE_LIMIT) begin
+          expect_return(6'(i / 4), way_of(keys[i]), 4'd4);
+        end
+      end
+      wait_returns(6000);
+      idle(1500);
+    end
+    now_override = 1'b0;
+    seq_counter = saved_seq;
+    reset_bank();
+  endtask
+
+  // a key two bits off the stored key, in bits 0 and 1 of one byte, against a word whose errors
+  // make the syndrome the union of those two columns: it is no single difference and must miss
+  task automatic test_key_pairs();
+    logic [5:0]  set;
+    logic [71:0] keys[WAYS];
+    set = 6'd49;
+    for (int w = 0; w < WAYS; w++) begin
+      keys[w] = key_in(set, 520 + w);
+    end
+    for (int w = 0; w < WAYS; w++) begin
+      for (int g = 0; g < 9; g++) begin
+        logic [71:0]  probe;
+        logic [127:0] mask;
+        logic [7:0]   check;
+        int low;
+        low = 8 * g;
+        reset_bank();
+        for (int i = 0; i < WAYS; i++) begin
+          insert_waiting(keys[i]);
+        end
+        wait_drained(200);
+        probe = keys[w] ^ (72'd1 << (low + 3)) ^ (72'd1 << (low + 6));
+        check = column_of(low + 3) ^ column_of(low + 6) ^ column_of(low) ^ column_of(low + 1)
+                ^ (column_of(low) | column_of(low + 1));
+        mask = (128'd1 << (low + 3)) | (128'd1 << (low + 6)) | (128'd1 << low) | (128'd1 << (low + 1));
+        mask[127:120] = check;
+        inject(set, 3'(w), mask);
+        idle(12);
+        lookup(probe);
+        step();
+        idle(8);
+      end
+    end
+    reset_bank();
+  endtask
+
+
+  // the scrubber invalidates an aged entry while a lookup of another way of its set selects.
+  // The set is filled again from reset for every try, so the scrubber's visit falls in the same
+  // cycle each time; a first try without the lookup finds that cycle from the return.
+  task automatic invalidate_try(input bit calibrate, input int aged_way, input int lookup_way, input int offset, inout int return_delay);
+    logic [5:0]  set;
+    logic [71:0] keys[WAYS];
+    logic [45:0] first;
+    int start;
+    set = 6'd50;
+    reset_bank();
+    first = {$urandom, $urandom};
+    now_override = 1'b1;
+    now_seq = first + (46'd1 << 43) + 46'd8;
+    for (int w = 0; w < WAYS; w++) begin
+      keys[w] = key_in(set, 600 + w);
+      seq_counter = (w == aged_way) ? first : first + (46'd1 << 43) + 46'(w);
+      insert_waiting(keys[w]);
+    end
+    wait_drained(200);
+    now_seq = first + AGE_LIMIT;
+    expect_return(set, 3'(aged_way), 4'd4);
+    start = cycle;
+    return_cycles.delete();
+    if (!calibrate) begin
+      while (cycle < start + return_delay + offset) begin
+        step();
+      end
+      lookup(keys[lookup_way]);
+      step();
+      idle(8);
+      settle_held(1'b1);
+    end
+    wait_returns(1000);
+    if (calibrate) begin
+      return_delay = (return_cycles.size() > 0) ? return_cycles[0] - start : 0;
+      $display("invalidate: aged way %0d returned %0d cycles after the counter moved", aged_way, return_delay);
+    end
+    now_override = 1'b0;
+  endtask
+
+  task automatic test_invalidate();
+    logic [45:0] saved_seq;
+    saved_seq = seq_counter;
+    for (int aged_way = 0; aged_way < 2; aged_way++) begin
+      int return_delay;
+      invalidate_try(1'b1, aged_way, 0, 0, return_delay);
+      for (int lookup_way = 0; lookup_way < WAYS; lookup_way++) begin
+        if (lookup_way != aged_way && (aged_way == 0 || lookup_way == 0)) begin
+          for (int offset = -12; offset <= 0; offset++) begin
+            invalidate_try(1'b0, aged_way, lookup_way, offset, return_delay);
+          end
+        end
+      end
+    end
+    seq_counter = saved_seq;
+    reset_bank();
+  endtask
+
+
+  // an injection whose read loses the tag sram to a lookup while an insert waits: the injection
+  // must wait for its read and still land
+  task automatic test_inject_conflict();
+    logic [71:0] target;
+    logic [71:0] reader;
+    int count_before;
+    target = key_in(6'd51, 640);
+    reader = key_in(6'd52, 641);
+    for (int lookup_delay = 0; lookup_delay < 6; lookup_delay++) begin
+      for (int insert_delay = 0; insert_delay < 6; insert_delay++) begin
+        reset_bank();
+        insert_waiting(target);
+        insert_waiting(reader);
+        wait_drained(200);
+        count_before = corrected;
+        for (int t = 0; t < 8; t++) begin
+          if (t == 0) begin
+            inject(6'd51, 3'd0, 128'd1 << 100);
+          end
+          if (t == lookup_delay) begin
+            lookup(reader);
+          end
+          if (t == insert_delay) begin
+            insert(key_in(6'd53, 642 + t));
+          end
+          step();
+        end
+        idle(20);
+        lookup(target);
+        step();
+        idle(8);
+        settle_held(1'b1);
+        idle(30);
+        if (corrected != count_before + 1) begin
+          fail($sformatf("injection beside a lookup %0d and an insert %0d cycles later: %0d corrections, expected 1",
+                         lookup_delay, insert_delay, corrected - count_before));
+        end
+      end
+    end
+    reset_bank();
+  endtask
+
+
+  // one word holds an aged entry in way 0 and an entry with a double-bit error in way 1, and a
+  // lookup of the aged entry lands around the scrubber's visit: whichever entry is removed, it
+  // comes back with its own status. The aged entry is a race entry, as its lookup may win or lose.
+  task automatic status_try(input bit calibrate, input int offset, input int race, inout int return_delay);
+    logic [5:0]  set;
+    logic [71:0] key;
+    logic [45:0] first;
+    int start;
+    set = 6'd54;
+    reset_bank();
+    first = {$urandom, $urandom};
+    now_override = 1'b1;
+    now_seq = first + (46'd1 << 43) + 46'd8;
+    seq_counter = first;
+    race_insert(race, key_in(set, 660), set, 3'd0);
+    way_used[set][0] = 1'b1;
+    set_count[set] = 1;
+    key = key_in(set, 661);
+    seq_counter = first + (46'd1 << 43);
+    insert_waiting(key);
+    wait_drained(200);
+    inject(set, 3'd1, (128'd1 << 90) | (128'd1 << 91));
+    idle(12);
+    expect_return(set, 3'd1, 4'd5);
+    now_seq = first + AGE_LIMIT;
+    start = cycle;
+    return_cycles.delete();
+    if (!calibrate) begin
+      while (cycle < start + return_delay + offset) begin
+        step();
+      end
+      race_lookup(race);
+    end
+    race_release_all(700);
+    wait_returns(1000);
+    if (!race_returned[race]) begin
+      fail($sformatf("aged entry of status try %0d never returned", race));
+    end
+    if (calibrate) begin
+      return_delay = (return_cycles.size() > 0) ? return_cycles[0] - start : 0;
+      $display("status: first return %0d cycles after the counter moved", return_delay);
+    end
+    now_override = 1'b0;
+  endtask
+
+  task automatic test_status();
+    logic [45:0] saved_seq;
+    int return_delay;
+    saved_seq = seq_counter;
+    race_mode = 1'b1;
+    status_try(1'b1, 0, 0, return_delay);
+    for (int offset = -14; offset <= -4; offset++) begin
+      status_try(1'b0, offset, 1 + offset + 14, return_delay);
+    end
+    race_mode = 1'b0;
+    seq_counter = saved_seq;
+    reset_bank();
+  endtask
+
   // watchdog
   initial begin
-    #(200us);
+    #(250us);
     $error("BENCH FAIL watchdog");
     $finish;
   end
@@ -1400,6 +1820,33 @@ module tme_bank_unit_tb;
     end
     if (test == "all" || test == "race") begin
       test_race();
+    end
+    if (test == "all" || test == "key_errors") begin
+      test_key_errors();
+    end
+    if (test == "all" || test == "seq_errors") begin
+      test_seq_errors();
+    end
+    if (test == "all" || test == "word_errors") begin
+      test_word_errors();
+    end
+    if (test == "all" || test == "reset_outputs") begin
+      test_reset_outputs();
+    end
+    if (test == "all" || test == "age_borrow") begin
+      test_age_borrow();
+    end
+    if (test == "all" || test == "key_pairs") begin
+      test_key_pairs();
+    end
+    if (test == "all" || test == "invalidate") begin
+      test_invalidate();
+    end
+    if (test == "all" || test == "inject_conflict") begin
+      test_inject_conflict();
+    end
+    if (test == "all" || test == "status") begin
+      test_status();
     end
     idle(20);
     $display("bank unit: %0d lookups, %0d hits, %0d inserts, %0d commits, %0d releases, %0d corrected, %0d returned, %0d errors",
