@@ -87,3 +87,9 @@ reason = "completion bits 127:84 and notification bits 127:124 are reserved and 
 what = "unread_input"
 names = ["cfg_ring_base[0]", "cfg_ring_base[1]", "cfg_ring_base[2]", "cfg_ring_base[3]", "cfg_ring_base[4]", "cfg_ring_base[5]"]
 reason = "the ring base is 64-byte aligned, so its bits 5:0 are ignored"
+
+# the partition's own bench, which drives its ports directly
+[[extra_bench]]
+top = "tme_delivery_unit_tb"
+files = ["tb/unit/tme_delivery_unit_tb.sv"]
+plusargs = ["+test=all +seed=1", "+test=all +seed=2 +verilator+rand+reset+2"]
