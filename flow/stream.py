@@ -41,6 +41,23 @@ block_options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolu
 for path in arguments.blocks:
     layout.read(path, block_options)
 
+# the DEF reader places a partition's abstract at its DEF point without the offset that a
+# mirrored or rotated orientation needs, so each partition is moved until its lower-left corner
+# lies on that point again
+block_names = set()
+for path in arguments.blocks:
+    block = db.Layout()
+    block.read(path)
+    block_names.add(block.top_cell().name)
+for instance in layout.cell(arguments.top).each_inst():
+    if instance.cell.name in block_names:
+        box = instance.bbox()
+        point = instance.trans.disp
+        shift = db.Vector(point.x - box.left, point.y - box.bottom)
+        if shift != db.Vector(0, 0):
+            instance.transform(db.Trans(shift))
+            print(f"moved {instance.cell.name} at {point} by {shift}")
+
 merged = db.Layout()
 merged.dbu = layout.dbu
 merged.create_cell(arguments.top).copy_tree(layout.cell(arguments.top))
