@@ -90,3 +90,20 @@ names = [
   "post_data[124]", "post_data[125]", "post_data[126]", "post_data[127]"
 ]
 reason = "posting bits 127:74 and header bits 127:120 are reserved and ignored, and APB registers are 32-bit words, so apb_paddr bits 1:0 are ignored"
+
+# reserved output bits, tied at the top
+[[allow]]
+what = "constant_output"
+names = [
+  "cpl_data[84]", "cpl_data[85]", "cpl_data[86]", "cpl_data[87]", "cpl_data[88]", "cpl_data[89]",
+  "cpl_data[90]", "cpl_data[91]", "cpl_data[92]", "cpl_data[93]", "cpl_data[94]", "cpl_data[95]",
+  "cpl_data[96]", "cpl_data[97]", "cpl_data[98]", "cpl_data[99]", "cpl_data[100]", "cpl_data[101]",
+  "cpl_data[102]", "cpl_data[103]", "cpl_data[104]", "cpl_data[105]", "cpl_data[106]",
+  "cpl_data[107]", "cpl_data[108]", "cpl_data[109]", "cpl_data[110]", "cpl_data[111]",
+  "cpl_data[112]", "cpl_data[113]", "cpl_data[114]", "cpl_data[115]", "cpl_data[116]",
+  "cpl_data[117]", "cpl_data[118]", "cpl_data[119]", "cpl_data[120]", "cpl_data[121]",
+  "cpl_data[122]", "cpl_data[123]", "cpl_data[124]", "cpl_data[125]", "cpl_data[126]",
+  "cpl_data[127]", "unx_data[124]", "unx_data[125]", "unx_data[126]", "unx_data[127]",
+  "hwr_addr[0]", "hwr_addr[1]", "hwr_addr[2]", "hwr_addr[3]", "hwr_addr[4]", "hwr_addr[5]"
+]
+reason = "completion bits 127:84 and notification bits 127:124 are reserved and read as zero, and host writes are whole 64-byte lines, so the address's offset bits 5:0 are zero"
