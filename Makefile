@@ -137,10 +137,10 @@ $(addprefix early-,$(LEVELS)): early-%: $(BUILD)/%/synth/synth.v
 # continuous integration
 # each step runs even when an earlier one failed, and the last line counts them
 comma := ,
-# the top's mutants are drawn over the RTL of every level, so CI runs them at the top alone;
-# each draw takes about 40 minutes
+# the top's mutants are drawn over the RTL of every level, so CI runs them, and coverage since
+# the freeze, at the top alone; each draw takes about 25 minutes
 ONLY := lock,design,bench
-ONLY_tme_top := $(ONLY)$(if $(filter 1,$(MUTANTS)),$(comma)mutants)
+ONLY_tme_top := $(ONLY),coverage$(if $(filter 1,$(MUTANTS)),$(comma)mutants)
 # the levels of a step run side by side
 CI_JOBS ?= 3
 CI_STEPS := check-designs function place-tme_bank check-placed-tme_bank check-cases-tme_bank equivalence-tme_bank early \

@@ -1,10 +1,10 @@
 Integration notes
 =================
 
-Greeneye-TME (``tme_top``) is a hard block of 562.9 um by 371.5 um in ASAP7 (top-route-3), the
+Greeneye-TME (``tme_top``) is a hard block of 562.9 um by 371.5 um in ASAP7 (top-route-7), the
 outline derived from the synthesized partitions (banks of 195.264 x 173.880 um, a delivery
-partition of 148.608 x 183.060 um). The outline is fixed at RTL freeze, and the RTL is not frozen
-yet. The block sits between the receive pipeline, which
+partition of 148.608 x 185.220 um). The outline is fixed with the RTL, which is frozen at commit
+5357aa4. The block sits between the receive pipeline, which
 drives its payload and header ports, and the host interface, which drives its posting port and
 takes its host writes, completions and unexpected notifications. Ports and registers are
 specified in :doc:`interface`.

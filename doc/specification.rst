@@ -637,19 +637,20 @@ the width of the centre column and takes its height from its area.
      - 33,160
      - 53.9% (bank-place-10)
    * - ``tme_delivery``
-     - 6,623
-     - 11,755
+     - 6,603
+     - 11,965
      - 6,224
-     - 148.608 x 183.06
-     - 26,492
-     - 54.0% (delivery-place-6)
+     - 148.608 x 185.22
+     - 26,809
+     - 54.0% (delivery-place-8)
 
 For the bank, 7,423 um2 of cells and 774 um2 of scan growth, times 1.06, give 8,688 um2. With
 9,033 um2 of macros and the taps the sum is about 17,800 um2, which needs about 33,000 um2 of core
 at 54%. The core of bank-place-10 is 33,160 um2 on the core height of 171.72 um. For the delivery
-partition, 6,623 um2 of cells and 857 um2 of scan growth, times 1.06, give 7,929 um2. With
-6,224 um2 of macros and the taps this needs about 26,300 um2 of core, and on the centre column's
-core width of 146.4 um the core of delivery-place-6 is 26,492 um2, 180.9 um high.
+partition of the frozen RTL, 6,603 um2 of cells and 872 um2 of scan growth, times 1.06, give
+7,924 um2. With 6,224 um2 of macros and the taps this needs about 26,400 um2 of core, and on the
+centre column's core width of 146.4 um the core of delivery-place-8 is 26,809 um2, 183.1 um
+high.
 
 The die width is two banks of 195.264 um, the delivery partition's 148.608 um and two channels of
 about 11.7 um, 562.896 um in all on whole sites. The die height is the 11.71 um south strip, two
@@ -665,8 +666,10 @@ Keeping the first estimate's die height with the synthesized partitions (top-pla
 um. That region was too small for the top's 9,650 um2 of placed cells, and the select logic spread
 into the channels (-657.7 ps). The outline of top-place-2 (545.2 x 372.1 um) held through
 top-route-1, top-route-2 narrowed it to 542.6 um for the bank of bank-route-4, and top-place-12
-widened it to 562.9 um for the two-set bank of bank-route-5. The RTL is not frozen, so the outline
-moves with each new synthesis of the partitions until it is.
+widened it to 562.9 um for the two-set bank of bank-route-5. The RTL is frozen at commit 5357aa4
+(runs/rtl-freeze.rst), and the outline with it: 562.896 x 371.520 um, 209,127 um2, ratio 1.52
+(top-route-7). From the freeze on, an RTL change needs a reason from a report, a review finding
+or a failing test.
 
 .. code-block:: text
 

@@ -43,3 +43,7 @@ top-route-5,tme_top,7936.3,562.896 x 371.520,GDS,0.9,0.0,10.5,0,0 (router),20912
 delivery-place-7,tme_delivery,not recorded,148.608 x 185.220,detailed placement,-151.2,-6897.9,12.5,0,not run,26808.8,0.5406,0.0412,delivery-route-5.rst
 delivery-place-8,tme_delivery,6603.4,148.608 x 185.220,detailed placement,-28.1,-231.6,13.4,0,not run,26808.8,0.5400,0.0322,delivery-route-5.rst
 delivery-route-5,tme_delivery,6603.4,148.608 x 185.220,GDS,26.6,0.0,11.2,0,0 (router),26808.8,0.5481,0.0215,delivery-route-5.rst
+bank-route-6,tme_bank,7422.7,195.264 x 173.880,GDS,39.1,0.0,10.0,0,0 (router),33159.8,0.5451,0.0328,signoff-1.rst
+top-place-13,tme_top,not recorded,562.896 x 371.520,detailed placement,-95.9,-714.8,17.5,0,not run,209127.1,,,top-route-7.rst
+top-route-6,tme_top,not recorded,562.896 x 371.520,GDS,14.2,0.0,10.1,0,0 (router),209127.1,,0.0985,top-route-7.rst
+top-route-7,tme_top,not recorded,562.896 x 371.520,GDS,23.6,0.0,10.3,0,0 (router),209127.1,,0.0879,top-route-7.rst

@@ -20,55 +20,56 @@ Nothing here is signed off: see Status.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Match rate (workload run) | 1000 per 1000 cycles | 1000 | bench workload in `make ci`, 9bbba38 |
-| Payload flit rate | 1000 per 1000 cycles | 1000 | bench workload in `make ci`, 9bbba38 |
-| Posting rate | 250 per 1000 cycles | 250 | bench workload in `make ci`, 9bbba38 |
-| Posting rate while headers alternate over two occupied bank sets | 250 per 1000 cycles | 250 | bench burst, a7a58cc |
-| Header accept to verdict at the delivery partition | 12 cycles | 11 | bench latency in `make ci`, 9bbba38 |
-| Bank, routed setup / hold, slow and fast | 0 ps | +39.1, +159.3 / +27.3, +10.0 | bank-route-5, a7a58cc |
-| Delivery, routed setup / hold, slow and fast | 0 ps | +1.0, +118.4 / +34.0, +11.0 (sign-off reads -4.9 ps setup) | delivery-route-3, 3842ac1 |
-| Top, routed setup / hold with partition views | 0 ps | +0.9, +232.7 / +29.2, +10.5 | top-route-5, 87cdbbd |
-| Flat timing across both levels, setup / hold | 0 ps | +37.8, +221.3 / +26.9, +8.8; hold on every partition boundary at least +58.0 ps fast | top-route-3, RTL of a7a58cc |
-| H-tree tap arrivals | within 20 ps | 16.9 slow, 12.5 fast | top-route-5, 87cdbbd |
-| Insertion delay | 600 ps | 509.9 slow | top-route-3 |
-| Skew over all registers of both levels | 100 ps | 30.8 (mean arrivals), 95.5 (earliest early to latest late, derated) | top-route-3 |
-| Hold buffers | under 10% of cell area | bank 0.73%, delivery 2.06%, top 0.96% | bank-route-5, delivery-route-3, top-route-5 |
-| SLVT cells | at most 25% | bank 3.3%, delivery 3.7%, top 10.1% | bank-route-5, delivery-route-3, top-route-5 |
-| Utilization | 54% | bank 54.5%, delivery 54.9% | bank-route-5, delivery-route-3 |
+| Match rate (workload run) | 1000 per 1000 cycles | 1000 | bench workload, signoff-1 (top), 8f89f89 |
+| Payload flit rate | 1000 per 1000 cycles | 1000 | bench workload, signoff-1 (top), 8f89f89 |
+| Posting rate | 250 per 1000 cycles | 250 | bench workload, signoff-1 (top), 8f89f89 |
+| Posting rate while headers alternate over two occupied bank sets | 250 per 1000 cycles | 250 | bench burst, 8f89f89 |
+| Header accept to verdict at the delivery partition | 12 cycles | 11 | bench latency, signoff-1 (top), 8f89f89 |
+| Placement, slow corner, ideal clocks | -50 ps | bank +33.9, delivery -28.1, top -95.9 | bank-place-10, delivery-place-8 (2c40247), top-place-13 (5357aa4) |
+| Bank, routed setup / hold, slow and fast | 0 ps | +39.1, +153.4 / +27.3, +10.0 | bank-route-6, d844d88 |
+| Delivery, routed setup / hold, slow and fast | 0 ps | +26.6, +141.6 / +30.6, +11.2; sign-off slack passes | delivery-route-5, 4a82e65; signoff-1 |
+| Top, routed setup / hold with partition views | 0 ps | +23.6, +225.5 / +29.8, +10.3; sign-off slack passes | top-route-7, 8f89f89; signoff-1 |
+| Flat timing across both levels, setup / hold | 0 ps | +11.3, +210.6 / +28.6, +10.0; every partition boundary at least +54.8 ps hold fast | top-route-7 with bank-route-6 and delivery-route-5 |
+| H-tree tap arrivals | within 20 ps | 10.8 slow, 8.3 fast | top-route-7 |
+| Insertion delay | 600 ps | 519.1 slow (latest late arrival) | top-route-7, flat timing |
+| Skew over all registers of both levels | 100 ps | 37.4 slow, 30.3 fast (mean arrivals); 102.4 earliest early to latest late with 5% derates | top-route-7, flat timing |
+| Hold buffers | under 10% of cell area | bank 0.73%, delivery 1.69%, top 0.99% | bank-route-6, delivery-route-5, top-route-7 |
+| SLVT cells | at most 25% | bank 3.3%, delivery 2.2%, top 8.8% | bank-route-6, delivery-route-5, top-route-7 |
+| Utilization | 54% | bank 54.5%, delivery 54.8% | bank-route-6, delivery-route-5 |
 | Top channels | at most 12 um | 11.69 to 11.90 um, south strip 11.71 um | top-route-3 (scripts/check_channels.tcl) |
-| Static IR drop in a partition | 1% | passes the sign-off bound | sign-off of bank-route-2 and delivery-route-3 |
-| Cells at synthesis | planned 22,000 / 20,000 / 12,000 | bank 51,505, delivery 41,818, top own logic 53,217 | make synthesis, a7a58cc |
-| Outline | about 3:2 | 562.9 x 371.5 um (1.52) | top-route-3, top-route-5 |
+| Mutants caught (top draw, control draw) | 26 of 30, 14 of 20 | 28, 18 | mutants-2 |
+| Cells at synthesis | planned 22,000 / 20,000 / 12,000 | bank 51,499, delivery 43,975, top own logic 53,369 | signoff-1, delivery-route-5, top-route-6 |
+| Outline | about 3:2 | 562.9 x 371.5 um, 209,127 um2 (1.52) | top-route-7 |
 
 ## Status
 
-Not signed off. No level has been through a whole sign-off run with SIGNOFF PASS, and the
-misses that are known stand in `signoff/pending`.
+Not signed off. No level has yet had a whole sign-off run with SIGNOFF PASS; runs/signoff-1.rst
+gives each level's whole run and what it failed, and `signoff/pending` lists the misses that
+stand.
 
-- The bank's routed database of bank-route-2 passed every timing, layout, DRC, LVS, power, IR,
-  structure and crossing check of the sign-off command (18 checks; antenna not applicable to
-  the kit). ASAP7 has no LVS deck, so LVS traced metal to the cells' pins, and the DRC deck ran
-  on 69 of 342 windows.
-- The delivery partition's whole sign-off run on delivery-route-3 (SIGNOFF FAIL, 20 checks
-  passed) passed lock, design, bench, coverage, mutants, size, equivalence, rtl, crossings,
-  placement, routing, grid, power, IR, DRC and LVS. It missed setup by 4.9 ps on 7 endpoints
-  (listed; the flow's repair round is to keep more margin), listed reserved constant outputs
-  that are now allowed with their reasons, failed gate-level simulation on an assertion in the
-  bank's RTL that a random start state tripped before reset (the assertion has since moved into
-  the bank's unit bench), and could not finish its constraint audit (sdc, exceptions, clocks,
-  constrained) within 60 minutes on a loaded machine, so the configuration now doubles the
-  time-outs. runs/signoff.csv has no recorded run yet.
-- The top's sign-off has not been completed. A partial run on top-route-5 passed grid and
-  placement, and showed reserved input bits and the delivery partition's tied-off outputs, which
-  are now listed with their reasons; those tied-off outputs also have no timed path in the top's
-  constraints (listed). Its own logic (53,217 cells) is over the 36,000 that its planned size
-  allows, and the mutant draw at the top catches 21 of 30 and 13 of 20 against bars of 26 and 14
-  (runs/mutants-1.rst): both are listed.
-- The two protocol models find no error; the pipeline model found two faults that the RTL now
-  avoids. A posting that crosses an unexpected header still in flight, and aged or ECC returns,
-  can leave the host with a posting older than stored ones: these are open cases of the
-  specification (doc/design_review.rst).
-- The RTL is not frozen, and the hand-off views of `make views` have not been built.
+- RTL freeze is declared at commit 5357aa4 (runs/rtl-freeze.rst lists the last changes and their
+  reasons). From here on an RTL change needs a reason from a report, a review finding or a
+  failing test.
+- The bank's whole run on bank-route-5 passed 25 checks and failed port buffers (three inputs that
+  a repair had joined to logic, mended in the ECO round since), its own mutant draw (18 of 30,
+  now 28 of 30 with its unit bench counted) and the record, which needs a `--record` run. Its
+  whole run has not been repeated.
+- The delivery partition's whole run on delivery-route-5 passed 24 checks, setup included, and
+  failed its mutant draw by one (25 of 30) and the record; its unit bench now counts too, and a
+  second whole run with `--record` was still running at the last commit.
+- The top's whole run on top-route-7 had passed timing in both modes, the constraint audit,
+  gate-level simulation, crossings, coverage and power, and failed structure (the reserved
+  outputs, now allowed) and LVS (the GDS stream left the mirrored banks off their places, now
+  mended); neither fix has been through the command. Its own logic (53,203 cells against 36,000)
+  is listed as open.
+- The top's placement misses the -50 ps bar (-95.9 ps) on the raw-reset ready gates and the
+  delivery partition's host-write outputs, which move by about 100 ps between placements.
+- The two protocol models find no error. A posting that crosses an unexpected header still in
+  flight, and aged or ECC returns, can leave the host with a posting older than stored ones:
+  these are open cases of the specification (doc/design_review.rst).
+- Known weaknesses: the bank's two-set buffer invariant is no longer checked (the unit bench may
+  not read signals inside the bank); several mutant cases aim at one set or bit that the draw
+  hit; the top's placement slack varies by about 100 ps between runs.
 
 ## Documents
 
@@ -90,8 +91,12 @@ faults, equivalence of that netlist with the RTL, the early sign-off of every le
 floorplan check with its planted fault. `make model` runs the two protocol models and their four
 planted faults (outside CI). `make route-LEVEL` carries a level to GDS, `make project-checks`
 runs the project's own checks (scan shift, four-state outputs, hold cells, SLVT, channels,
-latency), `make signoff` rebuilds every level and runs the sign-off command on each, and
-`make views` builds the hand-off views.
+latency, every bench run four-state), `make flat-timing check-clock-targets` runs flat timing at
+both corners and checks the clock targets on it, `make signoff` rebuilds every level to GDS,
+writes the hand-off views, runs the sign-off command on each level and then the project's own
+checks with the cases that each must fail on, and `make views` builds the hand-off views (GDS,
+LEF, Liberty of each corner, netlist, SPEF, DEF and constraints of every level). `make signoff`
+has not yet been run whole from a clean checkout; its steps have each been run on their own.
 
 The project needs these installed tools: the sign-off command `signoff`, which is the project's
 sign-off; the synthesis, layout, simulation and equivalence tools, whose versions and steps are in
