@@ -59,8 +59,12 @@ tied at the top now leave no untimed endpoint). Misses:
    FAIL  structure    constant_output: 54 constant outputs not listed under [[allow]]
    FAIL  lvs          gds/cells: 6 cells differ between the GDS and the database:
                       u_bank1 (tme_bank) is not at its place in the GDS, ...
+   FAIL  ir           drop/VDD: 2.5749 % (at most 2), 18 mV at u_delivery (281.688, 104.322)
+                      drop/VSS: 14.645 % (at most 2), 103 mV at load_slew12180 (165.969, 0)
 
 The 54 constant outputs are the reserved bits, now allowed with their reason (commit 30201e8).
 The GDS stream had placed the three mirrored or rotated banks at their DEF points without their
 orientation's offset; it now moves them (commit 80a0a73), and the new top GDS has every
-partition at its place. Neither fix has been through the command yet.
+partition at its place. Neither fix has been through the command yet. The static drop at the top is new and listed in
+signoff/pending: the south strip's cells reach VSS poorly, and the delivery partition's VDD
+connections are too few. DRC, mutants and the record had not ended.
