@@ -60,8 +60,9 @@ stand.
 - The top's whole run on top-route-7 had passed timing in both modes, the constraint audit,
   gate-level simulation, crossings, coverage and power, and failed structure (the reserved
   outputs, now allowed) and LVS (the GDS stream left the mirrored banks off their places, now
-  mended); neither fix has been through the command. Its own logic (53,203 cells against 36,000)
-  is listed as open.
+  mended); neither fix has been through the command. It also failed static drop (VSS 14.6% on
+  the south strip, VDD 2.57% at the delivery partition, against 2%), which is listed. Its own
+  logic (53,203 cells against 36,000) is listed as open.
 - The top's placement misses the -50 ps bar (-95.9 ps) on the raw-reset ready gates and the
   delivery partition's host-write outputs, which move by about 100 ps between placements.
 - The two protocol models find no error. A posting that crosses an unexpected header still in
