@@ -43,6 +43,9 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call synthesis_rules,$(level))))
 
 
+# what every layout script of a level reads besides its database and itself
+LAYOUT_INPUTS = flow/common.tcl $(wildcard flow/settings_$(1).tcl) $(call CONSTRAINTS,$(1))
+
 # layout stages up to detailed placement; each is a script in flow/ and a database named after it
 STAGES := floorplan:1_1_floorplan macros:1_2_macros pins:1_3_pins taps:1_4_taps \
   scan_swap:2_1_scan_swap power:2_2_power place_initial:3_1_place_initial \
@@ -52,7 +55,7 @@ stage_script = $(firstword $(subst :, ,$(1)))
 stage_name = $(lastword $(subst :, ,$(1)))
 define stage_rules
 $(BUILD)/$(1)/flow/$(call stage_name,$(2)).sha: $(3) FORCE
-	$$(call stamp,$(3) flow/$(call stage_script,$(2)).tcl flow/common.tcl $(wildcard flow/settings_$(1).tcl) $(call CONSTRAINTS,$(1)),$(1) $(2))
+	$$(call stamp,$(3) flow/$(call stage_script,$(2)).tcl $(call LAYOUT_INPUTS,$(1)),$(1) $(2))
 $(BUILD)/$(1)/flow/$(call stage_name,$(2)).odb: $(BUILD)/$(1)/flow/$(call stage_name,$(2)).sha
 	$$(call layout_stage,$(1),$(call stage_script,$(2)))
 endef
@@ -61,13 +64,20 @@ $(eval previous := $(BUILD)/$(1)/synth/synth.v)
 $(foreach stage,$(STAGES),$(eval $(call stage_rules,$(1),$(stage),$(previous)))$(eval previous := $(BUILD)/$(1)/flow/$(call stage_name,$(stage)).odb))
 floorplan-$(1): $(BUILD)/$(1)/flow/2_2_power.odb
 place-$(1): $(BUILD)/$(1)/flow/place_metrics.txt $(BUILD)/$(1)/flow/placed.v
-$(BUILD)/$(1)/flow/place_metrics.txt: $(BUILD)/$(1)/flow/3_5_place_detail.odb flow/report.tcl
+$(BUILD)/$(1)/flow/place_metrics.sha: $(BUILD)/$(1)/flow/3_5_place_detail.odb FORCE
+	$$(call stamp,$(BUILD)/$(1)/flow/3_5_place_detail.odb flow/report.tcl $(call LAYOUT_INPUTS,$(1)),$(1) report)
+$(BUILD)/$(1)/flow/place_metrics.txt: $(BUILD)/$(1)/flow/place_metrics.sha
 	$$(call layout_stage,$(1),report)
 	cp $(BUILD)/$(1)/flow/reports/place_metrics.txt $$@
-$(BUILD)/$(1)/flow/placed.v: $(BUILD)/$(1)/flow/3_5_place_detail.odb scripts/export_layout.tcl
+$(BUILD)/$(1)/flow/placed.sha: $(BUILD)/$(1)/flow/3_5_place_detail.odb FORCE
+	$$(call stamp,$(BUILD)/$(1)/flow/3_5_place_detail.odb scripts/export_layout.tcl $(call LAYOUT_INPUTS,$(1)),$(1) export)
+$(BUILD)/$(1)/flow/placed.v: $(BUILD)/$(1)/flow/placed.sha
 	$$(call export_layout,$(1),3_5_place_detail)
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_stages,$(level))))
+
+# the top's stream merges the partitions' layouts
+STREAM_BLOCKS = $(if $(filter tme_top,$(1)),$(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/flow/final/$(partition).gds $(BUILD)/blocks/$(partition).lef))
 
 # clock tree, routing and fill; the top builds its tree as the scripted h-tree
 ROUTE_STAGES = $(if $(filter tme_top,$(1)),htree,cts):4_1_cts global_route:5_1_global_route \
@@ -76,10 +86,14 @@ define route_stages
 $(eval previous := $(BUILD)/$(1)/flow/3_5_place_detail.odb)
 $(foreach stage,$(call ROUTE_STAGES,$(1)),$(eval $(call stage_rules,$(1),$(stage),$(previous)))$(eval previous := $(BUILD)/$(1)/flow/$(call stage_name,$(stage)).odb))
 route-$(1): $(BUILD)/$(1)/flow/final/$(1).gds
-$(BUILD)/$(1)/flow/6_final.odb: $(BUILD)/$(1)/flow/6_1_fill.odb flow/final.tcl
+$(BUILD)/$(1)/flow/6_final.sha: $(BUILD)/$(1)/flow/6_1_fill.odb FORCE
+	$$(call stamp,$(BUILD)/$(1)/flow/6_1_fill.odb flow/final.tcl $(call LAYOUT_INPUTS,$(1)),$(1) final)
+$(BUILD)/$(1)/flow/6_final.odb: $(BUILD)/$(1)/flow/6_final.sha
 	mkdir -p $(BUILD)/$(1)/flow/final
 	$$(call layout_stage,$(1),final)
-$(BUILD)/$(1)/flow/final/$(1).gds: $(BUILD)/$(1)/flow/6_final.odb flow/stream.py
+$(BUILD)/$(1)/flow/final/$(1).sha: $(BUILD)/$(1)/flow/6_final.odb $(call STREAM_BLOCKS,$(1)) FORCE
+	$$(call stamp,$(BUILD)/$(1)/flow/6_final.odb $(BUILD)/$(1)/flow/final/$(1).def $(call STREAM_BLOCKS,$(1)) flow/stream.py,$(1) stream)
+$(BUILD)/$(1)/flow/final/$(1).gds: $(BUILD)/$(1)/flow/final/$(1).sha
 	$$(call stream,$(1))
 endef
 $(foreach level,$(LEVELS),$(eval $(call route_stages,$(level))))
@@ -88,15 +102,23 @@ $(foreach level,$(LEVELS),$(eval $(call route_stages,$(level))))
 # view a corner from the routed partition; the constraints leave out their driving cells here,
 # since a timing view would count the clock port's driver into every arc
 $(addprefix abstract-,$(PARTITIONS)): abstract-%: $(BUILD)/blocks/%.lib
-$(BUILD)/blocks/%.lib: $(BUILD)/%/flow/3_5_place_detail.odb flow/abstract.tcl
+$(BUILD)/blocks/%.sha: $(BUILD)/%/flow/3_5_place_detail.odb FORCE
+	$(call stamp,$(BUILD)/$*/flow/3_5_place_detail.odb flow/abstract.tcl $(call LAYOUT_INPUTS,$*),$* abstract)
+$(BUILD)/blocks/%.lib: $(BUILD)/blocks/%.sha
 	$(call layout_stage,$*,abstract,SDC_NO_DRIVERS=1)
 $(addprefix views-,$(PARTITIONS)): views-%: $(BUILD)/blocks/%_slow.lib $(BUILD)/blocks/%_typical.lib \
   $(BUILD)/blocks/%_fast.lib
-$(BUILD)/blocks/%_slow.lib: $(BUILD)/%/flow/6_final.odb flow/abstract_corner.tcl
+$(BUILD)/blocks/%_slow.sha: $(BUILD)/%/flow/6_final.odb FORCE
+	$(call stamp,$(BUILD)/$*/flow/6_final.odb flow/abstract_corner.tcl $(call LAYOUT_INPUTS,$*),$* abstract_corner slow)
+$(BUILD)/blocks/%_slow.lib: $(BUILD)/blocks/%_slow.sha
 	$(call layout_stage,$*,abstract_corner,SDC_NO_DRIVERS=1 ABSTRACT_CORNER=slow)
-$(BUILD)/blocks/%_fast.lib: $(BUILD)/%/flow/6_final.odb flow/abstract_corner.tcl
+$(BUILD)/blocks/%_fast.sha: $(BUILD)/%/flow/6_final.odb FORCE
+	$(call stamp,$(BUILD)/$*/flow/6_final.odb flow/abstract_corner.tcl $(call LAYOUT_INPUTS,$*),$* abstract_corner fast)
+$(BUILD)/blocks/%_fast.lib: $(BUILD)/blocks/%_fast.sha
 	$(call layout_stage,$*,abstract_corner,SDC_NO_DRIVERS=1 ABSTRACT_CORNER=fast)
-$(BUILD)/blocks/%_typical.lib: $(BUILD)/%/flow/6_final.odb flow/abstract_corner.tcl
+$(BUILD)/blocks/%_typical.sha: $(BUILD)/%/flow/6_final.odb FORCE
+	$(call stamp,$(BUILD)/$*/flow/6_final.odb flow/abstract_corner.tcl $(call LAYOUT_INPUTS,$*),$* abstract_corner typical)
+$(BUILD)/blocks/%_typical.lib: $(BUILD)/blocks/%_typical.sha
 	$(call layout_stage,$*,abstract_corner,SDC_NO_DRIVERS=1 ABSTRACT_CORNER=typical)
 
 # the top is placed on the routed partitions' views, one a corner; the slow one also writes the
@@ -240,8 +262,11 @@ views: route-tme_top $(foreach partition,$(PARTITIONS),views-$(partition)) \
 	    $(foreach corner,slow typical fast,$(BUILD)/blocks/$(level)_$(corner).lib) \
 	    constraints/$(level)*.sdc constraints/tme_derates.sdc $(VIEWS)/$(level)/ &&) true
 	ls -l $(VIEWS)/*
+$(foreach corner,slow typical fast,$(BUILD)/blocks/tme_top_$(corner).sha): $(BUILD)/blocks/tme_top_%.sha: \
+  $(BUILD)/tme_top/flow/6_final.odb FORCE
+	$(call stamp,$(BUILD)/tme_top/flow/6_final.odb flow/abstract_corner.tcl $(call LAYOUT_INPUTS,tme_top),tme_top abstract_corner $*)
 $(foreach corner,slow typical fast,$(BUILD)/blocks/tme_top_$(corner).lib): $(BUILD)/blocks/tme_top_%.lib: \
-  $(BUILD)/tme_top/flow/6_final.odb flow/abstract_corner.tcl
+  $(BUILD)/blocks/tme_top_%.sha
 	$(call layout_stage,tme_top,abstract_corner,SDC_NO_DRIVERS=1 ABSTRACT_CORNER=$*)
 
 clean:
