@@ -1022,6 +1022,89 @@ module tme_delivery_unit_tb;
     flits_hold = 1'b0;
   endtask
 
+  // ring of every size from 1 to 2^20 lines, with the read pointer set so that it holds size - 2
+  // lines: one line fits below the size, one fits exactly, and one more is refused as full
+  task automatic test_ring_sizes();
+    longint size;
+    longint used;
+    stall_percent = 0;
+    gap_percent = 0;
+    order_mode = 0;
+    for (int size_log2 = 0; size_log2 <= 20; size_log2++) begin
+      size = longint'(1) << size_log2;
+      used = (size >= 2) ? size - 2 : 0;
+      set_ring(1'b1, 64'h0000_0123_4000_0000, size_log2, int'((ring_write_expected - used) & 64'hFFFF_FFFF));
+      for (int i = 0; i < 3; i++) begin
+        messages.push_back(make_unexpected(1 + random_below(64)));
+      end
+      run_phase($sformatf("ring of 2^%0d lines", size_log2));
+    end
+  endtask
+
+  // the write pointer is brought past line 2^25 by messages of 2^18 lines whose pay_last comes
+  // with the first flit, since such a message still advances the pointer by its whole length
+  task automatic test_ring_pointer_high();
+    message_t message;
+    stall_percent = 0;
+    gap_percent = 0;
+    order_mode = 0;
+    for (int block = 0; block < 34; block++) begin
+      set_ring(1'b1, 64'h0000_0200_0000_0000, 20, int'(ring_write_expected));
+      for (int i = 0; i < 4; i++) begin
+        message = make_unexpected((1 << 24) - 1 - random_below(63));
+        message.flits_sent = 1;
+        messages.push_back(message);
+      end
+      if (block == 33) begin
+        messages.push_back(make_unexpected(100));
+      end
+      run_phase("ring write pointer near bit 25");
+    end
+    $display("ring write pointer reached %0d lines", sts_ring_wrptr);
+    set_ring(1'b1, 64'h0000_0200_0000_0000, 20, int'(ring_write_expected) + 5);
+    messages.push_back(make_unexpected(200));
+    run_phase("ring write pointer behind the read pointer");
+  endtask
+
+  // host lines whose increment carries through every bit position of the 58-bit line number:
+  // a walking zero in an all-ones line, and a run of k ones above zeros
+  task automatic test_line_carry();
+    logic [57:0] line;
+    stall_percent = 0;
+    gap_percent = 0;
+    order_mode = 0;
+    set_ring(1'b1, 64'h0000_0000_2000_0000, 10, int'(ring_write_expected));
+    for (int bit_index = 0; bit_index < 58; bit_index++) begin
+      line = ~(58'd1 << bit_index);
+      messages.push_back(make_matched(128, {line, 6'd0}, 1000));
+      line = (58'd1 << bit_index) - 58'd1;
+      messages.push_back(make_matched(64, {line, 6'd48}, 1000));
+    end
+    run_phase("line carry");
+  endtask
+
+  // a message whose flits are all staged before its verdict leaves at one host write a cycle
+  task automatic test_staged_rate();
+    stall_percent = 0;
+    gap_percent = 0;
+    order_mode = 1;
+    verdict_delay = 8;
+    set_ring(1'b1, 64'h0000_0000_2000_0000, 10, int'(ring_write_expected));
+    for (int flits = 2; flits <= 8; flits += 3) begin
+      messages.push_back(make_matched(64 * flits, random_address(1'b1), 1000));
+      beats_seen = 0;
+      run_phase("staged message rate");
+      $display("staged message of %0d flits: %0d host writes in %0d cycles", flits, beats_seen,
+               last_beat_cycle - first_beat_cycle + 1);
+      if (beats_seen != flits || last_beat_cycle - first_beat_cycle + 1 != flits) begin
+        report_error($sformatf("staged message of %0d flits took %0d host writes in %0d cycles", flits,
+                     beats_seen, last_beat_cycle - first_beat_cycle + 1));
+      end
+    end
+    order_mode = 0;
+    verdict_delay = 0;
+  endtask
+
   // main
   initial begin
     string test;
@@ -1100,6 +1183,10 @@ module tme_delivery_unit_tb;
     if (test == "all" || test == "reset") test_reset();
     if (test == "all" || test == "throughput") test_throughput();
     if (test == "all" || test == "ring_change") test_ring_change();
+    if (test == "all" || test == "ring_sizes") test_ring_sizes();
+    if (test == "all" || test == "ring_pointer") test_ring_pointer_high();
+    if (test == "all" || test == "line_carry") test_line_carry();
+    if (test == "all" || test == "staged_rate") test_staged_rate();
 
     $display("fewest verdict credits left: %0d", fewest_credits);
     $display("cycles %0d", cycle);
