@@ -53,4 +53,93 @@ if {[llength $block_masters] > 0} {
 
 pdngen
 
+# rails that the straps leave unfed: where pins on the strap layer stand at the core's edge, the
+# straps stop short of the edge row's outer rail, which is then fed only along M1 and M2 from its
+# far ends. The rows beside such a stretch take no cells: a hard placement blockage covers each
+# stretch without a rail-to-strap via that is longer than two strap pitches.
+proc rail_vias {net_name y} {
+  set xs {}
+  foreach wire [[[block] findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      set via [$box getTechVia]
+      if {$via eq "NULL"} {
+        set via [$box getBlockVia]
+      }
+      if {[[$via getBottomLayer] getName] ne "M2"} {
+        continue
+      }
+      lassign [$box getViaXY] x via_y
+      if {$via_y == $y} {
+        lappend xs $x
+      }
+    }
+  }
+  return [lsort -integer $xs]
+}
+proc has_rail {net_name y} {
+  foreach wire [[[block] findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M2" && [$box yMin] < $y && [$box yMax] > $y} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+set core [[block] getCoreArea]
+set row_height_dbu [[[lindex [[block] getRows] 0] getSite] getHeight]
+set longest_gap [database_units [expr {2 * $strap_pitch}]]
+set report [open $reports/unfed_rails.txt w]
+foreach edge [list [list [$core yMin] [$core yMin]] [list [$core yMax] [expr {[$core yMax] - $row_height_dbu}]]] {
+  lassign $edge rail_y row_low
+  foreach net_name {VDD VSS} {
+    if {![has_rail $net_name $rail_y]} {
+      continue
+    }
+    set xs [concat [list [$core xMin]] [rail_vias $net_name $rail_y] [list [$core xMax]]]
+    foreach left [lrange $xs 0 end-1] right [lrange $xs 1 end] {
+      if {$right - $left <= $longest_gap} {
+        continue
+      }
+      # only the stretch that rows cover; rows are already cut around macros and partitions
+      foreach row [[block] getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] != $row_low} {
+          continue
+        }
+        set low [expr {max($left, [$box xMin])}]
+        set high [expr {min($right, [$box xMax])}]
+        if {$high - $low <= $longest_gap} {
+          continue
+        }
+        puts $report [format "%s rail at y %.3f unfed from x %.3f to %.3f: row %s blocked there" \
+          $net_name [microns $rail_y] [microns $low] [microns $high] [$row getName]]
+        # the row's taps stay, so the blockage runs between them
+        set edges [list $low]
+        foreach instance [[block] getInsts] {
+          set cell [$instance getBBox]
+          if {[$instance isFixed] && [$cell yMin] == [$box yMin] && [$cell xMax] > $low && [$cell xMin] < $high} {
+            lappend edges [expr {max([$cell xMin], $low)}] [expr {min([$cell xMax], $high)}]
+          }
+        }
+        lappend edges $high
+        set edges [lsort -integer $edges]
+        foreach {from to} $edges {
+          if {$to > $from} {
+            odb::dbBlockage_create [block] $from [$box yMin] $to [$box yMax]
+          }
+        }
+      }
+    }
+  }
+}
+if {[tell $report] == 0} {
+  puts $report "every edge rail reaches the straps"
+}
+close $report
+puts [exec cat $reports/unfed_rails.txt]
+
 save_stage 2_2_power

@@ -78,9 +78,13 @@ set strap_width 0.12
 set strap_pitch 2.88
 set strap_offset 1.44
 set supply_pin_layers {M9}
+# the partitions' supply pins are their M5 straps, 0.12 um wide, joined to M8 by via stacks where
+# the top's M8 straps cross them; at a pitch of 8.64 um each partition's current ran so far along
+# those narrow pins that the static drop read 2.6% at u_delivery (signoff-1), so M8 and M9 run at
+# half that pitch, which doubles the stacks on every partition pin
 set upper_straps {
-  {M8 0.48 8.64 2.16}
-  {M9 0.48 8.64 2.16}
+  {M8 0.48 4.32 2.16}
+  {M9 0.48 4.32 2.16}
 }
 set upper_connections {
   {M5 M8 {0.34 0.08}}
