@@ -106,6 +106,7 @@ set scan_band_rows 40
 # placement
 set place_density 0.5
 set port_buffer BUFx4f_ASAP7_75t_R
+set repair_placed_setup 1
 
 # clock tree
 # the core clock runs from its pin down the centre column to an H-tree whose leaves drive one
