@@ -47,3 +47,9 @@ bank-route-6,tme_bank,7422.7,195.264 x 173.880,GDS,39.1,0.0,10.0,0,0 (router),33
 top-place-13,tme_top,not recorded,562.896 x 371.520,detailed placement,-95.9,-714.8,17.5,0,not run,209127.1,,,top-route-7.rst
 top-route-6,tme_top,not recorded,562.896 x 371.520,GDS,14.2,0.0,10.1,0,0 (router),209127.1,,0.0985,top-route-7.rst
 top-route-7,tme_top,not recorded,562.896 x 371.520,GDS,23.6,0.0,10.3,0,0 (router),209127.1,,0.0879,top-route-7.rst
+top-place-14,tme_top,not recorded,562.896 x 371.520,detailed placement,-238.8,-3569.4,18.0,0,not run,209127.1,,0.0500,top-route-8.rst
+top-route-8,tme_top,not recorded,562.896 x 371.520,GDS,5.9,0.0,10.0,0,0 (router),209127.1,,0.1092,top-route-8.rst
+top-place-15,tme_top,not recorded,562.896 x 371.520,detailed placement,-243.5,-980.1,18.0,0,not run,209127.1,,0.0515,top-route-8.rst
+top-route-9,tme_top,not recorded,562.896 x 371.520,GDS,26.1,0.0,10.3,0,0 (router),209127.1,,0.1103,top-route-8.rst
+top-place-16,tme_top,not recorded,562.896 x 371.520,detailed placement,45.9,0.0,23.0,0,not run,209127.1,,0.0595,top-route-8.rst
+top-route-10,tme_top,not recorded,562.896 x 371.520,GDS,0.4,0.0,10.4,0,0 (router),209127.1,,0.1124,top-route-8.rst
