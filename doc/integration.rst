@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Greeneye-TME (``tme_top``) is a hard block of 562.9 um by 371.5 um in ASAP7 (top-route-7), the
+Greeneye-TME (``tme_top``) is a hard block of 562.9 um by 371.5 um in ASAP7 (top-route-10), the
 outline derived from the synthesized partitions (banks of 195.264 x 173.880 um, a delivery
 partition of 148.608 x 185.220 um). The outline is fixed with the RTL, which is frozen at commit
 5357aa4. The block sits between the receive pipeline, which
@@ -114,9 +114,9 @@ the block's registers. The minimum delays are 0 ps. Each interface's budget also
      - 4.5 ns
      - 4.5 ns
 
-With these budgets the routed top closes at +39.5 ps setup (slow corner) and +8.8 ps hold (fast
-corner) with the partitions by their views (top-route-3), and flat timing across both levels at
-+37.8 ps and +8.8 ps. These figures rest on
+With these budgets the routed top closes at +0.4 ps setup (slow corner) and +10.4 ps hold (fast
+corner) with the partitions by their views (top-route-10). Flat timing across both levels read
++11.3 ps and +10.0 ps on top-route-7 and has not been run on top-route-10. These figures rest on
 the typical-only SRAM timing models with a 10% derate and are estimates.
 
 Pins
@@ -199,14 +199,6 @@ None of them is kept in the repository.
      - ``tme_top_func.sdc``, ``tme_top_shift.sdc``, ``tme_top.sdc`` and ``tme_derates.sdc`` from
        constraints/.
 
-The views are not built yet, since ``make views`` has not been run. Every level has been routed
-to GDS through the route targets (bank-route-5, delivery-route-3, and the top through
-``make route-tme_top``) and by hand (top-route-3, the final top). The sign-off command ran on the
-bank's database of bank-route-2 for its timing, layout, decks, structure and crossings groups
-(18 checks pass, no antenna rules in the kit, DRC on 69 of 342 windows with 31,858 markers in 8
-rules that stock blocks break too, LVS traced from the metal to the cells' pins). It ran in full on
-the delivery partition's database of delivery-route-3, which misses setup by 4.9 ps on 7 endpoints
-from ``cpl_ready`` and fails the gate-level simulation on an assertion of the bank's lookup. The
-top's sign-off has not been completed, and its coverage check alone passes. The shift mode's
-timing and DRC and LVS of the merged GDS have not been run. The specification's Status section
-gives these results, and runs/ keeps the records of the layout runs (see ``runs/runs.csv``).
+``make views`` builds these views from the routed levels: bank-route-6, delivery-route-5 and
+top-route-10. The sign-off command's results for each level are in the README's Status section
+and in runs/signoff-2.rst. runs/ keeps the records of the layout runs (see ``runs/runs.csv``).

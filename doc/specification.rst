@@ -770,13 +770,17 @@ Power grid
 ~~~~~~~~~~
 
 Each partition has M1 and M2 followpin rails, M5 straps that are its supply pins, and macro grids
-from M4 to M5. The top adds M8 and M9 straps with stacked vias down to the partitions' M5 straps
-and to its own cells' rails. The static IR drop limit of 3% per rail is shared between the levels,
-since their drops add: 1% within a partition (6.3 mV at 0.63 V) and 2% in the top (12.6 mV). The
-macro powers above are used for the analysis, so the drop figures are estimates. The sign-off
-command's static IR drop check (``ir``) passed at the partitions' 1% bound on the bank's database
-of bank-route-2 and on the delivery partition's of delivery-route-3. The top's drop has not been
-analysed, and no record in runs/ keeps these results yet.
+from M4 to M5. The top adds M8 and M9 straps, 0.48 um wide at a pitch of 4.32 um, with stacked
+vias down to the partitions' M5 straps and to its own cells' rails. The pitch is half the first
+one, because the partitions' narrow M5 supply pins carried their current too far between the M8
+crossings. Where the pins on M5 keep the straps off an edge row, that row takes no cells, since
+its outer rail would be fed only from its far ends (runs/top-route-8.rst). The static IR drop
+limit of 3% per rail is shared between the levels, since their drops add: 1% within a partition
+(6.3 mV at 0.63 V) and 2% in the top (12.6 mV). The macro powers above are used for the analysis,
+so the drop figures are estimates. The sign-off command's static IR drop check (``ir``) passed in the
+partitions' whole runs of signoff-2 (bank 0.25% and 0.20%, delivery partition 0.14% and 0.15%).
+It also passed on the top in a run of that check alone, at 1.08% on VDD and 1.22% on VSS
+(top-route-8).
 
 Clock tree
 ----------
@@ -1035,10 +1039,9 @@ not modelled separately.
 Status
 ------
 
-The RTL is not frozen, so the outline above moves with each new synthesis of the partitions.
-Every level has been routed to GDS through the Makefile's route targets (bank-route-5,
-delivery-route-3, and the top through ``make route-tme_top``) and by hand (top-route-3 is the
-final top). The sign-off command has been run as follows, and no level is signed off.
+The RTL is frozen at commit 5357aa4, and the outline above is fixed with it. Every level has been
+routed to GDS through the Makefile's route targets: bank-route-6, delivery-route-5 and
+top-route-10. The whole sign-off runs of runs/signoff-2.rst gave these results.
 
 .. list-table::
    :header-rows: 1
@@ -1046,27 +1049,25 @@ final top). The sign-off command has been run as follows, and no level is signed
 
    * - Level and database
      - Result
-   * - ``tme_bank``, bank-route-2
-     - Timing, layout, decks, structure and crossings groups only. 18 checks pass, and the antenna
-       check does not apply because the kit has no antenna rules. DRC ran on 69 of the die's 342
-       windows and left 31,858 markers in 8 rules that stock blocks break too, which the command
-       does not judge. LVS traced the metal to the cells' pins, since ASAP7 has no LVS deck.
-   * - ``tme_delivery``, delivery-route-3
-     - Full sign-off. Setup misses by 4.9 ps at the slow corner on 7 endpoints from ``cpl_ready``,
-       listed in signoff/pending. The structure check failed on reserved constant outputs and on
-       the ring base's bits 5:0, which are now listed under ``[[allow]]`` in
-       signoff/tme_delivery.toml with their reasons. The static IR drop (``ir``) passes at 1%. The
-       gate-level simulation (``gatesim``) failed every run of the synthesized netlist on an
-       assertion of the bank's lookup (``tme_bank_lookup.sv`` line 307). Every other check that
-       the run reached passed.
-   * - ``tme_top``
-     - Not completed. Coverage alone (``--only coverage``) passes with at least 90% of lines and
-       branches. The mutant check's result is in runs/ (see :doc:`design_review`, M8).
+   * - ``tme_bank``, bank-route-6
+     - SIGNOFF PASS, 26 checks passed. The antenna check does not apply, since the kit has no
+       antenna rules. DRC ran on 72 of the die's 360 windows. LVS traced the metal to the cells'
+       pins, since ASAP7 has no LVS deck.
+   * - ``tme_delivery``, delivery-route-5
+     - Not signed off. The first whole run failed only its mutant draw (25 of 30). The second
+       run caught 29 of 30 and passed every check it reached. The machine's out-of-memory killer
+       then stopped it during the constraint audits, which the first run had passed.
+   * - ``tme_top``, top-route-10
+     - Still running at the last commit; 19 checks had passed, among them timing in both modes (setup
+       +30.1 ps at SS, hold +10.3 ps at FF), LVS, structure and gate-level simulation. Its own
+       logic is over its cell limit (listed in signoff/pending), and its levels check needs a
+       passing run of the delivery partition. Static drop passed in a run of that check alone
+       (1.08% VDD, 1.22% VSS, top-route-8).
 
 The project's own checks (``make project-checks``) are the scan shift simulation of every chain
 of every level's routed netlist, a four-state simulation of the top's RTL in which all 35 control
-outputs are known after both resets, the shares of hold cells and SLVT cells, the channel widths
-and the latency. Each is seen to fail on its bad case in tests/cases/. The shift mode has not
-been timed, and the hand-off views of ``make views`` are not built yet. The top's own logic is
-over its cell limit, and ECC and aged returns can leave the host with an older posting (see
+outputs are known after both resets, every bench run four-state, the shares of hold cells and
+SLVT cells, the channel widths and the latency. Each is seen to fail on its bad case in
+tests/cases/. ``make views`` builds the hand-off views. The top's own logic is over its cell
+limit, and ECC and aged returns can leave the host with an older posting (see
 :doc:`design_review`).

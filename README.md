@@ -25,52 +25,63 @@ Nothing here is signed off: see Status.
 | Posting rate | 250 per 1000 cycles | 250 | bench workload, signoff-1 (top), 8f89f89 |
 | Posting rate while headers alternate over two occupied bank sets | 250 per 1000 cycles | 250 | bench burst, 8f89f89 |
 | Header accept to verdict at the delivery partition | 12 cycles | 11 | bench latency, signoff-1 (top), 8f89f89 |
-| Placement, slow corner, ideal clocks | -50 ps | bank +33.9, delivery -28.1, top -95.9 | bank-place-10, delivery-place-8 (2c40247), top-place-13 (5357aa4) |
-| Bank, routed setup / hold, slow and fast | 0 ps | +39.1, +153.4 / +27.3, +10.0 | bank-route-6, d844d88 |
-| Delivery, routed setup / hold, slow and fast | 0 ps | +26.6, +141.6 / +30.6, +11.2; sign-off slack passes | delivery-route-5, 4a82e65; signoff-1 |
-| Top, routed setup / hold with partition views | 0 ps | +23.6, +225.5 / +29.8, +10.3; sign-off slack passes | top-route-7, 8f89f89; signoff-1 |
-| Flat timing across both levels, setup / hold | 0 ps | +11.3, +210.6 / +28.6, +10.0; every partition boundary at least +54.8 ps hold fast | top-route-7 with bank-route-6 and delivery-route-5 |
-| H-tree tap arrivals | within 20 ps | 10.8 slow, 8.3 fast | top-route-7 |
-| Insertion delay | 600 ps | 519.1 slow (latest late arrival) | top-route-7, flat timing |
-| Skew over all registers of both levels | 100 ps | 37.4 slow, 30.3 fast (mean arrivals); 102.4 earliest early to latest late with 5% derates | top-route-7, flat timing |
-| Hold buffers | under 10% of cell area | bank 0.73%, delivery 1.69%, top 0.99% | bank-route-6, delivery-route-5, top-route-7 |
-| SLVT cells | at most 25% | bank 3.3%, delivery 2.2%, top 8.8% | bank-route-6, delivery-route-5, top-route-7 |
+| Placement, slow corner, ideal clocks | -50 ps | bank +33.9, delivery -28.1, top +45.9 | bank-place-10, delivery-place-8 (2c40247), top-place-16 (0eca622) |
+| Bank, routed setup / hold, slow and fast | 0 ps | +39.1, +153.4 / +27.3, +10.0; sign-off slack +48.3 / +9.8 | bank-route-6, d844d88; signoff-2 |
+| Delivery, routed setup / hold, slow and fast | 0 ps | +26.6, +141.6 / +30.6, +11.2; sign-off slack +29.8 / +11.2 | delivery-route-5, 4a82e65; signoff-2 |
+| Top, routed setup / hold with partition views | 0 ps | +0.4, +214.6 / +20.2, +10.4; sign-off slack +30.1 at SS / +10.3 at FF | top-route-10, 0eca622; signoff-2 |
+| Flat timing across both levels, setup / hold | 0 ps | +11.3, +210.6 / +28.6, +10.0; every partition boundary at least +54.8 ps hold fast; not rerun on top-route-10 | top-route-7 with bank-route-6 and delivery-route-5 |
+| H-tree tap arrivals | within 20 ps | 6.8 slow, 5.2 fast | top-route-10 |
+| Insertion delay | 600 ps | 519.1 slow (latest late arrival) | top-route-7, flat timing (not rerun on top-route-10) |
+| Skew over all registers of both levels | 100 ps | 37.4 slow, 30.3 fast (mean arrivals); 102.4 earliest early to latest late with 5% derates | top-route-7, flat timing (not rerun on top-route-10) |
+| Hold buffers | under 10% of cell area | bank 0.73%, delivery 1.69%, top 1.04% | bank-route-6, delivery-route-5, top-route-10 |
+| SLVT cells | at most 25% | bank 3.3%, delivery 2.2%, top 11.2% | bank-route-6, delivery-route-5, top-route-10 |
+| Static drop | 1% in a partition, 2% in the top | bank 0.25% / 0.20%, delivery 0.14% / 0.15%, top 1.08% VDD / 1.22% VSS | signoff-2; top-route-8 (`--only ir`) |
 | Utilization | 54% | bank 54.5%, delivery 54.8% | bank-route-6, delivery-route-5 |
 | Top channels | at most 12 um | 11.69 to 11.90 um, south strip 11.71 um | top-route-3 (scripts/check_channels.tcl) |
-| Mutants caught (top draw, control draw) | 26 of 30, 14 of 20 | 28, 18 | mutants-2 |
+| Mutants caught (draw, control draw) | 85% / 70% at each level (top: 26 of 30, 14 of 20) | top 28, 18; bank 29, 19; delivery 29, 19 | mutants-2; signoff-2 |
 | Cells at synthesis | planned 22,000 / 20,000 / 12,000 | bank 51,499, delivery 43,975, top own logic 53,369 | signoff-1, delivery-route-5, top-route-6 |
 | Outline | about 3:2 | 562.9 x 371.5 um, 209,127 um2 (1.52) | top-route-7 |
 
 ## Status
 
-Not signed off. No level has yet had a whole sign-off run with SIGNOFF PASS; runs/signoff-1.rst
-gives each level's whole run and what it failed, and `signoff/pending` lists the misses that
-stand.
+The bank is signed off: its whole run (runs/signoff-2.rst, bank-route-6 on commit afebb16) reads
+SIGNOFF PASS with 26 checks passed. The delivery partition and the top are not signed off.
+`signoff/pending` lists the misses that stand, and `runs/signoff.csv` holds the figures that the
+command recorded.
 
 - RTL freeze is declared at commit 5357aa4 (runs/rtl-freeze.rst lists the last changes and their
   reasons). From here on an RTL change needs a reason from a report, a review finding or a
-  failing test.
-- The bank's whole run on bank-route-5 passed 25 checks and failed port buffers (three inputs that
-  a repair had joined to logic, mended in the ECO round since), its own mutant draw (18 of 30,
-  now 28 of 30 with its unit bench counted) and the record, which needs a `--record` run. Its
-  whole run has not been repeated.
-- The delivery partition's whole run on delivery-route-5 passed 24 checks, setup included, and
-  failed its mutant draw by one (25 of 30) and the record; its unit bench now counts too, and a
-  second whole run with `--record` was still running at the last commit.
-- The top's whole run on top-route-7 had passed timing in both modes, the constraint audit,
-  gate-level simulation, crossings, coverage and power, and failed structure (the reserved
-  outputs, now allowed) and LVS (the GDS stream left the mirrored banks off their places, now
-  mended); neither fix has been through the command. It also failed static drop (VSS 14.6% on
-  the south strip, VDD 2.57% at the delivery partition, against 2%), which is listed. Its own
-  logic (53,203 cells against 36,000) is listed as open.
-- The top's placement misses the -50 ps bar (-95.9 ps) on the raw-reset ready gates and the
-  delivery partition's host-write outputs, which move by about 100 ps between placements.
+  failing test. No RTL has changed since.
+- The delivery partition's first whole run passed 25 checks and failed its mutant draw (25 of
+  30 against 26). With four new cases in its unit bench, the second whole run caught 29 of 30
+  and 19 of 20 and passed 22 checks. It was then stopped by the machine's out-of-memory killer
+  during its constraint audits, which the first run had passed on the same constraints, so no
+  whole run of this partition has read PASS.
+- The top's whole run (top-route-10, commit 0eca622) was still going at the last commit. It had
+  passed 19 checks by then: the lock, both modes' timing (the command's setup slack is +30.1 ps
+  at SS and its hold slack +10.3 ps at FF), LVS with the mirrored banks in place, structure
+  with the reserved outputs allowed, gate-level simulation, coverage, power and crossings. Its
+  own logic (53,203 cells against 36,000) is listed as open. Its levels check cannot pass while
+  the delivery partition has no run that reads PASS. Static drop on this grid passed in a run of
+  that check alone (top-route-8: 1.08% VDD, 1.22% VSS).
+- The top now meets the placement bar (+45.9 ps at top-place-16), because setup is repaired at
+  its placement. Its routed setup slack at the slow corner is only +0.4 ps (top-route-10).
+- Flat timing and the clock targets were last measured on top-route-7 and have not been run on
+  top-route-10.
+- `make signoff` has not been run whole from a clean checkout.
 - The two protocol models find no error. A posting that crosses an unexpected header still in
-  flight, and aged or ECC returns, can leave the host with a posting older than stored ones:
-  these are open cases of the specification (doc/design_review.rst).
-- Known weaknesses: the bank's two-set buffer invariant is no longer checked (the unit bench may
-  not read signals inside the bank); several mutant cases aim at one set or bit that the draw
-  hit; the top's placement slack varies by about 100 ps between runs.
+  flight, and aged or ECC returns, can leave the host with a posting older than stored ones.
+  These are open cases of the specification (doc/design_review.rst).
+- Known weaknesses:
+  - The bank's two-set buffer invariant is no longer checked, because the unit bench may not
+    read signals inside the bank.
+  - Several mutant cases aim at the one set or bit that the draw hit.
+  - At a release only a level's own bench counts for its mutants. The partitions are tested
+    through the top's bench, which alone catches 63.3% of the bank draw and 83.3% of the
+    delivery draw, against 85%.
+  - The top's placement slack moved by up to 150 ps between placements of one RTL.
+  - In the top's static drop analysis each partition is one node at its centre, so its figure
+    there depends on where that node falls against the straps.
 
 ## Documents
 
