@@ -115,8 +115,8 @@ the block's registers. The minimum delays are 0 ps. Each interface's budget also
      - 4.5 ns
 
 With these budgets the routed top closes at +0.4 ps setup (slow corner) and +10.4 ps hold (fast
-corner) with the partitions by their views (top-route-10). Flat timing across both levels read
-+11.3 ps and +10.0 ps on top-route-7 and has not been run on top-route-10. These figures rest on
+corner) with the partitions by their views (top-route-10). Flat timing across both levels reads
++5.1 ps setup and +10.0 ps hold on top-route-10. These figures rest on
 the typical-only SRAM timing models with a 10% derate and are estimates.
 
 Pins

@@ -1058,7 +1058,7 @@ top-route-10. The whole sign-off runs of runs/signoff-2.rst gave these results.
        run caught 29 of 30 and passed every check it reached. The machine's out-of-memory killer
        then stopped it during the constraint audits, which the first run had passed.
    * - ``tme_top``, top-route-10
-     - Still running at the last commit; 19 checks had passed, among them timing in both modes (setup
+     - Stopped unfinished after 104 minutes, with DRC at 87 of 434 windows; 19 checks had passed, among them timing in both modes (setup
        +30.1 ps at SS, hold +10.3 ps at FF), LVS, structure and gate-level simulation. Its own
        logic is over its cell limit (listed in signoff/pending), and its levels check needs a
        passing run of the delivery partition. Static drop passed in a run of that check alone

@@ -60,8 +60,10 @@ Top, on top-route-10 (commit 0eca622)
 The run started at 19:44 on commit 0eca622, after two earlier starts had been stopped by the
 out-of-memory killer at 19 and 24 minutes. Each time the delivery partition's run was going
 beside it, and together they needed more than the machine's 47 GB. When this record was written,
-19 checks had passed and routing, static drop, DRC, mutants, the constraint audits, levels and
-the record were still going:
+19 checks had passed, and routing, static drop, DRC, mutants, the constraint audits, levels and
+the record were still going. The run was then stopped at 104 minutes so that the work could
+land: DRC had covered 87 of its 434 windows, and the two SS constraint audits had run for 50
+minutes each. It has no verdict and no record:
 
 .. code-block:: text
 

@@ -97,3 +97,14 @@ read 7.1 to 8.5 mV. This is a limit of the top-level analysis, not a measurement
 partitions. Each partition's own run judges its own drop.
 
 top-route-10 is the database of the top's whole sign-off run in signoff-2.
+
+Flat timing on top-route-10
+---------------------------
+
+``make flat-timing check-clock-targets check-clock-target-cases`` on top-route-10, bank-route-6
+and delivery-route-5 took 1.6 min at eight threads. At the slow corner setup is +5.1 ps and
+hold +27.0 ps; at the fast corner setup is +206.8 ps and hold +10.0 ps. The least hold on a
+partition boundary is +50.4 ps at the fast corner, into ``u_delivery``. Register arrivals span
+442.5 to 489.0 ps at the slow corner (46.5 ps) and 272.8 to 306.0 ps at the fast corner
+(33.2 ps). The latest late arrival is 522.3 ps. Every clock target passes, and the tightened
+case (tests/cases/clock_limits_tight.txt) fails as it must.

@@ -29,10 +29,10 @@ Nothing here is signed off: see Status.
 | Bank, routed setup / hold, slow and fast | 0 ps | +39.1, +153.4 / +27.3, +10.0; sign-off slack +48.3 / +9.8 | bank-route-6, d844d88; signoff-2 |
 | Delivery, routed setup / hold, slow and fast | 0 ps | +26.6, +141.6 / +30.6, +11.2; sign-off slack +29.8 / +11.2 | delivery-route-5, 4a82e65; signoff-2 |
 | Top, routed setup / hold with partition views | 0 ps | +0.4, +214.6 / +20.2, +10.4; sign-off slack +30.1 at SS / +10.3 at FF | top-route-10, 0eca622; signoff-2 |
-| Flat timing across both levels, setup / hold | 0 ps | +11.3, +210.6 / +28.6, +10.0; every partition boundary at least +54.8 ps hold fast; not rerun on top-route-10 | top-route-7 with bank-route-6 and delivery-route-5 |
+| Flat timing across both levels, setup / hold | 0 ps | +5.1, +206.8 / +27.0, +10.0; every partition boundary at least +50.4 ps hold fast | top-route-10 with bank-route-6 and delivery-route-5 (make flat-timing) |
 | H-tree tap arrivals | within 20 ps | 6.8 slow, 5.2 fast | top-route-10 |
-| Insertion delay | 600 ps | 519.1 slow (latest late arrival) | top-route-7, flat timing (not rerun on top-route-10) |
-| Skew over all registers of both levels | 100 ps | 37.4 slow, 30.3 fast (mean arrivals); 102.4 earliest early to latest late with 5% derates | top-route-7, flat timing (not rerun on top-route-10) |
+| Insertion delay | 600 ps | 522.3 slow, 326.8 fast (latest late arrival) | top-route-10, flat timing |
+| Skew over all registers of both levels | 100 ps | 46.5 slow, 33.2 fast (spread of register arrivals) | top-route-10, flat timing |
 | Hold buffers | under 10% of cell area | bank 0.73%, delivery 1.69%, top 1.04% | bank-route-6, delivery-route-5, top-route-10 |
 | SLVT cells | at most 25% | bank 3.3%, delivery 2.2%, top 11.2% | bank-route-6, delivery-route-5, top-route-10 |
 | Static drop | 1% in a partition, 2% in the top | bank 0.25% / 0.20%, delivery 0.14% / 0.15%, top 1.08% VDD / 1.22% VSS | signoff-2; top-route-8 (`--only ir`) |
@@ -57,8 +57,9 @@ command recorded.
   and 19 of 20 and passed 22 checks. It was then stopped by the machine's out-of-memory killer
   during its constraint audits, which the first run had passed on the same constraints, so no
   whole run of this partition has read PASS.
-- The top's whole run (top-route-10, commit 0eca622) was still going at the last commit. It had
-  passed 19 checks by then: the lock, both modes' timing (the command's setup slack is +30.1 ps
+- The top's whole run (top-route-10, commit 0eca622) was stopped unfinished after 104 minutes,
+  so that the work could land. DRC had reached 87 of 434 windows, and the constraint audits
+  had run for 50 minutes. It had passed 19 checks by then: the lock, both modes' timing (the command's setup slack is +30.1 ps
   at SS and its hold slack +10.3 ps at FF), LVS with the mirrored banks in place, structure
   with the reserved outputs allowed, gate-level simulation, coverage, power and crossings. Its
   own logic (53,203 cells against 36,000) is listed as open. Its levels check cannot pass while
@@ -66,8 +67,9 @@ command recorded.
   that check alone (top-route-8: 1.08% VDD, 1.22% VSS).
 - The top now meets the placement bar (+45.9 ps at top-place-16), because setup is repaired at
   its placement. Its routed setup slack at the slow corner is only +0.4 ps (top-route-10).
-- Flat timing and the clock targets were last measured on top-route-7 and have not been run on
-  top-route-10.
+- Flat timing on top-route-10 (`make flat-timing check-clock-targets`) meets every clock target,
+  and the tightened case fails as it must. Setup is +5.1 ps slow, hold +10.0 ps fast, and every
+  partition boundary has at least +50.4 ps of hold at the fast corner.
 - `make signoff` has not been run whole from a clean checkout.
 - The two protocol models find no error. A posting that crosses an unexpected header still in
   flight, and aged or ECC returns, can leave the host with a posting older than stored ones.
