@@ -6,6 +6,8 @@ MUTANTS ?= 1
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
+# the views' stamps come from pattern rules; kept, so that a later call does not write the views again
+.SECONDARY: $(foreach partition,$(PARTITIONS),$(foreach view,$(partition) $(partition)_slow $(partition)_typical $(partition)_fast,$(BUILD)/blocks/$(view).sha))
 .PHONY: all ci test check-designs function early model signoff views handoff clean FORCE \
   $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) check-placed-$(level) \
     check-cases-$(level) abstract-$(level) views-$(level) route-$(level) picture-$(level) function-$(level) equivalence-$(level) early-$(level) check-floorplan-$(level) check-floorplan-cases-$(level))
@@ -214,16 +216,23 @@ model:
 	$(MAKE) -C model
 
 # full sign-off: every level rebuilt to its gds, the hand-off views, the sign-off command on each
-# level, partitions first, then the project's own checks and the cases that each must fail on;
-# every step runs, and the target fails at the end if any step failed
-SIGNOFF_JOBS ?= 4
+# level, the two partitions side by side and then the top alone (its run needs most of the
+# machine's memory), then the project's own checks and the cases that each must fail on; every
+# step runs, and the target fails at the end if any step failed
+SIGNOFF_JOBS ?= 10
+SIGNOFF_PARTITION_JOBS ?= 6
 SIGNOFF_ARGS ?=
+SIGNOFF_LOGS := $(BUILD)/signoff_logs
 SIGNOFF_STEPS := views project-checks project-check-cases flat-timing check-clock-targets check-clock-target-cases
-signoff: route-tme_top
-	@failed=""; for level in $(LEVELS); do start=$$(date +%s); \
-	  if $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); then result=passed; \
-	  else result=FAILED; failed="$$failed $$level"; fi; \
-	  echo "sign-off of $$level $$result in $$(($$(date +%s) - start)) s"; done; \
+signoff_level = start=$$(date +%s); \
+  if $(SIGNOFF) run signoff/$(1).toml -j $(2) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/$(1).log 2>&1; then result="exit 0"; \
+  else result=FAILED; fi; echo "sign-off of $(1) $$result in $$(($$(date +%s) - start)) s" > $(SIGNOFF_LOGS)/$(1).result
+signoff: route-tme_top views
+	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); \
+	$(foreach partition,$(PARTITIONS),{ $(call signoff_level,$(partition),$(SIGNOFF_PARTITION_JOBS)); } & ) wait; \
+	$(call signoff_level,tme_top,$(SIGNOFF_JOBS)); \
+	failed=""; for level in $(LEVELS); do tail -n 1 $(SIGNOFF_LOGS)/$$level.log; cat $(SIGNOFF_LOGS)/$$level.result; \
+	  grep -q "exit 0" $(SIGNOFF_LOGS)/$$level.result || failed="$$failed $$level"; done; \
 	for step in $(SIGNOFF_STEPS); do \
 	  if $(MAKE) --no-print-directory $$step; then echo "step $$step passed"; \
 	  else echo "step $$step FAILED"; failed="$$failed $$step"; fi; done; \
