@@ -1,6 +1,12 @@
 # tools and their settings
 FLOW_HOME ?= /opt/orfs/flow
 THREADS ?= 4
+# each level is built at the thread count of its recorded runs, since the placer and the router
+# repeat exactly only at a fixed count; THREADS given on make's command line overrides it
+LEVEL_THREADS_tme_bank := 6
+LEVEL_THREADS_tme_delivery := 4
+LEVEL_THREADS_tme_top := 8
+level_threads = $(if $(filter command line,$(origin THREADS)),$(THREADS),$(or $(LEVEL_THREADS_$(1)),$(THREADS)))
 KIT_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SYNTHESIS_TOOL := gatesyn
 LAYOUT_TOOL := laypnr
@@ -11,7 +17,7 @@ EQUIVALENCE_TOOL := eqcheck
 # synthesis of level $(1) from its rtl files $(2)
 define synthesize
 	mkdir -p $(BUILD)/$(1)/synth
-	FLOW_HOME=$(FLOW_HOME) FLOW_THREADS=$(THREADS) FLOW_BLOCKS=$(BUILD)/blocks \
+	FLOW_HOME=$(FLOW_HOME) FLOW_THREADS=$(call level_threads,$(1)) FLOW_BLOCKS=$(BUILD)/blocks \
 	  $(SYNTHESIS_TOOL) --run-record $(BUILD)/$(1)/synth/record.txt \
 	  tools/synth.tcl $(1) $(BUILD)/$(1)/synth constraints/$(1)_func.sdc $(2) \
 	  > $(BUILD)/$(1)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/$(1)/synth/synth.log; exit 1; }
@@ -23,11 +29,11 @@ endef
 
 # one layout stage of level $(1): the script flow/$(2).tcl, with more settings $(3)
 FLOW_ENV = FLOW_LEVEL=$(1) FLOW_RESULTS=$(BUILD)/$(1)/flow FLOW_HOME=$(FLOW_HOME) \
-  FLOW_THREADS=$(THREADS) FLOW_SDC=constraints/$(1)_func.sdc \
+  FLOW_THREADS=$(call level_threads,$(1)) FLOW_SDC=constraints/$(1)_func.sdc \
   FLOW_NETLIST=$(BUILD)/$(1)/synth/synth.v FLOW_BLOCKS=$(BUILD)/blocks
 define layout_stage
 	mkdir -p $(BUILD)/$(1)/flow/logs
-	$(FLOW_ENV) $(3) $(LAYOUT_TOOL) -exit -no_init -no_splash -threads $(THREADS) \
+	$(FLOW_ENV) $(3) $(LAYOUT_TOOL) -exit -no_init -no_splash -threads $(call level_threads,$(1)) \
 	  -log $(BUILD)/$(1)/flow/logs/$(2).log flow/$(2).tcl > /dev/null 2>&1 \
 	  || { tail -30 $(BUILD)/$(1)/flow/logs/$(2).log; exit 1; }
 endef
@@ -48,7 +54,7 @@ endef
 
 # netlist and def of level $(1) from the stage $(2)
 define export_layout
-	$(FLOW_ENV) EXPORT_STAGE=$(2) $(LAYOUT_TOOL) -exit -no_init -no_splash -threads $(THREADS) \
+	$(FLOW_ENV) EXPORT_STAGE=$(2) $(LAYOUT_TOOL) -exit -no_init -no_splash -threads $(call level_threads,$(1)) \
 	  -log $(BUILD)/$(1)/flow/logs/export.log scripts/export_layout.tcl > /dev/null 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/flow/logs/export.log; exit 1; }
 endef
