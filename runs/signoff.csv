@@ -35,3 +35,22 @@ tme_delivery,setup_slack_ns,0.029772
 tme_delivery,synth_cells,43971
 tme_delivery,timed_endpoints,51744
 tme_delivery,wire_length_um,562786
+tme_top,bench_flit_permille,1000
+tme_top,bench_latency_cycles,11
+tme_top,bench_match_permille,1000
+tme_top,bench_post_permille,250
+tme_top,bench_window_end_ns,1869
+tme_top,bench_window_start_ns,869
+tme_top,cell_area_um2,10737.3
+tme_top,core_area_um2,209127
+tme_top,die_area_um2,209127
+tme_top,excepted_endpoints,1882
+tme_top,exceptions,8
+tme_top,hold_slack_ns,0.010328
+tme_top,max_delays_ns,11
+tme_top,period_ns,1
+tme_top,power_mw,368.255
+tme_top,setup_slack_ns,0.030055
+tme_top,synth_cells,53361
+tme_top,timed_endpoints,63672
+tme_top,wire_length_um,1.25901e+06
