@@ -33,11 +33,14 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@D) changed"; fi
 endef
 
-# synthesis
+# synthesis; the top's times its partitions by their routed slow views (the slow view also
+# writes the copy build/blocks/PARTITION.lib that synthesis reads), so a clean build routes the
+# partitions first
+TOP_SYNTH_VIEWS = $(foreach partition,$(PARTITIONS),$(BUILD)/blocks/$(partition)_slow.lib)
 CONSTRAINTS = constraints/$(1)_func.sdc constraints/$(1).sdc constraints/tme_derates.sdc
 define synthesis_rules
-$(BUILD)/$(1)/synth/inputs.sha: FORCE
-	$$(call stamp,$(RTL_$(1)) $(call CONSTRAINTS,$(1)) tools/synth.tcl $(if $(filter tme_top,$(1)),$(wildcard $(foreach partition,$(PARTITIONS),$(BUILD)/blocks/$(partition).lib))),$(1) $(RTL_$(1)))
+$(BUILD)/$(1)/synth/inputs.sha: $(if $(filter tme_top,$(1)),$(TOP_SYNTH_VIEWS)) FORCE
+	$$(call stamp,$(RTL_$(1)) $(call CONSTRAINTS,$(1)) tools/synth.tcl $(if $(filter tme_top,$(1)),$(TOP_SYNTH_VIEWS)),$(1) $(RTL_$(1)))
 $(BUILD)/$(1)/synth/synth.v: $(BUILD)/$(1)/synth/inputs.sha
 	$$(call synthesize,$(1),$(RTL_$(1)))
 synth-$(1): $(BUILD)/$(1)/synth/synth.v
@@ -165,13 +168,14 @@ comma := ,
 # the freeze, at the top alone; each draw takes about 25 minutes
 ONLY := lock,design,bench
 ONLY_tme_top := $(ONLY),coverage$(if $(filter 1,$(MUTANTS)),$(comma)mutants)
-# the levels of a step run side by side
+# the levels of a step run side by side; the top is synthesized without its partitions' views,
+# so that CI routes no partition
 CI_JOBS ?= 3
 CI_STEPS := check-designs function place-tme_bank check-placed-tme_bank check-cases-tme_bank equivalence-tme_bank early \
   check-floorplan-tme_bank check-floorplan-cases-tme_bank
 ci:
 	@passed=0; failed=0; for step in $(CI_STEPS); do start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory -j $(CI_JOBS) -O $$step; then passed=$$((passed + 1)); result=passed; \
+	  if $(MAKE) --no-print-directory -j $(CI_JOBS) -O $$step TOP_SYNTH_VIEWS=; then passed=$$((passed + 1)); result=passed; \
 	  else failed=$$((failed + 1)); result=FAILED; fi; \
 	  echo "step $$step $$result in $$(($$(date +%s) - start)) s"; done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
