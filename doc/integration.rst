@@ -201,4 +201,4 @@ None of them is kept in the repository.
 
 ``make views`` builds these views from the routed levels: bank-route-6, delivery-route-5 and
 top-route-10. The sign-off command's results for each level are in the README's Status section
-and in runs/signoff-2.rst. runs/ keeps the records of the layout runs (see ``runs/runs.csv``).
+and in runs/signoff-2.rst and runs/signoff-3.rst. runs/ keeps the records of the layout runs (see ``runs/runs.csv``).

@@ -778,9 +778,9 @@ its outer rail would be fed only from its far ends (runs/top-route-8.rst). The s
 limit of 3% per rail is shared between the levels, since their drops add: 1% within a partition
 (6.3 mV at 0.63 V) and 2% in the top (12.6 mV). The macro powers above are used for the analysis,
 so the drop figures are estimates. The sign-off command's static IR drop check (``ir``) passed in the
-partitions' whole runs of signoff-2 (bank 0.25% and 0.20%, delivery partition 0.14% and 0.15%).
-It also passed on the top in a run of that check alone, at 1.08% on VDD and 1.22% on VSS
-(top-route-8).
+partitions' whole runs of signoff-3 (bank 0.25% and 0.20%, delivery partition 0.14% and 0.15%).
+It also passed in the top's whole run of signoff-3, at 1.25% on VDD and 1.47% on VSS
+(top-route-10), both worst at the delivery partition's node.
 
 Clock tree
 ----------
@@ -1041,7 +1041,8 @@ Status
 
 The RTL is frozen at commit 5357aa4, and the outline above is fixed with it. Every level has been
 routed to GDS through the Makefile's route targets: bank-route-6, delivery-route-5 and
-top-route-10. The whole sign-off runs of runs/signoff-2.rst gave these results.
+top-route-10, rebuilt from an empty build folder with the same figures. The whole sign-off runs
+of runs/signoff-3.rst gave these results.
 
 .. list-table::
    :header-rows: 1
@@ -1050,19 +1051,17 @@ top-route-10. The whole sign-off runs of runs/signoff-2.rst gave these results.
    * - Level and database
      - Result
    * - ``tme_bank``, bank-route-6
-     - SIGNOFF PASS, 26 checks passed. The antenna check does not apply, since the kit has no
+     - SIGNOFF PASS, 27 checks passed. The antenna check does not apply, since the kit has no
        antenna rules. DRC ran on 72 of the die's 360 windows. LVS traced the metal to the cells'
        pins, since ASAP7 has no LVS deck.
    * - ``tme_delivery``, delivery-route-5
-     - Not signed off. The first whole run failed only its mutant draw (25 of 30). The second
-       run caught 29 of 30 and passed every check it reached. The machine's out-of-memory killer
-       then stopped it during the constraint audits, which the first run had passed.
+     - SIGNOFF PASS, 27 checks passed. Mutants 29 of 30 and 20 of 20 with its unit bench
+       counted. DRC ran on 57 of the die's 285 windows.
    * - ``tme_top``, top-route-10
-     - Stopped unfinished after 104 minutes, with DRC at 87 of 434 windows; 19 checks had passed, among them timing in both modes (setup
-       +30.1 ps at SS, hold +10.3 ps at FF), LVS, structure and gate-level simulation. Its own
-       logic is over its cell limit (listed in signoff/pending), and its levels check needs a
-       passing run of the delivery partition. Static drop passed in a run of that check alone
-       (1.08% VDD, 1.22% VSS, top-route-8).
+     - SIGNOFF OPEN, 28 checks passed: timing in both modes (setup +30.1 ps at SS, hold
+       +10.3 ps at FF), LVS, DRC on 434 of 2166 windows, static drop (1.25% VDD, 1.47% VSS),
+       routing, mutants and the levels check on both partitions' PASS runs. Its own logic is over
+       its cell limit (53,203 cells against 36,000), which signoff/pending lists.
 
 The project's own checks (``make project-checks``) are the scan shift simulation of every chain
 of every level's routed netlist, a four-state simulation of the top's RTL in which all 35 control

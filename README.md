@@ -26,51 +26,48 @@ Nothing here is signed off: see Status.
 | Posting rate while headers alternate over two occupied bank sets | 250 per 1000 cycles | 250 | bench burst, 8f89f89 |
 | Header accept to verdict at the delivery partition | 12 cycles | 11 | bench latency, signoff-1 (top), 8f89f89 |
 | Placement, slow corner, ideal clocks | -50 ps | bank +33.9, delivery -28.1, top +45.9 | bank-place-10, delivery-place-8 (2c40247), top-place-16 (0eca622) |
-| Bank, routed setup / hold, slow and fast | 0 ps | +39.1, +153.4 / +27.3, +10.0; sign-off slack +48.3 / +9.8 | bank-route-6, d844d88; signoff-2 |
-| Delivery, routed setup / hold, slow and fast | 0 ps | +26.6, +141.6 / +30.6, +11.2; sign-off slack +29.8 / +11.2 | delivery-route-5, 4a82e65; signoff-2 |
-| Top, routed setup / hold with partition views | 0 ps | +0.4, +214.6 / +20.2, +10.4; sign-off slack +30.1 at SS / +10.3 at FF | top-route-10, 0eca622; signoff-2 |
+| Bank, routed setup / hold, slow and fast | 0 ps | +39.1, +153.4 / +27.3, +10.0; sign-off slack +48.3 / +9.8 | bank-route-6, d844d88; signoff-3 |
+| Delivery, routed setup / hold, slow and fast | 0 ps | +26.6, +141.6 / +30.6, +11.2; sign-off slack +29.8 / +11.2 | delivery-route-5, 4a82e65; signoff-3 |
+| Top, routed setup / hold with partition views | 0 ps | +0.4, +214.6 / +20.2, +10.4; sign-off slack +30.1 at SS / +10.3 at FF | top-route-10, 0eca622; signoff-3 |
 | Flat timing across both levels, setup / hold | 0 ps | +5.1, +206.8 / +27.0, +10.0; every partition boundary at least +50.4 ps hold fast | top-route-10 with bank-route-6 and delivery-route-5 (make flat-timing) |
 | H-tree tap arrivals | within 20 ps | 6.8 slow, 5.2 fast | top-route-10 |
 | Insertion delay | 600 ps | 522.3 slow, 326.8 fast (latest late arrival) | top-route-10, flat timing |
 | Skew over all registers of both levels | 100 ps | 46.5 slow, 33.2 fast (spread of register arrivals) | top-route-10, flat timing |
-| Hold buffers | under 10% of cell area | bank 0.73%, delivery 1.69%, top 1.04% | bank-route-6, delivery-route-5, top-route-10 |
+| Hold buffers | under 10% of cell area | bank 0.84%, delivery 2.33%, top 1.45% (every delay cell counted; hold repair's own buffers 0.73%, 1.69%, 1.04%) | bank-route-6, delivery-route-5, top-route-10 (`make project-checks`, signoff-3) |
 | SLVT cells | at most 25% | bank 3.3%, delivery 2.2%, top 11.2% | bank-route-6, delivery-route-5, top-route-10 |
-| Static drop | 1% in a partition, 2% in the top | bank 0.25% / 0.20%, delivery 0.14% / 0.15%, top 1.08% VDD / 1.22% VSS | signoff-2; top-route-8 (`--only ir`) |
+| Static drop | 1% in a partition, 2% in the top | bank 0.25% / 0.20%, delivery 0.14% / 0.15%, top 1.25% VDD / 1.47% VSS | signoff-3 |
 | Utilization | 54% | bank 54.5%, delivery 54.8% | bank-route-6, delivery-route-5 |
 | Top channels | at most 12 um | 11.69 to 11.90 um, south strip 11.71 um | top-route-3 (scripts/check_channels.tcl) |
-| Mutants caught (draw, control draw) | 85% / 70% at each level (top: 26 of 30, 14 of 20) | top 28, 18; bank 29, 19; delivery 29, 19 | mutants-2; signoff-2 |
+| Mutants caught (draw, control draw) | 85% / 70% at each level (top: 26 of 30, 14 of 20) | top 28, 18; bank 29, 19; delivery 29, 20 | signoff-3 |
 | Cells at synthesis | planned 22,000 / 20,000 / 12,000 | bank 51,499, delivery 43,975, top own logic 53,369 | signoff-1, delivery-route-5, top-route-6 |
 | Outline | about 3:2 | 562.9 x 371.5 um, 209,127 um2 (1.52) | top-route-7 |
 
 ## Status
 
-The bank is signed off: its whole run (runs/signoff-2.rst, bank-route-6 on commit afebb16) reads
-SIGNOFF PASS with 26 checks passed. The delivery partition and the top are not signed off.
-`signoff/pending` lists the misses that stand, and `runs/signoff.csv` holds the figures that the
-command recorded.
+Every level is routed to GDS and has a complete sign-off report (runs/signoff-3.rst, on the
+databases bank-route-6, delivery-route-5 and top-route-10, rebuilt from an empty build folder on
+commit bf3c538 with the same figures). Each run compared the locked limits and wrote its figures
+to `runs/signoff.csv`.
+
+- `tme_bank`: SIGNOFF PASS, 27 checks passed.
+- `tme_delivery`: SIGNOFF PASS, 27 checks passed.
+- `tme_top`: SIGNOFF OPEN, 28 checks passed, among them both modes' timing at every corner, LVS,
+  DRC on 434 of 2166 windows, static drop, routing, mutants and the levels check, which reads
+  both partitions' PASS runs. The one miss is the size of the top's own logic (53,203 cells
+  against 36,000), listed in `signoff/pending`. The design is therefore not signed off.
 
 - RTL freeze is declared at commit 5357aa4 (runs/rtl-freeze.rst lists the last changes and their
   reasons). From here on an RTL change needs a reason from a report, a review finding or a
   failing test. No RTL has changed since.
-- The delivery partition's first whole run passed 25 checks and failed its mutant draw (25 of
-  30 against 26). With four new cases in its unit bench, the second whole run caught 29 of 30
-  and 19 of 20 and passed 22 checks. It was then stopped by the machine's out-of-memory killer
-  during its constraint audits, which the first run had passed on the same constraints, so no
-  whole run of this partition has read PASS.
-- The top's whole run (top-route-10, commit 0eca622) was stopped unfinished after 104 minutes,
-  so that the work could land. DRC had reached 87 of 434 windows, and the constraint audits
-  had run for 50 minutes. It had passed 19 checks by then: the lock, both modes' timing (the command's setup slack is +30.1 ps
-  at SS and its hold slack +10.3 ps at FF), LVS with the mirrored banks in place, structure
-  with the reserved outputs allowed, gate-level simulation, coverage, power and crossings. Its
-  own logic (53,203 cells against 36,000) is listed as open. Its levels check cannot pass while
-  the delivery partition has no run that reads PASS. Static drop on this grid passed in a run of
-  that check alone (top-route-8: 1.08% VDD, 1.22% VSS).
-- The top now meets the placement bar (+45.9 ps at top-place-16), because setup is repaired at
-  its placement. Its routed setup slack at the slow corner is only +0.4 ps (top-route-10).
+- The top's routed setup slack at the slow corner is only +0.4 ps in the flow's own extraction
+  (top-route-10); the sign-off command reads +30.1 ps and flat timing +5.1 ps.
 - Flat timing on top-route-10 (`make flat-timing check-clock-targets`) meets every clock target,
   and the tightened case fails as it must. Setup is +5.1 ps slow, hold +10.0 ps fast, and every
   partition boundary has at least +50.4 ps of hold at the fast corner.
-- `make signoff` has not been run whole from a clean checkout.
+- `make signoff` had not been run whole as one command from a clean checkout when these figures
+  were written; runs/signoff-3.rst records each of its steps run from an empty build folder.
+- The top's whole run needs nearly all of the machine's 47 GB (its peak was 47.6 GB in use), so
+  no other sign-off run can go beside it; the two partitions' runs fit side by side (23 GB).
 - The two protocol models find no error. A posting that crosses an unexpected header still in
   flight, and aged or ECC returns, can leave the host with a posting older than stored ones.
   These are open cases of the specification (doc/design_review.rst).
@@ -82,8 +79,8 @@ command recorded.
     through the top's bench, which alone catches 63.3% of the bank draw and 83.3% of the
     delivery draw, against 85%.
   - The top's placement slack moved by up to 150 ps between placements of one RTL.
-  - In the top's static drop analysis each partition is one node at its centre, so its figure
-    there depends on where that node falls against the straps.
+  - In the top's static drop analysis each partition is one node, so its figure there depends
+    on where that node falls against the straps.
 
 ## Documents
 
@@ -107,8 +104,8 @@ planted faults (outside CI). `make route-LEVEL` carries a level to GDS, `make pr
 runs the project's own checks (scan shift, four-state outputs, hold cells, SLVT, channels,
 latency, every bench run four-state), `make flat-timing check-clock-targets` runs flat timing at
 both corners and checks the clock targets on it, `make signoff` rebuilds every level to GDS,
-writes the hand-off views, runs the sign-off command on each level and then the project's own
-checks with the cases that each must fail on, and `make views` builds the hand-off views (GDS,
+writes the hand-off views, runs the sign-off command on the two partitions side by side and then
+on the top alone, and then the project's own checks with the cases that each must fail on, and `make views` builds the hand-off views (GDS,
 LEF, Liberty of each corner, netlist, SPEF, DEF and constraints of every level). `make signoff`
 has not yet been run whole from a clean checkout; its steps have each been run on their own.
 
