@@ -220,10 +220,10 @@ model:
 	$(MAKE) -C model
 
 # full sign-off: every level rebuilt to its gds, the hand-off views, the sign-off command on each
-# level, the two partitions side by side and then the top alone (its run needs most of the
-# machine's memory), then the project's own checks and the cases that each must fail on; every
+# level, the two partitions side by side and then the top alone (at ten jobs its run needed
+# 47.6 GB of the machine's 48, so it takes eight), then the project's own checks and the cases that each must fail on; every
 # step runs, and the target fails at the end if any step failed
-SIGNOFF_JOBS ?= 10
+SIGNOFF_JOBS ?= 8
 SIGNOFF_PARTITION_JOBS ?= 6
 SIGNOFF_ARGS ?=
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
