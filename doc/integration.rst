@@ -149,8 +149,10 @@ Make targets
        floorplan check with its planted faults. Every step runs, and the last line counts the
        passed and failed steps. ``MUTANTS=1`` adds the mutation step.
    * - ``make signoff``
-     - Synthesizes every level and runs the full sign-off command on each, partitions first. It
-       reads the routed DEF and GDS of each level, so it needs the routed levels.
+     - Rebuilds every level to GDS and the hand-off views, runs the full sign-off command on the
+       two partitions side by side and then on the top alone, then the project's own checks, flat
+       timing and the clock targets, each with the cases it must fail on. From a clean checkout
+       it took 2 h 20 min (runs/signoff-3.rst); the top's run needs about 45 GB of memory.
    * - ``make views``, ``make handoff``
      - Builds the hand-off views in build/views from the routed top (``route-tme_top``), as listed
        below. ``handoff`` is the same target.

@@ -159,3 +159,47 @@ The two SS constraint audits, which run one thread each, took 37 minutes (func) 
 (shift). The DRC windows, up to ten side by side, took about 30 minutes (the first window's
 report at 23:41, the last at 00:07). At four jobs (signoff-2.rst) the deck had covered 87 of its
 434 windows in 104 minutes.
+
+``make signoff`` from a clean checkout
+--------------------------------------
+
+``make signoff`` then ran whole, once, in a fresh clone of commit 92a6e3e with an empty build
+folder, from 00:36 to 02:56 (2 h 20 min). It rebuilt every level to GDS with the views in
+13 min. The same DEF as top-route-10 came out for the top, and each final report had the same
+figures. The command then ran on the two partitions side by side (six jobs each) and on the top
+alone (eight jobs). Without ``--record``, each run's ``record`` check compared its figures with
+``runs/signoff.csv`` and passed. Every later step passed: views, the project's checks and their
+cases, flat timing, and the clock targets and their case. The target exited 0.
+
+.. code-block:: text
+
+   SIGNOFF PASS tme_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   sign-off of tme_bank exit 0 in 1460 s
+   SIGNOFF PASS tme_delivery: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   sign-off of tme_delivery exit 0 in 3327 s
+   SIGNOFF OPEN tme_top (not signed off): 29 passed; open: size; not applicable: frozen, antenna, rebuilt, faults
+   sign-off of tme_top exit 0 in 4007 s
+   step views passed
+   step project-checks passed
+   step project-check-cases passed
+   step flat-timing passed
+   step check-clock-targets passed
+   step check-clock-target-cases passed
+
+At eight jobs the top's run peaked at 45.2 GB in use, against 47.6 GB at ten. Its figures equal
+the run above: setup +30.1 ps, hold +10.3 ps, drop 1.25% and 1.47%, and mutants 28 of 30 and
+18 of 20.
+
+In this run the delivery partition's draw caught 30 of 30 (86.7% by the top's bench alone). Its
+mutant 14, the read-index clamp at ``tme_delivery_queue.sv:147``, was proved equivalent and left
+out of the count, and the extra mutant drawn in its place was caught. In the side-by-side run
+above, on the same RTL and bench, the same mutant was counted as a survivor. Whether this mutant
+counts therefore depends on whether the command's equivalence proof finishes, which varies with
+the machine's load.
+
+Before this run, a clean build had synthesized the top before any partition view existed, so
+its partitions were timed as bare black boxes. The top's synthesis now waits for the
+partitions' routed slow views (commit b556148), and the run above confirms the recorded top.
+Each level is also built at the thread count of its recorded runs: six for the bank, four for
+the delivery partition and eight for the top. CI, which synthesizes the top without the views and
+routes no partition, passed in 1399 s in a clone with an empty HOME.

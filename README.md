@@ -64,8 +64,9 @@ to `runs/signoff.csv`.
 - Flat timing on top-route-10 (`make flat-timing check-clock-targets`) meets every clock target,
   and the tightened case fails as it must. Setup is +5.1 ps slow, hold +10.0 ps fast, and every
   partition boundary has at least +50.4 ps of hold at the fast corner.
-- `make signoff` had not been run whole as one command from a clean checkout when these figures
-  were written; runs/signoff-3.rst records each of its steps run from an empty build folder.
+- `make signoff` ran whole once from a clean checkout (commit 92a6e3e, 2 h 20 min): every level
+  rebuilt with the same figures, the same three verdicts with each run's figures matching
+  `runs/signoff.csv`, and every own check and case passing (runs/signoff-3.rst).
 - The top's whole run needs nearly all of the machine's 47 GB (its peak was 47.6 GB in use), so
   no other sign-off run can go beside it; the two partitions' runs fit side by side (23 GB).
 - The two protocol models find no error. A posting that crosses an unexpected header still in
@@ -76,8 +77,11 @@ to `runs/signoff.csv`.
     read signals inside the bank.
   - Several mutant cases aim at the one set or bit that the draw hit.
   - At a release only a level's own bench counts for its mutants. The partitions are tested
-    through the top's bench, which alone catches 63.3% of the bank draw and 83.3% of the
+    through the top's bench, which alone catches 63.3% of the bank draw and 83.3% to 86.7% of the
     delivery draw, against 85%.
+  - The delivery partition's mutant 14 (an unreachable clamp) counted as a survivor in one whole
+    run and was proved equivalent in another on the same RTL, because the command's proof
+    finishes only some of the time.
   - The top's placement slack moved by up to 150 ps between placements of one RTL.
   - In the top's static drop analysis each partition is one node, so its figure there depends
     on where that node falls against the straps.
@@ -105,9 +109,9 @@ runs the project's own checks (scan shift, four-state outputs, hold cells, SLVT,
 latency, every bench run four-state), `make flat-timing check-clock-targets` runs flat timing at
 both corners and checks the clock targets on it, `make signoff` rebuilds every level to GDS,
 writes the hand-off views, runs the sign-off command on the two partitions side by side and then
-on the top alone, and then the project's own checks with the cases that each must fail on, and `make views` builds the hand-off views (GDS,
-LEF, Liberty of each corner, netlist, SPEF, DEF and constraints of every level). `make signoff`
-has not yet been run whole from a clean checkout; its steps have each been run on their own.
+on the top alone, and then the project's own checks with the cases that each must fail on,
+and `make views` builds the hand-off views (GDS, LEF, Liberty of each corner, netlist, SPEF, DEF and constraints of every level). `make signoff`
+ran whole from a clean checkout in 2 h 20 min (runs/signoff-3.rst).
 
 The project needs these installed tools: the sign-off command `signoff`, which is the project's
 sign-off; the synthesis, layout, simulation and equivalence tools, whose versions and steps are in
