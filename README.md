@@ -67,8 +67,9 @@ to `runs/signoff.csv`.
 - `make signoff` ran whole once from a clean checkout (commit 92a6e3e, 2 h 20 min): every level
   rebuilt with the same figures, the same three verdicts with each run's figures matching
   `runs/signoff.csv`, and every own check and case passing (runs/signoff-3.rst).
-- The top's whole run needs nearly all of the machine's 47 GB (its peak was 47.6 GB in use), so
-  no other sign-off run can go beside it; the two partitions' runs fit side by side (23 GB).
+- The top's whole run needs nearly all of the machine's 48 GB (45.2 GB in use at its peak with
+  eight jobs, 47.6 GB with ten), so no other sign-off run can go beside it; the two partitions'
+  runs fit side by side (23 GB).
 - The two protocol models find no error. A posting that crosses an unexpected header still in
   flight, and aged or ECC returns, can leave the host with a posting older than stored ones.
   These are open cases of the specification (doc/design_review.rst).
@@ -110,8 +111,9 @@ latency, every bench run four-state), `make flat-timing check-clock-targets` run
 both corners and checks the clock targets on it, `make signoff` rebuilds every level to GDS,
 writes the hand-off views, runs the sign-off command on the two partitions side by side and then
 on the top alone, and then the project's own checks with the cases that each must fail on,
-and `make views` builds the hand-off views (GDS, LEF, Liberty of each corner, netlist, SPEF, DEF and constraints of every level). `make signoff`
-ran whole from a clean checkout in 2 h 20 min (runs/signoff-3.rst).
+and `make views` builds the hand-off views (GDS, LEF, Liberty of each corner, netlist, SPEF,
+DEF and constraints of every level). `make signoff` ran whole from a clean checkout in
+2 h 20 min (runs/signoff-3.rst).
 
 The project needs these installed tools: the sign-off command `signoff`, which is the project's
 sign-off; the synthesis, layout, simulation and equivalence tools, whose versions and steps are in
