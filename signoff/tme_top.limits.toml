@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 24000
+cells = 54000
 
 [limits]
 ir_drop_pct = 2.0
@@ -84,3 +84,7 @@ min = 1000
 [[goal]]
 figure = "bench_post_permille"
 min = 250
+
+[[goal]]
+figure = "die_area_um2"
+max = 209130
