@@ -168,7 +168,11 @@ Posting
    * - 73
      - tag_any
      - Tag wildcard. The posting matches any tag.
-   * - 127:74
+   * - 89:74
+     - unexpected count
+     - The host's count of unexpected notifications received since the core reset, modulo
+       2^16, when it makes the posting (see Unexpected count).
+   * - 127:90
      - reserved
      - Written as 0, ignored.
    * - 191:128
@@ -311,7 +315,11 @@ Unexpected notification
    * - 123:120
      - status
      - See below.
-   * - 127:124
+   * - 124
+     - flush
+     - 1 when the header was decided during a flush, or later while the overflow state that a
+       flush set is still set. Such a header looked at no stored posting.
+   * - 127:125
      - reserved
      - 0.
 
@@ -345,10 +353,11 @@ Completion
      - The posting's cookie.
    * - 55:32
      - message id
-     - The header's message id, 0 for a returned posting.
+     - The header's message id. For a returned posting, bits 77:32 hold its sequence number
+       instead, and bits 79:78 are 0.
    * - 79:56
      - bytes
-     - Bytes written to the buffer, 0 for a returned posting.
+     - Bytes written to the buffer.
    * - 83:80
      - status
      - See below.
@@ -371,11 +380,13 @@ Completion
      - Matched, length error (``pay_last`` disagreed with the length). This status takes
        precedence over status 1.
    * - 3
-     - Posting returned, overflow state (its set was full, or the overflow state was already set).
+     - Posting returned, overflow state (its set was full, the overflow state was already set, or
+       a flush returned it).
    * - 4
-     - Posting returned, aged (2^44 or more postings behind the current one).
+     - Posting returned by a flush, aged (2^44 or more postings behind the current one).
    * - 5
-     - Posting returned, uncorrectable ECC error in its entry.
+     - Posting returned by a flush, uncorrectable ECC error in its entry. The sequence number
+       field is 0.
 
 Order of completions and notifications
 --------------------------------------
@@ -389,8 +400,10 @@ its verdict reaches the head of the verdict queue. The two ports accept independ
 completion may be presented and accepted while an earlier notification still waits for
 ``unx_ready``, and the order of acceptance across the two ports is free.
 
-A returned posting has its cookie, message id 0, bytes 0 and the status of its return. Its place
-among the header records is free. Returns with status 3 leave in posting order among themselves.
+A returned posting has its cookie, its sequence number and the status of its return. Its place
+among the header records is free, and returns leave in any order among themselves, so the host
+orders them by sequence number. The sequence number is 0 for the first posting accepted after the
+core reset and rises by one for every accepted posting.
 
 APB registers
 -------------
@@ -420,7 +433,7 @@ ignored without an error, and a read of a write-only register returns 0.
      - STATUS
      - RO
      - 0x0
-     - 0 overflow, 1 clear_refused, 2 cfg_valid, 3 ring_full.
+     - 0 overflow, 1 clear_refused, 2 cfg_valid, 3 ring_full, 4 flushing.
    * - 0x008
      - OVF_CLEAR
      - WO
@@ -679,12 +692,20 @@ port, or states that their order is free.
    * - A header while a pool drain is in progress
      - ``hdr_ready`` is 0 until the drain ends. The outcome of every header is unchanged.
    * - A posting that crosses an unexpected header still in flight
-     - The stream order decides. The header, ahead of the posting, leaves as unexpected, and the
-       posting is stored. See the host's duties below.
-   * - An aged or ECC return and postings still stored
-     - Open. The returned posting can be older than postings still stored, and a later header
-       then consumes a younger stored posting ahead of it. An aged return sets the overflow
-       state, and an ECC return does not. See the host's duties below.
+     - The header, ahead of the posting, leaves as unexpected. The posting's unexpected count is
+       lower than the engine's count of unexpected verdicts ahead of it, so a flush starts at the
+       posting's place: every stored posting, this one included, is returned, and every later
+       header leaves as unexpected with bit 124 set until the host clears the overflow state.
+   * - An entry that ages out, or an uncorrectable error in an entry, and postings still stored
+     - A flush starts ahead of the next header decided, or ahead of the header whose lookup found
+       the error. Headers before the flush point match as usual, also the aged entry. Every
+       stored posting is returned, with status 4, 5 or 3, and every later header leaves as
+       unexpected with bit 124 set until the host clears the overflow state.
+   * - A header during a flush
+     - ``hdr_ready`` is 0 from the flush point until the last return of the flush has been sent to
+       the delivery partition.
+   * - OVF_CLEAR during a flush
+     - Refused, whatever its count, and ``STATUS.clear_refused`` is set.
 
 Host duties and open cases
 --------------------------
@@ -694,17 +715,14 @@ It matches a new receive against its unexpected list before posting it, and matc
 unexpected notification against the postings that it holds. It counts every completion with
 status 3, 4 or 5 and writes that count to OVF_CLEAR once it has matched those postings.
 
-The engine does not protect against the following cases, which remain open.
+Every posting carries the host's count of unexpected notifications that it has accepted on
+``unx_*`` since the core reset. A notification with bit 124 set was decided in a flush or in the
+overflow state that a flush set, so the host holds it until ``STATUS.flushing`` reads 0 and it has
+received as many returns as ``RETURNED`` gives, and then matches it against the returned postings
+in sequence order, oldest first.
 
-* A posting that the host makes while a matching unexpected header is still in flight is stored,
-  because the header is ahead of it in the stream. The engine does not detect this and has no
-  command to withdraw a stored posting. The posting is consumed by the next header with a matching
-  key, or is returned when it ages out. The host must not post a receive that can match a header
-  whose notification it may not yet have received, or must accept that outcome.
-* An aged return (status 4) or an ECC return (status 5) gives the host a posting that can be older
-  than postings still stored. An aged return sets the overflow state, which stops new storage, but
-  a later header still consumes the younger stored posting first. An ECC return does not set the
-  overflow state, so storage goes on as well.
+The engine does not protect against the following case, which remains open.
+
 * Wildcard postings of one context are returned with status 3 when they arrive more often than one
   every five cycles while headers consume them (see Requests that meet). The host spreads such
   postings over contexts or over time.

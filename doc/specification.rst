@@ -81,28 +81,81 @@ when its return is sent to the delivery partition, in a cycle that carries no he
 
 A posting whose set is full is not stored. It returns on the completion port with status 3, and
 the engine enters the overflow state. In the overflow state every posting is returned with status
-3, whatever its set, so no posting younger than a returned one is ever stored ahead of it. An aged
-return (status 4) also sets the overflow state. An ECC return (status 5) is counted with the
-returns but does not set the overflow state.
+3, whatever its set, so no posting younger than a returned one is ever stored ahead of it. A flush
+(see below) also enters the overflow state.
 
 The overflow state is cleared only by a write of OVF_CLEAR that carries the host's count of
 returned postings it has processed, modulo 2^16. The engine compares it with its own count of
 postings it has decided to return (status 3, 4 and 5), which includes returns still queued in the
 engine and a return decided in the cycle of the compare. The state is cleared only if the two
-counts are equal. Otherwise the write is refused and ``STATUS.clear_refused`` is set. The bit is
-cleared by the next OVF_CLEAR that is accepted. The host can therefore never clear the state while
-a return that it has not yet seen is on its way.
+counts are equal and no flush is in progress. Otherwise the write is refused and
+``STATUS.clear_refused`` is set. The bit is cleared by the next OVF_CLEAR that is accepted. The
+host can therefore never clear the state while a return that it has not yet seen is on its way.
 
 Postings that the host holds after an overflow return are younger than every stored posting,
 because the overflow state stops storage until the host has matched them. A header that finds no
 stored match leaves as unexpected, and the host matches it against those postings.
 
-An ECC return, like an aged one, leaves the host holding a posting that can be older than postings
-still stored, and a later header then consumes a younger stored posting ahead of it. The aged
-return sets the overflow state, which stops further storage but does not undo the younger stored
-posting. The ECC return does not even set the overflow state. Both cases are open. The message
-model shows the aged case (see Protocol models), and the host's duties in :doc:`interface` list
-both.
+Unexpected count
+~~~~~~~~~~~~~~~~
+
+A header that is ahead of a posting in the stream never matches it, even when its unexpected
+notification reaches the host after the posting was made. The host could then hold an unexpected
+message that its stored posting should have taken. To detect this, every posting carries the
+host's count of unexpected notifications received since the core reset, modulo 2^16, in bits
+89:74. The engine counts unexpected verdicts in the same way. Once every header ahead of a stored
+posting in the stream has its verdict, the final select compares the posting's count with the
+number of unexpected verdicts ahead of it. If the two differ, the host made the posting before it
+had seen an unexpected notification that the posting may match, and a flush starts at the
+posting's place in the stream. The posting itself is returned by that flush. A posting that is
+returned at admission is not compared.
+
+Flush
+~~~~~
+
+A flush returns every stored posting to the host and enters the overflow state, so that the host
+holds every posting that the engine has not matched and can keep posting order by itself. It
+starts at a flush point in the stream, and no header after that point consumes a stored posting.
+Three events start a flush.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Event
+     - Flush point
+   * - A stored posting whose unexpected count differs
+     - The posting's place in the stream, once every header ahead of it has its verdict.
+   * - An entry that the scrubber finds 2^44 or more postings behind the sequence counter
+     - Ahead of the next header that the final select decides after the bank or wildcard unit
+       raises its flush request. The entry stays stored, and a header ahead of the point can
+       still consume it.
+   * - An uncorrectable error in an entry, found by a lookup or by the scrubber
+     - For a lookup, ahead of the header whose lookup found it. For the scrubber, as for an aged
+       entry. An entry with an uncorrectable error never matches.
+
+A flush runs in four steps.
+
+#. At the flush point the overflow state is set, ``STATUS.flushing`` rises and ``hdr_ready``
+   falls. Headers after the point that are already in flight get unexpected verdicts, with no
+   consume, no commit and no release, and the pool is emptied. Their held bank entries stay
+   stored and are returned in step 3.
+#. Once no header is in flight and every posting sent to a table has reached it, the top sends a
+   flush request (``req_flush_valid``) to every bank and to the wildcard unit.
+#. Each bank and the wildcard unit writes its pending inserts, then visits every set and returns
+   every valid entry, held or not, through its return port. The status is 4 for an aged entry, 5
+   for an entry with an uncorrectable error and 3 for any other, and each return carries the
+   entry's sequence number (0 with status 5). The unit then clears its valid and held bits and
+   signals that it is done.
+#. The top merges these returns into the verdict stream like any return, counts them among the
+   returned postings and frees their places. The flush ends when every unit is done and its last
+   return has been sent to the delivery partition. ``STATUS.flushing`` then falls and
+   ``hdr_ready`` is released. The overflow state stays until an OVF_CLEAR is accepted.
+
+Every unexpected verdict decided while a flush is in progress or while the overflow state that a
+flush set is still set is marked in bit 124 of its notification. Such a header looked at no stored
+posting, and the host matches it against the returned postings by their sequence numbers once
+the flush has ended and it has received as many returns as ``RETURNED`` gives.
 
 Wildcard rate in one context
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -124,9 +177,11 @@ entry holds the key in bits 71:0 and the sequence number in bits 117:72. A wildc
 the key, ``src_any`` in bit 72, ``tag_any`` in bit 73 and the sequence number in bits 119:74.
 
 A lookup that reads a word with a single-bit error uses the corrected word, and the corrected word
-is written back. A double-bit error invalidates the entry and returns its cookie with completion
-status 5. The patrol scrubber uses tag-SRAM cycles that no lookup needs. It corrects single-bit
-errors and returns aged entries. Entries held by a header in flight are neither scrubbed nor aged.
+is written back. A double-bit error starts a flush (see Flush), and the entry stays stored without
+matching until the flush returns its cookie with completion status 5. The patrol scrubber uses
+tag-SRAM cycles that no lookup needs. It corrects single-bit errors, and raises its unit's flush
+request for an aged entry or a double-bit error. Entries held by a header in flight are neither
+scrubbed nor aged.
 
 The tag SRAMs have no write mask and hold two ways in each word. Every write of a tag word (an
 insert into a word whose other way is in use, an ECC write-back, a scrub write-back, an error
@@ -460,6 +515,38 @@ request/acknowledge handshake qualified by one. Each crossing is bounded by ``se
 -ignore_clock_latency`` of one core period. Configuration (ring base, size, enable, read pointer)
 lives in the APB domain, and the core works from a copy that it takes through the handshake. The
 core sends a status bundle of counters and state bits to the APB domain continuously.
+
+Clock gating
+~~~~~~~~~~~~
+
+Registers that load together under one enable are clocked through a clock gate. The wrapper
+``tme_clock_gate`` holds the kit's integrated clock gate ``ICGx1_ASAP7_75t_L``, which latches
+its enable while the clock is low, so the gated clock cannot glitch. Its test enable is
+``scan_en``, so every gated register shifts in the ``shift`` mode and captures whenever
+``scan_en`` is 1. A gated register has no enable multiplexer. A register with a synchronous reset
+behind a gate has the reset in the gate's enable. Groups of fewer than eight registers keep their
+enable multiplexers, since a gate and its tree cost more than they save there.
+
+The gate's enable must settle before the clock rises at the gate, which is earlier than at the
+registers behind it by the depth of their tree. Enables are therefore decoded from registers
+close to the gate, and every gate is placed beside its registers. The enable paths are timed in
+both modes at both corners.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Gated groups
+   * - Match bank
+     - Key signatures and age order of each set, each pending-insert queue slot, the write-through
+       buffer's entries.
+   * - Wildcard unit
+     - Key signatures of each set, the entry buffer, each insert queue slot.
+   * - Top ingress and final select
+     - Set counts, in groups of sets, and each pool entry.
+   * - Delivery
+     - Each verdict queue entry and the staging registers.
 
 Resets
 ------
