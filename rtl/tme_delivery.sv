@@ -35,6 +35,7 @@ module tme_delivery
   input  logic [MSG_ID_WIDTH-1:0]    dlv_msg_id,
   input  logic [DESC_WIDTH-1:0]      dlv_desc,
   input  logic [3:0]                 dlv_status,
+  input  logic                       dlv_flush,
   output logic                       dlv_credit,
 
   input  logic                       cfg_ring_enable,
@@ -77,6 +78,8 @@ module tme_delivery
   logic [63:0]             verdict_address;
   logic [31:0]             verdict_cookie;
   logic [KEY_WIDTH-1:0]    verdict_key;
+  logic                    verdict_flush;
+  logic [SEQ_WIDTH-1:0]    verdict_sequence;
   logic                    verdict_ring_accept;
   logic [31:0]             verdict_ring_offset;
   logic [3:0]              verdict_status;
@@ -94,7 +97,7 @@ module tme_delivery
   logic                    record_unexpected;
   logic                    record_write;
   logic [18:0]             record_lines;
-  logic [123:0]            record_data;
+  logic [124:0]            record_data;
 
   // local reset register
   always_ff @(posedge clk) begin
@@ -154,6 +157,7 @@ module tme_delivery
     .dlv_msg_id        (dlv_msg_id),
     .dlv_desc          (dlv_desc),
     .dlv_status        (dlv_status),
+    .dlv_flush         (dlv_flush),
     .dlv_credit        (dlv_credit),
     .ring_enable       (ring_enable & config_valid),
     .ring_change       (ring_change),
@@ -170,6 +174,8 @@ module tme_delivery
     .head_address      (verdict_address),
     .head_cookie       (verdict_cookie),
     .head_key          (verdict_key),
+    .head_flush        (verdict_flush),
+    .head_sequence     (verdict_sequence),
     .head_ring_accept  (verdict_ring_accept),
     .head_ring_offset  (verdict_ring_offset),
     .head_status       (verdict_status),
@@ -188,6 +194,8 @@ module tme_delivery
     .verdict_address     (verdict_address),
     .verdict_cookie      (verdict_cookie),
     .verdict_key         (verdict_key),
+    .verdict_flush       (verdict_flush),
+    .verdict_sequence    (verdict_sequence),
     .verdict_ring_accept (verdict_ring_accept),
     .verdict_ring_offset (verdict_ring_offset),
     .verdict_status      (verdict_status),

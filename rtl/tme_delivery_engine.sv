@@ -13,6 +13,8 @@ module tme_delivery_engine
   input  logic [63:0]             verdict_address,
   input  logic [31:0]             verdict_cookie,
   input  logic [KEY_WIDTH-1:0]    verdict_key,
+  input  logic                    verdict_flush,
+  input  logic [SEQ_WIDTH-1:0]    verdict_sequence,
   input  logic                    verdict_ring_accept,
   input  logic [31:0]             verdict_ring_offset,
   input  logic [3:0]              verdict_status,
@@ -38,7 +40,7 @@ module tme_delivery_engine
   output logic                    record_unexpected,
   output logic                    record_write,
   output logic [18:0]             record_lines,
-  output logic [123:0]            record_data,
+  output logic [124:0]            record_data,
 
   output logic                    status_length_error
 );
@@ -49,6 +51,7 @@ module tme_delivery_engine
   logic                    context_valid;
   logic                    context_unexpected;
   logic                    context_returned;
+  logic                    context_flush;
   logic [KEY_WIDTH-1:0]    context_key;
   logic [MSG_ID_WIDTH-1:0] context_msg_id;
   logic [LENGTH_WIDTH-1:0] context_length;
@@ -212,9 +215,12 @@ module tme_delivery_engine
     if (load) begin
       context_unexpected <= is_unexpected;
       context_returned <= is_returned;
+      context_flush <= is_unexpected & verdict_flush;
       context_key <= is_unexpected ? verdict_key : {40'b0, verdict_cookie};
-      context_msg_id <= is_returned ? '0 : verdict_msg_id;
-      context_length <= is_returned ? '0 : delivered;
+      // a return carries its sequence number in the message id and length fields, which form
+      // completion bits 77:32
+      context_msg_id <= is_returned ? verdict_sequence[MSG_ID_WIDTH-1:0] : verdict_msg_id;
+      context_length <= is_returned ? LENGTH_WIDTH'(verdict_sequence[SEQ_WIDTH-1:MSG_ID_WIDTH]) : delivered;
       context_status <= is_matched ? 4'd0 : verdict_status;
       context_truncated <= is_matched & verdict_truncated;
       context_offset <= is_matched ? verdict_address[5:0] : 6'd0;
@@ -277,9 +283,9 @@ module tme_delivery_engine
 
   always_comb begin
     if (context_unexpected) begin
-      record_data = {unexpected_status, context_msg_id, context_length, context_key};
+      record_data = {context_flush, unexpected_status, context_msg_id, context_length, context_key};
     end else begin
-      record_data = {40'b0, context_returned ? context_status : matched_status, bytes_written, context_msg_id, context_key[31:0]};
+      record_data = {41'b0, context_returned ? context_status : matched_status, bytes_written, context_msg_id, context_key[31:0]};
     end
   end
 

@@ -8,7 +8,7 @@ module tme_delivery_notify
   input  logic                 record_unexpected,
   input  logic                 record_write,
   input  logic [18:0]          record_lines,
-  input  logic [123:0]         record_data,
+  input  logic [124:0]         record_data,
   output logic                 record_ready,
 
   input  logic                 hwr_valid,
@@ -27,7 +27,7 @@ module tme_delivery_notify
 );
 
   localparam int DEPTH = 4;
-  localparam int RECORD_WIDTH = 2 + 19 + 124;
+  localparam int RECORD_WIDTH = 2 + 19 + 125;
 
   logic [RECORD_WIDTH-1:0] entries [DEPTH];
   logic [1:0]             write_pointer;
@@ -39,18 +39,18 @@ module tme_delivery_notify
   logic                   head_unexpected;
   logic                   head_write;
   logic [18:0]            head_lines;
-  logic [123:0]           head_data;
+  logic [124:0]           head_data;
   logic                   last_accept;
   logic                   eligible;
   logic                   pop;
   logic                   cpl_push;
   logic                   unx_push;
   logic [83:0]            cpl_fields;
-  logic [123:0]           unx_fields;
+  logic [124:0]           unx_fields;
   logic                   cpl_spare_valid;
   logic [83:0]            cpl_spare_fields;
   logic                   unx_spare_valid;
-  logic [123:0]           unx_spare_fields;
+  logic [124:0]           unx_spare_fields;
 
   // record queue
   assign record_ready = count != 3'(DEPTH);
@@ -133,6 +133,6 @@ module tme_delivery_notify
   end
 
   assign cpl_data = {44'b0, cpl_fields};
-  assign unx_data = {4'b0, unx_fields};
+  assign unx_data = {3'b0, unx_fields};
 
 endmodule

@@ -11,6 +11,7 @@ module tme_delivery_queue
   input  logic [MSG_ID_WIDTH-1:0] dlv_msg_id,
   input  logic [DESC_WIDTH-1:0]   dlv_desc,
   input  logic [3:0]              dlv_status,
+  input  logic                    dlv_flush,
   output logic                    dlv_credit,
 
   input  logic                    ring_enable,
@@ -29,6 +30,8 @@ module tme_delivery_queue
   output logic [63:0]             head_address,
   output logic [31:0]             head_cookie,
   output logic [KEY_WIDTH-1:0]    head_key,
+  output logic                    head_flush,
+  output logic [SEQ_WIDTH-1:0]    head_sequence,
   output logic                    head_ring_accept,
   output logic [31:0]             head_ring_offset,
   output logic [3:0]              head_status,
@@ -37,8 +40,8 @@ module tme_delivery_queue
 
   // entry: kind, msg_id, length, flag, info
   // info of a matched verdict: cookie [119:88], delivered length [87:64], address [63:0]
-  // info of an unexpected verdict: key [71:0]; its flag marks a message that needs ring lines
-  // info of a returned posting: cookie [119:88], status [67:64]
+  // info of an unexpected verdict: flush [72], key [71:0]; its flag marks a message that needs ring lines
+  // info of a returned posting: cookie [119:88], status [67:64], sequence number [45:0]
   localparam int INFO_WIDTH = 120;
   localparam int QUEUE_ENTRY_WIDTH = 2 + MSG_ID_WIDTH + LENGTH_WIDTH + 1 + INFO_WIDTH;
   localparam int STORAGE_DEPTH = DLV_QUEUE_DEPTH - 1;
@@ -51,6 +54,7 @@ module tme_delivery_queue
   logic [MSG_ID_WIDTH-1:0] verdict_msg_id;
   logic [DESC_WIDTH-1:0]   verdict_desc;
   logic [3:0]              verdict_status;
+  logic                    verdict_flush;
 
   logic                    is_matched;
   logic                    is_unexpected;
@@ -101,6 +105,7 @@ module tme_delivery_queue
     verdict_msg_id <= dlv_msg_id;
     verdict_desc <= dlv_desc;
     verdict_status <= dlv_status;
+    verdict_flush <= dlv_flush;
     if (reset) begin
       verdict_valid <= 1'b0;
     end else begin
@@ -124,9 +129,11 @@ module tme_delivery_queue
     verdict_flag = truncate;
     if (is_unexpected) begin
       verdict_info[KEY_WIDTH-1:0] = verdict_key;
+      verdict_info[KEY_WIDTH] = verdict_flush;
       verdict_flag = verdict_length != '0;
     end else if (!is_matched) begin
       verdict_info[67:64] = verdict_status;
+      verdict_info[SEQ_WIDTH-1:0] = verdict_key[SEQ_WIDTH-1:0];
     end
   end
 
@@ -187,6 +194,8 @@ module tme_delivery_queue
   assign head_delivered = head_info[87:64];
   assign head_address = head_info[63:0];
   assign head_key = head_info[KEY_WIDTH-1:0];
+  assign head_flush = head_info[KEY_WIDTH];
+  assign head_sequence = head_info[SEQ_WIDTH-1:0];
   assign head_truncated = head_flag;
   assign head_needs_ring = (head_kind == VERDICT_UNEXPECTED) & head_flag;
   assign head_lines_full = head_length[LENGTH_WIDTH-1:6];

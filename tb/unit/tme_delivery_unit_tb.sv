@@ -14,6 +14,7 @@ module tme_delivery_unit_tb;
     logic [31:0] buffer_length;
     logic [31:0] cookie;
     logic [3:0]  status;
+    logic        flush;
     int          flits_sent;
     int          seed;
     bit          ring_given;
@@ -60,6 +61,7 @@ module tme_delivery_unit_tb;
   logic [23:0]  dlv_msg_id;
   logic [127:0] dlv_desc;
   logic [3:0]   dlv_status;
+  logic         dlv_flush;
   logic         dlv_credit;
   logic         cfg_ring_enable;
   logic [63:0]  cfg_ring_base;
@@ -100,6 +102,7 @@ module tme_delivery_unit_tb;
     .dlv_msg_id         (dlv_msg_id),
     .dlv_desc           (dlv_desc),
     .dlv_status         (dlv_status),
+    .dlv_flush          (dlv_flush),
     .dlv_credit         (dlv_credit),
     .cfg_ring_enable    (cfg_ring_enable),
     .cfg_ring_base      (cfg_ring_base),
@@ -248,6 +251,7 @@ module tme_delivery_unit_tb;
     if (message.kind == 2) begin
       record.unexpected = 1'b0;
       record.data[31:0] = message.cookie;
+      record.data[77:32] = message.key[45:0];
       record.data[83:80] = message.status;
     end else if (message.kind == 0) begin
       delivered = (message.length > int'(message.buffer_length)) ? int'(message.buffer_length) : message.length;
@@ -289,6 +293,7 @@ module tme_delivery_unit_tb;
       record.data[71:0] = message.key;
       record.data[95:72] = 24'(message.length);
       record.data[119:96] = message.msg_id;
+      record.data[124] = message.flush;
       ring_enable = message.ring_given ? message.ring_enable : cfg_ring_enable;
       ring_base = message.ring_given ? message.ring_base : cfg_ring_base;
       ring_size_log2 = message.ring_given ? message.ring_size_log2 : int'(cfg_ring_size_log2);
@@ -344,6 +349,7 @@ module tme_delivery_unit_tb;
     message.buffer_length = 32'(buffer_length);
     message.cookie = next_random();
     message.status = 4'd0;
+    message.flush = 1'(next_random());
     message.flits_sent = flits_of_length(length);
     message.seed = int'(next_random());
     message.ring_given = 1'b0;
@@ -369,6 +375,8 @@ module tme_delivery_unit_tb;
     return message;
   endfunction
 
+  // a return's sequence number is dlv_key[45:0]; the key's upper bits are noise that the
+  // completion must not show, and so is dlv_flush on any verdict but an unexpected one
   function automatic message_t make_returned(logic [3:0] status);
     message_t message;
     message = make_matched(0, 64'd0, 0);
@@ -376,6 +384,23 @@ module tme_delivery_unit_tb;
     message.msg_id = 24'd0;
     message.status = status;
     message.flits_sent = 0;
+    if (status == CPL_RETURN_ECC) begin
+      message.key[45:0] = '0;
+    end
+    return message;
+  endfunction
+
+  function automatic message_t make_returned_sequence(logic [3:0] status, logic [45:0] sequence_number);
+    message_t message;
+    message = make_returned(status);
+    message.key[45:0] = sequence_number;
+    return message;
+  endfunction
+
+  function automatic message_t make_unexpected_flush(int length, bit flush);
+    message_t message;
+    message = make_unexpected(length);
+    message.flush = flush;
     return message;
   endfunction
 
@@ -442,6 +467,7 @@ module tme_delivery_unit_tb;
       dlv_msg_id <= messages[i].msg_id;
       dlv_desc <= {messages[i].cookie, messages[i].buffer_length, messages[i].address};
       dlv_status <= messages[i].status;
+      dlv_flush <= messages[i].flush;
       credits--;
       if (credits < fewest_credits) begin
         fewest_credits = credits;
@@ -453,6 +479,7 @@ module tme_delivery_unit_tb;
       dlv_valid <= 1'b0;
       dlv_kind <= 2'(next_random());
       dlv_length <= 24'(next_random());
+      dlv_flush <= 1'(next_random());
     end
   endtask
 
@@ -703,6 +730,36 @@ module tme_delivery_unit_tb;
       messages.push_back(make_random());
     end
     run_phase("basic");
+  endtask
+
+  // flush marks and sequence numbers: unexpected verdicts with and without the flush mark, returns
+  // with the extreme sequence numbers and every status, matched verdicts driven with dlv_flush = 1
+  task automatic test_flush();
+    stall_percent = 10;
+    gap_percent = 0;
+    order_mode = 0;
+    set_ring(1'b1, 64'h0000_0050_2000_0000, 8, int'(ring_write_expected));
+    messages.push_back(make_unexpected_flush(0, 1'b1));
+    messages.push_back(make_unexpected_flush(70, 1'b1));
+    messages.push_back(make_unexpected_flush(70, 1'b0));
+    messages.push_back(make_returned_sequence(CPL_RETURN_OVERFLOW, 46'h3FFF_FFFF_FFFF));
+    messages.push_back(make_returned_sequence(CPL_RETURN_AGED, 46'h0));
+    messages.push_back(make_returned_sequence(CPL_RETURN_OVERFLOW, 46'h2AAA_AAAA_AAAA));
+    messages.push_back(make_returned_sequence(CPL_RETURN_AGED, 46'h1555_5555_5555));
+    messages.push_back(make_returned(CPL_RETURN_ECC));
+    messages.push_back(make_unexpected_flush(1, 1'b1));
+    begin
+      message_t matched;
+      matched = make_matched(130, 64'hC000, 1000);
+      matched.flush = 1'b1;
+      messages.push_back(matched);
+    end
+    for (int i = 0; i < 12; i++) begin
+      messages.push_back(make_returned_sequence(4'(3 + random_below(2)), {14'(next_random()), next_random()}));
+      messages.push_back(make_unexpected_flush(random_below(200), 1'(i)));
+    end
+    run_phase("flush");
+    stall_percent = 0;
   endtask
 
   task automatic test_order();
@@ -1163,6 +1220,7 @@ module tme_delivery_unit_tb;
     dlv_msg_id = '0;
     dlv_desc = '0;
     dlv_status = '0;
+    dlv_flush = 1'b0;
     pay_valid = 1'b0;
     pay_last = 1'b0;
     pay_data = '0;
@@ -1175,6 +1233,7 @@ module tme_delivery_unit_tb;
     repeat (4) @(negedge clk);
 
     if (test == "all" || test == "basic") test_basic();
+    if (test == "all" || test == "flush") test_flush();
     if (test == "all" || test == "order") test_order();
     if (test == "all" || test == "fill") test_fill();
     if (test == "all" || test == "ring") test_ring();
