@@ -8,5 +8,6 @@ Greeneye-TME is the receive tag-matching engine of a 400 Gb/s HPC NIC, built in 
 
    specification
    interface
+   delivery
    design_review
    integration
