@@ -8,6 +8,7 @@ Greeneye-TME is the receive tag-matching engine of a 400 Gb/s HPC NIC, built in 
 
    specification
    interface
+   bank
    delivery
    design_review
    integration

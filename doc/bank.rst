@@ -1,0 +1,299 @@
+Match bank
+==========
+
+The match bank ``tme_bank`` stores the postings of one quarter of the key space. It holds 64 sets
+of ``WAYS`` = 8 entries, with the keys and sequence numbers in four 64x256 tag memories under
+SEC-DED and the descriptors in two 256x128 memories. The top places four copies and talks to each
+over the ``req_*`` and ``rsp_*`` ports below. The bank takes one lookup a cycle with a fixed
+latency of 5 cycles, stores postings through a pending-insert queue of 8, marks the oldest match of
+every lookup as held until the top commits or releases it, and returns its stored postings when
+the top flushes it. This document gives what is seen at those ports, so that the bank can be
+verified from it alone. The matching rules of the whole engine are given in :doc:`specification`.
+
+Every input is registered at the bank's edge, and every output comes from a register, so each
+request takes effect from the clock edge after the cycle in which it is presented. A request is
+presented in cycle *c* when its ``valid`` is 1 between the edges that begin and end cycle *c*.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 6 7 61
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - Core clock, 1.0 GHz.
+   * - ``rst_n``
+     - in
+     - 1
+     - Reset, active low, synchronous. The bank registers it once before use.
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable, 0 in functional operation. It is also the test enable of every clock
+       gate, so every register is clocked while it is 1.
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4, 4
+     - Scan chains, stitched after placement. ``scan_out`` is 0 in the RTL.
+   * - ``req_lookup_valid``
+     - in
+     - 1
+     - Lookup request.
+   * - ``req_lookup_key``
+     - in
+     - 72
+     - Header key (context 71:56, source 55:32, tag 31:0).
+   * - ``req_lookup_set``
+     - in
+     - 6
+     - Set of the key, chosen by the top.
+   * - ``req_insert_valid``
+     - in
+     - 1
+     - Insert request. It needs an insert credit.
+   * - ``req_insert_key``
+     - in
+     - 72
+     - Posting key.
+   * - ``req_insert_set``
+     - in
+     - 6
+     - Set of the key.
+   * - ``req_insert_seq``
+     - in
+     - 46
+     - Sequence number of the posting.
+   * - ``req_insert_desc``
+     - in
+     - 128
+     - Descriptor of the posting. Bits 127:96 are its cookie.
+   * - ``req_commit_valid``
+     - in
+     - 1
+     - Commit of a held entry: the entry is consumed and its way freed.
+   * - ``req_commit_set``, ``req_commit_way``
+     - in
+     - 6, 3
+     - Set and way of the entry.
+   * - ``req_release_valid``
+     - in
+     - 1
+     - Release of a held entry: the entry stays stored and can match again.
+   * - ``req_release_set``, ``req_release_way``
+     - in
+     - 6, 3
+     - Set and way of the entry.
+   * - ``req_inject_valid``
+     - in
+     - 1
+     - Error injection for test: the mask is XORed into the stored 128-bit code word of a way.
+   * - ``req_inject_set``, ``req_inject_way``
+     - in
+     - 6, 3
+     - Set and way of the code word.
+   * - ``req_inject_mask``
+     - in
+     - 128
+     - Bits to invert. Bits 119:0 are the data bits (key 71:0, sequence number 117:72) and bits
+       127:120 the check bits.
+   * - ``req_now_seq``
+     - in
+     - 46
+     - The top's current sequence number, against which the scrubber ages entries.
+   * - ``req_flush_valid``
+     - in
+     - 1
+     - Flush request, one cycle.
+   * - ``rsp_lookup_valid``
+     - out
+     - 1
+     - Lookup response, exactly 5 cycles after the request.
+   * - ``rsp_lookup_hit``
+     - out
+     - 1
+     - The lookup found a match and holds it.
+   * - ``rsp_lookup_way``
+     - out
+     - 3
+     - Way of the held entry, 0 on a miss.
+   * - ``rsp_lookup_seq``
+     - out
+     - 46
+     - Sequence number of the held entry, 0 on a miss.
+   * - ``rsp_lookup_desc``
+     - out
+     - 128
+     - Descriptor of the held entry, 0 on a miss.
+   * - ``rsp_lookup_fault``
+     - out
+     - 1
+     - With ``rsp_lookup_valid``: the lookup compared a way whose code word has an uncorrectable
+       error. 0 when ``rsp_lookup_valid`` is 0.
+   * - ``rsp_insert_credit``
+     - out
+     - 1
+     - One-cycle pulse that returns one insert credit.
+   * - ``rsp_return_valid``, ``rsp_return_ready``
+     - out, in
+     - 1
+     - Return handshake. Returns come only from a flush.
+   * - ``rsp_return_set``
+     - out
+     - 6
+     - Set of the returned entry.
+   * - ``rsp_return_cookie``
+     - out
+     - 32
+     - Cookie of the returned entry (descriptor bits 127:96).
+   * - ``rsp_return_seq``
+     - out
+     - 46
+     - Sequence number of the returned entry, 0 with status 5.
+   * - ``rsp_return_status``
+     - out
+     - 4
+     - 3 (flushed), 4 (aged) or 5 (uncorrectable error).
+   * - ``rsp_ecc_corrected``
+     - out
+     - 1
+     - One-cycle pulse for every stored entry whose single-bit error was corrected and written
+       back.
+   * - ``rsp_flush_request``
+     - out
+     - 1
+     - Level: the bank asks the top for a flush.
+   * - ``rsp_flush_done``
+     - out
+     - 1
+     - One-cycle pulse: the flush has ended.
+
+Entries and ways
+----------------
+
+A set holds 8 ways. An insert takes the lowest way of its set whose entry is not valid, and a
+commit presented in the same cycle frees its way first, so the insert can take that way. The top
+must never insert into a set whose 8 ways are all valid, counting entries held and inserts still
+queued. A way stays valid until it is committed or a flush clears it.
+
+An entry's age is its order of insertion into its set. The top inserts in sequence order, so the
+oldest entry is also the one with the lowest sequence number. The bank does not compare sequence
+numbers to choose among matches.
+
+The bank uses ``req_*_set`` as given and compares full keys, so a lookup matches only entries of
+its own set. Equal keys must therefore be given equal sets.
+
+Lookup
+------
+
+A lookup presented in cycle *c* gives ``rsp_lookup_valid`` = 1 in cycle *c* + 5, with no stall and
+no other condition. Responses come in request order, one for each lookup.
+
+The lookup matches the entries of its set whose key equals the lookup key, that are valid and not
+held, and that have no uncorrectable error. Of these it takes the oldest, marks it held and
+reports it with ``rsp_lookup_hit`` = 1, its way, its sequence number and its descriptor. Without
+such an entry, ``rsp_lookup_hit``, ``rsp_lookup_way``, ``rsp_lookup_seq`` and ``rsp_lookup_desc``
+are 0.
+
+Requests presented in one cycle take effect in this order: commit, insert, lookup, release. So a
+lookup sees a posting inserted in the same cycle or earlier, sees every entry that an earlier
+lookup has held as held, and does not see a release of its own cycle. A lookup in the cycle after
+a release can take the released entry. A posting is visible from its insert on, whether its tag is
+still in the pending-insert queue or already written.
+
+A single-bit error in a stored entry does not change the outcome: the lookup uses the corrected
+key and sequence number, the corrected word is written back, and ``rsp_ecc_corrected`` pulses once
+for the entry. An entry with an uncorrectable error (a syndrome of even weight other than zero)
+never matches.
+
+``rsp_lookup_fault`` is 1 when the lookup read a valid, unheld way of its set whose code word has
+an uncorrectable error and whose key signature equals the lookup's. The key signature is a 3-bit
+fold of the key: bit *i* of the key is XORed into signature bit *i* mod 3. A lookup with the key of
+such an entry therefore always reports the fault, once the entry's tag is written to memory. The
+fault does not change the rest of the response: another entry can still match and is held. The
+bank raises ``rsp_flush_request`` in the same cycle (see Flush).
+
+Commit and release
+------------------
+
+A commit or a release names an entry that a lookup response reported held. It can be presented
+from the cycle after that response on. A commit invalidates the entry and frees its way. A commit
+of an entry whose insert is still queued cancels the queued write. A release clears the held bit,
+and the entry can be taken by any lookup presented in a later cycle. At most one commit and one
+release are presented in a cycle, and never for the same entry.
+
+Inserts and credits
+-------------------
+
+The bank has 8 insert credits after reset. Each insert uses one, and each ``rsp_insert_credit``
+pulse returns one, when the posting's tag word and descriptor are both written. The top presents
+an insert only while it holds a credit. Lookups always win the memories, and inserts take the
+cycles that lookups leave. An insert into a word whose other way is free is written without a read,
+and its credit returns within 9 cycles when no lookup reads the memories.
+
+Error injection
+---------------
+
+An injection inverts the masked bits of the stored code word of one way, whether the way is valid
+or not, through the bank's read-modify-write unit. Only one injection can wait at a time, so the
+next one is presented after the first has taken effect. With no lookup reading the tag memories,
+an injection takes effect within 12 cycles.
+
+Scrubber
+--------
+
+In tag-memory cycles that no lookup or insert needs, the scrubber visits every word of every set
+that holds a valid way. For each valid entry that is written to memory and not held it corrects a
+single-bit error (with one ``rsp_ecc_corrected`` pulse), and it raises ``rsp_flush_request`` when
+the entry has an uncorrectable error or is aged. An entry is aged when
+(``req_now_seq`` - sequence number) modulo 2^46 is 2^44 or more. The scrubber never removes an
+entry: the entry stays stored until a flush returns it, and an aged entry can still be matched
+until then. Held entries are neither corrected nor aged until they are released.
+
+Flush
+-----
+
+``rsp_flush_request`` rises when the scrubber finds an aged entry or an entry with an
+uncorrectable error, or together with a lookup response that has ``rsp_lookup_fault`` = 1. It
+stays 1 until the top presents ``req_flush_valid``: after ``req_flush_valid`` in cycle *f* it is 0
+from cycle *f* + 2 on, and it does not rise again before ``rsp_flush_done``.
+
+The top presents ``req_flush_valid`` for one cycle, after the response to its last lookup. From
+``req_flush_valid`` until ``rsp_flush_done`` the top presents no lookup, insert, commit, release or
+injection. The bank then works in this order:
+
+#. It writes every pending insert presented before ``req_flush_valid``. Their credits return
+   before the first return of the flush.
+#. It visits the sets in order 0 to 63 and, in each set, the ways in order 0 to 7, and returns
+   every valid way, held or not, on the return port. The status is 5 for an entry with an
+   uncorrectable error (with ``rsp_return_seq`` = 0), else 4 for an aged entry, else 3.
+   ``rsp_return_seq`` is the corrected sequence number, and ``rsp_return_cookie`` bits 127:96 of
+   the descriptor.
+#. It clears every valid and held bit.
+#. It pulses ``rsp_flush_done`` for one cycle, in a cycle after the transfer of its last return.
+   An empty bank pulses ``rsp_flush_done`` with no return.
+
+From the cycle of ``rsp_flush_done`` on the bank is empty and takes requests as after a reset,
+with all 8 insert credits with the top.
+
+Returns
+-------
+
+A return is offered with ``rsp_return_valid`` = 1 and holds ``rsp_return_set``,
+``rsp_return_cookie``, ``rsp_return_seq`` and ``rsp_return_status`` stable until a rising edge at
+which ``rsp_return_ready`` is also 1. ``rsp_return_ready`` may be 0 for any number of cycles and
+may change while no return is offered.
+
+Reset
+-----
+
+``rst_n`` low at a rising edge clears every table, queue and state of the bank. Every output is 0
+from the second edge of ``rst_n`` low on, because the bank registers ``rst_n`` once. Requests
+presented in the first cycle after ``rst_n`` rises are taken. After reset the bank is empty, holds
+no request for a flush, and the top holds all 8 insert credits.
