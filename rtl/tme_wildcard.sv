@@ -5,6 +5,7 @@ module tme_wildcard
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         scan_en,
 
   // postings
   input  logic                         insert_valid,
@@ -227,12 +228,20 @@ module tme_wildcard
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int set = 0; set < SETS; set++) begin
-      for (int way = 0; way < 2; way++) begin
-        if (set_allocate[set][way]) begin
-          signature[set][way] <= insert_signature;
-        end
+  // key signatures, one clock gate a way
+  for (genvar set = 0; set < SETS; set++) begin : g_signature_set
+    for (genvar way = 0; way < 2; way++) begin : g_signature_way
+      logic signature_clk;
+
+      tme_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (set_allocate[set][way]),
+        .test_enable (scan_en),
+        .gated_clk   (signature_clk)
+      );
+
+      always_ff @(posedge signature_clk) begin
+        signature[set][way] <= insert_signature;
       end
     end
   end
@@ -794,12 +803,22 @@ module tme_wildcard
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (inject_valid && !inject_pending) begin
-      inject_pending_set <= inject_set;
-      inject_pending_way <= inject_way;
-      inject_pending_mask <= inject_mask;
-    end
+  logic inject_load;
+  logic inject_clk;
+
+  assign inject_load = inject_valid && !inject_pending;
+
+  tme_clock_gate u_inject_gate (
+    .clk         (clk),
+    .enable      (inject_load),
+    .test_enable (scan_en),
+    .gated_clk   (inject_clk)
+  );
+
+  always_ff @(posedge inject_clk) begin
+    inject_pending_set <= inject_set;
+    inject_pending_way <= inject_way;
+    inject_pending_mask <= inject_mask;
   end
 
   // buffer updates, one per cycle
@@ -849,17 +868,35 @@ module tme_wildcard
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write_grant && write_is_drain) begin
-      if (head_resident && rmw_state == RMW_IDLE) begin
-        buffer_word[head_resident_entry[1]] <= write_word;
-      end else begin
-        buffer_set[buffer_victim] <= write_set;
-        buffer_word[buffer_victim] <= write_word;
-      end
-    end else if (!write_grant && !dirty_grant && check_allocate) begin
-      buffer_set[buffer_victim] <= w4_set;
-      buffer_word[buffer_victim] <= w4_word;
+  // buffer entries, one clock gate an entry; a drain into a resident entry writes its set again
+  // with the same value, so the set and the word share one enable
+  logic                  buffer_drain;
+  logic                  buffer_drain_entry;
+  logic [1:0]            buffer_load;
+  logic [SET_WIDTH-1:0]  buffer_set_next;
+  logic [WORD_WIDTH-1:0] buffer_word_next;
+
+  assign buffer_drain = write_grant && write_is_drain;
+  assign buffer_drain_entry = head_resident && rmw_state == RMW_IDLE ? head_resident_entry[1] : buffer_victim;
+  assign buffer_set_next = buffer_drain ? write_set : w4_set;
+  assign buffer_word_next = buffer_drain ? write_word : w4_word;
+
+  for (genvar entry = 0; entry < 2; entry++) begin : g_buffer_data
+    logic buffer_clk;
+
+    assign buffer_load[entry] = (buffer_drain && buffer_drain_entry == entry[0])
+                                || (check_allocate && buffer_victim == entry[0]);
+
+    tme_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (buffer_load[entry]),
+      .test_enable (scan_en),
+      .gated_clk   (buffer_clk)
+    );
+
+    always_ff @(posedge buffer_clk) begin
+      buffer_set[entry] <= buffer_set_next;
+      buffer_word[entry] <= buffer_word_next;
     end
   end
 
@@ -897,6 +934,7 @@ module tme_wildcard
   tme_wildcard_return u_return (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .request_valid    (request_valid_q),
     .request_set      (request_set_q),
     .request_way      (request_way_q),
@@ -923,6 +961,7 @@ module tme_wildcard
   tme_wildcard_queue u_queue (
     .clk                  (clk),
     .rst_n                (rst_n),
+    .scan_en              (scan_en),
     .push_valid           (insert_valid),
     .push_set             (insert_set),
     .push_way             (insert_way),
@@ -1030,10 +1069,11 @@ module tme_wildcard
   end
 
   // a new posting in the cached set clears the copy, and one in the set just read stops its fill,
-  // since the header that read it may have consumed it in this cycle; a fill also waits while the
-  // copy is being read
+  // since the header that read it may have consumed it in this cycle; a fill also waits while a
+  // read of the cached set may be taking the copy, judged without read_way, which comes late
   assign cache_clear = insert_valid && insert_set == cache_set;
-  assign cache_fill = read_pending && !(read_valid && cache_hit) && !(insert_valid && insert_set == read_pending_set);
+  assign cache_fill = read_pending && !(read_valid && cache_valid && cache_set == read_set)
+                      && !(insert_valid && insert_set == read_pending_set);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1045,12 +1085,19 @@ module tme_wildcard
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (cache_fill) begin
-      cache_set <= read_pending_set;
-      cache_way <= read_pending_way;
-      cache_desc <= read_desc;
-    end
+  logic cache_clk;
+
+  tme_clock_gate u_cache_gate (
+    .clk         (clk),
+    .enable      (cache_fill),
+    .test_enable (scan_en),
+    .gated_clk   (cache_clk)
+  );
+
+  always_ff @(posedge cache_clk) begin
+    cache_set <= read_pending_set;
+    cache_way <= read_pending_way;
+    cache_desc <= read_desc;
   end
 
   // memories

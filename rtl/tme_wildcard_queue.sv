@@ -3,6 +3,7 @@ module tme_wildcard_queue
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
 
   // new posting at the tail
   input  logic                        push_valid,
@@ -189,13 +190,25 @@ module tme_wildcard_queue
   assign desc_advance = occupied[desc_pointer] & ~desc_done[desc_pointer] & (desc_head_done | ~live[desc_pointer]);
   assign free_advance = occupied[free_pointer] & tag_done[free_pointer] & desc_done[free_pointer];
 
-  // slot data
-  always_ff @(posedge clk) begin
-    if (push_valid) begin
-      slot_set[tail] <= push_set;
-      slot_way[tail] <= push_way;
-      slot_code[tail] <= push_code;
-      slot_desc[tail] <= push_desc;
+  // slot data, one clock gate a slot
+  for (genvar slot = 0; slot < DEPTH; slot++) begin : g_slot
+    logic slot_load;
+    logic slot_clk;
+
+    assign slot_load = push_valid && tail == slot[2:0];
+
+    tme_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (slot_load),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot_set[slot] <= push_set;
+      slot_way[slot] <= push_way;
+      slot_code[slot] <= push_code;
+      slot_desc[slot] <= push_desc;
     end
   end
 

@@ -3,6 +3,7 @@ module tme_wildcard_return
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         scan_en,
 
   // an entry found aged or with a double-bit error
   input  logic                         request_valid,
@@ -58,24 +59,50 @@ module tme_wildcard_return
   assign return_valid = state == OFFER;
   assign return_set = entry_set;
 
+  // entry and cookie registers, each group behind its own clock gate with the reset in its enable
+  logic entry_load;
+  logic entry_clk;
+  logic cookie_load;
+  logic cookie_clk;
+
+  assign entry_load = start || !rst_n;
+  assign cookie_load = state == CAPTURE || !rst_n;
+
+  tme_clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (entry_load),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clk)
+  );
+
+  tme_clock_gate u_cookie_gate (
+    .clk         (clk),
+    .enable      (cookie_load),
+    .test_enable (scan_en),
+    .gated_clk   (cookie_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
+    entry_set <= rst_n ? request_set : '0;
+    entry_way <= rst_n && request_way;
+    return_status <= rst_n ? request_status : '0;
+  end
+
+  always_ff @(posedge cookie_clk) begin
+    return_cookie <= rst_n ? cookie_data : '0;
+  end
+
   // sequence
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
       window_count <= '0;
-      entry_set <= '0;
-      entry_way <= 1'b0;
-      return_status <= '0;
-      return_cookie <= '0;
     end else begin
       case (state)
         IDLE: begin
           if (start) begin
             state <= WINDOW;
             window_count <= WINDOW_CYCLES;
-            entry_set <= request_set;
-            entry_way <= request_way;
-            return_status <= request_status;
           end
         end
         WINDOW: begin
@@ -93,7 +120,6 @@ module tme_wildcard_return
           end
         end
         CAPTURE: begin
-          return_cookie <= cookie_data;
           state <= OFFER;
         end
         default: begin

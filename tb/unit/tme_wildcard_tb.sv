@@ -8,6 +8,7 @@ module tme_wildcard_tb;
 
   logic                         clk;
   logic                         rst_n;
+  logic                         scan_en;
   logic                         insert_valid;
   logic [KEY_WIDTH-1:0]         insert_key;
   logic                         insert_src_any;
@@ -50,6 +51,7 @@ module tme_wildcard_tb;
   ) dut (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .insert_valid   (insert_valid),
     .insert_key     (insert_key),
     .insert_src_any (insert_src_any),
@@ -89,6 +91,7 @@ module tme_wildcard_tb;
   );
 
   initial clk = 1'b0;
+  initial scan_en = 1'b0;
   always #0.5 clk = !clk;
 
   // reference table
