@@ -117,13 +117,30 @@ module tme_bank #(
     now_seq <= req_now_seq;
   end
 
-  // the injection target is held until the read-modify-write unit has used it
+  // the injection target is held from its port register until the read-modify-write unit has
+  // used it
+  logic [5:0]   inject_port_set;
+  logic [2:0]   inject_port_way;
+  logic [127:0] inject_port_mask;
+  logic         inject_clk;
+
   always_ff @(posedge clk) begin
-    if (req_inject_valid) begin
-      inject_set <= req_inject_set;
-      inject_way <= req_inject_way;
-      inject_mask <= req_inject_mask;
-    end
+    inject_port_set <= req_inject_set;
+    inject_port_way <= req_inject_way;
+    inject_port_mask <= req_inject_mask;
+  end
+
+  tme_clock_gate u_inject_gate (
+    .clk         (clk),
+    .enable      (inject_valid),
+    .test_enable (scan_en),
+    .gated_clk   (inject_clk)
+  );
+
+  always_ff @(posedge inject_clk) begin
+    inject_set <= inject_port_set;
+    inject_way <= inject_port_way;
+    inject_mask <= inject_port_mask;
   end
 
   // signatures
@@ -172,6 +189,7 @@ module tme_bank #(
   ) u_table (
     .clk                   (clk),
     .reset                 (reset),
+    .scan_en               (scan_en),
     .lookup_set            (lookup_set),
     .lookup_available_set  (lookup_available_set),
     .lookup_signature_sets (lookup_signature_sets),
@@ -239,6 +257,7 @@ module tme_bank #(
   ) u_queue (
     .clk               (clk),
     .reset             (reset),
+    .scan_en           (scan_en),
     .push_valid        (insert_valid),
     .push_set          (insert_set),
     .push_way          (alloc_way),
@@ -304,6 +323,7 @@ module tme_bank #(
   ) u_lookup (
     .clk              (clk),
     .reset            (reset),
+    .scan_en          (scan_en),
     .lookup_valid     (lookup_valid),
     .lookup_key       (lookup_key),
     .lookup_set       (lookup_set),
@@ -370,6 +390,7 @@ module tme_bank #(
   ) u_rmw (
     .clk              (clk),
     .reset            (reset),
+    .scan_en          (scan_en),
     .inject_valid     (inject_valid),
     .inject_set       (inject_set),
     .inject_way       (inject_way),

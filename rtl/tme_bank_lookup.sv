@@ -5,6 +5,7 @@ module tme_bank_lookup #(
 ) (
   input  logic                                  clk,
   input  logic                                  reset,
+  input  logic                                  scan_en,
 
   // lookup from the port register
   input  logic                                  lookup_valid,
@@ -303,13 +304,19 @@ module tme_bank_lookup #(
 
   assign buffer_exchange = buffer_replace ? !(lookup_valid && buffer_set[0] == lookup_set) : buffer_swap;
 
-  // buffer data: the read-modify-write unit's word wins over read data
+  // buffer data: the read-modify-write unit's word wins over read data. Each word of each entry
+  // has its own clock gate, which opens when the word is written or the two entries exchange.
+  logic [1:0][WORDS-1:0] buffer_write_hit;
+  logic [1:0][WORDS-1:0] buffer_read_hit;
+
   always_comb begin
     for (int e = 0; e < 2; e++) begin
       for (int i = 0; i < WORDS; i++) begin
-        if (buffer_write[i] && buffer_write_set == buffer_next_set[e]) begin
+        buffer_write_hit[e][i] = buffer_write[i] && buffer_write_set == buffer_next_set[e];
+        buffer_read_hit[e][i] = s2_read[i] && (buffer_merge[e] || (e == 1 && buffer_replace));
+        if (buffer_write_hit[e][i]) begin
           buffer_next_data[e][i] = buffer_write_data;
-        end else if (s2_read[i] && (buffer_merge[e] || (e == 1 && buffer_replace))) begin
+        end else if (buffer_read_hit[e][i]) begin
           buffer_next_data[e][i] = tag_read_data[i];
         end else begin
           buffer_next_data[e][i] = buffer_data[e][i];
@@ -331,11 +338,35 @@ module tme_bank_lookup #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (buffer_exchange) begin
-      buffer_data <= {buffer_next_data[0], buffer_next_data[1]};
-    end else begin
-      buffer_data <= buffer_next_data;
+  for (genvar e = 0; e < 2; e++) begin : g_buffer_entry
+    for (genvar i = 0; i < WORDS; i++) begin : g_buffer_word
+      logic         load;
+      logic [255:0] data;
+      logic         gated_clk;
+      logic [255:0] data_q;
+
+      always_comb begin
+        if (buffer_exchange) begin
+          load = 1'b1;
+          data = buffer_next_data[1 - e][i];
+        end else begin
+          load = buffer_write_hit[e][i] || buffer_read_hit[e][i];
+          data = buffer_write_hit[e][i] ? buffer_write_data : tag_read_data[i];
+        end
+      end
+
+      tme_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (load),
+        .test_enable (scan_en),
+        .gated_clk   (gated_clk)
+      );
+
+      always_ff @(posedge gated_clk) begin
+        data_q <= data;
+      end
+
+      assign buffer_data[e][i] = data_q;
     end
   end
 

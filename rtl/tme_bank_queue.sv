@@ -5,6 +5,7 @@ module tme_bank_queue #(
 ) (
   input  logic                    clk,
   input  logic                    reset,
+  input  logic                    scan_en,
 
   // push of an allocated posting
   input  logic                    push_valid,
@@ -165,14 +166,44 @@ module tme_bank_queue #(
       slot_held[push_slot] <= 1'b0;
       slot_tag_done[push_slot] <= 1'b0;
       desc_done[push_slot] <= 1'b0;
-      slot_set[push_slot] <= push_set;
-      slot_way[push_slot] <= push_way;
-      slot_key[push_slot] <= push_key;
-      slot_seq[push_slot] <= push_seq;
-      slot_check[push_slot] <= push_check;
-      slot_signature[push_slot] <= push_signature;
-      slot_desc[push_slot] <= push_desc;
     end
+  end
+
+  // slot contents, each slot behind its own clock gate
+  for (genvar k = 0; k < SLOTS; k++) begin : g_slot
+    logic                       gated_clk;
+    logic [5:0]                 set_q;
+    logic [2:0]                 way_q;
+    logic [71:0]                key_q;
+    logic [45:0]                seq_q;
+    logic [7:0]                 check_q;
+    logic [SIGNATURE_WIDTH-1:0] signature_q;
+    logic [127:0]               desc_q;
+
+    tme_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push_valid && push_slot == 3'(k)),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      set_q <= push_set;
+      way_q <= push_way;
+      key_q <= push_key;
+      seq_q <= push_seq;
+      check_q <= push_check;
+      signature_q <= push_signature;
+      desc_q <= push_desc;
+    end
+
+    assign slot_set[k] = set_q;
+    assign slot_way[k] = way_q;
+    assign slot_key[k] = key_q;
+    assign slot_seq[k] = seq_q;
+    assign slot_check[k] = check_q;
+    assign slot_signature[k] = signature_q;
+    assign slot_desc[k] = desc_q;
   end
 
 endmodule

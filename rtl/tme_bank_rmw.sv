@@ -4,6 +4,7 @@ module tme_bank_rmw #(
 ) (
   input  logic                     clk,
   input  logic                     reset,
+  input  logic                     scan_en,
 
   // requests
   input  logic                     inject_valid,
@@ -446,6 +447,85 @@ module tme_bank_rmw #(
     endcase
   end
 
+  // word register: loaded by the start of an injection, by an insert's preparation, by the read
+  // and by the correction, each through one clock gate
+  logic         new_load;
+  logic [255:0] new_next;
+  logic         new_clk;
+  logic         syndrome_load;
+  logic         syndrome_clk;
+  logic         ecc_load;
+  logic         ecc_clk;
+
+  always_comb begin
+    new_load = 1'b0;
+    new_next = {captured[1], captured[0]};
+    case (state)
+      IDLE: begin
+        new_load = !reset && !write_retry && start_op == OP_INJECT;
+        new_next = {inject_mask, inject_mask};
+      end
+      PREPARE: begin
+        new_load = !reset;
+        new_next = {insert_code, insert_code};
+      end
+      CAPTURE: begin
+        new_load = !reset && granted_q;
+        if (op == OP_INSERT) begin
+          // the other way is written back as read
+          new_next = half_q ? {new_q[255:128], read_word[127:0]} : {read_word[255:128], new_q[127:0]};
+        end else if (op == OP_INJECT) begin
+          new_next = half_q ? {read_word[255:128] ^ new_q[255:128], read_word[127:0]} : {read_word[255:128], read_word[127:0] ^ new_q[127:0]};
+        end else begin
+          new_next = read_word;
+        end
+      end
+      CORRECT: begin
+        new_load = !reset;
+      end
+      default: begin
+        new_load = 1'b0;
+      end
+    endcase
+  end
+
+  assign syndrome_load = !reset && state == CAPTURE && granted_q && op != OP_INSERT && op != OP_INJECT;
+  assign ecc_load = !reset && ecc_valid && !ecc_pending;
+
+  tme_clock_gate u_new_gate (
+    .clk         (clk),
+    .enable      (new_load),
+    .test_enable (scan_en),
+    .gated_clk   (new_clk)
+  );
+
+  tme_clock_gate u_syndrome_gate (
+    .clk         (clk),
+    .enable      (syndrome_load),
+    .test_enable (scan_en),
+    .gated_clk   (syndrome_clk)
+  );
+
+  tme_clock_gate u_ecc_gate (
+    .clk         (clk),
+    .enable      (ecc_load),
+    .test_enable (scan_en),
+    .gated_clk   (ecc_clk)
+  );
+
+  always_ff @(posedge new_clk) begin
+    new_q <= new_next;
+  end
+
+  always_ff @(posedge syndrome_clk) begin
+    syndrome_q <= syndrome;
+  end
+
+  always_ff @(posedge ecc_clk) begin
+    ecc_set_q <= ecc_set;
+    ecc_word_q <= ecc_word;
+  end
+
   // operation sequence
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -466,8 +546,6 @@ module tme_bank_rmw #(
       // requests wait here until the unit is free
       if (ecc_valid && !ecc_pending) begin
         ecc_pending <= 1'b1;
-        ecc_set_q <= ecc_set;
-        ecc_word_q <= ecc_word;
       end
 
       granted_q <= granted;
@@ -512,7 +590,6 @@ module tme_bank_rmw #(
             // an injection takes its mask along, so a later one may arrive while it runs
             if (start_op == OP_INJECT) begin
               inject_pending <= 1'b0;
-              new_q <= {inject_mask, inject_mask};
             end
             if (scrub_advance) begin
               scrub_pointer <= scrub_pointer + 8'd1;
@@ -522,7 +599,6 @@ module tme_bank_rmw #(
         PREPARE: begin
           // with the other way free the word is written without a read, and the copy of the entry
           // in the other half is never read as an entry
-          new_q <= {insert_code, insert_code};
           write_needed_q <= 1'b1;
           corrected_q <= 2'd0;
           state <= other_free ? WRITE : CAPTURE;
@@ -537,22 +613,16 @@ module tme_bank_rmw #(
               state <= IDLE;
             end
           end else if (op == OP_INSERT) begin
-            // the other way is written back as read
-            new_q <= half_q ? {new_q[255:128], read_word[127:0]} : {read_word[255:128], new_q[127:0]};
             state <= WRITE;
           end else if (op == OP_INJECT) begin
-            new_q <= half_q ? {read_word[255:128] ^ new_q[255:128], read_word[127:0]} : {read_word[255:128], read_word[127:0] ^ new_q[127:0]};
             write_needed_q <= 1'b1;
             corrected_q <= 2'd0;
             state <= WRITE;
           end else begin
-            new_q <= read_word;
-            syndrome_q <= syndrome;
             state <= CORRECT;
           end
         end
         CORRECT: begin
-          new_q <= {captured[1], captured[0]};
           single_q <= single_error;
           double_q <= double_error;
           state <= AGE;

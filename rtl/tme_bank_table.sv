@@ -4,6 +4,7 @@ module tme_bank_table #(
 ) (
   input  logic                                  clk,
   input  logic                                  reset,
+  input  logic                                  scan_en,
 
   // lookup read
   input  logic [5:0]                            lookup_set,
@@ -184,20 +185,48 @@ module tme_bank_table #(
     bypass_set <= alloc_set;
   end
 
-  // signature and age order: the new entry is younger than every other way of its set
-  always_ff @(posedge clk) begin
+  // signature and age order: the new entry is younger than every other way of its set. The row of
+  // the allocated set is read and updated once, and each set's registers load it through their
+  // own clock gate.
+  logic [WAYS-1:0][SIGNATURE_WIDTH-1:0]       order_row_signature;
+  logic [PAIRS-1:0]                           order_row_older;
+  logic                                       order_any;
+
+  assign order_any = |order_ways;
+
+  always_comb begin
     for (int w = 0; w < WAYS; w++) begin
-      if (order_ways[w]) begin
-        signature[order_set][w] <= order_signature;
-      end
+      order_row_signature[w] = order_ways[w] ? order_signature : signature[order_set][w];
     end
+    order_row_older = older[order_set];
     for (int i = 0; i < WAYS; i++) begin
       for (int j = i + 1; j < WAYS; j++) begin
         if (order_ways[i] || order_ways[j]) begin
-          older[order_set][pair(i, j)] <= order_ways[j];
+          order_row_older[pair(i, j)] = order_ways[j];
         end
       end
     end
+  end
+
+  for (genvar s = 0; s < 64; s++) begin : g_order
+    logic                                 gated_clk;
+    logic [WAYS-1:0][SIGNATURE_WIDTH-1:0] signature_q;
+    logic [PAIRS-1:0]                     older_q;
+
+    tme_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (order_any && order_set == 6'(s)),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      signature_q <= order_row_signature;
+      older_q <= order_row_older;
+    end
+
+    assign signature[s] = signature_q;
+    assign older[s] = older_q;
   end
 
 endmodule
