@@ -63,6 +63,7 @@ module tme_delivery
   logic [31:0]             ring_mask;
   logic                    ring_held;
   logic                    ring_change;
+  logic                    ring_clk;
 
   logic                    flit_valid;
   logic                    flit_last;
@@ -119,14 +120,19 @@ module tme_delivery
   assign ring_change = config_valid & ({config_enable, config_base_line, config_size_log2}
                                        != {ring_enable, ring_base_line, ring_size_log2});
 
-  always_ff @(posedge clk) begin
-    if (!ring_held) begin
-      ring_enable <= config_enable;
-      ring_base_line <= config_base_line;
-      ring_size_log2 <= config_size_log2;
-      for (int i = 0; i < 32; i++) begin
-        ring_mask[i] <= i < int'(config_size_log2);
-      end
+  tme_clock_gate u_ring_gate (
+    .clk         (clk),
+    .enable      (~ring_held),
+    .test_enable (scan_en),
+    .gated_clk   (ring_clk)
+  );
+
+  always_ff @(posedge ring_clk) begin
+    ring_enable <= config_enable;
+    ring_base_line <= config_base_line;
+    ring_size_log2 <= config_size_log2;
+    for (int i = 0; i < 32; i++) begin
+      ring_mask[i] <= i < int'(config_size_log2);
     end
   end
 
@@ -136,6 +142,7 @@ module tme_delivery
   tme_delivery_staging u_staging (
     .clk        (clk),
     .reset      (reset),
+    .scan_en    (scan_en),
     .pay_valid  (pay_valid),
     .pay_last   (pay_last),
     .pay_data   (pay_data),
@@ -150,6 +157,7 @@ module tme_delivery
   tme_delivery_queue u_queue (
     .clk               (clk),
     .reset             (reset),
+    .scan_en           (scan_en),
     .dlv_valid         (dlv_valid),
     .dlv_kind          (dlv_kind),
     .dlv_key           (dlv_key),
@@ -185,6 +193,7 @@ module tme_delivery
   tme_delivery_engine u_engine (
     .clk                 (clk),
     .reset               (reset),
+    .scan_en             (scan_en),
     .verdict_valid       (verdict_valid),
     .verdict_kind        (verdict_kind),
     .verdict_msg_id      (verdict_msg_id),
@@ -224,6 +233,7 @@ module tme_delivery
   tme_delivery_aligner u_aligner (
     .clk         (clk),
     .reset       (reset),
+    .scan_en     (scan_en),
     .flit_data   (flit_data),
     .beat_valid  (beat_valid),
     .beat_offset (beat_offset),
@@ -242,6 +252,7 @@ module tme_delivery
   tme_delivery_notify u_notify (
     .clk               (clk),
     .reset             (reset),
+    .scan_en           (scan_en),
     .record_valid      (record_valid),
     .record_unexpected (record_unexpected),
     .record_write      (record_write),

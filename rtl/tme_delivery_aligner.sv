@@ -3,6 +3,7 @@ module tme_delivery_aligner
 (
   input  logic                       clk,
   input  logic                       reset,
+  input  logic                       scan_en,
 
   input  logic [FLIT_WIDTH-1:0]      flit_data,
   input  logic                       beat_valid,
@@ -39,6 +40,16 @@ module tme_delivery_aligner
   logic                  out_load;
   logic [57:0]           out_line;
 
+  logic                  rotate_load;
+  logic                  rotate_clk;
+  logic                  carry_clk;
+  logic                  skid_load;
+  logic                  skid_clk;
+  logic                  data_load;
+  logic                  data_clk;
+  logic                  control_load;
+  logic                  control_clk;
+
   // byte k of the flit goes to byte (k + offset) mod 64 of the line
   function automatic logic [FLIT_WIDTH-1:0] rotate_bytes(input logic [FLIT_WIDTH-1:0] data, input logic [5:0] offset);
     logic [FLIT_WIDTH-1:0] stage;
@@ -55,15 +66,22 @@ module tme_delivery_aligner
   assign beat_ready = ~skid_valid;
   assign push = beat_ready & rotate_valid;
 
-  // rotate stage
-  always_ff @(posedge clk) begin
-    if (beat_ready) begin
-      rotated <= rotate_bytes(flit_data, beat_offset);
-      rotate_offset <= beat_offset;
-      rotate_strobe <= beat_strobe;
-      rotate_line <= beat_line;
-      rotate_last <= beat_last;
-    end
+  // rotate stage, loaded only with a beat
+  assign rotate_load = beat_ready & beat_valid;
+
+  tme_clock_gate u_rotate_gate (
+    .clk         (clk),
+    .enable      (rotate_load),
+    .test_enable (scan_en),
+    .gated_clk   (rotate_clk)
+  );
+
+  always_ff @(posedge rotate_clk) begin
+    rotated <= rotate_bytes(flit_data, beat_offset);
+    rotate_offset <= beat_offset;
+    rotate_strobe <= beat_strobe;
+    rotate_line <= beat_line;
+    rotate_last <= beat_last;
   end
 
   always_ff @(posedge clk) begin
@@ -75,10 +93,15 @@ module tme_delivery_aligner
   end
 
   // merge with the carry of the previous flit
-  always_ff @(posedge clk) begin
-    if (push) begin
-      carry <= rotated;
-    end
+  tme_clock_gate u_carry_gate (
+    .clk         (clk),
+    .enable      (push),
+    .test_enable (scan_en),
+    .gated_clk   (carry_clk)
+  );
+
+  always_ff @(posedge carry_clk) begin
+    carry <= rotated;
   end
 
   always_comb begin
@@ -100,32 +123,56 @@ module tme_delivery_aligner
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push & ~out_load) begin
-      skid_data <= merged;
-      skid_line <= rotate_line;
-      skid_strobe <= rotate_strobe;
-      skid_last <= rotate_last;
-    end
+  assign skid_load = push & ~out_load;
+
+  tme_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= merged;
+    skid_line <= rotate_line;
+    skid_strobe <= rotate_strobe;
+    skid_last <= rotate_last;
   end
 
-  always_ff @(posedge clk) begin
+  assign control_load = reset | out_load;
+
+  tme_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (control_load),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
+  always_ff @(posedge control_clk) begin
     if (reset) begin
       hwr_valid <= 1'b0;
       hwr_last <= 1'b0;
       hwr_strb <= '0;
-    end else if (out_load) begin
+    end else begin
       hwr_valid <= skid_valid | push;
       hwr_last <= skid_valid ? skid_last : push & rotate_last;
       hwr_strb <= skid_valid ? skid_strobe : rotate_strobe & {FLIT_BYTES{push}};
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_load) begin
-      hwr_data <= skid_valid ? skid_data : merged;
-      out_line <= skid_valid ? skid_line : rotate_line;
-    end
+  // data and line only with a beat; they are not defined while hwr_valid is 0
+  assign data_load = out_load & (skid_valid | push);
+
+  tme_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (data_load),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    hwr_data <= skid_valid ? skid_data : merged;
+    out_line <= skid_valid ? skid_line : rotate_line;
   end
 
   assign hwr_addr = {out_line, 6'b0};

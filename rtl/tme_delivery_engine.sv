@@ -3,6 +3,7 @@ module tme_delivery_engine
 (
   input  logic                    clk,
   input  logic                    reset,
+  input  logic                    scan_en,
 
   input  logic                    verdict_valid,
   input  logic [1:0]              verdict_kind,
@@ -100,6 +101,11 @@ module tme_delivery_engine
   logic                    load;
   logic [31:0]             next_ring_offset;
   logic [57:0]             next_line;
+  logic                    message_clk;
+  logic                    burst_load;
+  logic                    burst_clk;
+  logic                    count_load;
+  logic                    count_clk;
 
   // record fields
   logic                    error_final;
@@ -211,53 +217,95 @@ module tme_delivery_engine
     end
   end
 
-  always_ff @(posedge clk) begin
+  // message fields, loaded from the verdict
+  tme_clock_gate u_message_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (scan_en),
+    .gated_clk   (message_clk)
+  );
+
+  always_ff @(posedge message_clk) begin
+    context_unexpected <= is_unexpected;
+    context_returned <= is_returned;
+    context_flush <= is_unexpected & verdict_flush;
+    context_key <= is_unexpected ? verdict_key : {40'b0, verdict_cookie};
+    // a return carries its sequence number in the message id and length fields, which form
+    // completion bits 77:32
+    context_msg_id <= is_returned ? verdict_sequence[MSG_ID_WIDTH-1:0] : verdict_msg_id;
+    context_length <= is_returned ? LENGTH_WIDTH'(verdict_sequence[SEQ_WIDTH-1:MSG_ID_WIDTH]) : delivered;
+    context_status <= is_matched ? 4'd0 : verdict_status;
+    context_truncated <= is_matched & verdict_truncated;
+    context_offset <= is_matched ? verdict_address[5:0] : 6'd0;
+    context_ring <= is_unexpected;
+    context_reserved <= is_unexpected & verdict_ring_accept;
+    context_tail <= delivered[5:0] - 6'd1;
+    context_lines <= (is_unexpected & verdict_ring_accept) ? flits : '0;
+  end
+
+  // write burst: host line, ring offset and beat counts
+  assign burst_load = load | write_this;
+
+  tme_clock_gate u_burst_gate (
+    .clk         (clk),
+    .enable      (burst_load),
+    .test_enable (scan_en),
+    .gated_clk   (burst_clk)
+  );
+
+  always_ff @(posedge burst_clk) begin
     if (load) begin
-      context_unexpected <= is_unexpected;
-      context_returned <= is_returned;
-      context_flush <= is_unexpected & verdict_flush;
-      context_key <= is_unexpected ? verdict_key : {40'b0, verdict_cookie};
-      // a return carries its sequence number in the message id and length fields, which form
-      // completion bits 77:32
-      context_msg_id <= is_returned ? verdict_sequence[MSG_ID_WIDTH-1:0] : verdict_msg_id;
-      context_length <= is_returned ? LENGTH_WIDTH'(verdict_sequence[SEQ_WIDTH-1:MSG_ID_WIDTH]) : delivered;
-      context_status <= is_matched ? 4'd0 : verdict_status;
-      context_truncated <= is_matched & verdict_truncated;
-      context_offset <= is_matched ? verdict_address[5:0] : 6'd0;
       context_line <= is_matched ? verdict_address[63:6] : ring_base_line + {26'b0, verdict_ring_offset};
-      context_ring <= is_unexpected;
-      context_reserved <= is_unexpected & verdict_ring_accept;
       context_ring_offset <= verdict_ring_offset;
-      context_flits_left <= is_returned ? '0 : flits;
       context_writes_left <= load_writes;
       context_written <= '0;
-      context_tail <= delivered[5:0] - 6'd1;
       context_first <= 1'b1;
+    end else begin
+      context_line <= next_line;
+      context_ring_offset <= next_ring_offset;
+      context_writes_left <= context_writes_left - 19'd1;
+      context_written <= context_written + 19'd1;
+      context_first <= 1'b0;
+    end
+  end
+
+  // flits still expected
+  assign count_load = load | (consume & ~context_drain);
+
+  tme_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (count_load),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    if (load) begin
+      context_flits_left <= is_returned ? '0 : flits;
+    end else begin
+      context_flits_left <= context_flits_left - 19'd1;
+    end
+  end
+
+  // flit and carry state
+  always_ff @(posedge clk) begin
+    if (load) begin
       context_flits_done <= is_returned | (verdict_length == '0);
       context_drain <= 1'b0;
       context_carry <= 1'b0;
       context_carry_end <= 6'd0;
       context_error <= 1'b0;
-      context_lines <= (is_unexpected & verdict_ring_accept) ? flits : '0;
     end else begin
       if (carry_beat) begin
         context_carry <= 1'b0;
       end
       if (consume & ~context_drain) begin
-        context_flits_left <= context_flits_left - 19'd1;
         context_error <= context_error | error_now;
         if (flit_last) begin
           context_flits_done <= 1'b1;
         end else if (expected_last) begin
           context_drain <= 1'b1;
         end
-      end
-      if (write_this) begin
-        context_writes_left <= context_writes_left - 19'd1;
-        context_written <= context_written + 19'd1;
-        context_first <= 1'b0;
-        context_line <= next_line;
-        context_ring_offset <= next_ring_offset;
       end
       if (last_write & spill) begin
         context_carry <= 1'b1;

@@ -3,6 +3,7 @@ module tme_delivery_notify
 (
   input  logic                 clk,
   input  logic                 reset,
+  input  logic                 scan_en,
 
   input  logic                 record_valid,
   input  logic                 record_unexpected,
@@ -52,12 +53,36 @@ module tme_delivery_notify
   logic                   unx_spare_valid;
   logic [124:0]           unx_spare_fields;
 
+  logic                   pointer_load;
+  logic                   pointer_clk;
+  logic                   cpl_load;
+  logic                   cpl_clk;
+  logic                   cpl_spare_load;
+  logic                   cpl_spare_clk;
+  logic                   unx_load;
+  logic                   unx_clk;
+  logic                   unx_spare_load;
+  logic                   unx_spare_clk;
+
   // record queue
   assign record_ready = count != 3'(DEPTH);
 
-  always_ff @(posedge clk) begin
-    if (record_valid) begin
-      entries[write_pointer] <= {record_unexpected, record_write, record_lines, record_data};
+  // record entries, one clock gate an entry
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic entry_load;
+    logic entry_clk;
+
+    assign entry_load = record_valid & (write_pointer == 2'(entry));
+
+    tme_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_load),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entries[entry] <= {record_unexpected, record_write, record_lines, record_data};
     end
   end
 
@@ -82,15 +107,29 @@ module tme_delivery_notify
       read_pointer <= '0;
       count <= '0;
       last_count <= '0;
-      sts_ring_wrptr <= '0;
     end else begin
       write_pointer <= write_pointer + {1'b0, record_valid};
       read_pointer <= read_pointer + {1'b0, pop};
       count <= count + {2'b0, record_valid} - {2'b0, pop};
       last_count <= last_accept ? last_count_kept + 4'd1 : last_count_kept;
-      if (pop & head_unexpected) begin
-        sts_ring_wrptr <= sts_ring_wrptr + {13'b0, head_lines};
-      end
+    end
+  end
+
+  // published ring write pointer
+  assign pointer_load = reset | (pop & head_unexpected);
+
+  tme_clock_gate u_pointer_gate (
+    .clk         (clk),
+    .enable      (pointer_load),
+    .test_enable (scan_en),
+    .gated_clk   (pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk) begin
+    if (reset) begin
+      sts_ring_wrptr <= '0;
+    end else begin
+      sts_ring_wrptr <= sts_ring_wrptr + {13'b0, head_lines};
     end
   end
 
@@ -117,19 +156,53 @@ module tme_delivery_notify
     end
   end
 
-  always_ff @(posedge clk) begin
-    if ((~cpl_valid | cpl_ready) & (cpl_spare_valid | cpl_push)) begin
-      cpl_fields <= cpl_spare_valid ? cpl_spare_fields : head_data[83:0];
-    end
-    if (cpl_push & cpl_valid & ~cpl_ready) begin
-      cpl_spare_fields <= head_data[83:0];
-    end
-    if ((~unx_valid | unx_ready) & (unx_spare_valid | unx_push)) begin
-      unx_fields <= unx_spare_valid ? unx_spare_fields : head_data;
-    end
-    if (unx_push & unx_valid & ~unx_ready) begin
-      unx_spare_fields <= head_data;
-    end
+  assign cpl_load = (~cpl_valid | cpl_ready) & (cpl_spare_valid | cpl_push);
+  assign cpl_spare_load = cpl_push & cpl_valid & ~cpl_ready;
+  assign unx_load = (~unx_valid | unx_ready) & (unx_spare_valid | unx_push);
+  assign unx_spare_load = unx_push & unx_valid & ~unx_ready;
+
+  tme_clock_gate u_cpl_gate (
+    .clk         (clk),
+    .enable      (cpl_load),
+    .test_enable (scan_en),
+    .gated_clk   (cpl_clk)
+  );
+
+  always_ff @(posedge cpl_clk) begin
+    cpl_fields <= cpl_spare_valid ? cpl_spare_fields : head_data[83:0];
+  end
+
+  tme_clock_gate u_cpl_spare_gate (
+    .clk         (clk),
+    .enable      (cpl_spare_load),
+    .test_enable (scan_en),
+    .gated_clk   (cpl_spare_clk)
+  );
+
+  always_ff @(posedge cpl_spare_clk) begin
+    cpl_spare_fields <= head_data[83:0];
+  end
+
+  tme_clock_gate u_unx_gate (
+    .clk         (clk),
+    .enable      (unx_load),
+    .test_enable (scan_en),
+    .gated_clk   (unx_clk)
+  );
+
+  always_ff @(posedge unx_clk) begin
+    unx_fields <= unx_spare_valid ? unx_spare_fields : head_data;
+  end
+
+  tme_clock_gate u_unx_spare_gate (
+    .clk         (clk),
+    .enable      (unx_spare_load),
+    .test_enable (scan_en),
+    .gated_clk   (unx_spare_clk)
+  );
+
+  always_ff @(posedge unx_spare_clk) begin
+    unx_spare_fields <= head_data;
   end
 
   assign cpl_data = {44'b0, cpl_fields};

@@ -3,6 +3,7 @@ module tme_delivery_queue
 (
   input  logic                    clk,
   input  logic                    reset,
+  input  logic                    scan_en,
 
   input  logic                    dlv_valid,
   input  logic [1:0]              dlv_kind,
@@ -96,6 +97,10 @@ module tme_delivery_queue
   logic                     refill_from_storage;
   logic                     refill_from_verdict;
   logic                     push;
+  logic                     head_load;
+  logic                     head_clk;
+  logic                     ring_pointer_load;
+  logic                     ring_pointer_clk;
 
   // verdict register
   always_ff @(posedge clk) begin
@@ -154,15 +159,35 @@ module tme_delivery_queue
   assign read_index = (read_pointer > POINTER_WIDTH'(STORAGE_DEPTH - 1)) ? POINTER_WIDTH'(STORAGE_DEPTH - 1) : read_pointer;
   assign next_entry = stored ? entries[read_index] : verdict_entry;
 
-  always_ff @(posedge clk) begin
-    if (refill_from_storage | refill_from_verdict) begin
-      head_register <= next_entry;
-    end
+  assign head_load = refill_from_storage | refill_from_verdict;
+
+  tme_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_register <= next_entry;
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entries[write_pointer] <= verdict_entry;
+  // queue entries, one clock gate an entry
+  for (genvar entry = 0; entry < STORAGE_DEPTH; entry++) begin : g_entry
+    logic entry_load;
+    logic entry_clk;
+
+    assign entry_load = push & (write_pointer == POINTER_WIDTH'(entry));
+
+    tme_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_load),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entries[entry] <= verdict_entry;
     end
   end
 
@@ -217,14 +242,27 @@ module tme_delivery_queue
   assign head_ring_offset = ring_write_pointer & ring_mask;
   assign head_status = (head_kind == VERDICT_UNEXPECTED) ? ring_status : head_info[67:64];
 
-  always_ff @(posedge clk) begin
+  assign ring_pointer_load = reset | (head_take & ring_accept);
+
+  tme_clock_gate u_ring_pointer_gate (
+    .clk         (clk),
+    .enable      (ring_pointer_load),
+    .test_enable (scan_en),
+    .gated_clk   (ring_pointer_clk)
+  );
+
+  always_ff @(posedge ring_pointer_clk) begin
     if (reset) begin
       ring_write_pointer <= '0;
+    end else begin
+      ring_write_pointer <= ring_write_pointer + {14'b0, head_lines_full} + {31'b0, head_lines_part};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
       status_discard <= 1'b0;
     end else begin
-      if (head_take & ring_accept) begin
-        ring_write_pointer <= ring_write_pointer + {14'b0, head_lines_full} + {31'b0, head_lines_part};
-      end
       status_discard <= head_take & ring_discard;
     end
   end

@@ -3,6 +3,7 @@ module tme_delivery_staging
 (
   input  logic                  clk,
   input  logic                  reset,
+  input  logic                  scan_en,
 
   input  logic                  pay_valid,
   input  logic                  pay_last,
@@ -59,6 +60,13 @@ module tme_delivery_staging
   logic [FLIT_WIDTH-1:0]  second_data;
   logic [1:0]             prefetch_count;
 
+  logic                   buffer_load;
+  logic                   buffer_clk;
+  logic                   head_load;
+  logic                   head_clk;
+  logic                   second_load;
+  logic                   second_clk;
+
   logic [3:0]             sram_enable;
   logic [3:0]             sram_write;
   logic [5:0]             sram_address [4];
@@ -106,11 +114,18 @@ module tme_delivery_staging
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (input_valid & (buffer_valid ? write_issue : ~write_issue)) begin
-      buffer_data <= input_data;
-      buffer_last <= input_last;
-    end
+  assign buffer_load = input_valid & (buffer_valid ? write_issue : ~write_issue);
+
+  tme_clock_gate u_buffer_gate (
+    .clk         (clk),
+    .enable      (buffer_load),
+    .test_enable (scan_en),
+    .gated_clk   (buffer_clk)
+  );
+
+  always_ff @(posedge buffer_clk) begin
+    buffer_data <= input_data;
+    buffer_last <= input_last;
   end
 
   // staging memories, pair p holds the flits with index bit 0 equal to p
@@ -194,18 +209,32 @@ module tme_delivery_staging
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (head_take) begin
-      head_data_q <= second_valid ? second_data : incoming_data;
-      head_last_q <= second_valid ? second_last : inflight_last;
-    end else if (~head_valid_q) begin
-      head_data_q <= incoming_data;
-      head_last_q <= inflight_last;
-    end
-    if (head_take | ~second_valid) begin
-      second_data <= incoming_data;
-      second_last <= inflight_last;
-    end
+  // a slot loads only where it holds a flit after the edge
+  assign head_load = inflight ? (head_take | ~head_valid_q) : (head_take & second_valid);
+  assign second_load = inflight & (head_take ? second_valid : (head_valid_q & ~second_valid));
+
+  tme_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_data_q <= (head_take & second_valid) ? second_data : incoming_data;
+    head_last_q <= (head_take & second_valid) ? second_last : inflight_last;
+  end
+
+  tme_clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (second_load),
+    .test_enable (scan_en),
+    .gated_clk   (second_clk)
+  );
+
+  always_ff @(posedge second_clk) begin
+    second_data <= incoming_data;
+    second_last <= inflight_last;
   end
 
   assign head_valid = head_valid_q;

@@ -1,6 +1,8 @@
 rtl/tme_pkg.sv
 rtl/tme_sram_64x256.sv
 models/fakeram7_64x256.v
+models/asap7_clock_gates.v
+rtl/tme_clock_gate.sv
 rtl/tme_delivery_staging.sv
 rtl/tme_delivery_queue.sv
 rtl/tme_delivery_engine.sv
