@@ -2,6 +2,7 @@
   "top": "tme_delivery",
   "files": [
     "rtl/tme_pkg.sv",
+    "rtl/tme_clock_gate.sv",
     "rtl/tme_delivery.sv",
     "rtl/tme_delivery_aligner.sv",
     "rtl/tme_delivery_engine.sv",
