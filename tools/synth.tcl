@@ -18,8 +18,9 @@ foreach vt {LVT RVT SLVT} {
   read_liberty $library_folder/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
 }
 
-# DFFHQx4 has no scan twin; scan flops and clock gates come in later steps
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* ICG*}
+# DFFHQx4 has no scan twin; scan flops come in a later step; clock gates are those that the rtl
+# instantiates, of drives 1 to 5 in LVT and RVT, which the layout may resize
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* ICGx*DC_ASAP7* ICG*_ASAP7_75t_SL}
 
 # macros last, since the first library sets the units
 set macros [dict create \

@@ -141,7 +141,9 @@ check-tools:
 	@test -d $(FLOW_HOME)/platforms/asap7 || { echo "missing kit: asap7 platform"; exit 1; }
 
 # cell models for netlist simulation, from the slow corner's liberty of every threshold, since
-# the kit's verilog models cover one threshold only; the scan shift drops the cells without logic
+# the kit's verilog models cover one threshold only; the scan shift drops the cells without logic.
+# read_liberty writes no module for the clock gates, whose function is a state table: their
+# model is models/asap7_clock_gates.v, which every simulation reads with the other models
 CELL_MODEL_TOOL := yosys
 CELL_MODEL_LIBRARIES = $(filter-out $(KIT_LIBS)/fakeram%,$(call cell_libraries,tme_bank))
 define cell_models
