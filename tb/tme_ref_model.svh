@@ -3,9 +3,8 @@ class tme_ref_model;
   longint unsigned sequence_number;
   tme_posting      stored[$];
   tme_posting      consumed[$];
-  tme_posting      vanish_expected[$];
   bit              overflow;
-  bit              overflow_unknown;
+  bit              flush_overflow;
   bit              clear_refused;
   bit              ring_full_seen;
   int unsigned     returned_count;
@@ -13,8 +12,17 @@ class tme_ref_model;
   ring_config_t    core_config;
   logic [31:0]     write_pointer;
   int unsigned     length_error_ids[int unsigned];
-  bit              ecc_pending[int];
   int unsigned     undecided;
+
+  // returns that the host has still to receive, by sequence number, and the sets whose broken entry
+  // returns with status 5 and sequence number 0
+  tme_posting      returns[longint unsigned];
+  bit              ecc_sets[int];
+
+  // the last flush: its cause and the postings it returned, oldest first
+  int unsigned     flush_count;
+  string           flush_cause;
+  tme_posting      flushed[$];
 
   // counters since the last core reset
   int unsigned count_headers;
@@ -35,14 +43,15 @@ class tme_ref_model;
     sequence_number = 0;
     stored.delete();
     consumed.delete();
-    vanish_expected.delete();
     overflow = 0;
-    overflow_unknown = 0;
+    flush_overflow = 0;
     clear_refused = 0;
     ring_full_seen = 0;
     returned_count = 0;
     write_pointer = 32'd0;
-    ecc_pending.delete();
+    returns.delete();
+    ecc_sets.delete();
+    flushed.delete();
     count_headers = 0;
     count_matched = 0;
     count_unexpected = 0;
@@ -53,11 +62,10 @@ class tme_ref_model;
     core_config = apb_config;
   endfunction
 
-  // presetn: registers to defaults, the core takes the default copy
+  // presetn: registers to defaults, the core takes the default copy; clear_refused is core state
   function void apb_reset();
     apb_config = RING_DEFAULT;
     core_config = RING_DEFAULT;
-    clear_refused = 0;
   endfunction
 
   function void dump();
@@ -65,7 +73,8 @@ class tme_ref_model;
       $display("  stored: seq %0d key %018h any %0d%0d cookie %08h unit %0d set %0d", stored[i].seq, stored[i].key,
                stored[i].src_any, stored[i].tag_any, stored[i].cookie, stored[i].unit, stored[i].set);
     end
-    $display("  overflow %0d returned %0d", overflow, returned_count);
+    $display("  overflow %0d (set by a flush %0d) returned %0d unexpected verdicts %0d", overflow, flush_overflow,
+             returned_count, count_unexpected);
   endfunction
 
   function int capacity(int unit);
@@ -118,6 +127,40 @@ class tme_ref_model;
     end
   endfunction
 
+  function void return_posting(tme_posting posting, logic [3:0] status);
+    posting.state = STATE_RETURNED;
+    posting.return_status = status;
+    returned_count++;
+    returns[posting.seq] = posting;
+  endfunction
+
+  // a flush at this place in the stream: every stored posting is returned and the overflow state is set
+  function void flush(string cause);
+    flush_count++;
+    flush_cause = cause;
+    flushed.delete();
+    foreach (stored[i]) begin
+      stored[i].flushed = 1;
+      return_posting(stored[i], CPL_RETURN_OVERFLOW);
+      flushed.push_back(stored[i]);
+    end
+    stored.delete();
+    overflow = 1;
+    flush_overflow = 1;
+  endfunction
+
+  // an uncorrectable error in a way of this set that holds a posting, found before any later transfer
+  function void flush_ecc(int unit, int set);
+    foreach (stored[i]) begin
+      if (stored[i].unit == unit && stored[i].set == set) begin
+        stored[i].ecc_candidate = 1;
+      end
+    end
+    ecc_sets[table_index(unit, set)] = 1;
+    count_ecc_uncorrected++;
+    flush($sformatf("uncorrectable error in set %0d of unit %0d", set, unit));
+  endfunction
+
   function tme_posting post(logic [255:0] word, longint now);
     tme_posting posting;
     int low;
@@ -126,6 +169,7 @@ class tme_ref_model;
     posting.key = word[71:0];
     posting.src_any = word[72];
     posting.tag_any = word[73];
+    posting.unexpected_count = word[89:74];
     posting.addr = word[191:128];
     posting.buffer_length = word[223:192];
     posting.cookie = word[255:224];
@@ -134,25 +178,26 @@ class tme_ref_model;
     posting.admit_cycle = now;
     sequence_number = (sequence_number + 1) & ((64'd1 << SEQ_WIDTH) - 1);
     count_postings++;
-    if (overflow_unknown) begin
-      undecided++;
-    end
-    if (overflow || overflow_unknown) begin
-      posting.state = STATE_RETURNED;
-      returned_count++;
+    if (overflow) begin
+      return_posting(posting, CPL_RETURN_OVERFLOW);
       return posting;
     end
     count_bounds(posting.unit, posting.set, now, low, high);
     if (low >= capacity(posting.unit)) begin
-      posting.state = STATE_RETURNED;
-      returned_count++;
+      return_posting(posting, CPL_RETURN_OVERFLOW);
       overflow = 1;
-    end else begin
-      if (high >= capacity(posting.unit)) begin
-        undecided++;
-      end
-      posting.state = STATE_STORED;
-      stored.push_back(posting);
+      return posting;
+    end
+    if (high >= capacity(posting.unit)) begin
+      undecided++;
+    end
+    posting.state = STATE_STORED;
+    stored.push_back(posting);
+
+    // the host made it before it had seen every unexpected notification ahead of it
+    if (posting.unexpected_count != count_unexpected[15:0]) begin
+      flush($sformatf("posting %08h carries unexpected count %0d, %0d unexpected verdicts ahead of it",
+                      posting.cookie, posting.unexpected_count, count_unexpected[15:0]));
     end
     return posting;
   endfunction
@@ -182,7 +227,6 @@ class tme_ref_model;
   function tme_message header(logic [127:0] word, longint now);
     tme_message message;
     int best;
-    int second;
     message = new();
     message.key = word[71:0];
     message.length = word[95:72];
@@ -195,16 +239,12 @@ class tme_ref_model;
       count_length_error++;
     end
 
-    // oldest matching posting ahead in the stream
+    // oldest matching posting ahead in the stream; after a flush point no header looks
     best = -1;
-    second = -1;
     foreach (stored[i]) begin
-      if (posting_matches(stored[i], message.key)) begin
+      if (!flush_overflow && posting_matches(stored[i], message.key)) begin
         if (best < 0 || stored[i].seq < stored[best].seq) begin
-          second = best;
           best = i;
-        end else if (second < 0 || stored[i].seq < stored[second].seq) begin
-          second = i;
         end
       end
     end
@@ -212,10 +252,6 @@ class tme_ref_model;
     if (best >= 0) begin
       message.matched = 1;
       message.posting = stored[best];
-      if (ecc_pending.exists(table_index(stored[best].unit, stored[best].set))) begin
-        message.alternate_valid = 1;
-        message.alternate = (second >= 0) ? stored[second] : null;
-      end
       message.posting.state = STATE_CONSUMED;
       message.posting.consume_cycle = now;
       consumed.push_back(message.posting);
@@ -224,6 +260,7 @@ class tme_ref_model;
       resolve_matched(message);
     end else begin
       message.matched = 0;
+      message.flush_mark = flush_overflow;
       message.ring_config = core_config;
       count_unexpected++;
     end
@@ -333,73 +370,12 @@ class tme_ref_model;
     message.resolved = 1;
   endfunction
 
-  // ecc: a double-bit error was injected into a way of this set, so one posting there will vanish
-  function void inject_double(int unit, int set);
-    ecc_pending[table_index(unit, set)] = 1;
-  endfunction
-
-  function void account_vanish(tme_posting posting);
-    posting.state = STATE_VANISHED;
-    ecc_pending.delete(table_index(posting.unit, posting.set));
-    returned_count++;
-    count_ecc_uncorrected++;
-    overflow_unknown = !overflow;
-  endfunction
-
-  // a status 5 completion arrived; 1 if the cookie may vanish
-  function bit vanish(logic [31:0] cookie, longint now);
-    foreach (vanish_expected[i]) begin
-      if (vanish_expected[i].cookie == cookie) begin
-        vanish_expected.delete(i);
-        return 1;
-      end
-    end
-    foreach (stored[i]) begin
-      if (stored[i].cookie == cookie && ecc_pending.exists(table_index(stored[i].unit, stored[i].set))) begin
-        tme_posting posting;
-        posting = stored[i];
-        stored.delete(i);
-        account_vanish(posting);
-        posting.consume_cycle = now - FREE_MAX;
-        return 1;
-      end
-    end
-
-    // taken by a header whose completion is still to come: that header must get its alternate
-    foreach (consumed[i]) begin
-      if (consumed[i].cookie == cookie && ecc_pending.exists(table_index(consumed[i].unit, consumed[i].set))) begin
-        account_vanish(consumed[i]);
-        return 1;
-      end
-    end
-    return 0;
-  endfunction
-
-  // the header's completion shows that its first candidate vanished
-  function void take_alternate(tme_message message);
-    if (message.posting.state != STATE_VANISHED) begin
-      account_vanish(message.posting);
-      vanish_expected.push_back(message.posting);
-    end
-    if (message.alternate != null) begin
-      remove_stored(message.alternate);
-      message.alternate.state = STATE_CONSUMED;
-      message.posting = message.alternate;
-      resolve_matched(message);
-    end else begin
-      message.matched = 0;
-      count_matched--;
-      count_unexpected++;
-      message.ring_config = core_config;
-    end
-    message.alternate_valid = 0;
-  endfunction
-
   // OVF_CLEAR reached the core; 1 if accepted
-  function bit overflow_clear(int unsigned host_count);
-    if (16'(host_count) == 16'(returned_count)) begin
+  function bit overflow_clear(int unsigned host_count, bit flushing);
+    if (!flushing && 16'(host_count) == 16'(returned_count)) begin
       overflow = 0;
-      overflow_unknown = 0;
+      flush_overflow = 0;
+      clear_refused = 0;
       return 1;
     end
     clear_refused = 1;

@@ -3,7 +3,6 @@ class tme_scoreboard;
   tme_ref_model model;
   tme_message   notify_queue[$];
   tme_message   write_queue[$];
-  tme_posting   return_queue[$];
   longint       cycle;
   int           errors;
   int           max_errors;
@@ -18,6 +17,12 @@ class tme_scoreboard;
   bit           host_hold;
   tme_posting   host_held[$];
   tme_posting   by_cookie[logic [31:0]];
+
+  // the host's count of unexpected notifications accepted since the core reset, the returns it
+  // received in their order of arrival, and the flush marks of the headers by message id
+  int unsigned  host_unexpected;
+  tme_posting   received[$];
+  bit           flush_marks[int unsigned];
 
   // port activity, read by the tests
   longint       count_post;
@@ -51,6 +56,7 @@ class tme_scoreboard;
     hwr_first_armed = 0;
     hwr_first_cycle = -1;
     host_hold = 0;
+    host_unexpected = 0;
   endfunction
 
   // the host has matched or posted again every returned posting it held
@@ -91,28 +97,21 @@ class tme_scoreboard;
     return !notify_queue[0].matched;
   endfunction
 
-  function bit alternate_taken(tme_message message, logic [31:0] cookie);
-    if (message.alternate == null) begin
-      return 0;
-    end
-    return cookie == message.alternate.cookie && cookie != message.posting.cookie;
-  endfunction
-
   function bit idle();
-    return notify_queue.size() == 0 && write_queue.size() == 0 && return_queue.size() == 0 &&
-           model.vanish_expected.size() == 0;
+    return notify_queue.size() == 0 && write_queue.size() == 0 && model.returns.size() == 0;
   endfunction
 
   function int unsigned outstanding();
-    return notify_queue.size() + return_queue.size();
+    return notify_queue.size() + model.returns.size();
   endfunction
 
   // a core reset drops every transfer that was accepted before it
   function void core_reset();
     notify_queue.delete();
     write_queue.delete();
-    return_queue.delete();
     returns_seen = 0;
+    host_unexpected = 0;
+    received.delete();
     pending_posts.delete();
     host_held.delete();
     model.core_reset();
@@ -144,8 +143,9 @@ class tme_scoreboard;
     if (model.undecided != undecided) begin
       error($sformatf("bench: posting cookie %08h admitted while its set count is undecided", posting.cookie));
     end
-    if (posting.state == STATE_RETURNED) begin
-      return_queue.push_back(posting);
+    if (model.flushed.size() > 0 && model.flushed[model.flushed.size() - 1] == posting) begin
+      $display("cycle %0d: flush %0d: %s, %0d stored postings returned", cycle, model.flush_count, model.flush_cause,
+               model.flushed.size());
     end
   endfunction
 
@@ -156,6 +156,7 @@ class tme_scoreboard;
     end
     message = model.header(word, cycle);
     predicted[message.msg_id] = message.matched ? message.posting.cookie : 32'd0;
+    flush_marks[message.msg_id] = message.flush_mark;
     notify_queue.push_back(message);
     write_queue.push_back(message);
   endfunction
@@ -257,9 +258,6 @@ class tme_scoreboard;
 
   // checks common to completions and notifications of a header
   function bit record_kind(tme_message message, bit matched);
-    if (message.alternate_valid && message.alternate == null) begin
-      return 1;
-    end
     return message.matched == matched;
   endfunction
 
@@ -318,30 +316,11 @@ class tme_scoreboard;
       error($sformatf("completion reserved bits set: %032h", word));
     end
 
-    // returned postings
+    // returned postings: bits 77:32 hold the sequence number, by which the host orders them
     if (status == CPL_RETURN_OVERFLOW || status == CPL_RETURN_AGED || status == CPL_RETURN_ECC) begin
-      returns_seen++;
-      if (msg_id != 0 || bytes != 0) begin
-        error($sformatf("returned posting %08h with message id %0d bytes %0d", cookie, msg_id, bytes));
-      end
-      if (status == CPL_RETURN_OVERFLOW) begin
-        if (return_queue.size() == 0) begin
-          error($sformatf("overflow return of cookie %08h not expected", cookie));
-        end else begin
-          posting = return_queue.pop_front();
-          if (posting.cookie != cookie) begin
-            error($sformatf("overflow return of cookie %08h, expected %08h", cookie, posting.cookie));
-          end
-          if (host_hold && by_cookie.exists(cookie)) begin
-            host_held.push_back(by_cookie[cookie]);
-          end
-        end
-      end else if (status == CPL_RETURN_ECC) begin
-        if (!model.vanish(cookie, cycle)) begin
-          error($sformatf("ecc return of cookie %08h, which is not in a set with a double-bit error", cookie));
-        end
-      end else begin
-        error($sformatf("aged return of cookie %08h not expected", cookie));
+      on_return(cookie, word[77:32], status);
+      if (word[79:78] != 0) begin
+        error($sformatf("returned posting %08h with completion bits 79:78 %0d", cookie, word[79:78]));
       end
       return;
     end
@@ -350,14 +329,6 @@ class tme_scoreboard;
     message = next_notification("completion", 1'b1, valid_since, other_valid, other_since);
     if (message == null) begin
       return;
-    end
-    if (message.alternate_valid) begin
-      if (alternate_taken(message, cookie)) begin
-        model.take_alternate(message);
-        predicted[message.msg_id] = message.posting.cookie;
-      end else if (message.posting.state == STATE_VANISHED) begin
-        error($sformatf("message %0d completed with cookie %08h, which was returned for an ecc error", message.msg_id, cookie));
-      end
     end
     if (!message.matched) begin
       error($sformatf("completion %08h (cookie %08h status %0d) for message %0d, expected an unexpected notification",
@@ -382,13 +353,10 @@ class tme_scoreboard;
     beat_t none;
     status = word[123:120];
     notifications_seen++;
+    host_unexpected++;
     message = next_notification("unexpected notification", 1'b0, valid_since, other_valid, other_since);
     if (message == null) begin
       return;
-    end
-    if (message.alternate_valid && message.alternate == null) begin
-      model.take_alternate(message);
-      predicted[message.msg_id] = 32'd0;
     end
     if (message.matched) begin
       error($sformatf("unexpected notification (id %0d status %0d) for message %0d, expected completion with cookie %08h",
@@ -407,8 +375,14 @@ class tme_scoreboard;
       model.resolve_unexpected(message, message.ring_config);
     end
     check_writes_done(message, valid_since, "unexpected notification");
-    if (word[127:124] != 0) begin
+    if (word[127:125] != 0) begin
       error($sformatf("notification reserved bits set: %032h", word));
+    end
+    if (word[124] != message.flush_mark) begin
+      error($sformatf("notification of message %0d has flush bit %0d, expected %0d (%s)", message.msg_id, word[124],
+                      message.flush_mark, message.flush_mark ? "decided after a flush point, before OVF_CLEAR" :
+                      "no flush since the last OVF_CLEAR"));
+      describe(message);
     end
     if (word[71:0] != message.key || word[95:72] != 24'(message.length) || word[119:96] != 24'(message.msg_id) ||
         status != message.status) begin
@@ -418,18 +392,116 @@ class tme_scoreboard;
     end
   endfunction
 
+  // a return: status 3 by its sequence number; status 5 has sequence number 0 and is one of the postings of
+  // a set with an uncorrectable error, once for each such set
+  function void on_return(logic [31:0] cookie, logic [45:0] seq, logic [3:0] status);
+    tme_posting posting;
+    int index;
+    returns_seen++;
+    posting = null;
+    if (status == CPL_RETURN_ECC) begin
+      if (seq != 0) begin
+        error($sformatf("return of cookie %08h with status 5 carries sequence number %0d, expected 0", cookie, seq));
+      end
+      foreach (model.returns[s]) begin
+        if (model.returns[s].cookie == cookie) begin
+          posting = model.returns[s];
+        end
+      end
+      if (posting == null) begin
+        error($sformatf("return of cookie %08h with status 5 not expected", cookie));
+        return;
+      end
+      index = model.table_index(posting.unit, posting.set);
+      if (!posting.ecc_candidate || !model.ecc_sets.exists(index)) begin
+        error($sformatf("return of cookie %08h (seq %0d, set %0d of unit %0d) with status 5, no uncorrectable error there%s",
+                        cookie, posting.seq, posting.set, posting.unit,
+                        model.ecc_sets.exists(index) ? " that another return has not already reported" : ""));
+      end
+      model.ecc_sets.delete(index);
+    end else if (status == CPL_RETURN_OVERFLOW) begin
+      if (!model.returns.exists(seq)) begin
+        error($sformatf("return of cookie %08h with sequence number %0d not expected%s", cookie, seq,
+                        by_cookie.exists(cookie) ? $sformatf(" (the posting has sequence number %0d)", by_cookie[cookie].seq) : ""));
+        return;
+      end
+      posting = model.returns[seq];
+      if (posting.cookie != cookie) begin
+        error($sformatf("return with sequence number %0d carries cookie %08h, expected %08h", seq, cookie, posting.cookie));
+      end
+    end else begin
+      error($sformatf("aged return of cookie %08h not expected", cookie));
+      return;
+    end
+    model.returns.delete(posting.seq);
+    posting.return_status = status;
+    received.push_back(posting);
+    if (host_hold) begin
+      host_held.push_back(posting);
+    end
+  endfunction
+
+  // every posting of the last flush was returned; the host orders them by sequence number, oldest first
+  function void check_flush(string where, int ecc_returns);
+    tme_posting ordered[$];
+    int index;
+    int status_5;
+    status_5 = 0;
+    foreach (received[i]) begin
+      if (received[i].flushed && received[i].return_status == CPL_RETURN_ECC) begin
+        status_5++;
+      end else if (received[i].flushed) begin
+        ordered.push_back(received[i]);
+      end
+    end
+    ordered.sort() with (item.seq);
+    index = 0;
+    foreach (model.flushed[i]) begin
+      if (model.flushed[i].return_status == CPL_RETURN_ECC) begin
+        continue;
+      end
+      if (index >= ordered.size()) begin
+        error($sformatf("%s: flushed posting %08h (seq %0d) not received", where, model.flushed[i].cookie, model.flushed[i].seq));
+      end else if (ordered[index] != model.flushed[i]) begin
+        error($sformatf("%s: the host's returns in sequence order hold %08h (seq %0d) where posting %08h (seq %0d) is due",
+                        where, ordered[index].cookie, ordered[index].seq, model.flushed[i].cookie, model.flushed[i].seq));
+      end
+      index++;
+    end
+    if (status_5 != ecc_returns) begin
+      error($sformatf("%s: %0d returns with status 5, expected %0d", where, status_5, ecc_returns));
+    end
+  endfunction
+
+  // the host matches a header that left with the flush bit against the returned postings, oldest first
+  function tme_posting host_match(logic [71:0] key);
+    tme_posting best;
+    best = null;
+    foreach (received[i]) begin
+      if (!received[i].host_matched && model.posting_matches(received[i], key)) begin
+        if (best == null || received[i].seq < best.seq) begin
+          best = received[i];
+        end
+      end
+    end
+    if (best != null) begin
+      best.host_matched = 1;
+    end
+    return best;
+  endfunction
+
   function void final_check();
     if (notify_queue.size() != 0) begin
       error($sformatf("%0d headers never completed, first message %0d", notify_queue.size(), notify_queue[0].msg_id));
     end
-    if (return_queue.size() != 0) begin
-      error($sformatf("%0d returned postings never completed, first cookie %08h", return_queue.size(), return_queue[0].cookie));
+    if (model.returns.size() != 0) begin
+      longint unsigned seq;
+      void'(model.returns.first(seq));
+      error($sformatf("%0d returned postings never completed, first cookie %08h (seq %0d)", model.returns.size(),
+                      model.returns[seq].cookie, seq));
     end
-    if (model.vanish_expected.size() != 0) begin
-      error($sformatf("cookie %08h lost to an ecc error was never returned", model.vanish_expected[0].cookie));
-    end
-    if (model.ecc_pending.size() != 0) begin
-      error("a double-bit error was injected and no posting was returned for it");
+    if (model.ecc_sets.size() != 0) begin
+      error("a flush after an uncorrectable error returned no posting with status 5");
     end
   endfunction
 

@@ -13,7 +13,12 @@ package tme_tb_pkg;
   localparam int STATE_STORED = 0;
   localparam int STATE_CONSUMED = 1;
   localparam int STATE_RETURNED = 2;
-  localparam int STATE_VANISHED = 3;
+
+  // unexpected count in posting bits 89:74: the host's count of notifications accepted when it
+  // presents the posting, the engine's count of unexpected verdicts ahead of it, or as pushed
+  localparam int COUNT_HOST = 0;
+  localparam int COUNT_STREAM = 1;
+  localparam int COUNT_FIXED = 2;
 
   typedef struct packed {
     logic        enable;
@@ -140,8 +145,8 @@ package tme_tb_pkg;
 
   function automatic logic [255:0] posting_word(logic [71:0] key, bit src_any, bit tag_any,
                                                 logic [63:0] addr, logic [31:0] buffer_length,
-                                                logic [31:0] cookie);
-    return {cookie, buffer_length, addr, 54'd0, tag_any, src_any, key};
+                                                logic [31:0] cookie, logic [15:0] count = 16'd0);
+    return {cookie, buffer_length, addr, 38'd0, count, tag_any, src_any, key};
   endfunction
 
   function automatic logic [127:0] header_word(logic [71:0] key, int unsigned length, int unsigned msg_id);
@@ -157,12 +162,17 @@ package tme_tb_pkg;
     logic [71:0]     key;
     bit              src_any;
     bit              tag_any;
+    logic [15:0]     unexpected_count;
     logic [63:0]     addr;
     logic [31:0]     buffer_length;
     logic [31:0]     cookie;
     int              unit;
     int              set;
     int              state;
+    bit              flushed;
+    bit              ecc_candidate;
+    bit              host_matched;
+    logic [3:0]      return_status;
     longint          admit_cycle;
     longint          consume_cycle;
   endclass
@@ -173,8 +183,7 @@ package tme_tb_pkg;
     int unsigned  length;
     bit           matched;
     tme_posting   posting;
-    tme_posting   alternate;
-    bit           alternate_valid;
+    bit           flush_mark;
     bit           length_error;
     int unsigned  flits_sent;
     longint       admit_cycle;
@@ -189,12 +198,24 @@ package tme_tb_pkg;
     longint       last_write_cycle;
   endclass
 
+  class tme_sink_control;
+    int unsigned ready_percent;
+
+    function new();
+      ready_percent = 100;
+    endfunction
+  endclass
+
+  `include "tme_ref_model.svh"
+  `include "tme_scoreboard.svh"
+
   // words for one input port; the port's source module presents them
   class tme_stream;
     logic [512:0]    words[$];
     bit              hold;
     bit              flushed;
-    bit              presenting;
+    int              count_mode;
+    tme_scoreboard   sb;
     int unsigned     gap;
     int unsigned     idle_percent;
     int unsigned     since;
@@ -207,6 +228,23 @@ package tme_tb_pkg;
       idle_percent = 0;
       since = 1000;
       accepted = 0;
+      count_mode = COUNT_FIXED;
+      sb = null;
+    endfunction
+
+    // the word as the source presents it
+    function logic [512:0] present(logic [512:0] word);
+      if (sb != null && count_mode == COUNT_HOST) begin
+        word[89:74] = sb.host_unexpected[15:0];
+      end else if (sb != null && count_mode == COUNT_STREAM) begin
+        word[89:74] = sb.model.count_unexpected[15:0];
+      end
+      return word;
+    endfunction
+
+    // a word that carries the engine's count is presented at the falling edge, and only while ready is 1
+    function bit at_falling_edge();
+      return count_mode == COUNT_STREAM;
     endfunction
 
     function void push(logic [512:0] word);
@@ -224,16 +262,6 @@ package tme_tb_pkg;
     endfunction
   endclass
 
-  class tme_sink_control;
-    int unsigned ready_percent;
-
-    function new();
-      ready_percent = 100;
-    endfunction
-  endclass
-
-  `include "tme_ref_model.svh"
-  `include "tme_scoreboard.svh"
   `include "tme_apb_driver.svh"
   `include "tme_tb_test.svh"
 

@@ -59,6 +59,8 @@ class tme_tb_test;
     cpl_sink = new();
     unx_sink = new();
     hwr_sink = new();
+    post_q.count_mode = COUNT_HOST;
+    post_q.sb = sb;
     next_msg_id = 1;
     next_cookie = 1;
     traffic_wildcard_percent = 30;
@@ -211,8 +213,10 @@ class tme_tb_test;
       return address + 64'(offset);
     endfunction
 
+    // the unexpected count is stamped when the posting is presented, unless the posting stream takes it as pushed
     function logic [31:0] post_push(logic [71:0] key, bit src_any, bit tag_any,
-                                              logic [63:0] address, logic [31:0] buffer_length);
+                                              logic [63:0] address, logic [31:0] buffer_length,
+                                              logic [15:0] count = 16'd0);
       logic [31:0] cookie;
       int unit;
       int set;
@@ -222,9 +226,35 @@ class tme_tb_test;
         sb.pending_posts[unit * 64 + set] = 0;
       end
       sb.pending_posts[unit * 64 + set]++;
-      post_q.push(posting_word(key, src_any, tag_any, address, buffer_length, cookie));
+      post_q.push(posting_word(key, src_any, tag_any, address, buffer_length, cookie, count));
       return cookie;
     endfunction
+
+    // keys drawn from the seed, and keys of a given bank set
+    function logic [71:0] random_key(logic [15:0] context_base);
+      return make_key(context_base + 16'(random_range(0, 255)), 24'(random_word()), random_word());
+    endfunction
+
+    function logic [71:0] key_in_set(logic [15:0] context_id, int bank, int set);
+      logic [71:0] key;
+      logic [31:0] tag;
+      tag = random_word();
+      key = make_key(context_id, 24'h1, tag);
+      while (key_bank(key) != bank || key_set(key) != set) begin
+        tag++;
+        key = make_key(context_id, 24'h1, tag);
+      end
+      return key;
+    endfunction
+
+    // two distinct codeword bits, for an uncorrectable error
+    task random_bit_pair(output int bit_a, output int bit_b);
+      bit_a = random_range(0, 127);
+      bit_b = random_range(0, 126);
+      if (bit_b >= bit_a) begin
+        bit_b++;
+      end
+    endtask
 
     // length_error 1: one flit more than the length gives, pay_last only on it;
     // 2: pay_last on the flit before the length's last, and no flit after it
@@ -275,7 +305,7 @@ class tme_tb_test;
         if (waited > limit) begin
           sb.error($sformatf("%s: not drained after %0d cycles: postings %0d headers %0d flits %0d queued, %0d notifications and %0d returns outstanding",
                              what, limit, post_q.pending(), header_q.pending(), payload_q.pending(),
-                             sb.notify_queue.size(), sb.return_queue.size()));
+                             sb.notify_queue.size(), model.returns.size()));
           return;
         end
       end
@@ -313,8 +343,14 @@ class tme_tb_test;
       if (!data[2]) begin
         sb.error($sformatf("%s: STATUS.cfg_valid is 0", where));
       end
-      if (!model.overflow_unknown && data[0] != model.overflow) begin
+      if (data[0] != model.overflow) begin
         sb.error($sformatf("%s: STATUS.overflow %0d, expected %0d", where, data[0], model.overflow));
+      end
+      if (data[1] != model.clear_refused) begin
+        sb.error($sformatf("%s: STATUS.clear_refused %0d, expected %0d", where, data[1], model.clear_refused));
+      end
+      if (data[4]) begin
+        sb.error($sformatf("%s: STATUS.flushing is 1 with nothing in flight", where));
       end
       if (data[3] != model.ring_full_seen) begin
         sb.error($sformatf("%s: STATUS.ring_full %0d, expected %0d", where, data[3], model.ring_full_seen));
@@ -475,11 +511,12 @@ class tme_tb_test;
       apb_write(REG_INJ_GO, 32'd1);
     endtask
 
-    task overflow_clear(int unsigned count, bit expect_accept, string name);
+    // flushing: the test holds a flush in progress while the clear reaches the core
+    task overflow_clear(int unsigned count, bit expect_accept, string name, bit flushing = 1'b0);
       logic [31:0] status;
       apb_write(REG_OVF_CLEAR, count);
       config_settle();
-      if (model.overflow_clear(count) != expect_accept) begin
+      if (model.overflow_clear(count, flushing) != expect_accept) begin
         sb.error($sformatf("%s: model %s the clear, the rules %s it", name,
                            expect_accept ? "refuses" : "accepts", expect_accept ? "accept" : "refuse"));
       end
@@ -490,6 +527,71 @@ class tme_tb_test;
       end
       if (!expect_accept && !status[1]) begin
         sb.error($sformatf("%s: refused OVF_CLEAR did not set STATUS.clear_refused", name));
+      end
+      if (!expect_accept && !status[0]) begin
+        sb.error($sformatf("%s: refused OVF_CLEAR left STATUS.overflow 0", name));
+      end
+      if (expect_accept && status[1]) begin
+        sb.error($sformatf("%s: accepted OVF_CLEAR left STATUS.clear_refused set", name));
+      end
+    endtask
+
+    // the overflow state after a flush, read over APB: flushing gives STATUS.flushing
+    task expect_flush_status(bit flushing, string name);
+      logic [31:0] status;
+      status_settle();
+      apb_read(REG_STATUS, status);
+      if (!status[0]) begin
+        sb.error($sformatf("%s: STATUS.overflow is 0 after a flush point", name));
+      end
+      if (status[4] != flushing) begin
+        sb.error($sformatf("%s: STATUS.flushing %0d, expected %0d", name, status[4], flushing));
+      end
+    endtask
+
+    // rule-side checks of one header and one posting
+    task expect_flush_mark(int unsigned msg_id, bit flush_mark, string name);
+      if (!sb.flush_marks.exists(msg_id)) begin
+        sb.error($sformatf("%s: message %0d was never accepted", name, msg_id));
+      end else if (sb.flush_marks[msg_id] != flush_mark) begin
+        sb.error($sformatf("%s: model gives message %0d flush bit %0d, the rules give %0d", name, msg_id,
+                           sb.flush_marks[msg_id], flush_mark));
+      end
+    endtask
+
+    task expect_returned(logic [31:0] cookie, longint unsigned seq, logic [3:0] status, string name);
+      bit found;
+      found = 1'b0;
+      foreach (sb.received[i]) begin
+        if (sb.received[i].cookie == cookie) begin
+          found = 1'b1;
+          if (sb.received[i].seq != seq || sb.received[i].return_status != status) begin
+            sb.error($sformatf("%s: posting %08h returned as seq %0d status %0d, the rules give seq %0d status %0d", name,
+                               cookie, sb.received[i].seq, sb.received[i].return_status, seq, status));
+          end
+        end
+      end
+      if (!found) begin
+        sb.error($sformatf("%s: posting %08h (seq %0d) was not returned", name, cookie, seq));
+      end
+    endtask
+
+    // headers keep hdr_ready low while a flush is held open
+    task expect_headers_held(int unsigned cycles, string name);
+      int unsigned offered;
+      offered = 0;
+      repeat (cycles) begin
+        step(1);
+        if (vif.hdr_valid) begin
+          offered++;
+          if (vif.hdr_ready) begin
+            sb.error($sformatf("%s: hdr_ready 1 during a flush", name));
+            break;
+          end
+        end
+      end
+      if (offered == 0) begin
+        sb.error($sformatf("%s not exercised: no header was presented during the flush", name));
       end
     endtask
 
@@ -511,34 +613,67 @@ class tme_tb_test;
     endtask
 
     // sustained traffic; match is a header lookup completed (matched or unexpected), counted as the
-    // completions of matched messages plus the unexpected notifications transferred in the window
+    // completions of matched messages plus the unexpected notifications transferred in the window.
+    // Every header matches, so that no posting follows an unexpected header and each carries the host's
+    // own count: three headers in four take postings stored beforehand, at most seven a set, and the
+    // fourth takes the posting made 64 cycles before it.
     task test_workload();
       int unsigned headers;
       int unsigned head_start;
+      int unsigned stored_needed;
+      int unsigned next_stored;
+      int set_count[256];
+      int index;
       longint window;
       longint start;
       longint notify_start;
       longint flit_start;
       longint post_start;
       real start_ns;
+      logic [71:0] stored_keys[$];
       logic [71:0] keys[$];
       logic [71:0] key;
       headers = 2000;
       void'($value$plusargs("headers=%d", headers));
       window = 1000;
       head_start = 16;
+      stored_needed = headers - (headers / 4 - head_start);
+      foreach (set_count[i]) begin
+        set_count[i] = 0;
+      end
+      while (stored_keys.size() < stored_needed) begin
+        key = make_key(16'(random_range(0, 16'h7fff)), 24'(random_word()), random_word());
+        index = key_bank(key) * 64 + key_set(key);
+        if (set_count[index] < BANK_WAYS - 1) begin
+          set_count[index]++;
+          stored_keys.push_back(key);
+        end
+      end
+      while (keys.size() < headers / 4) begin
+        key = make_key(16'(random_range(0, 16'h7fff)), 24'(random_word()), random_word());
+        index = key_bank(key) * 64 + key_set(key);
+        if (set_count[index] < BANK_WAYS) begin
+          set_count[index]++;
+          keys.push_back(key);
+        end
+      end
+      foreach (stored_keys[i]) begin
+        void'(post_push(stored_keys[i], 1'b0, 1'b0, buffer_address(0), 64));
+      end
+      wait_idle(20000, "workload postings stored beforehand");
+
       hold_sources(1'b1);
       post_q.gap = 4;
-      for (int unsigned j = 0; j < headers / 4; j++) begin
-        key = make_key(16'(random_range(0, 16'h7fff)), 24'(random_word()), random_word());
-        keys.push_back(key);
-        void'(post_push(key, 1'b0, 1'b0, buffer_address(0), 64));
+      foreach (keys[j]) begin
+        void'(post_push(keys[j], 1'b0, 1'b0, buffer_address(0), 64));
       end
+      next_stored = 0;
       for (int unsigned i = 0; i < headers; i++) begin
         if (i % 4 == 0 && i / 4 >= head_start) begin
           void'(header_push(keys[i / 4 - head_start], 64));
         end else begin
-          void'(header_push(make_key(16'hf000 + 16'(i % 4096), 24'(i), 32'(i)), 64));
+          void'(header_push(stored_keys[next_stored], 64));
+          next_stored++;
         end
       end
       hold_sources(1'b0);
@@ -556,6 +691,10 @@ class tme_tb_test;
       $display("FIGURE window_end_ns %0d", longint'($realtime / 1ns));
       wait_idle(20000, "workload");
       post_q.gap = 1;
+      if (model.count_unexpected != 0 || model.returned_count != 0) begin
+        sb.error($sformatf("workload: %0d headers unexpected and %0d postings returned, expected none",
+                           model.count_unexpected, model.returned_count));
+      end
       check_status("workload");
     endtask
 
@@ -620,6 +759,9 @@ class tme_tb_test;
       longint rate;
       int unsigned headers;
       headers = 800;
+
+      // headers that leave as unexpected run beside the postings, which carry the engine's count
+      post_q.count_mode = COUNT_STREAM;
 
       // one key into one bank set: a posting every fourth cycle, a header on that key every cycle
       key = make_key(16'h0500, 24'h000007, 32'h0000_0042);
@@ -808,7 +950,7 @@ class tme_tb_test;
       return fold;
     endfunction
 
-    // two sets of bank 0 hold four postings each that no header matches; headers on other keys of those two
+    // two sets of one bank hold four postings each that no header matches; headers on other keys of those two
     // sets alternate every cycle while postings to the bank's other sets arrive every fourth cycle
     task burst_two_sets();
       logic [71:0] stored_keys[2][4];
@@ -828,9 +970,11 @@ class tme_tb_test;
       longint rate;
       logic [71:0] key;
       bit fits;
+      int bank;
       postings = 120;
       headers = 500;
       window = 400;
+      bank = random_range(0, 3);
 
       // long-standing postings, context 0x0b00
       sets[0] = -1;
@@ -839,7 +983,7 @@ class tme_tb_test;
       found[1] = 0;
       for (int unsigned tag = 1; found[0] < 4 || found[1] < 4; tag++) begin
         key = make_key(16'h0b00, 24'h1, 32'(tag));
-        if (key_bank(key) != 0) begin
+        if (key_bank(key) != bank) begin
           continue;
         end
         if (sets[0] < 0) begin
@@ -861,7 +1005,7 @@ class tme_tb_test;
       found[1] = 0;
       for (int unsigned tag = 1; found[0] < 8 || found[1] < 8; tag++) begin
         key = make_key(16'h0b01, 24'h2, 32'(tag));
-        if (key_bank(key) != 0) begin
+        if (key_bank(key) != bank) begin
           continue;
         end
         for (int s = 0; s < 2; s++) begin
@@ -878,13 +1022,13 @@ class tme_tb_test;
         end
       end
 
-      // postings of context 0x0b02 to the other sets of bank 0, at most two a set
+      // postings of context 0x0b02 to the other sets of the bank, at most two a set
       foreach (set_count[i]) begin
         set_count[i] = 0;
       end
       for (int unsigned tag = 1; post_keys.size() < postings; tag++) begin
         key = make_key(16'h0b02, 24'h3, 32'(tag));
-        if (key_bank(key) == 0 && key_set(key) != sets[0] && key_set(key) != sets[1] && set_count[key_set(key)] < 2) begin
+        if (key_bank(key) == bank && key_set(key) != sets[0] && key_set(key) != sets[1] && set_count[key_set(key)] < 2) begin
           set_count[key_set(key)]++;
           post_keys.push_back(key);
         end
@@ -923,7 +1067,7 @@ class tme_tb_test;
       end
       rate = (sb.count_post - post_start) * 1000 / window;
       $display("RATE two_set_post_permille %0d", rate);
-      $display("two sets: bank 0 sets %0d and %0d, longest post_ready stall %0d cycles", sets[0], sets[1], longest);
+      $display("two sets: bank %0d sets %0d and %0d, longest post_ready stall %0d cycles", bank, sets[0], sets[1], longest);
       if (rate < 245) begin
         sb.error($sformatf("two sets: %0d postings per 1000 cycles while headers alternate between two sets, expected 245 or more", rate));
       end
@@ -943,7 +1087,7 @@ class tme_tb_test;
       end
     endtask
 
-    // three bank 3 sets hold one posting each that no header matches. Headers rotate over other keys of those
+    // three sets of one bank hold one posting each that no header matches. Headers rotate over other keys of those
     // sets with the same key signature, so that every lookup reads tag SRAM 0 and postings to word 0 of other
     // sets wait in the pending-insert queue. A header that takes one of the three postings, and then headers
     // for the postings still queued, must find every one.
@@ -961,14 +1105,16 @@ class tme_tb_test;
       int count;
       logic [71:0] key;
       bit fits;
+      int bank;
 
+      bank = random_range(0, 3);
       foreach (used[i]) begin
         used[i] = 0;
       end
       count = 0;
       for (int unsigned tag = 1; count < 3; tag++) begin
         key = make_key(16'h0f00, 24'h1, 32'(tag));
-        if (key_bank(key) == 3 && used[key_set(key)] == 0) begin
+        if (key_bank(key) == bank && used[key_set(key)] == 0) begin
           used[key_set(key)] = 1;
           sets[count] = key_set(key);
           stored_keys[count] = key;
@@ -981,7 +1127,7 @@ class tme_tb_test;
       for (int unsigned tag = 1; found[0] < 4 || found[1] < 4 || found[2] < 4; tag++) begin
         key = make_key(16'h0f01, 24'h2, 32'(tag));
         for (int s = 0; s < 3; s++) begin
-          fits = key_bank(key) == 3 && key_set(key) == sets[s] && key_fold(key) == key_fold(stored_keys[s]);
+          fits = key_bank(key) == bank && key_set(key) == sets[s] && key_fold(key) == key_fold(stored_keys[s]);
           if (fits && found[s] < 4) begin
             header_keys[s][found[s]] = key;
             found[s]++;
@@ -991,7 +1137,7 @@ class tme_tb_test;
       count = 0;
       for (int unsigned tag = 1; count < 6; tag++) begin
         key = make_key(16'h0f02, 24'h3, 32'(tag));
-        if (key_bank(key) == 3 && used[key_set(key)] == 0) begin
+        if (key_bank(key) == bank && used[key_set(key)] == 0) begin
           used[key_set(key)] = 1;
           queued_keys[count] = key;
           count++;
@@ -1035,6 +1181,153 @@ class tme_tb_test;
       for (int i = 0; i < 6; i++) begin
         expect_outcome(queued_ids[i], queued_cookies[i], "posting found in the pending-insert queue");
       end
+    endtask
+
+    // a posting P1 that crosses the unexpected header H1 for its key, from empty tables: P1 is made before H1's
+    // notification reaches the host, so it carries one unexpected notification too few and a flush starts at its
+    // place. P1 is returned with status 3 and its sequence number, the overflow state is set, a later header H2 for
+    // the key leaves as unexpected with the flush bit and the host matches it against P1. After the clear a posting
+    // and a header for the key match again. delay: cycles from H1 to P1; later: 0 no H2, 1 H2 right behind P1,
+    // 2 H2 after the flush
+    task crossing_flush(int unsigned delay, int later, string name);
+      logic [71:0] key;
+      logic [31:0] cookie;
+      longint unsigned seq;
+      int unsigned first_id;
+      int unsigned later_id;
+      int unsigned kind;
+      bit src_any;
+      bit tag_any;
+      tme_posting taken;
+      post_q.count_mode = COUNT_HOST;
+      key = random_key(16'h0190);
+      src_any = 1'b0;
+      tag_any = 1'b0;
+      if (random_range(0, 2) == 0) begin
+        kind = random_range(0, 2);
+        src_any = (kind != 1);
+        tag_any = (kind != 0);
+      end
+      if (model.stored.size() != 0 || model.overflow) begin
+        sb.error($sformatf("%s not exercised: the tables are not empty", name));
+      end
+      seq = model.sequence_number;
+      hold_sources(1'b1);
+      first_id = header_push(key, random_range(0, 200));
+      cookie = post_push(key, src_any, tag_any, buffer_address(random_range(0, 63)), 256);
+      sb.post_cycles.delete();
+      sb.header_cycles.delete();
+      sb.record_accepts = 1'b1;
+      header_q.hold = 1'b0;
+      step(delay);
+      post_q.hold = 1'b0;
+      wait_accepted(1'b0, sb.count_post + 1, name);
+      if (later == 1) begin
+        later_id = header_push(key, 64);
+      end
+      payload_q.hold = 1'b0;
+      wait_idle(4000, name);
+      if (later == 2) begin
+        later_id = header_push(key, 64);
+        wait_idle(2000, name);
+      end
+      sb.record_accepts = 1'b0;
+      if (sb.post_cycles.size() != 1 || sb.header_cycles.size() == 0) begin
+        sb.error($sformatf("%s not exercised: %0d postings and %0d headers accepted", name, sb.post_cycles.size(),
+                           sb.header_cycles.size()));
+      end else if (sb.post_cycles[0] - sb.header_cycles[0] != longint'(delay)) begin
+        sb.error($sformatf("%s not exercised: header accepted in cycle %0d, posting in cycle %0d", name,
+                           sb.header_cycles[0], sb.post_cycles[0]));
+      end
+      expect_outcome(first_id, 32'd0, {name, ": H1 leaves as unexpected"});
+      expect_flush_mark(first_id, 1'b0, {name, ": H1 is ahead of the flush point"});
+      expect_returned(cookie, seq, CPL_RETURN_OVERFLOW, {name, ": P1 returned by the flush"});
+      if (later != 0) begin
+        expect_outcome(later_id, 32'd0, {name, ": H2 leaves as unexpected"});
+        expect_flush_mark(later_id, 1'b1, {name, ": H2 is behind the flush point"});
+        taken = sb.host_match(key);
+        if (taken == null || taken.cookie != cookie) begin
+          sb.error($sformatf("%s: the host matches H2 with %08h, expected P1 %08h", name,
+                             (taken == null) ? 32'd0 : taken.cookie, cookie));
+        end
+      end
+      sb.check_flush(name, 0);
+      expect_flush_status(1'b0, name);
+      apb_expect(REG_RETURNED, model.returned_count, 32'h0000_ffff, {name, ": RETURNED"});
+      overflow_clear(sb.returns_seen, 1'b1, {name, ": OVF_CLEAR after the flush"});
+
+      // matching as usual after the clear
+      cookie = post_push(key, src_any, tag_any, buffer_address(0), 64);
+      wait_idle(2000, name);
+      later_id = header_push(key, 64);
+      wait_idle(2000, name);
+      expect_outcome(later_id, cookie, {name, ": matching after the clear"});
+    endtask
+
+    // the same crossing with H1's payload held back and unexpected headers of other keys behind it, until the
+    // delivery partition takes no more verdicts: P1's return cannot be sent, so the flush stays in progress.
+    // hdr_ready stays 0, STATUS.flushing reads 1 and an OVF_CLEAR with the final count is refused; once the
+    // payload flows the flush ends, every header accepted after P1 has the flush bit, and the clear is accepted.
+    task crossing_flush_held();
+      logic [71:0] key;
+      logic [31:0] cookie;
+      longint unsigned seq;
+      int unsigned first_id;
+      int unsigned filler_ids[$];
+      int unsigned stalled;
+      int unsigned waited;
+      string name;
+      name = "flush held open";
+      post_q.count_mode = COUNT_HOST;
+      key = random_key(16'h01a0);
+      seq = model.sequence_number;
+      hold_sources(1'b1);
+      first_id = header_push(key, random_range(65, 300));
+      for (int i = 0; i < 48; i++) begin
+        filler_ids.push_back(header_push(random_key(16'h01b0), 0));
+      end
+      sb.post_cycles.delete();
+      sb.header_cycles.delete();
+      sb.record_accepts = 1'b1;
+      header_q.hold = 1'b0;
+      stalled = 0;
+      for (waited = 0; waited < 2000 && stalled < 30; waited++) begin
+        step(1);
+        stalled = (vif.hdr_valid && !vif.hdr_ready) ? stalled + 1 : 0;
+      end
+      if (stalled < 30) begin
+        sb.error($sformatf("%s not exercised: header admission never stopped behind the held payload", name));
+      end
+      cookie = post_push(key, 1'b0, 1'b0, buffer_address(0), 64);
+      post_q.hold = 1'b0;
+      wait_accepted(1'b0, sb.count_post + 1, name);
+      step(200);
+      expect_flush_status(1'b1, {name, ": during the flush"});
+      expect_headers_held(50, name);
+      overflow_clear(model.returned_count, 1'b0, {name, ": OVF_CLEAR with the final count during the flush"}, 1'b1);
+      expect_flush_status(1'b1, {name, ": after the refused clear"});
+      payload_q.hold = 1'b0;
+      wait_idle(4000, name);
+      sb.record_accepts = 1'b0;
+      expect_flush_status(1'b0, {name, ": after the flush"});
+      expect_outcome(first_id, 32'd0, {name, ": H1 leaves as unexpected"});
+      expect_flush_mark(first_id, 1'b0, {name, ": H1 is ahead of the flush point"});
+      expect_returned(cookie, seq, CPL_RETURN_OVERFLOW, {name, ": P1 returned by the flush"});
+      if (sb.post_cycles.size() != 1 || sb.header_cycles.size() != filler_ids.size() + 1) begin
+        sb.error($sformatf("%s: %0d postings and %0d headers accepted, expected 1 and %0d", name, sb.post_cycles.size(),
+                           sb.header_cycles.size(), filler_ids.size() + 1));
+      end else begin
+        if (sb.header_cycles[filler_ids.size()] < sb.post_cycles[0]) begin
+          sb.error($sformatf("%s not exercised: every header was accepted ahead of P1", name));
+        end
+        foreach (filler_ids[i]) begin
+          expect_flush_mark(filler_ids[i], sb.header_cycles[i + 1] >= sb.post_cycles[0],
+                            $sformatf("%s: header accepted in cycle %0d, P1 in cycle %0d", name, sb.header_cycles[i + 1],
+                                      sb.post_cycles[0]));
+        end
+      end
+      sb.check_flush(name, 0);
+      overflow_clear(sb.returns_seen, 1'b1, {name, ": OVF_CLEAR after the flush"});
     endtask
 
     task test_ordering();
@@ -1083,6 +1376,17 @@ class tme_tb_test;
       apb_write(REG_RING_RDPTR, 32'h0000_0000);
       apb_expect(REG_RING_RDPTR, 32'h0000_0000, 32'hffff_ffff, "RING_RDPTR");
       config_settle();
+
+      // postings that cross an unexpected header for their key, from empty tables
+      for (int unsigned d = 1; d <= 12; d++) begin
+        crossing_flush(d, d % 3, $sformatf("posting %0d cycles behind an unexpected header, %s", d,
+                                           (d % 3 == 0) ? "no later header" : (d % 3 == 1) ? "a header right behind it" :
+                                           "a header after the flush"));
+      end
+      crossing_flush_held();
+
+      // the remaining cases carry the engine's count of unexpected verdicts in every posting, so no flush starts
+      post_q.count_mode = COUNT_STREAM;
 
       // wildcard posting and header in one cycle: the posting is first
       hold_sources(1'b1);
@@ -1147,7 +1451,7 @@ class tme_tb_test;
       launch(0, 1, "wildcard posting one cycle before its header");
       expect_outcome(msg_id, cookie, "wildcard posting one cycle before its header");
 
-      // header one cycle before the wildcard posting: unexpected, the posting stays for the next header
+      // header one cycle before the wildcard posting: unexpected, and the posting, which counts it, stays for the next header
       hold_sources(1'b1);
       cookie = post_push(make_key(16'h0103, 24'h0, 32'd7), 1'b1, 1'b0, buffer_address(0), 64);
       msg_id = header_push(make_key(16'h0103, 24'd3, 32'd7), 64);
@@ -1170,7 +1474,8 @@ class tme_tb_test;
       launch(0, 1, "bank posting one cycle before its header");
       expect_outcome(msg_id, cookie, "bank posting one cycle before its header");
 
-      // a posting for key K accepted while an unmatched header for K is in flight is behind it, so it is stored
+      // a posting for key K accepted while an unmatched header for K is in flight is behind it; it counts the header, so
+      // it is stored
       hold_sources(1'b1);
       cookie = post_push(key, 1'b0, 1'b0, buffer_address(0), 64);
       msg_id = header_push(key, 64);
@@ -1189,7 +1494,8 @@ class tme_tb_test;
       expect_outcome(msg_b, cookie_b, "second posting stored behind an unmatched header");
 
       // a posting that crosses an unexpected header: H1 waits for its payload while P1 is accepted, and H2 takes P1;
-      // P1 follows H1 at once (H1 still in the pipeline) and 20 cycles later (H1's verdict already delivered)
+      // P1 follows H1 at once (H1 still in the pipeline) and 20 cycles later (H1's verdict already delivered). P1
+      // carries the engine's count, which includes H1, so no flush starts.
       errors_before = sb.errors;
       for (int late = 0; late < 2; late++) begin
         key = make_key(16'h0114 + 16'(late), 24'd3, 32'd3);
@@ -1408,12 +1714,18 @@ class tme_tb_test;
       int unsigned held;
       int unit;
       int set;
+      logic [15:0] context_id;
+      logic [15:0] other_context;
+      logic [15:0] wildcard_context;
       apb_write(REG_IRQ_ENABLE, 32'h0000_001f);
       sb.host_hold = 1'b1;
       $display("NOTE aging: not reachable in simulation");
 
-      // fill one bank set
-      key = make_key(16'h0300, 24'h11, 32'h22);
+      // fill one bank set; keys and sets are drawn from the seed
+      context_id = 16'h0300 + 16'(random_range(0, 255));
+      other_context = context_id ^ 16'h0400;
+      wildcard_context = 16'h0800 + 16'(random_range(0, 16'h07ff));
+      key = make_key(context_id, 24'(random_word()), random_word());
       for (int i = 0; i < BANK_WAYS; i++) begin
         cookies.push_back(post_push(key, 1'b0, 1'b0, buffer_address(i), 128));
       end
@@ -1429,8 +1741,8 @@ class tme_tb_test;
 
       // every posting is returned in the overflow state, also one to another set
       void'(post_push(key, 1'b0, 1'b0, buffer_address(0), 128));
-      void'(post_push(make_key(16'h0301, 24'h1, 32'h1), 1'b0, 1'b0, buffer_address(0), 128));
-      void'(post_push(make_key(16'h0301, 24'h0, 32'h1), 1'b1, 1'b0, buffer_address(0), 128));
+      void'(post_push(make_key(other_context, 24'h1, 32'h1), 1'b0, 1'b0, buffer_address(0), 128));
+      void'(post_push(make_key(other_context, 24'h0, 32'h1), 1'b1, 1'b0, buffer_address(0), 128));
       wait_idle(2000, "postings in overflow state");
 
       // a header frees a way, the next posting is still returned so that older stored ones keep their order
@@ -1441,7 +1753,7 @@ class tme_tb_test;
       wait_idle(2000, "posting after a freed way");
 
       // a header with no stored match leaves as unexpected
-      msg_id = header_push(make_key(16'h0301, 24'h1, 32'h1), 64);
+      msg_id = header_push(make_key(other_context, 24'h1, 32'h1), 64);
       wait_idle(2000, "unexpected in overflow state");
       expect_outcome(msg_id, 32'd0, "returned postings are not matched");
 
@@ -1503,28 +1815,28 @@ class tme_tb_test;
       expect_outcome(msg_id, 32'd0, "bank set empty");
 
       // third wildcard posting to one wildcard set
-      cookie = post_push(make_key(16'h0310, 24'h0, 32'h5), 1'b1, 1'b0, buffer_address(0), 64);
-      cookie_w = post_push(make_key(16'h0310, 24'h6, 32'h0), 1'b0, 1'b1, buffer_address(0), 64);
+      cookie = post_push(make_key(wildcard_context, 24'h0, 32'h5), 1'b1, 1'b0, buffer_address(0), 64);
+      cookie_w = post_push(make_key(wildcard_context, 24'h6, 32'h0), 1'b0, 1'b1, buffer_address(0), 64);
       wait_idle(2000, "fill wildcard set");
-      void'(post_push(make_key(16'h0310, 24'h0, 32'h9), 1'b1, 1'b0, buffer_address(0), 64));
+      void'(post_push(make_key(wildcard_context, 24'h0, 32'h9), 1'b1, 1'b0, buffer_address(0), 64));
       wait_idle(2000, "third wildcard posting");
       if (!model.overflow) begin
         sb.error("overflow: model did not return the third wildcard posting");
       end
-      msg_id = header_push(make_key(16'h0310, 24'h6, 32'h5), 64);
+      msg_id = header_push(make_key(wildcard_context, 24'h6, 32'h5), 64);
       wait_idle(2000, "wildcard set header");
       expect_outcome(msg_id, cookie, "oldest wildcard of the full set");
-      msg_id = header_push(make_key(16'h0310, 24'h6, 32'h5), 64);
+      msg_id = header_push(make_key(wildcard_context, 24'h6, 32'h5), 64);
       wait_idle(2000, "wildcard set header");
       expect_outcome(msg_id, cookie_w, "second wildcard of the full set");
-      msg_id = header_push(make_key(16'h0310, 24'h1, 32'h9), 64);
+      msg_id = header_push(make_key(wildcard_context, 24'h1, 32'h9), 64);
       wait_idle(2000, "wildcard set header");
       expect_outcome(msg_id, 32'd0, "returned wildcard posting is not matched");
       overflow_clear(sb.returns_seen, 1'b1, "OVF_CLEAR after the wildcard set");
 
       // a full set, and a younger wildcard posting for the same key one cycle later: the top decides at
       // admission, so the younger one is returned too
-      key = make_key(16'h0320, 24'h3, 32'h3);
+      key = make_key(context_id ^ 16'h0040, 24'(random_word()), random_word());
       cookies.delete();
       for (int i = 0; i < BANK_WAYS; i++) begin
         cookies.push_back(post_push(key, 1'b0, 1'b0, buffer_address(0), 64));
@@ -1533,7 +1845,7 @@ class tme_tb_test;
       hold_sources(1'b1);
       returns_before = sb.returns_seen;
       void'(post_push(key, 1'b0, 1'b0, buffer_address(0), 64));
-      void'(post_push(make_key(16'h0320, 24'h0, 32'h3), 1'b1, 1'b0, buffer_address(0), 64));
+      void'(post_push(make_key(key[71:56], 24'h0, key[31:0]), 1'b1, 1'b0, buffer_address(0), 64));
       sb.post_cycles.delete();
       sb.record_accepts = 1'b1;
       hold_sources(1'b0);
@@ -1568,29 +1880,28 @@ class tme_tb_test;
       end
       wait_idle(4000, "drain second bank set");
 
-      // set 7 of bank 3 filled, emptied and filled again, so that its count passes every value twice
-      key = make_key(16'h0330, 24'h1, 32'h0);
-      for (int unsigned tag = 1; key_bank(key) != 3 || key_set(key) != 7; tag++) begin
-        key = make_key(16'h0330, 24'h1, 32'(tag));
-      end
+      // one set filled, emptied and filled again, so that its count passes every value twice
+      unit = random_range(0, 3);
+      set = random_range(0, 63);
+      key = key_in_set(16'h0330, unit, set);
       for (int round = 0; round < 2; round++) begin
         cookies.delete();
         for (int i = 0; i < BANK_WAYS; i++) begin
           cookies.push_back(post_push(key, 1'b0, 1'b0, buffer_address(0), 64));
         end
-        wait_idle(2000, "fill set 7 of bank 3");
+        wait_idle(2000, $sformatf("fill set %0d of bank %0d", set, unit));
         returns_before = sb.returns_seen;
         void'(post_push(key, 1'b0, 1'b0, buffer_address(0), 64));
-        wait_idle(2000, "ninth posting to set 7 of bank 3");
+        wait_idle(2000, "ninth posting to the chosen set");
         if (sb.returns_seen != returns_before + 1) begin
-          sb.error($sformatf("overflow: the ninth posting to set 7 of bank 3 was not returned in round %0d", round));
+          sb.error($sformatf("overflow: the ninth posting to the chosen set was not returned in round %0d", round));
         end
-        overflow_clear(sb.returns_seen, 1'b1, "OVF_CLEAR after set 7 of bank 3");
+        overflow_clear(sb.returns_seen, 1'b1, "OVF_CLEAR after the chosen set");
         sb.host_release();
         for (int i = 0; i < BANK_WAYS; i++) begin
           msg_id = header_push(key, 64);
-          wait_idle(2000, "empty set 7 of bank 3");
-          expect_outcome(msg_id, cookies[i], "set 7 of bank 3 in order");
+          wait_idle(2000, "empty the chosen set");
+          expect_outcome(msg_id, cookies[i], "the chosen set in order");
         end
       end
 
@@ -1599,11 +1910,11 @@ class tme_tb_test;
       for (int i = 0; i < BANK_WAYS; i++) begin
         void'(post_push(key, 1'b0, 1'b0, buffer_address(0), 64));
       end
-      wait_idle(2000, "fill set 7 of bank 3 again");
+      wait_idle(2000, "fill the chosen set again");
       cpl_sink.ready_percent = 0;
       void'(post_push(key, 1'b0, 1'b0, buffer_address(0), 64));
       for (int i = 0; i < 60; i++) begin
-        void'(post_push(make_key(16'h0340, 24'(i), 32'h1), 1'b0, 1'b0, buffer_address(0), 64));
+        void'(post_push(make_key(context_id ^ 16'h0080, 24'(i), 32'h1), 1'b0, 1'b0, buffer_address(0), 64));
       end
       step(400);
       if (post_q.pending() == 0) begin
@@ -1616,41 +1927,165 @@ class tme_tb_test;
       for (int i = 0; i < BANK_WAYS; i++) begin
         void'(header_push(key, 64));
       end
-      wait_idle(2000, "empty set 7 of bank 3 again");
+      wait_idle(2000, "empty the chosen set again");
 
       check_status("overflow");
+    endtask
+
+    // postings on keys drawn from the seed that the posting rule stores, outside one set
+    task store_others(int count, logic [15:0] context_base, int unit, int set, output logic [71:0] keys[$]);
+      logic [71:0] key;
+      bit src_any;
+      int other_unit;
+      int other_set;
+      keys.delete();
+      while (keys.size() < count) begin
+        key = random_key(context_base);
+        src_any = random_range(0, 7) == 0;
+        model.posting_place(key, src_any, 1'b0, other_unit, other_set);
+        if ((other_unit != unit || other_set != set) && posting_safe(key, src_any, 1'b0)) begin
+          void'(post_push(key, src_any, 1'b0, buffer_address(0), 0));
+          keys.push_back(key);
+        end
+      end
+    endtask
+
+    // an uncorrectable error in a random way of a full set. The error is injected with no traffic around it, and
+    // a header for the set's key follows: the flush point is ahead of that header, whether its lookup or the
+    // scrubber finds the error (lookup 0: no header, the scrubber finds it). Every stored posting is returned,
+    // the broken one with status 5 and sequence number 0, the others with status 3 and their sequence numbers.
+    // hold_open stops completions, so that the returns cannot all be sent and the flush stays in progress:
+    // STATUS reads overflow and flushing, hdr_ready stays 0 and an OVF_CLEAR with the final count is refused.
+    // Headers after the point leave as unexpected with the flush bit until the clear, and matching resumes after.
+    // refill consumes the set's oldest posting and stores another, so that one way was freed and taken again.
+    task ecc_flush(int unit, logic [71:0] key, bit src_any, bit tag_any, bit lookup, bit hold_open, bit refill, string name);
+      logic [71:0] other_keys[$];
+      logic [31:0] cookies[$];
+      logic [31:0] cookie;
+      int unsigned probe_id;
+      int unsigned later_ids[$];
+      int unsigned waited;
+      int set;
+      int place_unit;
+      int way;
+      int bit_a;
+      int bit_b;
+      int ways;
+      model.posting_place(key, src_any, tag_any, place_unit, set);
+      if (place_unit != unit) begin
+        sb.error($sformatf("%s: bench: key %018h is placed in unit %0d, not %0d", name, key, place_unit, unit));
+      end
+      ways = model.capacity(unit);
+      for (int i = 0; i < ways; i++) begin
+        cookies.push_back(post_push(key, src_any, tag_any, buffer_address(0), 0));
+      end
+      wait_idle(2000, {name, ": set filled"});
+      if (refill) begin
+        probe_id = header_push(key, 0);
+        wait_idle(2000, {name, ": oldest posting consumed"});
+        expect_outcome(probe_id, cookies[0], {name, ": oldest posting consumed"});
+        void'(post_push(key, src_any, tag_any, buffer_address(0), 0));
+      end
+      store_others(hold_open ? 64 : random_range(0, 12), 16'h0490, unit, set, other_keys);
+      wait_idle(4000, {name, ": other postings stored"});
+      if (model.overflow) begin
+        sb.error($sformatf("%s not exercised: the overflow state is set before the error", name));
+      end
+      if (hold_open) begin
+        cpl_sink.ready_percent = 0;
+      end
+
+      way = random_range(0, ways - 1);
+      random_bit_pair(bit_a, bit_b);
+      $display("%s: bits %0d and %0d of way %0d of set %0d of unit %0d, %0d postings stored", name, bit_a, bit_b, way, set,
+               unit, model.stored.size());
+      inject(unit, set, way, bit_a, bit_b);
+      step(100);
+      model.flush_ecc(unit, set);
+      if (lookup) begin
+        probe_id = header_push(key, 0);
+      end else begin
+        for (waited = 0; waited < 6000 && model.returns.size() > 0; waited++) begin
+          step(1);
+        end
+        if (model.returns.size() > 0) begin
+          sb.error($sformatf("%s: %0d of the flush's returns missing 6000 cycles after the error", name, model.returns.size()));
+        end
+      end
+
+      if (hold_open) begin
+        step(300);
+        if (model.returns.size() == 0) begin
+          sb.error($sformatf("%s not exercised: every return was sent while completions were stopped", name));
+        end
+        expect_flush_status(1'b1, {name, ": during the flush"});
+        later_ids.push_back(header_push(other_keys[random_range(0, other_keys.size() - 1)], 0));
+        expect_headers_held(50, {name, ": header during the flush"});
+        overflow_clear(model.returned_count, 1'b0, {name, ": OVF_CLEAR with the final count during the flush"}, 1'b1);
+        cpl_sink.ready_percent = 100;
+      end
+      wait_idle(6000, {name, ": flush"});
+      expect_flush_status(1'b0, {name, ": after the flush"});
+      sb.check_flush(name, 1);
+      if (lookup) begin
+        expect_outcome(probe_id, 32'd0, {name, ": header behind the flush point"});
+        expect_flush_mark(probe_id, 1'b1, {name, ": header behind the flush point"});
+      end
+      apb_expect(REG_RETURNED, model.returned_count, 32'h0000_ffff, {name, ": RETURNED"});
+
+      // headers for flushed postings leave as unexpected with the flush bit
+      for (int i = 0; i < 3 && i < other_keys.size(); i++) begin
+        later_ids.push_back(header_push(other_keys[i], 0));
+      end
+      later_ids.push_back(header_push(key, 0));
+      wait_idle(2000, {name, ": headers after the flush"});
+      foreach (later_ids[i]) begin
+        expect_outcome(later_ids[i], 32'd0, {name, ": header after the flush point"});
+        expect_flush_mark(later_ids[i], 1'b1, {name, ": header after the flush point"});
+      end
+      overflow_clear(sb.returns_seen, 1'b1, {name, ": OVF_CLEAR after the flush"});
+      sb.host_release();
+
+      // matching as usual afterwards
+      cookie = post_push(key, src_any, tag_any, buffer_address(0), 0);
+      wait_idle(2000, name);
+      probe_id = header_push(key, 0);
+      wait_idle(2000, name);
+      expect_outcome(probe_id, cookie, {name, ": matching after the clear"});
     endtask
 
     task test_ecc();
       logic [71:0] key;
       logic [31:0] cookies[$];
       logic [31:0] data;
+      logic [15:0] context_id;
       int unsigned msg_id;
       int unsigned msg_b;
+      int unsigned ids[$];
       int unit;
       int set;
+      int way;
+      int bit_a;
+      int bit_b;
+      int order[$];
       int unsigned corrected;
-      int unsigned waited;
-      logic [71:0] scrub_keys[3];
-      logic [71:0] set_keys[5];
+      logic [71:0] set_keys[$];
       logic [71:0] stream_keys[$];
       logic [31:0] stream_cookies[$];
       int unsigned stream_ids[$];
       int set_count[64];
       int key_bit;
-      int found;
-      bit injecting;
       apb_write(REG_IRQ_ENABLE, 32'h0000_001f);
 
       // single-bit errors in every way of a full bank set
-      key = make_key(16'h0400, 24'h1, 32'h1);
+      key = random_key(16'h0400);
       model.posting_place(key, 1'b0, 1'b0, unit, set);
       for (int i = 0; i < BANK_WAYS; i++) begin
         cookies.push_back(post_push(key, 1'b0, 1'b0, buffer_address(i * 7), 64));
       end
       wait_idle(2000, "fill set for single-bit errors");
-      for (int way = 0; way < BANK_WAYS; way++) begin
-        inject(unit, set, way, (way * 17 + 3) % 128, -1);
+      for (way = 0; way < BANK_WAYS; way++) begin
+        inject(unit, set, way, random_range(0, 127), -1);
       end
       step(100);
       for (int i = 0; i < BANK_WAYS; i++) begin
@@ -1667,17 +2102,19 @@ class tme_tb_test;
       irq_expect(1, "ecc corrected");
 
       // single-bit errors in both ways of a wildcard set, one of them in a check bit
+      context_id = 16'h0410 + 16'(random_range(0, 255));
       cookies.delete();
-      cookies.push_back(post_push(make_key(16'h0410, 24'h0, 32'h3), 1'b1, 1'b0, buffer_address(1), 64));
-      cookies.push_back(post_push(make_key(16'h0410, 24'h0, 32'h3), 1'b1, 1'b0, buffer_address(2), 64));
+      cookies.push_back(post_push(make_key(context_id, 24'h0, 32'h3), 1'b1, 1'b0, buffer_address(1), 64));
+      cookies.push_back(post_push(make_key(context_id, 24'h0, 32'h3), 1'b1, 1'b0, buffer_address(2), 64));
       wait_idle(2000, "fill wildcard set");
-      inject(WILDCARD_UNIT, wildcard_set(16'h0410), 0, 5, -1);
-      inject(WILDCARD_UNIT, wildcard_set(16'h0410), 1, 126, -1);
+      way = random_range(0, 1);
+      inject(WILDCARD_UNIT, wildcard_set(context_id), way, random_range(0, 119), -1);
+      inject(WILDCARD_UNIT, wildcard_set(context_id), 1 - way, random_range(120, 127), -1);
       step(100);
-      msg_id = header_push(make_key(16'h0410, 24'h4, 32'h3), 64);
+      msg_id = header_push(make_key(context_id, 24'h4, 32'h3), 64);
       wait_idle(2000, "wildcard single-bit");
       expect_outcome(msg_id, cookies[0], "corrected wildcard entries in order");
-      msg_id = header_push(make_key(16'h0410, 24'h5, 32'h3), 64);
+      msg_id = header_push(make_key(context_id, 24'h5, 32'h3), 64);
       wait_idle(2000, "wildcard single-bit");
       expect_outcome(msg_id, cookies[1], "corrected wildcard entries in order");
       status_settle();
@@ -1687,15 +2124,15 @@ class tme_tb_test;
       end
 
       // injections land while postings are inserted into the same set
-      key = make_key(16'h0420, 24'h2, 32'h2);
+      key = random_key(16'h0420);
       model.posting_place(key, 1'b0, 1'b0, unit, set);
       cookies.delete();
       post_q.gap = 24;
       for (int i = 0; i < BANK_WAYS; i++) begin
         cookies.push_back(post_push(key, 1'b0, 1'b0, buffer_address(i * 9), 100));
       end
-      for (int way = 0; way < BANK_WAYS; way++) begin
-        inject(unit, set, way, (way * 29 + 11) % 120, -1);
+      for (way = 0; way < BANK_WAYS; way++) begin
+        inject(unit, set, way, random_range(0, 119), -1);
       end
       wait_idle(4000, "inserts during injections");
       post_q.gap = 1;
@@ -1705,161 +2142,94 @@ class tme_tb_test;
       end
       wait_idle(4000, "lookups after inserts during injections");
 
-      // a double-bit error: exactly one posting of the set is returned with status 5, the others match in order
-      key = make_key(16'h0430, 24'h3, 32'h3);
-      model.posting_place(key, 1'b0, 1'b0, unit, set);
-      for (int i = 0; i < BANK_WAYS; i++) begin
-        void'(post_push(key, 1'b0, 1'b0, buffer_address(0), 0));
-      end
-      wait_idle(2000, "fill set for a double-bit error");
-      inject(unit, set, 5, 10, 77);
-      model.inject_double(unit, set);
-      step(100);
-      for (int i = 0; i < BANK_WAYS; i++) begin
-        void'(header_push(key, 0));
-        wait_idle(2000, "double-bit error lookups");
-      end
-
-      // whether an ecc return enters the overflow state is not specified; the clear with the full count is accepted
-      status_settle();
-      apb_read(REG_STATUS, data);
-      $display("note: STATUS.overflow after an ecc return is %0d", data[0]);
-      overflow_clear(sb.returns_seen, 1'b1, "OVF_CLEAR after the bank ecc return");
-
-      // the same in a wildcard set
-      void'(post_push(make_key(16'h0440, 24'h0, 32'h4), 1'b0, 1'b1, buffer_address(0), 0));
-      void'(post_push(make_key(16'h0440, 24'h0, 32'h4), 1'b1, 1'b1, buffer_address(0), 0));
-      wait_idle(2000, "fill wildcard set for a double-bit error");
-      inject(WILDCARD_UNIT, wildcard_set(16'h0440), 1, 0, 119);
-      model.inject_double(WILDCARD_UNIT, wildcard_set(16'h0440));
-      step(100);
-      for (int i = 0; i < 2; i++) begin
-        void'(header_push(make_key(16'h0440, 24'h0, 32'h4), 0));
-        wait_idle(2000, "wildcard double-bit error lookups");
-      end
+      // uncorrectable errors: a bank set found by a lookup while the flush is held open, a wildcard set found by
+      // a lookup, a wildcard set whose older posting was consumed, and a bank set that only the scrubber reads
+      unit = random_range(0, 3);
+      ecc_flush(unit, key_in_set(16'h0430, unit, random_range(0, 63)), 1'b0, 1'b0, 1'b1, 1'b1, 1'b0,
+                "uncorrectable bank error found by a lookup");
       irq_expect(2, "ecc uncorrected");
+      irq_expect(0, "overflow entered by the flush");
+      context_id = 16'h0440 + 16'(random_range(0, 255));
+      ecc_flush(WILDCARD_UNIT, make_key(context_id, 24'h0, random_word()), 1'b0, 1'b1, 1'b1, 1'b0, 1'b0,
+                "uncorrectable wildcard error found by a lookup");
+      context_id = 16'h0450 + 16'(random_range(0, 255));
+      ecc_flush(WILDCARD_UNIT, make_key(context_id, random_word(), 32'h5), 1'b1, 1'b0, 1'b1, 1'b0, 1'b1,
+                "uncorrectable wildcard error in a way consumed and taken again");
+      unit = random_range(0, 3);
+      ecc_flush(unit, key_in_set(16'h0460, unit, random_range(0, 63)), 1'b0, 1'b0, 1'b0, 1'b0, 1'b1,
+                "uncorrectable bank error found by the scrubber");
 
-      status_settle();
-      apb_read(REG_STATUS, data);
-      $display("note: STATUS.overflow after an ecc return is %0d", data[0]);
-      overflow_clear(sb.returns_seen, 1'b1, "OVF_CLEAR after the wildcard ecc return");
-
-      // a double-bit error in the way that the last consume named, while the consume port is idle
-      void'(post_push(make_key(16'h0450, 24'h0, 32'h5), 1'b1, 1'b0, buffer_address(0), 0));
-      wait_idle(2000, "wildcard posting before a consume");
-      void'(header_push(make_key(16'h0450, 24'h1, 32'h5), 0));
-      wait_idle(2000, "wildcard consume of way 0");
-      void'(post_push(make_key(16'h0450, 24'h0, 32'h6), 1'b1, 1'b0, buffer_address(0), 0));
-      wait_idle(2000, "wildcard posting into the consumed way");
-      inject(WILDCARD_UNIT, wildcard_set(16'h0450), 0, 3, 64);
-      model.inject_double(WILDCARD_UNIT, wildcard_set(16'h0450));
-      step(100);
-      void'(header_push(make_key(16'h0450, 24'h1, 32'h6), 0));
-      wait_idle(2000, "double-bit error in the consumed way");
-      overflow_clear(sb.returns_seen, 1'b1, "OVF_CLEAR after the ecc return of the consumed way");
-
-      // a double-bit error in way 3 of a bank 2 set whose way 1 was consumed, so that the scrubber reaches
-      // the word right after one with a free way; no lookup reads the set, and the scrubber returns the entry
-      found = 0;
-      for (int unsigned tag = 1; found < 3; tag++) begin
-        key = make_key(16'h0460, 24'h1, 32'(tag));
-        if (key_bank(key) == 2 && (found == 0 || key_set(key) == set)) begin
-          set = key_set(key);
-          scrub_keys[found] = key;
-          found++;
-        end
-      end
-      cookies.delete();
-      for (int i = 0; i < 4; i++) begin
-        cookies.push_back(post_push(scrub_keys[(i < 3) ? i : 2], 1'b0, 1'b0, buffer_address(0), 0));
-      end
-      wait_idle(2000, "postings for the scrubber");
-      msg_id = header_push(scrub_keys[1], 0);
-      wait_idle(2000, "way 1 consumed");
-      expect_outcome(msg_id, cookies[1], "way 1 consumed before the scrub");
-      inject(2, set, 3, 10, 77);
-      model.inject_double(2, set);
-      waited = 0;
-      while (model.ecc_pending.exists(model.table_index(2, set)) && waited < 4000) begin
-        step(1);
-        waited++;
-      end
-      if (model.ecc_pending.exists(model.table_index(2, set))) begin
-        sb.error($sformatf("the scrubber did not return the entry with a double-bit error in set %0d of bank 2 within 4000 cycles", set));
-      end
-      msg_id = header_push(scrub_keys[0], 0);
-      void'(header_push(scrub_keys[2], 0));
-      void'(header_push(scrub_keys[2], 0));
-      wait_idle(2000, "lookups after the scrubber's return");
-      expect_outcome(msg_id, cookies[0], "way 0 kept by the scrubber");
-      overflow_clear(sb.returns_seen, 1'b1, "OVF_CLEAR after the scrubber's ecc return");
-
-      // a single-bit error in key bit 14 of way 4 of a bank 3 set, looked up while postings to the bank's
-      // other sets keep its read-modify-write unit busy, so that the scrubber cannot correct it first
-      found = 0;
-      for (int unsigned tag = 1; found < 5; tag++) begin
-        key = make_key(16'h0470, 24'h1, 32'(tag));
-        if (key_bank(key) == 3 && (found == 0 || key_set(key) == set)) begin
-          set = key_set(key);
-          set_keys[found] = key;
-          found++;
-        end
+      // a single-bit error in a random key bit of a random way of a full bank set, looked up while postings to the
+      // bank's other sets keep its read-modify-write unit busy, so that the scrubber cannot correct it first; each
+      // of the set's keys is looked up, so one lookup meets the error whichever posting holds the way
+      post_q.count_mode = COUNT_STREAM;
+      unit = random_range(0, 3);
+      set = random_range(0, 63);
+      set_keys.delete();
+      for (int i = 0; i < BANK_WAYS; i++) begin
+        set_keys.push_back(key_in_set(16'h0470, unit, set));
       end
       foreach (set_count[i]) begin
         set_count[i] = 0;
       end
-      for (int unsigned tag = 1; stream_keys.size() < 160; tag++) begin
+      for (int unsigned tag = random_word(); stream_keys.size() < 160; tag++) begin
         key = make_key(16'h0471, 24'h1, 32'(tag));
-        if (key_bank(key) == 3 && key_set(key) != set && set_count[key_set(key)] < 3) begin
+        if (key_bank(key) == unit && key_set(key) != set && set_count[key_set(key)] < 3) begin
           set_count[key_set(key)]++;
           stream_keys.push_back(key);
         end
       end
       cookies.delete();
-      for (int i = 0; i < 5; i++) begin
+      for (int i = 0; i < BANK_WAYS; i++) begin
         cookies.push_back(post_push(set_keys[i], 1'b0, 1'b0, buffer_address(0), 0));
       end
-      wait_idle(2000, "postings of one bank 3 set");
-      key_bit = 14;
+      wait_idle(2000, "postings of one bank set");
+      key_bit = random_range(0, 71);
       void'($value$plusargs("key_bit=%d", key_bit));
+      way = random_range(0, BANK_WAYS - 1);
+      $display("key-bit error: bit %0d of way %0d of set %0d of bank %0d", key_bit, way, set, unit);
       hold_sources(1'b1);
       foreach (stream_keys[i]) begin
         stream_cookies.push_back(post_push(stream_keys[i], 1'b0, 1'b0, buffer_address(0), 0));
       end
       hold_sources(1'b0);
       step(10);
-      inject(3, set, 4, key_bit, -1);
+      inject(unit, set, way, key_bit, -1);
       step(120);
       if (post_q.pending() == 0) begin
-        sb.error("key-bit error not exercised: the postings to bank 3 ended before the lookup");
+        sb.error("key-bit error not exercised: the postings to the bank ended before the lookup");
       end
-      msg_id = header_push(set_keys[4], 0);
-      wait_idle(4000, "key-bit error lookup");
-      expect_outcome(msg_id, cookies[4], "way 4 matched through its corrected key bit");
+      for (int i = 0; i < BANK_WAYS; i++) begin
+        order.push_back(i);
+      end
+      order.shuffle();
+      ids.delete();
+      foreach (order[i]) begin
+        ids.push_back(header_push(set_keys[order[i]], 0));
+      end
+      wait_idle(4000, "key-bit error lookups");
+      foreach (order[i]) begin
+        expect_outcome(ids[i], cookies[order[i]], "each posting of the set matched through a corrected key bit");
+      end
       foreach (stream_keys[i]) begin
         stream_ids.push_back(header_push(stream_keys[i], 0));
       end
-      for (int i = 0; i < 4; i++) begin
-        void'(header_push(set_keys[i], 0));
-      end
-      wait_idle(4000, "bank 3 postings matched");
+      wait_idle(4000, "bank postings matched");
       foreach (stream_keys[i]) begin
-        expect_outcome(stream_ids[i], stream_cookies[i], "bank 3 postings stored while the key-bit error waited");
+        expect_outcome(stream_ids[i], stream_cookies[i], "bank postings stored while the key-bit error waited");
       end
 
-      // two single-bit errors in one bank 0 entry, a lookup of another key of the same signature between
-      // them, and postings to the bank's other sets meanwhile: the lookup writes the first error back,
-      // so the entry holds one error when its own header looks it up
-      key = make_key(16'h0480, 24'h1, 32'h1);
-      for (int unsigned tag = 2; key_bank(key) != 0; tag++) begin
-        key = make_key(16'h0480, 24'h1, 32'(tag));
-      end
-      set = key_set(key);
-      set_keys[0] = key;
-      for (int unsigned tag = 1; tag < 100000; tag++) begin
-        set_keys[1] = make_key(16'h0481, 24'h2, 32'(tag));
-        if (key_bank(set_keys[1]) == 0 && key_set(set_keys[1]) == set && key_fold(set_keys[1]) == key_fold(key)) begin
-          break;
+      // two single-bit errors in one entry of a full bank set whose keys share one key fold, a lookup of another key
+      // of that fold between them, and postings to the bank's other sets meanwhile: the lookup reads every word of
+      // the set and writes the first error back, so the entry holds one error when the set's headers look it up
+      unit = random_range(0, 3);
+      set = random_range(0, 63);
+      set_keys.delete();
+      set_keys.push_back(key_in_set(16'h0480, unit, set));
+      while (set_keys.size() < BANK_WAYS + 1) begin
+        key = key_in_set(16'h0480 + 16'(set_keys.size()), unit, set);
+        if (key_fold(key) == key_fold(set_keys[0])) begin
+          set_keys.push_back(key);
         end
       end
       foreach (set_count[i]) begin
@@ -1868,41 +2238,51 @@ class tme_tb_test;
       stream_keys.delete();
       stream_cookies.delete();
       stream_ids.delete();
-      for (int unsigned tag = 1; stream_keys.size() < 189; tag++) begin
+      for (int unsigned tag = random_word(); stream_keys.size() < 189; tag++) begin
         key = make_key(16'h0482, 24'h1, 32'(tag));
-        if (key_bank(key) == 0 && key_set(key) != set && set_count[key_set(key)] < 3) begin
+        if (key_bank(key) == unit && key_set(key) != set && set_count[key_set(key)] < 3) begin
           set_count[key_set(key)]++;
           stream_keys.push_back(key);
         end
       end
       cookies.delete();
-      cookies.push_back(post_push(set_keys[0], 1'b0, 1'b0, buffer_address(0), 0));
-      wait_idle(2000, "posting with two single-bit errors");
+      for (int i = 0; i < BANK_WAYS; i++) begin
+        cookies.push_back(post_push(set_keys[i], 1'b0, 1'b0, buffer_address(0), 0));
+      end
+      wait_idle(2000, "postings for two single-bit errors");
+      way = random_range(0, BANK_WAYS - 1);
+      random_bit_pair(bit_a, bit_b);
+      $display("two single-bit errors: bits %0d and %0d of way %0d of set %0d of bank %0d", bit_a, bit_b, way, set, unit);
       hold_sources(1'b1);
       foreach (stream_keys[i]) begin
         stream_cookies.push_back(post_push(stream_keys[i], 1'b0, 1'b0, buffer_address(0), 0));
       end
       hold_sources(1'b0);
       step(10);
-      inject(0, set, 0, 20, -1);
+      inject(unit, set, way, bit_a, -1);
       step(120);
-      msg_b = header_push(set_keys[1], 0);
+      msg_b = header_push(set_keys[BANK_WAYS], 0);
       step(20);
-      inject(0, set, 0, 90, -1);
+      inject(unit, set, way, bit_b, -1);
       step(120);
       if (post_q.pending() == 0) begin
-        sb.error("write-back not exercised: the postings to bank 0 ended before the second error");
+        sb.error("write-back not exercised: the postings to the bank ended before the second error");
       end
-      msg_id = header_push(set_keys[0], 0);
-      wait_idle(4000, "lookup after two single-bit errors");
-      expect_outcome(msg_b, 32'd0, "a lookup of the same signature and another key");
-      expect_outcome(msg_id, cookies[0], "entry written back between two single-bit errors");
+      ids.delete();
+      for (int i = 0; i < BANK_WAYS; i++) begin
+        ids.push_back(header_push(set_keys[i], 0));
+      end
+      wait_idle(4000, "lookups after two single-bit errors");
+      expect_outcome(msg_b, 32'd0, "a lookup of the same key fold and another key");
+      for (int i = 0; i < BANK_WAYS; i++) begin
+        expect_outcome(ids[i], cookies[i], "entries written back between two single-bit errors");
+      end
       foreach (stream_keys[i]) begin
         stream_ids.push_back(header_push(stream_keys[i], 0));
       end
-      wait_idle(4000, "bank 0 postings matched");
+      wait_idle(4000, "bank postings matched");
       foreach (stream_keys[i]) begin
-        expect_outcome(stream_ids[i], stream_cookies[i], "bank 0 postings stored between two single-bit errors");
+        expect_outcome(stream_ids[i], stream_cookies[i], "bank postings stored between two single-bit errors");
       end
 
       check_status("ecc");
@@ -1916,6 +2296,9 @@ class tme_tb_test;
       int unsigned stalls;
       int unsigned length;
       apb_write(REG_IRQ_ENABLE, 32'h0000_001f);
+
+      // headers may overtake their postings and leave as unexpected; the postings carry the engine's count
+      post_q.count_mode = COUNT_STREAM;
 
       // every length against aligned and misaligned buffers, flits before and after their headers
       foreach (lengths[i]) begin
@@ -2008,6 +2391,7 @@ class tme_tb_test;
 
     task test_backpressure();
       int unsigned stalled;
+      post_q.count_mode = COUNT_STREAM;
       traffic_queue = 8;
       cpl_sink.ready_percent = 50;
       unx_sink.ready_percent = 50;
@@ -2052,13 +2436,19 @@ class tme_tb_test;
 
     task test_random();
       int unsigned cycles;
+      int unsigned host_stretch;
       cycles = 3000;
       void'($value$plusargs("cycles=%d", cycles));
       traffic_contexts = random_range(1, 4);
       traffic_max_length = random_range(64, 600);
       traffic_wildcard_percent = random_range(0, 60);
       traffic_queue = random_range(1, 8);
+      host_stretch = random_range(0, (cycles - 1) / 1000);
       for (int unsigned done = 0; done < cycles; done += 1000) begin
+
+        // postings carry the host's count in one stretch of 1000 cycles or more, and the flushes that this starts
+        // are cleared at the quiet points; in the others they carry the engine's count
+        post_q.count_mode = (done / 1000 == host_stretch || random_range(0, 2) == 0) ? COUNT_HOST : COUNT_STREAM;
         cpl_sink.ready_percent = random_range(0, 3) == 0 ? 100 : random_range(30, 100);
         unx_sink.ready_percent = random_range(0, 3) == 0 ? 100 : random_range(30, 100);
         hwr_sink.ready_percent = random_range(0, 3) == 0 ? 100 : random_range(30, 100);
@@ -2072,6 +2462,9 @@ class tme_tb_test;
           hwr_sink.ready_percent = 100;
           wait_idle(20000, "random quiet point");
           ring_read_pointer(model.write_pointer - 32'(random_range(0, 16)));
+          if (model.overflow) begin
+            overflow_clear(sb.returns_seen, 1'b1, "random: OVF_CLEAR at a quiet point");
+          end
         end
       end
       cpl_sink.ready_percent = 100;
