@@ -25,65 +25,27 @@
     "sync": true
   },
   "bench": {
-    "top": "tme_tb",
+    "top": "tme_delivery_tb",
     "files": [
-      "rtl/tme_apb_regs.sv",
-      "rtl/tme_bank.sv",
-      "rtl/tme_bank_key_compare.sv",
-      "rtl/tme_bank_lookup.sv",
-      "rtl/tme_bank_queue.sv",
-      "rtl/tme_bank_return.sv",
-      "rtl/tme_bank_rmw.sv",
-      "rtl/tme_bank_signature.sv",
-      "rtl/tme_bank_syndrome_decode.sv",
-      "rtl/tme_bank_table.sv",
-      "rtl/tme_cdc_handshake.sv",
-      "rtl/tme_secded_dec.sv",
-      "rtl/tme_secded_enc.sv",
-      "rtl/tme_sram_128x64.sv",
-      "rtl/tme_sram_256x128.sv",
-      "rtl/tme_sync_bit.sv",
-      "rtl/tme_sync_reset.sv",
-      "rtl/tme_top.sv",
-      "rtl/tme_top_admission.sv",
-      "rtl/tme_top_hash.sv",
-      "rtl/tme_top_ingress.sv",
-      "rtl/tme_top_lookup.sv",
-      "rtl/tme_top_reset.sv",
-      "rtl/tme_top_returns.sv",
-      "rtl/tme_top_select.sv",
-      "rtl/tme_top_status.sv",
-      "rtl/tme_wildcard.sv",
-      "rtl/tme_wildcard_match.sv",
-      "rtl/tme_wildcard_queue.sv",
-      "rtl/tme_wildcard_return.sv",
-      "rtl/tme_wildcard_signature.sv",
-      "tb/tme_tb_pkg.sv",
-      "tb/tme_tb_if.sv",
-      "tb/tme_tb_sink.sv",
-      "tb/tme_tb_source.sv",
-      "tb/tme_tb.sv"
+      "tb/delivery/tme_delivery_model.sv",
+      "tb/delivery/tme_delivery_tb.sv"
     ],
-    "inc": [
-      "tb"
-    ],
+    "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
-      "+test=latency",
-      "+test=burst",
-      "+test=ordering",
-      "+test=overflow",
-      "+test=ecc",
-      "+test=payload",
-      "+test=backpressure",
-      "+test=reset_core",
-      "+test=reset_apb",
-      "+test=reset_both +verilator+rand+reset+2",
-      "+test=random +seed=1"
+      "+test=matched",
+      "+test=ring",
+      "+test=length",
+      "+test=order",
+      "+test=staging",
+      "+test=config",
+      "+test=reset +verilator+rand+reset+2",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3 +verilator+rand+reset+2"
     ],
-    "instance": "dut.u_delivery",
     "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
