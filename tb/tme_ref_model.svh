@@ -141,6 +141,7 @@ class tme_ref_model;
     flushed.delete();
     foreach (stored[i]) begin
       stored[i].flushed = 1;
+      stored[i].flush_index = flush_count;
       return_posting(stored[i], CPL_RETURN_OVERFLOW);
       flushed.push_back(stored[i]);
     end

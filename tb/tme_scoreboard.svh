@@ -203,6 +203,9 @@ class tme_scoreboard;
                message.posting.cookie, message.posting.key, message.posting.src_any, message.posting.tag_any,
                message.posting.seq, message.posting.unit, message.posting.set, message.posting.admit_cycle);
     end
+    if (message.flush_mark) begin
+      $display("  model: unexpected behind flush %0d (%s)", model.flush_count, model.flush_cause);
+    end
     model.dump();
   endfunction
 
@@ -448,9 +451,12 @@ class tme_scoreboard;
     int status_5;
     status_5 = 0;
     foreach (received[i]) begin
-      if (received[i].flushed && received[i].return_status == CPL_RETURN_ECC) begin
+      if (!received[i].flushed || received[i].flush_index != model.flush_count) begin
+        continue;
+      end
+      if (received[i].return_status == CPL_RETURN_ECC) begin
         status_5++;
-      end else if (received[i].flushed) begin
+      end else begin
         ordered.push_back(received[i]);
       end
     end

@@ -170,6 +170,7 @@ package tme_tb_pkg;
     int              set;
     int              state;
     bit              flushed;
+    int unsigned     flush_index;
     bit              ecc_candidate;
     bit              host_matched;
     logic [3:0]      return_status;

@@ -1928,8 +1928,46 @@ class tme_tb_test;
         void'(header_push(key, 64));
       end
       wait_idle(2000, "empty the chosen set again");
+      count_flush("posting whose unexpected count differs in one bit");
 
       check_status("overflow");
+    endtask
+
+    // a posting whose count differs from the engine's in one bit drawn from the seed, with postings stored and no
+    // header in flight: the flush returns it and every stored posting, and a later header gets the flush bit
+    task count_flush(string name);
+      logic [71:0] keys[$];
+      logic [31:0] cookie;
+      longint unsigned seq;
+      int unsigned msg_id;
+      int bit_index;
+      store_others(random_range(1, 10), 16'h0350, -1, -1, keys);
+      wait_idle(2000, {name, ": postings stored"});
+      bit_index = random_range(0, 15);
+      seq = model.sequence_number;
+      post_q.count_mode = COUNT_FIXED;
+      cookie = post_push(random_key(16'h0360), 1'b0, 1'b0, buffer_address(0), 64,
+                         16'(model.count_unexpected) ^ (16'd1 << bit_index));
+      wait_idle(2000, name);
+      post_q.count_mode = COUNT_HOST;
+      $display("%s: bit %0d, %0d postings flushed", name, bit_index, model.flushed.size());
+      expect_returned(cookie, seq, CPL_RETURN_OVERFLOW, {name, ": the posting itself is returned"});
+      if (model.flushed.size() != keys.size() + 1) begin
+        sb.error($sformatf("%s: model flushed %0d postings, the rules give %0d", name, model.flushed.size(), keys.size() + 1));
+      end
+      sb.check_flush(name, 0);
+      expect_flush_status(1'b0, name);
+      msg_id = header_push(keys[0], 64);
+      wait_idle(2000, name);
+      expect_outcome(msg_id, 32'd0, {name, ": header after the flush point"});
+      expect_flush_mark(msg_id, 1'b1, {name, ": header after the flush point"});
+      overflow_clear(sb.returns_seen, 1'b1, {name, ": OVF_CLEAR after the flush"});
+      sb.host_release();
+      cookie = post_push(keys[0], 1'b0, 1'b0, buffer_address(0), 64);
+      wait_idle(2000, name);
+      msg_id = header_push(keys[0], 64);
+      wait_idle(2000, name);
+      expect_outcome(msg_id, cookie, {name, ": matching after the clear"});
     endtask
 
     // postings on keys drawn from the seed that the posting rule stores, outside one set
