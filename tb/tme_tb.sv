@@ -256,8 +256,12 @@ module tme_tb;
     cycle++;
   end
 
-  // a ready must fall as soon as its reset is asserted, between edges too
+  // a ready must fall as soon as its reset is asserted, between edges too; the host starts its count of
+  // unexpected notifications again with the core reset
   always @(negedge bus.rst_n) begin
+    if (sb != null) begin
+      sb.host_unexpected = 0;
+    end
     #(1ps);
     if (sb != null) begin
       if (bus.post_ready || bus.hdr_ready || bus.pay_ready) begin
