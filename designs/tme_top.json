@@ -13,6 +13,7 @@
     "rtl/tme_bank_syndrome_decode.sv",
     "rtl/tme_bank_table.sv",
     "rtl/tme_cdc_handshake.sv",
+    "rtl/tme_clock_gate.sv",
     "rtl/tme_delivery.sv",
     "rtl/tme_delivery_aligner.sv",
     "rtl/tme_delivery_engine.sv",
@@ -28,6 +29,7 @@
     "rtl/tme_sync_reset.sv",
     "rtl/tme_top.sv",
     "rtl/tme_top_admission.sv",
+    "rtl/tme_top_flush.sv",
     "rtl/tme_top_hash.sv",
     "rtl/tme_top_ingress.sv",
     "rtl/tme_top_lookup.sv",

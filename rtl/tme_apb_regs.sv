@@ -36,6 +36,7 @@ module tme_apb_regs (
   // status from the core domain
   input  logic         sts_overflow,
   input  logic         sts_clear_refused,
+  input  logic         sts_flushing,
   input  logic [15:0]  sts_returned,
   input  logic [31:0]  sts_ring_wrptr,
   input  logic         sts_ring_full,
@@ -76,7 +77,7 @@ module tme_apb_regs (
   localparam logic [31:0] ID_VALUE = 32'h544D_4501;
 
   localparam int CONFIG_WIDTH = 142;
-  localparam int STATUS_WIDTH = 308;
+  localparam int STATUS_WIDTH = 309;
 
   // handshake halves are cleared by either reset
   logic apb_side_rst_n;
@@ -137,6 +138,7 @@ module tme_apb_regs (
   logic        status_overflow;
   logic        status_clear_refused;
   logic        status_ring_full;
+  logic        status_flushing;
   logic [15:0] status_returned;
   logic [31:0] status_ring_wrptr;
   logic [31:0] status_headers;
@@ -155,7 +157,7 @@ module tme_apb_regs (
     unmapped = 1'b0;
     case (word_address)
       ADDR_ID: read_value = ID_VALUE;
-      ADDR_STATUS: read_value = {28'd0, status_ring_full, status_cfg_valid, status_clear_refused, status_overflow};
+      ADDR_STATUS: read_value = {27'd0, status_flushing, status_ring_full, status_cfg_valid, status_clear_refused, status_overflow};
       ADDR_OVF_CLEAR: read_value = '0;
       ADDR_RETURNED: read_value = {16'd0, status_returned};
       ADDR_RING_BASE_LO: read_value = {ring_base[31:6], 6'd0};
@@ -361,7 +363,7 @@ module tme_apb_regs (
   logic                    status_taken;
 
   assign status_source = {
-    cnt_length_error, cnt_discard, cnt_ecc_uncorrected, cnt_ecc_corrected,
+    sts_flushing, cnt_length_error, cnt_discard, cnt_ecc_uncorrected, cnt_ecc_corrected,
     cnt_postings, cnt_unexpected, cnt_matched, cnt_headers,
     sts_ring_wrptr, sts_returned,
     sts_ring_full, sts_clear_refused, sts_overflow, cfg_valid
@@ -395,6 +397,7 @@ module tme_apb_regs (
   assign status_ecc_uncorrected = status_copy[243:212];
   assign status_discard = status_copy[275:244];
   assign status_length_error = status_copy[307:276];
+  assign status_flushing = status_copy[308];
 
   // interrupt causes from changes between consecutive bundles
   logic        bundle_seen;

@@ -100,7 +100,11 @@ module tme_top
   logic [BANKS-1:0][SET_WIDTH-1:0]        bank_return_set;
   logic [BANKS-1:0][DESC_COOKIE_WIDTH-1:0] bank_return_cookie;
   logic [BANKS-1:0][3:0]                  bank_return_status;
+  logic [BANKS-1:0][SEQ_WIDTH-1:0]        bank_return_seq;
   logic [BANKS-1:0]                       bank_ecc_corrected;
+  logic [BANKS-1:0]                       bank_rsp_fault;
+  logic [BANKS-1:0]                       bank_flush_request;
+  logic [BANKS-1:0]                       bank_flush_done;
 
   // wildcard unit
   logic                   wild_insert_valid;
@@ -137,7 +141,11 @@ module tme_top
   logic [SET_WIDTH-1:0]   wild_return_set;
   logic [DESC_COOKIE_WIDTH-1:0] wild_return_cookie;
   logic [3:0]             wild_return_status;
+  logic [SEQ_WIDTH-1:0]   wild_return_seq;
   logic                   wild_ecc_corrected;
+  logic                   wild_result_fault;
+  logic                   wild_flush_request;
+  logic                   wild_flush_done;
 
   // verdicts to the delivery partition
   logic                   dlv_valid;
@@ -147,6 +155,7 @@ module tme_top
   logic [MSG_ID_WIDTH-1:0] dlv_msg_id;
   logic [DESC_WIDTH-1:0]  dlv_desc;
   logic [3:0]             dlv_status;
+  logic                   dlv_flush;
   logic                   dlv_credit;
 
   // payload handshake behind the reset gating
@@ -206,6 +215,7 @@ module tme_top
   logic [7:0]              post_stage_crc;
   logic                    post_stage_wild;
   logic [SET_WIDTH-1:0]    post_stage_wild_set;
+  logic [UNX_COUNT_WIDTH-1:0] post_stage_unx_count;
   logic                    hdr_stage_valid;
   logic [KEY_WIDTH-1:0]    hdr_stage_key;
   logic [LENGTH_WIDTH-1:0] hdr_stage_length;
@@ -220,6 +230,9 @@ module tme_top
   logic [SETS-1:0]         wild_set_used;
   logic                    admit_return_valid;
   logic [DESC_COOKIE_WIDTH-1:0] admit_return_cookie;
+  logic [SEQ_WIDTH-1:0]    admit_return_seq;
+  logic                    post_store;
+  logic                    flush_overflow;
   logic                    unit_return_taken;
   logic [3:0]              unit_return_status;
   logic                    return_sent;
@@ -246,9 +259,18 @@ module tme_top
   logic [LENGTH_WIDTH-1:0] verdict_length;
   logic [MSG_ID_WIDTH-1:0] verdict_msg_id;
   logic [DESC_WIDTH-1:0]   verdict_desc;
+  logic                    verdict_flush;
   logic                    hdr_pool_ok;
   logic                    hdr_return_ok;
   logic                    post_return_ok;
+
+  // flush
+  logic                    fault_now;
+  logic                    flush_cut;
+  logic                    flush_start;
+  logic                    flushing;
+  logic [BANKS:0]          unit_flush_valid;
+  logic                    returns_idle;
 
   // resets
   tme_top_reset u_reset (
@@ -287,7 +309,7 @@ module tme_top
 
   // ingress
   assign post_allowed = cfg_valid & credit_ok & post_return_ok;
-  assign hdr_allowed = cfg_valid & hdr_pool_ok & hdr_return_ok;
+  assign hdr_allowed = cfg_valid & hdr_pool_ok & hdr_return_ok & ~flushing & ~flush_start;
 
   tme_top_ingress u_ingress (
     .clk                (clk),
@@ -315,6 +337,7 @@ module tme_top
     .post_stage_crc     (post_stage_crc),
     .post_stage_wild    (post_stage_wild),
     .post_stage_wild_set (post_stage_wild_set),
+    .post_stage_unx_count (post_stage_unx_count),
     .hdr_stage_valid    (hdr_stage_valid),
     .hdr_stage_key      (hdr_stage_key),
     .hdr_stage_length   (hdr_stage_length),
@@ -328,6 +351,7 @@ module tme_top
   tme_top_admission u_admission (
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
     .post_stage_valid    (post_stage_valid),
     .post_stage_key      (post_stage_key),
     .post_stage_src_any  (post_stage_src_any),
@@ -362,6 +386,11 @@ module tme_top
     .return_sent_set     (return_sent_set),
     .admit_return_valid  (admit_return_valid),
     .admit_return_cookie (admit_return_cookie),
+    .admit_return_seq    (admit_return_seq),
+    .flush_start         (flush_start),
+    .flushing            (flushing),
+    .post_store          (post_store),
+    .flush_overflow      (flush_overflow),
     .ovf_clear_valid     (ovf_clear_valid),
     .ovf_clear_count     (ovf_clear_count),
     .overflow            (sts_overflow),
@@ -408,6 +437,7 @@ module tme_top
   tme_top_select u_select (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .stage_valid        (stage_valid),
     .stage_risky        (stage_risky),
     .near_key           (near_key),
@@ -424,6 +454,7 @@ module tme_top
     .bank_rsp_way       (bank_rsp_way),
     .bank_rsp_seq       (bank_rsp_seq),
     .bank_rsp_desc      (bank_rsp_desc),
+    .bank_rsp_fault     (bank_rsp_fault),
     .wild_result_valid  (wild_result_valid),
     .wild_result_hit0   (wild_result_hit0),
     .wild_result_way0   (wild_result_way0),
@@ -431,6 +462,7 @@ module tme_top
     .wild_result_hit1   (wild_result_hit1),
     .wild_result_way1   (wild_result_way1),
     .wild_result_seq1   (wild_result_seq1),
+    .wild_result_fault  (wild_result_fault),
     .wild_read_valid    (wild_read_valid),
     .wild_read_set      (wild_read_set),
     .wild_read_way      (wild_read_way),
@@ -450,25 +482,57 @@ module tme_top
     .verdict_length     (verdict_length),
     .verdict_msg_id     (verdict_msg_id),
     .verdict_desc       (verdict_desc),
+    .verdict_flush      (verdict_flush),
+    .flush_cut          (flush_cut),
+    .flush_overflow     (flush_overflow),
+    .fault_now          (fault_now),
     .hdr_pool_ok        (hdr_pool_ok)
+  );
+
+  // unexpected count check and flush sequence
+  tme_top_flush u_flush (
+    .clk                (clk),
+    .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
+    .hdr_stage_valid    (hdr_stage_valid),
+    .post_store         (post_store),
+    .post_unx_count     (post_stage_unx_count),
+    .post_stage_valid   (post_stage_valid),
+    .bank_insert_valid  (bank_insert_valid),
+    .stage_valid        (stage_valid),
+    .hdr_open           (hdr_open),
+    .verdict_valid      (verdict_valid),
+    .verdict_matched    (verdict_matched),
+    .fault_now          (fault_now),
+    .unit_flush_request ({wild_flush_request, bank_flush_request}),
+    .unit_flush_done    ({wild_flush_done, bank_flush_done}),
+    .unit_flush_valid   (unit_flush_valid),
+    .returns_idle       (returns_idle),
+    .flush_cut          (flush_cut),
+    .flush_start        (flush_start),
+    .flushing           (flushing)
   );
 
   // returns and verdicts
   tme_top_returns u_returns (
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
     .admit_return_valid  (admit_return_valid),
     .admit_return_cookie (admit_return_cookie),
+    .admit_return_seq    (admit_return_seq),
     .source_valid        ({wild_return_valid, bank_return_valid}),
     .source_ready        ({wild_return_ready, bank_return_ready}),
     .source_set          ({wild_return_set, bank_return_set}),
     .source_cookie       ({wild_return_cookie, bank_return_cookie}),
     .source_status       ({wild_return_status, bank_return_status}),
+    .source_seq          ({wild_return_seq, bank_return_seq}),
     .unit_return_taken   (unit_return_taken),
     .unit_return_status  (unit_return_status),
     .return_sent         (return_sent),
     .return_sent_unit    (return_sent_unit),
     .return_sent_set     (return_sent_set),
+    .returns_idle        (returns_idle),
     .verdict_valid       (verdict_valid),
     .verdict_matched     (verdict_matched),
     .verdict_wild        (verdict_wild),
@@ -476,6 +540,7 @@ module tme_top
     .verdict_length      (verdict_length),
     .verdict_msg_id      (verdict_msg_id),
     .verdict_desc        (verdict_desc),
+    .verdict_flush       (verdict_flush),
     .wild_read_desc      (wild_read_desc),
     .stage_valid         (stage_valid),
     .hdr_open            (hdr_open),
@@ -489,6 +554,7 @@ module tme_top
     .dlv_msg_id          (dlv_msg_id),
     .dlv_desc            (dlv_desc),
     .dlv_status          (dlv_status),
+    .dlv_flush           (dlv_flush),
     .dlv_credit          (dlv_credit),
     .hdr_return_ok       (hdr_return_ok),
     .post_return_ok      (post_return_ok)
@@ -498,6 +564,7 @@ module tme_top
   tme_top_status u_status (
     .clk                   (clk),
     .rst_n                 (core_rst_n),
+    .scan_en               (scan_en),
     .header_accepted       (hdr_stage_valid),
     .posting_accepted      (post_stage_valid),
     .verdict_valid         (verdict_valid),
@@ -511,6 +578,7 @@ module tme_top
     .delivery_length_error (delivery_length_error),
     .cfg_ring_enable       (cfg_ring_enable),
     .cfg_valid             (cfg_valid),
+    .flushing              (flushing),
     .inject_valid          (inject_valid),
     .inject_unit           (inject_unit),
     .inject_set            (inject_set),
@@ -723,6 +791,7 @@ module tme_top
     .dlv_msg_id         (dlv_msg_id),
     .dlv_desc           (dlv_desc),
     .dlv_status         (dlv_status),
+    .dlv_flush          (dlv_flush),
     .dlv_credit         (dlv_credit),
     .cfg_ring_enable    (cfg_ring_enable),
     .cfg_ring_base      (cfg_ring_base),
@@ -734,15 +803,27 @@ module tme_top
     .sts_length_error   (delivery_length_error)
   );
 
+  // flush ports that the banks and the wildcard unit do not have yet: no request, no fault, and
+  // done in the cycle of the request, so a flush ends without returns
+  assign bank_rsp_fault = '0;
+  assign bank_flush_request = '0;
+  assign bank_flush_done = unit_flush_valid[BANKS-1:0];
+  assign bank_return_seq = '0;
+  assign wild_result_fault = 1'b0;
+  assign wild_flush_request = 1'b0;
+  assign wild_flush_done = unit_flush_valid[BANKS];
+  assign wild_return_seq = '0;
+
   // reserved output bits
   assign hwr_addr = {delivery_hwr_addr[HOST_ADDR_WIDTH-1:6], 6'd0};
   assign cpl_data = {{(CPL_WIDTH - CPL_STATUS_LSB - 4){1'b0}}, delivery_cpl_data[CPL_STATUS_LSB+3:0]};
-  assign unx_data = {{(UNX_WIDTH - UNX_STATUS_LSB - 4){1'b0}}, delivery_unx_data[UNX_STATUS_LSB+3:0]};
+  assign unx_data = {{(UNX_WIDTH - UNX_FLUSH_BIT - 1){1'b0}}, delivery_unx_data[UNX_FLUSH_BIT:0]};
 
   // wildcard table
   tme_wildcard u_wildcard (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .insert_valid    (wild_insert_valid),
     .insert_key      (wild_insert_key),
     .insert_src_any  (wild_insert_src_any),
@@ -812,6 +893,7 @@ module tme_top
     .inject_mask         (inject_mask),
     .sts_overflow        (sts_overflow),
     .sts_clear_refused   (sts_clear_refused),
+    .sts_flushing        (flushing),
     .sts_returned        (sts_returned),
     .sts_ring_wrptr      (sts_ring_wrptr),
     .sts_ring_full       (sts_ring_full),

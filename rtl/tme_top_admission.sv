@@ -3,6 +3,7 @@ module tme_top_admission
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
 
   // posting register
   input  logic                          post_stage_valid,
@@ -49,6 +50,13 @@ module tme_top_admission
   // postings returned at admission
   output logic                          admit_return_valid,
   output logic [DESC_COOKIE_WIDTH-1:0]  admit_return_cookie,
+  output logic [SEQ_WIDTH-1:0]          admit_return_seq,
+
+  // flush
+  input  logic                          flush_start,
+  input  logic                          flushing,
+  output logic                          post_store,
+  output logic                          flush_overflow,
 
   // overflow state
   input  logic                          ovf_clear_valid,
@@ -65,6 +73,9 @@ module tme_top_admission
 
   localparam int COUNT_WIDTH = (WAYS + 2) / 2;
   localparam int BANK_SETS = BANKS * SETS;
+  localparam int GROUP_SETS = 8;
+  localparam int BANK_GROUPS = BANK_SETS / GROUP_SETS;
+  localparam int WILD_GROUPS = SETS / GROUP_SETS;
 
   logic [1:0]             post_bank;
   logic [SET_WIDTH-1:0]   post_set;
@@ -80,6 +91,11 @@ module tme_top_admission
   logic [1:0]             wild_count [SETS];
   logic [BANK_SETS-1:0]   bank_set_full;
   logic [SETS-1:0]        wild_set_full;
+  logic                   post_gated_clk;
+  logic [BANK_GROUPS-1:0] bank_group_enable;
+  logic [BANK_GROUPS-1:0] bank_group_clk;
+  logic [WILD_GROUPS-1:0] wild_group_enable;
+  logic [WILD_GROUPS-1:0] wild_group_clk;
 
   logic                   stored_valid;
   logic                   stored_wild;
@@ -119,6 +135,7 @@ module tme_top_admission
   assign set_full = post_wild ? wild_full : bank_full;
   assign store = post_stage_valid & ~overflow & ~set_full;
   assign return_now = post_stage_valid & ~store;
+  assign post_store = store;
 
   // wildcard insert straight from the posting register, by a cone apart from the bank's hash
   assign wild_insert_valid = post_stage_valid & post_wild & ~overflow & ~wild_full;
@@ -140,13 +157,25 @@ module tme_top_admission
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (post_stage_valid) begin
-      bank_insert_key <= post_stage_key;
-      bank_insert_set <= post_set;
-      bank_insert_seq <= post_stage_seq;
-      bank_insert_desc <= post_stage_desc;
-    end
+  // registers that take every posting, behind one gate
+  tme_clock_gate u_post_gate (
+    .clk         (clk),
+    .enable      (post_stage_valid),
+    .test_enable (scan_en),
+    .gated_clk   (post_gated_clk)
+  );
+
+  // the cookie and sequence number are taken with every posting, so the store decision drives no
+  // enable; the next posting reaches the registers after the return has been queued
+  always_ff @(posedge post_gated_clk) begin
+    bank_insert_key <= post_stage_key;
+    bank_insert_set <= post_set;
+    bank_insert_seq <= post_stage_seq;
+    bank_insert_desc <= post_stage_desc;
+    admit_return_cookie <= post_stage_desc[DESC_COOKIE_LSB +: DESC_COOKIE_WIDTH];
+    admit_return_seq <= post_stage_seq;
+    stored_wild <= post_wild;
+    stored_index <= post_wild ? {2'b00, post_wild_set} : {post_bank, post_set};
   end
 
   // returned posting
@@ -158,27 +187,12 @@ module tme_top_admission
     end
   end
 
-  // the cookie is taken with every posting, so the store decision drives no enable; the next
-  // posting reaches the register after the return has been queued
-  always_ff @(posedge clk) begin
-    if (post_stage_valid) begin
-      admit_return_cookie <= post_stage_desc[DESC_COOKIE_LSB +: DESC_COOKIE_WIDTH];
-    end
-  end
-
   // stored posting, counted one cycle later
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stored_valid <= 1'b0;
     end else begin
       stored_valid <= store;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (store) begin
-      stored_wild <= post_wild;
-      stored_index <= post_wild ? {2'b00, post_wild_set} : {post_bank, post_set};
     end
   end
 
@@ -213,28 +227,62 @@ module tme_top_admission
   end
 
   // bank set counts are twisted-ring counters: a step is a shift, a count is decoded from
-  // two adjacent bits, and no adder is needed
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < BANK_SETS; i++) begin
-      if (!rst_n) begin
-        bank_count[i] <= '0;
-      end else if (bank_increment[i] && !bank_decrement[i]) begin
-        bank_count[i] <= {bank_count[i][COUNT_WIDTH-2:0], ~bank_count[i][COUNT_WIDTH-1]};
-      end else if (!bank_increment[i] && bank_decrement[i]) begin
-        bank_count[i] <= {~bank_count[i][0], bank_count[i][COUNT_WIDTH-1:1]};
+  // two adjacent bits, and no adder is needed; each group of eight sets shares one clock gate
+  for (genvar g = 0; g < BANK_GROUPS; g++) begin : g_bank_group
+    assign bank_group_enable[g] = ~rst_n | (|bank_increment[g*GROUP_SETS +: GROUP_SETS]) | (|bank_decrement[g*GROUP_SETS +: GROUP_SETS]);
+
+    tme_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (bank_group_enable[g]),
+      .test_enable (scan_en),
+      .gated_clk   (bank_group_clk[g])
+    );
+
+    logic [COUNT_WIDTH-1:0] count [GROUP_SETS];
+
+    always_ff @(posedge bank_group_clk[g]) begin
+      for (int j = 0; j < GROUP_SETS; j++) begin
+        if (!rst_n) begin
+          count[j] <= '0;
+        end else if (bank_increment[g*GROUP_SETS+j] && !bank_decrement[g*GROUP_SETS+j]) begin
+          count[j] <= {count[j][COUNT_WIDTH-2:0], ~count[j][COUNT_WIDTH-1]};
+        end else if (!bank_increment[g*GROUP_SETS+j] && bank_decrement[g*GROUP_SETS+j]) begin
+          count[j] <= {~count[j][0], count[j][COUNT_WIDTH-1:1]};
+        end
       end
+    end
+
+    for (genvar j = 0; j < GROUP_SETS; j++) begin : g_set
+      assign bank_count[g*GROUP_SETS+j] = count[j];
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < SETS; i++) begin
-      if (!rst_n) begin
-        wild_count[i] <= '0;
-      end else if (wild_increment[i] && !wild_decrement[i]) begin
-        wild_count[i] <= wild_count[i] + 1'b1;
-      end else if (!wild_increment[i] && wild_decrement[i]) begin
-        wild_count[i] <= wild_count[i] - 1'b1;
+  for (genvar g = 0; g < WILD_GROUPS; g++) begin : g_wild_group
+    assign wild_group_enable[g] = ~rst_n | (|wild_increment[g*GROUP_SETS +: GROUP_SETS]) | (|wild_decrement[g*GROUP_SETS +: GROUP_SETS]);
+
+    tme_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (wild_group_enable[g]),
+      .test_enable (scan_en),
+      .gated_clk   (wild_group_clk[g])
+    );
+
+    logic [1:0] count [GROUP_SETS];
+
+    always_ff @(posedge wild_group_clk[g]) begin
+      for (int j = 0; j < GROUP_SETS; j++) begin
+        if (!rst_n) begin
+          count[j] <= '0;
+        end else if (wild_increment[g*GROUP_SETS+j] && !wild_decrement[g*GROUP_SETS+j]) begin
+          count[j] <= count[j] + 1'b1;
+        end else if (!wild_increment[g*GROUP_SETS+j] && wild_decrement[g*GROUP_SETS+j]) begin
+          count[j] <= count[j] - 1'b1;
+        end
       end
+    end
+
+    for (genvar j = 0; j < GROUP_SETS; j++) begin : g_set
+      assign wild_count[g*GROUP_SETS+j] = count[j];
     end
   end
 
@@ -305,15 +353,18 @@ module tme_top_admission
   assign returned_kept = unit_return_taken ? returned_plus1 : returned_count;
   assign returned_returned = unit_return_taken ? returned_plus2 : returned_plus1;
 
-  assign clear_accept = ovf_clear_valid & clear_match;
+  // a clear is refused while a flush is in progress, whatever its count
+  assign clear_accept = ovf_clear_valid & clear_match & ~flushing & ~flush_start;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       overflow <= 1'b0;
+      flush_overflow <= 1'b0;
       clear_refused <= 1'b0;
       returned_count <= '0;
     end else begin
-      overflow <= (overflow & ~clear_accept) | (post_stage_valid & set_full) | aged_taken;
+      overflow <= (overflow & ~clear_accept) | (post_stage_valid & set_full) | aged_taken | flush_start;
+      flush_overflow <= (flush_overflow & ~clear_accept) | flush_start;
       if (ovf_clear_valid) begin
         clear_refused <= ~clear_accept;
       end

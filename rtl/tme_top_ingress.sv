@@ -29,6 +29,7 @@ module tme_top_ingress
   output logic [7:0]              post_stage_crc,
   output logic                    post_stage_wild,
   output logic [SET_WIDTH-1:0]    post_stage_wild_set,
+  output logic [UNX_COUNT_WIDTH-1:0] post_stage_unx_count,
   output logic                    hdr_stage_valid,
   output logic [KEY_WIDTH-1:0]    hdr_stage_key,
   output logic [LENGTH_WIDTH-1:0] hdr_stage_length,
@@ -118,6 +119,7 @@ module tme_top_ingress
     post_stage_tag_any <= post_data[POST_TAG_ANY];
     post_stage_wild <= post_data[POST_SRC_ANY] | post_data[POST_TAG_ANY];
     post_stage_wild_set <= wild_set(post_data[CONTEXT_LSB +: CONTEXT_WIDTH]);
+    post_stage_unx_count <= post_data[POST_UNX_COUNT_LSB +: UNX_COUNT_WIDTH];
     post_stage_desc <= post_data[POST_DESC_LSB +: DESC_WIDTH];
     hdr_stage_key <= hdr_data[KEY_WIDTH-1:0];
     hdr_stage_crc <= hdr_crc;

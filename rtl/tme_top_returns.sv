@@ -3,10 +3,12 @@ module tme_top_returns
 (
   input  logic                                  clk,
   input  logic                                  rst_n,
+  input  logic                                  scan_en,
 
   // postings returned at admission
   input  logic                                  admit_return_valid,
   input  logic [DESC_COOKIE_WIDTH-1:0]          admit_return_cookie,
+  input  logic [SEQ_WIDTH-1:0]                  admit_return_seq,
 
   // entries returned by the banks (units 0 to 3) and the wildcard unit (unit 4)
   input  logic [BANKS:0]                        source_valid,
@@ -14,6 +16,7 @@ module tme_top_returns
   input  logic [BANKS:0][SET_WIDTH-1:0]         source_set,
   input  logic [BANKS:0][DESC_COOKIE_WIDTH-1:0] source_cookie,
   input  logic [BANKS:0][3:0]                   source_status,
+  input  logic [BANKS:0][SEQ_WIDTH-1:0]         source_seq,
 
   // a unit return when it is queued, and when it is sent on
   output logic                                  unit_return_taken,
@@ -21,6 +24,7 @@ module tme_top_returns
   output logic                                  return_sent,
   output logic [2:0]                            return_sent_unit,
   output logic [SET_WIDTH-1:0]                  return_sent_set,
+  output logic                                  returns_idle,
 
   // header verdicts
   input  logic                                  verdict_valid,
@@ -30,6 +34,7 @@ module tme_top_returns
   input  logic [LENGTH_WIDTH-1:0]               verdict_length,
   input  logic [MSG_ID_WIDTH-1:0]               verdict_msg_id,
   input  logic [DESC_WIDTH-1:0]                 verdict_desc,
+  input  logic                                  verdict_flush,
   input  logic [DESC_WIDTH-1:0]                 wild_read_desc,
 
   // admission state
@@ -47,6 +52,7 @@ module tme_top_returns
   output logic [MSG_ID_WIDTH-1:0]               dlv_msg_id,
   output logic [DESC_WIDTH-1:0]                 dlv_desc,
   output logic [3:0]                            dlv_status,
+  output logic                                  dlv_flush,
   input  logic                                  dlv_credit,
 
   output logic                                  hdr_return_ok,
@@ -62,12 +68,16 @@ module tme_top_returns
   logic [3:0]                   fifo_status [FIFO_DEPTH];
   logic [2:0]                   fifo_unit [FIFO_DEPTH];
   logic [SET_WIDTH-1:0]         fifo_set [FIFO_DEPTH];
+  logic [SEQ_WIDTH-1:0]         fifo_seq [FIFO_DEPTH];
+  logic [FIFO_DEPTH-1:0]        fifo_load;
+  logic [FIFO_DEPTH-1:0]        fifo_gated_clk;
   logic [2:0]                   fifo_count;
   logic [2:0]                   fifo_slot;
   logic                         push;
   logic [DESC_COOKIE_WIDTH-1:0] push_cookie;
   logic [3:0]                   push_status;
   logic [2:0]                   push_unit;
+  logic [SEQ_WIDTH-1:0]         push_seq;
   logic                         pop;
 
   // unit returns
@@ -79,7 +89,9 @@ module tme_top_returns
   logic [DESC_COOKIE_WIDTH-1:0] capture_cookie;
   logic [2:0]                   capture_unit;
   logic [SET_WIDTH-1:0]         capture_set;
+  logic [SEQ_WIDTH-1:0]         capture_seq;
   logic                         capture_valid;
+  logic                         capture_gated_clk;
 
   // verdict credits
   logic [CREDIT_WIDTH-1:0]      credit;
@@ -133,19 +145,28 @@ module tme_top_returns
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (|(grant & source_valid)) begin
-      capture_set <= '0;
-      capture_cookie <= '0;
-      unit_return_status <= '0;
-      capture_unit <= '0;
-      for (int s = 0; s < SOURCES; s++) begin
-        if (grant[s]) begin
-          capture_set <= source_set[s];
-          capture_cookie <= source_cookie[s];
-          unit_return_status <= source_status[s];
-          capture_unit <= 3'(s);
-        end
+  // the capture fields load in every granted cycle, and only a return offered then makes them
+  // valid
+  tme_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (|grant),
+    .test_enable (scan_en),
+    .gated_clk   (capture_gated_clk)
+  );
+
+  always_ff @(posedge capture_gated_clk) begin
+    capture_set <= '0;
+    capture_cookie <= '0;
+    capture_seq <= '0;
+    unit_return_status <= '0;
+    capture_unit <= '0;
+    for (int s = 0; s < SOURCES; s++) begin
+      if (grant[s]) begin
+        capture_set <= source_set[s];
+        capture_cookie <= source_cookie[s];
+        capture_seq <= source_seq[s];
+        unit_return_status <= source_status[s];
+        capture_unit <= 3'(s);
       end
     end
   end
@@ -158,6 +179,7 @@ module tme_top_returns
   assign push_cookie = admit_return_valid ? admit_return_cookie : capture_cookie;
   assign push_status = admit_return_valid ? CPL_RETURN_OVERFLOW : unit_return_status;
   assign push_unit = admit_return_valid ? 3'd7 : capture_unit;
+  assign push_seq = admit_return_valid ? admit_return_seq : capture_seq;
   assign pop = (fifo_count != '0) & ~verdict_valid & (credit >= CREDIT_WIDTH'(3));
 
   // the queue shifts towards entry 0 on every pop, so its head is a register
@@ -171,26 +193,63 @@ module tme_top_returns
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < FIFO_DEPTH; k++) begin
-      if (push && fifo_slot == 3'(k)) begin
-        fifo_cookie[k] <= push_cookie;
-        fifo_status[k] <= push_status;
-        fifo_unit[k] <= push_unit;
-        fifo_set[k] <= capture_set;
-      end else if (pop && k < FIFO_DEPTH - 1) begin
-        fifo_cookie[k] <= fifo_cookie[k+1];
-        fifo_status[k] <= fifo_status[k+1];
-        fifo_unit[k] <= fifo_unit[k+1];
-        fifo_set[k] <= fifo_set[k+1];
+  // each entry behind a gate of its own
+  for (genvar k = 0; k < FIFO_DEPTH; k++) begin : g_fifo
+    assign fifo_load[k] = (push & (fifo_slot == 3'(k))) | pop;
+
+    tme_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (fifo_load[k]),
+      .test_enable (scan_en),
+      .gated_clk   (fifo_gated_clk[k])
+    );
+
+    logic [DESC_COOKIE_WIDTH-1:0] cookie;
+    logic [3:0]                   status;
+    logic [2:0]                   unit;
+    logic [SET_WIDTH-1:0]         set;
+    logic [SEQ_WIDTH-1:0]         seq;
+
+    if (k < FIFO_DEPTH - 1) begin : g_shift
+      always_ff @(posedge fifo_gated_clk[k]) begin
+        if (push && fifo_slot == 3'(k)) begin
+          cookie <= push_cookie;
+          status <= push_status;
+          unit <= push_unit;
+          set <= capture_set;
+          seq <= push_seq;
+        end else begin
+          cookie <= fifo_cookie[k+1];
+          status <= fifo_status[k+1];
+          unit <= fifo_unit[k+1];
+          set <= fifo_set[k+1];
+          seq <= fifo_seq[k+1];
+        end
+      end
+    end else begin : g_last
+      always_ff @(posedge fifo_gated_clk[k]) begin
+        cookie <= push_cookie;
+        status <= push_status;
+        unit <= push_unit;
+        set <= capture_set;
+        seq <= push_seq;
       end
     end
+
+    assign fifo_cookie[k] = cookie;
+    assign fifo_status[k] = status;
+    assign fifo_unit[k] = unit;
+    assign fifo_set[k] = set;
+    assign fifo_seq[k] = seq;
   end
 
   // the set of a unit return is freed as it leaves
   assign return_sent = pop & (fifo_unit[0] != 3'd7);
   assign return_sent_unit = fifo_unit[0];
   assign return_sent_set = fifo_set[0];
+
+  // nothing of a unit's return left between its port and the delivery partition
+  assign returns_idle = ~capture_valid & ~|grant & (fifo_count == '0);
 
   // the port registers sit at the delivery partition's pins, far from the final select, so their
   // multiplexers take copies of the verdict valid register, formed here from the same stage bit
@@ -213,9 +272,11 @@ module tme_top_returns
     end
   end
 
+  // a return carries its posting's sequence number in the key field
   always_ff @(posedge clk) begin
     dlv_kind <= verdict_copy[0] ? (verdict_matched ? VERDICT_MATCHED : VERDICT_UNEXPECTED) : VERDICT_RETURNED;
-    dlv_key <= verdict_key;
+    dlv_key <= verdict_copy[0] ? verdict_key : KEY_WIDTH'(fifo_seq[0]);
+    dlv_flush <= verdict_copy[0] & ~verdict_matched & verdict_flush;
     dlv_length <= verdict_copy[0] ? verdict_length : '0;
     dlv_msg_id <= verdict_copy[0] ? verdict_msg_id : '0;
     dlv_status <= verdict_copy[0] ? 4'd0 : fifo_status[0];

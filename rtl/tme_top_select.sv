@@ -3,6 +3,7 @@ module tme_top_select
 (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              scan_en,
 
   // headers in flight
   input  logic [8:1]                        stage_valid,
@@ -23,6 +24,7 @@ module tme_top_select
   input  logic [BANKS-1:0][2:0]             bank_rsp_way,
   input  logic [BANKS-1:0][SEQ_WIDTH-1:0]   bank_rsp_seq,
   input  logic [BANKS-1:0][DESC_WIDTH-1:0]  bank_rsp_desc,
+  input  logic [BANKS-1:0]                  bank_rsp_fault,
 
   // wildcard candidates
   input  logic                              wild_result_valid,
@@ -32,6 +34,7 @@ module tme_top_select
   input  logic                              wild_result_hit1,
   input  logic                              wild_result_way1,
   input  logic [SEQ_WIDTH-1:0]              wild_result_seq1,
+  input  logic                              wild_result_fault,
   output logic                              wild_read_valid,
   output logic [SET_WIDTH-1:0]              wild_read_set,
   output logic                              wild_read_way,
@@ -55,6 +58,12 @@ module tme_top_select
   output logic [LENGTH_WIDTH-1:0]           verdict_length,
   output logic [MSG_ID_WIDTH-1:0]           verdict_msg_id,
   output logic [DESC_WIDTH-1:0]             verdict_desc,
+  output logic                              verdict_flush,
+
+  // flush point
+  input  logic                              flush_cut,
+  input  logic                              flush_overflow,
+  output logic                              fault_now,
 
   output logic                              hdr_pool_ok
 );
@@ -74,6 +83,7 @@ module tme_top_select
   // response register
   logic                       rsp_valid;
   logic                       rsp_hit;
+  logic                       rsp_fault;
   logic [2:0]                 rsp_way;
   logic [SEQ_WIDTH-1:0]       rsp_seq;
   logic [DESC_WIDTH-1:0]      rsp_desc;
@@ -91,6 +101,8 @@ module tme_top_select
   logic [POOL_DEPTH-1:0]      pool_free_slot;
   logic [POOL_DEPTH-1:0]      pool_release_slot;
   logic [POOL_COUNT_WIDTH-1:0] pool_count;
+  logic [POOL_DEPTH-1:0]      pool_load;
+  logic [POOL_DEPTH-1:0]      pool_gated_clk;
 
   // pool candidates found one cycle ahead
   logic [POOL_DEPTH-1:0]      near_match;
@@ -135,6 +147,7 @@ module tme_top_select
 
   // decision
   logic                       header;
+  logic                       cut;
   logic                       pool_older_than_wild0;
   logic                       pool_older_than_wild1;
   logic                       bank_older_than_wild0;
@@ -168,9 +181,11 @@ module tme_top_select
     if (!rst_n) begin
       rsp_valid <= 1'b0;
       rsp_hit <= 1'b0;
+      rsp_fault <= 1'b0;
     end else begin
       rsp_valid <= |bank_rsp_valid;
       rsp_hit <= |(bank_rsp_valid & bank_rsp_hit);
+      rsp_fault <= |(bank_rsp_valid & bank_rsp_fault);
     end
   end
 
@@ -298,10 +313,15 @@ module tme_top_select
     end
   end
 
-  assign take_wild = header & wild_any & ~((pool_hit | rsp_hit) & bank_side_older);
-  assign take_pool = header & pool_hit & ~take_wild;
-  assign take_bank = header & rsp_hit & ~pool_hit & ~take_wild;
-  assign to_pool = header & rsp_hit & ~take_bank;
+  // from the flush point on, or for a header whose lookup found an uncorrectable error, the header
+  // takes nothing and leaves its held bank entry in its bank for the flush to return
+  assign fault_now = header & (rsp_fault | wild_result_fault);
+  assign cut = flush_cut | rsp_fault | wild_result_fault;
+
+  assign take_wild = header & ~cut & wild_any & ~((pool_hit | rsp_hit) & bank_side_older);
+  assign take_pool = header & ~cut & pool_hit & ~take_wild;
+  assign take_bank = header & ~cut & rsp_hit & ~pool_hit & ~take_wild;
+  assign to_pool = header & ~cut & rsp_hit & ~take_bank;
 
   // every header gets one bank response and one wildcard result, and the pool reservation holds
   assert property (@(posedge clk) disable iff (!rst_n) rsp_valid == header);
@@ -316,6 +336,7 @@ module tme_top_select
       verdict_valid <= 1'b0;
       verdict_matched <= 1'b0;
       verdict_wild <= 1'b0;
+      verdict_flush <= 1'b0;
     end else begin
       for (int b = 0; b < BANKS; b++) begin
         bank_commit_valid[b] <= (take_pool & (best_bank == b[1:0])) | (take_bank & (final_bank == b[1:0]));
@@ -324,17 +345,14 @@ module tme_top_select
       verdict_valid <= header;
       verdict_matched <= take_wild | take_pool | take_bank;
       verdict_wild <= take_wild;
+      verdict_flush <= cut | flush_overflow;
     end
   end
 
+  // the commit target is taken in every cycle and qualified by the commit valid bits
   always_ff @(posedge clk) begin
-    if (take_pool) begin
-      bank_commit_set <= best_set;
-      bank_commit_way <= best_way;
-    end else if (take_bank) begin
-      bank_commit_set <= final_set;
-      bank_commit_way <= rsp_way;
-    end
+    bank_commit_set <= pool_hit ? best_set : final_set;
+    bank_commit_way <= pool_hit ? best_way : rsp_way;
     if (take_wild) begin
       wild_consume_set <= final_wild_set;
       wild_consume_way <= wild_read_way;
@@ -381,9 +399,10 @@ module tme_top_select
     end
   end
 
+  // the flush point empties the pool without releases; its entries stay held in their banks
   always_ff @(posedge clk) begin
     for (int i = 0; i < POOL_DEPTH; i++) begin
-      if (!rst_n) begin
+      if (!rst_n || cut) begin
         pool_valid[i] <= 1'b0;
         pool_new[i] <= 1'b0;
       end else begin
@@ -397,21 +416,52 @@ module tme_top_select
     end
   end
 
-  // a new entry is younger than every entry already in the pool
+  // a new entry is younger than every entry already in the pool; the age bits are written in
+  // every cycle, which touches only the bits of the free slot that the next entry takes
   always_ff @(posedge clk) begin
     for (int i = 0; i < POOL_DEPTH; i++) begin
-      if (to_pool && pool_free_slot[i]) begin
-        pool_bank[i] <= final_bank;
-        pool_set[i] <= final_set;
-        pool_way[i] <= rsp_way;
-        pool_key[i] <= final_key;
-        pool_seq[i] <= rsp_seq;
-        pool_desc[i] <= rsp_desc;
+      if (pool_free_slot[i]) begin
         pool_older[i] <= pool_valid;
-      end else if (to_pool) begin
+      end else begin
         pool_older[i] <= pool_older[i] & ~pool_free_slot;
       end
     end
+  end
+
+  // each entry's fields behind a gate of their own; the free slot takes every bank hit, and only
+  // a hit that goes to the pool makes it valid
+  for (genvar i = 0; i < POOL_DEPTH; i++) begin : g_pool
+    assign pool_load[i] = rsp_hit & pool_free_slot[i];
+
+    tme_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (pool_load[i]),
+      .test_enable (scan_en),
+      .gated_clk   (pool_gated_clk[i])
+    );
+
+    logic [1:0]            bank;
+    logic [SET_WIDTH-1:0]  set;
+    logic [2:0]            way;
+    logic [KEY_WIDTH-1:0]  key;
+    logic [SEQ_WIDTH-1:0]  seq;
+    logic [DESC_WIDTH-1:0] desc;
+
+    always_ff @(posedge pool_gated_clk[i]) begin
+      bank <= final_bank;
+      set <= final_set;
+      way <= rsp_way;
+      key <= final_key;
+      seq <= rsp_seq;
+      desc <= rsp_desc;
+    end
+
+    assign pool_bank[i] = bank;
+    assign pool_set[i] = set;
+    assign pool_way[i] = way;
+    assign pool_key[i] = key;
+    assign pool_seq[i] = seq;
+    assign pool_desc[i] = desc;
   end
 
   // releases to the banks
@@ -437,10 +487,8 @@ module tme_top_select
   end
 
   always_ff @(posedge clk) begin
-    if (release_now) begin
-      bank_release_set <= release_set;
-      bank_release_way <= release_way;
-    end
+    bank_release_set <= release_set;
+    bank_release_way <= release_way;
   end
 
   // drain of the pool while no header is in flight
@@ -457,7 +505,7 @@ module tme_top_select
 
   assign pipeline_empty = ~|stage_valid;
   assign drain_start = (drain_state == DRAIN_IDLE) & ((pool_count >= POOL_COUNT_WIDTH'(4)) | ((pool_count != '0) & (&idle_count)));
-  assign release_now = drain_state == DRAIN_RELEASE;
+  assign release_now = (drain_state == DRAIN_RELEASE) & ~cut;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -470,7 +518,7 @@ module tme_top_select
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || cut) begin
       drain_state <= DRAIN_IDLE;
     end else begin
       case (drain_state)

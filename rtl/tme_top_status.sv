@@ -3,6 +3,7 @@ module tme_top_status
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   // events
   input  logic                   header_accepted,
@@ -21,7 +22,8 @@ module tme_top_status
   input  logic                   cfg_ring_enable,
   input  logic                   cfg_valid,
 
-  // error injection from the register file
+  // error injection from the register file, held back during a flush
+  input  logic                   flushing,
   input  logic                   inject_valid,
   input  logic [2:0]             inject_unit,
   input  logic [SET_WIDTH-1:0]   inject_set,
@@ -57,6 +59,10 @@ module tme_top_status
   logic             matched;
   logic             uncorrected;
   logic             unexpected;
+  logic             inject_waiting;
+  logic             inject_go;
+  logic [7:0]       count_event;
+  logic [7:0]       count_gated_clk;
 
   // status events registered first, the partitions' at their ports
   always_ff @(posedge clk) begin
@@ -95,29 +101,71 @@ module tme_top_status
   assign matched = verdict_valid & verdict_matched;
   assign unexpected = verdict_valid & ~verdict_matched;
 
-  // event counters
+  // event counters, each behind a gate opened by its event or the reset
+  assign count_event = {
+    length_error, discard, uncorrected, corrected_events != 3'd0,
+    posting_accepted, unexpected, matched, header_accepted
+  };
+
+  for (genvar k = 0; k < 8; k++) begin : g_count
+    tme_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (count_event[k] | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (count_gated_clk[k])
+    );
+  end
+
+  always_ff @(posedge count_gated_clk[0]) begin
+    cnt_headers <= rst_n ? cnt_headers + 32'd1 : '0;
+  end
+
+  always_ff @(posedge count_gated_clk[1]) begin
+    cnt_matched <= rst_n ? cnt_matched + 32'd1 : '0;
+  end
+
+  always_ff @(posedge count_gated_clk[2]) begin
+    cnt_unexpected <= rst_n ? cnt_unexpected + 32'd1 : '0;
+  end
+
+  always_ff @(posedge count_gated_clk[3]) begin
+    cnt_postings <= rst_n ? cnt_postings + 32'd1 : '0;
+  end
+
+  always_ff @(posedge count_gated_clk[4]) begin
+    cnt_ecc_corrected <= rst_n ? cnt_ecc_corrected + 32'(corrected_events) : '0;
+  end
+
+  always_ff @(posedge count_gated_clk[5]) begin
+    cnt_ecc_uncorrected <= rst_n ? cnt_ecc_uncorrected + 32'd1 : '0;
+  end
+
+  always_ff @(posedge count_gated_clk[6]) begin
+    cnt_discard <= rst_n ? cnt_discard + 32'd1 : '0;
+  end
+
+  always_ff @(posedge count_gated_clk[7]) begin
+    cnt_length_error <= rst_n ? cnt_length_error + 32'd1 : '0;
+  end
+
+  // a discard with the ring enabled means the ring was full
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cnt_headers <= '0;
-      cnt_matched <= '0;
-      cnt_unexpected <= '0;
-      cnt_postings <= '0;
-      cnt_ecc_corrected <= '0;
-      cnt_ecc_uncorrected <= '0;
-      cnt_discard <= '0;
-      cnt_length_error <= '0;
       sts_ring_full <= 1'b0;
     end else begin
-      cnt_headers <= cnt_headers + 32'(header_accepted);
-      cnt_matched <= cnt_matched + 32'(matched);
-      cnt_unexpected <= cnt_unexpected + 32'(unexpected);
-      cnt_postings <= cnt_postings + 32'(posting_accepted);
-      cnt_ecc_corrected <= cnt_ecc_corrected + 32'(corrected_events);
-      cnt_ecc_uncorrected <= cnt_ecc_uncorrected + 32'(uncorrected);
-      cnt_discard <= cnt_discard + 32'(discard);
-      cnt_length_error <= cnt_length_error + 32'(length_error);
-      // a discard with the ring enabled means the ring was full
       sts_ring_full <= sts_ring_full | (discard & ring_enabled[2]);
+    end
+  end
+
+  // an injection that arrives during a flush waits for its end, since no unit takes a request
+  // between its flush request and its end
+  assign inject_go = (inject_valid | inject_waiting) & ~flushing;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      inject_waiting <= 1'b0;
+    end else begin
+      inject_waiting <= (inject_valid | inject_waiting) & flushing;
     end
   end
 
@@ -127,7 +175,7 @@ module tme_top_status
       bank_inject_valid <= '0;
     end else begin
       for (int b = 0; b < BANKS; b++) begin
-        bank_inject_valid[b] <= inject_valid & (inject_unit == 3'(b));
+        bank_inject_valid[b] <= inject_go & (inject_unit == 3'(b));
       end
     end
   end
@@ -138,7 +186,7 @@ module tme_top_status
   assign bank_inject_way = inject_way;
   assign bank_inject_mask = inject_mask;
 
-  assign wild_inject_valid = inject_valid & (inject_unit == 3'd4);
+  assign wild_inject_valid = inject_go & (inject_unit == 3'd4);
   assign wild_inject_set = inject_set;
   assign wild_inject_way = inject_way[0];
   assign wild_inject_mask = inject_mask;

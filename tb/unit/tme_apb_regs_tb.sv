@@ -33,6 +33,7 @@ module tme_apb_regs_tb;
   logic [127:0] inject_mask;
   logic         sts_overflow;
   logic         sts_clear_refused;
+  logic         sts_flushing;
   logic [15:0]  sts_returned;
   logic [31:0]  sts_ring_wrptr;
   logic         sts_ring_full;
@@ -79,6 +80,7 @@ module tme_apb_regs_tb;
     .inject_mask         (inject_mask),
     .sts_overflow        (sts_overflow),
     .sts_clear_refused   (sts_clear_refused),
+    .sts_flushing        (sts_flushing),
     .sts_returned        (sts_returned),
     .sts_ring_wrptr      (sts_ring_wrptr),
     .sts_ring_full       (sts_ring_full),
@@ -262,6 +264,7 @@ module tme_apb_regs_tb;
     sts_overflow = salt[0];
     sts_clear_refused = salt[1];
     sts_ring_full = salt[2];
+    sts_flushing = salt[3];
     sts_returned = 16'(salt * 7 + 3);
     sts_ring_wrptr = 32'(salt) * 32'h0101_0101;
     for (int index = 0; index < 8; index++) begin
@@ -270,7 +273,7 @@ module tme_apb_regs_tb;
   endtask
 
   task automatic check_status();
-    apb_read_check(12'h004, {28'd0, sts_ring_full, cfg_valid, sts_clear_refused, sts_overflow});
+    apb_read_check(12'h004, {27'd0, sts_flushing, sts_ring_full, cfg_valid, sts_clear_refused, sts_overflow});
     apb_read_check(12'h00C, {16'd0, sts_returned});
     apb_read_check(12'h020, sts_ring_wrptr);
     for (int index = 0; index < 7; index++) begin

@@ -76,6 +76,11 @@ module tme_top_unit_tb;
   int          returned_status [int];
   int unsigned accept_cycle [$];
   int          latency_errors;
+  int          got_flush [int];
+  longint      returned_seq [int];
+  longint      posted_seq [int];
+  longint      next_seq;
+  int          unx_received;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -107,6 +112,23 @@ module tme_top_unit_tb;
       pool_taken += int'(dut.u_select.take_pool);
       pool_released += int'(|dut.bank_release_valid);
       forwarded += int'(dut.u_select.header && ((dut.wild_result_hit0 && dut.u_select.consumed0) || (dut.wild_result_hit1 && dut.u_select.consumed1)));
+    end
+  end
+
+  // the host's count of unexpected notifications and the sequence numbers of the postings, both
+  // from the core reset
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      unx_received = 0;
+      next_seq = 0;
+    end else begin
+      if (unx_valid && unx_ready) begin
+        unx_received++;
+      end
+      if (post_valid && post_ready) begin
+        posted_seq[int'(post_data[255:224])] = next_seq;
+        next_seq++;
+      end
     end
   end
 
@@ -149,6 +171,7 @@ module tme_top_unit_tb;
     if (cpl_valid && cpl_ready) begin
       if (cpl_data[83:80] >= 4'd3) begin
         returned_status[int'(cpl_data[31:0])] = int'(cpl_data[83:80]);
+        returned_seq[int'(cpl_data[31:0])] = longint'(cpl_data[77:32]);
       end else begin
         got_kind[int'(cpl_data[55:32])] = 1;
         got_cookie[int'(cpl_data[55:32])] = int'(cpl_data[31:0]);
@@ -156,6 +179,7 @@ module tme_top_unit_tb;
     end
     if (unx_valid && unx_ready) begin
       got_kind[int'(unx_data[119:96])] = 2;
+      got_flush[int'(unx_data[119:96])] = int'(unx_data[124]);
     end
   end
 
@@ -200,12 +224,19 @@ module tme_top_unit_tb;
         end
       end
     end
+    // a return carries its posting's sequence number, 0 for an uncorrectable entry
+    foreach (returned_status[cookie]) begin
+      check(returned_seq[cookie] == (returned_status[cookie] == 5 ? 0 : posted_seq[cookie]),
+        $sformatf("%s: posting %0d returned with sequence number %0d, accepted as %0d", name, cookie, returned_seq[cookie], posted_seq[cookie]));
+    end
     $display("case %s: %0d stream entries, %0d postings returned, %0d pool entries added so far, %0d new errors",
       name, stream.size(), returned_status.size(), pool_added, errors - errors_before);
     stream.delete();
     got_kind.delete();
     got_cookie.delete();
+    got_flush.delete();
     returned_status.delete();
+    returned_seq.delete();
   endtask
 
   // keys
@@ -219,6 +250,7 @@ module tme_top_unit_tb;
     data[71:0] = key;
     data[72] = src_any;
     data[73] = tag_any;
+    data[89:74] = 16'(unx_received);
     data[191:128] = 64'h1000;
     data[223:192] = 32'd4096;
     data[255:224] = 32'(cookie);
@@ -320,6 +352,205 @@ module tme_top_unit_tb;
       "control signals known after reset");
   endtask
 
+  // the host waits for the end of a flush and clears the overflow state with the returned count
+  task automatic host_recover(string name);
+    logic [31:0] value;
+    logic [31:0] returned;
+    for (int wait_cycles = 0; dut.flushing && wait_cycles < 20000; wait_cycles++) @(negedge clk);
+    check(!dut.flushing, $sformatf("%s: the flush ended", name));
+    settle(STATUS_DELAY);
+    apb_read(12'h004, value);
+    check(value[4] == 1'b0, $sformatf("%s: STATUS.flushing clear after the flush (STATUS %h)", name, value));
+    apb_read(12'h00C, returned);
+    apb_write(12'h008, returned);
+    settle(20);
+    settle(STATUS_DELAY);
+    apb_read(12'h004, value);
+    check(value[1:0] == 2'b00, $sformatf("%s: OVF_CLEAR with the returned count accepted after the flush (STATUS %h)", name, value));
+  endtask
+
+  // bank and set of a key, by the crc-8 of the specification
+  function automatic logic [7:0] key_crc(logic [71:0] key);
+    logic [7:0] crc;
+    crc = 8'd0;
+    for (int i = 71; i >= 0; i--) begin
+      logic feedback;
+      feedback = crc[7] ^ key[i];
+      crc = {crc[6:0], 1'b0} ^ (feedback ? 8'h07 : 8'h00);
+    end
+    return crc;
+  endfunction
+
+  // a double-bit error in every way of the set of a key
+  task automatic inject_set(logic [71:0] key);
+    logic [7:0] crc;
+    crc = key_crc(key);
+    apb_write(12'h054, 32'h100);
+    apb_write(12'h058, 32'h101);
+    for (int way = 0; way < 8; way++) begin
+      apb_write(12'h050, {13'd0, 3'(way), 2'd0, crc[7:2], 5'd0, 1'b0, crc[1:0]});
+      apb_write(12'h05C, 32'd1);
+    end
+  endtask
+
+  // a posting made while an unexpected header ahead of it is still in flight carries a count
+  // that is one short: the flush returns it and every stored posting, the header behind it
+  // takes nothing, and the returns held back by the completion port keep the flush going
+  task automatic case_stale_flush();
+    logic [71:0] key;
+    logic [31:0] value;
+    int          flushes;
+    key = make_key(200, 1, 1);
+    for (int k = 0; k < 40; k++) begin
+      send_post(make_key(201, k, 3), 0, 0, 1200 + k);
+    end
+    send_post(key, 0, 0, 1001);
+    settle(10);
+    cpl_ready = 1'b0;
+    flushes = 0;
+    fork
+      send_hdr(make_key(200, 2, 2), 1100);
+      begin
+        @(negedge clk);
+        send_post(make_key(200, 2, 2), 0, 0, 1002);
+      end
+      begin
+        repeat (40) begin
+          @(posedge clk);
+          flushes += int'(dut.flush_start);
+        end
+      end
+    join
+    send_hdr(key, 1101);
+    check(flushes == 1, $sformatf("stale_flush: one flush started (%0d)", flushes));
+    settle(40);
+    check(dut.flushing, "stale_flush: flush held by the completion port");
+    settle(STATUS_DELAY);
+    apb_read(12'h004, value);
+    check(value[4] == 1'b1 && value[0] == 1'b1, $sformatf("STATUS.flushing and overflow during the flush (STATUS %h)", value));
+    apb_read(12'h00C, value);
+    apb_write(12'h008, value);
+    settle(20);
+    settle(STATUS_DELAY);
+    apb_read(12'h004, value);
+    check(value[1:0] == 2'b11, $sformatf("OVF_CLEAR refused during the flush (STATUS %h)", value));
+    cpl_ready = 1'b1;
+    host_recover("stale_flush");
+    check(returned_status.exists(1001) && returned_status[1001] == 3, "stale_flush: stored posting returned with status 3");
+    check(returned_status.exists(1002) && returned_status[1002] == 3, "stale_flush: stale posting returned with status 3");
+    for (int k = 0; k < 40; k++) begin
+      check(returned_status.exists(1200 + k) && returned_status[1200 + k] == 3, $sformatf("stale_flush: posting %0d returned", 1200 + k));
+    end
+    check(got_kind.exists(1100) && got_kind[1100] == 2 && got_flush[1100] == 0, "stale_flush: header ahead of the stale posting unexpected, not marked");
+    check(got_kind.exists(1101) && got_kind[1101] == 2 && got_flush[1101] == 1, "stale_flush: header behind the flush point unexpected and marked");
+    check(dut.u_admission.bank_set_used == '0 && dut.u_admission.wild_set_used == '0, "stale_flush: every set count back to 0");
+    send_post(key, 0, 0, 1003);
+    settle(4);
+    send_hdr(key, 1102);
+    settle(40);
+    check(got_cookie.exists(1102) && got_cookie[1102] == 1003, "stale_flush: matching again after the clear");
+    check_stream("stale_flush");
+  endtask
+
+  // the scrubber finds an uncorrectable entry and its bank requests a flush; the flush point lies
+  // ahead of the next header, and every later header is marked until the host clears the state
+  task automatic case_scrub_flush();
+    logic [71:0] key;
+    logic [31:0] value;
+    int          seen;
+    int          started;
+    key = make_key(40, 6, 6);
+    send_post(key, 0, 0, 501);
+    send_post(make_key(41, 0, 1), 1, 0, 503);
+    settle(10);
+    seen = 0;
+    started = 0;
+    fork
+      inject_set(key);
+      begin
+        repeat (3000) begin
+          @(posedge clk);
+          seen += int'(dut.flush_start && dut.u_flush.request_any);
+          started += int'(dut.flush_start);
+        end
+      end
+    join_any
+    for (int wait_cycles = 0; started == 0 && wait_cycles < 3000; wait_cycles++) @(negedge clk);
+    check(started > 0, "scrub_flush: a flush started");
+    send_hdr(key, 60);
+    settle(40);
+    check(seen > 0, "scrub_flush: the flush started on a bank's request");
+    host_recover("scrub_flush");
+    check(returned_status.exists(501) && returned_status[501] == 5, "scrub_flush: entry with an uncorrectable error returned with status 5");
+    check(returned_status.exists(503) && returned_status[503] == 3, "scrub_flush: wildcard posting returned with status 3");
+    check(got_kind.exists(60) && got_kind[60] == 2 && got_flush[60] == 1, "scrub_flush: header during the flush unexpected and marked");
+    send_post(key, 0, 0, 502);
+    settle(10);
+    send_hdr(key, 61);
+    settle(40);
+    check(got_cookie.exists(61) && got_cookie[61] == 502, "scrub_flush: set usable after the flush");
+    settle(STATUS_DELAY);
+    apb_read(12'h044, value);
+    check(value == 32'd1, "scrub_flush: CNT_ECC_UNCORR counts the error return");
+    check_stream("scrub_flush");
+  endtask
+
+  // key signature of a bank entry, a 3-bit fold of the key
+  function automatic logic [2:0] key_signature(logic [71:0] key);
+    logic [2:0] signature;
+    signature = '0;
+    for (int i = 0; i < 72; i++) begin
+      signature[i % 3] ^= key[i];
+    end
+    return signature;
+  endfunction
+
+  // a header whose lookup meets the uncorrectable entry puts the flush point ahead of itself;
+  // headers of another key with the entry's set and signature stream into the set, so that
+  // lookups compare the entry from the cycle the error is injected, and match nothing
+  task automatic case_lookup_fault();
+    logic [71:0] key;
+    logic [71:0] probe;
+    int          faults;
+    int          started;
+    int          id;
+    key = make_key(42, 7, 7);
+    probe = key;
+    for (int tag = 1000; tag < 200000; tag++) begin
+      probe = make_key(42, 7, tag);
+      if (key_crc(probe) == key_crc(key) && key_signature(probe) == key_signature(key)) begin
+        break;
+      end
+    end
+    check(probe != key, "lookup_fault: a second key of the same set and signature");
+    send_post(key, 0, 0, 511);
+    settle(10);
+    faults = 0;
+    started = 0;
+    id = 2000;
+    fork
+      inject_set(key);
+      begin
+        while (started == 0 && id < 5000) begin
+          send_hdr(probe, id);
+          id++;
+        end
+      end
+      begin
+        for (int wait_cycles = 0; (started == 0 || dut.flushing) && wait_cycles < 5000; wait_cycles++) begin
+          @(posedge clk);
+          faults += int'(dut.u_select.fault_now);
+          started += int'(dut.flush_start);
+        end
+      end
+    join
+    settle(40);
+    check(faults > 0, "lookup_fault: a lookup response reported the fault");
+    host_recover("lookup_fault");
+    check(returned_status.exists(511) && returned_status[511] == 5, "lookup_fault: faulty entry returned with status 5");
+    check_stream("lookup_fault");
+  endtask
+
   // cases
   task automatic case_same_cycle();
     logic [71:0] key;
@@ -340,6 +571,9 @@ module tme_top_unit_tb;
     check(got_kind.exists(1) && got_kind[1] == 1 && got_cookie[1] == 101, "bank posting and header in one cycle");
     check(got_kind.exists(2) && got_kind[2] == 1 && got_cookie[2] == 102, "wildcard posting and header in one cycle");
     check(got_kind.exists(4) && got_kind[4] == 2, "header ahead of its posting is unexpected");
+    // the posting crossed that unexpected header, so it was flushed
+    check(returned_status.exists(104), "posting that crossed an unexpected header returned");
+    host_recover("same_cycle");
     check_stream("same_cycle");
   endtask
 
@@ -557,48 +791,6 @@ module tme_top_unit_tb;
     apb_read(12'h004, value);
     check(value[1:0] == 2'b00, "second OVF_CLEAR accepted");
     check_stream("overflow");
-  endtask
-
-  task automatic case_error_return();
-    logic [71:0] key;
-    logic [31:0] value;
-    int          bank;
-    int          set;
-    logic [7:0]  crc;
-    key = make_key(40, 6, 6);
-    crc = 8'd0;
-    for (int i = 71; i >= 0; i--) begin
-      logic feedback;
-      feedback = crc[7] ^ key[i];
-      crc = {crc[6:0], 1'b0} ^ (feedback ? 8'h07 : 8'h00);
-    end
-    bank = int'(crc[1:0]);
-    set = int'(crc[7:2]);
-    // the bank chooses the way, so every way of the set gets the double error
-    send_post(key, 0, 0, 501);
-    settle(10);
-    apb_write(12'h054, 32'h100);
-    apb_write(12'h058, 32'h101);
-    for (int way = 0; way < 8; way++) begin
-      apb_write(12'h050, {13'd0, 3'(way), 2'd0, 6'(set), 5'd0, 3'(bank)});
-      apb_write(12'h05C, 32'd1);
-    end
-    settle(30);
-    send_hdr(key, 60);
-    settle(100);
-    check(returned_status.exists(501) && returned_status[501] == 5, "entry with an uncorrectable error returned");
-    check(got_kind.exists(60) && got_kind[60] == 2, "header finds no posting");
-    send_post(key, 0, 0, 502);
-    settle(10);
-    send_hdr(key, 61);
-    settle(40);
-    check(got_cookie.exists(61) && got_cookie[61] == 502, "set usable after the return");
-    settle(STATUS_DELAY);
-    apb_read(12'h00C, value);
-    check(value[15:0] == 16'd1, "RETURNED counts the error return");
-    apb_read(12'h044, value);
-    check(value == 32'd1, "CNT_ECC_UNCORR counts the error return");
-    check_stream("error_return");
   endtask
 
   task automatic case_reset_gating();
@@ -853,7 +1045,9 @@ module tme_top_unit_tb;
     case_pool_drain();
     case_overflow();
     reset_all();
-    case_error_return();
+    case_stale_flush();
+    case_scrub_flush();
+    case_lookup_fault();
     case_reset_gating();
     reset_all();
     case_pool_reservation();

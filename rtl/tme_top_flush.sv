@@ -1,0 +1,229 @@
+module tme_top_flush
+  import tme_pkg::*;
+(
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       scan_en,
+
+  // stream at admission
+  input  logic                       hdr_stage_valid,
+  input  logic                       post_store,
+  input  logic [UNX_COUNT_WIDTH-1:0] post_unx_count,
+  input  logic                       post_stage_valid,
+  input  logic [BANKS-1:0]           bank_insert_valid,
+
+  // headers in flight and their verdicts
+  input  logic [8:1]                 stage_valid,
+  input  logic                       hdr_open,
+  input  logic                       verdict_valid,
+  input  logic                       verdict_matched,
+  input  logic                       fault_now,
+
+  // banks (units 0 to 3) and the wildcard unit (unit 4)
+  input  logic [BANKS:0]             unit_flush_request,
+  input  logic [BANKS:0]             unit_flush_done,
+  output logic [BANKS:0]             unit_flush_valid,
+  input  logic                       returns_idle,
+
+  output logic                       flush_cut,
+  output logic                       flush_start,
+  output logic                       flushing
+);
+
+  localparam int CHECK_DEPTH = 4;
+  localparam int POSITION_WIDTH = 4;
+
+  typedef enum logic [1:0] {
+    FLUSH_IDLE,
+    FLUSH_WAIT,
+    FLUSH_RUN
+  } flush_state_t;
+
+  // stream positions
+  logic [POSITION_WIDTH-1:0]  header_position;
+  logic [POSITION_WIDTH-1:0]  decided;
+  logic [POSITION_WIDTH-1:0]  decided_next;
+  logic [UNX_COUNT_WIDTH-1:0] unexpected_count;
+  logic [UNX_COUNT_WIDTH-1:0] count_ahead;
+  logic                       verdict_unexpected;
+
+  // stored postings waiting for their check
+  logic [CHECK_DEPTH-1:0]     check_valid;
+  logic [POSITION_WIDTH-1:0]  check_position [CHECK_DEPTH];
+  logic [UNX_COUNT_WIDTH-1:0] check_count [CHECK_DEPTH];
+  logic [CHECK_DEPTH-1:0]     check_load;
+  logic [CHECK_DEPTH-1:0]     check_gated_clk;
+  logic [2:0]                 check_used;
+  logic [2:0]                 check_slot;
+  logic                       stored_q;
+  logic [POSITION_WIDTH-1:0]  stored_position;
+  logic [UNX_COUNT_WIDTH-1:0] stored_count;
+  logic                       due;
+  logic                       due_q;
+  logic                       equal_kept_q;
+  logic                       equal_next_q;
+  logic                       mismatch;
+
+  // flush sequence
+  flush_state_t               state;
+  logic [BANKS:0]             request_q;
+  logic [BANKS:0]             done_q;
+  logic [BANKS:0]             done_seen;
+  logic                       request_any;
+  logic                       quiet;
+
+  // each stored posting takes the number of headers ahead of it in the stream
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      header_position <= '0;
+      decided <= '0;
+      unexpected_count <= '0;
+    end else begin
+      header_position <= header_position + POSITION_WIDTH'(hdr_stage_valid);
+      decided <= decided_next;
+      unexpected_count <= unexpected_count + UNX_COUNT_WIDTH'(verdict_unexpected);
+    end
+  end
+
+  assign decided_next = decided + POSITION_WIDTH'(stage_valid[8]);
+  assign verdict_unexpected = verdict_valid & ~verdict_matched;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stored_q <= 1'b0;
+    end else begin
+      stored_q <= post_store & ~flushing;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stored_position <= header_position;
+    stored_count <= post_unx_count;
+  end
+
+  // check queue; the head is entry 0 and the entries shift towards it as the head is checked
+  assign check_used = 3'(check_valid[0]) + 3'(check_valid[1]) + 3'(check_valid[2]) + 3'(check_valid[3]);
+  assign check_slot = due ? check_used - 3'd1 : check_used;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush_start || flushing) begin
+      check_valid <= '0;
+    end else begin
+      for (int k = 0; k < CHECK_DEPTH; k++) begin
+        if (stored_q && check_slot == 3'(k)) begin
+          check_valid[k] <= 1'b1;
+        end else if (due) begin
+          check_valid[k] <= (k < CHECK_DEPTH - 1) ? check_valid[k+1] : 1'b0;
+        end
+      end
+    end
+  end
+
+  for (genvar k = 0; k < CHECK_DEPTH; k++) begin : g_check
+    assign check_load[k] = (stored_q & (check_slot == 3'(k))) | due;
+
+    tme_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (check_load[k]),
+      .test_enable (scan_en),
+      .gated_clk   (check_gated_clk[k])
+    );
+
+    logic [POSITION_WIDTH-1:0]  position;
+    logic [UNX_COUNT_WIDTH-1:0] count;
+
+    if (k < CHECK_DEPTH - 1) begin : g_shift
+      always_ff @(posedge check_gated_clk[k]) begin
+        position <= (stored_q && check_slot == 3'(k)) ? stored_position : check_position[k+1];
+        count <= (stored_q && check_slot == 3'(k)) ? stored_count : check_count[k+1];
+      end
+    end else begin : g_last
+      always_ff @(posedge check_gated_clk[k]) begin
+        position <= stored_position;
+        count <= stored_count;
+      end
+    end
+
+    assign check_position[k] = position;
+    assign check_count[k] = count;
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) stored_q |-> (check_used < 3'(CHECK_DEPTH)) || due);
+
+  // the head is due once the final select has decided every header ahead of it; both outcomes of
+  // the header decided in the same cycle are compared here, and the verdict register picks one in
+  // the next cycle, ahead of the first header behind the posting
+  assign due = check_valid[0] & (decided_next == check_position[0]);
+  assign count_ahead = check_count[0] - unexpected_count;
+
+  assert property (@(posedge clk) disable iff (!rst_n) check_valid[0] |-> decided != check_position[0] + POSITION_WIDTH'(1));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      due_q <= 1'b0;
+    end else begin
+      due_q <= due;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    equal_kept_q <= count_ahead == UNX_COUNT_WIDTH'(verdict_unexpected);
+    equal_next_q <= count_ahead == UNX_COUNT_WIDTH'(verdict_unexpected) + UNX_COUNT_WIDTH'(1);
+  end
+
+  assign mismatch = due_q & ~flushing & ~(verdict_unexpected ? equal_next_q : equal_kept_q);
+
+  // flush requests of the units, port registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_q <= '0;
+      done_q <= '0;
+    end else begin
+      request_q <= unit_flush_request;
+      done_q <= unit_flush_done;
+    end
+  end
+
+  assign request_any = |request_q;
+
+  // the flush point: the header at the final select in this cycle, and every one behind it, is
+  // decided as unexpected; a lookup fault adds its own header in the final select
+  assign flush_cut = flushing | mismatch | request_any;
+  assign flush_start = (state == FLUSH_IDLE) & (mismatch | request_any | fault_now);
+
+  // no header in flight and every posting sent for storage presented to its table
+  assign quiet = ~|stage_valid & ~hdr_open & ~post_stage_valid & ~|bank_insert_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= FLUSH_IDLE;
+      unit_flush_valid <= '0;
+      done_seen <= '0;
+    end else begin
+      unit_flush_valid <= '0;
+      case (state)
+        FLUSH_IDLE: begin
+          done_seen <= '0;
+          if (flush_start) begin
+            state <= FLUSH_WAIT;
+          end
+        end
+        FLUSH_WAIT: begin
+          if (quiet) begin
+            unit_flush_valid <= '1;
+            state <= FLUSH_RUN;
+          end
+        end
+        default: begin
+          done_seen <= done_seen | done_q;
+          if (&done_seen && returns_idle) begin
+            state <= FLUSH_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  assign flushing = state != FLUSH_IDLE;
+
+endmodule
