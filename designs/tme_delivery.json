@@ -42,6 +42,7 @@
       "+test=staging",
       "+test=config",
       "+test=reset +verilator+rand+reset+2",
+      "+test=pointer",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3 +verilator+rand+reset+2"

@@ -120,28 +120,32 @@ package tme_delivery_model;
   function automatic void matched_beats(message_t m, int index, int written, ref beat_t beats[$]);
     int           offset;
     int           count;
-    int           position;
+    int           last_byte;
     beat_t        beat;
-    logic [511:0] flits[$];
+    logic [511:0] previous;
+    logic [511:0] current;
     offset = int'(m.address[5:0]);
     count = written == 0 ? 0 : (offset + written + 63) / 64;
-    for (int f = 0; f < (written + 63) / 64; f++) begin
-      flits.push_back(flit_data(m.seed, f));
-    end
+    last_byte = (offset + written - 1) % 64;
+    previous = '0;
     for (int b = 0; b < count; b++) begin
+      current = b < flit_need(written) ? flit_data(m.seed, b) : '0;
       beat.address = {m.address[63:6] + 58'(b), 6'b0};
-      beat.strobe = '0;
-      beat.data = '0;
-      for (int j = 0; j < 64; j++) begin
-        position = b * 64 + j - offset;
-        if (position >= 0 && position < written) begin
-          beat.strobe[j] = 1'b1;
-          beat.data[8 * j +: 8] = flits[position / 64][8 * (position % 64) +: 8];
-        end
+      beat.data = current << (8 * offset);
+      if (offset != 0) begin
+        beat.data = beat.data | (previous >> (8 * (64 - offset)));
+      end
+      beat.strobe = '1;
+      if (b == 0) begin
+        beat.strobe = beat.strobe & (64'hFFFF_FFFF_FFFF_FFFF << offset);
+      end
+      if (b == count - 1) begin
+        beat.strobe = beat.strobe & (64'hFFFF_FFFF_FFFF_FFFF >> (63 - last_byte));
       end
       beat.last = b == count - 1;
       beat.message = index;
       beats.push_back(beat);
+      previous = current;
     end
   endfunction
 

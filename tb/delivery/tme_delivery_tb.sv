@@ -4,7 +4,7 @@ module tme_delivery_tb;
   import tme_pkg::*;
   import tme_delivery_model::*;
 
-  localparam longint WATCHDOG_CYCLES = 300000;
+  localparam longint WATCHDOG_CYCLES = 1000000;
   localparam int STALL_LIMIT = 3000;
   localparam int RESET_CYCLES = 200;
   localparam int CONFIG_SETTLE = 8;
@@ -24,6 +24,11 @@ module tme_delivery_tb;
   localparam int STREAM_FLIT = 2;
   localparam int STREAM_READY = 3;
   localparam int STREAM_NOISE = 4;
+
+  typedef struct {
+    logic [31:0] end_pointer;
+    int          message;
+  } pointer_t;
 
   // ports
   logic         clk;
@@ -138,6 +143,7 @@ module tme_delivery_tb;
   bit driving;
   bit verdict_hold;
   int flit_hold_from;
+  bit chase;
 
   // messages of the current reset period, in verdict order
   message_t messages [$];
@@ -149,6 +155,7 @@ module tme_delivery_tb;
   longint   first_beat_edge [$];
   longint   first_flit_edge [$];
   bit       presented [$];
+  bit       pointer_reached [$];
   int       verdict_next;
   int       flit_message;
   int       flit_index;
@@ -159,7 +166,7 @@ module tme_delivery_tb;
   beat_t       expected_beats [$];
   outcome_t    expected_completions [$];
   outcome_t    expected_notifications [$];
-  logic [31:0] expected_pointers [$];
+  pointer_t    expected_pointers [$];
 
   // observations
   longint       edge_count;
@@ -336,7 +343,8 @@ module tme_delivery_tb;
     int pick;
     pick = below(STREAM_TEST, 100);
     messages.push_back(m);
-    verdict_after_flits.push_back(pick < percent_payload_first);
+    // a verdict waits for its flits only where the staging memory can hold them all
+    verdict_after_flits.push_back(pick < percent_payload_first && flits_sent(m) <= 100);
     flits_after_verdict.push_back(pick >= percent_payload_first
                                   && pick < percent_payload_first + percent_verdict_first);
     flit_delay.push_back(below(STREAM_TEST, longest_flit_delay + 1));
@@ -345,6 +353,7 @@ module tme_delivery_tb;
     first_beat_edge.push_back(-1);
     first_flit_edge.push_back(-1);
     presented.push_back(1'b0);
+    pointer_reached.push_back(1'b0);
   endfunction
 
   function automatic void add_random(int count);
@@ -381,7 +390,10 @@ module tme_delivery_tb;
         && !chance(STREAM_VERDICT, verdict_gap)) begin
       index = verdict_next;
       m = messages[index];
-      if (!verdict_after_flits[index] || flits_done(index)) begin
+      if (chase) begin
+        ring.read_pointer = pointer_seen;
+      end
+      if ((!verdict_after_flits[index] || flits_done(index)) && (!chase || fits(m))) begin
         dlv_valid = 1'b1;
         dlv_kind = 2'(m.kind);
         dlv_key = m.kind == KIND_RETURNED ? 72'(m.sequence_number) : m.key;
@@ -397,7 +409,7 @@ module tme_delivery_tb;
           expected_completions.push_back(outcome);
         end
         if (outcome.ring_lines) begin
-          expected_pointers.push_back(outcome.ring_end);
+          expected_pointers.push_back('{end_pointer: outcome.ring_end, message: index});
         end
         discards_expected += int'(outcome.discard);
         length_errors_expected += int'(outcome.length_error);
@@ -409,6 +421,22 @@ module tme_delivery_tb;
       end
     end
   end
+
+  // the host frees ring lines as soon as their notifications are published
+  always @(negedge clk) begin
+    if (chase) begin
+      cfg_ring_rdptr = pointer_seen;
+    end
+  end
+
+  function automatic bit fits(message_t m);
+    logic [31:0] used;
+    if (m.kind != KIND_UNEXPECTED || !ring.valid || !ring.enable) begin
+      return 1'b1;
+    end
+    used = ring.reserve_pointer - ring.read_pointer;
+    return 64'(used) + 64'(flit_need(m.length)) <= (64'd1 << ring.size_log2);
+  endfunction
 
   // payload driver
   always @(negedge clk) begin
@@ -475,6 +503,10 @@ module tme_delivery_tb;
                      expected.message, edge_count, last_write_edge[expected.message],
                      describe(expected.message)));
     end
+    if (expected.ring_lines && !pointer_reached[expected.message]) begin
+      fail($sformatf("notification of message %0d presented before the ring write pointer passed it",
+                     expected.message));
+    end
     presented[expected.message] = 1'b1;
     return expected.message;
   endfunction
@@ -505,6 +537,7 @@ module tme_delivery_tb;
   always @(posedge clk) begin
     int new_completion;
     int new_notification;
+    int last_message;
     edge_count++;
 
     if (!rst_n) begin
@@ -558,13 +591,21 @@ module tme_delivery_tb;
         end
       end
       if (sts_ring_wrptr !== pointer_seen) begin
-        while (expected_pointers.size() != 0 && expected_pointers[0] != sts_ring_wrptr) begin
+        while (expected_pointers.size() != 0 && expected_pointers[0].end_pointer != sts_ring_wrptr) begin
+          pointer_reached[expected_pointers[0].message] = 1'b1;
           void'(expected_pointers.pop_front());
         end
         if (expected_pointers.size() == 0) begin
           fail($sformatf("ring write pointer moved to %h, not the end of a reserved message", sts_ring_wrptr));
+        end else begin
+          last_message = expected_pointers[0].message;
+          pointer_reached[last_message] = 1'b1;
+          if (last_write_edge[last_message] < 0 || last_write_edge[last_message] >= edge_count) begin
+            fail($sformatf("ring write pointer passed message %0d before its last ring line was written",
+                           last_message));
+          end
+          void'(expected_pointers.pop_front());
         end
-        void'(expected_pointers.pop_front());
         pointer_seen = sts_ring_wrptr;
       end
 
@@ -650,6 +691,7 @@ module tme_delivery_tb;
     first_beat_edge.delete();
     first_flit_edge.delete();
     presented.delete();
+    pointer_reached.delete();
     expected_beats.delete();
     expected_completions.delete();
     expected_notifications.delete();
@@ -862,21 +904,34 @@ module tme_delivery_tb;
   endtask
 
   task automatic test_matched();
+    message_t m;
     default_traffic();
     percent_matched = 100;
     percent_unexpected = 0;
-    for (int phase = 0; phase < 8; phase++) begin
+    for (int phase = 0; phase < 20; phase++) begin
       random_traffic();
       percent_truncated = below(STREAM_TEST, 40);
-      batch(30);
+      percent_high_address = below(STREAM_TEST, 10);
+      batch(50);
     end
+
+    // the longest message, to carry every bit of the byte count
+    free_readies();
+    verdict_gap = 0;
+    flit_gap = 0;
+    m = make_message(KIND_MATCHED);
+    m.length = 24'hFF_FFFF - below(STREAM_TEST, 64);
+    m.ending = END_BY_LENGTH;
+    m.buffer_length = 32'(m.length) + 32'(below(STREAM_TEST, 2));
+    add_message(m);
+    wait_drained();
   endtask
 
   task automatic test_ring();
     default_traffic();
     percent_matched = 10;
     percent_unexpected = 90;
-    for (int phase = 0; phase < 24; phase++) begin
+    for (int phase = 0; phase < 80; phase++) begin
       random_traffic();
       max_flits = 1 + below(STREAM_TEST, 5);
       random_ring(80);
@@ -886,7 +941,7 @@ module tme_delivery_tb;
 
   task automatic test_length();
     default_traffic();
-    for (int phase = 0; phase < 10; phase++) begin
+    for (int phase = 0; phase < 30; phase++) begin
       random_traffic();
       percent_early = 15 + below(STREAM_TEST, 30);
       percent_late = 15 + below(STREAM_TEST, 30);
@@ -905,7 +960,7 @@ module tme_delivery_tb;
     percent_matched = 40;
     percent_unexpected = 35;
     max_flits = 3;
-    for (int phase = 0; phase < 9; phase++) begin
+    for (int phase = 0; phase < 18; phase++) begin
       random_traffic();
       max_flits = 1 + below(STREAM_TEST, 3);
       percent_zero_length = below(STREAM_TEST, 40);
@@ -1037,7 +1092,7 @@ module tme_delivery_tb;
     int          held;
     logic [63:0] base;
     default_traffic();
-    for (int round = 0; round < 6; round++) begin
+    for (int round = 0; round < 12; round++) begin
       random_traffic();
       max_flits = 4;
       set_ring(1'b1, random64(STREAM_TEST) & ~64'h3F, 3 + below(STREAM_TEST, 4),
@@ -1107,9 +1162,78 @@ module tme_delivery_tb;
     end
   endtask
 
+  // unexpected messages that move the write pointer by a number of lines, with few flits
+  function automatic void advance_pointer(longint lines);
+    message_t m;
+    longint   left;
+    int       chunk;
+    left = lines;
+    while (left > 0) begin
+      chunk = left > 64'd262143 ? 262143 : int'(left);
+      m = make_message(KIND_UNEXPECTED);
+      m.length = chunk == 1 ? 1 + below(STREAM_TEST, 64) : 64 * chunk - below(STREAM_TEST, 64);
+      m.ending = chunk == 1 ? END_BY_LENGTH : END_EARLY;
+      m.early_flit = 0;
+      add_message(m);
+      verdict_after_flits[messages.size() - 1] = 1'b0;
+      flits_after_verdict[messages.size() - 1] = 1'b0;
+      left -= longint'(chunk);
+    end
+  endfunction
+
+  task automatic test_pointer();
+    logic [31:0] to_wrap;
+    longint   size;
+    longint   target;
+    message_t m;
+    default_traffic();
+    free_readies();
+    verdict_gap = 0;
+    flit_gap = 0;
+    percent_verdict_first = 0;
+    percent_payload_first = 0;
+    percent_zero_length = 0;
+
+    // a message across the end of the ring, at every ring size
+    for (int size_log2 = 0; size_log2 <= 20; size_log2++) begin
+      size = longint'(1) << size_log2;
+      set_ring(1'b1, random64(STREAM_TEST) & ~64'h3F, 20, ring.reserve_pointer);
+      chase = 1'b1;
+      target = ((longint'(ring.reserve_pointer) / size) + 1 + longint'(below(STREAM_TEST, 3))) * size
+               - longint'(1 + below(STREAM_TEST, size_log2 < 2 ? int'(size) : 4));
+      advance_pointer(target - longint'(ring.reserve_pointer));
+      wait_drained();
+      chase = 1'b0;
+      set_ring(1'b1, random64(STREAM_TEST) & ~64'h3F, size_log2, ring.reserve_pointer);
+      for (int i = 0; i < 3; i++) begin
+        m = make_message(KIND_UNEXPECTED);
+        m.length = 64 * (1 + below(STREAM_TEST, size_log2 < 3 ? int'(size) : 6)) - below(STREAM_TEST, 64);
+        m.ending = END_BY_LENGTH;
+        add_message(m);
+      end
+      wait_drained();
+    end
+
+    // the 32-bit pointers wrap
+    set_ring(1'b1, random64(STREAM_TEST) & ~64'h3F, 20, ring.reserve_pointer);
+    chase = 1'b1;
+    to_wrap = '0 - ring.reserve_pointer;
+    advance_pointer(longint'(to_wrap) - longint'(below(STREAM_TEST, 8)));
+    percent_matched = 30;
+    percent_unexpected = 60;
+    max_flits = 3;
+    add_random(40);
+    wait_drained();
+    chase = 1'b0;
+    for (int phase = 0; phase < 6; phase++) begin
+      random_ring(90);
+      batch(10);
+    end
+  endtask
+
   task automatic test_reset();
     default_traffic();
-    for (int round = 0; round < 6; round++) begin
+    for (int round = 0; round < 12; round++) begin
       random_traffic();
       add_random(40);
       cycles(below(STREAM_TEST, 250));
@@ -1126,7 +1250,7 @@ module tme_delivery_tb;
 
   task automatic test_random();
     default_traffic();
-    for (int phase = 0; phase < 16; phase++) begin
+    for (int phase = 0; phase < 40; phase++) begin
       random_traffic();
       percent_matched = below(STREAM_TEST, 100);
       percent_unexpected = below(STREAM_TEST, 100 - percent_matched);
@@ -1171,6 +1295,7 @@ module tme_delivery_tb;
     driving = 1'b0;
     verdict_hold = 1'b0;
     flit_hold_from = 1 << 30;
+    chase = 1'b0;
     ring = '{valid: 1'b0, enable: 1'b0, base: '0, size_log2: 0, read_pointer: '0, reserve_pointer: '0};
     default_traffic();
     for (int p = 0; p < 3; p++) begin
@@ -1199,6 +1324,7 @@ module tme_delivery_tb;
       "staging": test_staging();
       "config": test_config();
       "reset": test_reset();
+      "pointer": test_pointer();
       "random": test_random();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
