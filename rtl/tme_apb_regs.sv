@@ -1,6 +1,7 @@
 module tme_apb_regs (
   input  logic         clk,
   input  logic         pclk,
+  input  logic         scan_en,
 
   // synchronized resets, each in both domains
   input  logic         core_rst_n,
@@ -128,6 +129,34 @@ module tme_apb_regs (
   assign setup_phase = apb_psel && !apb_penable;
   assign access_phase = apb_psel && apb_penable;
 
+  // write data port register and one flag for each gated register: the flag is set in a cycle
+  // of a write to that register that does not complete, so the transfer is in its access phase
+  // in the next cycle, with the same data; the gated registers never sample apb_pwdata itself
+  logic [31:0] write_data;
+  logic        write_base_lo;
+  logic        write_base_hi;
+  logic        write_rdptr;
+  logic        write_inj_target;
+  logic        write_inj_bit_a;
+  logic        write_inj_bit_b;
+  logic        write_ovf_clear;
+  logic        write_inj_go;
+  logic        write_open;
+
+  assign write_open = apb_psel && apb_pwrite && !(apb_penable && apb_pready);
+
+  always_ff @(posedge pclk) begin
+    write_data <= apb_pwdata;
+    write_base_lo <= write_open && word_address == ADDR_RING_BASE_LO;
+    write_base_hi <= write_open && word_address == ADDR_RING_BASE_HI;
+    write_rdptr <= write_open && word_address == ADDR_RING_RDPTR;
+    write_inj_target <= write_open && word_address == ADDR_INJ_TARGET;
+    write_inj_bit_a <= write_open && word_address == ADDR_INJ_BIT_A;
+    write_inj_bit_b <= write_open && word_address == ADDR_INJ_BIT_B;
+    write_ovf_clear <= write_open && word_address == ADDR_OVF_CLEAR;
+    write_inj_go <= write_open && word_address == ADDR_INJ_GO && apb_pwdata[0];
+  end
+
   // a request waits while an earlier one of its kind has not crossed
   assign wait_for_transfer = (access_ovf_clear && ovf_pending) || (access_inj_go && inj_pending);
   assign apb_pready = apb_rst_n && !wait_for_transfer;
@@ -182,62 +211,90 @@ module tme_apb_regs (
     endcase
   end
 
+  // read data and error are taken in every cycle of a transfer, so the access phase shows the
+  // values of the cycle before it
   always_ff @(posedge pclk) begin
     if (!apb_rst_n) begin
       apb_prdata <= '0;
       apb_pslverr <= 1'b0;
+    end else begin
+      apb_prdata <= (apb_psel && !apb_pwrite) ? read_value : 32'd0;
+      apb_pslverr <= apb_psel && unmapped;
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    if (!apb_rst_n) begin
       access_ovf_clear <= 1'b0;
       access_inj_go <= 1'b0;
     end else if (setup_phase) begin
-      apb_prdata <= apb_pwrite ? 32'd0 : read_value;
-      apb_pslverr <= unmapped;
       access_ovf_clear <= apb_pwrite && word_address == ADDR_OVF_CLEAR;
       access_inj_go <= apb_pwrite && word_address == ADDR_INJ_GO && apb_pwdata[0];
     end
   end
 
-  // register writes
+  // register writes; fields of fewer than eight bits keep their enables
   always_ff @(posedge pclk) begin
     if (!apb_rst_n) begin
       ring_enable <= 1'b0;
-      ring_base <= '0;
       ring_size_log2 <= '0;
-      ring_rdptr <= '0;
-      inj_unit <= '0;
-      inj_set <= '0;
-      inj_way <= '0;
-      inj_bit_a <= '0;
-      inj_enable_a <= 1'b0;
-      inj_bit_b <= '0;
-      inj_enable_b <= 1'b0;
       irq_enable <= '0;
     end else if (write_commit) begin
       case (word_address)
-        ADDR_RING_BASE_LO: ring_base[31:6] <= apb_pwdata[31:6];
-        ADDR_RING_BASE_HI: ring_base[63:32] <= apb_pwdata;
         ADDR_RING_CTRL: begin
           ring_enable <= apb_pwdata[0];
           ring_size_log2 <= apb_pwdata[12:8];
-        end
-        ADDR_RING_RDPTR: ring_rdptr <= apb_pwdata;
-        ADDR_INJ_TARGET: begin
-          inj_unit <= apb_pwdata[2:0];
-          inj_set <= apb_pwdata[13:8];
-          inj_way <= apb_pwdata[18:16];
-        end
-        ADDR_INJ_BIT_A: begin
-          inj_bit_a <= apb_pwdata[6:0];
-          inj_enable_a <= apb_pwdata[8];
-        end
-        ADDR_INJ_BIT_B: begin
-          inj_bit_b <= apb_pwdata[6:0];
-          inj_enable_b <= apb_pwdata[8];
         end
         ADDR_IRQ_ENABLE: irq_enable <= apb_pwdata[4:0];
         default: begin
         end
       endcase
     end
+  end
+
+  // wider fields behind gates, with the reset in the enable
+  logic [5:0] field_enable;
+  logic [5:0] field_clk;
+
+  assign field_enable = {
+    write_inj_bit_b, write_inj_bit_a, write_inj_target, write_rdptr, write_base_hi, write_base_lo
+  } | {6{!apb_rst_n}};
+
+  for (genvar k = 0; k < 6; k++) begin : g_field
+    tme_clock_gate u_gate (
+      .clk         (pclk),
+      .enable      (field_enable[k]),
+      .test_enable (scan_en),
+      .gated_clk   (field_clk[k])
+    );
+  end
+
+  always_ff @(posedge field_clk[0]) begin
+    ring_base[31:6] <= apb_rst_n ? write_data[31:6] : '0;
+  end
+
+  always_ff @(posedge field_clk[1]) begin
+    ring_base[63:32] <= apb_rst_n ? write_data : '0;
+  end
+
+  always_ff @(posedge field_clk[2]) begin
+    ring_rdptr <= apb_rst_n ? write_data : '0;
+  end
+
+  always_ff @(posedge field_clk[3]) begin
+    inj_unit <= apb_rst_n ? write_data[2:0] : '0;
+    inj_set <= apb_rst_n ? write_data[13:8] : '0;
+    inj_way <= apb_rst_n ? write_data[18:16] : '0;
+  end
+
+  always_ff @(posedge field_clk[4]) begin
+    inj_bit_a <= apb_rst_n ? write_data[6:0] : '0;
+    inj_enable_a <= apb_rst_n ? write_data[8] : 1'b0;
+  end
+
+  always_ff @(posedge field_clk[5]) begin
+    inj_bit_b <= apb_rst_n ? write_data[6:0] : '0;
+    inj_enable_b <= apb_rst_n ? write_data[8] : 1'b0;
   end
 
   // overflow clear and injection requests
@@ -261,9 +318,31 @@ module tme_apb_regs (
     end
   end
 
-  always_ff @(posedge pclk) begin
+  // the pending requests behind gates; a request completes in the cycle after its flag when
+  // apb_pready, formed from registers, is 1
+  logic ovf_request_clk;
+  logic inj_request_clk;
+
+  tme_clock_gate u_ovf_request_gate (
+    .clk         (pclk),
+    .enable      ((write_ovf_clear && apb_pready) || !apb_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (ovf_request_clk)
+  );
+
+  tme_clock_gate u_inj_request_gate (
+    .clk         (pclk),
+    .enable      ((write_inj_go && apb_pready) || !apb_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (inj_request_clk)
+  );
+
+  always_ff @(posedge ovf_request_clk) begin
+    ovf_pending_count <= apb_rst_n ? write_data[15:0] : '0;
+  end
+
+  always_ff @(posedge inj_request_clk) begin
     if (!apb_rst_n) begin
-      ovf_pending_count <= '0;
       inj_pending_unit <= '0;
       inj_pending_set <= '0;
       inj_pending_way <= '0;
@@ -272,18 +351,13 @@ module tme_apb_regs (
       inj_pending_bit_b <= '0;
       inj_pending_enable_b <= 1'b0;
     end else begin
-      if (write_commit && access_ovf_clear) begin
-        ovf_pending_count <= apb_pwdata[15:0];
-      end
-      if (write_commit && access_inj_go) begin
-        inj_pending_unit <= inj_unit;
-        inj_pending_set <= inj_set;
-        inj_pending_way <= inj_way;
-        inj_pending_bit_a <= inj_bit_a;
-        inj_pending_enable_a <= inj_enable_a;
-        inj_pending_bit_b <= inj_bit_b;
-        inj_pending_enable_b <= inj_enable_b;
-      end
+      inj_pending_unit <= inj_unit;
+      inj_pending_set <= inj_set;
+      inj_pending_way <= inj_way;
+      inj_pending_bit_a <= inj_bit_a;
+      inj_pending_enable_a <= inj_enable_a;
+      inj_pending_bit_b <= inj_bit_b;
+      inj_pending_enable_b <= inj_enable_b;
     end
   end
 
@@ -343,17 +417,31 @@ module tme_apb_regs (
       cfg_valid <= 1'b0;
       ovf_clear_valid <= 1'b0;
       inject_valid <= 1'b0;
-      inject_mask <= '0;
     end else begin
       if (config_update) begin
         cfg_valid <= 1'b1;
       end
       ovf_clear_valid <= config_update && copy_ovf;
       inject_valid <= config_update && copy_inj;
-      if (config_update && copy_inj) begin
-        inject_mask <= (copy_enable_a ? 128'd1 << copy_bit_a : 128'd0)
-                     | (copy_enable_b ? 128'd1 << copy_bit_b : 128'd0);
-      end
+    end
+  end
+
+  // injection mask behind a gate, with the reset in the enable
+  logic mask_clk;
+
+  tme_clock_gate u_mask_gate (
+    .clk         (clk),
+    .enable      ((config_update && copy_inj) || !core_side_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (mask_clk)
+  );
+
+  always_ff @(posedge mask_clk) begin
+    if (!core_side_rst_n) begin
+      inject_mask <= '0;
+    end else begin
+      inject_mask <= (copy_enable_a ? 128'd1 << copy_bit_a : 128'd0)
+                   | (copy_enable_b ? 128'd1 << copy_bit_b : 128'd0);
     end
   end
 
@@ -424,14 +512,21 @@ module tme_apb_regs (
     end
   end
 
-  always_ff @(posedge pclk) begin
-    if (status_update) begin
-      previous_overflow <= status_overflow;
-      previous_ecc_corrected <= status_ecc_corrected;
-      previous_ecc_uncorrected <= status_ecc_uncorrected;
-      previous_discard <= status_discard;
-      previous_length_error <= status_length_error;
-    end
+  logic previous_clk;
+
+  tme_clock_gate u_previous_gate (
+    .clk         (pclk),
+    .enable      (status_update),
+    .test_enable (scan_en),
+    .gated_clk   (previous_clk)
+  );
+
+  always_ff @(posedge previous_clk) begin
+    previous_overflow <= status_overflow;
+    previous_ecc_corrected <= status_ecc_corrected;
+    previous_ecc_uncorrected <= status_ecc_uncorrected;
+    previous_discard <= status_discard;
+    previous_length_error <= status_length_error;
   end
 
   // a cause set in the cycle of its clearing write stays set

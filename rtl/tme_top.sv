@@ -406,6 +406,7 @@ module tme_top
   tme_top_lookup u_lookup (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .hdr_stage_valid   (hdr_stage_valid),
     .hdr_stage_key     (hdr_stage_key),
     .hdr_stage_length  (hdr_stage_length),
@@ -866,6 +867,7 @@ module tme_top
   tme_apb_regs u_apb_regs (
     .clk                 (clk),
     .pclk                (pclk),
+    .scan_en             (scan_en),
     .core_rst_n          (core_rst_n),
     .apb_rst_n           (apb_rst_n),
     .core_rst_n_apb      (core_rst_n_apb),

@@ -3,6 +3,7 @@ module tme_top_lookup
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
 
   // header register
   input  logic                    hdr_stage_valid,
@@ -55,6 +56,7 @@ module tme_top_lookup
   logic [LENGTH_WIDTH-1:0] length_2;
   logic [MSG_ID_WIDTH-1:0] msg_id_2;
   logic [1:0]            bank_2;
+  logic                  header_gated_clk;
 
   // home bank and sets
   assign lookup_bank = hdr_stage_crc[1:0];
@@ -86,14 +88,19 @@ module tme_top_lookup
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (hdr_stage_valid) begin
-      bank_lookup_key <= hdr_stage_key;
-      bank_lookup_set <= lookup_set;
-      bank_2 <= lookup_bank;
-      length_2 <= hdr_stage_length;
-      msg_id_2 <= hdr_stage_msg_id;
-    end
+  tme_clock_gate u_header_gate (
+    .clk         (clk),
+    .enable      (hdr_stage_valid),
+    .test_enable (scan_en),
+    .gated_clk   (header_gated_clk)
+  );
+
+  always_ff @(posedge header_gated_clk) begin
+    bank_lookup_key <= hdr_stage_key;
+    bank_lookup_set <= lookup_set;
+    bank_2 <= lookup_bank;
+    length_2 <= hdr_stage_length;
+    msg_id_2 <= hdr_stage_msg_id;
   end
 
   assign stage_valid[1] = hdr_stage_valid;

@@ -53,6 +53,7 @@ module tme_apb_regs_tb;
   tme_apb_regs dut (
     .clk                 (clk),
     .pclk                (pclk),
+    .scan_en             (1'b0),
     .core_rst_n          (core_rst_n),
     .apb_rst_n           (apb_rst_n),
     .core_rst_n_apb      (core_rst_n_apb),
