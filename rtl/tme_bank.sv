@@ -26,9 +26,11 @@ module tme_bank #(
   input  logic [2:0]   req_inject_way,
   input  logic [127:0] req_inject_mask,
   input  logic [45:0]  req_now_seq,
+  input  logic         req_flush_valid,
 
   output logic         rsp_lookup_valid,
   output logic         rsp_lookup_hit,
+  output logic         rsp_lookup_fault,
   output logic [2:0]   rsp_lookup_way,
   output logic [45:0]  rsp_lookup_seq,
   output logic [127:0] rsp_lookup_desc,
@@ -38,7 +40,10 @@ module tme_bank #(
   output logic [5:0]   rsp_return_set,
   output logic [31:0]  rsp_return_cookie,
   output logic [3:0]   rsp_return_status,
-  output logic         rsp_ecc_corrected
+  output logic [45:0]  rsp_return_seq,
+  output logic         rsp_ecc_corrected,
+  output logic         rsp_flush_request,
+  output logic         rsp_flush_done
 );
 
   localparam int WORDS = WAYS / 2;
@@ -82,6 +87,7 @@ module tme_bank #(
   logic [2:0]   inject_way;
   logic [127:0] inject_mask;
   logic [45:0]  now_seq;
+  logic         flush_valid;
 
   // the valid port registers follow rst_n itself, so a request in the first cycle after reset is kept
   always_ff @(posedge clk) begin
@@ -91,12 +97,14 @@ module tme_bank #(
       commit_valid <= 1'b0;
       release_valid <= 1'b0;
       inject_valid <= 1'b0;
+      flush_valid <= 1'b0;
     end else begin
       lookup_valid <= req_lookup_valid;
       insert_valid <= req_insert_valid;
       commit_valid <= req_commit_valid;
       release_valid <= req_release_valid;
       inject_valid <= req_inject_valid;
+      flush_valid <= req_flush_valid;
     end
   end
 
@@ -176,12 +184,7 @@ module tme_bank #(
   logic                                 last_hold_valid;
   logic [5:0]                           last_hold_set;
   logic [WAYS-1:0]                      last_hold_ways;
-  logic                                 retire_valid;
-  logic [5:0]                           retire_set;
-  logic [2:0]                           retire_way;
-  logic                                 invalidate_valid;
-  logic [5:0]                           invalidate_set;
-  logic [2:0]                           invalidate_way;
+  logic                                 flush_clear;
 
   tme_bank_table #(
     .WAYS            (WAYS),
@@ -217,9 +220,7 @@ module tme_bank #(
     .hold_valid            (last_hold_valid),
     .hold_set              (last_hold_set),
     .hold_ways             (last_hold_ways),
-    .invalidate_valid      (invalidate_valid),
-    .invalidate_set        (invalidate_set),
-    .invalidate_way        (invalidate_way)
+    .flush_clear           (flush_clear)
   );
 
   // pending-insert queue
@@ -243,6 +244,7 @@ module tme_bank #(
   logic [SLOTS-1:0]        lookup_pinned;
   logic [SLOTS-1:0]        rmw_pinned;
   logic [SLOTS-1:0]        slot_held;
+  logic                    queue_empty;
 
   // check bits of a posting, computed as it enters the queue
   tme_secded_enc u_insert_encode (
@@ -292,7 +294,8 @@ module tme_bank #(
     .release_set       (release_set),
     .release_way       (release_way),
     .slot_held         (slot_held),
-    .credit            (rsp_insert_credit)
+    .credit            (rsp_insert_credit),
+    .empty             (queue_empty)
   );
 
   // lookup pipeline
@@ -312,6 +315,7 @@ module tme_bank #(
   logic [1:0]              ecc_word;
   logic                    response_valid;
   logic                    response_hit;
+  logic                    response_fault;
   logic [2:0]              response_way;
   logic [45:0]             response_seq;
   logic [127:0]            response_desc;
@@ -348,12 +352,6 @@ module tme_bank #(
     .slot_signature   (slot_signature),
     .slot_held        (slot_held),
     .pinned           (lookup_pinned),
-    .invalidate_valid (invalidate_valid),
-    .invalidate_set   (invalidate_set),
-    .invalidate_way   (invalidate_way),
-    .retire_valid     (retire_valid),
-    .retire_set       (retire_set),
-    .retire_way       (retire_way),
     .last_hold_valid  (last_hold_valid),
     .last_hold_set    (last_hold_set),
     .last_hold_ways   (last_hold_ways),
@@ -371,18 +369,21 @@ module tme_bank #(
     .ecc_word         (ecc_word),
     .response_valid   (response_valid),
     .response_hit     (response_hit),
+    .response_fault   (response_fault),
     .response_way     (response_way),
     .response_seq     (response_seq),
     .response_desc    (response_desc)
   );
 
-  // read-modify-write unit and patrol scrubber
-  logic       return_busy;
-  logic       return_request;
-  logic [5:0] return_set;
-  logic [2:0] return_way;
-  logic [3:0] return_status;
-  logic       ecc_corrected;
+  // read-modify-write unit, patrol scrubber and flush walk
+  logic        return_busy;
+  logic        return_request;
+  logic [5:0]  return_set;
+  logic [2:0]  return_way;
+  logic [3:0]  return_status;
+  logic [45:0] return_seq;
+  logic        ecc_corrected;
+  logic        flush_raise;
 
   tme_bank_rmw #(
     .WAYS  (WAYS),
@@ -416,12 +417,6 @@ module tme_bank #(
     .last_hold_valid  (last_hold_valid),
     .last_hold_set    (last_hold_set),
     .last_hold_ways   (last_hold_ways),
-    .retire_valid     (retire_valid),
-    .retire_set       (retire_set),
-    .retire_way       (retire_way),
-    .invalidate_valid (invalidate_valid),
-    .invalidate_set   (invalidate_set),
-    .invalidate_way   (invalidate_way),
     .tag_busy         (lookup_tag_read),
     .tag_read_data    (tag_read_data),
     .tag_access       (rmw_tag_access),
@@ -429,27 +424,34 @@ module tme_bank #(
     .tag_write        (rmw_tag_write),
     .tag_set          (rmw_tag_set),
     .tag_write_data   (rmw_tag_write_data),
+    .flush_start      (flush_valid),
+    .queue_empty      (queue_empty),
+    .flush_raise      (flush_raise),
+    .flush_clear      (flush_clear),
     .return_busy      (return_busy),
     .return_valid     (return_request),
     .return_set       (return_set),
     .return_way       (return_way),
     .return_status    (return_status),
+    .return_seq       (return_seq),
     .ecc_corrected    (ecc_corrected)
   );
 
   assign rsp_ecc_corrected = ecc_corrected;
 
-  // returns of aged and uncorrectable entries
+  // returns of the flush
   logic [1:0] return_desc_read;
   logic [7:0] return_desc_address;
 
   tme_bank_return u_return (
     .clk            (clk),
     .reset          (reset),
+    .scan_en        (scan_en),
     .request_valid  (return_request),
     .request_set    (return_set),
     .request_way    (return_way),
     .request_status (return_status),
+    .request_seq    (return_seq),
     .busy           (return_busy),
     .desc_reserved  (desc_reserved),
     .desc_read      (return_desc_read),
@@ -459,8 +461,32 @@ module tme_bank #(
     .return_ready   (rsp_return_ready),
     .return_set     (rsp_return_set),
     .return_cookie  (rsp_return_cookie),
-    .return_status  (rsp_return_status)
+    .return_status  (rsp_return_status),
+    .return_seq     (rsp_return_seq)
   );
+
+  // flush request and done; a request that arises while a flush runs is covered by that flush
+  logic flush_active;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      flush_active <= 1'b0;
+      rsp_flush_request <= 1'b0;
+      rsp_flush_done <= 1'b0;
+    end else begin
+      if (flush_valid) begin
+        flush_active <= 1'b1;
+      end else if (flush_clear) begin
+        flush_active <= 1'b0;
+      end
+      if (flush_valid) begin
+        rsp_flush_request <= 1'b0;
+      end else if ((flush_raise || response_fault) && !flush_active) begin
+        rsp_flush_request <= 1'b1;
+      end
+      rsp_flush_done <= flush_clear;
+    end
+  end
 
   // tag srams, ways 2i and 2i+1 in sram i; the read-modify-write unit's request comes from its
   // state register and the lookup's read wins, so the lookup's cone alone reaches the sram pins
@@ -521,12 +547,14 @@ module tme_bank #(
     if (reset) begin
       rsp_lookup_valid <= 1'b0;
       rsp_lookup_hit <= 1'b0;
+      rsp_lookup_fault <= 1'b0;
       rsp_lookup_way <= 3'd0;
       rsp_lookup_seq <= 46'd0;
       rsp_lookup_desc <= 128'd0;
     end else begin
       rsp_lookup_valid <= response_valid;
       rsp_lookup_hit <= response_hit;
+      rsp_lookup_fault <= response_fault;
       rsp_lookup_way <= response_way;
       rsp_lookup_seq <= response_seq;
       rsp_lookup_desc <= response_desc;

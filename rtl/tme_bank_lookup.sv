@@ -39,13 +39,7 @@ module tme_bank_lookup #(
   input  logic [SLOTS-1:0]                      slot_held,
   output logic [SLOTS-1:0]                      pinned,
 
-  // entries that leave the set
-  input  logic                                  invalidate_valid,
-  input  logic [5:0]                            invalidate_set,
-  input  logic [2:0]                            invalidate_way,
-  input  logic                                  retire_valid,
-  input  logic [5:0]                            retire_set,
-  input  logic [2:0]                            retire_way,
+  // hold of the lookup ahead
   output logic                                  last_hold_valid,
   output logic [5:0]                            last_hold_set,
   output logic [WAYS-1:0]                       last_hold_ways,
@@ -71,6 +65,7 @@ module tme_bank_lookup #(
   // response, registered at the port
   output logic                                  response_valid,
   output logic                                  response_hit,
+  output logic                                  response_fault,
   output logic [2:0]                            response_way,
   output logic [45:0]                           response_seq,
   output logic [127:0]                          response_desc
@@ -128,6 +123,7 @@ module tme_bank_lookup #(
   logic [WAYS-1:0][7:0]   s3_residue;
   logic [WAYS-1:0]        s3_key_intact;
   logic [WAYS-1:0]        s3_error;
+  logic [WAYS-1:0]        s3_fault;
   logic [WORDS-1:0]       s3_word_error;
   logic [WAYS-1:0]        s3_equal;
   logic [WAYS-1:0]        s3_one_difference;
@@ -150,6 +146,7 @@ module tme_bank_lookup #(
   // stage 4: descriptor and sequence number
   logic                   s4_valid;
   logic                   s4_hit;
+  logic                   s4_fault;
   logic [2:0]             s4_way;
   logic [WAYS-1:0]        s4_winner;
   logic [SLOTS-1:0]       s4_reference;
@@ -232,28 +229,17 @@ module tme_bank_lookup #(
     end
   end
 
-  // entries that leave the set at this edge, or that a lookup ahead has held since the set state
-  // was read: each stage drops the hold of the cycle before it, from the registered copy, so no
-  // stage waits for the select of the lookup ahead; a commit needs no kill, as its entry is held
+  // entries that a lookup ahead has held since the set state was read: each stage drops the hold
+  // of the cycle before it, from the registered copy, so no stage waits for the select of the
+  // lookup ahead; a commit needs no kill, as its entry is held
   always_comb begin
     s1_kill = '0;
     s2_kill = '0;
-    if (invalidate_valid && invalidate_set == lookup_set) begin
-      s1_kill[invalidate_way] = 1'b1;
-    end
     if (last_hold_valid && last_hold_set == lookup_set) begin
       s1_kill = s1_kill | last_hold_ways;
     end
-    if (invalidate_valid && invalidate_set == s2_set) begin
-      s2_kill[invalidate_way] = 1'b1;
-    end
     if (last_hold_valid && last_hold_set == s2_set) begin
       s2_kill = s2_kill | last_hold_ways;
-    end
-
-    // an entry that the scrubber may remove in the next cycle, when this lookup selects
-    if (retire_valid && retire_set == s2_set) begin
-      s2_kill[retire_way] = 1'b1;
     end
   end
 
@@ -473,6 +459,9 @@ module tme_bank_lookup #(
     );
 
     assign s3_error[w] = s3_sram_candidate[w] && s3_syndrome[w] != 8'd0;
+
+    // an even syndrome other than zero is an uncorrectable error
+    assign s3_fault[w] = s3_sram_candidate[w] && !s3_held_ahead[w] && s3_syndrome[w] != 8'd0 && !(^s3_syndrome[w]);
   end
 
   // write-back request for the first word with an error
@@ -499,12 +488,11 @@ module tme_bank_lookup #(
     end
   end
 
-  // an entry that the scrubber invalidates in this cycle, or that the lookup ahead held, is no
-  // candidate
+  // an entry that the lookup ahead held is no candidate
   always_comb begin
     s3_held_ahead = (last_hold_valid && last_hold_set == s3_set) ? last_hold_ways : '0;
     for (int w = 0; w < WAYS; w++) begin
-      s3_candidate[w] = s3_match[w] && !s3_held_ahead[w] && !(invalidate_valid && invalidate_set == s3_set && int'(invalidate_way) == w);
+      s3_candidate[w] = s3_match[w] && !s3_held_ahead[w];
     end
   end
 
@@ -588,9 +576,11 @@ module tme_bank_lookup #(
     if (reset) begin
       s4_valid <= 1'b0;
       s4_hit <= 1'b0;
+      s4_fault <= 1'b0;
     end else begin
       s4_valid <= s3_valid;
       s4_hit <= s3_hit;
+      s4_fault <= |s3_fault;
     end
   end
 
@@ -631,6 +621,7 @@ module tme_bank_lookup #(
 
   assign response_valid = s4_valid;
   assign response_hit = s4_hit;
+  assign response_fault = s4_fault;
   assign response_way = s4_hit ? s4_way : 3'd0;
 
   always_comb begin

@@ -56,7 +56,8 @@ module tme_bank_queue #(
   input  logic [2:0]              release_way,
   output logic [SLOTS-1:0]        slot_held,
 
-  output logic                    credit
+  output logic                    credit,
+  output logic                    empty
 );
 
   logic [SLOTS-1:0] slot_valid;
@@ -81,6 +82,7 @@ module tme_bank_queue #(
   end
 
   assign slot_live = slot_valid & ~cancelled;
+  assign empty = slot_valid == '0;
 
   // the lowest slot with an unwritten descriptor is chosen a cycle ahead, so the sram pins see
   // only registers and the lookup's reservation. A slot just written is chosen once more, which

@@ -1,12 +1,14 @@
 module tme_bank_return (
   input  logic                 clk,
   input  logic                 reset,
+  input  logic                 scan_en,
 
-  // entry removed by the read-modify-write unit
+  // entry returned by the flush walk
   input  logic                 request_valid,
   input  logic [5:0]           request_set,
   input  logic [2:0]           request_way,
   input  logic [3:0]           request_status,
+  input  logic [45:0]          request_seq,
   output logic                 busy,
 
   // cookie read from the descriptor sram in a cycle that no lookup reserves
@@ -20,7 +22,8 @@ module tme_bank_return (
   input  logic                 return_ready,
   output logic [5:0]           return_set,
   output logic [31:0]          return_cookie,
-  output logic [3:0]           return_status
+  output logic [3:0]           return_status,
+  output logic [45:0]          return_seq
 );
 
   typedef enum logic [1:0] {
@@ -32,6 +35,10 @@ module tme_bank_return (
 
   state_type  state;
   logic [2:0] way_q;
+  logic       entry_load;
+  logic       entry_clk;
+  logic       cookie_load;
+  logic       cookie_clk;
 
   assign busy = state != IDLE;
   assign desc_address = {return_set, way_q[1:0]};
@@ -47,16 +54,10 @@ module tme_bank_return (
     if (reset) begin
       state <= IDLE;
       return_valid <= 1'b0;
-      return_set <= 6'd0;
-      return_cookie <= 32'd0;
-      return_status <= 4'd0;
     end else begin
       case (state)
         IDLE: begin
           if (request_valid) begin
-            return_set <= request_set;
-            return_status <= request_status;
-            way_q <= request_way;
             state <= READ;
           end
         end
@@ -66,7 +67,6 @@ module tme_bank_return (
           end
         end
         CAPTURE: begin
-          return_cookie <= desc_read_data[way_q[2]][127:96];
           return_valid <= 1'b1;
           state <= OFFER;
         end
@@ -79,6 +79,35 @@ module tme_bank_return (
         end
       endcase
     end
+  end
+
+  // entry and cookie registers, each behind a clock gate that reset also opens
+  assign entry_load = reset || (state == IDLE && request_valid);
+  assign cookie_load = reset || state == CAPTURE;
+
+  tme_clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (entry_load),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clk)
+  );
+
+  tme_clock_gate u_cookie_gate (
+    .clk         (clk),
+    .enable      (cookie_load),
+    .test_enable (scan_en),
+    .gated_clk   (cookie_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
+    way_q <= request_way;
+    return_set <= reset ? 6'd0 : request_set;
+    return_status <= reset ? 4'd0 : request_status;
+    return_seq <= reset ? 46'd0 : request_seq;
+  end
+
+  always_ff @(posedge cookie_clk) begin
+    return_cookie <= reset ? 32'd0 : desc_read_data[way_q[2]][127:96];
   end
 
 endmodule

@@ -36,12 +36,6 @@ module tme_bank_rmw #(
   input  logic                     last_hold_valid,
   input  logic [5:0]               last_hold_set,
   input  logic [WAYS-1:0]          last_hold_ways,
-  output logic                     retire_valid,
-  output logic [5:0]               retire_set,
-  output logic [2:0]               retire_way,
-  output logic                     invalidate_valid,
-  output logic [5:0]               invalidate_set,
-  output logic [2:0]               invalidate_way,
 
   // tag sram access in cycles that no lookup reads that sram
   input  logic [WAYS/2-1:0]        tag_busy,
@@ -52,12 +46,20 @@ module tme_bank_rmw #(
   output logic [5:0]               tag_set,
   output logic [255:0]             tag_write_data,
 
-  // returns
+  // flush: the walk over every word starts once the queue is empty, and the valid and held
+  // bits are cleared after its last return
+  input  logic                     flush_start,
+  input  logic                     queue_empty,
+  output logic                     flush_raise,
+  output logic                     flush_clear,
+
+  // returns of the flush
   input  logic                     return_busy,
   output logic                     return_valid,
   output logic [5:0]               return_set,
   output logic [2:0]               return_way,
   output logic [3:0]               return_status,
+  output logic [45:0]              return_seq,
 
   output logic                     ecc_corrected
 );
@@ -73,7 +75,7 @@ module tme_bank_rmw #(
     AGE,
     CHECK,
     DECIDE,
-    APPLY,
+    RETURN,
     WRITE
   } state_type;
 
@@ -97,19 +99,24 @@ module tme_bank_rmw #(
   logic [255:0]   new_q;
   logic [1:0]     single_q;
   logic [1:0]     double_q;
-  logic [1:0]     remove_q;
-  logic           busy_at_check_q;
+  logic [1:0]     flag_q;
+  logic [1:0]     give_q;
   logic [1:0]     correct_q;
-  logic           remove_half_q;
   logic           write_needed_q;
-  logic           invalidate_half_q;
-  logic [3:0]     status_q;
-  logic           deferred_q;
+  logic [1:0][3:0] status_q;
+  logic           return_half_q;
   logic [1:0]     corrected_count;
   logic [1:0]     corrected_q;
   logic [7:0]     scrub_pointer;
   logic           scrub_ready;
   logic           scrub_advance;
+  logic           scrub_step;
+  logic           flush_pending;
+  logic           flush_walk;
+  logic           flush_walked;
+  logic           walk_begin;
+  logic           walk_step;
+  logic           scrub_hold;
 
   logic           inject_pending;
   logic           ecc_pending;
@@ -156,11 +163,9 @@ module tme_bank_rmw #(
   logic [1:0]        written_q;
   logic [1:0]        held_q;
   logic [1:0]        correct;
-  logic [1:0]        remove;
-  logic [1:0][3:0]   remove_status;
-  logic              remove_taken;
-  logic              remove_half;
-  logic              remove_cancel;
+  logic [1:0]        flag;
+  logic [1:0]        give;
+  logic [1:0][3:0]   give_status;
   logic              granted;
   logic              granted_q;
   logic              write_check_q;
@@ -230,6 +235,10 @@ module tme_bank_rmw #(
     if (state == IDLE && !write_retry) begin
       if (start_op != OP_SCRUB) begin
         set_next = start_set;
+      end else if (walk_begin) begin
+        set_next = 6'd0;
+      end else if (scrub_hold) begin
+        set_next = set_q;
       end else if (!scrub_ready || scrub_advance) begin
         set_next = scrub_advance ? next_scrub_set : scrub_set;
       end else if (scrub_skip) begin
@@ -341,9 +350,10 @@ module tme_bank_rmw #(
     end
   end
 
-  // removal and correction of entries that are stored and written. The set state and the queue
-  // are sampled in the age cycle: a written entry can become held there but not unwritten, and
-  // the holds of both cycles are taken.
+  // decision on entries that are stored and written. The set state and the queue are sampled in
+  // the age cycle: a written entry can become held there but not unwritten, and the holds of
+  // both cycles are taken. A held entry is corrected but raises no flush request. In the flush
+  // walk every written entry is returned with its status, held or not.
   always_comb begin
     for (int h = 0; h < 2; h++) begin
       logic [2:0] way;
@@ -361,36 +371,18 @@ module tme_bank_rmw #(
       held_now[h] = held_q[h] || last_held[h];
       live[h] = written[h] && !held_now[h];
 
-      // held entries are corrected but never removed
-      remove[h] = 1'b0;
-      remove_status[h] = 4'd5;
-      correct[h] = 1'b0;
-      if (written[h]) begin
-        if (double_q[h]) begin
-          remove[h] = live[h];
-        end else if (aged[h]) begin
-          remove[h] = live[h];
-          remove_status[h] = 4'd4;
-        end else if (single_q[h]) begin
-          correct[h] = 1'b1;
-        end
+      flag[h] = live[h] && (double_q[h] || aged[h]) && !walk_step;
+      correct[h] = written[h] && single_q[h] && !walk_step;
+      give[h] = written[h] && walk_step;
+      if (double_q[h]) begin
+        give_status[h] = 4'd5;
+      end else if (aged[h]) begin
+        give_status[h] = 4'd4;
+      end else begin
+        give_status[h] = 4'd3;
       end
     end
   end
-
-  // one removal per word visit. The lookup that selects in the decision cycle leaves the entry
-  // alone, and a hold in the check cycle cancels the removal. The return unit only goes from
-  // busy to free, so free at the check means free at the decision.
-  assign remove_half = !remove[0];
-
-  always_comb begin
-    remove_cancel = last_hold_valid && last_hold_set == set_q && last_hold_ways[{word_q, remove_half_q}];
-    remove_taken = (|remove_q) && !busy_at_check_q && !remove_cancel;
-  end
-
-  assign retire_valid = (state == CHECK) && remove[remove_half] && !return_busy;
-  assign retire_set = set_q;
-  assign retire_way = {word_q, remove_half};
 
   // sram access comes from registers and the lookup's read wins. The unit learns from granted_q
   // a cycle later whether its access went through, so the lookup's cone ends at the sram pins.
@@ -420,7 +412,7 @@ module tme_bank_rmw #(
   // a write is confirmed in the idle cycle after it, which may start the next operation
   assign tag_done_valid = (state == IDLE) && written_now && op == OP_INSERT;
   assign tag_done_slot = slot_q;
-  assign scrub_advance = (state == IDLE) && written_now && op == OP_SCRUB && !deferred_q;
+  assign scrub_advance = (state == IDLE) && written_now && op == OP_SCRUB;
 
   always_comb begin
     slot_pinned = '0;
@@ -429,23 +421,43 @@ module tme_bank_rmw #(
     end
   end
 
-  // removal and its return
-  assign invalidate_valid = (state == APPLY);
-  assign invalidate_set = set_q;
-  assign invalidate_way = {word_q, invalidate_half_q};
-  assign return_valid = (state == APPLY);
+  // flush request of a scrub or write-back step, and the returns of the flush walk, one for each
+  // written way of the word
+  assign flush_raise = (state == DECIDE) && (|flag_q);
+  assign return_valid = (state == RETURN) && !return_busy;
   assign return_set = set_q;
-  assign return_way = {word_q, invalidate_half_q};
-  assign return_status = status_q;
+  assign return_way = {word_q, return_half_q};
+  assign return_status = status_q[return_half_q];
+  assign return_seq = (status_q[return_half_q] == 4'd5) ? 46'd0 : new_q[128 * return_half_q + 72 +: 46];
 
   always_comb begin
     finish = 1'b0;
     case (state)
-      DECIDE: finish = !remove_taken && !(|correct_q);
-      APPLY: finish = !write_needed_q;
+      DECIDE: finish = walk_step ? !(|give_q) : !(|correct_q);
+      RETURN: finish = !return_busy && !(!return_half_q && give_q[1]);
       default: finish = 1'b0;
     endcase
   end
+
+  // the scrub pointer moves on a skipped word, a confirmed write-back and a step that ends
+  // without a write; the flush walk ends when it moves past the last word
+  always_comb begin
+    scrub_step = finish && op == OP_SCRUB;
+    if (state == IDLE && !write_retry) begin
+      if (scrub_advance) begin
+        scrub_step = 1'b1;
+      end else if (start_op == OP_SCRUB && !walk_begin && !scrub_hold && scrub_ready && scrub_skip) begin
+        scrub_step = 1'b1;
+      end
+    end
+  end
+
+  // the walk starts from an idle unit with the queue written, and the scrubber waits while a
+  // flush waits for its walk or for its last return
+  assign scrub_hold = flush_pending || flush_walked;
+  assign walk_begin = flush_pending && queue_empty && !write_check_q;
+  assign walk_step = flush_walk && op == OP_SCRUB;
+  assign flush_clear = flush_walked && !return_busy && state == IDLE;
 
   // word register: loaded by the start of an injection, by an insert's preparation, by the read
   // and by the correction, each through one clock gate
@@ -538,6 +550,9 @@ module tme_bank_rmw #(
       table_held_set_q <= 6'd0;
       scrub_pointer <= 8'd0;
       scrub_ready <= 1'b1;
+      flush_pending <= 1'b0;
+      flush_walk <= 1'b0;
+      flush_walked <= 1'b0;
       inject_pending <= 1'b0;
       ecc_pending <= 1'b0;
       corrected_count <= 2'd0;
@@ -567,7 +582,6 @@ module tme_bank_rmw #(
           // step waits a cycle until set_q, which addresses the set state, holds the scrub set.
           if (!write_retry) begin
             write_check_q <= 1'b0;
-            deferred_q <= 1'b0;
             op <= start_op;
             word_q <= start_word;
             word_select_q <= WORDS'(1) << start_word;
@@ -576,11 +590,16 @@ module tme_bank_rmw #(
             if (start_op != OP_SCRUB) begin
               scrub_ready <= 1'b0;
               state <= (start_op == OP_INSERT) ? PREPARE : READ;
+            end else if (walk_begin) begin
+              scrub_pointer <= 8'd0;
+              scrub_ready <= 1'b0;
+              flush_pending <= 1'b0;
+              flush_walk <= 1'b1;
+            end else if (scrub_hold) begin
+              scrub_ready <= 1'b0;
             end else if (!scrub_ready || scrub_advance) begin
               scrub_ready <= 1'b1;
-            end else if (scrub_skip) begin
-              scrub_pointer <= scrub_pointer + 8'd1;
-            end else begin
+            end else if (!scrub_skip) begin
               state <= READ;
             end
             if (start_op == OP_FIX) begin
@@ -590,9 +609,6 @@ module tme_bank_rmw #(
             // an injection takes its mask along, so a later one may arrive while it runs
             if (start_op == OP_INJECT) begin
               inject_pending <= 1'b0;
-            end
-            if (scrub_advance) begin
-              scrub_pointer <= scrub_pointer + 8'd1;
             end
           end
         end
@@ -635,29 +651,27 @@ module tme_bank_rmw #(
           state <= CHECK;
         end
         CHECK: begin
-          remove_q <= remove;
+          flag_q <= flag;
+          give_q <= give;
           correct_q <= correct;
-          remove_half_q <= remove_half;
-          busy_at_check_q <= return_busy;
-          status_q <= remove_status[remove_half];
+          status_q <= give_status;
           state <= DECIDE;
         end
         DECIDE: begin
           write_needed_q <= |correct_q;
           corrected_q <= 2'(correct_q[0]) + 2'(correct_q[1]);
-          invalidate_half_q <= remove_half_q;
-          if ((remove_q[0] && remove_q[1]) || ((|remove_q) && !remove_taken)) begin
-            deferred_q <= 1'b1;
-          end
-          if (remove_taken) begin
-            state <= APPLY;
+          return_half_q <= !give_q[0];
+          if (walk_step) begin
+            if (|give_q) begin
+              state <= RETURN;
+            end
           end else if (|correct_q) begin
             state <= WRITE;
           end
         end
-        APPLY: begin
-          if (write_needed_q) begin
-            state <= WRITE;
+        RETURN: begin
+          if (!return_busy) begin
+            return_half_q <= 1'b1;
           end
         end
         WRITE: begin
@@ -670,13 +684,27 @@ module tme_bank_rmw #(
         end
       endcase
 
-      // a step that ends without a write moves the scrub pointer here
+      // a step that ends without a write returns to idle
       if (finish) begin
         state <= IDLE;
-        if (op == OP_SCRUB && !(state == DECIDE ? (deferred_q || (remove_q[0] && remove_q[1]) || ((|remove_q) && !remove_taken)) : deferred_q)) begin
-          scrub_pointer <= scrub_pointer + 8'd1;
+        if (op == OP_SCRUB) begin
           scrub_ready <= 1'b0;
         end
+      end
+
+      if (scrub_step) begin
+        scrub_pointer <= scrub_pointer + 8'd1;
+        if (flush_walk && scrub_pointer == 8'd255) begin
+          flush_walk <= 1'b0;
+          flush_walked <= 1'b1;
+        end
+      end
+
+      if (flush_start) begin
+        flush_pending <= 1'b1;
+      end
+      if (flush_clear) begin
+        flush_walked <= 1'b0;
       end
 
       // an injection arriving as the last one starts is kept

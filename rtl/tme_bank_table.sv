@@ -42,9 +42,7 @@ module tme_bank_table #(
   input  logic                                  hold_valid,
   input  logic [5:0]                            hold_set,
   input  logic [WAYS-1:0]                       hold_ways,
-  input  logic                                  invalidate_valid,
-  input  logic [5:0]                            invalidate_set,
-  input  logic [2:0]                            invalidate_way
+  input  logic                                  flush_clear
 );
 
   logic [63:0][WAYS-1:0]                      valid;
@@ -141,7 +139,7 @@ module tme_bank_table #(
 
   // valid and held; a new entry is never held, and a hold of an older entry comes last
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset || flush_clear) begin
       valid <= '0;
       held <= '0;
     end else begin
@@ -157,9 +155,6 @@ module tme_bank_table #(
       end
       if (release_valid) begin
         held[release_set][release_way] <= 1'b0;
-      end
-      if (invalidate_valid) begin
-        valid[invalidate_set][invalidate_way] <= 1'b0;
       end
       for (int w = 0; w < WAYS; w++) begin
         if (hold_valid && hold_ways[w]) begin

@@ -28,8 +28,10 @@ module tme_bank_unit_tb;
   logic [2:0]   req_inject_way;
   logic [127:0] req_inject_mask;
   logic [45:0]  req_now_seq;
+  logic         req_flush_valid;
   logic         rsp_lookup_valid;
   logic         rsp_lookup_hit;
+  logic         rsp_lookup_fault;
   logic [2:0]   rsp_lookup_way;
   logic [45:0]  rsp_lookup_seq;
   logic [127:0] rsp_lookup_desc;
@@ -39,7 +41,10 @@ module tme_bank_unit_tb;
   logic [5:0]   rsp_return_set;
   logic [31:0]  rsp_return_cookie;
   logic [3:0]   rsp_return_status;
+  logic [45:0]  rsp_return_seq;
   logic         rsp_ecc_corrected;
+  logic         rsp_flush_request;
+  logic         rsp_flush_done;
   logic [3:0]   scan_out;
 
   tme_bank dut (
@@ -67,8 +72,10 @@ module tme_bank_unit_tb;
     .req_inject_way    (req_inject_way),
     .req_inject_mask   (req_inject_mask),
     .req_now_seq       (req_now_seq),
+    .req_flush_valid   (req_flush_valid),
     .rsp_lookup_valid  (rsp_lookup_valid),
     .rsp_lookup_hit    (rsp_lookup_hit),
+    .rsp_lookup_fault  (rsp_lookup_fault),
     .rsp_lookup_way    (rsp_lookup_way),
     .rsp_lookup_seq    (rsp_lookup_seq),
     .rsp_lookup_desc   (rsp_lookup_desc),
@@ -78,7 +85,10 @@ module tme_bank_unit_tb;
     .rsp_return_set    (rsp_return_set),
     .rsp_return_cookie (rsp_return_cookie),
     .rsp_return_status (rsp_return_status),
-    .rsp_ecc_corrected (rsp_ecc_corrected)
+    .rsp_return_seq    (rsp_return_seq),
+    .rsp_ecc_corrected (rsp_ecc_corrected),
+    .rsp_flush_request (rsp_flush_request),
+    .rsp_flush_done    (rsp_flush_done)
   );
 
   // clock
@@ -105,7 +115,7 @@ module tme_bank_unit_tb;
   // reference: one record per stored posting
   typedef struct {
     bit           held;
-    bit           doomed;
+    bit           broken;
     logic [71:0]  key;
     logic [5:0]   set;
     logic [2:0]   way;
@@ -121,7 +131,7 @@ module tme_bank_unit_tb;
     logic [45:0]  seq;
     logic [127:0] desc;
     logic [5:0]   set;
-    int           race;
+    bit           fault;
   } expect_type;
 
   typedef struct {
@@ -133,23 +143,23 @@ module tme_bank_unit_tb;
   typedef struct {
     logic [5:0]   set;
     logic [31:0]  cookie;
+    logic [45:0]  seq;
     logic [3:0]   status;
   } return_type;
 
-  // entries aged while lookups race for them: either outcome is right, both at once is not
-  entry_type  race_entries[32];
-  bit         race_held[32];
-  bit         race_returned[32];
-  int         race_release[32];
-  int         race_pause[32];
-  int         race_hits;
-  int         next_race;
-  bit         race_mode;
+  // flush state: the returns expected in their order, and the cycles of its events
+  bit         flushing;
+  bit         flush_seen;
+  bit         request_allowed;
+  int         flush_edge;
+  int         done_edge;
+  int         last_return_edge;
+  int         faults;
+  int         flushes;
 
   entry_type  entries[$];
   expect_type expected[$];
   held_type   held_list[$];
-  return_type returns_expected[$];
   int         set_count[64];
   bit [WAYS-1:0] way_used[64];
   longint     order_counter;
@@ -184,6 +194,7 @@ module tme_bank_unit_tb;
   logic [5:0]   next_release_set;
   logic [2:0]   next_release_way;
   bit           next_inject;
+  bit           next_flush;
   logic [5:0]   next_inject_set;
   logic [2:0]   next_inject_way;
   logic [127:0] next_inject_mask;
@@ -247,7 +258,7 @@ module tme_bank_unit_tb;
         fail("bench inserted into a full set or without credit");
       end
       entry.held = 1'b0;
-      entry.doomed = 1'b0;
+      entry.broken = 1'b0;
       entry.key = next_insert_key;
       entry.set = next_insert_set;
       entry.way = 3'(way);
@@ -267,15 +278,19 @@ module tme_bank_unit_tb;
       expect_type item;
       int best;
       best = -1;
+      item.fault = 1'b0;
       for (int i = 0; i < entries.size(); i++) begin
-        if (entries[i].set == next_lookup_set && entries[i].key == next_lookup_key && !entries[i].held && !entries[i].doomed) begin
+        if (entries[i].set == next_lookup_set && entries[i].key == next_lookup_key && !entries[i].held && !entries[i].broken) begin
           if (best < 0 || entries[i].order < entries[best].order) begin
             best = i;
           end
         end
+        if (entries[i].set == next_lookup_set && entries[i].broken && !entries[i].held
+            && key_fold(entries[i].key) == key_fold(next_lookup_key)) begin
+          item.fault = 1'b1;
+        end
       end
       item.due = 0;
-      item.race = next_race;
       item.set = next_lookup_set;
       item.hit = best >= 0;
       item.way = 3'd0;
@@ -293,9 +308,7 @@ module tme_bank_unit_tb;
     if (next_release) begin
       int i;
       i = find_entry(next_release_set, next_release_way);
-      if (race_mode) begin
-        releases++;
-      end else if (i < 0 || !entries[i].held) begin
+      if (i < 0 || !entries[i].held) begin
         fail("bench released an entry that is not held");
       end else begin
         entries[i].held = 1'b0;
@@ -326,6 +339,7 @@ module tme_bank_unit_tb;
     req_inject_way <= next_inject_way;
     req_inject_mask <= next_inject_mask;
     req_now_seq <= now_override ? now_seq : seq_counter;
+    req_flush_valid <= next_flush;
     if (next_insert) begin
       seq_counter = seq_counter + 46'd1;
       order_counter++;
@@ -335,6 +349,7 @@ module tme_bank_unit_tb;
     next_commit = 1'b0;
     next_release = 1'b0;
     next_inject = 1'b0;
+    next_flush = 1'b0;
     @(posedge clk);
   endtask
 
@@ -415,9 +430,9 @@ module tme_bank_unit_tb;
   int reset_edges = 0;
 
   always @(posedge clk) begin
-    if (reset_edges >= 2 && {rsp_lookup_valid, rsp_lookup_hit, rsp_lookup_way, rsp_lookup_seq, rsp_lookup_desc,
-        rsp_insert_credit, rsp_return_valid, rsp_return_set, rsp_return_cookie, rsp_return_status,
-        rsp_ecc_corrected, scan_out} !== '0) begin
+    if (reset_edges >= 2 && {rsp_lookup_valid, rsp_lookup_hit, rsp_lookup_fault, rsp_lookup_way, rsp_lookup_seq,
+        rsp_lookup_desc, rsp_insert_credit, rsp_return_valid, rsp_return_set, rsp_return_cookie, rsp_return_status,
+        rsp_return_seq, rsp_ecc_corrected, rsp_flush_request, rsp_flush_done, scan_out} !== '0) begin
       fail("output not cleared in reset");
     end
     reset_edges <= rst_n ? 0 : reset_edges + 1;
@@ -426,14 +441,19 @@ module tme_bank_unit_tb;
   // response checks; a lookup sampled at the port is due LATENCY edges later
   int due_cycles[$];
   int return_cycles[$];
+  return_type returns_expected[$];
 
   always @(posedge clk) begin
     if (rst_n) begin
-      if ($isunknown({rsp_lookup_valid, rsp_insert_credit, rsp_return_valid, rsp_ecc_corrected, scan_out})) begin
+      if ($isunknown({rsp_lookup_valid, rsp_insert_credit, rsp_return_valid, rsp_ecc_corrected, rsp_flush_request,
+          rsp_flush_done, scan_out})) begin
         fail("control output unknown");
       end
-      if (rsp_lookup_valid && $isunknown({rsp_lookup_hit, rsp_lookup_way, rsp_lookup_seq, rsp_lookup_desc})) begin
+      if (rsp_lookup_valid && $isunknown({rsp_lookup_hit, rsp_lookup_fault, rsp_lookup_way, rsp_lookup_seq, rsp_lookup_desc})) begin
         fail("lookup response unknown");
+      end
+      if (!rsp_lookup_valid && rsp_lookup_fault) begin
+        fail("fault without a lookup response");
       end
       if (req_lookup_valid) begin
         due_cycles.push_back(cycle + LATENCY);
@@ -448,17 +468,16 @@ module tme_bank_unit_tb;
           if (item.due != cycle) begin
             fail($sformatf("response in cycle %0d, due %0d", cycle, item.due));
           end
-          if (item.race >= 0) begin
-            if (rsp_lookup_hit) begin
-              if (race_returned[item.race] || rsp_lookup_seq !== race_entries[item.race].seq
-                  || rsp_lookup_desc !== race_entries[item.race].desc) begin
-                fail($sformatf("race entry %0d hit after its return or with wrong contents", item.race));
-              end
-              race_held[item.race] = 1'b1;
-              race_release[item.race] = cycle + 8 + int'($urandom_range(15, 0));
-              race_hits++;
-            end
-          end else if (rsp_lookup_hit !== item.hit) begin
+          if (rsp_lookup_fault !== item.fault) begin
+            fail($sformatf("set %0d fault %b, expected %b", item.set, rsp_lookup_fault, item.fault));
+          end
+          if (rsp_lookup_fault && !rsp_flush_request) begin
+            fail("fault without a flush request in its cycle");
+          end
+          if (rsp_lookup_fault) begin
+            faults++;
+          end
+          if (rsp_lookup_hit !== item.hit) begin
             fail($sformatf("set %0d hit %b, expected %b", item.set, rsp_lookup_hit, item.hit));
           end else if (item.hit) begin
             if (rsp_lookup_way !== item.way || rsp_lookup_seq !== item.seq || rsp_lookup_desc !== item.desc) begin
@@ -486,71 +505,148 @@ module tme_bank_unit_tb;
       if (rsp_ecc_corrected) begin
         corrected++;
       end
+
+      // flush: the request falls two cycles after the flush, nothing raises it without a cause,
+      // and every return comes in set and way order with its status and sequence number
+      if (req_flush_valid) begin
+        flush_edge = cycle;
+        flush_seen = 1'b1;
+      end
+      if (rsp_flush_request && !request_allowed) begin
+        fail("flush request without an aged or broken entry");
+        request_allowed = 1'b1;
+      end
+      if (rsp_flush_request && flush_seen && cycle >= flush_edge + 2) begin
+        fail("flush request still raised after the flush");
+      end
+      if (rsp_flush_done) begin
+        if (!flushing || done_edge >= 0) begin
+          fail("flush done without a flush");
+        end
+        done_edge = cycle;
+      end
       if (rsp_return_valid && rsp_return_ready) begin
-        int found;
-        found = -1;
-        for (int r = 0; r < 32; r++) begin
-          if (race_entries[r].set == rsp_return_set && race_entries[r].desc[127:96] == rsp_return_cookie && !race_returned[r]) begin
-            if (race_held[r]) begin
-              fail($sformatf("race entry %0d returned while held", r));
-            end
-            race_returned[r] = 1'b1;
-            found = -2;
+        if (!flushing || done_edge >= 0) begin
+          fail($sformatf("return outside a flush: set %0d cookie %h status %0d", rsp_return_set, rsp_return_cookie, rsp_return_status));
+        end else if (returns_expected.size() == 0) begin
+          fail($sformatf("return beyond the stored entries: set %0d cookie %h status %0d", rsp_return_set, rsp_return_cookie,
+                         rsp_return_status));
+        end else begin
+          return_type item;
+          item = returns_expected.pop_front();
+          if (rsp_return_set !== item.set || rsp_return_cookie !== item.cookie || rsp_return_seq !== item.seq
+              || rsp_return_status !== item.status) begin
+            fail($sformatf("return set %0d cookie %h seq %0d status %0d, expected set %0d cookie %h seq %0d status %0d",
+                           rsp_return_set, rsp_return_cookie, rsp_return_seq, rsp_return_status, item.set, item.cookie,
+                           item.seq, item.status));
           end
         end
-        for (int i = 0; i < returns_expected.size() && found == -1; i++) begin
-          if (returns_expected[i].set == rsp_return_set && returns_expected[i].cookie == rsp_return_cookie
-              && returns_expected[i].status == rsp_return_status) begin
-            found = i;
-          end
+        if (credits != CREDITS) begin
+          fail($sformatf("return while %0d insert credits are out", CREDITS - credits));
         end
-        if (found == -1) begin
-          fail($sformatf("unexpected return set %0d cookie %h status %0d", rsp_return_set, rsp_return_cookie, rsp_return_status));
-        end else if (found >= 0) begin
-          returns_expected.delete(found);
-        end
+        last_return_edge = cycle;
         return_cycles.push_back(cycle);
-        for (int i = 0; i < entries.size(); i++) begin
-          if (entries[i].set == rsp_return_set && entries[i].desc[127:96] == rsp_return_cookie) begin
-            way_used[entries[i].set][entries[i].way] = 1'b0;
-            set_count[entries[i].set]--;
-            entries.delete(i);
-            break;
-          end
-        end
         returned++;
       end
       rsp_return_ready <= return_stall ? 1'($urandom_range(1, 0)) : 1'b1;
     end
   end
 
-  // doom an entry: it must come back on the return port with this status
-  task automatic expect_return(input logic [5:0] set, input logic [2:0] way, input logic [3:0] status);
+  // an uncorrectable error in a stored entry: it never matches until a flush returns it
+  task automatic break_entry(input logic [5:0] set, input logic [2:0] way);
     int i;
-    return_type item;
     i = find_entry(set, way);
     if (i < 0) begin
-      fail("bench expects a return of no entry");
+      fail("bench breaks no entry");
     end else begin
-      entries[i].doomed = 1'b1;
-      item.set = set;
-      item.cookie = entries[i].desc[127:96];
-      item.status = status;
-      returns_expected.push_back(item);
+      entries[i].broken = 1'b1;
+      request_allowed = 1'b1;
     end
   endtask
 
-  task automatic wait_returns(input int limit);
+  task automatic wait_request(input int limit, input string what);
     int waited;
     waited = 0;
-    while (returns_expected.size() != 0 && waited < limit) begin
+    while (!rsp_flush_request && waited < limit) begin
       step();
       waited++;
     end
-    if (returns_expected.size() != 0) begin
-      fail($sformatf("%0d returns missing after %0d cycles", returns_expected.size(), limit));
-      returns_expected.delete();
+    if (!rsp_flush_request) begin
+      fail($sformatf("no flush request %0d cycles after %s", limit, what));
     end
+  endtask
+
+  // no flush request for a while
+  task automatic expect_quiet(input int count, input string what);
+    for (int i = 0; i < count; i++) begin
+      if (rsp_flush_request) begin
+        fail($sformatf("flush request for %s", what));
+        break;
+      end
+      step();
+    end
+  endtask
+
+  // flush: every stored entry comes back in set and way order, with status 5 when broken, else 4
+  // when aged against the current counter, else 3; afterwards the bank is empty
+  task automatic flush(input int limit);
+    logic [45:0] now;
+    int waited;
+    int order[$];
+    now = now_override ? now_seq : seq_counter;
+    returns_expected.delete();
+    for (int i = 0; i < entries.size(); i++) begin
+      order.push_back(i);
+    end
+    order.sort() with ({entries[item].set, entries[item].way});
+    foreach (order[k]) begin
+      return_type item;
+      entry_type entry;
+      entry = entries[order[k]];
+      item.set = entry.set;
+      item.cookie = entry.desc[127:96];
+      if (entry.broken) begin
+        item.status = 4'd5;
+        item.seq = 46'd0;
+      end else begin
+        item.status = (46'(now - entry.seq) >= AGE_LIMIT) ? 4'd4 : 4'd3;
+        item.seq = entry.seq;
+      end
+      returns_expected.push_back(item);
+    end
+    held_list.delete();
+    done_edge = -1;
+    last_return_edge = -1;
+    flushing = 1'b1;
+    next_flush = 1'b1;
+    step();
+    waited = 0;
+    while (done_edge < 0 && waited < limit) begin
+      step();
+      waited++;
+    end
+    step();
+    if (done_edge < 0) begin
+      fail($sformatf("flush not done after %0d cycles", limit));
+    end else if (done_edge <= last_return_edge) begin
+      fail("flush done before its last return");
+    end
+    if (returns_expected.size() != 0) begin
+      fail($sformatf("flush ended with %0d returns missing", returns_expected.size()));
+    end
+    if (credits != CREDITS) begin
+      fail("flush ended with insert credits out");
+    end
+    returns_expected.delete();
+    entries.delete();
+    for (int s = 0; s < 64; s++) begin
+      set_count[s] = 0;
+      way_used[s] = '0;
+    end
+    flushing = 1'b0;
+    flush_seen = 1'b0;
+    request_allowed = 1'b0;
+    flushes++;
   endtask
 
   // basic insert, lookup, oldest select, queue hits, commit, release
@@ -801,16 +897,19 @@ module tme_bank_unit_tb;
     wait_drained(200);
   endtask
 
-  // single-bit errors corrected in line and written back, double-bit errors returned
+  // single-bit errors corrected in line and written back; double-bit errors never match, give a
+  // fault to a lookup that compares them, ask for a flush and come back with status 5
   task automatic test_ecc();
     logic [71:0] key_a;
     logic [71:0] key_b;
+    logic [71:0] key_c;
     logic [5:0]  set;
     logic [2:0]  way_a;
     logic [2:0]  way_b;
+    logic [2:0]  way_c;
     int count_before;
     int returned_before;
-    int injected;
+    int faults_before;
     set = 6'd40;
     key_a = key_in(set, 11);
     key_b = key_in(set, 12);
@@ -871,21 +970,6 @@ module tme_bank_unit_tb;
       fail("single-bit error in key bit 63 was not corrected once");
     end
 
-    // double-bit error outside the key: the key still compares equal as read, yet it must miss
-    key_a = key_in(set, 15);
-    insert(key_a);
-    step();
-    wait_drained(100);
-    way_a = way_of(key_a);
-    expect_return(set, way_a, 4'd5);
-    inject(set, way_a, (128'd1 << 80) | (128'd1 << 125));
-    idle(12);
-    lookup(key_a);
-    step();
-    wait_returns(1500);
-    key_a = key_in(set, 11);
-    way_a = way_of(key_a);
-
     // check bit, found by the scrubber alone
     count_before = corrected;
     inject(set, way_b, 128'd1 << 125);
@@ -894,32 +978,73 @@ module tme_bank_unit_tb;
       fail("scrubber did not correct a check-bit error");
     end
 
-    // double-bit error: invalidated and returned with its cookie
-    expect_return(set, way_b, 4'd5);
-    inject(set, way_b, (128'd1 << 3) | (128'd1 << 70));
-    wait_returns(1500);
-    lookup(key_b);
+    // double-bit error outside the key: the key still compares equal as read, yet it misses, and
+    // the lookup reports the fault with the flush request in the same cycle. An older entry of
+    // the same key in another word still hits beside the fault.
+    key_c = key_in(set, 15);
+    insert(key_c);
     step();
-    idle(8);
-
-    // a held entry is not scrubbed until it is released
-    lookup(key_a);
+    insert(key_c);
     step();
-    idle(8);
-    count_before = returned;
-    inject(set, way_a, (128'd1 << 10) | (128'd1 << 100));
-    idle(1500);
-    if (returned != count_before) begin
-      fail("held entry was scrubbed");
+    wait_drained(100);
+    way_c = 3'd0;
+    for (int i = 0; i < entries.size(); i++) begin
+      if (entries[i].key == key_c && entries[i].way > way_c) begin
+        way_c = entries[i].way;
+      end
     end
-    expect_return(set, way_a, 4'd5);
+    faults_before = faults;
+    break_entry(set, way_c);
+    inject(set, way_c, (128'd1 << 80) | (128'd1 << 125));
+    idle(12);
+    lookup(key_c);
+    step();
+    lookup(key_c);
+    step();
+    idle(8);
+    if (faults != faults_before + 2) begin
+      fail($sformatf("double-bit error: %0d faults, expected 2", faults - faults_before));
+    end
     settle_held(1'b1);
-    wait_returns(1500);
+    idle(20);
+
+    // the flush returns the broken entry with status 5 and the others with status 3, and then
+    // nothing matches
+    flush(4000);
     lookup(key_a);
+    step();
+    lookup(key_c);
     step();
     idle(8);
 
-    // both ways of one word: the second removal waits for the next visit
+    // double-bit error found by the scrubber alone, and a held entry that is not scrubbed until
+    // it is released
+    key_a = key_in(set, 16);
+    key_b = key_in(set, 17);
+    insert(key_a);
+    step();
+    insert(key_b);
+    step();
+    wait_drained(100);
+    way_a = way_of(key_a);
+    way_b = way_of(key_b);
+    lookup(key_a);
+    step();
+    idle(8);
+    break_entry(set, way_a);
+    inject(set, way_a, (128'd1 << 10) | (128'd1 << 100));
+    expect_quiet(1500, "a held entry with a double-bit error");
+    settle_held(1'b1);
+    wait_request(1500, "a released entry with a double-bit error");
+    lookup(key_a);
+    step();
+    idle(8);
+    break_entry(set, way_b);
+    inject(set, way_b, (128'd1 << 3) | (128'd1 << 70));
+    idle(20);
+    flush(4000);
+
+    // both ways of one word broken, found by the scrubber: both come back with status 5
     set = 6'd41;
     key_a = key_in(set, 13);
     key_b = key_in(set, 14);
@@ -933,67 +1058,151 @@ module tme_bank_unit_tb;
     if (way_a[2:1] != way_b[2:1]) begin
       fail("bench expected both entries in one word");
     end
-    expect_return(set, way_a, 4'd5);
-    expect_return(set, way_b, 4'd5);
+    break_entry(set, way_a);
+    break_entry(set, way_b);
     inject(set, way_a, (128'd1 << 0) | (128'd1 << 127));
     idle(8);
     inject(set, way_b, (128'd1 << 50) | (128'd1 << 51));
     step();
-    injected = cycle;
-    return_cycles.delete();
-    wait_returns(3000);
-
-    // found together, the second is returned at the next visit, not a sweep later
-    if (return_cycles.size() == 2 && return_cycles[0] > injected + 8 && return_cycles[1] - return_cycles[0] > 100) begin
-      fail($sformatf("second removal of one word took %0d cycles", return_cycles[1] - return_cycles[0]));
-    end
+    wait_request(1500, "two double-bit errors in one word");
+    lookup(key_a);
+    step();
+    lookup(key_b);
+    step();
+    idle(8);
+    return_stall = 1'b1;
+    flush(4000);
+    return_stall = 1'b0;
     wait_drained(100);
   endtask
 
-  // entries 2^44 postings old are returned, held ones only after release
+  // aging: an entry 2^44 postings old asks for a flush and still matches until the flush, a held
+  // one only once it is released; the flush returns every posting with its sequence number and
+  // status, and nothing matches afterwards
   task automatic test_aging();
     logic [5:0] set;
     logic [45:0] first;
+    logic [45:0] saved_seq;
+    logic [71:0] keys[4];
+    saved_seq = seq_counter;
     set = 6'd50;
-
-    // every entry stored so far is far older than the new counter
-    for (int i = 0; i < entries.size(); i++) begin
-      expect_return(entries[i].set, entries[i].way, 4'd4);
-    end
+    reset_bank();
     seq_counter = 46'h3fff_ffff_fff0;
     first = seq_counter;
     now_override = 1'b1;
     now_seq = seq_counter;
     for (int i = 0; i < 4; i++) begin
-      insert(key_in(set, 20 + i));
-      step();
+      keys[i] = key_in(set, 20 + i);
+      insert_waiting(keys[i]);
       now_seq = seq_counter;
+    end
+    for (int i = 0; i < 8; i++) begin
+      insert_waiting(key_in(6'(i * 8), 30 + i));
     end
     wait_drained(100);
 
-    lookup(key_in(set, 21));
+    // one short of the limit: no request
+    now_seq = first + AGE_LIMIT - 46'd1;
+    expect_quiet(1200, "an entry one short of the limit");
+
+    // the first entry is due, but held: no request until its release
+    lookup(keys[0]);
     step();
     idle(8);
-    return_stall = 1'b1;
-    wait_returns(3000);
-
-    // one short of the limit: none of the new entries goes
-    now_seq = first + AGE_LIMIT - 46'd1;
-    idle(1200);
-
-    // the first is due, the held second only after its release
-    now_seq = first + AGE_LIMIT + 46'd1;
-    expect_return(set, way_of(key_in(set, 20)), 4'd4);
-    wait_returns(1500);
-    expect_return(set, way_of(key_in(set, 21)), 4'd4);
-    idle(600);
-    if (returns_expected.size() != 1) begin
-      fail("held entry was aged");
-    end
+    now_seq = first + AGE_LIMIT;
+    expect_quiet(1200, "a held aged entry");
+    request_allowed = 1'b1;
     settle_held(1'b1);
-    wait_returns(1500);
+    wait_request(1500, "an aged entry");
+
+    // the aged entry still matches, and the request stays raised
+    lookup(keys[0]);
+    step();
+    lookup(keys[2]);
+    step();
+    idle(8);
+    settle_held(1'b1);
+    lookup(keys[0]);
+    step();
+    idle(8);
+    if (!rsp_flush_request) begin
+      fail("flush request fell before the flush");
+    end
+
+    // the flush returns the held aged entry with status 4 and the rest with 3
+    now_seq = first + AGE_LIMIT + 46'd1;
+    return_stall = 1'b1;
+    flush(4000);
     return_stall = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      lookup(keys[i]);
+      step();
+    end
+    idle(8);
+
+    // the empty bank stores again
+    insert(keys[1]);
+    step();
+    lookup(keys[1]);
+    step();
+    idle(8);
+    settle_held(1'b0);
+    wait_drained(100);
     now_override = 1'b0;
+    seq_counter = saved_seq;
+    reset_bank();
+  endtask
+
+  // a flush while entries are held and inserts are still queued: the queue is written first, its
+  // credits come back before the first return, and held and queued entries are returned too
+  task automatic test_flush_pending();
+    logic [71:0] key;
+    key = key_in(6'd12, 700);
+
+    // an empty bank: the flush is done with no return
+    reset_bank();
+    flush(1000);
+    for (int round = 0; round < 3; round++) begin
+      for (int i = 0; i < 6; i++) begin
+        insert(key);
+        step();
+      end
+      for (int i = 0; i < 8; i++) begin
+        insert_waiting(key_in(6'(20 + i), 710 + i));
+      end
+      wait_drained(200);
+
+      // four held, one of them twice over by lookups in a row
+      for (int i = 0; i < 4; i++) begin
+        lookup(key);
+        step();
+      end
+      idle(8);
+      held_list.delete();
+
+      // a burst of inserts into the first sets that the walk visits, the last ones presented just
+      // ahead of the flush
+      for (int i = 0; i < 8 && credits > 0; i++) begin
+        insert(key_in(6'(7 - i), 720 + i + round * 8));
+        step();
+      end
+      idle(round);
+      return_stall = round == 2;
+      flush(4000);
+      return_stall = 1'b0;
+      lookup(key);
+      step();
+      lookup(key_in(6'd7, 720 + round * 8));
+      step();
+      idle(8);
+    end
+    insert(key);
+    step();
+    lookup(key);
+    step();
+    idle(8);
+    settle_held(1'b0);
+    wait_drained(100);
   endtask
 
   // reset in mid-traffic clears every table; requests in the first cycle after reset are served
@@ -1192,83 +1401,57 @@ module tme_bank_unit_tb;
     wait_drained(200);
   endtask
 
-  // a lookup's hold and the removal of an aged entry in the same cycle: the removal is started
-  // by a write-back that a corrected error in the other way of the word requests, so its timing
-  // follows the lookups, and the entry's lookup is placed a few cycles behind
-  task automatic race_insert(input int r, input logic [71:0] key, input logic [5:0] set, input logic [2:0] way);
-    race_entries[r].key = key;
-    race_entries[r].set = set;
-    race_entries[r].way = way;
-    race_entries[r].desc = {$urandom, $urandom, $urandom, $urandom};
-    race_entries[r].seq = seq_counter;
-    race_held[r] = 1'b0;
-    race_returned[r] = 1'b0;
-    next_insert = 1'b1;
-    next_insert_key = key;
-    next_insert_set = set;
-    next_insert_desc = race_entries[r].desc;
-    step();
-    entries.delete(entries.size() - 1);
-    way_used[set] = '0;
-    set_count[set] = 0;
-  endtask
-
-  task automatic race_lookup(input int r);
-    lookup(race_entries[r].key);
-    next_race = r;
-    step();
-    next_race = -1;
-  endtask
-
-  task automatic race_release_all(input int count);
-    for (int t = 0; t < count; t++) begin
-      for (int q = 0; q < 32; q++) begin
-        if (race_held[q] && race_release[q] <= cycle && !next_release) begin
-          release_entry(race_entries[q].set, race_entries[q].way);
-          race_held[q] = 1'b0;
-        end
-      end
-      step();
-    end
-  endtask
-
+  // lookups of an aged entry around the scrubber's visit of its word, whose other way has a
+  // corrected error that makes the scrubber write the word back: the aged entry keeps matching
+  // whether the lookup lands before, in or after the visit, and the request is raised once it is
+  // free
   task automatic test_race();
-    race_mode = 1'b1;
+    logic [45:0] saved_seq;
+    saved_seq = seq_counter;
+    reset_bank();
     now_override = 1'b1;
     for (int trial = 0; trial < 16; trial++) begin
-      logic [5:0] set;
-      int aged_entry;
-      int other_entry;
+      logic [5:0]  set;
+      logic [71:0] aged_key;
+      logic [71:0] other_key;
+      logic [45:0] aged_seq;
       set = 6'(8 + trial);
-      aged_entry = 2 * trial;
-      other_entry = 2 * trial + 1;
+      aged_key = key_in(set, 60);
+      other_key = key_in(set, 61);
       now_seq = seq_counter;
-      race_insert(aged_entry, key_in(set, 60), set, 3'd0);
+      aged_seq = seq_counter;
+      insert(aged_key);
+      step();
       now_seq = seq_counter;
-      race_insert(other_entry, key_in(set, 61), set, 3'd1);
+      insert(other_key);
+      step();
       now_seq = seq_counter;
       wait_drained(100);
-      inject(set, 3'd1, 128'd1 << 10);
+      inject(set, way_of(other_key), 128'd1 << 10);
       idle(12);
 
-      // the first entry is exactly at the limit, the second one short of it
-      now_seq = race_entries[aged_entry].seq + AGE_LIMIT;
-      race_lookup(other_entry);
+      // the first entry is exactly at the limit
+      now_seq = aged_seq + AGE_LIMIT;
+      request_allowed = 1'b1;
+      lookup(other_key);
+      step();
       idle(1 + trial % 8);
-      race_lookup(aged_entry);
-      race_release_all(60);
-      now_seq = race_entries[other_entry].seq + AGE_LIMIT;
-      race_release_all(600);
-    end
-    for (int r = 0; r < 32; r++) begin
-      if (!race_returned[r]) begin
-        fail($sformatf("race entry %0d never returned", r));
+      lookup(aged_key);
+      step();
+      idle(8);
+      settle_held(1'b1);
+      wait_request(1500, "an aged entry beside lookups");
+      lookup(aged_key);
+      step();
+      idle(8);
+      settle_held(1'b1);
+      if (trial % 4 == 3) begin
+        flush(4000);
       end
     end
-    $display("race: %0d hits", race_hits);
-    race_mode = 1'b0;
     now_override = 1'b0;
-    idle(8);
+    seq_counter = saved_seq;
+    reset_bank();
   endtask
 
   // random traffic against the reference
@@ -1310,6 +1493,7 @@ module tme_bank_unit_tb;
     req_commit_valid <= 1'b0;
     req_release_valid <= 1'b0;
     req_inject_valid <= 1'b0;
+    req_flush_valid <= 1'b0;
     repeat (20) @(posedge clk);
     entries.delete();
     expected.delete();
@@ -1321,6 +1505,9 @@ module tme_bank_unit_tb;
       way_used[s] = '0;
     end
     credits = CREDITS;
+    flushing = 1'b0;
+    flush_seen = 1'b0;
+    request_allowed = 1'b0;
     rst_n <= 1'b1;
     @(posedge clk);
   endtask
@@ -1506,13 +1693,9 @@ module tme_bank_unit_tb;
       end
       wait_drained(200);
       now_seq = now;
-      for (int i = 0; i < 176; i++) begin
-        if (now - seqs[i] >= AGE_LIMIT) begin
-          expect_return(6'(i / 4), way_of(keys[i]), 4'd4);
-        end
-      end
-      wait_returns(6000);
-      idle(1500);
+      request_allowed = 1'b1;
+      wait_request(3000, "entries past the limit");
+      flush(6000);
     end
     now_override = 1'b0;
     seq_counter = saved_seq;
@@ -1545,6 +1728,11 @@ module tme_bank_unit_tb;
                 ^ (column_of(low) | column_of(low + 1));
         mask = (128'd1 << (low + 3)) | (128'd1 << (low + 6)) | (128'd1 << low) | (128'd1 << (low + 1));
         mask[127:120] = check;
+
+        // an even syndrome is an uncorrectable error, which the probe, of an equal signature, meets
+        if ($countones(column_of(low) | column_of(low + 1)) % 2 == 0) begin
+          break_entry(set, 3'(w));
+        end
         inject(set, 3'(w), mask);
         idle(12);
         lookup(probe);
@@ -1556,10 +1744,10 @@ module tme_bank_unit_tb;
   endtask
 
 
-  // the scrubber invalidates an aged entry while a lookup of another way of its set selects.
-  // The set is filled again from reset for every try, so the scrubber's visit falls in the same
-  // cycle each time; a first try without the lookup finds that cycle from the return.
-  task automatic invalidate_try(input bit calibrate, input int aged_way, input int lookup_way, input int offset, inout int return_delay);
+  // the scrubber finds an aged entry while a lookup of another way of its set selects. The set is
+  // filled again from reset for every try, so the scrubber's visit falls in the same cycle each
+  // time; a first try without the lookup finds that cycle from the request.
+  task automatic invalidate_try(input bit calibrate, input int aged_way, input int lookup_way, input int offset, inout int request_delay);
     logic [5:0]  set;
     logic [71:0] keys[WAYS];
     logic [45:0] first;
@@ -1576,11 +1764,10 @@ module tme_bank_unit_tb;
     end
     wait_drained(200);
     now_seq = first + AGE_LIMIT;
-    expect_return(set, 3'(aged_way), 4'd4);
+    request_allowed = 1'b1;
     start = cycle;
-    return_cycles.delete();
     if (!calibrate) begin
-      while (cycle < start + return_delay + offset) begin
+      while (cycle < start + request_delay + offset) begin
         step();
       end
       lookup(keys[lookup_way]);
@@ -1588,11 +1775,12 @@ module tme_bank_unit_tb;
       idle(8);
       settle_held(1'b1);
     end
-    wait_returns(1000);
+    wait_request(1000, "an aged entry");
     if (calibrate) begin
-      return_delay = (return_cycles.size() > 0) ? return_cycles[0] - start : 0;
-      $display("invalidate: aged way %0d returned %0d cycles after the counter moved", aged_way, return_delay);
+      request_delay = cycle - start;
+      $display("invalidate: aged way %0d asked for a flush %0d cycles after the counter moved", aged_way, request_delay);
     end
+    flush(2000);
     now_override = 1'b0;
   endtask
 
@@ -1600,12 +1788,12 @@ module tme_bank_unit_tb;
     logic [45:0] saved_seq;
     saved_seq = seq_counter;
     for (int aged_way = 0; aged_way < 2; aged_way++) begin
-      int return_delay;
-      invalidate_try(1'b1, aged_way, 0, 0, return_delay);
+      int request_delay;
+      invalidate_try(1'b1, aged_way, 0, 0, request_delay);
       for (int lookup_way = 0; lookup_way < WAYS; lookup_way++) begin
         if (lookup_way != aged_way && (aged_way == 0 || lookup_way == 0)) begin
           for (int offset = -12; offset <= 0; offset++) begin
-            invalidate_try(1'b0, aged_way, lookup_way, offset, return_delay);
+            invalidate_try(1'b0, aged_way, lookup_way, offset, request_delay);
           end
         end
       end
@@ -1659,10 +1847,11 @@ module tme_bank_unit_tb;
 
 
   // one word holds an aged entry in way 0 and an entry with a double-bit error in way 1, and a
-  // lookup of the aged entry lands around the scrubber's visit: whichever entry is removed, it
-  // comes back with its own status. The aged entry is a race entry, as its lookup may win or lose.
-  task automatic status_try(input bit calibrate, input int offset, input int race, inout int return_delay);
+  // lookup of the aged entry lands around the scrubber's visit: the aged entry still matches, and
+  // the flush returns both with their own status, the aged one also while it is held
+  task automatic status_try(input bit calibrate, input int offset, inout int request_delay);
     logic [5:0]  set;
+    logic [71:0] aged_key;
     logic [71:0] key;
     logic [45:0] first;
     int start;
@@ -1672,47 +1861,45 @@ module tme_bank_unit_tb;
     now_override = 1'b1;
     now_seq = first + (46'd1 << 43) + 46'd8;
     seq_counter = first;
-    race_insert(race, key_in(set, 660), set, 3'd0);
-    way_used[set][0] = 1'b1;
-    set_count[set] = 1;
+    aged_key = key_in(set, 660);
+    insert_waiting(aged_key);
     key = key_in(set, 661);
     seq_counter = first + (46'd1 << 43);
     insert_waiting(key);
     wait_drained(200);
+    break_entry(set, 3'd1);
     inject(set, 3'd1, (128'd1 << 90) | (128'd1 << 91));
     idle(12);
-    expect_return(set, 3'd1, 4'd5);
     now_seq = first + AGE_LIMIT;
     start = cycle;
-    return_cycles.delete();
     if (!calibrate) begin
-      while (cycle < start + return_delay + offset) begin
+      while (cycle < start + request_delay + offset) begin
         step();
       end
-      race_lookup(race);
+      lookup(aged_key);
+      step();
+      idle(8);
     end
-    race_release_all(700);
-    wait_returns(1000);
-    if (!race_returned[race]) begin
-      fail($sformatf("aged entry of status try %0d never returned", race));
-    end
+    wait_request(1000, "an aged entry beside a broken one");
     if (calibrate) begin
-      return_delay = (return_cycles.size() > 0) ? return_cycles[0] - start : 0;
-      $display("status: first return %0d cycles after the counter moved", return_delay);
+      request_delay = cycle - start;
+      $display("status: flush request %0d cycles after the counter moved", request_delay);
     end
+    if (offset % 2 == 0) begin
+      settle_held(1'b1);
+    end
+    flush(2000);
     now_override = 1'b0;
   endtask
 
   task automatic test_status();
     logic [45:0] saved_seq;
-    int return_delay;
+    int request_delay;
     saved_seq = seq_counter;
-    race_mode = 1'b1;
-    status_try(1'b1, 0, 0, return_delay);
+    status_try(1'b1, 0, request_delay);
     for (int offset = -14; offset <= -4; offset++) begin
-      status_try(1'b0, offset, 1 + offset + 14, return_delay);
+      status_try(1'b0, offset, request_delay);
     end
-    race_mode = 1'b0;
     seq_counter = saved_seq;
     reset_bank();
   endtask
@@ -1743,15 +1930,14 @@ module tme_bank_unit_tb;
     now_override = 1'b0;
     return_stall = 1'b0;
     hold_delay = 0;
-    next_race = -1;
-    race_mode = 1'b0;
-    race_hits = 0;
-    for (int r = 0; r < 32; r++) begin
-      race_entries[r].set = 6'd0;
-      race_entries[r].desc = '0;
-      race_returned[r] = 1'b1;
-      race_held[r] = 1'b0;
-    end
+    flushing = 1'b0;
+    flush_seen = 1'b0;
+    request_allowed = 1'b0;
+    flush_edge = 0;
+    done_edge = -1;
+    last_return_edge = -1;
+    faults = 0;
+    flushes = 0;
     for (int s = 0; s < 64; s++) begin
       set_count[s] = 0;
       way_used[s] = '0;
@@ -1761,6 +1947,7 @@ module tme_bank_unit_tb;
     next_commit = 1'b0;
     next_release = 1'b0;
     next_inject = 1'b0;
+    next_flush = 1'b0;
     next_insert_key = '0;
     next_insert_set = '0;
     next_insert_desc = '0;
@@ -1780,6 +1967,7 @@ module tme_bank_unit_tb;
     req_commit_valid = 1'b0;
     req_release_valid = 1'b0;
     req_inject_valid = 1'b0;
+    req_flush_valid = 1'b0;
     req_now_seq = '0;
     repeat (10) @(posedge clk);
     rst_n <= 1'b1;
@@ -1811,6 +1999,9 @@ module tme_bank_unit_tb;
     end
     if (test == "all" || test == "aging") begin
       test_aging();
+    end
+    if (test == "all" || test == "flush_pending") begin
+      test_flush_pending();
     end
     if (test == "all" || test == "reset") begin
       test_reset();
@@ -1849,8 +2040,8 @@ module tme_bank_unit_tb;
       test_status();
     end
     idle(20);
-    $display("bank unit: %0d lookups, %0d hits, %0d inserts, %0d commits, %0d releases, %0d corrected, %0d returned, %0d errors",
-             lookups, hits, inserts, commits, releases, corrected, returned, errors);
+    $display("bank unit: %0d lookups, %0d hits, %0d inserts, %0d commits, %0d releases, %0d corrected, %0d faults, %0d flushes, %0d returned, %0d errors",
+             lookups, hits, inserts, commits, releases, corrected, faults, flushes, returned, errors);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
