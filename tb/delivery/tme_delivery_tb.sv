@@ -1,7 +1,6 @@
 `timescale 1ns / 1ps
 
 module tme_delivery_tb;
-  import tme_pkg::*;
   import tme_delivery_model::*;
 
   localparam longint WATCHDOG_CYCLES = 1000000;
@@ -9,6 +8,10 @@ module tme_delivery_tb;
   localparam int RESET_CYCLES = 200;
   localparam int CONFIG_SETTLE = 8;
   localparam int STAGED_FLITS = 130;
+  localparam int VERDICT_CREDITS = 32;
+  localparam int VERDICT_TO_CREDIT = 2;
+  localparam int VERDICT_TO_WRITE = 4;
+  localparam int FLIT_TO_WRITE = 6;
 
   localparam int PORT_HWR = 0;
   localparam int PORT_CPL = 1;
@@ -700,7 +703,7 @@ module tme_delivery_tb;
     flit_message = 0;
     flit_index = 0;
     lowest_unpresented = 0;
-    credits = DLV_QUEUE_DEPTH;
+    credits = VERDICT_CREDITS;
     verdicts_sent = 0;
     credits_returned = 0;
     discards_expected = 0;
@@ -752,15 +755,31 @@ module tme_delivery_tb;
     end
   endtask
 
-  task automatic core_reset(int length);
+  // a core reset in mid-traffic; the next messages' flits are offered from the last cycle of the
+  // reset on, and verdicts come from the second cycle after it, the first that the partition takes
+  task automatic core_reset(int length, int next_messages, bit early_verdicts);
+    int unexpected;
     @(negedge clk);
+    verdict_hold = 1'b1;
     rst_n = 1'b0;
     driving = 1'b0;
     cfg_valid = 1'b0;
-    cycles(length);
+    cycles(length - 1);
     clear_period();
-    rst_n = 1'b1;
+    unexpected = percent_unexpected;
+    if (early_verdicts) begin
+      percent_unexpected = 0;
+    end
+    add_random(next_messages);
+    percent_unexpected = unexpected;
     driving = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    @(negedge clk);
+    verdict_hold = !early_verdicts;
+    cycles(2 + below(STREAM_TEST, 10));
+    random_ring(90);
+    verdict_hold = 1'b0;
   endtask
 
   // ring configuration as the core's copy presents it; the model follows at the same point
@@ -1019,13 +1038,13 @@ module tme_delivery_tb;
       cycles(30);
       verdict_hold = 1'b0;
       wait_drained();
-      if (first_beat_edge[first] - verdict_edge[first] != 64'(DELIVERY_OUT + 1)) begin
+      if (first_beat_edge[first] - verdict_edge[first] != 64'(VERDICT_TO_WRITE)) begin
         fail($sformatf("first host write %0d cycles after the verdict, expected %0d",
-                       first_beat_edge[first] - verdict_edge[first], DELIVERY_OUT + 1));
+                       first_beat_edge[first] - verdict_edge[first], VERDICT_TO_WRITE));
       end
-      if (last_credit_edge - verdict_edge[first] != 2) begin
-        fail($sformatf("verdict credit %0d cycles after the verdict, expected 2",
-                       last_credit_edge - verdict_edge[first]));
+      if (last_credit_edge - verdict_edge[first] != 64'(VERDICT_TO_CREDIT)) begin
+        fail($sformatf("verdict credit %0d cycles after the verdict, expected %0d",
+                       last_credit_edge - verdict_edge[first], VERDICT_TO_CREDIT));
       end
     end
 
@@ -1041,9 +1060,9 @@ module tme_delivery_tb;
       cycles(30);
       flit_hold_from = 1 << 30;
       wait_drained();
-      if (first_beat_edge[first] - first_flit_edge[first] != 6) begin
-        fail($sformatf("first host write %0d cycles after its flit, expected 6",
-                       first_beat_edge[first] - first_flit_edge[first]));
+      if (first_beat_edge[first] - first_flit_edge[first] != 64'(FLIT_TO_WRITE)) begin
+        fail($sformatf("first host write %0d cycles after its flit, expected %0d",
+                       first_beat_edge[first] - first_flit_edge[first], FLIT_TO_WRITE));
       end
     end
 
@@ -1237,13 +1256,8 @@ module tme_delivery_tb;
       random_traffic();
       add_random(40);
       cycles(below(STREAM_TEST, 250));
-      verdict_hold = 1'b1;
-      core_reset(RESET_CYCLES + below(STREAM_TEST, 40));
-      // payload offered in the first cycle after the reset, verdicts once the copy is back
-      add_random(20);
-      cycles(2 + below(STREAM_TEST, 10));
-      random_ring(90);
-      verdict_hold = 1'b0;
+      core_reset(RESET_CYCLES + below(STREAM_TEST, 40), 10, chance(STREAM_TEST, 50));
+      add_random(10);
       wait_drained();
     end
   endtask
@@ -1263,12 +1277,7 @@ module tme_delivery_tb;
       add_random(25);
       if (chance(STREAM_TEST, 25)) begin
         cycles(below(STREAM_TEST, 200));
-        verdict_hold = 1'b1;
-        core_reset(RESET_CYCLES);
-        cycles(3);
-        random_ring(90);
-        verdict_hold = 1'b0;
-        add_random(10);
+        core_reset(RESET_CYCLES, 10, chance(STREAM_TEST, 50));
       end
       wait_drained();
     end
