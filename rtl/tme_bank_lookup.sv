@@ -290,6 +290,20 @@ module tme_bank_lookup #(
 
   assign buffer_exchange = buffer_replace ? !(lookup_valid && buffer_set[0] == lookup_set) : buffer_swap;
 
+  // two-set buffer invariant: read data never finds its set in entry 1 alone, since a set read
+  // anew enters as entry 1 and a lookup that needs entry 1 swaps it to entry 0 first. The check
+  // starts at the first reset, because a random start state breaks it before the reset has acted;
+  // the flag exists for the check alone and drives no logic.
+  bit buffer_checked = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      buffer_checked <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (reset || !buffer_checked) !((|s2_read) && buffer_holds[1] && !buffer_holds[0]));
+
   // buffer data: the read-modify-write unit's word wins over read data. Each word of each entry
   // has its own clock gate, which opens when the word is written or the two entries exchange.
   logic [1:0][WORDS-1:0] buffer_write_hit;
