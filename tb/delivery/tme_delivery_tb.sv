@@ -146,7 +146,7 @@ module tme_delivery_tb;
   bit driving;
   bit verdict_hold;
   int flit_hold_from;
-  bit chase;
+  bit follow_pointer;
 
   // messages of the current reset period, in verdict order
   message_t messages [$];
@@ -176,7 +176,6 @@ module tme_delivery_tb;
   longint       progress_edge;
   int           reset_edges;
   longint       last_credit_edge;
-  longint       last_beat_edge;
   int           credits;
   int           verdicts_sent;
   int           credits_returned;
@@ -393,18 +392,31 @@ module tme_delivery_tb;
         && !chance(STREAM_VERDICT, verdict_gap)) begin
       index = verdict_next;
       m = messages[index];
-      if (chase) begin
+      if (follow_pointer) begin
         ring.read_pointer = pointer_seen;
       end
-      if ((!verdict_after_flits[index] || flits_done(index)) && (!chase || fits(m))) begin
+      if ((!verdict_after_flits[index] || flits_done(index)) && (!follow_pointer || fits(m))) begin
+        // fields that a kind does not read keep the noise
         dlv_valid = 1'b1;
         dlv_kind = 2'(m.kind);
-        dlv_key = m.kind == KIND_RETURNED ? 72'(m.sequence_number) : m.key;
-        dlv_length = m.kind == KIND_RETURNED ? 24'd0 : 24'(m.length);
-        dlv_msg_id = m.kind == KIND_RETURNED ? 24'd0 : m.msg_id;
-        dlv_desc = m.kind == KIND_UNEXPECTED ? '0 : {m.cookie, m.buffer_length, m.address};
-        dlv_status = m.kind == KIND_RETURNED ? m.return_status : 4'd0;
-        dlv_flush = m.flush;
+        case (m.kind)
+          KIND_MATCHED: begin
+            dlv_length = 24'(m.length);
+            dlv_msg_id = m.msg_id;
+            dlv_desc = {m.cookie, m.buffer_length, m.address};
+          end
+          KIND_UNEXPECTED: begin
+            dlv_key = m.key;
+            dlv_length = 24'(m.length);
+            dlv_msg_id = m.msg_id;
+            dlv_flush = m.flush;
+          end
+          default: begin
+            dlv_key[45:0] = m.sequence_number;
+            dlv_desc[127:96] = m.cookie;
+            dlv_status = m.return_status;
+          end
+        endcase
         predict(m, index, ring, expected_beats, outcome);
         if (outcome.unexpected) begin
           expected_notifications.push_back(outcome);
@@ -427,7 +439,7 @@ module tme_delivery_tb;
 
   // the host frees ring lines as soon as their notifications are published
   always @(negedge clk) begin
-    if (chase) begin
+    if (follow_pointer) begin
       cfg_ring_rdptr = pointer_seen;
     end
   end
@@ -622,7 +634,6 @@ module tme_delivery_tb;
         end
         if (hwr_ready) begin
           check_beat();
-          last_beat_edge = edge_count;
           beats_accepted++;
           progress_edge = edge_count;
         end
@@ -785,13 +796,13 @@ module tme_delivery_tb;
   // ring configuration as the core's copy presents it; the model follows at the same point
   task automatic set_ring(logic enable, logic [63:0] base, int size_log2, logic [31:0] read_pointer);
     cfg_ring_enable = enable;
-    cfg_ring_base = base;
+    cfg_ring_base = {base[63:6], 6'(draw(STREAM_NOISE))};
     cfg_ring_size_log2 = 5'(size_log2);
     cfg_ring_rdptr = read_pointer;
     cfg_valid = 1'b1;
     ring.valid = 1'b1;
     ring.enable = enable;
-    ring.base = base;
+    ring.base = {base[63:6], 6'b0};
     ring.size_log2 = size_log2;
     ring.read_pointer = read_pointer;
     cycles(CONFIG_SETTLE);
@@ -1217,12 +1228,12 @@ module tme_delivery_tb;
     for (int size_log2 = 0; size_log2 <= 20; size_log2++) begin
       size = longint'(1) << size_log2;
       set_ring(1'b1, random64(STREAM_TEST) & ~64'h3F, 20, ring.reserve_pointer);
-      chase = 1'b1;
+      follow_pointer = 1'b1;
       target = ((longint'(ring.reserve_pointer) / size) + 1 + longint'(below(STREAM_TEST, 3))) * size
                - longint'(1 + below(STREAM_TEST, size_log2 < 2 ? int'(size) : 4));
       advance_pointer(target - longint'(ring.reserve_pointer));
       wait_drained();
-      chase = 1'b0;
+      follow_pointer = 1'b0;
       set_ring(1'b1, random64(STREAM_TEST) & ~64'h3F, size_log2, ring.reserve_pointer);
       for (int i = 0; i < 3; i++) begin
         m = make_message(KIND_UNEXPECTED);
@@ -1235,7 +1246,7 @@ module tme_delivery_tb;
 
     // the 32-bit pointers wrap
     set_ring(1'b1, random64(STREAM_TEST) & ~64'h3F, 20, ring.reserve_pointer);
-    chase = 1'b1;
+    follow_pointer = 1'b1;
     to_wrap = '0 - ring.reserve_pointer;
     advance_pointer(longint'(to_wrap) - longint'(below(STREAM_TEST, 8)));
     percent_matched = 30;
@@ -1243,7 +1254,7 @@ module tme_delivery_tb;
     max_flits = 3;
     add_random(40);
     wait_drained();
-    chase = 1'b0;
+    follow_pointer = 1'b0;
     for (int phase = 0; phase < 6; phase++) begin
       random_ring(90);
       batch(10);
@@ -1304,7 +1315,7 @@ module tme_delivery_tb;
     driving = 1'b0;
     verdict_hold = 1'b0;
     flit_hold_from = 1 << 30;
-    chase = 1'b0;
+    follow_pointer = 1'b0;
     ring = '{valid: 1'b0, enable: 1'b0, base: '0, size_log2: 0, read_pointer: '0, reserve_pointer: '0};
     default_traffic();
     for (int p = 0; p < 3; p++) begin
