@@ -1162,6 +1162,7 @@ module tme_bank_unit_tb;
     // an empty bank: the flush is done with no return
     reset_bank();
     flush(1000);
+    $display("flush: empty bank done %0d cycles after the request", done_edge - flush_edge);
     for (int round = 0; round < 3; round++) begin
       for (int i = 0; i < 6; i++) begin
         insert(key);
@@ -1203,6 +1204,44 @@ module tme_bank_unit_tb;
     idle(8);
     settle_held(1'b0);
     wait_drained(100);
+  endtask
+
+  // a full bank: every way of every set is returned in order, some held, a few aged and broken,
+  // with the return port stalled at random
+  task automatic test_flush_full();
+    logic [45:0] saved_seq;
+    int start;
+    saved_seq = seq_counter;
+    reset_bank();
+    now_override = 1'b1;
+    now_seq = seq_counter;
+    for (int s = 0; s < 64; s++) begin
+      for (int w = 0; w < WAYS; w++) begin
+        insert_waiting(key_in(6'(s), 800 + w));
+        now_seq = seq_counter;
+      end
+    end
+    wait_drained(400);
+    for (int s = 0; s < 64; s += 9) begin
+      lookup(key_in(6'(s), 803));
+      step();
+    end
+    idle(8);
+    held_list.delete();
+    break_entry(6'd17, 3'd5);
+    inject(6'd17, 3'd5, (128'd1 << 7) | (128'd1 << 9));
+    idle(12);
+    now_seq = saved_seq + AGE_LIMIT + 46'd2;
+    return_stall = 1'b1;
+    start = cycle;
+    flush(12000);
+    $display("flush: %0d returns of a full bank in %0d cycles", WAYS * 64, cycle - start);
+    return_stall = 1'b0;
+    now_override = 1'b0;
+    lookup(key_in(6'd63, 807));
+    step();
+    idle(8);
+    reset_bank();
   endtask
 
   // reset in mid-traffic clears every table; requests in the first cycle after reset are served
@@ -2002,6 +2041,9 @@ module tme_bank_unit_tb;
     end
     if (test == "all" || test == "flush_pending") begin
       test_flush_pending();
+    end
+    if (test == "all" || test == "flush_full") begin
+      test_flush_full();
     end
     if (test == "all" || test == "reset") begin
       test_reset();
