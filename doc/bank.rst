@@ -168,7 +168,8 @@ Ports
    * - ``rsp_flush_request``
      - out
      - 1
-     - Level: the bank asks the top for a flush.
+     - Level: the bank asks the top for a flush, because it holds an aged entry or an entry with
+       an uncorrectable error.
    * - ``rsp_flush_done``
      - out
      - 1
@@ -248,28 +249,39 @@ an injection takes effect within 12 cycles.
 Scrubber
 --------
 
-In tag-memory cycles that no lookup or insert needs, the scrubber visits every word of every set
-that holds a valid way. For each valid entry that is written to memory and not held it corrects a
-single-bit error (with one ``rsp_ecc_corrected`` pulse), and it raises ``rsp_flush_request`` when
-the entry has an uncorrectable error or is aged. An entry is aged when
-(``req_now_seq`` - sequence number) modulo 2^46 is 2^44 or more. The scrubber never removes an
-entry: the entry stays stored until a flush returns it, and an aged entry can still be matched
-until then. Held entries are neither corrected nor aged until they are released.
+In tag-memory cycles that no lookup or insert needs, the scrubber visits the words of the sets in
+turn, and reads every word that holds a valid way. It corrects a single-bit error in an entry whose
+tag is written to memory, held or not, writes the word back and pulses ``rsp_ecc_corrected`` once
+for the entry. It raises ``rsp_flush_request`` when an entry that is not held has an uncorrectable
+error or is aged. An entry is aged when (``req_now_seq`` - sequence number) modulo 2^46 is 2^44 or
+more. The write-back that follows a lookup's read of a word with an error makes the same decisions
+for that word. A held entry therefore raises no request until it is released.
+
+The scrubber never removes an entry. An aged entry still matches, and an entry with an
+uncorrectable error stays stored without matching, until a flush returns it.
+
+With no lookup or insert, a visit takes 8 cycles for a word with a valid way, 1 cycle for any other
+word and 2 more cycles for a write-back, so a pass over a full bank without write-backs takes 2,048
+cycles (derived from the scrubber's states, not measured). In the unit bench's invalidate case, with
+one set occupied, the request rose 202 cycles after ``req_now_seq`` made an entry aged
+(tme_bank_unit_tb.sv, ``+test=all +seed=1`` in Verilator).
 
 Flush
 -----
 
-``rsp_flush_request`` rises when the scrubber finds an aged entry or an entry with an
-uncorrectable error, or together with a lookup response that has ``rsp_lookup_fault`` = 1. It
-stays 1 until the top presents ``req_flush_valid``: after ``req_flush_valid`` in cycle *f* it is 0
-from cycle *f* + 2 on, and it does not rise again before ``rsp_flush_done``.
+``rsp_flush_request`` rises when the scrubber or a write-back finds an aged or broken entry (see
+Scrubber), and in the cycle of a lookup response with ``rsp_lookup_fault`` = 1. It stays 1 until
+the top presents ``req_flush_valid``. After ``req_flush_valid`` in cycle *f* it is 0 from cycle
+*f* + 2 on, and it does not rise again before ``rsp_flush_done``. The top may also flush the bank
+without a request from it.
 
 The top presents ``req_flush_valid`` for one cycle, after the response to its last lookup. From
 ``req_flush_valid`` until ``rsp_flush_done`` the top presents no lookup, insert, commit, release or
 injection. The bank then works in this order:
 
 #. It writes every pending insert presented before ``req_flush_valid``. Their credits return
-   before the first return of the flush.
+   before the first return of the flush, and an insert that was consumed while queued is not
+   written.
 #. It visits the sets in order 0 to 63 and, in each set, the ways in order 0 to 7, and returns
    every valid way, held or not, on the return port. The status is 5 for an entry with an
    uncorrectable error (with ``rsp_return_seq`` = 0), else 4 for an aged entry, else 3.
@@ -279,8 +291,13 @@ injection. The bank then works in this order:
 #. It pulses ``rsp_flush_done`` for one cycle, in a cycle after the transfer of its last return.
    An empty bank pulses ``rsp_flush_done`` with no return.
 
-From the cycle of ``rsp_flush_done`` on the bank is empty and takes requests as after a reset,
-with all 8 insert credits with the top.
+The top may present requests again from the cycle after ``rsp_flush_done``. The bank is then
+empty, the top holds all 8 insert credits and the scrubber starts again from set 0.
+
+An empty bank pulses ``rsp_flush_done`` 261 cycles after ``req_flush_valid``, and a full bank of
+512 entries with the return port ready at random in half of the cycles took 3,605 to 3,633 cycles
+(tme_bank_unit_tb.sv, flush_pending and flush_full cases, ``+test=all`` with seeds 1 and 2 in
+Verilator and seed 1 in the simulator).
 
 Returns
 -------
