@@ -1267,7 +1267,16 @@ module tme_delivery_tb;
       random_traffic();
       add_random(40);
       cycles(below(STREAM_TEST, 250));
-      core_reset(RESET_CYCLES + below(STREAM_TEST, 40), 10, chance(STREAM_TEST, 50));
+      if (round % 3 == 2) begin
+        // host writes held back, so that every stage holds a beat when the reset comes; the reset
+        // is as short as the partition document allows, two edges that sample it low
+        ready_mode[PORT_HWR] = READY_HELD;
+        cycles(40);
+        core_reset(2 + below(STREAM_TEST, 3), 10, chance(STREAM_TEST, 50));
+        ready_mode[PORT_HWR] = READY_RANDOM;
+      end else begin
+        core_reset(RESET_CYCLES + below(STREAM_TEST, 40), 10, chance(STREAM_TEST, 50));
+      end
       add_random(10);
       wait_drained();
     end
