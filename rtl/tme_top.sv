@@ -631,18 +631,23 @@ module tme_top
     .req_inject_way     (bank_inject_way),
     .req_inject_mask    (bank_inject_mask),
     .req_now_seq        (bank_now_seq),
+    .req_flush_valid    (unit_flush_valid[0]),
     .rsp_lookup_valid   (bank_rsp_valid[0]),
     .rsp_lookup_hit     (bank_rsp_hit[0]),
     .rsp_lookup_way     (bank_rsp_way[0]),
     .rsp_lookup_seq     (bank_rsp_seq[0]),
     .rsp_lookup_desc    (bank_rsp_desc[0]),
+    .rsp_lookup_fault   (bank_rsp_fault[0]),
     .rsp_insert_credit  (bank_insert_credit[0]),
     .rsp_return_valid   (bank_return_valid[0]),
     .rsp_return_ready   (bank_return_ready[0]),
     .rsp_return_set     (bank_return_set[0]),
     .rsp_return_cookie  (bank_return_cookie[0]),
     .rsp_return_status  (bank_return_status[0]),
-    .rsp_ecc_corrected  (bank_ecc_corrected[0])
+    .rsp_return_seq     (bank_return_seq[0]),
+    .rsp_ecc_corrected  (bank_ecc_corrected[0]),
+    .rsp_flush_request  (bank_flush_request[0]),
+    .rsp_flush_done     (bank_flush_done[0])
   );
 
   tme_bank u_bank1 (
@@ -670,18 +675,23 @@ module tme_top
     .req_inject_way     (bank_inject_way),
     .req_inject_mask    (bank_inject_mask),
     .req_now_seq        (bank_now_seq),
+    .req_flush_valid    (unit_flush_valid[1]),
     .rsp_lookup_valid   (bank_rsp_valid[1]),
     .rsp_lookup_hit     (bank_rsp_hit[1]),
     .rsp_lookup_way     (bank_rsp_way[1]),
     .rsp_lookup_seq     (bank_rsp_seq[1]),
     .rsp_lookup_desc    (bank_rsp_desc[1]),
+    .rsp_lookup_fault   (bank_rsp_fault[1]),
     .rsp_insert_credit  (bank_insert_credit[1]),
     .rsp_return_valid   (bank_return_valid[1]),
     .rsp_return_ready   (bank_return_ready[1]),
     .rsp_return_set     (bank_return_set[1]),
     .rsp_return_cookie  (bank_return_cookie[1]),
     .rsp_return_status  (bank_return_status[1]),
-    .rsp_ecc_corrected  (bank_ecc_corrected[1])
+    .rsp_return_seq     (bank_return_seq[1]),
+    .rsp_ecc_corrected  (bank_ecc_corrected[1]),
+    .rsp_flush_request  (bank_flush_request[1]),
+    .rsp_flush_done     (bank_flush_done[1])
   );
 
   tme_bank u_bank2 (
@@ -709,18 +719,23 @@ module tme_top
     .req_inject_way     (bank_inject_way),
     .req_inject_mask    (bank_inject_mask),
     .req_now_seq        (bank_now_seq),
+    .req_flush_valid    (unit_flush_valid[2]),
     .rsp_lookup_valid   (bank_rsp_valid[2]),
     .rsp_lookup_hit     (bank_rsp_hit[2]),
     .rsp_lookup_way     (bank_rsp_way[2]),
     .rsp_lookup_seq     (bank_rsp_seq[2]),
     .rsp_lookup_desc    (bank_rsp_desc[2]),
+    .rsp_lookup_fault   (bank_rsp_fault[2]),
     .rsp_insert_credit  (bank_insert_credit[2]),
     .rsp_return_valid   (bank_return_valid[2]),
     .rsp_return_ready   (bank_return_ready[2]),
     .rsp_return_set     (bank_return_set[2]),
     .rsp_return_cookie  (bank_return_cookie[2]),
     .rsp_return_status  (bank_return_status[2]),
-    .rsp_ecc_corrected  (bank_ecc_corrected[2])
+    .rsp_return_seq     (bank_return_seq[2]),
+    .rsp_ecc_corrected  (bank_ecc_corrected[2]),
+    .rsp_flush_request  (bank_flush_request[2]),
+    .rsp_flush_done     (bank_flush_done[2])
   );
 
   tme_bank u_bank3 (
@@ -748,18 +763,23 @@ module tme_top
     .req_inject_way     (bank_inject_way),
     .req_inject_mask    (bank_inject_mask),
     .req_now_seq        (bank_now_seq),
+    .req_flush_valid    (unit_flush_valid[3]),
     .rsp_lookup_valid   (bank_rsp_valid[3]),
     .rsp_lookup_hit     (bank_rsp_hit[3]),
     .rsp_lookup_way     (bank_rsp_way[3]),
     .rsp_lookup_seq     (bank_rsp_seq[3]),
     .rsp_lookup_desc    (bank_rsp_desc[3]),
+    .rsp_lookup_fault   (bank_rsp_fault[3]),
     .rsp_insert_credit  (bank_insert_credit[3]),
     .rsp_return_valid   (bank_return_valid[3]),
     .rsp_return_ready   (bank_return_ready[3]),
     .rsp_return_set     (bank_return_set[3]),
     .rsp_return_cookie  (bank_return_cookie[3]),
     .rsp_return_status  (bank_return_status[3]),
-    .rsp_ecc_corrected  (bank_ecc_corrected[3])
+    .rsp_return_seq     (bank_return_seq[3]),
+    .rsp_ecc_corrected  (bank_ecc_corrected[3]),
+    .rsp_flush_request  (bank_flush_request[3]),
+    .rsp_flush_done     (bank_flush_done[3])
   );
 
   // delivery partition
@@ -804,12 +824,8 @@ module tme_top
     .sts_length_error   (delivery_length_error)
   );
 
-  // flush ports that the banks and the wildcard unit do not have yet: no request, no fault, and
-  // done in the cycle of the request, so a flush ends without returns
-  assign bank_rsp_fault = '0;
-  assign bank_flush_request = '0;
-  assign bank_flush_done = unit_flush_valid[BANKS-1:0];
-  assign bank_return_seq = '0;
+  // flush ports that the wildcard unit does not have yet: no request, no fault, and done in the
+  // cycle of the request, so its flush ends without returns
   assign wild_result_fault = 1'b0;
   assign wild_flush_request = 1'b0;
   assign wild_flush_done = unit_flush_valid[BANKS];

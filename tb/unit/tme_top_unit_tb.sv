@@ -100,6 +100,20 @@ module tme_top_unit_tb;
     end
   end
 
+  // +trace_flush prints each flush with its cause
+  bit trace_flush;
+  bit last_flushing;
+
+  always @(posedge clk) begin
+    last_flushing <= dut.flushing;
+    if (trace_flush && rst_n && dut.flush_start) begin
+      $display("%0t flush starts: mismatch %b request %b fault %b", $time, dut.u_flush.mismatch, dut.u_flush.request_q, dut.fault_now);
+    end
+    if (trace_flush && rst_n && last_flushing && !dut.flushing) begin
+      $display("%0t flush ends", $time);
+    end
+  end
+
   // the cases must reach the pool, the forwarding and the drain
   int pool_added;
   int pool_taken;
@@ -413,6 +427,7 @@ module tme_top_unit_tb;
       begin
         @(negedge clk);
         send_post(make_key(200, 2, 2), 0, 0, 1002);
+        send_hdr(key, 1101);
       end
       begin
         repeat (40) begin
@@ -421,7 +436,6 @@ module tme_top_unit_tb;
         end
       end
     join
-    send_hdr(key, 1101);
     check(flushes == 1, $sformatf("stale_flush: one flush started (%0d)", flushes));
     settle(40);
     check(dut.flushing, "stale_flush: flush held by the completion port");
@@ -572,8 +586,8 @@ module tme_top_unit_tb;
     check(got_kind.exists(2) && got_kind[2] == 1 && got_cookie[2] == 102, "wildcard posting and header in one cycle");
     check(got_kind.exists(4) && got_kind[4] == 2, "header ahead of its posting is unexpected");
     // the posting crossed that unexpected header, so it was flushed
-    check(returned_status.exists(104), "posting that crossed an unexpected header returned");
     host_recover("same_cycle");
+    check(returned_status.exists(104), "posting that crossed an unexpected header returned");
     check_stream("same_cycle");
   endtask
 
@@ -733,7 +747,11 @@ module tme_top_unit_tb;
   task automatic case_overflow();
     logic [71:0] key;
     logic [31:0] value;
+    logic [15:0] base;
     key = make_key(30, 1, 1);
+    settle(STATUS_DELAY);
+    apb_read(12'h00C, value);
+    base = value[15:0];
     for (int i = 0; i < 9; i++) begin
       send_post(key, 0, 0, 400 + i);
     end
@@ -746,7 +764,7 @@ module tme_top_unit_tb;
     check(value[0] == 1'b1, $sformatf("STATUS.overflow set (STATUS %h)", value));
     settle(STATUS_DELAY);
     apb_read(12'h00C, value);
-    check(value[15:0] == 16'd2, "RETURNED counts two postings");
+    check(value[15:0] == base + 16'd2, "RETURNED counts two postings");
     for (int i = 0; i < 8; i++) begin
       send_hdr(key, 40 + i);
     end
@@ -755,7 +773,7 @@ module tme_top_unit_tb;
       check(got_cookie.exists(40 + i) && got_cookie[40 + i] == 400 + i, $sformatf("header %0d takes posting %0d in order", 40 + i, 400 + i));
     end
     // refused clear: the host's count disagrees
-    apb_write(12'h008, 32'd1);
+    apb_write(12'h008, 32'(base + 16'd1));
     settle(20);
     settle(STATUS_DELAY);
     apb_read(12'h004, value);
@@ -764,7 +782,7 @@ module tme_top_unit_tb;
     settle(20);
     check(returned_status.exists(410), "posting still returned after a refused clear");
     // accepted clear
-    apb_write(12'h008, 32'd3);
+    apb_write(12'h008, 32'(base + 16'd3));
     settle(20);
     settle(STATUS_DELAY);
     apb_read(12'h004, value);
@@ -785,7 +803,7 @@ module tme_top_unit_tb;
     settle(30);
     check(got_cookie.exists(49) && got_cookie[49] == 412, "wildcard posting in order after overflow");
     check(got_cookie.exists(50) && got_cookie[50] == 413, "both wildcard postings kept");
-    apb_write(12'h008, 32'd4);
+    apb_write(12'h008, 32'(base + 16'd4));
     settle(20);
     settle(STATUS_DELAY);
     apb_read(12'h004, value);
@@ -1013,6 +1031,7 @@ module tme_top_unit_tb;
   initial begin
     cycle = 0;
     trace_overflow = $test$plusargs("trace_overflow");
+    trace_flush = $test$plusargs("trace_flush");
     pool_added = 0;
     pool_taken = 0;
     pool_released = 0;
