@@ -7,29 +7,59 @@ CC ?= gcc
 
 MODELS := pipeline messages
 
-# each variant plants one fault and must fail with the message given
-VARIANTS := pipeline_short_forwarding pipeline_plain_release messages_no_count messages_aging
+# further sizes of a model, each of which must also pass
+SIZES := messages_four_receives
+messages_four_receives_edit := s/RECEIVES: 3;/RECEIVES: 4;/; s/HEADERS: 3;/HEADERS: 2;/
+
+# the pipeline model ends in states without a next step; the message model must always
+# reach its end rule, so a state without a next step is an error there
+pipeline_deadlock := off
+messages_deadlock := stuck
+
+# each variant plants one fault and must fail with the message given; variants run on one
+# thread, so that the first error found, and its message, is the same in every run
+VARIANTS := pipeline_short_forwarding pipeline_plain_release \
+	messages_no_count messages_consume_in_flush messages_clear_in_flush \
+	messages_no_clear_count messages_scrub_returns messages_no_block messages_early_match
 
 pipeline_short_forwarding_edit := s/FORWARD_WINDOW: 3;/FORWARD_WINDOW: 1;/
 pipeline_short_forwarding_says := final select differs from the reference
 pipeline_plain_release_edit := s/pool_add(e.bank_way, e.bank_seq);/release_pipe[COMMIT_DELAY-1][e.bank_way] := true;/
 pipeline_plain_release_says := final select differs from the reference
 messages_no_count_edit := s/COUNT_CHECK: true;/COUNT_CHECK: false;/
-messages_no_count_says := younger than every stored posting
-messages_aging_edit := s/AGING: false;/AGING: true;/
-messages_aging_says := younger than every stored posting
+messages_no_count_says := matched with another receive than the stream order gives
+messages_consume_in_flush_edit := s/FLUSH_STOPS_CONSUME: true;/FLUSH_STOPS_CONSUME: false;/
+messages_consume_in_flush_says := matched with another receive than the stream order gives
+messages_clear_in_flush_edit := s/CLEAR_REFUSED_IN_FLUSH: true;/CLEAR_REFUSED_IN_FLUSH: false;/
+messages_clear_in_flush_says := younger than every stored posting
+messages_no_clear_count_edit := s/CLEAR_COUNT_CHECK: true;/CLEAR_COUNT_CHECK: false;/
+messages_no_clear_count_says := younger than every stored posting
+messages_scrub_returns_edit := s/SCRUB_FLUSHES: true;/SCRUB_FLUSHES: false;/
+messages_scrub_returns_says := younger than every stored posting
+messages_no_block_edit := s/HOST_BLOCKS: true;/HOST_BLOCKS: false;/
+messages_no_block_says := matched with another receive than the stream order gives
+messages_early_match_edit := s/HOST_SETTLES: true;/HOST_SETTLES: false;/
+messages_early_match_says := matched with another receive than the stream order gives
+
+model_of = $(firstword $(subst _, ,$(1)))
 
 .PHONY: all check faults clean
 
 all: check faults
 
-check: $(MODELS:%=$(BUILD)/%.pass)
+check: $(MODELS:%=$(BUILD)/%.pass) $(SIZES:%=$(BUILD)/%.pass)
 
 faults: $(VARIANTS:%=$(BUILD)/%.caught)
 
 $(BUILD)/%.c: %.m
 	mkdir -p $(BUILD)
-	$(RUMUR) --threads $(THREADS) --deadlock-detection off --output $@ $<
+	$(RUMUR) --threads $(THREADS) --deadlock-detection $($*_deadlock) --output $@ $<
+
+$(SIZES:%=$(BUILD)/%.c): $(BUILD)/%.c: messages.m
+	mkdir -p $(BUILD)
+	sed '$($*_edit)' $(call model_of,$*).m > $(BUILD)/$*.m
+	cmp -s $(BUILD)/$*.m $(call model_of,$*).m && { echo "$*: the edit changed nothing"; exit 1; } || true
+	$(RUMUR) --threads $(THREADS) --deadlock-detection $($(call model_of,$*)_deadlock) --output $@ $(BUILD)/$*.m
 
 $(BUILD)/%.bin: $(BUILD)/%.c
 	$(CC) -O2 -mcx16 -o $@ $< -lpthread
@@ -42,9 +72,9 @@ $(BUILD)/%.pass: $(BUILD)/%.bin
 
 $(BUILD)/%.caught: pipeline.m messages.m
 	mkdir -p $(BUILD)
-	sed '$($*_edit)' $(firstword $(subst _, ,$*)).m > $(BUILD)/$*.m
-	cmp -s $(BUILD)/$*.m $(firstword $(subst _, ,$*)).m && { echo "$*: the edit changed nothing"; exit 1; } || true
-	$(RUMUR) --threads $(THREADS) --deadlock-detection off --output $(BUILD)/$*.c $(BUILD)/$*.m
+	sed '$($*_edit)' $(call model_of,$*).m > $(BUILD)/$*.m
+	cmp -s $(BUILD)/$*.m $(call model_of,$*).m && { echo "$*: the edit changed nothing"; exit 1; } || true
+	$(RUMUR) --threads 1 --deadlock-detection $($(call model_of,$*)_deadlock) --output $(BUILD)/$*.c $(BUILD)/$*.m
 	$(CC) -O2 -mcx16 -o $(BUILD)/$*.bin $(BUILD)/$*.c -lpthread
 	! timeout 300 $(BUILD)/$*.bin > $(BUILD)/$*.log 2>&1
 	grep -q "$($*_says)" $(BUILD)/$*.log

@@ -1,98 +1,139 @@
--- message model: host, top, one bank set and the wildcard table, with returns and the overflow clear
+-- message model: host, top, one bank set and the wildcard table, with returns, the unexpected
+-- count, the flush and the overflow clear
 
 const
   KEYS: 2;
-  POSTINGS: 4;
+  RECEIVES: 3;
   HEADERS: 3;
   BANK_WAYS: 1;
   WILDCARD_WAYS: 1;
   CHANNEL_DEPTH: 3;
   HOST_DEPTH: 4;
   POOL_DEPTH: 2;
+  AGING: true;
+  ECC: true;
   COUNT_CHECK: true;
-  AGING: false;
+  CLEAR_COUNT_CHECK: true;
+  CLEAR_REFUSED_IN_FLUSH: true;
+  FLUSH_STOPS_CONSUME: true;
+  SCRUB_FLUSHES: true;
+  HOST_SETTLES: true;
+  HOST_BLOCKS: true;
 
 type
-  key_t: 0..KEYS-1;
-  seq_t: 0..POSTINGS-1;
-  seq_count_t: 0..POSTINGS;
+  key_t: scalarset(KEYS);
+  receive_t: 0..RECEIVES-1;
+  receive_count_t: 0..RECEIVES;
   header_t: 0..HEADERS-1;
   header_count_t: 0..HEADERS;
   bank_way_t: 0..BANK_WAYS-1;
   wildcard_way_t: 0..WILDCARD_WAYS-1;
-  return_count_t: 0..POSTINGS;
 
-  to_bank_kind_t: enum { INSERT, LOOKUP, COMMIT, RELEASE };
+  -- a receive is matched by the host at once (LOCAL) or posted; a posting is stored, returned
+  -- to the host (RETURNING until the host takes it, ARRIVED until the host has every return,
+  -- then HELD) or TAKEN by a header
+  receive_state_t: enum { LOCAL, STORED, RETURNING, ARRIVED, HELD, TAKEN };
+  header_host_t: enum { NOT_SEEN, WAITING, LISTED, DONE };
+
+  to_bank_kind_t: enum { INSERT, LOOKUP, COMMIT, RELEASE, FLUSH };
+  from_bank_kind_t: enum { ANSWER, BANK_RETURN, DONE_FLUSH };
   to_host_kind_t: enum { MATCHED, UNEXPECTED, RETURNED };
-  posting_state_t: enum { NEW, STORED, RETURNING, HOST_HELD, TAKEN };
+  flush_phase_t: enum { IDLE, DRAIN, WALK };
 
-  posting_t: record
+  receive_rec_t: record
     key: key_t;
     wildcard: boolean;
-    state: posting_state_t;
-    reference_taken: boolean;
+    state: receive_state_t;
+    count: header_count_t;
+    ahead: header_count_t;
+    reference_header: header_count_t;
+    host_open: boolean;
+    host_count: header_count_t;
+  end;
+
+  header_rec_t: record
+    key: key_t;
+    position: receive_count_t;
+    reference_receive: receive_count_t;
+    paired: boolean;
+    host: header_host_t;
+    index: header_count_t;
   end;
 
   to_bank_t: record
     kind: to_bank_kind_t;
-    seq: seq_t;
+    receive: receive_t;
     way: bank_way_t;
     key: key_t;
     header: header_t;
   end;
 
   from_bank_t: record
+    kind: from_bank_kind_t;
     header: header_t;
     hit: boolean;
+    fault: boolean;
     way: bank_way_t;
-    seq: seq_t;
+    receive: receive_t;
   end;
 
   to_host_t: record
     kind: to_host_kind_t;
-    seq: seq_t;
+    receive: receive_t;
     header: header_t;
+    flush: boolean;
   end;
 
   lookup_entry_t: record
     header: header_t;
     key: key_t;
     wildcard_hit: boolean;
+    wildcard_fault: boolean;
     wildcard_way: wildcard_way_t;
-    wildcard_seq: seq_t;
+    wildcard_receive: receive_t;
   end;
 
   pool_entry_t: record
     valid: boolean;
     way: bank_way_t;
-    seq: seq_t;
+    receive: receive_t;
   end;
 
 var
-  postings: array [seq_t] of posting_t;
-  next_seq: seq_count_t;
+  -- stream and reference
+  receives: array [receive_t] of receive_rec_t;
+  headers: array [header_t] of header_rec_t;
+  next_receive: receive_count_t;
   next_header: header_count_t;
-  reference_verdict: array [header_t] of seq_count_t;
-  header_key: array [header_t] of key_t;
-  header_position: array [header_t] of seq_count_t;
 
   -- top
   overflow: boolean;
-  returned_count: return_count_t;
+  flush_overflow: boolean;
+  flush_phase: flush_phase_t;
+  bank_done: boolean;
+  returned_count: receive_count_t;
+  unexpected_count: header_count_t;
+  decided: header_count_t;
   bank_count: 0..BANK_WAYS;
   wildcard_count: 0..WILDCARD_WAYS;
   wildcard_valid: array [wildcard_way_t] of boolean;
-  wildcard_seq: array [wildcard_way_t] of seq_t;
+  wildcard_broken: array [wildcard_way_t] of boolean;
+  wildcard_returning: array [wildcard_way_t] of boolean;
+  wildcard_receive: array [wildcard_way_t] of receive_t;
+  wildcard_request: boolean;
   outstanding: array [0..CHANNEL_DEPTH-1] of lookup_entry_t;
   outstanding_count: 0..CHANNEL_DEPTH;
   pool: array [0..POOL_DEPTH-1] of pool_entry_t;
   clear_pending: boolean;
-  clear_count: return_count_t;
+  clear_count: receive_count_t;
+  fault_used: boolean;
 
   -- bank
   bank_valid: array [bank_way_t] of boolean;
   bank_held: array [bank_way_t] of boolean;
-  bank_seq: array [bank_way_t] of seq_t;
+  bank_broken: array [bank_way_t] of boolean;
+  bank_receive: array [bank_way_t] of receive_t;
+  bank_request: boolean;
 
   -- channels
   to_bank: array [0..CHANNEL_DEPTH-1] of to_bank_t;
@@ -103,149 +144,424 @@ var
   to_host_count: 0..HOST_DEPTH;
 
   -- host
-  host_processed: return_count_t;
-  host_unexpected: array [header_t] of boolean;
+  host_unexpected: header_count_t;
+  host_received: receive_count_t;
 
-function matches(s: seq_t; k: key_t): boolean;
+function matches(r: receive_t; k: key_t): boolean;
 begin
-  return postings[s].wildcard | postings[s].key = k;
+  return receives[r].wildcard | receives[r].key = k;
 end;
 
-procedure send_bank(kind: to_bank_kind_t; s: seq_t; w: bank_way_t; k: key_t; h: header_t);
+function flushing(): boolean;
+begin
+  return flush_phase != IDLE;
+end;
+
+procedure send_bank(kind: to_bank_kind_t; r: receive_t; w: bank_way_t);
 begin
   if to_bank_count = CHANNEL_DEPTH then
     error "bank channel overflow";
   end;
-  to_bank[to_bank_count].kind := kind;
-  to_bank[to_bank_count].seq := s;
-  to_bank[to_bank_count].way := w;
-  to_bank[to_bank_count].key := k;
-  to_bank[to_bank_count].header := h;
+  alias m: to_bank[to_bank_count] do
+    m.kind := kind;
+    m.receive := r;
+    m.way := w;
+    undefine m.key;
+    undefine m.header;
+    if kind = FLUSH then
+      undefine m.receive;
+      undefine m.way;
+    end;
+  end;
   to_bank_count := to_bank_count + 1;
 end;
 
-procedure send_host(kind: to_host_kind_t; s: seq_t; h: header_t);
+procedure send_lookup(k: key_t; h: header_t);
+begin
+  if to_bank_count = CHANNEL_DEPTH then
+    error "bank channel overflow";
+  end;
+  alias m: to_bank[to_bank_count] do
+    m.kind := LOOKUP;
+    undefine m.receive;
+    undefine m.way;
+    m.key := k;
+    m.header := h;
+  end;
+  to_bank_count := to_bank_count + 1;
+end;
+
+procedure send_host(kind: to_host_kind_t; r: receive_t; h: header_t; flush: boolean);
 begin
   if to_host_count = HOST_DEPTH then
     error "completion stream overflow";
   end;
-  to_host[to_host_count].kind := kind;
-  to_host[to_host_count].seq := s;
-  to_host[to_host_count].header := h;
+  alias m: to_host[to_host_count] do
+    m.kind := kind;
+    m.receive := r;
+    m.header := h;
+    m.flush := flush;
+    if kind = UNEXPECTED then
+      undefine m.receive;
+    else
+      undefine m.flush;
+    end;
+    if kind = RETURNED then
+      undefine m.header;
+    end;
+  end;
   to_host_count := to_host_count + 1;
 end;
 
-procedure return_posting(s: seq_t);
+procedure send_from_bank(kind: from_bank_kind_t; h: header_t; hit: boolean; fault: boolean;
+                         w: bank_way_t; r: receive_t);
 begin
-  postings[s].state := RETURNING;
-  returned_count := returned_count + 1;
-  overflow := true;
-  send_host(RETURNED, s, 0);
+  if from_bank_count = CHANNEL_DEPTH then
+    error "bank answer channel overflow";
+  end;
+  alias m: from_bank[from_bank_count] do
+    m.kind := kind;
+    m.header := h;
+    m.hit := hit;
+    m.fault := fault;
+    m.way := w;
+    m.receive := r;
+    if kind != ANSWER then
+      undefine m.header;
+      undefine m.hit;
+      undefine m.fault;
+      undefine m.way;
+    elsif !hit then
+      undefine m.way;
+      undefine m.receive;
+    end;
+    if kind = DONE_FLUSH then
+      undefine m.receive;
+    end;
+  end;
+  from_bank_count := from_bank_count + 1;
 end;
 
--- the stream order, engine and host together: oldest untaken posting ahead of the header
-procedure reference_match(h: header_t; k: key_t);
-var best: seq_count_t;
+-- reference: the order in which the host made its receives and headers were admitted, each
+-- header taking the oldest free receive made before it, each receive the oldest waiting header
+procedure reference_header(h: header_t);
+var best: receive_count_t;
 begin
-  best := POSTINGS;
-  for s: seq_t do
-    if s < next_seq & best = POSTINGS then
-      if !postings[s].reference_taken & matches(s, k) then
-        best := s;
+  best := RECEIVES;
+  for r: receive_t do
+    if r < next_receive & best = RECEIVES then
+      if receives[r].reference_header = HEADERS & matches(r, headers[h].key) then
+        best := r;
       end;
     end;
   end;
-  reference_verdict[h] := best;
-  if best != POSTINGS then
-    postings[best].reference_taken := true;
+  headers[h].reference_receive := best;
+  if best != RECEIVES then
+    receives[best].reference_header := h;
   end;
 end;
 
--- host: a posting
+procedure reference_receive(r: receive_t);
+var best: header_count_t;
+begin
+  best := HEADERS;
+  for h: header_t do
+    if h < next_header & best = HEADERS then
+      if headers[h].reference_receive = RECEIVES & matches(r, headers[h].key) then
+        best := h;
+      end;
+    end;
+  end;
+  receives[r].reference_header := best;
+  if best != HEADERS then
+    headers[best].reference_receive := r;
+  end;
+end;
+
+-- every pairing, by the engine or the host, is held against the reference
+procedure pair(h: header_t; r: receive_t);
+begin
+  if headers[h].reference_receive != r then
+    error "a header is matched with another receive than the stream order gives";
+  end;
+  if headers[h].paired then
+    error "a header is matched twice";
+  end;
+  headers[h].paired := true;
+  receives[r].state := TAKEN;
+end;
+
+-- top: the flush point
+procedure start_flush();
+begin
+  flush_phase := DRAIN;
+  overflow := true;
+  flush_overflow := true;
+  for p: 0..POOL_DEPTH-1 do
+    undefine pool[p];
+    pool[p].valid := false;
+  end;
+  for r: receive_t do
+    if r < next_receive then
+      if receives[r].state = STORED then
+        undefine receives[r].ahead;
+        undefine receives[r].count;
+      end;
+    end;
+  end;
+end;
+
+-- top: every stored posting whose headers ahead all have verdicts has its count compared
+procedure check_counts();
+begin
+  for r: receive_t do
+    if r < next_receive then
+      if receives[r].state = STORED then
+        if !isundefined(receives[r].ahead) then
+          if receives[r].ahead = decided then
+            if COUNT_CHECK & !flushing() & receives[r].count != unexpected_count then
+              cover "a posting's count starts a flush" true;
+              start_flush();
+            end;
+            undefine receives[r].ahead;
+            undefine receives[r].count;
+          end;
+        end;
+      end;
+    end;
+  end;
+end;
+
+procedure return_at_admission(r: receive_t);
+begin
+  receives[r].state := RETURNING;
+  returned_count := returned_count + 1;
+  overflow := true;
+  send_host(RETURNED, r, 0, false);
+end;
+
+-- host: the settled point, STATUS.flushing 0 and as many returns as RETURNED gives
+function host_can_settle(): boolean;
+begin
+  return !HOST_SETTLES | (!flushing() & host_received = returned_count);
+end;
+
+-- host: a notification that came after the host made a posting still in the engine, which
+-- could match it, may be ahead of that posting in the stream; the flush that the posting's
+-- count starts will return it
+function host_blocked(h: header_t): boolean;
+begin
+  if !HOST_BLOCKS then
+    return false;
+  end;
+  for r: receive_t do
+    if r < next_receive then
+      if receives[r].host_open then
+        if receives[r].host_count <= headers[h].index & matches(r, headers[h].key) then
+          return true;
+        end;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+-- host: returned postings in sequence order against waiting notifications in arrival order
+procedure host_settle();
+var best: receive_count_t;
+    stop: boolean;
+begin
+  stop := false;
+  for r: receive_t do
+    if r < next_receive then
+      if receives[r].state = ARRIVED then
+        receives[r].state := HELD;
+      end;
+    end;
+  end;
+  for h: header_t do
+    if h < next_header then
+      if headers[h].host = WAITING & host_blocked(h) then
+        stop := true;
+      end;
+      if headers[h].host = LISTED | (headers[h].host = WAITING & !stop) then
+        best := RECEIVES;
+        for r: receive_t do
+          if r < next_receive & best = RECEIVES then
+            if receives[r].state = HELD & matches(r, headers[h].key) then
+              best := r;
+            end;
+          end;
+        end;
+        if best != RECEIVES then
+          cover "the host pairs a waiting notification with a returned posting older than its header"
+            headers[h].host = WAITING & best < headers[h].position;
+          pair(h, best);
+          headers[h].host := DONE;
+        else
+          headers[h].host := LISTED;
+        end;
+        undefine headers[h].index;
+      end;
+    end;
+  end;
+end;
+
+function host_unsettled(): boolean;
+begin
+  for r: receive_t do
+    if r < next_receive then
+      if receives[r].state = ARRIVED then
+        return true;
+      end;
+    end;
+  end;
+  for h: header_t do
+    if h < next_header then
+      if headers[h].host = WAITING then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+function host_settle_progress(): boolean;
+begin
+  for r: receive_t do
+    if r < next_receive then
+      if receives[r].state = ARRIVED then
+        return true;
+      end;
+    end;
+  end;
+  for h: header_t do
+    if h < next_header then
+      if headers[h].host = WAITING then
+        return !host_blocked(h);
+      end;
+    end;
+  end;
+  return false;
+end;
+
+-- host: a receive, matched against the host's unexpected list or posted with its count
 ruleset k: key_t; wildcard: boolean do
-  rule "host posts"
-    next_seq < POSTINGS & to_bank_count < CHANNEL_DEPTH & to_host_count < HOST_DEPTH
+  rule "host makes a receive"
+    next_receive < RECEIVES & to_bank_count < CHANNEL_DEPTH & to_host_count < HOST_DEPTH
   ==>
-  var s: seq_t;
+  var r: receive_t;
+      local: header_count_t;
       placed: boolean;
   begin
-    s := next_seq;
-    next_seq := next_seq + 1;
-    postings[s].key := k;
-    postings[s].wildcard := wildcard;
-    postings[s].reference_taken := false;
-    postings[s].state := NEW;
-    if overflow then
-      return_posting(s);
-    elsif wildcard then
-      if wildcard_count = WILDCARD_WAYS then
-        return_posting(s);
-      else
+    if host_can_settle() then
+      host_settle();
+    end;
+
+    r := next_receive;
+    next_receive := next_receive + 1;
+    receives[r].key := k;
+    receives[r].wildcard := wildcard;
+    reference_receive(r);
+
+    local := HEADERS;
+    for h: header_t do
+      if h < next_header & local = HEADERS then
+        if headers[h].host = LISTED & matches(r, headers[h].key) then
+          local := h;
+        end;
+      end;
+    end;
+    if local != HEADERS then
+      cover "the host matches a receive against its unexpected list" true;
+      pair(local, r);
+      receives[r].state := LOCAL;
+      receives[r].host_open := false;
+      headers[local].host := DONE;
+    elsif overflow |
+          (wildcard & wildcard_count = WILDCARD_WAYS) |
+          (!wildcard & bank_count = BANK_WAYS) then
+      receives[r].host_open := true;
+      receives[r].host_count := host_unexpected;
+      return_at_admission(r);
+    else
+      receives[r].state := STORED;
+      receives[r].host_open := true;
+      receives[r].host_count := host_unexpected;
+      receives[r].count := host_unexpected;
+      receives[r].ahead := next_header;
+      if wildcard then
         placed := false;
         for w: wildcard_way_t do
           if !placed & !wildcard_valid[w] then
             wildcard_valid[w] := true;
-            wildcard_seq[w] := s;
+            wildcard_broken[w] := false;
+            wildcard_receive[w] := r;
             placed := true;
           end;
         end;
         wildcard_count := wildcard_count + 1;
-        postings[s].state := STORED;
-      end;
-    else
-      if bank_count = BANK_WAYS then
-        return_posting(s);
       else
         bank_count := bank_count + 1;
-        postings[s].state := STORED;
-        send_bank(INSERT, s, 0, k, 0);
+        send_bank(INSERT, r, 0);
       end;
+      check_counts();
     end;
   end;
 end;
 
--- host: a header; the wildcard table is read at admission, the bank answers later
+-- a header; hdr_ready is 0 during a flush; the wildcard set is read at admission, the bank
+-- answers later
 ruleset k: key_t do
-  rule "host sends a header"
-    next_header < HEADERS & to_bank_count < CHANNEL_DEPTH & outstanding_count < CHANNEL_DEPTH
+  rule "a header arrives"
+    next_header < HEADERS & !flushing() & to_bank_count < CHANNEL_DEPTH &
+    outstanding_count < CHANNEL_DEPTH
   ==>
   var h: header_t;
   begin
     h := next_header;
     next_header := next_header + 1;
-    header_key[h] := k;
-    header_position[h] := next_seq;
-    reference_match(h, k);
+    headers[h].key := k;
+    headers[h].position := next_receive;
+    headers[h].paired := false;
+    headers[h].host := NOT_SEEN;
+    reference_header(h);
     alias o: outstanding[outstanding_count] do
       o.header := h;
       o.key := k;
       o.wildcard_hit := false;
+      o.wildcard_fault := false;
       undefine o.wildcard_way;
-      undefine o.wildcard_seq;
+      undefine o.wildcard_receive;
       for w: wildcard_way_t do
-        if wildcard_valid[w] & matches(wildcard_seq[w], k) then
-          if !o.wildcard_hit then
+        if wildcard_valid[w] & matches(wildcard_receive[w], k) then
+          if wildcard_broken[w] then
+            o.wildcard_fault := true;
+          elsif !o.wildcard_hit then
             o.wildcard_hit := true;
             o.wildcard_way := w;
-            o.wildcard_seq := wildcard_seq[w];
-          elsif wildcard_seq[w] < o.wildcard_seq then
+            o.wildcard_receive := wildcard_receive[w];
+          elsif wildcard_receive[w] < o.wildcard_receive then
             o.wildcard_way := w;
-            o.wildcard_seq := wildcard_seq[w];
+            o.wildcard_receive := wildcard_receive[w];
           end;
         end;
       end;
     end;
     outstanding_count := outstanding_count + 1;
-    send_bank(LOOKUP, 0, 0, k, h);
+    send_lookup(k, h);
   end;
 end;
 
--- bank: messages in order
+-- bank: messages in order; a flush returns every valid way, held or not
 rule "bank takes a message"
-  to_bank_count > 0 & from_bank_count < CHANNEL_DEPTH
+  to_bank_count > 0 &
+  (to_bank[0].kind = LOOKUP -> from_bank_count < CHANNEL_DEPTH) &
+  (to_bank[0].kind = FLUSH -> from_bank_count + BANK_WAYS < CHANNEL_DEPTH)
 ==>
-var best: seq_count_t;
+var best: receive_count_t;
     way: bank_way_t;
+    fault: boolean;
     placed: boolean;
 begin
   alias m: to_bank[0] do
@@ -256,7 +572,8 @@ begin
         if !placed & !bank_valid[w] then
           bank_valid[w] := true;
           bank_held[w] := false;
-          bank_seq[w] := m.seq;
+          bank_broken[w] := false;
+          bank_receive[w] := m.receive;
           placed := true;
         end;
       end;
@@ -264,39 +581,50 @@ begin
         error "insert into a full bank set";
       end;
     case LOOKUP:
-      best := POSTINGS;
+      best := RECEIVES;
+      fault := false;
       for w: bank_way_t do
-        if bank_valid[w] & !bank_held[w] & postings[bank_seq[w]].key = m.key then
-          if best = POSTINGS | bank_seq[w] < best then
-            best := bank_seq[w];
+        if bank_valid[w] & !bank_held[w] & receives[bank_receive[w]].key = m.key then
+          if bank_broken[w] then
+            fault := true;
+          elsif best = RECEIVES | bank_receive[w] < best then
+            best := bank_receive[w];
             way := w;
           end;
         end;
       end;
-      from_bank[from_bank_count].header := m.header;
-      if best = POSTINGS then
-        from_bank[from_bank_count].hit := false;
-        undefine from_bank[from_bank_count].way;
-        undefine from_bank[from_bank_count].seq;
+      if best = RECEIVES then
+        send_from_bank(ANSWER, m.header, false, fault, 0, 0);
       else
         bank_held[way] := true;
-        from_bank[from_bank_count].hit := true;
-        from_bank[from_bank_count].way := way;
-        from_bank[from_bank_count].seq := best;
+        send_from_bank(ANSWER, m.header, true, fault, way, best);
       end;
-      from_bank_count := from_bank_count + 1;
     case COMMIT:
-      if !bank_valid[m.way] | !bank_held[m.way] | bank_seq[m.way] != m.seq then
+      if !bank_valid[m.way] | !bank_held[m.way] | bank_receive[m.way] != m.receive then
         error "bank: commit of an entry it does not hold";
       end;
       bank_valid[m.way] := false;
       bank_held[m.way] := false;
-      undefine bank_seq[m.way];
+      undefine bank_receive[m.way];
+      undefine bank_broken[m.way];
     case RELEASE:
-      if !bank_valid[m.way] | !bank_held[m.way] | bank_seq[m.way] != m.seq then
+      if !bank_valid[m.way] | !bank_held[m.way] | bank_receive[m.way] != m.receive then
         error "bank: release of an entry it does not hold";
       end;
       bank_held[m.way] := false;
+    case FLUSH:
+      for w: bank_way_t do
+        cover "a flush returns a held bank entry" bank_valid[w] & bank_held[w];
+        if bank_valid[w] then
+          send_from_bank(BANK_RETURN, 0, false, false, 0, bank_receive[w]);
+        end;
+        bank_valid[w] := false;
+        bank_held[w] := false;
+        undefine bank_receive[w];
+        undefine bank_broken[w];
+      end;
+      bank_request := false;
+      send_from_bank(DONE_FLUSH, 0, false, false, 0, 0);
     end;
   end;
   for i: 0..CHANNEL_DEPTH-1 do
@@ -309,11 +637,13 @@ begin
   to_bank_count := to_bank_count - 1;
 end;
 
--- top: final select on the oldest outstanding header, when its bank answer is in
+-- top: final select on the oldest outstanding header, when its bank answer is in; a flush
+-- request or a lookup fault puts the flush point ahead of this header
 rule "top final select"
-  from_bank_count > 0 & to_bank_count < CHANNEL_DEPTH - 1 & to_host_count < HOST_DEPTH
+  from_bank_count > 0 & to_bank_count < CHANNEL_DEPTH - 1 & to_host_count < HOST_DEPTH &
+  from_bank[0].kind = ANSWER
 ==>
-var best: seq_count_t;
+var best: receive_count_t;
     source: 0..3;
     best_pool: 0..POOL_DEPTH-1;
     placed: boolean;
@@ -326,52 +656,50 @@ begin
     if r.header != o.header then
       error "top: a bank answer out of order";
     end;
-    best := POSTINGS;
-    source := 0;
-    if r.hit then
-      best := r.seq;
-      source := 1;
-    end;
-    for p: 0..POOL_DEPTH-1 do
-      if pool[p].valid then
-        if postings[pool[p].seq].key = o.key & (best = POSTINGS | pool[p].seq < best) then
-          best := pool[p].seq;
-          best_pool := p;
-          source := 2;
-        end;
-      end;
-    end;
-    -- the wildcard entry read at admission may have been taken by a header ahead
-    if o.wildcard_hit then
-      if wildcard_valid[o.wildcard_way] & wildcard_seq[o.wildcard_way] = o.wildcard_seq then
-        if best = POSTINGS | o.wildcard_seq < best then
-          best := o.wildcard_seq;
-          source := 3;
-        end;
-      end;
+    if !flushing() & (bank_request | wildcard_request | r.fault | o.wildcard_fault) then
+      cover "a lookup fault starts a flush" r.fault | o.wildcard_fault;
+      start_flush();
     end;
 
-    if best != reference_verdict[o.header] & best != POSTINGS then
-      error "engine matched another posting than the stream order gives";
-    end;
-    if best = POSTINGS & reference_verdict[o.header] != POSTINGS then
-      if postings[reference_verdict[o.header]].state = STORED then
-        error "engine missed a stored posting";
+    best := RECEIVES;
+    source := 0;
+    if !flushing() | !FLUSH_STOPS_CONSUME then
+      if r.hit then
+        best := r.receive;
+        source := 1;
+      end;
+      for p: 0..POOL_DEPTH-1 do
+        if pool[p].valid then
+          if receives[pool[p].receive].key = o.key & (best = RECEIVES | pool[p].receive < best) then
+            best := pool[p].receive;
+            best_pool := p;
+            source := 2;
+          end;
+        end;
+      end;
+      -- the wildcard entry read at admission may have been taken by a header ahead
+      if o.wildcard_hit then
+        if wildcard_valid[o.wildcard_way] & wildcard_receive[o.wildcard_way] = o.wildcard_receive then
+          if best = RECEIVES | o.wildcard_receive < best then
+            best := o.wildcard_receive;
+            source := 3;
+          end;
+        end;
       end;
     end;
 
     if source = 1 then
-      send_bank(COMMIT, best, r.way, 0, 0);
+      send_bank(COMMIT, best, r.way);
       bank_count := bank_count - 1;
     elsif source = 2 then
-      send_bank(COMMIT, best, pool[best_pool].way, 0, 0);
+      send_bank(COMMIT, best, pool[best_pool].way);
       bank_count := bank_count - 1;
+      undefine pool[best_pool];
       pool[best_pool].valid := false;
-      undefine pool[best_pool].way;
-      undefine pool[best_pool].seq;
     elsif source = 3 then
       wildcard_valid[o.wildcard_way] := false;
-      undefine wildcard_seq[o.wildcard_way];
+      undefine wildcard_receive[o.wildcard_way];
+      undefine wildcard_broken[o.wildcard_way];
       wildcard_count := wildcard_count - 1;
     end;
     if (source = 2 | source = 3) & r.hit then
@@ -380,7 +708,7 @@ begin
         if !placed & !pool[p].valid then
           pool[p].valid := true;
           pool[p].way := r.way;
-          pool[p].seq := r.seq;
+          pool[p].receive := r.receive;
           placed := true;
         end;
       end;
@@ -388,14 +716,22 @@ begin
         error "pool overflow";
       end;
     end;
-    if best = POSTINGS then
-      send_host(UNEXPECTED, 0, o.header);
+
+    if best = RECEIVES then
+      if !flushing() & headers[o.header].reference_receive < headers[o.header].position then
+        if receives[headers[o.header].reference_receive].state = STORED then
+          error "engine missed a stored posting";
+        end;
+      end;
+      cover "a header in flight at the flush point leaves unexpected" flushing() & r.hit;
+      unexpected_count := unexpected_count + 1;
+      send_host(UNEXPECTED, 0, o.header, flushing() | flush_overflow);
     else
-      if postings[best].state != STORED then
+      if receives[best].state != STORED then
         error "engine consumed a posting it does not store";
       end;
-      postings[best].state := TAKEN;
-      send_host(MATCHED, best, o.header);
+      pair(o.header, best);
+      send_host(MATCHED, best, o.header, false);
     end;
   end;
   end;
@@ -410,6 +746,8 @@ begin
   end;
   from_bank_count := from_bank_count - 1;
   outstanding_count := outstanding_count - 1;
+  decided := decided + 1;
+  check_counts();
 end;
 
 -- top: the pool is released only while no lookup is outstanding
@@ -420,81 +758,207 @@ rule "top releases the pool"
 begin
   for p: 0..POOL_DEPTH-1 do
     if pool[p].valid then
-      send_bank(RELEASE, pool[p].seq, pool[p].way, 0, 0);
+      send_bank(RELEASE, pool[p].receive, pool[p].way);
+      undefine pool[p];
       pool[p].valid := false;
-      undefine pool[p].way;
-      undefine pool[p].seq;
     end;
   end;
 end;
 
--- bank: the scrubber returns an aged entry (only with AGING)
-ruleset w: bank_way_t do
-  rule "bank returns an aged entry"
-    AGING & bank_valid[w] & !bank_held[w] & to_host_count < HOST_DEPTH
+-- flush: a request with no header to decide starts it at once
+rule "top starts a flush on a request"
+  !flushing() & (bank_request | wildcard_request)
+==>
+begin
+  cover "a scrubber request starts a flush" true;
+  start_flush();
+end;
+
+-- flush step 2: no header in flight, every insert sent ahead of the request
+rule "top sends the flush request"
+  flush_phase = DRAIN & outstanding_count = 0 & from_bank_count = 0 & to_bank_count < CHANNEL_DEPTH
+==>
+begin
+  send_bank(FLUSH, 0, 0);
+  for w: wildcard_way_t do
+    if wildcard_valid[w] then
+      wildcard_returning[w] := true;
+    end;
+    wildcard_valid[w] := false;
+    undefine wildcard_broken[w];
+  end;
+  wildcard_request := false;
+  flush_phase := WALK;
+end;
+
+-- flush steps 3 and 4: returns merged into the verdict stream in any order
+rule "top sends a bank return"
+  from_bank_count > 0 & from_bank[0].kind != ANSWER & to_host_count < HOST_DEPTH
+==>
+begin
+  if flush_phase != WALK then
+    error "top: a bank return outside a flush";
+  end;
+  alias m: from_bank[0] do
+    if m.kind = BANK_RETURN then
+      if receives[m.receive].state != STORED then
+        error "bank returned a posting that is not stored";
+      end;
+      receives[m.receive].state := RETURNING;
+      returned_count := returned_count + 1;
+      bank_count := bank_count - 1;
+      send_host(RETURNED, m.receive, 0, false);
+    else
+      bank_done := true;
+    end;
+  end;
+  for i: 0..CHANNEL_DEPTH-1 do
+    if i < CHANNEL_DEPTH-1 then
+      from_bank[i] := from_bank[i+1];
+    else
+      undefine from_bank[i];
+    end;
+  end;
+  from_bank_count := from_bank_count - 1;
+end;
+
+ruleset w: wildcard_way_t do
+  rule "top sends a wildcard return"
+    wildcard_returning[w] & to_host_count < HOST_DEPTH
   ==>
   begin
-    postings[bank_seq[w]].state := RETURNING;
-    send_host(RETURNED, bank_seq[w], 0);
+    if receives[wildcard_receive[w]].state != STORED then
+      error "wildcard unit returned a posting that is not stored";
+    end;
+    receives[wildcard_receive[w]].state := RETURNING;
     returned_count := returned_count + 1;
-    overflow := true;
-    bank_valid[w] := false;
-    undefine bank_seq[w];
-    bank_count := bank_count - 1;
+    wildcard_count := wildcard_count - 1;
+    send_host(RETURNED, wildcard_receive[w], 0, false);
+    wildcard_returning[w] := false;
+    undefine wildcard_receive[w];
   end;
 end;
 
--- host: completions, notifications and returns in order; an unexpected header looks for the
--- oldest posting the host holds, a returned posting for the oldest unexpected header it can take
-rule "host takes a completion"
+rule "top ends the flush"
+  flush_phase = WALK & bank_done &
+  !exists w: wildcard_way_t do wildcard_returning[w] endexists
+==>
+begin
+  flush_phase := IDLE;
+  bank_done := false;
+end;
+
+-- faults: at most one aged entry or uncorrectable error in a run; entries held by a header in
+-- flight are neither aged nor scrubbed
+ruleset w: bank_way_t do
+  rule "scrubber finds an aged bank entry"
+    AGING & !fault_used & bank_valid[w] & !bank_held[w] & to_host_count < HOST_DEPTH
+  ==>
+  begin
+    fault_used := true;
+    if SCRUB_FLUSHES then
+      bank_request := true;
+    else
+      receives[bank_receive[w]].state := RETURNING;
+      send_host(RETURNED, bank_receive[w], 0, false);
+      returned_count := returned_count + 1;
+      overflow := true;
+      bank_valid[w] := false;
+      undefine bank_receive[w];
+      undefine bank_broken[w];
+      bank_count := bank_count - 1;
+    end;
+  end;
+
+  rule "a bank entry takes an uncorrectable error"
+    ECC & !fault_used & bank_valid[w] & !bank_held[w]
+  ==>
+  begin
+    fault_used := true;
+    bank_broken[w] := true;
+  end;
+
+  rule "scrubber finds a broken bank entry"
+    bank_valid[w] & !bank_held[w] & bank_broken[w] & !bank_request
+  ==>
+  begin
+    bank_request := true;
+  end;
+end;
+
+ruleset w: wildcard_way_t do
+  rule "scrubber finds an aged wildcard entry"
+    AGING & !fault_used & wildcard_valid[w]
+  ==>
+  begin
+    fault_used := true;
+    wildcard_request := true;
+  end;
+
+  rule "a wildcard entry takes an uncorrectable error"
+    ECC & !fault_used & wildcard_valid[w]
+  ==>
+  begin
+    fault_used := true;
+    wildcard_broken[w] := true;
+  end;
+
+  rule "scrubber finds a broken wildcard entry"
+    wildcard_valid[w] & wildcard_broken[w] & !wildcard_request
+  ==>
+  begin
+    wildcard_request := true;
+  end;
+end;
+
+-- host: completions, notifications and returns in stream order
+rule "host takes a record"
   to_host_count > 0
 ==>
-var best: seq_count_t;
-    taken: boolean;
+var best: receive_count_t;
 begin
   alias m: to_host[0] do
     switch m.kind
     case MATCHED:
-      if postings[m.seq].state != TAKEN then
+      if receives[m.receive].state != TAKEN then
         error "host: completion for a posting that was not taken";
       end;
+      receives[m.receive].host_open := false;
+      undefine receives[m.receive].host_count;
     case UNEXPECTED:
-      best := POSTINGS;
-      for s: seq_t do
-        if best = POSTINGS & s < header_position[m.header] & postings[s].state = HOST_HELD then
-          if matches(s, header_key[m.header]) then
-            best := s;
+      headers[m.header].index := host_unexpected;
+      host_unexpected := host_unexpected + 1;
+      headers[m.header].host := WAITING;
+      cover "a notification waits for a posting that the host made before it" host_blocked(m.header);
+      -- a notification without bit 124 is matched at once against the returned postings that
+      -- the host has, unless one ahead of it still waits
+      if !m.flush & !host_blocked(m.header) &
+         !exists h: header_t do h < m.header & headers[h].host = WAITING endexists then
+        best := RECEIVES;
+        for r: receive_t do
+          if r < next_receive & best = RECEIVES then
+            if (receives[r].state = HELD | receives[r].state = ARRIVED) &
+               matches(r, headers[m.header].key) then
+              best := r;
+            end;
           end;
         end;
-      end;
-      if best != POSTINGS then
-        if best != reference_verdict[m.header] then
-          error "host list gives another posting than the stream order";
+        if best != RECEIVES then
+          pair(m.header, best);
+          headers[m.header].host := DONE;
+        else
+          headers[m.header].host := LISTED;
         end;
-        postings[best].state := TAKEN;
-      else
-        host_unexpected[m.header] := true;
+        undefine headers[m.header].index;
       end;
     case RETURNED:
-      if postings[m.seq].state != RETURNING then
+      if receives[m.receive].state != RETURNING then
         error "host: return of a posting that is not being returned";
       end;
-      host_processed := host_processed + 1;
-      taken := false;
-      for h: header_t do
-        if !taken & host_unexpected[h] & m.seq < header_position[h] & matches(m.seq, header_key[h]) then
-          if reference_verdict[h] != m.seq then
-            error "a returned posting meets another header than the stream order gives";
-          end;
-          host_unexpected[h] := false;
-          taken := true;
-        end;
-      end;
-      if taken then
-        postings[m.seq].state := TAKEN;
-      else
-        postings[m.seq].state := HOST_HELD;
-      end;
+      host_received := host_received + 1;
+      receives[m.receive].state := ARRIVED;
+      receives[m.receive].host_open := false;
+      undefine receives[m.receive].host_count;
     end;
   end;
   for i: 0..HOST_DEPTH-1 do
@@ -507,52 +971,83 @@ begin
   to_host_count := to_host_count - 1;
 end;
 
--- host: clears the overflow state once its list is empty, with its count
-rule "host clears the overflow state"
-  !clear_pending & overflow &
-  !exists s: seq_t do s < next_seq & postings[s].state = HOST_HELD endexists
+rule "host settles"
+  host_can_settle() & host_settle_progress()
+==>
+begin
+  host_settle();
+end;
+
+-- host: clears the overflow state once it holds no returned posting, with its count
+rule "host writes OVF_CLEAR"
+  !clear_pending & overflow & host_can_settle() & !host_unsettled() &
+  !exists r: receive_t do r < next_receive & receives[r].state = HELD endexists
 ==>
 begin
   clear_pending := true;
-  clear_count := host_processed;
+  clear_count := host_received;
 end;
 
-rule "top takes the clear"
+rule "top takes OVF_CLEAR"
   clear_pending
 ==>
 begin
-  if !COUNT_CHECK | clear_count = returned_count then
+  cover "OVF_CLEAR with the right count during a flush" flushing() & clear_count = returned_count;
+  if (!CLEAR_REFUSED_IN_FLUSH | !flushing()) & (!CLEAR_COUNT_CHECK | clear_count = returned_count) then
     overflow := false;
+    flush_overflow := false;
   end;
   clear_pending := false;
   undefine clear_count;
 end;
 
+-- the end of a run: every header that the stream order pairs is paired
+rule "every request has its outcome"
+  next_receive = RECEIVES & next_header = HEADERS & to_bank_count = 0 & from_bank_count = 0 &
+  to_host_count = 0 & outstanding_count = 0 & !flushing() & !bank_request & !wildcard_request &
+  !clear_pending & !host_unsettled() &
+  !exists p: 0..POOL_DEPTH-1 do pool[p].valid endexists
+==>
+begin
+  for h: header_t do
+    if headers[h].reference_receive != RECEIVES & !headers[h].paired then
+      error "a header's receive was lost";
+    end;
+  end;
+end;
+
 startstate
 begin
-  next_seq := 0;
+  next_receive := 0;
   next_header := 0;
   overflow := false;
+  flush_overflow := false;
+  flush_phase := IDLE;
+  bank_done := false;
   returned_count := 0;
+  unexpected_count := 0;
+  decided := 0;
   bank_count := 0;
   wildcard_count := 0;
+  wildcard_request := false;
   outstanding_count := 0;
   clear_pending := false;
+  fault_used := false;
+  bank_request := false;
   to_bank_count := 0;
   from_bank_count := 0;
   to_host_count := 0;
-  host_processed := 0;
-  for s: seq_t do
-    undefine postings[s];
+  host_unexpected := 0;
+  host_received := 0;
+  for r: receive_t do
+    undefine receives[r];
   end;
   for h: header_t do
-    undefine reference_verdict[h];
-    undefine header_key[h];
-    undefine header_position[h];
-    host_unexpected[h] := false;
+    undefine headers[h];
   end;
   for w: wildcard_way_t do
     wildcard_valid[w] := false;
+    wildcard_returning[w] := false;
   end;
   for w: bank_way_t do
     bank_valid[w] := false;
@@ -564,7 +1059,8 @@ begin
 end;
 
 invariant "postings held by the host are younger than every stored posting"
-  forall a: seq_t do forall b: seq_t do
-    (a < next_seq & b < next_seq & postings[a].state = STORED &
-     (postings[b].state = HOST_HELD | postings[b].state = RETURNING)) -> a < b
+  flush_phase = IDLE ->
+  forall a: receive_t do forall b: receive_t do
+    (a < next_receive & b < next_receive & receives[a].state = STORED &
+     (receives[b].state = HELD | receives[b].state = ARRIVED | receives[b].state = RETURNING)) -> a < b
   endforall endforall;
