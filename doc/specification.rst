@@ -544,7 +544,12 @@ both modes at both corners.
    * - Wildcard unit
      - Key signatures of each set, the entry buffer, each insert queue slot.
    * - Top ingress and final select
-     - Set counts, in groups of sets, and each pool entry.
+     - Set counts in groups of eight sets, each pool entry, the posting and lookup port registers,
+       each entry of the return queue and of the unexpected-count check, the return capture
+       register and the event counters.
+   * - APB registers
+     - Each field of eight bits or more behind a write-data port register, the pending clear and
+       injection requests, the injection mask and the previous status bundle.
    * - Delivery
      - Each verdict queue entry and the staging registers.
 
