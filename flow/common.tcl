@@ -227,8 +227,9 @@ proc read_file {path} {
   return $text
 }
 
-# slack at both corners, clock arrival and hold cells of a stage, one figure a line
-proc write_stage_metrics {name} {
+# slack at both corners, clock arrival and hold cells of a stage, one figure a line; with the
+# command that annotates the stage's parasitics, the clock gates are also timed in the shift mode
+proc write_stage_metrics {name {parasitics ""}} {
   set metrics [open $::reports/${name}_metrics.txt w]
   puts $metrics "stage $name"
   foreach corner [dict keys $::corner_processes] {
@@ -249,8 +250,187 @@ proc write_stage_metrics {name} {
   puts $metrics [format "hold_cells %d" $hold_count]
   puts $metrics [format "hold_cell_area_um2 %.1f" $hold_area]
   puts $metrics [format "hold_cell_share %.4f" [expr {$hold_area / $area}]]
+  puts $metrics [format "cells %d" [standard_cell_count]]
+  puts $metrics [format "clock_buffers %d" [clock_buffer_count]]
+  if {[llength [clock_gates]] > 0} {
+    write_gate_metrics $metrics $parasitics
+  }
   close $metrics
   puts [read_file $::reports/${name}_metrics.txt]
+}
+
+# standard cells without taps, fill and macros
+proc standard_cell_count {} {
+  set count 0
+  foreach instance [[block] getInsts] {
+    set master [$instance getMaster]
+    if {![$master isBlock] && ![$master isFiller] && [$master getType] ne "CORE_WELLTAP"} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# buffers of the clock trees: the tree builder's, the pads ahead of a root and the memories' own
+proc clock_buffer_count {} {
+  set count 0
+  foreach instance [[block] getInsts] {
+    if {[string match {clkbuf*} [$instance getName]] || [string match {*_pad*} [$instance getName]]
+        || [string match {memory_clock*} [$instance getName]] || [string match {htree_*} [$instance getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# clock gates
+proc clock_gates {} {
+  set gates {}
+  foreach instance [[block] getInsts] {
+    if {[string match ICG* [[$instance getMaster] getName]]} {
+      lappend gates $instance
+    }
+  }
+  return $gates
+}
+
+# the register clock pins that a gate drives, through the buffers and inverters of its tree
+proc gated_clock_pins {gate} {
+  set pins {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach terminal [$net getITerms] {
+      if {[$terminal isOutputSignal]} {
+        continue
+      }
+      set instance [$terminal getInst]
+      set master [[$instance getMaster] getName]
+      if {[regexp {^(BUF|INV|HB)} $master]} {
+        lappend nets [[$instance findITerm Y] getNet]
+      } elseif {[[$terminal getMTerm] getName] eq "CLK"} {
+        lappend pins $terminal
+      } else {
+        error "the gated clock of [$gate getName] reaches [$instance getName]/[[$terminal getMTerm] getName]"
+      }
+    }
+  }
+  return $pins
+}
+
+# whether a clock net lies behind a clock gate, followed up through the tree's buffers
+proc behind_clock_gate {net} {
+  while {1} {
+    set driver ""
+    foreach terminal [$net getITerms] {
+      if {[$terminal isOutputSignal]} {
+        set driver [$terminal getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return 1
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+}
+
+# clock gates: the worst slack of their enables at both corners, their distance from the centre
+# of the registers that each drives, and whether every gated register is clocked; with the
+# parasitics command, again in the shift mode with the scan enable free, as the flow times
+# it, and held at 1, as the shift mode's constraints hold it, which the timer cannot pass
+proc write_gate_metrics {metrics parasitics} {
+  set gates [clock_gates]
+  puts $metrics [format "clock_gates %d" [llength $gates]]
+  set gated 0
+  set samples {}
+  set worst_distance 0.0
+  set total_distance 0.0
+  foreach gate $gates {
+    set pins [gated_clock_pins $gate]
+    if {[llength $pins] == 0} {
+      error "clock gate [$gate getName] drives no register"
+    }
+    set first [lindex $pins 0]
+    lappend samples [list [string map {\\ {}} [[$first getInst] getName]/[[$first getMTerm] getName]] [llength $pins]]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin $pins {
+      lassign [[$pin getInst] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr gated
+    }
+    lassign [$gate getLocation] x y
+    set distance [microns [expr {abs($x - $sum_x / [llength $pins]) + abs($y - $sum_y / [llength $pins])}]]
+    set worst_distance [expr {max($worst_distance, $distance)}]
+    set total_distance [expr {$total_distance + $distance}]
+  }
+  puts $metrics [format "gated_registers %d" $gated]
+  puts $metrics [format "gate_distance_mean_um %.1f" [expr {$total_distance / [llength $gates]}]]
+  puts $metrics [format "gate_distance_max_um %.1f" $worst_distance]
+  write_gate_timing $metrics func $samples
+  if {$parasitics eq ""} {
+    return
+  }
+  set shift_sdc [string map {_func.sdc _shift.sdc} $::env(FLOW_SDC)]
+  set ::env(SDC_SCAN_FREE) 1
+  read_sdc $shift_sdc
+  eval $parasitics
+  write_gate_timing $metrics shift $samples
+  unset ::env(SDC_SCAN_FREE)
+  read_sdc $shift_sdc
+  eval $parasitics
+  puts $metrics [format "gated_registers_untimed_shift_held %d" [untimed_count $samples]]
+  read_sdc $::env(FLOW_SDC)
+  free_scan_enable
+  eval $parasitics
+}
+
+proc write_gate_timing {metrics mode samples} {
+  set enables [get_pins */ENA]
+  if {[llength $enables] != [llength [clock_gates]]} {
+    error "[llength $enables] enable pins for [llength [clock_gates]] clock gates"
+  }
+  foreach corner [dict keys $::corner_processes] {
+    foreach side {max min} kind {setup hold} {
+      set path [lindex [find_timing_paths -to $enables -path_delay $side -scenes $corner -group_path_count 1 -sort_by_slack] 0]
+      if {$path eq ""} {
+        error "no $kind path to a clock gate's enable at the $corner corner in the $mode mode"
+      }
+      puts $metrics [format "gate_enable_%s_%s_%s_ps %.1f" $kind $mode $corner [get_property $path slack]]
+    }
+    if {$mode ne "func"} {
+      puts $metrics [format "setup_wns_%s_%s_ps %.1f" $mode $corner [corner_slack $corner max]]
+      puts $metrics [format "hold_wns_%s_%s_ps %.1f" $mode $corner [corner_slack $corner min]]
+    }
+  }
+  set untimed [untimed_count $samples]
+  puts $metrics [format "gated_registers_untimed_%s %d" $mode $untimed]
+  if {$untimed > 0} {
+    error "$untimed gated registers have no clock in the $mode mode"
+  }
+}
+
+# registers behind gates that the core clock's rising edge does not reach at the slow corner:
+# a gate's registers count as one, by the arrival at the first of them
+proc untimed_count {samples} {
+  set untimed 0
+  foreach sample $samples {
+    lassign $sample pin count
+    with_output_to_variable text {report_arrival -scene slow [get_pins $pin]}
+    if {[string first "(core_clk ^) r " $text] < 0} {
+      incr untimed $count
+    }
+  }
+  return $untimed
 }
 
 # router markers of a stage's report, with the design's wire length
@@ -427,11 +607,19 @@ proc nearest_register_clock {x y pattern} {
   set best ""
   set best_distance 1e30
   foreach instance [[block] getInsts] {
-    if {[[$instance getMaster] isBlock]} {
+    if {[[$instance getMaster] isBlock] || [string match ICG* [[$instance getMaster] getName]]} {
       continue
     }
     set clock_pin [$instance findITerm CLK]
     if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" || ![string match $pattern [[$clock_pin getNet] getName]]} {
+      continue
+    }
+    # a memory is never clocked behind a gate
+    set clock_net_name [[$clock_pin getNet] getName]
+    if {![info exists ::gated_net($clock_net_name)]} {
+      set ::gated_net($clock_net_name) [behind_clock_gate [$clock_pin getNet]]
+    }
+    if {$::gated_net($clock_net_name)} {
       continue
     }
     lassign [$instance getLocation] register_x register_y
@@ -478,4 +666,164 @@ proc hang_memory_clock {pin pattern} {
 proc free_scan_enable {} {
   unset_case_analysis [get_ports scan_en]
   set_false_path -setup -from [get_ports scan_en]
+}
+
+# scan chains reordered by clock leaf once the tree stands: each chain keeps its flops, its first
+# and its last, and takes the others leaf net by leaf net, the leaves in a serpentine over bands
+# of rows by their centre and the flops of a leaf in the same serpentine. A shift path then
+# mostly joins two flops of one leaf, so that it needs no hold cells against the skew between
+# the branches of different clock gates, whose registers lie spread among one another
+proc scan_chain_flops {index} {
+  set flops {}
+  set net [[[block] findBTerm scan_in\[$index\]] getNet]
+  set seen [dict create]
+  while {1} {
+    set next ""
+    set nets [list $net]
+    while {$next eq "" && [llength $nets] > 0} {
+      set current [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach terminal [$current getITerms] {
+        if {[$terminal isOutputSignal]} {
+          continue
+        }
+        set instance [$terminal getInst]
+        if {[[$terminal getMTerm] getName] eq "SI"} {
+          set next $instance
+          break
+        }
+        if {[regexp {^(BUF|INV)} [[$instance getMaster] getName]]} {
+          lappend nets [[$instance findITerm Y] getNet]
+        }
+      }
+    }
+    if {$next eq "" || [dict exists $seen [$next getName]]} {
+      break
+    }
+    dict set seen [$next getName] 1
+    lappend flops $next
+    set net [[$next findITerm QN] getNet]
+  }
+  return $flops
+}
+
+proc serpentine_key {x y band} {
+  set row [expr {int($y / $band)}]
+  return [list $row [expr {$row % 2 == 0 ? $x : -$x}]]
+}
+
+# buffers and inverters left without a load, back along their inputs
+proc remove_unloaded_drivers {nets} {
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set loads 0
+    set driver ""
+    foreach terminal [$net getITerms] {
+      if {[$terminal isOutputSignal]} {
+        set driver [$terminal getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0 || $driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      continue
+    }
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    lappend nets $input
+  }
+}
+
+proc order_scan_chains {} {
+  set band [expr {$::scan_band_rows * [microns [[[lindex [[block] getRows] 0] getSite] getHeight]]}]
+  set report [open $::reports/scan_order.txt w]
+  set indexes {}
+  foreach domain $::scan_chains {
+    lappend indexes {*}[lindex $domain 1]
+  }
+  foreach index $indexes {
+    set flops [scan_chain_flops $index]
+    if {[llength $flops] < 3} {
+      error "scan chain $index has [llength $flops] flops"
+    }
+    set first [lindex $flops 0]
+    set last [lindex $flops end]
+    set inner [lrange $flops 1 end-1]
+
+    # leaves and their centres
+    array unset members
+    array unset centre
+    foreach flop $inner {
+      lassign [$flop getLocation] x y
+      set leaf [[[$flop findITerm CLK] getNet] getName]
+      lappend members($leaf) [list [serpentine_key [microns $x] [microns $y] $band] $flop]
+    }
+    set leaves {}
+    foreach leaf [array names members] {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach entry $members($leaf) {
+        lassign [[lindex $entry 1] getLocation] x y
+        set sum_x [expr {$sum_x + [microns $x]}]
+        set sum_y [expr {$sum_y + [microns $y]}]
+      }
+      set count [llength $members($leaf)]
+      lappend leaves [list [serpentine_key [expr {$sum_x / $count}] [expr {$sum_y / $count}] $band] $leaf]
+    }
+    set ordered [list $first]
+    foreach entry [lsort -command compare_keys $leaves] {
+      foreach member [lsort -command compare_keys $members([lindex $entry 1])] {
+        lappend ordered [lindex $member 1]
+      }
+    }
+    lappend ordered $last
+
+    # stitch again from the second flop on, each scan input straight on the flop before
+    set freed {}
+    set before_hops [leaf_changes $flops]
+    for {set position 1} {$position < [llength $ordered]} {incr position} {
+      set flop [lindex $ordered $position]
+      set scan_pin [$flop findITerm SI]
+      set old [$scan_pin getNet]
+      set new [[[lindex $ordered [expr {$position - 1}]] findITerm QN] getNet]
+      if {$old ne $new} {
+        $scan_pin disconnect
+        $scan_pin connect $new
+        lappend freed $old
+      }
+    }
+    remove_unloaded_drivers $freed
+    puts $report [format "chain %2d  flops %5d  leaves %4d  leaf changes %5d before, %5d after" $index \
+      [llength $ordered] [llength $leaves] $before_hops [leaf_changes $ordered]]
+  }
+  close $report
+  puts [read_file $::reports/scan_order.txt]
+}
+
+proc compare_keys {a b} {
+  lassign [lindex $a 0] row_a key_a
+  lassign [lindex $b 0] row_b key_b
+  if {$row_a != $row_b} {
+    return [expr {$row_a < $row_b ? -1 : 1}]
+  }
+  return [expr {$key_a < $key_b ? -1 : ($key_a > $key_b ? 1 : 0)}]
+}
+
+# neighbours in a chain on different clock leaf nets
+proc leaf_changes {flops} {
+  set changes 0
+  set previous ""
+  foreach flop $flops {
+    set leaf [[[$flop findITerm CLK] getNet] getName]
+    if {$previous ne "" && $leaf ne $previous} {
+      incr changes
+    }
+    set previous $leaf
+  }
+  return $changes
 }

@@ -39,6 +39,9 @@ if {$arrival > $clock_target_latency} {
 }
 pad_clock_net [[[[block] findBTerm $clock_port] getNet] getName] $clock_pad_buffer $clock_target_latency 1
 
+# scan chains in the order of the clock leaves
+order_scan_chains
+
 # constraints again behind the tree
 # port delays now count from the registers' mean clock arrival
 read_sdc $::env(FLOW_SDC)
@@ -66,4 +69,4 @@ foreach corner [dict keys $corner_processes] {
   report_checks -path_delay min -scenes $corner -group_path_count 5 -format full_clock_expanded
 }
 sta::redirect_file_end
-write_stage_metrics 4_1_cts
+write_stage_metrics 4_1_cts {estimate_parasitics -placement}

@@ -18,7 +18,11 @@ foreach corner [dict keys $corner_processes] {
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 sta::redirect_file_end
-write_stage_metrics 6_final
+write_stage_metrics 6_final {
+  foreach corner [dict keys $::corner_processes] {
+    read_spef -corner $corner $::results/final/$::level.spef
+  }
+}
 
 # the top's tap arrivals on extracted wires
 if {[[block] findInst htree_top] ne "NULL"} {

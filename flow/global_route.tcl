@@ -36,4 +36,4 @@ save_stage 5_1_global_route
 set metrics [open $reports/overflow.txt w]
 puts $metrics "overflow_gcells $overflow"
 close $metrics
-write_stage_metrics 5_1_global_route
+write_stage_metrics 5_1_global_route {estimate_parasitics -global_routing}

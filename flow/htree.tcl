@@ -125,11 +125,15 @@ foreach terminal $register_pins {
 global_connect
 detailed_placement
 
-# the top's own tree below the sixth leaf, and the apb clock's
+# the top's own tree below the sixth leaf, the apb clock's, and one behind each clock gate, which
+# the tree builder leaves unbuffered unless it is listed
 set tree_nets [list htree_top_clock]
 set apb_net [[[block] findBTerm pclk] getNet]
 if {[llength [$apb_net getITerms]] > 0} {
   lappend tree_nets [$apb_net getName]
+}
+foreach gate [clock_gates] {
+  lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
 }
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
@@ -139,6 +143,9 @@ clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -root_buf $cl
 foreach pin $memory_pins {
   hang_memory_clock $pin clknet*_htree_top_clock
 }
+
+# scan chains in the order of the clock leaves
+order_scan_chains
 
 # the sixth leaf's registers balanced to the partitions' registers
 # pad buffers behind the sixth leaf delay the top's own tree until its mean register arrival
@@ -196,4 +203,4 @@ estimate_parasitics -placement
 save_stage 4_1_cts
 report_cts -out_file $reports/cts.txt
 write_tap_report $reports/htree_taps_4_1_cts.txt
-write_stage_metrics 4_1_cts
+write_stage_metrics 4_1_cts {estimate_parasitics -placement}

@@ -1,7 +1,8 @@
 # views
 set macro_masters {fakeram7_64x256}
 set block_masters {}
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* ICG*}
+# clock gates: the rtl's ICGx1 and the drives up to 5 in LVT and RVT, which repair may size it to
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* ICGx*DC_ASAP7* ICG*_ASAP7_75t_SL}
 
 # floorplan
 set target_utilization 0.54

@@ -1,7 +1,8 @@
 # views
 set macro_masters {fakeram7_64x256 fakeram7_128x64}
 set block_masters {tme_bank tme_delivery}
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* ICG*}
+# clock gates: the rtl's ICGx1 and the drives up to 5 in LVT and RVT, which repair may size it to
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* ICGx*DC_ASAP7* ICG*_ASAP7_75t_SL}
 
 # floorplan
 # the die is built from the partitions: two bank columns, the centre column as
