@@ -213,6 +213,10 @@ key and sequence number, the corrected word is written back, and ``rsp_ecc_corre
 for the entry. An entry with an uncorrectable error (a syndrome of even weight other than zero)
 never matches.
 
+A lookup that compares ways with errors asks for one write-back, of the lowest such word. Up to 4
+write-backs wait, oldest first, and a word that already waits is not asked for twice. A second
+word with an error in one lookup, and a word asked for while 4 wait, are left to the scrubber.
+
 ``rsp_lookup_fault`` is 1 when the lookup read a valid, unheld way of its set whose code word has
 an uncorrectable error and whose key signature equals the lookup's. The key signature is a 3-bit
 fold of the key: bit *i* of the key is XORed into signature bit *i* mod 3. A lookup with the key of

@@ -123,6 +123,17 @@ module tme_bank_rmw #(
   logic [5:0]     ecc_set_q;
   logic [1:0]     ecc_word_q;
 
+  // write-backs that lookups asked for, oldest first; a word already waiting is not asked twice
+  localparam int FIXES = 4;
+  logic [FIXES-1:0]      fix_valid;
+  logic [FIXES-1:0][5:0] fix_set;
+  logic [FIXES-1:0][1:0] fix_word;
+  logic [1:0]            fix_head;
+  logic [1:0]            fix_tail;
+  logic                  fix_known;
+  logic                  fix_push;
+  logic                  fix_pop;
+
   // insert waiting for its tag write
   logic [SLOTS-1:0] insert_waiting;
   logic             insert_any;
@@ -466,8 +477,6 @@ module tme_bank_rmw #(
   logic         new_clk;
   logic         syndrome_load;
   logic         syndrome_clk;
-  logic         ecc_load;
-  logic         ecc_clk;
 
   always_comb begin
     new_load = 1'b0;
@@ -502,7 +511,6 @@ module tme_bank_rmw #(
   end
 
   assign syndrome_load = !reset && state == CAPTURE && granted_q && op != OP_INSERT && op != OP_INJECT;
-  assign ecc_load = !reset && ecc_valid && !ecc_pending;
 
   tme_clock_gate u_new_gate (
     .clk         (clk),
@@ -518,13 +526,6 @@ module tme_bank_rmw #(
     .gated_clk   (syndrome_clk)
   );
 
-  tme_clock_gate u_ecc_gate (
-    .clk         (clk),
-    .enable      (ecc_load),
-    .test_enable (scan_en),
-    .gated_clk   (ecc_clk)
-  );
-
   always_ff @(posedge new_clk) begin
     new_q <= new_next;
   end
@@ -533,9 +534,58 @@ module tme_bank_rmw #(
     syndrome_q <= syndrome;
   end
 
-  always_ff @(posedge ecc_clk) begin
-    ecc_set_q <= ecc_set;
-    ecc_word_q <= ecc_word;
+  // write-back requests
+  always_comb begin
+    fix_known = 1'b0;
+    for (int k = 0; k < FIXES; k++) begin
+      if (fix_valid[k] && fix_set[k] == ecc_set && fix_word[k] == ecc_word) begin
+        fix_known = 1'b1;
+      end
+    end
+  end
+
+  assign fix_push = !reset && ecc_valid && !fix_known && !fix_valid[fix_tail];
+  assign fix_pop = state == IDLE && !write_retry && start_op == OP_FIX;
+  assign ecc_pending = fix_valid[fix_head];
+  assign ecc_set_q = fix_set[fix_head];
+  assign ecc_word_q = fix_word[fix_head];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fix_valid <= '0;
+      fix_head <= 2'd0;
+      fix_tail <= 2'd0;
+    end else begin
+      if (fix_pop) begin
+        fix_valid[fix_head] <= 1'b0;
+        fix_head <= fix_head + 2'd1;
+      end
+      if (fix_push) begin
+        fix_valid[fix_tail] <= 1'b1;
+        fix_tail <= fix_tail + 2'd1;
+      end
+    end
+  end
+
+  for (genvar k = 0; k < FIXES; k++) begin : g_fix
+    logic       gated_clk;
+    logic [5:0] set_k;
+    logic [1:0] word_k;
+
+    tme_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (fix_push && fix_tail == 2'(k)),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      set_k <= ecc_set;
+      word_k <= ecc_word;
+    end
+
+    assign fix_set[k] = set_k;
+    assign fix_word[k] = word_k;
   end
 
   // operation sequence
@@ -554,15 +604,9 @@ module tme_bank_rmw #(
       flush_walk <= 1'b0;
       flush_walked <= 1'b0;
       inject_pending <= 1'b0;
-      ecc_pending <= 1'b0;
       corrected_count <= 2'd0;
       ecc_corrected <= 1'b0;
     end else begin
-      // requests wait here until the unit is free
-      if (ecc_valid && !ecc_pending) begin
-        ecc_pending <= 1'b1;
-      end
-
       granted_q <= granted;
       set_q <= set_next;
       table_set_q <= set_next;
@@ -601,9 +645,6 @@ module tme_bank_rmw #(
               scrub_ready <= 1'b1;
             end else if (!scrub_skip) begin
               state <= READ;
-            end
-            if (start_op == OP_FIX) begin
-              ecc_pending <= 1'b0;
             end
 
             // an injection takes its mask along, so a later one may arrive while it runs

@@ -1665,6 +1665,43 @@ module tme_bank_unit_tb;
     end
   endtask
 
+  // lookups of the four words of a set, each with a single-bit error, close together: every word
+  // is written back, so a second bit in each way is again a single error; the scrubber can only
+  // hide a lost write-back
+  task automatic test_ecc_pair();
+    logic [5:0]  set;
+    logic [71:0] keys[WAYS];
+    int count_before;
+    for (int trial = 0; trial < 8; trial++) begin
+      reset_bank();
+      set = 6'(56 + trial);
+      for (int w = 0; w < WAYS; w++) begin
+        keys[w] = key_in(set, 480 + w);
+        insert_waiting(keys[w]);
+      end
+      wait_drained(200);
+      count_before = corrected;
+      for (int round = 0; round < 2; round++) begin
+        for (int word = 0; word < 4; word++) begin
+          inject(set, way_of(keys[2 * word + trial % 2]), 128'd1 << (90 + 2 * word + round));
+          idle(12);
+        end
+        for (int word = 0; word < 4; word++) begin
+          lookup(keys[2 * word + trial % 2]);
+          step();
+          idle(word == 0 ? trial % 4 : 0);
+        end
+        idle(8);
+        settle_held(1'b1);
+        idle(60);
+      end
+      if (corrected != count_before + 8) begin
+        fail($sformatf("four words with errors: %0d corrections, expected 8", corrected - count_before));
+      end
+    end
+    reset_bank();
+  endtask
+
   // reset while hits are in flight: the response registers are cleared
   task automatic test_reset_outputs();
     logic [71:0] key;
@@ -2062,6 +2099,9 @@ module tme_bank_unit_tb;
     end
     if (test == "all" || test == "word_errors") begin
       test_word_errors();
+    end
+    if (test == "all" || test == "ecc_pair") begin
+      test_ecc_pair();
     end
     if (test == "all" || test == "reset_outputs") begin
       test_reset_outputs();
