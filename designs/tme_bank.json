@@ -2,6 +2,7 @@
   "top": "tme_bank",
   "files": [
     "rtl/tme_pkg.sv",
+    "rtl/tme_clock_gate.sv",
     "rtl/tme_bank.sv",
     "rtl/tme_bank_key_compare.sv",
     "rtl/tme_bank_lookup.sv",
