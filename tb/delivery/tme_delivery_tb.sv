@@ -808,6 +808,19 @@ module tme_delivery_tb;
     cycles(CONFIG_SETTLE);
   endtask
 
+  // a line number whose bits below the given one are 1 and that bit 0
+  function automatic logic [57:0] ones_below(logic [63:0] value, int bit_index);
+    logic [57:0] line;
+    line = value[57:0];
+    for (int i = 0; i < 58; i++) begin
+      if (i < bit_index) begin
+        line[i] = 1'b1;
+      end
+    end
+    line[bit_index] = 1'b0;
+    return line;
+  endfunction
+
   task automatic random_ring(int percent_enable);
     logic [63:0] base;
     int          size_log2;
@@ -815,6 +828,9 @@ module tme_delivery_tb;
     longint      used;
     base = random64(STREAM_TEST) & ~64'h3F;
     base = chance(STREAM_TEST, 50) ? base : base >> below(STREAM_TEST, 58);
+    if (chance(STREAM_TEST, 30)) begin
+      base = {ones_below(base >> 6, below(STREAM_TEST, 58)), 6'b0};
+    end
     size_log2 = chance(STREAM_TEST, 25) ? below(STREAM_TEST, 21) : below(STREAM_TEST, 6);
     size = longint'(1) << size_log2;
     case (below(STREAM_TEST, 4))
@@ -945,10 +961,23 @@ module tme_delivery_tb;
       batch(50);
     end
 
-    // the longest message, to carry every bit of the byte count
+    // two beats across a carry out of every bit of the line number
     free_readies();
     verdict_gap = 0;
     flit_gap = 0;
+    for (int bit_index = 0; bit_index < 58; bit_index++) begin
+      for (int variant = 0; variant < 2; variant++) begin
+        m = make_message(KIND_MATCHED);
+        m.address = {ones_below(random64(STREAM_TEST), bit_index), 6'(below(STREAM_TEST, 64))};
+        m.length = 65 + below(STREAM_TEST, 128);
+        m.ending = END_BY_LENGTH;
+        m.buffer_length = 32'(m.length);
+        add_message(m);
+      end
+    end
+    wait_drained();
+
+    // the longest message, to carry every bit of the byte count
     m = make_message(KIND_MATCHED);
     m.length = 24'hFF_FFFF - below(STREAM_TEST, 64);
     m.ending = END_BY_LENGTH;
@@ -1234,7 +1263,8 @@ module tme_delivery_tb;
       advance_pointer(target - longint'(ring.reserve_pointer));
       wait_drained();
       follow_pointer = 1'b0;
-      set_ring(1'b1, random64(STREAM_TEST) & ~64'h3F, size_log2, ring.reserve_pointer);
+      set_ring(1'b1, {ones_below(random64(STREAM_TEST), below(STREAM_TEST, 58)), 6'b0}, size_log2,
+               ring.reserve_pointer);
       for (int i = 0; i < 3; i++) begin
         m = make_message(KIND_UNEXPECTED);
         m.length = 64 * (1 + below(STREAM_TEST, size_log2 < 3 ? int'(size) : 6)) - below(STREAM_TEST, 64);
