@@ -1231,6 +1231,11 @@ module tme_bank_unit_tb;
     break_entry(6'd17, 3'd5);
     inject(6'd17, 3'd5, (128'd1 << 7) | (128'd1 << 9));
     idle(12);
+
+    // an aged entry with an uncorrectable error comes back with status 5
+    break_entry(6'd0, 3'd1);
+    inject(6'd0, 3'd1, (128'd1 << 40) | (128'd1 << 41));
+    idle(12);
     now_seq = saved_seq + AGE_LIMIT + 46'd2;
     return_stall = 1'b1;
     start = cycle;
