@@ -31,59 +31,25 @@
     "sync": true
   },
   "bench": {
-    "top": "tme_tb",
+    "top": "tme_bank_tb",
     "files": [
-      "rtl/tme_apb_regs.sv",
-      "rtl/tme_cdc_handshake.sv",
-      "rtl/tme_delivery.sv",
-      "rtl/tme_delivery_aligner.sv",
-      "rtl/tme_delivery_engine.sv",
-      "rtl/tme_delivery_notify.sv",
-      "rtl/tme_delivery_queue.sv",
-      "rtl/tme_delivery_staging.sv",
-      "rtl/tme_sram_128x64.sv",
-      "rtl/tme_sync_bit.sv",
-      "rtl/tme_sync_reset.sv",
-      "rtl/tme_top.sv",
-      "rtl/tme_top_admission.sv",
-      "rtl/tme_top_hash.sv",
-      "rtl/tme_top_ingress.sv",
-      "rtl/tme_top_lookup.sv",
-      "rtl/tme_top_reset.sv",
-      "rtl/tme_top_returns.sv",
-      "rtl/tme_top_select.sv",
-      "rtl/tme_top_status.sv",
-      "rtl/tme_wildcard.sv",
-      "rtl/tme_wildcard_match.sv",
-      "rtl/tme_wildcard_queue.sv",
-      "rtl/tme_wildcard_return.sv",
-      "rtl/tme_wildcard_signature.sv",
-      "tb/tme_tb_pkg.sv",
-      "tb/tme_tb_if.sv",
-      "tb/tme_tb_sink.sv",
-      "tb/tme_tb_source.sv",
-      "tb/tme_tb.sv"
+      "tb/bank/tme_bank_tb.sv"
     ],
-    "inc": [
-      "tb"
-    ],
+    "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=latency",
-      "+test=burst",
-      "+test=ordering",
-      "+test=overflow",
-      "+test=ecc",
-      "+test=payload",
-      "+test=backpressure",
-      "+test=reset_core",
-      "+test=reset_apb",
-      "+test=reset_both +verilator+rand+reset+2",
-      "+test=random +seed=1"
+      "+test=workload +seed=1",
+      "+test=lookup +seed=2",
+      "+test=insert +seed=3",
+      "+test=ecc +seed=4",
+      "+test=flush +seed=5",
+      "+test=two_sets +seed=6",
+      "+test=three_sets +seed=7",
+      "+test=random +seed=8",
+      "+test=reset +seed=9 +verilator+rand+reset+2",
+      "+test=random +seed=10"
     ],
-    "instance": "dut.u_bank0",
     "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",

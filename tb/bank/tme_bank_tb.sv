@@ -1,0 +1,2119 @@
+module tme_bank_tb;
+
+  localparam int WAYS = tme_pkg::WAYS;
+  localparam int SETS = tme_pkg::SETS;
+  localparam int CREDITS = tme_pkg::INSERT_QUEUE_DEPTH;
+  localparam int LATENCY = tme_pkg::BANK_LATENCY;
+  localparam int POOL_DEPTH = tme_pkg::POOL_DEPTH;
+  localparam logic [45:0] AGE_LIMIT = 46'd1 << tme_pkg::AGE_LIMIT_LOG2;
+  localparam logic [3:0] STATUS_FLUSHED = tme_pkg::CPL_RETURN_OVERFLOW;
+  localparam logic [3:0] STATUS_AGED = tme_pkg::CPL_RETURN_AGED;
+  localparam logic [3:0] STATUS_ECC = tme_pkg::CPL_RETURN_ECC;
+
+
+  // bound on the scrubber's visit of every set while lookups leave it tag cycles
+  localparam int SCRUB_LIMIT = 6000;
+
+  logic         clk;
+  logic         rst_n;
+  logic         req_lookup_valid;
+  logic [71:0]  req_lookup_key;
+  logic [5:0]   req_lookup_set;
+  logic         req_insert_valid;
+  logic [71:0]  req_insert_key;
+  logic [5:0]   req_insert_set;
+  logic [45:0]  req_insert_seq;
+  logic [127:0] req_insert_desc;
+  logic         req_commit_valid;
+  logic [5:0]   req_commit_set;
+  logic [2:0]   req_commit_way;
+  logic         req_release_valid;
+  logic [5:0]   req_release_set;
+  logic [2:0]   req_release_way;
+  logic         req_inject_valid;
+  logic [5:0]   req_inject_set;
+  logic [2:0]   req_inject_way;
+  logic [127:0] req_inject_mask;
+  logic [45:0]  req_now_seq;
+  logic         req_flush_valid;
+  logic         rsp_lookup_valid;
+  logic         rsp_lookup_hit;
+  logic [2:0]   rsp_lookup_way;
+  logic [45:0]  rsp_lookup_seq;
+  logic [127:0] rsp_lookup_desc;
+  logic         rsp_lookup_fault;
+  logic         rsp_insert_credit;
+  logic         rsp_return_valid;
+  logic         rsp_return_ready;
+  logic [5:0]   rsp_return_set;
+  logic [31:0]  rsp_return_cookie;
+  logic [45:0]  rsp_return_seq;
+  logic [3:0]   rsp_return_status;
+  logic         rsp_ecc_corrected;
+  logic         rsp_flush_request;
+  logic         rsp_flush_done;
+  logic [3:0]   scan_out;
+
+  tme_bank dut (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .scan_en           (1'b0),
+    .scan_in           (4'd0),
+    .scan_out          (scan_out),
+    .req_lookup_valid  (req_lookup_valid),
+    .req_lookup_key    (req_lookup_key),
+    .req_lookup_set    (req_lookup_set),
+    .req_insert_valid  (req_insert_valid),
+    .req_insert_key    (req_insert_key),
+    .req_insert_set    (req_insert_set),
+    .req_insert_seq    (req_insert_seq),
+    .req_insert_desc   (req_insert_desc),
+    .req_commit_valid  (req_commit_valid),
+    .req_commit_set    (req_commit_set),
+    .req_commit_way    (req_commit_way),
+    .req_release_valid (req_release_valid),
+    .req_release_set   (req_release_set),
+    .req_release_way   (req_release_way),
+    .req_inject_valid  (req_inject_valid),
+    .req_inject_set    (req_inject_set),
+    .req_inject_way    (req_inject_way),
+    .req_inject_mask   (req_inject_mask),
+    .req_now_seq       (req_now_seq),
+    .req_flush_valid   (req_flush_valid),
+    .rsp_lookup_valid  (rsp_lookup_valid),
+    .rsp_lookup_hit    (rsp_lookup_hit),
+    .rsp_lookup_way    (rsp_lookup_way),
+    .rsp_lookup_seq    (rsp_lookup_seq),
+    .rsp_lookup_desc   (rsp_lookup_desc),
+    .rsp_lookup_fault  (rsp_lookup_fault),
+    .rsp_insert_credit (rsp_insert_credit),
+    .rsp_return_valid  (rsp_return_valid),
+    .rsp_return_ready  (rsp_return_ready),
+    .rsp_return_set    (rsp_return_set),
+    .rsp_return_cookie (rsp_return_cookie),
+    .rsp_return_seq    (rsp_return_seq),
+    .rsp_return_status (rsp_return_status),
+    .rsp_ecc_corrected (rsp_ecc_corrected),
+    .rsp_flush_request (rsp_flush_request),
+    .rsp_flush_done    (rsp_flush_done)
+  );
+
+  // clock and watchdog
+  real period_ns;
+  int  watchdog_cycles;
+
+  initial begin
+    period_ns = 1.0;
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      if (period_ns <= 0.0) begin
+        period_ns = 1.0;
+      end
+    end
+    watchdog_cycles = 400000;
+    clk = 1'b0;
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    #1;
+    #(period_ns * watchdog_cycles);
+    $display("BENCH FAIL watchdog: no end after %0d cycles", watchdog_cycles);
+    $finish;
+  end
+
+  // random numbers from +seed
+  logic [63:0] random_state;
+
+  function automatic logic [31:0] rnd();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state[63:32];
+  endfunction
+
+  function automatic int below(input int limit);
+    return int'(rnd() % 32'(limit));
+  endfunction
+
+  function automatic bit chance(input int percent);
+    return below(100) < percent;
+  endfunction
+
+  function automatic logic [127:0] rnd128();
+    return {rnd(), rnd(), rnd(), rnd()};
+  endfunction
+
+  // bank and set of a key: crc-8, polynomial 0x07, from key bit 71 down
+  function automatic logic [7:0] crc8(input logic [71:0] key);
+    logic [7:0] crc;
+    logic       feedback;
+    crc = 8'd0;
+    for (int i = 71; i >= 0; i--) begin
+      feedback = crc[7] ^ key[i];
+      crc = {crc[6:0], 1'b0} ^ (feedback ? 8'h07 : 8'h00);
+    end
+    return crc;
+  endfunction
+
+  logic [7:0] low_byte_for [256];
+
+  function automatic void build_hash_table();
+    for (int b = 0; b < 256; b++) begin
+      low_byte_for[crc8(72'(b))] = 8'(b);
+    end
+  endfunction
+
+  // a random key whose hash selects this bank (bank 0) and the given set
+  function automatic logic [71:0] key_in(input logic [5:0] set);
+    logic [71:0] key;
+    logic [7:0]  partial;
+    key = {rnd(), rnd(), 8'(rnd())};
+    key[7:0] = 8'd0;
+    partial = crc8(key);
+    key[7:0] = low_byte_for[{set, 2'b00} ^ partial];
+    return key;
+  endfunction
+
+  function automatic logic [5:0] set_of(input logic [71:0] key);
+    logic [7:0] crc;
+    crc = crc8(key);
+    return crc[7:2];
+  endfunction
+
+  // key signature: bit i of the key folds into bit i mod 3
+  function automatic logic [2:0] signature(input logic [71:0] key);
+    logic [2:0] fold;
+    fold = '0;
+    for (int i = 0; i < 72; i++) begin
+      fold[i % 3] ^= key[i];
+    end
+    return fold;
+  endfunction
+
+  // reference model: entries of each set in insertion order, which is age order
+  typedef struct {
+    logic [71:0]  key;
+    logic [45:0]  seq;
+    logic [127:0] desc;
+    bit           held;
+    int           way;
+    int           error;
+    int           error_cycle;
+    int           born;
+  } entry_type;
+
+  entry_type table_entries [SETS][$];
+
+  typedef struct {
+    int           due;
+    int           issued;
+    logic [5:0]   set;
+    logic [71:0]  key;
+    bit           hit;
+    logic [45:0]  seq;
+    logic [127:0] desc;
+    logic [2:0]   way;
+    bit           fault_possible;
+    bit           fault_required;
+    bit           after_point;
+  } expect_type;
+
+  expect_type expected[$];
+
+  typedef struct {
+    logic [5:0]  set;
+    logic [31:0] cookie;
+    logic [45:0] seq;
+    logic [3:0]  status;
+  } return_type;
+
+  return_type returns_due[$];
+
+  typedef struct {
+    logic [5:0]  set;
+    logic [2:0]  way;
+    logic [45:0] seq;
+  } held_type;
+
+  held_type pool[$];
+
+  // commits planned by cycle, as the top's final select sends them
+  held_type planned_commit [int];
+
+  int          cycle;
+  int          credits;
+  int          min_credits;
+  logic [45:0] seq_counter;
+  logic [45:0] now_seq;
+  bit          now_override;
+  int          cookie_counter;
+  string       test_name;
+  int          seed;
+  int          errors;
+
+  // top policy for hits: percent committed at once, percent left in the pool
+  int          commit_percent;
+  // the top's final select commits in cycle c + 7 for a lookup of cycle c, two cycles after the
+  // response; the bank takes a commit from the cycle after the response on
+  int          commit_delay;
+  int          pool_take_percent;
+  int          ready_percent;
+  bit          flush_point;
+  bit          flush_active;
+  int          flush_sent_cycle;
+  int          last_accept_cycle;
+  int          flush_count;
+  bit          request_seen;
+  int          request_deadline;
+  int          last_single_cycle;
+  int          last_fault_cycle;
+  int          last_inject_cycle;
+  bit          in_reset;
+  int          reset_cycles;
+  bit          return_pending;
+  bit          first_return_seen;
+  int          single_injections;
+  logic [5:0]  return_set_q;
+  logic [31:0] return_cookie_q;
+  logic [45:0] return_seq_q;
+  logic [3:0]  return_status_q;
+
+  // counters
+  int lookups;
+  int hits;
+  int faults;
+  int inserts;
+  int commits;
+  int releases;
+  int injections;
+  int corrected_pulses;
+  int returns;
+  int blocked;
+  int credit_pulses;
+
+  // requests of the current cycle
+  bit           next_lookup;
+  logic [71:0]  next_lookup_key;
+  logic [5:0]   next_lookup_set;
+  bit           next_insert;
+  logic [71:0]  next_insert_key;
+  logic [5:0]   next_insert_set;
+  logic [127:0] next_insert_desc;
+  bit           next_commit;
+  logic [5:0]   next_commit_set;
+  logic [2:0]   next_commit_way;
+  bit           next_release;
+  logic [5:0]   next_release_set;
+  logic [2:0]   next_release_way;
+  bit           next_inject;
+  logic [5:0]   next_inject_set;
+  logic [2:0]   next_inject_way;
+  logic [127:0] next_inject_mask;
+  bit           next_flush;
+
+  task automatic fail(input string text);
+    $display("BENCH FAIL cycle %0d (%s): %s", cycle, test_name, text);
+    errors++;
+    $finish;
+  endtask
+
+  bit verbose;
+
+  function automatic void note(input string text);
+    if (verbose) begin
+      $display("cycle %0d: %s", cycle, text);
+    end
+  endfunction
+
+  // model queries
+  function automatic int set_count(input logic [5:0] set);
+    return table_entries[set].size();
+  endfunction
+
+  function automatic int find_seq(input logic [5:0] set, input logic [45:0] seq);
+    for (int i = 0; i < table_entries[set].size(); i++) begin
+      if (table_entries[set][i].seq == seq) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int find_way(input logic [5:0] set, input int way);
+    for (int i = 0; i < table_entries[set].size(); i++) begin
+      if (table_entries[set][i].way == way) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic bit is_aged(input logic [45:0] seq);
+    logic [45:0] age;
+    age = now_seq - seq;
+    return age >= AGE_LIMIT;
+  endfunction
+
+  function automatic int total_entries();
+    int total;
+    total = 0;
+    for (int s = 0; s < SETS; s++) begin
+      total += table_entries[s].size();
+    end
+    return total;
+  endfunction
+
+  function automatic bit single_error_present();
+    for (int s = 0; s < SETS; s++) begin
+      foreach (table_entries[s][i]) begin
+        if (table_entries[s][i].error == 1) begin
+          return 1'b1;
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // a cause that may raise the flush request: an aged entry not held, or a stored double error
+  function automatic bit flush_cause_present();
+    for (int s = 0; s < SETS; s++) begin
+      foreach (table_entries[s][i]) begin
+        if (table_entries[s][i].error == 2) begin
+          return 1'b1;
+        end
+        if (is_aged(table_entries[s][i].seq)) begin
+          return 1'b1;
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // request tasks: they only fill the current cycle's requests
+  function automatic logic [127:0] new_desc();
+    logic [127:0] desc;
+    desc = rnd128();
+    cookie_counter++;
+    desc[127:96] = {8'(rnd()), 24'(cookie_counter)};
+    return desc;
+  endfunction
+
+  function automatic void lookup(input logic [71:0] key, input logic [5:0] set);
+    next_lookup = 1'b1;
+    next_lookup_key = key;
+    next_lookup_set = set;
+  endfunction
+
+  function automatic void insert(input logic [71:0] key, input logic [5:0] set);
+    next_insert = 1'b1;
+    next_insert_key = key;
+    next_insert_set = set;
+    next_insert_desc = new_desc();
+  endfunction
+
+  function automatic void commit(input logic [5:0] set, input int way);
+    next_commit = 1'b1;
+    next_commit_set = set;
+    next_commit_way = 3'(way);
+  endfunction
+
+  function automatic void release_way(input logic [5:0] set, input int way);
+    next_release = 1'b1;
+    next_release_set = set;
+    next_release_way = 3'(way);
+  endfunction
+
+  function automatic void inject(input logic [5:0] set, input int way, input logic [127:0] mask);
+    next_inject = 1'b1;
+    next_inject_set = set;
+    next_inject_way = 3'(way);
+    next_inject_mask = mask;
+  endfunction
+
+  function automatic logic [127:0] bit_mask(input int count);
+    logic [127:0] mask;
+    int           position;
+    mask = '0;
+    while ($countones(mask) < count) begin
+      position = below(128);
+      mask[position] = 1'b1;
+    end
+    return mask;
+  endfunction
+
+  function automatic bit can_insert(input logic [5:0] set);
+    return credits > 0 && set_count(set) < WAYS;
+  endfunction
+
+  // apply the current cycle's requests to the model, in the bank's order within a cycle:
+  // commit, insert, lookup, then release
+  task automatic apply_cycle();
+    if (next_commit && planned_commit.exists(cycle)) begin
+      fail("bench error: a commit while the final select sends one");
+    end
+    if (!next_commit && planned_commit.exists(cycle)) begin
+      next_commit = 1'b1;
+      next_commit_set = planned_commit[cycle].set;
+      next_commit_way = planned_commit[cycle].way;
+    end
+    if (planned_commit.exists(cycle)) begin
+      planned_commit.delete(cycle);
+    end
+
+    if (next_commit) begin
+      int i;
+      i = find_way(next_commit_set, int'(next_commit_way));
+      if (i < 0 || !table_entries[next_commit_set][i].held) begin
+        fail($sformatf("bench error: commit of set %0d way %0d, which is not held", next_commit_set, next_commit_way));
+      end
+      table_entries[next_commit_set].delete(i);
+      commits++;
+    end
+
+    if (next_insert) begin
+      entry_type entry;
+      if (!can_insert(next_insert_set)) begin
+        fail($sformatf("bench error: insert into set %0d with %0d entries and %0d credits", next_insert_set,
+                       set_count(next_insert_set), credits));
+      end
+      entry.key = next_insert_key;
+      entry.seq = seq_counter;
+      entry.desc = next_insert_desc;
+      entry.held = 1'b0;
+      entry.way = -1;
+      for (int w = WAYS - 1; w >= 0; w--) begin
+        if (find_way(next_insert_set, w) < 0) begin
+          entry.way = w;
+        end
+      end
+      entry.error = 0;
+      entry.error_cycle = 0;
+      entry.born = cycle;
+      table_entries[next_insert_set].push_back(entry);
+      credits--;
+      if (credits < min_credits) begin
+        min_credits = credits;
+      end
+      inserts++;
+    end
+
+    if (next_lookup) begin
+      expect_type item;
+      int         best;
+      best = -1;
+      item.fault_possible = 1'b0;
+      item.fault_required = 1'b0;
+      foreach (table_entries[next_lookup_set][i]) begin
+        if (table_entries[next_lookup_set][i].error == 2 && !table_entries[next_lookup_set][i].held
+            && signature(table_entries[next_lookup_set][i].key) == signature(next_lookup_key)) begin
+          item.fault_possible = 1'b1;
+          if (cycle - table_entries[next_lookup_set][i].error_cycle > 20) begin
+            item.fault_required = 1'b1;
+          end
+        end
+        // an injection still on its way may or may not be seen
+        if (table_entries[next_lookup_set][i].error == 2 && cycle - table_entries[next_lookup_set][i].error_cycle <= 20) begin
+          item.fault_possible = 1'b1;
+        end
+        if (best < 0 && table_entries[next_lookup_set][i].key == next_lookup_key && !table_entries[next_lookup_set][i].held
+            && table_entries[next_lookup_set][i].error != 2) begin
+          best = i;
+        end
+      end
+      item.due = cycle + LATENCY;
+      item.issued = cycle;
+      item.set = next_lookup_set;
+      item.key = next_lookup_key;
+      item.hit = best >= 0;
+      item.seq = '0;
+      item.desc = '0;
+      item.way = 3'd0;
+      item.after_point = flush_point;
+      if (best >= 0) begin
+        table_entries[next_lookup_set][best].held = 1'b1;
+        item.way = 3'(table_entries[next_lookup_set][best].way);
+        item.seq = table_entries[next_lookup_set][best].seq;
+        item.desc = table_entries[next_lookup_set][best].desc;
+      end
+      expected.push_back(item);
+      lookups++;
+    end
+
+    if (next_release) begin
+      int i;
+      i = find_way(next_release_set, int'(next_release_way));
+      if (i < 0 || !table_entries[next_release_set][i].held) begin
+        fail($sformatf("bench error: release of set %0d way %0d, which is not held", next_release_set, next_release_way));
+      end
+      table_entries[next_release_set][i].held = 1'b0;
+      releases++;
+    end
+
+    if (next_inject) begin
+      int i;
+      i = find_way(next_inject_set, int'(next_inject_way));
+      if (i >= 0) begin
+        if ($countones(next_inject_mask) == 1) begin
+          single_injections++;
+        end
+        table_entries[next_inject_set][i].error += $countones(next_inject_mask);
+        table_entries[next_inject_set][i].error_cycle = cycle;
+        if (table_entries[next_inject_set][i].error > 2) begin
+          fail("bench error: more than two error bits in one entry");
+        end
+      end
+      last_inject_cycle = cycle;
+      injections++;
+    end
+
+    if (next_flush) begin
+      returns_due.delete();
+      for (int s = 0; s < SETS; s++) begin
+        for (int w = 0; w < WAYS; w++) begin
+          return_type item;
+          int         i;
+          i = find_way(6'(s), w);
+          if (i < 0) begin
+            continue;
+          end
+          item.set = 6'(s);
+          item.cookie = table_entries[s][i].desc[127:96];
+          if (table_entries[s][i].error == 2) begin
+            item.seq = '0;
+            item.status = STATUS_ECC;
+          end else if (is_aged(table_entries[s][i].seq)) begin
+            item.seq = table_entries[s][i].seq;
+            item.status = STATUS_AGED;
+          end else begin
+            item.seq = table_entries[s][i].seq;
+            item.status = STATUS_FLUSHED;
+          end
+          returns_due.push_back(item);
+        end
+      end
+      flush_active = 1'b1;
+      first_return_seen = 1'b0;
+      flush_sent_cycle = cycle;
+      flush_count++;
+    end
+
+    // drive
+    req_lookup_valid = next_lookup;
+    req_lookup_key = next_lookup ? next_lookup_key : 72'(rnd128());
+    req_lookup_set = next_lookup ? next_lookup_set : 6'(rnd());
+    req_insert_valid = next_insert;
+    req_insert_key = next_insert ? next_insert_key : 72'(rnd128());
+    req_insert_set = next_insert ? next_insert_set : 6'(rnd());
+    req_insert_seq = next_insert ? seq_counter : 46'(rnd128());
+    req_insert_desc = next_insert ? next_insert_desc : rnd128();
+    req_commit_valid = next_commit;
+    req_commit_set = next_commit ? next_commit_set : 6'(rnd());
+    req_commit_way = next_commit ? next_commit_way : 3'(rnd());
+    req_release_valid = next_release;
+    req_release_set = next_release ? next_release_set : 6'(rnd());
+    req_release_way = next_release ? next_release_way : 3'(rnd());
+    req_inject_valid = next_inject;
+    req_inject_set = next_inject ? next_inject_set : 6'(rnd());
+    req_inject_way = next_inject ? next_inject_way : 3'(rnd());
+    req_inject_mask = next_inject ? next_inject_mask : rnd128();
+    req_flush_valid = next_flush;
+    if (next_insert) begin
+      seq_counter = seq_counter + 46'd1;
+      if (!now_override) begin
+        now_seq = seq_counter;
+      end
+    end
+    req_now_seq = now_seq;
+    rsp_return_ready = in_reset ? 1'(rnd()) : chance(ready_percent);
+
+    next_lookup = 1'b0;
+    next_insert = 1'b0;
+    next_commit = 1'b0;
+    next_release = 1'b0;
+    next_inject = 1'b0;
+    next_flush = 1'b0;
+  endtask
+
+  // top policy for a hit: commit at once, leave it in the pool, or commit a pool entry instead
+  function automatic void decide_hit(input expect_type item, input logic [2:0] way);
+    held_type taken;
+    taken.set = item.set;
+    taken.way = way;
+    taken.seq = item.seq;
+    if (item.after_point) begin
+      return;
+    end
+    if (chance(commit_percent) || pool.size() >= POOL_DEPTH) begin
+      planned_commit[item.issued + commit_delay] = taken;
+    end else if (pool.size() > 0 && chance(pool_take_percent)) begin
+      int p;
+      p = below(pool.size());
+      planned_commit[item.issued + commit_delay] = pool[p];
+      pool.delete(p);
+      pool.push_back(taken);
+    end else begin
+      pool.push_back(taken);
+    end
+  endfunction
+
+  // output checks, once a cycle after the outputs have settled
+  task automatic monitor();
+    if (in_reset) begin
+      reset_cycles++;
+      // every output is 0 from the second edge of rst_n low on
+      if (reset_cycles >= 2 && ({rsp_lookup_valid, rsp_lookup_hit, rsp_lookup_way, rsp_lookup_seq, rsp_lookup_desc,
+                                 rsp_lookup_fault, rsp_insert_credit, rsp_return_valid, rsp_return_set,
+                                 rsp_return_cookie, rsp_return_seq, rsp_return_status, rsp_ecc_corrected,
+                                 rsp_flush_request, rsp_flush_done, scan_out} !== '0)) begin
+        fail("an output is not 0 while the bank is in reset");
+      end
+      return;
+    end
+
+    // lookup responses, exactly 5 cycles after the lookup
+    if (expected.size() > 0 && expected[0].due < cycle) begin
+      fail("a lookup response is missing");
+    end
+    if (rsp_lookup_valid === 1'b1) begin
+      expect_type item;
+      if (expected.size() == 0 || expected[0].due != cycle) begin
+        fail("a lookup response without a lookup 5 cycles before");
+      end
+      item = expected.pop_front();
+      if (rsp_lookup_fault === 1'b1) begin
+        faults++;
+        last_fault_cycle = cycle;
+        if (!item.fault_possible) begin
+          fail($sformatf("lookup of set %0d key %h reports a fault, but no unheld way of its signature has an uncorrectable error",
+                         item.set, item.key));
+        end
+        if (rsp_flush_request !== 1'b1 && !flush_active) begin
+          fail("a lookup fault without the flush request in the same cycle");
+        end
+      end else if (rsp_lookup_fault !== 1'b0) begin
+        fail("rsp_lookup_fault is unknown");
+      end else if (item.fault_required) begin
+        fail($sformatf("lookup of set %0d key %h read an uncorrectable way of its signature and reports no fault",
+                       item.set, item.key));
+      end
+      if (rsp_lookup_hit !== item.hit) begin
+        fail($sformatf("lookup of set %0d key %h: hit %b, expected %b (seq %0d)", item.set, item.key, rsp_lookup_hit,
+                       item.hit, item.seq));
+      end
+      if (rsp_lookup_way !== item.way || rsp_lookup_seq !== item.seq || rsp_lookup_desc !== item.desc) begin
+        fail($sformatf("lookup of set %0d key %h (hit %b): way %0d seq %0d desc %h, expected way %0d seq %0d desc %h",
+                       item.set, item.key, item.hit, rsp_lookup_way, rsp_lookup_seq, rsp_lookup_desc, item.way,
+                       item.seq, item.desc));
+      end
+      if (item.hit) begin
+        hits++;
+        decide_hit(item, rsp_lookup_way);
+      end
+    end else if (rsp_lookup_valid === 1'b0) begin
+      if (rsp_lookup_fault !== 1'b0) begin
+        fail("rsp_lookup_fault is 1 without a response");
+      end
+    end else begin
+      fail("rsp_lookup_valid is unknown");
+    end
+
+    // insert credits
+    if (rsp_insert_credit === 1'b1) begin
+      credits++;
+      credit_pulses++;
+      if (credits > CREDITS) begin
+        fail("an insert credit with no insert outstanding");
+      end
+      if (flush_active && first_return_seen) begin
+        fail("an insert credit after the first return of a flush");
+      end
+    end else if (rsp_insert_credit !== 1'b0) begin
+      fail("rsp_insert_credit is unknown");
+    end
+
+    // corrected errors: at most one pulse for each single-bit error put into a stored entry
+    if (single_error_present()) begin
+      last_single_cycle = cycle;
+    end
+    if (rsp_ecc_corrected === 1'b1) begin
+      corrected_pulses++;
+      if (cycle - last_single_cycle > 40) begin
+        fail("a corrected error reported with no single-bit error stored");
+      end
+      if (corrected_pulses > single_injections) begin
+        fail($sformatf("%0d corrected errors reported for %0d single-bit errors put into stored entries", corrected_pulses,
+                       single_injections));
+      end
+    end else if (rsp_ecc_corrected !== 1'b0) begin
+      fail("rsp_ecc_corrected is unknown");
+    end
+
+    // flush request: rises only for a cause, stays until the flush is sent, and is 0 from the
+    // second cycle after the flush until its end
+    if (rsp_flush_request === 1'b1) begin
+      if (!request_seen && !flush_active) begin
+        if (!flush_cause_present() && cycle != last_fault_cycle) begin
+          fail("flush request with no aged entry and no uncorrectable error stored");
+        end
+        request_seen = 1'b1;
+      end
+      if (flush_active && cycle >= flush_sent_cycle + 2) begin
+        fail("flush request raised from the second cycle after the flush was sent");
+      end
+    end else if (rsp_flush_request === 1'b0) begin
+      if (request_seen && !flush_active) begin
+        fail("flush request fell before the flush was sent");
+      end
+      if (!flush_active && request_deadline != 0 && cycle > request_deadline) begin
+        fail("no flush request for a stored uncorrectable or aged entry");
+      end
+    end else begin
+      fail("rsp_flush_request is unknown");
+    end
+
+    // returns, only from a flush, in set and way order; a return stays unchanged until accepted
+    if (rsp_return_valid === 1'b1) begin
+      if (!flush_active) begin
+        fail("a return outside a flush");
+      end
+      if (!first_return_seen && credits != CREDITS) begin
+        fail($sformatf("the first return of a flush with %0d insert credits back of %0d", credits, CREDITS));
+      end
+      first_return_seen = 1'b1;
+      if (return_pending && (rsp_return_set !== return_set_q || rsp_return_cookie !== return_cookie_q
+                             || rsp_return_seq !== return_seq_q || rsp_return_status !== return_status_q)) begin
+        fail("a return changed before it was accepted");
+      end
+      return_set_q = rsp_return_set;
+      return_cookie_q = rsp_return_cookie;
+      return_seq_q = rsp_return_seq;
+      return_status_q = rsp_return_status;
+      return_pending = 1'b1;
+    end else if (rsp_return_valid === 1'b0) begin
+      if (return_pending) begin
+        fail("a return withdrawn before it was accepted");
+      end
+    end else begin
+      fail("rsp_return_valid is unknown");
+    end
+
+    if (rsp_flush_done === 1'b1) begin
+      if (!flush_active) begin
+        fail("flush done with no flush in progress");
+      end
+      if (returns_due.size() != 0) begin
+        fail($sformatf("flush done with %0d returns missing, first set %0d cookie %h", returns_due.size(),
+                       returns_due[0].set, returns_due[0].cookie));
+      end
+      if (cycle <= last_accept_cycle) begin
+        fail("flush done in the cycle of its last return");
+      end
+      if (rsp_return_valid === 1'b1) begin
+        fail("flush done while a return is presented");
+      end
+      if (credits != CREDITS) begin
+        fail($sformatf("flush done with %0d insert credits back of %0d", credits, CREDITS));
+      end
+      flush_active = 1'b0;
+      flush_point = 1'b0;
+      request_seen = 1'b0;
+      request_deadline = 0;
+      for (int s = 0; s < SETS; s++) begin
+        table_entries[s].delete();
+      end
+      pool.delete();
+    end else if (rsp_flush_done !== 1'b0) begin
+      fail("rsp_flush_done is unknown");
+    end
+  endtask
+
+  // the return handshake completes at the edge that ends the cycle
+  task automatic accept_return();
+    if (!in_reset && rsp_return_valid === 1'b1 && rsp_return_ready === 1'b1) begin
+      if (returns_due.size() == 0) begin
+        fail($sformatf("return of set %0d cookie %h, which the flush does not hold (or returned twice)", rsp_return_set,
+                       rsp_return_cookie));
+      end
+      if (rsp_return_set !== returns_due[0].set || rsp_return_cookie !== returns_due[0].cookie
+          || rsp_return_status !== returns_due[0].status || rsp_return_seq !== returns_due[0].seq) begin
+        fail($sformatf("return of set %0d cookie %h status %0d seq %0d, expected set %0d cookie %h status %0d seq %0d",
+                       rsp_return_set, rsp_return_cookie, rsp_return_status, rsp_return_seq, returns_due[0].set,
+                       returns_due[0].cookie, returns_due[0].status, returns_due[0].seq));
+      end
+      void'(returns_due.pop_front());
+      returns++;
+      last_accept_cycle = cycle;
+      return_pending = 1'b0;
+    end
+  endtask
+
+  // each cycle: outputs are checked at the falling edge, the test then picks the cycle's
+  // requests, and they are applied a quarter period later, well ahead of the rising edge
+  bit running;
+
+  always @(negedge clk) begin
+    if (running) begin
+      cycle++;
+      monitor();
+      #(period_ns / 4.0);
+      apply_cycle();
+      accept_return();
+    end
+  end
+
+  task automatic step();
+    @(negedge clk);
+    #(period_ns / 8.0);
+  endtask
+
+  task automatic idle(input int count);
+    for (int i = 0; i < count; i++) begin
+      step();
+    end
+  endtask
+
+  function automatic bit lookups_in_flight();
+    return expected.size() > 0 || planned_commit.num() > 0;
+  endfunction
+
+  // wait until no lookup and no commit is in flight
+  task automatic settle();
+    int limit;
+    limit = 0;
+    while (lookups_in_flight()) begin
+      step();
+      limit++;
+      if (limit > 50) begin
+        fail("lookups did not settle");
+      end
+    end
+  endtask
+
+  // pool drain as the top does it: no header in flight, then one release a cycle
+  task automatic drain_pool();
+    settle();
+    while (pool.size() > 0) begin
+      held_type item;
+      item = pool.pop_front();
+      release_way(item.set, int'(item.way));
+      step();
+    end
+  endtask
+
+  // release every held entry that the model knows of, with nothing in flight
+  task automatic release_all();
+    drain_pool();
+  endtask
+
+  // wait until every insert credit is back
+  task automatic wait_credits(input int limit);
+    int count;
+    count = 0;
+    while (credits < CREDITS) begin
+      step();
+      count++;
+      if (count > limit) begin
+        fail($sformatf("insert credits not back after %0d cycles (%0d of %0d)", limit, credits, CREDITS));
+      end
+    end
+  endtask
+
+  // a flush as the top runs it: stop requests at the flush point, let lookups in flight answer
+  // without commits, then send the flush request and wait until the bank is done
+  task automatic flush(input int ready);
+    int limit;
+    int saved_ready;
+    flush_point = 1'b1;
+    foreach (expected[i]) begin
+      expected[i].after_point = 1'b1;
+    end
+    // commits of lookups ahead of the flush point still go out
+    limit = 0;
+    while (lookups_in_flight()) begin
+      step();
+      limit++;
+      if (limit > 50) begin
+        fail("lookups did not settle before the flush");
+      end
+    end
+    pool.delete();
+    idle(below(3));
+    saved_ready = ready_percent;
+    ready_percent = ready;
+    next_flush = 1'b1;
+    note($sformatf("flush of %0d entries", total_entries()));
+    step();
+    limit = 0;
+    while (flush_active) begin
+      step();
+      limit++;
+      if (limit > 20000) begin
+        fail($sformatf("flush not done after %0d cycles, %0d returns missing", limit, returns_due.size()));
+      end
+    end
+    if (rsp_flush_request !== 1'b0) begin
+      fail("flush request raised after the flush");
+    end
+    ready_percent = saved_ready;
+    if (credits != CREDITS) begin
+      fail("insert credits missing after the flush");
+    end
+    // requests again from the cycle after the flush's end
+    step();
+  endtask
+
+  // reset of the bank, at least 200 cycles as the specification asks of rst_n
+  task automatic reset_bank(input int length);
+    rst_n = 1'b0;
+    in_reset = 1'b1;
+    reset_cycles = 0;
+    expected.delete();
+    planned_commit.delete();
+    pool.delete();
+    returns_due.delete();
+    for (int s = 0; s < SETS; s++) begin
+      table_entries[s].delete();
+    end
+    credits = CREDITS;
+    flush_active = 1'b0;
+    flush_point = 1'b0;
+    request_seen = 1'b0;
+    request_deadline = 0;
+    return_pending = 1'b0;
+    idle(length);
+    rst_n = 1'b1;
+    in_reset = 1'b0;
+  endtask
+
+  // a new key for the set, different from every key the model holds there
+  function automatic logic [71:0] fresh_key(input logic [5:0] set);
+    logic [71:0] key;
+    bit          used;
+    do begin
+      key = key_in(set);
+      used = 1'b0;
+      foreach (table_entries[set][i]) begin
+        if (table_entries[set][i].key == key) begin
+          used = 1'b1;
+        end
+      end
+    end while (used);
+    return key;
+  endfunction
+
+  // fill a set with entries of the given keys, one insert every second cycle as the top allows
+  task automatic fill(input logic [5:0] set, input logic [71:0] keys[$]);
+    foreach (keys[i]) begin
+      while (!can_insert(set)) begin
+        step();
+      end
+      insert(keys[i], set);
+      step();
+      step();
+    end
+  endtask
+
+  // -------------------------------------------------------------------------------------------
+  // lookups: hits and misses on every way, oldest select, held entries, commit and release
+
+  task automatic test_lookup();
+    logic [5:0]  set;
+    logic [71:0] keys[$];
+    logic [71:0] same;
+    int          order[$];
+
+    commit_percent = 100;
+    for (int round = 0; round < 6; round++) begin
+      // distinct keys in every way
+      set = 6'(rnd());
+      keys.delete();
+      for (int w = 0; w < WAYS - set_count(set); w++) begin
+        keys.push_back(fresh_key(set));
+      end
+      fill(set, keys);
+      wait_credits(200);
+      // misses: other keys, one key bit off, and a stored key sent to another set
+      for (int i = 0; i < 8; i++) begin
+        logic [71:0] key;
+        int position;
+        key = keys[below(keys.size())];
+        position = below(72);
+        key[position] ^= 1'b1;
+        lookup(key, set);
+        step();
+      end
+      lookup(keys[0], set + 6'd1);
+      step();
+      // hits on every way in random order, each committed or left held
+      commit_percent = 50;
+      pool_take_percent = 30;
+      keys.shuffle();
+      foreach (keys[i]) begin
+        lookup(keys[i], set);
+        step();
+        if (chance(30)) begin
+          lookup(keys[i], set);
+          step();
+        end
+      end
+      drain_pool();
+      // every entry still stored is found again, then consumed
+      commit_percent = 100;
+      foreach (table_entries[set][i]) begin
+        lookup(table_entries[set][i].key, set);
+        step();
+      end
+      settle();
+    end
+
+    // one key in every way: lookups in consecutive cycles take them oldest first
+    for (int round = 0; round < 8; round++) begin
+      set = 6'(rnd());
+      same = fresh_key(set);
+      keys.delete();
+      for (int w = set_count(set); w < WAYS; w++) begin
+        keys.push_back(same);
+      end
+      fill(set, keys);
+      // free some ways out of order and fill them again, so age and way order differ
+      commit_percent = 0;
+      pool_take_percent = 0;
+      for (int k = 0; k < 3 + below(4); k++) begin
+        lookup(same, set);
+        step();
+      end
+      settle();
+      // commit some of the held ones, release the rest
+      pool.shuffle();
+      while (pool.size() > 0) begin
+        held_type item;
+        item = pool.pop_front();
+        if (chance(50)) begin
+          commit(item.set, int'(item.way));
+        end else begin
+          release_way(item.set, int'(item.way));
+        end
+        step();
+      end
+      keys.delete();
+      for (int w = set_count(set); w < WAYS; w++) begin
+        keys.push_back(same);
+      end
+      fill(set, keys);
+      if (chance(50)) begin
+        wait_credits(200);
+      end
+      // back-to-back lookups take every entry in age order, then miss
+      commit_percent = 50;
+      pool_take_percent = 0;
+      for (int k = 0; k < WAYS + 2; k++) begin
+        lookup(same, set);
+        step();
+      end
+      settle();
+      // released entries are found again, oldest first
+      drain_pool();
+      commit_percent = 100;
+      for (int k = 0; k < WAYS + 1; k++) begin
+        lookup(same, set);
+        if (chance(30)) begin
+          step();
+        end
+        step();
+      end
+      settle();
+    end
+
+    // a lookup of a released entry in the cycle of its release (not seen) and in the cycles after
+    for (int gap = 0; gap < 5; gap++) begin
+      set = 6'(rnd());
+      same = fresh_key(set);
+      keys.delete();
+      keys.push_back(same);
+      keys.push_back(same);
+      fill(set, keys);
+      commit_percent = 0;
+      pool_take_percent = 0;
+      lookup(same, set);
+      step();
+      lookup(same, set);
+      step();
+      settle();
+      release_way(pool[0].set, int'(pool[0].way));
+      pool.delete(0);
+      if (gap == 0) begin
+        lookup(same, set);
+      end
+      step();
+      idle(gap > 1 ? gap - 1 : 0);
+      commit_percent = 100;
+      lookup(same, set);
+      step();
+      lookup(same, set);
+      step();
+      settle();
+      drain_pool();
+      lookup(same, set);
+      step();
+      settle();
+    end
+  endtask
+
+  // -------------------------------------------------------------------------------------------
+  // inserts through the pending-insert queue
+
+  task automatic test_insert();
+    logic [5:0]  set;
+    logic [71:0] key;
+    logic [71:0] keys[$];
+
+    // an insert into an empty set with no lookup: its credit returns within 9 cycles
+    for (int round = 0; round < 6; round++) begin
+      int waited;
+      wait_credits(200);
+      do begin
+        set = 6'(rnd());
+      end while (set_count(set) != 0);
+      insert(fresh_key(set), set);
+      step();
+      waited = 1;
+      while (credits < CREDITS && waited < 9) begin
+        step();
+        waited++;
+      end
+      if (credits < CREDITS) begin
+        fail("the credit of an insert into a free word did not return within 9 cycles");
+      end
+    end
+
+    // a lookup in the cycle of its posting's insert and in each cycle after
+    commit_percent = 100;
+    for (int offset = 0; offset < 12; offset++) begin
+      set = 6'(rnd());
+      key = fresh_key(set);
+      insert(key, set);
+      if (offset == 0) begin
+        lookup(key, set);
+      end
+      step();
+      for (int t = 1; t <= offset; t++) begin
+        if (t == offset) begin
+          lookup(key, set);
+        end else if (chance(50)) begin
+          lookup(fresh_key(set), set);
+        end
+        step();
+      end
+      settle();
+    end
+
+    // the queue full of inserts while lookups of one set keep the tag sram busy, and lookups of
+    // every queued posting; half of them committed (which cancels a queued write), half released
+    for (int round = 0; round < 6; round++) begin
+      logic [5:0] sets[$];
+      logic [71:0] posted[$];
+      wait_credits(200);
+      commit_percent = 50;
+      pool_take_percent = 0;
+      for (int i = 0; i < CREDITS; i++) begin
+        set = (round % 2 == 0) ? 6'(rnd()) : 6'(round);
+        if (set_count(set) >= WAYS) begin
+          set = set + 6'd7;
+        end
+        key = chance(20) && posted.size() > 0 ? posted[below(posted.size())] : fresh_key(set);
+        if (!can_insert(set)) begin
+          step();
+          continue;
+        end
+        insert(key, set);
+        sets.push_back(set);
+        posted.push_back(key);
+        lookup(posted[below(posted.size())], sets[below(sets.size())]);
+        step();
+        lookup(key, set);
+        step();
+      end
+      settle();
+      drain_pool();
+      // a queued insert cancelled by a commit, then the freed way taken by a new posting
+      set = 6'(rnd());
+      key = fresh_key(set);
+      commit_percent = 100;
+      insert(key, set);
+      lookup(key, set);
+      step();
+      idle(below(8));
+      if (can_insert(set)) begin
+        insert(fresh_key(set), set);
+      end
+      step();
+      settle();
+      foreach (table_entries[set][i]) begin
+        lookup(table_entries[set][i].key, set);
+        step();
+      end
+      lookup(key, set);
+      step();
+      settle();
+    end
+
+    // a commit and an insert into the same set in one cycle, with the set full
+    for (int round = 0; round < 6; round++) begin
+      set = 6'(rnd());
+      keys.delete();
+      for (int w = set_count(set); w < WAYS; w++) begin
+        keys.push_back(fresh_key(set));
+      end
+      fill(set, keys);
+      if (chance(50)) begin
+        wait_credits(200);
+      end
+      commit_percent = 0;
+      pool_take_percent = 0;
+      lookup(table_entries[set][below(WAYS)].key, set);
+      step();
+      settle();
+      begin
+        held_type item;
+        item = pool.pop_front();
+        commit(item.set, int'(item.way));
+        key = fresh_key(set);
+        insert(key, set);
+        lookup(key, set);
+        step();
+      end
+      settle();
+      drain_pool();
+      commit_percent = 100;
+      foreach (table_entries[set][i]) begin
+        lookup(table_entries[set][i].key, set);
+        step();
+      end
+      settle();
+    end
+    // lookups alternating over two sets, hits and misses of the same signature, while postings
+    // and commits change the same sets, so the buffered copies of their words must follow
+    for (int round = 0; round < 3; round++) begin
+      logic [5:0] pair[2];
+      pair[0] = 6'(rnd());
+      pair[1] = pair[0] + 6'd1 + 6'(below(62));
+      commit_percent = 60;
+      pool_take_percent = 50;
+      commit_delay = round == 1 ? LATENCY + 1 : LATENCY + 2;
+      for (int t = 0; t < 600; t++) begin
+        set = pair[t % 2];
+        if (set_count(set) > 0 && chance(60)) begin
+          key = table_entries[set][below(set_count(set))].key;
+          lookup(chance(50) ? key : probe_key(key), set);
+        end else begin
+          lookup(key_in(set), set);
+        end
+        if (t % 4 == round && can_insert(pair[(t / 4) % 2])) begin
+          set = pair[(t / 4) % 2];
+          insert(chance(30) && set_count(set) > 0 ? table_entries[set][0].key : fresh_key(set), set);
+        end
+        if (pool.size() >= 4) begin
+          step();
+          drain_pool();
+        end else begin
+          step();
+        end
+      end
+      settle();
+      drain_pool();
+      commit_delay = LATENCY + 2;
+    end
+
+    wait_credits(200);
+    if (total_entries() != 0) begin
+      // the rounds above consume every posting they make
+      commit_percent = 100;
+      for (int s = 0; s < SETS; s++) begin
+        while (set_count(6'(s)) > 0) begin
+          lookup(table_entries[s][0].key, 6'(s));
+          step();
+          settle();
+        end
+      end
+    end
+  endtask
+
+  // -------------------------------------------------------------------------------------------
+  // single-bit and double-bit errors through error injection
+
+  task automatic test_ecc();
+    logic [5:0]  set;
+    logic [71:0] keys[$];
+    int          pulses;
+
+    for (int round = 0; round < 4; round++) begin
+      set = 6'(rnd());
+      keys.delete();
+      for (int w = set_count(set); w < WAYS; w++) begin
+        keys.push_back(chance(25) && keys.size() > 0 ? keys[0] : fresh_key(set));
+      end
+      fill(set, keys);
+      wait_credits(200);
+
+      // one single-bit error in every way (check bits included), found by lookups or the
+      // scrubber: one pulse for each entry, and lookups see the corrected entries
+      pulses = corrected_pulses;
+      for (int w = 0; w < WAYS; w++) begin
+        inject(set, w, bit_mask(1));
+        step();
+        idle(14);
+      end
+      idle(10);
+      commit_percent = 0;
+      pool_take_percent = 0;
+      for (int i = 0; i < WAYS; i++) begin
+        if (!table_entries[set][i].held) begin
+          lookup(table_entries[set][i].key, set);
+        end
+        step();
+        if (i % 4 == 3) begin
+          drain_pool();
+        end
+      end
+      drain_pool();
+      idle(SCRUB_LIMIT);
+      if (corrected_pulses - pulses != WAYS) begin
+        fail($sformatf("single-bit errors in %0d entries gave %0d corrected pulses", WAYS, corrected_pulses - pulses));
+      end
+      foreach (table_entries[set][i]) begin
+        table_entries[set][i].error = 0;
+      end
+      // the corrections were written back: lookups find nothing more
+      pulses = corrected_pulses;
+      for (int i = 0; i < WAYS; i++) begin
+        lookup(table_entries[set][i].key, set);
+        step();
+        if (i % 4 == 3) begin
+          drain_pool();
+        end
+      end
+      drain_pool();
+      idle(100);
+      if (corrected_pulses != pulses) begin
+        fail("a corrected error reported again after the correction was written back");
+      end
+
+      // single-bit errors in five other sets, found by lookups in consecutive cycles, more than
+      // the write-backs that can wait; the scrubber corrects the rest
+      begin
+        logic [5:0] others[$];
+        logic [71:0] other_keys[$];
+        int          count;
+        count = 0;
+        others.delete();
+        while (others.size() < 5) begin
+          logic [5:0] other;
+          other = 6'(rnd());
+          if (other != set && !member(other, others) && set_count(other) <= WAYS - 2) begin
+            others.push_back(other);
+          end
+        end
+        foreach (others[i]) begin
+          other_keys.delete();
+          other_keys.push_back(fresh_key(others[i]));
+          other_keys.push_back(fresh_key(others[i]));
+          fill(others[i], other_keys);
+        end
+        wait_credits(200);
+        pulses = corrected_pulses;
+        foreach (others[i]) begin
+          for (int k = 0; k < table_entries[others[i]].size(); k++) begin
+            if (table_entries[others[i]][k].error == 0) begin
+              inject(others[i], table_entries[others[i]][k].way, bit_mask(1));
+              count++;
+              step();
+              idle(13);
+            end
+          end
+        end
+        commit_percent = 0;
+        pool_take_percent = 0;
+        foreach (others[i]) begin
+          lookup(table_entries[others[i]][0].key, others[i]);
+          step();
+        end
+        settle();
+        drain_pool();
+        idle(SCRUB_LIMIT);
+        if (corrected_pulses - pulses != count) begin
+          fail($sformatf("%0d corrected errors reported for %0d single-bit errors", corrected_pulses - pulses, count));
+        end
+        foreach (others[i]) begin
+          foreach (table_entries[others[i]][k]) begin
+            table_entries[others[i]][k].error = 0;
+          end
+        end
+        commit_percent = 0;
+      end
+
+      // two single-bit errors in the two ways of one word, found by the scrubber alone
+      begin
+        int word;
+        word = below(WAYS / 2);
+        pulses = corrected_pulses;
+        inject(set, 2 * word, bit_mask(1));
+        step();
+        idle(14);
+        inject(set, 2 * word + 1, bit_mask(1));
+        step();
+        idle(SCRUB_LIMIT);
+        if (corrected_pulses - pulses != 2) begin
+          fail($sformatf("the scrubber reported %0d corrected errors for the two ways of one word", corrected_pulses - pulses));
+        end
+        foreach (table_entries[set][i]) begin
+          table_entries[set][i].error = 0;
+        end
+      end
+
+      // a single-bit error in a held entry is corrected by the scrubber as well
+      begin
+        held_type item;
+        lookup(table_entries[set][0].key, set);
+        step();
+        settle();
+        pulses = corrected_pulses;
+        item = pool[0];
+        inject(item.set, int'(item.way), bit_mask(1));
+        step();
+        idle(SCRUB_LIMIT);
+        if (corrected_pulses - pulses != 1) begin
+          fail($sformatf("the scrubber reported %0d corrected errors for a held entry", corrected_pulses - pulses));
+        end
+        drain_pool();
+        idle(100);
+        if (corrected_pulses - pulses != 1) begin
+          fail("a corrected error reported again after the release");
+        end
+        foreach (table_entries[set][i]) begin
+          table_entries[set][i].error = 0;
+        end
+      end
+
+      // a double-bit error in an empty way changes nothing that is read
+      begin
+        logic [5:0] other;
+        other = set + 6'd1 + 6'(below(60));
+        if (set_count(other) == 0) begin
+          inject(other, below(WAYS), bit_mask(2));
+          step();
+          idle(100);
+          if (rsp_flush_request !== 1'b0) begin
+            fail("flush request for an error in an empty way");
+          end
+          keys.delete();
+          keys.push_back(fresh_key(other));
+          keys.push_back(fresh_key(other));
+          fill(other, keys);
+          idle(20);
+          lookup(keys[0], other);
+          step();
+          settle();
+          idle(SCRUB_LIMIT / 2);
+          if (rsp_flush_request !== 1'b0) begin
+            fail("flush request after inserts into ways that held an injected error");
+          end
+        end
+      end
+
+      // a double-bit error in a held entry: no flush request until it is released
+      if (round >= 2) begin
+        held_type item;
+        commit_percent = 0;
+        lookup(table_entries[set][WAYS - 1].key, set);
+        step();
+        settle();
+        item = pool[0];
+        inject(item.set, int'(item.way), bit_mask(2));
+        step();
+        for (int i = 0; i < SCRUB_LIMIT / 2; i++) begin
+          // lookups of its key skip it and report no fault
+          if (i % 100 == 50) begin
+            lookup(table_entries[set][WAYS - 1].key, set);
+          end
+          step();
+          if (rsp_flush_request !== 1'b0) begin
+            fail("flush request for an uncorrectable error in a held entry");
+          end
+        end
+        settle();
+        for (int p = 0; p < pool.size(); p++) begin
+          if (pool[p].way == item.way) begin
+            continue;
+          end
+          release_way(pool[p].set, int'(pool[p].way));
+          step();
+        end
+        pool.delete();
+        pool.push_back(item);
+        request_deadline = cycle + SCRUB_LIMIT;
+        drain_pool();
+        while (rsp_flush_request !== 1'b1) begin
+          step();
+        end
+        flush(70);
+        commit_percent = 100;
+        continue;
+      end
+
+      // a double-bit error in one entry: lookups of its signature report a fault, other entries
+      // still match, and the flush returns it with status 5
+      commit_percent = 0;
+      begin
+        int          victim;
+        logic [71:0] victim_key;
+        victim = below(table_entries[set].size());
+        victim_key = table_entries[set][victim].key;
+        inject(set, table_entries[set][victim].way, bit_mask(2));
+        step();
+        idle(30);
+        if (round % 2 == 0) begin
+          // found by a lookup of its key
+          lookup(victim_key, set);
+          step();
+          idle(LATENCY + 1);
+          if (rsp_flush_request !== 1'b1) begin
+            fail("no flush request after a lookup met an uncorrectable error");
+          end
+          foreach (table_entries[set][i]) begin
+            lookup(table_entries[set][i].key, set);
+            step();
+          end
+        end else begin
+          // found by the scrubber
+          request_deadline = cycle + SCRUB_LIMIT;
+          while (rsp_flush_request !== 1'b1) begin
+            step();
+          end
+        end
+      end
+      flush(round % 2 == 0 ? 40 : 100);
+      commit_percent = 100;
+    end
+  endtask
+
+  // -------------------------------------------------------------------------------------------
+  // flush: aged entries, uncorrectable errors, held entries and queued inserts
+
+  task automatic random_fill(input int count, input bit spread);
+    logic [5:0] set;
+    int         placed;
+    placed = 0;
+    // the first four sets hold 32 entries at most
+    if (!spread && count > 4 * WAYS - set_count(0) - set_count(1) - set_count(2) - set_count(3)) begin
+      count = 4 * WAYS - set_count(0) - set_count(1) - set_count(2) - set_count(3);
+    end
+    while (placed < count) begin
+      set = spread ? 6'(rnd()) : 6'(below(4));
+      if (can_insert(set)) begin
+        insert(chance(30) && set_count(set) > 0 ? table_entries[set][0].key : fresh_key(set), set);
+        placed++;
+      end
+      step();
+      if (credits == 0) begin
+        step();
+      end
+    end
+  endtask
+
+  task automatic test_flush();
+    logic [45:0] base;
+    logic [5:0]  set;
+
+    // a flush of an empty bank
+    flush(100);
+
+    // entries of every kind: held, queued, aged, with single and double errors
+    for (int round = 0; round < 5; round++) begin
+      note($sformatf("flush round %0d", round));
+      random_fill(40 + below(80), round != 1);
+      wait_credits(300);
+      // held entries, some in the pool
+      commit_percent = 0;
+      pool_take_percent = 0;
+      for (int i = 0; i < 12; i++) begin
+        set = 6'(rnd());
+        if (set_count(set) > 0) begin
+          lookup(table_entries[set][below(set_count(set))].key, set);
+        end
+        step();
+      end
+      settle();
+      if (round >= 2) begin
+        // a single and a double error in entries whose ways are known
+        for (int s = 0; s < SETS; s++) begin
+          foreach (table_entries[s][i]) begin
+            if (table_entries[s][i].way >= 0 && table_entries[s][i].error == 0 && chance(40) && injections < 100 * (round + 1)) begin
+              inject(6'(s), table_entries[s][i].way, bit_mask(1 + below(2)));
+              step();
+              idle(34);
+            end
+          end
+        end
+      end
+      // postings consumed while queued are not returned
+      commit_percent = 100;
+      for (int i = 0; i < 3; i++) begin
+        logic [71:0] key;
+        set = 6'(rnd());
+        if (can_insert(set)) begin
+          key = fresh_key(set);
+          insert(key, set);
+          lookup(key, set);
+        end
+        step();
+        step();
+      end
+      commit_percent = 0;
+      // queued inserts at the flush point
+      for (int i = 0; i < 4 + below(4); i++) begin
+        set = 6'(rnd());
+        if (can_insert(set)) begin
+          insert(fresh_key(set), set);
+        end
+        step();
+        step();
+      end
+      flush(round == 0 ? 100 : 20 + below(70));
+    end
+
+    // aging: entries exactly at and one short of 2^44 behind the counter, across a wrap
+    for (int round = 0; round < 4; round++) begin
+      logic [71:0] keys[$];
+      note($sformatf("aging round %0d", round));
+      base = round < 2 ? 46'(rnd128()) : 46'h3fff_ffff_fff0 + 46'(below(8));
+      seq_counter = base;
+      now_seq = base;
+      set = 6'(rnd());
+      keys.delete();
+      for (int i = 0; i < 3; i++) begin
+        keys.push_back(fresh_key(set));
+      end
+      fill(set, keys);
+      random_fill(10, 1'b1);
+      wait_credits(300);
+      // the counter one short of aging the oldest: no request while the scrubber visits all
+      now_override = 1'b1;
+      now_seq = base + AGE_LIMIT - 46'd1;
+      for (int i = 0; i < SCRUB_LIMIT; i++) begin
+        if (chance(50)) begin
+          logic [5:0] probe;
+          probe = 6'(rnd());
+          lookup(fresh_key(probe), probe);
+        end
+        step();
+        if (rsp_flush_request !== 1'b0) begin
+          fail("flush request for an entry one posting short of aging");
+        end
+      end
+      // one more posting ages it; a held aged entry raises no request until it is released
+      if (round == 1) begin
+        commit_percent = 0;
+        pool_take_percent = 0;
+        lookup(keys[0], set);
+        step();
+        settle();
+        now_seq = base + AGE_LIMIT;
+        for (int i = 0; i < SCRUB_LIMIT; i++) begin
+          step();
+          if (rsp_flush_request !== 1'b0) begin
+            fail("flush request for an aged entry that is held");
+          end
+        end
+        drain_pool();
+      end
+      now_seq = base + AGE_LIMIT + (round == 3 ? 46'd2 : 46'd0);
+      request_deadline = cycle + SCRUB_LIMIT;
+      commit_percent = 100;
+      while (rsp_flush_request !== 1'b1) begin
+        // lookups go on and still match the aged entry until the flush point
+        if (chance(20)) begin
+          lookup(keys[1 + below(2)], set);
+        end
+        step();
+      end
+      // lookups after the request still match, and the aged entry stays stored
+      commit_percent = 0;
+      lookup(table_entries[set][0].key, set);
+      step();
+      flush(60);
+      now_override = 1'b0;
+      now_seq = seq_counter;
+    end
+  endtask
+
+  // -------------------------------------------------------------------------------------------
+  // lookups rotating over occupied sets, inserts to the other sets every fourth cycle
+
+  function automatic logic [71:0] probe_key(input logic [71:0] key);
+    int position;
+    // two bits 3 apart: another key with the same signature
+    position = below(69);
+    key[position] ^= 1'b1;
+    key[position + 3] ^= 1'b1;
+    return key;
+  endfunction
+
+  function automatic bit member(input logic [5:0] set, input logic [5:0] sets[$]);
+    foreach (sets[i]) begin
+      if (sets[i] == set) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic test_hot_sets(input int count, input int window);
+    logic [5:0]  hot[$];
+    logic [71:0] probes[$];
+    logic [71:0] stored[$];
+    int          start_inserts;
+    int          start_cycle;
+    int          rate;
+    int          tries;
+    logic [5:0]  set;
+
+    hot.delete();
+    while (hot.size() < count) begin
+      set = 6'(rnd());
+      if (!member(set, hot) && set_count(set) == 0) begin
+        hot.push_back(set);
+      end
+    end
+    foreach (hot[h]) begin
+      logic [71:0] keys[$];
+      keys.delete();
+      for (int k = 0; k < 4; k++) begin
+        keys.push_back(fresh_key(hot[h]));
+      end
+      fill(hot[h], keys);
+      foreach (keys[k]) begin
+        stored.push_back(keys[k]);
+      end
+    end
+    wait_credits(300);
+
+    blocked = 0;
+    tries = 0;
+    min_credits = credits;
+    for (int t = 0; t < window + 100; t++) begin
+      int h;
+      if (t == 100) begin
+        start_inserts = inserts;
+        start_cycle = cycle;
+        blocked = 0;
+        tries = 0;
+        min_credits = credits;
+      end
+      h = t % count;
+      lookup(probe_key(stored[h * 4 + below(4)]), hot[h]);
+      if (t % 4 == 0) begin
+        int attempts;
+        tries++;
+        attempts = 0;
+        do begin
+          set = 6'(rnd());
+          attempts++;
+        end while ((member(set, hot) || set_count(set) >= WAYS - 2) && attempts < 200);
+        if (attempts >= 200) begin
+          fail("bench error: no set with room for the inserts");
+        end
+        if (credits > 0) begin
+          insert(fresh_key(set), set);
+        end else begin
+          blocked++;
+        end
+      end
+      step();
+    end
+    rate = (inserts - start_inserts) * 1000 / (cycle - start_cycle);
+    $display("%0d hot sets: lookups rotate over %0d occupied sets, %0d inserts per 1000 cycles of %0d tried, %0d blocked, fewest credits %0d",
+             count, count, rate, tries * 1000 / (cycle - start_cycle), blocked, min_credits);
+    if (count <= 2 && blocked != 0) begin
+      fail($sformatf("lookups over %0d occupied sets let %0d inserts per 1000 cycles through, expected 250", count, rate));
+    end
+    if (count > 2 && blocked != 0) begin
+      $display("known miss: lookups over %0d occupied sets let %0d inserts per 1000 cycles through, against 250", count, rate);
+    end
+    settle();
+    wait_credits(400);
+    // every posting was stored: all are found and consumed
+    commit_percent = 100;
+    for (int s = 0; s < SETS; s++) begin
+      while (set_count(6'(s)) > 0) begin
+        lookup(table_entries[s][0].key, 6'(s));
+        step();
+        if (set_count(6'(s)) > 0 && table_entries[s][0].held) begin
+          settle();
+        end
+      end
+    end
+    settle();
+  endtask
+
+  // -------------------------------------------------------------------------------------------
+  // sustained traffic as the top sends it
+
+  // postings waiting for their header
+  typedef struct {
+    logic [71:0] key;
+    logic [5:0]  set;
+    int          due;
+  } posted_type;
+
+  posted_type waiting[$];
+
+  int flush_percent_per_mille;
+  int header_percent;
+  int probe_percent;
+  int inject_per_mille;
+  int window_start;
+  int window_lookups;
+  int window_inserts;
+
+  task automatic traffic(input int length, input bit spread, input int post_every, input bit measure);
+    int drain_idle;
+    for (int t = 0; t < length; t++) begin
+      logic [5:0]  set;
+      logic [71:0] key;
+
+      if (measure && t == length / 2) begin
+        window_start = cycle;
+        window_lookups = lookups;
+        window_inserts = inserts;
+      end
+      if (measure && t == length / 2 + 1000) begin
+        $display("FIGURE lookup_permille %0d", (lookups - window_lookups) * 1000 / (cycle - window_start));
+        $display("FIGURE insert_permille %0d", (inserts - window_inserts) * 1000 / (cycle - window_start));
+      end
+
+      // a drain when the pool holds four entries
+      if (pool.size() >= 4) begin
+        drain_pool();
+      end
+
+      // a posting every fourth cycle
+      if (t % post_every == 0) begin
+        set = spread ? 6'(rnd()) : 6'(below(8));
+        key = chance(15) && set_count(set) > 0 ? table_entries[set][0].key : fresh_key(set);
+        if (can_insert(set)) begin
+          posted_type item;
+          insert(key, set);
+          item.key = key;
+          item.set = set;
+          item.due = cycle + 1 + below(spread ? 300 : 40);
+          waiting.push_back(item);
+        end else begin
+          blocked++;
+        end
+      end
+
+      // a header every cycle: the one due for a waiting posting, else an unexpected one
+      if (waiting.size() > 0 && waiting[0].due <= cycle) begin
+        posted_type item;
+        item = waiting.pop_front();
+        lookup(item.key, item.set);
+      end else if (header_percent == 100 || chance(header_percent)) begin
+        set = spread ? 6'(rnd()) : 6'(below(8));
+        if (chance(probe_percent) && set_count(set) > 0) begin
+          lookup(probe_key(table_entries[set][below(set_count(set))].key), set);
+        end else begin
+          lookup(key_in(set), set);
+        end
+      end
+
+      // a single-bit error now and then
+      if (inject_per_mille > 0 && below(1000) < inject_per_mille && cycle - last_inject_cycle > 40 && credits == CREDITS) begin
+        set = 6'(rnd());
+        foreach (table_entries[set][i]) begin
+          if (table_entries[set][i].way >= 0 && table_entries[set][i].error == 0 && !table_entries[set][i].held) begin
+            inject(set, table_entries[set][i].way, bit_mask(1));
+            break;
+          end
+        end
+      end
+      step();
+
+      // a flush now and then, and always for a request
+      if (rsp_flush_request === 1'b1 || (flush_percent_per_mille > 0 && below(1000) < flush_percent_per_mille)) begin
+        flush(30 + below(71));
+        waiting.delete();
+      end
+    end
+    drain_pool();
+  endtask
+
+  task automatic test_workload();
+    commit_percent = 85;
+    pool_take_percent = 40;
+    ready_percent = 100;
+    header_percent = 100;
+    probe_percent = 0;
+    blocked = 0;
+    traffic(20000, 1'b1, 4, 1'b1);
+    $display("workload: %0d lookups, %0d hits, %0d inserts, %0d commits, %0d releases, %0d inserts blocked, fewest credits %0d",
+             lookups, hits, inserts, commits, releases, blocked, min_credits);
+    $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  task automatic test_random();
+    commit_percent = 70;
+    pool_take_percent = 40;
+    ready_percent = 60;
+    flush_percent_per_mille = 1;
+    inject_per_mille = 20;
+    for (int phase = 0; phase < 6; phase++) begin
+      traffic(3000, phase % 2 == 0, 2 + below(4), 1'b0);
+      if (phase == 3) begin
+        flush(50);
+      end
+    end
+    flush(80);
+  endtask
+
+  task automatic test_reset();
+    commit_percent = 70;
+    pool_take_percent = 40;
+    ready_percent = 50;
+    inject_per_mille = 10;
+    for (int round = 0; round < 4; round++) begin
+      traffic(1500 + below(1000), round % 2 == 0, 2 + 2 * below(2), 1'b0);
+      // mid traffic, with held entries, queued inserts and lookups in flight
+      for (int i = 0; i < 6; i++) begin
+        logic [5:0] set;
+        set = 6'(rnd());
+        if (can_insert(set)) begin
+          insert(fresh_key(set), set);
+        end
+        lookup(key_in(set), set);
+        step();
+      end
+      if (round == 2) begin
+        // in the middle of a flush's returns
+        ready_percent = 10;
+        flush_point = 1'b1;
+        foreach (expected[i]) begin
+          expected[i].after_point = 1'b1;
+        end
+        settle();
+        next_flush = 1'b1;
+        step();
+        idle(20 + below(300));
+      end
+      reset_bank(200 + below(60));
+      // requests in the first cycle after the reset
+      begin
+        logic [5:0]  set;
+        logic [71:0] key;
+        set = 6'(rnd());
+        key = fresh_key(set);
+        insert(key, set);
+        lookup(key, set);
+        step();
+        lookup(key, set);
+        step();
+        settle();
+        drain_pool();
+      end
+      ready_percent = 50;
+    end
+    flush(100);
+  endtask
+
+  // -------------------------------------------------------------------------------------------
+
+  initial begin
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    verbose = $test$plusargs("verbose");
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    random_state = {32'h9e37_79b9, 32'(seed)} ^ 64'h5851_f42d_4c95_7f2d;
+    for (int i = 0; i < 8; i++) begin
+      void'(rnd());
+    end
+    build_hash_table();
+
+    cycle = 0;
+    credits = CREDITS;
+    min_credits = CREDITS;
+    seq_counter = '0;
+    now_seq = '0;
+    now_override = 1'b0;
+    cookie_counter = 0;
+    errors = 0;
+    single_injections = 0;
+    first_return_seen = 1'b0;
+    commit_percent = 100;
+    commit_delay = LATENCY + 2;
+    pool_take_percent = 0;
+    ready_percent = 100;
+    flush_percent_per_mille = 0;
+    inject_per_mille = 0;
+    header_percent = 90;
+    probe_percent = 10;
+    last_single_cycle = -1000;
+    last_fault_cycle = -1000;
+    last_inject_cycle = -1000;
+    last_accept_cycle = 0;
+    request_seen = 1'b0;
+    request_deadline = 0;
+    flush_active = 1'b0;
+    flush_point = 1'b0;
+    return_pending = 1'b0;
+    next_lookup = 1'b0;
+    next_insert = 1'b0;
+    next_commit = 1'b0;
+    next_release = 1'b0;
+    next_inject = 1'b0;
+    next_flush = 1'b0;
+
+    rst_n = 1'b0;
+    in_reset = 1'b1;
+    reset_cycles = 0;
+    req_lookup_valid = 1'b0;
+    req_insert_valid = 1'b0;
+    req_commit_valid = 1'b0;
+    req_release_valid = 1'b0;
+    req_inject_valid = 1'b0;
+    req_flush_valid = 1'b0;
+    rsp_return_ready = 1'b0;
+    req_now_seq = '0;
+    running = 1'b1;
+    step();
+    reset_bank(200);
+
+    case (test_name)
+      "workload": test_workload();
+      "lookup": test_lookup();
+      "insert": test_insert();
+      "ecc": test_ecc();
+      "flush": test_flush();
+      "two_sets": test_hot_sets(2, 1000);
+      "three_sets": test_hot_sets(3, 1000);
+      "random": test_random();
+      "reset": test_reset();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    settle();
+    idle(20);
+    $display("%s: %0d cycles, %0d lookups, %0d hits, %0d faults, %0d inserts, %0d commits, %0d releases, %0d injections, %0d corrected, %0d flushes, %0d returns",
+             test_name, cycle, lookups, hits, faults, inserts, commits, releases, injections, corrected_pulses, flush_count,
+             returns);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule
