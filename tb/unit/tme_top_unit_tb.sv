@@ -81,6 +81,8 @@ module tme_top_unit_tb;
   longint      posted_seq [int];
   longint      next_seq;
   int          unx_received;
+  int          headers_accepted;
+  int          headers_done;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -135,9 +137,18 @@ module tme_top_unit_tb;
     if (!rst_n) begin
       unx_received = 0;
       next_seq = 0;
+      headers_accepted = 0;
+      headers_done = 0;
     end else begin
+      if (hdr_valid && hdr_ready) begin
+        headers_accepted++;
+      end
+      if (cpl_valid && cpl_ready && cpl_data[83:80] < 4'd3) begin
+        headers_done++;
+      end
       if (unx_valid && unx_ready) begin
         unx_received++;
+        headers_done++;
       end
       if (post_valid && post_ready) begin
         posted_seq[int'(post_data[255:224])] = next_seq;
@@ -869,12 +880,18 @@ module tme_top_unit_tb;
 
   // random traffic on few keys, checked by replay; the host clears the overflow state now and then
   // each run has contexts of its own, because the replay knows only its own postings
-  task automatic case_random(string name, int context_base, int count, int wildcard_percent, int header_pause_percent, int header_lead);
+  // a careful host makes a posting only once every header before it has its outcome, so its count
+  // is never short and no flush starts; the other host posts at once and flushes often
+  task automatic case_random(string name, int context_base, int count, int wildcard_percent, int header_pause_percent, int header_lead, bit careful);
     int post_id;
     int hdr_id;
     int done;
     int posted;
+    int burst;
+    bit post_waiting;
     posted = 0;
+    post_waiting = 1'b0;
+    burst = 0;
     post_id = 100000 * context_base;
     hdr_id = 100000 + 10000 * context_base;
     done = 0;
@@ -885,18 +902,30 @@ module tme_top_unit_tb;
           kind = $urandom_range(0, 99);
           // the host stops posting once postings come back
           while (dut.sts_overflow) @(negedge clk);
+          // the careful host holds its headers back and posts a burst once every header is done
+          if (careful && burst == 0) begin
+            post_waiting = 1'b1;
+            while (headers_done != headers_accepted) @(negedge clk);
+            burst = $urandom_range(1, 4);
+          end
           send_post(make_key($urandom_range(context_base, context_base + 3), $urandom_range(1, 2), $urandom_range(1, 3)),
             kind < wildcard_percent / 2, kind >= wildcard_percent / 2 && kind < wildcard_percent, post_id);
           post_id++;
           posted++;
-          settle($urandom_range(0, 6));
+          if (burst > 0) begin
+            burst--;
+          end
+          post_waiting = careful && burst > 0;
+          if (!post_waiting) begin
+            settle($urandom_range(0, 6));
+          end
         end
         done++;
       end
       begin
         for (int i = 0; i < count; i++) begin
           // headers keep at most header_lead ahead of the postings
-          while (i > posted + header_lead) @(negedge clk);
+          while (i > posted + header_lead || post_waiting) @(negedge clk);
           send_hdr(make_key($urandom_range(context_base, context_base + 3), $urandom_range(1, 2), $urandom_range(1, 3)), hdr_id);
           hdr_id++;
           if ($urandom_range(0, 99) < header_pause_percent) begin
@@ -1072,9 +1101,10 @@ module tme_top_unit_tb;
     case_pool_reservation();
     case_header_rate();
     case_risky_rate();
-    case_random("random_bank", 60, 600, 10, 25, 1000);
-    case_random("random_wild", 64, 600, 40, 5, 1000);
-    case_random("random_busy", 68, 1500, 25, 0, 2);
+    case_random("random_bank", 60, 600, 10, 25, 1000, 1'b1);
+    case_random("random_wild", 64, 600, 40, 5, 1000, 1'b1);
+    case_random("random_busy", 68, 1500, 25, 0, 2, 1'b1);
+    case_random("random_flush", 72, 600, 25, 10, 4, 1'b0);
     check(latency_errors == 0, "every header verdict at edge 10");
     $display("pool entries added %0d, taken %0d, released %0d; wildcard candidates forwarded as consumed %0d", pool_added, pool_taken, pool_released, forwarded);
     check(pool_added > 0 && pool_taken > 0 && pool_released > 0 && forwarded > 0, "pool, drain and forwarding reached");
