@@ -444,12 +444,27 @@ class tme_scoreboard;
     end
   endfunction
 
-  // every posting of the last flush was returned; the host orders them by sequence number, oldest first
+  // every posting of the last flush was returned; the host orders them by sequence number, oldest first, which
+  // gives the order in which they were accepted
   function void check_flush(string where, int ecc_returns);
     tme_posting ordered[$];
-    int index;
     int status_5;
+    int missing;
     status_5 = 0;
+    missing = 0;
+    foreach (model.flushed[i]) begin
+      if (model.flushed[i].state == STATE_RETURNED && model.returns.exists(model.flushed[i].seq) &&
+          model.returns[model.flushed[i].seq] == model.flushed[i]) begin
+        missing++;
+        if (missing <= 3) begin
+          error($sformatf("%s: flushed posting %08h (seq %0d, set %0d of unit %0d) not received", where,
+                          model.flushed[i].cookie, model.flushed[i].seq, model.flushed[i].set, model.flushed[i].unit));
+        end
+      end
+    end
+    if (missing > 3) begin
+      error($sformatf("%s: %0d flushed postings not received", where, missing));
+    end
     foreach (received[i]) begin
       if (!received[i].flushed || received[i].flush_index != model.flush_count) begin
         continue;
@@ -461,18 +476,12 @@ class tme_scoreboard;
       end
     end
     ordered.sort() with (item.seq);
-    index = 0;
-    foreach (model.flushed[i]) begin
-      if (model.flushed[i].return_status == CPL_RETURN_ECC) begin
-        continue;
+    for (int i = 1; i < ordered.size(); i++) begin
+      if (ordered[i].admit_cycle < ordered[i - 1].admit_cycle) begin
+        error($sformatf("%s: in sequence order %08h (seq %0d) comes before %08h (seq %0d), which was accepted first", where,
+                        ordered[i - 1].cookie, ordered[i - 1].seq, ordered[i].cookie, ordered[i].seq));
+        break;
       end
-      if (index >= ordered.size()) begin
-        error($sformatf("%s: flushed posting %08h (seq %0d) not received", where, model.flushed[i].cookie, model.flushed[i].seq));
-      end else if (ordered[index] != model.flushed[i]) begin
-        error($sformatf("%s: the host's returns in sequence order hold %08h (seq %0d) where posting %08h (seq %0d) is due",
-                        where, ordered[index].cookie, ordered[index].seq, model.flushed[i].cookie, model.flushed[i].seq));
-      end
-      index++;
     end
     if (status_5 != ecc_returns) begin
       error($sformatf("%s: %0d returns with status 5, expected %0d", where, status_5, ecc_returns));

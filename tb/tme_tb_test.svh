@@ -549,6 +549,20 @@ class tme_tb_test;
       end
     endtask
 
+    // a flush ends once every unit has visited all its sets, which can be later than its last return
+    task wait_flush_end(string name);
+      logic [31:0] status;
+      int unsigned reads;
+      status = 32'h10;
+      for (reads = 0; reads < 40 && status[4]; reads++) begin
+        status_settle();
+        apb_read(REG_STATUS, status);
+      end
+      if (status[4]) begin
+        sb.error($sformatf("%s: STATUS.flushing still 1 after %0d reads", name, reads));
+      end
+    endtask
+
     // rule-side checks of one header and one posting
     task expect_flush_mark(int unsigned msg_id, bit flush_mark, string name);
       if (!sb.flush_marks.exists(msg_id)) begin
@@ -579,16 +593,18 @@ class tme_tb_test;
     // headers keep hdr_ready low while a flush is held open
     task expect_headers_held(int unsigned cycles, string name);
       int unsigned offered;
+      bit taken;
       offered = 0;
-      repeat (cycles) begin
+      taken = 1'b0;
+      for (int unsigned i = 0; i < cycles && !taken; i++) begin
         step(1);
         if (vif.hdr_valid) begin
           offered++;
-          if (vif.hdr_ready) begin
-            sb.error($sformatf("%s: hdr_ready 1 during a flush", name));
-            break;
-          end
+          taken = vif.hdr_ready;
         end
+      end
+      if (taken) begin
+        sb.error($sformatf("%s: hdr_ready 1 during a flush", name));
       end
       if (offered == 0) begin
         sb.error($sformatf("%s not exercised: no header was presented during the flush", name));
@@ -1227,6 +1243,7 @@ class tme_tb_test;
       end
       payload_q.hold = 1'b0;
       wait_idle(4000, name);
+      wait_flush_end(name);
       if (later == 2) begin
         later_id = header_push(key, 64);
         wait_idle(2000, name);
@@ -1308,6 +1325,7 @@ class tme_tb_test;
       expect_flush_status(1'b1, {name, ": after the refused clear"});
       payload_q.hold = 1'b0;
       wait_idle(4000, name);
+      wait_flush_end(name);
       sb.record_accepts = 1'b0;
       expect_flush_status(1'b0, {name, ": after the flush"});
       expect_outcome(first_id, 32'd0, {name, ": H1 leaves as unexpected"});
@@ -1949,6 +1967,7 @@ class tme_tb_test;
       cookie = post_push(random_key(16'h0360), 1'b0, 1'b0, buffer_address(0), 64,
                          16'(model.count_unexpected) ^ (16'd1 << bit_index));
       wait_idle(2000, name);
+      wait_flush_end(name);
       post_q.count_mode = COUNT_HOST;
       $display("%s: bit %0d, %0d postings flushed", name, bit_index, model.flushed.size());
       expect_returned(cookie, seq, CPL_RETURN_OVERFLOW, {name, ": the posting itself is returned"});
@@ -1977,7 +1996,12 @@ class tme_tb_test;
       int other_unit;
       int other_set;
       keys.delete();
-      while (keys.size() < count) begin
+      for (int tries = 0; keys.size() < count; tries++) begin
+        if (tries >= 100000 || model.overflow) begin
+          sb.error($sformatf("bench: %0d of %0d postings found a set with room (overflow state %0d)", keys.size(), count,
+                             model.overflow));
+          break;
+        end
         key = random_key(context_base);
         src_any = random_range(0, 7) == 0;
         model.posting_place(key, src_any, 1'b0, other_unit, other_set);
@@ -2057,12 +2081,13 @@ class tme_tb_test;
           sb.error($sformatf("%s not exercised: every return was sent while completions were stopped", name));
         end
         expect_flush_status(1'b1, {name, ": during the flush"});
-        later_ids.push_back(header_push(other_keys[random_range(0, other_keys.size() - 1)], 0));
+        later_ids.push_back(header_push((other_keys.size() > 0) ? other_keys[random_range(0, other_keys.size() - 1)] : key, 0));
         expect_headers_held(50, {name, ": header during the flush"});
         overflow_clear(model.returned_count, 1'b0, {name, ": OVF_CLEAR with the final count during the flush"}, 1'b1);
         cpl_sink.ready_percent = 100;
       end
       wait_idle(6000, {name, ": flush"});
+      wait_flush_end(name);
       expect_flush_status(1'b0, {name, ": after the flush"});
       sb.check_flush(name, 1);
       if (lookup) begin
@@ -2501,6 +2526,7 @@ class tme_tb_test;
           wait_idle(20000, "random quiet point");
           ring_read_pointer(model.write_pointer - 32'(random_range(0, 16)));
           if (model.overflow) begin
+            wait_flush_end("random: quiet point");
             overflow_clear(sb.returns_seen, 1'b1, "random: OVF_CLEAR at a quiet point");
           end
         end
