@@ -588,17 +588,87 @@ module tme_bank_rmw #(
     assign fix_word[k] = word_k;
   end
 
+  // registers of the operation that starts, of the age and check cycles, and the scrub pointer,
+  // each group behind its own clock gate; reset opens the gates of the groups that it clears
+  logic start_load;
+  logic start_clk;
+  logic age_load;
+  logic age_clk;
+  logic check_load;
+  logic check_clk;
+  logic pointer_clear;
+  logic pointer_load;
+  logic pointer_clk;
+
+  assign start_load = reset || (state == IDLE && !write_retry);
+  assign age_load = !reset && state == AGE;
+  assign check_load = !reset && state == CHECK;
+  assign pointer_clear = reset || (state == IDLE && !write_retry && start_op == OP_SCRUB && walk_begin);
+  assign pointer_load = pointer_clear || (!reset && scrub_step);
+
+  tme_clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      (start_load),
+    .test_enable (scan_en),
+    .gated_clk   (start_clk)
+  );
+
+  tme_clock_gate u_age_gate (
+    .clk         (clk),
+    .enable      (age_load),
+    .test_enable (scan_en),
+    .gated_clk   (age_clk)
+  );
+
+  tme_clock_gate u_check_gate (
+    .clk         (clk),
+    .enable      (check_load),
+    .test_enable (scan_en),
+    .gated_clk   (check_clk)
+  );
+
+  tme_clock_gate u_pointer_gate (
+    .clk         (clk),
+    .enable      (pointer_load),
+    .test_enable (scan_en),
+    .gated_clk   (pointer_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
+    op <= reset ? OP_SCRUB : start_op;
+    word_q <= start_word;
+    word_select_q <= WORDS'(1) << start_word;
+    half_q <= start_half;
+    slot_q <= insert_slot;
+  end
+
+  always_ff @(posedge age_clk) begin
+    written_q <= sampled_written;
+    held_q <= sampled_held;
+    borrow_q <= borrow;
+    now_high_q <= now_seq[45:44];
+  end
+
+  always_ff @(posedge check_clk) begin
+    flag_q <= flag;
+    give_q <= give;
+    correct_q <= correct;
+    status_q <= give_status;
+  end
+
+  always_ff @(posedge pointer_clk) begin
+    scrub_pointer <= pointer_clear ? 8'd0 : scrub_pointer + 8'd1;
+  end
+
   // operation sequence
   always_ff @(posedge clk) begin
     if (reset) begin
       state <= IDLE;
-      op <= OP_SCRUB;
       write_check_q <= 1'b0;
       granted_q <= 1'b0;
       set_q <= 6'd0;
       table_set_q <= 6'd0;
       table_held_set_q <= 6'd0;
-      scrub_pointer <= 8'd0;
       scrub_ready <= 1'b1;
       flush_pending <= 1'b0;
       flush_walk <= 1'b0;
@@ -626,16 +696,10 @@ module tme_bank_rmw #(
           // step waits a cycle until set_q, which addresses the set state, holds the scrub set.
           if (!write_retry) begin
             write_check_q <= 1'b0;
-            op <= start_op;
-            word_q <= start_word;
-            word_select_q <= WORDS'(1) << start_word;
-            half_q <= start_half;
-            slot_q <= insert_slot;
             if (start_op != OP_SCRUB) begin
               scrub_ready <= 1'b0;
               state <= (start_op == OP_INSERT) ? PREPARE : READ;
             end else if (walk_begin) begin
-              scrub_pointer <= 8'd0;
               scrub_ready <= 1'b0;
               flush_pending <= 1'b0;
               flush_walk <= 1'b1;
@@ -685,17 +749,9 @@ module tme_bank_rmw #(
           state <= AGE;
         end
         AGE: begin
-          written_q <= sampled_written;
-          held_q <= sampled_held;
-          borrow_q <= borrow;
-          now_high_q <= now_seq[45:44];
           state <= CHECK;
         end
         CHECK: begin
-          flag_q <= flag;
-          give_q <= give;
-          correct_q <= correct;
-          status_q <= give_status;
           state <= DECIDE;
         end
         DECIDE: begin
@@ -734,7 +790,6 @@ module tme_bank_rmw #(
       end
 
       if (scrub_step) begin
-        scrub_pointer <= scrub_pointer + 8'd1;
         if (flush_walk && scrub_pointer == 8'd255) begin
           flush_walk <= 1'b0;
           flush_walked <= 1'b1;
