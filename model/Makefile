@@ -19,21 +19,21 @@ messages_deadlock := stuck
 # each variant plants one fault and must fail with the message given; variants run on one
 # thread, so that the first error found, and its message, is the same in every run
 VARIANTS := pipeline_short_forwarding pipeline_plain_release \
-	messages_no_count messages_consume_in_flush messages_clear_in_flush \
-	messages_no_clear_count messages_scrub_returns messages_no_block messages_early_match
+	messages_no_unexpected_count messages_consume_in_flush messages_clear_in_flush \
+	messages_no_count messages_scrub_returns messages_no_block messages_early_match
 
 pipeline_short_forwarding_edit := s/FORWARD_WINDOW: 3;/FORWARD_WINDOW: 1;/
 pipeline_short_forwarding_says := final select differs from the reference
 pipeline_plain_release_edit := s/pool_add(e.bank_way, e.bank_seq);/release_pipe[COMMIT_DELAY-1][e.bank_way] := true;/
 pipeline_plain_release_says := final select differs from the reference
-messages_no_count_edit := s/COUNT_CHECK: true;/COUNT_CHECK: false;/
-messages_no_count_says := matched with another receive than the stream order gives
+messages_no_unexpected_count_edit := s/UNEXPECTED_COUNT_CHECK: true;/UNEXPECTED_COUNT_CHECK: false;/
+messages_no_unexpected_count_says := matched with another receive than the stream order gives
 messages_consume_in_flush_edit := s/FLUSH_STOPS_CONSUME: true;/FLUSH_STOPS_CONSUME: false;/
 messages_consume_in_flush_says := matched with another receive than the stream order gives
 messages_clear_in_flush_edit := s/CLEAR_REFUSED_IN_FLUSH: true;/CLEAR_REFUSED_IN_FLUSH: false;/
 messages_clear_in_flush_says := younger than every stored posting
-messages_no_clear_count_edit := s/CLEAR_COUNT_CHECK: true;/CLEAR_COUNT_CHECK: false;/
-messages_no_clear_count_says := younger than every stored posting
+messages_no_count_edit := s/CLEAR_COUNT_CHECK: true;/CLEAR_COUNT_CHECK: false;/
+messages_no_count_says := younger than every stored posting
 messages_scrub_returns_edit := s/SCRUB_FLUSHES: true;/SCRUB_FLUSHES: false;/
 messages_scrub_returns_says := younger than every stored posting
 messages_no_block_edit := s/HOST_BLOCKS: true;/HOST_BLOCKS: false;/

@@ -12,7 +12,7 @@ const
   POOL_DEPTH: 2;
   AGING: true;
   ECC: true;
-  COUNT_CHECK: true;
+  UNEXPECTED_COUNT_CHECK: true;
   CLEAR_COUNT_CHECK: true;
   CLEAR_REFUSED_IN_FLUSH: true;
   FLUSH_STOPS_CONSUME: true;
@@ -319,7 +319,7 @@ begin
       if receives[r].state = STORED then
         if !isundefined(receives[r].ahead) then
           if receives[r].ahead = decided then
-            if COUNT_CHECK & !flushing() & receives[r].count != unexpected_count then
+            if UNEXPECTED_COUNT_CHECK & !flushing() & receives[r].count != unexpected_count then
               cover "a posting's count starts a flush" true;
               start_flush();
             end;
