@@ -316,7 +316,7 @@ module tme_top_select
   // from the flush point on, or for a header whose lookup found an uncorrectable error, the header
   // takes nothing and leaves its held bank entry in its bank for the flush to return
   assign fault_now = header & (rsp_fault | wild_result_fault);
-  assign cut = flush_cut | rsp_fault | wild_result_fault;
+  assign cut = flush_cut | fault_now;
 
   assign take_wild = header & ~cut & wild_any & ~((pool_hit | rsp_hit) & bank_side_older);
   assign take_pool = header & ~cut & pool_hit & ~take_wild;
