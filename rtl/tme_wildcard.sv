@@ -28,6 +28,7 @@ module tme_wildcard
   output logic                         result_hit1,
   output logic                         result_way1,
   output logic [SEQ_WIDTH-1:0]         result_seq1,
+  output logic                         lookup_fault,
 
   // descriptor read and consume
   input  logic                         read_valid,
@@ -44,13 +45,17 @@ module tme_wildcard
   input  logic                         inject_way,
   input  logic [ENTRY_WIDTH-1:0]       inject_mask,
 
-  // aging and returns
+  // aging, flush and returns
   input  logic [SEQ_WIDTH-1:0]         now_seq,
+  output logic                         flush_request,
+  input  logic                         flush_valid,
+  output logic                         flush_done,
   output logic                         return_valid,
   input  logic                         return_ready,
   output logic [SET_WIDTH-1:0]         return_set,
   output logic [DESC_COOKIE_WIDTH-1:0] return_cookie,
   output logic [3:0]                   return_status,
+  output logic [SEQ_WIDTH-1:0]         return_seq,
   output logic                         ecc_corrected
 );
 
@@ -75,19 +80,15 @@ module tme_wildcard
   logic                            buffer_lru;
   logic                            buffer_victim;
 
-  // return engine
-  logic                   return_request_valid;
-  logic                   return_request_way;
-  logic [3:0]             return_request_status;
-  logic                   request_valid_q;
-  logic [SET_WIDTH-1:0]   request_set_q;
-  logic                   request_way_q;
-  logic [3:0]             request_status_q;
-  logic                   return_start;
-  logic                   return_busy;
-  logic [SET_WIDTH-1:0]   return_entry_set;
-  logic                   return_entry_way;
-  logic                   cookie_pending;
+  // flush walk and returns
+  logic                   flushing;
+  logic                   flush_clear;
+  logic [SET_WIDTH-1:0]   walk_set;
+  logic                   walk_way;
+  logic                   walk_request;
+  logic                   walk_grant;
+  logic                   walk_check;
+  logic                   queue_empty;
   logic                   cookie_request;
   logic                   cookie_read;
 
@@ -182,9 +183,8 @@ module tme_wildcard
   always_comb begin
     for (int set = 0; set < SETS; set++) begin
       for (int way = 0; way < 2; way++) begin
-        set_free[set][way] = (!valid_bits[set][way]
-                              || (consume_valid && consume_set == set[SET_WIDTH-1:0] && consume_way == way[0]))
-                             && !(return_busy && return_entry_set == set[SET_WIDTH-1:0] && return_entry_way == way[0]);
+        set_free[set][way] = !valid_bits[set][way]
+                             || (consume_valid && consume_set == set[SET_WIDTH-1:0] && consume_way == way[0]);
       end
       set_allocate[set][0] = insert_valid && insert_set == set[SET_WIDTH-1:0] && set_free[set][0];
       set_allocate[set][1] = insert_valid && insert_set == set[SET_WIDTH-1:0] && !set_free[set][0];
@@ -207,16 +207,13 @@ module tme_wildcard
     .code (insert_code)
   );
 
-  // valid bits
+  // valid bits, all cleared at the end of a flush
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || flush_clear) begin
       valid_bits <= '0;
     end else begin
       if (consume_valid) begin
         valid_bits[consume_set][consume_way] <= 1'b0;
-      end
-      if (return_start) begin
-        valid_bits[request_set_q][request_way_q] <= 1'b0;
       end
       for (int set = 0; set < SETS; set++) begin
         for (int way = 0; way < 2; way++) begin
@@ -231,7 +228,8 @@ module tme_wildcard
   // key signatures, one clock gate a way
   for (genvar set = 0; set < SETS; set++) begin : g_signature_set
     for (genvar way = 0; way < 2; way++) begin : g_signature_way
-      logic signature_clk;
+      logic       signature_clk;
+      logic [7:0] signature_q;
 
       tme_clock_gate u_gate (
         .clk         (clk),
@@ -241,8 +239,10 @@ module tme_wildcard
       );
 
       always_ff @(posedge signature_clk) begin
-        signature[set][way] <= insert_signature;
+        signature_q <= insert_signature;
       end
+
+      assign signature[set][way] = signature_q;
     end
   end
 
@@ -275,19 +275,14 @@ module tme_wildcard
   logic                   s1_consume_valid;
   logic [SET_WIDTH-1:0]   s1_consume_set;
   logic                   s1_consume_way;
-  logic                   s1_clear_valid;
-  logic [SET_WIDTH-1:0]   s1_clear_set;
-  logic                   s1_clear_way;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s1_valid <= 1'b0;
       s1_consume_valid <= 1'b0;
-      s1_clear_valid <= 1'b0;
     end else begin
       s1_valid <= lookup_valid;
       s1_consume_valid <= consume_valid;
-      s1_clear_valid <= return_start;
     end
   end
 
@@ -298,8 +293,6 @@ module tme_wildcard
     s1_need <= lookup_need;
     s1_consume_set <= consume_set;
     s1_consume_way <= consume_way;
-    s1_clear_set <= request_set_q;
-    s1_clear_way <= request_way_q;
   end
 
   // lookup stage 1: queue, buffer, and the read decision
@@ -326,8 +319,7 @@ module tme_wildcard
 
   always_comb begin
     for (int way = 0; way < 2; way++) begin
-      s1_cleared[way] = (s1_consume_valid && s1_consume_set == s1_set && s1_consume_way == way[0])
-                        || (s1_clear_valid && s1_clear_set == s1_set && s1_clear_way == way[0]);
+      s1_cleared[way] = s1_consume_valid && s1_consume_set == s1_set && s1_consume_way == way[0];
     end
     s1_live = s1_bits & ~s1_cleared;
     for (int entry = 0; entry < 2; entry++) begin
@@ -418,7 +410,7 @@ module tme_wildcard
     end
   end
 
-  // entry-word read pipeline, shared by lookups, drains, injection and the scrubber
+  // entry-word read pipeline, shared by lookups, drains, injection, the scrubber and the flush walk
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       w2_valid <= 1'b0;
@@ -450,8 +442,7 @@ module tme_wildcard
     w4_stale <= w3_stale || w3_changed;
     for (int way = 0; way < 2; way++) begin
       w4_bits[way] <= valid_bits[w3_set][way]
-                      && !(consume_valid && consume_set == w3_set && consume_way == way[0])
-                      && !(return_start && request_set_q == w3_set && request_way_q == way[0]);
+                      && !(consume_valid && consume_set == w3_set && consume_way == way[0]);
     end
   end
 
@@ -576,26 +567,36 @@ module tme_wildcard
     check_resident = |check_resident_entry;
   end
 
-  assign return_request_valid = fresh && w4_kind != KIND_INJECT
-                                && (doubles != 2'b00 || (w4_kind == KIND_SCRUB && aged != 2'b00));
-  assign return_request_way = doubles[0] ? 1'b0 : doubles[1] ? 1'b1 : !aged[0];
-  assign return_request_status = doubles != 2'b00 ? CPL_RETURN_ECC : CPL_RETURN_AGED;
   assign check_counts = fresh && w4_kind != KIND_INJECT && doubles == 2'b00;
 
-  // the return starts a cycle later, unless the entry is consumed in between
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      request_valid_q <= 1'b0;
-    end else begin
-      request_valid_q <= return_request_valid
-                         && !(consume_valid && consume_set == w4_set && consume_way == return_request_way);
-    end
-  end
+  // an aged entry or a double-bit error stays stored and asks for a flush; a lookup that read a
+  // double-bit error also reports it with its result
+  logic broken_found;
+  logic aged_found;
+  logic s4_fault;
+  logic s5_fault;
+  logic s6_fault;
+
+  assign broken_found = fresh && w4_kind != KIND_INJECT && doubles != 2'b00;
+  assign aged_found = fresh && w4_kind == KIND_SCRUB && aged != 2'b00;
+  assign s4_fault = s4_valid && s4_late != 2'b00 && broken_found;
 
   always_ff @(posedge clk) begin
-    request_set_q <= w4_set;
-    request_way_q <= return_request_way;
-    request_status_q <= return_request_status;
+    if (!rst_n) begin
+      flush_request <= 1'b0;
+      s5_fault <= 1'b0;
+      s6_fault <= 1'b0;
+      lookup_fault <= 1'b0;
+    end else begin
+      if (flush_valid) begin
+        flush_request <= 1'b0;
+      end else if ((broken_found || aged_found) && !flushing) begin
+        flush_request <= 1'b1;
+      end
+      s5_fault <= s4_fault;
+      s6_fault <= s5_fault;
+      lookup_fault <= s6_fault;
+    end
   end
 
   // entry-word port: lookups first, then writes, then background reads
@@ -623,6 +624,7 @@ module tme_wildcard
   logic [SET_WIDTH-1:0]   write_set;
   logic [WORD_WIDTH-1:0]  write_word;
   logic                   write_is_drain;
+  logic                   write_broken;
   logic                   write_grant;
   logic                   background_read_request;
   logic [1:0]             background_read_kind;
@@ -634,6 +636,9 @@ module tme_wildcard
   logic                   scrub_request;
   logic [SET_WIDTH-1:0]   scrub_set;
   logic                   scrub_grant;
+  logic                   scan_request;
+  logic [SET_WIDTH-1:0]   scan_set;
+  logic                   scan_grant;
   logic                   rmw_word_ready;
 
   // the valid bit of the head's other way is taken a cycle late: a way that became valid since is
@@ -664,6 +669,7 @@ module tme_wildcard
     write_set = head_set;
     write_word = '0;
     write_is_drain = 1'b0;
+    write_broken = 1'b0;
     background_read_request = 1'b0;
     background_read_kind = KIND_DRAIN;
     background_read_set = head_set;
@@ -702,6 +708,7 @@ module tme_wildcard
       end else if (head_valid && head_slot == rmw_slot) begin
         write_request = 1'b1;
         write_is_drain = 1'b1;
+        write_broken = doubles != 2'b00;
         write_word = w4_word;
         if (head_way) begin
           write_word[ENTRY_WIDTH +: ENTRY_WIDTH] = head_code;
@@ -720,14 +727,19 @@ module tme_wildcard
   assign write_grant = write_request && !lookup_read;
   assign dirty_grant = dirty_request && !lookup_read && !write_request;
   assign background_read_grant = background_read_request && !lookup_read && !write_request && !dirty_request;
-  assign scrub_grant = scrub_request && !lookup_read && !write_request && !dirty_request
-                       && !background_read_request;
+  // the flush walk takes the scrubber's place
+  assign scan_request = flushing ? walk_request : scrub_request;
+  assign scan_set = flushing ? walk_set : scrub_set;
+  assign scan_grant = scan_request && !lookup_read && !write_request && !dirty_request
+                      && !background_read_request;
+  assign scrub_grant = scan_grant && !flushing;
+  assign walk_grant = scan_grant && flushing;
   assign head_done = write_grant && write_is_drain;
 
   assign entry_enable = lookup_read || write_request || dirty_request || background_read_request
-                        || scrub_request;
+                        || scan_request;
   assign entry_write = write_grant || dirty_grant;
-  assign read_issue = lookup_read || background_read_grant || scrub_grant;
+  assign read_issue = lookup_read || background_read_grant || scan_grant;
 
   always_comb begin
     if (lookup_read) begin
@@ -743,7 +755,7 @@ module tme_wildcard
       entry_address = background_read_set;
       read_kind = background_read_kind;
     end else begin
-      entry_address = scrub_set;
+      entry_address = scan_set;
       read_kind = KIND_SCRUB;
     end
     read_word_set = entry_address;
@@ -769,7 +781,7 @@ module tme_wildcard
     end else if (background_read_request) begin
       read_changed = check_modify && w4_set == background_read_set;
     end else begin
-      read_changed = check_modify && w4_set == scrub_set;
+      read_changed = check_modify && w4_set == scan_set;
     end
   end
 
@@ -843,7 +855,7 @@ module tme_wildcard
       if (head_resident && rmw_state == RMW_IDLE) begin
         buffer_dirty[head_resident_entry[1]] <= 1'b0;
         buffer_lru <= !head_resident_entry[1];
-      end else begin
+      end else if (!write_broken) begin
         buffer_valid[buffer_victim] <= 1'b1;
         buffer_dirty[buffer_victim] <= 1'b0;
         buffer_lru <= !buffer_victim;
@@ -869,20 +881,23 @@ module tme_wildcard
   end
 
   // buffer entries, one clock gate an entry; a drain into a resident entry writes its set again
-  // with the same value, so the set and the word share one enable
+  // with the same value, so the set and the word share one enable; a word that holds a double-bit
+  // error in a valid way is written to the memory but kept out of the buffer, where it would match
   logic                  buffer_drain;
   logic                  buffer_drain_entry;
   logic [1:0]            buffer_load;
   logic [SET_WIDTH-1:0]  buffer_set_next;
   logic [WORD_WIDTH-1:0] buffer_word_next;
 
-  assign buffer_drain = write_grant && write_is_drain;
+  assign buffer_drain = write_grant && write_is_drain && !write_broken;
   assign buffer_drain_entry = head_resident && rmw_state == RMW_IDLE ? head_resident_entry[1] : buffer_victim;
   assign buffer_set_next = buffer_drain ? write_set : w4_set;
   assign buffer_word_next = buffer_drain ? write_word : w4_word;
 
   for (genvar entry = 0; entry < 2; entry++) begin : g_buffer_data
-    logic buffer_clk;
+    logic                  buffer_clk;
+    logic [SET_WIDTH-1:0]  buffer_set_q;
+    logic [WORD_WIDTH-1:0] buffer_word_q;
 
     assign buffer_load[entry] = (buffer_drain && buffer_drain_entry == entry[0])
                                 || (check_allocate && buffer_victim == entry[0]);
@@ -895,9 +910,12 @@ module tme_wildcard
     );
 
     always_ff @(posedge buffer_clk) begin
-      buffer_set[entry] <= buffer_set_next;
-      buffer_word[entry] <= buffer_word_next;
+      buffer_set_q <= buffer_set_next;
+      buffer_word_q <= buffer_word_next;
     end
+
+    assign buffer_set[entry] = buffer_set_q;
+    assign buffer_word[entry] = buffer_word_q;
   end
 
   // patrol scrubber
@@ -930,31 +948,44 @@ module tme_wildcard
     end
   end
 
-  // returns of aged entries and double-bit errors
+  // flush walk and returns
+  logic                   walk_double;
+  logic                   walk_aged;
+  logic [SEQ_WIDTH-1:0]   walk_seq;
+
+  assign walk_check = w4_valid && w4_kind == KIND_SCRUB;
+  assign walk_double = walk_way ? w4_double[1] : w4_double[0];
+  assign walk_aged = walk_way ? aged[1] : aged[0];
+  assign walk_seq = walk_way ? w4_word[ENTRY_WIDTH + WILDCARD_SEQ_LSB +: SEQ_WIDTH]
+                             : w4_word[WILDCARD_SEQ_LSB +: SEQ_WIDTH];
+
   tme_wildcard_return u_return (
-    .clk              (clk),
-    .rst_n            (rst_n),
-    .scan_en          (scan_en),
-    .request_valid    (request_valid_q),
-    .request_set      (request_set_q),
-    .request_way      (request_way_q),
-    .request_status   (request_status_q),
-    .start            (return_start),
-    .busy             (return_busy),
-    .entry_set        (return_entry_set),
-    .entry_way        (return_entry_way),
-    .consume_valid    (consume_valid),
-    .consume_set      (consume_set),
-    .consume_way      (consume_way),
-    .cookie_pending   (cookie_pending),
-    .cookie_request   (cookie_request),
-    .cookie_read      (cookie_read),
-    .cookie_data      (desc_high_read_data[DESC_COOKIE_LSB-64 +: DESC_COOKIE_WIDTH]),
-    .return_valid     (return_valid),
-    .return_ready     (return_ready),
-    .return_set       (return_set),
-    .return_cookie    (return_cookie),
-    .return_status    (return_status)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .flush_valid    (flush_valid),
+    .queue_empty    (queue_empty),
+    .flushing       (flushing),
+    .clear          (flush_clear),
+    .flush_done     (flush_done),
+    .walk_set       (walk_set),
+    .walk_way       (walk_way),
+    .walk_valid     (valid_bits[walk_set][walk_way]),
+    .read_request   (walk_request),
+    .read_grant     (walk_grant),
+    .check_valid    (walk_check),
+    .check_double   (walk_double),
+    .check_aged     (walk_aged),
+    .check_seq      (walk_seq),
+    .cookie_request (cookie_request),
+    .cookie_read    (cookie_read),
+    .cookie_data    (desc_high_read_data[DESC_COOKIE_LSB-64 +: DESC_COOKIE_WIDTH]),
+    .return_valid   (return_valid),
+    .return_ready   (return_ready),
+    .return_set     (return_set),
+    .return_cookie  (return_cookie),
+    .return_status  (return_status),
+    .return_seq     (return_seq)
   );
 
   // pending-insert queue
@@ -983,9 +1014,7 @@ module tme_wildcard
     .read_query_way       (read_pending_way),
     .read_query_hit       (read_query_hit),
     .read_query_desc      (read_query_desc),
-    .cookie_query_set     (return_entry_set),
-    .cookie_query_way     (return_entry_way),
-    .cookie_query_pending (cookie_pending),
+    .empty                (queue_empty),
     .head_valid           (head_valid),
     .head_slot            (head_slot),
     .head_set             (head_set),
@@ -1026,7 +1055,7 @@ module tme_wildcard
       if (memory_read_way[way]) begin
         desc_address_way[way] = {read_set, way[0]};
       end else if (cookie_read_way[way]) begin
-        desc_address_way[way] = {return_entry_set, return_entry_way};
+        desc_address_way[way] = {walk_set, walk_way};
       end else begin
         desc_address_way[way] = {desc_head_set, desc_head_way};
       end

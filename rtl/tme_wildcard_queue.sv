@@ -35,9 +35,9 @@ module tme_wildcard_queue
   input  logic                        read_query_way,
   output logic                        read_query_hit,
   output logic [DESC_WIDTH-1:0]       read_query_desc,
-  input  logic [SET_WIDTH-1:0]        cookie_query_set,
-  input  logic                        cookie_query_way,
-  output logic                        cookie_query_pending,
+
+  // no posting left to write
+  output logic                        empty,
 
   // oldest entry word to write
   output logic                        head_valid,
@@ -108,7 +108,6 @@ module tme_wildcard_queue
     check_query_pending = '0;
     read_query_hit = 1'b0;
     read_query_desc = '0;
-    cookie_query_pending = 1'b0;
     for (int slot = 0; slot < DEPTH; slot++) begin
       word_pending[slot] = occupied[slot] & live[slot] & ~tag_done[slot];
       desc_pending[slot] = occupied[slot] & live[slot] & ~desc_done[slot];
@@ -129,11 +128,10 @@ module tme_wildcard_queue
         read_query_hit = 1'b1;
         read_query_desc = read_query_desc | slot_desc[slot];
       end
-      if (desc_pending[slot] && slot_set[slot] == cookie_query_set && slot_way[slot] == cookie_query_way) begin
-        cookie_query_pending = 1'b1;
-      end
     end
   end
+
+  assign empty = occupied == '0;
 
   // heads
   assign head_valid = occupied[tag_pointer] & live[tag_pointer] & ~tag_done[tag_pointer] & ~head_fresh;
@@ -192,8 +190,12 @@ module tme_wildcard_queue
 
   // slot data, one clock gate a slot
   for (genvar slot = 0; slot < DEPTH; slot++) begin : g_slot
-    logic slot_load;
-    logic slot_clk;
+    logic                   slot_load;
+    logic                   slot_clk;
+    logic [SET_WIDTH-1:0]   slot_set_q;
+    logic                   slot_way_q;
+    logic [ENTRY_WIDTH-1:0] slot_code_q;
+    logic [DESC_WIDTH-1:0]  slot_desc_q;
 
     assign slot_load = push_valid && tail == slot[2:0];
 
@@ -205,11 +207,16 @@ module tme_wildcard_queue
     );
 
     always_ff @(posedge slot_clk) begin
-      slot_set[slot] <= push_set;
-      slot_way[slot] <= push_way;
-      slot_code[slot] <= push_code;
-      slot_desc[slot] <= push_desc;
+      slot_set_q <= push_set;
+      slot_way_q <= push_way;
+      slot_code_q <= push_code;
+      slot_desc_q <= push_desc;
     end
+
+    assign slot_set[slot] = slot_set_q;
+    assign slot_way[slot] = slot_way_q;
+    assign slot_code[slot] = slot_code_q;
+    assign slot_desc[slot] = slot_desc_q;
   end
 
   // slot state and pointers

@@ -5,23 +5,27 @@ module tme_wildcard_return
   input  logic                         rst_n,
   input  logic                         scan_en,
 
-  // an entry found aged or with a double-bit error
-  input  logic                         request_valid,
-  input  logic [SET_WIDTH-1:0]         request_set,
-  input  logic                         request_way,
-  input  logic [3:0]                   request_status,
-  output logic                         start,
-  output logic                         busy,
-  output logic [SET_WIDTH-1:0]         entry_set,
-  output logic                         entry_way,
+  // flush request and state
+  input  logic                         flush_valid,
+  input  logic                         queue_empty,
+  output logic                         flushing,
+  output logic                         clear,
+  output logic                         flush_done,
 
-  // consumes that cancel the return
-  input  logic                         consume_valid,
-  input  logic [SET_WIDTH-1:0]         consume_set,
-  input  logic                         consume_way,
+  // walk over every way of every set
+  output logic [SET_WIDTH-1:0]         walk_set,
+  output logic                         walk_way,
+  input  logic                         walk_valid,
+  output logic                         read_request,
+  input  logic                         read_grant,
+
+  // the walk's word at the check stage
+  input  logic                         check_valid,
+  input  logic                         check_double,
+  input  logic                         check_aged,
+  input  logic [SEQ_WIDTH-1:0]         check_seq,
 
   // cookie read from the upper descriptor half
-  input  logic                         cookie_pending,
   output logic                         cookie_request,
   input  logic                         cookie_read,
   input  logic [DESC_COOKIE_WIDTH-1:0] cookie_data,
@@ -30,43 +34,46 @@ module tme_wildcard_return
   input  logic                         return_ready,
   output logic [SET_WIDTH-1:0]         return_set,
   output logic [DESC_COOKIE_WIDTH-1:0] return_cookie,
-  output logic [3:0]                   return_status
+  output logic [3:0]                   return_status,
+  output logic [SEQ_WIDTH-1:0]         return_seq
 );
-
-  // a lookup that saw the entry before its valid bit fell is consumed at most 8 cycles later
-  localparam logic [3:0] WINDOW_CYCLES = 4'd10;
 
   typedef enum logic [2:0] {
     IDLE,
-    WINDOW,
+    DRAIN,
+    VISIT,
+    READ,
+    CHECK,
     COOKIE,
-    CAPTURE,
-    OFFER
+    OFFER,
+    FINISH
   } state_t;
 
-  state_t     state;
-  logic [3:0] window_count;
-  logic       consumed;
-  logic       request_consumed;
+  state_t                 state;
+  logic [SET_WIDTH:0]     position;
+  logic                   last_position;
+  logic                   cookie_taken;
+  logic                   entry_load;
+  logic                   entry_clk;
+  logic                   cookie_load;
+  logic                   cookie_clk;
 
-  assign consumed = consume_valid && consume_set == entry_set && consume_way == entry_way;
-  assign request_consumed = consume_valid && consume_set == request_set && consume_way == request_way;
+  assign walk_set = position[SET_WIDTH:1];
+  assign walk_way = position[0];
+  assign last_position = &position;
 
-  assign start = state == IDLE && request_valid && !request_consumed;
-  assign busy = state != IDLE;
-  assign cookie_request = state == COOKIE && !cookie_pending;
+  assign flushing = state != IDLE;
+  assign clear = state == FINISH;
+  assign read_request = state == READ;
+  assign cookie_request = state == COOKIE && !cookie_taken;
 
   assign return_valid = state == OFFER;
-  assign return_set = entry_set;
+  assign return_set = walk_set;
 
-  // entry and cookie registers, each group behind its own clock gate with the reset in its enable
-  logic entry_load;
-  logic entry_clk;
-  logic cookie_load;
-  logic cookie_clk;
-
-  assign entry_load = start || !rst_n;
-  assign cookie_load = state == CAPTURE || !rst_n;
+  // status and sequence number, and the cookie, each behind a clock gate with the reset in its
+  // enable; the cookie arrives in the cycle after its read
+  assign entry_load = (state == CHECK && check_valid) || !rst_n;
+  assign cookie_load = (state == COOKIE && cookie_taken) || !rst_n;
 
   tme_clock_gate u_entry_gate (
     .clk         (clk),
@@ -83,49 +90,81 @@ module tme_wildcard_return
   );
 
   always_ff @(posedge entry_clk) begin
-    entry_set <= rst_n ? request_set : '0;
-    entry_way <= rst_n && request_way;
-    return_status <= rst_n ? request_status : '0;
+    if (!rst_n) begin
+      return_status <= '0;
+      return_seq <= '0;
+    end else if (check_double) begin
+      return_status <= CPL_RETURN_ECC;
+      return_seq <= '0;
+    end else begin
+      return_status <= check_aged ? CPL_RETURN_AGED : CPL_RETURN_OVERFLOW;
+      return_seq <= check_seq;
+    end
   end
 
   always_ff @(posedge cookie_clk) begin
     return_cookie <= rst_n ? cookie_data : '0;
   end
 
-  // sequence
+  // walk: pending inserts first, then every valid way in turn, then the valid bits are cleared
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
-      window_count <= '0;
+      position <= '0;
+      cookie_taken <= 1'b0;
+      flush_done <= 1'b0;
     end else begin
+      flush_done <= state == FINISH;
       case (state)
         IDLE: begin
-          if (start) begin
-            state <= WINDOW;
-            window_count <= WINDOW_CYCLES;
+          position <= '0;
+          if (flush_valid) begin
+            state <= DRAIN;
           end
         end
-        WINDOW: begin
-          if (consumed) begin
-            state <= IDLE;
-          end else if (window_count == 4'd0) begin
-            state <= COOKIE;
+        DRAIN: begin
+          if (queue_empty) begin
+            state <= VISIT;
+          end
+        end
+        VISIT: begin
+          if (walk_valid) begin
+            state <= READ;
+          end else if (last_position) begin
+            state <= FINISH;
           end else begin
-            window_count <= window_count - 4'd1;
+            position <= position + 1'b1;
+          end
+        end
+        READ: begin
+          if (read_grant) begin
+            state <= CHECK;
+          end
+        end
+        // a word changed after its read is taken as read, as if the change came after the walk
+        CHECK: begin
+          if (check_valid) begin
+            state <= COOKIE;
           end
         end
         COOKIE: begin
-          if (cookie_read) begin
-            state <= CAPTURE;
+          cookie_taken <= cookie_read;
+          if (cookie_taken) begin
+            state <= OFFER;
           end
         end
-        CAPTURE: begin
-          state <= OFFER;
+        OFFER: begin
+          if (return_ready) begin
+            if (last_position) begin
+              state <= FINISH;
+            end else begin
+              state <= VISIT;
+              position <= position + 1'b1;
+            end
+          end
         end
         default: begin
-          if (return_ready) begin
-            state <= IDLE;
-          end
+          state <= IDLE;
         end
       endcase
     end

@@ -27,6 +27,7 @@ module tme_wildcard_tb;
   logic                         result_hit1;
   logic                         result_way1;
   logic [SEQ_WIDTH-1:0]         result_seq1;
+  logic                         lookup_fault;
   logic                         read_valid;
   logic [SET_WIDTH-1:0]         read_set;
   logic                         read_way;
@@ -39,11 +40,15 @@ module tme_wildcard_tb;
   logic                         inject_way;
   logic [ENTRY_WIDTH-1:0]       inject_mask;
   logic [SEQ_WIDTH-1:0]         now_seq;
+  logic                         flush_request;
+  logic                         flush_valid;
+  logic                         flush_done;
   logic                         return_valid;
   logic                         return_ready;
   logic [SET_WIDTH-1:0]         return_set;
   logic [DESC_COOKIE_WIDTH-1:0] return_cookie;
   logic [3:0]                   return_status;
+  logic [SEQ_WIDTH-1:0]         return_seq;
   logic                         ecc_corrected;
 
   tme_wildcard #(
@@ -70,6 +75,7 @@ module tme_wildcard_tb;
     .result_hit1    (result_hit1),
     .result_way1    (result_way1),
     .result_seq1    (result_seq1),
+    .lookup_fault   (lookup_fault),
     .read_valid     (read_valid),
     .read_set       (read_set),
     .read_way       (read_way),
@@ -82,11 +88,15 @@ module tme_wildcard_tb;
     .inject_way     (inject_way),
     .inject_mask    (inject_mask),
     .now_seq        (now_seq),
+    .flush_request  (flush_request),
+    .flush_valid    (flush_valid),
+    .flush_done     (flush_done),
     .return_valid   (return_valid),
     .return_ready   (return_ready),
     .return_set     (return_set),
     .return_cookie  (return_cookie),
     .return_status  (return_status),
+    .return_seq     (return_seq),
     .ecc_corrected  (ecc_corrected)
   );
 
@@ -101,8 +111,12 @@ module tme_wildcard_tb;
   bit                    model_tag_any [SETS][2];
   logic [SEQ_WIDTH-1:0]  model_seq [SETS][2];
   logic [DESC_WIDTH-1:0] model_desc [SETS][2];
-  bit                    model_reserved [SETS][2];
-  bit                    model_doomed [SETS][2];
+  bit                    model_broken [SETS][2];
+  longint                model_broken_cycle [SETS][2];
+
+  // a double-bit injection has surely reached the memory this many cycles after it is presented;
+  // before that a lookup may still find the posting
+  localparam int BROKEN_SETTLE = 20;
 
   // lookups in flight, by cycle of issue
   typedef struct {
@@ -111,6 +125,8 @@ module tme_wildcard_tb;
     bit [1:0]             must;
     bit [1:0]             may;
     logic [SEQ_WIDTH-1:0] seq [2];
+    bit                   fault_must;
+    bit                   fault_may;
   } lookup_t;
 
   lookup_t lookups [$];
@@ -127,6 +143,8 @@ module tme_wildcard_tb;
   int     corrected_pulses;
   int     returns_seen;
   int     pending_hits;
+  int     faults_seen;
+  int     flushes_done;
 
   // next-cycle consume and descriptor check
   bit                    consume_next;
@@ -135,11 +153,23 @@ module tme_wildcard_tb;
   bit                    desc_check_next;
   logic [DESC_WIDTH-1:0] desc_expected;
 
-  // return bookkeeping
-  bit                    expect_return;
-  logic [DESC_COOKIE_WIDTH-1:0] expect_cookie;
-  logic [3:0]            expect_status;
-  logic [SET_WIDTH-1:0]  expect_set;
+  // the walks over every way of the model take a bound held in a variable, so that the simulator
+  // keeps them as loops in the tasks that every cycle calls
+  int table_ways;
+
+  // flush bookkeeping: the returns still expected from the flush in progress
+  typedef struct {
+    logic [SET_WIDTH-1:0]         set;
+    logic [DESC_COOKIE_WIDTH-1:0] cookie;
+    logic [3:0]                   status;
+    logic [SEQ_WIDTH-1:0]         seq;
+  } return_t;
+
+  return_t expected_returns [$];
+  bit      flush_active;
+  longint  flush_start;
+  bit      request_allowed;
+  bit      request_failed;
 
   string test;
   int    seed;
@@ -164,6 +194,16 @@ module tme_wildcard_tb;
     return difference[SEQ_WIDTH-1];
   endfunction
 
+  function automatic bit aged_now(logic [SEQ_WIDTH-1:0] seq);
+    logic [SEQ_WIDTH-1:0] age;
+    age = now_seq - seq;
+    return |age[SEQ_WIDTH-1:AGE_LIMIT_LOG2];
+  endfunction
+
+  function automatic bit settled_broken(int set, int way);
+    return model_broken[set][way] && cycle >= model_broken_cycle[set][way] + BROKEN_SETTLE;
+  endfunction
+
   task automatic fail(string message);
     errors++;
     if (errors < 20) begin
@@ -171,12 +211,19 @@ module tme_wildcard_tb;
     end
   endtask
 
-  // small key space so that lookups find postings
+  // small key space so that lookups find postings; the contexts of the default space all fold to
+  // wildcard set 16, and mode_spread gives each context a set of its own
+  bit mode_spread;
+
   function automatic logic [KEY_WIDTH-1:0] random_key(int contexts);
     logic [15:0] context_value;
     logic [23:0] source_value;
     logic [31:0] tag_value;
-    context_value = 16'h0100 + 16'($urandom_range(0, contexts - 1)) * 16'h0410;
+    if (mode_spread) begin
+      context_value = 16'($urandom_range(0, contexts - 1)) << 4;
+    end else begin
+      context_value = 16'h0100 + 16'($urandom_range(0, contexts - 1)) * 16'h0410;
+    end
     source_value = 24'($urandom_range(0, 3));
     tag_value = 32'h0000_1000 + 32'($urandom_range(0, 3));
     return {context_value, source_value, tag_value};
@@ -188,6 +235,7 @@ module tme_wildcard_tb;
     read_valid = 1'b0;
     consume_valid = 1'b0;
     inject_valid = 1'b0;
+    flush_valid = 1'b0;
   endtask
 
   // one posting into the model and onto the port, in the current cycle
@@ -195,8 +243,8 @@ module tme_wildcard_tb;
     int set;
     int way;
     set = set_of(key);
-    way = (!model_valid[set][0] && !model_reserved[set][0]) ? 0 : 1;
-    if (model_valid[set][way] || model_reserved[set][way]) begin
+    way = !model_valid[set][0] ? 0 : 1;
+    if (model_valid[set][way]) begin
       fail("bench inserted into a full set");
     end
     insert_valid = 1'b1;
@@ -212,7 +260,7 @@ module tme_wildcard_tb;
     model_tag_any[set][way] = tag_any;
     model_seq[set][way] = next_seq;
     model_desc[set][way] = insert_desc;
-    model_doomed[set][way] = 1'b0;
+    model_broken[set][way] = 1'b0;
     next_seq = next_seq + 1'b1;
     credits--;
     inserts_done++;
@@ -231,10 +279,19 @@ module tme_wildcard_tb;
     entry.set = 6'(set);
     entry.must = '0;
     entry.may = '0;
+    entry.fault_must = 1'b0;
+    entry.fault_may = 1'b0;
     for (int way = 0; way < 2; way++) begin
       entry.seq[way] = model_seq[set][way];
-      if (model_valid[set][way] && model_matches(set, way, key) && model_doomed[set][way]) begin
-        entry.may[way] = 1'b1;
+      if (model_valid[set][way] && model_broken[set][way]) begin
+        // a broken posting never matches once its error is in the memory, and a lookup that
+        // matches its key then reads its word and reports the error
+        entry.fault_may = 1'b1;
+        if (!settled_broken(set, way)) begin
+          entry.may[way] = model_matches(set, way, key);
+        end else if (model_matches(set, way, key)) begin
+          entry.fault_must = 1'b1;
+        end
       end else if (model_valid[set][way] && model_matches(set, way, key)) begin
         entry.must[way] = 1'b1;
       end
@@ -286,6 +343,14 @@ module tme_wildcard_tb;
     if (reported != 2'b00) begin
       hits_seen++;
     end
+    if (lookup_fault) begin
+      faults_seen++;
+      if (!entry.fault_may) begin
+        fail($sformatf("lookup fault in set %0d, which holds no broken posting", entry.set));
+      end
+    end else if (entry.fault_must) begin
+      fail($sformatf("no lookup fault for a broken posting in set %0d", entry.set));
+    end
 
     // the final select consumes the oldest candidate that no header ahead has taken
     for (int index = 0; index < 2; index++) begin
@@ -325,15 +390,16 @@ module tme_wildcard_tb;
     for (int set = 0; set < SETS; set++) begin
       for (int way = 0; way < 2; way++) begin
         model_valid[set][way] = 1'b0;
-        model_reserved[set][way] = 1'b0;
-        model_doomed[set][way] = 1'b0;
+        model_broken[set][way] = 1'b0;
       end
     end
     lookups.delete();
     credits = INSERT_QUEUE_DEPTH;
     consume_next = 1'b0;
     desc_check_next = 1'b0;
-    expect_return = 1'b0;
+    expected_returns.delete();
+    flush_active = 1'b0;
+    request_allowed = 1'b0;
     now_seq = next_seq;
     repeat (5) @(negedge clk);
     rst_n = 1'b1;
@@ -354,6 +420,97 @@ module tme_wildcard_tb;
   bit                   force_insert_tag_any;
   bit                   force_lookup;
   logic [KEY_WIDTH-1:0] force_lookup_key;
+  bit                   force_flush;
+  bit                   force_inject;
+  logic [SET_WIDTH-1:0] force_inject_set;
+  bit                   force_inject_way;
+  int                   force_inject_bit;
+
+  // flush request, returns and flush done, sampled once a cycle
+  task automatic check_flush_outputs();
+    if (flush_request && !request_allowed && !request_failed) begin
+      request_failed = 1'b1;
+      fail("flush request without an aged or broken posting");
+    end
+    if (flush_request && flush_active) begin
+      fail("flush request still raised during the flush");
+    end
+    if (flush_done) begin
+      if (!flush_active) begin
+        fail("flush done without a flush in progress");
+      end else if (expected_returns.size() != 0) begin
+        fail($sformatf("flush done with %0d postings not returned, first set %0d cookie %h", expected_returns.size(),
+                       expected_returns[0].set, expected_returns[0].cookie));
+      end
+      if (return_valid) begin
+        fail("flush done while a return is still offered");
+      end
+      flush_active = 1'b0;
+      flushes_done++;
+      expected_returns.delete();
+      for (int index = 0; index < table_ways; index++) begin
+        model_valid[index / 2][index % 2] = 1'b0;
+        model_broken[index / 2][index % 2] = 1'b0;
+      end
+    end
+    return_ready = $urandom_range(0, 1) == 1;
+    if (return_valid && return_ready) begin
+      int found;
+      returns_seen++;
+      found = -1;
+      foreach (expected_returns[index]) begin
+        if (expected_returns[index].set == return_set && expected_returns[index].cookie == return_cookie) begin
+          found = index;
+        end
+      end
+      if (!flush_active) begin
+        fail($sformatf("return of set %0d cookie %h outside a flush", return_set, return_cookie));
+      end else if (found < 0) begin
+        fail($sformatf("return of set %0d cookie %h matches no stored posting", return_set, return_cookie));
+      end else begin
+        if (return_status != expected_returns[found].status || return_seq != expected_returns[found].seq) begin
+          fail($sformatf("return of set %0d cookie %h: status %0d seq %h, expected status %0d seq %h", return_set,
+                         return_cookie, return_status, return_seq, expected_returns[found].status,
+                         expected_returns[found].seq));
+        end
+        expected_returns.delete(found);
+      end
+    end
+  endtask
+
+  // drive flush_valid in this cycle and expect every valid posting back with its status
+  task automatic start_flush();
+    return_t expected;
+    force_flush = 1'b0;
+    if (flush_active) begin
+      fail("flush requested while one is in progress");
+    end
+    if (lookups.size() != 0 || consume_next) begin
+      fail("flush requested with headers in flight");
+    end
+    flush_valid = 1'b1;
+    flush_active = 1'b1;
+    flush_start = cycle;
+    expected_returns.delete();
+    for (int index = 0; index < table_ways; index++) begin
+      int set;
+      int way;
+      set = index / 2;
+      way = index % 2;
+      if (model_valid[set][way]) begin
+        expected.set = 6'(set);
+        expected.cookie = model_desc[set][way][DESC_COOKIE_LSB +: DESC_COOKIE_WIDTH];
+        if (model_broken[set][way]) begin
+          expected.status = CPL_RETURN_ECC;
+          expected.seq = '0;
+        end else begin
+          expected.status = aged_now(model_seq[set][way]) ? CPL_RETURN_AGED : CPL_RETURN_OVERFLOW;
+          expected.seq = model_seq[set][way];
+        end
+        expected_returns.push_back(expected);
+      end
+    end
+  endtask
 
   task automatic step();
     bit                    chosen;
@@ -380,21 +537,11 @@ module tme_wildcard_tb;
       end
       desc_check_next = 1'b0;
     end
-    return_ready = $urandom_range(0, 1) == 1;
-    if (return_valid && return_ready) begin
-      returns_seen++;
-      if (!expect_return) begin
-        fail($sformatf("unexpected return of set %0d cookie %h", return_set, return_cookie));
-      end else if (return_cookie != expect_cookie || return_status != expect_status || return_set != expect_set) begin
-        fail($sformatf("return set %0d cookie %h status %0d, expected set %0d cookie %h status %0d", return_set,
-                       return_cookie, return_status, expect_set, expect_cookie, expect_status));
-      end
-      expect_return = 1'b0;
-      for (int way = 0; way < 2; way++) begin
-        if (model_reserved[return_set][way]) begin
-          model_reserved[return_set][way] = 1'b0;
-        end
-      end
+    check_flush_outputs();
+
+    // flush request, with every valid posting expected back
+    if (force_flush) begin
+      start_flush();
     end
 
     // consume decided in the previous cycle
@@ -443,7 +590,7 @@ module tme_wildcard_tb;
       key = random_key(mode_contexts);
       set = set_of(key);
       kind = $urandom_range(0, 2);
-      if (!(model_valid[set][0] || model_reserved[set][0]) || !(model_valid[set][1] || model_reserved[set][1])) begin
+      if (!model_valid[set][0] || !model_valid[set][1]) begin
         drive_insert(key, kind != 1, kind != 0);
       end
     end
@@ -457,7 +604,14 @@ module tme_wildcard_tb;
     end
 
     // single-bit injection into a stored posting
-    if ($urandom_range(0, 999) < mode_inject_percent) begin
+    if (force_inject) begin
+      inject_valid = 1'b1;
+      inject_set = force_inject_set;
+      inject_way = force_inject_way;
+      inject_mask = '0;
+      inject_mask[force_inject_bit] = 1'b1;
+      force_inject = 1'b0;
+    end else if ($urandom_range(0, 999) < mode_inject_percent) begin
       int set;
       int way;
       set = int'(set_of(random_key(mode_contexts)));
@@ -542,6 +696,68 @@ module tme_wildcard_tb;
     drain(20);
   endtask
 
+  // a double-bit error presented now into a stored posting
+  function automatic void mark_broken(int set, int way);
+    if (model_valid[set][way]) begin
+      model_broken[set][way] = 1'b1;
+      model_broken_cycle[set][way] = cycle;
+    end
+  endfunction
+
+  // a flush once every header has its result; inject_count single-bit errors go into distinct
+  // stored postings while the walk runs, so that it meets words changed since their read
+  int longest_flush;
+
+  task automatic flush_all(int inject_count);
+    int candidates [$];
+    int budget;
+    drain(LATENCY + 4);
+    for (int index = 0; index < table_ways; index++) begin
+      if (model_valid[index / 2][index % 2] && !model_broken[index / 2][index % 2]) begin
+        candidates.push_back(index);
+      end
+    end
+    candidates.shuffle();
+    force_flush = 1'b1;
+    step();
+    budget = 4000;
+    while (flush_active && budget > 0) begin
+      if (inject_count > 0 && candidates.size() != 0 && cycle % 3 == 0) begin
+        int target;
+        target = candidates.pop_front();
+        force_inject = 1'b1;
+        force_inject_set = 6'(target / 2);
+        force_inject_way = target[0];
+        force_inject_bit = $urandom_range(0, ENTRY_WIDTH - 1);
+        inject_count--;
+      end
+      step();
+      budget--;
+    end
+    if (flush_active) begin
+      fail("flush not done after 4000 cycles");
+      flush_active = 1'b0;
+    end else if (cycle - flush_start > longest_flush) begin
+      longest_flush = int'(cycle - flush_start);
+    end
+    step();
+  endtask
+
+  // wait for the flush request that an aged or broken posting raises
+  task automatic wait_request(int limit, string reason);
+    int count;
+    count = 0;
+    allow_inserts = 1'b0;
+    allow_lookups = 1'b0;
+    while (!flush_request && count < limit) begin
+      step();
+      count++;
+    end
+    if (!flush_request) begin
+      fail($sformatf("no flush request for the %s after %0d cycles", reason, limit));
+    end
+  endtask
+
   // error injection into one stored posting, looked up afterwards
   task automatic inject_and_look(int set, int way, int first_bit, int second_bit);
     @(negedge clk);
@@ -554,6 +770,7 @@ module tme_wildcard_tb;
     inject_mask[first_bit] = 1'b1;
     if (second_bit >= 0) begin
       inject_mask[second_bit] = 1'b1;
+      mark_broken(set, way);
     end
     repeat (10) step();
   endtask
@@ -614,47 +831,28 @@ module tme_wildcard_tb;
       fail($sformatf("%0d corrected pulses for one check-bit error", corrected_pulses - corrected_before));
     end
 
-    // double-bit error in way 1: not reported, returned with its cookie
-    expect_return = 1'b1;
-    expect_cookie = model_desc[set][1][DESC_COOKIE_LSB +: DESC_COOKIE_WIDTH];
-    expect_status = CPL_RETURN_ECC;
-    expect_set = 6'(set);
-    model_valid[set][1] = 1'b0;
-    model_reserved[set][1] = 1'b1;
+    // double-bit error in way 1: the posting stays stored and never matches, a lookup of its key
+    // reports the error, and a flush is requested; it returns with status 5 and sequence number 0
+    request_allowed = 1'b1;
     inject_and_look(set, 1, 3, 90);
-    @(negedge clk);
-    cycle++;
-    idle_inputs();
-    lookup_valid = 1'b1;
-    lookup_key = other_key;
-    lookup_set = 6'(set);
-    begin
-      lookup_t entry;
-      entry.cycle = cycle;
-      entry.set = 6'(set);
-      entry.must = '0;
-      entry.may = '0;
-      entry.seq[0] = model_seq[set][0];
-      entry.seq[1] = model_seq[set][1];
-      lookups.push_back(entry);
-    end
-    drain(60);
-    if (expect_return) begin
-      fail("double-bit error not returned");
-    end
-
-    // the freed way takes a new posting
-    @(negedge clk);
-    cycle++;
-    idle_inputs();
-    drive_insert(other_key, 1'b0, 1'b1);
-    now_seq = next_seq;
-    drain(30);
-    @(negedge clk);
-    cycle++;
-    idle_inputs();
-    drive_lookup(other_key);
+    drain(BROKEN_SETTLE);
+    scripted(1'b0, '0, 1'b1, other_key);
     drain(20);
+    if (!flush_request) begin
+      fail("no flush request after a lookup found a double-bit error");
+    end
+    scripted(1'b0, '0, 1'b1, key);
+    drain(20);
+    flush_all(0);
+    request_allowed = 1'b0;
+
+    // both postings again
+    scripted(1'b1, key, 1'b0, '0);
+    drain(10);
+    force_insert_src_any = 1'b0;
+    force_insert_tag_any = 1'b1;
+    scripted(1'b1, other_key, 1'b0, '0);
+    drain(30);
 
     // the scrubber corrects an error that no lookup reads
     corrected_before = corrected_pulses;
@@ -664,27 +862,20 @@ module tme_wildcard_tb;
       fail($sformatf("scrubber gave %0d corrected pulses", corrected_pulses - corrected_before));
     end
 
-    // the scrubber returns a posting 2^44 postings old
-    expect_return = 1'b1;
-    expect_cookie = model_desc[set][0][DESC_COOKIE_LSB +: DESC_COOKIE_WIDTH];
-    expect_status = CPL_RETURN_AGED;
-    expect_set = 6'(set);
+    // a posting 2^44 postings old: the scrubber asks for a flush, the posting still matches, and
+    // the flush returns it with status 4; the younger one in way 1 is one short of the limit
+    request_allowed = 1'b1;
     next_seq = model_seq[set][0] + (SEQ_WIDTH'(1) << AGE_LIMIT_LOG2);
-    model_valid[set][0] = 1'b0;
-    model_reserved[set][0] = 1'b1;
-    drain(SCRUB_INTERVAL * SETS + 100);
-    if (expect_return) begin
-      fail("aged posting not returned");
-    end
-    @(negedge clk);
-    cycle++;
-    idle_inputs();
-    drive_lookup(key);
+    wait_request(SCRUB_INTERVAL * SETS + 100, "aged posting");
+    scripted(1'b0, '0, 1'b1, key);
     drain(20);
+    flush_all(0);
+    request_allowed = 1'b0;
 
     // a double-bit error found by one header while an earlier header consumes the posting: the
-    // consume wins and no return follows, whether it comes before the return starts or within its
-    // window
+    // consume wins, the later header may still see the error in the word, and the flush finds
+    // nothing left to return
+    request_allowed = 1'b1;
     for (int gap = 3; gap >= 0; gap--) begin
       other_key = {16'h3C00, 24'h000004, 32'h0000_0077 + 32'(gap)};
       scripted(1'b1, other_key, 1'b0, '0);
@@ -703,7 +894,7 @@ module tme_wildcard_tb;
       inject_mask = '0;
       inject_mask[5] = 1'b1;
       inject_mask[77] = 1'b1;
-      model_doomed[set][target_way] = 1'b1;
+      mark_broken(set, target_way);
       repeat (gap) step();
       scripted(1'b0, '0, 1'b1, other_key);
       drain(60);
@@ -713,6 +904,8 @@ module tme_wildcard_tb;
       mode_consume_percent = 0;
     end
     mode_consume_percent = 0;
+    flush_all(0);
+    request_allowed = 1'b0;
   endtask
 
   function automatic logic [KEY_WIDTH-1:0] key_in_set(int set, int tag);
@@ -974,6 +1167,14 @@ module tme_wildcard_tb;
     corrected_pulses = 0;
     returns_seen = 0;
     pending_hits = 0;
+    table_ways = 2 * SETS;
+    faults_seen = 0;
+    flushes_done = 0;
+    longest_flush = 0;
+    request_failed = 1'b0;
+    force_flush = 1'b0;
+    force_inject = 1'b0;
+    mode_spread = 1'b0;
     allow_inserts = 1'b0;
     allow_lookups = 1'b0;
     force_insert = 1'b0;
@@ -1029,12 +1230,16 @@ module tme_wildcard_tb;
       end
     endcase
 
+    // every test ends with a flush that must return whatever is still stored
+    flush_all(0);
     drain(40);
     if (credits != INSERT_QUEUE_DEPTH) begin
       fail($sformatf("%0d credits after the queue drained", credits));
     end
     $display("%s: %0d lookups checked, %0d with hits, %0d postings, %0d consumes, %0d corrected, %0d returns",
              test, lookups_checked, hits_seen, inserts_done, consumes_done, corrected_pulses, returns_seen);
+    $display("%s: %0d flushes, %0d lookup faults, longest flush %0d cycles", test, flushes_done, faults_seen,
+             longest_flush);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
