@@ -130,7 +130,8 @@ unit benches by their file in tb/unit/, and layout runs by their record in runs/
      - Open. Listed among the host's duties in the interface. The engine has no way to withdraw a
        stored posting.
      - ordering (a posting one and three cycles behind an unmatched header for its key, then
-       matched by later headers)
+       matched by later headers), message model and its messages_no_unexpected_count,
+       messages_consume_in_flush and messages_no_block variants
    * - R12
      - A set fills, but the full state is seen only after younger postings to other sets have
        already been stored, so they are stored ahead of a returned posting.
@@ -164,8 +165,8 @@ unit benches by their file in tb/unit/, and layout runs by their record in runs/
      - Open, listed. It needs a posting left unmatched for 2^44 postings, about 19.5 hours at
        the full posting rate.
      - tme_bank_unit_tb.sv aging case, which drives the current sequence number directly, and the
-       message model's messages_aging variant, which shows the case. The testbench cannot reach
-       2^44 postings.
+       message model, whose scrubber finds aged entries, with its messages_scrub_returns variant.
+       The testbench cannot reach 2^44 postings.
    * - R16
      - Headers alternate between two sets of one bank, so its tag SRAMs are read every cycle and
        no insert reaches them. The pending-insert queue fills and every posting stops.
@@ -223,7 +224,8 @@ unit benches by their file in tb/unit/, and layout runs by their record in runs/
      - minor
      - Open, listed in the specification and among the host's duties.
      - ecc (returns with status 5, STATUS.overflow printed as a note and not checked), the message
-       model's messages_aging variant for the same shape
+       model, in which an uncorrectable error found by the scrubber or a lookup starts a flush,
+       and its messages_scrub_returns variant
    * - M6
      - In the testbench, a wildcard posting and its header in one cycle, 8 cycles after a consume
        in the same wildcard set. The top's forwarding filter took the new posting, which the

@@ -1036,9 +1036,11 @@ Protocol models
 ---------------
 
 The ordering rules are model-checked with two models in model/, at the smallest size at which
-requests collide. ``make model`` compiles each one with ``-O2 -mcx16``,
-runs it for at most 300 s, and then runs four variants that each plant one fault and must fail
-with a stated message. Idle fields are undefined, so that equal states are not counted twice.
+requests collide. ``make model`` compiles each one with ``-O2 -mcx16`` and runs it for at most
+300 s, runs the message model at a second size, and then runs nine variants that each plant one
+fault and must fail with a stated message. Idle fields are undefined and the keys of the message
+model are a symmetric type, so that equal states are not counted twice. The variants run on one
+thread, so that the first error found, and with it the message, is the same in every run.
 
 .. list-table::
    :header-rows: 1
@@ -1063,28 +1065,96 @@ with a stated message. Idle fields are undefined, so that equal states are not c
    * - ``messages.m``
      - Messages between the host, the top, one bank set and one wildcard set of 1 way each, with
        ordered channels of 3 to and from the bank and a completion stream of 4 to the host. The
-       host keeps its list of returned postings and unexpected headers, matches them, and writes
-       the overflow clear with its count. Two keys, 4 postings, 3 headers.
+       top keeps the set counts, the pool, the overflow state and the count of unexpected
+       verdicts. It compares each stored posting's unexpected count once every header ahead of it
+       has its verdict, and runs the flush in its four steps. The bank returns every valid way on
+       the flush request, held or not. In a run, the scrubber can find one aged entry or one entry
+       with an uncorrectable error in either table, and a lookup that reads the broken entry
+       reports a fault. The host makes receives, matches each against its unexpected list or
+       posts it with its count, takes completions, notifications and returns, matches them, and
+       writes OVF_CLEAR with its count. Two keys, 3 receives and 3 headers, and a second run with
+       4 receives and 2 headers.
      - A message that its receiver's state does not expect is an error (an insert into a full
-       set, a commit or release of an entry not held, a bank answer out of order). The engine and
-       the host's own matching together follow the stream order. Every posting that the host
-       holds is younger than every stored posting.
+       set, a commit or release of an entry not held, a bank answer out of order, a return of a
+       posting that is not stored). A reference pairs each header with the oldest free receive
+       that the host made before the header was admitted, and otherwise with the first later
+       receive that matches it and finds no older waiting header. Every pairing, by the engine or
+       by the host, must equal the reference's, no header is paired twice, and at the end of
+       every run every header that the reference pairs is paired (no receive lost). Outside a
+       flush, every posting that the host holds is younger than every stored posting. A state with
+       no next step, other than the end of a run, is an error (deadlock). Nine cover statements
+       must each be reached, among them a flush started by a posting's count, by a lookup fault
+       and by a scrubber request, a held entry returned by a flush, and a notification that waits
+       for the host's own posting.
 
-On this machine with 4 threads, ``make model`` explored 2,020,150 states of the pipeline model in
-27 s and 25,311,061 states of the message model in 159 s, and took 3 min 44 s with the four
-variants. Both models report no error.
+The figures below are from one run of ``make model`` at commit 5f7352f on this machine, with 4
+threads for each model and one thread for each variant. Every model reported no error and reached
+every cover statement, and every variant failed with its message.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Run
+     - States
+     - Time
+   * - ``pipeline.m``
+     - 2,020,150
+     - 18 s
+   * - ``messages.m``, 3 receives, 3 headers
+     - 20,011,705
+     - 57 s
+   * - ``messages.m``, 4 receives, 2 headers
+     - 29,650,454
+     - 99 s
+   * - messages_clear_in_flush, the longest variant
+     - 10,788,857
+     - 100 s
+
+The whole of ``make model`` took 8 min 37 s. The message model with 4 receives and 3 headers was
+run once and stopped at the limit of 300 s after 91,870,000 states without an error, so it is not
+part of ``make model``.
 
 The models leave out the following. The pipeline model has shortened latencies (final select 2
 cycles after the lookup instead of 7, commits one cycle in flight), one set in each table, so no
 hash, no other bank and no other set counts, no key signatures or write-through buffer (a lookup
 reads the SRAM whenever a written way holds its key), wildcard inserts written at once instead of
-through a queue, and no ECC, aging, returns, overflow clear, delivery, resets or APB. Its drain
-starts as soon as the pool holds an entry, and its admission counts every header in flight, where
-the RTL waits for 4 entries or 15 idle cycles and counts only headers whose two sets are occupied.
-The message model has no cycle timing, no ECC, no delivery, no resets and no crossing, and its
-overflow clear is a single message.
+through a queue, and no ECC, aging, returns, unexpected count, flush, overflow clear, delivery,
+resets or APB. Its drain starts as soon as the pool holds an entry, and its admission counts
+every header in flight, where the RTL waits for 4 entries or 15 idle cycles and counts only
+headers whose two sets are occupied. The message model has no cycle timing, no single-bit
+errors, no delivery, no resets and no crossing. A posting is admitted when the host makes it,
+since a longer way to the engine only lowers its count against the headers ahead, which the count
+check covers. A consume frees its place at once, counts are exact instead of modulo 2^16, the
+wildcard set is read when the header is admitted, and the overflow clear is a single message. The
+host reads STATUS and RETURNED as the core holds them at that moment, without the lag of the
+status bundle. Neither model checks the cycle in which the flush request reaches a bank against
+the commits, releases and inserts sent ahead of it, or the depth of the top's queue of stored
+postings that wait for their count check.
 
-The models found two faults, and each became a rule.
+The host in the message model follows the interface's host duties, with three rules that the
+model showed to be needed.
+
+* The host takes notifications in the order received and returned postings in sequence order.
+  A notification with bit 124 set, and every one behind it, waits until ``STATUS.flushing``
+  reads 0 and the host has received as many returns as RETURNED gives
+  (messages_early_match fails without it).
+* A notification that arrives after the host made a posting that has neither completed nor
+  returned, whose count is at most the notification's number (so the count does not include
+  it), and that the posting could match, waits until that posting completes or returns. Such a
+  header is ahead of the posting in the stream, because a header behind it would have consumed
+  it, so the posting's count differs and a flush returns it. Without this rule the host matches
+  a later receive with the header, and the returned posting that the stream order gives it finds
+  none (messages_no_block).
+* Before it makes a receive, the host first matches every notification and return that it can.
+  Otherwise a receive can be posted and stored while a notification that it matches still
+  waits in the host, and the two never meet.
+
+The host writes OVF_CLEAR only when it holds no returned posting that is still unmatched. A
+return with status 5 carries sequence number 0, so the host places that posting in its sequence
+order by its cookie. The model's host knows the place of every posting it made.
+
+The models found the following faults, and each became a rule.
 
 * Set count against commit. With a bank set's count decremented at the final select, a posting
   admitted right after could reach the bank before the commit that freed its way ("bank set count
@@ -1098,6 +1168,18 @@ The models found two faults, and each became a rule.
   and a lookup read the old posting's tag word for the new owner ("tag word holds another posting
   (data)"). A commit of a way now cancels any queued insert for that way. The bank unit bench runs
   it as its cancel case, and the wildcard unit bench consumes queued entries.
+* Aged return. A scrubber that returns an aged entry by itself hands the host a posting older than
+  one still stored (messages_scrub_returns). An aged entry or an uncorrectable error now starts a
+  flush that returns every stored posting.
+* Local match ahead of a flush. A header leaves as unexpected while the host's posting for it is
+  in flight, and the host matches the header with a newer receive before the flush returns the
+  posting (messages_no_block). This gave the host's rule on notifications that its own open
+  postings could match.
+* Receive posted past a waiting notification. After a flush had ended and an OVF_CLEAR was
+  accepted, the host posted a receive while a notification with bit 124 that the receive matches
+  was still waiting in the host. The receive was stored, and the notification, matched later,
+  found no returned posting. This gave the host's rule to match what it can before it makes a
+  receive.
 
 The pipeline model also settled the pool's admission rule. Headers are refused while the pool
 entries and the headers that can still add one reach the pool's depth, or the pool overflows
@@ -1116,17 +1198,80 @@ before a drain can start.
    * - pipeline_plain_release
      - A bank candidate that loses is released at once instead of entering the pool.
      - final select differs from the reference
+   * - messages_no_unexpected_count
+     - No unexpected count check. A header behind a posting that crossed an unexpected header
+       consumes it.
+     - matched with another receive than the stream order gives
+   * - messages_consume_in_flush
+     - Headers after the flush point still consume stored postings.
+     - matched with another receive than the stream order gives
+   * - messages_clear_in_flush
+     - OVF_CLEAR accepted during a flush when its count equals the returns decided so far.
+     - younger than every stored posting
    * - messages_no_count
      - OVF_CLEAR accepted without the count check.
      - younger than every stored posting
-   * - messages_aging
-     - The scrubber may return an aged entry (aging on).
+   * - messages_scrub_returns
+     - The scrubber returns an aged entry by itself instead of raising a flush request.
      - younger than every stored posting
+   * - messages_no_block
+     - The host matches a notification at once although one of its open postings could match it.
+     - matched with another receive than the stream order gives
+   * - messages_early_match
+     - The host matches without waiting for the end of the flush and for every return.
+     - matched with another receive than the stream order gives
 
-The four variants failed as expected in the run above. The aging variant is not a planted fault
-in the design. It shows the open case of an aged return, in which the host holds a posting older
-than a stored one although the overflow state is set. An ECC return has the same effect and is
-not modelled separately.
+The counterexample of each message variant gives a testbench case, which the table lists with the
+outcome that the specification requires. The testbench does not run them yet. Keys A and B differ
+in their tag only, a tag_any posting has their context and source, the count is the posting's
+unexpected count, and nothing else is stored unless a step says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Variant
+     - Steps in stream order
+     - Outcome
+   * - messages_no_unexpected_count
+     - Header H0 on key A. Posting P0 with tag_any and count 0, one cycle after H0, before H0's
+       notification is accepted. Header H1 on key A, two cycles after P0.
+     - H0 unexpected with bit 124 = 0. A flush at P0: H1 unexpected with bit 124 = 1, P0
+       returned with status 3 and its sequence number, RETURNED 1, ``STATUS.overflow`` 1 and
+       ``STATUS.flushing`` 1 then 0. An OVF_CLEAR with count 1 after the flush is accepted.
+   * - messages_consume_in_flush
+     - Posting P0 on key A and posting P1 with tag_any, both with count 0. A double-bit error
+       injected into P0's entry. Header H0 on key A.
+     - A flush ahead of H0. H0 unexpected with bit 124 = 1 and P1 not consumed. P0 returned with
+       status 5 and sequence number 0, P1 with status 3. RETURNED 2.
+   * - messages_clear_in_flush
+     - Postings P0 and P1 with tag_any fill their wildcard set, and a third one is returned with
+       status 3 (RETURNED 1). A double-bit error injected into P0's entry, found by the
+       scrubber. While ``STATUS.flushing`` is 1, an OVF_CLEAR with count 1. Posting P2 on key B.
+     - The clear is refused, ``STATUS.clear_refused`` 1 and the overflow state stays. P2 returned
+       with status 3, P0 with status 5 and P1 with status 3. After the flush, an OVF_CLEAR with
+       count 4 is accepted.
+   * - messages_no_count
+     - As in the first row up to P0's return, then the host reads RETURNED 1. Posting P1 on key
+       A, then an OVF_CLEAR with count 1, then posting P2 on key A.
+     - P1 and P2 returned with status 3. The clear is refused with ``STATUS.clear_refused`` 1. An
+       OVF_CLEAR with count 3 is accepted and resets ``STATUS.clear_refused``.
+   * - messages_scrub_returns
+     - Posting P0 on key A and posting P1 with tag_any. A double-bit error injected into P0's
+       entry and found by the scrubber (in the bank unit bench, P0 aged by driving the sequence
+       counter). Then header H0 on key A.
+     - A flush. P0 returned with status 5 (4 when aged) and P1 with status 3. The overflow state
+       is set. H0 unexpected with bit 124 = 1.
+   * - messages_no_block
+     - Header H0 on key A. Posting P0 on key A with count 0, one cycle after H0. Once H0's
+       notification is accepted and before P0 returns, the host makes a receive on key A.
+     - H0 unexpected with bit 124 = 0, a flush at P0, and P0 returned with status 3. The host
+       keeps H0 waiting, posts the receive as P1 with count 1, which returns with status 3, and
+       pairs H0 with P0.
+   * - messages_early_match
+     - As in the first row. After the flush, posting P1 on key A with count 2.
+     - P0 and P1 returned with status 3, RETURNED 2. The host pairs H0 with P0 and H1 with P1,
+       only once it holds both returns.
 
 Status
 ------
