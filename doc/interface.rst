@@ -702,10 +702,14 @@ port, or states that their order is free.
        stored posting is returned, with status 4, 5 or 3, and every later header leaves as
        unexpected with bit 124 set until the host clears the overflow state.
    * - A header during a flush
-     - ``hdr_ready`` is 0 from the flush point until the last return of the flush has been sent to
-       the delivery partition.
+     - ``hdr_ready`` is 0 from the flush point until the flush ends, when every bank and the
+       wildcard unit is done and the last return of the flush has been sent to the delivery
+       partition. A unit can be done well after its last return, since it visits every set.
    * - OVF_CLEAR during a flush
      - Refused, whatever its count, and ``STATUS.clear_refused`` is set.
+   * - An error injection during a flush
+     - The injection waits until the flush ends and then takes effect. Of two injections that
+       reach the core during one flush, only the second takes effect.
 
 Host duties and open cases
 --------------------------
