@@ -102,7 +102,6 @@ module tme_bank_rmw #(
   logic [1:0]     flag_q;
   logic [1:0]     give_q;
   logic [1:0]     correct_q;
-  logic           write_needed_q;
   logic [1:0][3:0] status_q;
   logic           return_half_q;
   logic [1:0]     corrected_count;
@@ -720,7 +719,6 @@ module tme_bank_rmw #(
         PREPARE: begin
           // with the other way free the word is written without a read, and the copy of the entry
           // in the other half is never read as an entry
-          write_needed_q <= 1'b1;
           corrected_q <= 2'd0;
           state <= other_free ? WRITE : CAPTURE;
         end
@@ -736,7 +734,6 @@ module tme_bank_rmw #(
           end else if (op == OP_INSERT) begin
             state <= WRITE;
           end else if (op == OP_INJECT) begin
-            write_needed_q <= 1'b1;
             corrected_q <= 2'd0;
             state <= WRITE;
           end else begin
@@ -755,7 +752,6 @@ module tme_bank_rmw #(
           state <= DECIDE;
         end
         DECIDE: begin
-          write_needed_q <= |correct_q;
           corrected_q <= 2'(correct_q[0]) + 2'(correct_q[1]);
           return_half_q <= !give_q[0];
           if (walk_step) begin
