@@ -961,14 +961,16 @@ module tme_delivery_tb;
       batch(50);
     end
 
-    // two beats across a carry out of every bit of the line number
+    // two beats across a carry into every bit of the line number: ones below the bit and random
+    // above it, or ones everywhere but that bit, so that every group of the carry's and-tree decides
     free_readies();
     verdict_gap = 0;
     flit_gap = 0;
     for (int bit_index = 0; bit_index < 58; bit_index++) begin
-      for (int variant = 0; variant < 2; variant++) begin
+      for (int variant = 0; variant < 3; variant++) begin
         m = make_message(KIND_MATCHED);
-        m.address = {ones_below(random64(STREAM_TEST), bit_index), 6'(below(STREAM_TEST, 64))};
+        m.address = {ones_below(variant == 2 ? 64'hFFFF_FFFF_FFFF_FFFF : random64(STREAM_TEST), bit_index),
+                     6'(below(STREAM_TEST, 64))};
         m.length = 65 + below(STREAM_TEST, 128);
         m.ending = END_BY_LENGTH;
         m.buffer_length = 32'(m.length);
