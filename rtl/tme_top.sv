@@ -824,13 +824,6 @@ module tme_top
     .sts_length_error   (delivery_length_error)
   );
 
-  // flush ports that the wildcard unit does not have yet: no request, no fault, and done in the
-  // cycle of the request, so its flush ends without returns
-  assign wild_result_fault = 1'b0;
-  assign wild_flush_request = 1'b0;
-  assign wild_flush_done = unit_flush_valid[BANKS];
-  assign wild_return_seq = '0;
-
   // reserved output bits
   assign hwr_addr = {delivery_hwr_addr[HOST_ADDR_WIDTH-1:6], 6'd0};
   assign cpl_data = {{(CPL_WIDTH - CPL_STATUS_LSB - 4){1'b0}}, delivery_cpl_data[CPL_STATUS_LSB+3:0]};
@@ -859,6 +852,7 @@ module tme_top
     .result_hit1     (wild_result_hit1),
     .result_way1     (wild_result_way1),
     .result_seq1     (wild_result_seq1),
+    .lookup_fault    (wild_result_fault),
     .read_valid      (wild_read_valid),
     .read_set        (wild_read_set),
     .read_way        (wild_read_way),
@@ -871,11 +865,15 @@ module tme_top
     .inject_way      (wild_inject_way),
     .inject_mask     (wild_inject_mask),
     .now_seq         (bank_now_seq),
+    .flush_request   (wild_flush_request),
+    .flush_valid     (unit_flush_valid[BANKS]),
+    .flush_done      (wild_flush_done),
     .return_valid    (wild_return_valid),
     .return_ready    (wild_return_ready),
     .return_set      (wild_return_set),
     .return_cookie   (wild_return_cookie),
     .return_status   (wild_return_status),
+    .return_seq      (wild_return_seq),
     .ecc_corrected   (wild_ecc_corrected)
   );
 
