@@ -21,7 +21,7 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 # verdicts, configuration and reset from the top
-set from_top [get_ports {rst_n dlv_valid dlv_kind[*] dlv_key[*] dlv_length[*] dlv_msg_id[*] dlv_desc[*] dlv_status[*] cfg_*}]
+set from_top [get_ports {rst_n dlv_valid dlv_kind[*] dlv_key[*] dlv_length[*] dlv_msg_id[*] dlv_desc[*] dlv_status[*] dlv_flush cfg_*}]
 set_input_delay {*}$outside -max $port_delay $from_top
 set_input_delay {*}$outside -min 0 $from_top
 
