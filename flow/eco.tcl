@@ -137,6 +137,68 @@ detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer $bottom_ro
   -droute_end_iter $route_iterations \
   -top_routing_layer $top_routing_layer
 
+# a marker that the router keeps at a crowded pin edge: the marked nets, and the nets of every
+# pin within 2 um of the marker, are taken up and routed again, up to three rounds
+proc marker_boxes {report} {
+  set boxes {}
+  if {[file exists $report]} {
+    foreach line [split [read_file $report] "\n"] {
+      if {[regexp {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+        lappend boxes [list $x1 $y1 $x2 $y2]
+      }
+    }
+  }
+  return $boxes
+}
+
+proc take_up_marked_nets {report reach} {
+  set nets [dict create]
+  foreach line [split [read_file $report] "\n"] {
+    foreach {all name} [regexp -all -inline {net:(\S+)} $line] {
+      dict set nets $name 1
+    }
+  }
+  foreach box [marker_boxes $report] {
+    lassign $box x1 y1 x2 y2
+    set x1 [database_units [expr {$x1 - $reach}]]
+    set y1 [database_units [expr {$y1 - $reach}]]
+    set x2 [database_units [expr {$x2 + $reach}]]
+    set y2 [database_units [expr {$y2 + $reach}]]
+    foreach instance [[block] getInsts] {
+      set outline [$instance getBBox]
+      if {[$outline xMax] < $x1 || [$outline xMin] > $x2 || [$outline yMax] < $y1 || [$outline yMin] > $y2} {
+        continue
+      }
+      foreach terminal [$instance getITerms] {
+        set net [$terminal getNet]
+        if {$net eq "NULL" || [$net isSpecial]} {
+          continue
+        }
+        set pin [$terminal getBBox]
+        if {[$pin xMax] >= $x1 && [$pin xMin] <= $x2 && [$pin yMax] >= $y1 && [$pin yMin] <= $y2} {
+          dict set nets [$net getName] 1
+        }
+      }
+    }
+  }
+  set taken 0
+  foreach name [dict keys $nets] {
+    set net [[block] findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr taken
+    }
+  }
+  return $taken
+}
+
+for {set round 1} {$round <= 3 && [llength [marker_boxes $reports/eco_drc.rpt]] > 0} {incr round} {
+  set taken [take_up_marked_nets $reports/eco_drc.rpt 2.0]
+  puts "eco: round $round, [llength [marker_boxes $reports/eco_drc.rpt]] markers, $taken nets routed again"
+  detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer $bottom_routing_layer \
+    -droute_end_iter $route_iterations -top_routing_layer $top_routing_layer
+}
+
 save_stage 5_3_eco
 write_route_metrics 5_3_eco $reports/eco_drc.rpt
 extract_for_timing $results/5_3_eco.spef
