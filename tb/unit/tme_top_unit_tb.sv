@@ -116,6 +116,17 @@ module tme_top_unit_tb;
     end
   end
 
+  // injections presented to a bank, and those presented during a flush
+  int injections;
+  int injections_in_flush;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      injections += int'(|dut.bank_inject_valid);
+      injections_in_flush += int'(|dut.bank_inject_valid && dut.u_flush.state == 2'd2);
+    end
+  end
+
   // the cases must reach the pool, the forwarding and the drain
   int pool_added;
   int pool_taken;
@@ -459,8 +470,20 @@ module tme_top_unit_tb;
     settle(STATUS_DELAY);
     apb_read(12'h004, value);
     check(value[1:0] == 2'b11, $sformatf("OVF_CLEAR refused during the flush (STATUS %h)", value));
-    cpl_ready = 1'b1;
-    host_recover("stale_flush");
+    // an injection during the flush waits for its end
+    begin
+      int injections_before;
+      injections_before = injections;
+      apb_write(12'h050, 32'd0);
+      apb_write(12'h054, 32'h100);
+      apb_write(12'h058, 32'h000);
+      apb_write(12'h05C, 32'd1);
+      settle(50);
+      check(dut.flushing && injections == injections_before, "stale_flush: injection held back while the flush runs");
+      cpl_ready = 1'b1;
+      host_recover("stale_flush");
+      check(injections == injections_before + 1 && injections_in_flush == 0, "stale_flush: injection presented once, after the flush");
+    end
     check(returned_status.exists(1001) && returned_status[1001] == 3, "stale_flush: stored posting returned with status 3");
     check(returned_status.exists(1002) && returned_status[1002] == 3, "stale_flush: stale posting returned with status 3");
     for (int k = 0; k < 40; k++) begin
@@ -1061,6 +1084,8 @@ module tme_top_unit_tb;
     cycle = 0;
     trace_overflow = $test$plusargs("trace_overflow");
     trace_flush = $test$plusargs("trace_flush");
+    injections = 0;
+    injections_in_flush = 0;
     pool_added = 0;
     pool_taken = 0;
     pool_released = 0;
