@@ -174,7 +174,7 @@ define scan_shift
 	    flops=$$((flops + $$(grep -cE "^ *$$module " level.v) * $$(grep -cE '^ *SDFH' $$partition))); done; \
 	  echo "scan flops $$flops"; \
 	  $(SIMULATOR) sim --threads $(THREADS) --timescale 1ns/1ps --top scan_shift_tb -GCHAINS=$(3) \
-	    $(foreach define,$(4),+define+$(define)) $(CURDIR)/$(SCAN_FOLDER)/cells.v $(addprefix $(CURDIR)/,$(wildcard models/*.v)) \
+	    $(foreach define,$(4),+define+$(define)) $(abspath $(SCAN_FOLDER))/cells.v $(addprefix $(CURDIR)/,$(wildcard models/*.v)) \
 	    *.v $(CURDIR)/scripts/scan_shift_tb.sv +flops=$$flops $(6) > simulation.log 2>&1; status=$$?; \
 	  grep -h "^CHECK\|FATAL\|rror" simulation.log; exit $$status
 endef
