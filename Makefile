@@ -330,7 +330,7 @@ xcheck:
 	$(call xcheck,$(XCHECK_FOLDER)/$(XCHECK_RUN),$(XCHECK_ROOT))
 xcheck-cases:
 	@test -n "$(XCHECK_CASES)" || { echo "no four-state case in tests/cases"; exit 1; }
-	@for case in $(XCHECK_CASES); do name=$$(basename $$case .patch); copy=$(CURDIR)/$(XCHECK_FOLDER)/copy_$$name; \
+	@for case in $(XCHECK_CASES); do name=$$(basename $$case .patch); copy=$(abspath $(XCHECK_FOLDER))/copy_$$name; \
 	  rm -rf $$copy; mkdir -p $$copy; cp -r rtl $$copy/; \
 	  patch -s -d $$copy -p1 < $$case || { echo "$$case: does not apply"; exit 1; }; \
 	  if $(MAKE) --no-print-directory xcheck XCHECK_ROOT=$$copy XCHECK_RUN=$$name > /dev/null 2>&1; then \
