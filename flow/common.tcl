@@ -307,7 +307,7 @@ proc gated_clock_pins {gate} {
       }
       set instance [$terminal getInst]
       set master [[$instance getMaster] getName]
-      if {[regexp {^(BUF|INV|HB)} $master]} {
+      if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
         lappend nets [[$instance findITerm Y] getNet]
       } elseif {[[$terminal getMTerm] getName] eq "CLK"} {
         lappend pins $terminal
@@ -692,7 +692,7 @@ proc scan_chain_flops {index} {
           set next $instance
           break
         }
-        if {[regexp {^(BUF|INV)} [[$instance getMaster] getName]]} {
+        if {[regexp {^(BUF|INV|CKINV|HB)} [[$instance getMaster] getName]]} {
           lappend nets [[$instance findITerm Y] getNet]
         }
       }
@@ -729,7 +729,7 @@ proc remove_unloaded_drivers {nets} {
         incr loads
       }
     }
-    if {$loads > 0 || $driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+    if {$loads > 0 || $driver eq "" || ![regexp {^(BUF|INV|CKINV|HB)} [[$driver getMaster] getName]]} {
       continue
     }
     set input [[$driver findITerm A] getNet]
