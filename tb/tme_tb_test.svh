@@ -313,7 +313,8 @@ class tme_tb_test;
     endtask
 
     // generator side of the set count: the posting is stored whatever the consume timing
-    function bit posting_safe(logic [71:0] key, bit src_any, bit tag_any);
+    // in the overflow state every posting is returned, which random traffic may take (returned_ok)
+    function bit posting_safe(logic [71:0] key, bit src_any, bit tag_any, bit returned_ok = 1'b0);
       int unit;
       int set;
       int low;
@@ -323,7 +324,10 @@ class tme_tb_test;
       if (sb.pending_posts.exists(unit * 64 + set)) begin
         high += sb.pending_posts[unit * 64 + set];
       end
-      return high < model.capacity(unit) && !model.overflow;
+      if (model.overflow) begin
+        return returned_ok;
+      end
+      return high < model.capacity(unit);
     endfunction
 
     // the host's view of the status registers against the model
@@ -392,7 +396,7 @@ class tme_tb_test;
         src_any = (kind != 1);
         tag_any = (kind != 0);
       end
-      if (!posting_safe(key, src_any, tag_any)) begin
+      if (!posting_safe(key, src_any, tag_any, 1'b1)) begin
         return;
       end
       length = random_range(0, traffic_max_length + 64);
@@ -2561,8 +2565,11 @@ class tme_tb_test;
     task reset_pulse(int which);
       realtime start;
       longint start_cycle;
+      int mode;
 
-      // every input presents a transfer when the reset falls
+      // every input presents a transfer when the reset falls, postings with the host's count
+      mode = post_q.count_mode;
+      post_q.count_mode = COUNT_HOST;
       for (int i = 0; i < 3; i++) begin
         void'(post_push(make_key(16'h0902, 24'(random_word()), random_word()), 1'b0, 1'b0, buffer_address(0), 128));
         void'(header_push(make_key(16'h0903, 24'(random_word()), random_word()), 128));
@@ -2598,6 +2605,7 @@ class tme_tb_test;
         drive_rst_n = 1'b1;
         -> drive_change;
       end
+      post_q.count_mode = mode;
     endtask
 
     // an apb access in the first apb cycle after presetn rises
@@ -2615,6 +2623,9 @@ class tme_tb_test;
     // presetn first, rst_n a little later, overlapping
     task staggered_reset();
       realtime start;
+      int mode;
+      mode = post_q.count_mode;
+      post_q.count_mode = COUNT_HOST;
       step(1);
       #(period_ns * 0.61ns);
       start = $realtime;
@@ -2631,6 +2642,7 @@ class tme_tb_test;
       settle_to(start + 37.3ns + RESET_MIN_NS * 1ns);
       drive_rst_n = 1'b1;
       -> drive_change;
+      post_q.count_mode = mode;
     endtask
 
     // a reset in each core cycle of an apb write and its transfer to the core copy
@@ -2700,7 +2712,21 @@ class tme_tb_test;
       end
     endtask
 
+    // after resets in mid-traffic: a flush that the host's counts started is cleared, and traffic runs on
+    task traffic_after_resets(string name);
+      wait_idle(20000, name);
+      if (model.overflow) begin
+        wait_flush_end(name);
+        overflow_clear(sb.returns_seen, 1'b1, {name, ": OVF_CLEAR"});
+      end
+      random_traffic(300, 40, 80);
+      wait_idle(20000, name);
+    endtask
+
+    // the traffic's postings carry the engine's count and those presented across a reset the host's, since a
+    // posting waits there while the readies are low
     task test_reset_core();
+      post_q.count_mode = COUNT_STREAM;
       fork
         random_traffic(1000, 40, 80);
         begin
@@ -2712,7 +2738,7 @@ class tme_tb_test;
           wait_ready(2000, "second rst_n in mid-traffic");
         end
       join
-      wait_idle(20000, "traffic after rst_n");
+      traffic_after_resets("traffic after rst_n");
       check_status("rst_n alone");
       sweep_config_transfer(1);
       check_status("rst_n during configuration transfers");
@@ -2724,6 +2750,7 @@ class tme_tb_test;
         check_status("presetn during configuration transfers");
         return;
       end
+      post_q.count_mode = COUNT_STREAM;
       fork
         random_traffic(800, 40, 80);
         begin
@@ -2732,7 +2759,7 @@ class tme_tb_test;
           apb_access_after_reset("presetn in mid-traffic");
         end
       join
-      wait_idle(20000, "traffic after presetn");
+      traffic_after_resets("traffic after presetn");
       ring_setup(1'b1, 64'h0000_00c0_0000_0000, 16, 32'd0);
       random_traffic(400, 40, 80);
       wait_idle(20000, "traffic after ring set up again");
@@ -2742,6 +2769,7 @@ class tme_tb_test;
     endtask
 
     task test_reset_both();
+      post_q.count_mode = COUNT_STREAM;
       fork
         random_traffic(1000, 40, 80);
         begin
@@ -2753,7 +2781,7 @@ class tme_tb_test;
           apb_access_after_reset("staggered resets");
         end
       join
-      wait_idle(20000, "traffic after both resets");
+      traffic_after_resets("traffic after both resets");
       ring_setup(1'b1, 64'h0000_00c0_0000_0000, 16, 32'd0);
       check_status("both resets");
       sweep_config_transfer(3);
