@@ -1111,9 +1111,10 @@ every cover statement, and every variant failed with its message.
      - 10,788,857
      - 100 s
 
-The whole of ``make model`` took 8 min 37 s. The message model with 4 receives and 3 headers was
-run once and stopped at the limit of 300 s after 91,870,000 states without an error, so it is not
-part of ``make model``.
+The whole of ``make model`` took 8 min 37 s. The message model with 4 receives and 3 headers is
+not part of ``make model``. Run once by hand at commit 5f7352f with 16 GB of memory, it explored
+201,310,000 states in 667 s without an error and then ran out of memory, so that size is not
+checked in full.
 
 The models leave out the following. The pipeline model has shortened latencies (final select 2
 cycles after the lookup instead of 7, commits one cycle in flight), one set in each table, so no
