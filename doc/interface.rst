@@ -387,6 +387,9 @@ Completion
    * - 5
      - Posting returned by a flush, uncorrectable ECC error in its entry. The sequence number
        field is 0.
+   * - 6
+     - End of a flush. Every return of the flush is ahead of this completion. Cookie and
+       sequence number are 0, and it is not counted in ``RETURNED``.
 
 Order of completions and notifications
 --------------------------------------
@@ -720,10 +723,22 @@ unexpected notification against the postings that it holds. It counts every comp
 status 3, 4 or 5 and writes that count to OVF_CLEAR once it has matched those postings.
 
 Every posting carries the host's count of unexpected notifications that it has accepted on
-``unx_*`` since the core reset. A notification with bit 124 set was decided in a flush or in the
-overflow state that a flush set, so the host holds it until ``STATUS.flushing`` reads 0 and it has
-received as many returns as ``RETURNED`` gives, and then matches it against the returned postings
-in sequence order, oldest first.
+``unx_*`` since the core reset. The host also keeps the following rules, which the message model
+checks (see Protocol models in the specification).
+
+* It takes notifications in the order received and returned postings in sequence order. A posting
+  returned with status 5 carries sequence number 0, and the host places it by its cookie among
+  the postings that it made.
+* A notification with bit 124 set, and every notification behind it, waits until the host has
+  received the completion with status 6 that ends the flush. Every return of that flush is ahead
+  of it in the completion stream. The host then matches the waiting notifications against the
+  postings that it holds, oldest first.
+* A notification that arrives while a posting that the host made has neither completed nor
+  returned, whose count does not include that notification and which could match it, waits until
+  that posting completes or returns. Such a header is always ahead of the posting, so a flush
+  starts and the posting returns.
+* Before it makes a receive, the host matches everything that it can.
+* It writes OVF_CLEAR only while it holds no unmatched returned posting.
 
 The engine does not protect against the following case, which remains open.
 

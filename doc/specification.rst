@@ -148,14 +148,19 @@ A flush runs in four steps.
    entry's sequence number (0 with status 5). The unit then clears its valid and held bits and
    signals that it is done.
 #. The top merges these returns into the verdict stream like any return, counts them among the
-   returned postings and frees their places. The flush ends when every unit is done and its last
-   return has been sent to the delivery partition. ``STATUS.flushing`` then falls and
-   ``hdr_ready`` is released. The overflow state stays until an OVF_CLEAR is accepted.
+   returned postings and frees their places. Once every unit is done and its last return has
+   been sent to the delivery partition, the top sends one more returned verdict with status 6,
+   cookie 0 and sequence number 0, which leaves as the completion that ends the flush. It is not
+   counted among the returned postings. ``STATUS.flushing`` then falls and ``hdr_ready`` is
+   released. The overflow state stays until an OVF_CLEAR is accepted.
 
 Every unexpected verdict decided while a flush is in progress or while the overflow state that a
 flush set is still set is marked in bit 124 of its notification. Such a header looked at no stored
-posting, and the host matches it against the returned postings by their sequence numbers once
-the flush has ended and it has received as many returns as ``RETURNED`` gives.
+posting. Because every return of the flush is ahead of the status 6 completion in the completion
+stream, the host knows from that completion that it holds every posting that the flush returned,
+and then matches the marked headers against them by sequence number (see the host's duties in
+:doc:`interface`). The status bundle reaches the APB domain some cycles late, so
+``STATUS.flushing`` alone cannot tell the host that a flush has ended.
 
 Wildcard rate in one context
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
