@@ -170,8 +170,9 @@ Posting
      - Tag wildcard. The posting matches any tag.
    * - 89:74
      - unexpected count
-     - The host's count of unexpected notifications received since the core reset, modulo
-       2^16, when it makes the posting (see Unexpected count).
+     - The host's count of unexpected notifications taken into its matching since the release of
+       the core reset, modulo 2^16, when it checks the receive against its unexpected list (see
+       the specification's Unexpected count).
    * - 127:90
      - reserved
      - Written as 0, ignored.
@@ -695,10 +696,17 @@ port, or states that their order is free.
    * - A header while a pool drain is in progress
      - ``hdr_ready`` is 0 until the drain ends. The outcome of every header is unchanged.
    * - A posting that crosses an unexpected header still in flight
-     - The header, ahead of the posting, leaves as unexpected. The posting's unexpected count is
-       lower than the engine's count of unexpected verdicts ahead of it, so a flush starts at the
-       posting's place: every stored posting, this one included, is returned, and every later
-       header leaves as unexpected with bit 124 set until the host clears the overflow state.
+     - The header, ahead of the posting, leaves as unexpected. If the posting would match that
+       header, or more than 16 unexpected headers ahead of it are missing from its count, a flush
+       starts at the posting's place: every stored posting, this one included, is returned, and
+       every later header leaves as unexpected with bit 124 set until the host clears the overflow
+       state. Otherwise the posting stays stored.
+   * - A posting after a flush point in the stream
+     - It is not compared. It is returned by the flush, or at admission.
+   * - A flush request raised while a flush is in progress
+     - Served by the flush in progress, up to two cycles after ``req_flush_valid``.
+   * - OVF_CLEAR in the cycle of a flush point
+     - Refused.
    * - An entry that ages out, or an uncorrectable error in an entry, and postings still stored
      - A flush starts ahead of the next header decided, or ahead of the header whose lookup found
        the error. Headers before the flush point match as usual, also the aged entry. Every
@@ -738,7 +746,15 @@ checks (see Protocol models in the specification).
   that posting completes or returns. Such a header is always ahead of the posting, so a flush
   starts and the posting returns.
 * Before it makes a receive, the host matches everything that it can.
-* It writes OVF_CLEAR only while it holds no unmatched returned posting.
+* While a notification waits, the host does not post a receive that could match it. It matches
+  that receive once the notification is resolved.
+* After the status 6 completion it may write OVF_CLEAR once it has matched what it can, and then
+  posts the returned postings that it still holds again, oldest first, ahead of any new receive.
+  Outside a flush it writes OVF_CLEAR only while it holds no unmatched returned posting.
+* Sequence numbers are compared modulo 2^46.
+* At a core reset the host drops its waiting notifications and held returns, as the engine drops
+  its postings, and sets both of its counts to 0 when ``rst_n`` is released. Transfers accepted
+  while ``rst_n`` is low are not counted.
 
 The engine does not protect against the following case, which remains open.
 

@@ -57,8 +57,8 @@ core reset and advances by one for every accepted posting, including postings th
 Ages are compared modulo 2^46.
 
 The modulo compare is exact only while all stored postings lie within half the number range. The
-patrol scrubber therefore returns every entry whose sequence number is 2^44 or more behind the
-current counter, with completion status 4 (aged). At the full posting rate of one every fourth
+patrol scrubber therefore starts a flush for every entry whose sequence number is 2^44 or more
+behind the current counter, and the flush returns it with completion status 4 (aged). At the full posting rate of one every fourth
 cycle, 2^44 postings take about 19.5 hours, and the counter wraps after about 78 hours. The margin
 of 2^44 postings between the aging threshold and the end of the exact range is the time that the
 scrubber has to visit every entry.
@@ -76,8 +76,8 @@ A place is freed later than the consume that empties it, so that an insert admit
 release never reaches a table before the commit or consume that freed its way. A consume by a
 header accepted in cycle *a*, of a bank or a wildcard posting, frees its place for postings
 accepted in cycle *a + 9* or later. A posting accepted earlier still finds the consumed posting
-counted. An entry that a bank or the wildcard unit returns (aged or uncorrectable) frees its place
-when its return is sent to the delivery partition, in a cycle that carries no header verdict.
+counted. An entry that a flush returns frees its place when its return is sent to the delivery
+partition, in a cycle that carries no header verdict.
 
 A posting whose set is full is not stored. It returns on the completion port with status 3, and
 the engine enters the overflow state. In the overflow state every posting is returned with status
@@ -102,13 +102,34 @@ Unexpected count
 A header that is ahead of a posting in the stream never matches it, even when its unexpected
 notification reaches the host after the posting was made. The host could then hold an unexpected
 message that its stored posting should have taken. To detect this, every posting carries the
-host's count of unexpected notifications received since the core reset, modulo 2^16, in bits
-89:74. The engine counts unexpected verdicts in the same way. Once every header ahead of a stored
-posting in the stream has its verdict, the final select compares the posting's count with the
-number of unexpected verdicts ahead of it. If the two differ, the host made the posting before it
-had seen an unexpected notification that the posting may match, and a flush starts at the
-posting's place in the stream. The posting itself is returned by that flush. A posting that is
-returned at admission is not compared.
+host's count of unexpected notifications taken into its matching since the release of the core
+reset, modulo 2^16, in bits 89:74. The engine counts unexpected verdicts in the same way, and the
+final select keeps the keys of the last 16 unexpected verdicts. Once every header ahead of a
+stored posting in the stream has its verdict, the final select takes the difference *d* between
+the number of unexpected verdicts ahead of the posting and the posting's count, modulo 2^16. These
+are the unexpected headers ahead of the posting that the host had not seen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - *d*
+     - Outcome
+   * - 0
+     - The posting stays stored.
+   * - 1 to 16
+     - The posting is compared with the keys of the last *d* unexpected verdicts as it would match
+       a header (contexts equal, sources equal or ``src_any``, tags equal or ``tag_any``). If one
+       of them matches, a flush starts at the posting's place in the stream. Otherwise the posting
+       stays stored.
+   * - more than 16
+     - A flush starts at the posting's place.
+
+A flush so started returns the posting itself. A posting that is returned at admission, or that
+lies after a flush point in the stream, is not compared, because it is returned anyway. The host
+must make each posting within 2^15 unexpected notifications of taking its count, so that *d* is
+never taken modulo 2^16 wrongly. Unexpected headers that no posting crosses with a matching key
+cost nothing.
 
 Flush
 ~~~~~
@@ -140,8 +161,10 @@ A flush runs in four steps.
    falls. Headers after the point that are already in flight get unexpected verdicts, with no
    consume, no commit and no release, and the pool is emptied. Their held bank entries stay
    stored and are returned in step 3.
-#. Once no header is in flight and every posting sent to a table has reached it, the top sends a
-   flush request (``req_flush_valid``) to every bank and to the wildcard unit.
+#. Once no header is in flight, every posting sent to a table has reached it, and every commit,
+   release and injection sent to a table has been presented to it, the top sends a flush request
+   (``req_flush_valid``) to every bank and to the wildcard unit, at least one cycle after the last
+   of them.
 #. Each bank and the wildcard unit writes its pending inserts, then visits every set and returns
    every valid entry, held or not, through its return port. The status is 4 for an aged entry, 5
    for an entry with an uncorrectable error and 3 for any other, and each return carries the
@@ -153,6 +176,19 @@ A flush runs in four steps.
    cookie 0 and sequence number 0, which leaves as the completion that ends the flush. It is not
    counted among the returned postings. ``STATUS.flushing`` then falls and ``hdr_ready`` is
    released. The overflow state stays until an OVF_CLEAR is accepted.
+
+Events close together are resolved as follows. A flush request that a unit raises while a flush
+is in progress, up to two cycles after ``req_flush_valid``, is served by that flush. An OVF_CLEAR
+that reaches the core in the cycle of a flush point is refused. A flush point marks the overflow
+state as set by a flush, also when it was already set by a full set. Where the point of an event
+found by the scrubber falls depends on the scrubber's pace and is free within one scrubber pass.
+A flush of empty tables takes about 260 cycles, and of a full bank about 3,600 cycles, during
+which ``hdr_ready`` is 0 (bank unit bench, full-bank flush case).
+
+After a flush the tables are empty. Once the host has the status 6 completion and has matched
+what it can, it clears the overflow state and posts again the returned postings that it still
+holds, oldest first, ahead of any new receive. Posting order is kept, because no stored posting
+is older than them.
 
 Every unexpected verdict decided while a flush is in progress or while the overflow state that a
 flush set is still set is marked in bit 124 of its notification. Such a header looked at no stored
@@ -373,8 +409,8 @@ cycle. The reasons are as follows.
 * A message whose buffer is not 64-byte aligned needs one more host-write beat than it has flits.
   The flit rate of one a cycle is therefore specified for aligned buffers.
 
-Header admission stops during a pool drain and when verdict credits, insert credits or wildcard
-queue credits run out. The throughput figures hold for workloads in which drains are rare. The
+Header admission stops during a pool drain and a flush, when verdict credits, insert credits or
+wildcard queue credits run out, and while returns wait for cycles without a header verdict. The throughput figures hold for workloads in which drains are rare. The
 posting rate also needs wildcard postings spread over several wildcard sets (see Wildcard rate in
 one context).
 
