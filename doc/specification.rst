@@ -570,7 +570,9 @@ enable multiplexers, since a gate and its tree cost more than they save there.
 
 The gate's enable must settle before the clock rises at the gate, which is earlier than at the
 registers behind it by the depth of their tree. Enables are therefore decoded from registers
-close to the gate, and every gate is placed beside its registers. The enable paths are timed in
+close to the gate, and every gate is placed beside its registers. A register that loads under a port's
+ready, such as the output register of a valid and ready port, keeps its enable multiplexer,
+because the ready arrives from outside with too little of the cycle left for a gate. The enable paths are timed in
 both modes at both corners.
 
 .. list-table::
