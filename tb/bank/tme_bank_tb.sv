@@ -11,10 +11,8 @@ module tme_bank_tb;
   localparam logic [3:0] STATUS_ECC = tme_pkg::CPL_RETURN_ECC;
 
 
-  // bound on the scrubber's visit of every set while lookups leave it tag cycles
-  localparam int SCRUB_LIMIT = 6000;
 
-  logic         clk;
+  bit           clk;
   logic         rst_n;
   logic         req_lookup_valid;
   logic [71:0]  req_lookup_key;
@@ -123,6 +121,9 @@ module tme_bank_tb;
     $display("BENCH FAIL watchdog: no end after %0d cycles", watchdog_cycles);
     $finish;
   end
+
+  // rising edges with rst_n low
+  int reset_edges;
 
   // random numbers from +seed
   logic [63:0] random_state;
@@ -272,7 +273,6 @@ module tme_bank_tb;
   int          last_fault_cycle;
   int          last_inject_cycle;
   bit          in_reset;
-  int          reset_cycles;
   bit          return_pending;
   bit          first_return_seen;
   int          single_injections;
@@ -368,7 +368,7 @@ module tme_bank_tb;
 
   function automatic bit single_error_present();
     for (int s = 0; s < SETS; s++) begin
-      foreach (table_entries[s][i]) begin
+      for (int i = 0; i < table_entries[s].size(); i++) begin
         if (table_entries[s][i].error == 1) begin
           return 1'b1;
         end
@@ -380,7 +380,7 @@ module tme_bank_tb;
   // a cause that may raise the flush request: an aged entry not held, or a stored double error
   function automatic bit flush_cause_present();
     for (int s = 0; s < SETS; s++) begin
-      foreach (table_entries[s][i]) begin
+      for (int i = 0; i < table_entries[s].size(); i++) begin
         if (table_entries[s][i].error == 2) begin
           return 1'b1;
         end
@@ -390,6 +390,21 @@ module tme_bank_tb;
       end
     end
     return 1'b0;
+  endfunction
+
+  // two scrubber passes and some margin: a pass takes 8 cycles for every word that holds a valid
+  // way, 1 for any other word and 2 more for each write-back
+  function automatic int scrub_pass();
+    int words;
+    words = 0;
+    for (int s = 0; s < SETS; s++) begin
+      for (int w = 0; w < WAYS / 2; w++) begin
+        if (find_way(6'(s), 2 * w) >= 0 || find_way(6'(s), 2 * w + 1) >= 0) begin
+          words++;
+        end
+      end
+    end
+    return 2 * ((SETS * WAYS / 2 - words) + 10 * words) + 200;
   endfunction
 
   // request tasks: they only fill the current cycle's requests
@@ -506,7 +521,7 @@ module tme_bank_tb;
       best = -1;
       item.fault_possible = 1'b0;
       item.fault_required = 1'b0;
-      foreach (table_entries[next_lookup_set][i]) begin
+      for (int i = 0; i < table_entries[next_lookup_set].size(); i++) begin
         if (table_entries[next_lookup_set][i].error == 2 && !table_entries[next_lookup_set][i].held
             && signature(table_entries[next_lookup_set][i].key) == signature(next_lookup_key)) begin
           item.fault_possible = 1'b1;
@@ -662,9 +677,8 @@ module tme_bank_tb;
   // output checks, once a cycle after the outputs have settled
   task automatic monitor();
     if (in_reset) begin
-      reset_cycles++;
       // every output is 0 from the second edge of rst_n low on
-      if (reset_cycles >= 2 && ({rsp_lookup_valid, rsp_lookup_hit, rsp_lookup_way, rsp_lookup_seq, rsp_lookup_desc,
+      if (reset_edges >= 2 && ({rsp_lookup_valid, rsp_lookup_hit, rsp_lookup_way, rsp_lookup_seq, rsp_lookup_desc,
                                  rsp_lookup_fault, rsp_insert_credit, rsp_return_valid, rsp_return_set,
                                  rsp_return_cookie, rsp_return_seq, rsp_return_status, rsp_ecc_corrected,
                                  rsp_flush_request, rsp_flush_done, scan_out} !== '0)) begin
@@ -854,6 +868,14 @@ module tme_bank_tb;
   // requests, and they are applied a quarter period later, well ahead of the rising edge
   bit running;
 
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_edges++;
+    end else begin
+      reset_edges = 0;
+    end
+  end
+
   always @(negedge clk) begin
     if (running) begin
       cycle++;
@@ -969,7 +991,6 @@ module tme_bank_tb;
   task automatic reset_bank(input int length);
     rst_n = 1'b0;
     in_reset = 1'b1;
-    reset_cycles = 0;
     expected.delete();
     planned_commit.delete();
     pool.delete();
@@ -995,7 +1016,7 @@ module tme_bank_tb;
     do begin
       key = key_in(set);
       used = 1'b0;
-      foreach (table_entries[set][i]) begin
+      for (int i = 0; i < table_entries[set].size(); i++) begin
         if (table_entries[set][i].key == key) begin
           used = 1'b1;
         end
@@ -1026,7 +1047,7 @@ module tme_bank_tb;
     int          order[$];
 
     commit_percent = 100;
-    for (int round = 0; round < 6; round++) begin
+    for (int round = 0; round < 20; round++) begin
       // distinct keys in every way
       set = 6'(rnd());
       keys.delete();
@@ -1062,7 +1083,7 @@ module tme_bank_tb;
       drain_pool();
       // every entry still stored is found again, then consumed
       commit_percent = 100;
-      foreach (table_entries[set][i]) begin
+      for (int i = 0; i < table_entries[set].size(); i++) begin
         lookup(table_entries[set][i].key, set);
         step();
       end
@@ -1070,7 +1091,7 @@ module tme_bank_tb;
     end
 
     // one key in every way: lookups in consecutive cycles take them oldest first
-    for (int round = 0; round < 8; round++) begin
+    for (int round = 0; round < 20; round++) begin
       set = 6'(rnd());
       same = fresh_key(set);
       keys.delete();
@@ -1251,7 +1272,7 @@ module tme_bank_tb;
       end
       step();
       settle();
-      foreach (table_entries[set][i]) begin
+      for (int i = 0; i < table_entries[set].size(); i++) begin
         lookup(table_entries[set][i].key, set);
         step();
       end
@@ -1288,7 +1309,7 @@ module tme_bank_tb;
       settle();
       drain_pool();
       commit_percent = 100;
-      foreach (table_entries[set][i]) begin
+      for (int i = 0; i < table_entries[set].size(); i++) begin
         lookup(table_entries[set][i].key, set);
         step();
       end
@@ -1344,10 +1365,99 @@ module tme_bank_tb;
   // -------------------------------------------------------------------------------------------
   // single-bit and double-bit errors through error injection
 
+  // pick a stored entry with no error and not held
+  function automatic bit pick_clean(output logic [5:0] set, output int index);
+    for (int tries = 0; tries < 2000; tries++) begin
+      set = 6'(rnd());
+      if (set_count(set) > 0) begin
+        index = below(set_count(set));
+        if (table_entries[set][index].error == 0 && !table_entries[set][index].held) begin
+          return 1'b1;
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
   task automatic test_ecc();
     logic [5:0]  set;
     logic [71:0] keys[$];
     int          pulses;
+
+    // every code word bit once, in another entry each time: the next lookup sees the corrected
+    // key and sequence number, and keys one bit off in the byte of a key error still miss
+    random_fill(150, 1'b1);
+    wait_credits(300);
+    commit_percent = 0;
+    pool_take_percent = 0;
+    pulses = corrected_pulses;
+    for (int b = 0; b < 128; b++) begin
+      int          index;
+      int          near;
+      logic [71:0] key;
+      if (!pick_clean(set, index)) begin
+        fail("bench error: no clean entry left for the bit sweep");
+      end
+      key = table_entries[set][index].key;
+      inject(set, table_entries[set][index].way, 128'd1 << b);
+      step();
+      idle(13);
+      if (b < 72) begin
+        near = b ^ 1;
+        lookup(key ^ (72'd1 << near), set);
+        step();
+        near = (b & ~7) + below(8);
+        if (near != b && near < 72) begin
+          lookup(key ^ (72'd1 << near), set);
+          step();
+        end
+      end
+      lookup(key, set);
+      step();
+      settle();
+      drain_pool();
+    end
+    idle(scrub_pass());
+    if (corrected_pulses - pulses != 128) begin
+      fail($sformatf("single-bit errors at each of the 128 code word bits gave %0d corrected pulses", corrected_pulses - pulses));
+    end
+    for (int s = 0; s < SETS; s++) begin
+      for (int i = 0; i < table_entries[s].size(); i++) begin
+        table_entries[s][i].error = 0;
+      end
+    end
+
+    // four lookups in a row that each find an error in another set: every write-back takes
+    // effect, so a second single-bit error in the same entry later is still correctable
+    begin
+      logic [5:0] sets[$];
+      int         indexes[$];
+      while (sets.size() < 4) begin
+        int index;
+        if (pick_clean(set, index) && !member(set, sets)) begin
+          sets.push_back(set);
+          indexes.push_back(index);
+        end
+      end
+      for (int round = 0; round < 2; round++) begin
+        foreach (sets[i]) begin
+          inject(sets[i], table_entries[sets[i]][indexes[i]].way, bit_mask(1));
+          step();
+          idle(13);
+        end
+        foreach (sets[i]) begin
+          lookup(table_entries[sets[i]][indexes[i]].key, sets[i]);
+          step();
+        end
+        settle();
+        drain_pool();
+        idle(60);
+        foreach (sets[i]) begin
+          table_entries[sets[i]][indexes[i]].error = 0;
+        end
+      end
+    end
+    flush(100);
 
     for (int round = 0; round < 4; round++) begin
       set = 6'(rnd());
@@ -1379,11 +1489,11 @@ module tme_bank_tb;
         end
       end
       drain_pool();
-      idle(SCRUB_LIMIT);
+      idle(scrub_pass());
       if (corrected_pulses - pulses != WAYS) begin
         fail($sformatf("single-bit errors in %0d entries gave %0d corrected pulses", WAYS, corrected_pulses - pulses));
       end
-      foreach (table_entries[set][i]) begin
+      for (int i = 0; i < table_entries[set].size(); i++) begin
         table_entries[set][i].error = 0;
       end
       // the corrections were written back: lookups find nothing more
@@ -1442,12 +1552,12 @@ module tme_bank_tb;
         end
         settle();
         drain_pool();
-        idle(SCRUB_LIMIT);
+        idle(scrub_pass());
         if (corrected_pulses - pulses != count) begin
           fail($sformatf("%0d corrected errors reported for %0d single-bit errors", corrected_pulses - pulses, count));
         end
         foreach (others[i]) begin
-          foreach (table_entries[others[i]][k]) begin
+          for (int k = 0; k < table_entries[others[i]].size(); k++) begin
             table_entries[others[i]][k].error = 0;
           end
         end
@@ -1464,11 +1574,11 @@ module tme_bank_tb;
         idle(14);
         inject(set, 2 * word + 1, bit_mask(1));
         step();
-        idle(SCRUB_LIMIT);
+        idle(scrub_pass());
         if (corrected_pulses - pulses != 2) begin
           fail($sformatf("the scrubber reported %0d corrected errors for the two ways of one word", corrected_pulses - pulses));
         end
-        foreach (table_entries[set][i]) begin
+        for (int i = 0; i < table_entries[set].size(); i++) begin
           table_entries[set][i].error = 0;
         end
       end
@@ -1483,7 +1593,7 @@ module tme_bank_tb;
         item = pool[0];
         inject(item.set, int'(item.way), bit_mask(1));
         step();
-        idle(SCRUB_LIMIT);
+        idle(scrub_pass());
         if (corrected_pulses - pulses != 1) begin
           fail($sformatf("the scrubber reported %0d corrected errors for a held entry", corrected_pulses - pulses));
         end
@@ -1492,7 +1602,7 @@ module tme_bank_tb;
         if (corrected_pulses - pulses != 1) begin
           fail("a corrected error reported again after the release");
         end
-        foreach (table_entries[set][i]) begin
+        for (int i = 0; i < table_entries[set].size(); i++) begin
           table_entries[set][i].error = 0;
         end
       end
@@ -1516,7 +1626,7 @@ module tme_bank_tb;
           lookup(keys[0], other);
           step();
           settle();
-          idle(SCRUB_LIMIT / 2);
+          idle(scrub_pass());
           if (rsp_flush_request !== 1'b0) begin
             fail("flush request after inserts into ways that held an injected error");
           end
@@ -1533,7 +1643,7 @@ module tme_bank_tb;
         item = pool[0];
         inject(item.set, int'(item.way), bit_mask(2));
         step();
-        for (int i = 0; i < SCRUB_LIMIT / 2; i++) begin
+        for (int i = 0; i < scrub_pass(); i++) begin
           // lookups of its key skip it and report no fault
           if (i % 100 == 50) begin
             lookup(table_entries[set][WAYS - 1].key, set);
@@ -1553,7 +1663,7 @@ module tme_bank_tb;
         end
         pool.delete();
         pool.push_back(item);
-        request_deadline = cycle + SCRUB_LIMIT;
+        request_deadline = cycle + scrub_pass();
         drain_pool();
         while (rsp_flush_request !== 1'b1) begin
           step();
@@ -1582,13 +1692,13 @@ module tme_bank_tb;
           if (rsp_flush_request !== 1'b1) begin
             fail("no flush request after a lookup met an uncorrectable error");
           end
-          foreach (table_entries[set][i]) begin
+          for (int i = 0; i < table_entries[set].size(); i++) begin
             lookup(table_entries[set][i].key, set);
             step();
           end
         end else begin
           // found by the scrubber
-          request_deadline = cycle + SCRUB_LIMIT;
+          request_deadline = cycle + scrub_pass();
           while (rsp_flush_request !== 1'b1) begin
             step();
           end
@@ -1649,7 +1759,7 @@ module tme_bank_tb;
       if (round >= 2) begin
         // a single and a double error in entries whose ways are known
         for (int s = 0; s < SETS; s++) begin
-          foreach (table_entries[s][i]) begin
+          for (int i = 0; i < table_entries[s].size(); i++) begin
             if (table_entries[s][i].way >= 0 && table_entries[s][i].error == 0 && chance(40) && injections < 100 * (round + 1)) begin
               inject(6'(s), table_entries[s][i].way, bit_mask(1 + below(2)));
               step();
@@ -1684,6 +1794,80 @@ module tme_bank_tb;
       flush(round == 0 ? 100 : 20 + below(70));
     end
 
+    // flush statuses of entries on both sides of the aging limit, for counters whose low bits
+    // are all zero, all one or random, so the age subtraction borrows over every span
+    for (int round = 0; round < 8; round++) begin
+      logic [45:0] counter;
+      counter = 46'(rnd128());
+      if (round % 3 == 0) begin
+        counter[43:0] = '0;
+      end else if (round % 3 == 1) begin
+        counter[43:0] = '1;
+      end
+      if (round == 6) begin
+        counter = 46'd5;
+      end
+      now_override = 1'b1;
+      now_seq = counter;
+      seq_counter = counter - AGE_LIMIT - 46'd20;
+      for (int i = 0; i < 40; i++) begin
+        set = 6'(rnd());
+        if (can_insert(set)) begin
+          insert(fresh_key(set), set);
+        end else begin
+          seq_counter = seq_counter + 46'd1;
+        end
+        step();
+        step();
+      end
+      if (round == 7) begin
+        // far ages too: half the range and one posting short of a full wrap
+        wait_credits(200);
+        seq_counter = counter - (AGE_LIMIT << 1);
+        insert(fresh_key(6'd0), 6'd0);
+        step();
+        step();
+        seq_counter = counter + 46'd1;
+        insert(fresh_key(6'd1), 6'd1);
+        step();
+        step();
+      end
+      wait_credits(200);
+      flush(100);
+      now_override = 1'b0;
+      now_seq = seq_counter;
+    end
+
+    // with no lookup, the scrubber finds an aged entry within one pass: 8 cycles for each word
+    // with a valid way and 1 for any other word
+    for (int round = 0; round < 3; round++) begin
+      int          words;
+      int          start;
+      int          bound;
+      logic [71:0] keys[$];
+      set = 6'(rnd());
+      keys.delete();
+      for (int i = 0; i <= round * 2; i++) begin
+        keys.push_back(fresh_key(set));
+      end
+      fill(set, keys);
+      wait_credits(200);
+      idle(below(300));
+      words = (keys.size() + 1) / 2;
+      bound = (SETS * WAYS / 2 - words) + 8 * words + 8 + 10;
+      now_override = 1'b1;
+      now_seq = table_entries[set][0].seq + AGE_LIMIT;
+      start = cycle;
+      request_deadline = cycle + bound;
+      while (rsp_flush_request !== 1'b1) begin
+        step();
+      end
+      note($sformatf("aged entry found %0d cycles after it aged, bound %0d", cycle - start, bound));
+      flush(100);
+      now_override = 1'b0;
+      now_seq = seq_counter;
+    end
+
     // aging: entries exactly at and one short of 2^44 behind the counter, across a wrap
     for (int round = 0; round < 4; round++) begin
       logic [71:0] keys[$];
@@ -1702,7 +1886,7 @@ module tme_bank_tb;
       // the counter one short of aging the oldest: no request while the scrubber visits all
       now_override = 1'b1;
       now_seq = base + AGE_LIMIT - 46'd1;
-      for (int i = 0; i < SCRUB_LIMIT; i++) begin
+      for (int i = 0; i < scrub_pass(); i++) begin
         if (chance(50)) begin
           logic [5:0] probe;
           probe = 6'(rnd());
@@ -1721,7 +1905,7 @@ module tme_bank_tb;
         step();
         settle();
         now_seq = base + AGE_LIMIT;
-        for (int i = 0; i < SCRUB_LIMIT; i++) begin
+        for (int i = 0; i < scrub_pass(); i++) begin
           step();
           if (rsp_flush_request !== 1'b0) begin
             fail("flush request for an aged entry that is held");
@@ -1730,7 +1914,7 @@ module tme_bank_tb;
         drain_pool();
       end
       now_seq = base + AGE_LIMIT + (round == 3 ? 46'd2 : 46'd0);
-      request_deadline = cycle + SCRUB_LIMIT;
+      request_deadline = cycle + scrub_pass();
       commit_percent = 100;
       while (rsp_flush_request !== 1'b1) begin
         // lookups go on and still match the aged entry until the flush point
@@ -1932,7 +2116,7 @@ module tme_bank_tb;
       // a single-bit error now and then
       if (inject_per_mille > 0 && below(1000) < inject_per_mille && cycle - last_inject_cycle > 40 && credits == CREDITS) begin
         set = 6'(rnd());
-        foreach (table_entries[set][i]) begin
+        for (int i = 0; i < table_entries[set].size(); i++) begin
           if (table_entries[set][i].way >= 0 && table_entries[set][i].error == 0 && !table_entries[set][i].held) begin
             inject(set, table_entries[set][i].way, bit_mask(1));
             break;
@@ -1985,14 +2169,18 @@ module tme_bank_tb;
     inject_per_mille = 10;
     for (int round = 0; round < 4; round++) begin
       traffic(1500 + below(1000), round % 2 == 0, 2 + 2 * below(2), 1'b0);
-      // mid traffic, with held entries, queued inserts and lookups in flight
+      // mid traffic, with held entries, queued inserts and lookups in flight, most of them hits
       for (int i = 0; i < 6; i++) begin
         logic [5:0] set;
         set = 6'(rnd());
         if (can_insert(set)) begin
           insert(fresh_key(set), set);
         end
-        lookup(key_in(set), set);
+        if (set_count(set) > 0 && chance(80)) begin
+          lookup(table_entries[set][below(set_count(set))].key, set);
+        end else begin
+          lookup(key_in(set), set);
+        end
         step();
       end
       if (round == 2) begin
@@ -2006,6 +2194,26 @@ module tme_bank_tb;
         next_flush = 1'b1;
         step();
         idle(20 + below(300));
+      end
+      if (round == 3) begin
+        // only the last set holds entries: the walk ends while its first return waits
+        flush(100);
+        for (int i = 0; i < 2; i++) begin
+          if (can_insert(6'd63)) begin
+            insert(fresh_key(6'd63), 6'd63);
+          end
+          step();
+          step();
+        end
+        wait_credits(100);
+        ready_percent = 0;
+        flush_point = 1'b1;
+        next_flush = 1'b1;
+        step();
+        while (!(rsp_return_valid === 1'b1)) begin
+          step();
+        end
+        idle(below(20));
       end
       reset_bank(200 + below(60));
       // requests in the first cycle after the reset
@@ -2023,6 +2231,13 @@ module tme_bank_tb;
         drain_pool();
       end
       ready_percent = 50;
+    end
+    for (int i = 0; i < 3; i++) begin
+      logic [5:0] set;
+      set = 6'(rnd());
+      insert(fresh_key(set), set);
+      step();
+      step();
     end
     flush(100);
   endtask
@@ -2079,7 +2294,6 @@ module tme_bank_tb;
 
     rst_n = 1'b0;
     in_reset = 1'b1;
-    reset_cycles = 0;
     req_lookup_valid = 1'b0;
     req_insert_valid = 1'b0;
     req_commit_valid = 1'b0;
@@ -2098,7 +2312,12 @@ module tme_bank_tb;
       "insert": test_insert();
       "ecc": test_ecc();
       "flush": test_flush();
-      "two_sets": test_hot_sets(2, 1000);
+      "two_sets": begin
+        // three pairs, so the buffer starts each from another state
+        for (int round = 0; round < 3; round++) begin
+          test_hot_sets(2, 1000);
+        end
+      end
       "three_sets": test_hot_sets(3, 1000);
       "random": test_random();
       "reset": test_reset();
