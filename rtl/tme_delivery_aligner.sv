@@ -43,12 +43,6 @@ module tme_delivery_aligner
   logic                  rotate_load;
   logic                  rotate_clk;
   logic                  carry_clk;
-  logic                  skid_load;
-  logic                  skid_clk;
-  logic                  data_load;
-  logic                  data_clk;
-  logic                  control_load;
-  logic                  control_clk;
 
   // byte k of the flit goes to byte (k + offset) mod 64 of the line
   function automatic logic [FLIT_WIDTH-1:0] rotate_bytes(input logic [FLIT_WIDTH-1:0] data, input logic [5:0] offset);
@@ -123,56 +117,34 @@ module tme_delivery_aligner
     end
   end
 
-  assign skid_load = push & ~out_load;
-
-  tme_clock_gate u_skid_gate (
-    .clk         (clk),
-    .enable      (skid_load),
-    .test_enable (scan_en),
-    .gated_clk   (skid_clk)
-  );
-
-  always_ff @(posedge skid_clk) begin
-    skid_data <= merged;
-    skid_line <= rotate_line;
-    skid_strobe <= rotate_strobe;
-    skid_last <= rotate_last;
+  // the skid and output registers load under hwr_ready, which arrives too late for a clock gate,
+  // so they keep their enable multiplexers
+  always_ff @(posedge clk) begin
+    if (push & ~out_load) begin
+      skid_data <= merged;
+      skid_line <= rotate_line;
+      skid_strobe <= rotate_strobe;
+      skid_last <= rotate_last;
+    end
   end
 
-  assign control_load = reset | out_load;
-
-  tme_clock_gate u_control_gate (
-    .clk         (clk),
-    .enable      (control_load),
-    .test_enable (scan_en),
-    .gated_clk   (control_clk)
-  );
-
-  always_ff @(posedge control_clk) begin
+  always_ff @(posedge clk) begin
     if (reset) begin
       hwr_valid <= 1'b0;
       hwr_last <= 1'b0;
       hwr_strb <= '0;
-    end else begin
+    end else if (out_load) begin
       hwr_valid <= skid_valid | push;
       hwr_last <= skid_valid ? skid_last : push & rotate_last;
       hwr_strb <= skid_valid ? skid_strobe : rotate_strobe & {FLIT_BYTES{push}};
     end
   end
 
-  // data and line only with a beat; they are not defined while hwr_valid is 0
-  assign data_load = out_load & (skid_valid | push);
-
-  tme_clock_gate u_data_gate (
-    .clk         (clk),
-    .enable      (data_load),
-    .test_enable (scan_en),
-    .gated_clk   (data_clk)
-  );
-
-  always_ff @(posedge data_clk) begin
-    hwr_data <= skid_valid ? skid_data : merged;
-    out_line <= skid_valid ? skid_line : rotate_line;
+  always_ff @(posedge clk) begin
+    if (out_load) begin
+      hwr_data <= skid_valid ? skid_data : merged;
+      out_line <= skid_valid ? skid_line : rotate_line;
+    end
   end
 
   assign hwr_addr = {out_line, 6'b0};

@@ -55,14 +55,6 @@ module tme_delivery_notify
 
   logic                   pointer_load;
   logic                   pointer_clk;
-  logic                   cpl_load;
-  logic                   cpl_clk;
-  logic                   cpl_spare_load;
-  logic                   cpl_spare_clk;
-  logic                   unx_load;
-  logic                   unx_clk;
-  logic                   unx_spare_load;
-  logic                   unx_spare_clk;
 
   // record queue
   assign record_ready = count != 3'(DEPTH);
@@ -156,53 +148,21 @@ module tme_delivery_notify
     end
   end
 
-  assign cpl_load = (~cpl_valid | cpl_ready) & (cpl_spare_valid | cpl_push);
-  assign cpl_spare_load = cpl_push & cpl_valid & ~cpl_ready;
-  assign unx_load = (~unx_valid | unx_ready) & (unx_spare_valid | unx_push);
-  assign unx_spare_load = unx_push & unx_valid & ~unx_ready;
-
-  tme_clock_gate u_cpl_gate (
-    .clk         (clk),
-    .enable      (cpl_load),
-    .test_enable (scan_en),
-    .gated_clk   (cpl_clk)
-  );
-
-  always_ff @(posedge cpl_clk) begin
-    cpl_fields <= cpl_spare_valid ? cpl_spare_fields : head_data[83:0];
-  end
-
-  tme_clock_gate u_cpl_spare_gate (
-    .clk         (clk),
-    .enable      (cpl_spare_load),
-    .test_enable (scan_en),
-    .gated_clk   (cpl_spare_clk)
-  );
-
-  always_ff @(posedge cpl_spare_clk) begin
-    cpl_spare_fields <= head_data[83:0];
-  end
-
-  tme_clock_gate u_unx_gate (
-    .clk         (clk),
-    .enable      (unx_load),
-    .test_enable (scan_en),
-    .gated_clk   (unx_clk)
-  );
-
-  always_ff @(posedge unx_clk) begin
-    unx_fields <= unx_spare_valid ? unx_spare_fields : head_data;
-  end
-
-  tme_clock_gate u_unx_spare_gate (
-    .clk         (clk),
-    .enable      (unx_spare_load),
-    .test_enable (scan_en),
-    .gated_clk   (unx_spare_clk)
-  );
-
-  always_ff @(posedge unx_spare_clk) begin
-    unx_spare_fields <= head_data;
+  // the output and spare registers load under cpl_ready and unx_ready, which arrive too late for
+  // a clock gate, so they keep their enable multiplexers
+  always_ff @(posedge clk) begin
+    if ((~cpl_valid | cpl_ready) & (cpl_spare_valid | cpl_push)) begin
+      cpl_fields <= cpl_spare_valid ? cpl_spare_fields : head_data[83:0];
+    end
+    if (cpl_push & cpl_valid & ~cpl_ready) begin
+      cpl_spare_fields <= head_data[83:0];
+    end
+    if ((~unx_valid | unx_ready) & (unx_spare_valid | unx_push)) begin
+      unx_fields <= unx_spare_valid ? unx_spare_fields : head_data;
+    end
+    if (unx_push & unx_valid & ~unx_ready) begin
+      unx_spare_fields <= head_data;
+    end
   end
 
   assign cpl_data = {44'b0, cpl_fields};
