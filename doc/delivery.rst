@@ -225,9 +225,11 @@ Clock gating
 ------------
 
 Registers that load together under one enable are clocked through ``tme_clock_gate``, with
-``scan_en`` as its test enable. No gated register samples a port: the verdict register, the
-payload port register and the configuration registers run on the free clock. Gating changes no
-cycle at the ports.
+``scan_en`` as its test enable, in 47 gates. No gated register samples a port: the verdict
+register, the payload port register and the configuration registers run on the free clock. The
+host-write skid and output registers and the completion and notification output and spare
+registers load under ``hwr_ready``, ``cpl_ready`` and ``unx_ready`` and keep their enable
+multiplexers. Gating changes no cycle at the ports.
 
 .. list-table::
    :header-rows: 1
@@ -243,10 +245,8 @@ cycle at the ports.
      - The message context loaded from a verdict, the line and counters of the write burst, the
        flit count.
    * - Aligner
-     - The rotate stage, the carry, the skid register, the output data and line, the output
-       valid, last and strobes.
-   * - Record queue and outputs
-     - Each of the four entries, the completion and notification output and spare registers,
-       the published ring write pointer.
+     - The rotate stage, the carry.
+   * - Record queue
+     - Each of the four entries, the published ring write pointer.
    * - Partition
      - The ring copy (enable, base, size and mask).
