@@ -512,7 +512,7 @@ module tme_wildcard_tb;
     end
   endtask
 
-  task automatic step();
+  task automatic run_cycle();
     bit                    chosen;
     int                    chosen_way;
     logic [SET_WIDTH-1:0]  chosen_set;
@@ -625,6 +625,24 @@ module tme_wildcard_tb;
 
     now_seq = next_seq;
   endtask
+
+  // one process runs every bench cycle, so that the cycle's checks stand once in the compiled bench
+  // however many tasks step it
+  int steps_requested = 0;
+  int steps_done = 0;
+
+  task automatic step();
+    steps_requested++;
+    wait (steps_done == steps_requested);
+  endtask
+
+  initial begin
+    forever begin
+      wait (steps_done != steps_requested);
+      run_cycle();
+      steps_done++;
+    end
+  end
 
   task automatic drain(int cycles);
     allow_inserts = 1'b0;
@@ -1072,6 +1090,193 @@ module tme_wildcard_tb;
     drain(60);
   endtask
 
+  // flushes: of an empty unit, with postings still in the pending-insert queue, with aged and
+  // broken postings, and after random traffic; every return is checked for its cookie, status
+  // and sequence number, and nothing matches afterwards
+  task automatic run_flush();
+    logic [KEY_WIDTH-1:0] first_key [8];
+    logic [KEY_WIDTH-1:0] second_key [8];
+    logic [KEY_WIDTH-1:0] key;
+    logic [KEY_WIDTH-1:0] other_key;
+    logic [KEY_WIDTH-1:0] new_key;
+    int returns_before;
+    mode_consume_percent = 0;
+    allow_inserts = 1'b0;
+    allow_lookups = 1'b0;
+    force_insert_src_any = 1'b1;
+    force_insert_tag_any = 1'b0;
+
+    // empty unit: done without a return
+    returns_before = returns_seen;
+    flush_all(0);
+    if (returns_seen != returns_before) begin
+      fail("a flush of the empty unit returned postings");
+    end
+
+    // six postings written, then their neighbours in the same sets and two more in consecutive
+    // cycles, most of which need a read of their word, and the flush in the cycle after the last;
+    // the walk starts at set 0 and the queue drains from set 7 down, so the walk reaches set 0
+    // while its insert is still queued
+    for (int index = 0; index < 6; index++) begin
+      first_key[index] = key_in_set(index, 'h300 + index);
+      scripted(1'b1, first_key[index], 1'b0, '0);
+      drain(10);
+    end
+    for (int index = 0; index < 8; index++) begin
+      second_key[index] = key_in_set(7 - index, 'h400 + index);
+      scripted(1'b1, second_key[index], 1'b0, '0);
+    end
+    if (credits == INSERT_QUEUE_DEPTH) begin
+      fail("the pending-insert queue was empty at the flush");
+    end
+    force_flush = 1'b1;
+    step();
+    while (flush_active && cycle - flush_start < 4000) begin
+      step();
+    end
+    if (flush_active) begin
+      fail("flush with pending inserts not done");
+      flush_active = 1'b0;
+    end
+    drain(10);
+
+    // nothing matches after the flush, and the flushed sets take new postings
+    for (int index = 0; index < 8; index++) begin
+      if (index < 6) begin
+        scripted(1'b0, '0, 1'b1, first_key[index]);
+      end
+      scripted(1'b0, '0, 1'b1, second_key[index]);
+    end
+    drain(20);
+    new_key = key_in_set(0, 'h500);
+    scripted(1'b1, new_key, 1'b1, new_key);
+    drain(20);
+    scripted(1'b1, key_in_set(6, 'h501), 1'b0, '0);
+    drain(10);
+    scripted(1'b0, '0, 1'b1, key_in_set(6, 'h501));
+    drain(20);
+
+    // aged: the scrubber asks for a flush, the posting still matches until then, and the flush
+    // returns it and the older postings with status 4
+    key = key_in_set(20, 'h600);
+    scripted(1'b1, key, 1'b0, '0);
+    drain(10);
+    request_allowed = 1'b1;
+    next_seq = model_seq[20][0] + (SEQ_WIDTH'(1) << AGE_LIMIT_LOG2);
+    wait_request(SCRUB_INTERVAL * SETS + 100, "aged posting");
+    scripted(1'b0, '0, 1'b1, key);
+    drain(20);
+    flush_all(0);
+    request_allowed = 1'b0;
+
+    // uncorrectable error found by a lookup: no match, a lookup fault and a flush request
+    key = key_in_set(30, 'h700);
+    other_key = key_in_set(30, 'h701);
+    scripted(1'b1, key, 1'b0, '0);
+    drain(10);
+    scripted(1'b1, other_key, 1'b0, '0);
+    drain(20);
+    request_allowed = 1'b1;
+    inject_and_look(30, 0, 3, 90);
+    drain(BROKEN_SETTLE);
+    if (flush_request) begin
+      fail("flush request before any read of the broken word");
+    end
+    scripted(1'b0, '0, 1'b1, key);
+    drain(20);
+    if (!flush_request) begin
+      fail("no flush request after a lookup found a double-bit error");
+    end
+    scripted(1'b0, '0, 1'b1, other_key);
+    drain(20);
+    flush_all(0);
+    request_allowed = 1'b0;
+
+    // uncorrectable error in the check bits found by the scrubber; the posting no longer matches
+    key = key_in_set(40, 'h800);
+    scripted(1'b1, key, 1'b0, '0);
+    drain(20);
+    request_allowed = 1'b1;
+    inject_and_look(40, 0, 121, 126);
+    wait_request(SCRUB_INTERVAL * SETS + 100, "double-bit error");
+    drain(BROKEN_SETTLE);
+    scripted(1'b0, '0, 1'b1, key);
+    drain(20);
+    flush_all(0);
+    request_allowed = 1'b0;
+
+    // a posting drained into a word whose other way holds a double-bit error in its check bits:
+    // the word is written, but the broken posting must not come back through the buffer, whether
+    // the error was injected into a buffered word or into one only in the memory; lookups of an
+    // empty set run beside the drain's read and must not report its error
+    for (int resident = 0; resident < 2; resident++) begin
+      int set;
+      set = 50 + 4 * resident;
+      key = key_in_set(set, 'h900);
+      other_key = key_in_set(set, 'h901);
+      new_key = key_in_set(set, 'h902);
+      scripted(1'b1, key, 1'b0, '0);
+      drain(10);
+      scripted(1'b1, other_key, 1'b0, '0);
+      drain(10);
+      if (resident == 0) begin
+        for (int index = 0; index < 2; index++) begin
+          scripted(1'b1, key_in_set(set + 1 + index, 'h910), 1'b0, '0);
+          drain(10);
+        end
+      end
+      request_allowed = 1'b1;
+      inject_and_look(set, 0, 122, 124);
+      drain(BROKEN_SETTLE);
+      mode_consume_percent = 100;
+      scripted(1'b0, '0, 1'b1, other_key);
+      drain(20);
+      mode_consume_percent = 0;
+      if (model_valid[set][1]) begin
+        fail("the posting beside the broken one was not consumed");
+      end
+      scripted(1'b1, new_key, 1'b1, key_in_set(63, 'h920));
+      for (int index = 0; index < 12; index++) begin
+        scripted(1'b0, '0, 1'b1, key_in_set(63, 'h920));
+      end
+      drain(20);
+      scripted(1'b0, '0, 1'b1, key);
+      scripted(1'b0, '0, 1'b1, new_key);
+      drain(20);
+      flush_all(0);
+      request_allowed = 1'b0;
+    end
+
+    // a corrected single-bit error in the sequence number returns the stored number
+    key = key_in_set(60, 'hA00);
+    scripted(1'b1, key, 1'b0, '0);
+    drain(20);
+    inject_and_look(60, 0, WILDCARD_SEQ_LSB + 6, -1);
+    drain(10);
+    flush_all(0);
+
+    // random traffic over more sets with fewer consumes, then a flush with single-bit errors
+    // injected while it runs
+    for (int round = 0; round < 2; round++) begin
+      mode_insert_percent = 30;
+      mode_lookup_percent = 80;
+      mode_consume_percent = 20;
+      mode_contexts = 64;
+      mode_spread = 1'b1;
+      allow_inserts = 1'b1;
+      allow_lookups = 1'b1;
+      repeat (1500) step();
+      flush_all(round == 0 ? 0 : 12);
+      allow_lookups = 1'b0;
+      for (int index = 0; index < 40; index++) begin
+        scripted(1'b0, '0, 1'b1, random_key(mode_contexts));
+      end
+      drain(20);
+      mode_spread = 1'b0;
+      mode_contexts = 6;
+    end
+  endtask
+
   // R3: headers of one context every cycle, each reading the descriptor of the same candidate,
   // and postings to other sets every fourth cycle
   task automatic run_throughput();
@@ -1224,6 +1429,9 @@ module tme_wildcard_tb;
       end
       "throughput": begin
         run_throughput();
+      end
+      "flush": begin
+        run_flush();
       end
       default: begin
         fail($sformatf("unknown test %s", test));
