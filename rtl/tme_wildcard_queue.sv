@@ -82,6 +82,7 @@ module tme_wildcard_queue
 
   logic [SET_WIDTH-1:0] head_set_q;
   logic                 head_way_q;
+  logic                 head_fresh;
 
   logic [DEPTH-1:0] slot_match;
   logic             tag_advance;
@@ -150,7 +151,6 @@ module tme_wildcard_queue
   logic                 same_way;
   logic [SET_WIDTH-1:0] next_set;
   logic                 next_way;
-  logic                 head_fresh;
 
   assign next_pointer = tag_pointer + 3'd1;
   assign head_advance = tag_advance;
