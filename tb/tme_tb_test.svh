@@ -2016,10 +2016,13 @@ class tme_tb_test;
       end
     endtask
 
-    // an uncorrectable error in a random way of a full set. The error is injected with no traffic around it, and
-    // a header for the set's key follows: the flush point is ahead of that header, whether its lookup or the
-    // scrubber finds the error (lookup 0: no header, the scrubber finds it). Every stored posting is returned,
-    // the broken one with status 5 and sequence number 0, the others with status 3 and their sequence numbers.
+    // an uncorrectable error in a random way of a full set. The error is injected with no header around it, and
+    // a header for the set's key follows with three more behind it at once: the flush point is ahead of the first,
+    // whether its lookup or the scrubber finds the error, so none of them takes a posting. With lookup 0 no header
+    // follows and the scrubber finds the error while postings to other sets stream in; a posting ahead of the
+    // flush point is returned by the flush and one behind it at admission, both with status 3, so the stream
+    // needs no exact point. Every stored posting is returned, the broken one with status 5 and sequence number 0,
+    // the others with status 3 and their sequence numbers.
     // hold_open stops completions, so that the returns cannot all be sent and the flush stays in progress:
     // STATUS reads overflow and flushing, hdr_ready stays 0 and an OVF_CLEAR with the final count is refused.
     // Headers after the point leave as unexpected with the flush bit until the clear, and matching resumes after.
@@ -2028,7 +2031,13 @@ class tme_tb_test;
       logic [71:0] other_keys[$];
       logic [31:0] cookies[$];
       logic [31:0] cookie;
+      logic [31:0] returned;
+      logic [71:0] stream_key;
+      int stream_unit;
+      int stream_set;
+      bit observed;
       int unsigned probe_id;
+      int unsigned probe_ids[$];
       int unsigned later_ids[$];
       int unsigned waited;
       int set;
@@ -2065,18 +2074,48 @@ class tme_tb_test;
       random_bit_pair(bit_a, bit_b);
       $display("%s: bits %0d and %0d of way %0d of set %0d of unit %0d, %0d postings stored", name, bit_a, bit_b, way, set,
                unit, model.stored.size());
-      inject(unit, set, way, bit_a, bit_b);
-      step(100);
-      model.flush_ecc(unit, set);
       if (lookup) begin
-        probe_id = header_push(key, 0);
+        inject(unit, set, way, bit_a, bit_b);
+        step(100);
+        model.flush_ecc(unit, set);
+        for (int i = 0; i < 4; i++) begin
+          probe_ids.push_back(header_push((i > 0 && other_keys.size() >= i) ? other_keys[i - 1] : key, 0));
+        end
       end else begin
-        for (waited = 0; waited < 6000 && model.returns.size() > 0; waited++) begin
-          step(1);
+
+        // postings to other sets stream in until the flush returns one of the set's postings
+        post_q.gap = 3;
+        observed = 1'b0;
+        fork
+          begin
+            for (waited = 0; waited < 8000 && !observed; waited++) begin
+              if (post_q.pending() < 2) begin
+                stream_key = random_key(16'h04a0);
+                model.posting_place(stream_key, 1'b0, 1'b0, stream_unit, stream_set);
+                if ((stream_unit != unit || stream_set != set) && posting_safe(stream_key, 1'b0, 1'b0, 1'b1)) begin
+                  void'(post_push(stream_key, 1'b0, 1'b0, buffer_address(0), 0));
+                end
+              end
+              step(1);
+              foreach (sb.received[i]) begin
+                if (sb.received[i].cookie == cookies[ways - 1]) begin
+                  observed = 1'b1;
+                end
+              end
+            end
+          end
+          begin
+            step(50);
+            inject(unit, set, way, bit_a, bit_b);
+            step(100);
+            model.flush_ecc(unit, set);
+          end
+        join
+        if (!observed) begin
+          sb.error($sformatf("%s: the set's posting %08h was not returned 8000 cycles after the error", name, cookies[ways - 1]));
         end
-        if (model.returns.size() > 0) begin
-          sb.error($sformatf("%s: %0d of the flush's returns missing 6000 cycles after the error", name, model.returns.size()));
-        end
+        wait_idle(4000, {name, ": postings around the flush"});
+        post_q.gap = 1;
       end
 
       if (hold_open) begin
@@ -2088,15 +2127,18 @@ class tme_tb_test;
         later_ids.push_back(header_push((other_keys.size() > 0) ? other_keys[random_range(0, other_keys.size() - 1)] : key, 0));
         expect_headers_held(50, {name, ": header during the flush"});
         overflow_clear(model.returned_count, 1'b0, {name, ": OVF_CLEAR with the final count during the flush"}, 1'b1);
+        apb_read(REG_RETURNED, returned);
+        overflow_clear(returned[15:0], 1'b0, {name, ": OVF_CLEAR with RETURNED during the flush"}, 1'b1);
+        expect_flush_status(1'b1, {name, ": after the refused clears"});
         cpl_sink.ready_percent = 100;
       end
       wait_idle(6000, {name, ": flush"});
       wait_flush_end(name);
       expect_flush_status(1'b0, {name, ": after the flush"});
       sb.check_flush(name, 1);
-      if (lookup) begin
-        expect_outcome(probe_id, 32'd0, {name, ": header behind the flush point"});
-        expect_flush_mark(probe_id, 1'b1, {name, ": header behind the flush point"});
+      foreach (probe_ids[i]) begin
+        expect_outcome(probe_ids[i], 32'd0, {name, ": header behind the flush point"});
+        expect_flush_mark(probe_ids[i], 1'b1, {name, ": header behind the flush point"});
       end
       apb_expect(REG_RETURNED, model.returned_count, 32'h0000_ffff, {name, ": RETURNED"});
 
