@@ -19,6 +19,9 @@ class tme_ref_model;
   tme_posting      returns[longint unsigned];
   bit              ecc_sets[int];
 
+  // keys of the last unexpected verdicts, newest last
+  logic [71:0]     unexpected_keys[$];
+
   // the last flush: its cause and the postings it returned, oldest first
   int unsigned     flush_count;
   string           flush_cause;
@@ -52,6 +55,7 @@ class tme_ref_model;
     returns.delete();
     ecc_sets.delete();
     flushed.delete();
+    unexpected_keys.delete();
     count_headers = 0;
     count_matched = 0;
     count_unexpected = 0;
@@ -195,12 +199,32 @@ class tme_ref_model;
     posting.state = STATE_STORED;
     stored.push_back(posting);
 
-    // the host made it before it had seen every unexpected notification ahead of it
-    if (posting.unexpected_count != count_unexpected[15:0]) begin
-      flush($sformatf("posting %08h carries unexpected count %0d, %0d unexpected verdicts ahead of it",
-                      posting.cookie, posting.unexpected_count, count_unexpected[15:0]));
-    end
+    stale_check(posting);
     return posting;
+  endfunction
+
+  // d unexpected headers ahead of the posting were not in its count: up to 16 of them are compared with the
+  // posting as a header would be, and more start a flush at once
+  function void stale_check(tme_posting posting);
+    logic [15:0] missed;
+    int newest;
+    missed = count_unexpected[15:0] - posting.unexpected_count;
+    if (missed == 0) begin
+      return;
+    end
+    if (missed > UNEXPECTED_KEYS) begin
+      flush($sformatf("posting %08h carries unexpected count %0d, %0d unexpected verdicts ahead of it, %0d missed",
+                      posting.cookie, posting.unexpected_count, count_unexpected[15:0], missed));
+      return;
+    end
+    newest = unexpected_keys.size() - 1;
+    for (int i = 0; i < int'(missed) && newest - i >= 0; i++) begin
+      if (posting_matches(posting, unexpected_keys[newest - i])) begin
+        flush($sformatf("posting %08h carries unexpected count %0d, %0d missed, and matches the key %018h of the %0d-th last",
+                        posting.cookie, posting.unexpected_count, missed, unexpected_keys[newest - i], i + 1));
+        return;
+      end
+    end
   endfunction
 
   function bit posting_matches(tme_posting posting, logic [71:0] key);
@@ -264,6 +288,10 @@ class tme_ref_model;
       message.flush_mark = flush_overflow;
       message.ring_config = core_config;
       count_unexpected++;
+      unexpected_keys.push_back(message.key);
+      if (unexpected_keys.size() > UNEXPECTED_KEYS) begin
+        void'(unexpected_keys.pop_front());
+      end
     end
     return message;
   endfunction

@@ -21,6 +21,7 @@ class tme_scoreboard;
   // the host's count of unexpected notifications accepted since the core reset, the returns it
   // received in their order of arrival, and the flush marks of the headers by message id
   int unsigned  host_unexpected;
+  int unsigned  flush_ends;
   tme_posting   received[$];
   bit           flush_marks[int unsigned];
 
@@ -57,6 +58,7 @@ class tme_scoreboard;
     hwr_first_cycle = -1;
     host_hold = 0;
     host_unexpected = 0;
+    flush_ends = 0;
   endfunction
 
   // the host has matched or posted again every returned posting it held
@@ -98,7 +100,8 @@ class tme_scoreboard;
   endfunction
 
   function bit idle();
-    return notify_queue.size() == 0 && write_queue.size() == 0 && model.returns.size() == 0;
+    return notify_queue.size() == 0 && write_queue.size() == 0 && model.returns.size() == 0 &&
+           flush_ends == model.flush_count;
   endfunction
 
   function int unsigned outstanding();
@@ -111,6 +114,7 @@ class tme_scoreboard;
     write_queue.delete();
     returns_seen = 0;
     host_unexpected = 0;
+    flush_ends = model.flush_count;
     received.delete();
     pending_posts.delete();
     host_held.delete();
@@ -319,6 +323,12 @@ class tme_scoreboard;
       error($sformatf("completion reserved bits set: %032h", word));
     end
 
+    // the end of a flush, behind all of its returns
+    if (status == STATUS_FLUSH_END) begin
+      on_flush_end(word);
+      return;
+    end
+
     // returned postings: bits 77:32 hold the sequence number, by which the host orders them
     if (status == CPL_RETURN_OVERFLOW || status == CPL_RETURN_AGED || status == CPL_RETURN_ECC) begin
       on_return(cookie, word[77:32], status);
@@ -444,6 +454,30 @@ class tme_scoreboard;
     end
   endfunction
 
+  // a flush's status 6 completion comes after every return of that flush and carries no posting
+  function void on_flush_end(logic [127:0] word);
+    int late;
+    if (word[79:0] != 0) begin
+      error($sformatf("completion with status 6 carries cookie %08h and sequence number %0d, expected 0", word[31:0],
+                      word[77:32]));
+    end
+    flush_ends++;
+    if (flush_ends > model.flush_count) begin
+      error($sformatf("completion with status 6 number %0d, the model has %0d flushes", flush_ends, model.flush_count));
+      return;
+    end
+    late = 0;
+    foreach (model.returns[seq]) begin
+      if (model.returns[seq].flushed && model.returns[seq].flush_index == flush_ends) begin
+        late++;
+        if (late == 1) begin
+          error($sformatf("completion with status 6 of flush %0d ahead of the flush's return of %08h (seq %0d)", flush_ends,
+                          model.returns[seq].cookie, seq));
+        end
+      end
+    end
+  endfunction
+
   // every posting of the last flush was returned; the host orders them by sequence number, oldest first, which
   // gives the order in which they were accepted
   function void check_flush(string where, int ecc_returns);
@@ -517,6 +551,9 @@ class tme_scoreboard;
     end
     if (model.ecc_sets.size() != 0) begin
       error("a flush after an uncorrectable error returned no posting with status 5");
+    end
+    if (flush_ends != model.flush_count) begin
+      error($sformatf("%0d flushes ended with a status 6 completion, the model has %0d", flush_ends, model.flush_count));
     end
   endfunction
 

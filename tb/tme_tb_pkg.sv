@@ -20,6 +20,10 @@ package tme_tb_pkg;
   localparam int COUNT_STREAM = 1;
   localparam int COUNT_FIXED = 2;
 
+  // the completion that ends a flush, and the unexpected verdicts whose keys a stale posting meets
+  localparam logic [3:0] STATUS_FLUSH_END = 4'd6;
+  localparam int UNEXPECTED_KEYS = 16;
+
   typedef struct packed {
     logic        enable;
     logic [63:0] base;

@@ -1205,16 +1205,22 @@ class tme_tb_test;
 
     // a posting P1 that crosses the unexpected header H1 for its key, from empty tables: P1 is made before H1's
     // notification reaches the host, so it carries one unexpected notification too few and a flush starts at its
-    // place. P1 is returned with status 3 and its sequence number, the overflow state is set, a later header H2 for
-    // the key leaves as unexpected with the flush bit and the host matches it against P1. After the clear a posting
+    // place. P1 is returned with status 3 and its sequence number, the overflow state is set and a later header H2
+    // for the key leaves as unexpected with the flush bit. The host pairs H1 with P1, its own posting that did not
+    // count H1, and H2 with the next receive for the key that it makes. After the clear a posting
     // and a header for the key match again. delay: cycles from H1 to P1; later: 0 no H2, 1 H2 right behind P1,
-    // 2 H2 after the flush
-    task crossing_flush(int unsigned delay, int later, string name);
+    // 2 H2 after the flush. extra 1: STATUS reads flushing while the flush runs; 2: after the flush P3 and P4 for
+    // the key are returned around an OVF_CLEAR with the count before P3, which is refused; 3: after the flush P3
+    // for the key is returned, and the host pairs H2 with it once it holds P1 and P3
+    task crossing_flush(int unsigned delay, int later, int extra, string name);
       logic [71:0] key;
       logic [31:0] cookie;
+      logic [31:0] cookie_b;
+      logic [31:0] status;
       longint unsigned seq;
       int unsigned first_id;
       int unsigned later_id;
+      int unsigned count;
       int unsigned kind;
       bit src_any;
       bit tag_any;
@@ -1245,6 +1251,16 @@ class tme_tb_test;
       if (later == 1) begin
         later_id = header_push(key, 64);
       end
+      if (extra == 1) begin
+        status = 32'd0;
+        for (int reads = 0; reads < 10 && !status[0]; reads++) begin
+          apb_read(REG_STATUS, status);
+        end
+        if (!status[0] || !status[4]) begin
+          sb.error($sformatf("%s: STATUS %08h when the overflow state shows first, expected overflow and flushing", name,
+                             status));
+        end
+      end
       payload_q.hold = 1'b0;
       wait_idle(4000, name);
       wait_flush_end(name);
@@ -1266,15 +1282,36 @@ class tme_tb_test;
       if (later != 0) begin
         expect_outcome(later_id, 32'd0, {name, ": H2 leaves as unexpected"});
         expect_flush_mark(later_id, 1'b1, {name, ": H2 is behind the flush point"});
-        taken = sb.host_match(key);
-        if (taken == null || taken.cookie != cookie) begin
-          sb.error($sformatf("%s: the host matches H2 with %08h, expected P1 %08h", name,
-                             (taken == null) ? 32'd0 : taken.cookie, cookie));
-        end
+      end
+      taken = sb.host_match(key);
+      if (taken == null || taken.cookie != cookie) begin
+        sb.error($sformatf("%s: the host pairs H1 with %08h, expected P1 %08h", name, (taken == null) ? 32'd0 : taken.cookie,
+                           cookie));
       end
       sb.check_flush(name, 0);
       expect_flush_status(1'b0, name);
       apb_expect(REG_RETURNED, model.returned_count, 32'h0000_ffff, {name, ": RETURNED"});
+      if (extra == 2) begin
+        count = sb.returns_seen;
+        cookie_b = post_push(key, src_any, tag_any, buffer_address(0), 64);
+        wait_idle(2000, name);
+        overflow_clear(count, 1'b0, {name, ": OVF_CLEAR that misses a return"});
+        void'(post_push(key, src_any, tag_any, buffer_address(0), 64));
+        wait_idle(2000, name);
+      end
+      if (extra == 3) begin
+        seq = model.sequence_number;
+        cookie_b = post_push(key, src_any, tag_any, buffer_address(0), 64);
+        wait_idle(2000, name);
+        expect_returned(cookie_b, seq, CPL_RETURN_OVERFLOW, {name, ": P3 made after the flush"});
+        if (later != 0) begin
+          taken = sb.host_match(key);
+          if (taken == null || taken.cookie != cookie_b) begin
+            sb.error($sformatf("%s: the host pairs H2 with %08h, expected P3 %08h", name,
+                               (taken == null) ? 32'd0 : taken.cookie, cookie_b));
+          end
+        end
+      end
       overflow_clear(sb.returns_seen, 1'b1, {name, ": OVF_CLEAR after the flush"});
 
       // matching as usual after the clear
@@ -1283,6 +1320,125 @@ class tme_tb_test;
       later_id = header_push(key, 64);
       wait_idle(2000, name);
       expect_outcome(later_id, cookie, {name, ": matching after the clear"});
+    endtask
+
+    // the header H0 leaves as unexpected and P0 for its key follows one cycle later. Once H0's notification is
+    // taken, and before P0 returns, the host makes P1 for the key with a count that includes H0: P1 is behind
+    // the flush point and returns at admission. The host pairs H0 with P0 and posts P1's receive again after the
+    // clear, where a header for the key takes it.
+    task crossing_no_block();
+      logic [71:0] key;
+      logic [31:0] first_cookie;
+      logic [31:0] second_cookie;
+      longint unsigned first_seq;
+      longint unsigned second_seq;
+      int unsigned first_id;
+      int unsigned notified;
+      int unsigned msg_id;
+      tme_posting taken;
+      string name;
+      name = "posting made while the host's own posting for the header is open";
+      post_q.count_mode = COUNT_HOST;
+      key = random_key(16'h01c0);
+      hold_sources(1'b1);
+      first_seq = model.sequence_number;
+      notified = sb.host_unexpected;
+      first_id = header_push(key, 0);
+      first_cookie = post_push(key, 1'b0, 1'b0, buffer_address(0), 64);
+      header_q.hold = 1'b0;
+      step(1);
+      post_q.hold = 1'b0;
+      payload_q.hold = 1'b0;
+      for (int waited = 0; waited < 200 && sb.host_unexpected == notified; waited++) begin
+        step(1);
+      end
+      foreach (sb.received[i]) begin
+        if (sb.received[i].cookie == first_cookie) begin
+          sb.error($sformatf("%s not exercised: P0 returned before H0's notification was taken", name));
+        end
+      end
+      second_seq = model.sequence_number;
+      second_cookie = post_push(key, 1'b0, 1'b0, buffer_address(0), 64);
+      wait_idle(4000, name);
+      wait_flush_end(name);
+      expect_outcome(first_id, 32'd0, {name, ": H0 leaves as unexpected"});
+      expect_flush_mark(first_id, 1'b0, {name, ": H0 is ahead of the flush point"});
+      expect_returned(first_cookie, first_seq, CPL_RETURN_OVERFLOW, {name, ": P0 returned by the flush"});
+      expect_returned(second_cookie, second_seq, CPL_RETURN_OVERFLOW, {name, ": P1 returned at admission"});
+      taken = sb.host_match(key);
+      if (taken == null || taken.cookie != first_cookie) begin
+        sb.error($sformatf("%s: the host pairs H0 with %08h, expected P0 %08h", name, (taken == null) ? 32'd0 : taken.cookie,
+                           first_cookie));
+      end
+      overflow_clear(sb.returns_seen, 1'b1, {name, ": OVF_CLEAR after the flush"});
+      second_cookie = post_push(key, 1'b0, 1'b0, buffer_address(0), 64);
+      wait_idle(2000, name);
+      msg_id = header_push(key, 64);
+      wait_idle(2000, name);
+      expect_outcome(msg_id, second_cookie, {name, ": P1's receive posted again is matched"});
+    endtask
+
+    // postings whose count misses d unexpected headers ahead of them, with counts written as pushed: a key that
+    // matches the posting at the oldest of d = 16 or at the oldest of d from 2 to 15 starts a flush, a d from 1 to
+    // 15 whose headers hold no matching key leaves the posting stored, and d = 17 starts a flush without a match
+    task stale_window();
+      logic [71:0] key;
+      logic [31:0] cookie;
+      longint unsigned seq;
+      int unsigned missed;
+      int unsigned others;
+      int unsigned msg_id;
+      int unsigned kind;
+      bit src_any;
+      bit tag_any;
+      bit flush_due;
+      string name;
+      for (int round = 0; round < 4; round++) begin
+        key = random_key(16'h01d0);
+        src_any = 1'b0;
+        tag_any = 1'b0;
+        if (round == 1) begin
+          kind = random_range(0, 2);
+          src_any = (kind != 1);
+          tag_any = (kind != 0);
+        end
+        case (round)
+          0: others = UNEXPECTED_KEYS - 1;
+          1: others = random_range(1, UNEXPECTED_KEYS - 2);
+          2: others = random_range(1, UNEXPECTED_KEYS - 1);
+          default: others = UNEXPECTED_KEYS + 1;
+        endcase
+        missed = (round < 2) ? others + 1 : others;
+        flush_due = (round != 2);
+        name = $sformatf("posting that misses %0d unexpected headers, %s", missed,
+                         (round < 2) ? "the oldest on its key" : "none on its key");
+        if (model.stored.size() != 0 || model.overflow) begin
+          sb.error($sformatf("%s not exercised: the tables are not empty", name));
+        end
+        if (round < 3) begin
+          void'(header_push(key, 0));
+        end
+        for (int i = 0; i < others; i++) begin
+          void'(header_push(random_key(16'h01e0), 0));
+        end
+        wait_idle(2000, name);
+        seq = model.sequence_number;
+        post_q.count_mode = COUNT_FIXED;
+        cookie = post_push(key, src_any, tag_any, buffer_address(0), 64, 16'(model.count_unexpected) - 16'(missed));
+        wait_idle(2000, name);
+        post_q.count_mode = COUNT_HOST;
+        if (flush_due) begin
+          wait_flush_end(name);
+          expect_returned(cookie, seq, CPL_RETURN_OVERFLOW, {name, ": the posting is returned by its flush"});
+          expect_flush_status(1'b0, name);
+          overflow_clear(sb.returns_seen, 1'b1, {name, ": OVF_CLEAR after the flush"});
+          cookie = post_push(key, src_any, tag_any, buffer_address(0), 64);
+          wait_idle(2000, name);
+        end
+        msg_id = header_push(key, 64);
+        wait_idle(2000, name);
+        expect_outcome(msg_id, cookie, {name, ": a later header takes the posting"});
+      end
     endtask
 
     // the same crossing with H1's payload held back and unexpected headers of other keys behind it, until the
@@ -1401,10 +1557,12 @@ class tme_tb_test;
 
       // postings that cross an unexpected header for their key, from empty tables
       for (int unsigned d = 1; d <= 12; d++) begin
-        crossing_flush(d, d % 3, $sformatf("posting %0d cycles behind an unexpected header, %s", d,
-                                           (d % 3 == 0) ? "no later header" : (d % 3 == 1) ? "a header right behind it" :
-                                           "a header after the flush"));
+        crossing_flush(d, d % 3, d % 4, $sformatf("posting %0d cycles behind an unexpected header, %s", d,
+                                                  (d % 3 == 0) ? "no later header" : (d % 3 == 1) ? "a header right behind it" :
+                                                  "a header after the flush"));
       end
+      crossing_no_block();
+      stale_window();
       crossing_flush_held();
 
       // the remaining cases carry the engine's count of unexpected verdicts in every posting, so no flush starts
@@ -1955,8 +2113,9 @@ class tme_tb_test;
       check_status("overflow");
     endtask
 
-    // a posting whose count differs from the engine's in one bit drawn from the seed, with postings stored and no
-    // header in flight: the flush returns it and every stored posting, and a later header gets the flush bit
+    // a posting whose count differs from the engine's in one bit from 5 to 15 drawn from the seed, which misses more
+    // than 16 unexpected headers or counts more than the engine, with postings stored and no header in flight: the
+    // flush returns it and every stored posting, and a later header gets the flush bit
     task count_flush(string name);
       logic [71:0] keys[$];
       logic [31:0] cookie;
@@ -1965,7 +2124,7 @@ class tme_tb_test;
       int bit_index;
       store_others(random_range(1, 10), 16'h0350, -1, -1, keys);
       wait_idle(2000, {name, ": postings stored"});
-      bit_index = random_range(0, 15);
+      bit_index = random_range(5, 15);
       seq = model.sequence_number;
       post_q.count_mode = COUNT_FIXED;
       cookie = post_push(random_key(16'h0360), 1'b0, 1'b0, buffer_address(0), 64,
