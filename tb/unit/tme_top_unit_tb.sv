@@ -459,12 +459,15 @@ module tme_top_unit_tb;
       end
     join
     check(flushes == 1, $sformatf("stale_flush: one flush started (%0d)", flushes));
-    settle(40);
+    // every unit done, and the flush held open by the returns that the completion port holds back,
+    // so the returned count stays put and the clear carries exactly it
+    for (int wait_cycles = 0; !(&dut.u_flush.done_seen) && wait_cycles < 4000; wait_cycles++) @(negedge clk);
     check(dut.flushing, "stale_flush: flush held by the completion port");
     settle(STATUS_DELAY);
     apb_read(12'h004, value);
     check(value[4] == 1'b1 && value[0] == 1'b1, $sformatf("STATUS.flushing and overflow during the flush (STATUS %h)", value));
     apb_read(12'h00C, value);
+    check(value[15:0] == dut.sts_returned, "stale_flush: RETURNED holds the engine's count");
     apb_write(12'h008, value);
     settle(20);
     settle(STATUS_DELAY);
