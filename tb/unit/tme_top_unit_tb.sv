@@ -946,6 +946,7 @@ module tme_top_unit_tb;
             settle($urandom_range(0, 6));
           end
         end
+        post_waiting = 1'b0;
         done++;
       end
       begin
@@ -1078,7 +1079,8 @@ module tme_top_unit_tb;
   // watchdog
   initial begin
     #2000000;
-    $display("ERROR watchdog");
+    $display("ERROR watchdog: hdr_ready %b post_ready %b flushing %b overflow %b, headers accepted %0d done %0d",
+      hdr_ready, post_ready, dut.flushing, dut.sts_overflow, headers_accepted, headers_done);
     $display("BENCH FAIL");
     $finish;
   end
