@@ -419,14 +419,14 @@ proc write_gate_timing {metrics mode samples} {
   }
 }
 
-# registers behind gates that the core clock's rising edge does not reach at the slow corner:
-# a gate's registers count as one, by the arrival at the first of them
+# registers behind gates that no clock's rising edge reaches at the slow corner: a gate's
+# registers count as one, by the arrival at the first of them
 proc untimed_count {samples} {
   set untimed 0
   foreach sample $samples {
     lassign $sample pin count
     with_output_to_variable text {report_arrival -scene slow [get_pins $pin]}
-    if {[string first "(core_clk ^) r " $text] < 0} {
+    if {![regexp {\(\S+ \^\) r -?[0-9]} $text]} {
       incr untimed $count
     }
   }
