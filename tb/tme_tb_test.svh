@@ -577,6 +577,7 @@ class tme_tb_test;
       end
     endtask
 
+    // seq is the posting's own sequence number, which a return with status 5 carries as 0
     task expect_returned(logic [31:0] cookie, longint unsigned seq, logic [3:0] status, string name);
       bit found;
       found = 1'b0;
@@ -2233,10 +2234,12 @@ class tme_tb_test;
       random_bit_pair(bit_a, bit_b);
       $display("%s: bits %0d and %0d of way %0d of set %0d of unit %0d, %0d postings stored", name, bit_a, bit_b, way, set,
                unit, model.stored.size());
+      // no transfer comes between the model's flush point and the injection, and the scrubber may find the error
+      // as soon as it lands
       if (lookup) begin
+        model.flush_ecc(unit, set);
         inject(unit, set, way, bit_a, bit_b);
         step(100);
-        model.flush_ecc(unit, set);
         for (int i = 0; i < 4; i++) begin
           probe_ids.push_back(header_push((i > 0 && other_keys.size() >= i) ? other_keys[i - 1] : key, 0));
         end
@@ -2265,9 +2268,8 @@ class tme_tb_test;
           end
           begin
             step(50);
-            inject(unit, set, way, bit_a, bit_b);
-            step(100);
             model.flush_ecc(unit, set);
+            inject(unit, set, way, bit_a, bit_b);
           end
         join
         if (!observed) begin
@@ -2320,6 +2322,116 @@ class tme_tb_test;
       probe_id = header_push(key, 0);
       wait_idle(2000, name);
       expect_outcome(probe_id, cookie, {name, ": matching after the clear"});
+    endtask
+
+    // an uncorrectable error in every way of the set of a posting, so that the posting's own entry is broken
+    // whichever way holds it; injections into free ways change nothing that is read
+    task inject_set(int unit, int set, int bit_a, int bit_b);
+      apb_write(REG_INJ_BIT_A, 32'(bit_a) | 32'h100);
+      apb_write(REG_INJ_BIT_B, 32'(bit_b) | 32'h100);
+      for (int way = 0; way < model.capacity(unit); way++) begin
+        apb_write(REG_INJ_TARGET, 32'(unit) | (32'(set) << 8) | (32'(way) << 16));
+        apb_write(REG_INJ_GO, 32'd1);
+      end
+    endtask
+
+    // the counterexamples of the message model's variants: P0 on key A and P1 with tag_any on A's context and
+    // source, or P0 and P1 filling a wildcard set behind a third posting that finds it full
+    task ecc_message_cases();
+      logic [71:0] key;
+      logic [71:0] key_b;
+      logic [31:0] first_cookie;
+      logic [31:0] second_cookie;
+      logic [31:0] status;
+      longint unsigned seq;
+      longint unsigned first_seq;
+      int unsigned msg_id;
+      int unsigned base_count;
+      int unit;
+      int set;
+      int bit_a;
+      int bit_b;
+      string name;
+
+      // a lookup meets P0's error: the flush point is ahead of H0, which does not take P1
+      name = "uncorrectable error in the only bank posting of a key, wildcard posting behind it";
+      key = random_key(16'h04c0);
+      model.posting_place(key, 1'b0, 1'b0, unit, set);
+      first_seq = model.sequence_number;
+      first_cookie = post_push(key, 1'b0, 1'b0, buffer_address(0), 0);
+      seq = model.sequence_number + 1;
+      second_cookie = post_push(make_key(key[71:56], key[55:32], 32'h0), 1'b0, 1'b1, buffer_address(0), 0);
+      wait_idle(2000, name);
+      random_bit_pair(bit_a, bit_b);
+      model.flush_ecc(unit, set);
+      inject_set(unit, set, bit_a, bit_b);
+      step(100);
+      msg_id = header_push(key, 0);
+      wait_idle(6000, name);
+      wait_flush_end(name);
+      expect_outcome(msg_id, 32'd0, {name, ": H0 takes nothing"});
+      expect_flush_mark(msg_id, 1'b1, {name, ": H0 is behind the flush point"});
+      expect_returned(first_cookie, first_seq, CPL_RETURN_ECC, {name, ": P0 returned with status 5"});
+      expect_returned(second_cookie, seq, CPL_RETURN_OVERFLOW, {name, ": P1 returned with status 3"});
+      sb.check_flush(name, 1);
+      overflow_clear(sb.returns_seen, 1'b1, {name, ": OVF_CLEAR after the flush"});
+
+      // the scrubber finds P0's error, and H0 follows the flush
+      name = "uncorrectable error in a bank posting found by the scrubber, header after the flush";
+      key = random_key(16'h04d0);
+      model.posting_place(key, 1'b0, 1'b0, unit, set);
+      first_seq = model.sequence_number;
+      first_cookie = post_push(key, 1'b0, 1'b0, buffer_address(0), 0);
+      seq = model.sequence_number + 1;
+      second_cookie = post_push(make_key(key[71:56], key[55:32], 32'h0), 1'b0, 1'b1, buffer_address(0), 0);
+      wait_idle(2000, name);
+      random_bit_pair(bit_a, bit_b);
+      model.flush_ecc(unit, set);
+      inject_set(unit, set, bit_a, bit_b);
+      wait_idle(8000, name);
+      wait_flush_end(name);
+      msg_id = header_push(key, 0);
+      wait_idle(2000, name);
+      expect_outcome(msg_id, 32'd0, {name, ": H0 takes nothing"});
+      expect_flush_mark(msg_id, 1'b1, {name, ": H0 is behind the flush point"});
+      expect_returned(first_cookie, first_seq, CPL_RETURN_ECC, {name, ": P0 returned with status 5"});
+      expect_returned(second_cookie, seq, CPL_RETURN_OVERFLOW, {name, ": P1 returned with status 3"});
+      expect_flush_status(1'b0, name);
+      overflow_clear(sb.returns_seen, 1'b1, {name, ": OVF_CLEAR after the flush"});
+
+      // in the overflow state of a full wildcard set the scrubber finds an error there; an OVF_CLEAR with the count
+      // of the returns before it is refused during the flush, and a posting made then is returned
+      name = "uncorrectable error in a full wildcard set in the overflow state";
+      key = random_key(16'h04e0);
+      key_b = random_key(16'h04f0);
+      base_count = sb.returns_seen;
+      first_cookie = post_push(make_key(key[71:56], key[55:32], 32'h0), 1'b0, 1'b1, buffer_address(0), 0);
+      second_cookie = post_push(make_key(key[71:56], 24'h0, key[31:0]), 1'b1, 1'b0, buffer_address(0), 0);
+      wait_idle(2000, name);
+      void'(post_push(make_key(key[71:56], key[55:32], 32'h0), 1'b0, 1'b1, buffer_address(0), 0));
+      wait_idle(2000, name);
+      if (!model.overflow || sb.returns_seen != base_count + 1) begin
+        sb.error($sformatf("%s not exercised: the third posting was not returned", name));
+      end
+      random_bit_pair(bit_a, bit_b);
+      model.flush_ecc(WILDCARD_UNIT, wildcard_set(key[71:56]));
+      inject(WILDCARD_UNIT, wildcard_set(key[71:56]), random_range(0, 1), bit_a, bit_b);
+      status = 32'd0;
+      for (int reads = 0; reads < 200 && !status[4]; reads++) begin
+        apb_read(REG_STATUS, status);
+      end
+      if (!status[4]) begin
+        sb.error($sformatf("%s: STATUS.flushing never read 1", name));
+      end
+      overflow_clear(base_count + 1, 1'b0, {name, ": OVF_CLEAR during the flush"}, 1'b1);
+      void'(post_push(key_b, 1'b0, 1'b0, buffer_address(0), 0));
+      wait_idle(6000, name);
+      wait_flush_end(name);
+      sb.check_flush(name, 1);
+      if (sb.returns_seen != base_count + 4) begin
+        sb.error($sformatf("%s: %0d returns, expected 4", name, sb.returns_seen - base_count));
+      end
+      overflow_clear(base_count + 4, 1'b1, {name, ": OVF_CLEAR after the flush"});
     endtask
 
     task test_ecc();
@@ -2426,6 +2538,7 @@ class tme_tb_test;
       unit = random_range(0, 3);
       ecc_flush(unit, key_in_set(16'h0460, unit, random_range(0, 63)), 1'b0, 1'b0, 1'b0, 1'b0, 1'b1,
                 "uncorrectable bank error found by the scrubber");
+      ecc_message_cases();
 
       // a single-bit error in a random key bit of a random way of a full bank set, looked up while postings to the
       // bank's other sets keep its read-modify-write unit busy, so that the scrubber cannot correct it first; each
