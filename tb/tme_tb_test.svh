@@ -1205,14 +1205,14 @@ class tme_tb_test;
     endtask
 
     // a posting P1 that crosses the unexpected header H1 for its key, from empty tables: P1 is made before H1's
-    // notification reaches the host, so it carries one unexpected notification too few and a flush starts at its
-    // place. P1 is returned with status 3 and its sequence number, the overflow state is set and a later header H2
-    // for the key leaves as unexpected with the flush bit. The host pairs H1 with P1, its own posting that did not
-    // count H1, and H2 with the next receive for the key that it makes. After the clear a posting
-    // and a header for the key match again. delay: cycles from H1 to P1; later: 0 no H2, 1 H2 right behind P1,
-    // 2 H2 after the flush. extra 1: STATUS reads flushing while the flush runs; 2: after the flush P3 and P4 for
-    // the key are returned around an OVF_CLEAR with the count before P3, which is refused; 3: after the flush P3
-    // for the key is returned, and the host pairs H2 with it once it holds P1 and P3
+    // notification reaches the host, so its count misses H1, whose key it matches, and a flush starts at its place.
+    // P1 is returned with status 3 and its sequence number, the overflow state is set and a later header H2 for
+    // the key leaves as unexpected with the flush bit. The host pairs H1 with P1, its own posting that did not
+    // count H1, and H2 with the next receive for the key that it makes. After the clear a posting and a header for
+    // the key match again. delay: cycles from H1 to P1; later: 0 no H2, 1 H2 right behind P1, 2 H2 after the
+    // flush. extra 1: STATUS reads flushing while the flush runs; 2: after the flush P3 and P4 for the key are
+    // returned around an OVF_CLEAR with the count before P3, which is refused; 3: after the flush P3 for the key
+    // is returned, and the host pairs H2 with it once it holds P1 and P3
     task crossing_flush(int unsigned delay, int later, int extra, string name);
       logic [71:0] key;
       logic [31:0] cookie;
