@@ -303,9 +303,9 @@ class tme_tb_test;
         step(1);
         waited++;
         if (waited > limit) begin
-          sb.error($sformatf("%s: not drained after %0d cycles: postings %0d headers %0d flits %0d queued, %0d notifications and %0d returns outstanding",
+          sb.error($sformatf("%s: not drained after %0d cycles: postings %0d headers %0d flits %0d queued, %0d notifications and %0d returns outstanding, %0d flushes without their status 6 completion",
                              what, limit, post_q.pending(), header_q.pending(), payload_q.pending(),
-                             sb.notify_queue.size(), model.returns.size()));
+                             sb.notify_queue.size(), model.returns.size(), model.flush_count - sb.flush_ends));
           return;
         end
       end
