@@ -54,6 +54,7 @@ package tme_pkg;
   localparam logic [3:0] CPL_RETURN_OVERFLOW = 4'd3;
   localparam logic [3:0] CPL_RETURN_AGED = 4'd4;
   localparam logic [3:0] CPL_RETURN_ECC = 4'd5;
+  localparam logic [3:0] CPL_FLUSH_END = 4'd6;
 
   // payload and host write
   localparam int FLIT_WIDTH = 512;

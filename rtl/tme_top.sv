@@ -271,6 +271,8 @@ module tme_top
   logic                    flushing;
   logic [BANKS:0]          unit_flush_valid;
   logic                    returns_idle;
+  logic                    end_request;
+  logic                    end_taken;
 
   // resets
   tme_top_reset u_reset (
@@ -498,17 +500,24 @@ module tme_top
     .hdr_stage_valid    (hdr_stage_valid),
     .post_store         (post_store),
     .post_unx_count     (post_stage_unx_count),
+    .post_key           (post_stage_key),
+    .post_src_any       (post_stage_src_any),
+    .post_tag_any       (post_stage_tag_any),
     .post_stage_valid   (post_stage_valid),
     .bank_insert_valid  (bank_insert_valid),
     .stage_valid        (stage_valid),
     .hdr_open           (hdr_open),
     .verdict_valid      (verdict_valid),
     .verdict_matched    (verdict_matched),
+    .verdict_key        (verdict_key),
+    .final_key          (final_key),
     .fault_now          (fault_now),
     .unit_flush_request ({wild_flush_request, bank_flush_request}),
     .unit_flush_done    ({wild_flush_done, bank_flush_done}),
     .unit_flush_valid   (unit_flush_valid),
     .returns_idle       (returns_idle),
+    .end_request        (end_request),
+    .end_taken          (end_taken),
     .flush_cut          (flush_cut),
     .flush_start        (flush_start),
     .flushing           (flushing)
@@ -534,6 +543,8 @@ module tme_top
     .return_sent_unit    (return_sent_unit),
     .return_sent_set     (return_sent_set),
     .returns_idle        (returns_idle),
+    .end_request         (end_request),
+    .end_taken           (end_taken),
     .verdict_valid       (verdict_valid),
     .verdict_matched     (verdict_matched),
     .verdict_wild        (verdict_wild),

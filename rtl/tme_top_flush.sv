@@ -9,6 +9,9 @@ module tme_top_flush
   input  logic                       hdr_stage_valid,
   input  logic                       post_store,
   input  logic [UNX_COUNT_WIDTH-1:0] post_unx_count,
+  input  logic [KEY_WIDTH-1:0]       post_key,
+  input  logic                       post_src_any,
+  input  logic                       post_tag_any,
   input  logic                       post_stage_valid,
   input  logic [BANKS-1:0]           bank_insert_valid,
 
@@ -17,6 +20,8 @@ module tme_top_flush
   input  logic                       hdr_open,
   input  logic                       verdict_valid,
   input  logic                       verdict_matched,
+  input  logic [KEY_WIDTH-1:0]       verdict_key,
+  input  logic [KEY_WIDTH-1:0]       final_key,
   input  logic                       fault_now,
 
   // banks (units 0 to 3) and the wildcard unit (unit 4)
@@ -25,6 +30,10 @@ module tme_top_flush
   output logic [BANKS:0]             unit_flush_valid,
   input  logic                       returns_idle,
 
+  // the completion that ends a flush
+  output logic                       end_request,
+  input  logic                       end_taken,
+
   output logic                       flush_cut,
   output logic                       flush_start,
   output logic                       flushing
@@ -32,11 +41,14 @@ module tme_top_flush
 
   localparam int CHECK_DEPTH = 4;
   localparam int POSITION_WIDTH = 4;
+  localparam int HISTORY = 16;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     FLUSH_IDLE,
     FLUSH_WAIT,
-    FLUSH_RUN
+    FLUSH_RUN,
+    FLUSH_END,
+    FLUSH_CLOSE
   } flush_state_t;
 
   // stream positions
@@ -44,13 +56,28 @@ module tme_top_flush
   logic [POSITION_WIDTH-1:0]  decided;
   logic [POSITION_WIDTH-1:0]  decided_next;
   logic [UNX_COUNT_WIDTH-1:0] unexpected_count;
-  logic [UNX_COUNT_WIDTH-1:0] count_ahead;
+  logic [UNX_COUNT_WIDTH-1:0] missed;
   logic                       verdict_unexpected;
+
+  // keys of the last unexpected verdicts, slot n mod 16 for the n-th one
+  logic [KEY_WIDTH-1:0]       history_key [HISTORY];
+  logic [HISTORY-1:0]         history_gated_clk;
+  logic [HISTORY-1:0]         history_match;
+  logic [HISTORY-1:0]         history_window;
+  logic                       history_hit;
+  logic                       verdict_key_match;
+  logic                       final_key_match;
+  logic                       hit_kept;
+  logic                       hit_next;
+  logic                       many_kept;
+  logic                       many_next;
 
   // stored postings waiting for their check
   logic [CHECK_DEPTH-1:0]     check_valid;
   logic [POSITION_WIDTH-1:0]  check_position [CHECK_DEPTH];
   logic [UNX_COUNT_WIDTH-1:0] check_count [CHECK_DEPTH];
+  logic [KEY_WIDTH-1:0]       check_key [CHECK_DEPTH];
+  logic [1:0]                 check_any [CHECK_DEPTH];
   logic [CHECK_DEPTH-1:0]     check_load;
   logic [CHECK_DEPTH-1:0]     check_gated_clk;
   logic [2:0]                 check_used;
@@ -58,10 +85,12 @@ module tme_top_flush
   logic                       stored_q;
   logic [POSITION_WIDTH-1:0]  stored_position;
   logic [UNX_COUNT_WIDTH-1:0] stored_count;
+  logic [KEY_WIDTH-1:0]       stored_key;
+  logic [1:0]                 stored_any;
   logic                       due;
   logic                       due_q;
-  logic                       equal_kept_q;
-  logic                       equal_next_q;
+  logic                       flush_kept_q;
+  logic                       flush_next_q;
   logic                       mismatch;
 
   // flush sequence
@@ -99,6 +128,8 @@ module tme_top_flush
   always_ff @(posedge clk) begin
     stored_position <= header_position;
     stored_count <= post_unx_count;
+    stored_key <= post_key;
+    stored_any <= {post_tag_any, post_src_any};
   end
 
   // check queue; the head is entry 0 and the entries shift towards it as the head is checked
@@ -131,30 +162,93 @@ module tme_top_flush
 
     logic [POSITION_WIDTH-1:0]  position;
     logic [UNX_COUNT_WIDTH-1:0] count;
+    logic [KEY_WIDTH-1:0]       key;
+    logic [1:0]                 any;
 
     if (k < CHECK_DEPTH - 1) begin : g_shift
       always_ff @(posedge check_gated_clk[k]) begin
-        position <= (stored_q && check_slot == 3'(k)) ? stored_position : check_position[k+1];
-        count <= (stored_q && check_slot == 3'(k)) ? stored_count : check_count[k+1];
+        if (stored_q && check_slot == 3'(k)) begin
+          position <= stored_position;
+          count <= stored_count;
+          key <= stored_key;
+          any <= stored_any;
+        end else begin
+          position <= check_position[k+1];
+          count <= check_count[k+1];
+          key <= check_key[k+1];
+          any <= check_any[k+1];
+        end
       end
     end else begin : g_last
       always_ff @(posedge check_gated_clk[k]) begin
         position <= stored_position;
         count <= stored_count;
+        key <= stored_key;
+        any <= stored_any;
       end
     end
 
     assign check_position[k] = position;
     assign check_count[k] = count;
+    assign check_key[k] = key;
+    assign check_any[k] = any;
   end
 
   assert property (@(posedge clk) disable iff (!rst_n) stored_q |-> (check_used < 3'(CHECK_DEPTH)) || due);
 
-  // the head is due once the final select has decided every header ahead of it; both outcomes of
-  // the header decided in the same cycle are compared here, and the verdict register picks one in
-  // the next cycle, ahead of the first header behind the posting
+  // keys of the unexpected verdicts, each slot behind a gate of its own
+  for (genvar n = 0; n < HISTORY; n++) begin : g_history
+    logic [KEY_WIDTH-1:0] key;
+
+    tme_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (verdict_unexpected && unexpected_count[3:0] == 4'(n)),
+      .test_enable (scan_en),
+      .gated_clk   (history_gated_clk[n])
+    );
+
+    always_ff @(posedge history_gated_clk[n]) begin
+      key <= verdict_key;
+    end
+
+    assign history_key[n] = key;
+  end
+
+  // the head is due once the final select has decided every header ahead of it
   assign due = check_valid[0] & (decided_next == check_position[0]);
-  assign count_ahead = check_count[0] - unexpected_count;
+
+  // the host missed the unexpected headers ahead of the posting that its count leaves out; they
+  // are the newest ones, and the posting must match none of them. In the cycle where the head is
+  // due, the history holds every unexpected verdict but those of the verdict register and of the
+  // final select. The count never takes in those two, since their notifications leave after the
+  // posting was made, so the history's missed slots follow from the history's count alone, and
+  // both outcomes of the final select are formed here for the verdict register to pick one in the
+  // next cycle, ahead of the first header behind the posting
+  function automatic logic key_match(input logic [KEY_WIDTH-1:0] posting_key, input logic [1:0] any,
+                                     input logic [KEY_WIDTH-1:0] header_key);
+    return posting_key[CONTEXT_LSB +: CONTEXT_WIDTH] == header_key[CONTEXT_LSB +: CONTEXT_WIDTH]
+      && (any[0] || posting_key[SOURCE_LSB +: SOURCE_WIDTH] == header_key[SOURCE_LSB +: SOURCE_WIDTH])
+      && (any[1] || posting_key[TAG_LSB +: TAG_WIDTH] == header_key[TAG_LSB +: TAG_WIDTH]);
+  endfunction
+
+  assign missed = unexpected_count - check_count[0];
+
+  always_comb begin
+    for (int n = 0; n < HISTORY; n++) begin
+      logic [3:0] age;
+      age = unexpected_count[3:0] - 4'd1 - 4'(n);
+      history_match[n] = key_match(check_key[0], check_any[0], history_key[n]);
+      history_window[n] = (missed >= UNX_COUNT_WIDTH'(HISTORY)) || (UNX_COUNT_WIDTH'(age) < missed);
+    end
+  end
+
+  assign history_hit = |(history_match & history_window);
+  assign verdict_key_match = verdict_unexpected & key_match(check_key[0], check_any[0], verdict_key);
+  assign final_key_match = key_match(check_key[0], check_any[0], final_key);
+  assign hit_kept = history_hit | verdict_key_match;
+  assign hit_next = hit_kept | final_key_match;
+  assign many_kept = {1'b0, missed} + 17'(verdict_unexpected) > 17'(HISTORY);
+  assign many_next = {1'b0, missed} + 17'(verdict_unexpected) + 17'd1 > 17'(HISTORY);
 
   assert property (@(posedge clk) disable iff (!rst_n) check_valid[0] |-> decided != check_position[0] + POSITION_WIDTH'(1));
 
@@ -167,11 +261,11 @@ module tme_top_flush
   end
 
   always_ff @(posedge clk) begin
-    equal_kept_q <= count_ahead == UNX_COUNT_WIDTH'(verdict_unexpected);
-    equal_next_q <= count_ahead == UNX_COUNT_WIDTH'(verdict_unexpected) + UNX_COUNT_WIDTH'(1);
+    flush_kept_q <= many_kept | hit_kept;
+    flush_next_q <= many_next | hit_next;
   end
 
-  assign mismatch = due_q & ~flushing & ~(verdict_unexpected ? equal_next_q : equal_kept_q);
+  assign mismatch = due_q & ~flushing & (verdict_unexpected ? flush_next_q : flush_kept_q);
 
   // flush requests of the units, port registers
   always_ff @(posedge clk) begin
@@ -214,9 +308,19 @@ module tme_top_flush
             state <= FLUSH_RUN;
           end
         end
-        default: begin
+        FLUSH_RUN: begin
           done_seen <= done_seen | done_q;
           if (&done_seen && returns_idle) begin
+            state <= FLUSH_END;
+          end
+        end
+        FLUSH_END: begin
+          if (end_taken) begin
+            state <= FLUSH_CLOSE;
+          end
+        end
+        default: begin
+          if (returns_idle) begin
             state <= FLUSH_IDLE;
           end
         end
@@ -224,6 +328,8 @@ module tme_top_flush
     end
   end
 
+  // the status 6 completion follows every return of the flush, and the flush ends once it is sent
+  assign end_request = state == FLUSH_END;
   assign flushing = state != FLUSH_IDLE;
 
 endmodule

@@ -26,6 +26,10 @@ module tme_top_returns
   output logic [SET_WIDTH-1:0]                  return_sent_set,
   output logic                                  returns_idle,
 
+  // the completion that ends a flush
+  input  logic                                  end_request,
+  output logic                                  end_taken,
+
   // header verdicts
   input  logic                                  verdict_valid,
   input  logic                                  verdict_matched,
@@ -174,12 +178,16 @@ module tme_top_returns
   // a taken return waits for a cycle without a return at admission
   assign unit_return_taken = capture_valid & ~admit_return_valid;
 
+  // the end of a flush is queued once nothing else is, as a return of unit 7 with status 6 and
+  // zero fields, which frees no place and is not counted
+  assign end_taken = end_request & ~admit_return_valid & ~capture_valid & ~|grant & (fifo_count == '0);
+
   // return queue; unit 7 marks a posting returned at admission
-  assign push = admit_return_valid | unit_return_taken;
-  assign push_cookie = admit_return_valid ? admit_return_cookie : capture_cookie;
-  assign push_status = admit_return_valid ? CPL_RETURN_OVERFLOW : unit_return_status;
-  assign push_unit = admit_return_valid ? 3'd7 : capture_unit;
-  assign push_seq = admit_return_valid ? admit_return_seq : capture_seq;
+  assign push = admit_return_valid | unit_return_taken | end_taken;
+  assign push_cookie = admit_return_valid ? admit_return_cookie : (end_taken ? '0 : capture_cookie);
+  assign push_status = admit_return_valid ? CPL_RETURN_OVERFLOW : (end_taken ? CPL_FLUSH_END : unit_return_status);
+  assign push_unit = (admit_return_valid | end_taken) ? 3'd7 : capture_unit;
+  assign push_seq = admit_return_valid ? admit_return_seq : (end_taken ? '0 : capture_seq);
   assign pop = (fifo_count != '0) & ~verdict_valid & (credit >= CREDIT_WIDTH'(3));
 
   // the queue shifts towards entry 0 on every pop, so its head is a register
@@ -309,7 +317,7 @@ module tme_top_returns
   assign hdr_return_ok = (credit >= CREDIT_WIDTH'(4)) & ({1'b0, fifo_count} <= bubbles);
 
   // room for every return that may still be queued
-  assign claims = 4'(fifo_count) + 4'(admit_return_valid) + 4'(post_stage_valid) + 4'(post_open) + 4'(post_open_next) + 4'(capture_valid) + 4'(|grant);
+  assign claims = 4'(fifo_count) + 4'(end_request) + 4'(admit_return_valid) + 4'(post_stage_valid) + 4'(post_open) + 4'(post_open_next) + 4'(capture_valid) + 4'(|grant);
   assign post_return_ok = claims + 4'd1 <= 4'(FIFO_DEPTH);
 
 endmodule

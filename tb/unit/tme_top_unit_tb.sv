@@ -83,6 +83,9 @@ module tme_top_unit_tb;
   int          unx_received;
   int          headers_accepted;
   int          headers_done;
+  int          count_override;
+  int          flush_starts;
+  int          flush_ends;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -108,6 +111,9 @@ module tme_top_unit_tb;
 
   always @(posedge clk) begin
     last_flushing <= dut.flushing;
+    if (rst_n) begin
+      flush_starts += int'(dut.flush_start);
+    end
     if (trace_flush && rst_n && dut.flush_start) begin
       $display("%0t flush starts: mismatch %b request %b fault %b", $time, dut.u_flush.mismatch, dut.u_flush.request_q, dut.fault_now);
     end
@@ -205,7 +211,10 @@ module tme_top_unit_tb;
   // completions and unexpected notifications
   always @(posedge clk) begin
     if (cpl_valid && cpl_ready) begin
-      if (cpl_data[83:80] >= 4'd3) begin
+      if (cpl_data[83:80] == 4'd6) begin
+        flush_ends++;
+        check(cpl_data[77:0] == '0, "status 6 completion with cookie and sequence number 0");
+      end else if (cpl_data[83:80] >= 4'd3) begin
         returned_status[int'(cpl_data[31:0])] = int'(cpl_data[83:80]);
         returned_seq[int'(cpl_data[31:0])] = longint'(cpl_data[77:32]);
       end else begin
@@ -260,6 +269,12 @@ module tme_top_unit_tb;
         end
       end
     end
+    // every flush ends with one status 6 completion
+    for (int wait_cycles = 0; dut.flushing && wait_cycles < 20000; wait_cycles++) @(negedge clk);
+    settle(20);
+    check(flush_ends == flush_starts, $sformatf("%s: %0d flushes started and %0d status 6 completions", name, flush_starts, flush_ends));
+    flush_starts = 0;
+    flush_ends = 0;
     // a return carries its posting's sequence number, 0 for an uncorrectable entry
     foreach (returned_status[cookie]) begin
       check(returned_seq[cookie] == (returned_status[cookie] == 5 ? 0 : posted_seq[cookie]),
@@ -286,7 +301,7 @@ module tme_top_unit_tb;
     data[71:0] = key;
     data[72] = src_any;
     data[73] = tag_any;
-    data[89:74] = 16'(unx_received);
+    data[89:74] = count_override >= 0 ? 16'(count_override) : 16'(unx_received);
     data[191:128] = 64'h1000;
     data[223:192] = 32'd4096;
     data[255:224] = 32'(cookie);
@@ -380,6 +395,8 @@ module tme_top_unit_tb;
     returned_status.delete();
     got_kind.delete();
     got_cookie.delete();
+    flush_starts = 0;
+    flush_ends = 0;
     // in the four-state simulator no control signal of the top may be unknown after reset
     check(!$isunknown({post_ready, hdr_ready, pay_ready, dut.bank_lookup_valid, dut.bank_insert_valid,
       dut.bank_commit_valid, dut.bank_release_valid, dut.bank_inject_valid, dut.bank_return_ready,
@@ -600,6 +617,65 @@ module tme_top_unit_tb;
     host_recover("lookup_fault");
     check(returned_status.exists(511) && returned_status[511] == 5, "lookup_fault: faulty entry returned with status 5");
     check_stream("lookup_fault");
+  endtask
+
+  // a posting whose count misses unexpected headers is compared with the keys of the newest ones
+  // it missed, 16 at most; here the host's count is set short on purpose
+  task automatic case_missed_window();
+    int base;
+    int starts;
+    for (int t = 0; t < 20; t++) begin
+      send_hdr(make_key(210, 1, t), 3000 + t);
+    end
+    settle(40);
+    base = unx_received;
+    // 16 missed headers, the posting's key matches only the 17th newest: no flush
+    starts = flush_starts;
+    count_override = base - 16;
+    send_post(make_key(210, 1, 3), 0, 0, 3100);
+    count_override = -1;
+    settle(20);
+    check(flush_starts == starts, "missed_window: a key beyond the last 16 missed headers starts no flush");
+    send_hdr(make_key(210, 1, 3), 3020);
+    settle(30);
+    check(got_cookie.exists(3020) && got_cookie[3020] == 3100, "missed_window: the posting stayed stored");
+    // the same count, the key of the 16th newest: flush
+    count_override = base - 16;
+    send_post(make_key(210, 1, 4), 0, 0, 3101);
+    count_override = -1;
+    settle(20);
+    check(flush_starts == starts + 1, "missed_window: a key among the last 16 missed headers starts a flush");
+    host_recover("missed_window");
+    check(returned_status.exists(3101), "missed_window: the posting was returned");
+    // 17 missed headers: flush whatever the key
+    base = unx_received;
+    count_override = base - 17;
+    send_post(make_key(211, 0, 0), 0, 0, 3102);
+    count_override = -1;
+    settle(20);
+    check(flush_starts == starts + 2, "missed_window: 17 missed headers start a flush");
+    host_recover("missed_window");
+    check(returned_status.exists(3102), "missed_window: the posting was returned");
+    check_stream("missed_window");
+  endtask
+
+  // a posting that crosses an unexpected header of another key stays stored
+  task automatic case_cross_other_key();
+    int starts;
+    starts = flush_starts;
+    fork
+      send_hdr(make_key(220, 1, 1), 3200);
+      begin
+        @(negedge clk);
+        send_post(make_key(220, 1, 2), 0, 0, 3300);
+      end
+    join
+    settle(20);
+    check(flush_starts == starts, "cross_other_key: no flush");
+    send_hdr(make_key(220, 1, 2), 3201);
+    settle(30);
+    check(got_cookie.exists(3201) && got_cookie[3201] == 3300, "cross_other_key: the posting stayed stored and matches");
+    check_stream("cross_other_key");
   endtask
 
   // cases
@@ -1091,6 +1167,9 @@ module tme_top_unit_tb;
     trace_flush = $test$plusargs("trace_flush");
     injections = 0;
     injections_in_flush = 0;
+    count_override = -1;
+    flush_starts = 0;
+    flush_ends = 0;
     pool_added = 0;
     pool_taken = 0;
     pool_released = 0;
@@ -1124,6 +1203,8 @@ module tme_top_unit_tb;
     case_overflow();
     reset_all();
     case_stale_flush();
+    case_missed_window();
+    case_cross_other_key();
     case_scrub_flush();
     case_lookup_fault();
     case_reset_gating();
