@@ -77,8 +77,9 @@ set port_buffer BUFx4f_ASAP7_75t_R
 
 # clock tree
 # every partition builds its tree to one insertion delay at the slow corner, so that the
-# top's taps need no skew; the tree is padded at its root up to it
-set clock_target_latency 300
+# top's taps need no skew; the tree is padded at its root up to it. Behind the clock gates the
+# bank's tree alone reaches 318 ps before its pad, so the common target is 330 ps
+set clock_target_latency 330
 set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L

@@ -133,10 +133,10 @@ set htree_delivery_extension 18.0
 set htree_centre_clearance 5.5
 set htree_leaf_offset 3.0
 # the routed partitions reach their registers this late after the tap at the slow corner, the
-# four banks weighing four times: extracted, bank 322.4 ps and delivery 291.7 ps on the gated
-# partitions (make route-LEVEL at four threads, commits 8913bdc and 77e66b9); before the clock
-# gates, 273.4 ps in bank-route-5 and 286.9 ps in delivery-route-4
-set partition_clock_latency 316
+# four banks weighing four times: extracted, bank 322.4 ps and delivery 315.8 ps on the gated
+# partitions built to the common target of 330 ps (make route-LEVEL at four threads); before the
+# clock gates, 273.4 ps in bank-route-5 and 286.9 ps in delivery-route-4
+set partition_clock_latency 321
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_pad_buffer BUFx4_ASAP7_75t_L
