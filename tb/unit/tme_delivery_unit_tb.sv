@@ -733,7 +733,8 @@ module tme_delivery_unit_tb;
   endtask
 
   // flush marks and sequence numbers: unexpected verdicts with and without the flush mark, returns
-  // with the extreme sequence numbers and every status, matched verdicts driven with dlv_flush = 1
+  // with the extreme sequence numbers and every status, the end of a flush, matched verdicts driven
+  // with dlv_flush = 1
   task automatic test_flush();
     stall_percent = 10;
     gap_percent = 0;
@@ -747,6 +748,12 @@ module tme_delivery_unit_tb;
     messages.push_back(make_returned_sequence(CPL_RETURN_OVERFLOW, 46'h2AAA_AAAA_AAAA));
     messages.push_back(make_returned_sequence(CPL_RETURN_AGED, 46'h1555_5555_5555));
     messages.push_back(make_returned(CPL_RETURN_ECC));
+    begin
+      message_t flush_end;
+      flush_end = make_returned_sequence(CPL_FLUSH_END, 46'h0);
+      flush_end.cookie = '0;
+      messages.push_back(flush_end);
+    end
     messages.push_back(make_unexpected_flush(1, 1'b1));
     begin
       message_t matched;
