@@ -90,7 +90,8 @@ Ports
    * - ``dlv_status``
      - in
      - 4
-     - Status of a returned posting, 3, 4 or 5.
+     - Status of a returned posting, 3, 4 or 5, or 6 for the return that ends a flush, whose
+       cookie and sequence number are 0.
    * - ``dlv_flush``
      - in
      - 1
