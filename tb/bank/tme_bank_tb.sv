@@ -292,6 +292,7 @@ module tme_bank_tb;
   int corrected_pulses;
   int returns;
   int blocked;
+  int blocked_credits;
   int credit_pulses;
 
   // requests of the current cycle
@@ -831,6 +832,7 @@ module tme_bank_tb;
       if (credits != CREDITS) begin
         fail($sformatf("flush done with %0d insert credits back of %0d", credits, CREDITS));
       end
+      note($sformatf("flush done, %0d cycles after the flush", cycle - flush_sent_cycle));
       flush_active = 1'b0;
       flush_point = 1'b0;
       request_seen = 1'b0;
@@ -914,12 +916,33 @@ module tme_bank_tb;
     end
   endtask
 
-  // pool drain as the top does it: no header in flight, then one release a cycle
+  // postings waiting for their header
+  typedef struct {
+    logic [71:0] key;
+    logic [5:0]  set;
+    int          due;
+  } posted_type;
+
+  posted_type waiting[$];
+
+  bit requeue_released;
+
+  // pool drain as the top does it: no header in flight, then one release a cycle; in traffic a
+  // released posting waits for a later header of its key
   task automatic drain_pool();
     settle();
     while (pool.size() > 0) begin
       held_type item;
+      int       i;
       item = pool.pop_front();
+      i = find_way(item.set, int'(item.way));
+      if (requeue_released && i >= 0) begin
+        posted_type again;
+        again.key = table_entries[item.set][i].key;
+        again.set = item.set;
+        again.due = cycle + 1 + below(100);
+        waiting.push_back(again);
+      end
       release_way(item.set, int'(item.way));
       step();
     end
@@ -1191,23 +1214,28 @@ module tme_bank_tb;
     logic [71:0] key;
     logic [71:0] keys[$];
 
-    // an insert into an empty set with no lookup: its credit returns within 9 cycles
+    // an insert into an empty bank with no lookup, so neither a lookup nor the scrubber reads
+    // the tag memories: its credit returns within 9 cycles; the entry is then consumed again
     for (int round = 0; round < 6; round++) begin
       int waited;
       wait_credits(200);
-      do begin
-        set = 6'(rnd());
-      end while (set_count(set) != 0);
-      insert(fresh_key(set), set);
+      set = 6'(rnd());
+      key = fresh_key(set);
+      insert(key, set);
       step();
       waited = 1;
-      while (credits < CREDITS && waited < 9) begin
+      while (credits < CREDITS && waited < 30) begin
         step();
         waited++;
       end
-      if (credits < CREDITS) begin
-        fail("the credit of an insert into a free word did not return within 9 cycles");
+      note($sformatf("credit of an insert into a free word back after %0d cycles", waited));
+      if (waited > 9) begin
+        fail($sformatf("the credit of an insert into a free word returned after %0d cycles, not within 9", waited));
       end
+      lookup(key, set);
+      step();
+      settle();
+      idle(5);
     end
 
     // a lookup in the cycle of its posting's insert and in each cycle after
@@ -1386,12 +1414,12 @@ module tme_bank_tb;
 
     // every code word bit once, in another entry each time: the next lookup sees the corrected
     // key and sequence number, and keys one bit off in the byte of a key error still miss
-    random_fill(150, 1'b1);
+    random_fill(230, 1'b1);
     wait_credits(300);
     commit_percent = 0;
     pool_take_percent = 0;
     pulses = corrected_pulses;
-    for (int b = 0; b < 128; b++) begin
+    for (int b = 0; b < 128 + 72; b++) begin
       int          index;
       int          near;
       logic [71:0] key;
@@ -1399,15 +1427,21 @@ module tme_bank_tb;
         fail("bench error: no clean entry left for the bit sweep");
       end
       key = table_entries[set][index].key;
-      inject(set, table_entries[set][index].way, 128'd1 << b);
+      inject(set, table_entries[set][index].way, 128'd1 << (b % 128));
       step();
       idle(13);
-      if (b < 72) begin
-        near = b ^ 1;
+      // first over every bit with the entry's own key first, then over the key bits with the
+      // keys one bit off first
+      if (b < 128) begin
+        lookup(key, set);
+        step();
+      end
+      if (b % 128 < 72) begin
+        near = (b % 128) ^ 1;
         lookup(key ^ (72'd1 << near), set);
         step();
-        near = (b & ~7) + below(8);
-        if (near != b && near < 72) begin
+        near = ((b % 128) & ~7) + below(8);
+        if (near != b % 128 && near < 72) begin
           lookup(key ^ (72'd1 << near), set);
           step();
         end
@@ -1418,7 +1452,7 @@ module tme_bank_tb;
       drain_pool();
     end
     idle(scrub_pass());
-    if (corrected_pulses - pulses != 128) begin
+    if (corrected_pulses - pulses != 128 + 72) begin
       fail($sformatf("single-bit errors at each of the 128 code word bits gave %0d corrected pulses", corrected_pulses - pulses));
     end
     for (int s = 0; s < SETS; s++) begin
@@ -1432,14 +1466,17 @@ module tme_bank_tb;
     begin
       logic [5:0] sets[$];
       int         indexes[$];
-      while (sets.size() < 4) begin
-        int index;
-        if (pick_clean(set, index) && !member(set, sets)) begin
-          sets.push_back(set);
-          indexes.push_back(index);
+      for (int round = 0; round < 8; round++) begin
+        sets.delete();
+        indexes.delete();
+        // three sets in some rounds, so the write-backs take other places of their queue
+        while (sets.size() < 3 + (round / 2) % 2) begin
+          int index;
+          if (pick_clean(set, index) && !member(set, sets) && set[5] == round[0]) begin
+            sets.push_back(set);
+            indexes.push_back(index);
+          end
         end
-      end
-      for (int round = 0; round < 2; round++) begin
         foreach (sets[i]) begin
           inject(sets[i], table_entries[sets[i]][indexes[i]].way, bit_mask(1));
           step();
@@ -1562,6 +1599,40 @@ module tme_bank_tb;
           end
         end
         commit_percent = 0;
+      end
+
+      // single-bit errors in the four words of the full set, found by the scrubber alone: a
+      // visit of a word takes 8 cycles and its write-back 2 more, so the pulses come 10 apart
+      begin
+        int last_pulse;
+        int seen;
+        pulses = corrected_pulses;
+        for (int w = 0; w < WAYS; w += 2) begin
+          inject(set, w + below(2), bit_mask(1));
+          step();
+          idle(13);
+        end
+        seen = 0;
+        last_pulse = 0;
+        for (int i = 0; i < scrub_pass() && seen < WAYS / 2; i++) begin
+          step();
+          if (corrected_pulses - pulses > seen) begin
+            seen++;
+            if (seen > 1) begin
+              note($sformatf("scrubber pulses %0d cycles apart", cycle - last_pulse));
+              if (cycle - last_pulse > 12) begin
+                fail($sformatf("scrubber corrections of consecutive words %0d cycles apart, expected 10", cycle - last_pulse));
+              end
+            end
+            last_pulse = cycle;
+          end
+        end
+        if (seen != WAYS / 2) begin
+          fail($sformatf("the scrubber corrected %0d of %0d words", seen, WAYS / 2));
+        end
+        for (int i = 0; i < table_entries[set].size(); i++) begin
+          table_entries[set][i].error = 0;
+        end
       end
 
       // two single-bit errors in the two ways of one word, found by the scrubber alone
@@ -1796,7 +1867,7 @@ module tme_bank_tb;
 
     // flush statuses of entries on both sides of the aging limit, for counters whose low bits
     // are all zero, all one or random, so the age subtraction borrows over every span
-    for (int round = 0; round < 8; round++) begin
+    for (int round = 0; round < 12; round++) begin
       logic [45:0] counter;
       counter = 46'(rnd128());
       if (round % 3 == 0) begin
@@ -1816,6 +1887,18 @@ module tme_bank_tb;
           insert(fresh_key(set), set);
         end else begin
           seq_counter = seq_counter + 46'd1;
+        end
+        step();
+        step();
+      end
+      // distances of random low bits on both sides of the limit, most of them aged
+      for (int i = 0; i < 80; i++) begin
+        logic [45:0] distance;
+        distance = 46'(rnd128()) & ((46'd1 << (1 + below(43))) - 46'd1);
+        seq_counter = i % 4 != 0 ? counter - AGE_LIMIT - distance : counter - AGE_LIMIT + 46'd1 + distance;
+        set = 6'(rnd());
+        if (can_insert(set)) begin
+          insert(fresh_key(set), set);
         end
         step();
         step();
@@ -2045,14 +2128,6 @@ module tme_bank_tb;
   // -------------------------------------------------------------------------------------------
   // sustained traffic as the top sends it
 
-  // postings waiting for their header
-  typedef struct {
-    logic [71:0] key;
-    logic [5:0]  set;
-    int          due;
-  } posted_type;
-
-  posted_type waiting[$];
 
   int flush_percent_per_mille;
   int header_percent;
@@ -2064,6 +2139,7 @@ module tme_bank_tb;
 
   task automatic traffic(input int length, input bit spread, input int post_every, input bit measure);
     int drain_idle;
+    requeue_released = 1'b1;
     for (int t = 0; t < length; t++) begin
       logic [5:0]  set;
       logic [71:0] key;
@@ -2096,6 +2172,9 @@ module tme_bank_tb;
           waiting.push_back(item);
         end else begin
           blocked++;
+          if (credits == 0) begin
+            blocked_credits++;
+          end
         end
       end
 
@@ -2132,6 +2211,7 @@ module tme_bank_tb;
       end
     end
     drain_pool();
+    requeue_released = 1'b0;
   endtask
 
   task automatic test_workload();
@@ -2142,8 +2222,8 @@ module tme_bank_tb;
     probe_percent = 0;
     blocked = 0;
     traffic(20000, 1'b1, 4, 1'b1);
-    $display("workload: %0d lookups, %0d hits, %0d inserts, %0d commits, %0d releases, %0d inserts blocked, fewest credits %0d",
-             lookups, hits, inserts, commits, releases, blocked, min_credits);
+    $display("workload: %0d lookups, %0d hits, %0d inserts, %0d commits, %0d releases, %0d inserts blocked (%0d for credits), fewest credits %0d",
+             lookups, hits, inserts, commits, releases, blocked, blocked_credits, min_credits);
     $display("FIGURE cycles %0d", cycle);
   endtask
 
@@ -2232,6 +2312,19 @@ module tme_bank_tb;
       end
       ready_percent = 50;
     end
+    // a flush of an empty bank cut by a reset in the cycles around its end
+    for (int k = 0; k < 10; k++) begin
+      settle();
+      drain_pool();
+      flush(100);
+      flush_point = 1'b1;
+      next_flush = 1'b1;
+      step();
+      idle(252 + k);
+      note("reset");
+      reset_bank(200);
+      idle(20);
+    end
     for (int i = 0; i < 3; i++) begin
       logic [5:0] set;
       set = 6'(rnd());
@@ -2261,8 +2354,8 @@ module tme_bank_tb;
     cycle = 0;
     credits = CREDITS;
     min_credits = CREDITS;
-    seq_counter = '0;
-    now_seq = '0;
+    seq_counter = 46'(rnd128());
+    now_seq = seq_counter;
     now_override = 1'b0;
     cookie_counter = 0;
     errors = 0;
