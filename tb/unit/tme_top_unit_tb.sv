@@ -659,6 +659,28 @@ module tme_top_unit_tb;
     check_stream("missed_window");
   endtask
 
+  // a posting 1 to 10 cycles behind an unexpected header of its key: the missed header is decided
+  // in the final select, in the verdict register or already in the key history when the posting
+  // is checked, and each gap starts a flush
+  task automatic case_cross_gap();
+    int starts;
+    for (int gap = 1; gap <= 10; gap++) begin
+      starts = flush_starts;
+      fork
+        send_hdr(make_key(230 + gap, 1, 1), 3400 + gap);
+        begin
+          repeat (gap) @(negedge clk);
+          send_post(make_key(230 + gap, 1, 1), 0, 0, 3500 + gap);
+        end
+      join
+      settle(20);
+      check(flush_starts == starts + 1, $sformatf("cross_gap: posting %0d cycles behind an unexpected header of its key starts a flush", gap));
+      host_recover("cross_gap");
+      check(returned_status.exists(3500 + gap), $sformatf("cross_gap: posting %0d cycles behind returned", gap));
+    end
+    check_stream("cross_gap");
+  endtask
+
   // a posting that crosses an unexpected header of another key stays stored
   task automatic case_cross_other_key();
     int starts;
@@ -1205,6 +1227,7 @@ module tme_top_unit_tb;
     case_stale_flush();
     case_missed_window();
     case_cross_other_key();
+    case_cross_gap();
     case_scrub_flush();
     case_lookup_fault();
     case_reset_gating();
