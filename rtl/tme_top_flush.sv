@@ -57,6 +57,8 @@ module tme_top_flush
   logic [POSITION_WIDTH-1:0]  decided_next;
   logic [UNX_COUNT_WIDTH-1:0] unexpected_count;
   logic [UNX_COUNT_WIDTH-1:0] missed;
+  logic [UNX_COUNT_WIDTH-1:0] missed_kept;
+  logic [UNX_COUNT_WIDTH-1:0] missed_next;
   logic                       verdict_unexpected;
 
   // keys of the last unexpected verdicts, slot n mod 16 for the n-th one
@@ -220,10 +222,11 @@ module tme_top_flush
   // the host missed the unexpected headers ahead of the posting that its count leaves out; they
   // are the newest ones, and the posting must match none of them. In the cycle where the head is
   // due, the history holds every unexpected verdict but those of the verdict register and of the
-  // final select. The count never takes in those two, since their notifications leave after the
-  // posting was made, so the history's missed slots follow from the history's count alone, and
-  // both outcomes of the final select are formed here for the verdict register to pick one in the
-  // next cycle, ahead of the first header behind the posting
+  // final select, which are the two newest. The difference against the history alone may come out
+  // below zero by up to two, when the count already takes in those two, so the number missed is
+  // formed for each outcome of the final select, modulo 2^16 as the count is. Both outcomes are
+  // formed here, for the verdict register to pick one in the next cycle, ahead of the first
+  // header behind the posting
   function automatic logic key_match(input logic [KEY_WIDTH-1:0] posting_key, input logic [1:0] any,
                                      input logic [KEY_WIDTH-1:0] header_key);
     return posting_key[CONTEXT_LSB +: CONTEXT_WIDTH] == header_key[CONTEXT_LSB +: CONTEXT_WIDTH]
@@ -232,23 +235,25 @@ module tme_top_flush
   endfunction
 
   assign missed = unexpected_count - check_count[0];
+  assign missed_kept = missed + UNX_COUNT_WIDTH'(verdict_unexpected);
+  assign missed_next = missed_kept + UNX_COUNT_WIDTH'(1);
 
   always_comb begin
     for (int n = 0; n < HISTORY; n++) begin
       logic [3:0] age;
       age = unexpected_count[3:0] - 4'd1 - 4'(n);
       history_match[n] = key_match(check_key[0], check_any[0], history_key[n]);
-      history_window[n] = (missed >= UNX_COUNT_WIDTH'(HISTORY)) || (UNX_COUNT_WIDTH'(age) < missed);
+      history_window[n] = (missed <= UNX_COUNT_WIDTH'(HISTORY)) && (UNX_COUNT_WIDTH'(age) < missed);
     end
   end
 
   assign history_hit = |(history_match & history_window);
   assign verdict_key_match = verdict_unexpected & key_match(check_key[0], check_any[0], verdict_key);
   assign final_key_match = key_match(check_key[0], check_any[0], final_key);
-  assign hit_kept = history_hit | verdict_key_match;
-  assign hit_next = hit_kept | final_key_match;
-  assign many_kept = {1'b0, missed} + 17'(verdict_unexpected) > 17'(HISTORY);
-  assign many_next = {1'b0, missed} + 17'(verdict_unexpected) + 17'd1 > 17'(HISTORY);
+  assign hit_kept = history_hit | (verdict_key_match & (missed_kept != '0));
+  assign hit_next = history_hit | (verdict_key_match & (missed_next > UNX_COUNT_WIDTH'(1))) | (final_key_match & (missed_next != '0));
+  assign many_kept = missed_kept > UNX_COUNT_WIDTH'(HISTORY);
+  assign many_next = missed_next > UNX_COUNT_WIDTH'(HISTORY);
 
   assert property (@(posedge clk) disable iff (!rst_n) check_valid[0] |-> decided != check_position[0] + POSITION_WIDTH'(1));
 

@@ -1,6 +1,7 @@
 models/fakeram7_64x256.v
 models/fakeram_256x128.v
 models/fakeram7_128x64.v
+models/asap7_clock_gates.v
 rtl/tme_pkg.sv
 rtl/tme_apb_regs.sv
 rtl/tme_bank.sv

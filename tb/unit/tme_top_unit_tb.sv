@@ -681,6 +681,37 @@ module tme_top_unit_tb;
     check_stream("cross_gap");
   endtask
 
+  // a count that already takes in the headers still in flight ahead of the posting is exact, and
+  // the posting stays stored; a count one above that is taken modulo 2^16 and starts a flush
+  task automatic case_count_ahead();
+    int starts;
+    for (int gap = 1; gap <= 8; gap++) begin
+      starts = flush_starts;
+      count_override = unx_received + 1;
+      send_hdr(make_key(240 + gap, 1, 1), 3600 + gap);
+      repeat (gap - 1) @(negedge clk);
+      while (!post_ready) @(negedge clk);
+      post_valid = 1'b1;
+      post_data = make_post(make_key(240 + gap, 1, 1), 0, 0, 3700 + gap);
+      @(negedge clk);
+      post_valid = 1'b0;
+      count_override = -1;
+      settle(20);
+      check(flush_starts == starts, $sformatf("count_ahead: exact count %0d cycles behind its header starts no flush", gap));
+      send_hdr(make_key(240 + gap, 1, 1), 3620 + gap);
+      settle(30);
+      check(got_cookie.exists(3620 + gap) && got_cookie[3620 + gap] == 3700 + gap, "count_ahead: the posting stayed stored");
+    end
+    starts = flush_starts;
+    count_override = unx_received + 1;
+    send_post(make_key(249, 1, 1), 0, 0, 3710);
+    count_override = -1;
+    settle(20);
+    check(flush_starts == starts + 1, "count_ahead: a count above the headers ahead starts a flush");
+    host_recover("count_ahead");
+    check_stream("count_ahead");
+  endtask
+
   // a posting that crosses an unexpected header of another key stays stored
   task automatic case_cross_other_key();
     int starts;
@@ -1228,6 +1259,7 @@ module tme_top_unit_tb;
     case_missed_window();
     case_cross_other_key();
     case_cross_gap();
+    case_count_ahead();
     case_scrub_flush();
     case_lookup_fault();
     case_reset_gating();
@@ -1235,10 +1267,16 @@ module tme_top_unit_tb;
     case_pool_reservation();
     case_header_rate();
     case_risky_rate();
-    case_random("random_bank", 60, 600, 10, 25, 1000, 1'b1);
-    case_random("random_wild", 64, 600, 40, 5, 1000, 1'b1);
-    case_random("random_busy", 68, 1500, 25, 0, 2, 1'b1);
-    case_random("random_flush", 72, 600, 25, 10, 4, 1'b0);
+    // one call site for the four random runs keeps the simulator's inlined code small
+    for (int run = 0; run < 4; run++) begin
+      string names [4] = '{"random_bank", "random_wild", "random_busy", "random_flush"};
+      int    bases [4] = '{60, 64, 68, 72};
+      int    counts [4] = '{600, 600, 1500, 600};
+      int    wildcards [4] = '{10, 40, 25, 25};
+      int    pauses [4] = '{25, 5, 0, 10};
+      int    leads [4] = '{1000, 1000, 2, 4};
+      case_random(names[run], bases[run], counts[run], wildcards[run], pauses[run], leads[run], run != 3);
+    end
     check(latency_errors == 0, "every header verdict at edge 10");
     $display("pool entries added %0d, taken %0d, released %0d; wildcard candidates forwarded as consumed %0d", pool_added, pool_taken, pool_released, forwarded);
     check(pool_added > 0 && pool_taken > 0 && pool_released > 0 && forwarded > 0, "pool, drain and forwarding reached");
