@@ -19,8 +19,9 @@ class tme_ref_model;
   tme_posting      returns[longint unsigned];
   bit              ecc_sets[int];
 
-  // keys of the last unexpected verdicts, newest last
+  // keys of the last unexpected verdicts, newest last, and the recent unexpected headers with their cycles
   logic [71:0]     unexpected_keys[$];
+  tme_message      recent_unexpected[$];
 
   // the last flush: its cause and the postings it returned, oldest first
   int unsigned     flush_count;
@@ -56,6 +57,7 @@ class tme_ref_model;
     ecc_sets.delete();
     flushed.delete();
     unexpected_keys.delete();
+    recent_unexpected.delete();
     count_headers = 0;
     count_matched = 0;
     count_unexpected = 0;
@@ -203,6 +205,33 @@ class tme_ref_model;
     return posting;
   endfunction
 
+  // unexpected verdicts of the headers accepted up to cycle last
+  function int unsigned unexpected_until(longint last);
+    int unsigned later;
+    later = 0;
+    foreach (recent_unexpected[i]) begin
+      if (recent_unexpected[i].admit_cycle > last) begin
+        later++;
+      end
+    end
+    return count_unexpected - later;
+  endfunction
+
+  // an unexpected header accepted after cycle last that a posting word would match
+  function bit unexpected_match_after(logic [255:0] word, longint last);
+    tme_posting posting;
+    posting = new();
+    posting.key = word[71:0];
+    posting.src_any = word[72];
+    posting.tag_any = word[73];
+    foreach (recent_unexpected[i]) begin
+      if (recent_unexpected[i].admit_cycle > last && posting_matches(posting, recent_unexpected[i].key)) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
   // d unexpected headers ahead of the posting were not in its count: up to 16 of them are compared with the
   // posting as a header would be, and more start a flush at once
   function void stale_check(tme_posting posting);
@@ -291,6 +320,10 @@ class tme_ref_model;
       unexpected_keys.push_back(message.key);
       if (unexpected_keys.size() > UNEXPECTED_KEYS) begin
         void'(unexpected_keys.pop_front());
+      end
+      recent_unexpected.push_back(message);
+      while (recent_unexpected.size() > 0 && now - recent_unexpected[0].admit_cycle > 64) begin
+        void'(recent_unexpected.pop_front());
       end
     end
     return message;

@@ -24,6 +24,10 @@ package tme_tb_pkg;
   localparam logic [3:0] STATUS_FLUSH_END = 4'd6;
   localparam int UNEXPECTED_KEYS = 16;
 
+  // a header's verdict reaches the delivery partition 11 cycles after its accept, and no host can count its
+  // notification earlier
+  localparam int VERDICT_CYCLES = 11;
+
   typedef struct packed {
     logic        enable;
     logic [63:0] base;
@@ -237,19 +241,29 @@ package tme_tb_pkg;
       sb = null;
     endfunction
 
-    // the word as the source presents it
+    // the word as the source presents it. COUNT_STREAM stands for the fastest host, which takes each unexpected
+    // notification as its verdict reaches the delivery partition: the posting, taken at the next edge, counts
+    // the unexpected headers accepted at least VERDICT_CYCLES + 1 edges before it
     function logic [512:0] present(logic [512:0] word);
       if (sb != null && count_mode == COUNT_HOST) begin
         word[89:74] = sb.host_unexpected[15:0];
       end else if (sb != null && count_mode == COUNT_STREAM) begin
-        word[89:74] = sb.model.count_unexpected[15:0];
+        word[89:74] = 16'(sb.model.unexpected_until(sb.cycle - VERDICT_CYCLES));
       end
       return word;
     endfunction
 
-    // a word that carries the engine's count is presented at the falling edge, and only while ready is 1
+    // a word that carries the fastest host's count is presented at the falling edge, and only while ready is 1
     function bit at_falling_edge();
       return count_mode == COUNT_STREAM;
+    endfunction
+
+    // that host does not post a receive that could match an unexpected header it has not counted yet
+    function bit may_post(logic [512:0] word);
+      if (sb == null || count_mode != COUNT_STREAM) begin
+        return 1'b1;
+      end
+      return !sb.model.unexpected_match_after(word[255:0], sb.cycle - VERDICT_CYCLES);
     endfunction
 
     function void push(logic [512:0] word);

@@ -56,7 +56,7 @@ module tme_tb_source #(
   // the decision to present was made at the rising edge, as for other words
   always @(negedge clk) begin
     if (stream != null) begin
-      if (armed && !valid && ready && stream.words.size() > 0) begin
+      if (armed && !valid && ready && stream.words.size() > 0 && stream.may_post(stream.words[0])) begin
         valid <= 1'b1;
         data <= WIDTH'(stream.present(stream.words[0]));
       end

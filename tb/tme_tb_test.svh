@@ -448,7 +448,8 @@ class tme_tb_test;
     endtask
 
     // releases the held posting and header sources at the given cycles
-    task launch(int unsigned post_at, int unsigned header_at, string name);
+    // deferred: the posting follows an unexpected header of its key, which the fastest host counts first
+    task launch(int unsigned post_at, int unsigned header_at, string name, bit deferred = 1'b0);
       longint start;
       int unsigned last;
       last = (post_at > header_at) ? post_at : header_at;
@@ -469,6 +470,11 @@ class tme_tb_test;
       sb.record_accepts = 1'b0;
       if (sb.post_cycles.size() == 0 || sb.header_cycles.size() == 0) begin
         sb.error($sformatf("%s not exercised: nothing accepted", name));
+      end else if (deferred) begin
+        if (sb.post_cycles[0] - sb.header_cycles[0] <= VERDICT_CYCLES) begin
+          sb.error($sformatf("%s: the posting was accepted %0d cycles after the unexpected header of its key, before the host could count it",
+                             name, sb.post_cycles[0] - sb.header_cycles[0]));
+        end
       end else if (sb.header_cycles[0] - sb.post_cycles[0] != longint'(header_at) - longint'(post_at)) begin
         sb.error($sformatf("%s not exercised: first posting accepted in cycle %0d, first header in cycle %0d",
                            name, sb.post_cycles[0], sb.header_cycles[0]));
@@ -776,6 +782,7 @@ class tme_tb_test;
 
     task test_burst();
       logic [71:0] key;
+      logic [71:0] set_keys[3];
       logic [15:0] contexts[16];
       longint rate;
       int unsigned headers;
@@ -784,20 +791,26 @@ class tme_tb_test;
       // headers that leave as unexpected run beside the postings, which carry the engine's count
       post_q.count_mode = COUNT_STREAM;
 
-      // one key into one bank set: a posting every fourth cycle, a header on that key every cycle
+      // one bank set: a posting on key K every fourth cycle and a header every cycle, every fourth one on K, 16
+      // headers behind its posting, and the others on other keys of the set, so that no posting follows an
+      // unexpected header of its key
       key = make_key(16'h0500, 24'h000007, 32'h0000_0042);
+      for (int i = 0; i < 3; i++) begin
+        set_keys[i] = key_in_set(16'h0501 + 16'(i), key_bank(key), key_set(key));
+      end
       hold_sources(1'b1);
       post_q.gap = 4;
       for (int unsigned i = 0; i < headers / 4; i++) begin
         void'(post_push(key, 1'b0, 1'b0, buffer_address(0), 0));
       end
-      for (int unsigned i = 0; i < headers; i++) begin
-        void'(header_push(key, 0));
+      for (int unsigned i = 0; i < headers + 16; i++) begin
+        void'(header_push((i % 4 == 0 && i >= 16) ? key : set_keys[i % 3], 0));
       end
       burst_window(headers, rate);
       $display("RATE same_key_permille %0d", rate);
 
-      // any-source postings every fourth cycle over eight contexts, headers on their tag every cycle
+      // any-source postings every fourth cycle over eight contexts, headers every cycle, every fourth one on the tag
+      // of the posting made 16 headers before it and the others on another tag of the same context
       for (int i = 0; i < 16; i++) begin
         contexts[i] = 16'h0600 + 16'(i * 16'h0411);
       end
@@ -806,8 +819,12 @@ class tme_tb_test;
       for (int unsigned i = 0; i < headers / 4; i++) begin
         void'(post_push(make_key(contexts[i % 8], 24'h0, 32'h0000_0099), 1'b1, 1'b0, buffer_address(0), 0));
       end
-      for (int unsigned i = 0; i < headers; i++) begin
-        void'(header_push(make_key(contexts[(i / 4) % 8], 24'(i % 5 + 1), 32'h0000_0099), 0));
+      for (int unsigned i = 0; i < headers + 16; i++) begin
+        if (i % 4 == 0 && i >= 16) begin
+          void'(header_push(make_key(contexts[(i / 4 - 4) % 8], 24'(i % 5 + 1), 32'h0000_0099), 0));
+        end else begin
+          void'(header_push(make_key(contexts[(i / 4) % 8], 24'(i % 5 + 1), 32'h0000_0098), 0));
+        end
       end
       burst_window(headers, rate);
       $display("RATE wildcard_spread_permille %0d", rate);
@@ -833,7 +850,55 @@ class tme_tb_test;
       burst_two_sets();
       burst_wildcard_sets();
       wildcard_queue_full();
+      returns_under_headers();
       check_status("burst");
+    endtask
+
+    // in the overflow state every posting is returned at admission, and its return needs a cycle without a header
+    // verdict; with headers offered every cycle, header admission must stop while returns wait, so that postings
+    // every fourth cycle go on
+    task returns_under_headers();
+      logic [71:0] key;
+      int unsigned returns_before;
+      longint post_start;
+      longint rate;
+      int unsigned window;
+      window = 400;
+      key = random_key(16'h0c80);
+      for (int i = 0; i <= BANK_WAYS; i++) begin
+        void'(post_push(key, 1'b0, 1'b0, buffer_address(0), 0));
+      end
+      wait_idle(2000, "returns under headers: set filled");
+      if (!model.overflow) begin
+        sb.error("returns under headers not exercised: the overflow state is not set");
+      end
+      returns_before = sb.returns_seen;
+      hold_sources(1'b1);
+      post_q.gap = 4;
+      for (int i = 0; i < 150; i++) begin
+        void'(post_push(random_key(16'h0d80), 1'b0, 1'b0, buffer_address(0), 0));
+      end
+      for (int i = 0; i < 600; i++) begin
+        void'(header_push(random_key(16'h0e80), 0));
+      end
+      hold_sources(1'b0);
+      step(20);
+      post_start = sb.count_post;
+      step(window);
+      rate = (sb.count_post - post_start) * 1000 / window;
+      $display("returns under headers: %0d postings per 1000 cycles", rate);
+      if (rate < 125) begin
+        sb.error($sformatf("returns under headers: %0d postings per 1000 cycles returned while headers are offered every cycle, expected 125 or more",
+                           rate));
+      end
+      wait_idle(8000, "returns under headers");
+      post_q.gap = 1;
+      overflow_clear(sb.returns_seen, 1'b1, "returns under headers: OVF_CLEAR");
+      sb.host_release();
+      for (int i = 0; i < BANK_WAYS; i++) begin
+        void'(header_push(key, 0));
+      end
+      wait_idle(2000, "returns under headers: set emptied");
     endtask
 
     // three wildcard sets hold a tag-wildcard posting of source 0x77 each, and headers of other sources rotate
@@ -1632,11 +1697,12 @@ class tme_tb_test;
       launch(0, 1, "wildcard posting one cycle before its header");
       expect_outcome(msg_id, cookie, "wildcard posting one cycle before its header");
 
-      // header one cycle before the wildcard posting: unexpected, and the posting, which counts it, stays for the next header
+      // header one cycle before the wildcard posting: unexpected, and the posting waits until the host has counted
+      // it, so it stays for the next header (without that wait it is the crossing case above)
       hold_sources(1'b1);
       cookie = post_push(make_key(16'h0103, 24'h0, 32'd7), 1'b1, 1'b0, buffer_address(0), 64);
       msg_id = header_push(make_key(16'h0103, 24'd3, 32'd7), 64);
-      launch(1, 0, "wildcard header one cycle before its posting");
+      launch(1, 0, "wildcard header one cycle before its posting", 1'b1);
       expect_outcome(msg_id, 32'd0, "wildcard header one cycle before its posting");
       msg_id = header_push(make_key(16'h0103, 24'd4, 32'd7), 64);
       wait_idle(1000, "wildcard posting behind an unmatched header");
@@ -1655,18 +1721,18 @@ class tme_tb_test;
       launch(0, 1, "bank posting one cycle before its header");
       expect_outcome(msg_id, cookie, "bank posting one cycle before its header");
 
-      // a posting for key K accepted while an unmatched header for K is in flight is behind it; it counts the header, so
-      // it is stored
+      // a posting for key K made while an unmatched header for K is in flight waits until the host has counted the
+      // header, so it is stored
       hold_sources(1'b1);
       cookie = post_push(key, 1'b0, 1'b0, buffer_address(0), 64);
       msg_id = header_push(key, 64);
-      launch(1, 0, "bank posting one cycle behind an unmatched header");
+      launch(1, 0, "bank posting one cycle behind an unmatched header", 1'b1);
       expect_outcome(msg_id, 32'd0, "bank posting one cycle behind an unmatched header");
       key_b = make_key(16'h0113, 24'd1, 32'd1);
       hold_sources(1'b1);
       cookie_b = post_push(key_b, 1'b0, 1'b0, buffer_address(0), 64);
       msg_b = header_push(key_b, 64);
-      launch(3, 0, "bank posting three cycles behind an unmatched header");
+      launch(3, 0, "bank posting three cycles behind an unmatched header", 1'b1);
       expect_outcome(msg_b, 32'd0, "bank posting three cycles behind an unmatched header");
       msg_id = header_push(key, 64);
       msg_b = header_push(key_b, 64);
@@ -1674,11 +1740,10 @@ class tme_tb_test;
       expect_outcome(msg_id, cookie, "first posting stored behind an unmatched header");
       expect_outcome(msg_b, cookie_b, "second posting stored behind an unmatched header");
 
-      // a posting that crosses an unexpected header: H1 waits for its payload while P1 is accepted, and H2 takes P1;
-      // P1 follows H1 at once (H1 still in the pipeline) and 20 cycles later (H1's verdict already delivered). P1
-      // carries the engine's count, which includes H1, so no flush starts.
+      // a posting that crosses an unexpected header: H1 waits for its payload while P1 is accepted 20 cycles later,
+      // with H1's verdict already delivered, and H2 takes P1. P1's count includes H1, so no flush starts.
       errors_before = sb.errors;
-      for (int late = 0; late < 2; late++) begin
+      for (int late = 1; late < 2; late++) begin
         key = make_key(16'h0114 + 16'(late), 24'd3, 32'd3);
         hold_sources(1'b1);
         msg_id = header_push(key, 128);
