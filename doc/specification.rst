@@ -588,8 +588,8 @@ both modes at both corners.
      - Key signatures of each set, the entry buffer, each insert queue slot.
    * - Top ingress and final select
      - Set counts in groups of eight sets, each pool entry, the posting and lookup port registers,
-       each entry of the return queue and of the unexpected-count check, the return capture
-       register and the event counters.
+       each entry of the return queue and of the unexpected-count check, each slot of the
+       unexpected key history, the return capture register and the event counters.
    * - APB registers
      - Each field of eight bits or more behind a write-data port register, the pending clear and
        injection requests, the injection mask and the previous status bundle.
