@@ -247,6 +247,11 @@ class tme_tb_test;
       return key;
     endfunction
 
+    // a header key that a posting with these wildcard bits matches only through them
+    function logic [71:0] wildcard_peer(logic [71:0] key, bit src_any, bit tag_any);
+      return make_key(key[71:56], src_any ? ~key[55:32] : key[55:32], tag_any ? ~key[31:0] : key[31:0]);
+    endfunction
+
     // two distinct codeword bits, for an uncorrectable error
     task random_bit_pair(output int bit_a, output int bit_b);
       bit_a = random_range(0, 127);
@@ -1305,7 +1310,7 @@ class tme_tb_test;
       end
       seq = model.sequence_number;
       hold_sources(1'b1);
-      first_id = header_push(key, random_range(0, 200));
+      first_id = header_push(wildcard_peer(key, src_any, tag_any), random_range(0, 200));
       cookie = post_push(key, src_any, tag_any, buffer_address(random_range(0, 63)), 256);
       sb.post_cycles.delete();
       sb.header_cycles.delete();
@@ -1482,7 +1487,7 @@ class tme_tb_test;
           sb.error($sformatf("%s not exercised: the tables are not empty", name));
         end
         if (round < 3) begin
-          void'(header_push(key, 0));
+          void'(header_push(wildcard_peer(key, src_any, tag_any), 0));
         end
         for (int i = 0; i < others; i++) begin
           void'(header_push(random_key(16'h01e0), 0));
