@@ -42,7 +42,8 @@ reason = "scan flops are swapped in after the floorplan and stitched after a fir
 name = "fakeram7_128x64"
 model = ["models/fakeram7_128x64.v"]
 
-# the bank's own bench, which drives the partition's ports directly
+# the bank's unit bench, a second bench of the partition's ports beside its design bench in
+# tb/bank; it counts for coverage and mutants, but not at a release
 [[extra_bench]]
 top = "tme_bank_unit_tb"
 files = ["tb/unit/tme_bank_unit_tb.sv"]

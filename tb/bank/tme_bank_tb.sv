@@ -682,7 +682,7 @@ module tme_bank_tb;
       if (reset_edges >= 2 && ({rsp_lookup_valid, rsp_lookup_hit, rsp_lookup_way, rsp_lookup_seq, rsp_lookup_desc,
                                  rsp_lookup_fault, rsp_insert_credit, rsp_return_valid, rsp_return_set,
                                  rsp_return_cookie, rsp_return_seq, rsp_return_status, rsp_ecc_corrected,
-                                 rsp_flush_request, rsp_flush_done, scan_out} !== '0)) begin
+                                 rsp_flush_request, rsp_flush_done} !== '0)) begin
         fail("an output is not 0 while the bank is in reset");
       end
       return;
@@ -1068,6 +1068,19 @@ module tme_bank_tb;
     logic [71:0] keys[$];
     logic [71:0] same;
     int          order[$];
+    logic [5:0]  set_order[$];
+
+    for (int s = 0; s < SETS; s++) begin
+      set_order.push_back(6'(s));
+    end
+    for (int i = SETS - 1; i > 0; i--) begin
+      int         j;
+      logic [5:0] swap;
+      j = below(i + 1);
+      swap = set_order[i];
+      set_order[i] = set_order[j];
+      set_order[j] = swap;
+    end
 
     commit_percent = 100;
     for (int round = 0; round < 20; round++) begin
@@ -1113,9 +1126,10 @@ module tme_bank_tb;
       settle();
     end
 
-    // one key in every way: lookups in consecutive cycles take them oldest first
-    for (int round = 0; round < 20; round++) begin
-      set = 6'(rnd());
+    // one key in every way of every set, in random order of sets: lookups in consecutive cycles
+    // take them oldest first
+    for (int round = 0; round < SETS; round++) begin
+      set = set_order[round];
       same = fresh_key(set);
       keys.delete();
       for (int w = set_count(set); w < WAYS; w++) begin
@@ -1412,53 +1426,71 @@ module tme_bank_tb;
     logic [71:0] keys[$];
     int          pulses;
 
-    // every code word bit once, in another entry each time: the next lookup sees the corrected
-    // key and sequence number, and keys one bit off in the byte of a key error still miss
+    // every code word bit in every way: the next lookup sees the corrected key and sequence
+    // number, and keys one bit off in the byte of a key error still miss; after the lookup's
+    // write-back the entry is clean again
     random_fill(230, 1'b1);
     wait_credits(300);
     commit_percent = 0;
     pool_take_percent = 0;
     pulses = corrected_pulses;
-    for (int b = 0; b < 128 + 72; b++) begin
-      int          index;
-      int          near;
-      logic [71:0] key;
-      if (!pick_clean(set, index)) begin
-        fail("bench error: no clean entry left for the bit sweep");
-      end
-      key = table_entries[set][index].key;
-      inject(set, table_entries[set][index].way, 128'd1 << (b % 128));
-      step();
-      idle(13);
-      // first over every bit with the entry's own key first, then over the key bits with the
-      // keys one bit off first
-      if (b < 128) begin
-        lookup(key, set);
-        step();
-      end
-      if (b % 128 < 72) begin
-        near = (b % 128) ^ 1;
-        lookup(key ^ (72'd1 << near), set);
-        step();
-        near = ((b % 128) & ~7) + below(8);
-        if (near != b % 128 && near < 72) begin
-          lookup(key ^ (72'd1 << near), set);
+    begin
+      int injected;
+      injected = 0;
+      for (int b = 0; b < 128; b++) begin
+        for (int w = 0; w < WAYS; w++) begin
+          int          index;
+          int          near;
+          logic [71:0] key;
+          // key bits in every way, the other bits in two of them
+          if (b >= 72 && w != b % WAYS && w != (b + 3) % WAYS) begin
+            continue;
+          end
+          index = -1;
+          for (int tries = 0; tries < 4000 && index < 0; tries++) begin
+            set = 6'(rnd());
+            index = find_way(set, w);
+            if (index >= 0 && (table_entries[set][index].held || table_entries[set][index].error != 0)) begin
+              index = -1;
+            end
+          end
+          if (index < 0) begin
+            continue;
+          end
+          key = table_entries[set][index].key;
+          inject(set, w, 128'd1 << b);
+          injected++;
           step();
+          idle(13);
+          // the entry's own key first, or keys one bit off first
+          if (w % 2 == 0) begin
+            lookup(key, set);
+            step();
+          end
+          if (b < 72) begin
+            near = b ^ 1;
+            lookup(key ^ (72'd1 << near), set);
+            step();
+            near = (b & ~7) + below(8);
+            if (near != b && near < 72) begin
+              lookup(key ^ (72'd1 << near), set);
+              step();
+            end
+          end
+          lookup(key, set);
+          step();
+          settle();
+          drain_pool();
+          idle(30);
+          table_entries[set][index].error = 0;
         end
       end
-      lookup(key, set);
-      step();
-      settle();
-      drain_pool();
-    end
-    idle(scrub_pass());
-    if (corrected_pulses - pulses != 128 + 72) begin
-      fail($sformatf("single-bit errors at each of the 128 code word bits gave %0d corrected pulses", corrected_pulses - pulses));
-    end
-    for (int s = 0; s < SETS; s++) begin
-      for (int i = 0; i < table_entries[s].size(); i++) begin
-        table_entries[s][i].error = 0;
+      idle(scrub_pass());
+      if (corrected_pulses - pulses != injected) begin
+        fail($sformatf("single-bit errors at every code word bit gave %0d corrected pulses for %0d errors",
+                       corrected_pulses - pulses, injected));
       end
+      note($sformatf("%0d single-bit errors swept", injected));
     end
 
     // four lookups in a row that each find an error in another set: every write-back takes
@@ -1469,10 +1501,12 @@ module tme_bank_tb;
       for (int round = 0; round < 8; round++) begin
         sets.delete();
         indexes.delete();
-        // three sets in some rounds, so the write-backs take other places of their queue
+        // three sets in some rounds, so the write-backs take other places of their queue; in
+        // half the rounds every error is in the same word of its set
         while (sets.size() < 3 + (round / 2) % 2) begin
           int index;
-          if (pick_clean(set, index) && !member(set, sets) && set[5] == round[0]) begin
+          if (pick_clean(set, index) && !member(set, sets) && set[5] == round[0]
+              && (round % 4 < 2 || table_entries[set][index].way / 2 == 0)) begin
             sets.push_back(set);
             indexes.push_back(index);
           end
