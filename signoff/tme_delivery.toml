@@ -77,7 +77,7 @@ names = [
   "cpl_data[111]", "cpl_data[112]", "cpl_data[113]", "cpl_data[114]", "cpl_data[115]",
   "cpl_data[116]", "cpl_data[117]", "cpl_data[118]", "cpl_data[119]", "cpl_data[120]",
   "cpl_data[121]", "cpl_data[122]", "cpl_data[123]", "cpl_data[124]", "cpl_data[125]",
-  "cpl_data[126]", "cpl_data[127]", "unx_data[124]", "unx_data[125]", "unx_data[126]",
+  "cpl_data[126]", "cpl_data[127]", "unx_data[125]", "unx_data[126]",
   "unx_data[127]", "hwr_addr[0]", "hwr_addr[1]", "hwr_addr[2]", "hwr_addr[3]", "hwr_addr[4]",
   "hwr_addr[5]"
 ]

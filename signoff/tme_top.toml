@@ -77,10 +77,7 @@ what = "unread_input"
 names = [
   "apb_paddr[0]", "apb_paddr[1]", "hdr_data[120]", "hdr_data[121]", "hdr_data[122]",
   "hdr_data[123]", "hdr_data[124]", "hdr_data[125]", "hdr_data[126]", "hdr_data[127]",
-  "post_data[74]", "post_data[75]", "post_data[76]", "post_data[77]", "post_data[78]",
-  "post_data[79]", "post_data[80]", "post_data[81]", "post_data[82]", "post_data[83]",
-  "post_data[84]", "post_data[85]", "post_data[86]", "post_data[87]", "post_data[88]",
-  "post_data[89]", "post_data[90]", "post_data[91]", "post_data[92]", "post_data[93]",
+  "post_data[90]", "post_data[91]", "post_data[92]", "post_data[93]",
   "post_data[94]", "post_data[95]", "post_data[96]", "post_data[97]", "post_data[98]",
   "post_data[99]", "post_data[100]", "post_data[101]", "post_data[102]", "post_data[103]",
   "post_data[104]", "post_data[105]", "post_data[106]", "post_data[107]", "post_data[108]",
@@ -103,7 +100,7 @@ names = [
   "cpl_data[112]", "cpl_data[113]", "cpl_data[114]", "cpl_data[115]", "cpl_data[116]",
   "cpl_data[117]", "cpl_data[118]", "cpl_data[119]", "cpl_data[120]", "cpl_data[121]",
   "cpl_data[122]", "cpl_data[123]", "cpl_data[124]", "cpl_data[125]", "cpl_data[126]",
-  "cpl_data[127]", "unx_data[124]", "unx_data[125]", "unx_data[126]", "unx_data[127]",
+  "cpl_data[127]", "unx_data[125]", "unx_data[126]", "unx_data[127]",
   "hwr_addr[0]", "hwr_addr[1]", "hwr_addr[2]", "hwr_addr[3]", "hwr_addr[4]", "hwr_addr[5]"
 ]
 reason = "completion bits 127:84 and notification bits 127:124 are reserved and read as zero, and host writes are whole 64-byte lines, so the address's offset bits 5:0 are zero"
