@@ -103,6 +103,7 @@ module tme_top_returns
   logic [3:0]                   bubbles;
   logic [3:0]                   claims;
   logic [1:0]                   verdict_copy;
+  logic                         unit_waiting;
 
   // round-robin grant to one unit at a time
   assign grant_allowed = ~capture_valid & ~|grant & (claims + 4'd2 <= 4'(FIFO_DEPTH));
@@ -178,9 +179,10 @@ module tme_top_returns
   // a taken return waits for a cycle without a return at admission
   assign unit_return_taken = capture_valid & ~admit_return_valid;
 
-  // the end of a flush is queued once nothing else is, as a return of unit 7 with status 6 and
-  // zero fields, which frees no place and is not counted
-  assign end_taken = end_request & ~admit_return_valid & ~capture_valid & ~|grant & (fifo_count == '0);
+  // the end of a flush is queued as a return of unit 7 with status 6 and zero fields, which frees
+  // no place and is not counted; every unit's return is sent by then, and postings returned at
+  // admission may still come every other cycle, so it takes any cycle without one
+  assign end_taken = end_request & ~admit_return_valid & ~capture_valid & ~|grant & (fifo_count < 3'(FIFO_DEPTH));
 
   // return queue; unit 7 marks a posting returned at admission
   assign push = admit_return_valid | unit_return_taken | end_taken;
@@ -308,16 +310,27 @@ module tme_top_returns
 
   // a queued return needs a cycle without a header at the final select
   always_comb begin
-    bubbles = 4'(~hdr_open);
+    bubbles = 4'(!hdr_open);
     for (int s = 1; s <= 8; s++) begin
-      bubbles = bubbles + 4'(~stage_valid[s]);
+      bubbles = bubbles + 4'(!stage_valid[s]);
     end
   end
 
   assign hdr_return_ok = (credit >= CREDIT_WIDTH'(4)) & ({1'b0, fifo_count} <= bubbles);
 
-  // room for every return that may still be queued
+  // room for every return that may still be queued; a unit's return that waits for a grant holds
+  // postings back, since postings returned at admission every other cycle would otherwise keep
+  // the claims too high for a grant and stall a flush
   assign claims = 4'(fifo_count) + 4'(end_request) + 4'(admit_return_valid) + 4'(post_stage_valid) + 4'(post_open) + 4'(post_open_next) + 4'(capture_valid) + 4'(|grant);
-  assign post_return_ok = claims + 4'd1 <= 4'(FIFO_DEPTH);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      unit_waiting <= 1'b0;
+    end else begin
+      unit_waiting <= |source_valid & ~capture_valid & ~|grant;
+    end
+  end
+
+  assign post_return_ok = (claims + 4'd1 <= 4'(FIFO_DEPTH)) & ~unit_waiting;
 
 endmodule

@@ -501,6 +501,11 @@ module tme_top_unit_tb;
       settle(50);
       check(dut.flushing && injections == injections_before, "stale_flush: injection held back while the flush runs");
       cpl_ready = 1'b1;
+      // postings every other cycle, each returned at admission, do not keep the flush from its end
+      for (int k = 0; k < 2000 && dut.flushing; k++) begin
+        send_post(make_key(202, k, 1), 0, 0, 1300 + k);
+      end
+      check(!dut.flushing, "stale_flush: the flush ends while postings come every other cycle");
       host_recover("stale_flush");
       check(injections == injections_before + 1 && injections_in_flush == 0, "stale_flush: injection presented once, after the flush");
     end
