@@ -30,7 +30,7 @@ module tme_delivery_notify
   localparam int DEPTH = 4;
   localparam int RECORD_WIDTH = 2 + 19 + 125;
 
-  logic [RECORD_WIDTH-1:0] entries [DEPTH];
+  logic [DEPTH-1:0][RECORD_WIDTH-1:0] entries;
   logic [1:0]             write_pointer;
   logic [1:0]             read_pointer;
   logic [2:0]             count;

@@ -66,7 +66,7 @@ module tme_delivery_queue
   logic                    verdict_flag;
   logic [QUEUE_ENTRY_WIDTH-1:0] verdict_entry;
 
-  logic [QUEUE_ENTRY_WIDTH-1:0] entries [STORAGE_DEPTH];
+  logic [STORAGE_DEPTH-1:0][QUEUE_ENTRY_WIDTH-1:0] entries;
   logic [QUEUE_ENTRY_WIDTH-1:0] head_entry;
   logic [QUEUE_ENTRY_WIDTH-1:0] next_entry;
   logic                         head_register_valid;
