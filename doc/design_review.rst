@@ -127,8 +127,10 @@ unit benches by their file in tb/unit/, and layout runs by their record in runs/
        in the stream and leaves as unexpected. The posting stays stored, and that header never
        meets it.
      - serious
-     - Open. Listed among the host's duties in the interface. The engine has no way to withdraw a
-       stored posting.
+     - Fixed. Every posting carries the host's count of unexpected notifications. A stored
+       posting that missed an unexpected header that it matches, or more than 16, starts a flush
+       at its place, which returns every stored posting and enters the overflow state (see
+       Unexpected count and Flush in the specification).
      - ordering (a posting one and three cycles behind an unmatched header for its key, then
        matched by later headers), message model and its messages_no_unexpected_count,
        messages_consume_in_flush and messages_no_block variants
@@ -162,8 +164,9 @@ unit benches by their file in tb/unit/, and layout runs by their record in runs/
      - An aged return hands the host a posting that is older than postings still stored, and a
        later header consumes a younger stored posting first.
      - minor
-     - Open, listed. It needs a posting left unmatched for 2^44 postings, about 19.5 hours at
-       the full posting rate.
+     - Fixed. An aged entry starts a flush ahead of the next header decided. It stays
+       matchable until then, and the flush returns every stored posting, so the host again holds
+       the oldest ones.
      - tme_bank_unit_tb.sv aging case, which drives the current sequence number directly, and the
        message model, whose scrubber finds aged entries, with its messages_scrub_returns variant.
        The testbench cannot reach 2^44 postings.
@@ -222,7 +225,8 @@ unit benches by their file in tb/unit/, and layout runs by their record in runs/
      - An ECC return (status 5), like an aged one, leaves the host holding a posting older than
        postings still stored, and it does not even set the overflow state.
      - minor
-     - Open, listed in the specification and among the host's duties.
+     - Fixed. An uncorrectable error starts a flush, ahead of the header whose lookup found it or
+       of the next header decided, and the flush sets the overflow state.
      - ecc (returns with status 5, STATUS.overflow printed as a note and not checked), the message
        model, in which an uncorrectable error found by the scrubber or a lookup starts a flush,
        and its messages_scrub_returns variant
