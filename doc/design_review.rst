@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work from the requirements and the plan alone, and again
 after the architecture changed. Each row gives a failing case that the review showed, its
 severity, the fix now in the design or the reason for none, and the test or run that covers it.
-Rows M1 to M8 are faults that the project's own work found later: the protocol models, the
+Rows R17 to R27 come from the review of the flush and clock gating. Rows M1 to M11 are faults that the project's own work found later: the protocol models, the
 testbench, synthesis and the sign-off command's mutant check. Testbench runs are named by their ``+test`` value (tb/tme_tb_test.svh),
 unit benches by their file in tb/unit/, and layout runs by their record in runs/.
 
@@ -265,6 +265,105 @@ unit benches by their file in tb/unit/, and layout runs by their record in runs/
        and the emitted module has no variable part-select left. Function is unchanged.
      - mutant check of the top (baseline 12 of 12 runs pass after the fix, its result in runs/),
        tme_wildcard_tb.sv on the RTL and on the emitted module
+   * - R17
+     - A posting accepted between an unexpected header's admission and the host's receipt of its
+       notification, on any key, mismatched its count, so nearly every unexpected header started
+       a flush and the posting rate failed for workloads with unexpected messages.
+     - serious
+     - Fixed in the specification before its RTL. The final select keeps the keys of the last 16
+       unexpected verdicts and flushes only if a missed header matches the posting or more than
+       16 were missed.
+     - ordering (16 missed with the 16th-last matching, 17 missed, missed headers with and without
+       a match, a wildcard posting whose missed header differs in its wildcard fields),
+       tme_top_unit_tb.sv window cases, message model
+   * - R18
+     - After a flush the overflow state lasted until the host had matched every returned receive,
+       so one flush stopped storage for as long as a long-lived receive waited.
+     - serious
+     - After the status 6 completion the host clears the overflow state and posts its held
+       returns again, oldest first, ahead of new receives. The tables are empty after a flush, so
+       order is kept.
+     - message model (re-posting host). Not run in the testbench.
+   * - R19
+     - A host built from the interface alone paired a notification that arrived ahead of its
+       crossing posting's return with a later receive, and placed a status 5 return (sequence
+       number 0) first in sequence order.
+     - serious
+     - The host's rules that the message model needed are in the interface: notifications in
+       order, waits for open postings that could match, status 5 placed by cookie, sequence
+       numbers compared modulo 2^46, the count taken when the receive is checked.
+     - message model and its messages_no_block and messages_early_match variants
+   * - R20
+     - The host waited for ``STATUS.flushing`` at 0 and ``RETURNED`` returns before matching marked
+       notifications. A status bundle from before the flush, or a receive still on its way to the
+       engine, let it match too early.
+     - serious
+     - A flush ends with a status 6 completion behind all of its returns, and the host waits for
+       it. A receive that could match a waiting notification is held in the host.
+     - ordering and ecc (one status 6 completion after every flush's returns), message model
+   * - R21
+     - The flush request could reach a bank in the cycle of the last header's commit, which the
+       bank's contract excludes.
+     - serious
+     - The top sends the flush request at least one cycle after the last commit, release and
+       injection sent to a table.
+     - tme_top_unit_tb.sv flush cases. No check yet observes that cycle at the bank's ports.
+   * - R22
+     - Notifications accepted during the core reset, before ``unx_valid`` falls, were counted by
+       the host but not by the engine, so every later posting mismatched.
+     - serious
+     - The host sets its counts to 0 at the release of ``rst_n`` and counts nothing accepted
+       while it is low. It drops waiting notifications and held returns.
+     - reset_core, reset_both (the bench's host count restarts at the reset)
+   * - R23
+     - The 16-bit count wraps, so a posting delayed by 2^16 unexpected notifications compares
+       equal.
+     - minor
+     - The host makes each posting within 2^15 notifications of taking its count.
+     - Not tested. The bench reaches about 3,600 unexpected headers.
+   * - R24
+     - Flush events close together (a posting behind a flush point, a request during a flush, a
+       clear in the flush point's cycle, a flush over a full-set overflow) had no stated outcome.
+     - minor
+     - Each has a row in the interface's Requests that meet.
+     - tme_top_unit_tb.sv (request during a flush, clear refused, postings through a flush's
+       end). A clear in the flush point's cycle is not timed from the ports.
+   * - R25
+     - In the overflow state with a header every cycle, returns never got a verdict slot.
+     - minor
+     - Header admission stops while returns wait. The RTL counted the free stages wrongly (M9).
+     - burst (postings returned at 200 per 1000 cycles under a header every cycle)
+   * - R26
+     - Registers loaded under a port's ready had a clock gate whose enable came from the die port,
+       with too little of the cycle left.
+     - minor
+     - Such registers keep their enable multiplexers.
+     - delivery partition's netlist (7 gates removed, 47 remain)
+   * - R27
+     - The specification still said that the scrubber returns aged entries, and that aged and
+       ECC returns were open.
+     - minor
+     - Text corrected.
+     - Read again after the correction.
+   * - M9
+     - In the testbench's burst run, postings returned at admission came out at 2 per 1000 cycles
+       under a header every cycle. The return queue's count of free pipeline stages widened each
+       inverted bit to four bits, so header admission never paused.
+     - serious
+     - Fixed. Each free stage is counted from a one-bit inverse.
+     - burst (200 per 1000 since commit 8bdcc7a)
+   * - M10
+     - In the bank unit bench, a second corrected error found while one write-back waited was left
+       to the scrubber, so a later second bit made the entry uncorrectable.
+     - serious
+     - Fixed. Up to four write-backs wait.
+     - tme_bank_unit_tb.sv ecc_pair case, which failed before the fix
+   * - M11
+     - In the sign-off command's RTL check of the delivery partition, the gated queue and record
+       entries were read as one memory with a clock for each entry, which it could not map.
+     - serious
+     - Fixed. The entries are packed arrays of registers. Function is unchanged.
+     - sign-off rtl check of the delivery partition
 
 Checked without a fault: partition and die areas, south-edge pin density (at most 4.8 pins per um
 against 15.6 tracks per um on M7), M6 tracks over the side banks for the payload and host-write
