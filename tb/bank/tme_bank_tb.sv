@@ -1,16 +1,16 @@
 module tme_bank_tb;
 
-  localparam int WAYS = tme_pkg::WAYS;
-  localparam int SETS = tme_pkg::SETS;
-  localparam int CREDITS = tme_pkg::INSERT_QUEUE_DEPTH;
-  localparam int LATENCY = tme_pkg::BANK_LATENCY;
-  localparam int POOL_DEPTH = tme_pkg::POOL_DEPTH;
-  localparam logic [45:0] AGE_LIMIT = 46'd1 << tme_pkg::AGE_LIMIT_LOG2;
-  localparam logic [3:0] STATUS_FLUSHED = tme_pkg::CPL_RETURN_OVERFLOW;
-  localparam logic [3:0] STATUS_AGED = tme_pkg::CPL_RETURN_AGED;
-  localparam logic [3:0] STATUS_ECC = tme_pkg::CPL_RETURN_ECC;
-
-
+  // figures of the bank's port document and the specification's pool of 8, typed in rather
+  // than taken from the rtl package
+  localparam int WAYS = 8;
+  localparam int SETS = 64;
+  localparam int CREDITS = 8;
+  localparam int LATENCY = 5;
+  localparam int POOL_DEPTH = 8;
+  localparam logic [45:0] AGE_LIMIT = 46'd1 << 44;
+  localparam logic [3:0] STATUS_FLUSHED = 4'd3;
+  localparam logic [3:0] STATUS_AGED = 4'd4;
+  localparam logic [3:0] STATUS_ECC = 4'd5;
 
   bit           clk;
   logic         rst_n;
@@ -948,11 +948,6 @@ module tme_bank_tb;
     end
   endtask
 
-  // release every held entry that the model knows of, with nothing in flight
-  task automatic release_all();
-    drain_pool();
-  endtask
-
   // wait until every insert credit is back
   task automatic wait_credits(input int limit);
     int count;
@@ -1060,14 +1055,12 @@ module tme_bank_tb;
     end
   endtask
 
-  // -------------------------------------------------------------------------------------------
   // lookups: hits and misses on every way, oldest select, held entries, commit and release
 
   task automatic test_lookup();
     logic [5:0]  set;
     logic [71:0] keys[$];
     logic [71:0] same;
-    int          order[$];
     logic [5:0]  set_order[$];
 
     for (int s = 0; s < SETS; s++) begin
@@ -1126,10 +1119,10 @@ module tme_bank_tb;
       settle();
     end
 
-    // one key in every way of every set, in random order of sets: lookups in consecutive cycles
-    // take them oldest first
-    for (int round = 0; round < SETS; round++) begin
-      set = set_order[round];
+    // one key in every way of every set, twice, in random order of sets: lookups in consecutive
+    // cycles take them oldest first
+    for (int round = 0; round < 2 * SETS; round++) begin
+      set = set_order[round % SETS];
       same = fresh_key(set);
       keys.delete();
       for (int w = set_count(set); w < WAYS; w++) begin
@@ -1220,7 +1213,6 @@ module tme_bank_tb;
     end
   endtask
 
-  // -------------------------------------------------------------------------------------------
   // inserts through the pending-insert queue
 
   task automatic test_insert();
@@ -1404,7 +1396,6 @@ module tme_bank_tb;
     end
   endtask
 
-  // -------------------------------------------------------------------------------------------
   // single-bit and double-bit errors through error injection
 
   // pick a stored entry with no error and not held
@@ -1814,7 +1805,6 @@ module tme_bank_tb;
     end
   endtask
 
-  // -------------------------------------------------------------------------------------------
   // flush: aged entries, uncorrectable errors, held entries and queued inserts
 
   task automatic random_fill(input int count, input bit spread);
@@ -2050,7 +2040,6 @@ module tme_bank_tb;
     end
   endtask
 
-  // -------------------------------------------------------------------------------------------
   // lookups rotating over occupied sets, inserts to the other sets every fourth cycle
 
   function automatic logic [71:0] probe_key(input logic [71:0] key);
@@ -2073,7 +2062,6 @@ module tme_bank_tb;
 
   task automatic test_hot_sets(input int count, input int window);
     logic [5:0]  hot[$];
-    logic [71:0] probes[$];
     logic [71:0] stored[$];
     int          start_inserts;
     int          start_cycle;
@@ -2159,11 +2147,9 @@ module tme_bank_tb;
     settle();
   endtask
 
-  // -------------------------------------------------------------------------------------------
   // sustained traffic as the top sends it
 
-
-  int flush_percent_per_mille;
+  int flush_per_mille;
   int header_percent;
   int probe_percent;
   int inject_per_mille;
@@ -2172,7 +2158,6 @@ module tme_bank_tb;
   int window_inserts;
 
   task automatic traffic(input int length, input bit spread, input int post_every, input bit measure);
-    int drain_idle;
     requeue_released = 1'b1;
     for (int t = 0; t < length; t++) begin
       logic [5:0]  set;
@@ -2239,7 +2224,7 @@ module tme_bank_tb;
       step();
 
       // a flush now and then, and always for a request
-      if (rsp_flush_request === 1'b1 || (flush_percent_per_mille > 0 && below(1000) < flush_percent_per_mille)) begin
+      if (rsp_flush_request === 1'b1 || (flush_per_mille > 0 && below(1000) < flush_per_mille)) begin
         flush(30 + below(71));
         waiting.delete();
       end
@@ -2265,7 +2250,7 @@ module tme_bank_tb;
     commit_percent = 70;
     pool_take_percent = 40;
     ready_percent = 60;
-    flush_percent_per_mille = 1;
+    flush_per_mille = 1;
     inject_per_mille = 20;
     for (int phase = 0; phase < 6; phase++) begin
       traffic(3000, phase % 2 == 0, 2 + below(4), 1'b0);
@@ -2369,8 +2354,6 @@ module tme_bank_tb;
     flush(100);
   endtask
 
-  // -------------------------------------------------------------------------------------------
-
   initial begin
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
@@ -2393,13 +2376,28 @@ module tme_bank_tb;
     now_override = 1'b0;
     cookie_counter = 0;
     errors = 0;
+    requeue_released = 1'b0;
+    reset_edges = 0;
+    lookups = 0;
+    hits = 0;
+    faults = 0;
+    inserts = 0;
+    commits = 0;
+    releases = 0;
+    injections = 0;
+    corrected_pulses = 0;
+    returns = 0;
+    blocked = 0;
+    blocked_credits = 0;
+    credit_pulses = 0;
+    flush_count = 0;
     single_injections = 0;
     first_return_seen = 1'b0;
     commit_percent = 100;
     commit_delay = LATENCY + 2;
     pool_take_percent = 0;
     ready_percent = 100;
-    flush_percent_per_mille = 0;
+    flush_per_mille = 0;
     inject_per_mille = 0;
     header_percent = 90;
     probe_percent = 10;
