@@ -105,7 +105,7 @@ foreach entry $htree {
     }
   }
   $instance setLocation [database_units $left] [database_units $bottom]
-  $instance setPlacementStatus FIRM
+  $instance setPlacementStatus PLACED
   set net [odb::dbNet_create [block] ${name}_clock]
   $net setSigType CLOCK
   [$instance findITerm Y] connect $net
@@ -123,7 +123,16 @@ foreach terminal $register_pins {
   $terminal connect [[block] findNet htree_top_clock]
 }
 global_connect
+
+# a buffer that lands on a tap or another fixed cell moves to the nearest free sites, and then
+# stays where it is
 detailed_placement
+foreach entry $htree {
+  set instance [[block] findInst [lindex $entry 0]]
+  lassign [$instance getLocation] x y
+  puts [format "htree %s placed at %.3f %.3f" [lindex $entry 0] [microns $x] [microns $y]]
+  $instance setPlacementStatus FIRM
+}
 
 # the top's own tree below the sixth leaf, the apb clock's, and one behind each clock gate, which
 # the tree builder leaves unbuffered unless it is listed
