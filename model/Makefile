@@ -5,11 +5,15 @@ THREADS ?= 4
 RUMUR ?= rumur
 CC ?= gcc
 
-MODELS := pipeline messages
+MODELS := pipeline
 
-# further sizes of a model, each of which must also pass
-SIZES := messages_four_receives
-messages_four_receives_edit := s/RECEIVES: 3;/RECEIVES: 4;/; s/HEADERS: 3;/HEADERS: 2;/
+# the message model runs once with aged entries and once with uncorrectable errors, since a run
+# has at most one of them; each split, and each further size, must pass
+SIZES := messages_aging messages_ecc messages_four_receives messages_four_receives_ecc
+messages_aging_edit := s/ECC: true;/ECC: false;/
+messages_ecc_edit := s/AGING: true;/AGING: false;/
+messages_four_receives_edit := s/RECEIVES: 3;/RECEIVES: 4;/; s/HEADERS: 3;/HEADERS: 2;/; s/ECC: true;/ECC: false;/
+messages_four_receives_ecc_edit := s/RECEIVES: 3;/RECEIVES: 4;/; s/HEADERS: 3;/HEADERS: 2;/; s/AGING: true;/AGING: false;/
 
 # the pipeline model ends in states without a next step; the message model must always
 # reach its end rule, so a state without a next step is an error there
@@ -20,7 +24,8 @@ messages_deadlock := stuck
 # thread, so that the first error found, and its message, is the same in every run
 VARIANTS := pipeline_short_forwarding pipeline_plain_release \
 	messages_no_unexpected_count messages_consume_in_flush messages_clear_in_flush \
-	messages_no_count messages_scrub_returns messages_no_block messages_early_match
+	messages_no_count messages_scrub_returns messages_no_block messages_early_match \
+	messages_compare_no_wildcard messages_status_lag
 
 pipeline_short_forwarding_edit := s/FORWARD_WINDOW: 3;/FORWARD_WINDOW: 1;/
 pipeline_short_forwarding_says := final select differs from the reference
@@ -40,6 +45,10 @@ messages_no_block_edit := s/HOST_BLOCKS: true;/HOST_BLOCKS: false;/
 messages_no_block_says := matched with another receive than the stream order gives
 messages_early_match_edit := s/HOST_SETTLES: true;/HOST_SETTLES: false;/
 messages_early_match_says := matched with another receive than the stream order gives
+messages_compare_no_wildcard_edit := s/COMPARE_WILDCARDS: true;/COMPARE_WILDCARDS: false;/
+messages_compare_no_wildcard_says := matched with another receive than the stream order gives
+messages_status_lag_edit := s/HOST_WAITS_FOR_END: true;/HOST_WAITS_FOR_END: false;/
+messages_status_lag_says := matched with another receive than the stream order gives
 
 model_of = $(firstword $(subst _, ,$(1)))
 

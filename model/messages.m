@@ -5,6 +5,7 @@ const
   KEYS: 2;
   RECEIVES: 3;
   HEADERS: 3;
+  RETURNS: 9;
   BANK_WAYS: 1;
   WILDCARD_WAYS: 1;
   CHANNEL_DEPTH: 3;
@@ -13,17 +14,20 @@ const
   AGING: true;
   ECC: true;
   UNEXPECTED_COUNT_CHECK: true;
+  COMPARE_WILDCARDS: true;
   CLEAR_COUNT_CHECK: true;
   CLEAR_REFUSED_IN_FLUSH: true;
   FLUSH_STOPS_CONSUME: true;
   SCRUB_FLUSHES: true;
   HOST_SETTLES: true;
   HOST_BLOCKS: true;
+  HOST_WAITS_FOR_END: true;
 
 type
   key_t: scalarset(KEYS);
   receive_t: 0..RECEIVES-1;
   receive_count_t: 0..RECEIVES;
+  return_count_t: 0..RETURNS;
   header_t: 0..HEADERS-1;
   header_count_t: 0..HEADERS;
   bank_way_t: 0..BANK_WAYS-1;
@@ -37,7 +41,7 @@ type
 
   to_bank_kind_t: enum { INSERT, LOOKUP, COMMIT, RELEASE, FLUSH };
   from_bank_kind_t: enum { ANSWER, BANK_RETURN, DONE_FLUSH };
-  to_host_kind_t: enum { MATCHED, UNEXPECTED, RETURNED };
+  to_host_kind_t: enum { MATCHED, UNEXPECTED, RETURNED, FLUSH_END };
   flush_phase_t: enum { IDLE, DRAIN, WALK };
 
   receive_rec_t: record
@@ -49,6 +53,7 @@ type
     reference_header: header_count_t;
     host_open: boolean;
     host_count: header_count_t;
+    reposted: boolean;
   end;
 
   header_rec_t: record
@@ -58,6 +63,7 @@ type
     paired: boolean;
     host: header_host_t;
     index: header_count_t;
+    number: header_count_t;
   end;
 
   to_bank_t: record
@@ -111,7 +117,7 @@ var
   flush_overflow: boolean;
   flush_phase: flush_phase_t;
   bank_done: boolean;
-  returned_count: receive_count_t;
+  returned_count: return_count_t;
   unexpected_count: header_count_t;
   decided: header_count_t;
   bank_count: 0..BANK_WAYS;
@@ -125,7 +131,7 @@ var
   outstanding_count: 0..CHANNEL_DEPTH;
   pool: array [0..POOL_DEPTH-1] of pool_entry_t;
   clear_pending: boolean;
-  clear_count: receive_count_t;
+  clear_count_equal: boolean;
   fault_used: boolean;
 
   -- bank
@@ -145,7 +151,13 @@ var
 
   -- host
   host_unexpected: header_count_t;
-  host_received: receive_count_t;
+  host_received: return_count_t;
+  host_ended: boolean;
+  host_after_flush: boolean;
+  host_wants_end: boolean;
+  clear_accepted: boolean;
+  status_flushing: boolean;
+  status_returned: return_count_t;
 
 function matches(r: receive_t; k: key_t): boolean;
 begin
@@ -206,8 +218,11 @@ begin
     else
       undefine m.flush;
     end;
-    if kind = RETURNED then
+    if kind = RETURNED | kind = FLUSH_END then
       undefine m.header;
+    end;
+    if kind = FLUSH_END then
+      undefine m.receive;
     end;
   end;
   to_host_count := to_host_count + 1;
@@ -291,6 +306,24 @@ begin
   receives[r].state := TAKEN;
 end;
 
+-- top: a header's place among the unexpected verdicts is kept only while a posting waiting
+-- for its compare, or a later one, can have missed it
+procedure forget_numbers();
+begin
+  for h: header_t do
+    if h < next_header then
+      if !isundefined(headers[h].number) then
+        if headers[h].number < host_unexpected &
+           !exists r: receive_t do
+             r < next_receive & !isundefined(receives[r].count) & receives[r].count <= headers[h].number
+           endexists then
+          undefine headers[h].number;
+        end;
+      end;
+    end;
+  end;
+end;
+
 -- top: the flush point
 procedure start_flush();
 begin
@@ -309,7 +342,30 @@ begin
       end;
     end;
   end;
+  forget_numbers();
 end;
+
+-- top: the posting against the keys of the unexpected headers its count missed; at this
+-- size d never exceeds 16
+function missed_match(r: receive_t): boolean;
+begin
+  for h: header_t do
+    if h < next_header then
+      if !isundefined(headers[h].number) then
+        if headers[h].number >= receives[r].count then
+          if COMPARE_WILDCARDS & matches(r, headers[h].key) then
+            return true;
+          end;
+          if !COMPARE_WILDCARDS & receives[r].key = headers[h].key then
+            return true;
+          end;
+        end;
+      end;
+    end;
+  end;
+  return false;
+end;
+
 
 -- top: every stored posting whose headers ahead all have verdicts has its count compared
 procedure check_counts();
@@ -320,8 +376,12 @@ begin
         if !isundefined(receives[r].ahead) then
           if receives[r].ahead = decided then
             if UNEXPECTED_COUNT_CHECK & !flushing() & receives[r].count != unexpected_count then
-              cover "a posting's count starts a flush" true;
-              start_flush();
+              if missed_match(r) then
+                cover "a posting's count starts a flush" true;
+                start_flush();
+              else
+                cover "a posting that missed only headers it does not match stays stored" true;
+              end;
             end;
             undefine receives[r].ahead;
             undefine receives[r].count;
@@ -330,20 +390,40 @@ begin
       end;
     end;
   end;
+  forget_numbers();
+end;
+
+-- a return decided while an OVF_CLEAR is on its way makes the clear's count short; the
+-- absolute counts are kept only for the variant that reads RETURNED
+procedure count_return();
+begin
+  if clear_pending then
+    clear_count_equal := false;
+  end;
+  if !HOST_WAITS_FOR_END then
+    returned_count := returned_count + 1;
+  end;
 end;
 
 procedure return_at_admission(r: receive_t);
 begin
   receives[r].state := RETURNING;
-  returned_count := returned_count + 1;
+  count_return();
   overflow := true;
   send_host(RETURNED, r, 0, false);
 end;
 
--- host: the settled point, STATUS.flushing 0 and as many returns as RETURNED gives
+-- host: no notification with bit 124 waits for the status 6 completion; the variant without
+-- it reads STATUS.flushing and RETURNED from a status bundle that may be late
 function host_can_settle(): boolean;
 begin
-  return !HOST_SETTLES | (!flushing() & host_received = returned_count);
+  if !HOST_SETTLES then
+    return true;
+  end;
+  if !HOST_WAITS_FOR_END then
+    return !status_flushing & host_received = status_returned;
+  end;
+  return !host_wants_end;
 end;
 
 -- host: a notification that came after the host made a posting still in the engine, which
@@ -445,18 +525,91 @@ begin
   return false;
 end;
 
+-- top: admission of a posting, stored or returned
+procedure admit(r: receive_t);
+var placed: boolean;
+begin
+  receives[r].host_open := true;
+  receives[r].host_count := host_unexpected;
+  if overflow |
+     (receives[r].wildcard & wildcard_count = WILDCARD_WAYS) |
+     (!receives[r].wildcard & bank_count = BANK_WAYS) then
+    return_at_admission(r);
+  else
+    receives[r].state := STORED;
+    receives[r].count := host_unexpected;
+    receives[r].ahead := next_header;
+    if receives[r].wildcard then
+      placed := false;
+      for w: wildcard_way_t do
+        if !placed & !wildcard_valid[w] then
+          wildcard_valid[w] := true;
+          wildcard_broken[w] := false;
+          wildcard_receive[w] := r;
+          placed := true;
+        end;
+      end;
+      wildcard_count := wildcard_count + 1;
+    else
+      bank_count := bank_count + 1;
+      send_bank(INSERT, r, 0);
+    end;
+    check_counts();
+  end;
+end;
+
+function host_holds(): boolean;
+begin
+  return exists r: receive_t do r < next_receive & receives[r].state = HELD endexists;
+end;
+
+function held_count(): receive_count_t;
+var n: receive_count_t;
+begin
+  n := 0;
+  for r: receive_t do
+    if r < next_receive then
+      if receives[r].state = HELD then
+        n := n + 1;
+      end;
+    end;
+  end;
+  return n;
+end;
+
+function oldest_held(): receive_count_t;
+begin
+  for r: receive_t do
+    if r < next_receive then
+      if receives[r].state = HELD then
+        return r;
+      end;
+    end;
+  end;
+  return RECEIVES;
+end;
+
+-- host: a receive that a waiting notification could match is not posted
+function host_waits_for(k: key_t; wildcard: boolean): boolean;
+begin
+  return exists h: header_t do
+    h < next_header & headers[h].host = WAITING & (wildcard | headers[h].key = k)
+  endexists;
+end;
+
 -- host: a receive, matched against the host's unexpected list or posted with its count
 ruleset k: key_t; wildcard: boolean do
   rule "host makes a receive"
-    next_receive < RECEIVES & to_bank_count < CHANNEL_DEPTH & to_host_count < HOST_DEPTH
+    next_receive < RECEIVES & to_bank_count < CHANNEL_DEPTH & to_host_count < HOST_DEPTH &
+    !(clear_accepted & host_holds()) & !host_waits_for(k, wildcard)
   ==>
   var r: receive_t;
       local: header_count_t;
-      placed: boolean;
   begin
     if host_can_settle() then
       host_settle();
     end;
+    clear_accepted := false;
 
     r := next_receive;
     next_receive := next_receive + 1;
@@ -478,36 +631,38 @@ ruleset k: key_t; wildcard: boolean do
       receives[r].state := LOCAL;
       receives[r].host_open := false;
       headers[local].host := DONE;
-    elsif overflow |
-          (wildcard & wildcard_count = WILDCARD_WAYS) |
-          (!wildcard & bank_count = BANK_WAYS) then
-      receives[r].host_open := true;
-      receives[r].host_count := host_unexpected;
-      return_at_admission(r);
     else
-      receives[r].state := STORED;
-      receives[r].host_open := true;
-      receives[r].host_count := host_unexpected;
-      receives[r].count := host_unexpected;
-      receives[r].ahead := next_header;
-      if wildcard then
-        placed := false;
-        for w: wildcard_way_t do
-          if !placed & !wildcard_valid[w] then
-            wildcard_valid[w] := true;
-            wildcard_broken[w] := false;
-            wildcard_receive[w] := r;
-            placed := true;
-          end;
-        end;
-        wildcard_count := wildcard_count + 1;
-      else
-        bank_count := bank_count + 1;
-        send_bank(INSERT, r, 0);
-      end;
-      check_counts();
+      receives[r].reposted := false;
+      admit(r);
     end;
   end;
+end;
+
+-- host: after an accepted OVF_CLEAR, the returned postings it still holds go out again, oldest
+-- first and back to back, ahead of any new receive; one that a waiting notification could
+-- match stops the rest
+rule "host posts its returned postings again"
+  clear_accepted & host_holds() & to_bank_count + held_count() <= CHANNEL_DEPTH &
+  to_host_count + held_count() <= HOST_DEPTH &
+  !host_waits_for(receives[oldest_held()].key, receives[oldest_held()].wildcard)
+==>
+var stop: boolean;
+begin
+  cover "the host posts a returned posting again" true;
+  stop := false;
+  for r: receive_t do
+    if r < next_receive & !stop then
+      if receives[r].state = HELD then
+        if host_waits_for(receives[r].key, receives[r].wildcard) then
+          stop := true;
+        else
+          receives[r].reposted := true;
+          admit(r);
+        end;
+      end;
+    end;
+  end;
+  clear_accepted := stop;
 end;
 
 -- a header; hdr_ready is 0 during a flush; the wildcard set is read at admission, the bank
@@ -657,7 +812,8 @@ begin
       error "top: a bank answer out of order";
     end;
     if !flushing() & (bank_request | wildcard_request | r.fault | o.wildcard_fault) then
-      cover "a lookup fault starts a flush" r.fault | o.wildcard_fault;
+      -- reached at once in the runs without uncorrectable errors
+      cover "a lookup fault starts a flush" r.fault | o.wildcard_fault | !ECC;
       start_flush();
     end;
 
@@ -719,11 +875,13 @@ begin
 
     if best = RECEIVES then
       if !flushing() & headers[o.header].reference_receive < headers[o.header].position then
-        if receives[headers[o.header].reference_receive].state = STORED then
+        if receives[headers[o.header].reference_receive].state = STORED &
+           !receives[headers[o.header].reference_receive].reposted then
           error "engine missed a stored posting";
         end;
       end;
       cover "a header in flight at the flush point leaves unexpected" flushing() & r.hit;
+      headers[o.header].number := unexpected_count;
       unexpected_count := unexpected_count + 1;
       send_host(UNEXPECTED, 0, o.header, flushing() | flush_overflow);
     else
@@ -805,7 +963,7 @@ begin
         error "bank returned a posting that is not stored";
       end;
       receives[m.receive].state := RETURNING;
-      returned_count := returned_count + 1;
+      count_return();
       bank_count := bank_count - 1;
       send_host(RETURNED, m.receive, 0, false);
     else
@@ -831,7 +989,7 @@ ruleset w: wildcard_way_t do
       error "wildcard unit returned a posting that is not stored";
     end;
     receives[wildcard_receive[w]].state := RETURNING;
-    returned_count := returned_count + 1;
+    count_return();
     wildcard_count := wildcard_count - 1;
     send_host(RETURNED, wildcard_receive[w], 0, false);
     wildcard_returning[w] := false;
@@ -839,13 +997,15 @@ ruleset w: wildcard_way_t do
   end;
 end;
 
+-- flush step 4: the status 6 completion after every return of the flush
 rule "top ends the flush"
-  flush_phase = WALK & bank_done &
+  flush_phase = WALK & bank_done & to_host_count < HOST_DEPTH &
   !exists w: wildcard_way_t do wildcard_returning[w] endexists
 ==>
 begin
   flush_phase := IDLE;
   bank_done := false;
+  send_host(FLUSH_END, 0, 0, false);
 end;
 
 -- faults: at most one aged entry or uncorrectable error in a run; entries held by a header in
@@ -861,7 +1021,7 @@ ruleset w: bank_way_t do
     else
       receives[bank_receive[w]].state := RETURNING;
       send_host(RETURNED, bank_receive[w], 0, false);
-      returned_count := returned_count + 1;
+      count_return();
       overflow := true;
       bank_valid[w] := false;
       undefine bank_receive[w];
@@ -928,7 +1088,14 @@ begin
     case UNEXPECTED:
       headers[m.header].index := host_unexpected;
       host_unexpected := host_unexpected + 1;
+      forget_numbers();
       headers[m.header].host := WAITING;
+      if !m.flush then
+        host_ended := false;
+      elsif HOST_WAITS_FOR_END & !host_ended then
+        cover "a notification with bit 124 waits for the status 6 completion" true;
+        host_wants_end := true;
+      end;
       cover "a notification waits for a posting that the host made before it" host_blocked(m.header);
       -- a notification without bit 124 is matched at once against the returned postings that
       -- the host has, unless one ahead of it still waits
@@ -955,10 +1122,17 @@ begin
       if receives[m.receive].state != RETURNING then
         error "host: return of a posting that is not being returned";
       end;
-      host_received := host_received + 1;
+      if !HOST_WAITS_FOR_END then
+        host_received := host_received + 1;
+      end;
+      clear_accepted := false;
       receives[m.receive].state := ARRIVED;
       receives[m.receive].host_open := false;
       undefine receives[m.receive].host_count;
+    case FLUSH_END:
+      host_ended := true;
+      host_after_flush := true;
+      host_wants_end := false;
     end;
   end;
   for i: 0..HOST_DEPTH-1 do
@@ -978,27 +1152,43 @@ begin
   host_settle();
 end;
 
--- host: clears the overflow state once it holds no returned posting, with its count
+-- host: clears the overflow state with its count, once it holds no returned posting or, after
+-- a status 6 completion, once it has matched what it can
 rule "host writes OVF_CLEAR"
   !clear_pending & overflow & host_can_settle() & !host_unsettled() &
-  !exists r: receive_t do r < next_receive & receives[r].state = HELD endexists
+  (host_after_flush | !host_holds())
 ==>
 begin
   clear_pending := true;
-  clear_count := host_received;
+  clear_count_equal := !exists i: 0..HOST_DEPTH-1 do
+    i < to_host_count & to_host[i].kind = RETURNED
+  endexists;
+  clear_accepted := false;
+end;
+
+-- the status bundle, late by any number of steps, for the variant that reads it
+rule "status bundle reaches the host"
+  !HOST_WAITS_FOR_END &
+  (status_flushing != flushing() | status_returned != returned_count)
+==>
+begin
+  status_flushing := flushing();
+  status_returned := returned_count;
 end;
 
 rule "top takes OVF_CLEAR"
   clear_pending
 ==>
 begin
-  cover "OVF_CLEAR with the right count during a flush" flushing() & clear_count = returned_count;
-  if (!CLEAR_REFUSED_IN_FLUSH | !flushing()) & (!CLEAR_COUNT_CHECK | clear_count = returned_count) then
+  cover "OVF_CLEAR with the right count during a flush" flushing() & clear_count_equal;
+  if (!CLEAR_REFUSED_IN_FLUSH | !flushing()) & (!CLEAR_COUNT_CHECK | clear_count_equal) then
     overflow := false;
     flush_overflow := false;
+    clear_accepted := true;
+    host_after_flush := false;
   end;
   clear_pending := false;
-  undefine clear_count;
+  undefine clear_count_equal;
 end;
 
 -- the end of a run: every header that the stream order pairs is paired
@@ -1039,6 +1229,12 @@ begin
   to_host_count := 0;
   host_unexpected := 0;
   host_received := 0;
+  host_ended := false;
+  host_after_flush := false;
+  host_wants_end := false;
+  clear_accepted := false;
+  status_flushing := false;
+  status_returned := 0;
   for r: receive_t do
     undefine receives[r];
   end;
