@@ -242,6 +242,16 @@ an insert only while it holds a credit. Lookups always win the memories, and ins
 cycles that lookups leave. An insert into a word whose other way is free is written without a read,
 and its credit returns within 9 cycles when no lookup reads the memories.
 
+A lookup reads a tag memory only for a word that holds a valid, unheld way with the lookup's key
+signature (see Lookup) and that is not held in the bank's write-through buffer. The buffer keeps
+the words of the last three sets read, takes every tag write to them, and replaces its least
+recently used set. Lookups that rotate over at most three occupied sets therefore read each set
+once, and inserts into other sets keep pace with one every fourth cycle. In the design bench
+(tb/bank/tme_bank_tb.sv, two_sets and three_sets runs, seeds 1 to 8 in Verilator) that rate is
+250 inserts per 1000 cycles with lookups on two and on three sets. Lookups that rotate over four or
+more occupied sets read the memories on every lookup whose key signature matches a stored way, and
+inserts then fall behind.
+
 Error injection
 ---------------
 

@@ -175,15 +175,20 @@ unit benches by their file in tb/unit/, and layout runs by their record in runs/
        no insert reaches them. The pending-insert queue fills and every posting stops.
      - serious
      - Key signatures for each way, so that a lookup reads only words that may hit, and a
-       write-through buffer of the last two sets read. The descriptor SRAM is reserved only for a
-       way whose key is equal or one bit off as read, since a reservation for every signature
-       match kept queued descriptors from ever being written. The bank reserves no insert slot,
-       and the lookup still wins every SRAM. Lookups that rotate over three occupied sets defeat
-       the buffer and are open (237 inserts per 1000 cycles in a variant of two_sets outside the
-       repository).
+       write-through buffer of the last three sets read, of which the least recently used is
+       replaced. The descriptor SRAM is reserved only for a way whose key is equal or one bit off
+       as read, since a reservation for every signature match kept queued descriptors from ever
+       being written. The bank reserves no insert slot, and the lookup still wins every SRAM.
+       Lookups that rotate over four or more occupied sets still read the SRAMs on every lookup
+       and are open (79 to 191 inserts per 1000 cycles over seeds 1 to 8 in a variant of
+       three_sets with four sets, outside the repository). In synthesis (make synth-tme_bank) a
+       buffer of four sets gave 44,707 cells, above the sign-off limit of 44,000, three gave
+       42,445 and two 39,918.
      - burst (two_set_post_permille, 35 before commit a7a58cc and 250 since), tme_bank_unit_tb.sv
        two_sets case (the alternation and one of its sets alone, an insert every fourth cycle),
-       throughput and same_key cases
+       throughput and same_key cases, tme_bank_tb.sv two_sets and three_sets runs (three sets: 70
+       to 175 inserts per 1000 cycles over seeds 1 to 8 with the two-set buffer, 250 with the
+       three-set buffer), and the buffer's assertions in tme_bank_lookup.sv in the simulator
    * - M1
      - In the pipeline model, with the set count decremented at the final select, a posting admitted
        right after reaches the bank before the commit that frees its way ("bank set count allows

@@ -282,7 +282,7 @@ Units
      - One for each reset in each domain, four in all.
    * - Match bank (four copies)
      - 64 sets of ``WAYS`` entries, valid, held and key-signature flip-flops, pending-insert queue
-       of 8, write-through buffer of the last two sets read, oldest select, read-modify-write unit,
+       of 8, write-through buffer of the last three sets read, oldest select, read-modify-write unit,
        scrubber, returns.
    * - Delivery
      - Verdict queue of 32, payload staging in two 512-bit SRAM pairs, aligner, host writes,
@@ -391,14 +391,15 @@ cycle. The reasons are as follows.
   final select handles one header a cycle and resolves a later header's conflict with an earlier
   one by forwarding, so headers never wait for one another.
 * A bank reads a tag SRAM only for a word that holds a valid, unheld way whose key signature equals
-  the header's. The last two sets read are kept in a write-through buffer, so headers into one set,
-  or alternating between two sets, read the tag SRAMs once for each set.
+  the header's. The last three sets read are kept in a write-through buffer, so headers into one
+  set, or rotating over two or three sets, read the tag SRAMs once for each set. The least recently
+  used set is replaced.
 * An insert into a word whose other way is free is a single write. A lookup always wins the SRAMs,
   and inserts take the cycles that lookups leave. The descriptor SRAM is reserved only for a way
   whose key is equal to the header's or one bit off as read, so a signature match alone does not
   hold back a queued descriptor write. One insert every fourth cycle then drains from the
   pending-insert queue (depth 8) while lookups arrive every cycle, as long as the lookups that
-  need a tag SRAM go to at most two sets of the bank. A posting is visible to lookups from the
+  need a tag SRAM go to at most three sets of the bank. A posting is visible to lookups from the
   queue until its tag word is written.
 * The wildcard unit keeps each entry's valid bit and an 8-bit key signature in flip-flops, and its
   most recently read sets in a write-through buffer, so it reads its SRAM only for a likely hit
@@ -425,10 +426,17 @@ every fourth cycle. The last one was 35 before commit a7a58cc and is 250 since, 
 ``post_ready``. The bank unit bench's two_sets test runs the same case at the bank's ports. The
 testbench's figures are not yet kept as a record in runs/.
 
-Lookups that rotate over three occupied sets of one bank defeat the two-set buffer. In a variant
-of the two_sets test outside the repository they let 237 inserts per 1000 cycles through, against
-the 250 of one posting every fourth cycle. This case is open, and the testbench does not run it.
-A header one key bit off a stored key also still reserves the descriptor SRAM.
+The bank's design bench (tb/bank/tme_bank_tb.sv) runs the case at the bank's ports: its two_sets
+run rotates lookups over two occupied sets of one bank and its three_sets run over three, each
+lookup a key-signature match that misses, with an insert into another set every fourth cycle.
+With the buffer of the last two sets read, the three sets evicted each other, every lookup read
+the tag SRAMs, and 70 to 175 inserts per 1000 cycles got through over seeds 1 to 8 (96 with seed
+7, the sign-off run). With three sets buffered, both runs let 250 inserts per 1000 cycles through
+with every seed from 1 to 8, with no insert held back for want of a credit (Verilator). Lookups
+that rotate over four or more occupied sets still read the tag SRAMs on every lookup. In a variant
+of the three_sets run with four sets, outside the repository, 79 to 191 inserts per 1000 cycles
+got through over the same seeds, as before the change. A header one key bit off a stored key also
+still reserves the descriptor SRAM.
 
 Memories
 --------

@@ -1,7 +1,8 @@
 module tme_bank_lookup #(
   parameter int WAYS = 8,
   parameter int SIGNATURE_WIDTH = 4,
-  parameter int SLOTS = 8
+  parameter int SLOTS = 8,
+  parameter int BUFFER_SETS = 3
 ) (
   input  logic                                  clk,
   input  logic                                  reset,
@@ -73,9 +74,14 @@ module tme_bank_lookup #(
 
   localparam int WORDS = WAYS / 2;
   localparam int PAIRS = WAYS * (WAYS - 1) / 2;
+  localparam int BUFFER_PAIRS = BUFFER_SETS * (BUFFER_SETS - 1) / 2;
 
   function automatic int pair(input int i, input int j);
     return i * WAYS - i * (i + 1) / 2 + j - i - 1;
+  endfunction
+
+  function automatic int buffer_pair(input int i, input int j);
+    return i * BUFFER_SETS - i * (i + 1) / 2 + j - i - 1;
   endfunction
 
   // stage 1: set state, queue search, tag read
@@ -104,6 +110,8 @@ module tme_bank_lookup #(
   logic [WAYS-1:0]        s2_queued;
   logic [WORDS-1:0]       s2_read;
   logic [WORDS-1:0][3:0]  s2_word_select;
+  logic [BUFFER_SETS-1:0][WORDS-1:0][3:0] s2_buffer_select;
+  logic [WORDS-1:0][255:0] s2_buffer_word;
   logic [WORDS-1:0][255:0] s2_word;
   logic [WAYS-1:0][7:0]   s2_syndrome;
   logic [WAYS-1:0]        s2_equal;
@@ -164,20 +172,23 @@ module tme_bank_lookup #(
   logic [5:0]             hold_set;
   logic [WAYS-1:0]        hold_ways;
 
-  // write-through buffer of the last two sets read: entry 0 is the one that stage 2 reads, and
-  // a lookup that needs entry 1 swaps the two. A set read anew enters as entry 1 and moves to
-  // entry 0 unless the lookup behind uses entry 0, so the entry left out is the older one.
-  logic [1:0][5:0]              buffer_set;
-  logic [1:0][5:0]              buffer_next_set;
-  logic [1:0][WORDS-1:0]        buffer_word_valid;
-  logic [1:0][WORDS-1:0]        buffer_next_word_valid;
-  logic [1:0][WORDS-1:0][255:0] buffer_data;
-  logic [1:0][WORDS-1:0][255:0] buffer_next_data;
-  logic [1:0]                   buffer_holds;
-  logic [1:0]                   buffer_merge;
-  logic                         buffer_replace;
-  logic                         buffer_swap;
-  logic                         buffer_exchange;
+  // write-through buffer of the last BUFFER_SETS sets read. Entries keep their place, and a
+  // recency order between every two entries picks the one to replace. Stage 1 decides which
+  // entry stage 2 reads, and registers that choice.
+  logic [BUFFER_SETS-1:0][5:0]              buffer_set;
+  logic [BUFFER_SETS-1:0][5:0]              buffer_next_set;
+  logic [BUFFER_SETS-1:0][WORDS-1:0]        buffer_word_valid;
+  logic [BUFFER_SETS-1:0][WORDS-1:0]        buffer_next_word_valid;
+  logic [BUFFER_SETS-1:0][WORDS-1:0][255:0] buffer_data;
+  logic [BUFFER_PAIRS-1:0]                  buffer_newer;
+  logic [BUFFER_PAIRS-1:0]                  buffer_next_newer;
+  logic [BUFFER_SETS-1:0]                   buffer_victim;
+  logic [BUFFER_SETS-1:0]                   buffer_holds;
+  logic [BUFFER_SETS-1:0]                   buffer_merge;
+  logic [BUFFER_SETS-1:0]                   buffer_fill;
+  logic [BUFFER_SETS-1:0]                   buffer_hit;
+  logic [BUFFER_SETS-1:0]                   buffer_touch;
+  logic                                     buffer_replace;
 
   // stage 1
   assign insert_here = insert_valid && insert_set == lookup_set;
@@ -218,13 +229,22 @@ module tme_bank_lookup #(
     end
   end
 
-  // read only the words that may hit and are in neither buffered set; entry 1 is not used while
-  // another set replaces it at this edge
-  assign buffer_swap = lookup_valid && buffer_set[1] == lookup_set && !buffer_replace && buffer_set[0] != lookup_set;
+  // read only the words that may hit and are not buffered; an entry replaced at this edge is
+  // not used
+  always_comb begin
+    for (int e = 0; e < BUFFER_SETS; e++) begin
+      buffer_hit[e] = buffer_set[e] == lookup_set && !(buffer_replace && buffer_victim[e]);
+    end
+  end
 
   always_comb begin
     for (int i = 0; i < WORDS; i++) begin
-      s1_use_buffer[i] = (buffer_set[0] == lookup_set && buffer_word_valid[0][i]) || (buffer_swap && buffer_word_valid[1][i]);
+      s1_use_buffer[i] = 1'b0;
+      for (int e = 0; e < BUFFER_SETS; e++) begin
+        if (buffer_hit[e] && buffer_word_valid[e][i]) begin
+          s1_use_buffer[i] = 1'b1;
+        end
+      end
       tag_read[i] = lookup_valid && (s1_need[2 * i] || s1_need[2 * i + 1]) && !s1_use_buffer[i];
     end
   end
@@ -265,36 +285,100 @@ module tme_bank_lookup #(
     for (int i = 0; i < WORDS; i++) begin
       s2_word_select[i] <= {4{tag_read[i]}};
     end
+    for (int e = 0; e < BUFFER_SETS; e++) begin
+      for (int i = 0; i < WORDS; i++) begin
+        s2_buffer_select[e][i] <= {4{buffer_hit[e]}};
+      end
+    end
   end
 
   // buffered sets and word presence follow the reads a cycle late, with the data, so that the
-  // sram read decision is no input of theirs
+  // sram read decision is no input of theirs. A read merges into the entry that holds its set,
+  // else it replaces the least recently used entry.
   always_comb begin
-    for (int e = 0; e < 2; e++) begin
-      buffer_holds[e] = buffer_set[e] == s2_set;
-    end
-    buffer_merge[0] = (|s2_read) && buffer_holds[0];
-    buffer_merge[1] = (|s2_read) && buffer_holds[1] && !buffer_holds[0];
-    buffer_replace = (|s2_read) && !buffer_holds[0] && !buffer_holds[1];
-    buffer_next_set[0] = buffer_set[0];
-    buffer_next_set[1] = buffer_replace ? s2_set : buffer_set[1];
-    buffer_next_word_valid[0] = buffer_merge[0] ? (buffer_word_valid[0] | s2_read) : buffer_word_valid[0];
-    if (buffer_merge[1]) begin
-      buffer_next_word_valid[1] = buffer_word_valid[1] | s2_read;
-    end else if (buffer_replace) begin
-      buffer_next_word_valid[1] = s2_read;
-    end else begin
-      buffer_next_word_valid[1] = buffer_word_valid[1];
+    for (int e = 0; e < BUFFER_SETS; e++) begin
+      buffer_victim[e] = 1'b1;
+      for (int f = 0; f < BUFFER_SETS; f++) begin
+        if (f < e && !buffer_newer[buffer_pair(f, e)]) begin
+          buffer_victim[e] = 1'b0;
+        end
+        if (f > e && buffer_newer[buffer_pair(e, f)]) begin
+          buffer_victim[e] = 1'b0;
+        end
+      end
     end
   end
 
-  assign buffer_exchange = buffer_replace ? !(lookup_valid && buffer_set[0] == lookup_set) : buffer_swap;
+  always_comb begin
+    for (int e = 0; e < BUFFER_SETS; e++) begin
+      buffer_holds[e] = buffer_set[e] == s2_set;
+      buffer_merge[e] = (|s2_read) && buffer_holds[e];
+    end
+    buffer_replace = (|s2_read) && !(|buffer_holds);
+    for (int e = 0; e < BUFFER_SETS; e++) begin
+      buffer_fill[e] = buffer_merge[e] || (buffer_replace && buffer_victim[e]);
+      if (buffer_replace && buffer_victim[e]) begin
+        buffer_next_set[e] = s2_set;
+        buffer_next_word_valid[e] = s2_read;
+      end else if (buffer_merge[e]) begin
+        buffer_next_set[e] = buffer_set[e];
+        buffer_next_word_valid[e] = buffer_word_valid[e] | s2_read;
+      end else begin
+        buffer_next_set[e] = buffer_set[e];
+        buffer_next_word_valid[e] = buffer_word_valid[e];
+      end
+    end
+  end
 
-  // two-set buffer invariant: read data never finds its set in entry 1 alone, since a set read
-  // anew enters as entry 1 and a lookup that needs entry 1 swaps it to entry 0 first. The check
-  // starts at the first reset, because a random start state breaks it before the reset has acted;
-  // the flag exists for the check alone and drives no logic.
+  // recency: the entry replaced is used, and the entry that the lookup of stage 1 takes is used
+  // after it
+  always_comb begin
+    for (int e = 0; e < BUFFER_SETS; e++) begin
+      buffer_touch[e] = lookup_valid && buffer_hit[e];
+    end
+    for (int e = 0; e < BUFFER_SETS; e++) begin
+      for (int f = e + 1; f < BUFFER_SETS; f++) begin
+        buffer_next_newer[buffer_pair(e, f)] = buffer_newer[buffer_pair(e, f)];
+        if (buffer_replace && buffer_victim[e]) begin
+          buffer_next_newer[buffer_pair(e, f)] = 1'b1;
+        end
+        if (buffer_replace && buffer_victim[f]) begin
+          buffer_next_newer[buffer_pair(e, f)] = 1'b0;
+        end
+        if (buffer_touch[e]) begin
+          buffer_next_newer[buffer_pair(e, f)] = 1'b1;
+        end
+        if (buffer_touch[f]) begin
+          buffer_next_newer[buffer_pair(e, f)] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // entries start on sets 0 to BUFFER_SETS-1 with no word, so that no two entries ever hold one
+  // set
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      for (int e = 0; e < BUFFER_SETS; e++) begin
+        buffer_set[e] <= 6'(e);
+      end
+      buffer_word_valid <= '0;
+      buffer_newer <= '1;
+    end else begin
+      buffer_set <= buffer_next_set;
+      buffer_word_valid <= buffer_next_word_valid;
+      buffer_newer <= buffer_next_newer;
+    end
+  end
+
+  // buffer invariants: entries hold distinct sets, one entry is the least recently used, and a
+  // word that stage 2 takes from the buffer is valid in the one entry that it selects, which holds
+  // its set. The check starts at the first reset, because a random start state breaks it before
+  // the reset has acted; the flag exists for the check alone and drives no logic.
   bit buffer_checked = 1'b0;
+  logic [WORDS-1:0] buffer_word_found;
+  logic [WORDS-1:0] buffer_word_taken;
+  logic             buffer_sets_distinct;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -302,58 +386,53 @@ module tme_bank_lookup #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (reset || !buffer_checked) !((|s2_read) && buffer_holds[1] && !buffer_holds[0]));
-
-  // buffer data: the read-modify-write unit's word wins over read data. Each word of each entry
-  // has its own clock gate, which opens when the word is written or the two entries exchange.
-  logic [1:0][WORDS-1:0] buffer_write_hit;
-  logic [1:0][WORDS-1:0] buffer_read_hit;
-
   always_comb begin
-    for (int e = 0; e < 2; e++) begin
-      for (int i = 0; i < WORDS; i++) begin
-        buffer_write_hit[e][i] = buffer_write[i] && buffer_write_set == buffer_next_set[e];
-        buffer_read_hit[e][i] = s2_read[i] && (buffer_merge[e] || (e == 1 && buffer_replace));
-        if (buffer_write_hit[e][i]) begin
-          buffer_next_data[e][i] = buffer_write_data;
-        end else if (buffer_read_hit[e][i]) begin
-          buffer_next_data[e][i] = tag_read_data[i];
-        end else begin
-          buffer_next_data[e][i] = buffer_data[e][i];
+    buffer_sets_distinct = 1'b1;
+    for (int e = 0; e < BUFFER_SETS; e++) begin
+      for (int f = e + 1; f < BUFFER_SETS; f++) begin
+        if (buffer_set[e] == buffer_set[f]) begin
+          buffer_sets_distinct = 1'b0;
+        end
+      end
+    end
+    for (int i = 0; i < WORDS; i++) begin
+      buffer_word_taken[i] = s2_valid && (s2_need[2 * i] || s2_need[2 * i + 1]) && !s2_read[i];
+      buffer_word_found[i] = 1'b0;
+      for (int e = 0; e < BUFFER_SETS; e++) begin
+        if (s2_buffer_select[e][i][0] && buffer_holds[e] && buffer_word_valid[e][i]) begin
+          buffer_word_found[i] = 1'b1;
         end
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      buffer_word_valid <= '0;
-      buffer_set <= '0;
-    end else if (buffer_exchange) begin
-      buffer_word_valid <= {buffer_next_word_valid[0], buffer_next_word_valid[1]};
-      buffer_set <= {buffer_next_set[0], buffer_next_set[1]};
-    end else begin
-      buffer_word_valid <= buffer_next_word_valid;
-      buffer_set <= buffer_next_set;
+  assert property (@(posedge clk) disable iff (reset || !buffer_checked) buffer_sets_distinct);
+  assert property (@(posedge clk) disable iff (reset || !buffer_checked) $onehot(buffer_victim));
+  assert property (@(posedge clk) disable iff (reset || !buffer_checked) (buffer_word_taken & ~buffer_word_found) == '0);
+
+  // buffer data: the read-modify-write unit's word wins over read data. Each word of each entry
+  // has its own clock gate, which opens when the word is written or read into the entry.
+  logic [BUFFER_SETS-1:0][WORDS-1:0] buffer_write_hit;
+  logic [BUFFER_SETS-1:0][WORDS-1:0] buffer_read_hit;
+
+  always_comb begin
+    for (int e = 0; e < BUFFER_SETS; e++) begin
+      for (int i = 0; i < WORDS; i++) begin
+        buffer_write_hit[e][i] = buffer_write[i] && buffer_write_set == buffer_next_set[e];
+        buffer_read_hit[e][i] = s2_read[i] && buffer_fill[e];
+      end
     end
   end
 
-  for (genvar e = 0; e < 2; e++) begin : g_buffer_entry
+  for (genvar e = 0; e < BUFFER_SETS; e++) begin : g_buffer_entry
     for (genvar i = 0; i < WORDS; i++) begin : g_buffer_word
       logic         load;
       logic [255:0] data;
       logic         gated_clk;
       logic [255:0] data_q;
 
-      always_comb begin
-        if (buffer_exchange) begin
-          load = 1'b1;
-          data = buffer_next_data[1 - e][i];
-        end else begin
-          load = buffer_write_hit[e][i] || buffer_read_hit[e][i];
-          data = buffer_write_hit[e][i] ? buffer_write_data : tag_read_data[i];
-        end
-      end
+      assign load = buffer_write_hit[e][i] || buffer_read_hit[e][i];
+      assign data = buffer_write_hit[e][i] ? buffer_write_data : tag_read_data[i];
 
       tme_clock_gate u_gate (
         .clk         (clk),
@@ -370,12 +449,18 @@ module tme_bank_lookup #(
     end
   end
 
-  // stage 2; the read flags have four copies that select the word alone, a quarter each, as
-  // the select fans out to every bit
+  // stage 2; the read flags and the entry selects have four copies that select the word alone,
+  // a quarter each, as each select fans out to every bit
   always_comb begin
     for (int i = 0; i < WORDS; i++) begin
       for (int q = 0; q < 4; q++) begin
-        s2_word[i][64 * q +: 64] = s2_word_select[i][q] ? tag_read_data[i][64 * q +: 64] : buffer_data[0][i][64 * q +: 64];
+        s2_buffer_word[i][64 * q +: 64] = '0;
+        for (int e = 0; e < BUFFER_SETS; e++) begin
+          if (s2_buffer_select[e][i][q]) begin
+            s2_buffer_word[i][64 * q +: 64] = s2_buffer_word[i][64 * q +: 64] | buffer_data[e][i][64 * q +: 64];
+          end
+        end
+        s2_word[i][64 * q +: 64] = s2_word_select[i][q] ? tag_read_data[i][64 * q +: 64] : s2_buffer_word[i][64 * q +: 64];
       end
     end
   end
