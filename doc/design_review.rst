@@ -132,7 +132,8 @@ unit benches by their file in tb/unit/, and layout runs by their record in runs/
        at its place, which returns every stored posting and enters the overflow state (see
        Unexpected count and Flush in the specification).
      - ordering (a posting one and three cycles behind an unmatched header for its key, then
-       matched by later headers), message model and its messages_no_unexpected_count,
+       matched by later headers), message model (key compare, status 6 completion, host's
+       re-posting) and its messages_no_unexpected_count, messages_compare_no_wildcard,
        messages_consume_in_flush and messages_no_block variants
    * - R12
      - A set fills, but the full state is seen only after younger postings to other sets have
@@ -168,8 +169,9 @@ unit benches by their file in tb/unit/, and layout runs by their record in runs/
        matchable until then, and the flush returns every stored posting, so the host again holds
        the oldest ones.
      - tme_bank_unit_tb.sv aging case, which drives the current sequence number directly, and the
-       message model, whose scrubber finds aged entries, with its messages_scrub_returns variant.
-       The testbench cannot reach 2^44 postings.
+       message model's runs with aged entries (messages_aging, messages_four_receives), whose
+       flush ends with the status 6 completion before the host posts its returns again, with the
+       messages_scrub_returns variant. The testbench cannot reach 2^44 postings.
    * - R16
      - Headers alternate between two sets of one bank, so its tag SRAMs are read every cycle and
        no insert reaches them. The pending-insert queue fills and every posting stops.
@@ -233,8 +235,9 @@ unit benches by their file in tb/unit/, and layout runs by their record in runs/
      - Fixed. An uncorrectable error starts a flush, ahead of the header whose lookup found it or
        of the next header decided, and the flush sets the overflow state.
      - ecc (returns with status 5, STATUS.overflow printed as a note and not checked), the message
-       model, in which an uncorrectable error found by the scrubber or a lookup starts a flush,
-       and its messages_scrub_returns variant
+       model's runs with uncorrectable errors (messages_ecc, messages_four_receives_ecc), in which
+       an error found by the scrubber or a lookup starts a flush that ends with the status 6
+       completion, and the messages_scrub_returns and messages_consume_in_flush variants
    * - M6
      - In the testbench, a wildcard posting and its header in one cycle, 8 cycles after a consume
        in the same wildcard set. The top's forwarding filter took the new posting, which the

@@ -1088,8 +1088,10 @@ Protocol models
 
 The ordering rules are model-checked with two models in model/, at the smallest size at which
 requests collide. ``make model`` compiles each one with ``-O2 -mcx16`` and runs it for at most
-300 s, runs the message model at a second size, and then runs nine variants that each plant one
-fault and must fail with a stated message. Idle fields are undefined and the keys of the message
+300 s, and then runs eleven variants that each plant one fault and must fail with a stated
+message. The message model runs four times: at two sizes, each once with aged entries and once
+with uncorrectable errors, since a run holds at most one of them. The cover statement of a flush
+started by a lookup fault counts as reached in the runs without uncorrectable errors. Idle fields are undefined and the keys of the message
 model are a symmetric type, so that equal states are not counted twice. The variants run on one
 thread, so that the first error found, and with it the message, is the same in every run.
 
@@ -1118,13 +1120,16 @@ thread, so that the first error found, and with it the message, is the same in e
        ordered channels of 3 to and from the bank and a completion stream of 4 to the host. The
        top keeps the set counts, the pool, the overflow state and the count of unexpected
        verdicts. It compares each stored posting's unexpected count once every header ahead of it
-       has its verdict, and runs the flush in its four steps. The bank returns every valid way on
+       has its verdict, and on a difference compares the posting with the keys of the unexpected
+       headers that its count missed. It runs the flush in its four steps and ends it with the
+       status 6 completion in the completion stream. The bank returns every valid way on
        the flush request, held or not. In a run, the scrubber can find one aged entry or one entry
        with an uncorrectable error in either table, and a lookup that reads the broken entry
        reports a fault. The host makes receives, matches each against its unexpected list or
-       posts it with its count, takes completions, notifications and returns, matches them, and
-       writes OVF_CLEAR with its count. Two keys, 3 receives and 3 headers, and a second run with
-       4 receives and 2 headers.
+       posts it with its count, takes completions, notifications, returns and the end of a flush
+       from the stream, matches them, writes OVF_CLEAR with its count, and after a flush posts the
+       returned postings that it still holds again. Two keys, 3 receives and 3 headers, and a
+       second size with 4 receives and 2 headers.
      - A message that its receiver's state does not expect is an error (an insert into a full
        set, a commit or release of an entry not held, a bank answer out of order, a return of a
        posting that is not stored). A reference pairs each header with the oldest free receive
@@ -1133,39 +1138,67 @@ thread, so that the first error found, and with it the message, is the same in e
        by the host, must equal the reference's, no header is paired twice, and at the end of
        every run every header that the reference pairs is paired (no receive lost). Outside a
        flush, every posting that the host holds is younger than every stored posting. A state with
-       no next step, other than the end of a run, is an error (deadlock). Nine cover statements
+       no next step, other than the end of a run, is an error (deadlock). Twelve cover statements
        must each be reached, among them a flush started by a posting's count, by a lookup fault
-       and by a scrubber request, a held entry returned by a flush, and a notification that waits
-       for the host's own posting.
+       and by a scrubber request, a posting that missed only headers of another key and stays
+       stored, a held entry returned by a flush, a notification with bit 124 that waits for the
+       status 6 completion, a notification that waits for the host's own posting, and a returned
+       posting posted again.
 
-The figures below are from one run of ``make model`` at commit 5f7352f on this machine, with 4
-threads for each model and one thread for each variant. Every model reported no error and reached
-every cover statement, and every variant failed with its message.
+The figures below are from ``make check`` and ``make -j4 faults`` in model/ at commit 889d591
+on this machine, with 4 threads for each model and one thread for each variant.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 20 15 25
 
    * - Run
      - States
      - Time
+     - Result
    * - ``pipeline.m``
      - 2,020,150
-     - 18 s
-   * - ``messages.m``, 3 receives, 3 headers
-     - 20,011,705
-     - 57 s
-   * - ``messages.m``, 4 receives, 2 headers
-     - 29,650,454
-     - 99 s
-   * - messages_clear_in_flush, the longest variant
-     - 10,788,857
-     - 100 s
+     - 19 s
+     - no error
+   * - messages_aging, 3 receives, 3 headers
+     - 62,909,351
+     - 216 s
+     - no error, every cover reached
+   * - messages_ecc, 3 receives, 3 headers
+     - 70,778,155
+     - 254 s
+     - no error, every cover reached
+   * - messages_four_receives, 4 receives, 2 headers
+     - more than 77,270,000
+     - 300 s
+     - stopped by the time limit
+   * - messages_four_receives_ecc
+     - not run
+     - none
+     - ``make check`` stopped at the run above
+   * - messages_clear_in_flush, the longest variant that failed
+     - 1,827,205
+     - 21 s
+     - failed with its message
+   * - messages_early_match
+     - more than 23,120,000
+     - 300 s
+     - stopped by the time limit, not caught
+   * - messages_status_lag
+     - more than 25,710,000
+     - 300 s
+     - stopped by the time limit, not caught
 
-The whole of ``make model`` took 8 min 37 s. The message model with 4 receives and 3 headers is
-not part of ``make model``. Run once by hand at commit 5f7352f with 16 GB of memory, it explored
-201,310,000 states in 667 s without an error and then ran out of memory, so that size is not
-checked in full.
+The other eight variants failed with their messages in 9 s or less. The second size is not
+checked since the key compare, the status 6 completion and the host's reposting were added,
+because its runs exceed the 300 s limit. The two variants of the host's wait for the status 6
+completion find no error in the part of the state space that one thread explores in 300 s. The
+host's rule on its own open postings already holds back every notification with bit 124 that a
+posting returned by the flush could match, so a host that matches such a notification early may
+well give the same pairings in this model. Neither is settled, and ``make model`` fails on both.
+The message model with 4 receives and 3 headers is not part of ``make model``. Run once by hand
+at commit 5f7352f with 16 GB of memory, it explored 201,310,000 states in 667 s without an error
+and then ran out of memory.
 
 The models leave out the following. The pipeline model has shortened latencies (final select 2
 cycles after the lookup instead of 7, commits one cycle in flight), one set in each table, so no
@@ -1179,18 +1212,29 @@ errors, no delivery, no resets and no crossing. A posting is admitted when the h
 since a longer way to the engine only lowers its count against the headers ahead, which the count
 check covers. A consume frees its place at once, counts are exact instead of modulo 2^16, the
 wildcard set is read when the header is admitted, and the overflow clear is a single message. The
-host reads STATUS and RETURNED as the core holds them at that moment, without the lag of the
-status bundle. Neither model checks the cycle in which the flush request reaches a bank against
+host sees at once whether its OVF_CLEAR was accepted. The status 6 completion, returns and
+notifications share one stream to the host, where the ports accept independently, so the model
+does not check a host that takes a notification ahead of an earlier completion. Every header
+decided unexpected keeps its place among the unexpected verdicts for as long as a posting can
+still be compared with it, and since *d* never exceeds 16 at this size, the compare with the
+last 16 keys is always the compare with the last *d*. The host posts its returned postings again
+back to back in one step, and stops at the first that a waiting notification could match. Only
+the messages_status_lag variant keeps the counts of returns and the status bundle, whose lag is
+any number of steps. Neither model checks the cycle in which the flush request reaches a bank against
 the commits, releases and inserts sent ahead of it, or the depth of the top's queue of stored
 postings that wait for their count check.
 
-The host in the message model follows the interface's host duties, with three rules that the
-model showed to be needed.
+The host in the message model follows the interface's host duties. The model showed the
+following rules to be needed.
 
 * The host takes notifications in the order received and returned postings in sequence order.
-  A notification with bit 124 set, and every one behind it, waits until ``STATUS.flushing``
-  reads 0 and the host has received as many returns as RETURNED gives
-  (messages_early_match fails without it).
+  A notification with bit 124 set, and every one behind it, waits until the host has taken the
+  status 6 completion that ends the flush. The model's host takes a notification with bit 124 as
+  one of a flush that has ended when it has taken a status 6 completion and no notification
+  without bit 124 since. Without the wait the host can match a notification before every return
+  has arrived (messages_early_match), and a host that waits for ``STATUS.flushing`` at 0 and as
+  many returns as RETURNED gives fails when it reads a status bundle from before the flush
+  point (messages_status_lag).
 * A notification that arrives after the host made a posting that has neither completed nor
   returned, whose count is at most the notification's number (so the count does not include
   it), and that the posting could match, waits until that posting completes or returns. Such a
@@ -1201,9 +1245,14 @@ model showed to be needed.
 * Before it makes a receive, the host first matches every notification and return that it can.
   Otherwise a receive can be posted and stored while a notification that it matches still
   waits in the host, and the two never meet.
+* While a notification waits, the host posts no receive that could match it, new or returned.
+* After the status 6 completion, once it has matched what it can, the host writes OVF_CLEAR
+  with its count also while it still holds returned postings. Once the clear is accepted, it
+  posts those postings again, oldest first, ahead of any new receive. A posting that is
+  returned again on the way ends the reposting until the next accepted clear.
 
-The host writes OVF_CLEAR only when it holds no returned posting that is still unmatched. A
-return with status 5 carries sequence number 0, so the host places that posting in its sequence
+Outside a flush, the host writes OVF_CLEAR only when it holds no returned posting that is still
+unmatched. A return with status 5 carries sequence number 0, so the host places that posting in its sequence
 order by its cookie. The model's host knows the place of every posting it made.
 
 The models found the following faults, and each became a rule.
@@ -1232,6 +1281,10 @@ The models found the following faults, and each became a rule.
   was still waiting in the host. The receive was stored, and the notification, matched later,
   found no returned posting. This gave the host's rule to match what it can before it makes a
   receive.
+
+* Reposting against a new overflow. A host that went on posting its returned postings again after
+  one of them was returned once more kept the overflow state set and returned the same postings
+  without end. The host now stops at the first such return and clears again before it goes on.
 
 The pipeline model also settled the pool's admission rule. Headers are refused while the pool
 entries and the headers that can still add one reach the pool's depth, or the pool overflows
@@ -1270,11 +1323,24 @@ before a drain can start.
      - The host matches a notification at once although one of its open postings could match it.
      - matched with another receive than the stream order gives
    * - messages_early_match
-     - The host matches without waiting for the end of the flush and for every return.
+     - The host matches notifications and returns at once, without waiting for the status 6
+       completion.
+     - matched with another receive than the stream order gives
+   * - messages_compare_no_wildcard
+     - The count check compares the keys of the missed headers for equality and ignores the
+       posting's wildcard bits, so a wildcard posting that a missed header matches is not
+       flushed.
+     - matched with another receive than the stream order gives
+   * - messages_status_lag
+     - The host matches a notification with bit 124 once ``STATUS.flushing`` reads 0 and it holds
+       as many returns as RETURNED gives, from a status bundle of any age, instead of waiting for
+       the status 6 completion.
      - matched with another receive than the stream order gives
 
-The counterexample of each message variant gives a testbench case, which the table lists with the
-outcome that the specification requires. The testbench does not run them yet. Keys A and B differ
+The counterexample of each message variant that failed gives a testbench case, which the table
+lists with the outcome that the specification requires. The rows other than
+messages_compare_no_wildcard were taken from the run at commit 5f7352f and were not derived
+again. The testbench does not run them yet. Keys A and B differ
 in their tag only, a tag_any posting has their context and source, the count is the posting's
 unexpected count, and nothing else is stored unless a step says so.
 
@@ -1321,9 +1387,17 @@ unexpected count, and nothing else is stored unless a step says so.
        keeps H0 waiting, posts the receive as P1 with count 1, which returns with status 3, and
        pairs H0 with P0.
    * - messages_early_match
-     - As in the first row. After the flush, posting P1 on key A with count 2.
+     - As in the first row. After the flush, posting P1 on key A with count 2 (from the run at
+       commit 5f7352f, before the host's rule against a receive that a waiting notification
+       could match).
      - P0 and P1 returned with status 3, RETURNED 2. The host pairs H0 with P0 and H1 with P1,
-       only once it holds both returns.
+       only once it holds both returns and the status 6 completion.
+   * - messages_compare_no_wildcard
+     - Header H0 on key B. Posting P0 with tag_any and the tag of key A, count 0, one cycle after
+       H0, before H0's notification is accepted. Header H1 on key A, two cycles after P0.
+     - H0 unexpected with bit 124 = 0. H0 matches P0 through ``tag_any``, so a flush starts at
+       P0: H1 unexpected with bit 124 = 1, P0 returned with status 3, then the status 6
+       completion. The host pairs H0 with P0.
 
 Status
 ------
