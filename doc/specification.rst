@@ -1194,8 +1194,12 @@ checked since the key compare, the status 6 completion and the host's reposting 
 because its runs exceed the 300 s limit. The two variants of the host's wait for the status 6
 completion find no error in the part of the state space that one thread explores in 300 s. The
 host's rule on its own open postings already holds back every notification with bit 124 that a
-posting returned by the flush could match, so a host that matches such a notification early may
-well give the same pairings in this model. Neither is settled, and ``make model`` fails on both.
+posting returned by the flush could match, so a host that matches such a notification early
+gives the same pairings in this model. A hand run of messages_early_match on 4 threads, with aged
+entries and uncorrectable errors together, explored all 81,975,756 states in 293 s without an
+error. The host's wait for the status 6 completion is therefore not shown to be needed at this
+size, and the two variants stay in ``make model`` as failing checks until a case that needs the
+wait is found.
 The message model with 4 receives and 3 headers is not part of ``make model``. Run once by hand
 at commit 5f7352f with 16 GB of memory, it explored 201,310,000 states in 667 s without an error
 and then ran out of memory.
