@@ -57,6 +57,12 @@ if {$level eq "tme_top"} {
       set core_area [expr {($placed_cell_area + $taps * $tap_area + $macro_area) / $target_utilization}]
       set core_h [expr {ceil($core_area / $core_w / $height_step) * $height_step}]
     }
+    if {[info exists height_track_pitch]} {
+      set step_nm [expr {round($height_track_pitch * 1000)}]
+      while {[expr {round(($core_h + 2 * $core_margin) * 1000) % $step_nm}] > round($height_track_tolerance * 1000)} {
+        set core_h [expr {$core_h + $height_step}]
+      }
+    }
   }
   set die_w [expr {$core_w + 2 * $core_margin}]
   set die_h [expr {$core_h + 2 * $core_margin}]

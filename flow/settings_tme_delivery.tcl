@@ -11,6 +11,12 @@ set die_width 148.608
 set core_margin 1.08
 # the core grows by pairs of rows
 set height_step 0.54
+# the die height is a whole number of the top's M6 pitches within 8 nm, so that the top's M6
+# tracks pass 48 to 56 nm below the top edge of the north pins, as they pass 16 nm above the
+# bottom edge of the south pins; with a track 24 nm below that edge the router put the vias of
+# neighbouring north pins on one track and left cut-spacing markers it could not clear
+set height_track_pitch 0.064
+set height_track_tolerance 0.008
 set site_name asap7sc7p5t
 set signal_layers M2-M5
 set clock_layers M2-M5
