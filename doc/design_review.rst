@@ -169,9 +169,11 @@ unit benches by their file in tb/unit/, and layout runs by their record in runs/
        matchable until then, and the flush returns every stored posting, so the host again holds
        the oldest ones.
      - tme_bank_unit_tb.sv aging case, which drives the current sequence number directly, and the
-       message model's runs with aged entries (messages_aging, messages_four_receives), whose
-       flush ends with the status 6 completion before the host posts its returns again, with the
-       messages_scrub_returns variant. The testbench cannot reach 2^44 postings.
+       message model's runs with aged entries (messages_aging with 3 receives and 3 headers,
+       messages_one_header_aging with 4 receives and 1 header), whose flush ends with the status
+       6 completion before the host posts its returns again, with the messages_scrub_returns
+       variant. The testbench cannot reach 2^44 postings, and the model's run with 4 receives and
+       2 headers has no aged entry.
    * - R16
      - Headers alternate between two sets of one bank, so its tag SRAMs are read every cycle and
        no insert reaches them. The pending-insert queue fills and every posting stops.
@@ -235,9 +237,11 @@ unit benches by their file in tb/unit/, and layout runs by their record in runs/
      - Fixed. An uncorrectable error starts a flush, ahead of the header whose lookup found it or
        of the next header decided, and the flush sets the overflow state.
      - ecc (returns with status 5, STATUS.overflow printed as a note and not checked), the message
-       model's runs with uncorrectable errors (messages_ecc, messages_four_receives_ecc), in which
-       an error found by the scrubber or a lookup starts a flush that ends with the status 6
-       completion, and the messages_scrub_returns and messages_consume_in_flush variants
+       model's runs with uncorrectable errors (messages_ecc with 3 receives and 3 headers,
+       messages_one_header_ecc with 4 receives and 1 header), in which an error found by the
+       scrubber or a lookup starts a flush that ends with the status 6 completion, and the
+       messages_scrub_returns and messages_consume_in_flush variants. The model's run with 4
+       receives and 2 headers has no uncorrectable error.
    * - M6
      - In the testbench, a wildcard posting and its header in one cycle, 8 cycles after a consume
        in the same wildcard set. The top's forwarding filter took the new posting, which the
@@ -308,7 +312,12 @@ unit benches by their file in tb/unit/, and layout runs by their record in runs/
      - serious
      - A flush ends with a status 6 completion behind all of its returns, and the host waits for
        it. A receive that could match a waiting notification is held in the host.
-     - ordering and ecc (one status 6 completion after every flush's returns), message model
+     - ordering and ecc (one status 6 completion after every flush's returns). The message
+       model does not cover the host's wait for the status 6 completion, since it finds no error
+       in a host without the wait, or in one that reads a late status bundle instead, at any size
+       checked (see Protocol models in the specification). The model's host holds back a receive that
+       could match a waiting notification, a rule that the model's run at commit 5f7352f showed
+       to be needed, but no variant in ``make model`` removes it.
    * - R21
      - The flush request could reach a bank in the cycle of the last header's commit, which the
        bank's contract excludes.

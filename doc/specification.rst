@@ -1088,12 +1088,17 @@ Protocol models
 
 The ordering rules are model-checked with two models in model/, at the smallest size at which
 requests collide. ``make model`` compiles each one with ``-O2 -mcx16`` and runs it for at most
-300 s, and then runs eleven variants that each plant one fault and must fail with a stated
-message. The message model runs four times: at two sizes, each once with aged entries and once
-with uncorrectable errors, since a run holds at most one of them. The cover statement of a flush
-started by a lookup fault counts as reached in the runs without uncorrectable errors. Idle fields are undefined and the keys of the message
-model are a symmetric type, so that equal states are not counted twice. The variants run on one
-thread, so that the first error found, and with it the message, is the same in every run.
+300 s, and then runs nine variants that each plant one fault and must fail with a stated
+message. The message model runs five times. With 3 receives and 3 headers, and with 4 receives
+and 1 header, it runs once with aged entries and once with uncorrectable errors, since a run
+holds at most one of them. With 4 receives and 2 headers it runs once with neither, because with
+either one it runs past the time limit. The cover statement of a flush started by a lookup fault
+counts as reached in the runs without uncorrectable errors. The run without faults cannot reach
+the covers of a flush started by a lookup fault or by a scrubber request, and ``make model``
+accepts exactly these two as its unreached covers and fails on any other error. Idle fields are
+undefined and the keys of the message model are a symmetric type, so that equal states are not
+counted twice. The variants run on one thread, so that the first error found, and with it the
+message, is the same in every run.
 
 .. list-table::
    :header-rows: 1
@@ -1128,8 +1133,9 @@ thread, so that the first error found, and with it the message, is the same in e
        reports a fault. The host makes receives, matches each against its unexpected list or
        posts it with its count, takes completions, notifications, returns and the end of a flush
        from the stream, matches them, writes OVF_CLEAR with its count, and after a flush posts the
-       returned postings that it still holds again. Two keys, 3 receives and 3 headers, and a
-       second size with 4 receives and 2 headers.
+       returned postings that it still holds again. Two keys, 3 receives and 3 headers, a second
+       size with 4 receives and 2 headers and no aged entry or uncorrectable error, and a third
+       with 4 receives and 1 header.
      - A message that its receiver's state does not expect is an error (an insert into a full
        set, a commit or release of an entry not held, a bank answer out of order, a return of a
        posting that is not stored). A reference pairs each header with the oldest free receive
@@ -1139,14 +1145,14 @@ thread, so that the first error found, and with it the message, is the same in e
        every run every header that the reference pairs is paired (no receive lost). Outside a
        flush, every posting that the host holds is younger than every stored posting. A state with
        no next step, other than the end of a run, is an error (deadlock). Twelve cover statements
-       must each be reached, among them a flush started by a posting's count, by a lookup fault
-       and by a scrubber request, a posting that missed only headers of another key and stays
-       stored, a held entry returned by a flush, a notification with bit 124 that waits for the
-       status 6 completion, a notification that waits for the host's own posting, and a returned
-       posting posted again.
+       must each be reached (ten in the run without faults), among them a flush started by a
+       posting's count, by a lookup fault and by a scrubber request, a posting that missed only
+       headers of another key and stays stored, a held entry returned by a flush, a notification
+       with bit 124 that waits for the status 6 completion, a notification that waits for the
+       host's own posting, and a returned posting posted again.
 
-The figures below are from ``make check`` and ``make -j4 faults`` in model/ at commit 889d591
-on this machine, with 4 threads for each model and one thread for each variant.
+The figures below are from ``make model`` at commit 861a98b on this machine, with 4 threads for
+each model run and one thread for each variant (build folder outside the repository).
 
 .. list-table::
    :header-rows: 1
@@ -1158,51 +1164,103 @@ on this machine, with 4 threads for each model and one thread for each variant.
      - Result
    * - ``pipeline.m``
      - 2,020,150
-     - 19 s
+     - 20 s
      - no error
    * - messages_aging, 3 receives, 3 headers
      - 62,909,351
-     - 216 s
+     - 213 s
      - no error, every cover reached
    * - messages_ecc, 3 receives, 3 headers
      - 70,778,155
-     - 254 s
+     - 234 s
      - no error, every cover reached
-   * - messages_four_receives, 4 receives, 2 headers
-     - more than 77,270,000
-     - 300 s
-     - stopped by the time limit
-   * - messages_four_receives_ecc
-     - not run
-     - none
-     - ``make check`` stopped at the run above
-   * - messages_clear_in_flush, the longest variant that failed
+   * - messages_four_receives, 4 receives, 2 headers, no faults
+     - 11,142,746
+     - 39 s
+     - no error, every cover reached but the two of a fault
+   * - messages_one_header_aging, 4 receives, 1 header
+     - 6,076,339
+     - 19 s
+     - no error, every cover reached
+   * - messages_one_header_ecc, 4 receives, 1 header
+     - 6,456,799
+     - 19 s
+     - no error, every cover reached
+   * - messages_clear_in_flush, the longest variant
      - 1,827,205
-     - 21 s
+     - 19 s
      - failed with its message
-   * - messages_early_match
-     - more than 23,120,000
-     - 300 s
-     - stopped by the time limit, not caught
-   * - messages_status_lag
+
+The other eight variants failed with their messages in 9 s or less, and the whole ``make model``
+took 672 s.
+
+The message model with 4 receives and 2 headers and either fault passes the 300 s limit. With
+an aged entry it explored more than 77,270,000 states in 300 s on 4 threads (``make model`` at
+commit 889d591). With an aged entry and a completion stream 3 deep instead of 4, it still
+explored more than 57,000,000 states in 168 s on 2 threads, and was stopped there (a hand run of
+the model of commit 861a98b). That size therefore runs without faults, and the faults run with 4
+receives and 1 header. The cut leaves out an aged entry or an uncorrectable error that meets two
+headers and 4 receives in one run, for example a flush started by a lookup fault while the host
+still holds the returns of an earlier flush started by a count. Faults are checked with 3
+receives and 3 headers and with 4 receives and 1 header. The message model with 4 receives and
+3 headers is not part of ``make model``. Run once by hand at commit 5f7352f with 16 GB of
+memory, it explored 201,310,000 states in 667 s without an error and then ran out of memory.
+
+The host's wait for the status 6 completion is not shown to be needed by the model at any size
+checked. Two variants plant a host without it: one matches notifications with bit 124 and
+returned postings at once (``HOST_SETTLES`` false), and one waits instead for
+``STATUS.flushing`` at 0 and as many returns as RETURNED gives, read from a status bundle whose
+lag is any number of steps (``HOST_WAITS_FOR_END`` false). Neither fails, so they are not part of
+``make model``. The runs below are hand runs of the model of commit 861a98b (the message model is
+unchanged since commit 889d591) with the variant's constant set to false.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 15 25
+
+   * - Hand run
+     - States
+     - Time
+     - Result
+   * - No wait, 3 receives, 3 headers, aged entries and uncorrectable errors, 4 threads (commit
+       889d591)
+     - 81,975,756
+     - 293 s
+     - no error
+   * - No wait, 4 receives, 2 headers, no faults, 2 threads
+     - 11,387,922
+     - 81 s
+     - no error, the two covers of a fault not reached
+   * - No wait, 4 receives, 1 header, aged entries and uncorrectable errors, 2 threads
+     - 7,349,259
+     - 46 s
+     - no error
+   * - Late status bundle, 3 receives, 3 headers, one thread, 300 s limit (commit 889d591)
      - more than 25,710,000
      - 300 s
-     - stopped by the time limit, not caught
+     - stopped by the time limit, no error
+   * - Late status bundle, 4 receives, 2 headers, no faults, 2 threads
+     - 35,247,628
+     - 229 s
+     - no error, the two covers of a fault and the cover of the status 6 wait not reached
+   * - Late status bundle, 4 receives, 1 header, aged entries and uncorrectable errors, 2
+       threads
+     - 24,322,601
+     - 146 s
+     - no error, the cover of the status 6 wait not reached
 
-The other eight variants failed with their messages in 9 s or less. The second size is not
-checked since the key compare, the status 6 completion and the host's reposting were added,
-because its runs exceed the 300 s limit. The two variants of the host's wait for the status 6
-completion find no error in the part of the state space that one thread explores in 300 s. The
-host's rule on its own open postings already holds back every notification with bit 124 that a
-posting returned by the flush could match, so a host that matches such a notification early
-gives the same pairings in this model. A hand run of messages_early_match on 4 threads, with aged
-entries and uncorrectable errors together, explored all 81,975,756 states in 293 s without an
-error. The host's wait for the status 6 completion is therefore not shown to be needed at this
-size, and the two variants stay in ``make model`` as failing checks until a case that needs the
-wait is found.
-The message model with 4 receives and 3 headers is not part of ``make model``. Run once by hand
-at commit 5f7352f with 16 GB of memory, it explored 201,310,000 states in 667 s without an error
-and then ran out of memory.
+The reason is the host's rule on its own open postings. Every posting that a flush returns was
+stored, so the host made it and it has neither completed nor returned when the notification
+arrives. If it could match a notification with bit 124 and was made before the host took that
+notification, the notification already waits until its return has arrived. A receive made after
+the host took the notification is either held back while the notification waits or matched
+against the host's unexpected list. A host that keeps the rule on open postings exactly thus
+makes the same pairings with or without the status 6 wait. The interface keeps the wait as a
+host duty, because it is safe and covers what the model leaves out, such as a host that takes
+completions and notifications from their two ports in another order. The counterexample
+recorded for the no-wait variant at commit 5f7352f has the host post a receive on the key of a
+notification that still waits, which the host's later rule against such receives excludes (see
+below).
 
 The models leave out the following. The pipeline model has shortened latencies (final select 2
 cycles after the lookup instead of 7, commits one cycle in flight), one set in each table, so no
@@ -1223,22 +1281,20 @@ decided unexpected keeps its place among the unexpected verdicts for as long as 
 still be compared with it, and since *d* never exceeds 16 at this size, the compare with the
 last 16 keys is always the compare with the last *d*. The host posts its returned postings again
 back to back in one step, and stops at the first that a waiting notification could match. Only
-the messages_status_lag variant keeps the counts of returns and the status bundle, whose lag is
-any number of steps. Neither model checks the cycle in which the flush request reaches a bank against
-the commits, releases and inserts sent ahead of it, or the depth of the top's queue of stored
-postings that wait for their count check.
+the hand runs with ``HOST_WAITS_FOR_END`` false keep the counts of returns and the status
+bundle, whose lag is any number of steps. Neither model checks the cycle in which the flush
+request reaches a bank against the commits, releases and inserts sent ahead of it, or the depth
+of the top's queue of stored postings that wait for their count check.
 
 The host in the message model follows the interface's host duties. The model showed the
-following rules to be needed.
+following rules to be needed, except the wait for the status 6 completion in the first.
 
 * The host takes notifications in the order received and returned postings in sequence order.
   A notification with bit 124 set, and every one behind it, waits until the host has taken the
   status 6 completion that ends the flush. The model's host takes a notification with bit 124 as
   one of a flush that has ended when it has taken a status 6 completion and no notification
-  without bit 124 since. Without the wait the host can match a notification before every return
-  has arrived (messages_early_match), and a host that waits for ``STATUS.flushing`` at 0 and as
-  many returns as RETURNED gives fails when it reads a status bundle from before the flush
-  point (messages_status_lag).
+  without bit 124 since. The model keeps this rule from the interface but did not show it to be
+  needed at the sizes checked (see above).
 * A notification that arrives after the host made a posting that has neither completed nor
   returned, whose count is at most the notification's number (so the count does not include
   it), and that the posting could match, waits until that posting completes or returns. Such a
@@ -1326,19 +1382,10 @@ before a drain can start.
    * - messages_no_block
      - The host matches a notification at once although one of its open postings could match it.
      - matched with another receive than the stream order gives
-   * - messages_early_match
-     - The host matches notifications and returns at once, without waiting for the status 6
-       completion.
-     - matched with another receive than the stream order gives
    * - messages_compare_no_wildcard
      - The count check compares the keys of the missed headers for equality and ignores the
        posting's wildcard bits, so a wildcard posting that a missed header matches is not
        flushed.
-     - matched with another receive than the stream order gives
-   * - messages_status_lag
-     - The host matches a notification with bit 124 once ``STATUS.flushing`` reads 0 and it holds
-       as many returns as RETURNED gives, from a status bundle of any age, instead of waiting for
-       the status 6 completion.
      - matched with another receive than the stream order gives
 
 The counterexample of each message variant that failed gives a testbench case, which the table
@@ -1390,12 +1437,6 @@ unexpected count, and nothing else is stored unless a step says so.
      - H0 unexpected with bit 124 = 0, a flush at P0, and P0 returned with status 3. The host
        keeps H0 waiting, posts the receive as P1 with count 1, which returns with status 3, and
        pairs H0 with P0.
-   * - messages_early_match
-     - As in the first row. After the flush, posting P1 on key A with count 2 (from the run at
-       commit 5f7352f, before the host's rule against a receive that a waiting notification
-       could match).
-     - P0 and P1 returned with status 3, RETURNED 2. The host pairs H0 with P0 and H1 with P1,
-       only once it holds both returns and the status 6 completion.
    * - messages_compare_no_wildcard
      - Header H0 on key B. Posting P0 with tag_any and the tag of key A, count 0, one cycle after
        H0, before H0's notification is accepted. Header H1 on key A, two cycles after P0.
