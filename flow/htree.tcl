@@ -8,6 +8,35 @@ proc pin_centre {terminal} {
   return [pin_box_centre [$terminal getBBox]]
 }
 
+# the top's own register trees come first, built from the clock ports with the partitions and
+# memories off the core clock, so that the tree builder balances the branches behind the clock
+# gates against the rest; with the H-tree standing it could only build each gate's branch on
+# its own, and those came up to 200 ps later than the ungated registers (top-route-12). The
+# H-tree below then takes the core tree's root in place of the registers
+set core_clock_net [[[block] findBTerm $clock_port] getNet]
+set held_pins {}
+set memory_pins {}
+foreach terminal [$core_clock_net getITerms] {
+  set master [[$terminal getInst] getMaster]
+  if {[$master getName] in $block_masters} {
+    lappend held_pins $terminal
+    $terminal disconnect
+  } elseif {[$master getName] in $macro_masters} {
+    lappend memory_pins $terminal
+    $terminal disconnect
+  }
+}
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
+
+# memory clock pins on the core register tree
+foreach pin $memory_pins {
+  hang_memory_clock $pin clknet*_[$core_clock_net getName]
+}
+foreach terminal $held_pins {
+  $terminal connect $core_clock_net
+}
+
 # taps: the partitions' clock pins
 set partitions {}
 foreach instance [macro_instances] {
@@ -70,18 +99,14 @@ foreach name $banks {
 # sinks off the clock net
 # each buffer drives a net of its name with _clock added, since a netlist cannot give a cell and
 # a net one name
-# the partitions go to their leaves and the top's registers to the sixth leaf; the memories
-# join the register tree once it stands, as in the partitions
+# the partitions go to their leaves and the root of the top's register tree to the sixth leaf
 set clock_net [[[block] findBTerm $clock_port] getNet]
-set memory_pins {}
 set register_pins {}
 foreach terminal [$clock_net getITerms] {
   set instance [$terminal getInst]
   set master [[$instance getMaster] getName]
   if {$master in $block_masters} {
     set partition_pin([$instance getName]) $terminal
-  } elseif {$master in $macro_masters} {
-    lappend memory_pins $terminal
   } else {
     lappend register_pins $terminal
   }
@@ -132,25 +157,6 @@ foreach entry $htree {
   lassign [$instance getLocation] x y
   puts [format "htree %s placed at %.3f %.3f" [lindex $entry 0] [microns $x] [microns $y]]
   $instance setPlacementStatus FIRM
-}
-
-# the top's own tree below the sixth leaf, the apb clock's, and one behind each clock gate, which
-# the tree builder leaves unbuffered unless it is listed
-set tree_nets [list htree_top_clock]
-set apb_net [[[block] findBTerm pclk] getNet]
-if {[llength [$apb_net getITerms]] > 0} {
-  lappend tree_nets [$apb_net getName]
-}
-foreach gate [clock_gates] {
-  lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
-}
-estimate_parasitics -placement
-clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -max_skew $clock_max_skew
-
-# memory clock pins on the register tree of the core clock
-foreach pin $memory_pins {
-  hang_memory_clock $pin clknet*_htree_top_clock
 }
 
 # scan chains in the order of the clock leaves
