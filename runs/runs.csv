@@ -53,3 +53,10 @@ top-place-15,tme_top,not recorded,562.896 x 371.520,detailed placement,-243.5,-9
 top-route-9,tme_top,not recorded,562.896 x 371.520,GDS,26.1,0.0,10.3,0,0 (router),209127.1,,0.1103,top-route-8.rst
 top-place-16,tme_top,not recorded,562.896 x 371.520,detailed placement,45.9,0.0,23.0,0,not run,209127.1,,0.0595,top-route-8.rst
 top-route-10,tme_top,not recorded,562.896 x 371.520,GDS,0.4,0.0,10.4,0,0 (router),209127.1,,0.1124,top-route-8.rst
+bank-route-7,tme_bank,8084.3,185.328 x 173.880,GDS,37.4,0.0,11.1,0,0 (router),31453.6,0.5475,0.0477,closure-1.rst
+delivery-route-6,tme_delivery,7180.3,148.608 x 167.400,GDS,17.6,0.0,10.1,0,0 (router),24199.1,0.5568,0.0653,closure-1.rst
+bank-route-8,tme_bank,8727.3,192.240 x 173.880,GDS,32.7,0.0,10.2,0,0 (router),32640.5,0.5474,0.0431,closure-1.rst
+delivery-route-7,tme_delivery,7058.5,148.608 x 167.940,GDS,15.1,0.0,11.8,0,0 (router),24278.1,0.5500,0.0273,closure-1.rst
+top-route-11,tme_top,not recorded,543.024 x 371.520,detailed route,24.2,0.0,7.2,0,15 (router) then 42 after the repair round,201744.3,,,closure-1.rst
+top-route-12,tme_top,11626.4,556.848 x 371.520,GDS,29.9,0.0,9.8,0,0 (router),206880.2,,0.1281,closure-1.rst
+top-route-13,tme_top,10908.1,556.848 x 371.520,GDS,2.6,0.0,10.1,0,0 (router),206880.2,,0.1002,closure-1.rst
