@@ -154,7 +154,7 @@ command loads one corner and reads them after extraction. Extracting again with 
 command's via resistances and reading the constraints after the parasitics changed nothing
 (+1.38 ps, reference ``u_admission.wild_count[4][0]``). The reference also moves with every
 placement of the top's registers, which is part of the spread of placement slack between runs.
-The register arrivals of top-route-13 spread 32 ps instead of 82 ps in top-route-10, which narrows
-the range of references, but the flow's figure for these paths stays a few tens of ps below the
-sign-off command's. Not yet done: timing these paths against a reference that the flow and the
+The register arrivals of top-route-13 spread 32 ps at the slow corner, as in top-route-10
+(36 ps), and the flow's figure for these paths stays a few tens of ps below the sign-off
+command's. Not yet done: timing these paths against a reference that the flow and the
 sign-off command choose alike.
