@@ -1196,11 +1196,12 @@ took 672 s.
 
 The message model with 4 receives and 2 headers and either fault passes the 300 s limit. With
 an aged entry it explored more than 77,270,000 states in 300 s on 4 threads (``make model`` at
-commit 889d591). With an aged entry and a completion stream 3 deep instead of 4, it still
-explored more than 57,000,000 states in 168 s on 2 threads, and was stopped there (a hand run of
-the model of commit 861a98b). That size therefore runs without faults, and the faults run with 4
-receives and 1 header. The cut leaves out an aged entry or an uncorrectable error that meets two
-headers and 4 receives in one run, for example a flush started by a lookup fault while the host
+commit 889d591). A hand run of the model of commit 861a98b with an aged entry and a completion
+stream 3 deep instead of 4 had explored 28,510,000 states in 168 s on 2 threads, with
+1,490,000 still queued, when it was stopped, so that cut was not taken and its size is not
+known. The size with 4 receives and 2 headers therefore runs without faults, and the faults run
+with 4 receives and 1 header. The cut leaves out an aged entry or an uncorrectable error that
+meets two headers and 4 receives in one run, for example a flush started by a lookup fault while the host
 still holds the returns of an earlier flush started by a count. Faults are checked with 3
 receives and 3 headers and with 4 receives and 1 header. The message model with 4 receives and
 3 headers is not part of ``make model``. Run once by hand at commit 5f7352f with 16 GB of
@@ -1212,7 +1213,8 @@ returned postings at once (``HOST_SETTLES`` false), and one waits instead for
 ``STATUS.flushing`` at 0 and as many returns as RETURNED gives, read from a status bundle whose
 lag is any number of steps (``HOST_WAITS_FOR_END`` false). Neither fails, so they are not part of
 ``make model``. The runs below are hand runs of the model of commit 861a98b (the message model is
-unchanged since commit 889d591) with the variant's constant set to false.
+unchanged since commit 889d591) with the variant's constant set to false. A host that reads the
+status bundle never waits for the status 6 completion, so those runs cannot reach that cover.
 
 .. list-table::
    :header-rows: 1
@@ -1235,10 +1237,11 @@ unchanged since commit 889d591) with the variant's constant set to false.
      - 7,349,259
      - 46 s
      - no error
-   * - Late status bundle, 3 receives, 3 headers, one thread, 300 s limit (commit 889d591)
-     - more than 25,710,000
-     - 300 s
-     - stopped by the time limit, no error
+   * - Late status bundle, 3 receives, 3 headers, aged entries and uncorrectable errors, 4
+       threads, 16.8 GB
+     - 217,210,128
+     - 730 s
+     - no error, the cover of the status 6 wait not reached
    * - Late status bundle, 4 receives, 2 headers, no faults, 2 threads
      - 35,247,628
      - 229 s
@@ -1312,8 +1315,8 @@ following rules to be needed, except the wait for the status 6 completion in the
   returned again on the way ends the reposting until the next accepted clear.
 
 Outside a flush, the host writes OVF_CLEAR only when it holds no returned posting that is still
-unmatched. A return with status 5 carries sequence number 0, so the host places that posting in its sequence
-order by its cookie. The model's host knows the place of every posting it made.
+unmatched. A return with status 5 carries sequence number 0, so the host places that posting in
+its sequence order by its cookie. The model's host knows the place of every posting it made.
 
 The models found the following faults, and each became a rule.
 
