@@ -1201,9 +1201,9 @@ stream 3 deep instead of 4 had explored 28,510,000 states in 168 s on 2 threads,
 1,490,000 still queued, when it was stopped, so that cut was not taken and its size is not
 known. The size with 4 receives and 2 headers therefore runs without faults, and the faults run
 with 4 receives and 1 header. The cut leaves out an aged entry or an uncorrectable error that
-meets two headers and 4 receives in one run, for example a flush started by a lookup fault while the host
-still holds the returns of an earlier flush started by a count. Faults are checked with 3
-receives and 3 headers and with 4 receives and 1 header. The message model with 4 receives and
+meets two headers and 4 receives in one run, for example a flush started by a lookup fault while
+the host still holds the returns of an earlier flush started by a count. Faults are checked with
+3 receives and 3 headers and with 4 receives and 1 header. The message model with 4 receives and
 3 headers is not part of ``make model``. Run once by hand at commit 5f7352f with 16 GB of
 memory, it explored 201,310,000 states in 667 s without an error and then ran out of memory.
 
