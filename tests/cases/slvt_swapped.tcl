@@ -7,7 +7,8 @@ foreach instance [[ord::get_db_block] getInsts] {
     continue
   }
   set twin [$database findMaster [regsub {_ASAP7_75t_[RL]$} [$master getName] _ASAP7_75t_SL]]
+  # a twin whose pins differ, as the clock gates' are, is left out
   if {[incr index] % 3 == 0 && $twin ne "NULL"} {
-    $instance swapMaster $twin
+    catch {$instance swapMaster $twin}
   }
 }
