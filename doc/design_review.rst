@@ -304,7 +304,7 @@ unit benches by their file in tb/unit/, and layout runs by their record in runs/
      - The host's rules that the message model needed are in the interface: notifications in
        order, waits for open postings that could match, status 5 placed by cookie, sequence
        numbers compared modulo 2^46, the count taken when the receive is checked.
-     - message model and its messages_no_block and messages_early_match variants
+     - message model and its messages_no_block variant
    * - R20
      - The host waited for ``STATUS.flushing`` at 0 and ``RETURNED`` returns before matching marked
        notifications. A status bundle from before the flush, or a receive still on its way to the

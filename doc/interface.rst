@@ -731,8 +731,10 @@ unexpected notification against the postings that it holds. It counts every comp
 status 3, 4 or 5 and writes that count to OVF_CLEAR once it has matched those postings.
 
 Every posting carries the host's count of unexpected notifications that it has accepted on
-``unx_*`` since the core reset. The host also keeps the following rules, which the message model
-checks (see Protocol models in the specification).
+``unx_*`` since the core reset. The host also keeps the following rules. The message model
+checks each of them except the wait for the status 6 completion, which it did not show to be
+needed at the sizes it runs, and which stays a duty because it is safe (see Protocol models in
+the specification).
 
 * It takes notifications in the order received and returned postings in sequence order. A posting
   returned with status 5 carries sequence number 0, and the host places it by its cookie among
