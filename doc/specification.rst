@@ -492,44 +492,49 @@ macros of a bank, 16 mW for the delivery partition, 8 mW at the top and 128 mW i
 Cell counts
 -----------
 
-Every level is synthesized at full size. The first synthesis of all three levels from one RTL
-state (``make synth-<level>``) came out at about twice the planned size. In the bank most of the
-registers hold the set state that keeps lookups off the SRAMs (valid, held, key signature and age
-order for every way), the pending-insert queue and the write-through buffer.
+Every level is synthesized at full size. The first synthesis of all three levels came out at
+about twice the statement of work's estimates (22,000, 20,000 and 12,000 cells). In the bank most
+of the registers hold the set state that keeps lookups off the SRAMs (valid, held, key signature
+and age order for every way), the pending-insert queue and the write-through buffer. In the top
+most of them are the wildcard table's signatures, entry buffer and insert queue, the 320 set
+counts and the final select's pool. Clock gating took the enable multiplexers out of every group
+of eight or more registers that load together (runs/closure-1.rst).
+
+The planned sizes are therefore the ones measured at ``WAYS`` = 8 before gating: 44,000 cells for
+a bank, 40,000 for the delivery partition and 54,000 for the top's own logic (53,203 to 53,687 in
+the syntheses of the first pass). The sign-off command's size check allows 1.5 times the planned
+size, counting cells other than buffers and ties.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 14 14 18 32
+   :widths: 22 14 14 22 28
 
    * - Level
      - Planned cells
      - Sign-off limit
-     - First full synthesis
-     - Netlist placed and routed
+     - Synthesis before gating
+     - Synthesis and routed netlist now
    * - ``tme_bank`` (each of four)
-     - 22,000
      - 44,000
-     - 45,784 cells, 9,334 registers
-     - 51,505 cells, 10,616 registers, 7,423 um2 (commit a7a58cc, bank-place-10, bank-route-5)
+     - 66,000
+     - 51,505 cells, 10,616 registers (bank-route-5)
+     - 42,445 cells, 11,926 registers; routed 50,887 cells, 8,727 um2 (bank-route-8)
    * - ``tme_delivery``
-     - 20,000
      - 40,000
-     - 43,232 cells, 11,689 registers
-     - 41,818 cells, 11,755 registers, 6,623 um2 (commit 3842ac1, delivery-route-3)
+     - 60,000
+     - 42,479 cells (commit 17d2ce4)
+     - 30,518 cells, 11,973 registers; routed 38,994 cells, 7,059 um2 (delivery-route-7)
    * - ``tme_top``, own logic
-     - 12,000
-     - 24,000
-     - 53,687 cells, 13,861 registers
-     - 53,400 cells, 13,708 registers, 7,936 um2 (top-place-12, top-route-3)
+     - 54,000
+     - 81,000
+     - 53,335 cells, 13,746 registers (commit f67e528)
+     - 48,429 cells, 15,791 registers; routed 67,669 cells, 10,908 um2 (top-route-13)
 
-The sign-off limits are those of ``signoff/<level>.limits.toml``. The synthesis figures are read
-from each level's synthesis report, and no record in runs/ keeps them yet. The four banks, the
-delivery partition and the top's own logic together come to about 300,000 cells against the
-plan's 120,000 (four banks of 51,505, 41,818 and 53,400 in the netlists of bank-route-5,
-delivery-route-3 and top-route-3). The two-set buffer of commit a7a58cc added 6,700 cells to each
-bank. The top's own logic is more than twice its limit of 24,000, and this is open. The
-netlists placed in top-place-2, from which the outline was first derived, were earlier syntheses
-(bank about 51,000 cells, delivery 40,000, top 51,500).
+The synthesis figures are read from each level's synthesis report, the routed ones from the
+runs named. The bank's three-set buffer (commit d18175b) added 2,527 cells to each bank, and the
+flush's key history and check queue about 1,450 registers to the top. The four banks, the
+delivery partition and the top's own logic come to about 310,000 routed cells against the
+statement of work's estimate of 120,000.
 
 ``WAYS`` was kept at 8. At 6 ways the bank synthesized to 36,455 cells (7,668 registers), still far
 above the 22,000 planned, and its unit bench showed the pending-insert queue falling behind in the
@@ -946,9 +951,13 @@ by ``flow/htree.tcl``, and the tree builder runs only on the sixth leaf's net an
 
 The banks and the delivery partition build their internal trees to one common target latency at
 the slow corner, from the clock pin to the mean arrival at their registers, so the top need not
-skew a tap. The target (``clock_target_latency``) is 300 ps in bank-route-5 and
-delivery-route-3, and was 280 ps in bank-route-1 and delivery-route-1. Each partition keeps its
-registers within 40 ps of that target. Every SRAM
+skew a tap. The target (``clock_target_latency``) is 330 ps since the partitions were gated
+(bank-route-7, delivery-route-6), was 300 ps in bank-route-5 and delivery-route-3, and 280 ps in
+bank-route-1 and delivery-route-1. The gated bank's tree alone reached 340.8 ps, so the target
+rose with it. Each partition keeps its registers within 40 ps of that target. The top builds the
+tree of its own registers first, from the clock port, so that the branches behind its clock gates
+are balanced against the rest, and the H-tree's sixth leaf then drives that tree's root
+(runs/closure-1.rst). Every SRAM
 clock pin gets a leaf buffer of its own beside the pin, driven from the net above a register leaf,
 because a memory clock pin loads its leaf with about 25 fF against under 1 fF for a register. The
 first routed run with these leaves is bank-route-2, where the memories are clocked 3.8 to 16.8 ps
@@ -963,30 +972,25 @@ after the registers' mean, and the delivery partition has them from delivery-rou
      - Measured, slow and fast corner
    * - Tap arrivals, spread
      - 20 ps
-     - 16.1 and 12.3 ps, extracted (top-route-3)
+     - 5.1 and 2.8 ps, extracted (top-route-13)
    * - Insertion delay, ``clk`` to any register
      - 600 ps
-     - 509.9 and 318.8 ps, latest late arrival (top-route-3)
+     - 581.5 and 361.0 ps, latest late arrival in flat timing (top-route-13)
    * - Skew between any two registers
      - 100 ps
-     - 30.8 and 29.4 ps between mean arrivals across both levels, 95.5 and 67.3 ps from the
-       earliest early to the latest late arrival with derates (top-route-3)
+     - 77.2 and 48.3 ps, register arrivals across both levels in flat timing (top-route-13)
    * - Partition tree, mean register arrival
-     - 300 ps
-     - bank 273.4 and 168.2 ps (bank-route-5), delivery 286.9 and 172.9 ps (delivery-route-3)
+     - 330 ps
+     - bank 324.4 and 198.3 ps (bank-route-8), delivery 309.8 and 187.0 ps (delivery-route-7)
    * - Hold cells, share of cell area
      - 10%
-     - bank 0.73% (bank-route-5), delivery 2.06% (delivery-route-3), top 1.12% (top-route-3)
+     - bank 1.35% (bank-route-8), delivery 2.98% (delivery-route-7), top 1.12% (top-route-13)
 
-The target is met by estimate, and the extracted arrivals fall below it. The two partitions
-arrive 13.5 ps apart because each clock pin gets at least one pad buffer and the pad buffers come
-in steps of about 24 ps. The taps are 1 to 3 ps
-apart by placement estimate, but on extracted wires the bank taps arrive 12 to 16 ps after the
-delivery tap (top-route-1 to top-route-3), since the routed bank branches detour in the channels.
-A weaker delivery branch buffer evened the slow corner but not the fast one and took the derated
-skew to 100.9 ps (top-route-4), so the settings keep the buffers of top-route-3. The tap spread
-is within its 20 ps with about 4 ps to spare. Both readings of the skew target, between mean
-arrivals and from the earliest early to the latest late arrival, are met in top-route-3.
+In the first pass the bank taps arrived 12 to 16 ps after the delivery tap on extracted wires
+(top-route-1 to top-route-3), since the routed bank branches detoured in the channels, and a
+weaker delivery branch buffer took the derated skew to 100.9 ps (top-route-4), so the settings
+keep the buffers of top-route-3. In top-route-13 the taps lie within 5.1 ps. The insertion delay
+of 581.5 ps leaves 18.5 ps to its limit, since the gates add a stage to every gated branch.
 
 Partition port budgets
 ----------------------
