@@ -819,6 +819,13 @@ widened it to 562.9 um for the two-set bank of bank-route-5. The RTL is frozen a
 (top-route-7). From the freeze on, an RTL change needs a reason from a report, a review finding
 or a failing test.
 
+With clock gating the partitions were derived again at 54% utilization from their gated cell
+areas: the bank keeps its height and is 192.240 um wide (bank-route-8), and the delivery
+partition keeps its width and is 167.940 um high, a height chosen to be a whole number of the
+top's M6 pitches (delivery-route-7, runs/closure-1.rst). With the same channels, strip, pin order
+and tap rules, the die is 556.848 x 371.520 um, 206,880 um2, ratio 1.50 (top-route-13), inside
+the locked limit of 209,130 um2 that the first freeze's outline set.
+
 .. code-block:: text
 
                      north edge: clk, rst_n, pclk, presetn, apb_*, scan_*
@@ -1454,10 +1461,11 @@ unexpected count, and nothing else is stored unless a step says so.
 Status
 ------
 
-The RTL is frozen at commit 5357aa4, and the outline above is fixed with it. Every level has been
-routed to GDS through the Makefile's route targets: bank-route-6, delivery-route-5 and
-top-route-10, rebuilt from an empty build folder with the same figures. The whole sign-off runs
-of runs/signoff-3.rst gave these results.
+The RTL was frozen at commit 5357aa4, reopened for clock gating, the unexpected count and the
+flush, and frozen again at commit d18175b (runs/rtl-freeze.rst). The outline follows the gated
+partitions inside the locked die area: 556.848 x 371.520 um with banks of 192.240 x 173.880 um and
+a delivery partition of 148.608 x 167.940 um (top-route-13). The whole sign-off runs of
+runs/signoff-4.rst gave these results.
 
 .. list-table::
    :header-rows: 1
@@ -1465,23 +1473,22 @@ of runs/signoff-3.rst gave these results.
 
    * - Level and database
      - Result
-   * - ``tme_bank``, bank-route-6
-     - SIGNOFF PASS, 27 checks passed. The antenna check does not apply, since the kit has no
-       antenna rules. DRC ran on 72 of the die's 360 windows. LVS traced the metal to the cells'
-       pins, since ASAP7 has no LVS deck.
-   * - ``tme_delivery``, delivery-route-5
-     - SIGNOFF PASS, 27 checks passed. Mutants 29 of 30 and 20 of 20 with its unit bench
-       counted. DRC ran on 57 of the die's 285 windows.
-   * - ``tme_top``, top-route-10
-     - SIGNOFF OPEN, 28 checks passed: timing in both modes (setup +30.1 ps at SS, hold
-       +10.3 ps at FF), LVS, DRC on 434 of 2166 windows, static drop (1.25% VDD, 1.47% VSS),
-       routing, mutants and the levels check on both partitions' PASS runs. Its own logic is over
-       its cell limit (53,203 cells against 36,000), which signoff/pending lists.
+   * - ``tme_bank``, bank-route-8
+     - SIGNOFF PASS, 27 checks passed, with its own design bench. Setup +40.5 ps at SS, hold
+       +9.9 ps at FF, static drop 0.20%, mutants 29 of 30 and 20 of 20 (28 of 30 and 19 of 20 by
+       the design bench alone).
+   * - ``tme_delivery``, delivery-route-7
+     - SIGNOFF PASS, 27 checks passed, with its own design bench. Setup +18.0 ps at SS, hold
+       +11.4 ps at FF, static drop 0.15%, mutants 29 of 30 and 20 of 20.
+   * - ``tme_top``, top-route-13
+     - SIGNOFF FAIL, 25 checks passed: timing in both modes (setup +35.9 ps at SS, hold +9.3 ps
+       at FF), LVS, DRC on 426 of 2128 windows, routing, clocks and the levels check on both
+       partitions' PASS runs. Gate-level simulation of the routed netlist does not converge in
+       the simulator, so power and static drop have no activity, and the top's bench catches 24
+       of 30 mutants against 26. These four were listed in signoff/pending after the run.
 
 The project's own checks (``make project-checks``) are the scan shift simulation of every chain
 of every level's routed netlist, a four-state simulation of the top's RTL in which all 35 control
 outputs are known after both resets, every bench run four-state, the shares of hold cells and
-SLVT cells, the channel widths and the latency. Each is seen to fail on its bad case in
-tests/cases/. ``make views`` builds the hand-off views. The top's own logic is over its cell
-limit, and ECC and aged returns can leave the host with an older posting (see
-:doc:`design_review`).
+SLVT cells, the channel widths and the latency. Each passed on these databases and is seen to fail
+on its bad case in tests/cases/. ``make views`` builds the hand-off views.
