@@ -163,8 +163,8 @@ Make targets
        ``make project-check-cases`` runs each check on its bad cases in tests/cases/, where each
        must fail.
    * - ``make model``
-     - Runs the two protocol models and their four planted-fault variants (outside CI). It needs
-       the Debian package ``rumur`` and a C compiler, and takes about 4 minutes with 4 threads.
+     - Runs the two protocol models and their nine planted-fault variants (outside CI). It needs
+       the Debian package ``rumur`` and a C compiler, and took 672 s with 4 threads.
 
 Further targets build one level's stages: ``synth-<level>``, ``place-<level>``,
 ``route-<level>``, ``views-<partition>`` (the partition's timing view for each corner),
