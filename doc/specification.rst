@@ -1484,8 +1484,9 @@ runs/signoff-4.rst gave these results.
      - SIGNOFF FAIL, 25 checks passed: timing in both modes (setup +35.9 ps at SS, hold +9.3 ps
        at FF), LVS, DRC on 426 of 2128 windows, routing, clocks and the levels check on both
        partitions' PASS runs. Gate-level simulation of the routed netlist does not converge in
-       the simulator, so power and static drop have no activity, and the top's bench catches 24
-       of 30 mutants against 26. These four were listed in signoff/pending after the run.
+       the command's simulator, while the same sources pass in the project's simulator, so power
+       and static drop have no activity, and the top's bench catches 24 of 30 mutants against
+       26. These four were listed in signoff/pending after the run.
 
 The project's own checks (``make project-checks``) are the scan shift simulation of every chain
 of every level's routed netlist, a four-state simulation of the top's RTL in which all 35 control
