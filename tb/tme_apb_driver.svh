@@ -41,10 +41,10 @@ class tme_apb_driver;
       if (!vif.presetn && !now) begin
         break;
       end
-      if (vif.apb_pready && vif.presetn) begin
+      if (seen_apb_pready && vif.presetn) begin
         ok = 1'b1;
-        read_data = vif.apb_prdata;
-        slverr = vif.apb_pslverr;
+        read_data = seen_apb_prdata;
+        slverr = seen_apb_pslverr;
         break;
       end
       waited++;

@@ -52,6 +52,20 @@ module tme_tb;
     .scan_out    (scan_out)
   );
 
+  // design outputs that the tests read (tme_tb_pkg)
+  always_comb begin
+    seen_pay_ready = bus.pay_ready;
+    seen_hdr_ready = bus.hdr_ready;
+    seen_unx_valid = bus.unx_valid;
+    seen_post_ready = bus.post_ready;
+    seen_cpl_valid = bus.cpl_valid;
+    seen_hwr_valid = bus.hwr_valid;
+    seen_apb_prdata = bus.apb_prdata;
+    seen_apb_pready = bus.apb_pready;
+    seen_apb_pslverr = bus.apb_pslverr;
+    seen_apb_irq = bus.apb_irq;
+  end
+
   // drivers
   tme_tb_source #(.WIDTH(256)) u_post (.clk(clk), .valid(bus.post_valid), .data(bus.post_data), .ready(bus.post_ready));
   tme_tb_source #(.WIDTH(128)) u_header (.clk(clk), .valid(bus.hdr_valid), .data(bus.hdr_data), .ready(bus.hdr_ready));

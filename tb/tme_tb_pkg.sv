@@ -55,6 +55,20 @@ package tme_tb_pkg;
   logic [31:0] drive_pwdata = '0;
   event        drive_change;
 
+  // design outputs as the tests read them: tme_tb copies them here, because the simulator wakes every
+  // reader of a virtual interface member on each write to it, changed or not, which does not settle
+  // where a netlist drives an output straight from a reset input
+  logic        seen_pay_ready;
+  logic        seen_hdr_ready;
+  logic        seen_unx_valid;
+  logic        seen_post_ready;
+  logic        seen_cpl_valid;
+  logic        seen_hwr_valid;
+  logic [31:0] seen_apb_prdata;
+  logic        seen_apb_pready;
+  logic        seen_apb_pslverr;
+  logic        seen_apb_irq;
+
   // random numbers
   longint unsigned random_state = 64'h9e3779b97f4a7c15;
 

@@ -169,7 +169,7 @@ class tme_tb_test;
     task wait_ready(int unsigned limit, string what);
       int unsigned waited;
       waited = 0;
-      while (!(vif.post_ready && vif.hdr_ready && vif.pay_ready)) begin
+      while (!(seen_post_ready && seen_hdr_ready && seen_pay_ready)) begin
         step(1);
         waited++;
         if (waited > limit) begin
@@ -304,7 +304,7 @@ class tme_tb_test;
     task wait_idle(int unsigned limit, string what);
       int unsigned waited;
       waited = 0;
-      while (!(sources_empty() && sb.idle() && !vif.hwr_valid && !vif.cpl_valid && !vif.unx_valid)) begin
+      while (!(sources_empty() && sb.idle() && !seen_hwr_valid && !seen_cpl_valid && !seen_unx_valid)) begin
         step(1);
         waited++;
         if (waited > limit) begin
@@ -616,7 +616,7 @@ class tme_tb_test;
         step(1);
         if (vif.hdr_valid) begin
           offered++;
-          taken = vif.hdr_ready;
+          taken = seen_hdr_ready;
         end
       end
       if (taken) begin
@@ -634,7 +634,7 @@ class tme_tb_test;
       if (!data[cause]) begin
         sb.error($sformatf("%s: IRQ_STATUS bit %0d not set (%08h)", name, cause, data));
       end
-      if (!vif.apb_irq) begin
+      if (!seen_apb_irq) begin
         sb.error($sformatf("%s: apb_irq low with IRQ_STATUS %08h enabled", name, data));
       end
       apb_write(REG_IRQ_STATUS, 32'(1) << cause);
@@ -1001,7 +1001,7 @@ class tme_tb_test;
       longest = 0;
       repeat (window) begin
         step(1);
-        if (vif.post_valid && !vif.post_ready) begin
+        if (vif.post_valid && !seen_post_ready) begin
           stall++;
           if (stall > longest) begin
             longest = stall;
@@ -1147,7 +1147,7 @@ class tme_tb_test;
       longest = 0;
       repeat (window) begin
         step(1);
-        if (vif.post_valid && !vif.post_ready) begin
+        if (vif.post_valid && !seen_post_ready) begin
           stall++;
           if (stall > longest) begin
             longest = stall;
@@ -1541,7 +1541,7 @@ class tme_tb_test;
       stalled = 0;
       for (waited = 0; waited < 2000 && stalled < 30; waited++) begin
         step(1);
-        stalled = (vif.hdr_valid && !vif.hdr_ready) ? stalled + 1 : 0;
+        stalled = (vif.hdr_valid && !seen_hdr_ready) ? stalled + 1 : 0;
       end
       if (stalled < 30) begin
         sb.error($sformatf("%s not exercised: header admission never stopped behind the held payload", name));
@@ -1766,7 +1766,7 @@ class tme_tb_test;
         msg_b = header_push(key, 64);
         wait_accepted(1'b1, sb.count_header + 1, "crossing header H2");
         step(20);
-        if (sb.notifications_seen != notified || vif.unx_valid) begin
+        if (sb.notifications_seen != notified || seen_unx_valid) begin
           sb.error("crossing not exercised: the notification of H1 was presented before its payload was sent");
         end
         payload_q.hold = 1'b0;
@@ -2018,7 +2018,7 @@ class tme_tb_test;
       returns_before = sb.returns_seen;
       cookie_first = post_push(key, 1'b0, 1'b0, buffer_address(0), 128);
       step(100);
-      if (sb.returns_seen != returns_before || !vif.cpl_valid) begin
+      if (sb.returns_seen != returns_before || !seen_cpl_valid) begin
         sb.error("queued return not exercised: the returned completion was not held back");
       end
       overflow_clear(sb.returns_seen, 1'b0, "OVF_CLEAR while a returned completion is queued");
@@ -2797,7 +2797,7 @@ class tme_tb_test;
       stalls = 0;
       repeat (400) begin
         step(1);
-        if (vif.pay_valid && !vif.pay_ready) begin
+        if (vif.pay_valid && !seen_pay_ready) begin
           stalls++;
         end
       end
@@ -2865,7 +2865,7 @@ class tme_tb_test;
           stalled = 0;
           repeat (400) begin
             step(1);
-            if ((vif.hdr_valid && !vif.hdr_ready) || (vif.pay_valid && !vif.pay_ready)) begin
+            if ((vif.hdr_valid && !seen_hdr_ready) || (vif.pay_valid && !seen_pay_ready)) begin
               stalled++;
             end
           end
