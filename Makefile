@@ -262,18 +262,20 @@ check-clock-target-cases: flat-timing
 	  if $(CLOCK_TARGET_ENV) CHECK_LIMITS="$$(cat $$case)" tclsh scripts/check_clock_targets.tcl > /dev/null; then \
 	    echo "$$case: not caught"; exit 1; else echo "$$case: caught"; fi; done
 
-# hand-off views of every level: gds, lef, liberty of each corner, netlist, parasitics,
-# placement and constraints; the top's own views are written one corner a session, like the
-# partitions'
+# hand-off views of every level: gds, lef, liberty of each corner, netlist, parasitics of each
+# corner, placement and constraints; the top's own views are written one corner a session, like
+# the partitions'; the kit's extraction rules hold one corner, so the three parasitics files are
+# one extraction under each corner's name
 VIEWS := $(BUILD)/views
 handoff: views
 views: route-tme_top $(foreach partition,$(PARTITIONS),views-$(partition)) \
   $(foreach corner,slow typical fast,$(BUILD)/blocks/tme_top_$(corner).lib)
 	rm -rf $(VIEWS)
 	$(foreach level,$(LEVELS),mkdir -p $(VIEWS)/$(level) && \
-	  cp $(foreach kind,gds v spef def,$(BUILD)/$(level)/flow/final/$(level).$(kind)) $(BUILD)/blocks/$(level).lef \
+	  cp $(foreach kind,gds v def,$(BUILD)/$(level)/flow/final/$(level).$(kind)) $(BUILD)/blocks/$(level).lef \
 	    $(foreach corner,slow typical fast,$(BUILD)/blocks/$(level)_$(corner).lib) \
-	    constraints/$(level)*.sdc constraints/tme_derates.sdc $(VIEWS)/$(level)/ &&) true
+	    constraints/$(level)*.sdc constraints/tme_derates.sdc $(VIEWS)/$(level)/ && \
+	  $(foreach corner,slow typical fast,cp $(BUILD)/$(level)/flow/final/$(level).spef $(VIEWS)/$(level)/$(level)_$(corner).spef &&)) true
 	ls -l $(VIEWS)/*
 $(foreach corner,slow typical fast,$(BUILD)/blocks/tme_top_$(corner).sha): $(BUILD)/blocks/tme_top_%.sha: \
   $(BUILD)/tme_top/flow/6_final.odb FORCE

@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work from the requirements and the plan alone, and again
 after the architecture changed. Each row gives a failing case that the review showed, its
 severity, the fix now in the design or the reason for none, and the test or run that covers it.
-Rows R17 to R27 come from the review of the flush and clock gating. Rows M1 to M11 are faults that the project's own work found later: the protocol models, the
+Rows R17 to R27 come from the review of the flush and clock gating. Rows M1 to M12 are faults that the project's own work found later: the protocol models, the
 testbench, synthesis and the sign-off command's mutant check. Testbench runs are named by their ``+test`` value (tb/tme_tb_test.svh),
 unit benches by their file in tb/unit/, and layout runs by their record in runs/.
 
@@ -381,6 +381,16 @@ unit benches by their file in tb/unit/, and layout runs by their record in runs/
      - serious
      - Fixed. The entries are packed arrays of registers. Function is unchanged.
      - sign-off rtl check of the delivery partition
+   * - M12
+     - The top bench's tests read the design's outputs through the virtual interface. The sign-off
+       command's simulator wakes every reader of an interface member on each write to it, changed
+       or not, and the routed netlist drives ``post_ready`` straight from the reset inputs, which
+       the tests read too, so time 0 never settled and every gate-level, power and drop run of the
+       top failed.
+     - serious
+     - Fixed in the bench: the tests read copies of the ten outputs in the bench package, written
+       by one combinational process. Design unchanged.
+     - all twelve top runs on the routed netlist, sign-off gatesim of top-route-13 (signoff-5)
 
 Checked without a fault: partition and die areas, south-edge pin density (at most 4.8 pins per um
 against 15.6 tracks per um on M7), M6 tracks over the side banks for the payload and host-write
