@@ -75,11 +75,12 @@ define stream
 	  || { tail -20 $(BUILD)/$(1)/flow/logs/stream.log; exit 1; }
 endef
 
-# picture of the placed level $(1)
+# pictures of level $(1) by the script flow/$(2).tcl, the placed level's by default
 define picture
+	mkdir -p $(BUILD)/$(1)/flow/logs
 	$(FLOW_ENV) QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -exit -no_init -no_splash \
-	  -log $(BUILD)/$(1)/flow/logs/picture.log flow/picture.tcl > /dev/null 2>&1 \
-	  || { tail -20 $(BUILD)/$(1)/flow/logs/picture.log; exit 1; }
+	  -log $(BUILD)/$(1)/flow/logs/$(or $(2),picture).log flow/$(or $(2),picture).tcl > /dev/null 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/flow/logs/$(or $(2),picture).log; exit 1; }
 endef
 
 # equivalence of the netlist $(2) of level $(1) against its rtl files $(3); eqcheck refuses
