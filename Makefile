@@ -10,7 +10,7 @@ include tools/tools.mk
 .SECONDARY: $(foreach partition,$(PARTITIONS),$(foreach view,$(partition) $(partition)_slow $(partition)_typical $(partition)_fast,$(BUILD)/blocks/$(view).sha))
 .PHONY: all ci test check-designs function early model signoff views handoff clean FORCE \
   $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) check-placed-$(level) \
-    check-cases-$(level) abstract-$(level) views-$(level) route-$(level) picture-$(level) function-$(level) equivalence-$(level) early-$(level) check-floorplan-$(level) check-floorplan-cases-$(level))
+    check-cases-$(level) abstract-$(level) views-$(level) route-$(level) picture-$(level) picture-routed-$(level) function-$(level) equivalence-$(level) early-$(level) check-floorplan-$(level) check-floorplan-cases-$(level))
 
 all: $(foreach level,$(LEVELS),synth-$(level))
 
@@ -150,6 +150,16 @@ check-case-%:
 # picture of a placed level
 $(addprefix picture-,$(LEVELS)): picture-%: $(BUILD)/%/flow/3_5_place_detail.odb
 	$(call picture,$*)
+
+# picture of a routed level: the script draws the wires and the cells apart, and the wires are
+# blended over the cells and scaled down to the documents' width
+IMAGE_TOOL := magick
+ROUTED_PICTURE_WIDTH := 900
+$(addprefix picture-routed-,$(LEVELS)): picture-routed-%: $(BUILD)/%/flow/6_final.odb
+	$(call picture,$*,picture_routed)
+	$(IMAGE_TOOL) $(BUILD)/$*/flow/$*_routed_cells.png $(BUILD)/$*/flow/$*_routed_wires.png \
+	  -compose blend -define compose:args=55,45 -composite -resize $(ROUTED_PICTURE_WIDTH)x -colors 64 \
+	  $(BUILD)/$*/flow/$*_routed.png
 
 # equivalence of a level's last netlist against its rtl: the placed one where the level was
 # placed, else the synthesized one
