@@ -387,7 +387,26 @@ check-target-cases:
 	  if tclsh scripts/check_latency.tcl $$case > /dev/null; then echo "$$case: not caught"; exit 1; \
 	  else echo "$$case: caught"; fi; done
 
+# pin order and positions of the routed top for the documents, from its final def; the run that
+# wrote the def is named on the command line. Each case in tests/cases is a faulty def, and a
+# path that does not exist stands for a missing one: the generator must refuse every one
+PIN_TABLE_RUN ?=
+PIN_TABLE_FOLDER := $(BUILD)/pin_table
+PIN_TABLE_CASES := $(wildcard tests/cases/pin_table_*.def)
+.PHONY: pin-table pin-table-cases
+pin-table:
+	@test -n "$(PIN_TABLE_RUN)" || { echo "name the run of the def: make pin-table PIN_TABLE_RUN=NAME"; exit 1; }
+	python3 scripts/pin_table.py $(BUILD)/tme_top/flow/final/tme_top.def --run $(PIN_TABLE_RUN) --out doc/pins.rst
+pin-table-cases:
+	@test -n "$(PIN_TABLE_CASES)" || { echo "no pin table case in tests/cases"; exit 1; }
+	@mkdir -p $(PIN_TABLE_FOLDER)
+	@for case in $(PIN_TABLE_CASES) $(PIN_TABLE_FOLDER)/missing.def; do name=$$(basename $$case .def); \
+	  if python3 scripts/pin_table.py $$case --run case --out $(PIN_TABLE_FOLDER)/$$name.rst \
+	    > $(PIN_TABLE_FOLDER)/$$name.log 2>&1; then echo "$$case: not caught"; exit 1; fi; \
+	  grep -q "^pin_table: " $(PIN_TABLE_FOLDER)/$$name.log || { echo "$$case: the run failed without a verdict"; exit 1; }; \
+	  echo "$$case: caught, $$(cat $(PIN_TABLE_FOLDER)/$$name.log)"; done
+
 # the project's own checks beside the sign-off command, and the cases that each is seen to fail on
 .PHONY: project-checks project-check-cases
 project-checks: scan-shift xcheck check-targets simulate-bench
-project-check-cases: scan-shift-cases xcheck-cases check-target-cases
+project-check-cases: scan-shift-cases xcheck-cases check-target-cases pin-table-cases

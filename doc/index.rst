@@ -12,3 +12,4 @@ Greeneye-TME is the receive tag-matching engine of a 400 Gb/s HPC NIC, built in 
    delivery
    design_review
    integration
+   pins
