@@ -194,28 +194,42 @@ def table(runs, units, axis):
     return out
 
 
+def spread(values, units):
+    values = sorted(set(values))
+    if len(values) <= 2:
+        return " and ".join(f"{value / units:.3f}" for value in values)
+    steps = pitch_text(values, units)
+    kind = "steps" if " to " in steps else "pitch"
+    return f"{values[0] / units:.3f} to {values[-1] / units:.3f}, {kind} {steps}"
+
+
 def supply_rows(supplies, units):
     out = [
         ".. list-table::",
         "   :header-rows: 1",
-        "   :widths: 16 14 16 54",
+        "   :widths: 10 8 8 18 28 28",
         "",
         "   * - Supply",
         "     - Layer",
         "     - Shapes",
-        "     - Sizes, x by y (um)",
+        "     - Size, x by y (um)",
+        "     - x centres (um)",
+        "     - y centres (um)",
     ]
     for name in sorted(supplies):
         by_layer = {}
         for layer, x0, y0, x1, y1 in supplies[name]:
-            by_layer.setdefault(layer, []).append((x1 - x0, y1 - y0))
+            by_layer.setdefault(layer, []).append((x0, y0, x1, y1))
         for layer in sorted(by_layer, key=lambda text: (len(text), text)):
-            sizes = sorted(set(by_layer[layer]))
+            boxes = by_layer[layer]
+            sizes = sorted({(x1 - x0, y1 - y0) for x0, y0, x1, y1 in boxes})
             out += [
                 f"   * - ``{name}``",
                 f"     - {layer}",
-                f"     - {len(by_layer[layer])}",
+                f"     - {len(boxes)}",
                 "     - " + ", ".join(f"{x / units:.3f} x {y / units:.3f}" for x, y in sizes),
+                "     - " + spread([(x0 + x1) / 2 for x0, y0, x1, y1 in boxes], units),
+                "     - " + spread([(y0 + y1) / 2 for x0, y0, x1, y1 in boxes], units),
             ]
     return out
 
