@@ -1,45 +1,299 @@
 Integration notes
 =================
 
-Greeneye-TME (``tme_top``) is a hard block of 562.9 um by 371.5 um in ASAP7 (top-route-10), the
-outline derived from the synthesized partitions (banks of 195.264 x 173.880 um, a delivery
-partition of 148.608 x 185.220 um). The outline is fixed with the RTL, which is frozen at commit
-5357aa4. The block sits between the receive pipeline, which
-drives its payload and header ports, and the host interface, which drives its posting port and
-takes its host writes, completions and unexpected notifications. Ports and registers are
-specified in :doc:`interface`.
+Greeneye-TME (``tme_top``) is a hard block of 556.848 x 371.520 um (206,880 um2) in ASAP7, with
+its long edge to the south (top-route-13). It sits between the receive pipeline, which drives its
+payload and header ports, and the host interface, which drives its posting port and takes its
+host writes, completions and unexpected notifications. What is seen at the ports and registers is
+specified in :doc:`interface`, and the matching rules in :doc:`specification`.
+
+The block holds four match banks (``tme_bank``, 192.240 x 173.880 um each, bank-route-8) in its
+corners, the delivery partition (``tme_delivery``, 148.608 x 167.940 um, delivery-route-7) at the
+south of the centre column, and the top's own logic with its three SRAMs north of it. The layouts
+are built from the RTL and scripts of commit 9dca40a, and the RTL is frozen at commit d18175b.
+
+.. figure:: images/tme_top_routed.png
+   :width: 100%
+
+   The routed top of top-route-13, drawn by ``flow/picture_routed.tcl`` (``make
+   picture-routed-tme_top``). The partitions are drawn as outlines with the top's wires over
+   them. The supply grid, fill cells and vias are left out. The top's signal wires cover most of
+   its own cells.
+
+The figures below come from the runs named with them. Timing is given at the slow corner (SS,
+0.63 V, 100 C) and the fast corner (FF), with 5% OCV and 30 ps of setup and 10 ps of hold
+uncertainty. The block is not signed off, and its open items are listed in the README's Status
+section and in ``signoff/pending``.
+
+Pins
+----
+
+Every signal pin is a 0.024 x 0.084 um shape on M5 at the die edge. The 1,806 wide-port pins
+stand on the south edge from x = 18.492 to 538.332 um at a pitch of 0.288 um (six M5 tracks),
+and the 137 clock, reset, APB and scan pins at the middle of the north edge from x = 264.012 to
+290.124 um at a pitch of 0.192 um (four M5 tracks). Every bus runs LSB first, from west to east.
+The order of every bus and single pin with its x range is generated from the final DEF of
+top-route-13 in :doc:`pins`.
+
+.. list-table:: South edge, west to east (top-route-13)
+   :header-rows: 1
+   :widths: 20 48 10 22
+
+   * - Interface
+     - Pins in order
+     - Count
+     - x range (um)
+   * - Payload in
+     - ``pay_data[0..511]``, ``pay_valid``, ``pay_last``, ``pay_ready``
+     - 515
+     - 18.492 to 166.524
+   * - Header in
+     - ``hdr_valid``, ``hdr_data[0..127]``, ``hdr_ready``
+     - 130
+     - 166.812 to 203.964
+   * - Unexpected out
+     - ``unx_valid``, ``unx_data[0..127]``, ``unx_ready``
+     - 130
+     - 204.252 to 241.404
+   * - Posting in
+     - ``post_valid``, ``post_data[0..255]``, ``post_ready``
+     - 258
+     - 241.692 to 315.708
+   * - Completion out
+     - ``cpl_valid``, ``cpl_data[0..127]``, ``cpl_ready``
+     - 130
+     - 315.996 to 353.148
+   * - Host write out
+     - ``hwr_valid``, ``hwr_last``, ``hwr_ready``, ``hwr_data[0..511]``, ``hwr_addr[0..63]``,
+       ``hwr_strb[0..63]``
+     - 643
+     - 353.436 to 538.332
+
+.. list-table:: North edge, west to east (top-route-13)
+   :header-rows: 1
+   :widths: 40 10 50
+
+   * - Pins in order
+     - Count
+     - x range (um)
+   * - ``scan_in[0..24]``, ``scan_en``
+     - 26
+     - 264.012 to 268.812
+   * - ``apb_paddr[0..11]``, ``apb_pwdata[0..31]``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - 47
+     - 269.004 to 277.836
+   * - ``pclk``, ``presetn``, ``clk``, ``rst_n``
+     - 4
+     - 278.028 to 278.604
+   * - ``apb_prdata[0..31]``, ``apb_pready``, ``apb_pslverr``, ``apb_irq``
+     - 35
+     - 278.796 to 285.324
+   * - ``scan_out[0..24]``
+     - 25
+     - 285.516 to 290.124
+
+The payload pins lie under ``u_bank0`` and the host-write pins under ``u_bank2``. The top routes
+signals on M1 to M7 and crosses the partitions on M6 and M7, and M8 and M9 carry its supply grid,
+so the block uses every routing layer from M1 to M9.
 
 Clocks
 ------
 
-.. list-table::
+``clk`` enters at x = 278.412 um on the north edge, on the M5 track nearest the die's middle
+(278.424 um), and ``pclk`` one pin west of it at x = 278.028 um. ``clk`` drives a buffered H-tree
+on M6 and M7, built by ``flow/htree.tcl``, with one tap on the clock pin of each partition and a
+sixth leaf (``htree_top``) that drives the tree of the top's own registers. Each partition builds
+its own tree to a common latency of 330 ps at the slow corner.
+
+.. list-table:: Tap arrivals from ``clk``, extracted (top-route-13, htree_taps_6_final.txt)
    :header-rows: 1
-   :widths: 14 16 16 54
+   :widths: 22 13 13 13 13 13 13
 
-   * - Port
-     - SDC clock
-     - Period
-     - Notes
-   * - ``clk``
+   * - Tap
+     - Slow early (ps)
+     - Slow late (ps)
+     - Slow mean (ps)
+     - Fast early (ps)
+     - Fast late (ps)
+     - Fast mean (ps)
+   * - ``u_bank0/clk``
+     - 182.0
+     - 207.6
+     - 194.8
+     - 116.6
+     - 132.8
+     - 124.7
+   * - ``u_bank1/clk``
+     - 181.0
+     - 206.5
+     - 193.7
+     - 115.6
+     - 131.7
+     - 123.6
+   * - ``u_bank2/clk``
+     - 184.4
+     - 210.2
+     - 197.3
+     - 118.2
+     - 134.7
+     - 126.5
+   * - ``u_bank3/clk``
+     - 183.7
+     - 209.5
+     - 196.6
+     - 117.6
+     - 134.0
+     - 125.8
+   * - ``u_delivery/clk``
+     - 182.3
+     - 208.1
+     - 195.2
+     - 117.0
+     - 133.4
+     - 125.2
+   * - ``htree_top/Y`` (top registers)
+     - 185.7
+     - 212.0
+     - 198.9
+     - 117.5
+     - 133.9
+     - 125.7
+
+Early and late arrivals carry the 5% derates. The means of the six taps lie within 5.1 ps at the
+slow corner and 2.8 ps at the fast one, against the limit of 20 ps.
+
+.. list-table:: Clock targets across both levels
+   :header-rows: 1
+   :widths: 34 12 18 18 18
+
+   * - Figure
+     - Limit
+     - Slow
+     - Fast
+     - Run
+   * - Insertion delay, ``clk`` to any register or SRAM clock pin (latest late arrival)
+     - 600 ps
+     - 581.5 ps
+     - 361.0 ps
+     - top-route-13, flat timing
+   * - Skew, spread of register arrivals midway between early and late
+     - 100 ps
+     - 77.2 ps (467.3 to 544.5)
+     - 48.3 ps (290.4 to 338.7)
+     - top-route-13, flat timing
+   * - Top's own registers, mean arrival
+     -
+     - 481.6 ps
+     - 301.9 ps
+     - top-route-13
+   * - ``pclk`` to APB registers, early to late
+     -
+     - 141.0 to 173.3 ps
+     - 87.7 to 107.0 ps
+     - top-route-13, flat timing
+
+Flat timing counts 74,650 clock pins of both levels. The latest arrival is an SRAM clock pin in
+``u_bank2``, and the insertion delay leaves 18.5 ps to its limit, since the clock gates add a stage
+to every gated branch. With the derates counted as skew, from the earliest early to the latest late
+arrival, the spread is 148.4 ps at the slow corner and 91.2 ps at the fast one. ``clk`` and ``pclk``
+are asynchronous, and the block synchronizes every crossing itself.
+
+Interface budgets
+-----------------
+
+The constraints (``constraints/tme_top.sdc`` with ``tme_top_func.sdc`` or ``tme_top_shift.sdc``)
+assume that every input, the clocks included, is driven by a ``BUFx4_ASAP7_75t_R`` port buffer of
+the neighbouring block, and that every output drives 4 fF (a buffer input and the wire to it). A
+neighbour with a weaker driver or a heavier load takes the difference from its own budget.
+
+The budgets are input and output delays at the block's pins, counted from the mean clock arrival
+at the block's registers (the constraint helper ``at_mean_arrival``), so the neighbour's registers
+are taken to be clocked at that arrival too. Every minimum delay is 0 ps. The budget of an
+interface also applies to its ``ready`` in the reverse direction.
+
+.. list-table:: Budgets in the ``func`` mode (constraints/tme_top.sdc)
+   :header-rows: 1
+   :widths: 34 16 25 25
+
+   * - Interface
+     - Clock
+     - Input delay
+     - Output delay
+   * - Payload in (``pay_*``)
      - ``core_clk``
-     - 1.0 ns
-     - Setup uncertainty 30 ps, hold 10 ps. Insertion delay up to 600 ps inside the block
-       (509.9 ps at the slow corner and 318.8 ps at the fast corner in top-route-3).
-   * - ``pclk``
+     - 400 ps
+     - 400 ps (``pay_ready``)
+   * - Header in (``hdr_*``)
+     - ``core_clk``
+     - 400 ps
+     - 400 ps (``hdr_ready``)
+   * - Unexpected out (``unx_*``)
+     - ``core_clk``
+     - 450 ps (``unx_ready``)
+     - 450 ps
+   * - Posting in (``post_*``)
+     - ``core_clk``
+     - 500 ps
+     - 500 ps (``post_ready``)
+   * - Completion out (``cpl_*``)
+     - ``core_clk``
+     - 450 ps (``cpl_ready``)
+     - 450 ps
+   * - Host write out (``hwr_*``)
+     - ``core_clk``
+     - 450 ps (``hwr_ready``)
+     - 450 ps
+   * - APB and interrupt (``apb_*``)
      - ``apb_clk``
-     - 10 ns
-     - Asynchronous to ``clk``. The block synchronizes every crossing itself.
+     - 4.5 ns
+     - 4.5 ns
+   * - Scan, chains 0 to 23 and ``scan_en``
+     - ``core_clk``
+     - 400 ps
+     - 400 ps
+   * - Scan, chain 24
+     - ``apb_clk``
+     - 4.5 ns
+     - 4.5 ns
 
-In the ``shift`` mode both clocks run at 10 ns and ``scan_en`` is 1. The 25 scan chains are
-``scan_in[24:0]`` and ``scan_out[24:0]``. Chain 24 is in the APB domain and the others in the core
-domain. The scan ports carry 400 ps on ``core_clk`` and 4.5 ns on ``apb_clk`` in the ``func`` mode,
-and 3 ns in the ``shift`` mode.
+In the ``shift`` mode both clocks run at 10 ns and every scan port has 3 ns outside the block.
+``post_ready``, ``hdr_ready`` and ``pay_ready`` also fall from either reset input through a path
+that is bounded to one core period (see Resets).
+
+.. list-table:: Timing with these budgets
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Analysis
+     - Setup, slow / fast
+     - Hold, slow / fast
+   * - Flat, both levels' netlists and parasitics (top-route-13, bank-route-8, delivery-route-7,
+       ``make flat-timing``)
+     - +6.3 / +212.7 ps
+     - +26.9 / +10.1 ps
+   * - Paths into or out of a partition, flat (same run)
+     -
+     - at least +147.0 / +54.5 ps (into ``u_delivery``)
+   * - Top with the partitions' timing views, flow (top-route-13)
+     - +2.6 / +212.6 ps
+     - +26.9 / +10.1 ps
+   * - Top with the partitions' timing views, sign-off command (signoff-4)
+     - +35.9 ps at SS
+     - +9.3 ps at FF
+   * - ``shift`` mode, top with views, flow (top-route-13)
+     - +4.60 / +5.05 ns
+     - +24.7 / +9.4 ps
+
+The worst flat setup path runs from ``pay_data[202]`` into the delivery partition's staging
+register, so the payload interface has the least margin on its 400 ps budget. The flow and the
+sign-off command pick different reference registers for the budgets, which moves the top's
+host-write outputs by a few tens of ps between them (runs/closure-1.rst).
 
 Resets
 ------
 
-``rst_n`` and ``presetn`` are active low and may be asserted asynchronously, alone or together,
-in any order. The block synchronizes the release itself, through three stages in each domain.
+``rst_n`` (core) and ``presetn`` (APB) are active low and may be asserted asynchronously, alone or
+together, in any order. The block releases each through a three-stage synchronizer in each domain.
 
 .. list-table::
    :header-rows: 1
@@ -47,97 +301,183 @@ in any order. The block synchronizes the release itself, through three stages in
 
    * - Reset
      - Minimum low
-     - Effect
+     - What it clears
    * - ``rst_n``
      - 200 ns
-     - Clears all matching and delivery state. Every posting held in the block is lost, and
-       messages in delivery get no further host write and no completion. ``hwr_valid``,
-       ``cpl_valid`` and ``unx_valid`` are 0 from the 17th ``clk`` cycle of the reset. APB
-       registers keep their values, and an OVF_CLEAR or INJ_GO request written during the reset
-       is dropped.
+     - The whole core domain. Every posting held in the block is lost, and messages in delivery
+       get no further host write and no completion. ``hwr_valid``, ``cpl_valid`` and ``unx_valid``
+       are 0 from the 17th ``clk`` cycle of the reset. APB registers keep their values.
    * - ``presetn``
      - 200 ns
-     - Clears the APB registers, which disables the unexpected-payload ring until software
-       configures it again. Matching and delivery go on. ``apb_pready`` is 0 during the reset and
-       for three ``pclk`` edges after it.
+     - The APB registers, which disables the unexpected-payload ring until it is configured
+       again. Matching and delivery go on. ``apb_pready`` is 0 during the reset and for three
+       ``pclk`` edges after it.
 
-While either reset is low, ``post_ready``, ``hdr_ready`` and ``pay_ready`` are 0, and after the
-later release they stay 0 until the core has taken its configuration, which takes at most 100
-cycles of ``clk``. Their fall on reset assertion is an asynchronous path inside the block, bounded
-to one core period from the reset pins to the ready pins, so the neighbouring block sees ready at 0
-at its next edge. The 200 ns minimum covers the synchronizers of both domains, one configuration
-handshake and the pipeline.
+The minimum covers the synchronizers of both domains, one configuration handshake and the
+pipeline. While either reset is low, ``post_ready``, ``hdr_ready`` and ``pay_ready`` are 0, and
+they fall within one core period of the reset's assertion, so the neighbour sees 0 at its next
+edge. After the later release they stay 0 until the core holds its configuration, at most 100
+``clk`` cycles. The full rules are in the sections Resets at the ports and Requests that meet of
+:doc:`interface`, and in the section Resets of :doc:`specification`.
 
-An unexpected message whose ring lines were reserved before ``presetn``, and whose payload
-arrives after it, is written at the ring base and size under which it was reserved. Messages
-taken while the core holds no configuration copy are discarded with status 1, and messages after it use the
-default configuration (ring disabled) until software configures the ring again.
+Scan
+----
 
-Port drivers, loads and budgets
--------------------------------
+The block has 25 scan chains, each inside one level and one clock domain and stitched by
+placement. ``scan_en`` is 0 in functional operation, where the constraints hold it at 0 by case
+analysis. In the ``shift`` mode it is 1, both clocks run at 100 MHz (10 ns), and a gated register
+shifts because every clock gate takes ``scan_en`` as its test enable. While ``scan_en`` is 0,
+``scan_out[19:0]`` are 0.
 
-The constraints assume that every input, the clocks included, is driven by a
-``BUFx4_ASAP7_75t_R`` port buffer of the neighbouring block, and that every output drives 4 fF (a
-buffer input and the wire to it). A neighbour with a weaker driver or a heavier load takes the
-difference from its own budget.
+.. list-table:: Scan chains
+   :header-rows: 1
+   :widths: 26 22 12 14 26
 
-The budgets are input and output delays at the block pins, counted from the mean clock arrival at
-the block's registers. The minimum delays are 0 ps. Each interface's budget also applies to its
-``ready`` in the reverse direction.
+   * - Level
+     - ``scan_in``, ``scan_out`` bits
+     - Shift clock
+     - Chains
+     - Flops a chain
+   * - ``u_bank0`` to ``u_bank3``
+     - 4i to 4i+3 for bank i
+     - ``clk``
+     - 4 each
+     - 2,981 or 2,982 (bank-route-8)
+   * - ``u_delivery``
+     - 16 to 19
+     - ``clk``
+     - 4
+     - 2,993 or 2,994 (delivery-route-7)
+   * - Top, core domain
+     - 20 to 23
+     - ``clk``
+     - 4
+     - 3,734 (top-route-13)
+   * - Top, APB domain
+     - 24
+     - ``pclk``
+     - 1
+     - 843 (top-route-13)
+
+The scan shift simulation of ``make project-checks`` shifts a pattern through every chain of each
+level's routed netlist, the top's with the partitions inside.
+
+Supplies
+--------
+
+``VDD`` and ``VSS`` are the only supplies. The block's supply pins are its M9 straps, which run
+north to south over the whole die height, 0.48 um wide. The M8 straps run east to west under them
+at the same pitch and width and reach the east and west edges. The final DEF also gives the
+ends of the M8 straps and of the edge rows' M1 and M2 rails at the east and west edges as pin
+shapes (:doc:`pins`).
+
+.. list-table:: Supply grid (flow/power.tcl, flow/settings_tme_top.tcl, pins from top-route-13)
+   :header-rows: 1
+   :widths: 14 28 58
+
+   * - Layer
+     - Width, pitch
+     - Use
+   * - M9
+     - 0.48 um, 4.32 um a net
+     - Supply pins. ``VSS`` at x = 2.160 + 4.32k um (129 straps), ``VDD`` at x = 4.320 + 4.32k
+       um (128 straps).
+   * - M8
+     - 0.48 um, 4.32 um a net
+     - ``VSS`` at y = 2.160 + 4.32k um, ``VDD`` at y = 4.320 + 4.32k um, joined to M9 and by
+       stacked vias to the M5 straps of the top and of the partitions.
+   * - M5
+     - 0.12 um, 2.88 um
+     - Straps of the top's cells and the partitions' supply pins.
+   * - M1, M2
+     - 0.018 um
+     - Followpin rails of the standard-cell rows.
+
+The static drop limit of 3% a rail is spent inside the block and shared out between the levels,
+since their drops add. The top takes 2%, from the M9 pins to the partitions' M5 pins and to the
+top's own cells, and each partition takes 1%. The sign-off command's analyses take the supply at
+each level's pins as ideal, so none of the 3% is left to the chip, and the chip's own drop up to
+the M9 pins must be budgeted on top of it.
+
+.. list-table:: Static drop
+   :header-rows: 1
+   :widths: 22 12 40 26
+
+   * - Level
+     - Share
+     - Measured
+     - Run
+   * - ``tme_bank``
+     - 1%
+     - 0.139% ``VDD``, 0.205% ``VSS``
+     - bank-route-8, signoff-4
+   * - ``tme_delivery``
+     - 1%
+     - 0.151% ``VDD``, 0.146% ``VSS``
+     - delivery-route-7, signoff-4
+   * - ``tme_top``
+     - 2%
+     - Not measured (``tme_top:ir`` in signoff/pending)
+     - top-route-13, signoff-4
+
+The drop analyses use the macro powers of the specification (4 mW per 64x256, 5 mW per 256x128
+and 2 mW per 128x64 SRAM) and the workload's activity, so they are estimates. The sign-off command's
+analysis of the top takes each partition as one node. The top's drop on top-route-13 has no figure
+because the sign-off command's gate-level workload run on its routed netlist stops, so neither its
+activity nor its power exists. Power on the workload, an estimate, is 60.9 mW a bank and 54.3 mW for
+the delivery partition (signoff-4).
+
+Host duties
+-----------
+
+The host must keep the rules below. Each is specified in the section given, which is what a
+verification of the host side should be written from.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 25 25
+   :widths: 34 66
 
-   * - Interface
-     - Clock
-     - Input delay
-     - Output delay
-   * - ``pay_*``
-     - ``core_clk``
-     - 400 ps
-     - 400 ps (``pay_ready``)
-   * - ``hdr_*``
-     - ``core_clk``
-     - 400 ps
-     - 400 ps (``hdr_ready``)
-   * - ``post_*``
-     - ``core_clk``
-     - 500 ps
-     - 500 ps (``post_ready``)
-   * - ``unx_*``, ``cpl_*``, ``hwr_*``
-     - ``core_clk``
-     - 450 ps (``ready``)
-     - 450 ps
-   * - ``apb_*``
-     - ``apb_clk``
-     - 4.5 ns
-     - 4.5 ns
+   * - Duty
+     - Where it is specified
+   * - Put the host's count of unexpected notifications into every posting, and make the posting
+       within 2^15 notifications of taking the count
+     - Posting in :doc:`interface`, and Unexpected count in :doc:`specification`
+   * - Match the postings returned with status 3, 4 or 5, and write their count to OVF_CLEAR,
+       which ends the overflow state. Until a clear is accepted, every posting is returned.
+     - Set occupancy and the overflow state in :doc:`specification`, and Requests that meet in
+       :doc:`interface`
+   * - Configure the unexpected-payload ring (base, size, enable) while it is disabled, and
+       advance RING_RDPTR as lines are read
+     - Unexpected-payload ring and Configuration in :doc:`interface`
+   * - After a flush, wait for the status 6 completion, match the waiting notifications, write
+       OVF_CLEAR and post the returned postings again, oldest first, ahead of new receives
+     - Host duties and open cases in :doc:`interface`, and Flush in :doc:`specification`
+   * - Order returned postings by sequence number, and match notifications in the order received
+     - Order of completions and notifications in :doc:`interface`
+   * - At a core reset, drop waiting notifications and held returns, and restart both counts
+     - Host duties and open cases in :doc:`interface`
+   * - Spread wildcard postings of one context, which the engine returns when they come more
+       often than one every five cycles while headers consume them
+     - Host duties and open cases in :doc:`interface`, where it is listed as open
 
-With these budgets the routed top closes at +0.4 ps setup (slow corner) and +10.4 ps hold (fast
-corner) with the partitions by their views (top-route-10). Flat timing across both levels reads
-+5.1 ps setup and +10.0 ps hold on top-route-10. These figures rest on
-the typical-only SRAM timing models with a 10% derate and are estimates.
+Estimates
+---------
 
-Pins
-----
-
-All wide ports are on the south edge, from west to east: payload in, header in, unexpected out,
-posting in, completion out, host write out. Each bus runs LSB first. The handshake pins of the
-payload group stand at its east end and those of the host write group at its west end, the ends
-nearer the delivery partition. The south pins are on M5 at one pitch over the edge less 4 um at
-each end. Clocks, resets, APB, interrupt and scan are on M5 at the middle of the north edge, with
-``clk`` exactly at the middle. The block routes signals on M1 to M7. M8 and M9 carry its power
-grid, and its static IR drop budget is 3% per rail, 2% of it in the top and 1% in each partition.
-The partitions meet their 1% in the sign-off command's static analysis (bank-route-2,
-delivery-route-3), and the top's share has not been analysed.
+The kit times its SRAM macros at the typical corner only, so their arcs carry a 10% derate at
+every corner, and every timing figure above that includes a path through or into an SRAM is an
+estimate. That covers the partitions' timing, flat timing and the clock latencies that end at SRAM
+clock pins. The top's own timing in the flow and in the sign-off command uses the partitions'
+timing views (Liberty abstracts) and their LEF abstracts, so it leaves out the paths inside the
+partitions, which flat timing covers. The static drop and power figures rest on estimated macro
+powers. The pin positions, the die and the tap arrivals are read from the layout and are not
+estimates.
 
 Make targets
 ------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 26 74
 
    * - Target
      - Work
@@ -152,16 +492,24 @@ Make targets
      - Rebuilds every level to GDS and the hand-off views, runs the full sign-off command on the
        two partitions side by side and then on the top alone, then the project's own checks, flat
        timing and the clock targets, each with the cases it must fail on. From a clean checkout
-       it took 2 h 20 min (runs/signoff-3.rst); the top's run needs about 45 GB of memory.
+       it took 2 h 20 min on the RTL before clock gating (runs/signoff-3.rst), and the top's run
+       needs about 45 GB of memory.
    * - ``make views``, ``make handoff``
-     - Builds the hand-off views in build/views from the routed top (``route-tme_top``), as listed
-       below. ``handoff`` is the same target.
+     - Builds the hand-off views in build/views from the routed levels, as listed below.
+   * - ``make flat-timing check-clock-targets``
+     - Flat timing of the routed levels at both corners (``scripts/flat_timing.tcl``) and the
+       clock and hold-cell targets checked on it.
    * - ``make project-checks``
      - The project's own checks beside the sign-off command: the scan shift simulation of every
-       chain of every level's routed netlist, the four-state simulation of the top's RTL through
-       both resets, the hold-cell and SLVT shares, the channel widths and the latency.
-       ``make project-check-cases`` runs each check on its bad cases in tests/cases/, where each
+       chain, the four-state simulation of the top's RTL through both resets, the hold-cell and
+       SLVT shares, the channel widths and the latency. ``make project-check-cases`` runs each
+       check, the pin table's generator included, on its bad cases in tests/cases/, where each
        must fail.
+   * - ``make pin-table PIN_TABLE_RUN=NAME``
+     - Writes :doc:`pins` from the routed top's final DEF, naming the run that made it.
+   * - ``make picture-routed-tme_top``
+     - Draws the routed top for the documents (``flow/picture_routed.tcl``, then scaled to 900
+       pixels). ``make picture-LEVEL`` draws a placed level.
    * - ``make model``
      - Runs the two protocol models and their nine planted-fault variants (outside CI). It needs
        the Debian package ``rumur`` and a C compiler, and took 672 s with 4 threads.
@@ -173,8 +521,10 @@ Further targets build one level's stages: ``synth-<level>``, ``place-<level>``,
 Hand-off views
 --------------
 
-``make views`` builds the views from a clean checkout and the installed tools into build/views.
-None of them is kept in the repository.
+``make views`` builds the views from a clean checkout and the installed tools into build/views,
+one folder a level. None of them is kept in the repository. The partitions' LEF and Liberty views
+of bank-route-8 and delivery-route-7 were written for the top's layout, but ``make views`` was
+not run on top-route-13, so the top's own Liberty views and build/views do not exist for it.
 
 .. list-table::
    :header-rows: 1
@@ -189,8 +539,9 @@ None of them is kept in the repository.
      - ``tme_top.lef``: abstract of the routed top with its pins and the occupied layers bloated as
        obstructions.
    * - Liberty
-     - ``tme_top_slow.lib`` and ``tme_top_fast.lib``: timing models of the routed top, each written
-       in a session with that corner alone, from an SDC without driving cells.
+     - ``tme_top_slow.lib``, ``tme_top_typical.lib`` and ``tme_top_fast.lib``: timing models of
+       the routed top, each written in a session with that corner alone, from an SDC without
+       driving cells.
    * - Netlist
      - ``tme_top.v``: routed Verilog netlist of the top, with the partitions as instances.
    * - DEF
@@ -201,6 +552,5 @@ None of them is kept in the repository.
      - ``tme_top_func.sdc``, ``tme_top_shift.sdc``, ``tme_top.sdc`` and ``tme_derates.sdc`` from
        constraints/.
 
-``make views`` builds these views from the routed levels: bank-route-6, delivery-route-5 and
-top-route-10. The sign-off command's results for each level are in the README's Status section
-and in runs/signoff-2.rst and runs/signoff-3.rst. runs/ keeps the records of the layout runs (see ``runs/runs.csv``).
+The same files are written for each partition. The sign-off command's results for each level are
+in runs/signoff-4.rst, and runs/runs.csv is the table of the layout runs.
