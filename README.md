@@ -9,7 +9,9 @@ notifications, with their payload in a ring in host memory. The design is built 
 (`tme_delivery`) under the top level (`tme_top`), which holds the wildcard table, the final
 select and the APB registers. It has 31 SRAM macros.
 
-![Placed top level, placement density](doc/images/tme_top_placed.png)
+![Routed top level of top-route-13: four match banks in the corners, the delivery partition at the south of the centre column, the top's own logic north of it, with the top's wires drawn over its cells](doc/images/tme_top_routed.png)
+
+The picture is drawn by flow/picture_routed.tcl (`make picture-routed-tme_top`) from top-route-13.
 
 ## Targets and results
 
@@ -94,9 +96,10 @@ lock compared and the figures written to `runs/signoff.csv` (runs/signoff-4.rst)
 
 The specification, with its floorplan and clocking, is `doc/specification.rst`. What is seen at
 the ports and registers is in `doc/interface.rst`, the integration notes in
-`doc/integration.rst`, and the review findings with their covering tests in
+`doc/integration.rst`, the pin order and positions of the top (generated from its final DEF
+by scripts/pin_table.py) in `doc/pins.rst`, and the review findings with their covering tests in
 `doc/design_review.rst`. `runs/runs.csv` is the run table, and `runs/*.rst` record the runs that
-decided something.
+decided something; runs/handoff-1.rst has excerpts of the tap arrival and flat timing reports.
 
 ## Build and test
 
@@ -115,11 +118,13 @@ both corners and checks the clock targets on it, `make signoff` rebuilds every l
 writes the hand-off views, runs the sign-off command on the two partitions side by side and then
 on the top alone, and then the project's own checks with the cases that each must fail on,
 and `make views` builds the hand-off views (GDS, LEF, Liberty of each corner, netlist, SPEF,
-DEF and constraints of every level). `make signoff` ran whole from a clean checkout in
+DEF and constraints of every level; the parasitics under each corner's name, from the kit's one
+extraction corner). `make pin-table PIN_TABLE_RUN=NAME` writes doc/pins.rst from the routed top's
+DEF, and `make picture-routed-tme_top` draws the routed top. `make signoff` ran whole from a clean checkout in
 2 h 20 min (runs/signoff-3.rst).
 
 The project needs these installed tools: the sign-off command `signoff`, which is the project's
 sign-off; the synthesis, layout, simulation and equivalence tools, whose versions and steps are in
 `tools/README.rst` (every command line that names them is in `tools/`); OpenROAD, Yosys,
-Verilator and KLayout; and the ASAP7 platform of OpenROAD-flow-scripts. The protocol models need
+Verilator and KLayout; ImageMagick (`magick`), for the routed picture; and the ASAP7 platform of OpenROAD-flow-scripts. The protocol models need
 the Debian package `rumur`.
