@@ -1182,7 +1182,7 @@ class tme_tb_test;
     // sets with the same key signature, so that every lookup reads tag SRAM 0 and postings to word 0 of other
     // sets wait in the pending-insert queue. A header that takes one of the three postings, and then headers
     // for the postings still queued, must find every one.
-    task pending_queue_lookups();
+    task pending_queue_lookups(int bank);
       logic [71:0] stored_keys[3];
       logic [71:0] header_keys[3][4];
       logic [71:0] queued_keys[6];
@@ -1196,9 +1196,7 @@ class tme_tb_test;
       int count;
       logic [71:0] key;
       bit fits;
-      int bank;
 
-      bank = random_range(0, 3);
       foreach (used[i]) begin
         used[i] = 0;
       end
@@ -1272,6 +1270,51 @@ class tme_tb_test;
       for (int i = 0; i < 6; i++) begin
         expect_outcome(queued_ids[i], queued_cookies[i], "posting found in the pending-insert queue");
       end
+    endtask
+
+    // sixteen sets of one bank, drawn from the seed, hold a posting in every word, so that a fifth posting to each
+    // set needs a read-modify-write and the pending-insert queue fills while those postings arrive every other
+    // cycle. Each is followed by its own header as soon as it is accepted, so that every lookup finds its posting
+    // in the queue and holds its way while the postings behind it still wait there.
+    task queue_under_holds(int bank);
+      logic [71:0] stored_keys[$];
+      logic [71:0] queued_keys[$];
+      logic [31:0] queued_cookies[$];
+      int unsigned queued_ids[$];
+      int sets[$];
+      int used[64];
+      int set;
+      foreach (used[i]) begin
+        used[i] = 0;
+      end
+      while (sets.size() < 16) begin
+        set = random_range(0, 63);
+        if (used[set] == 0) begin
+          used[set] = 1;
+          sets.push_back(set);
+        end
+      end
+      foreach (sets[i]) begin
+        for (int word = 0; word < BANK_WAYS / 2; word++) begin
+          stored_keys.push_back(key_in_set(16'h0f10, bank, sets[i]));
+          void'(post_push(stored_keys[stored_keys.size() - 1], 1'b0, 1'b0, buffer_address(0), 0));
+        end
+        queued_keys.push_back(key_in_set(16'h0f11, bank, sets[i]));
+      end
+      wait_idle(2000, "a posting in every word of sixteen sets");
+      foreach (queued_keys[i]) begin
+        queued_cookies.push_back(post_push(queued_keys[i], 1'b0, 1'b0, buffer_address(0), 0));
+        wait_accepted(1'b0, sb.count_post + 1, "posting behind read-modify-writes");
+        queued_ids.push_back(header_push(queued_keys[i], 0));
+      end
+      wait_idle(2000, "headers for queued postings");
+      foreach (queued_ids[i]) begin
+        expect_outcome(queued_ids[i], queued_cookies[i], "posting in the pending-insert queue while lookups hold ways");
+      end
+      foreach (stored_keys[i]) begin
+        void'(header_push(stored_keys[i], 0));
+      end
+      wait_idle(2000, "sixteen sets emptied");
     endtask
 
     // a posting P1 that crosses the unexpected header H1 for its key, from empty tables: P1 is made before H1's
@@ -1597,6 +1640,7 @@ class tme_tb_test;
       int unsigned msg_d;
       int unsigned notified;
       int errors_before;
+      int banks[$];
       bit ok;
       bit slverr;
 
@@ -1943,13 +1987,93 @@ class tme_tb_test;
       expect_outcome(msg_b, cookie_b, "younger wildcard second");
       expect_outcome(msg_c, 32'd0, "no wildcard left");
 
-      pending_queue_lookups();
+      // every bank, in an order drawn from the seed
+      banks = '{0, 1, 2, 3};
+      banks.shuffle();
+      foreach (banks[i]) begin
+        pending_queue_lookups(banks[i]);
+        queue_under_holds(banks[i]);
+      end
 
       // stress the same rules at full rate
       traffic_contexts = 2;
       random_traffic(1500, 50, 90);
       wait_idle(20000, "ordering traffic");
       check_status("ordering");
+    endtask
+
+    // every way of every bank set: the tables are filled to their limit, emptied by headers, looked up again with
+    // the same keys, which must find nothing, and filled and emptied once more, so that every set count goes up to
+    // the limit and down to zero twice and no posting is returned. Keys are drawn from the seed.
+    task table_sweep();
+      logic [71:0] keys[2][256][$];
+      bit used[logic [71:0]];
+      logic [71:0] key;
+      int unsigned ids[$];
+      int unsigned returns_before;
+      int stored_before;
+      int index;
+      int filled;
+      filled = 0;
+      while (filled < 2 * 256) begin
+        key = make_key(16'h0a00 + 16'(random_range(0, 255)), 24'(random_word()), random_word());
+        index = key_bank(key) * 64 + key_set(key);
+        if (!used.exists(key)) begin
+          used[key] = 1'b1;
+          for (int round = 0; round < 2; round++) begin
+            if (keys[round][index].size() < BANK_WAYS) begin
+              keys[round][index].push_back(key);
+              if (keys[round][index].size() == BANK_WAYS) begin
+                filled++;
+              end
+              break;
+            end
+          end
+        end
+      end
+      returns_before = sb.returns_seen;
+      stored_before = model.stored.size();
+      for (int round = 0; round < 2; round++) begin
+        for (int way = 0; way < BANK_WAYS; way++) begin
+          for (int i = 0; i < 256; i++) begin
+            void'(post_push(keys[round][i][way], 1'b0, 1'b0, buffer_address(0), 0));
+          end
+        end
+        wait_idle(20000, $sformatf("table sweep %0d: every way filled", round));
+        ids.delete();
+        for (int way = 0; way < BANK_WAYS; way++) begin
+          for (int i = 0; i < 256; i++) begin
+            ids.push_back(header_push(keys[round][i][way], 0));
+          end
+        end
+        wait_idle(20000, $sformatf("table sweep %0d: every way consumed", round));
+        if (model.stored.size() != stored_before) begin
+          sb.error($sformatf("table sweep %0d: model holds %0d postings after every key was looked up, %0d before", round,
+                             model.stored.size(), stored_before));
+        end
+        if (round > 0) begin
+          break;
+        end
+
+        // consumed entries keep their tag words, and no lookup may take them again
+        ids.delete();
+        for (int i = 0; i < 256; i++) begin
+          for (int way = 0; way < BANK_WAYS; way++) begin
+            ids.push_back(header_push(keys[round][i][way], 0));
+          end
+        end
+        wait_idle(20000, "table sweep: consumed keys looked up again");
+        foreach (ids[i]) begin
+          if (sb.predicted.exists(ids[i]) && sb.predicted[ids[i]] != 32'd0) begin
+            sb.error($sformatf("table sweep: model matched message %0d to cookie %08h after its posting was consumed",
+                               ids[i], sb.predicted[ids[i]]));
+          end
+        end
+      end
+      if (sb.returns_seen != returns_before || model.overflow) begin
+        sb.error($sformatf("table sweep: %0d postings returned, overflow state %0d, expected none", sb.returns_seen - returns_before,
+                           model.overflow));
+      end
     endtask
 
     task test_overflow();
@@ -1971,6 +2095,11 @@ class tme_tb_test;
       apb_write(REG_IRQ_ENABLE, 32'h0000_001f);
       sb.host_hold = 1'b1;
       $display("NOTE aging: not reachable in simulation");
+
+      // a flush while the wildcard unit's pending-insert queue makes its first pass after the power-up reset, with
+      // fewer wildcard postings than the queue has slots, then every bank set counted up and down
+      count_flush("flush with few wildcard postings since the reset", random_range(1, INSERT_QUEUE_DEPTH - 2));
+      table_sweep();
 
       // fill one bank set; keys and sets are drawn from the seed
       context_id = 16'h0300 + 16'(random_range(0, 255));
@@ -2187,13 +2316,28 @@ class tme_tb_test;
     // a posting whose count differs from the engine's in one bit from 5 to 15 drawn from the seed, which misses more
     // than 16 unexpected headers or counts more than the engine, with postings stored and no header in flight: the
     // flush returns it and every stored posting, and a later header gets the flush bit
-    task count_flush(string name);
+    // wildcards adds that many wildcard postings on distinct wildcard sets
+    task count_flush(string name, int wildcards = 0);
       logic [71:0] keys[$];
+      logic [71:0] key;
       logic [31:0] cookie;
       longint unsigned seq;
       int unsigned msg_id;
       int bit_index;
+      int kind;
+      int stored_before;
+      int mode;
+      mode = post_q.count_mode;
+      stored_before = model.stored.size();
       store_others(random_range(1, 10), 16'h0350, -1, -1, keys);
+      for (int i = 0; i < wildcards; i++) begin
+        key = make_key(16'h0380 + 16'(i), 24'(random_word()), random_word());
+        kind = random_range(0, 2);
+        if (posting_safe(key, kind != 1, kind != 0)) begin
+          void'(post_push(key, kind != 1, kind != 0, buffer_address(0), 0));
+          keys.push_back(key);
+        end
+      end
       wait_idle(2000, {name, ": postings stored"});
       bit_index = random_range(5, 15);
       seq = model.sequence_number;
@@ -2205,8 +2349,9 @@ class tme_tb_test;
       post_q.count_mode = COUNT_HOST;
       $display("%s: bit %0d, %0d postings flushed", name, bit_index, model.flushed.size());
       expect_returned(cookie, seq, CPL_RETURN_OVERFLOW, {name, ": the posting itself is returned"});
-      if (model.flushed.size() != keys.size() + 1) begin
-        sb.error($sformatf("%s: model flushed %0d postings, the rules give %0d", name, model.flushed.size(), keys.size() + 1));
+      if (model.flushed.size() != stored_before + keys.size() + 1) begin
+        sb.error($sformatf("%s: model flushed %0d postings, the rules give %0d", name, model.flushed.size(),
+                           stored_before + keys.size() + 1));
       end
       sb.check_flush(name, 0);
       expect_flush_status(1'b0, name);
@@ -2221,6 +2366,7 @@ class tme_tb_test;
       msg_id = header_push(keys[0], 64);
       wait_idle(2000, name);
       expect_outcome(msg_id, cookie, {name, ": matching after the clear"});
+      post_q.count_mode = mode;
     endtask
 
     // postings on keys drawn from the seed that the posting rule stores, outside one set
