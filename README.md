@@ -32,16 +32,17 @@ estimates. Nothing here is signed off: see Status.
 | Header accept to verdict at the delivery partition | 12 cycles | 11 | top bench latency, signoff-4 |
 | Bank, sign-off setup / hold | 0 ps | +40.5 at SS / +9.9 at FF | bank-route-8, signoff-4 |
 | Delivery, sign-off setup / hold | 0 ps | +18.0 at SS / +11.4 at FF | delivery-route-7, signoff-4 |
-| Top, routed setup / hold with partition views | 0 ps | flow +2.6 slow / +10.1 fast; sign-off +35.9 at SS / +9.3 at FF | top-route-13, signoff-4 |
+| Top, routed setup / hold with partition views | 0 ps | flow +2.6 slow / +10.1 fast; sign-off +35.9 at SS / +9.3 at FF | top-route-13, signoff-4 and signoff-5 |
 | Flat timing across both levels, setup / hold | 0 ps | +6.3, +212.7 / +26.9, +10.1; every partition boundary at least +54.5 ps hold fast | top-route-13 (make flat-timing) |
 | H-tree tap arrivals | within 20 ps | 5.1 slow, 2.8 fast | top-route-13 |
 | Insertion delay | 600 ps | 581.5 slow, 361.0 fast (latest late arrival) | top-route-13, flat timing |
 | Skew over all registers of both levels | 100 ps | 77.2 slow, 48.3 fast | top-route-13, flat timing |
 | Hold buffers | under 10% of cell area | bank 1.56%, delivery 4.37%, top 1.59% (every delay cell counted; hold repair's own buffers 1.35%, 2.98%, 1.12%) | bank-route-8, delivery-route-7, top-route-13 (`make project-checks`) |
 | SLVT cells | at most 25% | bank 4.3%, delivery 2.7%, top 10.0% | bank-route-8, delivery-route-7, top-route-13 |
-| Static drop | 1% in a partition, 2% in the top | bank 0.20%, delivery 0.15%, top not measured (its workload run on the routed netlist stops, see Status; 1.25% / 1.47% in top-route-10) | signoff-4 |
+| Static drop | 1% in a partition, 2% in the top | bank 0.20%, delivery 0.15%, top 1.13% VDD / 1.33% VSS | signoff-5 (release run, c21e311) |
+| Power, workload run at TT | none set | bank 60.9 mW, delivery 54.3 mW, top 332.9 mW in all (314.5 mW of it the SRAMs' Liberty figures) | signoff-5 |
 | Utilization | 54% | bank 54.7%, delivery 55.0% | bank-route-8, delivery-route-7 |
-| Mutants caught by the level's own bench (all, control) | 85% / 70% | bank 93.3%, 95%; delivery 96.7%, 100%; top 80% (24 of 30), 75% | signoff-4 |
+| Mutants caught by the level's own bench (all, control) | 85% / 70% | bank 93.3%, 95%; delivery 96.7%, 100%; top 80% (24 of 30), 75% | signoff-5 (release run, c21e311) |
 | Cells at synthesis | planned 44,000 / 40,000 / 54,000 | bank 42,439, delivery 30,514, top own logic 48,429 | signoff-4 |
 | Outline | about 3:2, at most 209,130 um2 | 556.8 x 371.5 um, 206,880 um2 (1.50) | top-route-13 |
 
@@ -55,29 +56,31 @@ Clock gates sit on every group of eight or more registers that load together (93
 47 in the delivery partition, 235 in the top), and took the top's own logic from 53,335 to 48,429
 cells (runs/closure-1.rst).
 
-Whole sign-off runs on the databases bank-route-8, delivery-route-7 and top-route-13, with the
-lock compared and the figures written to `runs/signoff.csv` (runs/signoff-4.rst):
+A release run from a clean checkout of commit c21e311 (`make signoff SIGNOFF_ARGS=--release`,
+1 h 51 min, runs/signoff-5.rst) rebuilt every level to the layouts bank-route-8,
+delivery-route-7 and top-route-13 and gave:
 
-- `tme_bank`: SIGNOFF PASS, 27 checks passed, with its own design bench (tb/bank/).
-- `tme_delivery`: SIGNOFF PASS, 27 checks passed, with its own design bench (tb/delivery/).
-- `tme_top`: SIGNOFF FAIL, 25 checks passed, among them timing in both modes at every corner,
-  LVS, DRC on 426 of 2128 windows, routing, clocks and the levels check on both partitions' PASS
-  runs. The four misses (gatesim, power, ir, mutants) were listed in `signoff/pending` after
-  the run, so the run itself read FAIL. Every gate-level run of the routed netlist stops in the
-  sign-off command's simulator, whose evaluation does not converge at time 0, so the power and
-  static drop checks have no activity either. The same sources pass the latency and workload
-  runs in the project's own simulator, so these three rows start with 'tool:', and those hand
-  runs stand in for them (runs/signoff-4.rst); they are not yet a scripted check. The top's
-  bench catches 24 of its 30 mutants against 26. The design is therefore not signed off.
+- `tme_bank`: SIGNOFF PASS with the release bars, 28 checks, with its own design bench (tb/bank/).
+- `tme_delivery`: SIGNOFF PASS with the release bars, 28 checks, with its own design bench
+  (tb/delivery/).
+- `tme_top`: SIGNOFF FAIL, 28 checks passed, among them timing in both modes at every corner,
+  gate-level simulation of the routed netlist (24 of 24), power 332.9 mW, static drop 1.33%
+  against 2%, LVS, DRC, routing, clocks and the levels check. It failed the mutant bar (24 of 30
+  caught against 26) and the record check (the top's new power figure is not yet in
+  `runs/signoff.csv`). Both are rows of `signoff/pending`. **The top is therefore not signed
+  off, and no release has been tagged.** The top bench gained cases for its survivors after that
+  run (commit 70bd756); see runs/signoff-5.rst for their measured effect.
+- The top's gate-level runs had stopped at time 0 in the sign-off command's simulator since the
+  clock gates went in: the bench read the design's outputs through its virtual interface, whose
+  every write wakes each reader, and the routed netlist drives `post_ready` straight from the
+  reset inputs. The bench now reads copies of those outputs (M12 in doc/design_review.rst).
 
 - Flat timing on top-route-13 (`make flat-timing check-clock-targets`) meets every clock target,
   and every project check and its case passes (`make project-checks project-check-cases`).
 - `make model` runs both protocol models and nine planted faults and passes (672 s).
-- CI (`.ci/run` on a clone of commit 224268c with an empty HOME) passed its 9 steps in 698 s.
-- Not run yet on the reopened RTL: `make signoff` from a clean checkout, `signoff run --release`
-  at any level, the mutants with a second seed at the top (the partitions' design benches were
-  run with `--seed 2`: bank 28 of 30 and 17 of 20, delivery 29 of 30 and 20 of 20), and CI on
-  the last commit (see below).
+- Not run yet: the top's mutants with a second seed (the partitions' design benches were run
+  with `--seed 2`: bank 28 of 30 and 17 of 20, delivery 29 of 30 and 20 of 20).
+- CI (`.ci/run` on a clone of commit aaffb9e with an empty HOME) passed its 9 steps in 1,100 s.
 - The top's whole run needs nearly all of the machine's 48 GB, so no other sign-off run can go
   beside it; the two partitions' runs fit side by side.
 - Known weaknesses:
