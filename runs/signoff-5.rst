@@ -68,3 +68,32 @@ partition boundary at least +54.5 ps hold fast), check-clock-targets and its cas
 The run was not made with ``--record``, so runs/signoff.csv keeps the figures of signoff-4.
 The top bench gained cases for its mutant survivors after this run (70bd756, merged a850e18);
 their effect is recorded below when measured.
+
+The top's mutants with the new bench cases
+------------------------------------------
+
+``signoff run signoff/tme_top.toml --only bench,mutants,gatesim`` on commit a850e18 (the bench
+with its output copies and the new cases; top-route-13 for the gate-level runs): bench 16 of 16
+(25.6 s for the twelve runs in a run of the same bench without the output copies), gatesim 24 of
+24, mutants 26 of 30 (86.7%, at least 85) and control 16 of 20 (80%, at least 70, one more proved
+equivalent). The new cases caught the consumed way left available, the queue slot held by any
+hold, and a set count that never decrements. The row tme_top:mutants left signoff/pending.
+
+Survivors of this draw, with what was read of each (none proved by the command):
+
+- rtl/tme_top_returns.sv:334, bit 1 of the claim count inverted: the count never exceeds 11
+  (queue count up to 4 and seven one-bit terms), and the inversion changes the result only at 13
+  or 15, so no input reaches it; this reasoning was not proved by a tool.
+- rtl/tme_top_select.sv:450, a pool slot's sequence bit stuck at 1: slot 6 meets a wildcard
+  candidate only in a cycle-exact case (a header that takes one pool entry and adds another,
+  then a fresh wildcard posting one cycle before the next header), which no case builds yet.
+- rtl/tme_bank_key_compare.sv:46 (one key bit of way 4 in bank 3) and rtl/tme_bank_rmw.sv:731
+  (an injection right after a correction in bank 3): caught by the bank's own bench; a sweep at
+  the top would not fit the bench's time limit.
+- Control: tme_bank_lookup.sv:315, tme_bank_rmw.sv:547 and 562, tme_wildcard_queue.sv:224 (the
+  free pointer's bit 1 shows only with three finished slots waiting to be freed at once, which the
+  top bench never reaches).
+
+Not yet run: a whole release run of the top with this bench, and the top's mutants with a second
+seed. A second-seed run on the bench before the output copies stopped at time 0 in its
+no-mutant run, where the draw put a mutant switch into the ``post_ready`` logic (the M12 loop).
