@@ -42,7 +42,7 @@ estimates. Nothing here is signed off: see Status.
 | Static drop | 1% in a partition, 2% in the top | bank 0.20%, delivery 0.15%, top 1.13% VDD / 1.33% VSS | signoff-5 (release run, c21e311) |
 | Power, workload run at TT | none set | bank 60.9 mW, delivery 54.3 mW, top 332.9 mW in all (314.5 mW of it the SRAMs' Liberty figures) | signoff-5 |
 | Utilization | 54% | bank 54.7%, delivery 55.0% | bank-route-8, delivery-route-7 |
-| Mutants caught by the level's own bench (all, control) | 85% / 70% | bank 93.3%, 95%; delivery 96.7%, 100%; top 80% (24 of 30), 75% | signoff-5 (release run, c21e311) |
+| Mutants caught by the level's own bench (all, control) | 85% / 70% | bank 93.3%, 95%; delivery 96.7%, 100% (release run, c21e311); top 86.7% (26 of 30), 80% with the new bench cases (a850e18; 80% in the release run) | signoff-5 |
 | Cells at synthesis | planned 44,000 / 40,000 / 54,000 | bank 42,439, delivery 30,514, top own logic 48,429 | signoff-4 |
 | Outline | about 3:2, at most 209,130 um2 | 556.8 x 371.5 um, 206,880 um2 (1.50) | top-route-13 |
 
@@ -68,8 +68,11 @@ delivery-route-7 and top-route-13 and gave:
   against 2%, LVS, DRC, routing, clocks and the levels check. It failed the mutant bar (24 of 30
   caught against 26) and the record check (the top's new power figure is not yet in
   `runs/signoff.csv`). Both are rows of `signoff/pending`. **The top is therefore not signed
-  off, and no release has been tagged.** The top bench gained cases for its survivors after that
-  run (commit 70bd756); see runs/signoff-5.rst for their measured effect.
+  off, and no release has been tagged.** The top bench then gained cases for its survivors
+  (commit 70bd756): with them the top's mutant check passes, 26 of 30 (86.7%) and control 16 of
+  20 (run on a850e18, runs/signoff-5.rst), and its row left `signoff/pending`. A whole release
+  run of the top with that bench, the `--record` run that enters its power figure, and the
+  mutants with a second seed are not yet made.
 - The top's gate-level runs had stopped at time 0 in the sign-off command's simulator since the
   clock gates went in: the bench read the design's outputs through its virtual interface, whose
   every write wakes each reader, and the routed netlist drives `post_ready` straight from the
