@@ -209,3 +209,13 @@ define flat_timing
 	test -s $(FLAT)/flat_$(1).txt
 endef
 
+
+# one run of level $(1)'s design bench in the simulator, four-state, with the plusargs $(2),
+# logged to $(3); the run passes on its last line alone
+define simulate_level
+	mkdir -p $(dir $(3))
+	$(SIMULATOR) sim --threads $(THREADS) --timescale 1ns/1ps \
+	  --top $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' designs/$(1).json) \
+	  $(RTL_$(1)) $(wildcard models/*.v) $(call design_list,$(1),bench) $(2) > $(3) 2>&1
+	tail -1 $(3) | grep -q '^BENCH PASS'
+endef
