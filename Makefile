@@ -225,6 +225,22 @@ simulate-arguments:
 simulate-%:
 	$(call simulate,+test=$*)
 
+# one run of a partition's design bench: make simulate-bank-TEST or simulate-delivery-TEST
+simulate-bank-%:
+	$(call simulate_level,tme_bank,+test=$* +seed=7,$(BUILD)/simulation/bank_$*.log)
+simulate-delivery-%:
+	$(call simulate_level,tme_delivery,+test=$* +seed=7,$(BUILD)/simulation/delivery_$*.log)
+
+# inserts that get through while lookups rotate over three, four and five occupied sets of one
+# bank, against the 250 per 1000 cycles of the specification; four and five sets are a known
+# miss, which the runs print and this target reports; a run without its figure line fails
+HOT_SETS := three_sets four_sets five_sets
+.PHONY: hot-sets
+hot-sets: $(addprefix simulate-bank-,$(HOT_SETS))
+	@for run in $(HOT_SETS); do \
+	  line=$$(grep -h "hot sets: lookups rotate" $(BUILD)/simulation/bank_$$run.log) || { echo "$$run: no figure line"; exit 1; }; \
+	  echo "$$run: $$line"; grep -h "known miss" $(BUILD)/simulation/bank_$$run.log || true; done
+
 # protocol models
 model:
 	$(MAKE) -C model

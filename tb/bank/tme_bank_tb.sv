@@ -2444,6 +2444,9 @@ module tme_bank_tb;
         end
       end
       "three_sets": test_hot_sets(3, 1000);
+      // outside the design file's runs: they measure the known miss of four and five sets
+      "four_sets": test_hot_sets(4, 1000);
+      "five_sets": test_hot_sets(5, 1000);
       "random": test_random();
       "reset": test_reset();
       default: fail($sformatf("unknown test %s", test_name));
