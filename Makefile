@@ -232,14 +232,22 @@ simulate-delivery-%:
 	$(call simulate_level,tme_delivery,+test=$* +seed=7,$(BUILD)/simulation/delivery_$*.log)
 
 # inserts that get through while lookups rotate over three, four and five occupied sets of one
-# bank, against the 250 per 1000 cycles of the specification; four and five sets are a known
-# miss, which the runs print and this target reports; a run without its figure line fails
+# bank, against the 250 per 1000 cycles of the specification, for seeds 1 to 8; four and five
+# sets are a known miss, which the runs print and this target reports with its range over the
+# seeds; a run without its figure line fails
 HOT_SETS := three_sets four_sets five_sets
+HOT_SETS_SEEDS := 1 2 3 4 5 6 7 8
+HOT_SETS_LOGS := $(foreach run,$(HOT_SETS),$(foreach seed,$(HOT_SETS_SEEDS),$(BUILD)/simulation/hot_sets/$(run)+$(seed).log))
 .PHONY: hot-sets
-hot-sets: $(addprefix simulate-bank-,$(HOT_SETS))
+hot-sets: $(HOT_SETS_LOGS)
 	@for run in $(HOT_SETS); do \
-	  line=$$(grep -h "hot sets: lookups rotate" $(BUILD)/simulation/bank_$$run.log) || { echo "$$run: no figure line"; exit 1; }; \
-	  echo "$$run: $$line"; grep -h "known miss" $(BUILD)/simulation/bank_$$run.log || true; done
+	  rates=""; for seed in $(HOT_SETS_SEEDS); do \
+	    rate=$$(sed -n 's/.*occupied sets, \([0-9]*\) inserts per 1000 cycles.*/\1/p' $(BUILD)/simulation/hot_sets/$$run+$$seed.log); \
+	    test -n "$$rate" || { echo "$$run, seed $$seed: no figure line"; exit 1; }; rates="$$rates $$rate"; done; \
+	  echo "$$run: inserts per 1000 cycles over seeds $(firstword $(HOT_SETS_SEEDS)) to $(lastword $(HOT_SETS_SEEDS)):$$rates" \
+	    "(min $$(echo $$rates | tr ' ' '\n' | sort -n | head -1), max $$(echo $$rates | tr ' ' '\n' | sort -n | tail -1), specified 250)"; done
+$(BUILD)/simulation/hot_sets/%.log: FORCE
+	$(call simulate_level,tme_bank,+test=$(word 1,$(subst +, ,$*)) +seed=$(word 2,$(subst +, ,$*)),$@)
 
 # protocol models
 model:

@@ -184,8 +184,9 @@ unit benches by their file in tb/unit/, and layout runs by their record in runs/
        as read, since a reservation for every signature match kept queued descriptors from ever
        being written. The bank reserves no insert slot, and the lookup still wins every SRAM.
        Lookups that rotate over four or more occupied sets still read the SRAMs on every lookup
-       and are open (79 to 191 inserts per 1000 cycles over seeds 1 to 8 in a variant of
-       three_sets with four sets, outside the repository). In synthesis (make synth-tme_bank) a
+       and are open (79 to 191 inserts per 1000 cycles over seeds 1 to 8 with four sets, 108 to
+       205 with five, in the bank design bench's four_sets and five_sets runs, make hot-sets, in
+       the four-state simulator at commit 3fcbc68 and later). In synthesis (make synth-tme_bank) a
        buffer of four sets gave 44,707 cells, above the sign-off limit of 44,000, three gave
        42,445 and two 39,918.
      - burst (two_set_post_permille, 35 before commit a7a58cc and 250 since), tme_bank_unit_tb.sv

@@ -433,9 +433,9 @@ With the buffer of the last two sets read, the three sets evicted each other, ev
 the tag SRAMs, and 70 to 175 inserts per 1000 cycles got through over seeds 1 to 8 (96 with seed
 7, the sign-off run). With three sets buffered, both runs let 250 inserts per 1000 cycles through
 with every seed from 1 to 8, with no insert held back for want of a credit (Verilator). Lookups
-that rotate over four or more occupied sets still read the tag SRAMs on every lookup. In a variant
-of the three_sets run with four sets, outside the repository, 79 to 191 inserts per 1000 cycles
-got through over the same seeds, as before the change. A header one key bit off a stored key also
+that rotate over four or more occupied sets still read the tag SRAMs on every lookup: the bench's
+four_sets and five_sets runs (``make hot-sets``, four-state simulator) let 79 to 191 and 108 to
+205 inserts per 1000 cycles through over the same seeds, a known miss against 250. A header one key bit off a stored key also
 still reserves the descriptor SRAM.
 
 Memories

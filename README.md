@@ -92,8 +92,10 @@ delivery-route-7 and top-route-13 and gave:
     (runs/closure-1.rst).
   - The insertion delay leaves 18.5 ps to its 600 ps limit, since the clock gates add a stage to
     every gated branch.
-  - Lookups that rotate over four or more occupied sets of one bank still starve inserts (79 to
-    191 per 1000 cycles, measured outside the repository).
+  - Lookups that rotate over four or more occupied sets of one bank still starve inserts: 79 to
+    191 inserts per 1000 cycles with four sets and 108 to 205 with five, over seeds 1 to 8,
+    against 250 (`make hot-sets`, the bank design bench's four_sets and five_sets runs, which are
+    not among its sign-off runs).
   - The message model did not show that the host's wait for the status 6 completion is needed,
     and its four-receive runs leave out faults with two headers.
   - In the top's static drop analysis each partition is one node.
@@ -125,7 +127,7 @@ writes the hand-off views, runs the sign-off command on the two partitions side 
 on the top alone, and then the project's own checks with the cases that each must fail on,
 and `make views` builds the hand-off views (GDS, LEF, Liberty of each corner, netlist, SPEF,
 DEF and constraints of every level; the parasitics under each corner's name, from the kit's one
-extraction corner). `make pin-table PIN_TABLE_RUN=NAME` writes doc/pins.rst from the routed top's
+extraction corner). `make hot-sets` measures the inserts that get through while lookups rotate over three to five occupied sets of one bank, `make pin-table PIN_TABLE_RUN=NAME` writes doc/pins.rst from the routed top's
 DEF, and `make picture-routed-tme_top` draws the routed top. `make signoff` ran whole from a clean checkout in
 2 h 20 min (runs/signoff-3.rst).
 
