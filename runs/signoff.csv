@@ -45,6 +45,7 @@ tme_top,exceptions,8
 tme_top,hold_slack_ns,0.009274
 tme_top,max_delays_ns,11
 tme_top,period_ns,1
+tme_top,power_mw,332.939
 tme_top,setup_slack_ns,0.035884
 tme_top,synth_cells,48421
 tme_top,timed_endpoints,72338
