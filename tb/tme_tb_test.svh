@@ -1555,6 +1555,62 @@ class tme_tb_test;
       end
     endtask
 
+    // an unexpected header H and unexpected headers of other keys behind it every cycle, with postings accepted
+    // every other cycle from the cycle after H, so that up to four of them wait in the count check at once. Each
+    // posting's count, written as pushed, misses every header of the burst ahead of it. Only the last posting, of 2
+    // to 4, matches H and starts the flush, which returns it and the postings ahead of it that stayed stored.
+    task check_queue_flush();
+      logic [71:0] key;
+      logic [31:0] cookie;
+      logic [31:0] cookies[$];
+      logic [15:0] count;
+      longint unsigned seq;
+      int unsigned kind;
+      bit src_any;
+      bit tag_any;
+      string name;
+      for (int postings = 2; postings <= 4; postings++) begin
+        name = $sformatf("%0d postings in the count check, the last on the key of an unexpected header", postings);
+        if (model.stored.size() != 0 || model.overflow) begin
+          sb.error($sformatf("%s not exercised: the tables are not empty", name));
+        end
+        key = random_key(16'h2400);
+        src_any = 1'b0;
+        tag_any = 1'b0;
+        if (random_range(0, 1) == 0) begin
+          kind = random_range(0, 2);
+          src_any = (kind != 1);
+          tag_any = (kind != 0);
+        end
+        count = 16'(model.count_unexpected);
+        hold_sources(1'b1);
+        void'(header_push(wildcard_peer(key, src_any, tag_any), 0));
+        for (int i = 0; i < 2 * postings + 2; i++) begin
+          void'(header_push(random_key(16'h2000), 0));
+        end
+        post_q.count_mode = COUNT_FIXED;
+        cookies.delete();
+        for (int i = 0; i < postings - 1; i++) begin
+          cookies.push_back(post_push(random_key(16'h2200), 1'b0, 1'b0, buffer_address(0), 64, count));
+        end
+        seq = model.sequence_number + longint'(postings - 1);
+        cookie = post_push(key, src_any, tag_any, buffer_address(0), 64, count);
+        launch(1, 0, name);
+        post_q.count_mode = COUNT_HOST;
+        if (sb.post_cycles.size() != postings) begin
+          sb.error($sformatf("%s not exercised: %0d postings accepted", name, sb.post_cycles.size()));
+        end
+        wait_flush_end(name);
+        expect_returned(cookie, seq, CPL_RETURN_OVERFLOW, {name, ": the last posting is returned by its flush"});
+        foreach (cookies[i]) begin
+          expect_returned(cookies[i], seq - longint'(postings - 1 - i), CPL_RETURN_OVERFLOW,
+                          {name, ": a stored posting is returned by the flush"});
+        end
+        expect_flush_status(1'b0, name);
+        overflow_clear(sb.returns_seen, 1'b1, {name, ": OVF_CLEAR after the flush"});
+      end
+    endtask
+
     // the same crossing with H1's payload held back and unexpected headers of other keys behind it, until the
     // delivery partition takes no more verdicts: P1's return cannot be sent, so the flush stays in progress.
     // hdr_ready stays 0, STATUS.flushing reads 1 and an OVF_CLEAR with the final count is refused; once the
@@ -1678,6 +1734,7 @@ class tme_tb_test;
       end
       crossing_no_block();
       stale_window();
+      check_queue_flush();
       crossing_flush_held();
 
       // the remaining cases carry the engine's count of unexpected verdicts in every posting, so no flush starts
@@ -2002,11 +2059,14 @@ class tme_tb_test;
       check_status("ordering");
     endtask
 
-    // every way of every bank set: the tables are filled to their limit, emptied by headers, looked up again with
-    // the same keys, which must find nothing, and filled and emptied once more, so that every set count goes up to
-    // the limit and down to zero twice and no posting is returned. Keys are drawn from the seed.
+    // every way of every bank set: the tables are filled to their limit, emptied by headers and looked up again
+    // with the same keys, which must find nothing. Then every set is filled again with one key of its own, and
+    // eight times a header takes its oldest posting and a new posting takes the freed way, so that each way in turn
+    // is the oldest against every other way allocated before and after it; headers then empty the set. Every set
+    // count goes up to the limit and down to zero twice and no posting is returned. Keys are drawn from the seed.
     task table_sweep();
-      logic [71:0] keys[2][256][$];
+      logic [71:0] keys[256][$];
+      logic [71:0] set_key[256];
       bit used[logic [71:0]];
       logic [71:0] key;
       int unsigned ids[$];
@@ -2015,60 +2075,92 @@ class tme_tb_test;
       int index;
       int filled;
       filled = 0;
-      while (filled < 2 * 256) begin
+      foreach (set_key[i]) begin
+        set_key[i] = '0;
+      end
+      while (filled < 256) begin
         key = make_key(16'h0a00 + 16'(random_range(0, 255)), 24'(random_word()), random_word());
         index = key_bank(key) * 64 + key_set(key);
         if (!used.exists(key)) begin
           used[key] = 1'b1;
-          for (int round = 0; round < 2; round++) begin
-            if (keys[round][index].size() < BANK_WAYS) begin
-              keys[round][index].push_back(key);
-              if (keys[round][index].size() == BANK_WAYS) begin
-                filled++;
-              end
-              break;
+          if (keys[index].size() < BANK_WAYS) begin
+            keys[index].push_back(key);
+            if (keys[index].size() == BANK_WAYS) begin
+              filled++;
             end
+          end else if (set_key[index] == '0) begin
+            set_key[index] = key;
+          end
+        end
+      end
+      foreach (set_key[i]) begin
+        if (set_key[i] == '0) begin
+          set_key[i] = keys[i][0] ^ 72'h1;
+          while (key_bank(set_key[i]) * 64 + key_set(set_key[i]) != i || used.exists(set_key[i])) begin
+            set_key[i] = set_key[i] + 72'h2;
           end
         end
       end
       returns_before = sb.returns_seen;
       stored_before = model.stored.size();
-      for (int round = 0; round < 2; round++) begin
-        for (int way = 0; way < BANK_WAYS; way++) begin
-          for (int i = 0; i < 256; i++) begin
-            void'(post_push(keys[round][i][way], 1'b0, 1'b0, buffer_address(0), 0));
-          end
-        end
-        wait_idle(20000, $sformatf("table sweep %0d: every way filled", round));
-        ids.delete();
-        for (int way = 0; way < BANK_WAYS; way++) begin
-          for (int i = 0; i < 256; i++) begin
-            ids.push_back(header_push(keys[round][i][way], 0));
-          end
-        end
-        wait_idle(20000, $sformatf("table sweep %0d: every way consumed", round));
-        if (model.stored.size() != stored_before) begin
-          sb.error($sformatf("table sweep %0d: model holds %0d postings after every key was looked up, %0d before", round,
-                             model.stored.size(), stored_before));
-        end
-        if (round > 0) begin
-          break;
-        end
-
-        // consumed entries keep their tag words, and no lookup may take them again
-        ids.delete();
+      for (int way = 0; way < BANK_WAYS; way++) begin
         for (int i = 0; i < 256; i++) begin
-          for (int way = 0; way < BANK_WAYS; way++) begin
-            ids.push_back(header_push(keys[round][i][way], 0));
-          end
+          void'(post_push(keys[i][way], 1'b0, 1'b0, buffer_address(0), 0));
         end
-        wait_idle(20000, "table sweep: consumed keys looked up again");
-        foreach (ids[i]) begin
-          if (sb.predicted.exists(ids[i]) && sb.predicted[ids[i]] != 32'd0) begin
-            sb.error($sformatf("table sweep: model matched message %0d to cookie %08h after its posting was consumed",
-                               ids[i], sb.predicted[ids[i]]));
-          end
+      end
+      wait_idle(20000, "table sweep: every way filled");
+      for (int way = 0; way < BANK_WAYS; way++) begin
+        for (int i = 0; i < 256; i++) begin
+          void'(header_push(keys[i][way], 0));
         end
+      end
+      wait_idle(20000, "table sweep: every way consumed");
+      if (model.stored.size() != stored_before) begin
+        sb.error($sformatf("table sweep: model holds %0d postings after every key was looked up, %0d before",
+                           model.stored.size(), stored_before));
+      end
+
+      // consumed entries keep their tag words, and no lookup may take them again
+      ids.delete();
+      for (int i = 0; i < 256; i++) begin
+        for (int way = 0; way < BANK_WAYS; way++) begin
+          ids.push_back(header_push(keys[i][way], 0));
+        end
+      end
+      wait_idle(20000, "table sweep: consumed keys looked up again");
+      foreach (ids[i]) begin
+        if (sb.predicted.exists(ids[i]) && sb.predicted[ids[i]] != 32'd0) begin
+          sb.error($sformatf("table sweep: model matched message %0d to cookie %08h after its posting was consumed",
+                             ids[i], sb.predicted[ids[i]]));
+        end
+      end
+
+      // age order: one key a set, every way the oldest in turn
+      for (int way = 0; way < BANK_WAYS; way++) begin
+        for (int i = 0; i < 256; i++) begin
+          void'(post_push(set_key[i], 1'b0, 1'b0, buffer_address(0), 0));
+        end
+      end
+      wait_idle(20000, "table sweep: every way filled with one key a set");
+      for (int turn = 0; turn < BANK_WAYS; turn++) begin
+        for (int i = 0; i < 256; i++) begin
+          void'(header_push(set_key[i], 0));
+        end
+        wait_idle(20000, $sformatf("table sweep: oldest posting of every set taken, turn %0d", turn));
+        for (int i = 0; i < 256; i++) begin
+          void'(post_push(set_key[i], 1'b0, 1'b0, buffer_address(0), 0));
+        end
+        wait_idle(20000, $sformatf("table sweep: freed way of every set taken again, turn %0d", turn));
+      end
+      for (int way = 0; way < BANK_WAYS; way++) begin
+        for (int i = 0; i < 256; i++) begin
+          void'(header_push(set_key[i], 0));
+        end
+      end
+      wait_idle(20000, "table sweep: every set emptied in age order");
+      if (model.stored.size() != stored_before) begin
+        sb.error($sformatf("table sweep: model holds %0d postings after the age order sweep, %0d before",
+                           model.stored.size(), stored_before));
       end
       if (sb.returns_seen != returns_before || model.overflow) begin
         sb.error($sformatf("table sweep: %0d postings returned, overflow state %0d, expected none", sb.returns_seen - returns_before,
@@ -2673,29 +2765,57 @@ class tme_tb_test;
       int key_bit;
       apb_write(REG_IRQ_ENABLE, 32'h0000_001f);
 
-      // single-bit errors in every way of a full bank set
-      key = random_key(16'h0400);
-      model.posting_place(key, 1'b0, 1'b0, unit, set);
-      for (int i = 0; i < BANK_WAYS; i++) begin
-        cookies.push_back(post_push(key, 1'b0, 1'b0, buffer_address(i * 7), 64));
+      // single-bit errors in every way of a full bank set, in every bank, each at its own codeword bit taken from a
+      // list of all 128 in an order drawn from the seed. The set's eight postings share one key, with two any-tag
+      // postings of that key among them in age order, so that the final select compares the bank entries' sequence
+      // numbers with theirs. The scrubber meets the errors before any lookup, so its correction is what the headers
+      // see: one header for each posting takes them oldest first.
+      for (int i = 0; i < 128; i++) begin
+        order.push_back(i);
       end
-      wait_idle(2000, "fill set for single-bit errors");
-      for (way = 0; way < BANK_WAYS; way++) begin
-        inject(unit, set, way, random_range(0, 127), -1);
+      for (int i = 127; i > 0; i--) begin
+        bit_b = random_range(0, i);
+        bit_a = order[i];
+        order[i] = order[bit_b];
+        order[bit_b] = bit_a;
       end
-      step(100);
-      for (int i = 0; i < BANK_WAYS; i++) begin
-        msg_id = header_push(key, 64);
+      corrected = 0;
+      for (unit = 0; unit < 4; unit++) begin
+        set = random_range(0, 63);
+        key = key_in_set(16'h0400 + 16'(random_range(0, 255)), unit, set);
+        cookies.delete();
+        for (int i = 0; i < BANK_WAYS; i++) begin
+          cookies.push_back(post_push(key, 1'b0, 1'b0, buffer_address(i * 7), 64));
+          if (i == 3 || i == BANK_WAYS - 2) begin
+            cookies.push_back(post_push(key, 1'b0, 1'b1, buffer_address(i * 5), 64));
+          end
+        end
+        wait_idle(2000, "fill set for single-bit errors");
+        apb_write(REG_INJ_BIT_B, 32'd0);
+        for (way = 0; way < BANK_WAYS; way++) begin
+          bit_a = order[(unit * BANK_WAYS + way) % 128];
+          apb_write(REG_INJ_TARGET, 32'(unit) | (32'(set) << 8) | (32'(way) << 16));
+          apb_write(REG_INJ_BIT_A, 32'(bit_a) | 32'h100);
+          apb_write(REG_INJ_GO, 32'd1);
+        end
+        step(400);
+        ids.delete();
+        foreach (cookies[i]) begin
+          ids.push_back(header_push(key, 64));
+        end
         wait_idle(2000, "single-bit error lookups");
-        expect_outcome(msg_id, cookies[i], "corrected entries match in order");
+        foreach (cookies[i]) begin
+          expect_outcome(ids[i], cookies[i], $sformatf("corrected entries of bank %0d match in order", unit));
+        end
       end
       status_settle();
       apb_read(REG_CNT_ECC_CORR, data);
-      if (data < 1 || data > BANK_WAYS) begin
-        sb.error($sformatf("CNT_ECC_CORR %0d after %0d single-bit errors in valid entries", data, BANK_WAYS));
+      if (data < 4 || data > 4 * BANK_WAYS) begin
+        sb.error($sformatf("CNT_ECC_CORR %0d after %0d single-bit errors in valid entries", data, 4 * BANK_WAYS));
       end
       corrected = data;
       irq_expect(1, "ecc corrected");
+      order.delete();
 
       // single-bit errors in both ways of a wildcard set, one of them in a check bit
       context_id = 16'h0410 + 16'(random_range(0, 255));
