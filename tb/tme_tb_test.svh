@@ -2798,7 +2798,7 @@ class tme_tb_test;
           apb_write(REG_INJ_BIT_A, 32'(bit_a) | 32'h100);
           apb_write(REG_INJ_GO, 32'd1);
         end
-        step(400);
+        step(600);
         ids.delete();
         foreach (cookies[i]) begin
           ids.push_back(header_push(key, 64));
@@ -2878,7 +2878,12 @@ class tme_tb_test;
 
       // a single-bit error in a random key bit of a random way of a full bank set, looked up while postings to the
       // bank's other sets keep its read-modify-write unit busy, so that the scrubber cannot correct it first; each
-      // of the set's keys is looked up, so one lookup meets the error whichever posting holds the way
+      // of the set's keys is looked up, so one lookup meets the error whichever posting holds the way. With the
+      // case below, CNT_ECC_CORR grows by one to three, also when inserts follow a write-back: an error that the
+      // lookup of its own posting corrects may go uncounted, since the posting is consumed before it is written back.
+      status_settle();
+      apb_read(REG_CNT_ECC_CORR, data);
+      corrected = data;
       post_q.count_mode = COUNT_STREAM;
       unit = random_range(0, 3);
       set = random_range(0, 63);
@@ -3000,6 +3005,11 @@ class tme_tb_test;
       wait_idle(4000, "bank postings matched");
       foreach (stream_keys[i]) begin
         expect_outcome(stream_ids[i], stream_cookies[i], "bank postings stored between two single-bit errors");
+      end
+      status_settle();
+      apb_read(REG_CNT_ECC_CORR, data);
+      if (data < corrected + 1 || data > corrected + 3) begin
+        sb.error($sformatf("CNT_ECC_CORR %0d after three single-bit errors in valid entries, %0d before", data, corrected));
       end
 
       check_status("ecc");
