@@ -721,6 +721,13 @@ class tme_tb_test;
       $display("FIGURE post_permille %0d", (sb.count_post - post_start) * 1000 / window);
       $display("FIGURE window_start_ns %0d", longint'(start_ns));
       $display("FIGURE window_end_ns %0d", longint'($realtime / 1ns));
+
+      // one match and one flit per cycle and a posting every fourth, within a few transfers of the window
+      if ((sb.count_notify - notify_start) * 1000 / window < 995 || (sb.count_flit - flit_start) * 1000 / window < 995 ||
+          (sb.count_post - post_start) * 1000 / window < 245) begin
+        sb.error($sformatf("workload: %0d matches, %0d flits and %0d postings in %0d cycles, below the sustained rates",
+                           sb.count_notify - notify_start, sb.count_flit - flit_start, sb.count_post - post_start, window));
+      end
       wait_idle(20000, "workload");
       post_q.gap = 1;
       if (model.count_unexpected != 0 || model.returned_count != 0) begin
