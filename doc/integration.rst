@@ -277,8 +277,11 @@ that is bounded to one core period (see Resets).
    * - Top with the partitions' timing views, flow (top-route-13)
      - +2.6 / +212.6 ps
      - +26.9 / +10.1 ps
-   * - Top with the partitions' timing views, sign-off command (signoff-4)
+   * - Top with the partitions' timing views, sign-off command (signoff-4, signoff-6)
      - +35.9 ps at SS
+     - +9.3 ps at FF
+   * - ``shift`` mode, top with views, sign-off command (signoff-6)
+     - +4.62 ns at SS
      - +9.3 ps at FF
    * - ``shift`` mode, top with views, flow (top-route-13)
      - +4.60 / +5.05 ns
@@ -417,15 +420,16 @@ the M9 pins must be budgeted on top of it.
      - delivery-route-7, signoff-4
    * - ``tme_top``
      - 2%
-     - Not measured (``tme_top:ir`` in signoff/pending)
-     - top-route-13, signoff-4
+     - 1.131% ``VDD`` (7.91 mV), 1.334% ``VSS`` (9.34 mV), both worst at the delivery
+       partition's node
+     - top-route-13, signoff-6
 
 The drop analyses use the macro powers of the specification (4 mW per 64x256, 5 mW per 256x128
 and 2 mW per 128x64 SRAM) and the workload's activity, so they are estimates. The sign-off command's
-analysis of the top takes each partition as one node. The top's drop on top-route-13 has no figure
-because the sign-off command's gate-level workload run on its routed netlist stops, so neither its
-activity nor its power exists. Power on the workload, an estimate, is 60.9 mW a bank and 54.3 mW for
-the delivery partition (signoff-4).
+analysis of the top takes each partition as one node, so the drop inside a partition comes on top
+of the top's figure at its node. Power on the workload at TT, an estimate, is 60.9 mW a bank and
+54.3 mW for the delivery partition (signoff-4), and 332.9 mW for the whole top, of which 314.5 mW
+are the SRAMs' Liberty figures (signoff-6).
 
 Host duties
 -----------
@@ -492,8 +496,9 @@ Make targets
      - Rebuilds every level to GDS and the hand-off views, runs the full sign-off command on the
        two partitions side by side and then on the top alone, then the project's own checks, flat
        timing and the clock targets, each with the cases it must fail on. From a clean checkout
-       it took 2 h 20 min on the RTL before clock gating (runs/signoff-3.rst), and the top's run
-       needs about 45 GB of memory.
+       it took 1 h 51 min with the release bars (runs/signoff-5.rst), and the top's run takes
+       eight jobs: the machine's memory in use, sampled every 30 s, peaked at 24.6 GB in the
+       top's recorded run of signoff-6, and a run at ten jobs once needed 47.6 GB of 48.
    * - ``make views``, ``make handoff``
      - Builds the hand-off views in build/views from the routed levels, as listed below.
    * - ``make flat-timing check-clock-targets``
@@ -510,6 +515,10 @@ Make targets
    * - ``make picture-routed-tme_top``
      - Draws the routed top for the documents (``flow/picture_routed.tcl``, then scaled to 900
        pixels). ``make picture-LEVEL`` draws a placed level.
+   * - ``make hot-sets``
+     - Runs the bank design bench's three_sets, four_sets and five_sets runs with seeds 1 to 8
+       in the four-state simulator and prints the inserts per 1000 cycles of each; four and five
+       sets are a known miss.
    * - ``make model``
      - Runs the two protocol models and their nine planted-fault variants (outside CI). It needs
        the Debian package ``rumur`` and a C compiler, and took 672 s with 4 threads.
@@ -522,9 +531,9 @@ Hand-off views
 --------------
 
 ``make views`` builds the views from a clean checkout and the installed tools into build/views,
-one folder a level. None of them is kept in the repository. The partitions' LEF and Liberty views
-of bank-route-8 and delivery-route-7 were written for the top's layout, but ``make views`` was
-not run on top-route-13, so the top's own Liberty views and build/views do not exist for it.
+one folder a level. None of them is kept in the repository. ``make signoff`` builds them as its
+first step, and did so in the release runs of signoff-5 and signoff-6 from bank-route-8,
+delivery-route-7 and top-route-13.
 
 .. list-table::
    :header-rows: 1
@@ -547,10 +556,12 @@ not run on top-route-13, so the top's own Liberty views and build/views do not e
    * - DEF
      - ``tme_top.def``: the routed top.
    * - SPEF
-     - ``tme_top.spef``: parasitics extracted from the routed top.
+     - ``tme_top_slow.spef``, ``tme_top_typical.spef`` and ``tme_top_fast.spef``: parasitics
+       extracted from the routed top. The kit's extraction rules hold one corner, so the three
+       files are one extraction under each corner's name.
    * - SDC
      - ``tme_top_func.sdc``, ``tme_top_shift.sdc``, ``tme_top.sdc`` and ``tme_derates.sdc`` from
        constraints/.
 
 The same files are written for each partition. The sign-off command's results for each level are
-in runs/signoff-4.rst, and runs/runs.csv is the table of the layout runs.
+in runs/signoff-6.rst (release 1.0), and runs/runs.csv is the table of the layout runs.

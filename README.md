@@ -15,90 +15,95 @@ The picture is drawn by flow/picture_routed.tcl (`make picture-routed-tme_top`) 
 
 ## Targets and results
 
-Figures come from the runs named (runs/ has each run's record, runs/runs.csv the table). The
-layouts are those of the RTL reopened for clock gating and the flush, frozen again at d18175b
-and built from the RTL and scripts of commit 9dca40a (later commits change no RTL or layout
-script).
+**Release 1.0 is commit 609ae66, tagged `v1.0`.** Figures come from the runs named (runs/ has
+each run's record, runs/runs.csv the table of layout runs). signoff-6 is the release run: `make
+signoff SIGNOFF_ARGS=--release` from a clean checkout of 609ae66 with an empty build folder, which
+rebuilt every level to the layouts bank-route-8, delivery-route-7 and top-route-13 (the RTL frozen
+at d18175b, the layout scripts of 9dca40a; later commits change no RTL or layout script).
 Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty unless a
 fast figure is given; figures that involve the SRAMs rest on their typical-only models and are
-estimates. Nothing here is signed off: see Status.
+estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Match rate (workload run) | 1000 per 1000 cycles | 1000 | top bench workload, signoff-4 |
-| Payload flit rate | 1000 per 1000 cycles | 1000 | top bench workload, signoff-4 |
-| Posting rate | 250 per 1000 cycles | 250 | top bench workload, signoff-4 |
-| Posting rate while headers rotate over two, or three, occupied bank sets | 250 per 1000 cycles | 250, 250 | top bench burst; bank design bench two_sets and three_sets |
-| Header accept to verdict at the delivery partition | 12 cycles | 11 | top bench latency, signoff-4 |
-| Bank, sign-off setup / hold | 0 ps | +40.5 at SS / +9.9 at FF | bank-route-8, signoff-4 |
-| Delivery, sign-off setup / hold | 0 ps | +18.0 at SS / +11.4 at FF | delivery-route-7, signoff-4 |
-| Top, routed setup / hold with partition views | 0 ps | flow +2.6 slow / +10.1 fast; sign-off +35.9 at SS / +9.3 at FF | top-route-13, signoff-4 and signoff-5 |
-| Flat timing across both levels, setup / hold | 0 ps | +6.3, +212.7 / +26.9, +10.1; every partition boundary at least +54.5 ps hold fast | top-route-13 (make flat-timing) |
-| H-tree tap arrivals | within 20 ps | 5.1 slow, 2.8 fast | top-route-13 |
-| Insertion delay | 600 ps | 581.5 slow, 361.0 fast (latest late arrival) | top-route-13, flat timing |
-| Skew over all registers of both levels | 100 ps | 77.2 slow, 48.3 fast | top-route-13, flat timing |
-| Hold buffers | under 10% of cell area | bank 1.56%, delivery 4.37%, top 1.59% (every delay cell counted; hold repair's own buffers 1.35%, 2.98%, 1.12%) | bank-route-8, delivery-route-7, top-route-13 (`make project-checks`) |
-| SLVT cells | at most 25% | bank 4.3%, delivery 2.7%, top 10.0% | bank-route-8, delivery-route-7, top-route-13 |
-| Static drop | 1% in a partition, 2% in the top | bank 0.20%, delivery 0.15%, top 1.13% VDD / 1.33% VSS | signoff-5 (release run, c21e311) |
-| Power, workload run at TT | none set | bank 60.9 mW, delivery 54.3 mW, top 332.9 mW in all (314.5 mW of it the SRAMs' Liberty figures) | signoff-5 |
-| Utilization | 54% | bank 54.7%, delivery 55.0% | bank-route-8, delivery-route-7 |
-| Mutants caught by the level's own bench (all, control) | 85% / 70% | bank 93.3%, 95%; delivery 96.7%, 100% (release run, c21e311); top 86.7% (26 of 30), 80% with the new bench cases (a850e18; 80% in the release run) | signoff-5 |
-| Cells at synthesis | planned 44,000 / 40,000 / 54,000 | bank 42,439, delivery 30,514, top own logic 48,429 | signoff-4 |
-| Outline | about 3:2, at most 209,130 um2 | 556.8 x 371.5 um, 206,880 um2 (1.50) | top-route-13 |
+| Match rate (workload run) | 1000 per 1000 cycles | 1000 | top bench workload, signoff-6 |
+| Payload flit rate | 1000 per 1000 cycles | 1000 | top bench workload, signoff-6 |
+| Posting rate | 250 per 1000 cycles | 250 | top bench workload, signoff-6 |
+| Posting rate while headers rotate over two, or three, occupied bank sets | 250 per 1000 cycles | 250, 250 | top bench burst; bank design bench two_sets and three_sets, signoff-6; `make hot-sets` at 97dc901 |
+| Header accept to verdict at the delivery partition | 12 cycles | 11 | top bench latency, signoff-6 |
+| Bank, sign-off setup / hold | 0 ps | +40.5 at SS / +9.9 at FF | bank-route-8, signoff-6 |
+| Delivery, sign-off setup / hold | 0 ps | +18.0 at SS / +11.4 at FF | delivery-route-7, signoff-6 |
+| Top, routed setup / hold with partition views | 0 ps | flow +2.6 slow / +10.1 fast; sign-off +35.9 at SS / +9.3 at FF | top-route-13, signoff-6 |
+| Flat timing across both levels, setup / hold | 0 ps | +6.3, +212.7 / +26.9, +10.1; every partition boundary at least +54.5 ps hold fast | top-route-13, signoff-6 (make flat-timing) |
+| H-tree tap arrivals | within 20 ps | 5.1 slow, 2.8 fast | top-route-13, signoff-6 |
+| Insertion delay | 600 ps | 581.5 slow, 361.0 fast (latest late arrival) | top-route-13, signoff-6 (flat timing) |
+| Skew over all registers of both levels | 100 ps | 77.2 slow, 48.3 fast | top-route-13, signoff-6 (flat timing) |
+| Hold buffers | under 10% of cell area | bank 1.56%, delivery 4.37%, top 1.59% (every delay cell counted; hold repair's own buffers 1.35%, 2.98%, 1.12%) | bank-route-8, delivery-route-7, top-route-13; signoff-6 (`make project-checks`) |
+| SLVT cells | at most 25% | bank 4.3%, delivery 2.7%, top 10.0% | bank-route-8, delivery-route-7, top-route-13; signoff-6 (`make project-checks`) |
+| Static drop | 1% in a partition, 2% in the top | bank 0.20%, delivery 0.15%, top 1.13% VDD / 1.33% VSS | signoff-6 |
+| Power, workload run at TT | none set | bank 60.9 mW, delivery 54.3 mW, top 332.9 mW in all (314.5 mW of it the SRAMs' Liberty figures) | signoff-6 |
+| Utilization | 54% | bank 54.7%, delivery 55.0% | bank-route-8, delivery-route-7, signoff-6 |
+| Mutants caught by the level's own bench (all, control) | 85% / 70% | bank 93.3%, 95%; delivery 93.3%, 100%; top 86.7% (26 of 30), 80%. With `--seed 2` the top caught 76.7% (23 of 30) on the release's bench and 80% (24 of 30) with the cases added after it | signoff-6 |
+| Cells at synthesis | planned 44,000 / 40,000 / 54,000 | bank 42,439, delivery 30,514, top own logic 48,421 | signoff-6 |
+| Outline | about 3:2, at most 209,130 um2 | 556.8 x 371.5 um, 206,880 um2 (1.50) | top-route-13, signoff-6 |
 
 ## Status
 
-The RTL was reopened for clock gating, the unexpected count and the flush, which close R11, R15
-and M5, and the bank's two-set buffer, now three sets, is checked by an assertion in its RTL. The
-changed specification was reviewed again, and its findings are rows R17 to R27 of
+Release 1.0 (commit 609ae66, tag `v1.0`) is signed off: the release run (runs/signoff-6.rst,
+6,790 s, exit 0) gave SIGNOFF PASS with the release bars at every level, and every project step
+passed:
+
+- `tme_bank`: SIGNOFF PASS, 28 checks, with its own design bench (tb/bank/).
+- `tme_delivery`: SIGNOFF PASS, 28 checks, with its own design bench (tb/delivery/).
+- `tme_top`: SIGNOFF PASS, 30 checks, among them timing in both modes at every corner,
+  gate-level simulation of the routed netlist (24 of 24), power, static drop, LVS, DRC, routing,
+  clocks, the levels check and the record of runs/signoff.csv.
+- Project steps: the hand-off views, scan shift through every chain, the four-state checks,
+  hold cells, SLVT, channels, latency, flat timing at both corners with every partition
+  boundary's hold, the clock targets, and each check's planted cases.
+
+`signoff/pending` is empty. The RTL was reopened for clock gating, the unexpected count and the
+flush, which close R11, R15 and M5, and the bank's buffer of three sets is checked by an assertion
+in its RTL. The changed specification was reviewed again, and its findings are rows R17 to R27 of
 doc/design_review.rst. The RTL freeze is declared again at commit d18175b (runs/rtl-freeze.rst).
 Clock gates sit on every group of eight or more registers that load together (93 in each bank,
 47 in the delivery partition, 235 in the top), and took the top's own logic from 53,335 to 48,429
-cells (runs/closure-1.rst).
+cells in the synthesis report, which counts its five partitions and three SRAMs as cells too
+(runs/closure-1.rst).
 
-A release run from a clean checkout of commit c21e311 (`make signoff SIGNOFF_ARGS=--release`,
-1 h 51 min, runs/signoff-5.rst) rebuilt every level to the layouts bank-route-8,
-delivery-route-7 and top-route-13 and gave:
+Open, and what is known of it:
 
-- `tme_bank`: SIGNOFF PASS with the release bars, 28 checks, with its own design bench (tb/bank/).
-- `tme_delivery`: SIGNOFF PASS with the release bars, 28 checks, with its own design bench
-  (tb/delivery/).
-- `tme_top`: SIGNOFF FAIL, 28 checks passed, among them timing in both modes at every corner,
-  gate-level simulation of the routed netlist (24 of 24), power 332.9 mW, static drop 1.33%
-  against 2%, LVS, DRC, routing, clocks and the levels check. It failed the mutant bar (24 of 30
-  caught against 26) and the record check (the top's new power figure is not yet in
-  `runs/signoff.csv`). Both are rows of `signoff/pending`. **The top is therefore not signed
-  off, and no release has been tagged.** The top bench then gained cases for its survivors
-  (commit 70bd756): with them the top's mutant check passes, 26 of 30 (86.7%) and control 16 of
-  20 (run on a850e18, runs/signoff-5.rst), and its row left `signoff/pending`. A whole release
-  run of the top with that bench, the `--record` run that enters its power figure, and the
-  mutants with a second seed are not yet made.
-- The top's gate-level runs had stopped at time 0 in the sign-off command's simulator since the
-  clock gates went in: the bench read the design's outputs through its virtual interface, whose
-  every write wakes each reader, and the routed netlist drives `post_ready` straight from the
-  reset inputs. The bench now reads copies of those outputs (M12 in doc/design_review.rst).
-
-- Flat timing on top-route-13 (`make flat-timing check-clock-targets`) meets every clock target,
-  and every project check and its case passes (`make project-checks project-check-cases`).
+- **The top's mutant catch rate rests on the draw.** With `--seed 2` the top's bench caught 23 of
+  30 (76.7%) on the release, against the bar of 85%. Cases added after the release (merged at
+  3b55706) raise it to 24 of 30 (80%), still under the bar; the default draw stays at 26 of 30.
+  The survivors and what was read of each are in runs/signoff-6.rst; several sit inside one
+  corrector or one key compare of one bank, which the top's bench can reach only by chance within
+  its time limit. The partitions' design benches with `--seed 2`: bank 28 of 30 and 17 of 20,
+  delivery 29 of 30 and 20 of 20.
+- The release run's survivors, at every level, are listed in runs/signoff-6.rst and
+  runs/signoff-5.rst; none was proved equivalent by a tool.
+- CNT_ECC_CORR leaves out an error that the lookup of its own posting corrects when the posting is
+  consumed before the write-back; the specification does not say whether it counts.
 - `make model` runs both protocol models and nine planted faults and passes (672 s).
-- Not run yet: the top's mutants with a second seed (the partitions' design benches were run
-  with `--seed 2`: bank 28 of 30 and 17 of 20, delivery 29 of 30 and 20 of 20).
-- CI (`.ci/run` on a clone of commit aaffb9e with an empty HOME) passed its 9 steps in 1,100 s.
-- The top's whole run needs nearly all of the machine's 48 GB, so no other sign-off run can go
-  beside it; the two partitions' runs fit side by side.
+- The top's sign-off run takes eight jobs: the machine's memory in use peaked at 24.6 GB, sampled
+  every 30 s, in its recorded run, and a run at ten jobs once needed 47.6 GB of 48. The two
+  partitions' runs fit side by side.
 - Known weaknesses:
   - The flow's setup figure for the top's host-write outputs is a few tens of ps below the
     sign-off command's, because the port budget's reference register differs between the two
     (runs/closure-1.rst).
   - The insertion delay leaves 18.5 ps to its 600 ps limit, since the clock gates add a stage to
-    every gated branch.
+    every gated branch. The skew of 77.2 ps uses mid arrivals; with the 5% derates the spread is
+    148.4 ps slow (doc/integration.rst).
+  - The static drop budget of 3% is spent inside the block, 1.33% at the top with each partition
+    one node and up to 0.20% inside a partition, so none is left to the chip's grid.
   - Lookups that rotate over four or more occupied sets of one bank still starve inserts: 79 to
     191 inserts per 1000 cycles with four sets and 108 to 205 with five, over seeds 1 to 8,
     against 250 (`make hot-sets`, the bank design bench's four_sets and five_sets runs, which are
     not among its sign-off runs).
+  - Flat setup has +6.3 ps, on `pay_data` into the delivery partition's staging register.
   - The message model did not show that the host's wait for the status 6 completion is needed,
     and its four-receive runs leave out faults with two headers.
-  - In the top's static drop analysis each partition is one node.
 
 ## Documents
 
@@ -128,8 +133,8 @@ on the top alone, and then the project's own checks with the cases that each mus
 and `make views` builds the hand-off views (GDS, LEF, Liberty of each corner, netlist, SPEF,
 DEF and constraints of every level; the parasitics under each corner's name, from the kit's one
 extraction corner). `make hot-sets` measures the inserts that get through while lookups rotate over three to five occupied sets of one bank, `make pin-table PIN_TABLE_RUN=NAME` writes doc/pins.rst from the routed top's
-DEF, and `make picture-routed-tme_top` draws the routed top. `make signoff` ran whole from a clean checkout in
-2 h 20 min (runs/signoff-3.rst).
+DEF, and `make picture-routed-tme_top` draws the routed top. `make signoff` ran whole from a clean checkout of the release
+in 6,790 s (runs/signoff-6.rst).
 
 The project needs these installed tools: the sign-off command `signoff`, which is the project's
 sign-off; the synthesis, layout, simulation and equivalence tools, whose versions and steps are in
