@@ -201,6 +201,7 @@ module tme_bank_tb;
     logic [127:0] desc;
     bit           held;
     int           way;
+    // 0 clean, 1 or 2 bits inverted, 3 two key bits and perhaps a check bit inverted
     int           error;
     int           error_cycle;
     int           born;
@@ -276,6 +277,7 @@ module tme_bank_tb;
   bit          return_pending;
   bit          first_return_seen;
   int          single_injections;
+  bit          damage_injection;
   logic [5:0]  return_set_q;
   logic [31:0] return_cookie_q;
   logic [45:0] return_seq_q;
@@ -370,7 +372,8 @@ module tme_bank_tb;
   function automatic bit single_error_present();
     for (int s = 0; s < SETS; s++) begin
       for (int i = 0; i < table_entries[s].size(); i++) begin
-        if (table_entries[s][i].error == 1) begin
+        // a word with more than two inverted bits can be corrected to a wrong word
+        if (table_entries[s][i].error == 1 || table_entries[s][i].error == 3) begin
           return 1'b1;
         end
       end
@@ -382,7 +385,7 @@ module tme_bank_tb;
   function automatic bit flush_cause_present();
     for (int s = 0; s < SETS; s++) begin
       for (int i = 0; i < table_entries[s].size(); i++) begin
-        if (table_entries[s][i].error == 2) begin
+        if (table_entries[s][i].error >= 2) begin
           return 1'b1;
         end
         if (is_aged(table_entries[s][i].seq)) begin
@@ -534,8 +537,11 @@ module tme_bank_tb;
         if (table_entries[next_lookup_set][i].error == 2 && cycle - table_entries[next_lookup_set][i].error_cycle <= 20) begin
           item.fault_possible = 1'b1;
         end
+        if (table_entries[next_lookup_set][i].error == 3) begin
+          item.fault_possible = 1'b1;
+        end
         if (best < 0 && table_entries[next_lookup_set][i].key == next_lookup_key && !table_entries[next_lookup_set][i].held
-            && table_entries[next_lookup_set][i].error != 2) begin
+            && table_entries[next_lookup_set][i].error < 2) begin
           best = i;
         end
       end
@@ -575,9 +581,15 @@ module tme_bank_tb;
         if ($countones(next_inject_mask) == 1) begin
           single_injections++;
         end
-        table_entries[next_inject_set][i].error += $countones(next_inject_mask);
+        if (damage_injection) begin
+          // the code corrects at most one bit, so the entry never matches its key again
+          single_injections++;
+          table_entries[next_inject_set][i].error = 3;
+        end else begin
+          table_entries[next_inject_set][i].error += $countones(next_inject_mask);
+        end
         table_entries[next_inject_set][i].error_cycle = cycle;
-        if (table_entries[next_inject_set][i].error > 2) begin
+        if (table_entries[next_inject_set][i].error > 2 && !damage_injection) begin
           fail("bench error: more than two error bits in one entry");
         end
       end
@@ -597,6 +609,9 @@ module tme_bank_tb;
           end
           item.set = 6'(s);
           item.cookie = table_entries[s][i].desc[127:96];
+          if (table_entries[s][i].error == 3) begin
+            fail("bench error: a flush of an entry with more than two inverted bits");
+          end
           if (table_entries[s][i].error == 2) begin
             item.seq = '0;
             item.status = STATUS_ECC;
@@ -1005,7 +1020,8 @@ module tme_bank_tb;
     step();
   endtask
 
-  // reset of the bank, at least 200 cycles as the specification asks of rst_n
+  // reset of the bank: 200 cycles or more as the specification asks of the engine's rst_n, or a
+  // single edge, which clears the bank's every table, queue and state
   task automatic reset_bank(input int length);
     rst_n = 1'b0;
     in_reset = 1'b1;
@@ -1803,6 +1819,86 @@ module tme_bank_tb;
       flush(round % 2 == 0 ? 40 : 100);
       commit_percent = 100;
     end
+
+    // an injection whose read meets lookups of the same tag memory and waiting inserts still
+    // takes effect: a double-bit error in a way, while lookups of other sets read ways of the
+    // same word position and inserts arrive, and then a lookup of its key misses with a fault
+    random_fill(200, 1'b1);
+    wait_credits(300);
+    commit_percent = 100;
+    for (int round = 0; round < 12; round++) begin
+      int          index;
+      int          word;
+      logic [5:0]  victim_set;
+      logic [71:0] victim_key;
+      logic [5:0]  other_sets[$];
+      logic [71:0] other_keys[$];
+      if (!pick_clean(victim_set, index)) begin
+        fail("bench error: no clean entry for an injection");
+      end
+      victim_key = table_entries[victim_set][index].key;
+      word = table_entries[victim_set][index].way / 2;
+      for (int s = 0; s < SETS && other_keys.size() < 16; s++) begin
+        int k;
+        k = find_way(6'(s), 2 * word + below(2));
+        if (s != int'(victim_set) && k >= 0 && !table_entries[s][k].held && table_entries[s][k].error == 0) begin
+          other_sets.push_back(6'(s));
+          other_keys.push_back(table_entries[s][k].key);
+        end
+      end
+      inject(victim_set, table_entries[victim_set][index].way, bit_mask(2));
+      for (int i = 0; i < 16; i++) begin
+        logic [5:0] insert_set;
+        insert_set = 6'(rnd());
+        if (insert_set != victim_set && can_insert(insert_set) && chance(60)) begin
+          insert(fresh_key(insert_set), insert_set);
+        end
+        if (i < other_keys.size()) begin
+          lookup(other_keys[i], other_sets[i]);
+        end
+        step();
+      end
+      settle();
+      drain_pool();
+      idle(40);
+      lookup(victim_key, victim_set);
+      step();
+      settle();
+      wait_credits(300);
+    end
+    flush(60);
+
+    // two inverted key bits side by side in every byte, alone and with each check bit: the
+    // code corrects at most one bit, so a lookup of the entry's key misses
+    commit_percent = 100;
+    damage_injection = 1'b1;
+    random_fill(250, 1'b1);
+    wait_credits(300);
+    for (int position = 0; position < 63; position++) begin
+      for (int check = -1; check < 8; check++) begin
+        int           index;
+        logic [127:0] mask;
+        if (!pick_clean(set, index)) begin
+          // every entry is used: start again from an empty bank
+          reset_bank(200);
+          random_fill(250, 1'b1);
+          wait_credits(300);
+          void'(pick_clean(set, index));
+        end
+        mask = 128'd3 << (8 * (position / 7) + position % 7);
+        if (check >= 0) begin
+          mask[120 + check] = 1'b1;
+        end
+        inject(set, table_entries[set][index].way, mask);
+        step();
+        idle(13);
+        lookup(table_entries[set][index].key, set);
+        step();
+        settle();
+      end
+    end
+    damage_injection = 1'b0;
+    reset_bank(200);
   endtask
 
   // flush: aged entries, uncorrectable errors, held entries and queued inserts
@@ -2266,7 +2362,7 @@ module tme_bank_tb;
     pool_take_percent = 40;
     ready_percent = 50;
     inject_per_mille = 10;
-    for (int round = 0; round < 4; round++) begin
+    for (int round = 0; round < 5; round++) begin
       traffic(1500 + below(1000), round % 2 == 0, 2 + 2 * below(2), 1'b0);
       // mid traffic, with held entries, queued inserts and lookups in flight, most of them hits
       for (int i = 0; i < 6; i++) begin
@@ -2294,8 +2390,8 @@ module tme_bank_tb;
         step();
         idle(20 + below(300));
       end
-      if (round == 3) begin
-        // only the last set holds entries: the walk ends while its first return waits
+      if (round >= 3) begin
+        // only the last set holds entries: the walk ends while a return waits
         flush(100);
         for (int i = 0; i < 2; i++) begin
           if (can_insert(6'd63)) begin
@@ -2305,16 +2401,21 @@ module tme_bank_tb;
           step();
         end
         wait_credits(100);
-        ready_percent = 0;
+        // in round 3 the returns are taken up to the last one, which waits while the walk ends
+        ready_percent = round == 3 ? 100 : 0;
         flush_point = 1'b1;
         next_flush = 1'b1;
         step();
-        while (!(rsp_return_valid === 1'b1)) begin
+        while (!(rsp_return_valid === 1'b1 && (round == 4 || returns_due.size() == 1))) begin
+          if (returns_due.size() == 1) begin
+            ready_percent = 0;
+          end
           step();
         end
         idle(below(20));
       end
-      reset_bank(200 + below(60));
+      // round 3 ends with a reset of a single edge
+      reset_bank(round == 3 ? 1 : 200 + below(60));
       // requests in the first cycle after the reset
       begin
         logic [5:0]  set;
