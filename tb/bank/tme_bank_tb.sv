@@ -1868,14 +1868,14 @@ module tme_bank_tb;
     end
     flush(60);
 
-    // two inverted key bits side by side in every byte, alone and with each check bit: the
-    // code corrects at most one bit, so a lookup of the entry's key misses
+    // two inverted key bits side by side in every byte, alone and with each one or two check
+    // bits: the code corrects at most one bit, so a lookup of the entry's key misses
     commit_percent = 100;
     damage_injection = 1'b1;
     random_fill(250, 1'b1);
     wait_credits(300);
     for (int position = 0; position < 63; position++) begin
-      for (int check = -1; check < 8; check++) begin
+      for (int check = 0; check < 37; check++) begin
         int           index;
         logic [127:0] mask;
         if (!pick_clean(set, index)) begin
@@ -1885,9 +1885,23 @@ module tme_bank_tb;
           wait_credits(300);
           void'(pick_clean(set, index));
         end
+        // check 0 adds no check bit, 1 to 8 one, and 9 to 36 each pair of them
         mask = 128'd3 << (8 * (position / 7) + position % 7);
-        if (check >= 0) begin
-          mask[120 + check] = 1'b1;
+        if (check >= 1 && check <= 8) begin
+          mask[119 + check] = 1'b1;
+        end
+        if (check >= 9) begin
+          int pair;
+          pair = check - 9;
+          for (int first = 0; first < 8; first++) begin
+            for (int second = first + 1; second < 8; second++) begin
+              if (pair == 0) begin
+                mask[120 + first] = 1'b1;
+                mask[120 + second] = 1'b1;
+              end
+              pair--;
+            end
+          end
         end
         inject(set, table_entries[set][index].way, mask);
         step();
