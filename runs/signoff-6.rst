@@ -177,3 +177,58 @@ A weakness found by the new cases: in the key-bit and write-back cases, three si
 stored entries counted two in CNT_ECC_CORR; an error that the lookup of its own posting corrects
 is not counted when the posting is consumed before the write-back. The specification does not say
 whether it counts, and the bench accepts one to three.
+
+The partitions' survivors after the release
+-------------------------------------------
+
+The bank's design bench gained cases for the release draw's survivors (commits e28c0e6 and
+3eca434, merged 6204e59, after the release): a fifth reset round, in which a single-edge reset
+meets a flush whose walk has ended while its last return waits (doc/bank.rst: ``rst_n`` low at a
+rising edge clears every table; the chip's reset is at least 200 ns long, so this case is
+shorter than the chip ever drives); double-bit injections that meet lookups of the same tag
+memory and waiting inserts; and every adjacent pair of key bits in every byte inverted alone, with
+each check bit and with each pair of check bits (2,331 injections, each lookup of the entry's key
+must miss). Each new check was seen to fail on a hand-made bad copy of the RTL. The delivery
+bench is unchanged.
+
+The sign-off command refuses ``--release`` together with ``--only``, so these runs used
+``--only bench,coverage,mutants -j 4`` on scratch copies of each configuration without its
+``[[extra_bench]]`` (so that only the design bench counts, as at a release), judged against the
+release bars of 85% and 70%; the copies are not in the repository:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 18 42
+
+   * - Run
+     - All
+     - Control
+     - Survivors
+   * - ``tme_bank``, default seed
+     - 29 of 30 (1 equivalent)
+     - 20 of 20
+     - rtl/tme_bank_key_compare.sv:46 area (one comparator of way 5; shows only with two given
+       check bits also inverted, and a sweep over every way overran the watchdog)
+   * - ``tme_bank``, ``--seed 2``
+     - 28 of 30
+     - 17 of 20
+     - tme_bank_key_compare.sv:46, tme_bank_rmw.sv:384, tme_bank_rmw.sv:540, tme_bank.sv:523,
+       tme_bank_lookup.sv:675 (new to this draw, not worked on)
+   * - ``tme_delivery``, default seed
+     - 29 of 30 (1 equivalent)
+     - 20 of 20
+     - rtl/tme_clock_gate.sv:8 (entry 23's gate clock inverted)
+   * - ``tme_delivery``, ``--seed 2``
+     - 30 of 30 (2 equivalent)
+     - 20 of 20
+     - none
+
+Bank coverage 99.4% of lines and 98.8% of branches, delivery 100% and 99.5%; ``--only bench`` of
+the bank passed 13 of 13 with 23.7 s of RTL simulation. The bank's mutants at rtl/tme_bank_rmw.sv:664
+(the flush walk's reset term) and :731 (control) are now caught.
+
+What was read of the delivery survivors, not proved by a tool: the inverted gate clock loads
+entry 23 half a cycle early, which shows only if the entry is written and read in one cycle; that
+needs 33 verdicts outstanding against 32 credits, and a probe in a scratch copy saw no such cycle
+in any run. The read pointer's clamp at tme_delivery_queue.sv:159 never acts, since the pointer
+wraps at 30; this run's proof found it equivalent, the release run's left it undecided.

@@ -81,7 +81,10 @@ Open, and what is known of it:
   its time limit. The partitions' design benches with `--seed 2`: bank 28 of 30 and 17 of 20,
   delivery 29 of 30 and 20 of 20.
 - The release run's survivors, at every level, are listed in runs/signoff-6.rst and
-  runs/signoff-5.rst; none was proved equivalent by a tool.
+  runs/signoff-5.rst; none was proved equivalent by a tool. Bank bench cases added after the
+  release (merged at 6204e59) catch two of the bank's three; with them the bank catches 29 of 30
+  and 20 of 20 (28 of 30 and 17 of 20 with `--seed 2`), the delivery partition 29 of 30 and 30 of
+  30, each counted by its design bench alone (runs/signoff-6.rst).
 - CNT_ECC_CORR leaves out an error that the lookup of its own posting corrects when the posting is
   consumed before the write-back; the specification does not say whether it counts.
 - `make model` runs both protocol models and nine planted faults and passes (672 s).
