@@ -207,8 +207,9 @@ release bars of 85% and 70%; the copies are not in the repository:
    * - ``tme_bank``, default seed
      - 29 of 30 (1 equivalent)
      - 20 of 20
-     - rtl/tme_bank_key_compare.sv:46 area (one comparator of way 5; shows only with two given
-       check bits also inverted, and a sweep over every way overran the watchdog)
+     - rtl/tme_bank_key_compare.sv:57 (the many-bits test of one byte in the comparator of way
+       5; shows only with two given check bits also inverted, and a sweep over every way overran
+       the bench's watchdog)
    * - ``tme_bank``, ``--seed 2``
      - 28 of 30
      - 17 of 20
