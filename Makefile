@@ -436,3 +436,17 @@ pin-table-cases:
 .PHONY: project-checks project-check-cases
 project-checks: scan-shift xcheck check-targets simulate-bench
 project-check-cases: scan-shift-cases xcheck-cases check-target-cases pin-table-cases
+
+# functional eco 1: the patches in eco/, applied to a copy of the rtl, the benches and the design
+# files in the build folder; the copy's design files name the copied sources
+ECO := $(BUILD)/eco1
+ECO_SOURCE := $(ECO)/source
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := $(sort $(wildcard rtl/* tb/*.sv* tb/*/*.sv* designs/*.json models/*))
+.PHONY: eco-source
+eco-source: $(ECO)/source.done
+$(ECO)/source.sha: FORCE
+	$(call stamp,$(ECO_PATCHES) scripts/eco_source.py $(ECO_COPIED),eco source)
+$(ECO)/source.done: $(ECO)/source.sha
+	python3 scripts/eco_source.py --out $(ECO_SOURCE) $(ECO_PATCHES)
+	touch $@

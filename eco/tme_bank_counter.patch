@@ -1,0 +1,204 @@
+diff --git a/rtl/tme_bank.sv b/rtl/tme_bank.sv
+index c9b0bb7..a47ce6e 100644
+--- a/rtl/tme_bank.sv
++++ b/rtl/tme_bank.sv
+@@ -313,6 +313,8 @@ module tme_bank #(
+   logic                    ecc_valid;
+   logic [5:0]              ecc_set;
+   logic [1:0]              ecc_word;
++  logic                    held_corrected;
++  logic [2:0]              held_way;
+   logic                    response_valid;
+   logic                    response_hit;
+   logic                    response_fault;
+@@ -367,6 +369,8 @@ module tme_bank #(
+     .ecc_valid        (ecc_valid),
+     .ecc_set          (ecc_set),
+     .ecc_word         (ecc_word),
++    .held_corrected   (held_corrected),
++    .held_way         (held_way),
+     .response_valid   (response_valid),
+     .response_hit     (response_hit),
+     .response_fault   (response_fault),
+@@ -399,6 +403,8 @@ module tme_bank #(
+     .ecc_valid        (ecc_valid),
+     .ecc_set          (ecc_set),
+     .ecc_word         (ecc_word),
++    .held_corrected   (held_corrected),
++    .held_way         (held_way),
+     .now_seq          (now_seq),
+     .slot_live        (slot_live),
+     .slot_tag_done    (slot_tag_done),
+diff --git a/rtl/tme_bank_lookup.sv b/rtl/tme_bank_lookup.sv
+index 68ec7ff..eb5a6d7 100644
+--- a/rtl/tme_bank_lookup.sv
++++ b/rtl/tme_bank_lookup.sv
+@@ -62,6 +62,8 @@ module tme_bank_lookup #(
+   output logic                                  ecc_valid,
+   output logic [5:0]                            ecc_set,
+   output logic [1:0]                            ecc_word,
++  output logic                                  held_corrected,
++  output logic [2:0]                            held_way,
+ 
+   // response, registered at the port
+   output logic                                  response_valid,
+@@ -718,6 +720,10 @@ module tme_bank_lookup #(
+     .seq_flip   (s4_seq_flip)
+   );
+ 
++  // the held entry was read from a tag word with a single-bit error (an odd syndrome)
++  assign held_corrected = s4_hit && !s4_winner_pending && (^s4_syndrome);
++  assign held_way = s4_way;
++
+   assign response_valid = s4_valid;
+   assign response_hit = s4_hit;
+   assign response_fault = s4_fault;
+diff --git a/rtl/tme_bank_rmw.sv b/rtl/tme_bank_rmw.sv
+index 0411bd4..105053b 100644
+--- a/rtl/tme_bank_rmw.sv
++++ b/rtl/tme_bank_rmw.sv
+@@ -14,6 +14,8 @@ module tme_bank_rmw #(
+   input  logic                     ecc_valid,
+   input  logic [5:0]               ecc_set,
+   input  logic [1:0]               ecc_word,
++  input  logic                     held_corrected,
++  input  logic [2:0]               held_way,
+   input  logic [45:0]              now_seq,
+ 
+   // pending-insert queue
+@@ -133,6 +135,20 @@ module tme_bank_rmw #(
+   logic                  fix_push;
+   logic                  fix_pop;
+ 
++  // halves that a lookup corrected and holds, for each waiting write-back and the operation in
++  // progress; such a half is counted even when its entry was committed before the write-back
++  logic [FIXES-1:0][1:0] fix_mask;
++  logic [1:0]            op_mask;
++  logic                  held_event;
++  logic [1:0]            held_word;
++  logic [1:0]            held_half;
++  logic                  held_known;
++  logic                  held_same;
++  logic                  held_push;
++  logic [1:0]            held_slot;
++  logic [1:0]            start_mark;
++  logic [1:0]            op_mark;
++
+   // insert waiting for its tag write
+   logic [SLOTS-1:0] insert_waiting;
+   logic             insert_any;
+@@ -382,7 +398,7 @@ module tme_bank_rmw #(
+       live[h] = written[h] && !held_now[h];
+ 
+       flag[h] = live[h] && (double_q[h] || aged[h]) && !walk_step;
+-      correct[h] = written[h] && single_q[h] && !walk_step;
++      correct[h] = single_q[h] && (walk_step ? written[h] : (written[h] || op_mask[h]));
+       give[h] = written[h] && walk_step;
+       if (double_q[h]) begin
+         give_status[h] = 4'd5;
+@@ -544,6 +560,53 @@ module tme_bank_rmw #(
+   end
+ 
+   assign fix_push = !reset && ecc_valid && !fix_known && !fix_valid[fix_tail];
++
++  // the hold of the lookup ahead, of an entry read with a single-bit error: its half is marked in
++  // the waiting write-back of its word, or in one asked for in the same cycle, or a write-back is
++  // asked for the word in the next free place
++  assign held_event = !reset && last_hold_valid && held_corrected;
++  assign held_word = held_way[2:1];
++  assign held_half = held_way[0] ? 2'b10 : 2'b01;
++
++  always_comb begin
++    held_known = 1'b0;
++    for (int k = 0; k < FIXES; k++) begin
++      if (fix_valid[k] && fix_set[k] == last_hold_set && fix_word[k] == held_word) begin
++        held_known = 1'b1;
++      end
++    end
++  end
++
++  assign held_same = fix_push && ecc_set == last_hold_set && ecc_word == held_word;
++  assign held_slot = fix_push ? fix_tail + 2'd1 : fix_tail;
++  assign held_push = held_event && !held_known && !held_same && !fix_valid[held_slot];
++
++  // the operation that starts takes the marks of its word, and the one in progress those that
++  // arrive before its check cycle
++  assign start_mark = (held_event && start_set == last_hold_set && start_word == held_word) ? held_half : 2'b00;
++  assign op_mark = (held_event && set_q == last_hold_set && word_q == held_word) ? held_half : 2'b00;
++
++  always_ff @(posedge clk) begin
++    if (reset) begin
++      op_mask <= 2'b00;
++    end else if (state == IDLE && !write_retry) begin
++      op_mask <= (start_op == OP_FIX ? fix_mask[fix_head] : 2'b00) | start_mark;
++    end else if (state != IDLE) begin
++      op_mask <= op_mask | op_mark;
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    for (int k = 0; k < FIXES; k++) begin
++      if (fix_push && fix_tail == 2'(k)) begin
++        fix_mask[k] <= held_same ? held_half : 2'b00;
++      end else if (held_push && held_slot == 2'(k)) begin
++        fix_mask[k] <= held_half;
++      end else if (held_event && fix_valid[k] && fix_set[k] == last_hold_set && fix_word[k] == held_word) begin
++        fix_mask[k] <= fix_mask[k] | held_half;
++      end
++    end
++  end
+   assign fix_pop = state == IDLE && !write_retry && start_op == OP_FIX;
+   assign ecc_pending = fix_valid[fix_head];
+   assign ecc_set_q = fix_set[fix_head];
+@@ -561,8 +624,11 @@ module tme_bank_rmw #(
+       end
+       if (fix_push) begin
+         fix_valid[fix_tail] <= 1'b1;
+-        fix_tail <= fix_tail + 2'd1;
+       end
++      if (held_push) begin
++        fix_valid[held_slot] <= 1'b1;
++      end
++      fix_tail <= fix_tail + 2'(fix_push) + 2'(held_push);
+     end
+   end
+ 
+@@ -571,16 +637,20 @@ module tme_bank_rmw #(
+     logic [5:0] set_k;
+     logic [1:0] word_k;
+ 
++    logic push_k;
++
++    assign push_k = fix_push && fix_tail == 2'(k);
++
+     tme_clock_gate u_gate (
+       .clk         (clk),
+-      .enable      (fix_push && fix_tail == 2'(k)),
++      .enable      (push_k || (held_push && held_slot == 2'(k))),
+       .test_enable (scan_en),
+       .gated_clk   (gated_clk)
+     );
+ 
+     always_ff @(posedge gated_clk) begin
+-      set_k <= ecc_set;
+-      word_k <= ecc_word;
++      set_k <= push_k ? ecc_set : last_hold_set;
++      word_k <= push_k ? ecc_word : held_word;
+     end
+ 
+     assign fix_set[k] = set_k;
+@@ -681,10 +751,13 @@ module tme_bank_rmw #(
+       table_set_q <= set_next;
+       table_held_set_q <= set_next;
+ 
+-      // corrected-error pulses
++      // corrected-error pulses, counted when the corrected word is written, and in the flush walk
++      // when the entry is returned
+       ecc_corrected <= corrected_count != 2'd0;
+       if (state == IDLE && written_now) begin
+         corrected_count <= corrected_count + corrected_q - {1'b0, corrected_count != 2'd0};
++      end else if (state == DECIDE && walk_step) begin
++        corrected_count <= corrected_count + 2'(correct_q[0]) + 2'(correct_q[1]) - {1'b0, corrected_count != 2'd0};
+       end else if (corrected_count != 2'd0) begin
+         corrected_count <= corrected_count - 2'd1;
+       end
