@@ -60,19 +60,21 @@ define export_layout
 endef
 
 # gds of the routed level $(1): its cells, macros and, at the top, the partitions merged in;
-# the kit's SRAM macros have no layout, so they may stay empty
+# the kit's SRAM macros have no layout, so they may stay empty. $(2) is another results folder
+# and $(3) other partition layouts, for the eco
 PYTHON_EXE ?= /opt/eda/bin/python
 KIT := $(FLOW_HOME)/platforms/asap7
+stream_folder = $(or $(2),$(BUILD)/$(1)/flow)
 define stream
 	$(PYTHON_EXE) flow/stream.py --technology $(KIT)/KLayout/asap7.lyt \
-	  --def $(BUILD)/$(1)/flow/final/$(1).def --top $(1) \
+	  --def $(stream_folder)/final/$(1).def --top $(1) \
 	  --lef $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	    $(foreach macro,$(MACROS_$(1)),$(KIT)/lef/$(macro).lef) \
 	    $(if $(filter tme_top,$(1)),$(foreach partition,$(PARTITIONS),$(BUILD)/blocks/$(partition).lef)) \
 	  --gds $(foreach vt,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
-	  $(if $(filter tme_top,$(1)),--blocks $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/flow/final/$(partition).gds)) \
-	  --allow-empty 'fakeram.*' --out $@ > $(BUILD)/$(1)/flow/logs/stream.log 2>&1 \
-	  || { tail -20 $(BUILD)/$(1)/flow/logs/stream.log; exit 1; }
+	  $(if $(filter tme_top,$(1)),--blocks $(or $(3),$(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/flow/final/$(partition).gds))) \
+	  --allow-empty 'fakeram.*' --out $@ > $(stream_folder)/logs/stream.log 2>&1 \
+	  || { tail -20 $(stream_folder)/logs/stream.log; exit 1; }
 endef
 
 # pictures of level $(1) by the script flow/$(2).tcl, the placed level's by default
@@ -218,4 +220,18 @@ define simulate_level
 	  --top $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' designs/$(1).json) \
 	  $(RTL_$(1)) $(wildcard models/*.v) $(call design_list,$(1),bench) $(2) > $(3) 2>&1
 	tail -1 $(3) | grep -q '^BENCH PASS'
+endef
+
+# one layout stage of the functional eco on level $(1): the script flow/$(2).tcl with its results
+# in $(3), the eco's netlist $(4) and more settings $(5)
+define eco_layout_stage
+	mkdir -p $(3)/logs
+	$(FLOW_ENV) FLOW_RESULTS=$(3) FLOW_NETLIST=$(4) $(5) $(LAYOUT_TOOL) -exit -no_init -no_splash \
+	  -threads $(call level_threads,$(1)) -log $(3)/logs/$(2).log flow/$(2).tcl > /dev/null 2>&1 \
+	  || { tail -30 $(3)/logs/$(2).log; exit 1; }
+endef
+
+# synthesis of the eco's patched rtl of level $(1), in the eco's build folder $(2)
+define eco_synthesize
+	$(MAKE) --no-print-directory BUILD=$(2) RTL_$(1)="$(3)" $(2)/$(1)/synth/synth.v
 endef
