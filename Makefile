@@ -450,3 +450,46 @@ $(ECO)/source.sha: FORCE
 $(ECO)/source.done: $(ECO)/source.sha
 	python3 scripts/eco_source.py --out $(ECO_SOURCE) $(ECO_PATCHES)
 	touch $@
+
+# the eco's layout stages on the released routed database of each level that the patch changes:
+# the patched rtl's synthesis, the edits that bring its changed registers' cones in, placement of
+# the new cells alone, routing of the changed nets, a repair round, fill and the final views
+ECO_LEVELS := tme_bank
+ECO_TARGETS_tme_bank := eco/tme_bank_counter.targets
+eco_flow = $(ECO)/$(1)/flow
+define eco_rules
+.PHONY: eco-synth-$(1) eco-$(1)
+eco-synth-$(1): $(ECO)/source.done
+	$$(call eco_synthesize,$(1),$(ECO),$(addprefix $(ECO_SOURCE)/,$(RTL_$(1))))
+$(call eco_flow,$(1))/start.odb: $(BUILD)/$(1)/flow/6_final.odb
+	mkdir -p $$(@D)
+	cp $$< $$@
+$(call eco_flow,$(1))/eco_edits.sha: eco-synth-$(1) $(BUILD)/$(1)/flow/final/$(1).v FORCE
+	$$(call stamp,$(ECO)/$(1)/synth/synth.v $(BUILD)/$(1)/flow/final/$(1).v $(ECO_TARGETS_$(1)) scripts/eco_cones.py,$(1) eco edits)
+$(call eco_flow,$(1))/eco_edits.tcl: $(call eco_flow,$(1))/eco_edits.sha
+	python3 scripts/eco_cones.py --new $(ECO)/$(1)/synth/synth.v --routed $(BUILD)/$(1)/flow/final/$(1).v \
+	  --targets $(ECO_TARGETS_$(1)) --out $$@ | tee $(call eco_flow,$(1))/eco_edits.txt
+$(call eco_flow,$(1))/eco_function.sha: $(call eco_flow,$(1))/start.odb $(call eco_flow,$(1))/eco_edits.tcl FORCE
+	$$(call stamp,$(call eco_flow,$(1))/start.odb $(call eco_flow,$(1))/eco_edits.tcl flow/eco_function.tcl flow/eco_procs.tcl $(call LAYOUT_INPUTS,$(1)),$(1) eco function)
+$(call eco_flow,$(1))/eco_function.odb: $(call eco_flow,$(1))/eco_function.sha
+	$$(call eco_layout_stage,$(1),eco_function,$(call eco_flow,$(1)),$(ECO)/$(1)/synth/synth.v,FLOW_ECO_EDITS=$(call eco_flow,$(1))/eco_edits.tcl)
+$(call eco_flow,$(1))/5_3_eco.sha: $(call eco_flow,$(1))/eco_function.odb FORCE
+	$$(call stamp,$(call eco_flow,$(1))/eco_function.odb flow/eco_function_repair.tcl flow/eco_procs.tcl $(call LAYOUT_INPUTS,$(1)),$(1) eco repair)
+$(call eco_flow,$(1))/5_3_eco.odb: $(call eco_flow,$(1))/5_3_eco.sha
+	$$(call eco_layout_stage,$(1),eco_function_repair,$(call eco_flow,$(1)),$(ECO)/$(1)/synth/synth.v)
+$(call eco_flow,$(1))/6_1_fill.sha: $(call eco_flow,$(1))/5_3_eco.odb FORCE
+	$$(call stamp,$(call eco_flow,$(1))/5_3_eco.odb flow/fill.tcl $(call LAYOUT_INPUTS,$(1)),$(1) eco fill)
+$(call eco_flow,$(1))/6_1_fill.odb: $(call eco_flow,$(1))/6_1_fill.sha
+	$$(call eco_layout_stage,$(1),fill,$(call eco_flow,$(1)),$(ECO)/$(1)/synth/synth.v)
+$(call eco_flow,$(1))/6_final.sha: $(call eco_flow,$(1))/6_1_fill.odb FORCE
+	$$(call stamp,$(call eco_flow,$(1))/6_1_fill.odb flow/final.tcl $(call LAYOUT_INPUTS,$(1)),$(1) eco final)
+$(call eco_flow,$(1))/6_final.odb: $(call eco_flow,$(1))/6_final.sha
+	mkdir -p $(call eco_flow,$(1))/final
+	$$(call eco_layout_stage,$(1),final,$(call eco_flow,$(1)),$(ECO)/$(1)/synth/synth.v)
+$(call eco_flow,$(1))/final/$(1).sha: $(call eco_flow,$(1))/6_final.odb FORCE
+	$$(call stamp,$(call eco_flow,$(1))/6_final.odb $(call eco_flow,$(1))/final/$(1).def flow/stream.py,$(1) eco stream)
+$(call eco_flow,$(1))/final/$(1).gds: $(call eco_flow,$(1))/final/$(1).sha
+	$$(call stream,$(1),$(call eco_flow,$(1)))
+eco-$(1): $(call eco_flow,$(1))/final/$(1).gds
+endef
+$(foreach level,$(ECO_LEVELS),$(eval $(call eco_rules,$(level))))

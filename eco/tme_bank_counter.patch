@@ -54,7 +54,7 @@ index 68ec7ff..eb5a6d7 100644
    assign response_hit = s4_hit;
    assign response_fault = s4_fault;
 diff --git a/rtl/tme_bank_rmw.sv b/rtl/tme_bank_rmw.sv
-index 0411bd4..105053b 100644
+index 0411bd4..6d2888f 100644
 --- a/rtl/tme_bank_rmw.sv
 +++ b/rtl/tme_bank_rmw.sv
 @@ -14,6 +14,8 @@ module tme_bank_rmw #(
@@ -80,7 +80,7 @@ index 0411bd4..105053b 100644
 +  logic                  held_known;
 +  logic                  held_same;
 +  logic                  held_push;
-+  logic [1:0]            held_slot;
++  logic [1:0]            request_slot;
 +  logic [1:0]            start_mark;
 +  logic [1:0]            op_mark;
 +
@@ -96,19 +96,19 @@ index 0411bd4..105053b 100644
        give[h] = written[h] && walk_step;
        if (double_q[h]) begin
          give_status[h] = 4'd5;
-@@ -544,6 +560,53 @@ module tme_bank_rmw #(
+@@ -534,8 +550,28 @@ module tme_bank_rmw #(
    end
  
-   assign fix_push = !reset && ecc_valid && !fix_known && !fix_valid[fix_tail];
-+
-+  // the hold of the lookup ahead, of an entry read with a single-bit error: its half is marked in
-+  // the waiting write-back of its word, or in one asked for in the same cycle, or a write-back is
-+  // asked for the word in the next free place
+   // write-back requests
++  // the hold of the lookup ahead, of an entry read with a single-bit error, marks its half in the
++  // waiting write-back of its word, or asks for one at the tail. It comes from registers, so it
++  // goes ahead of the lookup's own request, which takes the place behind it.
 +  assign held_event = !reset && last_hold_valid && held_corrected;
 +  assign held_word = held_way[2:1];
 +  assign held_half = held_way[0] ? 2'b10 : 2'b01;
 +
-+  always_comb begin
+   always_comb begin
+-    fix_known = 1'b0;
 +    held_known = 1'b0;
 +    for (int k = 0; k < FIXES; k++) begin
 +      if (fix_valid[k] && fix_set[k] == last_hold_set && fix_word[k] == held_word) begin
@@ -117,9 +117,21 @@ index 0411bd4..105053b 100644
 +    end
 +  end
 +
-+  assign held_same = fix_push && ecc_set == last_hold_set && ecc_word == held_word;
-+  assign held_slot = fix_push ? fix_tail + 2'd1 : fix_tail;
-+  assign held_push = held_event && !held_known && !held_same && !fix_valid[held_slot];
++  assign held_push = held_event && !held_known && !fix_valid[fix_tail];
++  assign request_slot = fix_tail + 2'(held_push);
++  assign held_same = held_push && ecc_set == last_hold_set && ecc_word == held_word;
++
++  always_comb begin
++    fix_known = held_same;
+     for (int k = 0; k < FIXES; k++) begin
+       if (fix_valid[k] && fix_set[k] == ecc_set && fix_word[k] == ecc_word) begin
+         fix_known = 1'b1;
+@@ -543,7 +579,34 @@ module tme_bank_rmw #(
+     end
+   end
+ 
+-  assign fix_push = !reset && ecc_valid && !fix_known && !fix_valid[fix_tail];
++  assign fix_push = !reset && ecc_valid && !fix_known && !fix_valid[request_slot];
 +
 +  // the operation that starts takes the marks of its word, and the one in progress those that
 +  // arrive before its check cycle
@@ -138,10 +150,10 @@ index 0411bd4..105053b 100644
 +
 +  always_ff @(posedge clk) begin
 +    for (int k = 0; k < FIXES; k++) begin
-+      if (fix_push && fix_tail == 2'(k)) begin
-+        fix_mask[k] <= held_same ? held_half : 2'b00;
-+      end else if (held_push && held_slot == 2'(k)) begin
++      if (held_push && fix_tail == 2'(k)) begin
 +        fix_mask[k] <= held_half;
++      end else if (fix_push && request_slot == 2'(k)) begin
++        fix_mask[k] <= 2'b00;
 +      end else if (held_event && fix_valid[k] && fix_set[k] == last_hold_set && fix_word[k] == held_word) begin
 +        fix_mask[k] <= fix_mask[k] | held_half;
 +      end
@@ -150,14 +162,17 @@ index 0411bd4..105053b 100644
    assign fix_pop = state == IDLE && !write_retry && start_op == OP_FIX;
    assign ecc_pending = fix_valid[fix_head];
    assign ecc_set_q = fix_set[fix_head];
-@@ -561,8 +624,11 @@ module tme_bank_rmw #(
+@@ -559,10 +622,13 @@ module tme_bank_rmw #(
+         fix_valid[fix_head] <= 1'b0;
+         fix_head <= fix_head + 2'd1;
        end
-       if (fix_push) begin
+-      if (fix_push) begin
++      if (held_push) begin
          fix_valid[fix_tail] <= 1'b1;
 -        fix_tail <= fix_tail + 2'd1;
        end
-+      if (held_push) begin
-+        fix_valid[held_slot] <= 1'b1;
++      if (fix_push) begin
++        fix_valid[request_slot] <= 1'b1;
 +      end
 +      fix_tail <= fix_tail + 2'(fix_push) + 2'(held_push);
      end
@@ -169,12 +184,12 @@ index 0411bd4..105053b 100644
  
 +    logic push_k;
 +
-+    assign push_k = fix_push && fix_tail == 2'(k);
++    assign push_k = held_push && fix_tail == 2'(k);
 +
      tme_clock_gate u_gate (
        .clk         (clk),
 -      .enable      (fix_push && fix_tail == 2'(k)),
-+      .enable      (push_k || (held_push && held_slot == 2'(k))),
++      .enable      (push_k || (fix_push && request_slot == 2'(k))),
        .test_enable (scan_en),
        .gated_clk   (gated_clk)
      );
@@ -182,8 +197,8 @@ index 0411bd4..105053b 100644
      always_ff @(posedge gated_clk) begin
 -      set_k <= ecc_set;
 -      word_k <= ecc_word;
-+      set_k <= push_k ? ecc_set : last_hold_set;
-+      word_k <= push_k ? ecc_word : held_word;
++      set_k <= push_k ? last_hold_set : ecc_set;
++      word_k <= push_k ? held_word : ecc_word;
      end
  
      assign fix_set[k] = set_k;
