@@ -199,14 +199,15 @@ define target_check
 	  grep -h "^CHECK\|ERROR" $(TARGET_FOLDER)/$(1).log; grep -q "^CHECK" $(TARGET_FOLDER)/$(1).log && exit $$status; exit 1
 endef
 
-# flat timing of the routed levels at the corner $(1), and its reports in $(FLAT)
+# flat timing of the routed levels at the corner $(1) in the mode $(2), and its reports $(3)* in $(FLAT)
 define flat_timing
 	mkdir -p $(FLAT)
-	FLAT_CORNER=$(1) FLAT_REPORTS=$(FLAT) FLOW_HOME=$(FLOW_HOME) FLAT_TOP_RESULTS=$(BUILD)/tme_top/flow \
-	  FLAT_BANK_RESULTS=$(BUILD)/tme_bank/flow FLAT_DELIVERY_RESULTS=$(BUILD)/tme_delivery/flow \
-	  $(LAYOUT_TOOL) -exit -no_init -no_splash -threads $(THREADS) -log $(FLAT)/flat_$(1).log \
-	  scripts/flat_timing.tcl > /dev/null 2>&1 || { tail -20 $(FLAT)/flat_$(1).log; exit 1; }
-	test -s $(FLAT)/flat_$(1).txt
+	FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_NAME=$(3) FLAT_REPORTS=$(FLAT) FLOW_HOME=$(FLOW_HOME) \
+	  FLAT_TOP_RESULTS=$(BUILD)/tme_top/flow FLAT_BANK_RESULTS=$(BUILD)/tme_bank/flow \
+	  FLAT_DELIVERY_RESULTS=$(BUILD)/tme_delivery/flow \
+	  $(LAYOUT_TOOL) -exit -no_init -no_splash -threads $(THREADS) -log $(FLAT)/$(3).log \
+	  scripts/flat_timing.tcl > /dev/null 2>&1 || { tail -20 $(FLAT)/$(3).log; exit 1; }
+	test -s $(FLAT)/$(3).txt
 endef
 
 
