@@ -261,7 +261,8 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_PARTITION_JOBS ?= 6
 SIGNOFF_ARGS ?=
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
-SIGNOFF_STEPS := views project-checks project-check-cases flat-timing check-clock-targets check-clock-target-cases
+SIGNOFF_STEPS := views project-checks project-check-cases flat-timing flat-timing-cases check-clock-targets \
+  check-clock-target-cases
 signoff_level = start=$$(date +%s); \
   if $(SIGNOFF) run signoff/$(1).toml -j $(2) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/$(1).log 2>&1; then result="exit 0"; \
   else result=FAILED; fi; echo "sign-off of $(1) $$result in $$(($$(date +%s) - start)) s" > $(SIGNOFF_LOGS)/$(1).result
@@ -276,21 +277,44 @@ signoff: route-tme_top views
 	  else echo "step $$step FAILED"; failed="$$failed $$step"; fi; done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
-# flat timing across both levels at the slow and the fast corner, and the clock and hold-cell
-# targets checked on it; the cases tighten the limits and must fail
+# flat timing across both levels in both modes at the slow and the fast corner, each summary
+# checked line by line, and the clock and hold-cell targets checked on the functional one; the
+# cases tighten the limits or edit the shift summaries and must fail
 FLAT := $(BUILD)/flat
 FLAT_INPUTS := $(foreach level,$(LEVELS),$(BUILD)/$(level)/flow/6_final.odb) scripts/flat_timing.tcl \
-  constraints/tme_top_func.sdc constraints/tme_top.sdc constraints/tme_derates.sdc
-.PHONY: flat-timing check-clock-targets check-clock-target-cases
-flat-timing: $(FLAT)/flat_slow.txt $(FLAT)/flat_fast.txt
-$(FLAT)/flat_%.txt: $(FLAT_INPUTS)
-	$(call flat_timing,$*)
+  constraints/tme_top.sdc constraints/tme_derates.sdc
+FLAT_SUMMARIES := $(FLAT)/flat_slow.txt $(FLAT)/flat_fast.txt $(FLAT)/flat_shift_slow.txt \
+  $(FLAT)/flat_shift_fast.txt
+.PHONY: flat-timing flat-timing-cases check-clock-targets check-clock-target-cases
+flat-timing: $(FLAT_SUMMARIES)
+	CHECK_FLAT=$(FLAT) tclsh scripts/check_flat_timing.tcl
+$(FLAT)/flat_slow.txt $(FLAT)/flat_fast.txt: $(FLAT)/flat_%.txt: $(FLAT_INPUTS) constraints/tme_top_func.sdc
+	$(call flat_timing,$*,func,flat_$*)
+$(FLAT)/flat_shift_slow.txt $(FLAT)/flat_shift_fast.txt: $(FLAT)/flat_shift_%.txt: $(FLAT_INPUTS) \
+  constraints/tme_top_shift.sdc
+	$(call flat_timing,$*,shift,flat_shift_$*)
+FLAT_CASES := $(wildcard tests/cases/flat_*.awk)
+flat-timing-cases: $(FLAT_SUMMARIES)
+	@test -n "$(FLAT_CASES)" || { echo "no flat timing case in tests/cases"; exit 1; }
+	@mkdir -p $(FLAT)/cases/base
+	@cp $(FLAT_SUMMARIES) $(FLAT)/cases/base/
+	@CHECK_FLAT=$(FLAT)/cases/base tclsh scripts/check_flat_timing.tcl | grep " FAIL " | cut -d' ' -f2 | sort \
+	  > $(FLAT)/cases/base.txt
+	@for case in $(FLAT_CASES); do name=$$(basename $$case .awk); folder=$(FLAT)/cases/$$name; \
+	  rm -rf $$folder; mkdir -p $$folder; cp $(FLAT_SUMMARIES) $$folder/; \
+	  for corner in slow fast; do \
+	    awk -f $$case $(FLAT)/flat_shift_$$corner.txt > $$folder/flat_shift_$$corner.txt; done; \
+	  CHECK_FLAT=$$folder tclsh scripts/check_flat_timing.tcl > $$folder/check.log; \
+	  grep -q "^CHECK summary " $$folder/check.log || { echo "$$case: the run failed without a verdict"; exit 1; }; \
+	  caught=$$(grep " FAIL " $$folder/check.log | cut -d' ' -f2 | sort | comm -13 $(FLAT)/cases/base.txt - \
+	    | tr '\n' ' '); \
+	  if [ -n "$$caught" ]; then echo "$$case: caught, $$caught"; else echo "$$case: not caught"; exit 1; fi; done
 CLOCK_TARGET_ENV = CHECK_RESULTS="$(foreach level,$(LEVELS),$(BUILD)/$(level)/flow)" \
   CHECK_TAPS=$(BUILD)/tme_top/flow/reports/htree_taps_6_final.txt CHECK_FLAT=$(FLAT)
-check-clock-targets: flat-timing
+check-clock-targets: $(FLAT_SUMMARIES)
 	$(CLOCK_TARGET_ENV) tclsh scripts/check_clock_targets.tcl
 CLOCK_TARGET_CASES := $(wildcard tests/cases/clock_limits_*.txt)
-check-clock-target-cases: flat-timing
+check-clock-target-cases: $(FLAT_SUMMARIES)
 	@test -n "$(CLOCK_TARGET_CASES)" || { echo "no clock target case in tests/cases"; exit 1; }
 	@for case in $(CLOCK_TARGET_CASES); do \
 	  if $(CLOCK_TARGET_ENV) CHECK_LIMITS="$$(cat $$case)" tclsh scripts/check_clock_targets.tcl > /dev/null; then \

@@ -1,6 +1,8 @@
-# flat timing across both levels at one corner: every level's final netlist, the top's
-# parasitics and each partition instance's own, under the top's constraints and derates
+# flat timing across both levels at one corner in one mode: every level's final netlist, the top's
+# parasitics and each partition instance's own, under the top's constraints and derates of the mode
 set corner $::env(FLAT_CORNER)
+set mode $::env(FLAT_MODE)
+set name $::env(FLAT_NAME)
 set reports $::env(FLAT_REPORTS)
 set results [dict create \
   tme_top $::env(FLAT_TOP_RESULTS) \
@@ -29,28 +31,30 @@ foreach level {tme_bank tme_delivery tme_top} {
 link_design tme_top
 
 set ::clock_tree_built 1
-read_sdc constraints/tme_top_func.sdc
+read_sdc constraints/tme_top_$mode.sdc
 read_spef [dict get $results tme_top]/final/tme_top.spef
 foreach {instance level} $partitions {
   read_spef -path $instance [dict get $results $level]/final/$level.spef
 }
 
 # whole design
-set summary [open $reports/flat_$corner.txt w]
+set summary [open $reports/$name.txt w]
+puts $summary "mode $mode"
 puts $summary "corner $corner"
 foreach side {max min} {
+  set check [dict get {max setup min hold} $side]
   set path [lindex [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack] 0]
-  puts $summary [format "%s_wns_ps %.1f %s" [dict get {max setup min hold} $side] \
-    [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+  puts $summary [format "%s_wns_ps %.1f %s" $check [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+  puts $summary [format "%s_tns_ps %.1f" $check [expr {[total_negative_slack -$side] + 0.0}]]
 }
 
-# hold on every path that leaves or enters a partition
+# setup and hold on every path that leaves or enters a partition, from or to a register or a port
+# of the rest of the design; scan enters and leaves each partition through the top's ports
 set registers [dict create]
 foreach register [all_registers -cells] {
-  set name [get_full_name $register]
   set owner top
   foreach {instance level} $partitions {
-    if {[string match $instance/* $name]} {
+    if {[string match $instance/* [get_full_name $register]]} {
       set owner $instance
     }
   }
@@ -58,21 +62,26 @@ foreach register [all_registers -cells] {
 }
 foreach {instance level} $partitions {
   set inside [dict get $registers $instance]
-  set outside {}
+  set sources [all_inputs -no_clocks]
+  set sinks [all_outputs]
   dict for {owner cells} $registers {
     if {$owner ne $instance} {
-      lappend outside {*}$cells
+      lappend sources {*}$cells
+      lappend sinks {*}$cells
     }
   }
-  foreach {direction from to} [list out $inside $outside in $outside $inside] {
-    set paths [find_timing_paths -path_delay min -from $from -to $to -group_path_count 1 -sort_by_slack]
-    if {[llength $paths] == 0} {
-      puts $summary "hold_${instance}_${direction}_ps none"
-      continue
+  foreach side {max min} {
+    set check [dict get {max setup min hold} $side]
+    foreach {direction from to} [list out $inside $sinks in $sources $inside] {
+      set paths [find_timing_paths -path_delay $side -from $from -to $to -group_path_count 1 -sort_by_slack]
+      if {[llength $paths] == 0} {
+        puts $summary "${check}_${instance}_${direction}_ps none"
+        continue
+      }
+      set path [lindex $paths 0]
+      puts $summary [format "%s_%s_%s_ps %.1f %s -> %s" $check $instance $direction [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
     }
-    set path [lindex $paths 0]
-    puts $summary [format "hold_%s_%s_ps %.1f %s -> %s" $instance $direction [get_property $path slack] \
-      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
   }
 }
 
@@ -82,8 +91,8 @@ set arrivals [::clock_arrival::sinks core_clk]
 set values [dict values [dict get $arrivals [lindex [dict keys $arrivals] 0]]]
 puts $summary [format "register_arrival_ps min %.1f max %.1f count %d" \
   [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [llength $values]]
-report_clock_latency > $reports/flat_${corner}_latency.txt
+report_clock_latency > $reports/${name}_latency.txt
 close $summary
-report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $reports/flat_${corner}_setup.txt
-report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $reports/flat_${corner}_hold.txt
-puts [exec cat $reports/flat_$corner.txt]
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $reports/${name}_setup.txt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $reports/${name}_hold.txt
+puts [exec cat $reports/$name.txt]

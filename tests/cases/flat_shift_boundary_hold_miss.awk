@@ -1,0 +1,2 @@
+/^hold_u_bank2_in_ps / { $2 = "-4.0" }
+{ print }

@@ -1,0 +1,1 @@
+!/^setup_u_delivery_out_ps /

@@ -1,0 +1,2 @@
+/^hold_wns_ps / { $2 = "n/a" }
+{ print }
