@@ -20,7 +20,8 @@ foreach vt {R L SL} {
   }
   read_liberty $library_folder/asap7sc7p5t_SEQ_${vt}VT_${process}_nldm_220123.lib
 }
-foreach macro {fakeram7_64x256 fakeram_256x128 fakeram7_128x64} {
+set macros {fakeram7_64x256 fakeram_256x128 fakeram7_128x64}
+foreach macro $macros {
   read_liberty $library_folder/$macro.lib
 }
 
@@ -32,6 +33,11 @@ link_design tme_top
 
 set ::clock_tree_built 1
 read_sdc constraints/tme_top_$mode.sdc
+
+# the top's constraints derate only the top's own macros; the banks' descriptor memories are
+# timed at the typical corner too and carry the bank constraints' derate, which is set here
+set typical_macros $macros
+source constraints/tme_derates.sdc
 read_spef [dict get $results tme_top]/final/tme_top.spef
 foreach {instance level} $partitions {
   read_spef -path $instance [dict get $results $level]/final/$level.spef
