@@ -298,16 +298,16 @@ flat-timing-cases: $(FLAT_SUMMARIES)
 	@test -n "$(FLAT_CASES)" || { echo "no flat timing case in tests/cases"; exit 1; }
 	@mkdir -p $(FLAT)/cases/base
 	@cp $(FLAT_SUMMARIES) $(FLAT)/cases/base/
-	@CHECK_FLAT=$(FLAT)/cases/base tclsh scripts/check_flat_timing.tcl | grep " FAIL " | cut -d' ' -f2 | sort \
-	  > $(FLAT)/cases/base.txt
+	@CHECK_FLAT=$(FLAT)/cases/base tclsh scripts/check_flat_timing.tcl \
+	  | awk '$$3 == "FAIL" && $$2 != "summary" { print $$2 }' | sort > $(FLAT)/cases/base.txt
 	@for case in $(FLAT_CASES); do name=$$(basename $$case .awk); folder=$(FLAT)/cases/$$name; \
 	  rm -rf $$folder; mkdir -p $$folder; cp $(FLAT_SUMMARIES) $$folder/; \
 	  for corner in slow fast; do \
 	    awk -f $$case $(FLAT)/flat_shift_$$corner.txt > $$folder/flat_shift_$$corner.txt; done; \
 	  CHECK_FLAT=$$folder tclsh scripts/check_flat_timing.tcl > $$folder/check.log; \
 	  grep -q "^CHECK summary " $$folder/check.log || { echo "$$case: the run failed without a verdict"; exit 1; }; \
-	  caught=$$(grep " FAIL " $$folder/check.log | cut -d' ' -f2 | sort | comm -13 $(FLAT)/cases/base.txt - \
-	    | tr '\n' ' '); \
+	  caught=$$(awk '$$3 == "FAIL" && $$2 != "summary" { print $$2 }' $$folder/check.log | sort \
+	    | comm -13 $(FLAT)/cases/base.txt - | tr '\n' ' '); \
 	  if [ -n "$$caught" ]; then echo "$$case: caught, $$caught"; else echo "$$case: not caught"; exit 1; fi; done
 CLOCK_TARGET_ENV = CHECK_RESULTS="$(foreach level,$(LEVELS),$(BUILD)/$(level)/flow)" \
   CHECK_TAPS=$(BUILD)/tme_top/flow/reports/htree_taps_6_final.txt CHECK_FLAT=$(FLAT)

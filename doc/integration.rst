@@ -502,8 +502,12 @@ Make targets
    * - ``make views``, ``make handoff``
      - Builds the hand-off views in build/views from the routed levels, as listed below.
    * - ``make flat-timing check-clock-targets``
-     - Flat timing of the routed levels at both corners (``scripts/flat_timing.tcl``) and the
-       clock and hold-cell targets checked on it.
+     - Flat timing of the routed levels in the ``func`` and ``shift`` modes at both corners
+       (``scripts/flat_timing.tcl``), each summary checked by ``scripts/check_flat_timing.tcl``,
+       and the clock and hold-cell targets checked on the ``func`` summaries. The summaries give
+       the worst and total setup and hold slack, and the worst setup and hold slack of the paths
+       into and out of each partition instance, from and to the top's ports included.
+       ``make flat-timing-cases`` runs the summary check on the bad summaries of tests/cases/.
    * - ``make project-checks``
      - The project's own checks beside the sign-off command: the scan shift simulation of every
        chain, the four-state simulation of the top's RTL through both resets, the hold-cell and

@@ -129,8 +129,8 @@ faults, equivalence of that netlist with the RTL, the early sign-off of every le
 floorplan check with its planted fault. `make model` runs the two protocol models and their nine
 planted faults (outside CI). `make route-LEVEL` carries a level to GDS, `make project-checks`
 runs the project's own checks (scan shift, four-state outputs, hold cells, SLVT, channels,
-latency, every bench run four-state), `make flat-timing check-clock-targets` runs flat timing at
-both corners and checks the clock targets on it, `make signoff` rebuilds every level to GDS,
+latency, every bench run four-state), `make flat-timing check-clock-targets` runs flat timing in
+both modes at both corners and checks the clock targets on it, `make signoff` rebuilds every level to GDS,
 writes the hand-off views, runs the sign-off command on the two partitions side by side and then
 on the top alone, and then the project's own checks with the cases that each must fail on,
 and `make views` builds the hand-off views (GDS, LEF, Liberty of each corner, netlist, SPEF,
