@@ -117,7 +117,7 @@ MACROS_tme_top := fakeram7_64x256 fakeram7_128x64
 # in ps, which the default time unit would round to zero; the run passes on its last line alone
 define simulate
 	mkdir -p $(BUILD)/simulation
-	$(SIMULATOR) sim --threads $(THREADS) --timescale 1ns/1ps --top tme_tb -I tb $(SIMULATION_FILES) $(1) \
+	$(SIMULATOR) sim --threads $(THREADS) --timescale 1ns/1ps --top tme_tb -I $(SIMULATION_INCLUDE) $(SIMULATION_FILES) $(1) \
 	  > $(BUILD)/simulation/$(subst +,,$(subst =,_,$(subst $(space),_,$(1)))).log 2>&1
 	tail -1 $(BUILD)/simulation/$(subst +,,$(subst =,_,$(subst $(space),_,$(1)))).log | grep -q '^BENCH PASS'
 endef
@@ -201,12 +201,12 @@ define target_check
 	  grep -h "^CHECK\|ERROR" $(TARGET_FOLDER)/$(1).log; grep -q "^CHECK" $(TARGET_FOLDER)/$(1).log && exit $$status; exit 1
 endef
 
-# flat timing of the routed levels at the corner $(1) in the mode $(2), and its reports $(3)* in $(FLAT)
+# flat timing of the release's routed levels at the corner $(1) in the mode $(2), and its reports $(3)* in $(FLAT)
 define flat_timing
 	mkdir -p $(FLAT)
 	FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_NAME=$(3) FLAT_REPORTS=$(FLAT) FLOW_HOME=$(FLOW_HOME) \
-	  FLAT_TOP_RESULTS=$(BUILD)/tme_top/flow FLAT_BANK_RESULTS=$(BUILD)/tme_bank/flow \
-	  FLAT_DELIVERY_RESULTS=$(BUILD)/tme_delivery/flow \
+	  FLAT_TOP_RESULTS=$(call release_flow,tme_top) FLAT_BANK_RESULTS=$(call release_flow,tme_bank) \
+	  FLAT_DELIVERY_RESULTS=$(call release_flow,tme_delivery) \
 	  $(LAYOUT_TOOL) -exit -no_init -no_splash -threads $(THREADS) -log $(FLAT)/$(3).log \
 	  scripts/flat_timing.tcl > /dev/null 2>&1 || { tail -20 $(FLAT)/$(3).log; exit 1; }
 	test -s $(FLAT)/$(3).txt
