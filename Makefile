@@ -5,6 +5,19 @@ MUTANTS ?= 1
 
 include tools/tools.mk
 
+# the release that sign-off, the hand-off views and the project's checks take. Release 1.1 is
+# release 1.0 with the functional eco on the bank: the bank's eco is built in $(ECO), its views
+# join the delivery partition's in $(RELEASE_BLOCKS), and the top keeps 1.0's layout, streamed
+# again with the eco's bank. The patched rtl and benches are copied to $(ECO_SOURCE).
+ECO := $(BUILD)/eco1
+ECO_SOURCE := $(ECO)/source
+ECO_LEVELS := tme_bank
+RELEASE_BLOCKS := $(ECO)/blocks
+RELEASE_TOP_GDS := $(ECO)/tme_top/tme_top.gds
+release_flow = $(if $(filter $(1),$(ECO_LEVELS)),$(ECO)/$(1)/flow,$(BUILD)/$(1)/flow)
+release_config = $(if $(filter $(1),$(ECO_LEVELS) tme_top),$(1)_eco1,$(1))
+release_gds = $(if $(filter tme_top,$(1)),$(RELEASE_TOP_GDS),$(call release_flow,$(1))/final/$(1).gds)
+
 .DELETE_ON_ERROR:
 # the views' stamps come from pattern rules; kept, so that a later call does not write the views again
 .SECONDARY: $(foreach partition,$(PARTITIONS),$(foreach view,$(partition) $(partition)_slow $(partition)_typical $(partition)_fast,$(BUILD)/blocks/$(view).sha))
@@ -17,7 +30,8 @@ all: $(foreach level,$(LEVELS),synth-$(level))
 # rtl and bench files, as each level's design file lists them
 design_list = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d[sys.argv[2]] if sys.argv[2] == "files" else d["bench"]["files"]))' designs/$(1).json $(2))
 $(foreach level,$(LEVELS),$(eval RTL_$(level) := $(call design_list,$(level),files)))
-SIMULATION_FILES := $(RTL_tme_top) $(wildcard models/*.v) $(call design_list,tme_top,bench)
+SIMULATION_FILES := $(addprefix $(ECO_SOURCE)/,$(RTL_tme_top) $(call design_list,tme_top,bench)) $(wildcard models/*.v)
+SIMULATION_INCLUDE := $(ECO_SOURCE)/tb
 
 # every rtl and bench file of the repository is listed in the top's design file
 check-designs:
@@ -214,15 +228,15 @@ check-floorplan-case-%:
 # four-state simulation of one bench run: make simulate-TEST; simulate-bench runs every run of
 # the top's design file
 .PHONY: simulate-bench simulate-arguments
-simulate-bench:
-	@python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' designs/tme_top.json | { \
+simulate-bench: eco-source
+	@python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(ECO_SOURCE)/designs/tme_top.json | { \
 	  while read arguments; do \
 	    if $(MAKE) --no-print-directory simulate-arguments ARGUMENTS="$$arguments" > /dev/null 2>&1; then \
 	      echo "CHECK simulate:$$arguments PASS"; else echo "CHECK simulate:$$arguments FAIL"; failed=1; fi; \
 	  done; test -z "$$failed"; }
-simulate-arguments:
+simulate-arguments: eco-source
 	$(call simulate,$(ARGUMENTS))
-simulate-%:
+simulate-%: eco-source
 	$(call simulate,+test=$*)
 
 # one run of a partition's design bench: make simulate-bank-TEST or simulate-delivery-TEST
@@ -266,12 +280,13 @@ SIGNOFF_STEPS := views project-checks project-check-cases flat-timing flat-timin
 signoff_level = start=$$(date +%s); \
   if $(SIGNOFF) run signoff/$(1).toml -j $(2) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/$(1).log 2>&1; then result="exit 0"; \
   else result=FAILED; fi; echo "sign-off of $(1) $$result in $$(($$(date +%s) - start)) s" > $(SIGNOFF_LOGS)/$(1).result
-signoff: route-tme_top views
+signoff: views
 	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); \
-	$(foreach partition,$(PARTITIONS),{ $(call signoff_level,$(partition),$(SIGNOFF_PARTITION_JOBS)); } & ) wait; \
-	$(call signoff_level,tme_top,$(SIGNOFF_JOBS)); \
-	failed=""; for level in $(LEVELS); do tail -n 1 $(SIGNOFF_LOGS)/$$level.log; cat $(SIGNOFF_LOGS)/$$level.result; \
-	  grep -q "exit 0" $(SIGNOFF_LOGS)/$$level.result || failed="$$failed $$level"; done; \
+	$(foreach partition,$(PARTITIONS),{ $(call signoff_level,$(call release_config,$(partition)),$(SIGNOFF_PARTITION_JOBS)); } & ) wait; \
+	$(call signoff_level,$(call release_config,tme_top),$(SIGNOFF_JOBS)); \
+	failed=""; for config in $(foreach level,$(LEVELS),$(call release_config,$(level))); do \
+	  tail -n 1 $(SIGNOFF_LOGS)/$$config.log; cat $(SIGNOFF_LOGS)/$$config.result; \
+	  grep -q "exit 0" $(SIGNOFF_LOGS)/$$config.result || failed="$$failed $$config"; done; \
 	for step in $(SIGNOFF_STEPS); do \
 	  if $(MAKE) --no-print-directory $$step; then echo "step $$step passed"; \
 	  else echo "step $$step FAILED"; failed="$$failed $$step"; fi; done; \
@@ -281,7 +296,7 @@ signoff: route-tme_top views
 # checked line by line, and the clock and hold-cell targets checked on the functional one; the
 # cases tighten the limits or edit the shift summaries and must fail
 FLAT := $(BUILD)/flat
-FLAT_INPUTS := $(foreach level,$(LEVELS),$(BUILD)/$(level)/flow/6_final.odb) scripts/flat_timing.tcl \
+FLAT_INPUTS := $(foreach level,$(LEVELS),$(call release_flow,$(level))/6_final.odb) scripts/flat_timing.tcl \
   constraints/tme_top.sdc constraints/tme_derates.sdc
 FLAT_SUMMARIES := $(FLAT)/flat_slow.txt $(FLAT)/flat_fast.txt $(FLAT)/flat_shift_slow.txt \
   $(FLAT)/flat_shift_fast.txt
@@ -309,7 +324,7 @@ flat-timing-cases: $(FLAT_SUMMARIES)
 	  caught=$$(awk '$$3 == "FAIL" && $$2 != "summary" { print $$2 }' $$folder/check.log | sort \
 	    | comm -13 $(FLAT)/cases/base.txt - | tr '\n' ' '); \
 	  if [ -n "$$caught" ]; then echo "$$case: caught, $$caught"; else echo "$$case: not caught"; exit 1; fi; done
-CLOCK_TARGET_ENV = CHECK_RESULTS="$(foreach level,$(LEVELS),$(BUILD)/$(level)/flow)" \
+CLOCK_TARGET_ENV = CHECK_RESULTS="$(foreach level,$(LEVELS),$(call release_flow,$(level)))" \
   CHECK_TAPS=$(BUILD)/tme_top/flow/reports/htree_taps_6_final.txt CHECK_FLAT=$(FLAT)
 check-clock-targets: $(FLAT_SUMMARIES)
 	$(CLOCK_TARGET_ENV) tclsh scripts/check_clock_targets.tcl
@@ -326,21 +341,21 @@ check-clock-target-cases: $(FLAT_SUMMARIES)
 # one extraction under each corner's name
 VIEWS := $(BUILD)/views
 handoff: views
-views: route-tme_top $(foreach partition,$(PARTITIONS),views-$(partition)) \
-  $(foreach corner,slow typical fast,$(BUILD)/blocks/tme_top_$(corner).lib)
+views: eco-release $(foreach corner,slow typical fast,$(RELEASE_BLOCKS)/tme_top_$(corner).lib)
 	rm -rf $(VIEWS)
 	$(foreach level,$(LEVELS),mkdir -p $(VIEWS)/$(level) && \
-	  cp $(foreach kind,gds v def,$(BUILD)/$(level)/flow/final/$(level).$(kind)) $(BUILD)/blocks/$(level).lef \
-	    $(foreach corner,slow typical fast,$(BUILD)/blocks/$(level)_$(corner).lib) \
+	  cp $(call release_gds,$(level)) $(foreach kind,v def,$(call release_flow,$(level))/final/$(level).$(kind)) \
+	    $(RELEASE_BLOCKS)/$(level).lef $(foreach corner,slow typical fast,$(RELEASE_BLOCKS)/$(level)_$(corner).lib) \
 	    constraints/$(level)*.sdc constraints/tme_derates.sdc $(VIEWS)/$(level)/ && \
-	  $(foreach corner,slow typical fast,cp $(BUILD)/$(level)/flow/final/$(level).spef $(VIEWS)/$(level)/$(level)_$(corner).spef &&)) true
+	  $(foreach corner,slow typical fast,cp $(call release_flow,$(level))/final/$(level).spef \
+	    $(VIEWS)/$(level)/$(level)_$(corner).spef &&)) true
 	ls -l $(VIEWS)/*
-$(foreach corner,slow typical fast,$(BUILD)/blocks/tme_top_$(corner).sha): $(BUILD)/blocks/tme_top_%.sha: \
-  $(BUILD)/tme_top/flow/6_final.odb FORCE
-	$(call stamp,$(BUILD)/tme_top/flow/6_final.odb flow/abstract_corner.tcl $(call LAYOUT_INPUTS,tme_top),tme_top abstract_corner $*)
-$(foreach corner,slow typical fast,$(BUILD)/blocks/tme_top_$(corner).lib): $(BUILD)/blocks/tme_top_%.lib: \
-  $(BUILD)/blocks/tme_top_%.sha
-	$(call layout_stage,tme_top,abstract_corner,SDC_NO_DRIVERS=1 ABSTRACT_CORNER=$*)
+$(foreach corner,slow typical fast,$(RELEASE_BLOCKS)/tme_top_$(corner).sha): $(RELEASE_BLOCKS)/tme_top_%.sha: \
+  $(BUILD)/tme_top/flow/6_final.odb $(RELEASE_PARTITION_VIEWS) FORCE
+	$(call stamp,$(BUILD)/tme_top/flow/6_final.odb $(RELEASE_PARTITION_VIEWS) flow/abstract_corner.tcl $(call LAYOUT_INPUTS,tme_top),tme_top abstract_corner $*)
+$(foreach corner,slow typical fast,$(RELEASE_BLOCKS)/tme_top_$(corner).lib): $(RELEASE_BLOCKS)/tme_top_%.lib: \
+  $(RELEASE_BLOCKS)/tme_top_%.sha
+	$(call layout_stage,tme_top,abstract_corner,SDC_NO_DRIVERS=1 ABSTRACT_CORNER=$* FLOW_BLOCKS=$(RELEASE_BLOCKS))
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/blocks $(VIEWS) $(BUILD)/simulation $(FLAT)
@@ -354,7 +369,7 @@ SCAN_CHAINS_tme_delivery := 4
 SCAN_CHAINS_tme_top := 25
 SCAN_DEFINES_tme_top := SCAN_APB_CLOCK
 SCAN_ARGUMENTS_tme_top := +apb_chain=24
-last_netlist = $(firstword $(wildcard $(BUILD)/$(1)/flow/final/$(1).v) $(BUILD)/$(1)/flow/placed.v)
+last_netlist = $(firstword $(wildcard $(call release_flow,$(1))/final/$(1).v) $(BUILD)/$(1)/flow/placed.v)
 SCAN_NETLIST_tme_bank ?= $(call last_netlist,tme_bank)
 SCAN_NETLIST_tme_delivery ?= $(call last_netlist,tme_delivery)
 SCAN_NETLIST_tme_top ?= $(call last_netlist,tme_top)
@@ -382,16 +397,16 @@ scan-shift-cases: $(SCAN_FOLDER)/cells.v
 # control outputs known after both resets, in a four-state run of the top's rtl; each case is an
 # rtl patch, applied to a copy, that the check must fail on
 XCHECK_FOLDER := $(BUILD)/xcheck
-XCHECK_ROOT ?= $(CURDIR)
+XCHECK_ROOT ?= $(abspath $(ECO_SOURCE))
 XCHECK_RUN ?= rtl
 XCHECK_CASES := $(wildcard tests/cases/xcheck_*.patch)
 .PHONY: xcheck xcheck-cases
-xcheck:
+xcheck: eco-source
 	$(call xcheck,$(XCHECK_FOLDER)/$(XCHECK_RUN),$(XCHECK_ROOT))
-xcheck-cases:
+xcheck-cases: eco-source
 	@test -n "$(XCHECK_CASES)" || { echo "no four-state case in tests/cases"; exit 1; }
 	@for case in $(XCHECK_CASES); do name=$$(basename $$case .patch); copy=$(abspath $(XCHECK_FOLDER))/copy_$$name; \
-	  rm -rf $$copy; mkdir -p $$copy; cp -r rtl $$copy/; \
+	  rm -rf $$copy; mkdir -p $$copy; cp -r $(ECO_SOURCE)/rtl $$copy/; \
 	  patch -s -d $$copy -p1 < $$case || { echo "$$case: does not apply"; exit 1; }; \
 	  if $(MAKE) --no-print-directory xcheck XCHECK_ROOT=$$copy XCHECK_RUN=$$name > /dev/null 2>&1; then \
 	    echo "$$case: not caught"; exit 1; fi; \
@@ -403,9 +418,9 @@ xcheck-cases:
 # routed level, SLVT share of each level, the top's channels and the latency; each check runs on
 # a level's last database, the hold check on its routed one, and is seen to fail on its cases
 TARGET_FOLDER := $(BUILD)/targets
-last_database = $(firstword $(wildcard $(BUILD)/$(1)/flow/6_final.odb) $(BUILD)/$(1)/flow/3_5_place_detail.odb)
+last_database = $(firstword $(wildcard $(call release_flow,$(1))/6_final.odb) $(BUILD)/$(1)/flow/3_5_place_detail.odb)
 $(foreach level,$(LEVELS),$(eval DATABASE_$(level) ?= $(call last_database,$(level))))
-$(foreach level,$(LEVELS),$(eval ROUTED_$(level) ?= $(BUILD)/$(level)/flow/6_final.odb))
+$(foreach level,$(LEVELS),$(eval ROUTED_$(level) ?= $(call release_flow,$(level))/6_final.odb))
 LATENCY_LOG ?= $(BUILD)/simulation/test_latency.log
 .PHONY: check-targets check-target-cases check-hold-cells check-slvt check-channels check-latency \
   $(addprefix check-hold-cells-,$(LEVELS)) $(addprefix check-slvt-,$(LEVELS))
@@ -517,3 +532,33 @@ $(call eco_flow,$(1))/final/$(1).gds: $(call eco_flow,$(1))/final/$(1).sha
 eco-$(1): $(call eco_flow,$(1))/final/$(1).gds
 endef
 $(foreach level,$(ECO_LEVELS),$(eval $(call eco_rules,$(level))))
+
+# the release's partition views: the eco's, one corner a session, and copies of the unchanged
+# partitions' views
+ECO_CORNERS := slow typical fast
+define eco_view_rules
+$(RELEASE_BLOCKS)/$(1)_$(2).sha: $(call eco_flow,$(1))/6_final.odb FORCE
+	$$(call stamp,$(call eco_flow,$(1))/6_final.odb flow/abstract_corner.tcl $(call LAYOUT_INPUTS,$(1)),$(1) eco abstract_corner $(2))
+$(RELEASE_BLOCKS)/$(1)_$(2).lib: $(RELEASE_BLOCKS)/$(1)_$(2).sha
+	$$(call eco_layout_stage,$(1),abstract_corner,$(call eco_flow,$(1)),$(ECO)/$(1)/synth/synth.v,SDC_NO_DRIVERS=1 ABSTRACT_CORNER=$(2) FLOW_BLOCKS=$(RELEASE_BLOCKS))
+endef
+$(foreach level,$(ECO_LEVELS),$(foreach corner,$(ECO_CORNERS),$(eval $(call eco_view_rules,$(level),$(corner)))))
+UNCHANGED_PARTITIONS := $(filter-out $(ECO_LEVELS),$(PARTITIONS))
+RELEASE_PARTITION_VIEWS := $(foreach partition,$(PARTITIONS),$(foreach corner,$(ECO_CORNERS),$(RELEASE_BLOCKS)/$(partition)_$(corner).lib))
+$(foreach partition,$(UNCHANGED_PARTITIONS),$(foreach corner,$(ECO_CORNERS),$(RELEASE_BLOCKS)/$(partition)_$(corner).lib)): $(RELEASE_BLOCKS)/%.lib: $(BUILD)/blocks/%.lib
+	mkdir -p $(@D)
+	cp $< $@
+$(foreach partition,$(UNCHANGED_PARTITIONS),$(RELEASE_BLOCKS)/$(partition).lef): $(RELEASE_BLOCKS)/%.lef: $(BUILD)/blocks/%_slow.lib
+	cp $(BUILD)/blocks/$*.lef $@
+$(foreach level,$(ECO_LEVELS),$(RELEASE_BLOCKS)/$(level).lef): $(RELEASE_BLOCKS)/%.lef: $(RELEASE_BLOCKS)/%_slow.lib
+	test -f $@
+
+# the top of the release: 1.0's layout, streamed with the release's partitions
+$(ECO)/tme_top/tme_top.sha: $(BUILD)/tme_top/flow/6_final.odb $(foreach partition,$(PARTITIONS),$(call release_gds,$(partition))) FORCE
+	$(call stamp,$(BUILD)/tme_top/flow/final/tme_top.def $(foreach partition,$(PARTITIONS),$(call release_gds,$(partition)) $(BUILD)/blocks/$(partition).lef) flow/stream.py,tme_top eco stream)
+$(RELEASE_TOP_GDS): $(ECO)/tme_top/tme_top.sha
+	$(call stream,tme_top,$(BUILD)/tme_top/flow,$(foreach partition,$(PARTITIONS),$(call release_gds,$(partition))))
+
+.PHONY: eco-release
+eco-release: $(foreach level,$(ECO_LEVELS),eco-$(level)) $(RELEASE_PARTITION_VIEWS) \
+  $(foreach partition,$(PARTITIONS),$(RELEASE_BLOCKS)/$(partition).lef) $(RELEASE_TOP_GDS)

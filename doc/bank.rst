@@ -163,8 +163,8 @@ Ports
    * - ``rsp_ecc_corrected``
      - out
      - 1
-     - One-cycle pulse for every stored entry whose single-bit error was corrected and written
-       back.
+     - One-cycle pulse for every single-bit error that the bank corrects, once for each error (see
+       Corrected errors).
    * - ``rsp_flush_request``
      - out
      - 1
@@ -209,12 +209,14 @@ a release can take the released entry. A posting is visible from its insert on, 
 still in the pending-insert queue or already written.
 
 A single-bit error in a stored entry does not change the outcome: the lookup uses the corrected
-key and sequence number, the corrected word is written back, and ``rsp_ecc_corrected`` pulses once
-for the entry. An entry with an uncorrectable error (a syndrome of even weight other than zero)
-never matches.
+key and sequence number, and the corrected word is written back. An entry with an uncorrectable
+error (a syndrome of even weight other than zero) never matches.
 
-A lookup that compares ways with errors asks for one write-back, of the lowest such word. Up to 4
-write-backs wait, oldest first, and a word that already waits is not asked for twice. A second
+A lookup that compares ways with errors asks for one write-back, of the lowest such word. When the
+entry that it holds was read with a single-bit error, it also asks for the write-back of that
+entry's word, two cycles after its response. The second request goes ahead of the lookup's own
+request of that cycle and marks the held entry's way in the write-back. Up to 4 write-backs wait,
+oldest first, and a word that already waits is not asked for twice, but takes the mark. A second
 word with an error in one lookup, and a word asked for while 4 wait, are left to the scrubber.
 
 ``rsp_lookup_fault`` is 1 when the lookup read a valid, unheld way of its set whose code word has
@@ -265,11 +267,54 @@ Scrubber
 
 In tag-memory cycles that no lookup or insert needs, the scrubber visits the words of the sets in
 turn, and reads every word that holds a valid way. It corrects a single-bit error in an entry whose
-tag is written to memory, held or not, writes the word back and pulses ``rsp_ecc_corrected`` once
-for the entry. It raises ``rsp_flush_request`` when an entry that is not held has an uncorrectable
+tag is written to memory, held or not, and writes the word back (see Corrected errors). It raises ``rsp_flush_request`` when an entry that is not held has an uncorrectable
 error or is aged. An entry is aged when (``req_now_seq`` - sequence number) modulo 2^46 is 2^44 or
 more. The write-back that follows a lookup's read of a word with an error makes the same decisions
 for that word. A held entry therefore raises no request until it is released.
+
+Corrected errors
+----------------
+
+``rsp_ecc_corrected`` pulses once for every single-bit error that the bank corrects, and the top
+counts the pulses in CNT_ECC_CORR. An error is counted when it leaves its entry:
+
+* A write-back, asked for by a lookup or made by the scrubber, counts each way of the word that it
+  corrects and whose entry is stored and written. It also counts the marked way of a lookup's held
+  entry when that entry was committed before the write-back read the word.
+* A flush counts the single-bit error of each entry that it returns. The return carries the
+  corrected sequence number, and the entry is cleared without a write-back.
+
+A write-back holds its word from the read to the write, so a later lookup or scrub of the word
+reads it corrected and counts nothing. The pulses of one write-back follow it on consecutive
+cycles, from the cycle after the write is confirmed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Case
+     - Count
+   * - Two ways of one word with single-bit errors, read by one lookup or one scrub
+     - 2, by the one write-back
+   * - A lookup holds an entry read with a single-bit error, and a commit frees it before the
+       write-back reads the word
+     - 1, by the write-back
+   * - A lookup corrects an entry and the scrubber writes the word back first
+     - 1, by the scrubber; the lookup's write-back reads the word corrected
+   * - A lookup holds an entry read with a single-bit error while 4 write-backs wait, none of them
+       for its word
+     - Left to the scrubber: 1 when the scrubber writes the word back while the entry is stored,
+       or when a flush returns it; 0 if a commit frees the entry first
+   * - A lookup's correction in the cycle of ``req_flush_valid``
+     - 1: waiting write-backs run before the flush visits the sets
+   * - An entry returned by a flush with a single-bit error
+     - 1, by the flush
+   * - A correction in a cycle with ``rst_n`` low
+     - 0: the reset clears the waiting write-backs, and the top clears CNT_ECC_CORR
+
+The fourth case is the only one in which a corrected error can go uncounted. Release 1.0 counted
+only errors that a write-back wrote for a stored entry, so it missed the second case and the
+flush's returns.
 
 The scrubber never removes an entry. An aged entry still matches, and an entry with an
 uncorrectable error stays stored without matching, until a flush returns it.

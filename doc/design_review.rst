@@ -5,7 +5,8 @@ The plan was reviewed before design work from the requirements and the plan alon
 after the architecture changed. Each row gives a failing case that the review showed, its
 severity, the fix now in the design or the reason for none, and the test or run that covers it.
 Rows R17 to R27 come from the review of the flush and clock gating. Rows M1 to M12 are faults that the project's own work found later: the protocol models, the
-testbench, synthesis and the sign-off command's mutant check. Testbench runs are named by their ``+test`` value (tb/tme_tb_test.svh),
+testbench, synthesis and the sign-off command's mutant check. Row E1 is the case that release 1.1
+fixed by a functional ECO. Testbench runs are named by their ``+test`` value (tb/tme_tb_test.svh),
 unit benches by their file in tb/unit/, and layout runs by their record in runs/.
 
 .. list-table::
@@ -392,6 +393,18 @@ unit benches by their file in tb/unit/, and layout runs by their record in runs/
      - Fixed in the bench: the tests read copies of the ten outputs in the bench package, written
        by one combinational process. Design unchanged.
      - all twelve top runs on the routed netlist, sign-off gatesim of top-route-13 (signoff-5)
+   * - E1
+     - A lookup corrects a single-bit error in the entry that it holds, and the entry is consumed
+       before the write-back reads the word. The write-back finds the way free and counts nothing,
+       so CNT_ECC_CORR under-counts the busiest entries, and the flush's returns of corrected
+       entries were not counted either.
+     - moderate
+     - Fixed in release 1.1 by a functional ECO on the routed bank (eco/tme_bank_counter.patch,
+       runs/eco-1.rst): the held entry's way is marked in the write-back of its word, which counts
+       it even when the entry is gone, and the flush counts the errors of the entries it returns.
+       A correction that finds four write-backs waiting and none for its word is still left to the
+       scrubber (doc/bank.rst, Corrected errors).
+     - ECC_CASES_PLACEHOLDER
 
 Checked without a fault: partition and die areas, south-edge pin density (at most 4.8 pins per um
 against 15.6 tracks per um on M7), M6 tracks over the side banks for the payload and host-write

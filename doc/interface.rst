@@ -497,7 +497,7 @@ ignored without an error, and a read of a write-only register returns 0.
      - CNT_ECC_CORR
      - RO
      - 0x0
-     - Corrected single-bit errors.
+     - Corrected single-bit errors, each counted once (see ECC counters).
    * - 0x044
      - CNT_ECC_UNCORR
      - RO
@@ -584,6 +584,18 @@ Injections reach the core at least one configuration copy apart, since a second 
 the first has crossed. A bank or the wildcard unit keeps one injection waiting while another is
 applied, so no injection is lost at that spacing. Whether an injection and a lookup or insert of
 the same word meet in one cycle cannot be seen at the ports.
+
+ECC counters
+~~~~~~~~~~~~
+
+CNT_ECC_CORR counts every single-bit error that the engine corrects in a bank or in the wildcard
+table, once for each error. In a bank an error is counted when the corrected word is written
+back, by a lookup's write-back or by the scrubber, and also when the entry that a lookup corrected
+and held is consumed before its write-back, and when a flush returns an entry with the error. Two
+corrected ways of one word count 2. An error corrected by a lookup and later by the scrubber counts
+1. A correction that a lookup finds while its bank's 4 write-backs wait, none for the word, is left
+to the scrubber, and is not counted if the entry is consumed before the scrubber writes it back.
+A correction in a cycle with ``rst_n`` low is not counted. doc/bank.rst gives each case.
 
 Interrupt
 ~~~~~~~~~

@@ -218,7 +218,10 @@ entry holds the key in bits 71:0 and the sequence number in bits 117:72. A wildc
 the key, ``src_any`` in bit 72, ``tag_any`` in bit 73 and the sequence number in bits 119:74.
 
 A lookup that reads a word with a single-bit error uses the corrected word, and the corrected word
-is written back. A double-bit error starts a flush (see Flush), and the entry stays stored without
+is written back. CNT_ECC_CORR counts each corrected single-bit error once: when the corrected word
+is written back, by a lookup's write-back or by the scrubber, when the entry that a lookup corrected
+is consumed before its write-back, or when a flush returns the entry. Release 1.1 made this change
+as a functional ECO on the routed bank (runs/eco-1.rst). A double-bit error starts a flush (see Flush), and the entry stays stored without
 matching until the flush returns its cookie with completion status 5. The patrol scrubber uses
 tag-SRAM cycles that no lookup needs. It corrects single-bit errors, and raises its unit's flush
 request for an aged entry or a double-bit error. Entries held by a header in flight are neither

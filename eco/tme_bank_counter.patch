@@ -54,7 +54,7 @@ index 68ec7ff..eb5a6d7 100644
    assign response_hit = s4_hit;
    assign response_fault = s4_fault;
 diff --git a/rtl/tme_bank_rmw.sv b/rtl/tme_bank_rmw.sv
-index 0411bd4..6d2888f 100644
+index 0411bd4..01dcead 100644
 --- a/rtl/tme_bank_rmw.sv
 +++ b/rtl/tme_bank_rmw.sv
 @@ -14,6 +14,8 @@ module tme_bank_rmw #(
@@ -66,7 +66,7 @@ index 0411bd4..6d2888f 100644
    input  logic [45:0]              now_seq,
  
    // pending-insert queue
-@@ -133,6 +135,20 @@ module tme_bank_rmw #(
+@@ -133,6 +135,23 @@ module tme_bank_rmw #(
    logic                  fix_push;
    logic                  fix_pop;
  
@@ -75,6 +75,9 @@ index 0411bd4..6d2888f 100644
 +  logic [FIXES-1:0][1:0] fix_mask;
 +  logic [1:0]            op_mask;
 +  logic                  held_event;
++  logic                  held_event_q;
++  logic [5:0]            held_set_q;
++  logic [2:0]            held_way_q;
 +  logic [1:0]            held_word;
 +  logic [1:0]            held_half;
 +  logic                  held_known;
@@ -87,7 +90,7 @@ index 0411bd4..6d2888f 100644
    // insert waiting for its tag write
    logic [SLOTS-1:0] insert_waiting;
    logic             insert_any;
-@@ -382,7 +398,7 @@ module tme_bank_rmw #(
+@@ -382,7 +401,7 @@ module tme_bank_rmw #(
        live[h] = written[h] && !held_now[h];
  
        flag[h] = live[h] && (double_q[h] || aged[h]) && !walk_step;
@@ -96,22 +99,35 @@ index 0411bd4..6d2888f 100644
        give[h] = written[h] && walk_step;
        if (double_q[h]) begin
          give_status[h] = 4'd5;
-@@ -534,8 +550,28 @@ module tme_bank_rmw #(
+@@ -534,8 +553,42 @@ module tme_bank_rmw #(
    end
  
    // write-back requests
 +  // the hold of the lookup ahead, of an entry read with a single-bit error, marks its half in the
-+  // waiting write-back of its word, or asks for one at the tail. It comes from registers, so it
-+  // goes ahead of the lookup's own request, which takes the place behind it.
-+  assign held_event = !reset && last_hold_valid && held_corrected;
-+  assign held_word = held_way[2:1];
-+  assign held_half = held_way[0] ? 2'b10 : 2'b01;
++  // waiting write-back of its word, or asks for one at the tail. It is registered first, since the
++  // syndrome's parity comes late, and it goes ahead of the lookup's own request, which takes the
++  // place behind it.
++  always_ff @(posedge clk) begin
++    if (reset) begin
++      held_event_q <= 1'b0;
++    end else begin
++      held_event_q <= last_hold_valid && held_corrected;
++    end
++  end
 +
-   always_comb begin
--    fix_known = 1'b0;
++  always_ff @(posedge clk) begin
++    held_set_q <= last_hold_set;
++    held_way_q <= held_way;
++  end
++
++  assign held_event = !reset && held_event_q;
++  assign held_word = held_way_q[2:1];
++  assign held_half = held_way_q[0] ? 2'b10 : 2'b01;
++
++  always_comb begin
 +    held_known = 1'b0;
 +    for (int k = 0; k < FIXES; k++) begin
-+      if (fix_valid[k] && fix_set[k] == last_hold_set && fix_word[k] == held_word) begin
++      if (fix_valid[k] && fix_set[k] == held_set_q && fix_word[k] == held_word) begin
 +        held_known = 1'b1;
 +      end
 +    end
@@ -119,14 +135,15 @@ index 0411bd4..6d2888f 100644
 +
 +  assign held_push = held_event && !held_known && !fix_valid[fix_tail];
 +  assign request_slot = fix_tail + 2'(held_push);
-+  assign held_same = held_push && ecc_set == last_hold_set && ecc_word == held_word;
++  assign held_same = held_push && ecc_set == held_set_q && ecc_word == held_word;
 +
-+  always_comb begin
+   always_comb begin
+-    fix_known = 1'b0;
 +    fix_known = held_same;
      for (int k = 0; k < FIXES; k++) begin
        if (fix_valid[k] && fix_set[k] == ecc_set && fix_word[k] == ecc_word) begin
          fix_known = 1'b1;
-@@ -543,7 +579,34 @@ module tme_bank_rmw #(
+@@ -543,7 +596,35 @@ module tme_bank_rmw #(
      end
    end
  
@@ -135,8 +152,8 @@ index 0411bd4..6d2888f 100644
 +
 +  // the operation that starts takes the marks of its word, and the one in progress those that
 +  // arrive before its check cycle
-+  assign start_mark = (held_event && start_set == last_hold_set && start_word == held_word) ? held_half : 2'b00;
-+  assign op_mark = (held_event && set_q == last_hold_set && word_q == held_word) ? held_half : 2'b00;
++  assign start_mark = (held_event && start_set == held_set_q && start_word == held_word) ? held_half : 2'b00;
++  assign op_mark = (held_event && set_q == held_set_q && word_q == held_word) ? held_half : 2'b00;
 +
 +  always_ff @(posedge clk) begin
 +    if (reset) begin
@@ -148,13 +165,14 @@ index 0411bd4..6d2888f 100644
 +    end
 +  end
 +
++  // a place's marks are cleared as its write-back starts, so a request that takes it has none
 +  always_ff @(posedge clk) begin
 +    for (int k = 0; k < FIXES; k++) begin
-+      if (held_push && fix_tail == 2'(k)) begin
-+        fix_mask[k] <= held_half;
-+      end else if (fix_push && request_slot == 2'(k)) begin
++      if (reset || (fix_pop && fix_head == 2'(k))) begin
 +        fix_mask[k] <= 2'b00;
-+      end else if (held_event && fix_valid[k] && fix_set[k] == last_hold_set && fix_word[k] == held_word) begin
++      end else if (held_push && fix_tail == 2'(k)) begin
++        fix_mask[k] <= held_half;
++      end else if (held_event && fix_valid[k] && fix_set[k] == held_set_q && fix_word[k] == held_word) begin
 +        fix_mask[k] <= fix_mask[k] | held_half;
 +      end
 +    end
@@ -162,7 +180,7 @@ index 0411bd4..6d2888f 100644
    assign fix_pop = state == IDLE && !write_retry && start_op == OP_FIX;
    assign ecc_pending = fix_valid[fix_head];
    assign ecc_set_q = fix_set[fix_head];
-@@ -559,10 +622,13 @@ module tme_bank_rmw #(
+@@ -559,10 +640,13 @@ module tme_bank_rmw #(
          fix_valid[fix_head] <= 1'b0;
          fix_head <= fix_head + 2'd1;
        end
@@ -178,7 +196,7 @@ index 0411bd4..6d2888f 100644
      end
    end
  
-@@ -571,16 +637,20 @@ module tme_bank_rmw #(
+@@ -571,16 +655,20 @@ module tme_bank_rmw #(
      logic [5:0] set_k;
      logic [1:0] word_k;
  
@@ -197,12 +215,12 @@ index 0411bd4..6d2888f 100644
      always_ff @(posedge gated_clk) begin
 -      set_k <= ecc_set;
 -      word_k <= ecc_word;
-+      set_k <= push_k ? last_hold_set : ecc_set;
++      set_k <= push_k ? held_set_q : ecc_set;
 +      word_k <= push_k ? held_word : ecc_word;
      end
  
      assign fix_set[k] = set_k;
-@@ -681,10 +751,13 @@ module tme_bank_rmw #(
+@@ -681,10 +769,13 @@ module tme_bank_rmw #(
        table_set_q <= set_next;
        table_held_set_q <= set_next;
  

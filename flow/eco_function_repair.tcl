@@ -15,15 +15,26 @@ set new_cells [read_name_list $reports/eco_cells_added.txt]
 set_dont_touch [get_cells *]
 unset_dont_touch [get_cells [dict keys $new_cells]]
 
+# the copied cones start from synthesis sizes on a routed neighbourhood, so the repair may spend
+# more area on them than the release's rounds did, and keeps 20 ps in hand for the new routes
+set_opt_config -area_per_period 30
 repair_design
-repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -setup -setup_margin 20
 set before_hold [instance_names]
 repair_timing -hold -hold_margin $eco_hold_margin
 record_hold_cells $before_hold
 unset_dont_touch [get_cells *]
 
+# the repair's cells take the eco's prefix, so that sign-off can tell them from the release's;
+# hold cells keep theirs in front, as the hold-cell count goes by it
 foreach instance [[block] getInsts] {
-  if {![dict exists [dict get $before instance] [$instance getName]]} {
+  set name [$instance getName]
+  if {![dict exists [dict get $before instance] $name]} {
+    if {[string match hold* $name]} {
+      $instance rename hold_eco1_[string range $name 4 end]
+    } else {
+      $instance rename eco1_$name
+    }
     dict set new_cells [$instance getName] 1
   }
 }

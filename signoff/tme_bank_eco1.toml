@@ -17,10 +17,26 @@ plusargs = ["+test=all +seed=1", "+test=all +seed=2 +verilator+rand+reset+2"]
 [frozen]
 start = "build/tme_bank/flow/6_final.odb"
 keep = ["pins", "pin_order", "outline", "placement"]
-except = ["eco1_*", "u_rmw.fix_mask*", "u_rmw.op_mask*"]
-reason = "cells that the eco adds: the copied cones (eco1_*), the new registers of the write-back marks"
+except = [
+  "eco1_*", "hold_eco1_*", "u_rmw.fix_mask*", "u_rmw.op_mask*", "u_rmw.held_event_q*",
+  "u_rmw.held_set_q*", "u_rmw.held_way_q*",
+  "_48839_", "_48840_", "_48841_", "_48842_", "_48843_", "_48844_", "_48845_", "_48846_",
+  "_48847_", "_48848_", "_48849_", "_48850_", "_48851_", "_48852_", "_48853_", "_48854_",
+  "_48855_", "_48856_", "_48857_", "_48858_", "_48859_", "_48860_", "_48861_", "_48862_",
+  "_48863_", "_48864_", "_48865_", "_48866_", "_48867_", "_48868_", "_48869_", "_48870_",
+  "_48871_", "_48872_", "_48873_", "_48874_", "_48875_", "_48876_", "_48877_", "_48878_",
+  "_48879_", "_48880_", "_48881_", "_48882_", "_48883_", "_48884_", "_48885_", "_48886_",
+  "_48887_", "_48888_", "_48889_", "_48890_", "_48891_", "_48892_", "_48893_", "_48894_",
+  "_48895_", "_48896_", "_48897_", "_48898_", "_48899_", "_48900_", "_48901_", "_48902_",
+  "_48903_", "_48904_", "_48905_", "_48906_", "_67444_", "_67445_", "_67446_", "_67447_",
+  "_67457_", "_67458_", "_67460_", "_67461_", "_67463_", "_67464_", "_67465_", "_67466_",
+  "_67473_", "_67474_", "_67475_", "_67476_", "_70616_", "_70617_", "_70618_", "_70619_",
+  "_70620_", "_70621_", "_70622_", "_70623_", "rebuffer3836", "rebuffer4131", "rebuffer5596",
+  "rebuffer5851", "rebuffer6223", "rebuffer753"
+]
+reason = "the eco adds the copied cones (eco1_*), the repair's cells (eco1_*, hold_eco1_*) and the new registers of the write-back marks, and removes the gates of the old cones, listed by name from the eco's report of removed cells"
 
-# bounds set from the patch before the run: 517 copied gates and 10 registers, up to a hundred
+# bounds set from the patch before the run: 526 copied gates and 20 registers, up to a hundred
 # gates of the old cones removed, hold and slew cells of the repair round, and the nets of the
 # new and removed cells
 [[goal]]

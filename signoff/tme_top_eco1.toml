@@ -6,10 +6,10 @@ patience = 2
 # the release's top, its layout unchanged, streamed with the eco's bank
 [files]
 synth = "build/tme_top/synth/synth.v"
-def = "build/eco1/tme_top/flow/final/tme_top.def"
-gds = "build/eco1/tme_top/flow/final/tme_top.gds"
+def = "build/tme_top/flow/final/tme_top.def"
+gds = "build/eco1/tme_top/tme_top.gds"
 
-# the eco's bank views, and the release's delivery partition
+# the eco's bank views, and the unchanged delivery partition's
 [[macro]]
 name = "tme_bank"
 lef = "build/eco1/blocks/tme_bank.lef"
@@ -18,9 +18,9 @@ lib = { slow = "build/eco1/blocks/tme_bank_slow.lib", typical = "build/eco1/bloc
 
 [[macro]]
 name = "tme_delivery"
-lef = "build/blocks/tme_delivery.lef"
+lef = "build/eco1/blocks/tme_delivery.lef"
 gds = "build/tme_delivery/flow/final/tme_delivery.gds"
-lib = { slow = "build/blocks/tme_delivery_slow.lib", typical = "build/blocks/tme_delivery_typical.lib", fast = "build/blocks/tme_delivery_fast.lib" }
+lib = { slow = "build/eco1/blocks/tme_delivery_slow.lib", typical = "build/eco1/blocks/tme_delivery_typical.lib", fast = "build/eco1/blocks/tme_delivery_fast.lib" }
 
 # the top's own netlist, cells, wires and clock tree are those of the release
 [frozen]
