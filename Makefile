@@ -207,8 +207,9 @@ ci:
 function: $(addprefix function-,$(LEVELS))
 early: $(addprefix early-,$(LEVELS))
 
-$(addprefix function-,$(LEVELS)): function-%:
-	$(SIGNOFF) run signoff/$*.toml --only $(or $(ONLY_$*),$(ONLY))
+# each level's release configuration, on the patched copy of the rtl and benches
+$(addprefix function-,$(LEVELS)): function-%: eco-source
+	$(SIGNOFF) run signoff/$(call release_config,$*).toml --only $(or $(ONLY_$*),$(ONLY))
 
 test: ci
 
@@ -562,3 +563,10 @@ $(RELEASE_TOP_GDS): $(ECO)/tme_top/tme_top.sha
 .PHONY: eco-release
 eco-release: $(foreach level,$(ECO_LEVELS),eco-$(level)) $(RELEASE_PARTITION_VIEWS) \
   $(foreach partition,$(PARTITIONS),$(RELEASE_BLOCKS)/$(partition).lef) $(RELEASE_TOP_GDS)
+
+# picture of the release's merged top for the documents: its partitions' cells, memories and
+# wires beside the top's own, drawn from the streamed layout
+.PHONY: picture-release
+picture-release: $(RELEASE_TOP_GDS)
+	$(PYTHON_EXE) flow/picture_merged.py --gds $(RELEASE_TOP_GDS) --layers $(KIT)/KLayout/asap7.lyp \
+	  --width $(ROUTED_PICTURE_WIDTH) --out $(ECO)/tme_top/tme_top_merged.png

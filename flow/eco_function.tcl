@@ -37,9 +37,11 @@ proc eco_cell {name master connections} {
   return $instance
 }
 
+set new_registers {}
 proc eco_register {name master connections neighbour} {
   set instance [eco_cell $name $master $connections]
   [$instance findITerm CLK] connect [[[[block] findInst $neighbour] findITerm CLK] getNet]
+  lappend ::new_registers $name
 }
 
 proc eco_target {name pin connection} {
@@ -166,6 +168,18 @@ foreach name [dict keys $new_cells] {
 }
 global_connect
 place_new_cells $new_cells
+
+# once placed, each new register takes the clock leaf of the register nearest it, so that no
+# leaf of the tree takes them all
+foreach name $new_registers {
+  set instance [[block] findInst $name]
+  lassign [$instance getLocation] x y
+  set terminal [$instance findITerm CLK]
+  set leaf [nearest_register_clock $x $y clknet_leaf_*_clk]
+  $terminal disconnect
+  $terminal connect $leaf
+  puts "eco: $name clocked from [$leaf getName]"
+}
 
 route_changed_nets $before $reports/eco_function_drc.rpt
 save_stage eco_function

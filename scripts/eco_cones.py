@@ -25,6 +25,11 @@ def clean(name):
     return re.sub(r"\s+", "", name)
 
 
+def database_name(name):
+    # the database keeps a bus index in an instance name escaped, as the netlist reader writes it
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
 def base_name(name):
     return name.split("$")[0]
 
@@ -201,7 +206,7 @@ def main():
         source = [routed_cell(cell) for pattern, cell in clocks if fnmatch.fnmatchcase(base_name(name), pattern)]
         if not source or source[0] is None:
             sys.exit(f"{name}: no clock source among the targets' clock lines")
-        lines.append(f"eco_register {{{name}}} {master} {{{' '.join(connections)}}} {{{source[0]}}}")
+        lines.append(f"eco_register {{{database_name(name)}}} {master} {{{' '.join(connections)}}} {{{source[0]}}}")
     for name, pin in targets:
         if name in created:
             continue

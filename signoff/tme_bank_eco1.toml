@@ -12,10 +12,10 @@ top = "tme_bank_unit_tb"
 files = ["build/eco1/source/tb/unit/tme_bank_unit_tb.sv"]
 plusargs = ["+test=all +seed=1", "+test=all +seed=2 +verilator+rand+reset+2"]
 
-# the release's routed bank; the eco adds its copied cones, ten registers and the repair's cells,
+# the release's routed bank, by its def, which the sign-off command's layout tool reads; the eco adds its copied cones, ten registers and the repair's cells,
 # and removes the gates of the old cones, and no other cell moves
 [frozen]
-start = "build/tme_bank/flow/6_final.odb"
+start = "build/tme_bank/flow/final/tme_bank.def"
 keep = ["pins", "pin_order", "outline", "placement"]
 except = [
   "eco1_*", "hold_eco1_*", "u_rmw.fix_mask*", "u_rmw.op_mask*", "u_rmw.held_event_q*",

@@ -24,7 +24,7 @@ lib = { slow = "build/eco1/blocks/tme_delivery_slow.lib", typical = "build/eco1/
 
 # the top's own netlist, cells, wires and clock tree are those of the release
 [frozen]
-start = "build/tme_top/flow/6_final.odb"
+start = "build/tme_top/flow/final/tme_top.def"
 keep = ["netlist", "placement", "clock_tree", "base_layers", "pins", "pin_order", "outline"]
 reason = "the eco changes the bank partition alone, whose pins and outline stay"
 
