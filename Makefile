@@ -6,17 +6,20 @@ MUTANTS ?= 1
 include tools/tools.mk
 
 # the release that sign-off, the hand-off views and the project's checks take. Release 1.1 is
-# release 1.0 with the functional eco on the bank: the bank's eco is built in $(ECO), its views
-# join the delivery partition's in $(RELEASE_BLOCKS), and the top keeps 1.0's layout, streamed
-# again with the eco's bank. The patched rtl and benches are copied to $(ECO_SOURCE).
+# release 1.0 with the functional eco on the bank and a timing eco on the top, both built in
+# $(ECO); the bank's views join the delivery partition's in $(RELEASE_BLOCKS). The patched rtl
+# and benches are copied to $(ECO_SOURCE).
 ECO := $(BUILD)/eco1
 ECO_SOURCE := $(ECO)/source
 ECO_LEVELS := tme_bank
 RELEASE_BLOCKS := $(ECO)/blocks
-RELEASE_TOP_GDS := $(ECO)/tme_top/tme_top.gds
-release_flow = $(if $(filter $(1),$(ECO_LEVELS)),$(ECO)/$(1)/flow,$(BUILD)/$(1)/flow)
-release_config = $(if $(filter $(1),$(ECO_LEVELS) tme_top),$(1)_eco1,$(1))
-release_gds = $(if $(filter tme_top,$(1)),$(RELEASE_TOP_GDS),$(call release_flow,$(1))/final/$(1).gds)
+RELEASE_ECO_LEVELS := $(ECO_LEVELS) tme_top
+release_flow = $(if $(filter $(1),$(RELEASE_ECO_LEVELS)),$(ECO)/$(1)/flow,$(BUILD)/$(1)/flow)
+release_config = $(if $(filter $(1),$(RELEASE_ECO_LEVELS)),$(1)_eco1,$(1))
+release_gds = $(call release_flow,$(1))/final/$(1).gds
+RELEASE_TOP_GDS := $(call release_gds,tme_top)
+ECO_TOP_FLOW := $(call release_flow,tme_top)
+ECO_TOP_ENV := FLOW_BLOCKS=$(RELEASE_BLOCKS)
 
 .DELETE_ON_ERROR:
 # the views' stamps come from pattern rules; kept, so that a later call does not write the views again
@@ -326,7 +329,7 @@ flat-timing-cases: $(FLAT_SUMMARIES)
 	    | comm -13 $(FLAT)/cases/base.txt - | tr '\n' ' '); \
 	  if [ -n "$$caught" ]; then echo "$$case: caught, $$caught"; else echo "$$case: not caught"; exit 1; fi; done
 CLOCK_TARGET_ENV = CHECK_RESULTS="$(foreach level,$(LEVELS),$(call release_flow,$(level)))" \
-  CHECK_TAPS=$(BUILD)/tme_top/flow/reports/htree_taps_6_final.txt CHECK_FLAT=$(FLAT)
+  CHECK_TAPS=$(ECO_TOP_FLOW)/reports/htree_taps_6_final.txt CHECK_FLAT=$(FLAT)
 check-clock-targets: $(FLAT_SUMMARIES)
 	$(CLOCK_TARGET_ENV) tclsh scripts/check_clock_targets.tcl
 CLOCK_TARGET_CASES := $(wildcard tests/cases/clock_limits_*.txt)
@@ -352,11 +355,11 @@ views: eco-release $(foreach corner,slow typical fast,$(RELEASE_BLOCKS)/tme_top_
 	    $(VIEWS)/$(level)/$(level)_$(corner).spef &&)) true
 	ls -l $(VIEWS)/*
 $(foreach corner,slow typical fast,$(RELEASE_BLOCKS)/tme_top_$(corner).sha): $(RELEASE_BLOCKS)/tme_top_%.sha: \
-  $(BUILD)/tme_top/flow/6_final.odb $(RELEASE_PARTITION_VIEWS) FORCE
-	$(call stamp,$(BUILD)/tme_top/flow/6_final.odb $(RELEASE_PARTITION_VIEWS) flow/abstract_corner.tcl $(call LAYOUT_INPUTS,tme_top),tme_top abstract_corner $*)
+  $(ECO_TOP_FLOW)/6_final.odb $(RELEASE_PARTITION_VIEWS) FORCE
+	$(call stamp,$(ECO_TOP_FLOW)/6_final.odb $(RELEASE_PARTITION_VIEWS) flow/abstract_corner.tcl $(call LAYOUT_INPUTS,tme_top),tme_top abstract_corner $*)
 $(foreach corner,slow typical fast,$(RELEASE_BLOCKS)/tme_top_$(corner).lib): $(RELEASE_BLOCKS)/tme_top_%.lib: \
   $(RELEASE_BLOCKS)/tme_top_%.sha
-	$(call layout_stage,tme_top,abstract_corner,SDC_NO_DRIVERS=1 ABSTRACT_CORNER=$* FLOW_BLOCKS=$(RELEASE_BLOCKS))
+	$(call eco_layout_stage,tme_top,abstract_corner,$(ECO_TOP_FLOW),$(BUILD)/tme_top/synth/synth.v,SDC_NO_DRIVERS=1 ABSTRACT_CORNER=$* $(ECO_TOP_ENV))
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/blocks $(VIEWS) $(BUILD)/simulation $(FLAT)
@@ -509,6 +512,18 @@ $(call eco_flow,$(1))/eco_edits.sha: eco-synth-$(1) $(BUILD)/$(1)/flow/final/$(1
 $(call eco_flow,$(1))/eco_edits.tcl: $(call eco_flow,$(1))/eco_edits.sha
 	python3 scripts/eco_cones.py --new $(ECO)/$(1)/synth/synth.v --routed $(BUILD)/$(1)/flow/final/$(1).v \
 	  --targets $(ECO_TARGETS_$(1)) --out $$@ | tee $(call eco_flow,$(1))/eco_edits.txt
+$(ECO)/$(1)/synth/eco_edits.sha: eco-synth-$(1) FORCE
+	$$(call stamp,$(ECO)/$(1)/synth/synth.v $(BUILD)/$(1)/synth/synth.v $(ECO_TARGETS_$(1)) scripts/eco_cones.py,$(1) eco netlist edits)
+$(ECO)/$(1)/synth/eco_edits.tcl: $(ECO)/$(1)/synth/eco_edits.sha
+	python3 scripts/eco_cones.py --new $(ECO)/$(1)/synth/synth.v --routed $(BUILD)/$(1)/synth/synth.v \
+	  --targets $(ECO_TARGETS_$(1)) --out $$@
+$(ECO)/$(1)/synth/eco_synth.sha: $(ECO)/$(1)/synth/eco_edits.tcl FORCE
+	$$(call stamp,$(ECO)/$(1)/synth/eco_edits.tcl $(BUILD)/$(1)/synth/synth.v flow/eco_netlist.tcl flow/eco_procs.tcl,$(1) eco netlist)
+$(ECO)/$(1)/synth/eco_synth.v: $(ECO)/$(1)/synth/eco_synth.sha
+	$$(call eco_layout_stage,$(1),eco_netlist,$(ECO)/$(1)/synth,$(ECO)/$(1)/synth/synth.v,FLOW_ECO_START_NETLIST=$(BUILD)/$(1)/synth/synth.v FLOW_ECO_EDITS=$(ECO)/$(1)/synth/eco_edits.tcl FLOW_ECO_NETLIST=$$@)
+.PHONY: eco-equivalence-$(1)
+eco-equivalence-$(1): $(ECO)/$(1)/synth/eco_synth.v
+	$$(call equivalence,$(1),$(ECO)/$(1)/synth/eco_synth.v,$(addprefix $(ECO_SOURCE)/,$(RTL_$(1))),$(ECO)/$(1)/equivalence)
 $(call eco_flow,$(1))/eco_function.sha: $(call eco_flow,$(1))/start.odb $(call eco_flow,$(1))/eco_edits.tcl FORCE
 	$$(call stamp,$(call eco_flow,$(1))/start.odb $(call eco_flow,$(1))/eco_edits.tcl flow/eco_function.tcl flow/eco_procs.tcl $(call LAYOUT_INPUTS,$(1)),$(1) eco function)
 $(call eco_flow,$(1))/eco_function.odb: $(call eco_flow,$(1))/eco_function.sha
@@ -530,7 +545,7 @@ $(call eco_flow,$(1))/final/$(1).sha: $(call eco_flow,$(1))/6_final.odb FORCE
 	$$(call stamp,$(call eco_flow,$(1))/6_final.odb $(call eco_flow,$(1))/final/$(1).def flow/stream.py,$(1) eco stream)
 $(call eco_flow,$(1))/final/$(1).gds: $(call eco_flow,$(1))/final/$(1).sha
 	$$(call stream,$(1),$(call eco_flow,$(1)))
-eco-$(1): $(call eco_flow,$(1))/final/$(1).gds
+eco-$(1): $(call eco_flow,$(1))/final/$(1).gds $(ECO)/$(1)/synth/eco_synth.v
 endef
 $(foreach level,$(ECO_LEVELS),$(eval $(call eco_rules,$(level))))
 
@@ -554,11 +569,28 @@ $(foreach partition,$(UNCHANGED_PARTITIONS),$(RELEASE_BLOCKS)/$(partition).lef):
 $(foreach level,$(ECO_LEVELS),$(RELEASE_BLOCKS)/$(level).lef): $(RELEASE_BLOCKS)/%.lef: $(RELEASE_BLOCKS)/%_slow.lib
 	test -f $@
 
-# the top of the release: 1.0's layout, streamed with the release's partitions
-$(ECO)/tme_top/tme_top.sha: $(BUILD)/tme_top/flow/6_final.odb $(foreach partition,$(PARTITIONS),$(call release_gds,$(partition))) FORCE
-	$(call stamp,$(BUILD)/tme_top/flow/final/tme_top.def $(foreach partition,$(PARTITIONS),$(call release_gds,$(partition)) $(BUILD)/blocks/$(partition).lef) flow/stream.py,tme_top eco stream)
-$(RELEASE_TOP_GDS): $(ECO)/tme_top/tme_top.sha
-	$(call stream,tme_top,$(BUILD)/tme_top/flow,$(foreach partition,$(PARTITIONS),$(call release_gds,$(partition))))
+# the top of the release: a timing eco on 1.0's routed top, with the release's partition views,
+# then fill, the final views and the stream with the release's partitions
+$(ECO_TOP_FLOW)/start.odb: $(BUILD)/tme_top/flow/6_final.odb
+	mkdir -p $(@D)
+	cp $< $@
+$(ECO_TOP_FLOW)/5_3_eco.sha: $(ECO_TOP_FLOW)/start.odb $(RELEASE_PARTITION_VIEWS) FORCE
+	$(call stamp,$(ECO_TOP_FLOW)/start.odb $(RELEASE_PARTITION_VIEWS) eco/tme_top_timing.resize flow/eco_resize.tcl flow/eco_procs.tcl $(call LAYOUT_INPUTS,tme_top),tme_top eco resize)
+$(ECO_TOP_FLOW)/5_3_eco.odb: $(ECO_TOP_FLOW)/5_3_eco.sha
+	$(call eco_layout_stage,tme_top,eco_resize,$(ECO_TOP_FLOW),$(BUILD)/tme_top/synth/synth.v,$(ECO_TOP_ENV) FLOW_ECO_RESIZE=eco/tme_top_timing.resize)
+$(ECO_TOP_FLOW)/6_1_fill.sha: $(ECO_TOP_FLOW)/5_3_eco.odb FORCE
+	$(call stamp,$(ECO_TOP_FLOW)/5_3_eco.odb flow/fill.tcl $(call LAYOUT_INPUTS,tme_top),tme_top eco fill)
+$(ECO_TOP_FLOW)/6_1_fill.odb: $(ECO_TOP_FLOW)/6_1_fill.sha
+	$(call eco_layout_stage,tme_top,fill,$(ECO_TOP_FLOW),$(BUILD)/tme_top/synth/synth.v,$(ECO_TOP_ENV))
+$(ECO_TOP_FLOW)/6_final.sha: $(ECO_TOP_FLOW)/6_1_fill.odb FORCE
+	$(call stamp,$(ECO_TOP_FLOW)/6_1_fill.odb flow/final.tcl $(call LAYOUT_INPUTS,tme_top),tme_top eco final)
+$(ECO_TOP_FLOW)/6_final.odb: $(ECO_TOP_FLOW)/6_final.sha
+	mkdir -p $(ECO_TOP_FLOW)/final
+	$(call eco_layout_stage,tme_top,final,$(ECO_TOP_FLOW),$(BUILD)/tme_top/synth/synth.v,$(ECO_TOP_ENV))
+$(ECO_TOP_FLOW)/final/tme_top.sha: $(ECO_TOP_FLOW)/6_final.odb $(foreach partition,$(PARTITIONS),$(call release_gds,$(partition))) FORCE
+	$(call stamp,$(ECO_TOP_FLOW)/6_final.odb $(ECO_TOP_FLOW)/final/tme_top.def $(foreach partition,$(PARTITIONS),$(call release_gds,$(partition)) $(BUILD)/blocks/$(partition).lef) flow/stream.py,tme_top eco stream)
+$(RELEASE_TOP_GDS): $(ECO_TOP_FLOW)/final/tme_top.sha
+	$(call stream,tme_top,$(ECO_TOP_FLOW),$(foreach partition,$(PARTITIONS),$(call release_gds,$(partition))))
 
 .PHONY: eco-release
 eco-release: $(foreach level,$(ECO_LEVELS),eco-$(level)) $(RELEASE_PARTITION_VIEWS) \

@@ -133,3 +133,114 @@ proc read_name_list {path} {
   }
   return $names
 }
+
+# edits of the functional eco, made in the database
+proc eco_net {name} {
+  odb::dbNet_create [block] $name
+}
+
+proc eco_source {connection} {
+  set net [[block] findNet [lindex $connection 1]]
+  if {$net eq "NULL"} {
+    error "eco: no net [lindex $connection 1]"
+  }
+  return $net
+}
+
+proc eco_cell {name master connections} {
+  set library_master [[ord::get_db] findMaster $master]
+  if {$library_master eq "NULL"} {
+    error "eco: no master $master"
+  }
+  set instance [odb::dbInst_create [block] $library_master $name]
+  foreach {pin connection} $connections {
+    [$instance findITerm $pin] connect [eco_source $connection]
+  }
+  dict set ::new_cells $name 1
+  return $instance
+}
+
+proc eco_register {name master connections neighbour} {
+  set instance [eco_cell $name $master $connections]
+  [$instance findITerm CLK] connect [[[[block] findInst $neighbour] findITerm CLK] getNet]
+  lappend ::new_registers $name
+}
+
+proc eco_target {name pin connection} {
+  set instance [[block] findInst $name]
+  if {$instance eq "NULL"} {
+    error "eco: no cell $name"
+  }
+  set terminal [$instance findITerm $pin]
+  lappend ::released [[$terminal getNet] getName]
+  $terminal disconnect
+  $terminal connect [eco_source $connection]
+}
+
+# gates that drive nothing any more are removed, back through their inputs
+proc loads {net} {
+  set count [llength [$net getBTerms]]
+  foreach terminal [$net getITerms] {
+    if {[$terminal isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc sweep {name} {
+  set net [[block] findNet $name]
+  if {$net eq "NULL" || [$net isSpecial] || [loads $net] > 0} {
+    return
+  }
+  set driver ""
+  foreach terminal [$net getITerms] {
+    if {[$terminal isOutputSignal]} {
+      set driver [$terminal getInst]
+    }
+  }
+  if {$driver eq "" || [[$driver getMaster] isBlock] ||
+      [regexp {^(DFF|SDF|ICG|DHL|DLL|TAP|FILL|DECAP)} [[$driver getMaster] getName]]} {
+    return
+  }
+  foreach terminal [$driver getITerms] {
+    if {[$terminal isOutputSignal] && [$terminal getNet] ne "NULL" && [loads [$terminal getNet]] > 0} {
+      return
+    }
+  }
+  set inputs {}
+  set outputs {}
+  foreach terminal [$driver getITerms] {
+    set driven [$terminal getNet]
+    if {$driven eq "NULL" || [$driven isSpecial]} {
+      continue
+    }
+    if {[$terminal isInputSignal]} {
+      lappend inputs [$driven getName]
+    } elseif {[$terminal isOutputSignal]} {
+      lappend outputs $driven
+    }
+  }
+  lappend ::removed [$driver getName]
+  odb::dbInst_destroy $driver
+  foreach driven $outputs {
+    if {[llength [$driven getITerms]] == 0 && [llength [$driven getBTerms]] == 0} {
+      odb::dbNet_destroy $driven
+    }
+  }
+  foreach input $inputs {
+    sweep $input
+  }
+}
+
+# the edits of the file that scripts/eco_cones.py wrote, and the sweep of the old cones
+proc apply_eco_edits {path} {
+  set ::new_cells [dict create]
+  set ::new_registers {}
+  set ::released {}
+  set ::removed {}
+  source $path
+  foreach name $::released {
+    sweep $name
+  }
+}

@@ -1,9 +1,12 @@
 include = ["signoff/tme_bank.limits.toml", "signoff/tme_bank.common.toml"]
 design = "build/eco1/source/designs/tme_bank.json"
 
-# the eco's layout and the patched rtl's synthesis
+# the eco's layout, and the netlist that it implements: the release's synthesis with the cones
+# that the patched rtl's synthesis gives the changed registers (make eco-equivalence-tme_bank
+# proves it against the patched rtl). Against the patched rtl's whole synthesis, whose unchanged
+# logic is built anew, 7 syndrome registers of the lookup were left undecided.
 [files]
-synth = "build/eco1/tme_bank/synth/synth.v"
+synth = "build/eco1/tme_bank/synth/eco_synth.v"
 def = "build/eco1/tme_bank/flow/final/tme_bank.def"
 gds = "build/eco1/tme_bank/flow/final/tme_bank.gds"
 
@@ -12,14 +15,13 @@ top = "tme_bank_unit_tb"
 files = ["build/eco1/source/tb/unit/tme_bank_unit_tb.sv"]
 plusargs = ["+test=all +seed=1", "+test=all +seed=2 +verilator+rand+reset+2"]
 
-# the release's routed bank, by its def, which the sign-off command's layout tool reads; the eco adds its copied cones, ten registers and the repair's cells,
-# and removes the gates of the old cones, and no other cell moves
+# the release's routed bank, by its def, which the sign-off command's layout tool reads; the eco
+# adds its copied cones, twenty registers and the repair's cells, removes the gates of the old
+# cones, and moves no other cell
 [frozen]
 start = "build/tme_bank/flow/final/tme_bank.def"
 keep = ["pins", "pin_order", "outline", "placement"]
 except = [
-  "eco1_*", "hold_eco1_*", "u_rmw.fix_mask*", "u_rmw.op_mask*", "u_rmw.held_event_q*",
-  "u_rmw.held_set_q*", "u_rmw.held_way_q*",
   "_48839_", "_48840_", "_48841_", "_48842_", "_48843_", "_48844_", "_48845_", "_48846_",
   "_48847_", "_48848_", "_48849_", "_48850_", "_48851_", "_48852_", "_48853_", "_48854_",
   "_48855_", "_48856_", "_48857_", "_48858_", "_48859_", "_48860_", "_48861_", "_48862_",
@@ -34,7 +36,7 @@ except = [
   "_70620_", "_70621_", "_70622_", "_70623_", "rebuffer3836", "rebuffer4131", "rebuffer5596",
   "rebuffer5851", "rebuffer6223", "rebuffer753"
 ]
-reason = "the eco adds the copied cones (eco1_*), the repair's cells (eco1_*, hold_eco1_*) and the new registers of the write-back marks, and removes the gates of the old cones, listed by name from the eco's report of removed cells"
+reason = "the gates of the old cones, which the eco removes, listed by name from its report of removed cells; the cells that it adds are not start cells"
 
 # bounds set from the patch before the run: 526 copied gates and 20 registers, up to a hundred
 # gates of the old cones removed, hold and slew cells of the repair round, and the nets of the
