@@ -85,19 +85,21 @@ define picture
 	  || { tail -20 $(BUILD)/$(1)/flow/logs/$(or $(2),picture).log; exit 1; }
 endef
 
-# equivalence of the netlist $(2) of level $(1) against its rtl files $(3); eqcheck refuses
-# links and inputs in its working folder, so it runs in the real folder with its inputs below
+# equivalence of the netlist $(2) of level $(1) against its rtl files $(3), in the folder $(4) if
+# given; eqcheck refuses links and inputs in its working folder, so it runs in the real folder
+# with its inputs below
+equivalence_folder = $(or $(4),$(BUILD)/$(1)/equivalence)
 define equivalence
-	rm -rf $(BUILD)/$(1)/equivalence
-	mkdir -p $(BUILD)/$(1)/equivalence/in
+	rm -rf $(equivalence_folder)
+	mkdir -p $(equivalence_folder)/in
 	$(SYNTHESIS_TOOL) ref --top $(1) $(foreach library,$(call cell_libraries,$(1)),--lib $(library)) \
 	  $(if $(filter tme_top,$(1)),--blackbox tme_bank --blackbox tme_delivery) \
-	  --remove-port scan_out --findings $(BUILD)/$(1)/equivalence/in/findings.txt \
-	  -o $(BUILD)/$(1)/equivalence/in/ref.v $(3) > $(BUILD)/$(1)/equivalence/ref.log 2>&1 \
-	  || { tail -20 $(BUILD)/$(1)/equivalence/ref.log; exit 1; }
-	tclsh tools/equivalence_job.tcl $(1) $(2) $(BUILD)/$(1)/synth/stages $(BUILD)/$(1)/equivalence \
+	  --remove-port scan_out --findings $(equivalence_folder)/in/findings.txt \
+	  -o $(equivalence_folder)/in/ref.v $(3) > $(equivalence_folder)/ref.log 2>&1 \
+	  || { tail -20 $(equivalence_folder)/ref.log; exit 1; }
+	tclsh tools/equivalence_job.tcl $(1) $(2) $(BUILD)/$(1)/synth/stages $(equivalence_folder) \
 	  $(call cell_libraries,$(1))
-	cd $$(realpath $(BUILD)/$(1)/equivalence) && $(EQUIVALENCE_TOOL) --config job.yaml \
+	cd $$(realpath $(equivalence_folder)) && $(EQUIVALENCE_TOOL) --config job.yaml \
 	  > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status
 endef
 
