@@ -219,3 +219,14 @@ define simulate_level
 	  $(RTL_$(1)) $(wildcard models/*.v) $(call design_list,$(1),bench) $(2) > $(3) 2>&1
 	tail -1 $(3) | grep -q '^BENCH PASS'
 endef
+
+# one run of level $(1)'s design bench from the source tree $(2), a copy that scripts/eco_source.py
+# writes, with the plusargs $(3), logged to $(4); the tree's design file names its rtl, models
+# and bench files; the run passes on its last line alone
+define simulate_source
+	mkdir -p $(dir $(4))
+	$(SIMULATOR) sim --threads $(THREADS) --timescale 1ns/1ps --top $(call source_list,$(2),$(1),top) \
+	  $(addprefix -I ,$(call source_list,$(2),$(1),inc)) $(call source_list,$(2),$(1),files) \
+	  $(wildcard $(2)/models/*.v) $(call source_list,$(2),$(1),bench) $(3) > $(4) 2>&1
+	tail -1 $(4) | grep -q '^BENCH PASS'
+endef
