@@ -450,3 +450,69 @@ $(ECO)/source.sha: FORCE
 $(ECO)/source.done: $(ECO)/source.sha
 	python3 scripts/eco_source.py --out $(ECO_SOURCE) $(ECO_PATCHES)
 	touch $@
+
+# the corrected-error count cases of the patched benches, each run on a copy with the v1.0 rtl and
+# the bench patch alone, where it must fail on a count, and on the patched copy, where it must
+# pass; make -j3 eco-bench-check runs three at a time. A run on the v1.0 rtl is an expected failure
+# only when it reached its end and every error it reports is a count miss, so a run that does not
+# compile or fails on another check is none
+ECO_BENCH_PATCH := eco/tme_bench_counter.patch
+ECO_BENCH_SOURCE := $(ECO)/bench_v1.0
+ECO_TREE_v1.0 := $(ECO_BENCH_SOURCE)
+ECO_TREE_1.1 := $(ECO_SOURCE)
+ECO_COUNT_TESTS := count_commit count_two_ways count_queue_full count_scrub count_flush_reset
+ECO_COUNT_LEVELS := tme_bank tme_top
+ECO_COUNT_LOGS := $(foreach tree,v1.0 1.1,$(foreach level,$(ECO_COUNT_LEVELS),$(foreach test,$(ECO_COUNT_TESTS),$(ECO)/count/$(tree)/$(level)/$(test).log)))
+
+# fields of a source tree's design file: top, inc and bench of its bench, files of its rtl
+source_list = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); b = d["bench"]; print(" ".join({"top": [b["top"]], "inc": b["inc"], "bench": b["files"], "files": d["files"]}[sys.argv[2]]))' $(1)/designs/$(2).json $(3))
+# the plusargs of a test in a source tree's design file
+source_arguments = $(shell python3 -c 'import json, sys; print(" ".join(a for a in json.load(open(sys.argv[1]))["bench"]["plusargs"] if a.split()[0] == "+test=" + sys.argv[2]))' $(1)/designs/$(2).json $(3))
+
+.PHONY: eco-bench-source eco-bench-check eco-count-run
+eco-bench-source: $(ECO_BENCH_SOURCE).done
+$(ECO_BENCH_SOURCE).sha: FORCE
+	$(call stamp,$(ECO_BENCH_PATCH) scripts/eco_source.py $(ECO_COPIED),eco bench source)
+$(ECO_BENCH_SOURCE).done: $(ECO_BENCH_SOURCE).sha
+	python3 scripts/eco_source.py --out $(ECO_BENCH_SOURCE) $(ECO_BENCH_PATCH)
+	touch $@
+
+# one run: TREE, LEVEL and TEST name it; a test missing from the design file fails
+eco-count-run:
+	@test -n "$(call source_arguments,$(ECO_TREE_$(TREE)),$(LEVEL),$(TEST))" || { echo "$(TEST) is no run of $(LEVEL)"; exit 1; }
+	$(call simulate_source,$(LEVEL),$(ECO_TREE_$(TREE)),$(call source_arguments,$(ECO_TREE_$(TREE)),$(LEVEL),$(TEST)) +count_all,$(ECO)/count/$(TREE)/$(LEVEL)/$(TEST).log)
+
+$(ECO)/count/%.log: $(ECO)/source.done $(ECO_BENCH_SOURCE).done FORCE
+	@mkdir -p $(@D)
+	@$(MAKE) --no-print-directory eco-count-run TREE=$(word 1,$(subst /, ,$*)) LEVEL=$(word 2,$(subst /, ,$*)) \
+	  TEST=$(word 3,$(subst /, ,$*)) > $(@D)/$(notdir $*).make 2>&1 || true
+	@test -f $@ || cp $(@D)/$(notdir $*).make $@
+
+eco-bench-check: $(ECO_COUNT_LOGS)
+	@failed=0; for level in $(ECO_COUNT_LEVELS); do for test in $(ECO_COUNT_TESTS); do \
+	  log=$(ECO)/count/v1.0/$$level/$$test.log; \
+	  misses=$$(grep -c 'count MISS' $$log); \
+	  if [ $$misses -gt 0 ] && { tail -1 $$log | grep -qx "BENCH FAIL $$misses count misses" || \
+	    { tail -1 $$log | grep -qx 'BENCH FAIL' && grep -qx "$$misses errors" $$log; }; }; then \
+	    echo "$$level $$test v1.0: FAIL as expected, $$misses count misses"; \
+	  else echo "$$level $$test v1.0: NOT FAILED ON A COUNT ($$(tail -1 $$log))"; failed=1; fi; \
+	  log=$(ECO)/count/1.1/$$level/$$test.log; \
+	  if tail -1 $$log | grep -q '^BENCH PASS'; then echo "$$level $$test 1.1: PASS"; \
+	  else echo "$$level $$test 1.1: FAIL, $$(grep -c 'count MISS' $$log) count misses ($$(tail -1 $$log))"; failed=1; fi; \
+	done; done; test $$failed -eq 0
+
+# every run of both levels' design files in the source tree SOURCE_ROOT (the patched copy by
+# default, . for the checkout), one line each
+SOURCE_ROOT ?= $(ECO_SOURCE)
+.PHONY: simulate-source simulate-source-run
+simulate-source:
+	@failed=0; for level in tme_bank tme_top; do \
+	  python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(SOURCE_ROOT)/designs/$$level.json \
+	  > $(BUILD)/source_runs_$$level.txt || exit 1; \
+	  while read arguments; do start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory simulate-source-run LEVEL=$$level ARGUMENTS="$$arguments" > /dev/null 2>&1; then result=PASS; \
+	    else result=FAIL; failed=1; fi; \
+	    echo "CHECK simulate:$$level:$$arguments $$result in $$(($$(date +%s) - start)) s"; \
+	  done < $(BUILD)/source_runs_$$level.txt; done; test $$failed -eq 0
+simulate-source-run:
+	$(call simulate_source,$(LEVEL),$(SOURCE_ROOT),$(ARGUMENTS),$(BUILD)/source_runs/$(subst /,_,$(SOURCE_ROOT))/$(LEVEL)_$(subst +,,$(subst =,_,$(subst $(space),_,$(ARGUMENTS)))).log)
