@@ -35,7 +35,7 @@ index 4a1e3d2..3c33327 100644
      "timescale": "1ns/1ps"
    },
 diff --git a/tb/bank/tme_bank_tb.sv b/tb/bank/tme_bank_tb.sv
-index b3ec554..799cfbb 100644
+index b3ec554..a8725fd 100644
 --- a/tb/bank/tme_bank_tb.sv
 +++ b/tb/bank/tme_bank_tb.sv
 @@ -467,6 +467,74 @@ module tme_bank_tb;
@@ -145,7 +145,7 @@ index b3ec554..799cfbb 100644
    endtask
  
    // a new key for the set, different from every key the model holds there
-@@ -2469,6 +2548,448 @@ module tme_bank_tb;
+@@ -2469,6 +2548,452 @@ module tme_bank_tb;
      flush(100);
    endtask
  
@@ -343,10 +343,13 @@ index b3ec554..799cfbb 100644
 +      int          word;
 +      int          first;
 +      int          seen[$];
++      int          pulses;
 +      count_set(set, 2 + below(WAYS - 1), keys);
 +      word = below(keys.size() / 2);
++      pulses = corrected_pulses;
 +      inject_single(set, 2 * word);
 +      inject_single(set, 2 * word + 1);
++      pulses = corrected_pulses - pulses;
 +      first = 2 * word + below(2);
 +      lookup(keys[first], set);
 +      step();
@@ -360,7 +363,8 @@ index b3ec554..799cfbb 100644
 +      watch_pulses(60, seen);
 +      check_count($sformatf("round %0d, word %0d, %0d held and committed, the write-back %s", round, word, 1 + round % 2,
 +                            round % 4 < 2 ? "delayed" : "at once"));
-+      if (seen.size() != 2 || seen[1] != seen[0] + 1) begin
++      // unless the scrubber corrected one way before the lookup
++      if (pulses == 0 && (seen.size() != 2 || seen[1] != seen[0] + 1)) begin
 +        count_miss($sformatf("round %0d: the two corrections of one word pulsed in %0d cycles, not in two cycles in a row (first %0d, last %0d)",
 +                             round, seen.size(), seen.size() > 0 ? seen[0] : 0, seen.size() > 0 ? seen[seen.size() - 1] : 0));
 +      end
@@ -594,7 +598,7 @@ index b3ec554..799cfbb 100644
    initial begin
      if (!$value$plusargs("seed=%d", seed)) begin
        seed = 1;
-@@ -2564,6 +3085,11 @@ module tme_bank_tb;
+@@ -2564,6 +3089,11 @@ module tme_bank_tb;
        "five_sets": test_hot_sets(5, 1000);
        "random": test_random();
        "reset": test_reset();
@@ -655,7 +659,7 @@ index d42f24c..df9641b 100644
    endfunction
  
 diff --git a/tb/tme_tb_test.svh b/tb/tme_tb_test.svh
-index e93a639..127e5b1 100644
+index e93a639..5f9fb2e 100644
 --- a/tb/tme_tb_test.svh
 +++ b/tb/tme_tb_test.svh
 @@ -85,6 +85,11 @@ class tme_tb_test;
@@ -670,7 +674,7 @@ index e93a639..127e5b1 100644
        default: sb.error($sformatf("unknown test %s", test_name));
      endcase
      finish_run();
-@@ -3022,6 +3027,454 @@ class tme_tb_test;
+@@ -3022,6 +3027,456 @@ class tme_tb_test;
        check_status("ecc");
      endtask
  
@@ -1067,7 +1071,7 @@ index e93a639..127e5b1 100644
 +        unit = round;
 +        count_set(unit, 3, set, keys);
 +        name = $sformatf("flush round %0d, bank %0d set %0d, %s", round, unit, set,
-+                         (round % 2 == 0) ? "way 2 consumed" : "way 2 held across the flush");
++                         (round % 2 == 0) ? "way 2 consumed" : "header behind the flush point");
 +        errors.delete();
 +        errors.push_back(0);
 +        errors.push_back(2);
@@ -1078,13 +1082,15 @@ index e93a639..127e5b1 100644
 +        post_q.count_mode = COUNT_FIXED;
 +        void'(post_push(random_key(16'h0a60), 1'b0, 1'b0, buffer_address(0), 0, 16'(model.count_unexpected) ^ 16'h0100));
 +        model.errors_corrected();
++        payload_q.hold = 1'b0;
 +        if (round % 2 == 0) begin
 +          header_q.hold = 1'b0;
-+          payload_q.hold = 1'b0;
-+          step(1);
++          wait_accepted(1'b1, sb.count_header + 1, name);
 +          post_q.hold = 1'b0;
 +        end else begin
-+          launch(0, 0, {name, ": the header in the cycle of the flush point"});
++          post_q.hold = 1'b0;
++          wait_accepted(1'b0, sb.count_post + 1, name);
++          header_q.hold = 1'b0;
 +        end
 +        wait_idle(6000, name);
 +        wait_flush_end(name);
