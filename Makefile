@@ -504,15 +504,17 @@ eco-bench-check: $(ECO_COUNT_LOGS)
 # every run of both levels' design files in the source tree SOURCE_ROOT (the patched copy by
 # default, . for the checkout), one line each
 SOURCE_ROOT ?= $(ECO_SOURCE)
+SOURCE_RUNS = $(BUILD)/source_runs/$(if $(filter .,$(SOURCE_ROOT)),checkout,$(subst /,_,$(SOURCE_ROOT)))
 .PHONY: simulate-source simulate-source-run
 simulate-source:
+	@mkdir -p $(SOURCE_RUNS)
 	@failed=0; for level in tme_bank tme_top; do \
 	  python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(SOURCE_ROOT)/designs/$$level.json \
-	  > $(BUILD)/source_runs_$$level.txt || exit 1; \
+	  > $(SOURCE_RUNS)/runs_$$level.txt || exit 1; \
 	  while read arguments; do start=$$(date +%s); \
 	    if $(MAKE) --no-print-directory simulate-source-run LEVEL=$$level ARGUMENTS="$$arguments" > /dev/null 2>&1; then result=PASS; \
 	    else result=FAIL; failed=1; fi; \
 	    echo "CHECK simulate:$$level:$$arguments $$result in $$(($$(date +%s) - start)) s"; \
-	  done < $(BUILD)/source_runs_$$level.txt; done; test $$failed -eq 0
+	  done < $(SOURCE_RUNS)/runs_$$level.txt; done; test $$failed -eq 0
 simulate-source-run:
-	$(call simulate_source,$(LEVEL),$(SOURCE_ROOT),$(ARGUMENTS),$(BUILD)/source_runs/$(subst /,_,$(SOURCE_ROOT))/$(LEVEL)_$(subst +,,$(subst =,_,$(subst $(space),_,$(ARGUMENTS)))).log)
+	$(call simulate_source,$(LEVEL),$(SOURCE_ROOT),$(ARGUMENTS),$(SOURCE_RUNS)/$(LEVEL)_$(subst +,,$(subst =,_,$(subst $(space),_,$(ARGUMENTS)))).log)
