@@ -30,7 +30,7 @@ index c9b0bb7..a47ce6e 100644
      .slot_live        (slot_live),
      .slot_tag_done    (slot_tag_done),
 diff --git a/rtl/tme_bank_lookup.sv b/rtl/tme_bank_lookup.sv
-index 68ec7ff..eb5a6d7 100644
+index 68ec7ff..54d9ebb 100644
 --- a/rtl/tme_bank_lookup.sv
 +++ b/rtl/tme_bank_lookup.sv
 @@ -62,6 +62,8 @@ module tme_bank_lookup #(
@@ -42,12 +42,13 @@ index 68ec7ff..eb5a6d7 100644
  
    // response, registered at the port
    output logic                                  response_valid,
-@@ -718,6 +720,10 @@ module tme_bank_lookup #(
+@@ -718,6 +720,11 @@ module tme_bank_lookup #(
      .seq_flip   (s4_seq_flip)
    );
  
-+  // the held entry was read from a tag word with a single-bit error (an odd syndrome)
-+  assign held_corrected = s4_hit && !s4_winner_pending && (^s4_syndrome);
++  // the held entry was read from a tag word with a single-bit error (an odd syndrome); a lookup
++  // that a reset cut short holds nothing
++  assign held_corrected = s4_valid && s4_hit && !s4_winner_pending && (^s4_syndrome);
 +  assign held_way = s4_way;
 +
    assign response_valid = s4_valid;
