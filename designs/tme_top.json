@@ -94,7 +94,8 @@
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_both +verilator+rand+reset+2",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=near_key"
     ],
     "timescale": "1ns/1ps"
   },

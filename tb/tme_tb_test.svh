@@ -85,6 +85,7 @@ class tme_tb_test;
       "reset_apb": test_reset_apb();
       "reset_both": test_reset_both();
       "random": test_random();
+      "near_key": test_near_key();
       default: sb.error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
@@ -3020,6 +3021,141 @@ class tme_tb_test;
       end
 
       check_status("ecc");
+    endtask
+
+    // columns of the entry code: every 8-bit pattern of weight 3, then 5, then 7, each in rising order, one for
+    // each data bit from bit 0; a single-bit error at a data bit gives its column as the syndrome
+    function logic [7:0] code_column(int data_bit);
+      int count;
+      count = 0;
+      for (int weight = 3; weight <= 7; weight += 2) begin
+        for (int value = 0; value < 256; value++) begin
+          if ($countones(8'(value)) == weight) begin
+            if (count == data_bit) begin
+              return 8'(value);
+            end
+            count++;
+          end
+        end
+      end
+      return 8'd0;
+    endfunction
+
+    // four key bits, one in each of four bytes, whose inversion keeps the key's bank, set and fold, and whose
+    // columns together cover exactly the column of one sequence-number bit
+    task near_key_bits(logic [71:0] key, output logic [71:0] near, output int seq_bit);
+      int column_bit[256];
+      int bits[4];
+      logic [7:0] columns_covered;
+      logic [8:0] bytes;
+      bit found;
+      for (int value = 0; value < 256; value++) begin
+        column_bit[value] = -1;
+      end
+      for (int b = ENTRY_SEQ_LSB; b < ENTRY_SEQ_LSB + SEQ_WIDTH; b++) begin
+        column_bit[code_column(b)] = b;
+      end
+      found = 1'b0;
+      near = key;
+      seq_bit = -1;
+      for (int tries = 0; tries < 200000 && !found; tries++) begin
+        bytes = '0;
+        columns_covered = '0;
+        near = key;
+        foreach (bits[i]) begin
+          bits[i] = random_range(0, 71);
+          bytes[bits[i] / 8] = 1'b1;
+          columns_covered = columns_covered | code_column(bits[i]);
+          near[bits[i]] = ~near[bits[i]];
+        end
+        if ($countones(bytes) == 4 && column_bit[columns_covered] >= 0 && key_bank(near) == key_bank(key) &&
+            key_set(near) == key_set(key) && key_fold(near) == key_fold(key)) begin
+          found = 1'b1;
+          seq_bit = column_bit[columns_covered];
+        end
+      end
+      if (!found) begin
+        sb.error("bench: no key four bits off found");
+      end
+    endtask
+
+    // every way of a bank set holds a posting of one key and a single-bit error in its sequence number. A header
+    // whose key is four bits off, one bit in each of four bytes, in the same set and fold, must leave as
+    // unexpected: the four bits' columns together cover the error's column, so a comparator that took bits in
+    // several bytes for one bit would see the error name it. Postings to the bank's other sets keep its
+    // read-modify-write unit busy, so that the scrubber corrects nothing before the lookup.
+    task test_near_key();
+      logic [71:0] key;
+      logic [71:0] near;
+      logic [71:0] stream_key;
+      logic [71:0] stream_keys[$];
+      logic [31:0] stream_cookies[$];
+      logic [31:0] cookies[$];
+      int unsigned stream_ids[$];
+      int unsigned ids[$];
+      int unsigned near_id;
+      int set_count[64];
+      int set;
+      int seq_bit;
+      post_q.count_mode = COUNT_STREAM;
+      for (int unit = 0; unit < 4; unit++) begin
+        set = random_range(0, 63);
+        key = key_in_set(16'h0c00 + 16'(unit), unit, set);
+        near_key_bits(key, near, seq_bit);
+        $display("near key: bank %0d set %0d, key %018h and %018h, error at bit %0d", unit, set, key, near, seq_bit);
+        cookies.delete();
+        for (int i = 0; i < BANK_WAYS; i++) begin
+          cookies.push_back(post_push(key, 1'b0, 1'b0, buffer_address(0), 0));
+        end
+        wait_idle(2000, "near key: set filled");
+        foreach (set_count[i]) begin
+          set_count[i] = 0;
+        end
+        stream_keys.delete();
+        stream_cookies.delete();
+        stream_ids.delete();
+        for (int unsigned tag = random_word(); stream_keys.size() < 189; tag++) begin
+          stream_key = make_key(16'h0c10 + 16'(unit), 24'h1, 32'(tag));
+          if (key_bank(stream_key) == unit && key_set(stream_key) != set && set_count[key_set(stream_key)] < 3) begin
+            set_count[key_set(stream_key)]++;
+            stream_keys.push_back(stream_key);
+          end
+        end
+        hold_sources(1'b1);
+        foreach (stream_keys[i]) begin
+          stream_cookies.push_back(post_push(stream_keys[i], 1'b0, 1'b0, buffer_address(0), 0));
+        end
+        hold_sources(1'b0);
+        step(10);
+        apb_write(REG_INJ_BIT_A, 32'(seq_bit) | 32'h100);
+        apb_write(REG_INJ_BIT_B, 32'd0);
+        for (int way = 0; way < BANK_WAYS; way++) begin
+          apb_write(REG_INJ_TARGET, 32'(unit) | (32'(set) << 8) | (32'(way) << 16));
+          apb_write(REG_INJ_GO, 32'd1);
+        end
+        step(60);
+        if (post_q.pending() == 0) begin
+          sb.error("near key not exercised: the postings to the bank ended before the lookup");
+        end
+        near_id = header_push(near, 0);
+        wait_idle(4000, "near key: lookup");
+        expect_outcome(near_id, 32'd0, "a key four bits off a stored key with a single-bit error");
+        ids.delete();
+        for (int i = 0; i < BANK_WAYS; i++) begin
+          ids.push_back(header_push(key, 0));
+        end
+        foreach (stream_keys[i]) begin
+          stream_ids.push_back(header_push(stream_keys[i], 0));
+        end
+        wait_idle(4000, "near key: postings matched");
+        foreach (cookies[i]) begin
+          expect_outcome(ids[i], cookies[i], "corrected entries of the set match in order");
+        end
+        foreach (stream_keys[i]) begin
+          expect_outcome(stream_ids[i], stream_cookies[i], "postings to the other sets");
+        end
+      end
+      check_status("near key");
     endtask
 
     task test_payload();
