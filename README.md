@@ -43,7 +43,7 @@ estimates.
 | Static drop | 1% in a partition, 2% in the top | bank 0.20%, delivery 0.15%, top 1.13% VDD / 1.33% VSS | signoff-6 |
 | Power, workload run at TT | none set | bank 60.9 mW, delivery 54.3 mW, top 332.9 mW in all (314.5 mW of it the SRAMs' Liberty figures) | signoff-6 |
 | Utilization | 54% | bank 54.7%, delivery 55.0% | bank-route-8, delivery-route-7, signoff-6 |
-| Mutants caught by the level's own bench (all, control) | 85% / 70% | bank 93.3%, 95%; delivery 93.3%, 100%; top 86.7% (26 of 30), 80%. With `--seed 2` the top caught 76.7% (23 of 30) on the release's bench and 80% (24 of 30) with the cases added after it | signoff-6 |
+| Mutants caught by the level's own bench (all, control) | 85% / 70% | bank 93.3%, 95%; delivery 93.3%, 100%; top 86.7% (26 of 30), 80%. With `--seed 2` the top caught 76.7% (23 of 30) on the release's bench and 83.3% (25 of 30) with the cases added after it | signoff-6, mutants-3 |
 | Cells at synthesis | planned 44,000 / 40,000 / 54,000 | bank 42,439, delivery 30,514, top own logic 48,421 | signoff-6 |
 | Outline | about 3:2, at most 209,130 um2 | 556.8 x 371.5 um, 206,880 um2 (1.50) | top-route-13, signoff-6 |
 
@@ -75,10 +75,11 @@ Open, and what is known of it:
 
 - **The top's mutant catch rate rests on the draw.** With `--seed 2` the top's bench caught 23 of
   30 (76.7%) on the release, against the bar of 85%. Cases added after the release (merged at
-  3b55706) raise it to 24 of 30 (80%), still under the bar; the default draw stays at 26 of 30.
-  The survivors and what was read of each are in runs/signoff-6.rst; several sit inside one
-  corrector or one key compare of one bank, which the top's bench can reach only by chance within
-  its time limit. The partitions' design benches with `--seed 2`: bank 28 of 30 and 17 of 20,
+  3b55706) raise it to 24 of 30 (80%), and the near_key run (8e6e1c6) to 25 of 30 (83.3%), still
+  under the bar; the default draw stays at 26 of 30. The survivors and what was read of each are
+  in runs/mutants-3.rst; one sits inside one corrector of one bank, which the top's bench can
+  reach only by chance within its time limit, and one needs a queue slot refilled within two
+  cycles of its release, which no case reached. The partitions' design benches with `--seed 2`: bank 28 of 30 and 17 of 20,
   delivery 29 of 30 and 20 of 20.
 - The release run's survivors, at every level, are listed in runs/signoff-6.rst and
   runs/signoff-5.rst; none was proved equivalent by a tool. Bank bench cases added after the
