@@ -65,6 +65,9 @@ Checks made on the run:
   all eight ways with their errors still in place (errors ``11111111``), so the scrubber corrected
   none of them first and every comparator of every bank met the case.
 - In the sign-off draw the mutant is caught by ``test=near_key``.
+- The run passes four-state in the simulator (``make simulate-near_key``, 4,514 cycles), and on a
+  scratch copy of the RTL with eco/tme_bank_counter.patch applied (Verilator, as the bench check
+  builds it).
 
 Remaining survivors of the second draw
 --------------------------------------
