@@ -17,15 +17,15 @@ index cb6b5b7..f4267eb 100644
      "timescale": "1ns/1ps"
    },
 diff --git a/designs/tme_top.json b/designs/tme_top.json
-index 4a1e3d2..3c33327 100644
+index 92ff120..ff9addd 100644
 --- a/designs/tme_top.json
 +++ b/designs/tme_top.json
-@@ -94,7 +94,12 @@
-       "+test=reset_core",
+@@ -95,7 +95,12 @@
        "+test=reset_apb",
        "+test=reset_both +verilator+rand+reset+2",
--      "+test=random +seed=1"
-+      "+test=random +seed=1",
+       "+test=random +seed=1",
+-      "+test=near_key"
++      "+test=near_key",
 +      "+test=count_commit",
 +      "+test=count_two_ways",
 +      "+test=count_queue_full",
@@ -659,13 +659,13 @@ index d42f24c..df9641b 100644
    endfunction
  
 diff --git a/tb/tme_tb_test.svh b/tb/tme_tb_test.svh
-index e93a639..5f9fb2e 100644
+index 06d3f5b..7fd8f20 100644
 --- a/tb/tme_tb_test.svh
 +++ b/tb/tme_tb_test.svh
-@@ -85,6 +85,11 @@ class tme_tb_test;
-       "reset_apb": test_reset_apb();
+@@ -86,6 +86,11 @@ class tme_tb_test;
        "reset_both": test_reset_both();
        "random": test_random();
+       "near_key": test_near_key();
 +      "count_commit": test_count_commit();
 +      "count_two_ways": test_count_two_ways();
 +      "count_queue_full": test_count_queue_full();
@@ -674,8 +674,8 @@ index e93a639..5f9fb2e 100644
        default: sb.error($sformatf("unknown test %s", test_name));
      endcase
      finish_run();
-@@ -3022,6 +3027,456 @@ class tme_tb_test;
-       check_status("ecc");
+@@ -3158,6 +3163,456 @@ class tme_tb_test;
+       check_status("near key");
      endtask
  
 +    // corrected-error count cases

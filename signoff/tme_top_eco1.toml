@@ -3,11 +3,11 @@ design = "build/eco1/source/designs/tme_top.json"
 # the constraint audit of a whole run took over 60 minutes on a loaded machine
 patience = 2
 
-# the release's top, its layout unchanged, streamed with the eco's bank
+# the top of the release: the release's routed top after its timing eco
 [files]
 synth = "build/tme_top/synth/synth.v"
-def = "build/tme_top/flow/final/tme_top.def"
-gds = "build/eco1/tme_top/tme_top.gds"
+def = "build/eco1/tme_top/flow/final/tme_top.def"
+gds = "build/eco1/tme_top/flow/final/tme_top.gds"
 
 # the eco's bank views, and the unchanged delivery partition's
 [[macro]]
@@ -22,12 +22,15 @@ lef = "build/eco1/blocks/tme_delivery.lef"
 gds = "build/tme_delivery/flow/final/tme_delivery.gds"
 lib = { slow = "build/eco1/blocks/tme_delivery_slow.lib", typical = "build/eco1/blocks/tme_delivery_typical.lib", fast = "build/eco1/blocks/tme_delivery_fast.lib" }
 
-# the top's own netlist, cells, wires and clock tree are those of the release
+# the top's timing eco sizes up three buffers (eco/tme_top_timing.resize) and legalizes them with
+# every other cell locked; its logic, placement and clock tree are otherwise the release's
 [frozen]
 start = "build/tme_top/flow/final/tme_top.def"
-keep = ["netlist", "placement", "clock_tree", "base_layers", "pins", "pin_order", "outline"]
-reason = "the eco changes the bank partition alone, whose pins and outline stay"
+keep = ["logic", "placement", "clock_tree", "pins", "pin_order", "outline"]
+except = ["load_slew13301", "rebuffer1319"]
+reason = "two of the three sized-up buffers are moved by legalization to fit their wider masters"
 
+# bounds set from the resize list before the run
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -37,9 +40,13 @@ figure = "cells_removed"
 max = 0
 
 [[goal]]
+figure = "cells_resized"
+max = 3
+
+[[goal]]
 figure = "cells_moved"
-max = 0
+max = 3
 
 [[goal]]
 figure = "nets_rerouted"
-max = 0
+max = 20
