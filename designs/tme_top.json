@@ -94,8 +94,7 @@
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_both +verilator+rand+reset+2",
-      "+test=random +seed=1",
-      "+test=near_key"
+      "+test=random +seed=1"
     ],
     "timescale": "1ns/1ps"
   },

@@ -78,14 +78,16 @@ class tme_tb_test;
       "burst": test_burst();
       "ordering": test_ordering();
       "overflow": test_overflow();
-      "ecc": test_ecc();
+      "ecc": begin
+        test_ecc();
+        test_near_key();
+      end
       "payload": test_payload();
       "backpressure": test_backpressure();
       "reset_core": test_reset_core();
       "reset_apb": test_reset_apb();
       "reset_both": test_reset_both();
       "random": test_random();
-      "near_key": test_near_key();
       default: sb.error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
