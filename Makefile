@@ -618,8 +618,11 @@ ECO_COUNT_LOGS := $(foreach tree,v1.0 1.1,$(foreach level,$(ECO_COUNT_LEVELS),$(
 
 # fields of a source tree's design file: top, inc and bench of its bench, files of its rtl
 source_list = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); b = d["bench"]; print(" ".join({"top": [b["top"]], "inc": b["inc"], "bench": b["files"], "files": d["files"]}[sys.argv[2]]))' $(1)/designs/$(2).json $(3))
-# the plusargs of a test in a source tree's design file
-source_arguments = $(shell python3 -c 'import json, sys; print(" ".join(a for a in json.load(open(sys.argv[1]))["bench"]["plusargs"] if a.split()[0] == "+test=" + sys.argv[2]))' $(1)/designs/$(2).json $(3))
+# the plusargs of a count case: those of the design file's run that holds the cases, the bank's
+# counts run or the top's ecc run, with the case's own test name
+ECO_COUNT_RUN_tme_bank := counts
+ECO_COUNT_RUN_tme_top := ecc
+source_arguments = $(shell python3 -c 'import json, sys; print(" ".join(" ".join(["+test=" + sys.argv[3]] + a.split()[1:]) for a in json.load(open(sys.argv[1]))["bench"]["plusargs"] if a.split()[0] == "+test=" + sys.argv[2]))' $(1)/designs/$(2).json $(ECO_COUNT_RUN_$(2)) $(3))
 
 .PHONY: eco-bench-source eco-bench-check eco-count-run
 eco-bench-source: $(ECO_BENCH_SOURCE).done
@@ -631,7 +634,7 @@ $(ECO_BENCH_SOURCE).done: $(ECO_BENCH_SOURCE).sha
 
 # one run: TREE, LEVEL and TEST name it; a test missing from the design file fails
 eco-count-run:
-	@test -n "$(call source_arguments,$(ECO_TREE_$(TREE)),$(LEVEL),$(TEST))" || { echo "$(TEST) is no run of $(LEVEL)"; exit 1; }
+	@test -n "$(call source_arguments,$(ECO_TREE_$(TREE)),$(LEVEL),$(TEST))" || { echo "$(LEVEL)'s design file has no $(ECO_COUNT_RUN_$(LEVEL)) run"; exit 1; }
 	$(call simulate_source,$(LEVEL),$(ECO_TREE_$(TREE)),$(call source_arguments,$(ECO_TREE_$(TREE)),$(LEVEL),$(TEST)) +count_all,$(ECO)/count/$(TREE)/$(LEVEL)/$(TEST).log)
 
 $(ECO)/count/%.log: $(ECO)/source.done $(ECO_BENCH_SOURCE).done FORCE

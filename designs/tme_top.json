@@ -91,8 +91,7 @@
       "+test=ecc",
       "+test=payload",
       "+test=backpressure",
-      "+test=reset_core",
-      "+test=reset_apb",
+      "+test=resets",
       "+test=reset_both +verilator+rand+reset+2",
       "+test=random +seed=1"
     ],

@@ -6,7 +6,8 @@ after the architecture changed. Each row gives a failing case that the review sh
 severity, the fix now in the design or the reason for none, and the test or run that covers it.
 Rows R17 to R27 come from the review of the flush and clock gating. Rows M1 to M12 are faults that the project's own work found later: the protocol models, the
 testbench, synthesis and the sign-off command's mutant check. Row E1 is the case that release 1.1
-fixed by a functional ECO. Testbench runs are named by their ``+test`` value (tb/tme_tb_test.svh),
+fixed by a functional ECO. Testbench runs are named by their ``+test`` value (tb/tme_tb_test.svh; the design file runs
+reset_core and reset_apb as one run, resets, and near_key inside the ecc run),
 unit benches by their file in tb/unit/, and layout runs by their record in runs/.
 
 .. list-table::

@@ -1,41 +1,19 @@
 diff --git a/designs/tme_bank.json b/designs/tme_bank.json
-index cb6b5b7..f4267eb 100644
+index cb6b5b7..d3212d1 100644
 --- a/designs/tme_bank.json
 +++ b/designs/tme_bank.json
-@@ -48,7 +48,12 @@
+@@ -48,7 +48,8 @@
        "+test=three_sets +seed=7",
        "+test=random +seed=8",
        "+test=reset +seed=9 +verilator+rand+reset+2",
 -      "+test=random +seed=10"
 +      "+test=random +seed=10",
-+      "+test=count_commit +seed=11",
-+      "+test=count_two_ways +seed=12",
-+      "+test=count_queue_full +seed=13",
-+      "+test=count_scrub +seed=14",
-+      "+test=count_flush_reset +seed=15"
-     ],
-     "timescale": "1ns/1ps"
-   },
-diff --git a/designs/tme_top.json b/designs/tme_top.json
-index 92ff120..ff9addd 100644
---- a/designs/tme_top.json
-+++ b/designs/tme_top.json
-@@ -95,7 +95,12 @@
-       "+test=reset_apb",
-       "+test=reset_both +verilator+rand+reset+2",
-       "+test=random +seed=1",
--      "+test=near_key"
-+      "+test=near_key",
-+      "+test=count_commit",
-+      "+test=count_two_ways",
-+      "+test=count_queue_full",
-+      "+test=count_scrub",
-+      "+test=count_flush_reset"
++      "+test=counts +seed=11"
      ],
      "timescale": "1ns/1ps"
    },
 diff --git a/tb/bank/tme_bank_tb.sv b/tb/bank/tme_bank_tb.sv
-index b3ec554..a8725fd 100644
+index b3ec554..db6c135 100644
 --- a/tb/bank/tme_bank_tb.sv
 +++ b/tb/bank/tme_bank_tb.sv
 @@ -467,6 +467,74 @@ module tme_bank_tb;
@@ -598,7 +576,7 @@ index b3ec554..a8725fd 100644
    initial begin
      if (!$value$plusargs("seed=%d", seed)) begin
        seed = 1;
-@@ -2564,6 +3089,11 @@ module tme_bank_tb;
+@@ -2564,6 +3089,18 @@ module tme_bank_tb;
        "five_sets": test_hot_sets(5, 1000);
        "random": test_random();
        "reset": test_reset();
@@ -607,6 +585,13 @@ index b3ec554..a8725fd 100644
 +      "count_queue_full": test_count_queue_full();
 +      "count_scrub": test_count_scrub();
 +      "count_flush_reset": test_count_flush_reset();
++      "counts": begin
++        test_count_commit();
++        test_count_two_ways();
++        test_count_queue_full();
++        test_count_scrub();
++        test_count_flush_reset();
++      end
        default: fail($sformatf("unknown test %s", test_name));
      endcase
  
@@ -659,13 +644,25 @@ index d42f24c..df9641b 100644
    endfunction
  
 diff --git a/tb/tme_tb_test.svh b/tb/tme_tb_test.svh
-index 06d3f5b..7fd8f20 100644
+index 6b3049f..b740f4f 100644
 --- a/tb/tme_tb_test.svh
 +++ b/tb/tme_tb_test.svh
-@@ -86,6 +86,11 @@ class tme_tb_test;
+@@ -81,6 +81,11 @@ class tme_tb_test;
+       "ecc": begin
+         test_ecc();
+         test_near_key();
++        test_count_commit();
++        test_count_two_ways();
++        test_count_queue_full();
++        test_count_scrub();
++        test_count_flush_reset();
+       end
+       "payload": test_payload();
+       "backpressure": test_backpressure();
+@@ -88,6 +93,11 @@ class tme_tb_test;
+       "reset_apb": test_reset_apb();
        "reset_both": test_reset_both();
        "random": test_random();
-       "near_key": test_near_key();
 +      "count_commit": test_count_commit();
 +      "count_two_ways": test_count_two_ways();
 +      "count_queue_full": test_count_queue_full();
@@ -674,7 +671,7 @@ index 06d3f5b..7fd8f20 100644
        default: sb.error($sformatf("unknown test %s", test_name));
      endcase
      finish_run();
-@@ -3158,6 +3163,456 @@ class tme_tb_test;
+@@ -3160,6 +3170,456 @@ class tme_tb_test;
        check_status("near key");
      endtask
  

@@ -86,6 +86,10 @@ class tme_tb_test;
       "backpressure": test_backpressure();
       "reset_core": test_reset_core();
       "reset_apb": test_reset_apb();
+      "resets": begin
+        test_reset_core();
+        test_reset_apb();
+      end
       "reset_both": test_reset_both();
       "random": test_random();
       default: sb.error($sformatf("unknown test %s", test_name));
