@@ -618,10 +618,10 @@ ECO_COUNT_LOGS := $(foreach tree,v1.0 1.1,$(foreach level,$(ECO_COUNT_LEVELS),$(
 
 # fields of a source tree's design file: top, inc and bench of its bench, files of its rtl
 source_list = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); b = d["bench"]; print(" ".join({"top": [b["top"]], "inc": b["inc"], "bench": b["files"], "files": d["files"]}[sys.argv[2]]))' $(1)/designs/$(2).json $(3))
-# the plusargs of a count case: those of the design file's run that holds the cases, the bank's
-# counts run or the top's ecc run, with the case's own test name
+# the plusargs of a count case: those of the design file's counts run, which holds the cases, with
+# the case's own test name
 ECO_COUNT_RUN_tme_bank := counts
-ECO_COUNT_RUN_tme_top := ecc
+ECO_COUNT_RUN_tme_top := counts
 source_arguments = $(shell python3 -c 'import json, sys; print(" ".join(" ".join(["+test=" + sys.argv[3]] + a.split()[1:]) for a in json.load(open(sys.argv[1]))["bench"]["plusargs"] if a.split()[0] == "+test=" + sys.argv[2]))' $(1)/designs/$(2).json $(ECO_COUNT_RUN_$(2)) $(3))
 
 .PHONY: eco-bench-source eco-bench-check eco-count-run

@@ -12,6 +12,20 @@ index cb6b5b7..d3212d1 100644
      ],
      "timescale": "1ns/1ps"
    },
+diff --git a/designs/tme_top.json b/designs/tme_top.json
+index e380ba4..091c503 100644
+--- a/designs/tme_top.json
++++ b/designs/tme_top.json
+@@ -93,7 +93,8 @@
+       "+test=backpressure",
+       "+test=resets",
+       "+test=reset_both +verilator+rand+reset+2",
+-      "+test=random +seed=1"
++      "+test=random +seed=1",
++      "+test=counts"
+     ],
+     "timescale": "1ns/1ps"
+   },
 diff --git a/tb/bank/tme_bank_tb.sv b/tb/bank/tme_bank_tb.sv
 index b3ec554..db6c135 100644
 --- a/tb/bank/tme_bank_tb.sv
@@ -644,23 +658,11 @@ index d42f24c..df9641b 100644
    endfunction
  
 diff --git a/tb/tme_tb_test.svh b/tb/tme_tb_test.svh
-index 6b3049f..b740f4f 100644
+index 6e88831..b6e34ab 100644
 --- a/tb/tme_tb_test.svh
 +++ b/tb/tme_tb_test.svh
-@@ -81,6 +81,11 @@ class tme_tb_test;
-       "ecc": begin
-         test_ecc();
-         test_near_key();
-+        test_count_commit();
-+        test_count_two_ways();
-+        test_count_queue_full();
-+        test_count_scrub();
-+        test_count_flush_reset();
+@@ -92,6 +92,12 @@ class tme_tb_test;
        end
-       "payload": test_payload();
-       "backpressure": test_backpressure();
-@@ -88,6 +93,11 @@ class tme_tb_test;
-       "reset_apb": test_reset_apb();
        "reset_both": test_reset_both();
        "random": test_random();
 +      "count_commit": test_count_commit();
@@ -668,10 +670,11 @@ index 6b3049f..b740f4f 100644
 +      "count_queue_full": test_count_queue_full();
 +      "count_scrub": test_count_scrub();
 +      "count_flush_reset": test_count_flush_reset();
++      "counts": test_counts();
        default: sb.error($sformatf("unknown test %s", test_name));
      endcase
      finish_run();
-@@ -3160,6 +3170,456 @@ class tme_tb_test;
+@@ -3164,6 +3170,466 @@ class tme_tb_test;
        check_status("near key");
      endtask
  
@@ -791,6 +794,16 @@ index 6b3049f..b740f4f 100644
 +    endtask
 +
 +    // a header consumes the posting whose entry has the error, committed before the write-back
++    // the count cases one after another; the waiting write-backs' case needs empty sets, and the
++    // others start from the count that the model keeps
++    task test_counts();
++      test_count_queue_full();
++      test_count_commit();
++      test_count_two_ways();
++      test_count_scrub();
++      test_count_flush_reset();
++    endtask
++
 +    task test_count_commit();
 +      logic [71:0] keys[$];
 +      logic [31:0] cookies[$];
