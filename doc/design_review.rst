@@ -399,13 +399,15 @@ unit benches by their file in tb/unit/, and layout runs by their record in runs/
        before the write-back reads the word. The write-back finds the way free and counts nothing,
        so CNT_ECC_CORR under-counts the busiest entries, and the flush's returns of corrected
        entries were not counted either.
-     - moderate
+     - serious
      - Fixed in release 1.1 by a functional ECO on the routed bank (eco/tme_bank_counter.patch,
        runs/eco-1.rst): the held entry's way is marked in the write-back of its word, which counts
        it even when the entry is gone, and the flush counts the errors of the entries it returns.
        A correction that finds four write-backs waiting and none for its word is still left to the
        scrubber (doc/bank.rst, Corrected errors).
-     - ECC_CASES_PLACEHOLDER
+     - The counts run of the patched bank design bench and top bench (count_commit,
+       count_two_ways, count_queue_full, count_scrub, count_flush_reset), each of which fails on
+       the release 1.0 RTL and passes on the patch (``make eco-bench-check``, runs/eco-1.rst)
 
 Checked without a fault: partition and die areas, south-edge pin density (at most 4.8 pins per um
 against 15.6 tracks per um on M7), M6 tracks over the side banks for the payload and host-write

@@ -25,6 +25,23 @@ The figures below come from the runs named with them. Timing is given at the slo
 uncertainty. The block is not signed off, and its open items are listed in the README's Status
 section and in ``signoff/pending``.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with two ECOs made on its routed databases (runs/eco-1.rst). The
+bank's functional ECO makes CNT_ECC_CORR count every corrected single-bit error once, by the rule
+of :doc:`interface` (ECC counters) and :doc:`bank` (Corrected errors): release 1.0 missed an
+error that a lookup corrected in the entry that it held when the entry was consumed before the
+write-back, and the errors of the entries that a flush returns. The top's timing ECO sizes up
+three buffers on the path from ``pay_data[202]`` into the delivery partition. Pins, pin order and
+outline of every level are those of release 1.0, which the sign-off command's [frozen] checks
+hold, and no port, register address or protocol changes.
+
+The views that differ from release 1.0 are the bank's GDS, netlist, DEF, SPEF and Liberty of
+each corner (its LEF abstract is written again, with the same pins and outline), and the top's
+GDS, netlist, DEF, SPEF and Liberty. The delivery partition's views are unchanged. ``make views``
+writes the views of release 1.1; the tag ``v1.0`` still builds those of release 1.0.
+
 Pins
 ----
 
@@ -486,21 +503,32 @@ Make targets
    * - Target
      - Work
    * - ``make ci``
-     - The CI run: the design-file check, the design and bench checks of every level through the
-       sign-off command (``--only lock,design,bench``), the flow of ``tme_bank`` through detailed
+     - The CI run: the design-file check, the design and bench checks of every level's release
+       1.1 configuration on the patched copy through the sign-off command (``--only
+       lock,design,bench``), the flow of ``tme_bank`` through detailed
        placement with its constraint, macro and supply checks and their planted faults,
        equivalence of that netlist with the RTL, the early sign-off of every level, and the
        floorplan check with its planted faults. Every step runs, and the last line counts the
        passed and failed steps. ``MUTANTS=1`` adds the mutation step.
    * - ``make signoff``
-     - Rebuilds every level to GDS and the hand-off views, runs the full sign-off command on the
+     - Rebuilds every level of release 1.0 to GDS, applies the ECOs of release 1.1 (``make
+       eco-release``) and builds its hand-off views, runs the full sign-off command with the
+       configurations of release 1.1 (``tme_bank_eco1``, ``tme_delivery``, ``tme_top_eco1``) on the
        two partitions side by side and then on the top alone, then the project's own checks, flat
-       timing and the clock targets, each with the cases it must fail on. From a clean checkout
+       timing in both modes and the clock targets, each with the cases it must fail on. From a clean checkout
        it took 1 h 51 min with the release bars (runs/signoff-5.rst), and the top's run takes
        eight jobs: the machine's memory in use, sampled every 30 s, peaked at 24.6 GB in the
        top's recorded run of signoff-6, and a run at ten jobs once needed 47.6 GB of 48.
    * - ``make views``, ``make handoff``
-     - Builds the hand-off views in build/views from the routed levels, as listed below.
+     - Builds the hand-off views of release 1.1 in build/views, as listed below.
+   * - ``make eco-release``, ``make eco-bench-check``
+     - The ECOs of release 1.1 on the routed databases of release 1.0, with their views and the
+       top's GDS; and the counter cases of the patched benches, each seen to fail on the release
+       1.0 RTL and to pass on the patch. ``make eco-source`` writes the patched copy of the RTL,
+       benches and design files to build/eco1/source, and ``make simulate-source`` runs every run
+       of its design files.
+   * - ``make picture-release``
+     - Draws the merged top of release 1.1 from its GDS (``flow/picture_merged.py``).
    * - ``make flat-timing check-clock-targets``
      - Flat timing of the routed levels in the ``func`` and ``shift`` modes at both corners
        (``scripts/flat_timing.tcl``), each summary checked by ``scripts/check_flat_timing.tcl``,
@@ -567,5 +595,7 @@ delivery-route-7 and top-route-13.
      - ``tme_top_func.sdc``, ``tme_top_shift.sdc``, ``tme_top.sdc`` and ``tme_derates.sdc`` from
        constraints/.
 
-The same files are written for each partition. The sign-off command's results for each level are
-in runs/signoff-6.rst (release 1.0), and runs/runs.csv is the table of the layout runs.
+The same files are written for each partition, from the layouts of release 1.1: the bank's and the
+top's ECO layouts in build/eco1 and the delivery partition's of release 1.0. The sign-off
+command's results for each level are in runs/signoff-6.rst (release 1.0) and runs/eco-1.rst
+(release 1.1), and runs/runs.csv is the table of the layout runs.
