@@ -14,6 +14,21 @@ tme_bank,setup_slack_ns,0.040531
 tme_bank,synth_cells,42439
 tme_bank,timed_endpoints,51112
 tme_bank,wire_length_um,704875
+tme_bank_eco1,bench_cycles,21534
+tme_bank_eco1,bench_insert_permille,236
+tme_bank_eco1,bench_lookup_permille,952
+tme_bank_eco1,cell_area_um2,8772.42
+tme_bank_eco1,core_area_um2,32640.5
+tme_bank_eco1,die_area_um2,33426.7
+tme_bank_eco1,excepted_endpoints,0
+tme_bank_eco1,exceptions,1
+tme_bank_eco1,hold_slack_ns,0.009873
+tme_bank_eco1,period_ns,1
+tme_bank_eco1,power_mw,61.0739
+tme_bank_eco1,setup_slack_ns,0.041621
+tme_bank_eco1,synth_cells,42886
+tme_bank_eco1,timed_endpoints,51152
+tme_bank_eco1,wire_length_um,710579
 tme_delivery,bench_cycles,3048
 tme_delivery,bench_flit_permille,1000
 tme_delivery,bench_record_permille,1000
