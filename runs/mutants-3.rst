@@ -40,6 +40,11 @@ tme_bank_key_compare.sv:46).
 with 32.3 s of RTL simulation (``rtl_simulation_s``, under the 40 s limit), the near_key run
 4,514 cycles and 0.9 s, coverage 99.45% of lines and 98.40% of branches.
 
+That bench listed 13 runs, and the sign-off command's design check allows 12 (it failed on the
+first whole run of release 1.1). Since 9bdd8bd the near_key case runs at the end of the ecc run,
+and since 8954541 reset_core and reset_apb run as one run, resets. On release 1.1 the second draw
+again caught 25 of 30 with the same survivors (runs/eco-1.rst).
+
 The near_key run
 ----------------
 

@@ -60,3 +60,5 @@ delivery-route-7,tme_delivery,7058.5,148.608 x 167.940,GDS,15.1,0.0,11.8,0,0 (ro
 top-route-11,tme_top,not recorded,543.024 x 371.520,detailed route,24.2,0.0,7.2,0,15 (router) then 42 after the repair round,201744.3,,,closure-1.rst
 top-route-12,tme_top,11626.4,556.848 x 371.520,GDS,29.9,0.0,9.8,0,0 (router),206880.2,,0.1281,closure-1.rst
 top-route-13,tme_top,10908.1,556.848 x 371.520,GDS,2.6,0.0,10.1,0,0 (router),206880.2,,0.1002,closure-1.rst
+bank-eco-1,tme_bank,8772.4,192.240 x 173.880,GDS,19.0,0.0,10.2,0,0 (router),32640.5,0.5488,0.0433,eco-1.rst
+top-eco-1,tme_top,10908.2,556.848 x 371.520,GDS,2.6,0.0,10.1,0,0 (router),206880.2,,0.1002,eco-1.rst

@@ -9,9 +9,32 @@ notifications, with their payload in a ring in host memory. The design is built 
 (`tme_delivery`) under the top level (`tme_top`), which holds the wildcard table, the final
 select and the APB registers. It has 31 SRAM macros.
 
-![Routed top level of top-route-13: four match banks in the corners, the delivery partition at the south of the centre column, the top's own logic north of it, with the top's wires drawn over its cells](doc/images/tme_top_routed.png)
+![Merged layout of release 1.1: the four match banks in the corners with their SRAMs as the blank blocks, the delivery partition at the south of the centre column, and the top's own M7 wires in red over the centre](doc/images/tme_top_merged.png)
 
-The picture is drawn by flow/picture_routed.tcl (`make picture-routed-tme_top`) from top-route-13.
+The picture is drawn from the merged GDS of release 1.1 (`make picture-release`, flow/picture_merged.py),
+with the metal layers M1 to M4 and M7; the SRAMs have no layout in the kit.
+
+## Release 1.1
+
+Release 1.1 is release 1.0 with two ECOs made on its routed databases (runs/eco-1.rst):
+
+- On the bank, a functional ECO makes CNT_ECC_CORR count every corrected single-bit error once
+  (doc/bank.rst, Corrected errors). Release 1.0 missed an error that a lookup corrected in the
+  entry that it held when the entry was consumed before its write-back, and the errors of the
+  entries that a flush returns. The RTL and bench changes are patches in eco/, which the build
+  applies to a copy, so rtl/, tb/ and the layout scripts stay those of release 1.0. The ECO
+  copies the changed registers' cones (519 gates, 20 registers) into the routed bank, removes 98
+  gates of the old cones and moves no other cell.
+- On the top, a timing ECO sizes up three buffers on the one flat path (`pay_data[202]` into the
+  delivery partition) that the bank's ECO took to -1.2 ps by moving the mean clock arrival.
+
+Pins, pin order and outline of every level are those of release 1.0. Every new counter case
+fails on the release 1.0 RTL and passes on the patch (`make eco-bench-check`). The bank's ECO
+configuration gave SIGNOFF PASS in a whole run (signoff/tme_bank_eco1.toml: setup +41.6 ps SS,
+hold +9.9 ps FF, 61.1 mW; 553 cells added, 98 removed, none moved). @@TOPSTATUS@@ The release
+run of `make signoff` from a clean checkout, which rebuilds 1.0, applies both ECOs and signs
+1.1 off with the release bars, has not been run yet, so release 1.1 is not tagged; the figures
+below are those of release 1.0.
 
 ## Targets and results
 
@@ -76,7 +99,9 @@ Open, and what is known of it:
 - **The top's mutant catch rate rests on the draw.** With `--seed 2` the top's bench caught 23 of
   30 (76.7%) on the release, against the bar of 85%. Cases added after the release (merged at
   3b55706) raise it to 24 of 30 (80%), and the near_key run (8e6e1c6) to 25 of 30 (83.3%), still
-  under the bar; the default draw stays at 26 of 30. The survivors and what was read of each are
+  under the bar; the default draw stays at 26 of 30. On release 1.1 (the patched RTL and bench,
+  signoff/tme_top_eco1.toml) the second draw also catches 25 of 30 (83.3%), with the same five
+  survivors. The survivors and what was read of each are
   in runs/mutants-3.rst; one sits inside one corrector of one bank, which the top's bench can
   reach only by chance within its time limit, and one needs a queue slot refilled within two
   cycles of its release, which no case reached. The partitions' design benches with `--seed 2`: bank 28 of 30 and 17 of 20,
@@ -86,8 +111,10 @@ Open, and what is known of it:
   release (merged at 6204e59) catch two of the bank's three; with them the bank catches 29 of 30
   and 20 of 20 (28 of 30 and 17 of 20 with `--seed 2`), the delivery partition 29 of 30 and 30 of
   30, each counted by its design bench alone (runs/signoff-6.rst).
-- CNT_ECC_CORR leaves out an error that the lookup of its own posting corrects when the posting is
-  consumed before the write-back; the specification does not say whether it counts.
+- In release 1.0, CNT_ECC_CORR leaves out an error that the lookup of its own posting corrects when
+  the posting is consumed before the write-back. Release 1.1 counts it; one case can still go
+  uncounted there, a held entry committed while four write-backs wait and none is of its word
+  (doc/bank.rst).
 - `make model` runs both protocol models and nine planted faults and passes (672 s).
 - The top's sign-off run takes eight jobs: the machine's memory in use peaked at 24.6 GB, sampled
   every 30 s, in its recorded run, and a run at ten jobs once needed 47.6 GB of 48. The two
@@ -105,7 +132,10 @@ Open, and what is known of it:
     191 inserts per 1000 cycles with four sets and 108 to 205 with five, over seeds 1 to 8,
     against 250 (`make hot-sets`, the bank design bench's four_sets and five_sets runs, which are
     not among its sign-off runs).
-  - Flat setup has +6.3 ps, on `pay_data` into the delivery partition's staging register.
+  - Flat setup has +6.3 ps in release 1.0, on `pay_data` into the delivery partition's staging
+    register, and +7.2 ps in release 1.1. The flat port budgets count from the register at the
+    mean clock arrival of both levels, which any change of clock arrivals moves by several ps:
+    the bank's ECO moved it by 7.5 ps (runs/eco-1.rst).
   - The message model did not show that the host's wait for the status 6 completion is needed,
     and its four-receive runs leave out faults with two headers.
 
@@ -124,21 +154,24 @@ The test command, which CI runs, is
 
     make ci
 
-It checks the lock and runs the design and bench checks of every level, the flow of `tme_bank`
+It checks the lock and runs the design and bench checks of every level's release 1.1
+configuration on the patched copy of the RTL and benches, the flow of `tme_bank`
 through detailed placement with its constraint, macro and supply checks and their planted
 faults, equivalence of that netlist with the RTL, the early sign-off of every level and the
 floorplan check with its planted fault. `make model` runs the two protocol models and their nine
 planted faults (outside CI). `make route-LEVEL` carries a level to GDS, `make project-checks`
 runs the project's own checks (scan shift, four-state outputs, hold cells, SLVT, channels,
 latency, every bench run four-state), `make flat-timing check-clock-targets` runs flat timing in
-both modes at both corners and checks the clock targets on it, `make signoff` rebuilds every level to GDS,
-writes the hand-off views, runs the sign-off command on the two partitions side by side and then
+both modes at both corners and checks the clock targets on it, `make signoff` rebuilds every level of release 1.0 to GDS,
+applies the ECOs of release 1.1 (`make eco-release`), writes the hand-off views, runs the sign-off
+command with the configurations of release 1.1 on the two partitions side by side and then
 on the top alone, and then the project's own checks with the cases that each must fail on,
-and `make views` builds the hand-off views (GDS, LEF, Liberty of each corner, netlist, SPEF,
+`make eco-bench-check` runs the new counter cases on the release 1.0 RTL, where each must fail,
+and on the patch, and `make views` builds the hand-off views of release 1.1 (GDS, LEF, Liberty of each corner, netlist, SPEF,
 DEF and constraints of every level; the parasitics under each corner's name, from the kit's one
 extraction corner). `make hot-sets` measures the inserts that get through while lookups rotate over three to five occupied sets of one bank, `make pin-table PIN_TABLE_RUN=NAME` writes doc/pins.rst from the routed top's
-DEF, and `make picture-routed-tme_top` draws the routed top. `make signoff` ran whole from a clean checkout of the release
-in 6,790 s (runs/signoff-6.rst).
+DEF, and `make picture-routed-tme_top` draws the routed top. `make signoff` ran whole from a clean checkout of release 1.0
+in 6,790 s (runs/signoff-6.rst); the tag `v1.0` builds release 1.0.
 
 The project needs these installed tools: the sign-off command `signoff`, which is the project's
 sign-off; the synthesis, layout, simulation and equivalence tools, whose versions and steps are in
