@@ -152,19 +152,24 @@ clock tree, pins, pin order and outline, with the two legalized buffers excepted
      - Top (goal)
    * - cells_added
      - 553 (at most 700): 519 copied gates, 20 registers, 14 hold cells
-     - @@TADD@@ (0)
+     - 0 (0)
    * - cells_removed
      - 98 (at most 150)
-     - @@TREM@@ (0)
+     - 0 (0)
    * - cells_resized
      - 0 (0)
-     - @@TRES@@ (at most 3)
+     - 3 (at most 3)
    * - cells_moved
      - 0 (0)
-     - @@TMOV@@ (at most 3)
+     - 2 (at most 3)
    * - nets_rerouted
      - 1,921 (at most 2,000)
-     - @@TNET@@ (at most 20)
+     - 44 (at most 20, failed)
+
+The top's goal of 20 rerouted nets failed: the timing ECO took up the 4 nets of the three
+buffers, and the router, which also moves neighbouring wires, changed 44. The goal was set before
+the run and stays; the top is therefore not signed off. Routing the top's ECO with every other
+net held as special wires, so that only the changed nets can move, is the way to meet it.
 
 The ECO's own scripts took up 797 nets and then 220; the router also rerouted neighbours of
 those, which the sign-off command counts among the 1,921. Every other cell of the bank stands
@@ -175,8 +180,9 @@ Timing and power before and after
 
 Sign-off figures of the whole runs with ``--record`` (bank: ``signoff run signoff/tme_bank_eco1.toml
 -j 6 --record``, started on commit 7c6f99f with the layout of the patch of 58e5956, 1,827 s,
-SIGNOFF PASS, 29 checks; top: @@TOPRUN@@), against
-release 1.0's release run (signoff-6). The delivery partition is unchanged and keeps its
+SIGNOFF PASS, 29 checks; top: ``signoff run signoff/tme_top_eco1.toml -j 8 --record``, started on
+commit 2786ede, about 3,840 s, SIGNOFF FAIL on its goals alone, 29 checks passed and
+``nets_rerouted`` was 44 against the goal of 20), against release 1.0's release run (signoff-6). The delivery partition is unchanged and keeps its
 signoff-6 figures (setup +18.0 ps SS, hold +11.4 ps FF, 54.3 mW).
 
 .. list-table::
@@ -208,19 +214,19 @@ signoff-6 figures (setup +18.0 ps SS, hold +11.4 ps FF, 54.3 mW).
      - 100%, 100%
    * - Top setup SS / TT / FF (ps)
      - +35.9 / +156.5 / +215.9
-     - @@TSET@@
+     - +44.4 / +156.5 / +215.9
    * - Top hold SS / TT / FF (ps)
      - +25.2 / +16.8 / +9.3
-     - @@THOLD@@
+     - +25.2 / +16.8 / +9.3
    * - Top power, workload run at TT (mW)
      - 332.9
-     - @@TPOW@@
+     - 333.5
    * - Top static drop
      - 1.33%
-     - @@TDROP@@
+     - 1.33%
    * - Top mutants, all and control
      - 86.7%, 80%
-     - @@TMUT@@
+     - 86.7%, 90%
 
 In the flow's own estimate the bank went from +32.7 to +19.0 ps setup slow and stayed at +10.2
 ps hold fast; the top stayed at +2.6 and +10.1 ps.
@@ -273,6 +279,8 @@ planted in the fast shift summary failed ``make flat-timing``.
 What failed or was not checked
 ------------------------------
 
+- tme_top_eco1 fails its goal of at most 20 rerouted nets (44), so the top of release 1.1 is not
+  signed off; its other 29 checks passed, the levels check with the bank's whole run among them.
 - The release run of release 1.1 (``make signoff SIGNOFF_ARGS=--release`` from a clean checkout,
   which rebuilds 1.0, applies both ECOs and runs every project step) has not been run, and
   release 1.1 is not tagged. Each level's configuration was run whole on the build of this

@@ -65,3 +65,22 @@ tme_top,setup_slack_ns,0.035884
 tme_top,synth_cells,48421
 tme_top,timed_endpoints,72338
 tme_top,wire_length_um,1.31993e+06
+tme_top_eco1,bench_flit_permille,1000
+tme_top_eco1,bench_latency_cycles,11
+tme_top_eco1,bench_match_permille,1000
+tme_top_eco1,bench_post_permille,250
+tme_top_eco1,bench_window_end_ns,4905
+tme_top_eco1,bench_window_start_ns,3905
+tme_top_eco1,cell_area_um2,10908.2
+tme_top_eco1,core_area_um2,206880
+tme_top_eco1,die_area_um2,206880
+tme_top_eco1,excepted_endpoints,1886
+tme_top_eco1,exceptions,8
+tme_top_eco1,hold_slack_ns,0.009274
+tme_top_eco1,max_delays_ns,11
+tme_top_eco1,period_ns,1
+tme_top_eco1,power_mw,333.517
+tme_top_eco1,setup_slack_ns,0.044434
+tme_top_eco1,synth_cells,48421
+tme_top_eco1,timed_endpoints,72338
+tme_top_eco1,wire_length_um,1.31992e+06

@@ -31,7 +31,9 @@ Release 1.1 is release 1.0 with two ECOs made on its routed databases (runs/eco-
 Pins, pin order and outline of every level are those of release 1.0. Every new counter case
 fails on the release 1.0 RTL and passes on the patch (`make eco-bench-check`). The bank's ECO
 configuration gave SIGNOFF PASS in a whole run (signoff/tme_bank_eco1.toml: setup +41.6 ps SS,
-hold +9.9 ps FF, 61.1 mW; 553 cells added, 98 removed, none moved). @@TOPSTATUS@@ The release
+hold +9.9 ps FF, 61.1 mW; 553 cells added, 98 removed, none moved). The top's ECO configuration passed 29 checks in a whole run (setup +44.4 ps SS,
+hold +9.3 ps FF, 333.5 mW, mutants 26 of 30) but failed its own goal of at most 20 rerouted nets
+(44, as the router also moved neighbouring wires), so the top of release 1.1 is not signed off. The release
 run of `make signoff` from a clean checkout, which rebuilds 1.0, applies both ECOs and signs
 1.1 off with the release bars, has not been run yet, so release 1.1 is not tagged; the figures
 below are those of release 1.0.
