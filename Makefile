@@ -478,7 +478,20 @@ pin-table-cases:
 # the project's own checks beside the sign-off command, and the cases that each is seen to fail on
 .PHONY: project-checks project-check-cases
 project-checks: scan-shift xcheck check-targets simulate-bench
-project-check-cases: scan-shift-cases xcheck-cases check-target-cases pin-table-cases
+project-check-cases: scan-shift-cases xcheck-cases check-target-cases pin-table-cases eco-splice-cases
+
+# the splice of the held-net route: the good case must pass, and a scratch route that moved a
+# cell, left a changed net unrouted or redefined a via, or a net list that names no net, must fail
+SPLICE_CASE = python3 scripts/eco_splice.py --open tests/cases/eco_splice_open.def --out $(BUILD)/splice_case.def
+.PHONY: eco-splice-cases
+eco-splice-cases:
+	@mkdir -p $(BUILD)
+	$(SPLICE_CASE) --scratch tests/cases/eco_splice_scratch.def --nets tests/cases/eco_splice_nets.txt
+	@for bad in moved unrouted via; do \
+	  if $(SPLICE_CASE) --scratch tests/cases/eco_splice_scratch_$$bad.def --nets tests/cases/eco_splice_nets.txt; \
+	  then echo "case $$bad passed and should have failed"; exit 1; else echo "case $$bad failed as it should"; fi; done
+	@if $(SPLICE_CASE) --scratch tests/cases/eco_splice_scratch.def --nets tests/cases/eco_splice_nets_unknown.txt; \
+	  then echo "case unknown passed and should have failed"; exit 1; else echo "case unknown failed as it should"; fi
 
 # functional eco 1: the patches in eco/, applied to a copy of the rtl, the benches and the design
 # files in the build folder; the copy's design files name the copied sources
@@ -574,10 +587,23 @@ $(foreach level,$(ECO_LEVELS),$(RELEASE_BLOCKS)/$(level).lef): $(RELEASE_BLOCKS)
 $(ECO_TOP_FLOW)/start.odb: $(BUILD)/tme_top/flow/6_final.odb
 	mkdir -p $(@D)
 	cp $< $@
-$(ECO_TOP_FLOW)/5_3_eco.sha: $(ECO_TOP_FLOW)/start.odb $(RELEASE_PARTITION_VIEWS) FORCE
-	$(call stamp,$(ECO_TOP_FLOW)/start.odb $(RELEASE_PARTITION_VIEWS) eco/tme_top_timing.resize flow/eco_resize.tcl flow/eco_procs.tcl $(call LAYOUT_INPUTS,tme_top),tme_top eco resize)
-$(ECO_TOP_FLOW)/5_3_eco.odb: $(ECO_TOP_FLOW)/5_3_eco.sha
+# the resized cells' nets are routed in a scratch session with every other wire held, and their
+# wiring is spliced into the open layout, so that the router moves no other net
+$(ECO_TOP_FLOW)/5_3_eco_open.sha: $(ECO_TOP_FLOW)/start.odb $(RELEASE_PARTITION_VIEWS) FORCE
+	$(call stamp,$(ECO_TOP_FLOW)/start.odb $(RELEASE_PARTITION_VIEWS) eco/tme_top_timing.resize flow/eco_resize.tcl flow/eco_procs.tcl flow/eco_hold.tcl $(call LAYOUT_INPUTS,tme_top),tme_top eco resize)
+$(ECO_TOP_FLOW)/5_3_eco_open.def: $(ECO_TOP_FLOW)/5_3_eco_open.sha
 	$(call eco_layout_stage,tme_top,eco_resize,$(ECO_TOP_FLOW),$(BUILD)/tme_top/synth/synth.v,$(ECO_TOP_ENV) FLOW_ECO_RESIZE=eco/tme_top_timing.resize)
+$(ECO_TOP_FLOW)/5_3_eco_scratch.sha: $(ECO_TOP_FLOW)/5_3_eco_open.def FORCE
+	$(call stamp,$(ECO_TOP_FLOW)/5_3_eco_open.def $(ECO_TOP_FLOW)/5_3_eco_open.txt flow/eco_hold_route.tcl flow/eco_hold.tcl $(call LAYOUT_INPUTS,tme_top),tme_top eco hold route)
+$(ECO_TOP_FLOW)/5_3_eco_scratch.def: $(ECO_TOP_FLOW)/5_3_eco_scratch.sha
+	$(call eco_layout_stage,tme_top,eco_hold_route,$(ECO_TOP_FLOW),$(BUILD)/tme_top/synth/synth.v,$(ECO_TOP_ENV))
+$(ECO_TOP_FLOW)/5_3_eco.def: $(ECO_TOP_FLOW)/5_3_eco_scratch.def scripts/eco_splice.py
+	python3 scripts/eco_splice.py --open $(ECO_TOP_FLOW)/5_3_eco_open.def --scratch $< \
+	  --nets $(ECO_TOP_FLOW)/5_3_eco_open.txt --out $@
+$(ECO_TOP_FLOW)/5_3_eco.sha: $(ECO_TOP_FLOW)/5_3_eco.def FORCE
+	$(call stamp,$(ECO_TOP_FLOW)/5_3_eco.def flow/eco_read.tcl $(call LAYOUT_INPUTS,tme_top),tme_top eco read)
+$(ECO_TOP_FLOW)/5_3_eco.odb: $(ECO_TOP_FLOW)/5_3_eco.sha
+	$(call eco_layout_stage,tme_top,eco_read,$(ECO_TOP_FLOW),$(BUILD)/tme_top/synth/synth.v,$(ECO_TOP_ENV))
 $(ECO_TOP_FLOW)/6_1_fill.sha: $(ECO_TOP_FLOW)/5_3_eco.odb FORCE
 	$(call stamp,$(ECO_TOP_FLOW)/5_3_eco.odb flow/fill.tcl $(call LAYOUT_INPUTS,tme_top),tme_top eco fill)
 $(ECO_TOP_FLOW)/6_1_fill.odb: $(ECO_TOP_FLOW)/6_1_fill.sha

@@ -1,11 +1,12 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] eco_procs.tcl]
+source [file join [file dirname [info script]] eco_hold.tcl]
 
-# a timing eco on the released routed level: the listed cells take larger masters in place, are
-# legalized with every other cell locked, and only their nets are routed again
+# a timing eco on the released routed level: the listed cells take larger masters in place and are
+# legalized with every other cell locked; their nets' wires are taken up, and flow/eco_hold_route.tcl
+# routes them with every other wire held
 load_stage_corners start
 remove_fillers
-global_route -start_incremental
 set before [layout_state]
 
 set resized [dict create]
@@ -25,8 +26,4 @@ puts "eco: [dict size $resized] cells resized"
 place_new_cells $resized
 global_connect
 
-route_changed_nets $before $reports/eco_drc.rpt
-save_stage 5_3_eco
-write_route_metrics 5_3_eco $reports/eco_drc.rpt
-extract_for_timing $results/5_3_eco.spef
-write_stage_metrics 5_3_eco
+write_open_layout $before $results/5_3_eco_open.def $results/5_3_eco_open.txt
