@@ -81,6 +81,7 @@ class tme_tb_test;
       "ecc": begin
         test_ecc();
         test_near_key();
+        test_correction_sweep();
       end
       "payload": test_payload();
       "backpressure": test_backpressure();
@@ -110,11 +111,12 @@ class tme_tb_test;
     endtask
 
     // apb
-    task apb_write(logic [11:0] address, logic [31:0] data);
+    // now: the setup phase follows the previous access at once
+    task apb_write(logic [11:0] address, logic [31:0] data, bit now = 1'b0);
       logic [31:0] read_data;
       bit ok;
       bit slverr;
-      apb.access(1'b1, address, data, read_data, ok, slverr);
+      apb.access(1'b1, address, data, read_data, ok, slverr, now);
       if (!ok || slverr) begin
         sb.error($sformatf("apb write to %03h: ok %0d slverr %0d", address, ok, slverr));
       end
@@ -3027,6 +3029,137 @@ class tme_tb_test;
       end
 
       check_status("ecc");
+    endtask
+
+    // a single-bit error in every way of several full bank sets at once, each way at a codeword bit of its own.
+    // With sweep_sets=32 the errors of every bank reach every bit of both halves of its read-modify-write unit's
+    // word, but at one injection every 60 cycles that takes about 70,000 cycles, beyond the bench's time. The
+    // default of 8 sets per bank reaches every bit of each half in one bank, drawn from the seed. No header is
+    // sent until the scrubber has passed twice after the last injection: each error is corrected and counted
+    // once, and the second pass finds nothing. The postings then match.
+    task test_correction_sweep();
+      logic [71:0] key;
+      logic [71:0] keys[$];
+      logic [31:0] cookies[$];
+      int unsigned ids[$];
+      int free_sets[$];
+      int positions[2][$];
+      int targets[128][$];
+      int sets_per_bank;
+      int set;
+      int word;
+      int way;
+      int entry;
+      int codeword_bit;
+      int injected;
+      int low;
+      int high;
+      int pass_cycles;
+      longint inject_start;
+      logic [31:0] count_before;
+      logic [31:0] data;
+      post_q.count_mode = COUNT_STREAM;
+      sets_per_bank = 8;
+      void'($value$plusargs("sweep_sets=%d", sets_per_bank));
+
+      // full sets in every bank, on empty sets drawn from the seed
+      keys.delete();
+      cookies.delete();
+      for (int unit = 0; unit < 4; unit++) begin
+        free_sets.delete();
+        for (set = 0; set < 64; set++) begin
+          model.count_bounds(unit, set, sb.cycle, low, high);
+          if (high == 0) begin
+            free_sets.push_back(set);
+          end
+        end
+        free_sets.shuffle();
+        if (free_sets.size() < sets_per_bank) begin
+          sb.error($sformatf("correction sweep: bank %0d has %0d empty sets, %0d needed", unit, free_sets.size(),
+                             sets_per_bank));
+          return;
+        end
+        for (int i = 0; i < sets_per_bank; i++) begin
+          for (way = 0; way < BANK_WAYS; way++) begin
+            key = key_in_set(16'h0d00 + 16'(way), unit, free_sets[i]);
+            keys.push_back(key);
+            cookies.push_back(post_push(key, 1'b0, 1'b0, buffer_address(0), 0));
+          end
+        end
+
+        // codeword bits of each half: entry e of this bank takes place e + 32 * unit in the half's order
+        for (int half = 0; half < 2; half++) begin
+          if (unit == 0) begin
+            for (int i = 0; i < 128; i++) begin
+              positions[half].push_back(i);
+            end
+            positions[half].shuffle();
+          end
+          for (int i = 0; i < sets_per_bank; i++) begin
+            for (word = 0; word < BANK_WAYS / 2; word++) begin
+              entry = i * (BANK_WAYS / 2) + word;
+              codeword_bit = positions[half][(entry + 32 * unit) % 128];
+              way = 2 * word + half;
+              // INJ_TARGET fields
+              targets[codeword_bit].push_back(unit | (free_sets[i] << 8) | (way << 16));
+            end
+          end
+        end
+      end
+      wait_idle(20000, "correction sweep: sets filled");
+
+      status_settle();
+      apb_read(REG_CNT_ECC_CORR, count_before);
+      inject_start = sb.cycle;
+      injected = 0;
+      for (codeword_bit = 0; codeword_bit < 128; codeword_bit++) begin
+        if (targets[codeword_bit].size() == 0) begin
+          continue;
+        end
+        apb_write(REG_INJ_BIT_A, 32'(codeword_bit) | 32'h100);
+        foreach (targets[codeword_bit][i]) begin
+          model.count_bounds(targets[codeword_bit][i] & 7, (targets[codeword_bit][i] >> 8) & 63, sb.cycle, low, high);
+          if (low != BANK_WAYS) begin
+            sb.error($sformatf("correction sweep: injection into target %05h, whose set holds %0d postings",
+                               targets[codeword_bit][i], low));
+          end
+          apb_write(REG_INJ_TARGET, 32'(targets[codeword_bit][i]), 1'b1);
+          apb_write(REG_INJ_GO, 32'd1, 1'b1);
+          injected++;
+        end
+      end
+      config_settle();
+      $display("correction sweep: %0d sets per bank, %0d single-bit errors injected in %0d cycles", sets_per_bank,
+               injected, sb.cycle - inject_start);
+
+      // a visit takes 8 cycles for a word with a valid way, 1 for any other, and 2 more for a write-back
+      pass_cycles = 4 * sets_per_bank * 10 + (256 - 4 * sets_per_bank) + 100;
+      step(pass_cycles);
+      status_settle();
+      apb_read(REG_CNT_ECC_CORR, data);
+      $display("correction sweep: CNT_ECC_CORR %0d before, %0d after the first pass", count_before, data);
+      if (data != count_before + injected) begin
+        sb.error($sformatf("correction sweep: CNT_ECC_CORR rose by %0d in the first pass, %0d errors injected",
+                           data - count_before, injected));
+      end
+      count_before = data;
+      step(pass_cycles);
+      status_settle();
+      apb_read(REG_CNT_ECC_CORR, data);
+      if (data != count_before) begin
+        sb.error($sformatf("correction sweep: CNT_ECC_CORR rose by %0d in the second pass", data - count_before));
+      end
+      apb_expect(REG_CNT_ECC_UNCORR, model.count_ecc_uncorrected, 32'hffff_ffff,
+                 "correction sweep: no uncorrectable error");
+
+      foreach (keys[i]) begin
+        ids.push_back(header_push(keys[i], 0));
+      end
+      wait_idle(20000, "correction sweep: postings matched");
+      foreach (keys[i]) begin
+        expect_outcome(ids[i], cookies[i], "correction sweep: posting of a corrected entry");
+      end
+      check_status("correction sweep");
     endtask
 
     // columns of the entry code: every 8-bit pattern of weight 3, then 5, then 7, each in rising order, one for
