@@ -76,11 +76,11 @@ tme_top_eco1,core_area_um2,206880
 tme_top_eco1,die_area_um2,206880
 tme_top_eco1,excepted_endpoints,1886
 tme_top_eco1,exceptions,8
-tme_top_eco1,hold_slack_ns,0.009274
+tme_top_eco1,hold_slack_ns,0.00908
 tme_top_eco1,max_delays_ns,11
 tme_top_eco1,period_ns,1
-tme_top_eco1,power_mw,333.517
+tme_top_eco1,power_mw,333.518
 tme_top_eco1,setup_slack_ns,0.044434
 tme_top_eco1,synth_cells,48421
 tme_top_eco1,timed_endpoints,72338
-tme_top_eco1,wire_length_um,1.31992e+06
+tme_top_eco1,wire_length_um,1.31991e+06
