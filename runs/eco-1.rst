@@ -131,9 +131,24 @@ input delay counts from the register at the mean clock arrival of both levels, a
 new registers and rerouted clock wires made a different register the mean one, 7.5 ps later than
 the release's. ``eco/tme_top_timing.resize`` sizes up the three top buffers of that path
 (``load_slew13301``, ``load_slew19965`` and ``rebuffer1319`` to BUFx4f), and ``flow/eco_resize.tcl``
-does it on the routed top with every other cell locked and routes their 4 nets again. The top
-alone went from +29.0 to +76.2 ps on that path, the next worst input path into the delivery
-partition being +42.1 ps.
+does it on the routed top with every other cell locked, takes up the wires of their 4 nets and
+writes the open layout. The top alone went from +29.0 to +76.2 ps on that path, the next worst
+input path into the delivery partition being +42.1 ps.
+
+The router also moves the wires of neighbouring nets when it clears its own violations, so the
+first form of this ECO (routing the 4 nets in the top's database) changed 44 nets. Since e8bd3c2
+the 4 nets are routed in a scratch session instead (``flow/eco_hold_route.tcl``): it reads the open
+layout, turns each of the other 71,024 routed nets into a special net whose wire is the same 1.94
+million shapes as special wires, so that the router cannot move it, and routes the 4 nets (one
+spacing violation on M4 after the first pass, none after the second, 18 s). ``scripts/eco_splice.py``
+copies the 4 nets' entries, and any new via definition, from the scratch layout into the open
+layout, and fails if the scratch route changed any cell, left a changed net without wiring,
+redefined a via or was given a net that the layout lacks (``make eco-splice-cases``: each of the
+four cases fails). ``flow/eco_read.tcl`` reads the spliced layout into a new database, with the
+supply connection rules set again since a layout definition does not hold them, and fill, final
+views and the stream follow as before. Compared net by net, the top's final layout now differs
+from release 1.0's in those 4 nets alone; pins, supply wires and every other cell and net are
+line for line the same, apart from 4 fill cells that the wider buffers displaced.
 
 What the [frozen] checks give
 -----------------------------
@@ -164,12 +179,12 @@ clock tree, pins, pin order and outline, with the two legalized buffers excepted
      - 2 (at most 3)
    * - nets_rerouted
      - 1,921 (at most 2,000)
-     - 44 (at most 20, failed)
+     - 4 (at most 20); 44 in the first form, which failed the goal
 
-The top's goal of 20 rerouted nets failed: the timing ECO took up the 4 nets of the three
-buffers, and the router, which also moves neighbouring wires, changed 44. The goal was set before
-the run and stays; the top is therefore not signed off. Routing the top's ECO with every other
-net held as special wires, so that only the changed nets can move, is the way to meet it.
+The top's goal of 20 rerouted nets failed on the first form of its ECO: the timing ECO took up the
+4 nets of the three buffers, and the router, which also moves neighbouring wires, changed 44. The
+goal was kept, and the ECO was routed again with every other net held (above): the whole run
+on e8bd3c2 counted the 4 nets alone.
 
 The ECO's own scripts took up 797 nets and then 220; the router also rerouted neighbours of
 those, which the sign-off command counts among the 1,921. Every other cell of the bank stands
@@ -181,8 +196,9 @@ Timing and power before and after
 Sign-off figures of the whole runs with ``--record`` (bank: ``signoff run signoff/tme_bank_eco1.toml
 -j 6 --record``, started on commit 7c6f99f with the layout of the patch of 58e5956, 1,827 s,
 SIGNOFF PASS, 29 checks; top: ``signoff run signoff/tme_top_eco1.toml -j 8 --record``, started on
-commit 2786ede, about 3,840 s, SIGNOFF FAIL on its goals alone, 29 checks passed and
-``nets_rerouted`` was 44 against the goal of 20), against release 1.0's release run (signoff-6). The delivery partition is unchanged and keeps its
+commit e8bd3c2 with the held-net route, 3,576 s, SIGNOFF PASS, 30 checks, 4 nets rerouted; the
+first form's run on 2786ede gave setup +44.4 / +156.5 / +215.9 ps, hold +25.2 / +16.8 / +9.3 ps,
+333.5 mW and 1.33%, and failed its goal with 44 nets), against release 1.0's release run (signoff-6). The delivery partition is unchanged and keeps its
 signoff-6 figures (setup +18.0 ps SS, hold +11.4 ps FF, 54.3 mW).
 
 .. list-table::
@@ -214,10 +230,10 @@ signoff-6 figures (setup +18.0 ps SS, hold +11.4 ps FF, 54.3 mW).
      - 100%, 100%
    * - Top setup SS / TT / FF (ps)
      - +35.9 / +156.5 / +215.9
-     - +44.4 / +156.5 / +215.9
+     - +44.4 / +156.5 / +215.7
    * - Top hold SS / TT / FF (ps)
      - +25.2 / +16.8 / +9.3
-     - +25.2 / +16.8 / +9.3
+     - +26.4 / +16.8 / +9.1
    * - Top power, workload run at TT (mW)
      - 332.9
      - 333.5
@@ -226,7 +242,7 @@ signoff-6 figures (setup +18.0 ps SS, hold +11.4 ps FF, 54.3 mW).
      - 1.33%
    * - Top mutants, all and control
      - 86.7%, 80%
-     - 86.7%, 90%
+     - 86.7%, 90%; 90.0%, 90% with the correction sweep (mutants-4)
 
 In the flow's own estimate the bank went from +32.7 to +19.0 ps setup slow and stayed at +10.2
 ps hold fast; the top stayed at +2.6 and +10.1 ps.
@@ -279,8 +295,8 @@ planted in the fast shift summary failed ``make flat-timing``.
 What failed or was not checked
 ------------------------------
 
-- tme_top_eco1 fails its goal of at most 20 rerouted nets (44), so the top of release 1.1 is not
-  signed off; its other 29 checks passed, the levels check with the bank's whole run among them.
+- The first form of the top's ECO failed its goal of at most 20 rerouted nets (44); the goal was
+  kept and met by routing with every other net held (4 nets, e8bd3c2).
 - The release run of release 1.1 (``make signoff SIGNOFF_ARGS=--release`` from a clean checkout,
   which rebuilds 1.0, applies both ECOs and runs every project step) has not been run, and
   release 1.1 is not tagged. Each level's configuration was run whole on the build of this
@@ -290,12 +306,14 @@ What failed or was not checked
   clone of aef5518 with an empty HOME) passed its 9 steps in 987 s.
 - A first top run with ``--record``, started beside the bank's and CI, was stopped by the
   machine's out-of-memory killer after 12 minutes (a 17.6 GB process) and ran again alone.
-- The top's second mutant draw (``--only mutants --seed 2`` on tme_top_eco1) caught 25 of 30
-  (83.3%, the bar is 85%) and 16 of 20, with the survivors of mutants-3: a check-queue entry that
-  cannot fill (tme_top_flush.sv:156), a queue slot refilled at once (tme_bank_queue.sv:192), a
-  buffer bit (tme_bank_lookup.sv:446), the wildcard buffer's replacement order
-  (tme_wildcard.sv:871) and one corrector bit (tme_secded_dec.sv:53). Two rounds of cases were
-  made for it (3b55706, and near_key in mutants-3); a third was not.
+- The top's second mutant draw (``--only mutants --seed 2`` on tme_top_eco1, after the third round
+  of cases) caught 25 of 30 (83.3%, the bar is 85%) and 16 of 20, with the survivors of
+  mutants-3: a check-queue entry that cannot fill (tme_top_flush.sv:156), a queue slot refilled
+  at once (tme_bank_queue.sv:192), a buffer bit (tme_bank_lookup.sv:446), the wildcard buffer's
+  replacement order (tme_wildcard.sv:871) and one corrector bit (tme_secded_dec.sv:53), which only
+  a sweep longer than the bench's time limit catches. Three rounds of cases were made for it
+  (3b55706, near_key in mutants-3, the correction sweep in mutants-4); the default draw rose to 27
+  of 30.
 - The count can still fall short in one case: a held entry committed while four write-backs wait
   and none is of its word. This is the specified outcome (doc/bank.rst), not a fix.
 - The 20 registers that the ECO adds to each bank are plain flip-flops on no scan chain; the scan

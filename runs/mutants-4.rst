@@ -156,3 +156,20 @@ Open
   draw. Survivor 9 is caught only by the whole sweep, which the bench's time limit does not allow,
   so the top's second draw stays under its bar of 85%.
 - The other survivors of mutants-3 stand as listed there.
+
+On release 1.1
+--------------
+
+After the merge (d2b2ea9), the same draws on the patched RTL and bench of release 1.1
+(signoff/tme_top_eco1.toml, eight jobs and six):
+
+- ``--only bench,coverage,mutants --record -j 8`` (683 s): bench 16 of 16 (the counts run
+  included), 48.4 s of RTL simulation on a machine shared with the second draw, coverage 99.46% of
+  lines and 98.44% of branches, mutants 27 of 30 (90.0%) and 18 of 20 (90%), with the default
+  draw's survivors above and control survivors tme_bank_lookup.sv:317 and tme_wildcard_queue.sv:224.
+- ``--only mutants --seed 2 -j 6`` (895 s): 25 of 30 (83.3%, fails the bar of 26) and 16 of 20,
+  with the five survivors above.
+
+This is the third round of cases for the second draw (3b55706, the near_key run of mutants-3,
+and this sweep). It stays under its bar, and is listed as open with the reasons given here and in
+runs/mutants-3.rst.

@@ -22,21 +22,22 @@ Release 1.1 is release 1.0 with two ECOs made on its routed databases (runs/eco-
   (doc/bank.rst, Corrected errors). Release 1.0 missed an error that a lookup corrected in the
   entry that it held when the entry was consumed before its write-back, and the errors of the
   entries that a flush returns. The RTL and bench changes are patches in eco/, which the build
-  applies to a copy, so rtl/, tb/ and the layout scripts stay those of release 1.0. The ECO
+  applies to a copy, so rtl/ and the layout scripts stay those of release 1.0 (tb/ has gained
+  cases for the mutant draws, runs/mutants-3.rst and runs/mutants-4.rst). The ECO
   copies the changed registers' cones (519 gates, 20 registers) into the routed bank, removes 98
   gates of the old cones and moves no other cell.
 - On the top, a timing ECO sizes up three buffers on the one flat path (`pay_data[202]` into the
-  delivery partition) that the bank's ECO took to -1.2 ps by moving the mean clock arrival.
+  delivery partition) that the bank's ECO took to -1.2 ps by moving the mean clock arrival. Their
+  4 nets are routed with every other net held as special wires, so no other wire moves.
 
 Pins, pin order and outline of every level are those of release 1.0. Every new counter case
 fails on the release 1.0 RTL and passes on the patch (`make eco-bench-check`). The bank's ECO
 configuration gave SIGNOFF PASS in a whole run (signoff/tme_bank_eco1.toml: setup +41.6 ps SS,
-hold +9.9 ps FF, 61.1 mW; 553 cells added, 98 removed, none moved). The top's ECO configuration passed 29 checks in a whole run (setup +44.4 ps SS,
-hold +9.3 ps FF, 333.5 mW, mutants 26 of 30) but failed its own goal of at most 20 rerouted nets
-(44, as the router also moved neighbouring wires), so the top of release 1.1 is not signed off. The release
-run of `make signoff` from a clean checkout, which rebuilds 1.0, applies both ECOs and signs
-1.1 off with the release bars, has not been run yet, so release 1.1 is not tagged; the figures
-below are those of release 1.0.
+hold +9.9 ps FF, 61.1 mW; 553 cells added, 98 removed, none moved), and so did the top's
+(signoff/tme_top_eco1.toml, on e8bd3c2: 30 checks, setup +44.4 ps SS, hold +9.1 ps FF, 333.5 mW;
+3 cells resized, 2 moved, 4 nets rerouted). The release run of `make signoff` from a clean
+checkout, which rebuilds 1.0, applies both ECOs and signs 1.1 off with the release bars, is
+recorded in the Status section; until its figures are entered, the table below gives release 1.0's.
 
 ## Targets and results
 
@@ -99,15 +100,16 @@ cells in the synthesis report, which counts its five partitions and three SRAMs 
 Open, and what is known of it:
 
 - **The top's mutant catch rate rests on the draw.** With `--seed 2` the top's bench caught 23 of
-  30 (76.7%) on the release, against the bar of 85%. Cases added after the release (merged at
-  3b55706) raise it to 24 of 30 (80%), and the near_key run (8e6e1c6) to 25 of 30 (83.3%), still
-  under the bar; the default draw stays at 26 of 30. On release 1.1 (the patched RTL and bench,
-  signoff/tme_top_eco1.toml) the second draw also catches 25 of 30 (83.3%), with the same five
-  survivors. The survivors and what was read of each are
-  in runs/mutants-3.rst; one sits inside one corrector of one bank, which the top's bench can
-  reach only by chance within its time limit, and one needs a queue slot refilled within two
-  cycles of its release, which no case reached. The partitions' design benches with `--seed 2`: bank 28 of 30 and 17 of 20,
-  delivery 29 of 30 and 20 of 20.
+  30 (76.7%) on the release, against the bar of 85%. Three rounds of cases followed: those merged
+  at 3b55706 (24 of 30), the near_key run (8e6e1c6, 25 of 30, runs/mutants-3.rst) and a sweep of
+  single-bit errors over every codeword bit at the end of the ecc run (75b3664,
+  runs/mutants-4.rst), which left the second draw at 25 of 30 (83.3%) and raised the default draw
+  to 27 of 30 (90%). On release 1.1 (signoff/tme_top_eco1.toml, after d2b2ea9) the second draw
+  catches 25 of 30 and 16 of 20, the default draw 27 of 30 and 18 of 20. Of the five survivors,
+  one sits in one compare of one bank's corrector, which the whole sweep catches but which does
+  not fit the bench's time limit, and one needs a queue slot refilled within two cycles of its
+  release, which no case reached; runs/mutants-3.rst gives what was read of each. The partitions'
+  design benches with `--seed 2`: bank 28 of 30 and 17 of 20, delivery 29 of 30 and 20 of 20.
 - The release run's survivors, at every level, are listed in runs/signoff-6.rst and
   runs/signoff-5.rst; none was proved equivalent by a tool. Bank bench cases added after the
   release (merged at 6204e59) catch two of the bank's three; with them the bank catches 29 of 30
