@@ -33,7 +33,8 @@ bank's functional ECO makes CNT_ECC_CORR count every corrected single-bit error 
 of :doc:`interface` (ECC counters) and :doc:`bank` (Corrected errors): release 1.0 missed an
 error that a lookup corrected in the entry that it held when the entry was consumed before the
 write-back, and the errors of the entries that a flush returns. The top's timing ECO sizes up
-three buffers on the path from ``pay_data[202]`` into the delivery partition. Pins, pin order and
+three buffers on the path from ``pay_data[202]`` into the delivery partition, and routes their 4
+nets with every other net of the top held, so that no other wire of release 1.0 moves. Pins, pin order and
 outline of every level are those of release 1.0, which the sign-off command's [frozen] checks
 hold, and no port, register address or protocol changes.
 

@@ -297,13 +297,11 @@ What failed or was not checked
 
 - The first form of the top's ECO failed its goal of at most 20 rerouted nets (44); the goal was
   kept and met by routing with every other net held (4 nets, e8bd3c2).
-- The release run of release 1.1 (``make signoff SIGNOFF_ARGS=--release`` from a clean checkout,
-  which rebuilds 1.0, applies both ECOs and runs every project step) has not been run, and
-  release 1.1 is not tagged. Each level's configuration was run whole on the build of this
-  checkout instead, and the project's steps were run one by one on it: ``make project-checks``
-  and ``make project-check-cases`` passed, ``make flat-timing``, ``flat-timing-cases`` and
-  ``check-clock-targets`` passed, ``make eco-bench-check`` passed, and CI (.ci/run on a clean
-  clone of aef5518 with an empty HOME) passed its 9 steps in 987 s.
+- The release run of release 1.1 (runs/signoff-7.rst: ``make signoff SIGNOFF_ARGS=--release``
+  from a clean checkout of 31aa62d, 6,292 s) gave SIGNOFF PASS at every level and passed every
+  project step; the tag ``v1.1`` names 31aa62d. Its lock check is not applicable, as the clone
+  has no locked limits beside it; ``signoff lock`` passes in the working checkout. CI (.ci/run on
+  a clean clone of 31aa62d with an empty HOME) passed its 9 steps in 759 s.
 - A first top run with ``--record``, started beside the bank's and CI, was stopped by the
   machine's out-of-memory killer after 12 minutes (a 17.6 GB process) and ran again alone.
 - The top's second mutant draw (``--only mutants --seed 2`` on tme_top_eco1, after the third round

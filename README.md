@@ -35,45 +35,63 @@ fails on the release 1.0 RTL and passes on the patch (`make eco-bench-check`). T
 configuration gave SIGNOFF PASS in a whole run (signoff/tme_bank_eco1.toml: setup +41.6 ps SS,
 hold +9.9 ps FF, 61.1 mW; 553 cells added, 98 removed, none moved), and so did the top's
 (signoff/tme_top_eco1.toml, on e8bd3c2: 30 checks, setup +44.4 ps SS, hold +9.1 ps FF, 333.5 mW;
-3 cells resized, 2 moved, 4 nets rerouted). The release run of `make signoff` from a clean
-checkout, which rebuilds 1.0, applies both ECOs and signs 1.1 off with the release bars, is
-recorded in the Status section; until its figures are entered, the table below gives release 1.0's.
+3 cells resized, 2 moved, 4 nets rerouted). The release run (runs/signoff-7.rst), `make signoff
+SIGNOFF_ARGS=--release` from a clean checkout of 31aa62d, rebuilt 1.0, applied both ECOs and gave
+SIGNOFF PASS with the release bars at every level of 1.1.
 
 ## Targets and results
 
-**Release 1.0 is commit 609ae66, tagged `v1.0`.** Figures come from the runs named (runs/ has
-each run's record, runs/runs.csv the table of layout runs). signoff-6 is the release run: `make
-signoff SIGNOFF_ARGS=--release` from a clean checkout of 609ae66 with an empty build folder, which
-rebuilt every level to the layouts bank-route-8, delivery-route-7 and top-route-13 (the RTL frozen
-at d18175b, the layout scripts of 9dca40a; later commits change no RTL or layout script).
-Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty unless a
-fast figure is given; figures that involve the SRAMs rest on their typical-only models and are
-estimates.
+**Release 1.1 is commit 31aa62d, tagged `v1.1`; release 1.0 is commit 609ae66, tagged `v1.0`.**
+Figures come from the runs named (runs/ has each run's record, runs/runs.csv the table of layout
+runs). signoff-7 is the release run of 1.1: `make signoff SIGNOFF_ARGS=--release` from a clean
+checkout of 31aa62d with an empty build folder, which rebuilt release 1.0 (bank-route-8,
+delivery-route-7, top-route-13) and applied the ECOs of runs/eco-1.rst (bank-eco-1, top-eco-1);
+later commits change no RTL, patch or layout script. signoff-6 is release 1.0's release run, and
+its figures, where they differ, follow in brackets. Timing is at the slow corner (SS, 0.63 V,
+100 C) with 5% OCV and 30 ps setup uncertainty unless a fast figure is given; figures that involve
+the SRAMs rest on their typical-only models and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Match rate (workload run) | 1000 per 1000 cycles | 1000 | top bench workload, signoff-6 |
-| Payload flit rate | 1000 per 1000 cycles | 1000 | top bench workload, signoff-6 |
-| Posting rate | 250 per 1000 cycles | 250 | top bench workload, signoff-6 |
-| Posting rate while headers rotate over two, or three, occupied bank sets | 250 per 1000 cycles | 250, 250 | top bench burst; bank design bench two_sets and three_sets, signoff-6; `make hot-sets` at 97dc901 |
-| Header accept to verdict at the delivery partition | 12 cycles | 11 | top bench latency, signoff-6 |
-| Bank, sign-off setup / hold | 0 ps | +40.5 at SS / +9.9 at FF | bank-route-8, signoff-6 |
-| Delivery, sign-off setup / hold | 0 ps | +18.0 at SS / +11.4 at FF | delivery-route-7, signoff-6 |
-| Top, routed setup / hold with partition views | 0 ps | flow +2.6 slow / +10.1 fast; sign-off +35.9 at SS / +9.3 at FF | top-route-13, signoff-6 |
-| Flat timing across both levels, setup / hold | 0 ps | +6.3, +212.7 / +26.9, +10.1; every partition boundary at least +54.5 ps hold fast | top-route-13, signoff-6 (make flat-timing) |
-| H-tree tap arrivals | within 20 ps | 5.1 slow, 2.8 fast | top-route-13, signoff-6 |
-| Insertion delay | 600 ps | 581.5 slow, 361.0 fast (latest late arrival) | top-route-13, signoff-6 (flat timing) |
-| Skew over all registers of both levels | 100 ps | 77.2 slow, 48.3 fast | top-route-13, signoff-6 (flat timing) |
-| Hold buffers | under 10% of cell area | bank 1.56%, delivery 4.37%, top 1.59% (every delay cell counted; hold repair's own buffers 1.35%, 2.98%, 1.12%) | bank-route-8, delivery-route-7, top-route-13; signoff-6 (`make project-checks`) |
-| SLVT cells | at most 25% | bank 4.3%, delivery 2.7%, top 10.0% | bank-route-8, delivery-route-7, top-route-13; signoff-6 (`make project-checks`) |
-| Static drop | 1% in a partition, 2% in the top | bank 0.20%, delivery 0.15%, top 1.13% VDD / 1.33% VSS | signoff-6 |
-| Power, workload run at TT | none set | bank 60.9 mW, delivery 54.3 mW, top 332.9 mW in all (314.5 mW of it the SRAMs' Liberty figures) | signoff-6 |
-| Utilization | 54% | bank 54.7%, delivery 55.0% | bank-route-8, delivery-route-7, signoff-6 |
-| Mutants caught by the level's own bench (all, control) | 85% / 70% | bank 93.3%, 95%; delivery 93.3%, 100%; top 86.7% (26 of 30), 80%. With `--seed 2` the top caught 76.7% (23 of 30) on the release's bench and 83.3% (25 of 30) with the cases added after it | signoff-6, mutants-3 |
-| Cells at synthesis | planned 44,000 / 40,000 / 54,000 | bank 42,439, delivery 30,514, top own logic 48,421 | signoff-6 |
-| Outline | about 3:2, at most 209,130 um2 | 556.8 x 371.5 um, 206,880 um2 (1.50) | top-route-13, signoff-6 |
+| Match rate (workload run) | 1000 per 1000 cycles | 1000 | top bench workload, signoff-7 |
+| Payload flit rate | 1000 per 1000 cycles | 1000 | top bench workload, signoff-7 |
+| Posting rate | 250 per 1000 cycles | 250 | top bench workload, signoff-7 |
+| Posting rate while headers rotate over two, or three, occupied bank sets | 250 per 1000 cycles | 250, 250 | top bench burst; bank design bench two_sets and three_sets, signoff-7; `make hot-sets` at 97dc901 |
+| Header accept to verdict at the delivery partition | 12 cycles | 11 | top bench latency, signoff-7 |
+| CNT_ECC_CORR counts every corrected single-bit error once | doc/bank.rst, Corrected errors | each of the 5 counter cases fails on 1.0 and passes on 1.1 (one case still short by the rule) | `make eco-bench-check` at 7c6f99f; counts runs, signoff-7 |
+| Bank, sign-off setup / hold | 0 ps | +41.6 at SS / +9.9 at FF (1.0: +40.5 / +9.9) | bank-eco-1, signoff-7 |
+| Delivery, sign-off setup / hold | 0 ps | +18.0 at SS / +11.4 at FF | delivery-route-7, signoff-7 |
+| Top, routed setup / hold with partition views | 0 ps | flow +2.6 slow / +10.1 fast; sign-off +44.4 at SS / +9.1 at FF (1.0: +35.9 / +9.3) | top-eco-1, signoff-7 |
+| Flat timing across both levels, setup / hold | 0 ps | func +7.2, +212.6 / +26.9, +10.1 (1.0: +6.3 slow); shift +4602.4, +5051.0 / as func; every partition boundary at least +12.5 ps setup slow and +43.8 ps hold fast | top-eco-1, signoff-7 (make flat-timing) |
+| H-tree tap arrivals | within 20 ps | 5.1 slow, 2.8 fast | top-eco-1, signoff-7 |
+| Insertion delay | 600 ps | 581.5 slow, 362.9 fast (latest late arrival; 1.0: 361.0 fast) | top-eco-1, signoff-7 (flat timing) |
+| Skew over all registers of both levels | 100 ps | 77.2 slow, 48.3 fast | top-eco-1, signoff-7 (flat timing) |
+| Hold buffers | under 10% of cell area | bank 1.56%, delivery 4.37%, top 1.59% (every delay cell counted) | bank-eco-1, delivery-route-7, top-eco-1; signoff-7 (`make project-checks`) |
+| SLVT cells | at most 25% | bank 4.33%, delivery 2.73%, top 10.02% | bank-eco-1, delivery-route-7, top-eco-1; signoff-7 (`make project-checks`) |
+| Static drop | 1% in a partition, 2% in the top | bank 0.21%, delivery 0.15%, top 1.33% (worst rail) | signoff-7 |
+| Power, workload run at TT | none set | bank 61.1 mW, delivery 54.3 mW, top 333.5 mW in all (315.0 mW of it the SRAMs' Liberty figures; 1.0: 60.9, 54.3, 332.9) | signoff-7 |
+| Utilization | 54% | bank 54.9%, delivery 55.0% | bank-eco-1, delivery-route-7, signoff-7 |
+| Mutants caught by the level's own bench (all, control) | 85% / 70% | bank 100%, 100%; delivery 96.7%, 100%; top 90.0% (27 of 30), 90%. With `--seed 2` the top catches 83.3% (25 of 30), under the bar, after three rounds of cases | signoff-7, mutants-4 |
+| Cells at synthesis | planned 44,000 / 40,000 / 54,000 | bank 42,886 (the ECO's netlist; 1.0: 42,439), delivery 30,514, top own logic 48,421 | signoff-7 |
+| Outline | about 3:2, at most 209,130 um2 | 556.8 x 371.5 um, 206,880 um2 (1.50) | top-eco-1, signoff-7 |
 
 ## Status
+
+Release 1.1 (commit 31aa62d, tag `v1.1`) is signed off: its release run (runs/signoff-7.rst,
+6,292 s, exit 0) gave SIGNOFF PASS with the release bars at every level, with the configurations
+of release 1.1, and every project step passed:
+
+- `tme_bank_eco1`: SIGNOFF PASS, 29 checks, its [frozen] figures within the goals set from the
+  patch (553 cells added, 98 removed, none resized or moved, 1,921 nets rerouted).
+- `tme_delivery`: SIGNOFF PASS, 27 checks (unchanged since 1.0).
+- `tme_top_eco1`: SIGNOFF PASS, 30 checks, with logic, placement, clock tree, pins and outline
+  frozen (3 cells resized, 2 moved, 4 nets rerouted).
+- Project steps: as for 1.0 below, on the layouts of 1.1, with flat timing in both modes and the
+  splice cases of the top's ECO.
+
+The lock check is not applicable in a clone without the locked limits beside it; in the working
+checkout `signoff lock` passes. The tag `v1.1` was made in the working checkout on 31aa62d and may
+not be carried with the repository; `git tag -a v1.1 31aa62d` makes it again.
 
 Release 1.0 (commit 609ae66, tag `v1.0`) is signed off: the release run (runs/signoff-6.rst,
 6,790 s, exit 0) gave SIGNOFF PASS with the release bars at every level, and every project step
@@ -110,8 +128,9 @@ Open, and what is known of it:
   not fit the bench's time limit, and one needs a queue slot refilled within two cycles of its
   release, which no case reached; runs/mutants-3.rst gives what was read of each. The partitions'
   design benches with `--seed 2`: bank 28 of 30 and 17 of 20, delivery 29 of 30 and 20 of 20.
-- The release run's survivors, at every level, are listed in runs/signoff-6.rst and
-  runs/signoff-5.rst; none was proved equivalent by a tool. Bank bench cases added after the
+- The release runs' survivors, at every level, are listed in runs/signoff-7.rst (1.1),
+  runs/signoff-6.rst and runs/signoff-5.rst; only tme_delivery_queue.sv:159 was given as
+  equivalent by the sign-off command (signoff-7). Bank bench cases added after the
   release (merged at 6204e59) catch two of the bank's three; with them the bank catches 29 of 30
   and 20 of 20 (28 of 30 and 17 of 20 with `--seed 2`), the delivery partition 29 of 30 and 30 of
   30, each counted by its design bench alone (runs/signoff-6.rst).
@@ -119,6 +138,11 @@ Open, and what is known of it:
   the posting is consumed before the write-back. Release 1.1 counts it; one case can still go
   uncounted there, a held entry committed while four write-backs wait and none is of its word
   (doc/bank.rst).
+- Release 1.1's ECO leaves these open (runs/eco-1.rst): the 20 registers that it adds to each
+  bank are on no scan chain, and the test coverage of the new logic was not measured; the equiv
+  check compares the layout with the release's synthesis plus the copied cones (proved against the
+  patched RTL), since against the patched RTL's whole resynthesis 7 lookup registers stayed
+  undecided; and the ECO copies whole cones, 519 gates where fewer would do.
 - `make model` runs both protocol models and nine planted faults and passes (672 s).
 - The top's sign-off run takes eight jobs: the machine's memory in use peaked at 24.6 GB, sampled
   every 30 s, in its recorded run, and a run at ten jobs once needed 47.6 GB of 48. The two
@@ -174,8 +198,9 @@ on the top alone, and then the project's own checks with the cases that each mus
 and on the patch, and `make views` builds the hand-off views of release 1.1 (GDS, LEF, Liberty of each corner, netlist, SPEF,
 DEF and constraints of every level; the parasitics under each corner's name, from the kit's one
 extraction corner). `make hot-sets` measures the inserts that get through while lookups rotate over three to five occupied sets of one bank, `make pin-table PIN_TABLE_RUN=NAME` writes doc/pins.rst from the routed top's
-DEF, and `make picture-routed-tme_top` draws the routed top. `make signoff` ran whole from a clean checkout of release 1.0
-in 6,790 s (runs/signoff-6.rst); the tag `v1.0` builds release 1.0.
+DEF, and `make picture-routed-tme_top` draws the routed top. `make signoff` ran whole from a clean checkout of release 1.1
+in 6,292 s (runs/signoff-7.rst) and of release 1.0 in 6,790 s (runs/signoff-6.rst); the tag `v1.0`
+builds release 1.0.
 
 The project needs these installed tools: the sign-off command `signoff`, which is the project's
 sign-off; the synthesis, layout, simulation and equivalence tools, whose versions and steps are in
