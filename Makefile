@@ -5,21 +5,15 @@ MUTANTS ?= 1
 
 include tools/tools.mk
 
-# the release that sign-off, the hand-off views and the project's checks take. Release 1.1 is
-# release 1.0 with the functional eco on the bank and a timing eco on the top, both built in
-# $(ECO); the bank's views join the delivery partition's in $(RELEASE_BLOCKS). The patched rtl
-# and benches are copied to $(ECO_SOURCE).
-ECO := $(BUILD)/eco1
-ECO_SOURCE := $(ECO)/source
-ECO_LEVELS := tme_bank
-RELEASE_BLOCKS := $(ECO)/blocks
-RELEASE_ECO_LEVELS := $(ECO_LEVELS) tme_top
-release_flow = $(if $(filter $(1),$(RELEASE_ECO_LEVELS)),$(ECO)/$(1)/flow,$(BUILD)/$(1)/flow)
-release_config = $(if $(filter $(1),$(RELEASE_ECO_LEVELS)),$(1)_eco1,$(1))
+# the release that sign-off, the hand-off views and the project's checks take: every level's own
+# layout in $(BUILD). The ECOs of release 1.1 (eco/, flow/eco_*.tcl, scripts/eco_*.py and
+# signoff/*_eco1.toml) run with the Makefile of commit 31aa62d and are outside this build
+RELEASE_BLOCKS := $(BUILD)/blocks
+release_flow = $(BUILD)/$(1)/flow
+release_config = $(1)
 release_gds = $(call release_flow,$(1))/final/$(1).gds
 RELEASE_TOP_GDS := $(call release_gds,tme_top)
-ECO_TOP_FLOW := $(call release_flow,tme_top)
-ECO_TOP_ENV := FLOW_BLOCKS=$(RELEASE_BLOCKS)
+RELEASE_TOP_FLOW := $(call release_flow,tme_top)
 
 .DELETE_ON_ERROR:
 # the views' stamps come from pattern rules; kept, so that a later call does not write the views again
@@ -33,8 +27,8 @@ all: $(foreach level,$(LEVELS),synth-$(level))
 # rtl and bench files, as each level's design file lists them
 design_list = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d[sys.argv[2]] if sys.argv[2] == "files" else d["bench"]["files"]))' designs/$(1).json $(2))
 $(foreach level,$(LEVELS),$(eval RTL_$(level) := $(call design_list,$(level),files)))
-SIMULATION_FILES := $(addprefix $(ECO_SOURCE)/,$(RTL_tme_top) $(call design_list,tme_top,bench)) $(wildcard models/*.v)
-SIMULATION_INCLUDE := $(ECO_SOURCE)/tb
+SIMULATION_FILES := $(RTL_tme_top) $(call design_list,tme_top,bench) $(wildcard models/*.v)
+SIMULATION_INCLUDE := tb
 
 # every rtl and bench file of the repository is listed in the top's design file
 check-designs:
@@ -143,6 +137,10 @@ $(BUILD)/blocks/%_typical.sha: $(BUILD)/%/flow/6_final.odb FORCE
 $(BUILD)/blocks/%_typical.lib: $(BUILD)/blocks/%_typical.sha
 	$(call layout_stage,$*,abstract_corner,SDC_NO_DRIVERS=1 ABSTRACT_CORNER=typical)
 
+# a level's lef is written by its slow view
+$(foreach level,$(LEVELS),$(BUILD)/blocks/$(level).lef): $(BUILD)/blocks/%.lef: $(BUILD)/blocks/%_slow.lib
+	test -f $@
+
 # the top is placed on the routed partitions' views, one a corner; the slow one also writes the
 # lef and the liberty that the top's synthesis reads
 $(BUILD)/tme_top/flow/1_1_floorplan.sha: $(foreach partition,$(PARTITIONS),$(BUILD)/blocks/$(partition)_slow.lib \
@@ -210,8 +208,8 @@ ci:
 function: $(addprefix function-,$(LEVELS))
 early: $(addprefix early-,$(LEVELS))
 
-# each level's release configuration, on the patched copy of the rtl and benches
-$(addprefix function-,$(LEVELS)): function-%: eco-source
+# each level's release configuration
+$(addprefix function-,$(LEVELS)): function-%:
 	$(SIGNOFF) run signoff/$(call release_config,$*).toml --only $(or $(ONLY_$*),$(ONLY))
 
 test: ci
@@ -232,15 +230,15 @@ check-floorplan-case-%:
 # four-state simulation of one bench run: make simulate-TEST; simulate-bench runs every run of
 # the top's design file
 .PHONY: simulate-bench simulate-arguments
-simulate-bench: eco-source
-	@python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(ECO_SOURCE)/designs/tme_top.json | { \
+simulate-bench:
+	@python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' designs/tme_top.json | { \
 	  while read arguments; do \
 	    if $(MAKE) --no-print-directory simulate-arguments ARGUMENTS="$$arguments" > /dev/null 2>&1; then \
 	      echo "CHECK simulate:$$arguments PASS"; else echo "CHECK simulate:$$arguments FAIL"; failed=1; fi; \
 	  done; test -z "$$failed"; }
-simulate-arguments: eco-source
+simulate-arguments:
 	$(call simulate,$(ARGUMENTS))
-simulate-%: eco-source
+simulate-%:
 	$(call simulate,+test=$*)
 
 # one run of a partition's design bench: make simulate-bank-TEST or simulate-delivery-TEST
@@ -329,7 +327,7 @@ flat-timing-cases: $(FLAT_SUMMARIES)
 	    | comm -13 $(FLAT)/cases/base.txt - | tr '\n' ' '); \
 	  if [ -n "$$caught" ]; then echo "$$case: caught, $$caught"; else echo "$$case: not caught"; exit 1; fi; done
 CLOCK_TARGET_ENV = CHECK_RESULTS="$(foreach level,$(LEVELS),$(call release_flow,$(level)))" \
-  CHECK_TAPS=$(ECO_TOP_FLOW)/reports/htree_taps_6_final.txt CHECK_FLAT=$(FLAT)
+  CHECK_TAPS=$(RELEASE_TOP_FLOW)/reports/htree_taps_6_final.txt CHECK_FLAT=$(FLAT)
 check-clock-targets: $(FLAT_SUMMARIES)
 	$(CLOCK_TARGET_ENV) tclsh scripts/check_clock_targets.tcl
 CLOCK_TARGET_CASES := $(wildcard tests/cases/clock_limits_*.txt)
@@ -345,7 +343,8 @@ check-clock-target-cases: $(FLAT_SUMMARIES)
 # one extraction under each corner's name
 VIEWS := $(BUILD)/views
 handoff: views
-views: eco-release $(foreach corner,slow typical fast,$(RELEASE_BLOCKS)/tme_top_$(corner).lib)
+views: $(foreach level,$(LEVELS),$(call release_gds,$(level))) \
+  $(foreach level,$(LEVELS),$(foreach corner,slow typical fast,$(RELEASE_BLOCKS)/$(level)_$(corner).lib))
 	rm -rf $(VIEWS)
 	$(foreach level,$(LEVELS),mkdir -p $(VIEWS)/$(level) && \
 	  cp $(call release_gds,$(level)) $(foreach kind,v def,$(call release_flow,$(level))/final/$(level).$(kind)) \
@@ -355,11 +354,11 @@ views: eco-release $(foreach corner,slow typical fast,$(RELEASE_BLOCKS)/tme_top_
 	    $(VIEWS)/$(level)/$(level)_$(corner).spef &&)) true
 	ls -l $(VIEWS)/*
 $(foreach corner,slow typical fast,$(RELEASE_BLOCKS)/tme_top_$(corner).sha): $(RELEASE_BLOCKS)/tme_top_%.sha: \
-  $(ECO_TOP_FLOW)/6_final.odb $(RELEASE_PARTITION_VIEWS) FORCE
-	$(call stamp,$(ECO_TOP_FLOW)/6_final.odb $(RELEASE_PARTITION_VIEWS) flow/abstract_corner.tcl $(call LAYOUT_INPUTS,tme_top),tme_top abstract_corner $*)
+  $(RELEASE_TOP_FLOW)/6_final.odb FORCE
+	$(call stamp,$(RELEASE_TOP_FLOW)/6_final.odb $(foreach partition,$(PARTITIONS),$(foreach corner,slow typical fast,$(RELEASE_BLOCKS)/$(partition)_$(corner).lib)) flow/abstract_corner.tcl $(call LAYOUT_INPUTS,tme_top),tme_top abstract_corner $*)
 $(foreach corner,slow typical fast,$(RELEASE_BLOCKS)/tme_top_$(corner).lib): $(RELEASE_BLOCKS)/tme_top_%.lib: \
   $(RELEASE_BLOCKS)/tme_top_%.sha
-	$(call eco_layout_stage,tme_top,abstract_corner,$(ECO_TOP_FLOW),$(BUILD)/tme_top/synth/synth.v,SDC_NO_DRIVERS=1 ABSTRACT_CORNER=$* $(ECO_TOP_ENV))
+	$(call layout_stage,tme_top,abstract_corner,SDC_NO_DRIVERS=1 ABSTRACT_CORNER=$*)
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/blocks $(VIEWS) $(BUILD)/simulation $(FLAT)
@@ -401,16 +400,16 @@ scan-shift-cases: $(SCAN_FOLDER)/cells.v
 # control outputs known after both resets, in a four-state run of the top's rtl; each case is an
 # rtl patch, applied to a copy, that the check must fail on
 XCHECK_FOLDER := $(BUILD)/xcheck
-XCHECK_ROOT ?= $(abspath $(ECO_SOURCE))
+XCHECK_ROOT ?= $(abspath .)
 XCHECK_RUN ?= rtl
 XCHECK_CASES := $(wildcard tests/cases/xcheck_*.patch)
 .PHONY: xcheck xcheck-cases
-xcheck: eco-source
+xcheck:
 	$(call xcheck,$(XCHECK_FOLDER)/$(XCHECK_RUN),$(XCHECK_ROOT))
-xcheck-cases: eco-source
+xcheck-cases:
 	@test -n "$(XCHECK_CASES)" || { echo "no four-state case in tests/cases"; exit 1; }
 	@for case in $(XCHECK_CASES); do name=$$(basename $$case .patch); copy=$(abspath $(XCHECK_FOLDER))/copy_$$name; \
-	  rm -rf $$copy; mkdir -p $$copy; cp -r $(ECO_SOURCE)/rtl $$copy/; \
+	  rm -rf $$copy; mkdir -p $$copy; cp -r rtl $$copy/; \
 	  patch -s -d $$copy -p1 < $$case || { echo "$$case: does not apply"; exit 1; }; \
 	  if $(MAKE) --no-print-directory xcheck XCHECK_ROOT=$$copy XCHECK_RUN=$$name > /dev/null 2>&1; then \
 	    echo "$$case: not caught"; exit 1; fi; \
@@ -478,213 +477,18 @@ pin-table-cases:
 # the project's own checks beside the sign-off command, and the cases that each is seen to fail on
 .PHONY: project-checks project-check-cases
 project-checks: scan-shift xcheck check-targets simulate-bench
-project-check-cases: scan-shift-cases xcheck-cases check-target-cases pin-table-cases eco-splice-cases
-
-# the splice of the held-net route: the good case must pass, and a scratch route that moved a
-# cell, left a changed net unrouted or redefined a via, or a net list that names no net, must fail
-SPLICE_CASE = python3 scripts/eco_splice.py --open tests/cases/eco_splice_open.def --out $(BUILD)/splice_case.def
-.PHONY: eco-splice-cases
-eco-splice-cases:
-	@mkdir -p $(BUILD)
-	$(SPLICE_CASE) --scratch tests/cases/eco_splice_scratch.def --nets tests/cases/eco_splice_nets.txt
-	@for bad in moved unrouted via; do \
-	  if $(SPLICE_CASE) --scratch tests/cases/eco_splice_scratch_$$bad.def --nets tests/cases/eco_splice_nets.txt; \
-	  then echo "case $$bad passed and should have failed"; exit 1; else echo "case $$bad failed as it should"; fi; done
-	@if $(SPLICE_CASE) --scratch tests/cases/eco_splice_scratch.def --nets tests/cases/eco_splice_nets_unknown.txt; \
-	  then echo "case unknown passed and should have failed"; exit 1; else echo "case unknown failed as it should"; fi
-
-# functional eco 1: the patches in eco/, applied to a copy of the rtl, the benches and the design
-# files in the build folder; the copy's design files name the copied sources
-ECO := $(BUILD)/eco1
-ECO_SOURCE := $(ECO)/source
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_COPIED := $(sort $(wildcard rtl/* tb/*.sv* tb/*/*.sv* designs/*.json models/*))
-.PHONY: eco-source
-eco-source: $(ECO)/source.done
-$(ECO)/source.sha: FORCE
-	$(call stamp,$(ECO_PATCHES) scripts/eco_source.py $(ECO_COPIED),eco source)
-$(ECO)/source.done: $(ECO)/source.sha
-	python3 scripts/eco_source.py --out $(ECO_SOURCE) $(ECO_PATCHES)
-	touch $@
-
-# the eco's layout stages on the released routed database of each level that the patch changes:
-# the patched rtl's synthesis, the edits that bring its changed registers' cones in, placement of
-# the new cells alone, routing of the changed nets, a repair round, fill and the final views
-ECO_LEVELS := tme_bank
-ECO_TARGETS_tme_bank := eco/tme_bank_counter.targets
-eco_flow = $(ECO)/$(1)/flow
-define eco_rules
-.PHONY: eco-synth-$(1) eco-$(1)
-eco-synth-$(1): $(ECO)/source.done
-	$$(call eco_synthesize,$(1),$(ECO),$(addprefix $(ECO_SOURCE)/,$(RTL_$(1))))
-$(call eco_flow,$(1))/start.odb: $(BUILD)/$(1)/flow/6_final.odb
-	mkdir -p $$(@D)
-	cp $$< $$@
-$(call eco_flow,$(1))/eco_edits.sha: eco-synth-$(1) $(BUILD)/$(1)/flow/final/$(1).v FORCE
-	$$(call stamp,$(ECO)/$(1)/synth/synth.v $(BUILD)/$(1)/flow/final/$(1).v $(ECO_TARGETS_$(1)) scripts/eco_cones.py,$(1) eco edits)
-$(call eco_flow,$(1))/eco_edits.tcl: $(call eco_flow,$(1))/eco_edits.sha
-	python3 scripts/eco_cones.py --new $(ECO)/$(1)/synth/synth.v --routed $(BUILD)/$(1)/flow/final/$(1).v \
-	  --targets $(ECO_TARGETS_$(1)) --out $$@ | tee $(call eco_flow,$(1))/eco_edits.txt
-$(ECO)/$(1)/synth/eco_edits.sha: eco-synth-$(1) FORCE
-	$$(call stamp,$(ECO)/$(1)/synth/synth.v $(BUILD)/$(1)/synth/synth.v $(ECO_TARGETS_$(1)) scripts/eco_cones.py,$(1) eco netlist edits)
-$(ECO)/$(1)/synth/eco_edits.tcl: $(ECO)/$(1)/synth/eco_edits.sha
-	python3 scripts/eco_cones.py --new $(ECO)/$(1)/synth/synth.v --routed $(BUILD)/$(1)/synth/synth.v \
-	  --targets $(ECO_TARGETS_$(1)) --out $$@
-$(ECO)/$(1)/synth/eco_synth.sha: $(ECO)/$(1)/synth/eco_edits.tcl FORCE
-	$$(call stamp,$(ECO)/$(1)/synth/eco_edits.tcl $(BUILD)/$(1)/synth/synth.v flow/eco_netlist.tcl flow/eco_procs.tcl,$(1) eco netlist)
-$(ECO)/$(1)/synth/eco_synth.v: $(ECO)/$(1)/synth/eco_synth.sha
-	$$(call eco_layout_stage,$(1),eco_netlist,$(ECO)/$(1)/synth,$(ECO)/$(1)/synth/synth.v,FLOW_ECO_START_NETLIST=$(BUILD)/$(1)/synth/synth.v FLOW_ECO_EDITS=$(ECO)/$(1)/synth/eco_edits.tcl FLOW_ECO_NETLIST=$$@)
-.PHONY: eco-equivalence-$(1)
-eco-equivalence-$(1): $(ECO)/$(1)/synth/eco_synth.v
-	$$(call equivalence,$(1),$(ECO)/$(1)/synth/eco_synth.v,$(addprefix $(ECO_SOURCE)/,$(RTL_$(1))),$(ECO)/$(1)/equivalence)
-$(call eco_flow,$(1))/eco_function.sha: $(call eco_flow,$(1))/start.odb $(call eco_flow,$(1))/eco_edits.tcl FORCE
-	$$(call stamp,$(call eco_flow,$(1))/start.odb $(call eco_flow,$(1))/eco_edits.tcl flow/eco_function.tcl flow/eco_procs.tcl $(call LAYOUT_INPUTS,$(1)),$(1) eco function)
-$(call eco_flow,$(1))/eco_function.odb: $(call eco_flow,$(1))/eco_function.sha
-	$$(call eco_layout_stage,$(1),eco_function,$(call eco_flow,$(1)),$(ECO)/$(1)/synth/synth.v,FLOW_ECO_EDITS=$(call eco_flow,$(1))/eco_edits.tcl)
-$(call eco_flow,$(1))/5_3_eco.sha: $(call eco_flow,$(1))/eco_function.odb FORCE
-	$$(call stamp,$(call eco_flow,$(1))/eco_function.odb flow/eco_function_repair.tcl flow/eco_procs.tcl $(call LAYOUT_INPUTS,$(1)),$(1) eco repair)
-$(call eco_flow,$(1))/5_3_eco.odb: $(call eco_flow,$(1))/5_3_eco.sha
-	$$(call eco_layout_stage,$(1),eco_function_repair,$(call eco_flow,$(1)),$(ECO)/$(1)/synth/synth.v)
-$(call eco_flow,$(1))/6_1_fill.sha: $(call eco_flow,$(1))/5_3_eco.odb FORCE
-	$$(call stamp,$(call eco_flow,$(1))/5_3_eco.odb flow/fill.tcl $(call LAYOUT_INPUTS,$(1)),$(1) eco fill)
-$(call eco_flow,$(1))/6_1_fill.odb: $(call eco_flow,$(1))/6_1_fill.sha
-	$$(call eco_layout_stage,$(1),fill,$(call eco_flow,$(1)),$(ECO)/$(1)/synth/synth.v)
-$(call eco_flow,$(1))/6_final.sha: $(call eco_flow,$(1))/6_1_fill.odb FORCE
-	$$(call stamp,$(call eco_flow,$(1))/6_1_fill.odb flow/final.tcl $(call LAYOUT_INPUTS,$(1)),$(1) eco final)
-$(call eco_flow,$(1))/6_final.odb: $(call eco_flow,$(1))/6_final.sha
-	mkdir -p $(call eco_flow,$(1))/final
-	$$(call eco_layout_stage,$(1),final,$(call eco_flow,$(1)),$(ECO)/$(1)/synth/synth.v)
-$(call eco_flow,$(1))/final/$(1).sha: $(call eco_flow,$(1))/6_final.odb FORCE
-	$$(call stamp,$(call eco_flow,$(1))/6_final.odb $(call eco_flow,$(1))/final/$(1).def flow/stream.py,$(1) eco stream)
-$(call eco_flow,$(1))/final/$(1).gds: $(call eco_flow,$(1))/final/$(1).sha
-	$$(call stream,$(1),$(call eco_flow,$(1)))
-eco-$(1): $(call eco_flow,$(1))/final/$(1).gds $(ECO)/$(1)/synth/eco_synth.v
-endef
-$(foreach level,$(ECO_LEVELS),$(eval $(call eco_rules,$(level))))
-
-# the release's partition views: the eco's, one corner a session, and copies of the unchanged
-# partitions' views
-ECO_CORNERS := slow typical fast
-define eco_view_rules
-$(RELEASE_BLOCKS)/$(1)_$(2).sha: $(call eco_flow,$(1))/6_final.odb FORCE
-	$$(call stamp,$(call eco_flow,$(1))/6_final.odb flow/abstract_corner.tcl $(call LAYOUT_INPUTS,$(1)),$(1) eco abstract_corner $(2))
-$(RELEASE_BLOCKS)/$(1)_$(2).lib: $(RELEASE_BLOCKS)/$(1)_$(2).sha
-	$$(call eco_layout_stage,$(1),abstract_corner,$(call eco_flow,$(1)),$(ECO)/$(1)/synth/synth.v,SDC_NO_DRIVERS=1 ABSTRACT_CORNER=$(2) FLOW_BLOCKS=$(RELEASE_BLOCKS))
-endef
-$(foreach level,$(ECO_LEVELS),$(foreach corner,$(ECO_CORNERS),$(eval $(call eco_view_rules,$(level),$(corner)))))
-UNCHANGED_PARTITIONS := $(filter-out $(ECO_LEVELS),$(PARTITIONS))
-RELEASE_PARTITION_VIEWS := $(foreach partition,$(PARTITIONS),$(foreach corner,$(ECO_CORNERS),$(RELEASE_BLOCKS)/$(partition)_$(corner).lib))
-$(foreach partition,$(UNCHANGED_PARTITIONS),$(foreach corner,$(ECO_CORNERS),$(RELEASE_BLOCKS)/$(partition)_$(corner).lib)): $(RELEASE_BLOCKS)/%.lib: $(BUILD)/blocks/%.lib
-	mkdir -p $(@D)
-	cp $< $@
-$(foreach partition,$(UNCHANGED_PARTITIONS),$(RELEASE_BLOCKS)/$(partition).lef): $(RELEASE_BLOCKS)/%.lef: $(BUILD)/blocks/%_slow.lib
-	cp $(BUILD)/blocks/$*.lef $@
-$(foreach level,$(ECO_LEVELS),$(RELEASE_BLOCKS)/$(level).lef): $(RELEASE_BLOCKS)/%.lef: $(RELEASE_BLOCKS)/%_slow.lib
-	test -f $@
-
-# the top of the release: a timing eco on 1.0's routed top, with the release's partition views,
-# then fill, the final views and the stream with the release's partitions
-$(ECO_TOP_FLOW)/start.odb: $(BUILD)/tme_top/flow/6_final.odb
-	mkdir -p $(@D)
-	cp $< $@
-# the resized cells' nets are routed in a scratch session with every other wire held, and their
-# wiring is spliced into the open layout, so that the router moves no other net
-$(ECO_TOP_FLOW)/5_3_eco_open.sha: $(ECO_TOP_FLOW)/start.odb $(RELEASE_PARTITION_VIEWS) FORCE
-	$(call stamp,$(ECO_TOP_FLOW)/start.odb $(RELEASE_PARTITION_VIEWS) eco/tme_top_timing.resize flow/eco_resize.tcl flow/eco_procs.tcl flow/eco_hold.tcl $(call LAYOUT_INPUTS,tme_top),tme_top eco resize)
-$(ECO_TOP_FLOW)/5_3_eco_open.def: $(ECO_TOP_FLOW)/5_3_eco_open.sha
-	$(call eco_layout_stage,tme_top,eco_resize,$(ECO_TOP_FLOW),$(BUILD)/tme_top/synth/synth.v,$(ECO_TOP_ENV) FLOW_ECO_RESIZE=eco/tme_top_timing.resize)
-$(ECO_TOP_FLOW)/5_3_eco_scratch.sha: $(ECO_TOP_FLOW)/5_3_eco_open.def FORCE
-	$(call stamp,$(ECO_TOP_FLOW)/5_3_eco_open.def $(ECO_TOP_FLOW)/5_3_eco_open.txt flow/eco_hold_route.tcl flow/eco_hold.tcl $(call LAYOUT_INPUTS,tme_top),tme_top eco hold route)
-$(ECO_TOP_FLOW)/5_3_eco_scratch.def: $(ECO_TOP_FLOW)/5_3_eco_scratch.sha
-	$(call eco_layout_stage,tme_top,eco_hold_route,$(ECO_TOP_FLOW),$(BUILD)/tme_top/synth/synth.v,$(ECO_TOP_ENV))
-$(ECO_TOP_FLOW)/5_3_eco.def: $(ECO_TOP_FLOW)/5_3_eco_scratch.def scripts/eco_splice.py
-	python3 scripts/eco_splice.py --open $(ECO_TOP_FLOW)/5_3_eco_open.def --scratch $< \
-	  --nets $(ECO_TOP_FLOW)/5_3_eco_open.txt --out $@
-$(ECO_TOP_FLOW)/5_3_eco.sha: $(ECO_TOP_FLOW)/5_3_eco.def FORCE
-	$(call stamp,$(ECO_TOP_FLOW)/5_3_eco.def flow/eco_read.tcl $(call LAYOUT_INPUTS,tme_top),tme_top eco read)
-$(ECO_TOP_FLOW)/5_3_eco.odb: $(ECO_TOP_FLOW)/5_3_eco.sha
-	$(call eco_layout_stage,tme_top,eco_read,$(ECO_TOP_FLOW),$(BUILD)/tme_top/synth/synth.v,$(ECO_TOP_ENV))
-$(ECO_TOP_FLOW)/6_1_fill.sha: $(ECO_TOP_FLOW)/5_3_eco.odb FORCE
-	$(call stamp,$(ECO_TOP_FLOW)/5_3_eco.odb flow/fill.tcl $(call LAYOUT_INPUTS,tme_top),tme_top eco fill)
-$(ECO_TOP_FLOW)/6_1_fill.odb: $(ECO_TOP_FLOW)/6_1_fill.sha
-	$(call eco_layout_stage,tme_top,fill,$(ECO_TOP_FLOW),$(BUILD)/tme_top/synth/synth.v,$(ECO_TOP_ENV))
-$(ECO_TOP_FLOW)/6_final.sha: $(ECO_TOP_FLOW)/6_1_fill.odb FORCE
-	$(call stamp,$(ECO_TOP_FLOW)/6_1_fill.odb flow/final.tcl $(call LAYOUT_INPUTS,tme_top),tme_top eco final)
-$(ECO_TOP_FLOW)/6_final.odb: $(ECO_TOP_FLOW)/6_final.sha
-	mkdir -p $(ECO_TOP_FLOW)/final
-	$(call eco_layout_stage,tme_top,final,$(ECO_TOP_FLOW),$(BUILD)/tme_top/synth/synth.v,$(ECO_TOP_ENV))
-$(ECO_TOP_FLOW)/final/tme_top.sha: $(ECO_TOP_FLOW)/6_final.odb $(foreach partition,$(PARTITIONS),$(call release_gds,$(partition))) FORCE
-	$(call stamp,$(ECO_TOP_FLOW)/6_final.odb $(ECO_TOP_FLOW)/final/tme_top.def $(foreach partition,$(PARTITIONS),$(call release_gds,$(partition)) $(BUILD)/blocks/$(partition).lef) flow/stream.py,tme_top eco stream)
-$(RELEASE_TOP_GDS): $(ECO_TOP_FLOW)/final/tme_top.sha
-	$(call stream,tme_top,$(ECO_TOP_FLOW),$(foreach partition,$(PARTITIONS),$(call release_gds,$(partition))))
-
-.PHONY: eco-release
-eco-release: $(foreach level,$(ECO_LEVELS),eco-$(level)) $(RELEASE_PARTITION_VIEWS) \
-  $(foreach partition,$(PARTITIONS),$(RELEASE_BLOCKS)/$(partition).lef) $(RELEASE_TOP_GDS)
+project-check-cases: scan-shift-cases xcheck-cases check-target-cases pin-table-cases
 
 # picture of the release's merged top for the documents: its partitions' cells, memories and
 # wires beside the top's own, drawn from the streamed layout
 .PHONY: picture-release
 picture-release: $(RELEASE_TOP_GDS)
 	$(PYTHON_EXE) flow/picture_merged.py --gds $(RELEASE_TOP_GDS) --layers $(KIT)/KLayout/asap7.lyp \
-	  --width $(ROUTED_PICTURE_WIDTH) --out $(ECO)/tme_top/tme_top_merged.png
+	  --width $(ROUTED_PICTURE_WIDTH) --out $(BUILD)/tme_top/tme_top_merged.png
 
-# the corrected-error count cases of the patched benches, each run on a copy with the v1.0 rtl and
-# the bench patch alone, where it must fail on a count, and on the patched copy, where it must
-# pass; make -j3 eco-bench-check runs three at a time. A run on the v1.0 rtl is an expected failure
-# only when it reached its end and every error it reports is a count miss, so a run that does not
-# compile or fails on another check is none
-ECO_BENCH_PATCH := eco/tme_bench_counter.patch
-ECO_BENCH_SOURCE := $(ECO)/bench_v1.0
-ECO_TREE_v1.0 := $(ECO_BENCH_SOURCE)
-ECO_TREE_1.1 := $(ECO_SOURCE)
-ECO_COUNT_TESTS := count_commit count_two_ways count_queue_full count_scrub count_flush_reset
-ECO_COUNT_LEVELS := tme_bank tme_top
-ECO_COUNT_LOGS := $(foreach tree,v1.0 1.1,$(foreach level,$(ECO_COUNT_LEVELS),$(foreach test,$(ECO_COUNT_TESTS),$(ECO)/count/$(tree)/$(level)/$(test).log)))
-
-# fields of a source tree's design file: top, inc and bench of its bench, files of its rtl
-source_list = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); b = d["bench"]; print(" ".join({"top": [b["top"]], "inc": b["inc"], "bench": b["files"], "files": d["files"]}[sys.argv[2]]))' $(1)/designs/$(2).json $(3))
-# the plusargs of a count case: those of the design file's counts run, which holds the cases, with
-# the case's own test name
-ECO_COUNT_RUN_tme_bank := counts
-ECO_COUNT_RUN_tme_top := counts
-source_arguments = $(shell python3 -c 'import json, sys; print(" ".join(" ".join(["+test=" + sys.argv[3]] + a.split()[1:]) for a in json.load(open(sys.argv[1]))["bench"]["plusargs"] if a.split()[0] == "+test=" + sys.argv[2]))' $(1)/designs/$(2).json $(ECO_COUNT_RUN_$(2)) $(3))
-
-.PHONY: eco-bench-source eco-bench-check eco-count-run
-eco-bench-source: $(ECO_BENCH_SOURCE).done
-$(ECO_BENCH_SOURCE).sha: FORCE
-	$(call stamp,$(ECO_BENCH_PATCH) scripts/eco_source.py $(ECO_COPIED),eco bench source)
-$(ECO_BENCH_SOURCE).done: $(ECO_BENCH_SOURCE).sha
-	python3 scripts/eco_source.py --out $(ECO_BENCH_SOURCE) $(ECO_BENCH_PATCH)
-	touch $@
-
-# one run: TREE, LEVEL and TEST name it; a test missing from the design file fails
-eco-count-run:
-	@test -n "$(call source_arguments,$(ECO_TREE_$(TREE)),$(LEVEL),$(TEST))" || { echo "$(LEVEL)'s design file has no $(ECO_COUNT_RUN_$(LEVEL)) run"; exit 1; }
-	$(call simulate_source,$(LEVEL),$(ECO_TREE_$(TREE)),$(call source_arguments,$(ECO_TREE_$(TREE)),$(LEVEL),$(TEST)) +count_all,$(ECO)/count/$(TREE)/$(LEVEL)/$(TEST).log)
-
-$(ECO)/count/%.log: $(ECO)/source.done $(ECO_BENCH_SOURCE).done FORCE
-	@mkdir -p $(@D)
-	@$(MAKE) --no-print-directory eco-count-run TREE=$(word 1,$(subst /, ,$*)) LEVEL=$(word 2,$(subst /, ,$*)) \
-	  TEST=$(word 3,$(subst /, ,$*)) > $(@D)/$(notdir $*).make 2>&1 || true
-	@test -f $@ || cp $(@D)/$(notdir $*).make $@
-
-eco-bench-check: $(ECO_COUNT_LOGS)
-	@failed=0; for level in $(ECO_COUNT_LEVELS); do for test in $(ECO_COUNT_TESTS); do \
-	  log=$(ECO)/count/v1.0/$$level/$$test.log; \
-	  misses=$$(grep -c 'count MISS' $$log); \
-	  if [ $$misses -gt 0 ] && { tail -1 $$log | grep -qx "BENCH FAIL $$misses count misses" || \
-	    { tail -1 $$log | grep -qx 'BENCH FAIL' && grep -qx "$$misses errors" $$log; }; }; then \
-	    echo "$$level $$test v1.0: FAIL as expected, $$misses count misses"; \
-	  else echo "$$level $$test v1.0: NOT FAILED ON A COUNT ($$(tail -1 $$log))"; failed=1; fi; \
-	  log=$(ECO)/count/1.1/$$level/$$test.log; \
-	  if tail -1 $$log | grep -q '^BENCH PASS'; then echo "$$level $$test 1.1: PASS"; \
-	  else echo "$$level $$test 1.1: FAIL, $$(grep -c 'count MISS' $$log) count misses ($$(tail -1 $$log))"; failed=1; fi; \
-	done; done; test $$failed -eq 0
-
-# every run of both levels' design files in the source tree SOURCE_ROOT (the patched copy by
-# default, . for the checkout), one line each
-SOURCE_ROOT ?= $(ECO_SOURCE)
+# every run of both levels' design files in the source tree SOURCE_ROOT (the checkout by
+# default), one line each
+SOURCE_ROOT ?= .
 SOURCE_RUNS = $(BUILD)/source_runs/$(if $(filter .,$(SOURCE_ROOT)),checkout,$(subst /,_,$(SOURCE_ROOT)))
 .PHONY: simulate-source simulate-source-run
 simulate-source:

@@ -3,10 +3,12 @@ create_clock -name core_clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
 
-# scan enable is held by the mode: 0 in func, 1 in shift; a layout run may leave it free
-# (SDC_SCAN_FREE) so that the shift paths get hold repair and the enable gets a buffer tree
-if {![info exists ::env(SDC_SCAN_FREE)]} {
-  set_case_analysis $scan_value [get_ports scan_en]
+# scan enable: held at 0 in the func mode; free in the shift mode, where it switches between
+# shift and capture and is timed as an input, so that every clock gate passes the clock to its
+# registers and every register is timed; a layout run may leave it free in the func mode too
+# (SDC_SCAN_FREE), so that the shift paths get hold repair and the enable gets a buffer tree
+if {$scan_value == 0 && ![info exists ::env(SDC_SCAN_FREE)]} {
+  set_case_analysis 0 [get_ports scan_en]
 }
 
 # drivers and loads

@@ -48,7 +48,8 @@
       "+test=three_sets +seed=7",
       "+test=random +seed=8",
       "+test=reset +seed=9 +verilator+rand+reset+2",
-      "+test=random +seed=10"
+      "+test=random +seed=10",
+      "+test=counts +seed=11"
     ],
     "timescale": "1ns/1ps"
   },

@@ -93,7 +93,8 @@
       "+test=backpressure",
       "+test=resets",
       "+test=reset_both +verilator+rand+reset+2",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=counts"
     ],
     "timescale": "1ns/1ps"
   },

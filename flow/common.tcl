@@ -344,8 +344,7 @@ proc behind_clock_gate {net} {
 
 # clock gates: the worst slack of their enables at both corners, their distance from the centre
 # of the registers that each drives, and whether every gated register is clocked; with the
-# parasitics command, again in the shift mode with the scan enable free, as the flow times
-# it, and held at 1, as the shift mode's constraints hold it, which the timer cannot pass
+# parasitics command, again in the shift mode, whose constraints leave the scan enable free
 proc write_gate_metrics {metrics parasitics} {
   set gates [clock_gates]
   puts $metrics [format "clock_gates %d" [llength $gates]]
@@ -380,15 +379,9 @@ proc write_gate_metrics {metrics parasitics} {
   if {$parasitics eq ""} {
     return
   }
-  set shift_sdc [string map {_func.sdc _shift.sdc} $::env(FLOW_SDC)]
-  set ::env(SDC_SCAN_FREE) 1
-  read_sdc $shift_sdc
+  read_sdc [string map {_func.sdc _shift.sdc} $::env(FLOW_SDC)]
   eval $parasitics
   write_gate_timing $metrics shift $samples
-  unset ::env(SDC_SCAN_FREE)
-  read_sdc $shift_sdc
-  eval $parasitics
-  puts $metrics [format "gated_registers_untimed_shift_held %d" [untimed_count $samples]]
   read_sdc $::env(FLOW_SDC)
   free_scan_enable
   eval $parasitics

@@ -313,6 +313,8 @@ module tme_bank #(
   logic                    ecc_valid;
   logic [5:0]              ecc_set;
   logic [1:0]              ecc_word;
+  logic                    held_corrected;
+  logic [2:0]              held_way;
   logic                    response_valid;
   logic                    response_hit;
   logic                    response_fault;
@@ -367,6 +369,8 @@ module tme_bank #(
     .ecc_valid        (ecc_valid),
     .ecc_set          (ecc_set),
     .ecc_word         (ecc_word),
+    .held_corrected   (held_corrected),
+    .held_way         (held_way),
     .response_valid   (response_valid),
     .response_hit     (response_hit),
     .response_fault   (response_fault),
@@ -399,6 +403,8 @@ module tme_bank #(
     .ecc_valid        (ecc_valid),
     .ecc_set          (ecc_set),
     .ecc_word         (ecc_word),
+    .held_corrected   (held_corrected),
+    .held_way         (held_way),
     .now_seq          (now_seq),
     .slot_live        (slot_live),
     .slot_tag_done    (slot_tag_done),

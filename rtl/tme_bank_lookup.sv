@@ -62,6 +62,8 @@ module tme_bank_lookup #(
   output logic                                  ecc_valid,
   output logic [5:0]                            ecc_set,
   output logic [1:0]                            ecc_word,
+  output logic                                  held_corrected,
+  output logic [2:0]                            held_way,
 
   // response, registered at the port
   output logic                                  response_valid,
@@ -717,6 +719,11 @@ module tme_bank_lookup #(
     .key_intact (),
     .seq_flip   (s4_seq_flip)
   );
+
+  // the held entry was read from a tag word with a single-bit error (an odd syndrome); a lookup
+  // that a reset cut short holds nothing
+  assign held_corrected = s4_valid && s4_hit && !s4_winner_pending && (^s4_syndrome);
+  assign held_way = s4_way;
 
   assign response_valid = s4_valid;
   assign response_hit = s4_hit;

@@ -37,6 +37,34 @@ class tme_ref_model;
   int unsigned count_ecc_uncorrected;
   int unsigned count_length_error;
 
+  // corrected-error count: every single-bit error put into a stored posting is counted once, when a
+  // lookup corrects it (also when its header consumes the posting before the write-back), when the
+  // scrubber corrects it while the posting is stored, or when a flush returns the posting. An error
+  // left to the scrubber whose posting is consumed first is not counted. Errors by cookie
+  int unsigned count_ecc_corrected;
+  bit          single_errors[logic [31:0]];
+
+  function void single_error(logic [31:0] cookie);
+    single_errors[cookie] = 1;
+  endfunction
+
+  function void error_corrected(logic [31:0] cookie);
+    if (single_errors.exists(cookie)) begin
+      single_errors.delete(cookie);
+      count_ecc_corrected++;
+    end
+  endfunction
+
+  function void error_lost(logic [31:0] cookie);
+    single_errors.delete(cookie);
+  endfunction
+
+  // a scrubber pass over stored postings, or a flush that returns them
+  function void errors_corrected();
+    count_ecc_corrected += single_errors.num();
+    single_errors.delete();
+  endfunction
+
   function new();
     apb_config = RING_DEFAULT;
     core_reset();
@@ -65,6 +93,8 @@ class tme_ref_model;
     count_discard = 0;
     count_ecc_uncorrected = 0;
     count_length_error = 0;
+    count_ecc_corrected = 0;
+    single_errors.delete();
     core_config = apb_config;
   endfunction
 

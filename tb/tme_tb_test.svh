@@ -93,6 +93,12 @@ class tme_tb_test;
       end
       "reset_both": test_reset_both();
       "random": test_random();
+      "count_commit": test_count_commit();
+      "count_two_ways": test_count_two_ways();
+      "count_queue_full": test_count_queue_full();
+      "count_scrub": test_count_scrub();
+      "count_flush_reset": test_count_flush_reset();
+      "counts": test_counts();
       default: sb.error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
@@ -3295,6 +3301,466 @@ class tme_tb_test;
         end
       end
       check_status("near key");
+    endtask
+
+    // corrected-error count cases
+
+    // CNT_ECC_CORR against the model's count; a miss is listed and the case goes on from the count read
+    task count_check(string name);
+      logic [31:0] data;
+      status_settle();
+      apb_read(REG_CNT_ECC_CORR, data);
+      $display("count %s: CNT_ECC_CORR %0d, model %0d", name, data, model.count_ecc_corrected);
+      if (data != model.count_ecc_corrected) begin
+        sb.error($sformatf("count MISS %s: CNT_ECC_CORR %0d, the counting rule gives %0d", name, data,
+                           model.count_ecc_corrected));
+        model.count_ecc_corrected = data;
+      end
+    endtask
+
+    // an empty bank set that no earlier case used, and keys of it that share one key fold, so that a lookup of
+    // any of them reads every word that holds another
+    int count_sets_used[int];
+
+    task count_set(int unit, int count, output int set, output logic [71:0] keys[$]);
+      logic [71:0] key;
+      int place_unit;
+      int place_set;
+      bit empty;
+      do begin
+        set = random_range(0, 63);
+        empty = !count_sets_used.exists(unit * 64 + set);
+        foreach (model.stored[i]) begin
+          if (model.stored[i].unit == unit && model.stored[i].set == set) begin
+            empty = 1'b0;
+          end
+        end
+      end while (!empty);
+      count_sets_used[unit * 64 + set] = 1;
+      keys.delete();
+      keys.push_back(key_in_set(16'h0a00, unit, set));
+      while (keys.size() < count) begin
+        key = key_in_set(16'h0a00 + 16'(keys.size()), unit, set);
+        if (key_fold(key) == key_fold(keys[0])) begin
+          keys.push_back(key);
+        end
+      end
+    endtask
+
+    // postings to the bank's other sets, released at once, which keep its read-modify-write unit busy and the
+    // scrubber away from the case's errors; they are matched afterwards
+    task count_stream(int unit, int set, int count, output logic [71:0] keys[$], output logic [31:0] cookies[$]);
+      logic [71:0] key;
+      int set_count[64];
+      int other_sets;
+      int limit;
+      keys.delete();
+      cookies.delete();
+      other_sets = 0;
+      foreach (set_count[i]) begin
+        set_count[i] = 0;
+        if (i != set && !count_sets_used.exists(unit * 64 + i)) begin
+          other_sets++;
+        end
+      end
+      limit = (count + other_sets - 1) / other_sets;
+      if (limit > 4) begin
+        sb.error($sformatf("bench: %0d stream postings over %0d sets of bank %0d", count, other_sets, unit));
+        count = 4 * other_sets;
+        limit = 4;
+      end
+      for (int unsigned tag = random_word(); keys.size() < count; tag++) begin
+        key = make_key(16'h0a40, 24'h1, 32'(tag));
+        if (key_bank(key) == unit && key_set(key) != set && !count_sets_used.exists(unit * 64 + key_set(key))
+            && set_count[key_set(key)] < limit) begin
+          set_count[key_set(key)]++;
+          keys.push_back(key);
+        end
+      end
+      post_q.count_mode = COUNT_STREAM;
+      hold_sources(1'b1);
+      foreach (keys[i]) begin
+        cookies.push_back(post_push(keys[i], 1'b0, 1'b0, buffer_address(0), 0));
+      end
+      hold_sources(1'b0);
+    endtask
+
+    task count_stream_end(logic [71:0] keys[$], logic [31:0] cookies[$], string name);
+      int unsigned ids[$];
+      wait_idle(4000, {name, ": stream stored"});
+      foreach (keys[i]) begin
+        ids.push_back(header_push(keys[i], 0));
+      end
+      wait_idle(4000, {name, ": stream matched"});
+      foreach (keys[i]) begin
+        expect_outcome(ids[i], cookies[i], {name, ": stream posting matched"});
+      end
+      post_q.count_mode = COUNT_HOST;
+    endtask
+
+    // postings of the keys, one a way from way 0 up, and their single-bit errors in the ways of errors
+    task count_postings(int unit, int set, logic [71:0] keys[$], int errors[$], output logic [31:0] cookies[$],
+                        output logic [71:0] stream_keys[$], output logic [31:0] stream_cookies[$], input string name);
+      cookies.delete();
+      foreach (keys[i]) begin
+        cookies.push_back(post_push(keys[i], 1'b0, 1'b0, buffer_address(0), 0));
+      end
+      wait_idle(2000, {name, ": postings stored"});
+      count_stream(unit, set, 120, stream_keys, stream_cookies);
+      step(10);
+      foreach (errors[i]) begin
+        inject(unit, set, errors[i], random_range(0, 127), -1);
+        model.single_error(cookies[errors[i]]);
+      end
+      step(120);
+      if (post_q.pending() == 0) begin
+        sb.error($sformatf("%s not exercised: the stream to the bank ended before the lookups", name));
+      end
+    endtask
+
+    // a header consumes the posting whose entry has the error, committed before the write-back
+    // the count cases one after another; the waiting write-backs' case needs empty sets, and the
+    // others start from the count that the model keeps
+    task test_counts();
+      test_count_queue_full();
+      test_count_commit();
+      test_count_two_ways();
+      test_count_scrub();
+      test_count_flush_reset();
+    endtask
+
+    task test_count_commit();
+      logic [71:0] keys[$];
+      logic [31:0] cookies[$];
+      logic [71:0] stream_keys[$];
+      logic [31:0] stream_cookies[$];
+      int errors[$];
+      int unsigned msg_id;
+      int set;
+      int target;
+      string name;
+      for (int round = 0; round < 8; round++) begin
+        int unit;
+        unit = round % 4;
+        count_set(unit, 1 + random_range(0, 2), set, keys);
+        target = random_range(0, keys.size() - 1);
+        name = $sformatf("round %0d, bank %0d set %0d way %0d", round, unit, set, target);
+        errors.delete();
+        errors.push_back(target);
+        count_postings(unit, set, keys, errors, cookies, stream_keys, stream_cookies, name);
+        msg_id = header_push(keys[target], 0);
+        model.error_corrected(cookies[target]);
+        count_stream_end(stream_keys, stream_cookies, name);
+        expect_outcome(msg_id, cookies[target], {name, ": the posting with the error matched"});
+        foreach (keys[i]) begin
+          if (i != target) begin
+            msg_id = header_push(keys[i], 0);
+            wait_idle(2000, name);
+            expect_outcome(msg_id, cookies[i], {name, ": the other postings matched"});
+          end
+        end
+        count_check({name, ", consumed"});
+      end
+    endtask
+
+    // errors in both ways of one word: the header consumes one, the other is stored; one write-back counts
+    // both, and a second header consumes the other
+    task test_count_two_ways();
+      logic [71:0] keys[$];
+      logic [31:0] cookies[$];
+      logic [71:0] stream_keys[$];
+      logic [31:0] stream_cookies[$];
+      int errors[$];
+      int unsigned first_id;
+      int unsigned second_id;
+      int set;
+      string name;
+      for (int round = 0; round < 8; round++) begin
+        int unit;
+        unit = round % 4;
+        count_set(unit, 2, set, keys);
+        name = $sformatf("round %0d, bank %0d set %0d", round, unit, set);
+        errors.delete();
+        errors.push_back(0);
+        errors.push_back(1);
+        count_postings(unit, set, keys, errors, cookies, stream_keys, stream_cookies, name);
+        first_id = header_push(keys[round % 2], 0);
+        model.error_corrected(cookies[0]);
+        model.error_corrected(cookies[1]);
+        count_stream_end(stream_keys, stream_cookies, name);
+        count_check({name, ", one of the two consumed"});
+        second_id = header_push(keys[1 - round % 2], 0);
+        wait_idle(2000, name);
+        expect_outcome(first_id, cookies[round % 2], {name, ": first posting matched"});
+        expect_outcome(second_id, cookies[1 - round % 2], {name, ": second posting matched"});
+        count_check({name, ", both consumed"});
+      end
+    endtask
+
+    // headers that miss in six other sets of one bank, each reading a word with an error, fill the write-back
+    // queue; the header of way 2 of a set whose word 0 already waits then consumes its posting, and two more
+    // follow, so that a place freed then is taken again. Kind 0: way 2's word is not waiting, its error is never
+    // counted; kind 1: an earlier header asked for way 2's word, and the error is counted
+    task test_count_queue_full();
+      logic [71:0] keys[$];
+      logic [31:0] cookies[$];
+      logic [71:0] stream_keys[$];
+      logic [31:0] stream_cookies[$];
+      logic [31:0] count_before;
+      logic [31:0] data;
+      int errors[$];
+      int unsigned ids[$];
+      int unsigned msg_id;
+      int set;
+      int tries;
+      string name;
+      for (int round = 0; round < 8; round++) begin
+        int unit;
+        int kind;
+        bit exercised;
+        unit = round % 4;
+        kind = round % 2;
+        exercised = 1'b0;
+        tries = 0;
+        while (!exercised) begin
+          int filler_sets[$];
+          logic [71:0] filler_keys[$];
+          logic [71:0] filler_miss[$];
+          logic [31:0] filler_cookies[$];
+          logic [71:0] one[$];
+          logic [71:0] miss;
+          logic [71:0] order[$];
+          int filler_set;
+          filler_sets.delete();
+          filler_keys.delete();
+          filler_miss.delete();
+          for (int i = 0; i < 8; i++) begin
+            count_set(unit, 2, filler_set, one);
+            filler_sets.push_back(filler_set);
+            filler_keys.push_back(one[0]);
+            filler_miss.push_back(one[1]);
+          end
+          count_set(unit, 4, set, keys);
+          miss = keys[3];
+          keys.pop_back();
+          name = $sformatf("round %0d, bank %0d set %0d, %s", round, unit, set,
+                           kind == 0 ? "its word not waiting" : "its word waiting");
+          filler_cookies.delete();
+          foreach (filler_keys[i]) begin
+            filler_cookies.push_back(post_push(filler_keys[i], 1'b0, 1'b0, buffer_address(0), 0));
+          end
+          cookies.delete();
+          foreach (keys[i]) begin
+            cookies.push_back(post_push(keys[i], 1'b0, 1'b0, buffer_address(0), 0));
+          end
+          wait_idle(2000, {name, ": postings stored"});
+          status_settle();
+          apb_read(REG_CNT_ECC_CORR, count_before);
+          // one bit position for every error, so that each injection takes two writes
+          apb_write(REG_INJ_BIT_A, 32'(random_range(0, 127)) | 32'h100);
+          apb_write(REG_INJ_BIT_B, 32'd0);
+          count_stream(unit, set, 180, stream_keys, stream_cookies);
+          post_q.gap = 4;
+          step(10);
+          foreach (filler_sets[i]) begin
+            apb_write(REG_INJ_TARGET, 32'(unit) | (32'(filler_sets[i]) << 8));
+            apb_write(REG_INJ_GO, 32'd1);
+            model.single_error(filler_cookies[i]);
+          end
+          if (kind == 0) begin
+            apb_write(REG_INJ_TARGET, 32'(unit) | (32'(set) << 8));
+            apb_write(REG_INJ_GO, 32'd1);
+            model.single_error(cookies[0]);
+          end
+          apb_write(REG_INJ_TARGET, 32'(unit) | (32'(set) << 8) | (32'd2 << 16));
+          apb_write(REG_INJ_GO, 32'd1);
+          model.single_error(cookies[2]);
+          step(100);
+          if (post_q.pending() == 0) begin
+            sb.error($sformatf("%s not exercised: the stream to the bank ended before the lookups", name));
+          end
+
+          // a correction before the headers is the scrubber's, which may have taken an error ahead of its
+          // lookup: every error is then left to the scrubber and the round is run again
+          apb_read(REG_CNT_ECC_CORR, data);
+          if (data != count_before) begin
+            tries++;
+            $display("count %s: the scrubber corrected an error before its lookup, run again", name);
+            if (tries > 6) begin
+              sb.error($sformatf("%s not exercised: the scrubber met the errors first in 6 tries", name));
+              break;
+            end
+            count_stream_end(stream_keys, stream_cookies, name);
+            post_q.gap = 1;
+            step(4000);
+            model.errors_corrected();
+            count_check({name, ", errors left to the scrubber"});
+            continue;
+          end
+          exercised = 1'b1;
+
+          order.delete();
+          for (int i = 0; i < 5; i++) begin
+            order.push_back(filler_miss[i]);
+          end
+          order.insert(kind == 0 ? 5 : 1, miss);
+          order.push_back(keys[2]);
+          order.push_back(filler_miss[5]);
+          order.push_back(filler_miss[6]);
+          order.push_back(filler_miss[7]);
+          header_q.hold = 1'b1;
+          ids.delete();
+          foreach (order[i]) begin
+            ids.push_back(header_push(order[i], 0));
+          end
+          msg_id = ids[6];
+          sb.header_cycles.delete();
+          sb.record_accepts = 1'b1;
+          header_q.hold = 1'b0;
+          wait_idle(4000, {name, ": headers"});
+          sb.record_accepts = 1'b0;
+          expect_outcome(msg_id, cookies[2], {name, ": the posting of way 2 matched"});
+          count_stream_end(stream_keys, stream_cookies, name);
+          post_q.gap = 1;
+          step(4000);
+
+          // headers held up by admission leave the queue's state open: the round is run again
+          if (sb.header_cycles.size() != order.size() || sb.header_cycles[order.size() - 1] != sb.header_cycles[0] + order.size() - 1) begin
+            exercised = 1'b0;
+            tries++;
+            $display("count %s: the headers were not accepted in consecutive cycles, run again", name);
+            if (tries > 6) begin
+              sb.error($sformatf("%s not exercised: headers not accepted in consecutive cycles in 6 tries", name));
+              break;
+            end
+            model.error_lost(cookies[2]);
+            model.errors_corrected();
+            status_settle();
+            apb_read(REG_CNT_ECC_CORR, data);
+            model.count_ecc_corrected = data;
+            continue;
+          end
+          if (kind == 0) begin
+            model.error_lost(cookies[2]);
+          end else begin
+            model.error_corrected(cookies[2]);
+          end
+          model.errors_corrected();
+          count_check(name);
+        end
+      end
+    endtask
+
+    // errors in ways 0 and 2 of a set of three postings: the header of way 2 consumes it, its lookup writes
+    // word 0 back and asks for word 1 a cycle later; the scrubber then finds both words clean
+    task test_count_scrub();
+      logic [71:0] keys[$];
+      logic [31:0] cookies[$];
+      logic [71:0] stream_keys[$];
+      logic [31:0] stream_cookies[$];
+      int errors[$];
+      int unsigned msg_id;
+      int set;
+      string name;
+      for (int round = 0; round < 8; round++) begin
+        int unit;
+        unit = round % 4;
+        count_set(unit, 3, set, keys);
+        name = $sformatf("round %0d, bank %0d set %0d", round, unit, set);
+        errors.delete();
+        errors.push_back(0);
+        errors.push_back(2);
+        count_postings(unit, set, keys, errors, cookies, stream_keys, stream_cookies, name);
+        msg_id = header_push(keys[2], 0);
+        model.error_corrected(cookies[0]);
+        model.error_corrected(cookies[2]);
+        count_stream_end(stream_keys, stream_cookies, name);
+        expect_outcome(msg_id, cookies[2], {name, ": the posting of way 2 matched"});
+        count_check({name, ", after the lookup's write-backs"});
+        step(1500);
+        model.errors_corrected();
+        count_check({name, ", after the scrubber's passes"});
+        for (int i = 0; i < 2; i++) begin
+          msg_id = header_push(keys[i], 0);
+          wait_idle(2000, name);
+          expect_outcome(msg_id, cookies[i], {name, ": the stored postings matched"});
+        end
+      end
+    endtask
+
+    // errors in ways 0 and 2: the header of way 2 consumes it and a posting with a wrong count right behind
+    // it starts a flush, which returns the postings of ways 0 and 1 after the write-backs. Then a header
+    // corrects an error and rst_n falls a few cycles later: the reset clears the count
+    task test_count_flush_reset();
+      logic [71:0] keys[$];
+      logic [31:0] cookies[$];
+      logic [71:0] stream_keys[$];
+      logic [31:0] stream_cookies[$];
+      logic [31:0] data;
+      int errors[$];
+      int unsigned msg_id;
+      int set;
+      string name;
+      for (int round = 0; round < 4; round++) begin
+        int unit;
+        unit = round;
+        count_set(unit, 3, set, keys);
+        name = $sformatf("flush round %0d, bank %0d set %0d, %s", round, unit, set,
+                         (round % 2 == 0) ? "way 2 consumed" : "header behind the flush point");
+        errors.delete();
+        errors.push_back(0);
+        errors.push_back(2);
+        count_postings(unit, set, keys, errors, cookies, stream_keys, stream_cookies, name);
+        wait_idle(4000, {name, ": stream stored"});
+        hold_sources(1'b1);
+        msg_id = header_push(keys[2], 0);
+        post_q.count_mode = COUNT_FIXED;
+        void'(post_push(random_key(16'h0a60), 1'b0, 1'b0, buffer_address(0), 0, 16'(model.count_unexpected) ^ 16'h0100));
+        model.errors_corrected();
+        payload_q.hold = 1'b0;
+        if (round % 2 == 0) begin
+          header_q.hold = 1'b0;
+          wait_accepted(1'b1, sb.count_header + 1, name);
+          post_q.hold = 1'b0;
+        end else begin
+          post_q.hold = 1'b0;
+          wait_accepted(1'b0, sb.count_post + 1, name);
+          header_q.hold = 1'b0;
+        end
+        wait_idle(6000, name);
+        wait_flush_end(name);
+        post_q.count_mode = COUNT_HOST;
+        expect_outcome(msg_id, (round % 2 == 0) ? cookies[2] : 32'd0,
+                       {name, (round % 2 == 0) ? ": the posting of way 2 matched ahead of the flush point" :
+                                                 ": the header behind the flush point takes nothing"});
+        sb.check_flush(name, 0);
+        count_check({name, ", after the flush"});
+        overflow_clear(sb.returns_seen, 1'b1, {name, ": OVF_CLEAR after the flush"});
+        sb.host_release();
+        count_sets_used.delete();
+      end
+
+      for (int round = 0; round < 4; round++) begin
+        int unit;
+        unit = round;
+        count_set(unit, 1, set, keys);
+        name = $sformatf("reset round %0d, bank %0d set %0d", round, unit, set);
+        cookies.delete();
+        cookies.push_back(post_push(keys[0], 1'b0, 1'b0, buffer_address(0), 0));
+        wait_idle(2000, {name, ": posting stored"});
+        count_check({name, ", before the error"});
+        inject(unit, set, 0, random_range(0, 127), -1);
+        model.single_error(cookies[0]);
+        step(120);
+        msg_id = header_push(keys[0], 0);
+        model.error_corrected(cookies[0]);
+        step(round);
+        reset_pulse(1);
+        wait_ready(2000, name);
+        wait_idle(4000, name);
+        count_check({name, ", after rst_n"});
+        count_sets_used.delete();
+      end
     endtask
 
     task test_payload();

@@ -467,6 +467,74 @@ module tme_bank_tb;
     return credits > 0 && set_count(set) < WAYS;
   endfunction
 
+  // corrected-error count: every single-bit error that the bank corrects is counted once, by the
+  // write-back of its word while the entry is stored, by the write-back that a lookup asks for the
+  // entry that it holds, whether the entry is committed first or not, or by the flush that returns
+  // it. A lookup asks for the lowest word with an error among the ways that it compares, and for
+  // the word of the entry that it holds. With the four write-backs waiting, the held entry's word
+  // is written back only if it is one of them, which the test states.
+  bit         count_model;
+  int         corrections_due;
+  int         count_mark_pulses;
+  int         count_mark_due;
+  bit         writeback_full;
+  int         writeback_waiting[$];
+  bit         counted[logic [45:0]];
+
+  function automatic bit writeback_placed(input logic [5:0] set, input int word);
+    if (!writeback_full) begin
+      return 1'b1;
+    end
+    foreach (writeback_waiting[i]) begin
+      if (writeback_waiting[i] == 4 * int'(set) + word) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void count_entry(input logic [5:0] set, input int index);
+    if (table_entries[set][index].error == 1 && !counted.exists(table_entries[set][index].seq)) begin
+      counted[table_entries[set][index].seq] = 1'b1;
+      corrections_due++;
+    end
+  endfunction
+
+  function automatic void count_word(input logic [5:0] set, input int word);
+    for (int i = 0; i < table_entries[set].size(); i++) begin
+      if (table_entries[set][i].way / 2 == word) begin
+        count_entry(set, i);
+      end
+    end
+  endfunction
+
+  // best is the entry that the lookup holds, or -1
+  function automatic void count_lookup(input logic [5:0] set, input logic [71:0] key, input int best);
+    int lowest;
+    lowest = -1;
+    for (int i = 0; i < table_entries[set].size(); i++) begin
+      if (!table_entries[set][i].held && signature(table_entries[set][i].key) == signature(key)
+          && table_entries[set][i].error != 0 && (lowest < 0 || table_entries[set][i].way / 2 < lowest)) begin
+        lowest = table_entries[set][i].way / 2;
+      end
+    end
+    if (lowest >= 0 && writeback_placed(set, lowest)) begin
+      count_word(set, lowest);
+    end
+    if (best >= 0 && table_entries[set][best].error == 1 && writeback_placed(set, table_entries[set][best].way / 2)) begin
+      count_word(set, table_entries[set][best].way / 2);
+    end
+  endfunction
+
+  // every stored entry, as a flush returns it or a scrubber pass visits it
+  function automatic void count_stored();
+    for (int s = 0; s < SETS; s++) begin
+      for (int i = 0; i < table_entries[s].size(); i++) begin
+        count_entry(6'(s), i);
+      end
+    end
+  endfunction
+
   // apply the current cycle's requests to the model, in the bank's order within a cycle:
   // commit, insert, lookup, then release
   task automatic apply_cycle();
@@ -554,6 +622,9 @@ module tme_bank_tb;
       item.desc = '0;
       item.way = 3'd0;
       item.after_point = flush_point;
+      if (count_model) begin
+        count_lookup(next_lookup_set, next_lookup_key, best);
+      end
       if (best >= 0) begin
         table_entries[next_lookup_set][best].held = 1'b1;
         item.way = 3'(table_entries[next_lookup_set][best].way);
@@ -624,6 +695,9 @@ module tme_bank_tb;
           end
           returns_due.push_back(item);
         end
+      end
+      if (count_model) begin
+        count_stored();
       end
       flush_active = 1'b1;
       first_return_seen = 1'b0;
@@ -1041,6 +1115,11 @@ module tme_bank_tb;
     idle(length);
     rst_n = 1'b1;
     in_reset = 1'b0;
+    // the reset clears the write-back queue and the pulse counter: nothing is counted for it
+    if (count_model) begin
+      counted.delete();
+      corrections_due = corrected_pulses;
+    end
   endtask
 
   // a new key for the set, different from every key the model holds there
@@ -2469,6 +2548,452 @@ module tme_bank_tb;
     flush(100);
   endtask
 
+  // corrected-error count cases
+
+  // a count that differs from the rule ends the run, or with +count_all is listed and the run
+  // goes on from the count seen, failing at its end
+  int count_misses;
+
+  task automatic count_miss(input string text);
+    if (!$test$plusargs("count_all")) begin
+      fail(text);
+    end
+    $display("count MISS cycle %0d (%s): %s", cycle, test_name, text);
+    errors++;
+    count_misses++;
+    corrections_due = corrected_pulses;
+  endtask
+
+  // the last line of a run whose only failures are listed count misses
+  final begin
+    if (count_misses > 0 && errors == count_misses) begin
+      $display("BENCH FAIL %0d count misses", count_misses);
+    end
+  end
+
+  // the model's count against the pulses, once no lookup or commit is in flight
+  task automatic check_count(input string where);
+    settle();
+    idle(60);
+    $display("count %s, %s: %0d corrected, model %0d (%0d and %0d in all)", test_name, where,
+             corrected_pulses - count_mark_pulses, corrections_due - count_mark_due, corrected_pulses, corrections_due);
+    if (corrected_pulses != corrections_due) begin
+      count_miss($sformatf("%s: %0d corrected errors reported, the counting rule gives %0d", where,
+                           corrected_pulses - count_mark_pulses, corrections_due - count_mark_due));
+    end
+    count_mark_pulses = corrected_pulses;
+    count_mark_due = corrections_due;
+  endtask
+
+  task automatic count_start();
+    count_model = 1'b1;
+    corrections_due = corrected_pulses;
+    count_mark_pulses = corrected_pulses;
+    count_mark_due = corrections_due;
+    writeback_full = 1'b0;
+    writeback_waiting.delete();
+  endtask
+
+  function automatic logic [71:0] key_of_fold(input logic [5:0] set, input logic [2:0] fold);
+    logic [71:0] key;
+    do begin
+      key = fresh_key(set);
+    end while (signature(key) != fold);
+    return key;
+  endfunction
+
+  // an empty set filled with entries of one key signature, which take ways 0 up
+  task automatic count_set(output logic [5:0] set, input int count, output logic [71:0] keys[$]);
+    logic [2:0] fold;
+    do begin
+      set = 6'(rnd());
+    end while (set_count(set) != 0);
+    // the parity of a key's signature follows from its set
+    fold = signature(fresh_key(set));
+    keys.delete();
+    for (int i = 0; i < count; i++) begin
+      keys.push_back(key_of_fold(set, fold));
+    end
+    fill(set, keys);
+    wait_credits(300);
+    for (int i = 0; i < count; i++) begin
+      if (table_entries[set][i].way != i) begin
+        fail("bench error: a new entry of an empty set is not in the next way");
+      end
+    end
+  endtask
+
+  // one inverted bit, anywhere in the code word, in a stored entry
+  task automatic inject_single(input logic [5:0] set, input int way);
+    int index;
+    index = find_way(set, way);
+    if (index < 0 || table_entries[set][index].error != 0) begin
+      fail("bench error: an injection into an empty way or a way with an error");
+    end
+    counted.delete(table_entries[set][index].seq);
+    inject(set, way, bit_mask(1));
+    step();
+    for (int i = 0; i < 13; i++) begin
+      busy_insert();
+      step();
+    end
+  endtask
+
+  // inserts into sets other than the case's, which keep the read-modify-write unit from the
+  // scrubber while the errors are put in
+  bit         busy_inserts;
+  logic [5:0] busy_exclude[$];
+
+  function automatic void busy_insert();
+    logic [5:0] other;
+    if (!busy_inserts) begin
+      return;
+    end
+    other = 6'(rnd());
+    if (!member(other, busy_exclude) && can_insert(other)) begin
+      insert(fresh_key(other), other);
+    end
+  endfunction
+
+  // an injection into a way of an empty set, which takes the read-modify-write unit ahead of a
+  // waiting write-back, so that a commit presented two cycles after the response comes first
+  function automatic void delay_writeback();
+    logic [5:0] empty;
+    do begin
+      empty = 6'(rnd());
+    end while (set_count(empty) != 0);
+    inject(empty, below(WAYS), bit_mask(1));
+  endfunction
+
+  function automatic void clear_errors();
+    for (int s = 0; s < SETS; s++) begin
+      for (int i = 0; i < table_entries[s].size(); i++) begin
+        table_entries[s][i].error = 0;
+      end
+    end
+    counted.delete();
+  endfunction
+
+  task automatic watch_pulses(input int cycles, output int seen[$]);
+    int previous;
+    seen.delete();
+    for (int i = 0; i < cycles; i++) begin
+      previous = corrected_pulses;
+      step();
+      if (corrected_pulses != previous) begin
+        seen.push_back(cycle);
+      end
+    end
+  endtask
+
+  // the flush sent in the current cycle, and its end
+  task automatic flush_here();
+    int limit;
+    flush_point = 1'b1;
+    next_flush = 1'b1;
+    step();
+    limit = 0;
+    while (flush_active) begin
+      step();
+      limit++;
+      if (limit > 20000) begin
+        fail("flush not done after 20000 cycles");
+      end
+    end
+    step();
+  endtask
+
+  // a lookup holds the entry with the error and commits it before the write-back of its word, or
+  // releases it
+  task automatic test_count_commit();
+    count_start();
+    for (int round = 0; round < 12; round++) begin
+      logic [5:0]  set;
+      logic [71:0] keys[$];
+      int          target;
+      count_set(set, 1 + below(WAYS), keys);
+      target = below(keys.size());
+      commit_percent = (round % 4 == 3) ? 0 : 100;
+      pool_take_percent = 0;
+      inject_single(set, target);
+      lookup(keys[target], set);
+      step();
+      step();
+      if (round % 4 == 1 || round % 4 == 2) begin
+        delay_writeback();
+      end
+      settle();
+      drain_pool();
+      check_count($sformatf("round %0d, way %0d of %0d, %s", round, target, keys.size(),
+                            round % 4 == 3 ? "released" :
+                            round % 4 == 0 ? "committed, the write-back at once" : "committed, the write-back delayed"));
+      clear_errors();
+    end
+  endtask
+
+  // errors in both ways of one word: one lookup holds one of them, or two lookups in a row hold
+  // both, and each held entry is committed; one write-back counts both
+  task automatic test_count_two_ways();
+    count_start();
+    commit_percent = 100;
+    for (int round = 0; round < 12; round++) begin
+      logic [5:0]  set;
+      logic [71:0] keys[$];
+      int          word;
+      int          first;
+      int          seen[$];
+      int          pulses;
+      count_set(set, 2 + below(WAYS - 1), keys);
+      word = below(keys.size() / 2);
+      pulses = corrected_pulses;
+      inject_single(set, 2 * word);
+      inject_single(set, 2 * word + 1);
+      pulses = corrected_pulses - pulses;
+      first = 2 * word + below(2);
+      lookup(keys[first], set);
+      step();
+      if (round % 2 == 1) begin
+        lookup(keys[first ^ 1], set);
+      end
+      step();
+      if (round % 4 < 2) begin
+        delay_writeback();
+      end
+      watch_pulses(60, seen);
+      check_count($sformatf("round %0d, word %0d, %0d held and committed, the write-back %s", round, word, 1 + round % 2,
+                            round % 4 < 2 ? "delayed" : "at once"));
+      // unless the scrubber corrected one way before the lookup
+      if (pulses == 0 && (seen.size() != 2 || seen[1] != seen[0] + 1)) begin
+        count_miss($sformatf("round %0d: the two corrections of one word pulsed in %0d cycles, not in two cycles in a row (first %0d, last %0d)",
+                             round, seen.size(), seen.size() > 0 ? seen[0] : 0, seen.size() > 0 ? seen[seen.size() - 1] : 0));
+      end
+      clear_errors();
+    end
+  endtask
+
+  // a lookup holds an entry with an error while the four write-backs wait. Lookups of other sets,
+  // each missing and reading a word with an error, fill the queue, and one more follows the held
+  // entry's lookup, so that a place freed then is taken again. The held entry's own lookup asks
+  // for a lower word, which already waits. Kinds: 0 released, then the scrubber; 1 returned by a
+  // flush; 2 committed, never counted; 3 its word waits, committed and counted.
+  task automatic test_count_queue_full();
+    count_start();
+    for (int round = 0; round < 12; round++) begin
+      int kind;
+      int tries;
+      bit exercised;
+      kind = round % 4;
+      tries = 0;
+      exercised = 1'b0;
+      while (!exercised) begin
+        logic [5:0]  fillers[$];
+        logic [71:0] filler_keys[$];
+        logic [5:0]  set;
+        logic [71:0] keys[$];
+        logic [71:0] miss;
+        logic [5:0]  order_sets[$];
+        logic [71:0] order_keys[$];
+        int          held_step;
+        int          pulses;
+        reset_bank(200);
+        fillers.delete();
+        filler_keys.delete();
+        for (int i = 0; i < 7; i++) begin
+          logic [5:0]  filler;
+          logic [71:0] one[$];
+          count_set(filler, 1, one);
+          fillers.push_back(filler);
+          filler_keys.push_back(key_of_fold(filler, signature(one[0])));
+        end
+        count_set(set, 3, keys);
+        miss = key_of_fold(set, signature(keys[0]));
+        pulses = corrected_pulses;
+        busy_exclude = fillers;
+        busy_exclude.push_back(set);
+        busy_inserts = 1'b1;
+        foreach (fillers[i]) begin
+          inject_single(fillers[i], 0);
+        end
+        if (kind != 3) begin
+          inject_single(set, 0);
+        end
+        inject_single(set, 2);
+        busy_inserts = 1'b0;
+
+        // lookups in consecutive cycles
+        order_sets.delete();
+        order_keys.delete();
+        for (int i = 0; i < 5; i++) begin
+          order_sets.push_back(fillers[i]);
+          order_keys.push_back(filler_keys[i]);
+        end
+        if (kind == 3) begin
+          order_sets.insert(1, set);
+          order_keys.insert(1, miss);
+        end else begin
+          order_sets.push_back(set);
+          order_keys.push_back(miss);
+        end
+        held_step = order_sets.size();
+        order_sets.push_back(set);
+        order_keys.push_back(keys[2]);
+        order_sets.push_back(fillers[5]);
+        order_keys.push_back(filler_keys[5]);
+        order_sets.push_back(fillers[6]);
+        order_keys.push_back(filler_keys[6]);
+        commit_percent = (kind >= 2) ? 100 : 0;
+        pool_take_percent = 0;
+        if (kind == 1) begin
+          flush_point = 1'b1;
+        end
+        foreach (order_sets[i]) begin
+          if (i == held_step) begin
+            writeback_full = 1'b1;
+            writeback_waiting.delete();
+            if (kind == 3) begin
+              writeback_waiting.push_back(4 * int'(set) + 1);
+            end
+          end
+          lookup(order_keys[i], order_sets[i]);
+          step();
+          writeback_full = 1'b0;
+        end
+        idle(3);
+
+        // a pulse before the first write-back can end is the scrubber's, which may have taken an
+        // error ahead of its lookup: the round is run again
+        if (corrected_pulses != pulses) begin
+          tries++;
+          $display("count %s, round %0d: the scrubber corrected an error before its lookup, run again", test_name, round);
+          if (tries > 8) begin
+            fail("the scrubber met the errors before their lookups in 8 tries");
+          end
+          settle();
+          continue;
+        end
+        exercised = 1'b1;
+
+        settle();
+        if (kind == 1) begin
+          flush(100);
+        end else begin
+          drain_pool();
+          idle(scrub_pass());
+          count_stored();
+        end
+        check_count($sformatf("round %0d, %s", round,
+                              kind == 0 ? "held entry released, then the scrubber" :
+                              kind == 1 ? "held entry returned by a flush" :
+                              kind == 2 ? "held entry committed, its word not waiting" :
+                              "held entry committed, its word waiting"));
+        clear_errors();
+      end
+    end
+  endtask
+
+  // a lookup corrects the entry that it holds, which is released, or committed, and the scrubber
+  // then visits the word: the error is counted once. Kind 0: its word is the lowest with an
+  // error; 1: a lower word has an error too, so its word is asked for a cycle later; 2: as 1, and
+  // the entry is committed
+  task automatic test_count_scrub();
+    count_start();
+    for (int round = 0; round < 12; round++) begin
+      logic [5:0]  set;
+      logic [71:0] keys[$];
+      int          kind;
+      kind = round % 3;
+      count_set(set, 3, keys);
+      if (kind != 0) begin
+        inject_single(set, 0);
+      end
+      inject_single(set, 2);
+      commit_percent = (kind == 2) ? 100 : 0;
+      pool_take_percent = 0;
+      lookup(keys[2], set);
+      step();
+      check_count($sformatf("round %0d, kind %0d, write-backs of the lookup", round, kind));
+      drain_pool();
+      idle(scrub_pass());
+      count_stored();
+      check_count($sformatf("round %0d, kind %0d, after a scrubber pass", round, kind));
+      clear_errors();
+    end
+  endtask
+
+  // a lookup corrects the entry that it holds and a flush follows at once: the write-backs run
+  // before the walk, and the walk returns the entry corrected. Kind 0: the entry is held across
+  // the flush and a lower word has an error; 1: its word is the lowest; 2: it is committed and the
+  // flush comes in the next cycle. Then a reset in one of the cycles after such a lookup: nothing
+  // is counted for it
+  task automatic test_count_flush_reset();
+    count_start();
+    for (int round = 0; round < 9; round++) begin
+      logic [5:0]  set;
+      logic [71:0] keys[$];
+      int          kind;
+      kind = round % 3;
+      count_set(set, 3, keys);
+      if (kind != 1) begin
+        inject_single(set, 0);
+      end
+      inject_single(set, 2);
+      commit_percent = 100;
+      pool_take_percent = 0;
+      if (kind != 2) begin
+        flush_point = 1'b1;
+      end
+      lookup(keys[2], set);
+      step();
+      while (expected.size() > 0 || planned_commit.num() > 0) begin
+        step();
+      end
+      flush_here();
+      check_count($sformatf("round %0d, %s", round,
+                            kind == 0 ? "held across the flush, a lower word with an error" :
+                            kind == 1 ? "held across the flush, its word the lowest" :
+                            "committed, the flush in the next cycle"));
+      clear_errors();
+    end
+
+    // the scrubber may correct the error before the lookup, which then has nothing to correct
+    begin
+      int exercised;
+      exercised = 0;
+      for (int round = 0; round < 10; round++) begin
+        logic [5:0]  set;
+        logic [71:0] keys[$];
+        int          pulses;
+        int          scrubbed;
+        count_set(set, 1 + below(3), keys);
+        check_count($sformatf("reset round %0d, before the error", round));
+        pulses = corrected_pulses;
+        inject_single(set, keys.size() - 1);
+        commit_percent = round % 2 == 0 ? 100 : 0;
+        lookup(keys[keys.size() - 1], set);
+        step();
+        idle(round);
+        // a pulse before the reset is the scrubber's correction of the error, counted
+        scrubbed = corrected_pulses - pulses;
+        pulses = corrected_pulses;
+        reset_bank(round % 3 == 0 ? 1 : 200);
+        idle(100);
+        if (scrubbed == 0) begin
+          exercised++;
+        end
+        $display("count %s, reset %0d cycles after the lookup%s: %0d corrected, model 0", test_name, round + 1,
+                 scrubbed != 0 ? ", error corrected by the scrubber before the reset" : "", corrected_pulses - pulses);
+        if (corrected_pulses != pulses) begin
+          count_miss($sformatf("a reset %0d cycles after a lookup that corrected an error: %0d corrected errors reported", round + 1,
+                               corrected_pulses - pulses));
+        end
+        check_count($sformatf("reset round %0d, after the reset", round));
+      end
+      if (exercised < 5) begin
+        fail($sformatf("only %0d of 10 reset rounds had a lookup correct the error", exercised));
+      end
+    end
+  endtask
+
   initial begin
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
@@ -2564,6 +3089,18 @@ module tme_bank_tb;
       "five_sets": test_hot_sets(5, 1000);
       "random": test_random();
       "reset": test_reset();
+      "count_commit": test_count_commit();
+      "count_two_ways": test_count_two_ways();
+      "count_queue_full": test_count_queue_full();
+      "count_scrub": test_count_scrub();
+      "count_flush_reset": test_count_flush_reset();
+      "counts": begin
+        test_count_commit();
+        test_count_two_ways();
+        test_count_queue_full();
+        test_count_scrub();
+        test_count_flush_reset();
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
