@@ -1,5 +1,5 @@
 # the flat timing summaries of both modes at both corners: every line of each summary present and
-# read, no slack below the floor and no negative total; tclsh, the folder from the environment
+# read, every endpoint timed, no slack below the floor and no negative total; tclsh, the folder from the environment
 set folder $::env(CHECK_FLAT)
 set slack_floor_ps 0.0
 set partitions {u_bank0 u_bank1 u_bank2 u_bank3 u_delivery}
@@ -44,6 +44,8 @@ foreach mode {func shift} {
       }
       if {[regexp {^(mode|corner) (\S+)$} $line -> key value] && ![dict exists $header $key]} {
         dict set header $key $value
+      } elseif {[regexp {^unconstrained_endpoints ([0-9]+)$} $line -> value] && ![dict exists $header unconstrained]} {
+        dict set header unconstrained $value
       } elseif {[regexp "^(\\S+)_ps (none|$number)(\$| )" $line -> key value] && $key in $expected \
           && ![dict exists $figures $key]} {
         dict set figures $key $value
@@ -56,6 +58,11 @@ foreach mode {func shift} {
       if {![dict exists $header $key] || [dict get $header $key] ne $value} {
         result $prefix:$key 0 "$report.txt is not of the $key $value"
       }
+    }
+    if {![dict exists $header unconstrained]} {
+      result $prefix:unconstrained 0 "no count of unconstrained endpoints in $report.txt"
+    } else {
+      result $prefix:unconstrained [expr {[dict get $header unconstrained] == 0}] "[dict get $header unconstrained] endpoints that no clock times"
     }
     foreach key $expected {
       if {![dict exists $figures $key]} {

@@ -47,6 +47,19 @@ foreach {instance level} $partitions {
 set summary [open $reports/$name.txt w]
 puts $summary "mode $mode"
 puts $summary "corner $corner"
+
+# endpoints that no clock times, such as registers behind a clock gate that passes no rising edge
+check_setup -unconstrained_endpoints -verbose > $reports/${name}_unconstrained.txt
+set unconstrained 0
+set channel [open $reports/${name}_unconstrained.txt]
+set listing [read $channel]
+close $channel
+foreach line [split $listing "\n"] {
+  if {[string match "  *" $line]} {
+    incr unconstrained
+  }
+}
+puts $summary "unconstrained_endpoints $unconstrained"
 foreach side {max min} {
   set check [dict get {max setup min hold} $side]
   set path [lindex [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack] 0]

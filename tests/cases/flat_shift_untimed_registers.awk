@@ -1,0 +1,2 @@
+/^unconstrained_endpoints / { $2 = "2134" }
+{ print }
