@@ -194,6 +194,16 @@ define xcheck
 	  grep -h "^CHECK\|FATAL\|rror" simulation.log; exit $$status
 endef
 
+# paths from presetn to the readies of the input ports and to their accepts, in the top's
+# netlist $(2), logged in the folder $(1); a run that ends without its summary fails
+define reset_paths
+	mkdir -p $(1)
+	rm -f $(1)/check.log
+	CHECK_NETLIST=$(2) FLOW_HOME=$(FLOW_HOME) $(LAYOUT_TOOL) -exit -no_init -no_splash -threads $(THREADS) \
+	  -log $(1)/check.log scripts/check_reset_paths.tcl > /dev/null 2>&1; status=$$?; \
+	  grep -h "^CHECK\|ERROR" $(1)/check.log; grep -q "^CHECK summary" $(1)/check.log && exit $$status; exit 1
+endef
+
 # the layout script $(2) of the target check $(1) on the database $(3), with the case's hook $(4)
 define target_check
 	mkdir -p $(TARGET_FOLDER)
