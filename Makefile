@@ -417,6 +417,31 @@ xcheck-cases:
 	  echo "$$case: caught, $$(grep -h '^CHECK xcheck:.* FAIL' $(XCHECK_FOLDER)/$$name/simulation.log | cut -d' ' -f2 | tr '\n' ' ')"; \
 	done
 
+# presetn against the readies of the input ports and the accepts behind them, on the top's
+# synthesized netlist; each case in tests/cases edits that netlist, and a netlist that does not
+# exist stands for a missing one: every case must fail a check that the netlist itself passes
+RESET_PATHS_FOLDER := $(BUILD)/reset_paths
+RESET_PATHS_NETLIST := $(BUILD)/tme_top/synth/synth.v
+RESET_PATHS_CASES := $(wildcard tests/cases/reset_paths_*.awk)
+.PHONY: check-reset-paths check-reset-paths-cases check-reset-paths-case
+check-reset-paths: $(RESET_PATHS_NETLIST)
+	$(call reset_paths,$(RESET_PATHS_FOLDER)/netlist,$(RESET_PATHS_NETLIST))
+check-reset-paths-case:
+	$(call reset_paths,$(RESET_PATHS_FOLDER)/$(CASE_NAME),$(RESET_PATHS_FOLDER)/$(CASE_NAME)/synth.v)
+check-reset-paths-cases: $(RESET_PATHS_NETLIST)
+	@test -n "$(RESET_PATHS_CASES)" || { echo "no reset path case in tests/cases"; exit 1; }
+	@$(MAKE) --no-print-directory check-reset-paths > /dev/null 2>&1; \
+	  grep -h "^CHECK .* FAIL" $(RESET_PATHS_FOLDER)/netlist/check.log | cut -d' ' -f2 | sort > $(RESET_PATHS_FOLDER)/base.txt
+	@for case in $(RESET_PATHS_CASES) missing_netlist; do name=$$(basename $$case .awk); folder=$(RESET_PATHS_FOLDER)/$$name; \
+	  rm -rf $$folder; mkdir -p $$folder; \
+	  if [ -f $$case ]; then awk -f $$case $(RESET_PATHS_NETLIST) > $$folder/synth.v; fi; \
+	  if $(MAKE) --no-print-directory check-reset-paths-case CASE_NAME=$$name > /dev/null 2>&1; then \
+	    echo "$$case: not caught"; exit 1; fi; \
+	  grep -q "^CHECK summary FAIL" $$folder/check.log || { echo "$$case: the run failed without a verdict"; exit 1; }; \
+	  caught=$$(grep -h "^CHECK .* FAIL" $$folder/check.log | cut -d' ' -f2 | grep -vx summary | sort \
+	    | comm -13 $(RESET_PATHS_FOLDER)/base.txt - | tr '\n' ' '); \
+	  if [ -n "$$caught" ]; then echo "$$case: caught, $$caught"; else echo "$$case: not caught"; exit 1; fi; done
+
 # targets of the specification that the sign-off command does not measure: hold cells of each
 # routed level, SLVT share of each level, the top's channels and the latency; each check runs on
 # a level's last database, the hold check on its routed one, and is seen to fail on its cases
@@ -476,8 +501,8 @@ pin-table-cases:
 
 # the project's own checks beside the sign-off command, and the cases that each is seen to fail on
 .PHONY: project-checks project-check-cases
-project-checks: scan-shift xcheck check-targets simulate-bench
-project-check-cases: scan-shift-cases xcheck-cases check-target-cases pin-table-cases
+project-checks: scan-shift xcheck check-targets simulate-bench check-reset-paths
+project-check-cases: scan-shift-cases xcheck-cases check-target-cases pin-table-cases check-reset-paths-cases
 
 # picture of the release's merged top for the documents: its partitions' cells, memories and
 # wires beside the top's own, drawn from the streamed layout
