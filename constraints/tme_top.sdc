@@ -93,11 +93,12 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
-# raw reset gating of the readies
-# post_ready, hdr_ready and pay_ready fall as soon as either raw reset is asserted, through one AND
-# gate each, so no port accepts a transfer in the first cycle of reset; the path has no clock and
-# must settle within one core period, before the neighbour's next edge
-set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_n presetn}] -to [get_ports {post_ready hdr_ready pay_ready}]
+# raw core reset gating of the readies
+# post_ready, hdr_ready and pay_ready fall as soon as rst_n is asserted, through one AND gate each,
+# so no port accepts a transfer in the first cycle of a core reset; the path has no clock and must
+# settle within one core period, before the neighbour's next edge. presetn reaches the readies
+# only through registers, which the port budgets above time
+set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n] -to [get_ports {post_ready hdr_ready pay_ready}]
 
 set typical_macros {fakeram7_64x256 fakeram7_128x64}
 source constraints/tme_derates.sdc

@@ -294,13 +294,13 @@ module tme_top
     partition_rst_n <= {(BANKS+1){core_rst_n}};
   end
 
-  // payload ready falls as soon as either raw reset is asserted; the flit taken by the delivery
-  // partition is qualified by the synchronized resets, which fall at the same moment
-  assign pay_ready = delivery_pay_ready & pay_cfg_valid & rst_n & presetn;
-  assign delivery_pay_valid = pay_valid & delivery_pay_ready & pay_cfg_valid & core_rst_n & apb_rst_n_core;
+  // payload ready and the flit taken by the delivery partition come from the same registers; an
+  // apb reset closes both through pay_cfg_valid, and the raw core reset drops the ready at once
+  assign pay_ready = delivery_pay_ready & pay_cfg_valid & rst_n;
+  assign delivery_pay_valid = pay_valid & delivery_pay_ready & pay_cfg_valid & core_rst_n;
 
   // cfg_valid reaches the payload ready through a register of its own, to split the wire from the
-  // register file to the south edge; it falls only with a reset, which gates the ready at once
+  // register file to the south edge
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       pay_cfg_valid <= 1'b0;
@@ -316,9 +316,7 @@ module tme_top
   tme_top_ingress u_ingress (
     .clk                (clk),
     .rst_n              (core_rst_n),
-    .config_rst_n       (apb_rst_n_core),
     .port_rst_n         (rst_n),
-    .port_presetn       (presetn),
     .post_valid         (post_valid),
     .post_data          (post_data),
     .post_ready         (post_ready),

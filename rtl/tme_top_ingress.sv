@@ -3,9 +3,7 @@ module tme_top_ingress
 (
   input  logic                    clk,
   input  logic                    rst_n,
-  input  logic                    config_rst_n,
   input  logic                    port_rst_n,
-  input  logic                    port_presetn,
 
   input  logic                    post_valid,
   input  logic [POST_WIDTH-1:0]   post_data,
@@ -52,15 +50,14 @@ module tme_top_ingress
   logic       hdr_accept;
   logic [7:0] hdr_crc;
 
-  // readies fall as soon as either raw reset is asserted
-  assign post_ready = post_ready_q & port_rst_n & port_presetn;
-  assign hdr_ready = hdr_ready_q & port_rst_n & port_presetn;
+  // the ready and the accept of a port take the same register, so the neighbour and the port
+  // register agree at every edge; an apb reset closes the readies through cfg_valid, never through
+  // a gate. The raw core reset drops the readies at once, since it clears the port registers anyway
+  assign post_ready = post_ready_q & port_rst_n;
+  assign hdr_ready = hdr_ready_q & port_rst_n;
 
-  // the accepts take the synchronized presetn instead, which falls at the same moment as the raw
-  // one, so the port registers see no raw reset and a transfer that the gated ready refused is not
-  // taken; a core reset clears the valid registers themselves
-  assign post_accept = post_valid & post_ready_q & config_rst_n;
-  assign hdr_accept = hdr_valid & hdr_ready_q & config_rst_n;
+  assign post_accept = post_valid & post_ready_q;
+  assign hdr_accept = hdr_valid & hdr_ready_q;
 
   assign post_open = post_ready_q;
   assign hdr_open = hdr_ready_q;

@@ -38,6 +38,7 @@ class tme_scoreboard;
   longint       last_header_cycle;
   bit           hwr_first_armed;
   longint       hwr_first_cycle;
+  longint       presetn_transfers;
 
   function new(tme_ref_model model);
     this.model = model;
@@ -56,6 +57,7 @@ class tme_scoreboard;
     last_header_cycle = -1;
     hwr_first_armed = 0;
     hwr_first_cycle = -1;
+    presetn_transfers = 0;
     host_hold = 0;
     host_unexpected = 0;
     flush_ends = 0;

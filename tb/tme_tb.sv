@@ -92,6 +92,7 @@ module tme_tb;
   longint       cpl_since;
   longint       unx_since;
   bit           reset_seen;
+  int           presetn_edges;
   logic [127:0] cpl_data_q;
   logic [127:0] unx_data_q;
   logic [640:0] hwr_word_q;
@@ -127,6 +128,7 @@ module tme_tb;
     unx_held = 1'b0;
     hwr_held = 1'b0;
     reset_seen = 1'b0;
+    presetn_edges = 0;
     cpl_since = 0;
     unx_since = 0;
     cpl_data_q = '0;
@@ -160,10 +162,26 @@ module tme_tb;
         end
       end
 
-      // no port takes a transfer while either domain is in reset
-      if ((!bus.rst_n || !bus.presetn) && (bus.post_ready || bus.hdr_ready || bus.pay_ready)) begin
-        sb.error($sformatf("ready during reset: post %0d header %0d payload %0d (rst_n %0d presetn %0d)",
-                           bus.post_ready, bus.hdr_ready, bus.pay_ready, bus.rst_n, bus.presetn));
+      // no port takes a transfer while the core is in reset; under presetn alone a port can still take one at
+      // the first edges after presetn falls, which the core processes like any other, and none later
+      if (!bus.rst_n && (bus.post_ready || bus.hdr_ready || bus.pay_ready)) begin
+        sb.error($sformatf("ready during core reset: post %0d header %0d payload %0d (presetn %0d)",
+                           bus.post_ready, bus.hdr_ready, bus.pay_ready, bus.presetn));
+      end
+      if (bus.presetn) begin
+        presetn_edges = 0;
+      end else begin
+        presetn_edges++;
+        if ((presetn_edges > PRESETN_LAST_POST_EDGE && bus.post_ready) ||
+            (presetn_edges > PRESETN_LAST_HEADER_EDGE && bus.hdr_ready) ||
+            (presetn_edges > PRESETN_LAST_PAYLOAD_EDGE && bus.pay_ready)) begin
+          sb.error($sformatf("ready at edge %0d after presetn fell: post %0d header %0d payload %0d",
+                             presetn_edges, bus.post_ready, bus.hdr_ready, bus.pay_ready));
+        end
+        if (bus.rst_n) begin
+          sb.presetn_transfers += int'(bus.post_valid && bus.post_ready) + int'(bus.hdr_valid && bus.hdr_ready) +
+                                  int'(bus.pay_valid && bus.pay_ready);
+        end
       end
 
       if (!bus.rst_n) begin
@@ -270,8 +288,8 @@ module tme_tb;
     cycle++;
   end
 
-  // a ready must fall as soon as its reset is asserted, between edges too; the host starts its count of
-  // unexpected notifications again with the core reset
+  // the input readies fall as soon as rst_n is asserted, and apb_pready as soon as presetn is, between edges
+  // too; the host starts its count of unexpected notifications again with the core reset
   always @(negedge bus.rst_n) begin
     if (sb != null) begin
       sb.host_unexpected = 0;
@@ -290,8 +308,8 @@ module tme_tb;
     end
     #(1ps);
     if (sb != null) begin
-      if (bus.post_ready || bus.hdr_ready || bus.pay_ready || bus.apb_pready) begin
-        sb.error("ready still high after presetn fell");
+      if (bus.apb_pready) begin
+        sb.error("apb_pready still high after presetn fell");
       end
     end
   end

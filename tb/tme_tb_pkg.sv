@@ -28,6 +28,12 @@ package tme_tb_pkg;
   // notification earlier
   localparam int VERDICT_CYCLES = 11;
 
+  // under presetn alone, the last rising edge of clk after presetn falls at which each input port can still
+  // take a transfer; its ready is 0 from then on while presetn is low
+  localparam int PRESETN_LAST_POST_EDGE = 3;
+  localparam int PRESETN_LAST_HEADER_EDGE = 2;
+  localparam int PRESETN_LAST_PAYLOAD_EDGE = 2;
+
   typedef struct packed {
     logic        enable;
     logic [63:0] base;

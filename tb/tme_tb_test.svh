@@ -21,6 +21,10 @@ class tme_tb_test;
   int unsigned      traffic_contexts;
   int unsigned      traffic_queue;
 
+  // the postings that the last reset pulse presented
+  logic [71:0]      pulse_keys[$];
+  logic [31:0]      pulse_cookies[$];
+
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_STATUS = 12'h004;
   localparam logic [11:0] REG_OVF_CLEAR = 12'h008;
@@ -3973,13 +3977,17 @@ class tme_tb_test;
     task reset_pulse(int which);
       realtime start;
       longint start_cycle;
+      longint transfers;
       int mode;
 
       // every input presents a transfer when the reset falls, postings with the host's count
       mode = post_q.count_mode;
       post_q.count_mode = COUNT_HOST;
+      pulse_keys.delete();
+      pulse_cookies.delete();
       for (int i = 0; i < 3; i++) begin
-        void'(post_push(make_key(16'h0902, 24'(random_word()), random_word()), 1'b0, 1'b0, buffer_address(0), 128));
+        pulse_keys.push_back(make_key(16'h0902, 24'(random_word()), random_word()));
+        pulse_cookies.push_back(post_push(pulse_keys[i], 1'b0, 1'b0, buffer_address(0), 128));
         void'(header_push(make_key(16'h0903, 24'(random_word()), random_word()), 128));
       end
       step(1);
@@ -3990,6 +3998,7 @@ class tme_tb_test;
       end
       start = $realtime;
       start_cycle = sb.cycle;
+      transfers = sb.presetn_transfers;
       if (which & 2) begin
         drive_presetn = 1'b0;
         -> drive_change;
@@ -3999,6 +4008,14 @@ class tme_tb_test;
         -> drive_change;
       end
       step(20);
+
+      // under presetn alone the ports take transfers at the first edges after it falls
+      if (which == 2) begin
+        $display("presetn alone: %0d transfers taken after it fell", sb.presetn_transfers - transfers);
+        if (sb.presetn_transfers == transfers) begin
+          sb.error("presetn alone: no transfer taken in the edges after it fell, the case is not exercised");
+        end
+      end
       if (which & 1) begin
         restart_sources();
       end
@@ -4014,6 +4031,24 @@ class tme_tb_test;
         -> drive_change;
       end
       post_q.count_mode = mode;
+    endtask
+
+    // a header for each posting of the last reset pulse once it is accepted, so that a posting taken in the
+    // edges after presetn fell is seen stored
+    task match_pulse_postings(string name);
+      int unsigned waited;
+      foreach (pulse_cookies[i]) begin
+        waited = 0;
+        while (!sb.by_cookie.exists(pulse_cookies[i])) begin
+          step(1);
+          waited++;
+          if (waited > 2000) begin
+            sb.error($sformatf("%s: posting %08h not accepted after 2000 cycles", name, pulse_cookies[i]));
+            return;
+          end
+        end
+        void'(header_push(pulse_keys[i], 64));
+      end
     endtask
 
     // an apb access in the first apb cycle after presetn rises
@@ -4165,6 +4200,7 @@ class tme_tb_test;
           step(400);
           reset_pulse(2);
           apb_access_after_reset("presetn in mid-traffic");
+          match_pulse_postings("presetn in mid-traffic");
         end
       join
       traffic_after_resets("traffic after presetn");
