@@ -93,11 +93,12 @@ unit benches by their file in tb/unit/, and layout runs by their record in runs/
      - ``post_valid`` and the registered ``post_ready`` are both 1 when ``rst_n`` falls between
        edges. The host counts the posting as accepted, and the reset ingress register drops it.
      - serious
-     - Each outgoing ready is gated by the raw resets as soon as they are asserted, on a bounded
-       asynchronous path.
+     - Each outgoing ready is gated by the raw ``rst_n`` as soon as it is asserted, on a bounded
+       asynchronous path. Under ``presetn`` alone the ready and its accept share one register.
      - reset_core, reset_apb, reset_both (every reset falls between edges with all three inputs
-       valid, readies checked low at every edge in reset and 1 ps after each reset falls, inputs
-       valid in the first cycle after)
+       valid, readies checked low at every edge of a core reset and 1 ps after ``rst_n`` falls,
+       and from the stated edge after ``presetn`` falls, inputs valid in the first cycle after);
+       ``make check-reset-paths``
    * - R9
      - The notification was drawn leaving the top while the delivery partition wrote the ring, so
        it left about two cycles before its ring data.

@@ -275,8 +275,8 @@ interface also applies to its ``ready`` in the reverse direction.
      - 4.5 ns
 
 In the ``shift`` mode both clocks run at 10 ns and every scan port has 3 ns outside the block.
-``post_ready``, ``hdr_ready`` and ``pay_ready`` also fall from either reset input through a path
-that is bounded to one core period (see Resets).
+``post_ready``, ``hdr_ready`` and ``pay_ready`` also fall from ``rst_n`` through a path that is
+bounded to one core period (see Resets).
 
 .. list-table:: Timing with these budgets
    :header-rows: 1
@@ -335,11 +335,14 @@ together, in any order. The block releases each through a three-stage synchroniz
        ``pclk`` edges after it.
 
 The minimum covers the synchronizers of both domains, one configuration handshake and the
-pipeline. While either reset is low, ``post_ready``, ``hdr_ready`` and ``pay_ready`` are 0, and
-they fall within one core period of the reset's assertion, so the neighbour sees 0 at its next
-edge. After the later release they stay 0 until the core holds its configuration, at most 100
-``clk`` cycles. The full rules are in the sections Resets at the ports and Requests that meet of
-:doc:`interface`, and in the section Resets of :doc:`specification`.
+pipeline. While ``rst_n`` is low, ``post_ready``, ``hdr_ready`` and ``pay_ready`` are 0, and they
+fall within one core period of its assertion, so the neighbour sees 0 at its next edge. Under
+``presetn`` alone they fall through registers of the ``clk`` domain: counting from the first
+rising edge of ``clk`` after ``presetn`` falls, the header and payload ports can still accept a
+transfer at the first two edges and the posting port at the first three, and the block processes
+these transfers. After the later release the readies stay 0 until the core holds its
+configuration, at most 100 ``clk`` cycles. The full rules are in the sections Resets at the ports
+and Requests that meet of :doc:`interface`, and in the section Resets of :doc:`specification`.
 
 Scan
 ----
@@ -540,7 +543,9 @@ Make targets
    * - ``make project-checks``
      - The project's own checks beside the sign-off command: the scan shift simulation of every
        chain, the four-state simulation of the top's RTL through both resets, the hold-cell and
-       SLVT shares, the channel widths and the latency. ``make project-check-cases`` runs each
+       SLVT shares, the channel widths, the latency, and the check that no path on the top's
+       synthesized netlist runs from ``presetn`` to an input port's ready or to the accept behind
+       it (``scripts/check_reset_paths.tcl``). ``make project-check-cases`` runs each
        check, the pin table's generator included, on its bad cases in tests/cases/, where each
        must fail.
    * - ``make pin-table PIN_TABLE_RUN=NAME``

@@ -609,18 +609,40 @@ and IRQ_ENABLE are both 1.
 Resets at the ports
 -------------------
 
-``post_ready``, ``hdr_ready`` and ``pay_ready`` fall as soon as either ``rst_n`` or ``presetn`` is
-asserted, through a gate on the raw reset inputs, so no input port accepts a transfer at an edge
-at which either reset is low. After both resets have been released they stay low until the core
-holds a configuration copy, and they rise within 100 cycles of ``clk`` after the later release. A
-transfer presented in the first cycle after a reset ends therefore waits until ``ready`` rises.
+``post_ready``, ``hdr_ready`` and ``pay_ready`` fall as soon as ``rst_n`` is asserted, through a
+gate on the raw reset input, so no input port accepts a transfer at an edge at which ``rst_n`` is
+low.
+
+``presetn`` alone leaves the core running and closes the input ports through registers in the
+``clk`` domain, so the neighbour and the engine see the same ``ready`` at every edge. Counting the
+rising edges of ``clk`` from the first one after ``presetn`` falls, each port can still accept a
+transfer up to the edge given in the table, and accepts none at a later edge while ``presetn`` is
+low. Up to that edge its ``ready`` follows its usual rules and can also rise. The core processes a
+transfer accepted at these edges like any other. Because ``presetn`` is asynchronous to ``clk``,
+an assertion shortly before an edge may be seen only at the next one, which moves the count by one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Port
+     - Last edge that can take a transfer after ``presetn`` falls
+   * - Header (``hdr_ready``) and payload (``pay_ready``)
+     - 2
+   * - Posting (``post_ready``)
+     - 3
+
+After both resets have been released the readies stay low until the core holds a configuration
+copy, and they rise within 100 cycles of ``clk`` after the later release. A transfer presented in
+the first cycle after a reset ends therefore waits until ``ready`` rises.
 
 While ``rst_n`` is low, ``hwr_valid``, ``cpl_valid`` and ``unx_valid`` are 0 from the 17th cycle of
 ``clk`` on. A transfer completed on these ports before they fall counts as delivered, and a message
 cut by the reset gets no further host write and no completion. ``presetn`` alone does not stop
-them. An unexpected message accepted before ``presetn`` is handled with the configuration that the
-core held when its ring space was reserved, the old one or the default one. Messages accepted
-after the readies return use the default configuration (ring disabled).
+them. An unexpected message accepted before ``presetn`` falls is handled with the configuration
+that the core held when its ring space was reserved, the old one or the default one. Messages
+accepted after it falls, at the edges above or after the readies return, use the default
+configuration (ring disabled).
 
 ``apb_pready`` is 0 while ``presetn`` is low and for the three ``pclk`` edges that release the APB
 domain's synchronizer. An APB access presented in that time waits, and completes in the first
@@ -703,8 +725,9 @@ port, or states that their order is free.
    * - An APB write while ``rst_n`` is low
      - A configuration write is stored in the APB domain and reaches the core with the fresh copy
        after release. An OVF_CLEAR or INJ_GO request is dropped.
-   * - A transfer on an input port at the edge where a reset is asserted
-     - The transfer does not take place, because ``ready`` falls with the reset.
+   * - A transfer on an input port at the edge where ``rst_n`` is asserted
+     - The transfer does not take place, because ``ready`` falls with ``rst_n``. Under ``presetn``
+       alone the ports accept transfers up to the edges given in Resets at the ports.
    * - A header while a pool drain is in progress
      - ``hdr_ready`` is 0 until the drain ends. The outcome of every header is unchanged.
    * - A posting that crosses an unexpected header still in flight

@@ -653,12 +653,20 @@ trip (one APB cycle, three core cycles and three APB cycles, at most about 55 ns
 pipeline (12 ns), about 107 ns in all. Every register that a reset must clear has therefore seen
 it before release.
 
-``post_ready``, ``hdr_ready`` and ``pay_ready`` are each the AND of a registered ready with the raw
-``rst_n`` and the raw ``presetn`` inputs, so they fall as soon as either reset is asserted and no
-port accepts a transfer while the logic behind it is in reset. This asynchronous path is bounded by
-``set_max_delay`` in the SDC. After release, all three stay low until the core holds a
-configuration copy, at most 100 cycles of ``clk`` after the later release. ``apb_pready`` is 0
-while the APB domain is in reset.
+``post_ready``, ``hdr_ready`` and ``pay_ready`` are each the AND of a ready register with the raw
+``rst_n`` input, and a port takes a transfer when its valid and the same register are 1. The readies
+fall as soon as ``rst_n`` is asserted, on an asynchronous path bounded by ``set_max_delay`` in the
+SDC, and the core reset discards whatever the port registers take meanwhile. The logic behind the
+input ports is the core, which ``presetn`` does not reset, so ``presetn`` reaches the readies only
+through ``cfg_valid``. It clears ``cfg_valid`` at the first rising edge of ``clk`` after it falls
+(or at the next one, when it falls shortly before an edge). The header ready register and
+``pay_cfg_valid`` fall at the second edge and the posting ready register at the third, through
+``post_allowed_q``. A port can still take a transfer at the edge at which its register falls and at
+those before, which the core processes as usual, and takes none later while ``presetn`` is low
+(:doc:`interface`, Resets at the ports). Because the ready and its accept share one register, the
+neighbour and the port register agree at every edge. After release, all three readies stay low until
+the core holds a configuration copy, at most 100 cycles of ``clk`` after the later release.
+``apb_pready`` is 0 while the APB domain is in reset.
 
 The delivery partition keeps its own copy of the ring enable, base and size, and forms the
 reservation and every ring line address of a message from it. It reserves a message's lines when
