@@ -1,8 +1,9 @@
 # the readies of the input ports and the accepts behind them against presetn, on the top's
-# synthesized netlist: no path from presetn reaches a ready or its accept, and every source of a
+# synthesized netlist: no path from presetn reaches a ready or its accept, every source of a
 # ready but the raw rst_n also feeds its accept, so the neighbour and the port register see the
-# same registers. The set and clear arcs of the reset synchronizers count as paths here, although
-# the timer leaves them out of its own walk
+# same registers, and no path from presetn reaches the inputs of those registers, which would
+# make them the first stage that samples it. The set and clear arcs of the reset synchronizers
+# count as paths here, although the timer leaves them out of its own walk
 set netlist $::env(CHECK_NETLIST)
 set failed 0
 
@@ -147,5 +148,16 @@ dict for {port sink} $sinks {
     verdict same_register:$port [expr {[llength $missing] == 0}] \
       [expr {[llength $missing] ? "ready sources not seen by the accept: [join $missing {, }]" : "[join $ready {, }]"}]
   }
+
+  set sampled {}
+  foreach register $registers {
+    foreach pin [get_pins -of_objects [get_cells [string range $register 9 end]] -filter "direction == input"] {
+      if {![get_property $pin is_register_clock] && [dict exists $reached [get_full_name $pin]]} {
+        lappend sampled [get_full_name $pin]
+      }
+    }
+  }
+  verdict register_input:$port [expr {[llength $sampled] == 0}] \
+    [expr {[llength $sampled] ? "presetn reaches [join $sampled {, }]" : "no path from presetn to the inputs of [join $registers {, }]"}]
 }
 finish
