@@ -1,9 +1,10 @@
 # the readies of the input ports and the accepts behind them against presetn, on the top's
-# synthesized netlist: no path from presetn reaches a ready or its accept, every source of a
-# ready but the raw rst_n also feeds its accept, so the neighbour and the port register see the
-# same registers, and no path from presetn reaches the inputs of those registers, which would
-# make them the first stage that samples it. The set and clear arcs of the reset synchronizers
-# count as paths here, although the timer leaves them out of its own walk
+# synthesized netlist: no path from presetn reaches a ready or its accept, the ready and its
+# accept have the same sources, so the neighbour and the engine see the same registers, and no
+# path from presetn reaches the inputs of those registers, which would make them the first stage
+# that samples it. The set and clear arcs of the reset synchronizers count as paths here, although
+# the timer leaves them out of its own walk. The raw rst_n and its synchronizers are left out of
+# the sources, since the core reset discards the port state
 set netlist $::env(CHECK_NETLIST)
 set failed 0
 
@@ -40,12 +41,13 @@ if {[catch {read_verilog $netlist; link_design tme_top} message]} {
   finish
 }
 
-# each ready and the point where its transfer is taken: the data pin of the port's valid
-# register, or the partition pin that takes the flit
+# each ready, its valid, and the pins where its transfer is taken: the data pin of the port's
+# valid register, or the delivery partition's pins, which take a flit when pay_valid, pay_ready
+# and cfg_valid are all 1
 set accepts {
-  post_ready {register {u_ingress.post_stage_valid$*} D}
-  hdr_ready {register {u_ingress.hdr_stage_valid$*} D}
-  pay_ready {pin u_delivery/pay_valid}
+  post_ready {post_valid {{u_ingress.post_stage_valid$*} D}}
+  hdr_ready {hdr_valid {{u_ingress.hdr_stage_valid$*} D}}
+  pay_ready {pay_valid {u_delivery pay_valid u_delivery cfg_valid}}
 }
 set present 1
 foreach port [concat presetn rst_n [dict keys $accepts]] {
@@ -54,70 +56,91 @@ foreach port [concat presetn rst_n [dict keys $accepts]] {
     set present 0
   }
 }
+
+# an empty box's pin has no direction, so its net stands for it
 set sinks [dict create]
 set sink_pins [dict create]
 dict for {port accept} $accepts {
-  lassign $accept kind name pin
-  if {$kind eq "register"} {
-    set objects [get_pins -quiet -of_objects [get_cells -quiet $name] -filter "name == $pin"]
-    set pins $objects
-  } else {
-    set objects [get_nets -quiet -of_objects [get_pins -quiet $name]]
-    set pins [get_pins -quiet -of_objects $objects]
+  lassign $accept valid points
+  dict set sinks $port {}
+  dict set sink_pins $port [get_ports -quiet $port]
+  foreach {cell name} $points {
+    set pin [get_pins -quiet -of_objects [get_cells -quiet $cell] -filter "name == $name"]
+    if {[llength $pin] != 1} {
+      verdict ports 0 "$port: [llength $pin] pins match $cell/$name"
+      set present 0
+      continue
+    }
+    if {[get_property $pin direction] eq "input"} {
+      dict lappend sinks $port $pin
+      dict lappend sink_pins $port $pin
+    } else {
+      set net [get_nets -of_objects $pin]
+      dict lappend sinks $port $net
+      dict lappend sink_pins $port {*}[get_pins -of_objects $net]
+    }
   }
-  if {[llength $objects] != 1} {
-    verdict ports 0 "$port: [llength $objects] accept points match $name"
-    set present 0
-  }
-  dict set sinks $port $objects
-  dict set sink_pins $port [concat [get_ports $port] $pins]
 }
 if {!$present} {
   finish
 }
 
-# the walk forward from presetn; each set or clear pin reached goes on from its register's outputs
-set reached [dict create]
-set crossed {}
-set frontier [get_ports presetn]
-while {[llength $frontier] > 0} {
-  foreach pin [get_fanout -from $frontier] {
-    dict set reached [get_full_name $pin] 1
-  }
-  set next {}
-  foreach pin [get_fanout -from $frontier -endpoints_only] {
-    if {[string first / [get_full_name $pin]] < 0 || [get_property $pin is_register_clock]} {
-      continue
+# the walk forward from a reset port; each set or clear pin reached goes on from its register's
+# outputs
+proc reset_walk {port} {
+  set reached [dict create]
+  set crossed {}
+  set frontier [get_ports $port]
+  while {[llength $frontier] > 0} {
+    foreach pin [get_fanout -from $frontier] {
+      dict set reached [get_full_name $pin] 1
     }
-    foreach edge [get_timing_edges -from $pin] {
-      set output [get_property $edge to_pin]
-      if {[get_property $output direction] eq "output" && ![dict exists $reached [get_full_name $output]]} {
-        dict set reached [get_full_name $output] 1
-        lappend next $output
-        lappend crossed [get_full_name $pin]
+    set next {}
+    foreach pin [get_fanout -from $frontier -endpoints_only] {
+      if {[string first / [get_full_name $pin]] < 0 || [get_property $pin is_register_clock]} {
+        continue
+      }
+      foreach edge [get_timing_edges -from $pin] {
+        set output [get_property $edge to_pin]
+        if {[get_property $output direction] eq "output" && ![dict exists $reached [get_full_name $output]]} {
+          dict set reached [get_full_name $output] 1
+          lappend next $output
+          lappend crossed [get_full_name [get_cells -of_objects $pin]]
+        }
       }
     }
+    set frontier $next
   }
-  set frontier $next
+  return [list $reached [lsort -unique $crossed]]
 }
 
-# the walk must pass the synchronizer of presetn, or it proves nothing
-set crossed [lsort -unique $crossed]
+# both walks must pass the synchronizers of their reset, or they prove nothing
+lassign [reset_walk presetn] reached crossed
 verdict presetn_walk [expr {[llength $crossed] > 0}] \
-  "[llength $crossed] set or clear pins crossed, [dict size $reached] pins reached"
+  "[llength $crossed] registers crossed through a set or clear arc, [dict size $reached] pins reached"
+lassign [reset_walk rst_n] core_reached core_crossed
+verdict rst_n_walk [expr {[llength $core_crossed] > 0}] \
+  "[llength $core_crossed] registers crossed through a set or clear arc"
+set exempt [list port:rst_n]
+foreach register $core_crossed {
+  lappend exempt register:$register
+}
 
 # sources of a ready or an accept: ports, registers, and nets that nothing in the netlist drives
-# (the partitions' outputs)
+# (the partitions' outputs); the raw rst_n and its synchronizers are left out
 proc sources {objects} {
   set result {}
   foreach start [get_fanin -to $objects -startpoints_only] {
     set name [get_full_name $start]
     if {[string first / $name] < 0} {
-      lappend result port:$name
+      set source port:$name
     } elseif {[get_property $start is_register_clock]} {
-      lappend result register:[get_full_name [get_cells -of_objects $start]]
+      set source register:[get_full_name [get_cells -of_objects $start]]
     } else {
-      lappend result net:[get_full_name [get_nets -of_objects $start]]
+      set source net:[get_full_name [get_nets -of_objects $start]]
+    }
+    if {[lsearch -exact $::exempt $source] < 0} {
+      lappend result $source
     }
   }
   return [lsort -unique $result]
@@ -133,20 +156,26 @@ dict for {port sink} $sinks {
   verdict presetn:$port [expr {[llength $hits] == 0}] \
     [expr {[llength $hits] ? "reached by presetn at [join $hits {, }]" : "no path from presetn to the ready or its accept"}]
 
-  set ready [lsearch -all -inline -not -exact [sources [get_ports $port]] port:rst_n]
-  set accept [sources $sink]
+  # the accept also sees the port's own valid
+  set ready [sources [get_ports $port]]
+  set accept [lsearch -all -inline -not -exact [sources $sink] port:[lindex [dict get $accepts $port] 0]]
   set registers [lsearch -all -inline -glob $ready register:*]
-  set missing {}
+  set differ {}
   foreach source $ready {
     if {[lsearch -exact $accept $source] < 0} {
-      lappend missing $source
+      lappend differ "$source (ready only)"
+    }
+  }
+  foreach source $accept {
+    if {[lsearch -exact $ready $source] < 0} {
+      lappend differ "$source (accept only)"
     }
   }
   if {[llength $registers] == 0} {
     verdict same_register:$port 0 "no register drives the ready: $ready"
   } else {
-    verdict same_register:$port [expr {[llength $missing] == 0}] \
-      [expr {[llength $missing] ? "ready sources not seen by the accept: [join $missing {, }]" : "[join $ready {, }]"}]
+    verdict same_register:$port [expr {[llength $differ] == 0}] \
+      [expr {[llength $differ] ? "sources differ: [join $differ {, }]" : "[join $ready {, }]"}]
   }
 
   set sampled {}
