@@ -300,7 +300,9 @@ module tme_top
   assign delivery_pay_valid = pay_valid & delivery_pay_ready & pay_cfg_valid & core_rst_n;
 
   // cfg_valid reaches the payload ready through a register of its own, to split the wire from the
-  // register file to the south edge
+  // register file to the south edge. The delivery partition takes a flit only while its cfg_valid
+  // is 1, so it gets this register too: with cfg_valid itself it would refuse the flit of the
+  // edge after an apb reset clears cfg_valid, which the ready still offers
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       pay_cfg_valid <= 1'b0;
@@ -827,7 +829,7 @@ module tme_top
     .cfg_ring_base      (cfg_ring_base),
     .cfg_ring_size_log2 (cfg_ring_size_log2),
     .cfg_ring_rdptr     (cfg_ring_rdptr),
-    .cfg_valid          (cfg_valid),
+    .cfg_valid          (pay_cfg_valid),
     .sts_ring_wrptr     (delivery_ring_wrptr),
     .sts_discard        (delivery_discard),
     .sts_length_error   (delivery_length_error)

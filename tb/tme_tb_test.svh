@@ -3978,6 +3978,7 @@ class tme_tb_test;
       realtime start;
       longint start_cycle;
       longint transfers;
+      int unsigned waited;
       int mode;
 
       // every input presents a transfer when the reset falls, postings with the host's count
@@ -3989,6 +3990,20 @@ class tme_tb_test;
         pulse_keys.push_back(make_key(16'h0902, 24'(random_word()), random_word()));
         pulse_cookies.push_back(post_push(pulse_keys[i], 1'b0, 1'b0, buffer_address(0), 128));
         void'(header_push(make_key(16'h0903, 24'(random_word()), random_word()), 128));
+      end
+
+      // presetn alone falls while the pulse's postings are presented, so that a posting taken in the edges
+      // after it is one of them, which match_pulse_postings then matches
+      if (which == 2) begin
+        waited = 0;
+        while (!(vif.post_valid && vif.post_data[255:224] == pulse_cookies[0])) begin
+          step(1);
+          waited++;
+          if (waited > 2000) begin
+            sb.error("presetn alone: the pulse's first posting not presented after 2000 cycles");
+            break;
+          end
+        end
       end
       step(1);
       #(period_ns * 0.23ns);
