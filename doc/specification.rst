@@ -664,9 +664,10 @@ through ``cfg_valid``. It clears ``cfg_valid`` at the first rising edge of ``clk
 ``post_allowed_q``. A port can still take a transfer at the edge at which its register falls and at
 those before, which the core processes as usual, and takes none later while ``presetn`` is low
 (:doc:`interface`, Resets at the ports). Because the ready and its accept share one register, the
-neighbour and the port register agree at every edge. After release, all three readies stay low until
-the core holds a configuration copy, at most 100 cycles of ``clk`` after the later release.
-``apb_pready`` is 0 while the APB domain is in reset.
+neighbour and the port register agree at every edge. The delivery partition takes a flit only while
+its ``cfg_valid`` input is 1, so that input is driven by ``pay_cfg_valid`` too. After release, all
+three readies stay low until the core holds a configuration copy, at most 100 cycles of ``clk``
+after the later release. ``apb_pready`` is 0 while the APB domain is in reset.
 
 The delivery partition keeps its own copy of the ring enable, base and size, and forms the
 reservation and every ring line address of a message from it. It reserves a message's lines when
