@@ -153,7 +153,6 @@ var
   host_unexpected: header_count_t;
   host_received: return_count_t;
   host_ended: boolean;
-  host_after_flush: boolean;
   host_wants_end: boolean;
   clear_accepted: boolean;
   status_flushing: boolean;
@@ -1131,7 +1130,6 @@ begin
       undefine receives[m.receive].host_count;
     case FLUSH_END:
       host_ended := true;
-      host_after_flush := true;
       host_wants_end := false;
     end;
   end;
@@ -1152,11 +1150,10 @@ begin
   host_settle();
 end;
 
--- host: clears the overflow state with its count, once it holds no returned posting or, after
--- a status 6 completion, once it has matched what it can
+-- host: clears the overflow state with its count once it has matched what it can, also while
+-- it holds returned postings
 rule "host writes OVF_CLEAR"
-  !clear_pending & overflow & host_can_settle() & !host_unsettled() &
-  (host_after_flush | !host_holds())
+  !clear_pending & overflow & host_can_settle() & !host_unsettled()
 ==>
 begin
   clear_pending := true;
@@ -1185,7 +1182,6 @@ begin
     overflow := false;
     flush_overflow := false;
     clear_accepted := true;
-    host_after_flush := false;
   end;
   clear_pending := false;
   undefine clear_count_equal;
@@ -1230,7 +1226,6 @@ begin
   host_unexpected := 0;
   host_received := 0;
   host_ended := false;
-  host_after_flush := false;
   host_wants_end := false;
   clear_accepted := false;
   status_flushing := false;
