@@ -119,8 +119,8 @@ Ports
    * - ``apb_pready``
      - out
      - 1
-     - 1 while the APB domain is out of reset, except while a second OVF_CLEAR or INJ_GO write
-       waits (see APB registers).
+     - 1 in an access phase while the APB domain is out of reset, except while a second OVF_CLEAR
+       or INJ_GO write waits (see APB registers). Outside an access phase its value is free.
    * - ``apb_pslverr``
      - out
      - 1
@@ -412,10 +412,11 @@ core reset and rises by one for every accepted posting.
 APB registers
 -------------
 
-All registers are 32 bits wide at byte addresses. ``apb_pready`` is 1 while the APB domain is out
-of reset, so accesses have no wait state, with one exception. An OVF_CLEAR write, or an INJ_GO
-write with bit 0 set, while the previous request of the same kind has not yet crossed to the core
-holds ``apb_pready`` at 0 until it has, and then completes. An access to an address not listed
+All registers are 32 bits wide at byte addresses. ``apb_pready`` is 1 in an access phase while the
+APB domain is out of reset, so accesses have no wait state, with one exception. An OVF_CLEAR write,
+or an INJ_GO write with bit 0 set, while the previous request of the same kind has not yet crossed
+to the core holds ``apb_pready`` at 0 until it has, and then completes. Outside an access phase the
+value of ``apb_pready`` is free. An access to an address not listed
 gives ``apb_pslverr`` = 1 and, for a read, ``apb_prdata`` = 0. A write to a read-only register is
 ignored without an error, and a read of a write-only register returns 0.
 
