@@ -674,9 +674,9 @@ port, or states that their order is free.
      - The host writes and the completion are the same. Flits that arrive first are staged, and
        flits that arrive after the verdict pass straight through.
    * - A host write and its message's completion or notification
-     - The completion or notification is presented at the earliest in the cycle after the
-       message's last beat is transferred. The order between host writes of a later message and
-       the completion of an earlier one is free.
+     - The completion or notification is presented at the earliest two cycles after the edge at
+       which the message's last beat is transferred. The order between host writes of a later
+       message and the completion of an earlier one is free.
    * - A returned posting and message completions
      - The return enters the completion stream after its posting was accepted. Its position
        relative to message completions is free.
