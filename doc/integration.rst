@@ -476,7 +476,8 @@ verification of the host side should be written from.
      - Host duties and open cases in :doc:`interface`, and Flush in :doc:`specification`
    * - Order returned postings by sequence number, and match notifications in the order received
      - Order of completions and notifications in :doc:`interface`
-   * - At a core reset, drop waiting notifications and held returns, and restart both counts
+   * - At a core reset, drop waiting notifications and held returns, restart both counts, and
+       write 0 to RING_RDPTR while ``rst_n`` is low, since the write pointer restarts at 0
      - Host duties and open cases in :doc:`interface`
    * - Spread wildcard postings of one context, which the engine returns when they come more
        often than one every five cycles while headers consume them

@@ -270,12 +270,13 @@ Unexpected-payload ring
 
 The ring is described by its base (64-byte aligned), its size in 64-byte lines (a power of two
 from 1 to 2^20), the engine's write pointer and the host's read pointer. Both pointers count lines,
-are 32 bits wide and run freely, and are compared modulo 2^32. The ring holds the write pointer
-minus the read pointer (used) lines.
+are 32 bits wide and run freely, and are compared modulo 2^32. The lines from the read pointer up
+to the write pointer hold notified messages that the host has not yet read.
 
 Ring space is reserved when the engine takes an unexpected verdict at the head of its verdict
 queue, in verdict order and against the read pointer that the core holds at that time. A message of L bytes is reserved
-only if all its lines fit (used + ceil(L/64) <= size). The write pointer in RING_WRPTR advances by
+only if all its lines fit (used + ceil(L/64) <= size), where used counts every reserved line, also
+the lines of messages whose notification has not been issued. The write pointer in RING_WRPTR advances by
 the reserved lines when the message's notification is issued, not at the reservation. A message
 that does not fit, or arrives while the ring is disabled, is discarded whole (status 2 or 1), and
 the write pointer is unchanged. A message of length 0 takes no line and gets status 0, also while
@@ -503,7 +504,7 @@ ignored without an error, and a read of a write-only register returns 0.
      - CNT_ECC_UNCORR
      - RO
      - 0x0
-     - Double-bit errors.
+     - Entries returned with status 5, one count each.
    * - 0x048
      - CNT_DISCARD
      - RO
@@ -567,7 +568,8 @@ holds 5 bits and reads back what was written, but values 21 to 31 are reserved a
 verified. The ring's base and size are changed only while the ring is disabled.
 
 OVF_CLEAR and INJ_GO requests travel with the next configuration copy, one request of each kind at
-a time. A request written while ``rst_n`` is low is dropped. Configuration writes made while
+a time. A request written while ``rst_n`` is low, or completed at one of the first three ``pclk``
+edges after its release, is dropped. Configuration writes made while
 ``rst_n`` is low are kept in the APB domain and reach the core with the fresh copy after release.
 
 Error injection
@@ -579,7 +581,8 @@ INJ_BIT_B. It is XORed into that way's stored 128-bit codeword (bits 127:120 are
 one read-modify-write, without recomputing the check bits. One enabled bit gives a correctable
 error and two give an uncorrectable error when the entry is next read by a lookup or the
 scrubber. An injection into a way that holds no posting changes only stored bits that nothing
-reads. For the wildcard unit (unit 4) only bit 16 of the way field is used.
+reads. For the wildcard unit (unit 4) only bit 16 of the way field is used. A posting takes the
+lowest free way of its set, in a bank and in the wildcard table.
 
 Injections reach the core at least one configuration copy apart, since a second INJ_GO waits until
 the first has crossed. A bank or the wildcard unit keeps one injection waiting while another is
@@ -603,7 +606,8 @@ Interrupt
 
 An IRQ_STATUS bit is set in the APB domain when the matching event shows between two consecutive
 received bundles: entry into the overflow state, or a change of the corrected-error,
-uncorrected-error, discard or length-error count. Writing 1 to a bit clears it, and a cause that
+uncorrected-error, discard or length-error count. The first bundle after either reset sets no
+bit. Writing 1 to a bit clears it, and a cause that
 arrives in the cycle of the clearing write stays set. ``apb_irq`` is 1 while any bit of IRQ_STATUS
 and IRQ_ENABLE are both 1.
 
@@ -703,7 +707,8 @@ port, or states that their order is free.
        APB domain leaves reset, it completes then and takes effect.
    * - An APB write while ``rst_n`` is low
      - A configuration write is stored in the APB domain and reaches the core with the fresh copy
-       after release. An OVF_CLEAR or INJ_GO request is dropped.
+       after release. An OVF_CLEAR or INJ_GO request written while ``rst_n`` is low, or completed
+       at one of the first three ``pclk`` edges after its release, is dropped.
    * - A transfer on an input port at the edge where a reset is asserted
      - The transfer does not take place, because ``ready`` falls with the reset.
    * - A header while a pool drain is in progress
@@ -769,7 +774,8 @@ the specification).
 * Sequence numbers are compared modulo 2^46.
 * At a core reset the host drops its waiting notifications and held returns, as the engine drops
   its postings, and sets both of its counts to 0 when ``rst_n`` is released. Transfers accepted
-  while ``rst_n`` is low are not counted.
+  while ``rst_n`` is low are not counted. It writes 0 to RING_RDPTR while ``rst_n`` is low, since
+  the write pointer restarts at 0.
 
 The engine does not protect against the following case, which remains open.
 

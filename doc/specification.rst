@@ -636,8 +636,9 @@ The top sends them no request in that cycle, since its readies wait for the conf
        overflow state, the returned count, the sequence counter and all delivery state. Postings
        held by the engine are lost, and messages in delivery are abandoned without completion.
        ``hwr_valid``, ``cpl_valid`` and ``unx_valid`` are 0 from the 17th cycle of ``rst_n`` low.
-       APB registers keep their values. An OVF_CLEAR or INJ_GO request written while the core is
-       in reset is dropped. After release the core takes a fresh copy of the configuration.
+       APB registers keep their values. An OVF_CLEAR or INJ_GO request written while ``rst_n`` is
+       low, or completed at one of the first three ``pclk`` edges after its release, is dropped.
+       After release the core takes a fresh copy of the configuration.
    * - ``presetn``
      - 200 ns
      - Clears the APB register file (configuration to its defaults, ring disabled) and both halves
