@@ -461,9 +461,12 @@ verification of the host side should be written from.
 
    * - Duty
      - Where it is specified
-   * - Put the host's count of unexpected notifications into every posting, and make the posting
-       within 2^15 notifications of taking the count
-     - Posting in :doc:`interface`, and Unexpected count in :doc:`specification`
+   * - Put the host's count of unexpected notifications into every posting, counting every
+       notification that the host has accepted, and make the posting within 2^15 notifications of
+       taking the count. A count that misses more than 16 starts a flush, and at one one-flit
+       unexpected message a cycle one missing accepted notification did so, as measured by the
+       top bench.
+     - Posting in :doc:`interface`, and Unexpected count and Throughput in :doc:`specification`
    * - Match the postings returned with status 3, 4 or 5, and write their count to OVF_CLEAR,
        which ends the overflow state. Until a clear is accepted, every posting is returned.
      - Set occupancy and the overflow state in :doc:`specification`, and Requests that meet in

@@ -128,8 +128,10 @@ are the unexpected headers ahead of the posting that the host had not seen.
 A flush so started returns the posting itself. A posting that is returned at admission, or that
 lies after a flush point in the stream, is not compared, because it is returned anyway. The host
 must make each posting within 2^15 unexpected notifications of taking its count, so that *d* is
-never taken modulo 2^16 wrongly. Unexpected headers that no posting crosses with a matching key
-cost nothing.
+never taken modulo 2^16 wrongly. A posting whose count misses more than 16 unexpected verdicts
+ahead of it starts a flush whatever the keys. At one unexpected one-flit message a cycle the
+engine's own latency from a header to its notification uses all 16, so the host must include in
+each posting's count every notification that it has accepted.
 
 Flush
 ~~~~~
@@ -417,6 +419,14 @@ Header admission stops during a pool drain and a flush, when verdict credits, in
 wildcard queue credits run out, and while returns wait for cycles without a header verdict. The throughput figures hold for workloads in which drains are rare. The
 posting rate also needs wildcard postings spread over several wildcard sets (see Wildcard rate in
 one context).
+
+With unexpected messages the rates also need the host to count every notification that it has
+accepted, because a posting whose count misses more than 16 unexpected verdicts starts a flush
+(see Unexpected count). The top bench measured this with a posting every fourth cycle. With a
+one-flit unexpected message every cycle, a posting whose count lacked one notification that the
+host had already accepted started a flush, and one whose count held every accepted notification
+did not. With unexpected messages of length 0, two missing did not start a flush and three did.
+With three headers in four unexpected, one flit each, one missing started a flush.
 
 The workload run of the testbench prints ``FIGURE match_permille``, ``FIGURE flit_permille`` and
 ``FIGURE post_permille``, each the count per 1000 cycles in a steady-state window of 1000 cycles.
