@@ -467,15 +467,17 @@ verification of the host side should be written from.
        unexpected message a cycle one missing accepted notification did so, as measured by the
        top bench.
      - Posting in :doc:`interface`, and Unexpected count and Throughput in :doc:`specification`
-   * - Match the postings returned with status 3, 4 or 5, and write their count to OVF_CLEAR,
-       which ends the overflow state. Until a clear is accepted, every posting is returned.
-     - Set occupancy and the overflow state in :doc:`specification`, and Requests that meet in
-       :doc:`interface`
+   * - Count the postings returned with status 3, 4 or 5, and once the host has matched what it
+       can, write that count to OVF_CLEAR, which ends the overflow state, and post the returned
+       postings that it still holds again, oldest first, ahead of new receives. Until a clear is
+       accepted, every posting is returned.
+     - Set occupancy and the overflow state in :doc:`specification`, and Requests that meet and
+       Host duties and open cases in :doc:`interface`
    * - Configure the unexpected-payload ring (base, size, enable) while it is disabled, and
        advance RING_RDPTR as lines are read
      - Unexpected-payload ring and Configuration in :doc:`interface`
-   * - After a flush, wait for the status 6 completion, match the waiting notifications, write
-       OVF_CLEAR and post the returned postings again, oldest first, ahead of new receives
+   * - After a flush, wait for the status 6 completion and match the waiting notifications before
+       the clear
      - Host duties and open cases in :doc:`interface`, and Flush in :doc:`specification`
    * - Order returned postings by sequence number, and match notifications in the order received
      - Order of completions and notifications in :doc:`interface`
@@ -558,7 +560,8 @@ Make targets
        sets are a known miss.
    * - ``make model``
      - Runs the two protocol models and their nine planted-fault variants (outside CI). It needs
-       the Debian package ``rumur`` and a C compiler, and took 672 s with 4 threads.
+       the Debian package ``rumur`` and a C compiler. It fails, because one run of the message
+       model passes its 300 s limit (Protocol models in :doc:`specification`).
 
 Further targets build one level's stages: ``synth-<level>``, ``place-<level>``,
 ``route-<level>``, ``views-<partition>`` (the partition's timing view for each corner),

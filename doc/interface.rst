@@ -746,13 +746,14 @@ Host duties and open cases
 The host keeps its own list of postings that the engine returned and of unexpected notifications.
 It matches a new receive against its unexpected list before posting it, and matches every
 unexpected notification against the postings that it holds. It counts every completion with
-status 3, 4 or 5 and writes that count to OVF_CLEAR once it has matched those postings.
+status 3, 4 or 5 and writes that count to OVF_CLEAR.
 
 Every posting carries the host's count of unexpected notifications that it has accepted on
 ``unx_*`` since the core reset. The host also keeps the following rules. The message model
-checks each of them except the wait for the status 6 completion, which it did not show to be
-needed at the sizes it runs, and which stays a duty because it is safe (see Protocol models in
-the specification).
+checks each of them except two (see Protocol models in the specification). It did not show the
+wait for the status 6 completion to be needed at the sizes it runs, and the wait stays a duty
+because it is safe. It has not checked in full the clear outside a flush while the host holds
+returned postings.
 
 * It takes notifications in the order received and returned postings in sequence order. A posting
   returned with status 5 carries sequence number 0, and the host places it by its cookie among
@@ -768,9 +769,9 @@ the specification).
 * Before it makes a receive, the host matches everything that it can.
 * While a notification waits, the host does not post a receive that could match it. It matches
   that receive once the notification is resolved.
-* After the status 6 completion it may write OVF_CLEAR once it has matched what it can, and then
-  posts the returned postings that it still holds again, oldest first, ahead of any new receive.
-  Outside a flush it writes OVF_CLEAR only while it holds no unmatched returned posting.
+* After a status 6 completion, or outside a flush once it has matched what it can, it writes
+  OVF_CLEAR and then posts the returned postings that it still holds again, oldest first, ahead of
+  any new receive.
 * Sequence numbers are compared modulo 2^46.
 * At a core reset the host drops its waiting notifications and held returns, as the engine drops
   its postings, and sets both of its counts to 0 when ``rst_n`` is released. Transfers accepted

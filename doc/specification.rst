@@ -93,7 +93,8 @@ counts are equal and no flush is in progress. Otherwise the write is refused and
 host can therefore never clear the state while a return that it has not yet seen is on its way.
 
 Postings that the host holds after an overflow return are younger than every stored posting,
-because the overflow state stops storage until the host has matched them. A header that finds no
+because the overflow state stops storage until the host has cleared the state and posted them
+again. A header that finds no
 stored match leaves as unexpected, and the host matches it against those postings.
 
 Unexpected count
@@ -1157,8 +1158,9 @@ message, is the same in every run.
        with an uncorrectable error in either table, and a lookup that reads the broken entry
        reports a fault. The host makes receives, matches each against its unexpected list or
        posts it with its count, takes completions, notifications, returns and the end of a flush
-       from the stream, matches them, writes OVF_CLEAR with its count, and after a flush posts the
-       returned postings that it still holds again. Two keys, 3 receives and 3 headers, a second
+       from the stream, matches them, writes OVF_CLEAR with its count once it has matched what it
+       can, and then posts the returned postings that it still holds again. Two keys, 3 receives
+       and 3 headers, a second
        size with 4 receives and 2 headers and no aged entry or uncorrectable error, and a third
        with 4 receives and 1 header.
      - A message that its receiver's state does not expect is an error (an insert into a full
@@ -1219,6 +1221,14 @@ each model run and one thread for each variant (build folder outside the reposit
 The other eight variants failed with their messages in 9 s or less, and the whole ``make model``
 took 672 s.
 
+These figures are of the model of commit 861a98b, whose host wrote OVF_CLEAR outside a flush only
+while it held no unmatched returned posting. With the present host rule ``make model`` fails
+(message model, ``make model`` at commit 193d93d, 4 threads). ``pipeline.m`` passed again
+(2,020,150 states, 25 s). messages_aging had explored 77,330,000 states in 298 s without an
+error, with 870,580 states still queued in one thread, when the 300 s limit stopped it. The other
+four runs of the message model and the nine variants were not run, so the present host rule is
+not checked in full at any size.
+
 The message model with 4 receives and 2 headers and either fault passes the 300 s limit. With
 an aged entry it explored more than 77,270,000 states in 300 s on 4 threads (``make model`` at
 commit 889d591). A hand run of the model of commit 861a98b with an aged entry and a completion
@@ -1237,8 +1247,8 @@ checked. Two variants plant a host without it: one matches notifications with bi
 returned postings at once (``HOST_SETTLES`` false), and one waits instead for
 ``STATUS.flushing`` at 0 and as many returns as RETURNED gives, read from a status bundle whose
 lag is any number of steps (``HOST_WAITS_FOR_END`` false). Neither fails, so they are not part of
-``make model``. The runs below are hand runs of the model of commit 861a98b (the message model is
-unchanged since commit 889d591) with the variant's constant set to false. A host that reads the
+``make model``. The runs below are hand runs of the model of commit 861a98b (whose message model is
+that of commit 889d591) with the variant's constant set to false. A host that reads the
 status bundle never waits for the status 6 completion, so those runs cannot reach that cover.
 
 .. list-table::
@@ -1334,14 +1344,13 @@ following rules to be needed, except the wait for the status 6 completion in the
   Otherwise a receive can be posted and stored while a notification that it matches still
   waits in the host, and the two never meet.
 * While a notification waits, the host posts no receive that could match it, new or returned.
-* After the status 6 completion, once it has matched what it can, the host writes OVF_CLEAR
-  with its count also while it still holds returned postings. Once the clear is accepted, it
-  posts those postings again, oldest first, ahead of any new receive. A posting that is
-  returned again on the way ends the reposting until the next accepted clear.
+* After a status 6 completion, or outside a flush, once it has matched what it can, the host
+  writes OVF_CLEAR with its count, also while it still holds returned postings. Once the clear
+  is accepted, it posts those postings again, oldest first, ahead of any new receive. A posting
+  that is returned again on the way ends the reposting until the next accepted clear.
 
-Outside a flush, the host writes OVF_CLEAR only when it holds no returned posting that is still
-unmatched. A return with status 5 carries sequence number 0, so the host places that posting in
-its sequence order by its cookie. The model's host knows the place of every posting it made.
+A return with status 5 carries sequence number 0, so the host places that posting in its
+sequence order by its cookie. The model's host knows the place of every posting it made.
 
 The models found the following faults, and each became a rule.
 
