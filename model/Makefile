@@ -9,19 +9,21 @@ TIME_LIMIT ?= 300
 MODELS := pipeline
 
 # the message model runs once with aged entries and once with uncorrectable errors, since a run
-# has at most one of them; with 4 receives and 2 headers either one takes it past the time limit,
-# so that size runs without faults and the faults run with 4 receives and 1 header; each run must
-# pass
-SIZES := messages_aging messages_ecc messages_four_receives messages_one_header_aging \
-	messages_one_header_ecc
-messages_aging_edit := s/ECC: true;/ECC: false;/
-messages_ecc_edit := s/AGING: true;/AGING: false;/
+# has at most one of them; with 3 headers, or with 4 receives and 2 headers, either one takes it
+# past the time limit, so those sizes run without faults and the faults run with 3 receives and
+# 2 headers and with 4 receives and 1 header; each run must pass
+SIZES := messages_aging messages_ecc messages_three_headers messages_four_receives \
+	messages_one_header_aging messages_one_header_ecc
+messages_aging_edit := s/HEADERS: 3;/HEADERS: 2;/; s/ECC: true;/ECC: false;/
+messages_ecc_edit := s/HEADERS: 3;/HEADERS: 2;/; s/AGING: true;/AGING: false;/
+messages_three_headers_edit := s/ECC: true;/ECC: false;/; s/AGING: true;/AGING: false;/
 messages_four_receives_edit := s/RECEIVES: 3;/RECEIVES: 4;/; s/HEADERS: 3;/HEADERS: 2;/; s/ECC: true;/ECC: false;/; s/AGING: true;/AGING: false;/
 messages_one_header_aging_edit := s/RECEIVES: 3;/RECEIVES: 4;/; s/HEADERS: 3;/HEADERS: 1;/; s/ECC: true;/ECC: false;/
 messages_one_header_ecc_edit := s/RECEIVES: 3;/RECEIVES: 4;/; s/HEADERS: 3;/HEADERS: 1;/; s/AGING: true;/AGING: false;/
 
 # covers that a run cannot reach, separated by semicolons; they must be exactly the covers not
 # hit and the only errors of that run
+messages_three_headers_unreached := a lookup fault starts a flush;a scrubber request starts a flush
 messages_four_receives_unreached := a lookup fault starts a flush;a scrubber request starts a flush
 
 # the pipeline model ends in states without a next step; the message model must always

@@ -1179,6 +1179,8 @@ rule "top takes OVF_CLEAR"
 begin
   cover "OVF_CLEAR with the right count during a flush" flushing() & clear_count_equal;
   if (!CLEAR_REFUSED_IN_FLUSH | !flushing()) & (!CLEAR_COUNT_CHECK | clear_count_equal) then
+    cover "OVF_CLEAR outside a flush is accepted while the host holds a returned posting"
+      !flush_overflow & host_holds();
     overflow := false;
     flush_overflow := false;
     clear_accepted := true;
