@@ -9,9 +9,9 @@ TIME_LIMIT ?= 300
 MODELS := pipeline
 
 # the message model runs once with aged entries and once with uncorrectable errors, since a run
-# has at most one of them; with 3 headers, or with 4 receives and 2 headers, either one takes it
-# past the time limit, so those sizes run without faults and the faults run with 3 receives and
-# 2 headers and with 4 receives and 1 header; each run must pass
+# has at most one of them; with 3 headers, or with 4 receives and 2 headers, a fault takes it
+# past or near the time limit, so those sizes run without faults and the faults run with
+# 3 receives and 2 headers and with 4 receives and 1 header; each run must pass
 SIZES := messages_aging messages_ecc messages_three_headers messages_four_receives \
 	messages_one_header_aging messages_one_header_ecc
 messages_aging_edit := s/HEADERS: 3;/HEADERS: 2;/; s/ECC: true;/ECC: false;/
