@@ -171,11 +171,11 @@ unit benches by their file in tb/unit/, and layout runs by their record in runs/
        matchable until then, and the flush returns every stored posting, so the host again holds
        the oldest ones.
      - tme_bank_unit_tb.sv aging case, which drives the current sequence number directly, and the
-       message model's runs with aged entries (messages_aging with 3 receives and 3 headers,
+       message model's runs with aged entries (messages_aging with 3 receives and 2 headers,
        messages_one_header_aging with 4 receives and 1 header), whose flush ends with the status
        6 completion before the host posts its returns again, with the messages_scrub_returns
-       variant. The testbench cannot reach 2^44 postings, and the model's run with 4 receives and
-       2 headers has no aged entry.
+       variant. The testbench cannot reach 2^44 postings, and the model's runs with 3 headers, or
+       with 4 receives and 2 headers, have no aged entry.
    * - R16
      - Headers alternate between two sets of one bank, so its tag SRAMs are read every cycle and
        no insert reaches them. The pending-insert queue fills and every posting stops.
@@ -240,11 +240,11 @@ unit benches by their file in tb/unit/, and layout runs by their record in runs/
      - Fixed. An uncorrectable error starts a flush, ahead of the header whose lookup found it or
        of the next header decided, and the flush sets the overflow state.
      - ecc (returns with status 5, STATUS.overflow printed as a note and not checked), the message
-       model's runs with uncorrectable errors (messages_ecc with 3 receives and 3 headers,
+       model's runs with uncorrectable errors (messages_ecc with 3 receives and 2 headers,
        messages_one_header_ecc with 4 receives and 1 header), in which an error found by the
        scrubber or a lookup starts a flush that ends with the status 6 completion, and the
-       messages_scrub_returns and messages_consume_in_flush variants. The model's run with 4
-       receives and 2 headers has no uncorrectable error.
+       messages_scrub_returns and messages_consume_in_flush variants. The model's runs with 3
+       headers, or with 4 receives and 2 headers, have no uncorrectable error.
    * - M6
      - In the testbench, a wildcard posting and its header in one cycle, 8 cycles after a consume
        in the same wildcard set. The top's forwarding filter took the new posting, which the

@@ -750,10 +750,9 @@ status 3, 4 or 5 and writes that count to OVF_CLEAR.
 
 Every posting carries the host's count of unexpected notifications that it has accepted on
 ``unx_*`` since the core reset. The host also keeps the following rules. The message model
-checks each of them except two (see Protocol models in the specification). It did not show the
-wait for the status 6 completion to be needed at the sizes it runs, and the wait stays a duty
-because it is safe. It has not checked in full the clear outside a flush while the host holds
-returned postings.
+checks each of them except the wait for the status 6 completion, at the sizes given in Protocol
+models in the specification. It did not show the wait to be needed, and the wait stays a duty
+because it is safe.
 
 * It takes notifications in the order received and returned postings in sequence order. A posting
   returned with status 5 carries sequence number 0, and the host places it by its cookie among

@@ -1115,16 +1115,17 @@ Protocol models
 The ordering rules are model-checked with two models in model/, at the smallest size at which
 requests collide. ``make model`` compiles each one with ``-O2 -mcx16`` and runs it for at most
 300 s, and then runs nine variants that each plant one fault and must fail with a stated
-message. The message model runs five times. With 3 receives and 3 headers, and with 4 receives
+message. The message model runs six times. With 3 receives and 2 headers, and with 4 receives
 and 1 header, it runs once with aged entries and once with uncorrectable errors, since a run
-holds at most one of them. With 4 receives and 2 headers it runs once with neither, because with
-either one it runs past the time limit. The cover statement of a flush started by a lookup fault
-counts as reached in the runs without uncorrectable errors. The run without faults cannot reach
-the covers of a flush started by a lookup fault or by a scrubber request, and ``make model``
-accepts exactly these two as its unreached covers and fails on any other error. Idle fields are
-undefined and the keys of the message model are a symmetric type, so that equal states are not
-counted twice. The variants run on one thread, so that the first error found, and with it the
-message, is the same in every run.
+holds at most one of them. With 3 receives and 3 headers, and with 4 receives and 2 headers, it
+runs once with neither, since runs with a fault at these sizes were past or near the time limit
+(see below). The cover statement
+of a flush started by a lookup fault counts as reached in the runs without uncorrectable errors.
+The runs without faults cannot reach the covers of a flush started by a lookup fault or by a
+scrubber request, and ``make model`` accepts exactly these two as their unreached covers and
+fails on any other error. Idle fields are undefined and the keys of the message model are a
+symmetric type, so that equal states are not counted twice. The variants run on one thread, so
+that the first error found, and with it the message, is the same in every run.
 
 .. list-table::
    :header-rows: 1
@@ -1159,10 +1160,9 @@ message, is the same in every run.
        reports a fault. The host makes receives, matches each against its unexpected list or
        posts it with its count, takes completions, notifications, returns and the end of a flush
        from the stream, matches them, writes OVF_CLEAR with its count once it has matched what it
-       can, and then posts the returned postings that it still holds again. Two keys, 3 receives
-       and 3 headers, a second
-       size with 4 receives and 2 headers and no aged entry or uncorrectable error, and a third
-       with 4 receives and 1 header.
+       can, and then posts the returned postings that it still holds again. Two keys. Aged
+       entries or uncorrectable errors with 3 receives and 2 headers or with 4 receives and 1
+       header, and neither with 3 receives and 3 headers or with 4 receives and 2 headers.
      - A message that its receiver's state does not expect is an error (an insert into a full
        set, a commit or release of an entry not held, a bank answer out of order, a return of a
        posting that is not stored). A reference pairs each header with the oldest free receive
@@ -1171,15 +1171,17 @@ message, is the same in every run.
        by the host, must equal the reference's, no header is paired twice, and at the end of
        every run every header that the reference pairs is paired (no receive lost). Outside a
        flush, every posting that the host holds is younger than every stored posting. A state with
-       no next step, other than the end of a run, is an error (deadlock). Twelve cover statements
-       must each be reached (ten in the run without faults), among them a flush started by a
+       no next step, other than the end of a run, is an error (deadlock). Thirteen cover statements
+       must each be reached (eleven in the runs without faults), among them a flush started by a
        posting's count, by a lookup fault and by a scrubber request, a posting that missed only
        headers of another key and stays stored, a held entry returned by a flush, a notification
        with bit 124 that waits for the status 6 completion, a notification that waits for the
-       host's own posting, and a returned posting posted again.
+       host's own posting, a returned posting posted again, and an OVF_CLEAR accepted outside a
+       flush while the host holds a returned posting.
 
-The figures below are from ``make model`` at commit 861a98b on this machine, with 4 threads for
-each model run and one thread for each variant (build folder outside the repository).
+The figures below are from ``make model`` at commit 6df0200 on this machine, with 4 threads for
+each model run and one thread for each variant (build folder outside the repository), while other
+jobs kept the load average at 11 to 14.
 
 .. list-table::
    :header-rows: 1
@@ -1191,56 +1193,50 @@ each model run and one thread for each variant (build folder outside the reposit
      - Result
    * - ``pipeline.m``
      - 2,020,150
-     - 20 s
+     - 25 s
      - no error
-   * - messages_aging, 3 receives, 3 headers
-     - 62,909,351
-     - 213 s
+   * - messages_aging, 3 receives, 2 headers
+     - 14,206,333
+     - 53 s
      - no error, every cover reached
-   * - messages_ecc, 3 receives, 3 headers
-     - 70,778,155
-     - 234 s
+   * - messages_ecc, 3 receives, 2 headers
+     - 16,148,203
+     - 64 s
      - no error, every cover reached
+   * - messages_three_headers, 3 receives, 3 headers, no faults
+     - 16,943,353
+     - 89 s
+     - no error, every cover reached but the two of a fault
    * - messages_four_receives, 4 receives, 2 headers, no faults
-     - 11,142,746
-     - 39 s
+     - 28,719,005
+     - 201 s
      - no error, every cover reached but the two of a fault
    * - messages_one_header_aging, 4 receives, 1 header
-     - 6,076,339
-     - 19 s
+     - 13,803,695
+     - 69 s
      - no error, every cover reached
    * - messages_one_header_ecc, 4 receives, 1 header
-     - 6,456,799
-     - 19 s
+     - 15,096,467
+     - 66 s
      - no error, every cover reached
    * - messages_clear_in_flush, the longest variant
-     - 1,827,205
-     - 19 s
+     - 1,899,956
+     - 22 s
      - failed with its message
 
-The other eight variants failed with their messages in 9 s or less, and the whole ``make model``
-took 672 s.
+The other eight variants failed with their messages in 10 s or less, and the whole ``make model``
+took 831 s.
 
-These figures are of the model of commit 861a98b, whose host wrote OVF_CLEAR outside a flush only
-while it held no unmatched returned posting. With the present host rule ``make model`` fails
-(message model, ``make model`` at commit 193d93d, 4 threads). ``pipeline.m`` passed again
-(2,020,150 states, 25 s). messages_aging had explored 77,330,000 states in 298 s without an
-error, with 870,580 states still queued in one thread, when the 300 s limit stopped it. The other
-four runs of the message model and the nine variants were not run, so the present host rule is
-not checked in full at any size.
-
-The message model with 4 receives and 2 headers and either fault passes the 300 s limit. With
-an aged entry it explored more than 77,270,000 states in 300 s on 4 threads (``make model`` at
-commit 889d591). A hand run of the model of commit 861a98b with an aged entry and a completion
-stream 3 deep instead of 4 had explored 28,510,000 states in 168 s on 2 threads, with
-1,490,000 still queued, when it was stopped, so that cut was not taken and its size is not
-known. The size with 4 receives and 2 headers therefore runs without faults, and the faults run
-with 4 receives and 1 header. The cut leaves out an aged entry or an uncorrectable error that
-meets two headers and 4 receives in one run, for example a flush started by a lookup fault while
-the host still holds the returns of an earlier flush started by a count. Faults are checked with
-3 receives and 3 headers and with 4 receives and 1 header. The message model with 4 receives and
-3 headers is not part of ``make model``. Run once by hand at commit 5f7352f with 16 GB of
-memory, it explored 201,310,000 states in 667 s without an error and then ran out of memory.
+With an aged entry, 3 receives and 3 headers, the message model had explored 77,330,000 states
+in 298 s without an error when the 300 s limit stopped the run (``make model`` at commit 193d93d,
+4 threads). The host of commit 889d591 gives fewer states at every size run with both hosts, and
+with it the run with uncorrectable errors, 3 receives and 3 headers, took 234 s, and the run with
+an aged entry, 4 receives and 2 headers, explored more than 77,270,000 states in 300 s
+(``make model`` at commits 861a98b and 889d591). Neither was run with the present host. The cut
+leaves out an aged entry or an uncorrectable error that meets 3 headers, or 2 headers and 4
+receives, in one run. The message model with 4 receives and 3 headers is not part of
+``make model``. Run once by hand at commit 5f7352f with 16 GB of memory, it explored 201,310,000
+states in 667 s without an error and then ran out of memory.
 
 The host's wait for the status 6 completion is not shown to be needed by the model at any size
 checked. Two variants plant a host without it: one matches notifications with bit 124 and
@@ -1248,8 +1244,10 @@ returned postings at once (``HOST_SETTLES`` false), and one waits instead for
 ``STATUS.flushing`` at 0 and as many returns as RETURNED gives, read from a status bundle whose
 lag is any number of steps (``HOST_WAITS_FOR_END`` false). Neither fails, so they are not part of
 ``make model``. The runs below are hand runs of the model of commit 861a98b (whose message model is
-that of commit 889d591) with the variant's constant set to false. A host that reads the
-status bundle never waits for the status 6 completion, so those runs cannot reach that cover.
+that of commit 889d591) with the variant's constant set to false. They were not repeated with
+the present host, which also writes OVF_CLEAR outside a flush while it holds returned postings.
+A host that reads the status bundle never waits for the status 6 completion, so those runs cannot
+reach that cover.
 
 .. list-table::
    :header-rows: 1

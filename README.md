@@ -143,7 +143,7 @@ Open, and what is known of it:
   check compares the layout with the release's synthesis plus the copied cones (proved against the
   patched RTL), since against the patched RTL's whole resynthesis 7 lookup registers stayed
   undecided; and the ECO copies whole cones, 519 gates where fewer would do.
-- `make model` runs both protocol models and nine planted faults and passes (672 s).
+- `make model` runs both protocol models and nine planted faults and passes (831 s).
 - The top's sign-off run takes eight jobs: the machine's memory in use peaked at 24.6 GB, sampled
   every 30 s, in its recorded run, and a run at ten jobs once needed 47.6 GB of 48. The two
   partitions' runs fit side by side.
@@ -165,7 +165,7 @@ Open, and what is known of it:
     mean clock arrival of both levels, which any change of clock arrivals moves by several ps:
     the bank's ECO moved it by 7.5 ps (runs/eco-1.rst).
   - The message model did not show that the host's wait for the status 6 completion is needed,
-    and its four-receive runs leave out faults with two headers.
+    and its runs leave out faults that meet three headers, or two headers and four receives.
 
 ## Documents
 
