@@ -464,22 +464,28 @@ verification of the host side should be written from.
 
    * - Duty
      - Where it is specified
-   * - Put the host's count of unexpected notifications into every posting, and make the posting
-       within 2^15 notifications of taking the count
-     - Posting in :doc:`interface`, and Unexpected count in :doc:`specification`
-   * - Match the postings returned with status 3, 4 or 5, and write their count to OVF_CLEAR,
-       which ends the overflow state. Until a clear is accepted, every posting is returned.
-     - Set occupancy and the overflow state in :doc:`specification`, and Requests that meet in
-       :doc:`interface`
+   * - Put the host's count of unexpected notifications into every posting, counting every
+       notification that the host has accepted, and make the posting within 2^15 notifications of
+       taking the count. A count that misses more than 16 starts a flush, and at one one-flit
+       unexpected message a cycle one missing accepted notification did so, as measured by the
+       top bench.
+     - Posting in :doc:`interface`, and Unexpected count and Throughput in :doc:`specification`
+   * - Count the postings returned with status 3, 4 or 5, and once the host has matched what it
+       can, write that count to OVF_CLEAR, which ends the overflow state, and post the returned
+       postings that it still holds again, oldest first, ahead of new receives. Until a clear is
+       accepted, every posting is returned.
+     - Set occupancy and the overflow state in :doc:`specification`, and Requests that meet and
+       Host duties and open cases in :doc:`interface`
    * - Configure the unexpected-payload ring (base, size, enable) while it is disabled, and
        advance RING_RDPTR as lines are read
      - Unexpected-payload ring and Configuration in :doc:`interface`
-   * - After a flush, wait for the status 6 completion, match the waiting notifications, write
-       OVF_CLEAR and post the returned postings again, oldest first, ahead of new receives
+   * - After a flush, wait for the status 6 completion and match the waiting notifications before
+       the clear
      - Host duties and open cases in :doc:`interface`, and Flush in :doc:`specification`
    * - Order returned postings by sequence number, and match notifications in the order received
      - Order of completions and notifications in :doc:`interface`
-   * - At a core reset, drop waiting notifications and held returns, and restart both counts
+   * - At a core reset, drop waiting notifications and held returns, restart both counts, and
+       write 0 to RING_RDPTR while ``rst_n`` is low, since the write pointer restarts at 0
      - Host duties and open cases in :doc:`interface`
    * - Spread wildcard postings of one context, which the engine returns when they come more
        often than one every five cycles while headers consume them
@@ -559,7 +565,7 @@ Make targets
        sets are a known miss.
    * - ``make model``
      - Runs the two protocol models and their nine planted-fault variants (outside CI). It needs
-       the Debian package ``rumur`` and a C compiler, and took 672 s with 4 threads.
+       the Debian package ``rumur`` and a C compiler, and took 831 s with 4 threads.
 
 Further targets build one level's stages: ``synth-<level>``, ``place-<level>``,
 ``route-<level>``, ``views-<partition>`` (the partition's timing view for each corner),

@@ -119,8 +119,8 @@ Ports
    * - ``apb_pready``
      - out
      - 1
-     - 1 while the APB domain is out of reset, except while a second OVF_CLEAR or INJ_GO write
-       waits (see APB registers).
+     - 1 in an access phase while the APB domain is out of reset, except while a second OVF_CLEAR
+       or INJ_GO write waits (see APB registers). Outside an access phase its value is free.
    * - ``apb_pslverr``
      - out
      - 1
@@ -270,12 +270,13 @@ Unexpected-payload ring
 
 The ring is described by its base (64-byte aligned), its size in 64-byte lines (a power of two
 from 1 to 2^20), the engine's write pointer and the host's read pointer. Both pointers count lines,
-are 32 bits wide and run freely, and are compared modulo 2^32. The ring holds the write pointer
-minus the read pointer (used) lines.
+are 32 bits wide and run freely, and are compared modulo 2^32. The lines from the read pointer up
+to the write pointer hold notified messages that the host has not yet read.
 
 Ring space is reserved when the engine takes an unexpected verdict at the head of its verdict
 queue, in verdict order and against the read pointer that the core holds at that time. A message of L bytes is reserved
-only if all its lines fit (used + ceil(L/64) <= size). The write pointer in RING_WRPTR advances by
+only if all its lines fit (used + ceil(L/64) <= size), where used counts every reserved line, also
+the lines of messages whose notification has not been issued. The write pointer in RING_WRPTR advances by
 the reserved lines when the message's notification is issued, not at the reservation. A message
 that does not fit, or arrives while the ring is disabled, is discarded whole (status 2 or 1), and
 the write pointer is unchanged. A message of length 0 takes no line and gets status 0, also while
@@ -412,10 +413,11 @@ core reset and rises by one for every accepted posting.
 APB registers
 -------------
 
-All registers are 32 bits wide at byte addresses. ``apb_pready`` is 1 while the APB domain is out
-of reset, so accesses have no wait state, with one exception. An OVF_CLEAR write, or an INJ_GO
-write with bit 0 set, while the previous request of the same kind has not yet crossed to the core
-holds ``apb_pready`` at 0 until it has, and then completes. An access to an address not listed
+All registers are 32 bits wide at byte addresses. ``apb_pready`` is 1 in an access phase while the
+APB domain is out of reset, so accesses have no wait state, with one exception. An OVF_CLEAR write,
+or an INJ_GO write with bit 0 set, while the previous request of the same kind has not yet crossed
+to the core holds ``apb_pready`` at 0 until it has, and then completes. Outside an access phase the
+value of ``apb_pready`` is free. An access to an address not listed
 gives ``apb_pslverr`` = 1 and, for a read, ``apb_prdata`` = 0. A write to a read-only register is
 ignored without an error, and a read of a write-only register returns 0.
 
@@ -502,7 +504,7 @@ ignored without an error, and a read of a write-only register returns 0.
      - CNT_ECC_UNCORR
      - RO
      - 0x0
-     - Double-bit errors.
+     - Entries returned with status 5, one count each.
    * - 0x048
      - CNT_DISCARD
      - RO
@@ -566,7 +568,8 @@ holds 5 bits and reads back what was written, but values 21 to 31 are reserved a
 verified. The ring's base and size are changed only while the ring is disabled.
 
 OVF_CLEAR and INJ_GO requests travel with the next configuration copy, one request of each kind at
-a time. A request written while ``rst_n`` is low is dropped. Configuration writes made while
+a time. A request written while ``rst_n`` is low, or completed at one of the first three ``pclk``
+edges after its release, is dropped. Configuration writes made while
 ``rst_n`` is low are kept in the APB domain and reach the core with the fresh copy after release.
 
 Error injection
@@ -578,7 +581,8 @@ INJ_BIT_B. It is XORed into that way's stored 128-bit codeword (bits 127:120 are
 one read-modify-write, without recomputing the check bits. One enabled bit gives a correctable
 error and two give an uncorrectable error when the entry is next read by a lookup or the
 scrubber. An injection into a way that holds no posting changes only stored bits that nothing
-reads. For the wildcard unit (unit 4) only bit 16 of the way field is used.
+reads. For the wildcard unit (unit 4) only bit 16 of the way field is used. A posting takes the
+lowest free way of its set, in a bank and in the wildcard table.
 
 Injections reach the core at least one configuration copy apart, since a second INJ_GO waits until
 the first has crossed. A bank or the wildcard unit keeps one injection waiting while another is
@@ -602,7 +606,8 @@ Interrupt
 
 An IRQ_STATUS bit is set in the APB domain when the matching event shows between two consecutive
 received bundles: entry into the overflow state, or a change of the corrected-error,
-uncorrected-error, discard or length-error count. Writing 1 to a bit clears it, and a cause that
+uncorrected-error, discard or length-error count. The first bundle after either reset sets no
+bit. Writing 1 to a bit clears it, and a cause that
 arrives in the cycle of the clearing write stays set. ``apb_irq`` is 1 while any bit of IRQ_STATUS
 and IRQ_ENABLE are both 1.
 
@@ -695,9 +700,9 @@ port, or states that their order is free.
      - The host writes and the completion are the same. Flits that arrive first are staged, and
        flits that arrive after the verdict pass straight through.
    * - A host write and its message's completion or notification
-     - The completion or notification is presented at the earliest in the cycle after the
-       message's last beat is transferred. The order between host writes of a later message and
-       the completion of an earlier one is free.
+     - The completion or notification is presented at the earliest two cycles after the edge at
+       which the message's last beat is transferred. The order between host writes of a later
+       message and the completion of an earlier one is free.
    * - A returned posting and message completions
      - The return enters the completion stream after its posting was accepted. Its position
        relative to message completions is free.
@@ -724,7 +729,8 @@ port, or states that their order is free.
        APB domain leaves reset, it completes then and takes effect.
    * - An APB write while ``rst_n`` is low
      - A configuration write is stored in the APB domain and reaches the core with the fresh copy
-       after release. An OVF_CLEAR or INJ_GO request is dropped.
+       after release. An OVF_CLEAR or INJ_GO request written while ``rst_n`` is low, or completed
+       at one of the first three ``pclk`` edges after its release, is dropped.
    * - A transfer on an input port at the edge where ``rst_n`` is asserted
      - The transfer does not take place, because ``ready`` falls with ``rst_n``. Under ``presetn``
        alone the ports accept transfers up to the edges given in Resets at the ports.
@@ -763,13 +769,13 @@ Host duties and open cases
 The host keeps its own list of postings that the engine returned and of unexpected notifications.
 It matches a new receive against its unexpected list before posting it, and matches every
 unexpected notification against the postings that it holds. It counts every completion with
-status 3, 4 or 5 and writes that count to OVF_CLEAR once it has matched those postings.
+status 3, 4 or 5 and writes that count to OVF_CLEAR.
 
 Every posting carries the host's count of unexpected notifications that it has accepted on
 ``unx_*`` since the core reset. The host also keeps the following rules. The message model
-checks each of them except the wait for the status 6 completion, which it did not show to be
-needed at the sizes it runs, and which stays a duty because it is safe (see Protocol models in
-the specification).
+checks each of them except the wait for the status 6 completion, at the sizes given in Protocol
+models in the specification. It did not show the wait to be needed, and the wait stays a duty
+because it is safe.
 
 * It takes notifications in the order received and returned postings in sequence order. A posting
   returned with status 5 carries sequence number 0, and the host places it by its cookie among
@@ -785,13 +791,14 @@ the specification).
 * Before it makes a receive, the host matches everything that it can.
 * While a notification waits, the host does not post a receive that could match it. It matches
   that receive once the notification is resolved.
-* After the status 6 completion it may write OVF_CLEAR once it has matched what it can, and then
-  posts the returned postings that it still holds again, oldest first, ahead of any new receive.
-  Outside a flush it writes OVF_CLEAR only while it holds no unmatched returned posting.
+* After a status 6 completion, or outside a flush once it has matched what it can, it writes
+  OVF_CLEAR and then posts the returned postings that it still holds again, oldest first, ahead of
+  any new receive.
 * Sequence numbers are compared modulo 2^46.
 * At a core reset the host drops its waiting notifications and held returns, as the engine drops
   its postings, and sets both of its counts to 0 when ``rst_n`` is released. Transfers accepted
-  while ``rst_n`` is low are not counted.
+  while ``rst_n`` is low are not counted. It writes 0 to RING_RDPTR while ``rst_n`` is low, since
+  the write pointer restarts at 0.
 
 The engine does not protect against the following case, which remains open.
 
