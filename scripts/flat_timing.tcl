@@ -48,15 +48,19 @@ set summary [open $reports/$name.txt w]
 puts $summary "mode $mode"
 puts $summary "corner $corner"
 
-# endpoints that no clock times, such as registers behind a clock gate that passes no rising edge
+# endpoints that no clock times, such as registers behind a clock gate that passes no rising
+# edge; the timer lists the unread input bits too, which are left out here
 check_setup -unconstrained_endpoints -verbose > $reports/${name}_unconstrained.txt
 set unconstrained 0
 set channel [open $reports/${name}_unconstrained.txt]
 set listing [read $channel]
 close $channel
 foreach line [split $listing "\n"] {
-  if {[string match "  *" $line]} {
-    incr unconstrained
+  if {[regexp {^  (\S+)$} $line -> endpoint]} {
+    set port [get_ports -quiet $endpoint]
+    if {$port eq "" || [get_property $port direction] ne "input"} {
+      incr unconstrained
+    }
   }
 }
 puts $summary "unconstrained_endpoints $unconstrained"
