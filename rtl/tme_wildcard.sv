@@ -465,11 +465,17 @@ module tme_wildcard
     // a syndrome of weight one names a check bit
     assign check_bit_error = single_error && ((syndrome & (syndrome - 8'd1)) == 8'd0);
 
+    // an injection's read keeps the codeword as stored, so that its mask lands on the stored bits
+    // and every other error of the word stays for a lookup or the scrubber to correct and count
     always_ff @(posedge clk) begin
-      w4_word[way*ENTRY_WIDTH +: ENTRY_WIDTH] <= {
-        w3_raw[way*ENTRY_WIDTH + ENTRY_DATA_WIDTH +: 8] ^ (check_bit_error ? syndrome : 8'd0),
-        corrected
-      };
+      if (w3_kind == KIND_INJECT) begin
+        w4_word[way*ENTRY_WIDTH +: ENTRY_WIDTH] <= w3_raw[way*ENTRY_WIDTH +: ENTRY_WIDTH];
+      end else begin
+        w4_word[way*ENTRY_WIDTH +: ENTRY_WIDTH] <= {
+          w3_raw[way*ENTRY_WIDTH + ENTRY_DATA_WIDTH +: 8] ^ (check_bit_error ? syndrome : 8'd0),
+          corrected
+        };
+      end
       w4_single[way] <= single_error;
       w4_double[way] <= double_error;
     end
