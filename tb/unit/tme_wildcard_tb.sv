@@ -114,6 +114,10 @@ module tme_wildcard_tb;
   bit                    model_broken [SETS][2];
   longint                model_broken_cycle [SETS][2];
 
+  // the codeword bit that random injections flip in each way, drawn again at each posting into the
+  // way, so that injections into one way never add up to a double-bit error
+  int                    inject_bit [SETS][2];
+
   // a double-bit injection has surely reached the memory this many cycles after it is presented;
   // before that a lookup may still find the posting
   localparam int BROKEN_SETTLE = 20;
@@ -261,6 +265,7 @@ module tme_wildcard_tb;
     model_seq[set][way] = next_seq;
     model_desc[set][way] = insert_desc;
     model_broken[set][way] = 1'b0;
+    inject_bit[set][way] = $urandom_range(0, ENTRY_WIDTH - 1);
     next_seq = next_seq + 1'b1;
     credits--;
     inserts_done++;
@@ -391,6 +396,7 @@ module tme_wildcard_tb;
       for (int way = 0; way < 2; way++) begin
         model_valid[set][way] = 1'b0;
         model_broken[set][way] = 1'b0;
+        inject_bit[set][way] = 0;
       end
     end
     lookups.delete();
@@ -425,6 +431,7 @@ module tme_wildcard_tb;
   logic [SET_WIDTH-1:0] force_inject_set;
   bit                   force_inject_way;
   int                   force_inject_bit;
+  int                   force_inject_second_bit;
 
   // flush request, returns and flush done, sampled once a cycle
   task automatic check_flush_outputs();
@@ -610,6 +617,9 @@ module tme_wildcard_tb;
       inject_way = force_inject_way;
       inject_mask = '0;
       inject_mask[force_inject_bit] = 1'b1;
+      if (force_inject_second_bit >= 0) begin
+        inject_mask[force_inject_second_bit] = 1'b1;
+      end
       force_inject = 1'b0;
     end else if ($urandom_range(0, 999) < mode_inject_percent) begin
       int set;
@@ -620,7 +630,7 @@ module tme_wildcard_tb;
       inject_set = 6'(set);
       inject_way = way[0];
       inject_mask = '0;
-      inject_mask[$urandom_range(0, ENTRY_WIDTH - 1)] = 1'b1;
+      inject_mask[inject_bit[set][way]] = 1'b1;
     end
 
     now_seq = next_seq;
@@ -747,6 +757,7 @@ module tme_wildcard_tb;
         force_inject_set = 6'(target / 2);
         force_inject_way = target[0];
         force_inject_bit = $urandom_range(0, ENTRY_WIDTH - 1);
+        force_inject_second_bit = -1;
         inject_count--;
       end
       step();
@@ -1277,6 +1288,104 @@ module tme_wildcard_tb;
     end
   endtask
 
+  // corrected-error pulses: each single-bit error in a stored posting gives one pulse, whichever
+  // read finds it first, once the scrubber has passed over every set
+  task automatic inject_bits(int set, int way, int first_bit, int second_bit);
+    force_inject = 1'b1;
+    force_inject_set = 6'(set);
+    force_inject_way = way[0];
+    force_inject_bit = first_bit;
+    force_inject_second_bit = second_bit;
+    step();
+    drain(10);
+  endtask
+
+  task automatic expect_pulses(int pulses_before, int expected, string name);
+    drain(SCRUB_INTERVAL * SETS + 200);
+    if (corrected_pulses - pulses_before != expected) begin
+      fail($sformatf("%s: %0d corrected pulses, expected %0d", name, corrected_pulses - pulses_before, expected));
+    end
+  endtask
+
+  // postings into two sets that push every other set out of the buffer
+  task automatic push_out(int first_set);
+    for (int set = first_set; set < first_set + 2; set++) begin
+      scripted(1'b1, key_in_set(set, 'hC00), 1'b0, '0);
+      drain(10);
+    end
+  endtask
+
+  task automatic run_counts();
+    logic [KEY_WIDTH-1:0] key;
+    int pulses_before;
+    int sets [6];
+    mode_consume_percent = 0;
+    allow_inserts = 1'b0;
+    allow_lookups = 1'b0;
+
+    // a tag_any posting alone in its set, an error in its way and the same bit into the free way:
+    // the error stays for the scrubber, which counts it, and the posting still matches
+    key = key_in_set(60, 'hB00);
+    force_insert_src_any = 1'b0;
+    force_insert_tag_any = 1'b1;
+    scripted(1'b1, key, 1'b0, '0);
+    drain(20);
+    pulses_before = corrected_pulses;
+    inject_bits(60, 0, 33, -1);
+    inject_bits(60, 1, 33, -1);
+    expect_pulses(pulses_before, 1, "injection into the free way of a word with an error");
+    scripted(1'b0, '0, 1'b1, key);
+    drain(20);
+
+    // bit a and then bits a and b into one way leave the single-bit error b, as in a bank
+    key = key_in_set(62, 'hB10);
+    scripted(1'b1, key, 1'b0, '0);
+    drain(20);
+    pulses_before = corrected_pulses;
+    inject_bits(62, 0, 40, -1);
+    inject_bits(62, 0, 40, 41);
+    expect_pulses(pulses_before, 1, "bit a, then bits a and b into one way");
+    scripted(1'b0, '0, 1'b1, key);
+    drain(20);
+
+    // a lookup finds an error in a word outside the buffer while a posting into an empty set is
+    // written d cycles later, so that at one d the write meets the lookup's check stage
+    pulses_before = corrected_pulses;
+    for (int d = 0; d < 6; d++) begin
+      scripted(1'b1, key_in_set(2 + d, 'h10), 1'b0, '0);
+      drain(10);
+      push_out(40 + 2 * d);
+      inject_bits(2 + d, 0, 17, -1);
+      for (int k = 0; k <= d; k++) begin
+        scripted(k == d, key_in_set(20 + d, 'h12), k == 0, key_in_set(2 + d, 'h10));
+      end
+      drain(20);
+    end
+    expect_pulses(pulses_before, 6, "lookup corrections beside a posting's write");
+    flush_all(0);
+
+    // lookups in consecutive cycles, the first two reading errors, fill the buffer with two corrected
+    // words that wait for their write-back; a third word read, or a posting written as the lookups
+    // end, must not take the place of either
+    for (int kind = 0; kind < 2; kind++) begin
+      sets = kind == 0 ? '{30, 31, 32, 33, 34, 35} : '{10, 11, 12, 13, 14, 15};
+      foreach (sets[i]) begin
+        scripted(1'b1, key_in_set(sets[i], 'h20), 1'b0, '0);
+        drain(10);
+      end
+      push_out(kind == 0 ? 52 : 54);
+      pulses_before = corrected_pulses;
+      inject_bits(sets[0], 0, 5, -1);
+      inject_bits(sets[1], 0, 6, -1);
+      for (int i = 0; i < 6 - kind; i++) begin
+        scripted(kind == 1 && i == 0, key_in_set(56, 'h21), 1'b1, key_in_set(sets[i], 'h20));
+      end
+      expect_pulses(pulses_before, 2, kind == 0 ? "two corrections waiting and a third word read"
+                                                 : "two corrections waiting and a posting written");
+      flush_all(0);
+    end
+  endtask
+
   // R3: headers of one context every cycle, each reading the descriptor of the same candidate,
   // and postings to other sets every fourth cycle
   task automatic run_throughput();
@@ -1379,6 +1488,7 @@ module tme_wildcard_tb;
     request_failed = 1'b0;
     force_flush = 1'b0;
     force_inject = 1'b0;
+    force_inject_second_bit = -1;
     mode_spread = 1'b0;
     allow_inserts = 1'b0;
     allow_lookups = 1'b0;
@@ -1429,6 +1539,9 @@ module tme_wildcard_tb;
       end
       "throughput": begin
         run_throughput();
+      end
+      "counts": begin
+        run_counts();
       end
       "flush": begin
         run_flush();
