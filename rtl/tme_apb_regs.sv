@@ -223,13 +223,12 @@ module tme_apb_regs (
     end
   end
 
+  // the request flags also follow the bus while the domain is in reset, so that a write held
+  // through presetn completes after the release as the request it is
   always_ff @(posedge pclk) begin
-    if (!apb_rst_n) begin
-      access_ovf_clear <= 1'b0;
-      access_inj_go <= 1'b0;
-    end else if (setup_phase) begin
-      access_ovf_clear <= apb_pwrite && word_address == ADDR_OVF_CLEAR;
-      access_inj_go <= apb_pwrite && word_address == ADDR_INJ_GO && apb_pwdata[0];
+    if (setup_phase || !apb_rst_n) begin
+      access_ovf_clear <= apb_psel && apb_pwrite && word_address == ADDR_OVF_CLEAR;
+      access_inj_go <= apb_psel && apb_pwrite && word_address == ADDR_INJ_GO && apb_pwdata[0];
     end
   end
 
