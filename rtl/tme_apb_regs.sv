@@ -212,15 +212,11 @@ module tme_apb_regs (
   end
 
   // read data and error are taken in every cycle of a transfer, so the access phase shows the
-  // values of the cycle before it
+  // values of the cycle before it; they have no reset, since a read held through presetn
+  // completes in the first cycle out of reset with the values of the last cycle in it
   always_ff @(posedge pclk) begin
-    if (!apb_rst_n) begin
-      apb_prdata <= '0;
-      apb_pslverr <= 1'b0;
-    end else begin
-      apb_prdata <= (apb_psel && !apb_pwrite) ? read_value : 32'd0;
-      apb_pslverr <= apb_psel && unmapped;
-    end
+    apb_prdata <= (apb_psel && !apb_pwrite) ? read_value : 32'd0;
+    apb_pslverr <= apb_psel && unmapped;
   end
 
   // the request flags also follow the bus while the domain is in reset, so that a write held
