@@ -592,6 +592,76 @@ module tme_apb_regs_tb;
     check_status();
   endtask
 
+  // one access presented through presetn alone: its setup phase lies in the reset, or in the apb
+  // cycle before presetn falls (early); the access completes after the release
+  task automatic held_access(bit write, logic [11:0] address, logic [31:0] data, bit early,
+                             output logic [31:0] read_data, output logic error);
+    config_check = 1'b0;
+    model_defaults();
+    if (!early) begin
+      presetn = 1'b0;
+      #23;
+    end
+    fork
+      apb_access(write, address, data, read_data, error);
+      begin
+        if (early) begin
+          wait (apb_psel === 1'b1);
+          @(posedge pclk);
+          #1.3;
+          presetn = 1'b0;
+        end
+        #227;
+        presetn = 1'b1;
+      end
+    join
+    settle();
+    config_check = 1'b1;
+  endtask
+
+  task automatic run_held();
+    logic [31:0] value;
+    logic        error;
+    int          pulses_before;
+    for (int early = 0; early < 2; early++) begin
+      string name;
+      name = early ? "setup phase before presetn" : "setup phase during presetn";
+
+      // an overflow clear and an injection reach the core once each, the injection with the
+      // target registers at their defaults
+      pulses_before = ovf_pulses;
+      ovf_counts.delete();
+      held_access(1'b1, 12'h008, 32'h0000_5A3C + 32'(early), early[0], value, error);
+      if (ovf_pulses - pulses_before != 1) begin
+        fail($sformatf("%s: %0d overflow-clear requests for one held write", name, ovf_pulses - pulses_before));
+      end else if (ovf_counts[0] != 16'h5A3C + 16'(early)) begin
+        fail($sformatf("%s: overflow-clear count %h", name, ovf_counts[0]));
+      end
+      apb_write(12'h050, {13'd0, 3'd1, 2'd0, 6'd17, 5'd0, 3'd2});
+      apb_write(12'h054, {23'd0, 1'b1, 1'b0, 7'd11});
+      apb_write(12'h05C, 32'h0000_0001);
+      settle();
+      pulses_before = inject_pulses;
+      held_access(1'b1, 12'h05C, 32'h0000_0001, early[0], value, error);
+      if (inject_pulses - pulses_before != 1) begin
+        fail($sformatf("%s: %0d injection requests for one held write", name, inject_pulses - pulses_before));
+      end else if (inject_unit !== 3'd0 || inject_set !== 6'd0 || inject_way !== 3'd0 || inject_mask !== '0) begin
+        fail($sformatf("%s: injection unit %0d set %0d way %0d mask %h, expected the defaults", name, inject_unit,
+                       inject_set, inject_way, inject_mask));
+      end
+
+      // a read returns the register's value, and an unmapped address its error
+      held_access(1'b0, 12'h000, 32'd0, early[0], value, error);
+      if (value !== 32'h544D_4501 || error !== 1'b0) begin
+        fail($sformatf("%s: held read of ID gives %h pslverr %b", name, value, error));
+      end
+      held_access(1'b0, 12'h024, 32'd0, early[0], value, error);
+      if (error !== 1'b1) begin
+        fail($sformatf("%s: held read of an unmapped address gives pslverr %b", name, error));
+      end
+    end
+  endtask
+
   string test;
 
   initial begin
@@ -632,6 +702,9 @@ module tme_apb_regs_tb;
     end
     if (test == "all" || test == "resets") begin
       run_resets();
+    end
+    if (test == "all" || test == "held") begin
+      run_held();
     end
 
     settle();
