@@ -82,6 +82,7 @@ class tme_tb_test;
         test_ecc();
         test_near_key();
         test_correction_sweep();
+        test_wildcard_injection();
       end
       "payload": test_payload();
       "backpressure": test_backpressure();
@@ -3303,6 +3304,88 @@ class tme_tb_test;
       check_status("near key");
     endtask
 
+    // error injection into the wildcard table. The mask goes onto the codeword as stored, so an injection into
+    // the free way beside a posting whose way holds an error, or bits a and b after bit a into one way, leaves a
+    // single-bit error for the scrubber to correct and count once, as in a bank, and the posting still matches.
+    // The scrubber visits a wildcard set every 4,096 cycles. A first error in the posting's way, seen counted,
+    // marks its visit, so both injections of a case land long before the next one, which must then correct
+    // the error that remains.
+    task wildcard_scrub_visit(int set, string name);
+      logic [31:0] count_before;
+      logic [31:0] data;
+      status_settle();
+      apb_read(REG_CNT_ECC_CORR, count_before);
+      inject(WILDCARD_UNIT, set, 0, random_range(0, 127), -1);
+      data = count_before;
+      for (int reads = 0; reads < 80 && data == count_before; reads++) begin
+        status_settle();
+        apb_read(REG_CNT_ECC_CORR, data);
+      end
+      if (data != count_before + 1) begin
+        sb.error($sformatf("%s not exercised: CNT_ECC_CORR %0d after the scrubber's visit, %0d before", name, data,
+                           count_before));
+      end
+      apb_write(REG_IRQ_STATUS, 32'h0000_0002);
+    endtask
+
+    task test_wildcard_injection();
+      logic [71:0] key;
+      logic [31:0] cookie;
+      logic [31:0] base;
+      logic [31:0] data;
+      logic [15:0] context_id;
+      int unsigned msg_id;
+      int set;
+      int bit_a;
+      int bit_b;
+      bit used;
+      string name;
+      apb_write(REG_IRQ_ENABLE, 32'h0000_001f);
+      post_q.count_mode = COUNT_HOST;
+      for (int round = 0; round < 2; round++) begin
+        name = (round == 0) ? "wildcard injection into the free way beside an error"
+                            : "wildcard injection of bits a and b after bit a";
+
+        // a tag_any posting alone in its wildcard set takes way 0
+        do begin
+          context_id = 16'h0d00 + 16'(random_range(0, 255));
+          set = wildcard_set(context_id);
+          used = 1'b0;
+          foreach (model.stored[i]) begin
+            if (model.stored[i].unit == WILDCARD_UNIT && model.stored[i].set == set) begin
+              used = 1'b1;
+            end
+          end
+        end while (used);
+        key = make_key(context_id, 24'(random_word()), random_word());
+        cookie = post_push(key, 1'b0, 1'b1, buffer_address(0), 64);
+        wait_idle(2000, name);
+        wildcard_scrub_visit(set, name);
+
+        random_bit_pair(bit_a, bit_b);
+        $display("%s: set %0d, bits %0d and %0d", name, set, bit_a, bit_b);
+        status_settle();
+        apb_read(REG_CNT_ECC_CORR, base);
+        inject(WILDCARD_UNIT, set, 0, bit_a, -1);
+        if (round == 0) begin
+          inject(WILDCARD_UNIT, set, 1, bit_a, -1);
+        end else begin
+          inject(WILDCARD_UNIT, set, 0, bit_a, bit_b);
+        end
+        step(5000);
+        status_settle();
+        apb_read(REG_CNT_ECC_CORR, data);
+        if (data != base + 1) begin
+          sb.error($sformatf("%s: CNT_ECC_CORR grew by %0d, expected 1", name, data - base));
+        end
+        irq_expect(1, name);
+        msg_id = header_push(wildcard_peer(key, 1'b0, 1'b1), 64);
+        wait_idle(2000, name);
+        expect_outcome(msg_id, cookie, {name, ": the posting matches"});
+      end
+      check_status("wildcard injections");
+    endtask
+
     // corrected-error count cases
 
     // CNT_ECC_CORR against the model's count; a miss is listed and the case goes on from the count read
@@ -4174,6 +4257,142 @@ class tme_tb_test;
       check_status("presetn alone");
       sweep_config_transfer(2);
       check_status("presetn during configuration transfers");
+      test_held_writes();
+    endtask
+
+    // writes held through presetn alone, 210 to 250 ns: the setup phase falls during the reset, or in the apb
+    // cycle before presetn falls (early), and the write completes after the release and takes effect
+    task held_write(logic [11:0] address, logic [31:0] data, bit early, string name);
+      logic [31:0] read_data;
+      bit ok;
+      bit slverr;
+      realtime start;
+      realtime length;
+      length = real'(random_range(210, 250)) * 1ns;
+      apb_step(1);
+      start = $realtime;
+      if (!early) begin
+        drive_presetn = 1'b0;
+        -> drive_change;
+        apb_step(2);
+      end
+      fork
+        apb.access(1'b1, address, data, read_data, ok, slverr, 1'b1);
+        begin
+          if (early) begin
+            @(posedge vif.pclk);
+            #(2ns);
+            start = $realtime;
+            drive_presetn = 1'b0;
+            -> drive_change;
+          end
+          settle_to(start + length);
+          drive_presetn = 1'b1;
+          -> drive_change;
+        end
+      join
+      if (!ok || slverr) begin
+        sb.error($sformatf("%s: write held through presetn: ok %0d slverr %0d", name, ok, slverr));
+      end
+    endtask
+
+    // access cycles in which an INJ_GO written at once waits with apb_pready at 0
+    task inj_go_waits(output int unsigned waits, input string name);
+      logic [31:0] read_data;
+      bit ok;
+      bit slverr;
+      bit done;
+      waits = 0;
+      done = 1'b0;
+      fork
+        begin
+          apb.access(1'b1, REG_INJ_GO, 32'd1, read_data, ok, slverr, 1'b1);
+          done = 1'b1;
+        end
+        while (!done) begin
+          @(posedge vif.pclk);
+          if (vif.apb_psel && vif.apb_penable && !seen_apb_pready) begin
+            waits++;
+          end
+        end
+      join
+      if (!ok || slverr) begin
+        sb.error($sformatf("%s: second INJ_GO: ok %0d slverr %0d", name, ok, slverr));
+      end
+    endtask
+
+    // OVF_CLEAR with the host's count ends the overflow state that a ninth posting to a full bank set entered.
+    // INJ_GO carries the target registers' defaults, whose mask is empty, so its request shows by the rule for
+    // a second INJ_GO: written right behind it, that one waits with apb_pready at 0 until the first has crossed
+    task test_held_writes();
+      logic [71:0] key;
+      logic [31:0] status;
+      int unsigned waits;
+      int unit;
+      int set;
+      bit used;
+      string name;
+      post_q.count_mode = COUNT_HOST;
+      wait_idle(20000, "before the held writes");
+      if (model.overflow) begin
+        wait_flush_end("before the held writes");
+        overflow_clear(sb.returns_seen, 1'b1, "before the held writes: OVF_CLEAR");
+      end
+      do begin
+        unit = random_range(0, 3);
+        set = random_range(0, 63);
+        used = 1'b0;
+        foreach (model.stored[i]) begin
+          if (model.stored[i].unit == unit && model.stored[i].set == set) begin
+            used = 1'b1;
+          end
+        end
+      end while (used);
+      key = key_in_set(16'h0b00, unit, set);
+      for (int i = 0; i < BANK_WAYS; i++) begin
+        void'(post_push(key, 1'b0, 1'b0, buffer_address(0), 64));
+      end
+      wait_idle(2000, "held writes: bank set filled");
+
+      for (int early = 0; early < 2; early++) begin
+        name = early ? "OVF_CLEAR with its setup phase before presetn" : "OVF_CLEAR with its setup phase during presetn";
+        void'(post_push(key, 1'b0, 1'b0, buffer_address(0), 64));
+        wait_idle(2000, {name, ": posting to the full set"});
+        if (!model.overflow) begin
+          sb.error($sformatf("%s not exercised: the posting to the full set was not returned", name));
+        end
+        status_settle();
+        apb_read(REG_STATUS, status);
+        if (status[1:0] != 2'b01) begin
+          sb.error($sformatf("%s: STATUS %08h before presetn, expected overflow", name, status));
+        end
+        held_write(REG_OVF_CLEAR, sb.returns_seen, early[0], name);
+        if (!model.overflow_clear(sb.returns_seen, 1'b0)) begin
+          sb.error($sformatf("%s: the model refuses the clear", name));
+        end
+        wait_ready(2000, name);
+        config_settle();
+        status_settle();
+        apb_read(REG_STATUS, status);
+        $display("%s: STATUS %08h after the write completed", name, status);
+        if (status[1:0] != 2'b00) begin
+          sb.error($sformatf("%s: STATUS %08h after the write completed, expected the overflow state cleared", name,
+                             status));
+        end
+      end
+
+      for (int early = 0; early < 2; early++) begin
+        name = early ? "INJ_GO with its setup phase before presetn" : "INJ_GO with its setup phase during presetn";
+        held_write(REG_INJ_GO, 32'd1, early[0], name);
+        inj_go_waits(waits, name);
+        $display("%s: a second INJ_GO waited %0d apb cycles", name, waits);
+        if (waits == 0) begin
+          sb.error($sformatf("%s: a second INJ_GO right behind it did not wait for its crossing", name));
+        end
+        wait_ready(2000, name);
+      end
+      ring_setup(1'b1, 64'h0000_00c0_0000_0000, 16, 32'd0);
+      check_status("writes held through presetn");
     endtask
 
     task test_reset_both();
