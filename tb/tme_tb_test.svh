@@ -4257,15 +4257,14 @@ class tme_tb_test;
       check_status("presetn alone");
       sweep_config_transfer(2);
       check_status("presetn during configuration transfers");
-      test_held_writes();
+      test_held_accesses();
     endtask
 
-    // writes held through presetn alone, 210 to 250 ns: the setup phase falls during the reset, or in the apb
-    // cycle before presetn falls (early), and the write completes after the release and takes effect
-    task held_write(logic [11:0] address, logic [31:0] data, bit early, string name);
-      logic [31:0] read_data;
+    // accesses held through presetn alone, 210 to 250 ns: the setup phase falls during the reset, or in the apb
+    // cycle before presetn falls (early), and the access completes after the release and takes effect
+    task held_access(bit write, logic [11:0] address, logic [31:0] data, bit early, output logic [31:0] read_data,
+                     output bit slverr, input string name);
       bit ok;
-      bit slverr;
       realtime start;
       realtime length;
       length = real'(random_range(210, 250)) * 1ns;
@@ -4277,7 +4276,7 @@ class tme_tb_test;
         apb_step(2);
       end
       fork
-        apb.access(1'b1, address, data, read_data, ok, slverr, 1'b1);
+        apb.access(write, address, data, read_data, ok, slverr, 1'b1);
         begin
           if (early) begin
             @(posedge vif.pclk);
@@ -4291,8 +4290,17 @@ class tme_tb_test;
           -> drive_change;
         end
       join
-      if (!ok || slverr) begin
-        sb.error($sformatf("%s: write held through presetn: ok %0d slverr %0d", name, ok, slverr));
+      if (!ok) begin
+        sb.error($sformatf("%s: access held through presetn did not complete", name));
+      end
+    endtask
+
+    task held_write(logic [11:0] address, logic [31:0] data, bit early, string name);
+      logic [31:0] read_data;
+      bit slverr;
+      held_access(1'b1, address, data, early, read_data, slverr, name);
+      if (slverr) begin
+        sb.error($sformatf("%s: write held through presetn gave pslverr", name));
       end
     endtask
 
@@ -4323,8 +4331,9 @@ class tme_tb_test;
 
     // OVF_CLEAR with the host's count ends the overflow state that a ninth posting to a full bank set entered.
     // INJ_GO carries the target registers' defaults, whose mask is empty, so its request shows by the rule for
-    // a second INJ_GO: written right behind it, that one waits with apb_pready at 0 until the first has crossed
-    task test_held_writes();
+    // a second INJ_GO: written right behind it, that one waits with apb_pready at 0 until the first has crossed.
+    // A held read returns the register's value, and its error for an unmapped address
+    task test_held_accesses();
       logic [71:0] key;
       logic [31:0] status;
       int unsigned waits;
@@ -4333,10 +4342,10 @@ class tme_tb_test;
       bit used;
       string name;
       post_q.count_mode = COUNT_HOST;
-      wait_idle(20000, "before the held writes");
+      wait_idle(20000, "before the held accesses");
       if (model.overflow) begin
-        wait_flush_end("before the held writes");
-        overflow_clear(sb.returns_seen, 1'b1, "before the held writes: OVF_CLEAR");
+        wait_flush_end("before the held accesses");
+        overflow_clear(sb.returns_seen, 1'b1, "before the held accesses: OVF_CLEAR");
       end
       do begin
         unit = random_range(0, 3);
@@ -4352,7 +4361,7 @@ class tme_tb_test;
       for (int i = 0; i < BANK_WAYS; i++) begin
         void'(post_push(key, 1'b0, 1'b0, buffer_address(0), 64));
       end
-      wait_idle(2000, "held writes: bank set filled");
+      wait_idle(2000, "held accesses: bank set filled");
 
       for (int early = 0; early < 2; early++) begin
         name = early ? "OVF_CLEAR with its setup phase before presetn" : "OVF_CLEAR with its setup phase during presetn";
@@ -4391,8 +4400,25 @@ class tme_tb_test;
         end
         wait_ready(2000, name);
       end
+
+      // a read returns the register, and an unmapped address its error
+      for (int early = 0; early < 2; early++) begin
+        logic [31:0] read_data;
+        bit slverr;
+        name = early ? "reads with their setup phase before presetn" : "reads with their setup phase during presetn";
+        held_access(1'b0, REG_ID, 32'd0, early[0], read_data, slverr, name);
+        if (read_data != 32'h544d4501 || slverr) begin
+          sb.error($sformatf("%s: ID reads %08h with pslverr %0d", name, read_data, slverr));
+        end
+        wait_ready(2000, name);
+        held_access(1'b0, 12'h024, 32'd0, early[0], read_data, slverr, name);
+        if (read_data != 32'd0 || !slverr) begin
+          sb.error($sformatf("%s: unmapped address reads %08h with pslverr %0d", name, read_data, slverr));
+        end
+        wait_ready(2000, name);
+      end
       ring_setup(1'b1, 64'h0000_00c0_0000_0000, 16, 32'd0);
-      check_status("writes held through presetn");
+      check_status("accesses held through presetn");
     endtask
 
     task test_reset_both();
