@@ -3307,81 +3307,78 @@ class tme_tb_test;
     // error injection into the wildcard table. The mask goes onto the codeword as stored, so an injection into
     // the free way beside a posting whose way holds an error, or bits a and b after bit a into one way, leaves a
     // single-bit error for the scrubber to correct and count once, as in a bank, and the posting still matches.
-    // The scrubber visits a wildcard set every 4,096 cycles. A first error in the posting's way, seen counted,
-    // marks its visit, so both injections of a case land long before the next one, which must then correct
-    // the error that remains.
-    task wildcard_scrub_visit(int set, string name);
+    // The scrubber visits the sets in turn, one every 64 cycles. A first error in one set's posting, seen
+    // counted, marks its visit, so that the injections into that set and into the set before it land long
+    // before the scrubber's next visits, which must then correct the errors that remain.
+    task test_wildcard_injection();
+      logic [71:0] keys[2];
+      logic [31:0] cookies[2];
       logic [31:0] count_before;
       logic [31:0] data;
+      int unsigned msg_id;
+      int sets[2];
+      int bit_a;
+      int bit_b;
+      bit used;
+      apb_write(REG_IRQ_ENABLE, 32'h0000_001f);
+      post_q.count_mode = COUNT_HOST;
+
+      // a tag_any posting alone in each of two empty wildcard sets takes way 0
+      do begin
+        sets[0] = random_range(0, 63);
+        sets[1] = (sets[0] + 63) % 64;
+        used = 1'b0;
+        foreach (model.stored[i]) begin
+          if (model.stored[i].unit == WILDCARD_UNIT && (model.stored[i].set == sets[0] || model.stored[i].set == sets[1])) begin
+            used = 1'b1;
+          end
+        end
+      end while (used);
+      foreach (sets[i]) begin
+        logic [5:0] high;
+        high = 6'(random_range(0, 63));
+        keys[i] = make_key({high, high ^ 6'(sets[i]), 4'h0}, 24'(random_word()), random_word());
+        cookies[i] = post_push(keys[i], 1'b0, 1'b1, buffer_address(0), 64);
+      end
+      wait_idle(2000, "wildcard injections: postings");
+
+      // the scrubber's visit of the first set
       status_settle();
       apb_read(REG_CNT_ECC_CORR, count_before);
-      inject(WILDCARD_UNIT, set, 0, random_range(0, 127), -1);
+      inject(WILDCARD_UNIT, sets[0], 0, random_range(0, 127), -1);
       data = count_before;
       for (int reads = 0; reads < 80 && data == count_before; reads++) begin
         status_settle();
         apb_read(REG_CNT_ECC_CORR, data);
       end
       if (data != count_before + 1) begin
-        sb.error($sformatf("%s not exercised: CNT_ECC_CORR %0d after the scrubber's visit, %0d before", name, data,
-                           count_before));
+        sb.error($sformatf("wildcard injections not exercised: CNT_ECC_CORR %0d after the scrubber's visit, %0d before",
+                           data, count_before));
       end
       apb_write(REG_IRQ_STATUS, 32'h0000_0002);
-    endtask
 
-    task test_wildcard_injection();
-      logic [71:0] key;
-      logic [31:0] cookie;
-      logic [31:0] base;
-      logic [31:0] data;
-      logic [15:0] context_id;
-      int unsigned msg_id;
-      int set;
-      int bit_a;
-      int bit_b;
-      bit used;
-      string name;
-      apb_write(REG_IRQ_ENABLE, 32'h0000_001f);
-      post_q.count_mode = COUNT_HOST;
-      for (int round = 0; round < 2; round++) begin
-        name = (round == 0) ? "wildcard injection into the free way beside an error"
-                            : "wildcard injection of bits a and b after bit a";
-
-        // a tag_any posting alone in its wildcard set takes way 0
-        do begin
-          context_id = 16'h0d00 + 16'(random_range(0, 255));
-          set = wildcard_set(context_id);
-          used = 1'b0;
-          foreach (model.stored[i]) begin
-            if (model.stored[i].unit == WILDCARD_UNIT && model.stored[i].set == set) begin
-              used = 1'b1;
-            end
-          end
-        end while (used);
-        key = make_key(context_id, 24'(random_word()), random_word());
-        cookie = post_push(key, 1'b0, 1'b1, buffer_address(0), 64);
-        wait_idle(2000, name);
-        wildcard_scrub_visit(set, name);
-
-        random_bit_pair(bit_a, bit_b);
-        $display("%s: set %0d, bits %0d and %0d", name, set, bit_a, bit_b);
-        status_settle();
-        apb_read(REG_CNT_ECC_CORR, base);
-        inject(WILDCARD_UNIT, set, 0, bit_a, -1);
-        if (round == 0) begin
-          inject(WILDCARD_UNIT, set, 1, bit_a, -1);
-        end else begin
-          inject(WILDCARD_UNIT, set, 0, bit_a, bit_b);
-        end
-        step(5000);
-        status_settle();
-        apb_read(REG_CNT_ECC_CORR, data);
-        if (data != base + 1) begin
-          sb.error($sformatf("%s: CNT_ECC_CORR grew by %0d, expected 1", name, data - base));
-        end
-        irq_expect(1, name);
-        msg_id = header_push(wildcard_peer(key, 1'b0, 1'b1), 64);
-        wait_idle(2000, name);
-        expect_outcome(msg_id, cookie, {name, ": the posting matches"});
+      // bit a into way 0 and into the free way 1 of the first set; bit a and then bits a and b into way 0 of the
+      // other
+      random_bit_pair(bit_a, bit_b);
+      $display("wildcard injections: sets %0d and %0d, bits %0d and %0d", sets[0], sets[1], bit_a, bit_b);
+      status_settle();
+      apb_read(REG_CNT_ECC_CORR, count_before);
+      inject(WILDCARD_UNIT, sets[0], 0, bit_a, -1);
+      inject(WILDCARD_UNIT, sets[0], 1, bit_a, -1);
+      inject(WILDCARD_UNIT, sets[1], 0, bit_a, -1);
+      inject(WILDCARD_UNIT, sets[1], 0, bit_a, bit_b);
+      step(5000);
+      status_settle();
+      apb_read(REG_CNT_ECC_CORR, data);
+      if (data != count_before + 2) begin
+        sb.error($sformatf("wildcard injections: CNT_ECC_CORR grew by %0d, expected 2", data - count_before));
+      end
+      irq_expect(1, "wildcard injections");
+      foreach (sets[i]) begin
+        msg_id = header_push(wildcard_peer(keys[i], 1'b0, 1'b1), 64);
+        wait_idle(2000, "wildcard injections: headers");
+        expect_outcome(msg_id, cookies[i], i == 0 ? "injection into the free way beside an error: the posting matches"
+                                                  : "bits a and b after bit a: the posting matches");
       end
       check_status("wildcard injections");
     endtask
