@@ -86,6 +86,7 @@ class tme_tb_test;
         test_ecc();
         test_near_key();
         test_correction_sweep();
+        test_wildcard_injection();
       end
       "payload": test_payload();
       "backpressure": test_backpressure();
@@ -3307,6 +3308,85 @@ class tme_tb_test;
       check_status("near key");
     endtask
 
+    // error injection into the wildcard table. The mask goes onto the codeword as stored, so an injection into
+    // the free way beside a posting whose way holds an error, or bits a and b after bit a into one way, leaves a
+    // single-bit error for the scrubber to correct and count once, as in a bank, and the posting still matches.
+    // The scrubber visits the sets in turn, one every 64 cycles. A first error in one set's posting, seen
+    // counted, marks its visit, so that the injections into that set and into the set before it land long
+    // before the scrubber's next visits, which must then correct the errors that remain.
+    task test_wildcard_injection();
+      logic [71:0] keys[2];
+      logic [31:0] cookies[2];
+      logic [31:0] count_before;
+      logic [31:0] data;
+      int unsigned msg_id;
+      int sets[2];
+      int bit_a;
+      int bit_b;
+      bit used;
+      apb_write(REG_IRQ_ENABLE, 32'h0000_001f);
+      post_q.count_mode = COUNT_HOST;
+
+      // a tag_any posting alone in each of two empty wildcard sets takes way 0
+      do begin
+        sets[0] = random_range(0, 63);
+        sets[1] = (sets[0] + 63) % 64;
+        used = 1'b0;
+        foreach (model.stored[i]) begin
+          if (model.stored[i].unit == WILDCARD_UNIT && (model.stored[i].set == sets[0] || model.stored[i].set == sets[1])) begin
+            used = 1'b1;
+          end
+        end
+      end while (used);
+      foreach (sets[i]) begin
+        logic [5:0] high;
+        high = 6'(random_range(0, 63));
+        keys[i] = make_key({high, high ^ 6'(sets[i]), 4'h0}, 24'(random_word()), random_word());
+        cookies[i] = post_push(keys[i], 1'b0, 1'b1, buffer_address(0), 64);
+      end
+      wait_idle(2000, "wildcard injections: postings");
+
+      // the scrubber's visit of the first set
+      status_settle();
+      apb_read(REG_CNT_ECC_CORR, count_before);
+      inject(WILDCARD_UNIT, sets[0], 0, random_range(0, 127), -1);
+      data = count_before;
+      for (int reads = 0; reads < 80 && data == count_before; reads++) begin
+        status_settle();
+        apb_read(REG_CNT_ECC_CORR, data);
+      end
+      if (data != count_before + 1) begin
+        sb.error($sformatf("wildcard injections not exercised: CNT_ECC_CORR %0d after the scrubber's visit, %0d before",
+                           data, count_before));
+      end
+      apb_write(REG_IRQ_STATUS, 32'h0000_0002);
+
+      // bit a into way 0 and into the free way 1 of the first set; bit a and then bits a and b into way 0 of the
+      // other
+      random_bit_pair(bit_a, bit_b);
+      $display("wildcard injections: sets %0d and %0d, bits %0d and %0d", sets[0], sets[1], bit_a, bit_b);
+      status_settle();
+      apb_read(REG_CNT_ECC_CORR, count_before);
+      inject(WILDCARD_UNIT, sets[0], 0, bit_a, -1);
+      inject(WILDCARD_UNIT, sets[0], 1, bit_a, -1);
+      inject(WILDCARD_UNIT, sets[1], 0, bit_a, -1);
+      inject(WILDCARD_UNIT, sets[1], 0, bit_a, bit_b);
+      step(5000);
+      status_settle();
+      apb_read(REG_CNT_ECC_CORR, data);
+      if (data != count_before + 2) begin
+        sb.error($sformatf("wildcard injections: CNT_ECC_CORR grew by %0d, expected 2", data - count_before));
+      end
+      irq_expect(1, "wildcard injections");
+      foreach (sets[i]) begin
+        msg_id = header_push(wildcard_peer(keys[i], 1'b0, 1'b1), 64);
+        wait_idle(2000, "wildcard injections: headers");
+        expect_outcome(msg_id, cookies[i], i == 0 ? "injection into the free way beside an error: the posting matches"
+                                                  : "bits a and b after bit a: the posting matches");
+      end
+      check_status("wildcard injections");
+    endtask
+
     // corrected-error count cases
 
     // CNT_ECC_CORR against the model's count; a miss is listed and the case goes on from the count read
@@ -4225,6 +4305,168 @@ class tme_tb_test;
       check_status("presetn alone");
       sweep_config_transfer(2);
       check_status("presetn during configuration transfers");
+      test_held_accesses();
+    endtask
+
+    // accesses held through presetn alone, 210 to 250 ns: the setup phase falls during the reset, or in the apb
+    // cycle before presetn falls (early), and the access completes after the release and takes effect
+    task held_access(bit write, logic [11:0] address, logic [31:0] data, bit early, output logic [31:0] read_data,
+                     output bit slverr, input string name);
+      bit ok;
+      realtime start;
+      realtime length;
+      length = real'(random_range(210, 250)) * 1ns;
+      apb_step(1);
+      start = $realtime;
+      if (!early) begin
+        drive_presetn = 1'b0;
+        -> drive_change;
+        apb_step(2);
+      end
+      fork
+        apb.access(write, address, data, read_data, ok, slverr, 1'b1);
+        begin
+          if (early) begin
+            @(posedge vif.pclk);
+            #(2ns);
+            start = $realtime;
+            drive_presetn = 1'b0;
+            -> drive_change;
+          end
+          settle_to(start + length);
+          drive_presetn = 1'b1;
+          -> drive_change;
+        end
+      join
+      if (!ok) begin
+        sb.error($sformatf("%s: access held through presetn did not complete", name));
+      end
+    endtask
+
+    task held_write(logic [11:0] address, logic [31:0] data, bit early, string name);
+      logic [31:0] read_data;
+      bit slverr;
+      held_access(1'b1, address, data, early, read_data, slverr, name);
+      if (slverr) begin
+        sb.error($sformatf("%s: write held through presetn gave pslverr", name));
+      end
+    endtask
+
+    // access cycles in which an INJ_GO written at once waits with apb_pready at 0
+    task inj_go_waits(output int unsigned waits, input string name);
+      logic [31:0] read_data;
+      bit ok;
+      bit slverr;
+      bit done;
+      waits = 0;
+      done = 1'b0;
+      fork
+        begin
+          apb.access(1'b1, REG_INJ_GO, 32'd1, read_data, ok, slverr, 1'b1);
+          done = 1'b1;
+        end
+        while (!done) begin
+          @(posedge vif.pclk);
+          if (vif.apb_psel && vif.apb_penable && !seen_apb_pready) begin
+            waits++;
+          end
+        end
+      join
+      if (!ok || slverr) begin
+        sb.error($sformatf("%s: second INJ_GO: ok %0d slverr %0d", name, ok, slverr));
+      end
+    endtask
+
+    // OVF_CLEAR with the host's count ends the overflow state that a ninth posting to a full bank set entered.
+    // INJ_GO carries the target registers' defaults, whose mask is empty, so its request shows by the rule for
+    // a second INJ_GO: written right behind it, that one waits with apb_pready at 0 until the first has crossed.
+    // A held read returns the register's value, and its error for an unmapped address
+    task test_held_accesses();
+      logic [71:0] key;
+      logic [31:0] status;
+      int unsigned waits;
+      int unit;
+      int set;
+      bit used;
+      string name;
+      post_q.count_mode = COUNT_HOST;
+      wait_idle(20000, "before the held accesses");
+      if (model.overflow) begin
+        wait_flush_end("before the held accesses");
+        overflow_clear(sb.returns_seen, 1'b1, "before the held accesses: OVF_CLEAR");
+      end
+      do begin
+        unit = random_range(0, 3);
+        set = random_range(0, 63);
+        used = 1'b0;
+        foreach (model.stored[i]) begin
+          if (model.stored[i].unit == unit && model.stored[i].set == set) begin
+            used = 1'b1;
+          end
+        end
+      end while (used);
+      key = key_in_set(16'h0b00, unit, set);
+      for (int i = 0; i < BANK_WAYS; i++) begin
+        void'(post_push(key, 1'b0, 1'b0, buffer_address(0), 64));
+      end
+      wait_idle(2000, "held accesses: bank set filled");
+
+      for (int early = 0; early < 2; early++) begin
+        name = early ? "OVF_CLEAR with its setup phase before presetn" : "OVF_CLEAR with its setup phase during presetn";
+        void'(post_push(key, 1'b0, 1'b0, buffer_address(0), 64));
+        wait_idle(2000, {name, ": posting to the full set"});
+        if (!model.overflow) begin
+          sb.error($sformatf("%s not exercised: the posting to the full set was not returned", name));
+        end
+        status_settle();
+        apb_read(REG_STATUS, status);
+        if (status[1:0] != 2'b01) begin
+          sb.error($sformatf("%s: STATUS %08h before presetn, expected overflow", name, status));
+        end
+        held_write(REG_OVF_CLEAR, sb.returns_seen, early[0], name);
+        if (!model.overflow_clear(sb.returns_seen, 1'b0)) begin
+          sb.error($sformatf("%s: the model refuses the clear", name));
+        end
+        wait_ready(2000, name);
+        config_settle();
+        status_settle();
+        apb_read(REG_STATUS, status);
+        $display("%s: STATUS %08h after the write completed", name, status);
+        if (status[1:0] != 2'b00) begin
+          sb.error($sformatf("%s: STATUS %08h after the write completed, expected the overflow state cleared", name,
+                             status));
+        end
+      end
+
+      for (int early = 0; early < 2; early++) begin
+        name = early ? "INJ_GO with its setup phase before presetn" : "INJ_GO with its setup phase during presetn";
+        held_write(REG_INJ_GO, 32'd1, early[0], name);
+        inj_go_waits(waits, name);
+        $display("%s: a second INJ_GO waited %0d apb cycles", name, waits);
+        if (waits == 0) begin
+          sb.error($sformatf("%s: a second INJ_GO right behind it did not wait for its crossing", name));
+        end
+        wait_ready(2000, name);
+      end
+
+      // a read returns the register, and an unmapped address its error
+      for (int early = 0; early < 2; early++) begin
+        logic [31:0] read_data;
+        bit slverr;
+        name = early ? "reads with their setup phase before presetn" : "reads with their setup phase during presetn";
+        held_access(1'b0, REG_ID, 32'd0, early[0], read_data, slverr, name);
+        if (read_data != 32'h544d4501 || slverr) begin
+          sb.error($sformatf("%s: ID reads %08h with pslverr %0d", name, read_data, slverr));
+        end
+        wait_ready(2000, name);
+        held_access(1'b0, 12'h024, 32'd0, early[0], read_data, slverr, name);
+        if (read_data != 32'd0 || !slverr) begin
+          sb.error($sformatf("%s: unmapped address reads %08h with pslverr %0d", name, read_data, slverr));
+        end
+        wait_ready(2000, name);
+      end
+      ring_setup(1'b1, 64'h0000_00c0_0000_0000, 16, 32'd0);
+      check_status("accesses held through presetn");
     endtask
 
     task test_reset_both();
