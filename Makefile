@@ -499,10 +499,31 @@ pin-table-cases:
 	  grep -q "^pin_table: " $(PIN_TABLE_FOLDER)/$$name.log || { echo "$$case: the run failed without a verdict"; exit 1; }; \
 	  echo "$$case: caught, $$(cat $(PIN_TABLE_FOLDER)/$$name.log)"; done
 
+# every endpoint of each level's hand-off netlist timed in both modes by OpenSTA, a timer outside
+# the flow, from the views' constraints; the case holds the scan enable at 1 in the bank's shift
+# mode, as release 1.1 did, and must fail
+VIEWS_TIMED_FOLDER := $(BUILD)/views_timed
+VIEWS_TIMED_CASES := $(wildcard tests/cases/views_timed_*.sdc)
+views_timed = mkdir -p $(VIEWS_TIMED_FOLDER) && CHECK_VIEWS=$(VIEWS) CHECK_LEVEL=$(1) CHECK_MODE=$(2) \
+  CHECK_OUT=$(VIEWS_TIMED_FOLDER) FLOW_HOME=$(FLOW_HOME) $(3) sta -exit -no_splash scripts/check_views_timed.tcl \
+  2>&1 | grep '^CHECK' > $(VIEWS_TIMED_FOLDER)/$(1)_$(2)$(4).txt
+.PHONY: check-views-timed check-views-timed-cases
+check-views-timed:
+	@failed=0; for level in $(LEVELS); do for mode in func shift; do \
+	  $(call views_timed,$${level},$${mode}); cat $(VIEWS_TIMED_FOLDER)/$${level}_$$mode.txt; \
+	  grep -q '^CHECK summary PASS' $(VIEWS_TIMED_FOLDER)/$${level}_$$mode.txt || failed=1; done; done; test $$failed -eq 0
+check-views-timed-cases:
+	@test -n "$(VIEWS_TIMED_CASES)" || { echo "no timed views case in tests/cases"; exit 1; }
+	@for case in $(VIEWS_TIMED_CASES); do name=$$(basename $$case .sdc); \
+	  $(call views_timed,tme_bank,shift,CHECK_SDC=$$case,_$$name); result=$(VIEWS_TIMED_FOLDER)/tme_bank_shift_$$name.txt; \
+	  grep -q '^CHECK summary ' $$result || { echo "$$case: the run failed without a verdict"; exit 1; }; \
+	  if grep -q '^CHECK tme_bank:shift FAIL' $$result; then echo "$$case: caught, $$(grep '^CHECK tme_bank:shift FAIL' $$result)"; \
+	  else echo "$$case: not caught"; exit 1; fi; done
+
 # the project's own checks beside the sign-off command, and the cases that each is seen to fail on
 .PHONY: project-checks project-check-cases
-project-checks: scan-shift xcheck check-targets simulate-bench check-reset-paths
-project-check-cases: scan-shift-cases xcheck-cases check-target-cases pin-table-cases check-reset-paths-cases
+project-checks: scan-shift xcheck check-targets simulate-bench check-views-timed check-reset-paths
+project-check-cases: scan-shift-cases xcheck-cases check-target-cases pin-table-cases check-reset-paths-cases check-views-timed-cases
 
 # picture of the release's merged top for the documents: its partitions' cells, memories and
 # wires beside the top's own, drawn from the streamed layout
