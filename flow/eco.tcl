@@ -90,7 +90,81 @@ proc layout_snapshot {} {
 }
 set before_repair [layout_snapshot]
 
+# delay cells behind the input ports: hold repair before routing leaves more delay on these paths
+# than the routed fast corner needs, at the cost of their setup. Where a port's setup slack is under
+# the reserve, delay cells on its chain are taken out, the fastest first, while the port's worst
+# hold slack keeps the margin
+proc hold_chain {port} {
+  set chain {}
+  set net [$port getNet]
+  while {$net ne "NULL"} {
+    set loads {}
+    foreach terminal [$net getITerms] {
+      if {[$terminal isInputSignal]} {
+        lappend loads [$terminal getInst]
+      }
+    }
+    if {[llength $loads] != 1 || ![regexp {^(HB|BUF)} [[[lindex $loads 0] getMaster] getName] master]} {
+      break
+    }
+    set instance [lindex $loads 0]
+    if {$master eq "HB" && [string match hold* [$instance getName]]} {
+      lappend chain $instance
+    }
+    set net [[$instance findITerm Y] getNet]
+  }
+  return $chain
+}
+
+proc rise_arrival {pin} {
+  with_output_to_variable text {report_arrival -scene fast $pin}
+  if {![regexp {\^\) r (-?[0-9.]+):} $text -> early]} {
+    error "no rising arrival at [get_full_name $pin]"
+  }
+  return $early
+}
+
+proc trim_port_hold_cells {reserve margin} {
+  set removed {}
+  foreach port [[block] getBTerms] {
+    if {[$port getIoType] ne "INPUT" || [$port getNet] eq "NULL" || [[$port getNet] isSpecial]} {
+      continue
+    }
+    set chain [hold_chain $port]
+    if {[llength $chain] == 0} {
+      continue
+    }
+    set pin [get_ports [$port getName]]
+    set setup [get_property $pin slack_max]
+    set hold [get_property $pin slack_min]
+    if {$setup eq "INF" || $hold eq "INF" || $setup >= $reserve} {
+      continue
+    }
+    set cells {}
+    foreach instance $chain {
+      set name [$instance getName]
+      lappend cells [list [expr {[rise_arrival [get_pins $name/Y]] - [rise_arrival [get_pins $name/A]]}] $name]
+    }
+    set budget [expr {$hold - $margin}]
+    foreach cell [lsort -real -index 0 $cells] {
+      lassign $cell delay name
+      if {$delay > $budget} {
+        break
+      }
+      set budget [expr {$budget - $delay}]
+      lappend removed $name
+    }
+  }
+  if {[llength $removed] > 0} {
+    remove_buffers {*}$removed
+  }
+  puts "eco: [llength $removed] delay cells taken out behind input ports"
+}
+
 global_route -start_incremental
+if {[info exists port_setup_reserve]} {
+  trim_port_hold_cells $port_setup_reserve [expr {$eco_hold_margin + $port_hold_allowance}]
+}
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
 set before [instance_names]
