@@ -49,7 +49,8 @@
       "+test=random +seed=8",
       "+test=reset +seed=9 +verilator+rand+reset+2",
       "+test=random +seed=10",
-      "+test=counts +seed=11"
+      "+test=counts +seed=11",
+      "+test=hot_sets +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

@@ -34,6 +34,7 @@ module tme_bank #(
   output logic [2:0]   rsp_lookup_way,
   output logic [45:0]  rsp_lookup_seq,
   output logic [127:0] rsp_lookup_desc,
+  output logic         rsp_lookup_hold,
   output logic         rsp_insert_credit,
   output logic         rsp_return_valid,
   input  logic         rsp_return_ready,
@@ -423,6 +424,7 @@ module tme_bank #(
     .last_hold_valid  (last_hold_valid),
     .last_hold_set    (last_hold_set),
     .last_hold_ways   (last_hold_ways),
+    .lookup_present   (lookup_valid),
     .tag_busy         (lookup_tag_read),
     .tag_read_data    (tag_read_data),
     .tag_access       (rmw_tag_access),
@@ -430,6 +432,7 @@ module tme_bank #(
     .tag_write        (rmw_tag_write),
     .tag_set          (rmw_tag_set),
     .tag_write_data   (rmw_tag_write_data),
+    .lookup_hold      (rsp_lookup_hold),
     .flush_start      (flush_valid),
     .queue_empty      (queue_empty),
     .flush_raise      (flush_raise),
@@ -444,6 +447,18 @@ module tme_bank #(
   );
 
   assign rsp_ecc_corrected = ecc_corrected;
+
+  // the top presents no lookup four cycles after a hold, which the refused access needs. The check
+  // starts at the first reset, as a random start state breaks it before; its flag drives no logic.
+  bit hold_checked = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      hold_checked <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (reset || !hold_checked) !(lookup_valid && $past(rsp_lookup_hold, 5)));
 
   // returns of the flush
   logic [1:0] return_desc_read;

@@ -40,6 +40,7 @@ module tme_bank_rmw #(
   input  logic [WAYS-1:0]          last_hold_ways,
 
   // tag sram access in cycles that no lookup reads that sram
+  input  logic                     lookup_present,
   input  logic [WAYS/2-1:0]        tag_busy,
   input  logic [WAYS/2-1:0][255:0] tag_read_data,
   output logic [WAYS/2-1:0]        tag_access,
@@ -47,6 +48,9 @@ module tme_bank_rmw #(
   output logic                     tag_write,
   output logic [5:0]               tag_set,
   output logic [255:0]             tag_write_data,
+
+  // cycle without a lookup, asked of the top for an access that lookups keep refusing
+  output logic                     lookup_hold,
 
   // flush: the walk over every word starts once the queue is empty, and the valid and held
   // bits are cleared after its last return
@@ -165,6 +169,7 @@ module tme_bank_rmw #(
   logic [5:0]       candidate_set;
   logic [2:0]       candidate_way;
   logic [2:0]       insert_slot;
+  logic [2:0]       last_insert;
   logic [127:0]     insert_code;
   logic [5:0]       scrub_set;
   logic [5:0]       next_scrub_set;
@@ -213,19 +218,23 @@ module tme_bank_rmw #(
   assign scrub_word = scrub_pointer[1:0];
 
   // the next insert is chosen a cycle ahead and checked again when it starts; the insert
-  // in progress is never chosen
+  // in progress is never chosen. Slots are taken in turn from the one after the last insert
+  // started, so a waiting insert starts after at most SLOTS - 1 others.
   always_comb begin
+    logic found;
     insert_waiting = slot_live & ~slot_tag_done;
     if ((state != IDLE || write_check_q) && op == OP_INSERT) begin
       insert_waiting[slot_q] = 1'b0;
     end
     insert_any = |insert_waiting;
-    for (int k = 0; k < SLOTS; k++) begin
-      next_one_hot[k] = insert_waiting[k];
-      for (int j = 0; j < k; j++) begin
-        if (insert_waiting[j]) begin
-          next_one_hot[k] = 1'b0;
-        end
+    next_one_hot = '0;
+    found = 1'b0;
+    for (int i = 1; i <= SLOTS; i++) begin
+      logic [2:0] k;
+      k = last_insert + 3'(i);
+      if (!found && insert_waiting[k]) begin
+        next_one_hot[k] = 1'b1;
+        found = 1'b1;
       end
     end
     next_slot = 3'd0;
@@ -252,6 +261,14 @@ module tme_bank_rmw #(
     candidate_slot <= next_slot;
     candidate_set <= next_set;
     candidate_way <= next_way;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      last_insert <= 3'(SLOTS - 1);
+    end else if (state == IDLE && !write_retry && start_op == OP_INSERT) begin
+      last_insert <= insert_slot;
+    end
   end
 
   assign insert_slot = candidate_slot;
@@ -426,6 +443,50 @@ module tme_bank_rmw #(
     tag_access = '0;
     if (state == PREPARE || state == READ || state == CAPTURE || tag_write) begin
       tag_access[word_q] = 1'b1;
+    end
+  end
+
+  // lookup hold. After 4 refusals in a row the unit asks the top for a cycle without a lookup,
+  // then for every fourth cycle until it is idle with no write waiting, or a lookup lets its
+  // access through with at most one insert and no other write waiting. The top leaves the lookup
+  // port empty 4 cycles after a hold, so the access retried a cycle later is granted. Holds fall
+  // on one phase of a count from reset, so those of the four banks coincide.
+  localparam int REFUSALS = 4;
+  logic       refused;
+  logic [1:0] refused_count;
+  logic       hold_start;
+  logic       hold_active;
+  logic       backlog;
+  logic       beside_q;
+  logic       let_through;
+  logic [1:0] hold_phase;
+
+  assign refused = write_retry || (state == CAPTURE && !granted_q && op != OP_SCRUB);
+  assign hold_start = refused && refused_count == 2'(REFUSALS - 1);
+  assign backlog = (insert_waiting & (insert_waiting - SLOTS'(1))) != '0 || inject_pending || ecc_pending;
+  assign let_through = beside_q && granted_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      refused_count <= 2'd0;
+      hold_active <= 1'b0;
+      beside_q <= 1'b0;
+      hold_phase <= 2'd0;
+      lookup_hold <= 1'b0;
+    end else begin
+      if (!refused) begin
+        refused_count <= 2'd0;
+      end else if (!hold_start) begin
+        refused_count <= refused_count + 2'd1;
+      end
+      if (hold_start) begin
+        hold_active <= 1'b1;
+      end else if (!backlog && (let_through || (state == IDLE && !write_check_q && !insert_any))) begin
+        hold_active <= 1'b0;
+      end
+      beside_q <= lookup_present && (|tag_access) && op != OP_SCRUB;
+      hold_phase <= hold_phase + 2'd1;
+      lookup_hold <= (hold_start || hold_active) && hold_phase == 2'd3;
     end
   end
 

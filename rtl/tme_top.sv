@@ -94,6 +94,8 @@ module tme_top
   logic [BANKS-1:0][2:0]                  bank_rsp_way;
   logic [BANKS-1:0][SEQ_WIDTH-1:0]        bank_rsp_seq;
   logic [BANKS-1:0][DESC_WIDTH-1:0]       bank_rsp_desc;
+  logic [BANKS-1:0]                       bank_lookup_hold;
+  logic [BANKS-1:0]                       bank_lookup_hold_q;
   logic [BANKS-1:0]                       bank_insert_credit;
   logic [BANKS-1:0]                       bank_return_valid;
   logic [BANKS-1:0]                       bank_return_ready;
@@ -311,7 +313,17 @@ module tme_top
 
   // ingress
   assign post_allowed = cfg_valid & credit_ok & post_return_ok;
-  assign hdr_allowed = cfg_valid & hdr_pool_ok & hdr_return_ok & ~flushing & ~flush_start;
+  assign hdr_allowed = cfg_valid & hdr_pool_ok & hdr_return_ok & ~flushing & ~flush_start & ~|bank_lookup_hold_q;
+
+  // lookup holds of the banks, port registers; a hold keeps hdr_ready at 0 for one cycle, so the
+  // bank gets no lookup four cycles after it raised the hold
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      bank_lookup_hold_q <= '0;
+    end else begin
+      bank_lookup_hold_q <= bank_lookup_hold;
+    end
+  end
 
   tme_top_ingress u_ingress (
     .clk                (clk),
@@ -649,6 +661,7 @@ module tme_top
     .rsp_lookup_seq     (bank_rsp_seq[0]),
     .rsp_lookup_desc    (bank_rsp_desc[0]),
     .rsp_lookup_fault   (bank_rsp_fault[0]),
+    .rsp_lookup_hold    (bank_lookup_hold[0]),
     .rsp_insert_credit  (bank_insert_credit[0]),
     .rsp_return_valid   (bank_return_valid[0]),
     .rsp_return_ready   (bank_return_ready[0]),
@@ -693,6 +706,7 @@ module tme_top
     .rsp_lookup_seq     (bank_rsp_seq[1]),
     .rsp_lookup_desc    (bank_rsp_desc[1]),
     .rsp_lookup_fault   (bank_rsp_fault[1]),
+    .rsp_lookup_hold    (bank_lookup_hold[1]),
     .rsp_insert_credit  (bank_insert_credit[1]),
     .rsp_return_valid   (bank_return_valid[1]),
     .rsp_return_ready   (bank_return_ready[1]),
@@ -737,6 +751,7 @@ module tme_top
     .rsp_lookup_seq     (bank_rsp_seq[2]),
     .rsp_lookup_desc    (bank_rsp_desc[2]),
     .rsp_lookup_fault   (bank_rsp_fault[2]),
+    .rsp_lookup_hold    (bank_lookup_hold[2]),
     .rsp_insert_credit  (bank_insert_credit[2]),
     .rsp_return_valid   (bank_return_valid[2]),
     .rsp_return_ready   (bank_return_ready[2]),
@@ -781,6 +796,7 @@ module tme_top
     .rsp_lookup_seq     (bank_rsp_seq[3]),
     .rsp_lookup_desc    (bank_rsp_desc[3]),
     .rsp_lookup_fault   (bank_rsp_fault[3]),
+    .rsp_lookup_hold    (bank_lookup_hold[3]),
     .rsp_insert_credit  (bank_insert_credit[3]),
     .rsp_return_valid   (bank_return_valid[3]),
     .rsp_return_ready   (bank_return_ready[3]),

@@ -7,6 +7,13 @@ module tme_bank_tb;
   localparam int CREDITS = 8;
   localparam int LATENCY = 5;
   localparam int POOL_DEPTH = 8;
+  // Longest wait of an insert for its credit with no write-back or injection in the bank. By the
+  // bank port document a tag access that lookups refuse is granted within 13 cycles of its first
+  // refusal, so an insert takes at most 30 cycles from its start to the next one's (a read, a
+  // capture, a write and a check), its write being granted within 29. An insert presented in cycle
+  // c starts from c + 3, after at most 7 others and the last 4 cycles of a scrub step, and its
+  // credit is seen 3 cycles after its write: 7 + 7 * 30 + 29 + 3.
+  localparam int INSERT_WAIT = 249;
   localparam logic [45:0] AGE_LIMIT = 46'd1 << 44;
   localparam logic [3:0] STATUS_FLUSHED = 4'd3;
   localparam logic [3:0] STATUS_AGED = 4'd4;
@@ -40,6 +47,7 @@ module tme_bank_tb;
   logic [45:0]  rsp_lookup_seq;
   logic [127:0] rsp_lookup_desc;
   logic         rsp_lookup_fault;
+  logic         rsp_lookup_hold;
   logic         rsp_insert_credit;
   logic         rsp_return_valid;
   logic         rsp_return_ready;
@@ -84,6 +92,7 @@ module tme_bank_tb;
     .rsp_lookup_seq    (rsp_lookup_seq),
     .rsp_lookup_desc   (rsp_lookup_desc),
     .rsp_lookup_fault  (rsp_lookup_fault),
+    .rsp_lookup_hold   (rsp_lookup_hold),
     .rsp_insert_credit (rsp_insert_credit),
     .rsp_return_valid  (rsp_return_valid),
     .rsp_return_ready  (rsp_return_ready),
@@ -296,6 +305,18 @@ module tme_bank_tb;
   int blocked;
   int blocked_credits;
   int credit_pulses;
+
+  // cycles of the inserts whose credits are out, oldest first; each credit is counted against the
+  // oldest, which bounds the wait of every insert when credits return in order and of the oldest
+  // credit otherwise
+  int insert_cycles[$];
+  bit wait_checked;
+  int longest_wait;
+
+  // lookup holds of the last five cycles, this one first; a lookup of a cycle 4 after a hold
+  // waits a cycle, as the top's header port does
+  logic [4:0]   hold_history;
+  bit           lookup_deferred;
 
   // requests of the current cycle
   bit           next_lookup;
@@ -580,6 +601,7 @@ module tme_bank_tb;
       entry.error_cycle = 0;
       entry.born = cycle;
       table_entries[next_insert_set].push_back(entry);
+      insert_cycles.push_back(cycle);
       credits--;
       if (credits < min_credits) begin
         min_credits = credits;
@@ -587,7 +609,8 @@ module tme_bank_tb;
       inserts++;
     end
 
-    if (next_lookup) begin
+    lookup_deferred = next_lookup && hold_history[4];
+    if (next_lookup && !lookup_deferred) begin
       expect_type item;
       int         best;
       best = -1;
@@ -706,9 +729,9 @@ module tme_bank_tb;
     end
 
     // drive
-    req_lookup_valid = next_lookup;
-    req_lookup_key = next_lookup ? next_lookup_key : 72'(rnd128());
-    req_lookup_set = next_lookup ? next_lookup_set : 6'(rnd());
+    req_lookup_valid = next_lookup && !lookup_deferred;
+    req_lookup_key = req_lookup_valid ? next_lookup_key : 72'(rnd128());
+    req_lookup_set = req_lookup_valid ? next_lookup_set : 6'(rnd());
     req_insert_valid = next_insert;
     req_insert_key = next_insert ? next_insert_key : 72'(rnd128());
     req_insert_set = next_insert ? next_insert_set : 6'(rnd());
@@ -734,7 +757,7 @@ module tme_bank_tb;
     req_now_seq = now_seq;
     rsp_return_ready = in_reset ? 1'(rnd()) : chance(ready_percent);
 
-    next_lookup = 1'b0;
+    next_lookup = lookup_deferred;
     next_insert = 1'b0;
     next_commit = 1'b0;
     next_release = 1'b0;
@@ -766,12 +789,13 @@ module tme_bank_tb;
 
   // output checks, once a cycle after the outputs have settled
   task automatic monitor();
+    hold_history = {hold_history[3:0], !in_reset && rsp_lookup_hold === 1'b1};
     if (in_reset) begin
       // every output is 0 from the second edge of rst_n low on
       if (reset_edges >= 2 && ({rsp_lookup_valid, rsp_lookup_hit, rsp_lookup_way, rsp_lookup_seq, rsp_lookup_desc,
                                  rsp_lookup_fault, rsp_insert_credit, rsp_return_valid, rsp_return_set,
                                  rsp_return_cookie, rsp_return_seq, rsp_return_status, rsp_ecc_corrected,
-                                 rsp_flush_request, rsp_flush_done} !== '0)) begin
+                                 rsp_flush_request, rsp_flush_done, rsp_lookup_hold} !== '0)) begin
         fail("an output is not 0 while the bank is in reset");
       end
       return;
@@ -824,10 +848,22 @@ module tme_bank_tb;
       fail("rsp_lookup_valid is unknown");
     end
 
+    // lookup holds, single cycles at least 4 apart
+    if (rsp_lookup_hold === 1'b1) begin
+      if (hold_history[3:1] != '0) begin
+        fail("a lookup hold less than 4 cycles after the last one");
+      end
+    end else if (rsp_lookup_hold !== 1'b0) begin
+      fail("rsp_lookup_hold is unknown");
+    end
+
     // insert credits
     if (rsp_insert_credit === 1'b1) begin
       credits++;
       credit_pulses++;
+      if (insert_cycles.size() > 0) begin
+        void'(insert_cycles.pop_front());
+      end
       if (credits > CREDITS) begin
         fail("an insert credit with no insert outstanding");
       end
@@ -836,6 +872,13 @@ module tme_bank_tb;
       end
     end else if (rsp_insert_credit !== 1'b0) begin
       fail("rsp_insert_credit is unknown");
+    end
+
+    if (insert_cycles.size() > 0 && cycle - insert_cycles[0] > longest_wait) begin
+      longest_wait = cycle - insert_cycles[0];
+    end
+    if (wait_checked && insert_cycles.size() > 0 && cycle - insert_cycles[0] > INSERT_WAIT) begin
+      fail($sformatf("an insert credit out for more than %0d cycles", INSERT_WAIT));
     end
 
     // corrected errors: at most one pulse for each single-bit error put into a stored entry
@@ -980,6 +1023,10 @@ module tme_bank_tb;
   task automatic step();
     @(negedge clk);
     #(period_ns / 8.0);
+    while (lookup_deferred) begin
+      @(negedge clk);
+      #(period_ns / 8.0);
+    end
   endtask
 
   task automatic idle(input int count);
@@ -1107,6 +1154,7 @@ module tme_bank_tb;
       table_entries[s].delete();
     end
     credits = CREDITS;
+    insert_cycles.delete();
     flush_active = 1'b0;
     flush_point = 1'b0;
     request_seen = 1'b0;
@@ -2249,14 +2297,50 @@ module tme_bank_tb;
     return 1'b0;
   endfunction
 
-  task automatic test_hot_sets(input int count, input int window);
+  // The tag pattern 0x715 has crc-8 0 and folds to 0, so a key XORed with it keeps its bank, set
+  // and signature.
+  localparam logic [71:0] SAME_HASH = 72'h715;
+
+  // kinds of hot-set run: spread (4 entries a hot set, lookups two key bits off a random entry,
+  // inserts into other sets with room); way0 (8 entries a hot set, lookups on the way-0 key XORed
+  // with SAME_HASH, inserts into empty sets, which take way 0); words (as way0 with all 8 entries of
+  // one signature, so each lookup reads every word, and every other round inserts into the sets of
+  // the round before, way 1, which needs a read)
+  typedef enum {HOT_SPREAD, HOT_WAY0, HOT_WORDS} hot_kind_type;
+
+  // a key of the set with the given signature
+  function automatic logic [71:0] signed_key(input logic [5:0] set, input logic [2:0] fold);
+    logic [71:0] key;
+    do begin
+      key = fresh_key(set);
+    end while (signature(key) != fold);
+    return key;
+  endfunction
+
+  // hot-set run: a lookup every cycle that the lookup port is open, rotating over count occupied
+  // sets, and an insert every fourth cycle while a credit is held; the spread kind runs one window,
+  // the others rounds of 50 inserts or 400 cycles, each followed by lookups that take the postings
+  // of the round.
+  // With every fourth cycle free of lookups, an insert that needs a read and a write gets through
+  // at 125 per 1000 cycles or more, and any other at 250.
+  task automatic test_hot_sets(input int count, input int window, input hot_kind_type kind = HOT_SPREAD);
     logic [5:0]  hot[$];
     logic [71:0] stored[$];
-    int          start_inserts;
-    int          start_cycle;
-    int          rate;
-    int          tries;
+    logic [71:0] probes[$];
+    logic [5:0]  used[$];
+    logic [5:0]  last_used[$];
     logic [5:0]  set;
+    logic [2:0]  fold;
+    int          rounds;
+    int          length;
+    int          h;
+    // figures of the inserts into empty words, and, in the words kind, of those that need a read
+    int          measured[2];
+    int          measured_inserts[2];
+    int          measured_lookups[2];
+    int          measured_tries[2];
+    int          measured_blocked[2];
+    int          fewest[2];
 
     hot.delete();
     while (hot.size() < count) begin
@@ -2265,63 +2349,158 @@ module tme_bank_tb;
         hot.push_back(set);
       end
     end
-    foreach (hot[h]) begin
+    foreach (hot[i]) begin
       logic [71:0] keys[$];
       keys.delete();
-      for (int k = 0; k < 4; k++) begin
-        keys.push_back(fresh_key(hot[h]));
+      keys.push_back(fresh_key(hot[i]));
+      fold = signature(keys[0]);
+      for (int k = 1; k < (kind == HOT_SPREAD ? 4 : WAYS); k++) begin
+        keys.push_back(kind == HOT_WORDS ? signed_key(hot[i], fold) : fresh_key(hot[i]));
       end
-      fill(hot[h], keys);
+      fill(hot[i], keys);
       foreach (keys[k]) begin
         stored.push_back(keys[k]);
       end
+      probes.push_back(keys[0] ^ SAME_HASH);
+      if (set_of(keys[0] ^ SAME_HASH) != hot[i] || signature(keys[0] ^ SAME_HASH) != signature(keys[0])) begin
+        fail("bench error: the header pattern changes the set or the signature");
+      end
     end
     wait_credits(300);
+    wait_checked = 1'b1;
+    longest_wait = 0;
 
-    blocked = 0;
-    tries = 0;
-    min_credits = credits;
-    for (int t = 0; t < window + 100; t++) begin
-      int h;
-      if (t == 100) begin
-        start_inserts = inserts;
-        start_cycle = cycle;
-        blocked = 0;
-        tries = 0;
-        min_credits = credits;
+    rounds = kind == HOT_SPREAD ? 1 : window / 200;
+    length = kind == HOT_SPREAD ? window + 100 : 400;
+    for (int p = 0; p < 2; p++) begin
+      measured[p] = 0;
+      measured_inserts[p] = 0;
+      measured_lookups[p] = 0;
+      measured_tries[p] = 0;
+      measured_blocked[p] = 0;
+      fewest[p] = CREDITS;
+    end
+    h = 0;
+    last_used.delete();
+    for (int round = 0; round < rounds; round++) begin
+      int part;
+      // words: odd rounds put a second posting into each set of the round before
+      part = (kind == HOT_WORDS && round % 2 == 1) ? 1 : 0;
+      used.delete();
+      // a round starts with an insert and ends before the insert after its last
+      while (cycle % 4 != 0) begin
+        step();
       end
-      h = t % count;
-      lookup(probe_key(stored[h * 4 + below(4)]), hot[h]);
-      if (t % 4 == 0) begin
-        int attempts;
-        tries++;
-        attempts = 0;
-        do begin
-          set = 6'(rnd());
-          attempts++;
-        end while ((member(set, hot) || set_count(set) >= WAYS - 2) && attempts < 200);
-        if (attempts >= 200) begin
-          fail("bench error: no set with room for the inserts");
+      for (int t = 0; t < length && (kind == HOT_SPREAD || used.size() < 50 || cycle % 4 != 0); t++) begin
+        bit counted;
+        int inserts_before;
+        counted = kind != HOT_SPREAD || t >= 100;
+        inserts_before = inserts;
+        if (!hold_history[4]) begin
+          if (kind == HOT_SPREAD) begin
+            lookup(probe_key(stored[h * 4 + below(4)]), hot[h]);
+          end else begin
+            lookup(probes[h], hot[h]);
+          end
+          h = (h + 1) % count;
+          if (counted) begin
+            measured_lookups[part]++;
+          end
         end
-        if (credits > 0) begin
-          insert(fresh_key(set), set);
-        end else begin
-          blocked++;
+        if (cycle % 4 == 0) begin
+          if (counted) begin
+            measured_tries[part]++;
+          end
+          if (kind == HOT_SPREAD) begin
+            int attempts;
+            attempts = 0;
+            do begin
+              set = 6'(rnd());
+              attempts++;
+            end while ((member(set, hot) || set_count(set) >= WAYS - 2) && attempts < 200);
+            if (attempts >= 200) begin
+              fail("bench error: no set with room for the inserts");
+            end
+          end else if (part == 1) begin
+            if (last_used.size() == 0) begin
+              fail("bench error: no set of the round before left");
+            end
+            set = last_used[0];
+          end else begin
+            int attempts;
+            attempts = 0;
+            do begin
+              set = 6'(rnd());
+              attempts++;
+            end while ((member(set, hot) || set_count(set) != 0) && attempts < 400);
+            if (attempts >= 400) begin
+              fail("bench error: no empty set left");
+            end
+          end
+          if (credits > 0) begin
+            insert(fresh_key(set), set);
+            used.push_back(set);
+            if (part == 1) begin
+              void'(last_used.pop_front());
+            end
+          end else if (counted) begin
+            measured_blocked[part]++;
+          end
+        end
+        step();
+        if (counted) begin
+          measured[part]++;
+          measured_inserts[part] += inserts - inserts_before;
+          if (credits < fewest[part]) begin
+            fewest[part] = credits;
+          end
         end
       end
-      step();
+
+      // the postings of the round are taken, one lookup a cycle over the sets
+      if (kind != HOT_SPREAD && (kind != HOT_WORDS || part == 1 || round == rounds - 1)) begin
+        logic [5:0] taken[$];
+        taken = used;
+        foreach (last_used[i]) begin
+          taken.push_back(last_used[i]);
+        end
+        settle();
+        wait_credits(400);
+        for (int pass = 0; pass < 2; pass++) begin
+          foreach (taken[i]) begin
+            if (set_count(taken[i]) > 0 && !table_entries[taken[i]][0].held) begin
+              lookup(table_entries[taken[i]][0].key, taken[i]);
+              step();
+            end
+          end
+          settle();
+        end
+        last_used.delete();
+      end else begin
+        last_used = used;
+      end
     end
-    rate = (inserts - start_inserts) * 1000 / (cycle - start_cycle);
-    $display("%0d hot sets: lookups rotate over %0d occupied sets, %0d inserts per 1000 cycles of %0d tried, %0d blocked, fewest credits %0d",
-             count, count, rate, tries * 1000 / (cycle - start_cycle), blocked, min_credits);
-    if (count <= 2 && blocked != 0) begin
-      fail($sformatf("lookups over %0d occupied sets let %0d inserts per 1000 cycles through, expected 250", count, rate));
+
+    for (int p = 0; p < (kind == HOT_WORDS ? 2 : 1); p++) begin
+      string label;
+      int    rate;
+      int    floor;
+      label = kind == HOT_SPREAD ? "spread" : (kind == HOT_WAY0 ? "way0" : (p == 0 ? "words" : "words, read"));
+      rate = measured_inserts[p] * 1000 / measured[p];
+      $display("%0d hot sets (%s): lookups rotate over %0d occupied sets, %0d inserts per 1000 cycles of %0d tried, %0d blocked, fewest credits %0d, %0d lookups per 1000 cycles",
+               count, label, count, rate, measured_tries[p] * 1000 / measured[p], measured_blocked[p], fewest[p],
+               measured_lookups[p] * 1000 / measured[p]);
+      // every insert gets through where no insert needs a read
+      floor = (kind == HOT_SPREAD && count > 3) || p == 1 ? 125 : 250;
+      if (rate < floor || (floor == 250 && measured_blocked[p] != 0)) begin
+        fail($sformatf("lookups over %0d occupied sets let %0d inserts per 1000 cycles through, expected %0d or more", count,
+                       rate, floor));
+      end
     end
-    if (count > 2 && blocked != 0) begin
-      $display("known miss: lookups over %0d occupied sets let %0d inserts per 1000 cycles through, against 250", count, rate);
-    end
+    $display("%0d hot sets: longest credit wait %0d cycles", count, longest_wait);
     settle();
     wait_credits(400);
+    wait_checked = 1'b0;
     // every posting was stored: all are found and consumed
     commit_percent = 100;
     for (int s = 0; s < SETS; s++) begin
@@ -3030,6 +3209,10 @@ module tme_bank_tb;
     blocked = 0;
     blocked_credits = 0;
     credit_pulses = 0;
+    wait_checked = 1'b0;
+    longest_wait = 0;
+    hold_history = '0;
+    lookup_deferred = 1'b0;
     flush_count = 0;
     single_injections = 0;
     first_return_seen = 1'b0;
@@ -3084,9 +3267,14 @@ module tme_bank_tb;
         end
       end
       "three_sets": test_hot_sets(3, 1000);
-      // outside the design file's runs: they measure the known miss of four and five sets
+      // four_sets and five_sets run outside the design file, in make hot-sets
       "four_sets": test_hot_sets(4, 1000);
       "five_sets": test_hot_sets(5, 1000);
+      "hot_sets": begin
+        test_hot_sets(4, 1000, HOT_WAY0);
+        test_hot_sets(5, 1000, HOT_WAY0);
+        test_hot_sets(4, 800, HOT_WORDS);
+      end
       "random": test_random();
       "reset": test_reset();
       "count_commit": test_count_commit();
