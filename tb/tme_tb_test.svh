@@ -875,6 +875,7 @@ class tme_tb_test;
       burst_window(headers, rate);
       $display("RATE wildcard_context_permille %0d", rate);
       burst_two_sets();
+      burst_hot_sets();
       burst_wildcard_sets();
       wildcard_queue_full();
       returns_under_headers();
@@ -1197,6 +1198,188 @@ class tme_tb_test;
       wait_idle(4000, "two-set postings matched");
       for (int unsigned i = 0; i < postings; i++) begin
         expect_outcome(post_ids[i], post_cookies[i], "two sets: posting to another set stored");
+      end
+    endtask
+
+    // four sets of one bank hold eight postings each that no header matches. Headers every cycle rotate over them,
+    // each on its set's way-0 key with the tag XORed with 0x715, which keeps the crc-8 and the key signature, so
+    // that every lookup reads tag SRAM 0, while postings every fourth cycle go to empty sets of the bank, where
+    // they take way 0. The bank takes a cycle from the headers for each insert: the postings keep their rate, and
+    // hdr_ready falls for single cycles at least four apart
+    task burst_hot_sets();
+      logic [71:0] stored_keys[4][8];
+      logic [31:0] stored_cookies[$];
+      logic [71:0] stored_list[$];
+      logic [71:0] header_keys[4];
+      logic [71:0] post_keys[$];
+      logic [31:0] post_cookies[$];
+      int unsigned post_ids[$];
+      int unsigned stored_ids[$];
+      int used[64];
+      int sets[4];
+      int found[4];
+      int hot;
+      int bank;
+      int unsigned postings;
+      int unsigned headers;
+      int unsigned window;
+      int unsigned stall;
+      int unsigned longest;
+      int unsigned closed;
+      longint post_start;
+      longint header_start;
+      longint rate;
+      longint header_rate;
+      logic [71:0] key;
+      logic [15:0] context_id;
+      bit wild_used;
+      postings = 56;
+      headers = 300;
+      window = 160;
+      bank = random_range(0, 3);
+
+      foreach (used[i]) begin
+        used[i] = 0;
+      end
+      foreach (model.stored[i]) begin
+        if (model.stored[i].unit == bank) begin
+          used[model.stored[i].set]++;
+        end
+      end
+
+      // a context whose wildcard set is empty, so that the headers reserve no place in the pool
+      context_id = 16'h0c00;
+      do begin
+        context_id++;
+        wild_used = 1'b0;
+        foreach (model.stored[i]) begin
+          if (model.stored[i].unit == WILDCARD_UNIT && model.stored[i].set == wildcard_set(context_id)) begin
+            wild_used = 1'b1;
+          end
+        end
+      end while (wild_used);
+
+      // long-standing postings in four empty sets
+      hot = 0;
+      foreach (found[i]) begin
+        found[i] = 0;
+      end
+      for (int unsigned tag = 1; hot < 4 || found[0] < 8 || found[1] < 8 || found[2] < 8 || found[3] < 8; tag++) begin
+        int index;
+        key = make_key(context_id, 24'h1, 32'(tag));
+        if (key_bank(key) != bank || used[key_set(key)] != 0) begin
+          continue;
+        end
+        index = -1;
+        for (int s = 0; s < hot; s++) begin
+          if (sets[s] == key_set(key)) begin
+            index = s;
+          end
+        end
+        if (index < 0 && hot < 4) begin
+          index = hot;
+          sets[hot] = key_set(key);
+          hot++;
+        end
+        // the header of the set must miss
+        if (index >= 0 && found[index] > 0 && key == (stored_keys[index][0] ^ 72'h715)) begin
+          continue;
+        end
+        if (index >= 0 && found[index] < 8) begin
+          stored_keys[index][found[index]] = key;
+          found[index]++;
+        end
+      end
+      for (int s = 0; s < 4; s++) begin
+        header_keys[s] = stored_keys[s][0] ^ 72'h715;
+        if (key_bank(header_keys[s]) != bank || key_set(header_keys[s]) != sets[s] || key_fold(header_keys[s]) != key_fold(stored_keys[s][0])) begin
+          sb.error("hot sets: the header pattern changes the bank, the set or the key signature");
+        end
+        used[sets[s]] = 8;
+      end
+
+      // postings of another source, one to each empty set of the bank
+      for (int unsigned tag = 1; post_keys.size() < postings && tag < 100000; tag++) begin
+        key = make_key(context_id, 24'h3, 32'(tag));
+        if (key_bank(key) == bank && used[key_set(key)] == 0) begin
+          used[key_set(key)] = 1;
+          post_keys.push_back(key);
+        end
+      end
+      if (post_keys.size() < postings) begin
+        sb.error($sformatf("hot sets: only %0d empty sets in bank %0d", post_keys.size(), bank));
+      end
+
+      for (int s = 0; s < 4; s++) begin
+        for (int k = 0; k < 8; k++) begin
+          stored_cookies.push_back(post_push(stored_keys[s][k], 1'b0, 1'b0, buffer_address(0), 0));
+          stored_list.push_back(stored_keys[s][k]);
+        end
+      end
+      wait_idle(1000, "hot-set postings");
+
+      hold_sources(1'b1);
+      post_q.gap = 4;
+      foreach (post_keys[i]) begin
+        post_cookies.push_back(post_push(post_keys[i], 1'b0, 1'b0, buffer_address(0), 0));
+      end
+      for (int unsigned i = 0; i < headers; i++) begin
+        void'(header_push(header_keys[i % 4], 0));
+      end
+      hold_sources(1'b0);
+      step(60);
+      post_start = sb.count_post;
+      header_start = sb.count_header;
+      stall = 0;
+      longest = 0;
+      closed = 0;
+      // the fastest host presents a posting only while post_ready is 1, so a stall is post_ready at 0 with
+      // postings waiting
+      for (int unsigned t = 0; t < window; t++) begin
+        step(1);
+        if (post_q.pending() > 0 && !seen_post_ready) begin
+          stall++;
+          if (stall > longest) begin
+            longest = stall;
+          end
+        end else begin
+          stall = 0;
+        end
+        if (vif.hdr_valid && !seen_hdr_ready) begin
+          closed++;
+        end
+      end
+      rate = (sb.count_post - post_start) * 1000 / window;
+      header_rate = (sb.count_header - header_start) * 1000 / window;
+      $display("RATE hot_set_post_permille %0d", rate);
+      $display("RATE hot_set_header_permille %0d", header_rate);
+      $display("hot sets: bank %0d sets %0d %0d %0d %0d, longest post_ready stall %0d cycles, hdr_ready 0 in %0d of %0d cycles",
+               bank, sets[0], sets[1], sets[2], sets[3], longest, closed, window);
+      if (rate < 245) begin
+        sb.error($sformatf("hot sets: %0d postings per 1000 cycles while every header reads tag SRAM 0, expected 245 or more", rate));
+      end
+      if (longest > 3) begin
+        sb.error($sformatf("hot sets: post_ready held a posting for %0d cycles", longest));
+      end
+      if (header_rate < 745) begin
+        sb.error($sformatf("hot sets: %0d headers per 1000 cycles, expected 745 or more", header_rate));
+      end
+      wait_idle(4000, "hot-set headers");
+      post_q.gap = 1;
+
+      // every posting was stored: a header for each takes it, and the long-standing ones go too
+      foreach (post_keys[i]) begin
+        post_ids.push_back(header_push(post_keys[i], 0));
+      end
+      foreach (stored_list[i]) begin
+        stored_ids.push_back(header_push(stored_list[i], 0));
+      end
+      wait_idle(4000, "hot-set postings matched");
+      foreach (post_keys[i]) begin
+        expect_outcome(post_ids[i], post_cookies[i], "hot sets: posting to an empty set stored");
+      end
+      foreach (stored_list[i]) begin
+        expect_outcome(stored_ids[i], stored_cookies[i], "hot sets: long-standing posting matched");
       end
     endtask
 
