@@ -248,20 +248,30 @@ simulate-delivery-%:
 	$(call simulate_level,tme_delivery,+test=$* +seed=7,$(BUILD)/simulation/delivery_$*.log)
 
 # inserts that get through while lookups rotate over three, four and five occupied sets of one
-# bank, against the 250 per 1000 cycles of the specification, for seeds 1 to 8; four and five
-# sets are a known miss, which the runs print and this target reports with its range over the
-# seeds; a run without its figure line fails
-HOT_SETS := three_sets four_sets five_sets
+# bank, for seeds 1 to 8: the spread runs, whose inserts go to sets with room, and the hot_sets run,
+# whose lookups read the way-0 word of four and five sets, or every word of four sets, while
+# inserts go to empty sets or to the way beside an entry. Each run fails under its floor of 250
+# inserts per 1000 cycles where no insert needs a read, else 125, and this target fails with it or
+# on a log without figure lines; it prints the range of each figure line over the seeds, with the
+# lookups that the bank's holds leave
+HOT_SETS := three_sets four_sets five_sets hot_sets
 HOT_SETS_SEEDS := 1 2 3 4 5 6 7 8
 HOT_SETS_LOGS := $(foreach run,$(HOT_SETS),$(foreach seed,$(HOT_SETS_SEEDS),$(BUILD)/simulation/hot_sets/$(run)+$(seed).log))
 .PHONY: hot-sets
 hot-sets: $(HOT_SETS_LOGS)
 	@for run in $(HOT_SETS); do \
-	  rates=""; for seed in $(HOT_SETS_SEEDS); do \
-	    rate=$$(sed -n 's/.*occupied sets, \([0-9]*\) inserts per 1000 cycles.*/\1/p' $(BUILD)/simulation/hot_sets/$$run+$$seed.log); \
-	    test -n "$$rate" || { echo "$$run, seed $$seed: no figure line"; exit 1; }; rates="$$rates $$rate"; done; \
-	  echo "$$run: inserts per 1000 cycles over seeds $(firstword $(HOT_SETS_SEEDS)) to $(lastword $(HOT_SETS_SEEDS)):$$rates" \
-	    "(min $$(echo $$rates | tr ' ' '\n' | sort -n | head -1), max $$(echo $$rates | tr ' ' '\n' | sort -n | tail -1), specified 250)"; done
+	  for seed in $(HOT_SETS_SEEDS); do \
+	    grep -q ' inserts per 1000 cycles' $(BUILD)/simulation/hot_sets/$$run+$$seed.log || { echo "$$run, seed $$seed: no figure line"; exit 1; }; done; \
+	  for seed in $(HOT_SETS_SEEDS); do \
+	    sed -n 's/^\([0-9]* hot sets ([a-z0-9, ]*)\):.* \([0-9]*\) inserts per 1000 cycles.* \([0-9]*\) lookups per 1000 cycles$$/\1:\2:\3/p' \
+	      $(BUILD)/simulation/hot_sets/$$run+$$seed.log; done \
+	  | awk -F: -v run=$$run -v seeds="$(firstword $(HOT_SETS_SEEDS)) to $(lastword $(HOT_SETS_SEEDS))" \
+	    '!($$1 in low) { order[++lines] = $$1; low[$$1] = $$2; high[$$1] = $$2; least[$$1] = $$3; most[$$1] = $$3 } \
+	     { if ($$2 < low[$$1]) low[$$1] = $$2; if ($$2 > high[$$1]) high[$$1] = $$2; \
+	       if ($$3 < least[$$1]) least[$$1] = $$3; if ($$3 > most[$$1]) most[$$1] = $$3 } \
+	     END { for (i = 1; i <= lines; i++) printf "%s, %s: %d to %d inserts and %d to %d lookups per 1000 cycles over seeds %s\n", \
+	       run, order[i], low[order[i]], high[order[i]], least[order[i]], most[order[i]], seeds }'; \
+	done
 $(BUILD)/simulation/hot_sets/%.log: FORCE
 	$(call simulate_level,tme_bank,+test=$(word 1,$(subst +, ,$*)) +seed=$(word 2,$(subst +, ,$*)),$@)
 
