@@ -7,7 +7,8 @@ SEC-DED and the descriptors in two 256x128 memories. The top places four copies 
 over the ``req_*`` and ``rsp_*`` ports below. The bank takes one lookup a cycle with a fixed
 latency of 5 cycles, stores postings through a pending-insert queue of 8, marks the oldest match of
 every lookup as held until the top commits or releases it, and returns its stored postings when
-the top flushes it. This document gives what is seen at those ports, so that the bank can be
+the top flushes it. When lookups hold back a write of its tag memories, it asks the top for cycles
+without a lookup. This document gives what is seen at those ports, so that the bank can be
 verified from it alone. The matching rules of the whole engine are given in :doc:`specification`.
 
 Every input is registered at the bank's edge, and every output comes from a register, so each
@@ -136,6 +137,11 @@ Ports
      - 1
      - With ``rsp_lookup_valid``: the lookup compared a way whose code word has an uncorrectable
        error. 0 when ``rsp_lookup_valid`` is 0.
+   * - ``rsp_lookup_hold``
+     - out
+     - 1
+     - One-cycle request for a cycle without a lookup. After ``rsp_lookup_hold`` = 1 in cycle *h*,
+       the top presents no lookup in cycle *h* + 4 (see Lookup hold).
    * - ``rsp_insert_credit``
      - out
      - 1
@@ -240,9 +246,12 @@ Inserts and credits
 
 The bank has 8 insert credits after reset. Each insert uses one, and each ``rsp_insert_credit``
 pulse returns one, when the posting's tag word and descriptor are both written. The top presents
-an insert only while it holds a credit. Lookups always win the memories, and inserts take the
-cycles that lookups leave. An insert into a word whose other way is free is written without a read,
-and its credit returns within 9 cycles when no lookup reads the memories.
+an insert only while it holds a credit. Lookups win the memories, and inserts take the cycles that
+lookups leave, or that the bank asks of the top (see Lookup hold). An insert into a word whose
+other way is free is written without a read, and its credit returns within 9 cycles when no lookup
+reads the memories. An insert into a word whose other way holds an entry needs a read and a write.
+Waiting inserts are written in turn, from the queue slot after that of the last insert started, so
+an insert starts after at most 7 others.
 
 A lookup reads a tag memory only for a word that holds a valid, unheld way with the lookup's key
 signature (see Lookup) and that is not held in the bank's write-through buffer. The buffer keeps
@@ -252,7 +261,62 @@ once, and inserts into other sets keep pace with one every fourth cycle. In the 
 (tb/bank/tme_bank_tb.sv, two_sets and three_sets runs, seeds 1 to 8 in Verilator) that rate is
 250 inserts per 1000 cycles with lookups on two and on three sets. Lookups that rotate over four or
 more occupied sets read the memories on every lookup whose key signature matches a stored way, and
-inserts then fall behind.
+inserts then wait for the cycles of the lookup hold.
+
+Lookup hold
+-----------
+
+A tag-memory access of the read-modify-write unit for an insert, an ECC or scrub write-back or an
+injection is retried in every cycle until no lookup reads that memory. Once lookups have refused
+it in 4 cycles running, the bank raises ``rsp_lookup_hold``, and from then on it raises it every
+fourth cycle. It stops when the unit is idle with no write waiting, or when a lookup lets one of
+its accesses through while at most one insert, and no write-back or injection, waits besides it.
+A scrub read and a descriptor write ask for no hold. ``rsp_lookup_hold`` is 1 for single cycles,
+only in every fourth cycle counted from the bank's reset, so the holds of banks that leave reset
+together fall in the same cycles.
+
+The top presents no lookup in cycle *h* + 4 after ``rsp_lookup_hold`` = 1 in cycle *h*, so no
+lookup reads a tag memory in cycle *h* + 5, and the access retried then is granted. An access is
+therefore granted at most 13 cycles after its first refusal: 4 refusals, at most 3 cycles to the
+next cycle of the hold's phase and 6 cycles from there to the free cycle. While the holds go on,
+every fourth cycle is free of lookups, and an access waits at most 3 cycles. An insert without a
+read then takes one free cycle, so such inserts get through at one every fourth cycle, and an
+insert that needs a read takes two, so at least one such insert gets through every eighth cycle.
+The top then loses at most one header cycle in four.
+
+The design bench's hot_sets run rotates lookups over four and over five sets of 8 entries, each
+lookup on the way-0 key of its set with the tag XORed with 0x715, which keeps the set and the key
+signature, while inserts go to empty sets every fourth cycle. It also runs lookups that read every
+word of four sets, with inserts into empty sets and then into the way beside each of those
+entries. Over seeds 1 to 8 (``make hot-sets``, four-state simulator) the results were:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Run
+     - Inserts per 1000 cycles
+     - Lookups per 1000 cycles
+   * - hot_sets, way-0 word of four or five sets
+     - 250
+     - 765 to 767
+   * - hot_sets, every word of four sets, inserts without a read
+     - 250
+     - 765 to 767
+   * - hot_sets, every word of four sets, inserts with a read
+     - 139 to 140
+     - 750
+   * - four_sets, lookups on words 0 and 1, inserts into sets with room
+     - 183 to 231
+     - 750 to 760
+   * - five_sets, as four_sets
+     - 186 to 232
+     - 750 to 766
+
+The bench fails when an insert credit stays out for more than 249 cycles in these runs, the bound
+that the rules above give with no write-back or injection waiting. The longest wait seen was 61
+cycles. In the bench's workload run, which sends every lookup of the engine to one bank, the holds
+left 880 lookups and 220 inserts per 1000 cycles (seed 1, four-state simulator).
 
 Error injection
 ---------------

@@ -549,9 +549,9 @@ Make targets
      - Draws the routed top for the documents (``flow/picture_routed.tcl``, then scaled to 900
        pixels). ``make picture-LEVEL`` draws a placed level.
    * - ``make hot-sets``
-     - Runs the bank design bench's three_sets, four_sets and five_sets runs with seeds 1 to 8
-       in the four-state simulator and prints the inserts per 1000 cycles of each; four and five
-       sets are a known miss.
+     - Runs the bank design bench's three_sets, four_sets, five_sets and hot_sets runs with seeds
+       1 to 8 in the four-state simulator and prints the range of inserts and lookups per 1000
+       cycles of each; it fails when a run falls under its floor of inserts.
    * - ``make model``
      - Runs the two protocol models and their nine planted-fault variants (outside CI). It needs
        the Debian package ``rumur`` and a C compiler, and took 672 s with 4 threads.

@@ -707,6 +707,10 @@ port, or states that their order is free.
      - The transfer does not take place, because ``ready`` falls with the reset.
    * - A header while a pool drain is in progress
      - ``hdr_ready`` is 0 until the drain ends. The outcome of every header is unchanged.
+   * - Headers every cycle whose lookups read the tag SRAM that a bank needs for an insert, an
+       ECC write-back or an error injection
+     - ``hdr_ready`` is 0 for single cycles, at most one in four, until the bank's writes are done
+       (see Throughput in :doc:`specification`). The outcome of every header is unchanged.
    * - A posting that crosses an unexpected header still in flight
      - The header, ahead of the posting, leaves as unexpected. If the posting would match that
        header, or more than 16 unexpected headers ahead of it are missing from its count, a flush

@@ -397,13 +397,19 @@ cycle. The reasons are as follows.
   the header's. The last three sets read are kept in a write-through buffer, so headers into one
   set, or rotating over two or three sets, read the tag SRAMs once for each set. The least recently
   used set is replaced.
-* An insert into a word whose other way is free is a single write. A lookup always wins the SRAMs,
-  and inserts take the cycles that lookups leave. The descriptor SRAM is reserved only for a way
-  whose key is equal to the header's or one bit off as read, so a signature match alone does not
-  hold back a queued descriptor write. One insert every fourth cycle then drains from the
-  pending-insert queue (depth 8) while lookups arrive every cycle, as long as the lookups that
-  need a tag SRAM go to at most three sets of the bank. A posting is visible to lookups from the
-  queue until its tag word is written.
+* An insert into a word whose other way is free is a single write, and an insert beside a stored
+  entry needs a read and a write. A lookup wins the SRAMs, and inserts take the cycles that lookups
+  leave. The descriptor SRAM is reserved only for a way whose key is equal to the header's or one
+  bit off as read, so a signature match alone does not hold back a queued descriptor write. When
+  lookups have refused a tag-SRAM access of the bank's read-modify-write unit in 4 cycles running,
+  the bank raises its lookup hold, the top keeps ``hdr_ready`` at 0 for one cycle, and the bank's
+  lookup port is empty 4 cycles later, which frees every tag SRAM for the access. The bank then
+  asks for every fourth cycle while its writes back up (see :doc:`bank`, Lookup hold). One insert
+  every fourth cycle therefore drains from the pending-insert queue (depth 8) while lookups arrive
+  every cycle, whatever sets they read, at a cost of at most one header cycle in four while the
+  holds go on; inserts that each need a read drain at one every eighth cycle or faster when every
+  lookup reads their SRAM. A posting is visible to lookups from the queue until its tag word is
+  written.
 * The wildcard unit keeps each entry's valid bit and an 8-bit key signature in flip-flops, and its
   most recently read sets in a write-through buffer, so it reads its SRAM only for a likely hit
   outside that buffer.
@@ -414,20 +420,27 @@ cycle. The reasons are as follows.
   The flit rate of one a cycle is therefore specified for aligned buffers.
 
 Header admission stops during a pool drain and a flush, when verdict credits, insert credits or
-wildcard queue credits run out, and while returns wait for cycles without a header verdict. The throughput figures hold for workloads in which drains are rare. The
+wildcard queue credits run out, while returns wait for cycles without a header verdict, and for
+single cycles, at most one in four, while a bank's tag writes wait for its lookups. The throughput figures hold for workloads in which drains are rare. The
 posting rate also needs wildcard postings spread over several wildcard sets (see Wildcard rate in
 one context).
 
 The workload run of the testbench prints ``FIGURE match_permille``, ``FIGURE flit_permille`` and
 ``FIGURE post_permille``, each the count per 1000 cycles in a steady-state window of 1000 cycles.
 The goals are 1000, 1000 and 250, and the workload run reaches all three (2,000 headers, 2,000
-flits and 500 postings in 2,884 cycles). The burst run prints four ``RATE`` lines: the match rate
-of one key into one bank set, of any-source postings over eight contexts and of one context's
+flits and 500 postings in 2,884 cycles). The burst run prints ``RATE`` lines, among them the match
+rate of one key into one bank set, of any-source postings over eight contexts and of one context's
 headers on a set that holds a long-lived entry, and ``two_set_post_permille``, the posting rate
 while headers alternate between two occupied sets of one bank and postings go to its other sets
 every fourth cycle. The last one was 35 before commit a7a58cc and is 250 since, with no stall of
-``post_ready``. The bank unit bench's two_sets test runs the same case at the bank's ports. The
-testbench's figures are not yet kept as a record in runs/.
+``post_ready``. The bank unit bench's two_sets test runs the same case at the bank's ports. In the
+burst run's ``hot_set_post_permille`` and ``hot_set_header_permille``, headers rotate over four
+sets of one bank that hold 8 postings each, every header on its set's way-0 key with the tag XORed
+with 0x715 (the same set and key signature, so every lookup reads tag SRAM 0), and postings go to
+empty sets of the bank every fourth cycle. Over a window of 160 cycles, 60 cycles after the
+streams start, postings were accepted at 250 and headers at 750 per 1000 cycles, with
+``post_ready`` never held at 0 for more than one cycle. The testbench's figures are not yet kept
+as a record in runs/.
 
 The bank's design bench (tb/bank/tme_bank_tb.sv) runs the case at the bank's ports: its two_sets
 run rotates lookups over two occupied sets of one bank and its three_sets run over three, each
@@ -436,10 +449,16 @@ With the buffer of the last two sets read, the three sets evicted each other, ev
 the tag SRAMs, and 70 to 175 inserts per 1000 cycles got through over seeds 1 to 8 (96 with seed
 7, the sign-off run). With three sets buffered, both runs let 250 inserts per 1000 cycles through
 with every seed from 1 to 8, with no insert held back for want of a credit (Verilator). Lookups
-that rotate over four or more occupied sets still read the tag SRAMs on every lookup: the bench's
-four_sets and five_sets runs (``make hot-sets``, four-state simulator) let 79 to 191 and 108 to
-205 inserts per 1000 cycles through over the same seeds, a known miss against 250. A header one key bit off a stored key also
-still reserves the descriptor SRAM.
+that rotate over four or more occupied sets read the tag SRAMs on every lookup, and inserts take
+the cycles of the lookup hold. Over seeds 1 to 8 (``make hot-sets``, four-state simulator), the
+hot_sets run, whose lookups read the way-0 word of four or five sets while inserts go to empty sets
+every fourth cycle, let 250 inserts per 1000 cycles through and took 765 to 767 lookups per 1000
+cycles. With lookups that read every word of four sets, inserts without a read got through at 250
+and inserts beside an entry at 139 to 140, and the four_sets and five_sets runs, whose inserts go
+to sets with room, let 183 to 231 and 186 to 232 through, each at 750 to 767 lookups. In the
+bench's workload run, which sends every lookup to one bank, the holds left 880 lookups and 220
+inserts per 1000 cycles (seed 1, four-state simulator). A header one key bit off a stored key also still reserves the
+descriptor SRAM, and a descriptor write asks for no lookup hold.
 
 Memories
 --------
