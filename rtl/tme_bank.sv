@@ -246,6 +246,7 @@ module tme_bank #(
   logic [SLOTS-1:0]        rmw_pinned;
   logic [SLOTS-1:0]        slot_held;
   logic                    queue_empty;
+  logic                    queue_held_back;
 
   // check bits of a posting, computed as it enters the queue
   tme_secded_enc u_insert_encode (
@@ -296,7 +297,8 @@ module tme_bank #(
     .release_way       (release_way),
     .slot_held         (slot_held),
     .credit            (rsp_insert_credit),
-    .empty             (queue_empty)
+    .empty             (queue_empty),
+    .held_back         (queue_held_back)
   );
 
   // lookup pipeline
@@ -425,6 +427,7 @@ module tme_bank #(
     .last_hold_set    (last_hold_set),
     .last_hold_ways   (last_hold_ways),
     .lookup_present   (lookup_valid),
+    .queue_held_back  (queue_held_back),
     .tag_busy         (lookup_tag_read),
     .tag_read_data    (tag_read_data),
     .tag_access       (rmw_tag_access),

@@ -57,7 +57,10 @@ module tme_bank_queue #(
   output logic [SLOTS-1:0]        slot_held,
 
   output logic                    credit,
-  output logic                    empty
+  output logic                    empty,
+
+  // a descriptor write or the release of a written slot that a lookup held back in the last cycle
+  output logic                    held_back
 );
 
   logic [SLOTS-1:0] slot_valid;
@@ -130,8 +133,11 @@ module tme_bank_queue #(
     if (reset) begin
       slot_valid <= '0;
       credit <= 1'b0;
+      held_back <= 1'b0;
     end else begin
       credit <= |free_now;
+      held_back <= (desc_candidate_valid && slot_live[desc_candidate_slot] && !desc_done[desc_candidate_slot] && !desc_write)
+                   || (slot_valid & slot_tag_done & desc_done & pinned) != '0;
       for (int k = 0; k < SLOTS; k++) begin
         if (free_now[k]) begin
           slot_valid[k] <= 1'b0;

@@ -41,6 +41,7 @@ module tme_bank_rmw #(
 
   // tag sram access in cycles that no lookup reads that sram
   input  logic                     lookup_present,
+  input  logic                     queue_held_back,
   input  logic [WAYS/2-1:0]        tag_busy,
   input  logic [WAYS/2-1:0][255:0] tag_read_data,
   output logic [WAYS/2-1:0]        tag_access,
@@ -446,14 +447,15 @@ module tme_bank_rmw #(
     end
   end
 
-  // lookup hold. After 4 refusals in a row the unit asks the top for a cycle without a lookup,
-  // then for every fourth cycle until it is idle with no write waiting, or a lookup lets its
-  // access through with at most one insert and no other write waiting. The top leaves the lookup
-  // port empty 4 cycles after a hold, so the access retried a cycle later is granted. Holds fall
-  // on one phase of a count from reset, so those of the four banks coincide.
-  localparam int REFUSALS = 4;
+  // lookup hold. After 8 refusals in a row, of its access or of the queue's descriptor write or
+  // slot release, the unit asks the top for a cycle without a lookup, then for every fourth cycle
+  // until it is idle with no write waiting, or a lookup lets its access through with at most one
+  // insert and no other write waiting. The top leaves the lookup port empty 4 cycles after a hold,
+  // so the access retried a cycle later is granted. Holds fall on one phase of a count from reset,
+  // so those of the four banks coincide.
+  localparam int REFUSALS = 8;
   logic       refused;
-  logic [1:0] refused_count;
+  logic [2:0] refused_count;
   logic       hold_start;
   logic       hold_active;
   logic       backlog;
@@ -461,23 +463,23 @@ module tme_bank_rmw #(
   logic       let_through;
   logic [1:0] hold_phase;
 
-  assign refused = write_retry || (state == CAPTURE && !granted_q && op != OP_SCRUB);
-  assign hold_start = refused && refused_count == 2'(REFUSALS - 1);
+  assign refused = write_retry || (state == CAPTURE && !granted_q && op != OP_SCRUB) || queue_held_back;
+  assign hold_start = refused && refused_count == 3'(REFUSALS - 1);
   assign backlog = (insert_waiting & (insert_waiting - SLOTS'(1))) != '0 || inject_pending || ecc_pending;
   assign let_through = beside_q && granted_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      refused_count <= 2'd0;
+      refused_count <= 3'd0;
       hold_active <= 1'b0;
       beside_q <= 1'b0;
       hold_phase <= 2'd0;
       lookup_hold <= 1'b0;
     end else begin
       if (!refused) begin
-        refused_count <= 2'd0;
+        refused_count <= 3'd0;
       end else if (!hold_start) begin
-        refused_count <= refused_count + 2'd1;
+        refused_count <= refused_count + 3'd1;
       end
       if (hold_start) begin
         hold_active <= 1'b1;

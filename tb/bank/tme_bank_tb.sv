@@ -7,13 +7,14 @@ module tme_bank_tb;
   localparam int CREDITS = 8;
   localparam int LATENCY = 5;
   localparam int POOL_DEPTH = 8;
-  // Longest wait of an insert for its credit with no write-back or injection in the bank. By the
-  // bank port document a tag access that lookups refuse is granted within 13 cycles of its first
-  // refusal, so an insert takes at most 30 cycles from its start to the next one's (a read, a
-  // capture, a write and a check), its write being granted within 29. An insert presented in cycle
-  // c starts from c + 3, after at most 7 others and the last 4 cycles of a scrub step, and its
-  // credit is seen 3 cycles after its write: 7 + 7 * 30 + 29 + 3.
-  localparam int INSERT_WAIT = 249;
+  // Longest wait of an insert for its credit with no write-back or injection in the bank and no
+  // lookup that reserves a descriptor memory. By the bank port document a tag access that lookups
+  // refuse is granted within 17 cycles of its first refusal, so an insert takes at most 38 cycles
+  // from its start to the next one's (a read, a capture, a write and a check), its write being
+  // granted within 37, and a slot that lookups pin is freed within 17 cycles. An insert presented
+  // in cycle c starts from c + 3, after at most 7 others and the last 4 cycles of a scrub step, and
+  // its credit is seen 3 cycles after it is freed: 7 + 7 * 38 + 37 + 17 + 3.
+  localparam int INSERT_WAIT = 330;
   localparam logic [45:0] AGE_LIMIT = 46'd1 << 44;
   localparam logic [3:0] STATUS_FLUSHED = 4'd3;
   localparam logic [3:0] STATUS_AGED = 4'd4;
@@ -2515,6 +2516,52 @@ module tme_bank_tb;
     settle();
   endtask
 
+
+  // one set looked up every cycle that the lookup port is open, each lookup a miss with the key
+  // signature of the postings that go into the same set every eighth cycle: every lookup pins
+  // their queue slots, which the bank frees only in a cycle without a lookup
+  task automatic test_pinned_set();
+    logic [5:0]  set;
+    logic [71:0] first;
+    logic [71:0] probe;
+    int          start;
+    int          cycles;
+    do begin
+      set = 6'(rnd());
+    end while (set_count(set) != 0);
+    first = fresh_key(set);
+    probe = first ^ SAME_HASH;
+    wait_checked = 1'b1;
+    longest_wait = 0;
+    start = cycle;
+    for (int t = 0; t < 400; t++) begin
+      if (!hold_history[4]) begin
+        lookup(probe, set);
+      end
+      if (t % 8 == 0 && set_count(set) < WAYS && credits > 0) begin
+        insert(set_count(set) == 0 ? first : signed_key(set, signature(first)), set);
+      end
+      step();
+    end
+    cycles = cycle - start;
+    $display("pinned set: %0d inserts in %0d cycles, %0d credits out, longest credit wait %0d cycles", set_count(set), cycles,
+             CREDITS - credits, longest_wait);
+    if (set_count(set) != WAYS || credits != CREDITS) begin
+      fail($sformatf("lookups on one set kept %0d insert credits of its postings", CREDITS - credits));
+    end
+    wait_checked = 1'b0;
+    settle();
+    commit_percent = 100;
+    while (set_count(set) > 0) begin
+      lookup(table_entries[set][0].key, set);
+      step();
+      if (set_count(set) > 0 && table_entries[set][0].held) begin
+        settle();
+      end
+    end
+    settle();
+  endtask
+
   // sustained traffic as the top sends it
 
   int flush_per_mille;
@@ -3274,6 +3321,7 @@ module tme_bank_tb;
         test_hot_sets(4, 1000, HOT_WAY0);
         test_hot_sets(5, 1000, HOT_WAY0);
         test_hot_sets(4, 800, HOT_WORDS);
+        test_pinned_set();
       end
       "random": test_random();
       "reset": test_reset();
