@@ -267,22 +267,25 @@ Lookup hold
 -----------
 
 A tag-memory access of the read-modify-write unit for an insert, an ECC or scrub write-back or an
-injection is retried in every cycle until no lookup reads that memory. Once lookups have refused
-it in 4 cycles running, the bank raises ``rsp_lookup_hold``, and from then on it raises it every
-fourth cycle. It stops when the unit is idle with no write waiting, or when a lookup lets one of
-its accesses through while at most one insert, and no write-back or injection, waits besides it.
-A scrub read and a descriptor write ask for no hold. ``rsp_lookup_hold`` is 1 for single cycles,
-only in every fourth cycle counted from the bank's reset, so the holds of banks that leave reset
-together fall in the same cycles.
+injection is retried in every cycle until no lookup reads that memory. A queued descriptor write
+waits in the same way for a cycle in which no lookup reserves its memory, and a queue slot whose
+tag and descriptor are written stays until no lookup in flight may read it (a lookup of its set
+with its key signature). Once lookups have held back one of these in 8 cycles running, the bank
+raises ``rsp_lookup_hold``, and from then on it raises it every fourth cycle. It stops when the
+unit is idle with no write waiting, or when a lookup lets one of its accesses through while at
+most one insert, and no write-back or injection, waits besides it. A scrub read asks for no hold.
+``rsp_lookup_hold`` is 1 for single cycles, only in every fourth cycle counted from the bank's
+reset, so the holds of banks that leave reset together fall in the same cycles.
 
 The top presents no lookup in cycle *h* + 4 after ``rsp_lookup_hold`` = 1 in cycle *h*, so no
-lookup reads a tag memory in cycle *h* + 5, and the access retried then is granted. An access is
-therefore granted at most 13 cycles after its first refusal: 4 refusals, at most 3 cycles to the
-next cycle of the hold's phase and 6 cycles from there to the free cycle. While the holds go on,
-every fourth cycle is free of lookups, and an access waits at most 3 cycles. An insert without a
-read then takes one free cycle, so such inserts get through at one every fourth cycle, and an
-insert that needs a read takes two, so at least one such insert gets through every eighth cycle.
-The top then loses at most one header cycle in four.
+lookup reads a tag memory or pins a slot in cycle *h* + 5, and none reserves a descriptor memory in
+cycle *h* + 7. An access is therefore granted at most 17 cycles after its first refusal: 8
+refusals, at most 3 cycles to the next cycle of the hold's phase and 6 cycles from there to the
+free cycle. A written slot is freed within 17 cycles as well, and a descriptor write goes through
+within 19. While the holds go on, every fourth cycle is free of lookups, and an access waits at
+most 3 cycles. An insert without a read then takes one free cycle, so such inserts get through at
+one every fourth cycle, and an insert that needs a read takes two, so at least one such insert
+gets through every eighth cycle. The top then loses at most one header cycle in four.
 
 The design bench's hot_sets run rotates lookups over four and over five sets of 8 entries, each
 lookup on the way-0 key of its set with the tag XORed with 0x715, which keeps the set and the key
@@ -299,24 +302,27 @@ entries. Over seeds 1 to 8 (``make hot-sets``, four-state simulator) the results
      - Lookups per 1000 cycles
    * - hot_sets, way-0 word of four or five sets
      - 250
-     - 765 to 767
+     - 770 to 772
    * - hot_sets, every word of four sets, inserts without a read
      - 250
-     - 765 to 767
+     - 770 to 772
    * - hot_sets, every word of four sets, inserts with a read
-     - 139 to 140
+     - 138
      - 750
    * - four_sets, lookups on words 0 and 1, inserts into sets with room
-     - 183 to 231
-     - 750 to 760
+     - 184 to 212
+     - 750 to 814
    * - five_sets, as four_sets
-     - 186 to 232
-     - 750 to 766
+     - 190 to 233
+     - 750 to 770
 
-The bench fails when an insert credit stays out for more than 249 cycles in these runs, the bound
-that the rules above give with no write-back or injection waiting. The longest wait seen was 61
-cycles. In the bench's workload run, which sends every lookup of the engine to one bank, the holds
-left 880 lookups and 220 inserts per 1000 cycles (seed 1, four-state simulator).
+The hot_sets run also looks up one set in every cycle that the top allows, each lookup a miss with
+the key signature of the postings that go into that set every eighth cycle, so every lookup pins
+their slots: all 8 credits came back, each within 25 cycles. The bench fails when an insert credit
+stays out for more than 330 cycles in these runs, the bound that the rules above give with no
+write-back or injection waiting. The longest wait seen was 63 cycles. In the bench's workload
+run, which sends every lookup of the engine to one bank, the holds left 908 lookups and 227
+inserts per 1000 cycles (seed 1, four-state simulator).
 
 Error injection
 ---------------

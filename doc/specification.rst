@@ -401,15 +401,15 @@ cycle. The reasons are as follows.
   entry needs a read and a write. A lookup wins the SRAMs, and inserts take the cycles that lookups
   leave. The descriptor SRAM is reserved only for a way whose key is equal to the header's or one
   bit off as read, so a signature match alone does not hold back a queued descriptor write. When
-  lookups have refused a tag-SRAM access of the bank's read-modify-write unit in 4 cycles running,
-  the bank raises its lookup hold, the top keeps ``hdr_ready`` at 0 for one cycle, and the bank's
-  lookup port is empty 4 cycles later, which frees every tag SRAM for the access. The bank then
-  asks for every fourth cycle while its writes back up (see :doc:`bank`, Lookup hold). One insert
-  every fourth cycle therefore drains from the pending-insert queue (depth 8) while lookups arrive
-  every cycle, whatever sets they read, at a cost of at most one header cycle in four while the
-  holds go on; inserts that each need a read drain at one every eighth cycle or faster when every
-  lookup reads their SRAM. A posting is visible to lookups from the queue until its tag word is
-  written.
+  lookups have held back a tag-SRAM access of the bank's read-modify-write unit, a descriptor
+  write or the release of a written queue slot in 8 cycles running, the bank raises its lookup
+  hold, the top keeps ``hdr_ready`` at 0 for one cycle, and the bank's lookup port is empty 4
+  cycles later, which frees every tag SRAM for the access. The bank then asks for every fourth
+  cycle while its writes back up (see :doc:`bank`, Lookup hold). One insert every fourth cycle
+  therefore drains from the pending-insert queue (depth 8) while lookups arrive every cycle,
+  whatever sets they read, at a cost of at most one header cycle in four while the holds go on;
+  inserts that each need a read drain at one every eighth cycle or faster when every lookup reads
+  their SRAM. A posting is visible to lookups from the queue until its tag word is written.
 * The wildcard unit keeps each entry's valid bit and an 8-bit key signature in flip-flops, and its
   most recently read sets in a write-through buffer, so it reads its SRAM only for a likely hit
   outside that buffer.
@@ -452,13 +452,13 @@ with every seed from 1 to 8, with no insert held back for want of a credit (Veri
 that rotate over four or more occupied sets read the tag SRAMs on every lookup, and inserts take
 the cycles of the lookup hold. Over seeds 1 to 8 (``make hot-sets``, four-state simulator), the
 hot_sets run, whose lookups read the way-0 word of four or five sets while inserts go to empty sets
-every fourth cycle, let 250 inserts per 1000 cycles through and took 765 to 767 lookups per 1000
+every fourth cycle, let 250 inserts per 1000 cycles through and took 770 to 772 lookups per 1000
 cycles. With lookups that read every word of four sets, inserts without a read got through at 250
-and inserts beside an entry at 139 to 140, and the four_sets and five_sets runs, whose inserts go
-to sets with room, let 183 to 231 and 186 to 232 through, each at 750 to 767 lookups. In the
-bench's workload run, which sends every lookup to one bank, the holds left 880 lookups and 220
-inserts per 1000 cycles (seed 1, four-state simulator). A header one key bit off a stored key also still reserves the
-descriptor SRAM, and a descriptor write asks for no lookup hold.
+and inserts beside an entry at 138, and the four_sets and five_sets runs, whose inserts go to sets
+with room, let 184 to 212 and 190 to 233 through, at 750 to 814 lookups. In the bench's workload
+run, which sends every lookup to one bank, the holds left 908 lookups and 227 inserts per 1000
+cycles (seed 1, four-state simulator). A header one key bit off a stored key still
+reserves the descriptor SRAM, and the lookup hold then frees it for the descriptor write.
 
 Memories
 --------
