@@ -22,47 +22,49 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set apb_outside [at_mean_arrival apb_clk]
 
-# a layout run times the core ports' budgets harder by SDC_PORT_GUARD ps each way, since the
-# register at the mean clock arrival that flat timing finds among both levels' registers stood up
-# to 53 ps slow and 36 ps fast from the one that the top's own registers give
-set guard [expr {[info exists ::env(SDC_PORT_GUARD)] ? $::env(SDC_PORT_GUARD) : 0}]
+# a layout run times the core ports' budgets harder, by SDC_PORT_GUARD_LATE ps for setup and
+# SDC_PORT_GUARD_EARLY ps for hold, since the register at the mean clock arrival that flat timing
+# finds among both levels' registers stood up to 53 ps slow and 36 ps fast from the one that the
+# top's own registers give
+set late_guard [expr {[info exists ::env(SDC_PORT_GUARD_LATE)] ? $::env(SDC_PORT_GUARD_LATE) : 0}]
+set early_guard [expr {[info exists ::env(SDC_PORT_GUARD_EARLY)] ? $::env(SDC_PORT_GUARD_EARLY) : 0}]
 
 # payload in
-set_input_delay {*}$core_outside -max [expr {400 + $guard}] [get_ports {pay_valid pay_last pay_data[*]}]
-set_input_delay {*}$core_outside -min [expr {-$guard}] [get_ports {pay_valid pay_last pay_data[*]}]
-set_output_delay {*}$core_outside -max [expr {400 + $guard}] [get_ports pay_ready]
-set_output_delay {*}$core_outside -min [expr {-$guard}] [get_ports pay_ready]
+set_input_delay {*}$core_outside -max [expr {400 + $late_guard}] [get_ports {pay_valid pay_last pay_data[*]}]
+set_input_delay {*}$core_outside -min [expr {-$early_guard}] [get_ports {pay_valid pay_last pay_data[*]}]
+set_output_delay {*}$core_outside -max [expr {400 + $late_guard}] [get_ports pay_ready]
+set_output_delay {*}$core_outside -min [expr {-$early_guard}] [get_ports pay_ready]
 
 # header in
-set_input_delay {*}$core_outside -max [expr {400 + $guard}] [get_ports {hdr_valid hdr_data[*]}]
-set_input_delay {*}$core_outside -min [expr {-$guard}] [get_ports {hdr_valid hdr_data[*]}]
-set_output_delay {*}$core_outside -max [expr {400 + $guard}] [get_ports hdr_ready]
-set_output_delay {*}$core_outside -min [expr {-$guard}] [get_ports hdr_ready]
+set_input_delay {*}$core_outside -max [expr {400 + $late_guard}] [get_ports {hdr_valid hdr_data[*]}]
+set_input_delay {*}$core_outside -min [expr {-$early_guard}] [get_ports {hdr_valid hdr_data[*]}]
+set_output_delay {*}$core_outside -max [expr {400 + $late_guard}] [get_ports hdr_ready]
+set_output_delay {*}$core_outside -min [expr {-$early_guard}] [get_ports hdr_ready]
 
 # unexpected out
-set_output_delay {*}$core_outside -max [expr {450 + $guard}] [get_ports {unx_valid unx_data[*]}]
-set_output_delay {*}$core_outside -min [expr {-$guard}] [get_ports {unx_valid unx_data[*]}]
-set_input_delay {*}$core_outside -max [expr {450 + $guard}] [get_ports unx_ready]
-set_input_delay {*}$core_outside -min [expr {-$guard}] [get_ports unx_ready]
+set_output_delay {*}$core_outside -max [expr {450 + $late_guard}] [get_ports {unx_valid unx_data[*]}]
+set_output_delay {*}$core_outside -min [expr {-$early_guard}] [get_ports {unx_valid unx_data[*]}]
+set_input_delay {*}$core_outside -max [expr {450 + $late_guard}] [get_ports unx_ready]
+set_input_delay {*}$core_outside -min [expr {-$early_guard}] [get_ports unx_ready]
 
 # posting in
-set_input_delay {*}$core_outside -max [expr {500 + $guard}] [get_ports {post_valid post_data[*]}]
-set_input_delay {*}$core_outside -min [expr {-$guard}] [get_ports {post_valid post_data[*]}]
-set_output_delay {*}$core_outside -max [expr {500 + $guard}] [get_ports post_ready]
-set_output_delay {*}$core_outside -min [expr {-$guard}] [get_ports post_ready]
+set_input_delay {*}$core_outside -max [expr {500 + $late_guard}] [get_ports {post_valid post_data[*]}]
+set_input_delay {*}$core_outside -min [expr {-$early_guard}] [get_ports {post_valid post_data[*]}]
+set_output_delay {*}$core_outside -max [expr {500 + $late_guard}] [get_ports post_ready]
+set_output_delay {*}$core_outside -min [expr {-$early_guard}] [get_ports post_ready]
 
 # completion out
-set_output_delay {*}$core_outside -max [expr {450 + $guard}] [get_ports {cpl_valid cpl_data[*]}]
-set_output_delay {*}$core_outside -min [expr {-$guard}] [get_ports {cpl_valid cpl_data[*]}]
-set_input_delay {*}$core_outside -max [expr {450 + $guard}] [get_ports cpl_ready]
-set_input_delay {*}$core_outside -min [expr {-$guard}] [get_ports cpl_ready]
+set_output_delay {*}$core_outside -max [expr {450 + $late_guard}] [get_ports {cpl_valid cpl_data[*]}]
+set_output_delay {*}$core_outside -min [expr {-$early_guard}] [get_ports {cpl_valid cpl_data[*]}]
+set_input_delay {*}$core_outside -max [expr {450 + $late_guard}] [get_ports cpl_ready]
+set_input_delay {*}$core_outside -min [expr {-$early_guard}] [get_ports cpl_ready]
 
 # host write out
 set host_writes [get_ports {hwr_valid hwr_last hwr_data[*] hwr_addr[*] hwr_strb[*]}]
-set_output_delay {*}$core_outside -max [expr {450 + $guard}] $host_writes
-set_output_delay {*}$core_outside -min [expr {-$guard}] $host_writes
-set_input_delay {*}$core_outside -max [expr {450 + $guard}] [get_ports hwr_ready]
-set_input_delay {*}$core_outside -min [expr {-$guard}] [get_ports hwr_ready]
+set_output_delay {*}$core_outside -max [expr {450 + $late_guard}] $host_writes
+set_output_delay {*}$core_outside -min [expr {-$early_guard}] $host_writes
+set_input_delay {*}$core_outside -max [expr {450 + $late_guard}] [get_ports hwr_ready]
+set_input_delay {*}$core_outside -min [expr {-$early_guard}] [get_ports hwr_ready]
 
 # apb slave and interrupt
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
@@ -75,10 +77,10 @@ set_output_delay {*}$apb_outside -min 0 $apb_outputs
 # scan, chains 0 to 23 in the core domain and chain 24 in the apb domain
 set core_scan_in [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21] scan_in[22] scan_in[23]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20] scan_out[21] scan_out[22] scan_out[23]}]
-set_input_delay {*}$core_outside -max [expr {$core_scan_delay + $guard}] $core_scan_in
-set_input_delay {*}$core_outside -min [expr {-$guard}] $core_scan_in
-set_output_delay {*}$core_outside -max [expr {$core_scan_delay + $guard}] $core_scan_out
-set_output_delay {*}$core_outside -min [expr {-$guard}] $core_scan_out
+set_input_delay {*}$core_outside -max [expr {$core_scan_delay + $late_guard}] $core_scan_in
+set_input_delay {*}$core_outside -min [expr {-$early_guard}] $core_scan_in
+set_output_delay {*}$core_outside -max [expr {$core_scan_delay + $late_guard}] $core_scan_out
+set_output_delay {*}$core_outside -min [expr {-$early_guard}] $core_scan_out
 set_input_delay {*}$apb_outside -max $apb_scan_delay [get_ports scan_in[24]]
 set_input_delay {*}$apb_outside -min 0 [get_ports scan_in[24]]
 set_output_delay {*}$apb_outside -max $apb_scan_delay [get_ports scan_out[24]]

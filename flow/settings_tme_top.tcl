@@ -155,10 +155,13 @@ set bottom_routing_layer M2
 set route_iterations 24
 set eco_setup_margin 0
 set eco_hold_margin 5
-# the core ports' budgets are timed 50 ps harder each way in every stage (tme_top.sdc), and delay
-# cells behind input ports whose setup slack is then under the reserve are taken out while their
-# hold keeps the margin and an allowance for the wire that the router adds
-set ::env(SDC_PORT_GUARD) 50
+# the core ports' budgets are timed harder in every stage (tme_top.sdc), by 50 ps for setup and
+# 30 ps for hold, since a shift of the reference register's arrival at the slow corner comes to
+# about 0.6 of it at the fast one; delay cells behind input ports whose setup slack is then under
+# the reserve are taken out while their hold keeps the margin and an allowance for the wire that
+# the router adds
+set ::env(SDC_PORT_GUARD_LATE) 50
+set ::env(SDC_PORT_GUARD_EARLY) 30
 set port_setup_reserve 30
 set port_hold_allowance 10
 set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
