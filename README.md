@@ -14,30 +14,31 @@ select and the APB registers. It has 31 SRAM macros.
 The picture is drawn from the merged GDS of release 1.1 (`make picture-release`, flow/picture_merged.py),
 with the metal layers M1 to M4 and M7; the SRAMs have no layout in the kit.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is release 1.0 with two ECOs made on its routed databases (runs/eco-1.rst):
+Release 1.2 is a new layout of every level from RTL that mends five faults of release 1.1. The
+tests that fail on release 1.1 and pass on 1.2 are listed in runs/faults-1.rst.
 
-- On the bank, a functional ECO makes CNT_ECC_CORR count every corrected single-bit error once
-  (doc/bank.rst, Corrected errors). Release 1.0 missed an error that a lookup corrected in the
-  entry that it held when the entry was consumed before its write-back, and the errors of the
-  entries that a flush returns. The RTL and bench changes are patches in eco/, which the build
-  applies to a copy, so rtl/ and the layout scripts stay those of release 1.0 (tb/ has gained
-  cases for the mutant draws, runs/mutants-3.rst and runs/mutants-4.rst). The ECO
-  copies the changed registers' cones (519 gates, 20 registers) into the routed bank, removes 98
-  gates of the old cones and moves no other cell.
-- On the top, a timing ECO sizes up three buffers on the one flat path (`pay_data[202]` into the
-  delivery partition) that the bank's ECO took to -1.2 ps by moving the mean clock arrival. Their
-  4 nets are routed with every other net held as special wires, so no other wire moves.
+- The wildcard table XORs an injection's mask into the codeword as stored, so the word's other
+  single-bit errors stay for a lookup or the scrubber to correct and count (doc/interface.rst,
+  Error injection).
+- An OVF_CLEAR or INJ_GO write held through presetn reaches the core when it completes, and a
+  read held through presetn returns its register.
+- Under presetn alone, post_ready, hdr_ready and pay_ready and the accepts behind them come from
+  one register in the clk domain, so the neighbour and the engine always agree on a transfer; the
+  readies fall two or three clk edges after presetn (doc/interface.rst, Resets at the ports).
+  `make check-reset-paths` holds the synthesized top to that rule.
+- A bank access that lookups keep refusing takes a cycle from the headers through the new bank
+  output `rsp_lookup_hold`, within 17 cycles of its first refusal (doc/bank.rst).
+- The shift mode's constraints leave scan_en free, so every clock gate passes the clock in every
+  timer; `make check-views-timed` reads the hand-off views in OpenSTA and fails on any endpoint
+  that no clock times.
 
-Pins, pin order and outline of every level are those of release 1.0. Every new counter case
-fails on the release 1.0 RTL and passes on the patch (`make eco-bench-check`). The bank's ECO
-configuration gave SIGNOFF PASS in a whole run (signoff/tme_bank_eco1.toml: setup +41.6 ps SS,
-hold +9.9 ps FF, 61.1 mW; 553 cells added, 98 removed, none moved), and so did the top's
-(signoff/tme_top_eco1.toml, on e8bd3c2: 30 checks, setup +44.4 ps SS, hold +9.1 ps FF, 333.5 mW;
-3 cells resized, 2 moved, 4 nets rerouted). The release run (runs/signoff-7.rst), `make signoff
-SIGNOFF_ARGS=--release` from a clean checkout of 31aa62d, rebuilt 1.0, applied both ECOs and gave
-SIGNOFF PASS with the release bars at every level of 1.1.
+Release 1.1 was release 1.0 with a functional ECO on the bank (CNT_ECC_CORR) and a timing ECO on
+the top, made on the routed databases (runs/eco-1.rst). Release 1.2 takes the bank's counter
+patch into rtl/ and lays every level out again, so the ECO scripts and patches (eco/,
+flow/eco_*.tcl, scripts/eco_*.py, signoff/*_eco1.toml) are no longer part of the build or CI; they
+run with the Makefile of commit 31aa62d, tagged `v1.1`.
 
 ## Targets and results
 
@@ -182,28 +183,28 @@ The test command, which CI runs, is
 
     make ci
 
-It checks the lock and runs the design and bench checks of every level's release 1.1
-configuration on the patched copy of the RTL and benches, the flow of `tme_bank`
-through detailed placement with its constraint, macro and supply checks and their planted
-faults, equivalence of that netlist with the RTL, the early sign-off of every level and the
+It checks the lock and runs the design and bench checks of every level's configuration, the flow
+of `tme_bank` through detailed placement with its constraint, macro and supply checks and their
+planted faults, equivalence of that netlist with the RTL, the early sign-off of every level and the
 floorplan check with its planted fault. `make model` runs the two protocol models and their nine
-planted faults (outside CI). `make route-LEVEL` carries a level to GDS, `make project-checks`
-runs the project's own checks (scan shift, four-state outputs, hold cells, SLVT, channels,
-latency, every bench run four-state), `make flat-timing check-clock-targets` runs flat timing in
-both modes at both corners and checks the clock targets on it, `make signoff` rebuilds every level of release 1.0 to GDS,
-applies the ECOs of release 1.1 (`make eco-release`), writes the hand-off views, runs the sign-off
-command with the configurations of release 1.1 on the two partitions side by side and then
-on the top alone, and then the project's own checks with the cases that each must fail on,
-`make eco-bench-check` runs the new counter cases on the release 1.0 RTL, where each must fail,
-and on the patch, and `make views` builds the hand-off views of release 1.1 (GDS, LEF, Liberty of each corner, netlist, SPEF,
-DEF and constraints of every level; the parasitics under each corner's name, from the kit's one
-extraction corner). `make hot-sets` measures the inserts that get through while lookups rotate over three to five occupied sets of one bank, `make pin-table PIN_TABLE_RUN=NAME` writes doc/pins.rst from the routed top's
-DEF, and `make picture-routed-tme_top` draws the routed top. `make signoff` ran whole from a clean checkout of release 1.1
-in 6,292 s (runs/signoff-7.rst) and of release 1.0 in 6,790 s (runs/signoff-6.rst); the tag `v1.0`
-builds release 1.0.
+planted faults (outside CI).
+
+`make route-LEVEL` carries a level to GDS. `make project-checks` runs the project's own checks:
+scan shift, four-state outputs, hold cells, SLVT, channels, latency, every bench run four-state,
+the timed hand-off views (`check-views-timed`) and the reset paths of the readies
+(`check-reset-paths`). `make flat-timing check-clock-targets` runs flat timing in both modes at
+both corners and checks the clock targets on it. `make signoff` builds every level to GDS, writes
+the hand-off views, runs the sign-off command on the two partitions side by side and then on the
+top alone, and then the project's own checks with the cases that each must fail on. `make views`
+builds the hand-off views (GDS, LEF, Liberty of each corner, netlist, SPEF, DEF and constraints of
+every level; the parasitics under each corner's name, from the kit's one extraction corner).
+`make hot-sets` measures the inserts that get through while lookups rotate over three to five
+occupied sets of one bank and fails under its floors, `make pin-table PIN_TABLE_RUN=NAME` writes
+doc/pins.rst from the routed top's DEF, `make picture-routed-tme_top` draws the routed top and
+`make picture-release` the merged one. The tags `v1.0` and `v1.1` build the earlier releases.
 
 The project needs these installed tools: the sign-off command `signoff`, which is the project's
 sign-off; the synthesis, layout, simulation and equivalence tools, whose versions and steps are in
-`tools/README.rst` (every command line that names them is in `tools/`); OpenROAD, Yosys,
+`tools/README.rst` (every command line that names them is in `tools/`); OpenROAD, OpenSTA (`sta`), Yosys,
 Verilator and KLayout; ImageMagick (`magick`), for the routed picture; and the ASAP7 platform of OpenROAD-flow-scripts. The protocol models need
 the Debian package `rumur`.
