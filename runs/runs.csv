@@ -62,3 +62,6 @@ top-route-12,tme_top,11626.4,556.848 x 371.520,GDS,29.9,0.0,9.8,0,0 (router),206
 top-route-13,tme_top,10908.1,556.848 x 371.520,GDS,2.6,0.0,10.1,0,0 (router),206880.2,,0.1002,closure-1.rst
 bank-eco-1,tme_bank,8772.4,192.240 x 173.880,GDS,19.0,0.0,10.2,0,0 (router),32640.5,0.5488,0.0433,eco-1.rst
 top-eco-1,tme_top,10908.2,556.848 x 371.520,GDS,2.6,0.0,10.1,0,0 (router),206880.2,,0.1002,eco-1.rst
+bank-route-9,tme_bank,8795.7,192.672 x 173.880,GDS,31.5,0.0,10.2,0,0 (router),32714.7,0.5482,0.0352,closure-2.rst
+delivery-route-8,tme_delivery,7058.5,148.608 x 167.940,GDS,15.1,0.0,11.8,0,0 (router),24278.1,0.5500,0.0273,closure-2.rst
+top-route-14,tme_top,11224.2,557.712 x 371.520,GDS,-0.3 (port budgets 50 ps harder),-0.3,10.1,0,0 (router),207201.2,,0.1305,closure-2.rst
