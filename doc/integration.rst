@@ -1,59 +1,64 @@
 Integration notes
 =================
 
-Greeneye-TME (``tme_top``) is a hard block of 556.848 x 371.520 um (206,880 um2) in ASAP7, with
-its long edge to the south (top-route-13). It sits between the receive pipeline, which drives its
+Greeneye-TME (``tme_top``) is a hard block of 557.712 x 371.520 um (207,201 um2) in ASAP7, with
+its long edge to the south (top-route-14). It sits between the receive pipeline, which drives its
 payload and header ports, and the host interface, which drives its posting port and takes its
 host writes, completions and unexpected notifications. What is seen at the ports and registers is
 specified in :doc:`interface`, and the matching rules in :doc:`specification`.
 
-The block holds four match banks (``tme_bank``, 192.240 x 173.880 um each, bank-route-8) in its
-corners, the delivery partition (``tme_delivery``, 148.608 x 167.940 um, delivery-route-7) at the
+The block holds four match banks (``tme_bank``, 192.672 x 173.880 um each, bank-route-9) in its
+corners, the delivery partition (``tme_delivery``, 148.608 x 167.940 um, delivery-route-8) at the
 south of the centre column, and the top's own logic with its three SRAMs north of it. The layouts
-are built from the RTL and scripts of commit 9dca40a, and the RTL is frozen at commit d18175b.
+of release 1.2 are built from the RTL and scripts of commit 303d63a.
 
 .. figure:: images/tme_top_routed.png
    :width: 100%
 
-   The routed top of top-route-13, drawn by ``flow/picture_routed.tcl`` (``make
+   The routed top of top-route-13 (release 1.0), drawn by ``flow/picture_routed.tcl`` (``make
    picture-routed-tme_top``). The partitions are drawn as outlines with the top's wires over
    them. The supply grid, fill cells and vias are left out. The top's signal wires cover most of
    its own cells.
 
 The figures below come from the runs named with them. Timing is given at the slow corner (SS,
 0.63 V, 100 C) and the fast corner (FF), with 5% OCV and 30 ps of setup and 10 ps of hold
-uncertainty. The block is not signed off, and its open items are listed in the README's Status
+uncertainty. Release 1.2 has not been through the sign-off command yet, so every figure of that
+command below is marked as release 1.0's or 1.1's. Open items are listed in the README's Status
 section and in ``signoff/pending``.
 
-Release 1.1
+Release 1.2
 -----------
 
-Release 1.1 is release 1.0 with two ECOs made on its routed databases (runs/eco-1.rst). The
-bank's functional ECO makes CNT_ECC_CORR count every corrected single-bit error once, by the rule
-of :doc:`interface` (ECC counters) and :doc:`bank` (Corrected errors): release 1.0 missed an
-error that a lookup corrected in the entry that it held when the entry was consumed before the
-write-back, and the errors of the entries that a flush returns. The top's timing ECO sizes up
-three buffers on the path from ``pay_data[202]`` into the delivery partition, and routes their 4
-nets with every other net of the top held, so that no other wire of release 1.0 moves. Pins, pin order and
-outline of every level are those of release 1.0, which the sign-off command's [frozen] checks
-hold, and no port, register address or protocol changes.
+Release 1.2 is a new layout of every level from the RTL. It mends five faults of release 1.1,
+and runs/faults-1.rst lists the test of each, which fails on release 1.1 and passes on 1.2:
 
-The views that differ from release 1.0 are the bank's GDS, netlist, DEF, SPEF and Liberty of
-each corner (its LEF abstract is written again, with the same pins and outline), and the top's
-GDS, netlist, DEF, SPEF and Liberty. The delivery partition's views are unchanged. ``make views``
-writes the views of release 1.1; the tag ``v1.0`` still builds those of release 1.0.
+- An error injection into the wildcard table XORs its mask into the codeword as stored, so the
+  word's other single-bit errors are still corrected and counted.
+- An OVF_CLEAR or INJ_GO write held through ``presetn`` reaches the core when it completes.
+- Under ``presetn`` alone, each input port's ready and the accept behind it come from one
+  register in the ``clk`` domain (see Resets).
+- A bank access that lookups keep refusing takes a cycle from the headers through the bank's new
+  output ``rsp_lookup_hold``, within 17 cycles of its first refusal (:doc:`bank`).
+- The ``shift`` mode's constraints leave ``scan_en`` free, so every timer clocks the registers
+  behind the clock gates (see Scan).
+
+The block's ports and registers are those of release 1.1. Each bank is one width step (0.432 um)
+wider than in release 1.1, so the die is 0.864 um wider and every signal pin stands 0.432 um
+further east, in the same order. The ECO scripts and patches of release 1.1 (eco/,
+``flow/eco_*.tcl``, ``scripts/eco_*.py``, ``signoff/*_eco1.toml``) stay in the tree outside the
+build and run with the Makefile of commit 31aa62d (tag ``v1.1``).
 
 Pins
 ----
 
 Every signal pin is a 0.024 x 0.084 um shape on M5 at the die edge. The 1,806 wide-port pins
-stand on the south edge from x = 18.492 to 538.332 um at a pitch of 0.288 um (six M5 tracks),
-and the 137 clock, reset, APB and scan pins at the middle of the north edge from x = 264.012 to
-290.124 um at a pitch of 0.192 um (four M5 tracks). Every bus runs LSB first, from west to east.
+stand on the south edge from x = 18.924 to 538.764 um at a pitch of 0.288 um (six M5 tracks),
+and the 137 clock, reset, APB and scan pins at the middle of the north edge from x = 264.444 to
+290.556 um at a pitch of 0.192 um (four M5 tracks). Every bus runs LSB first, from west to east.
 The order of every bus and single pin with its x range is generated from the final DEF of
-top-route-13 in :doc:`pins`.
+top-route-14 in :doc:`pins`.
 
-.. list-table:: South edge, west to east (top-route-13)
+.. list-table:: South edge, west to east (top-route-14)
    :header-rows: 1
    :widths: 20 48 10 22
 
@@ -64,30 +69,30 @@ top-route-13 in :doc:`pins`.
    * - Payload in
      - ``pay_data[0..511]``, ``pay_valid``, ``pay_last``, ``pay_ready``
      - 515
-     - 18.492 to 166.524
+     - 18.924 to 166.956
    * - Header in
      - ``hdr_valid``, ``hdr_data[0..127]``, ``hdr_ready``
      - 130
-     - 166.812 to 203.964
+     - 167.244 to 204.396
    * - Unexpected out
      - ``unx_valid``, ``unx_data[0..127]``, ``unx_ready``
      - 130
-     - 204.252 to 241.404
+     - 204.684 to 241.836
    * - Posting in
      - ``post_valid``, ``post_data[0..255]``, ``post_ready``
      - 258
-     - 241.692 to 315.708
+     - 242.124 to 316.140
    * - Completion out
      - ``cpl_valid``, ``cpl_data[0..127]``, ``cpl_ready``
      - 130
-     - 315.996 to 353.148
+     - 316.428 to 353.580
    * - Host write out
      - ``hwr_valid``, ``hwr_last``, ``hwr_ready``, ``hwr_data[0..511]``, ``hwr_addr[0..63]``,
        ``hwr_strb[0..63]``
      - 643
-     - 353.436 to 538.332
+     - 353.868 to 538.764
 
-.. list-table:: North edge, west to east (top-route-13)
+.. list-table:: North edge, west to east (top-route-14)
    :header-rows: 1
    :widths: 40 10 50
 
@@ -96,19 +101,19 @@ top-route-13 in :doc:`pins`.
      - x range (um)
    * - ``scan_in[0..24]``, ``scan_en``
      - 26
-     - 264.012 to 268.812
+     - 264.444 to 269.244
    * - ``apb_paddr[0..11]``, ``apb_pwdata[0..31]``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``
      - 47
-     - 269.004 to 277.836
+     - 269.436 to 278.268
    * - ``pclk``, ``presetn``, ``clk``, ``rst_n``
      - 4
-     - 278.028 to 278.604
+     - 278.460 to 279.036
    * - ``apb_prdata[0..31]``, ``apb_pready``, ``apb_pslverr``, ``apb_irq``
      - 35
-     - 278.796 to 285.324
+     - 279.228 to 285.756
    * - ``scan_out[0..24]``
      - 25
-     - 285.516 to 290.124
+     - 285.948 to 290.556
 
 The payload pins lie under ``u_bank0`` and the host-write pins under ``u_bank2``. The top routes
 signals on M1 to M7 and crosses the partitions on M6 and M7, and M8 and M9 carry its supply grid,
@@ -117,13 +122,13 @@ so the block uses every routing layer from M1 to M9.
 Clocks
 ------
 
-``clk`` enters at x = 278.412 um on the north edge, on the M5 track nearest the die's middle
-(278.424 um), and ``pclk`` one pin west of it at x = 278.028 um. ``clk`` drives a buffered H-tree
+``clk`` enters at x = 278.844 um on the north edge, on the M5 track nearest the die's middle
+(278.856 um), and ``pclk`` two pins west of it at x = 278.460 um. ``clk`` drives a buffered H-tree
 on M6 and M7, built by ``flow/htree.tcl``, with one tap on the clock pin of each partition and a
 sixth leaf (``htree_top``) that drives the tree of the top's own registers. Each partition builds
 its own tree to a common latency of 330 ps at the slow corner.
 
-.. list-table:: Tap arrivals from ``clk``, extracted (top-route-13, htree_taps_6_final.txt)
+.. list-table:: Tap arrivals from ``clk``, extracted (top-route-14, htree_taps_6_final.txt)
    :header-rows: 1
    :widths: 22 13 13 13 13 13 13
 
@@ -135,50 +140,50 @@ its own tree to a common latency of 330 ps at the slow corner.
      - Fast late (ps)
      - Fast mean (ps)
    * - ``u_bank0/clk``
-     - 182.0
-     - 207.6
-     - 194.8
-     - 116.6
-     - 132.8
-     - 124.7
+     - 185.6
+     - 211.6
+     - 198.6
+     - 119.4
+     - 135.9
+     - 127.7
    * - ``u_bank1/clk``
-     - 181.0
-     - 206.5
-     - 193.7
-     - 115.6
-     - 131.7
-     - 123.6
+     - 185.4
+     - 211.5
+     - 198.4
+     - 119.3
+     - 135.9
+     - 127.6
    * - ``u_bank2/clk``
-     - 184.4
-     - 210.2
-     - 197.3
-     - 118.2
-     - 134.7
-     - 126.5
-   * - ``u_bank3/clk``
-     - 183.7
-     - 209.5
-     - 196.6
-     - 117.6
-     - 134.0
-     - 125.8
-   * - ``u_delivery/clk``
-     - 182.3
-     - 208.1
-     - 195.2
-     - 117.0
-     - 133.4
-     - 125.2
-   * - ``htree_top/Y`` (top registers)
-     - 185.7
-     - 212.0
-     - 198.9
+     - 183.8
+     - 209.6
+     - 196.7
      - 117.5
-     - 133.9
-     - 125.7
+     - 133.8
+     - 125.6
+   * - ``u_bank3/clk``
+     - 183.5
+     - 209.2
+     - 196.4
+     - 117.2
+     - 133.5
+     - 125.4
+   * - ``u_delivery/clk``
+     - 184.3
+     - 210.3
+     - 197.3
+     - 118.9
+     - 135.4
+     - 127.2
+   * - ``htree_top/Y`` (top registers)
+     - 186.8
+     - 213.1
+     - 199.9
+     - 118.2
+     - 134.6
+     - 126.4
 
-Early and late arrivals carry the 5% derates. The means of the six taps lie within 5.1 ps at the
-slow corner and 2.8 ps at the fast one, against the limit of 20 ps.
+Early and late arrivals carry the 5% derates. The means of the six taps lie within 3.6 ps at the
+slow corner and 2.3 ps at the fast one, against the limit of 20 ps.
 
 .. list-table:: Clock targets across both levels
    :header-rows: 1
@@ -191,29 +196,29 @@ slow corner and 2.8 ps at the fast one, against the limit of 20 ps.
      - Run
    * - Insertion delay, ``clk`` to any register or SRAM clock pin (latest late arrival)
      - 600 ps
-     - 581.5 ps
-     - 361.0 ps
-     - top-route-13, flat timing
+     - 576.05 ps
+     - 363.83 ps
+     - flat timing on top-route-14
    * - Skew, spread of register arrivals midway between early and late
      - 100 ps
-     - 77.2 ps (467.3 to 544.5)
-     - 48.3 ps (290.4 to 338.7)
-     - top-route-13, flat timing
+     - 53.6 ps (484.9 to 538.5)
+     - 38.6 ps (302.4 to 341.0)
+     - flat timing on top-route-14
    * - Top's own registers, mean arrival
      -
-     - 481.6 ps
-     - 301.9 ps
-     - top-route-13
+     - 497.4 ps
+     - 318.1 ps
+     - top-route-14
    * - ``pclk`` to APB registers, early to late
      -
-     - 141.0 to 173.3 ps
-     - 87.7 to 107.0 ps
-     - top-route-13, flat timing
+     - 143.3 to 173.8 ps
+     - 83.2 to 101.1 ps
+     - flat timing on top-route-14
 
-Flat timing counts 74,650 clock pins of both levels. The latest arrival is an SRAM clock pin in
-``u_bank2``, and the insertion delay leaves 18.5 ps to its limit, since the clock gates add a stage
+Flat timing counts 74,782 clock pins of both levels. The latest arrival is an SRAM clock pin in
+``u_bank0``, and the insertion delay leaves 24.0 ps to its limit, since the clock gates add a stage
 to every gated branch. With the derates counted as skew, from the earliest early to the latest late
-arrival, the spread is 148.4 ps at the slow corner and 91.2 ps at the fast one. ``clk`` and ``pclk``
+arrival, the spread is 127.8 ps at the slow corner and 81.8 ps at the fast one. ``clk`` and ``pclk``
 are asynchronous, and the block synchronizes every crossing itself.
 
 Interface budgets
@@ -227,7 +232,16 @@ neighbour with a weaker driver or a heavier load takes the difference from its o
 The budgets are input and output delays at the block's pins, counted from the mean clock arrival
 at the block's registers (the constraint helper ``at_mean_arrival``), so the neighbour's registers
 are taken to be clocked at that arrival too. Every minimum delay is 0 ps. The budget of an
-interface also applies to its ``ready`` in the reverse direction.
+interface also applies to its ``ready`` in the reverse direction. These are the budgets of the
+hand-off SDC, of sign-off and of flat timing.
+
+The top's layout stages time the core ports' budgets harder, by 50 ps for setup and 30 ps for
+hold (``SDC_PORT_GUARD_LATE`` and ``SDC_PORT_GUARD_EARLY`` in ``constraints/tme_top.sdc``, set by
+``flow/settings_tme_top.tcl`` and 0 when unset), because the register at the mean clock arrival
+of both levels' registers, which flat timing takes, stood up to 53 ps slow and 36 ps fast from the
+one that the top's own registers give. The repair round after routing (``flow/eco.tcl``) takes
+out delay cells behind input ports whose setup slack is under a reserve, as long as their hold
+keeps its margin.
 
 .. list-table:: Budgets in the ``func`` mode (constraints/tme_top.sdc)
    :header-rows: 1
@@ -274,9 +288,10 @@ interface also applies to its ``ready`` in the reverse direction.
      - 4.5 ns
      - 4.5 ns
 
-In the ``shift`` mode both clocks run at 10 ns and every scan port has 3 ns outside the block.
-``post_ready``, ``hdr_ready`` and ``pay_ready`` also fall from ``rst_n`` through a path that is
-bounded to one core period (see Resets).
+In the ``shift`` mode both clocks run at 10 ns, every scan port has 3 ns outside the block, and
+``scan_en`` is timed as a scan input instead of being held at 0. The other ports keep their
+budgets. ``post_ready``, ``hdr_ready`` and ``pay_ready`` also fall from ``rst_n`` through a path
+that is bounded to one core period (see Resets).
 
 .. list-table:: Timing with these budgets
    :header-rows: 1
@@ -285,30 +300,41 @@ bounded to one core period (see Resets).
    * - Analysis
      - Setup, slow / fast
      - Hold, slow / fast
-   * - Flat, both levels' netlists and parasitics (top-route-13, bank-route-8, delivery-route-7,
-       ``make flat-timing``)
-     - +6.3 / +212.7 ps
-     - +26.9 / +10.1 ps
+   * - Flat, both levels' netlists and parasitics (flat timing on top-route-14, with bank-route-9
+       and delivery-route-8, ``make flat-timing``)
+     - +16.2 / +233.3 ps
+     - +28.3 / +10.1 ps
    * - Paths into or out of a partition, flat (same run)
-     -
-     - at least +147.0 / +54.5 ps (into ``u_delivery``)
-   * - Top with the partitions' timing views, flow (top-route-13)
-     - +2.6 / +212.6 ps
-     - +26.9 / +10.1 ps
-   * - Top with the partitions' timing views, sign-off command (signoff-4, signoff-6)
+     - at least +59.2 / +255.5 ps
+     - at least +106.5 / +54.3 ps
+   * - ``shift`` mode, flat (same run)
+     - +2847.4 / +3410.3 ps
+     - +28.3 / +10.1 ps
+   * - Top with the partitions' timing views, flow, core port budgets 50 ps and 30 ps harder
+       (top-route-14)
+     - -0.3 / +183.2 ps
+     - +29.0 / +10.1 ps
+   * - ``shift`` mode, top with views, flow (top-route-14)
+     - +4.63 / +5.05 ns
+     - +29.0 / +10.1 ps
+   * - Top with the partitions' timing views, sign-off command, release 1.0 (signoff-4,
+       signoff-6)
      - +35.9 ps at SS
      - +9.3 ps at FF
-   * - ``shift`` mode, top with views, sign-off command (signoff-6)
+   * - ``shift`` mode, top with views, sign-off command, release 1.0 (signoff-6), with
+       ``scan_en`` held at 1
      - +4.62 ns at SS
      - +9.3 ps at FF
-   * - ``shift`` mode, top with views, flow (top-route-13)
-     - +4.60 / +5.05 ns
-     - +24.7 / +9.4 ps
 
-The worst flat setup path runs from ``pay_data[202]`` into the delivery partition's staging
-register, so the payload interface has the least margin on its 400 ps budget. The flow and the
-sign-off command pick different reference registers for the budgets, which moves the top's
-host-write outputs by a few tens of ps between them (runs/closure-1.rst).
+The worst flat setup path ends at the write data of the wildcard table's entry SRAM inside the
+top, an estimate since it ends at an SRAM. Of the partition boundaries, the least setup margin is
+on the outputs of ``u_bank0`` at the slow corner and the least hold margin on the paths from
+``u_delivery`` to ``cpl_data`` at the fast corner. In the ``shift`` mode the worst setup path runs
+from ``scan_en`` to ``scan_out[0]``, which the flow's own ``shift`` figures leave out. The flow's
+worst setup path runs from ``post_data[42]`` into the posting ingress register, against the
+budget made 50 ps harder. The flow and the sign-off command pick different reference registers
+for the budgets, which moves the top's host-write outputs by a few tens of ps between them
+(runs/closure-1.rst).
 
 Resets
 ------
@@ -348,10 +374,13 @@ Scan
 ----
 
 The block has 25 scan chains, each inside one level and one clock domain and stitched by
-placement. ``scan_en`` is 0 in functional operation, where the constraints hold it at 0 by case
-analysis. In the ``shift`` mode it is 1, both clocks run at 100 MHz (10 ns), and a gated register
-shifts because every clock gate takes ``scan_en`` as its test enable. While ``scan_en`` is 0,
-``scan_out[19:0]`` are 0.
+placement. ``scan_en`` is 0 in functional operation, where the ``func`` constraints hold it at 0
+by case analysis. In the ``shift`` mode both clocks run at 100 MHz (10 ns), ``scan_en`` is 1 while
+the chains shift, and a gated register shifts because every clock gate takes ``scan_en`` as its
+test enable. The ``shift`` constraints of every level leave ``scan_en`` free and time it as an
+input, so that any timer passes the clock through every clock gate and times every register, and
+the paths from ``scan_en`` to ``scan_out``. ``make check-views-timed`` holds the hand-off views to
+this. While ``scan_en`` is 0, ``scan_out[19:0]`` are 0.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -366,22 +395,22 @@ shifts because every clock gate takes ``scan_en`` as its test enable. While ``sc
      - 4i to 4i+3 for bank i
      - ``clk``
      - 4 each
-     - 2,981 or 2,982 (bank-route-8)
+     - 2,989 or 2,990 (bank-route-9)
    * - ``u_delivery``
      - 16 to 19
      - ``clk``
      - 4
-     - 2,993 or 2,994 (delivery-route-7)
+     - 2,993 or 2,994 (delivery-route-8)
    * - Top, core domain
      - 20 to 23
      - ``clk``
      - 4
-     - 3,734 (top-route-13)
+     - 3,735 (top-route-14)
    * - Top, APB domain
      - 24
      - ``pclk``
      - 1
-     - 843 (top-route-13)
+     - 843 (top-route-14)
 
 The scan shift simulation of ``make project-checks`` shifts a pattern through every chain of each
 level's routed netlist, the top's with the partitions inside.
@@ -395,7 +424,7 @@ at the same pitch and width and reach the east and west edges. The final DEF als
 ends of the M8 straps and of the edge rows' M1 and M2 rails at the east and west edges as pin
 shapes (:doc:`pins`).
 
-.. list-table:: Supply grid (flow/power.tcl, flow/settings_tme_top.tcl, pins from top-route-13)
+.. list-table:: Supply grid (flow/power.tcl, flow/settings_tme_top.tcl, pins from top-route-14)
    :header-rows: 1
    :widths: 14 28 58
 
@@ -405,7 +434,7 @@ shapes (:doc:`pins`).
    * - M9
      - 0.48 um, 4.32 um a net
      - Supply pins. ``VSS`` at x = 2.160 + 4.32k um (129 straps), ``VDD`` at x = 4.320 + 4.32k
-       um (128 straps).
+       um (129 straps).
    * - M8
      - 0.48 um, 4.32 um a net
      - ``VSS`` at y = 2.160 + 4.32k um, ``VDD`` at y = 4.320 + 4.32k um, joined to M9 and by
@@ -423,7 +452,7 @@ top's own cells, and each partition takes 1%. The sign-off command's analyses ta
 each level's pins as ideal, so none of the 3% is left to the chip, and the chip's own drop up to
 the M9 pins must be budgeted on top of it.
 
-.. list-table:: Static drop
+.. list-table:: Static drop (release 1.0)
    :header-rows: 1
    :widths: 22 12 40 26
 
@@ -448,9 +477,9 @@ the M9 pins must be budgeted on top of it.
 The drop analyses use the macro powers of the specification (4 mW per 64x256, 5 mW per 256x128
 and 2 mW per 128x64 SRAM) and the workload's activity, so they are estimates. The sign-off command's
 analysis of the top takes each partition as one node, so the drop inside a partition comes on top
-of the top's figure at its node. Power on the workload at TT, an estimate, is 60.9 mW a bank and
-54.3 mW for the delivery partition (signoff-4), and 332.9 mW for the whole top, of which 314.5 mW
-are the SRAMs' Liberty figures (signoff-6).
+of the top's figure at its node. In release 1.0, power on the workload at TT, an estimate, was
+60.9 mW a bank and 54.3 mW for the delivery partition (signoff-4), and 332.9 mW for the whole
+top, of which 314.5 mW are the SRAMs' Liberty figures (signoff-6).
 
 Host duties
 -----------
@@ -513,47 +542,52 @@ Make targets
    * - Target
      - Work
    * - ``make ci``
-     - The CI run: the design-file check, the design and bench checks of every level's release
-       1.1 configuration on the patched copy through the sign-off command (``--only
-       lock,design,bench``), the flow of ``tme_bank`` through detailed
-       placement with its constraint, macro and supply checks and their planted faults,
+     - The CI run: the design-file check, the design and bench checks of every level's
+       configuration through the sign-off command (``--only lock,design,bench``, with coverage
+       and, unless ``MUTANTS=0``, mutants in the top's run), the flow of ``tme_bank`` through
+       detailed placement with its constraint, macro and supply checks and their planted faults,
        equivalence of that netlist with the RTL, the early sign-off of every level, and the
        floorplan check with its planted faults. Every step runs, and the last line counts the
-       passed and failed steps. ``MUTANTS=1`` adds the mutation step.
+       passed and failed steps.
    * - ``make signoff``
-     - Rebuilds every level of release 1.0 to GDS, applies the ECOs of release 1.1 (``make
-       eco-release``) and builds its hand-off views, runs the full sign-off command with the
-       configurations of release 1.1 (``tme_bank_eco1``, ``tme_delivery``, ``tme_top_eco1``) on the
-       two partitions side by side and then on the top alone, then the project's own checks, flat
-       timing in both modes and the clock targets, each with the cases it must fail on. From a clean checkout
-       it took 1 h 51 min with the release bars (runs/signoff-5.rst), and the top's run takes
-       eight jobs: the machine's memory in use, sampled every 30 s, peaked at 24.6 GB in the
-       top's recorded run of signoff-6, and a run at ten jobs once needed 47.6 GB of 48.
+     - Rebuilds every level to GDS, builds the hand-off views, runs the full sign-off command with
+       each level's configuration (``tme_bank``, ``tme_delivery``, ``tme_top``) on the two
+       partitions side by side and then on the top alone, then the project's own checks, flat
+       timing in both modes and the clock targets, each with the cases it must fail on. In
+       release 1.0 it took 1 h 51 min from a clean checkout with the release bars
+       (runs/signoff-5.rst). The top's run takes eight jobs: the machine's memory in use, sampled
+       every 30 s, peaked at 24.6 GB in the top's recorded run of release 1.0 (signoff-6), and a
+       run at ten jobs once needed 47.6 GB of 48.
    * - ``make views``, ``make handoff``
-     - Builds the hand-off views of release 1.1 in build/views, as listed below.
-   * - ``make eco-release``, ``make eco-bench-check``
-     - The ECOs of release 1.1 on the routed databases of release 1.0, with their views and the
-       top's GDS; and the counter cases of the patched benches, each seen to fail on the release
-       1.0 RTL and to pass on the patch. ``make eco-source`` writes the patched copy of the RTL,
-       benches and design files to build/eco1/source, and ``make simulate-source`` runs every run
-       of its design files.
+     - Builds the hand-off views of release 1.2 in build/views, as listed below.
    * - ``make picture-release``
-     - Draws the merged top of release 1.1 from its GDS (``flow/picture_merged.py``).
+     - Draws the merged top of release 1.2 from its GDS (``flow/picture_merged.py``).
    * - ``make flat-timing check-clock-targets``
      - Flat timing of the routed levels in the ``func`` and ``shift`` modes at both corners
        (``scripts/flat_timing.tcl``), each summary checked by ``scripts/check_flat_timing.tcl``,
        and the clock and hold-cell targets checked on the ``func`` summaries. The summaries give
        the worst and total setup and hold slack, and the worst setup and hold slack of the paths
        into and out of each partition instance, from and to the top's ports included.
-       ``make flat-timing-cases`` runs the summary check on the bad summaries of tests/cases/.
+       ``make flat-timing-cases`` and ``make check-clock-target-cases`` run the checks on the bad
+       summaries and limits of tests/cases/.
    * - ``make project-checks``
      - The project's own checks beside the sign-off command: the scan shift simulation of every
        chain, the four-state simulation of the top's RTL through both resets, the hold-cell and
-       SLVT shares, the channel widths, the latency, and the check that no path on the top's
-       synthesized netlist runs from ``presetn`` to an input port's ready or to the accept behind
-       it (``scripts/check_reset_paths.tcl``). ``make project-check-cases`` runs each
-       check, the pin table's generator included, on its bad cases in tests/cases/, where each
-       must fail.
+       SLVT shares, the channel widths, the latency, every run of the top bench in the four-state
+       simulator, ``check-views-timed`` and ``check-reset-paths``. ``make project-check-cases``
+       runs each check, the pin table's generator included, on its bad cases in tests/cases/,
+       where each must fail.
+   * - ``make check-views-timed``
+     - Reads each level's hand-off netlist and constraints of each mode from build/views in
+       OpenSTA, a timer outside the flow, and fails on any endpoint that no clock times (unread
+       input bits aside). Its case ``tests/cases/views_timed_scan_held.sdc``, the bank's ``shift``
+       constraints with ``scan_en`` held at 1, must fail (``make check-views-timed-cases``).
+   * - ``make check-reset-paths``
+     - Checks the top's synthesized netlist (``scripts/check_reset_paths.tcl``): no path from
+       ``presetn`` reaches ``post_ready``, ``hdr_ready`` or ``pay_ready`` or the accept behind
+       each, each ready and its accept have the same source registers, and no path from
+       ``presetn`` reaches the inputs of those registers. ``make check-reset-paths-cases`` runs it
+       on the edited netlists of tests/cases/ and on a missing one, each of which must fail.
    * - ``make pin-table PIN_TABLE_RUN=NAME``
      - Writes :doc:`pins` from the routed top's final DEF, naming the run that made it.
    * - ``make picture-routed-tme_top``
@@ -562,7 +596,12 @@ Make targets
    * - ``make hot-sets``
      - Runs the bank design bench's three_sets, four_sets, five_sets and hot_sets runs with seeds
        1 to 8 in the four-state simulator and prints the range of inserts and lookups per 1000
-       cycles of each; it fails when a run falls under its floor of inserts.
+       cycles of each figure line. A run fails under its floor of 250 inserts per 1000 cycles
+       where no insert needs a read, else 125, and the target fails with it or on a log without
+       figure lines.
+   * - ``make simulate-source``
+     - Runs every run of the bank's and the top's design files in the four-state simulator, from
+       the checkout or from the source tree ``SOURCE_ROOT``, with one verdict line each.
    * - ``make model``
      - Runs the two protocol models and their nine planted-fault variants (outside CI). It needs
        the Debian package ``rumur`` and a C compiler, and took 831 s with 4 threads.
@@ -575,9 +614,9 @@ Hand-off views
 --------------
 
 ``make views`` builds the views from a clean checkout and the installed tools into build/views,
-one folder a level. None of them is kept in the repository. ``make signoff`` builds them as its
-first step, and did so in the release runs of signoff-5 and signoff-6 from bank-route-8,
-delivery-route-7 and top-route-13.
+one folder a level, from each level's final layout in build/<level>/flow/final and its timing
+views in build/blocks. None of them is kept in the repository. ``make signoff`` builds them as its
+first step. The views of release 1.2 come from bank-route-9, delivery-route-8 and top-route-14.
 
 .. list-table::
    :header-rows: 1
@@ -605,9 +644,9 @@ delivery-route-7 and top-route-13.
        files are one extraction under each corner's name.
    * - SDC
      - ``tme_top_func.sdc``, ``tme_top_shift.sdc``, ``tme_top.sdc`` and ``tme_derates.sdc`` from
-       constraints/.
+       constraints/, with the budgets of Interface budgets (the layout's port guard is 0 unless
+       its variables are set).
 
-The same files are written for each partition, from the layouts of release 1.1: the bank's and the
-top's ECO layouts in build/eco1 and the delivery partition's of release 1.0. The sign-off
-command's results for each level are in runs/signoff-6.rst (release 1.0) and runs/eco-1.rst
-(release 1.1), and runs/runs.csv is the table of the layout runs.
+The same files are written for each partition. The sign-off command's results for each level are
+in runs/signoff-6.rst (release 1.0) and runs/signoff-7.rst (release 1.1), and runs/runs.csv is
+the table of the layout runs.
