@@ -223,12 +223,11 @@ the key, ``src_any`` in bit 72, ``tag_any`` in bit 73 and the sequence number in
 A lookup that reads a word with a single-bit error uses the corrected word, and the corrected word
 is written back. CNT_ECC_CORR counts each corrected single-bit error once: when the corrected word
 is written back, by a lookup's write-back or by the scrubber, when the entry that a lookup corrected
-is consumed before its write-back, or when a flush returns the entry. Release 1.1 made this change
-as a functional ECO on the routed bank (runs/eco-1.rst). A double-bit error starts a flush (see Flush), and the entry stays stored without
-matching until the flush returns its cookie with completion status 5. The patrol scrubber uses
-tag-SRAM cycles that no lookup needs. It corrects single-bit errors, and raises its unit's flush
-request for an aged entry or a double-bit error. Entries held by a header in flight are neither
-scrubbed nor aged.
+is consumed before its write-back, or when a flush returns the entry. A double-bit error starts a
+flush (see Flush), and the entry stays stored without matching until the flush returns its cookie
+with completion status 5. The patrol scrubber uses tag-SRAM cycles that no lookup needs. It
+corrects single-bit errors, and raises its unit's flush request for an aged entry or a double-bit
+error. Entries held by a header in flight are neither scrubbed nor aged.
 
 The tag SRAMs have no write mask and hold two ways in each word. Every write of a tag word (an
 insert into a word whose other way is in use, an ECC write-back, a scrub write-back, an error
@@ -551,22 +550,22 @@ size, counting cells other than buffers and ties.
      - 44,000
      - 66,000
      - 51,505 cells, 10,616 registers (bank-route-5)
-     - 42,445 cells, 11,926 registers; routed 50,887 cells, 8,727 um2 (bank-route-8)
+     - 42,974 cells, 11,958 registers; routed 51,558 cells, 8,796 um2 (bank-route-9)
    * - ``tme_delivery``
      - 40,000
      - 60,000
      - 42,479 cells (commit 17d2ce4)
-     - 30,518 cells, 11,973 registers; routed 38,994 cells, 7,059 um2 (delivery-route-7)
+     - 30,518 cells, 11,973 registers; routed 38,994 cells, 7,059 um2 (delivery-route-8)
    * - ``tme_top``, own logic
      - 54,000
      - 81,000
      - 53,335 cells, 13,746 registers (commit f67e528)
-     - 48,429 cells, 15,791 registers; routed 67,669 cells, 10,908 um2 (top-route-13)
+     - 48,113 cells, 15,795 registers; routed 68,704 cells, 11,224 um2 (top-route-14)
 
 The synthesis figures are read from each level's synthesis report, the routed ones from the
 runs named. The bank's three-set buffer (commit d18175b) added 2,527 cells to each bank, and the
 flush's key history and check queue about 1,450 registers to the top. The four banks, the
-delivery partition and the top's own logic come to about 310,000 routed cells against the
+delivery partition and the top's own logic come to about 314,000 routed cells against the
 statement of work's estimate of 120,000.
 
 ``WAYS`` was kept at 8. At 6 ways the bank synthesized to 36,455 cells (7,668 registers), still far
@@ -595,7 +594,10 @@ Clocks
      - Asynchronous to ``clk``. The APB interface is budgeted at 4.5 ns.
 
 The design has two modes. In ``func``, ``scan_en`` is held at 0 by case analysis. In ``shift``,
-both clocks run at 100 MHz (10 ns) under the same SDC names and ``scan_en`` is held at 1.
+both clocks run at 100 MHz (10 ns) under the same SDC names, and ``scan_en``, which switches
+between shift and capture, is left free and timed as an input with the scan ports' budget of
+3 ns. Every clock gate then passes the clock to its registers in any timer, so every register is
+timed in both modes.
 
 Every crossing between the two domains is a two-flop synchronizer (``tme_sync_bit``) or a
 request/acknowledge handshake qualified by one. Each crossing is bounded by ``set_max_delay
@@ -719,11 +721,11 @@ chains, shifted at 100 MHz in the ``shift`` mode. The scan outputs are tied to 0
 the chains are stitched. The floorplan check (``scripts/check_floorplan.tcl``) counts the chains of
 each placed level. The scan shift simulation of ``make project-checks`` (``scripts/scan_shift_tb.sv``)
 shifts a pattern through every chain of every level's routed netlist and checks its length, its
-order and that every scan flop is passed. After the two-set change a bank's four chains hold 2,654
-flops each (bank-route-5). The delivery partition's four chains were shifted with 2,914 flops each
-on the netlist of delivery-route-1, and the netlist of delivery-route-3 has chains of 2,938 and
-2,939 flops. The top's 25 chains are shifted with the partitions inside. The run fails on the cases
-``tests/cases/scan_cut_chain.awk`` and ``tests/cases/scan_extra_chain.mk``.
+order and that every scan flop is passed. A bank's four chains hold 2,989 or 2,990 flops
+(bank-route-9), the delivery partition's 2,993 or 2,994 (delivery-route-8), and the top's own
+3,735 in the core domain and 843 in the APB domain (top-route-14). The top's 25 chains are shifted
+with the partitions inside. The run fails on the cases ``tests/cases/scan_cut_chain.awk`` and
+``tests/cases/scan_extra_chain.mk``.
 
 .. list-table::
    :header-rows: 1
@@ -863,10 +865,10 @@ widened it to 562.9 um for the two-set bank of bank-route-5. The RTL is frozen a
 or a failing test.
 
 With clock gating the partitions were derived again at 54% utilization from their gated cell
-areas: the bank keeps its height and is 192.240 um wide (bank-route-8), and the delivery
+areas: the bank keeps its height and is 192.672 um wide (bank-route-9), and the delivery
 partition keeps its width and is 167.940 um high, a height chosen to be a whole number of the
-top's M6 pitches (delivery-route-7, runs/closure-1.rst). With the same channels, strip, pin order
-and tap rules, the die is 556.848 x 371.520 um, 206,880 um2, ratio 1.50 (top-route-13), inside
+top's M6 pitches (delivery-route-8, runs/closure-1.rst). With the same channels, strip, pin order
+and tap rules, the die is 557.712 x 371.520 um, 207,201 um2, ratio 1.50 (top-route-14), inside
 the locked limit of 209,130 um2 that the first freeze's outline set.
 
 .. code-block:: text
@@ -930,7 +932,7 @@ one pitch of whole M5 tracks over the edge less 4 um at each end.
        ``hwr_strb[0..63]``
      - 643
 
-The 1,806 pins over the 562.9 um edge give 3.2 pins per um. The payload pins lie under
+The 1,806 pins over the 557.7 um edge give 3.2 pins per um. The payload pins lie under
 ``u_bank0``, and the payload crosses it to the delivery partition's west edge. The host-write pins
 lie under ``u_bank2``, which the host writes cross from the delivery partition's east edge. The
 unexpected and completion pins lie under the delivery partition, which drives them from its south
@@ -1022,25 +1024,25 @@ after the registers' mean, and the delivery partition has them from delivery-rou
      - Measured, slow and fast corner
    * - Tap arrivals, spread
      - 20 ps
-     - 5.1 and 2.8 ps, extracted (top-route-13)
+     - 3.6 and 2.3 ps, extracted (top-route-14)
    * - Insertion delay, ``clk`` to any register
      - 600 ps
-     - 581.5 and 361.0 ps, latest late arrival in flat timing (top-route-13)
+     - 576.05 and 363.83 ps, latest late arrival (flat timing on top-route-14)
    * - Skew between any two registers
      - 100 ps
-     - 77.2 and 48.3 ps, register arrivals across both levels in flat timing (top-route-13)
+     - 53.6 and 38.6 ps, register arrivals across both levels (flat timing on top-route-14)
    * - Partition tree, mean register arrival
      - 330 ps
-     - bank 324.4 and 198.3 ps (bank-route-8), delivery 309.8 and 187.0 ps (delivery-route-7)
+     - bank 321.0 and 199.4 ps (bank-route-9), delivery 309.8 and 187.0 ps (delivery-route-8)
    * - Hold cells, share of cell area
      - 10%
-     - bank 1.35% (bank-route-8), delivery 2.98% (delivery-route-7), top 1.12% (top-route-13)
+     - bank 1.32% (bank-route-9), delivery 2.98% (delivery-route-8), top 1.70% (top-route-14)
 
 In the first pass the bank taps arrived 12 to 16 ps after the delivery tap on extracted wires
 (top-route-1 to top-route-3), since the routed bank branches detoured in the channels, and a
 weaker delivery branch buffer took the derated skew to 100.9 ps (top-route-4), so the settings
-keep the buffers of top-route-3. In top-route-13 the taps lie within 5.1 ps. The insertion delay
-of 581.5 ps leaves 18.5 ps to its limit, since the gates add a stage to every gated branch.
+keep the buffers of top-route-3. In top-route-14 the taps lie within 3.6 ps. The insertion delay
+of 576.05 ps leaves 24.0 ps to its limit, since the gates add a stage to every gated branch.
 
 Partition port budgets
 ----------------------
@@ -1130,12 +1132,10 @@ Every partition input is driven by a ``BUFx4_ASAP7_75t_R`` and every output load
 top's pins. The timing views that the top reads are written without the driving cells, since a
 view would count the clock port's driver into every arc.
 
-Flat timing across both levels with extracted parasitics (top-route-3, on the final netlists of
-top-route-3, bank-route-5 and delivery-route-4) checks these budgets. Its worst setup slack is
-+37.8 ps at the slow corner and +221.3 ps at the fast one, and its worst hold slack +26.9 and
-+8.8 ps. Every path into or out of a partition meets hold by at least +140.5 ps at the slow corner
-and +58.0 ps at the fast one (both into ``u_bank3``). delivery-route-4 is the hand run of the
-same RTL and scripts as delivery-route-3 and gave the same figures. The shift mode was not timed.
+Flat timing across both levels with extracted parasitics checks these budgets in both modes. On
+the final netlists of top-route-14, bank-route-9 and delivery-route-8, every path into or out of a
+partition meets setup by at least +59.2 ps at the slow corner and hold by at least +54.3 ps at the
+fast one in both modes. The whole figures are in :doc:`integration` (Interface budgets).
 
 Protocol models
 ---------------
@@ -1511,34 +1511,36 @@ Status
 ------
 
 The RTL was frozen at commit 5357aa4, reopened for clock gating, the unexpected count and the
-flush, and frozen again at commit d18175b (runs/rtl-freeze.rst). The outline follows the gated
-partitions inside the locked die area: 556.848 x 371.520 um with banks of 192.240 x 173.880 um and
-a delivery partition of 148.608 x 167.940 um (top-route-13). The whole sign-off runs of
-runs/signoff-4.rst gave these results.
+flush, and frozen again at commit d18175b (runs/rtl-freeze.rst). Release 1.2 changes it where a
+test of runs/faults-1.rst failed on release 1.1. Its layouts are bank-route-9, delivery-route-8
+and top-route-14, built from the RTL and scripts of commit 303d63a: a die of 557.712 x 371.520 um
+with banks of 192.672 x 173.880 um and a delivery partition of 148.608 x 167.940 um. Their flow
+and flat timing figures are in :doc:`integration`.
+
+Release 1.2 has not yet been through the sign-off command. Release 1.1's release run
+(runs/signoff-7.rst, commit 31aa62d) gave these results with the release bars.
 
 .. list-table::
    :header-rows: 1
    :widths: 24 76
 
-   * - Level and database
-     - Result
-   * - ``tme_bank``, bank-route-8
-     - SIGNOFF PASS, 27 checks passed, with its own design bench. Setup +40.5 ps at SS, hold
-       +9.9 ps at FF, static drop 0.20%, mutants 29 of 30 and 20 of 20 (28 of 30 and 19 of 20 by
-       the design bench alone).
-   * - ``tme_delivery``, delivery-route-7
+   * - Level and configuration
+     - Result in release 1.1
+   * - ``tme_bank``, ``tme_bank_eco1``
+     - SIGNOFF PASS, 29 checks passed, with its own design bench. Setup +41.6 ps at SS, hold
+       +9.9 ps at FF, static drop 0.21%, mutants 30 of 30 and 20 of 20.
+   * - ``tme_delivery``, ``tme_delivery``
      - SIGNOFF PASS, 27 checks passed, with its own design bench. Setup +18.0 ps at SS, hold
        +11.4 ps at FF, static drop 0.15%, mutants 29 of 30 and 20 of 20.
-   * - ``tme_top``, top-route-13
-     - SIGNOFF FAIL, 25 checks passed: timing in both modes (setup +35.9 ps at SS, hold +9.3 ps
-       at FF), LVS, DRC on 426 of 2128 windows, routing, clocks and the levels check on both
-       partitions' PASS runs. Gate-level simulation of the routed netlist does not converge in
-       the command's simulator, while the same sources pass in the project's simulator, so power
-       and static drop have no activity, and the top's bench catches 24 of 30 mutants against
-       26. These four were listed in signoff/pending after the run.
+   * - ``tme_top``, ``tme_top_eco1``
+     - SIGNOFF PASS, 30 checks passed. Setup +44.4 ps at SS, hold +9.1 ps at FF, static drop
+       1.33%, mutants 27 of 30 and 18 of 20.
 
 The project's own checks (``make project-checks``) are the scan shift simulation of every chain
 of every level's routed netlist, a four-state simulation of the top's RTL in which all 35 control
 outputs are known after both resets, every bench run four-state, the shares of hold cells and
-SLVT cells, the channel widths and the latency. Each passed on these databases and is seen to fail
-on its bad case in tests/cases/. ``make views`` builds the hand-off views.
+SLVT cells, the channel widths, the latency, the timed hand-off views and the reset paths of the
+readies. Each is seen to fail on its bad case in tests/cases/. On release 1.2 the checks of flat
+timing in both modes and of the clock targets pass on the summaries of flat timing on
+top-route-14, and runs/faults-1.rst gives the timed views and the reset paths. ``make views``
+builds the hand-off views.
