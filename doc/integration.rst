@@ -15,7 +15,7 @@ of release 1.2 are built from the RTL and scripts of commit 303d63a.
 .. figure:: images/tme_top_routed.png
    :width: 100%
 
-   The routed top of top-route-13 (release 1.0), drawn by ``flow/picture_routed.tcl`` (``make
+   The routed top of top-route-14 (release 1.2), drawn by ``flow/picture_routed.tcl`` (``make
    picture-routed-tme_top``). The partitions are drawn as outlines with the top's wires over
    them. The supply grid, fill cells and vias are left out. The top's signal wires cover most of
    its own cells.

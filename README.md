@@ -9,9 +9,9 @@ notifications, with their payload in a ring in host memory. The design is built 
 (`tme_delivery`) under the top level (`tme_top`), which holds the wildcard table, the final
 select and the APB registers. It has 31 SRAM macros.
 
-![Merged layout of release 1.1: the four match banks in the corners with their SRAMs as the blank blocks, the delivery partition at the south of the centre column, and the top's own M7 wires in red over the centre](doc/images/tme_top_merged.png)
+![Merged layout of release 1.2: the four match banks in the corners with their SRAMs as the blank blocks, the delivery partition at the south of the centre column, and the top's own M7 wires in red over the centre](doc/images/tme_top_merged.png)
 
-The picture is drawn from the merged GDS of release 1.1 (`make picture-release`, flow/picture_merged.py),
+The picture is drawn from the merged GDS of release 1.2 (`make picture-release`, flow/picture_merged.py),
 with the metal layers M1 to M4 and M7; the SRAMs have no layout in the kit.
 
 ## Release 1.2
