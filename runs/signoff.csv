@@ -1,19 +1,19 @@
 name,figure,value
-tme_bank,bench_cycles,21534
-tme_bank,bench_insert_permille,236
-tme_bank,bench_lookup_permille,952
-tme_bank,cell_area_um2,8727.33
-tme_bank,core_area_um2,32640.5
-tme_bank,die_area_um2,33426.7
+tme_bank,bench_cycles,22743
+tme_bank,bench_insert_permille,225
+tme_bank,bench_lookup_permille,903
+tme_bank,cell_area_um2,8795.75
+tme_bank,core_area_um2,32714.7
+tme_bank,die_area_um2,33501.8
 tme_bank,excepted_endpoints,0
 tme_bank,exceptions,1
-tme_bank,hold_slack_ns,0.009873
+tme_bank,hold_slack_ns,0.009928
 tme_bank,period_ns,1
-tme_bank,power_mw,60.9294
-tme_bank,setup_slack_ns,0.040531
-tme_bank,synth_cells,42439
-tme_bank,timed_endpoints,51112
-tme_bank,wire_length_um,704875
+tme_bank,power_mw,61.282
+tme_bank,setup_slack_ns,0.033785
+tme_bank,synth_cells,42968
+tme_bank,timed_endpoints,63297
+tme_bank,wire_length_um,716251
 tme_bank_eco1,bench_cycles,21534
 tme_bank_eco1,bench_insert_permille,236
 tme_bank_eco1,bench_lookup_permille,952
@@ -44,7 +44,7 @@ tme_delivery,period_ns,1
 tme_delivery,power_mw,54.2929
 tme_delivery,setup_slack_ns,0.018027
 tme_delivery,synth_cells,30514
-tme_delivery,timed_endpoints,51870
+tme_delivery,timed_endpoints,63890
 tme_delivery,wire_length_um,529189
 tme_top,bench_flit_permille,1000
 tme_top,bench_latency_cycles,11
