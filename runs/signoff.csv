@@ -52,19 +52,19 @@ tme_top,bench_match_permille,1000
 tme_top,bench_post_permille,250
 tme_top,bench_window_end_ns,4905
 tme_top,bench_window_start_ns,3905
-tme_top,cell_area_um2,10908.1
-tme_top,core_area_um2,206880
-tme_top,die_area_um2,206880
-tme_top,excepted_endpoints,1886
+tme_top,cell_area_um2,11224.2
+tme_top,core_area_um2,207201
+tme_top,die_area_um2,207201
+tme_top,excepted_endpoints,3590
 tme_top,exceptions,8
-tme_top,hold_slack_ns,0.009274
+tme_top,hold_slack_ns,0.009681
 tme_top,max_delays_ns,11
 tme_top,period_ns,1
-tme_top,power_mw,332.939
-tme_top,setup_slack_ns,0.035884
-tme_top,synth_cells,48421
-tme_top,timed_endpoints,72338
-tme_top,wire_length_um,1.31993e+06
+tme_top,power_mw,36.9988
+tme_top,setup_slack_ns,0.032531
+tme_top,synth_cells,48105
+tme_top,timed_endpoints,88372
+tme_top,wire_length_um,1.33241e+06
 tme_top_eco1,bench_flit_permille,1000
 tme_top_eco1,bench_latency_cycles,11
 tme_top_eco1,bench_match_permille,1000
