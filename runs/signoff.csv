@@ -60,7 +60,7 @@ tme_top,exceptions,8
 tme_top,hold_slack_ns,0.009681
 tme_top,max_delays_ns,11
 tme_top,period_ns,1
-tme_top,power_mw,36.9988
+tme_top,power_mw,336.42
 tme_top,setup_slack_ns,0.032531
 tme_top,synth_cells,48105
 tme_top,timed_endpoints,88372

@@ -42,131 +42,115 @@ run with the Makefile of commit 31aa62d, tagged `v1.1`.
 
 ## Targets and results
 
-**Release 1.1 is commit 31aa62d, tagged `v1.1`; release 1.0 is commit 609ae66, tagged `v1.0`.**
-Figures come from the runs named (runs/ has each run's record, runs/runs.csv the table of layout
-runs). signoff-7 is the release run of 1.1: `make signoff SIGNOFF_ARGS=--release` from a clean
-checkout of 31aa62d with an empty build folder, which rebuilt release 1.0 (bank-route-8,
-delivery-route-7, top-route-13) and applied the ECOs of runs/eco-1.rst (bank-eco-1, top-eco-1);
-later commits change no RTL, patch or layout script. signoff-6 is release 1.0's release run, and
-its figures, where they differ, follow in brackets. Timing is at the slow corner (SS, 0.63 V,
-100 C) with 5% OCV and 30 ps setup uncertainty unless a fast figure is given; figures that involve
-the SRAMs rest on their typical-only models and are estimates.
+**Release 1.2 is commit 67b019a; its top is not yet signed off (Status).** Release 1.1 is commit 31aa62d (`v1.1`), release
+1.0 commit 609ae66 (`v1.0`). Figures come from the runs named (runs/ has each run's record,
+runs/runs.csv the table of layout runs). signoff-8 is the release run of 1.2 (runs/signoff-8.rst):
+a clean checkout of 59d74ff built every level from an empty build folder (bank-route-9,
+delivery-route-8, top-route-14) and its hand-off views, was brought forward to 67b019a, whose two
+commits since change runs/signoff.csv alone, and ran `make signoff SIGNOFF_ARGS=--release`. Timing
+is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty unless a fast
+figure is given; figures that involve the SRAMs rest on their typical-only models and are
+estimates. Release 1.1's figures follow in brackets where they differ.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Match rate (workload run) | 1000 per 1000 cycles | 1000 | top bench workload, signoff-7 |
-| Payload flit rate | 1000 per 1000 cycles | 1000 | top bench workload, signoff-7 |
-| Posting rate | 250 per 1000 cycles | 250 | top bench workload, signoff-7 |
-| Posting rate while headers rotate over two, or three, occupied bank sets | 250 per 1000 cycles | 250, 250 | top bench burst; bank design bench two_sets and three_sets, signoff-7; `make hot-sets` at 97dc901 |
-| Header accept to verdict at the delivery partition | 12 cycles | 11 | top bench latency, signoff-7 |
-| CNT_ECC_CORR counts every corrected single-bit error once | doc/bank.rst, Corrected errors | each of the 5 counter cases fails on 1.0 and passes on 1.1 (one case still short by the rule) | `make eco-bench-check` at 7c6f99f; counts runs, signoff-7 |
-| Bank, sign-off setup / hold | 0 ps | +41.6 at SS / +9.9 at FF (1.0: +40.5 / +9.9) | bank-eco-1, signoff-7 |
-| Delivery, sign-off setup / hold | 0 ps | +18.0 at SS / +11.4 at FF | delivery-route-7, signoff-7 |
-| Top, routed setup / hold with partition views | 0 ps | flow +2.6 slow / +10.1 fast; sign-off +44.4 at SS / +9.1 at FF (1.0: +35.9 / +9.3) | top-eco-1, signoff-7 |
-| Flat timing across both levels, setup / hold | 0 ps | func +7.2, +212.6 / +26.9, +10.1 (1.0: +6.3 slow); shift +4602.4, +5051.0 / as func; every partition boundary at least +12.5 ps setup slow and +43.8 ps hold fast | top-eco-1, signoff-7 (make flat-timing) |
-| H-tree tap arrivals | within 20 ps | 5.1 slow, 2.8 fast | top-eco-1, signoff-7 |
-| Insertion delay | 600 ps | 581.5 slow, 362.9 fast (latest late arrival; 1.0: 361.0 fast) | top-eco-1, signoff-7 (flat timing) |
-| Skew over all registers of both levels | 100 ps | 77.2 slow, 48.3 fast | top-eco-1, signoff-7 (flat timing) |
-| Hold buffers | under 10% of cell area | bank 1.56%, delivery 4.37%, top 1.59% (every delay cell counted) | bank-eco-1, delivery-route-7, top-eco-1; signoff-7 (`make project-checks`) |
-| SLVT cells | at most 25% | bank 4.33%, delivery 2.73%, top 10.02% | bank-eco-1, delivery-route-7, top-eco-1; signoff-7 (`make project-checks`) |
-| Static drop | 1% in a partition, 2% in the top | bank 0.21%, delivery 0.15%, top 1.33% (worst rail) | signoff-7 |
-| Power, workload run at TT | none set | bank 61.1 mW, delivery 54.3 mW, top 333.5 mW in all (315.0 mW of it the SRAMs' Liberty figures; 1.0: 60.9, 54.3, 332.9) | signoff-7 |
-| Utilization | 54% | bank 54.9%, delivery 55.0% | bank-eco-1, delivery-route-7, signoff-7 |
-| Mutants caught by the level's own bench (all, control) | 85% / 70% | bank 100%, 100%; delivery 96.7%, 100%; top 90.0% (27 of 30), 90%. With `--seed 2` the top catches 83.3% (25 of 30), under the bar, after three rounds of cases | signoff-7, mutants-4 |
-| Cells at synthesis | planned 44,000 / 40,000 / 54,000 | bank 42,886 (the ECO's netlist; 1.0: 42,439), delivery 30,514, top own logic 48,421 | signoff-7 |
-| Outline | about 3:2, at most 209,130 um2 | 556.8 x 371.5 um, 206,880 um2 (1.50) | top-eco-1, signoff-7 |
+| Match rate (workload run) | 1000 per 1000 cycles | 1000 | top bench workload, signoff-8 |
+| Payload flit rate | 1000 per 1000 cycles | 1000 | top bench workload, signoff-8 |
+| Posting rate | 250 per 1000 cycles | 250 | top bench workload, signoff-8 |
+| Posting rate while headers rotate over occupied sets of one bank | 250 per 1000 cycles | two or three sets 250; four or five sets with every lookup on way 0's word 250, headers 750 to 772 per 1000 (1.1: 0); four_sets and five_sets runs 184 to 212 and 190 to 233 (1.1: 79 to 191, 108 to 205); inserts that need a read 138 | top bench burst, signoff-8; `make hot-sets`, seeds 1 to 8, at 59d74ff |
+| Longest wait of a refused bank access | none set | 17 cycles from its first refusal (by the RTL), 63 cycles seen for an insert credit | doc/bank.rst; bank bench hot_sets |
+| Header accept to verdict at the delivery partition | 12 cycles | 11 | top bench latency, signoff-8 |
+| Bank, sign-off setup / hold | 0 ps | +33.8 at SS / +9.9 at FF (1.1: +41.6 / +9.9) | bank-route-9, signoff-8 |
+| Delivery, sign-off setup / hold | 0 ps | +18.0 at SS / +11.4 at FF | delivery-route-8, signoff-8 |
+| Top, routed setup / hold with partition views | 0 ps | flow -0.3 slow / +10.1 fast against port budgets 50 ps (setup) and 30 ps (hold) harder; sign-off +32.5 at SS / +9.7 at FF (1.1: +44.4 / +9.1) | top-route-14, signoff-8 |
+| Flat timing across both levels, setup / hold | 0 ps | func +16.2, +233.3 / +28.3, +10.1; shift +2847.4, +3410.3 / as func (1.1: +4602.4, +5051.0 with scan_en held); every partition boundary at least +59.2 ps setup slow and +54.3 ps hold fast; no endpoint untimed | top-route-14, signoff-8 (make flat-timing) |
+| Every endpoint of the hand-off views timed, both modes | 0 untimed | 0 at every level (1.1's shift constraints: bank 10,216, delivery 10,789, top 12,687) | signoff-8 (`make check-views-timed`) |
+| H-tree tap arrivals | within 20 ps | 3.6 slow, 2.3 fast | top-route-14, signoff-8 |
+| Insertion delay | 600 ps | 576.1 slow, 363.8 fast (latest late arrival) | top-route-14, signoff-8 (flat timing) |
+| Skew over all registers of both levels | 100 ps | 53.6 slow, 38.6 fast | top-route-14, signoff-8 (flat timing) |
+| Hold buffers | under 10% of cell area | bank 1.45%, delivery 4.37%, top 2.14% (every delay cell counted) | signoff-8 (`make project-checks`) |
+| SLVT cells | at most 25% | bank 3.52%, delivery 2.73%, top 13.05% | signoff-8 (`make project-checks`) |
+| Static drop | 1% in a partition, 2% in the top | bank 0.18%, delivery 0.15%, top 1.35% (worst rail) | signoff-8 |
+| Power, workload run at TT | none set | bank 61.3 mW (43.7 mW of it the SRAMs' Liberty figures), delivery 54.3 mW, top 336.4 mW in all, 315.9 mW of it the partitions and SRAMs (1.1: 61.1, 54.3, 333.5) | signoff-8 |
+| Utilization | 54% | bank 54.8%, delivery 55.0% | bank-route-9, delivery-route-8 |
+| Mutants caught by the level's own bench (all, control) | 85% / 70% | bank 96.7%, 95%; delivery 93.3%, 100%; top 90.0% (27 of 30), 85% (17 of 20) | signoff-8 |
+| Cells at synthesis | planned 44,000 / 40,000 / 54,000 | bank 42,974, delivery 30,518, top own logic 48,113 | signoff-8 |
+| Outline | about 3:2, at most 209,130 um2 | 557.7 x 371.5 um, 207,201 um2 (1.50); 0.864 um wider than 1.1, since each bank grew by one width step | top-route-14 |
 
 ## Status
 
-Release 1.1 (commit 31aa62d, tag `v1.1`) is signed off: its release run (runs/signoff-7.rst,
-6,292 s, exit 0) gave SIGNOFF PASS with the release bars at every level, with the configurations
-of release 1.1, and every project step passed:
+Release 1.2 (commit 67b019a) is not signed off yet. Its release run (runs/signoff-8.rst) gave
+SIGNOFF PASS with the release bars to both partitions and passed 29 of the top's 30 checks; the
+top failed the record check alone, on one figure:
 
-- `tme_bank_eco1`: SIGNOFF PASS, 29 checks, its [frozen] figures within the goals set from the
-  patch (553 cells added, 98 removed, none resized or moved, 1,921 nets rerouted).
-- `tme_delivery`: SIGNOFF PASS, 27 checks (unchanged since 1.0).
-- `tme_top_eco1`: SIGNOFF PASS, 30 checks, with logic, placement, clock tree, pins and outline
-  frozen (3 cells resized, 2 moved, 4 nets rerouted).
-- Project steps: as for 1.0 below, on the layouts of 1.1, with flat timing in both modes and the
-  splice cases of the top's ECO.
-
-The lock check is not applicable in a clone without the locked limits beside it; in the working
-checkout `signoff lock` passes. The tag `v1.1` was made in the working checkout on 31aa62d and may
-not be carried with the repository; `git tag -a v1.1 31aa62d` makes it again.
-
-Release 1.0 (commit 609ae66, tag `v1.0`) is signed off: the release run (runs/signoff-6.rst,
-6,790 s, exit 0) gave SIGNOFF PASS with the release bars at every level, and every project step
-passed:
-
-- `tme_bank`: SIGNOFF PASS, 28 checks, with its own design bench (tb/bank/).
+- `tme_bank`: SIGNOFF PASS, 28 checks, with its own design bench (tb/bank/), 12 runs.
 - `tme_delivery`: SIGNOFF PASS, 28 checks, with its own design bench (tb/delivery/).
-- `tme_top`: SIGNOFF PASS, 30 checks, among them timing in both modes at every corner,
-  gate-level simulation of the routed netlist (24 of 24), power, static drop, LVS, DRC, routing,
-  clocks, the levels check and the record of runs/signoff.csv.
-- Project steps: the hand-off views, scan shift through every chain, the four-state checks,
-  hold cells, SLVT, channels, latency, flat timing at both corners with every partition
-  boundary's hold, the clock targets, and each check's planted cases.
+- `tme_top`: SIGNOFF FAIL, 29 passed, among them timing in both modes at every corner,
+  gate-level simulation (24 of 24), mutants, power, static drop, LVS, DRC, routing, clocks, lock
+  and levels; failed: record, `power_mw` 336.42 against 36.999 in runs/signoff.csv. The top's
+  record run had been made where the partitions' own runs were not to be found, and the sign-off
+  command counts a partition's power from its own run, so that run wrote the top's power without
+  the partitions'. The power is now recorded again where the partitions' release runs stand
+  (runs/signoff-8.rst); a run of the top with the release bars on the corrected record is the step
+  that remains.
+- Project steps of the same layouts: every one passed in the same run (views, project checks and
+  their cases, flat timing and its cases, the clock targets and their cases).
 
-`signoff/pending` is empty. The RTL was reopened for clock gating, the unexpected count and the
-flush, which close R11, R15 and M5, and the bank's buffer of three sets is checked by an assertion
-in its RTL. The changed specification was reviewed again, and its findings are rows R17 to R27 of
-doc/design_review.rst. The RTL freeze is declared again at commit d18175b (runs/rtl-freeze.rst).
-Clock gates sit on every group of eight or more registers that load together (93 in each bank,
-47 in the delivery partition, 235 in the top), and took the top's own logic from 53,335 to 48,429
-cells in the synthesis report, which counts its five partitions and three SRAMs as cells too
-(runs/closure-1.rst).
+The lock check ran in the release run's clone, which has the locked limits beside it, and passed
+at every level. The records in runs/signoff.csv were written by runs with `--record` on the same
+layouts before the release run, since the sign-off command takes no `--record` with `--release`.
+
+Release 1.1 (commit 31aa62d, tag `v1.1`) and release 1.0 (commit 609ae66, tag `v1.0`) were
+signed off by their release runs (runs/signoff-7.rst, runs/signoff-6.rst). `signoff/pending` is
+empty. The tags were made in the working checkout and may not be carried with the repository;
+`git tag -a v1.1 31aa62d` and `git tag -a v1.0 609ae66` make them again.
 
 Open, and what is known of it:
 
-- **The top's mutant catch rate rests on the draw.** With `--seed 2` the top's bench caught 23 of
-  30 (76.7%) on the release, against the bar of 85%. Three rounds of cases followed: those merged
-  at 3b55706 (24 of 30), the near_key run (8e6e1c6, 25 of 30, runs/mutants-3.rst) and a sweep of
-  single-bit errors over every codeword bit at the end of the ecc run (75b3664,
-  runs/mutants-4.rst), which left the second draw at 25 of 30 (83.3%) and raised the default draw
-  to 27 of 30 (90%). On release 1.1 (signoff/tme_top_eco1.toml, after d2b2ea9) the second draw
-  catches 25 of 30 and 16 of 20, the default draw 27 of 30 and 18 of 20. Of the five survivors,
-  one sits in one compare of one bank's corrector, which the whole sweep catches but which does
-  not fit the bench's time limit, and one needs a queue slot refilled within two cycles of its
-  release, which no case reached; runs/mutants-3.rst gives what was read of each. The partitions'
-  design benches with `--seed 2`: bank 28 of 30 and 17 of 20, delivery 29 of 30 and 20 of 20.
-- The release runs' survivors, at every level, are listed in runs/signoff-7.rst (1.1),
-  runs/signoff-6.rst and runs/signoff-5.rst; only tme_delivery_queue.sv:159 was given as
-  equivalent by the sign-off command (signoff-7). Bank bench cases added after the
-  release (merged at 6204e59) catch two of the bank's three; with them the bank catches 29 of 30
-  and 20 of 20 (28 of 30 and 17 of 20 with `--seed 2`), the delivery partition 29 of 30 and 30 of
-  30, each counted by its design bench alone (runs/signoff-6.rst).
-- In release 1.0, CNT_ECC_CORR leaves out an error that the lookup of its own posting corrects when
-  the posting is consumed before the write-back. Release 1.1 counts it; one case can still go
-  uncounted there, a held entry committed while four write-backs wait and none is of its word
-  (doc/bank.rst).
-- Release 1.1's ECO leaves these open (runs/eco-1.rst): the 20 registers that it adds to each
-  bank are on no scan chain, and the test coverage of the new logic was not measured; the equiv
-  check compares the layout with the release's synthesis plus the copied cones (proved against the
-  patched RTL), since against the patched RTL's whole resynthesis 7 lookup registers stayed
-  undecided; and the ECO copies whole cones, 519 gates where fewer would do.
-- `make model` runs both protocol models and nine planted faults and passes (831 s).
-- The top's sign-off run takes eight jobs: the machine's memory in use peaked at 24.6 GB, sampled
-  every 30 s, in its recorded run, and a run at ten jobs once needed 47.6 GB of 48. The two
-  partitions' runs fit side by side.
+- **Mutant survivors** of the release draws (runs/signoff-8.rst), none proved equivalent: at the
+  top a sequence bit of one pool slot, the return queue's claim count, a key-compare constant and
+  three control sites in the banks and the wildcard queue; in the bank a comparator of way 5 and
+  the new turn order of waiting inserts (`rtl/tme_bank_rmw.sv:270`, the update of `last_insert`),
+  which no case tells apart yet; in the delivery partition a clock gate's input and a read index
+  limit. On release 1.1 the top's second draw (`--seed 2`) caught 25 of 30 after three rounds of
+  cases (runs/mutants-4.rst); it was not run on 1.2.
+- **Inserts that need a read** of their tag word reach 138 per 1000 cycles when lookups read
+  every word every cycle, and the four_sets and five_sets runs reach 184 to 233, not the
+  specification's 250. Where the insert needs no read, as into an empty set, the bank reaches 250
+  at any rate of lookups (`make hot-sets`). The four banks' holds fall on one phase only because
+  they leave reset together.
+- **CNT_ECC_CORR** still has three known departures from "once for each error". The wildcard
+  table counts one error twice when a lookup's correction arrives while another word is written
+  (the scrubber counts it again), and when a third word evicts a buffered, counted correction;
+  the wildcard unit bench's `counts` case checks both and fails on them (3 errors), and the top
+  bench does not reach them (runs/faults-1.rst). A bank entry committed while four write-backs wait,
+  none of its word, goes uncounted (doc/bank.rst).
+- The unit benches in tb/unit (wildcard table, APB registers, top units) are part of no sign-off
+  configuration of the top and were run by hand.
+- The top's layout times its port budgets 50 ps (setup) and 30 ps (hold) harder than specified,
+  set from the two shifts of the reference register seen between the top's own timing and flat
+  timing (runs/closure-2.rst); a later layout may see a larger one, which flat timing would show.
+  The flow's own shift-mode figures read the shift constraints over the func ones and keep
+  scan_en at 0; the shift mode's figures are those of sign-off and flat timing.
+- Each bank grew by one width step, so the die is 0.864 um wider than in release 1.1 and every
+  signal pin stands 0.432 um further east, in the same order (doc/pins.rst).
+- `make model` runs both protocol models and nine planted faults and passes (831 s). With the
+  host duty for every overflow, the message model's runs with a fault were cut to 3 receives
+  and 2 headers (and 4 and 1); faults that meet three headers, or two headers and four receives,
+  are not checked with the present host, and the model does not show that the host's wait for
+  the status 6 completion is needed. A posting sent again into a set that is still full is
+  returned again, and the model checks no progress out of the overflow state.
+- The top's sign-off run takes eight jobs: in release 1.0's recorded run the machine's memory in
+  use peaked at 24.6 GB, and a run at ten jobs once needed 47.6 GB of 48. The two partitions' runs
+  fit side by side.
 - Known weaknesses:
-  - The flow's setup figure for the top's host-write outputs is a few tens of ps below the
-    sign-off command's, because the port budget's reference register differs between the two
-    (runs/closure-1.rst).
-  - The insertion delay leaves 18.5 ps to its 600 ps limit, since the clock gates add a stage to
-    every gated branch. The skew of 77.2 ps uses mid arrivals; with the 5% derates the spread is
-    148.4 ps slow (doc/integration.rst).
-  - The static drop budget of 3% is spent inside the block, 1.33% at the top with each partition
-    one node and up to 0.20% inside a partition, so none is left to the chip's grid.
-  - Lookups that rotate over four or more occupied sets of one bank still starve inserts: 79 to
-    191 inserts per 1000 cycles with four sets and 108 to 205 with five, over seeds 1 to 8,
-    against 250 (`make hot-sets`, the bank design bench's four_sets and five_sets runs, which are
-    not among its sign-off runs).
-  - Flat setup has +6.3 ps in release 1.0, on `pay_data` into the delivery partition's staging
-    register, and +7.2 ps in release 1.1. The flat port budgets count from the register at the
-    mean clock arrival of both levels, which any change of clock arrivals moves by several ps:
-    the bank's ECO moved it by 7.5 ps (runs/eco-1.rst).
-  - The message model did not show that the host's wait for the status 6 completion is needed,
-    and its runs leave out faults that meet three headers, or two headers and four receives.
+  - The insertion delay leaves 23.9 ps to its 600 ps limit, since the clock gates add a stage to
+    every gated branch. The skew of 53.6 ps uses mid arrivals; with the 5% derates the spread is
+    127.8 ps slow (doc/integration.rst).
+  - The static drop budget of 3% is spent inside the block, 1.35% at the top with each
+    partition one node and up to 0.18% inside a partition, so little is left to the chip's grid.
+  - Scripts that repeat code: the `result` proc of four check scripts in scripts/, and
+    flow/eco_procs.tcl beside flow/eco.tcl (release 1.1's ECO).
 
 ## Documents
 
