@@ -204,6 +204,25 @@ module tme_bank_tb;
     return fold;
   endfunction
 
+  // column of a key bit in the bank's hsiao code: the weight-3 patterns in ascending order, then
+  // the weight-5 ones. The specification names the code but not this order, which only aims the
+  // masks of the ecc run.
+  function automatic logic [7:0] key_column(input int position);
+    int count;
+    count = 0;
+    for (int weight = 3; weight <= 5; weight += 2) begin
+      for (int value = 0; value < 256; value++) begin
+        if ($countones(8'(value)) == weight) begin
+          if (count == position) begin
+            return 8'(value);
+          end
+          count++;
+        end
+      end
+    end
+    return 8'd0;
+  endfunction
+
   // reference model: entries of each set in insertion order, which is age order
   typedef struct {
     logic [71:0]  key;
@@ -2036,6 +2055,39 @@ module tme_bank_tb;
         idle(13);
         lookup(table_entries[set][index].key, set);
         step();
+        settle();
+      end
+    end
+
+    // the same pairs in every way, each with the check bits that both its columns hold, so the
+    // syndrome is the union of the two columns: the entry still never matches. The even ways go
+    // first, so no write-back that a lookup asks for changes an odd way before its own lookup.
+    reset_bank(200);
+    for (int s = 0; s < 63; s++) begin
+      keys.delete();
+      for (int w = 0; w < WAYS; w++) begin
+        keys.push_back(fresh_key(6'(s)));
+      end
+      fill(6'(s), keys);
+    end
+    wait_credits(300);
+    for (int half = 0; half < 2; half++) begin
+      for (int round = 0; round < 63; round++) begin
+        set = 6'(round);
+        for (int w = half; w < WAYS; w += 2) begin
+          int           position;
+          int           low;
+          logic [127:0] mask;
+          position = (round + 8 * w) % 63;
+          low = 8 * (position / 7) + position % 7;
+          mask = 128'd3 << low;
+          mask[127:120] = key_column(low) & key_column(low + 1);
+          inject(set, w, mask);
+          step();
+          idle(13);
+          lookup(table_entries[set][find_way(set, w)].key, set);
+          step();
+        end
         settle();
       end
     end
