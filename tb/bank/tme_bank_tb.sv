@@ -1557,6 +1557,50 @@ module tme_bank_tb;
         end
       end
     end
+
+    // inserts in every cycle that a credit allows, so the queue stays full. Waiting inserts are
+    // written in turn, so an insert is written once 8 inserts presented after it have their
+    // credits back; a double-bit error injected into its way then stays, and a lookup of its key
+    // misses with a fault.
+    for (int round = 0; round < 16; round++) begin
+      logic [5:0]  target_set;
+      logic [71:0] target_key;
+      int          target_way;
+      int          older;
+      int          pulses;
+      int          waited;
+      wait_credits(200);
+      do begin
+        target_set = 6'(rnd());
+      end while (!can_insert(target_set));
+      target_key = fresh_key(target_set);
+      older = CREDITS - credits;
+      pulses = credit_pulses;
+      insert(target_key, target_set);
+      step();
+      target_way = table_entries[target_set][$].way;
+      waited = 0;
+      while (credit_pulses - pulses < older + 9) begin
+        if (credits > 0) begin
+          set = 6'(rnd());
+          if (can_insert(set)) begin
+            insert(fresh_key(set), set);
+          end
+        end
+        step();
+        waited++;
+        if (waited > 2000) begin
+          fail($sformatf("only %0d insert credits back in 2000 cycles of inserts", credit_pulses - pulses));
+        end
+      end
+      inject(target_set, target_way, bit_mask(2));
+      step();
+      idle(20);
+      lookup(target_key, target_set);
+      step();
+      settle();
+    end
+    flush(100);
   endtask
 
   // single-bit and double-bit errors through error injection
