@@ -814,6 +814,7 @@ class tme_tb_test;
 
     task test_burst();
       logic [71:0] key;
+      int bank;
       logic [71:0] set_keys[3];
       logic [15:0] contexts[16];
       longint rate;
@@ -879,11 +880,15 @@ class tme_tb_test;
       end
       burst_window(headers, rate);
       $display("RATE wildcard_context_permille %0d", rate);
-      burst_two_sets();
+      bank = random_range(0, 3);
+      burst_two_sets(bank);
       burst_hot_sets();
       burst_wildcard_sets();
       wildcard_queue_full();
       returns_under_headers();
+      for (int i = 1; i < 4; i++) begin
+        burst_two_sets((bank + i) % 4);
+      end
       check_status("burst");
     endtask
 
@@ -1070,8 +1075,10 @@ class tme_tb_test;
     endfunction
 
     // two sets of one bank hold four postings each that no header matches; headers on other keys of those two
-    // sets alternate every cycle while postings to the bank's other sets arrive every fourth cycle
-    task burst_two_sets();
+    // sets alternate every cycle while postings to the bank's other sets arrive every fourth cycle. The first
+    // header of each set reads its second word, so the first word joins the buffered set on a later read, and
+    // the postings, which take way 0 of empty sets, need the tag SRAM that those reads use
+    task burst_two_sets(int bank);
       logic [71:0] stored_keys[2][4];
       logic [71:0] header_keys[2][8];
       logic [71:0] post_keys[$];
@@ -1089,11 +1096,11 @@ class tme_tb_test;
       longint rate;
       logic [71:0] key;
       bit fits;
-      int bank;
+      int first;
+      logic [71:0] rotated[8];
       postings = 120;
       headers = 500;
       window = 400;
-      bank = random_range(0, 3);
 
       // long-standing postings, context 0x0b00
       sets[0] = -1;
@@ -1138,6 +1145,27 @@ class tme_tb_test;
             header_keys[s][found[s]] = key;
             found[s]++;
           end
+        end
+      end
+
+      // each set's headers start with one whose signature is only in word 1
+      for (int s = 0; s < 2; s++) begin
+        first = -1;
+        for (int i = 7; i >= 0; i--) begin
+          if (key_fold(header_keys[s][i]) inside {key_fold(stored_keys[s][2]), key_fold(stored_keys[s][3])} &&
+              !(key_fold(header_keys[s][i]) inside {key_fold(stored_keys[s][0]), key_fold(stored_keys[s][1])})) begin
+            first = i;
+          end
+        end
+        if (first < 0) begin
+          sb.error($sformatf("two sets: bank %0d set %0d has no header key that reads word 1 alone", bank, sets[s]));
+          first = 0;
+        end
+        for (int i = 0; i < 8; i++) begin
+          rotated[i] = header_keys[s][(first + i) % 8];
+        end
+        for (int i = 0; i < 8; i++) begin
+          header_keys[s][i] = rotated[i];
         end
       end
 
