@@ -85,6 +85,7 @@ class tme_tb_test;
       "ecc": begin
         test_ecc();
         test_near_key();
+        test_key_errors();
         test_correction_sweep();
         test_wildcard_injection();
       end
@@ -3517,6 +3518,84 @@ class tme_tb_test;
         end
       end
       check_status("near key");
+    endtask
+
+    // every way of an empty bank set takes a posting of its own key, and then a single-bit error in a key bit:
+    // way w of bank u at key bit 8w + 18u modulo 72, so that each of the 32 key comparators sees another bit.
+    // Postings to the bank's other sets keep its read-modify-write unit busy, so that nothing is corrected
+    // before the lookups, and a header for each key must find its posting one bit off as read, with the
+    // syndrome naming that bit.
+    task test_key_errors();
+      logic [71:0] keys[$];
+      logic [31:0] cookies[$];
+      logic [71:0] stream_key;
+      logic [71:0] stream_keys[$];
+      logic [31:0] stream_cookies[$];
+      int unsigned stream_ids[$];
+      int unsigned ids[$];
+      int set_count[64];
+      int set;
+      int low;
+      int high;
+      post_q.count_mode = COUNT_STREAM;
+      for (int unit = 0; unit < 4; unit++) begin
+        do begin
+          set = random_range(0, 63);
+          model.count_bounds(unit, set, sb.cycle, low, high);
+        end while (high != 0);
+        keys.delete();
+        cookies.delete();
+        for (int way = 0; way < BANK_WAYS; way++) begin
+          keys.push_back(key_in_set(16'h0c20 + 16'(way), unit, set));
+          cookies.push_back(post_push(keys[way], 1'b0, 1'b0, buffer_address(0), 0));
+        end
+        wait_idle(2000, "key errors: set filled");
+        foreach (set_count[i]) begin
+          set_count[i] = 0;
+        end
+        stream_keys.delete();
+        stream_cookies.delete();
+        stream_ids.delete();
+        for (int unsigned tag = random_word(); stream_keys.size() < 189; tag++) begin
+          stream_key = make_key(16'h0c30 + 16'(unit), 24'h1, 32'(tag));
+          if (key_bank(stream_key) == unit && key_set(stream_key) != set && set_count[key_set(stream_key)] < 3) begin
+            set_count[key_set(stream_key)]++;
+            stream_keys.push_back(stream_key);
+          end
+        end
+        hold_sources(1'b1);
+        foreach (stream_keys[i]) begin
+          stream_cookies.push_back(post_push(stream_keys[i], 1'b0, 1'b0, buffer_address(0), 0));
+        end
+        hold_sources(1'b0);
+        step(10);
+        apb_write(REG_INJ_BIT_B, 32'd0);
+        for (int way = 0; way < BANK_WAYS; way++) begin
+          apb_write(REG_INJ_BIT_A, 32'((8 * way + 18 * unit) % 72) | 32'h100, 1'b1);
+          apb_write(REG_INJ_TARGET, 32'(unit) | (32'(set) << 8) | (32'(way) << 16), 1'b1);
+          apb_write(REG_INJ_GO, 32'd1, 1'b1);
+        end
+        step(60);
+        if (post_q.pending() == 0) begin
+          sb.error("key errors not exercised: the postings to the bank ended before the lookups");
+        end
+        ids.delete();
+        foreach (keys[i]) begin
+          ids.push_back(header_push(keys[i], 0));
+        end
+        foreach (stream_keys[i]) begin
+          stream_ids.push_back(header_push(stream_keys[i], 0));
+        end
+        wait_idle(4000, "key errors: postings matched");
+        foreach (keys[i]) begin
+          expect_outcome(ids[i], cookies[i], $sformatf("key errors: bank %0d set %0d way %0d, key bit %0d off", unit, set, i,
+                                                       (8 * i + 18 * unit) % 72));
+        end
+        foreach (stream_keys[i]) begin
+          expect_outcome(stream_ids[i], stream_cookies[i], "key errors: postings to the other sets");
+        end
+      end
+      check_status("key errors");
     endtask
 
     // error injection into the wildcard table. The mask goes onto the codeword as stored, so an injection into
