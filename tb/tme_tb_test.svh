@@ -86,6 +86,7 @@ class tme_tb_test;
         test_ecc();
         test_near_key();
         test_key_errors();
+        test_write_backs();
         test_correction_sweep();
         test_wildcard_injection();
       end
@@ -3596,6 +3597,110 @@ class tme_tb_test;
         end
       end
       check_status("key errors");
+    endtask
+
+    // five postings of a bank, each alone in an empty set, take a single-bit error in their sequence number.
+    // Headers on their keys with the tag XORed with 0x715 (the same set and key signature) miss them and ask
+    // for five write-backs, four back to back and the fifth once the first has started, so that every place
+    // of the bank's write-back queue holds one that waits while headers to other banks follow. Postings to
+    // the bank's other sets keep the read-modify-write unit busy, so that the scrubber corrects nothing
+    // meanwhile. A second error in each posting, at another bit, is then a single one again, and a header
+    // for each key must find its posting.
+    task test_write_backs();
+      logic [71:0] keys[5];
+      logic [31:0] cookies[5];
+      int unsigned ids[5];
+      int sets[5];
+      int bits[2];
+      bit target[64];
+      logic [71:0] stream_key;
+      logic [71:0] stream_keys[$];
+      logic [31:0] stream_cookies[$];
+      int unsigned stream_ids[$];
+      logic [71:0] other_key;
+      int low;
+      int high;
+      post_q.count_mode = COUNT_STREAM;
+      for (int unit = 0; unit < 4; unit++) begin
+        foreach (target[i]) begin
+          target[i] = 1'b0;
+        end
+        for (int i = 0; i < 5; i++) begin
+          do begin
+            sets[i] = random_range(0, 63);
+            model.count_bounds(unit, sets[i], sb.cycle, low, high);
+          end while (high != 0 || target[sets[i]]);
+          target[sets[i]] = 1'b1;
+          keys[i] = key_in_set(16'h0c40 + 16'(i), unit, sets[i]);
+          cookies[i] = post_push(keys[i], 1'b0, 1'b0, buffer_address(0), 0);
+        end
+        wait_idle(2000, "write-backs: postings stored");
+        bits[0] = ENTRY_SEQ_LSB + random_range(0, SEQ_WIDTH - 1);
+        do begin
+          bits[1] = ENTRY_SEQ_LSB + random_range(0, SEQ_WIDTH - 1);
+        end while (bits[1] == bits[0]);
+
+        stream_keys.delete();
+        stream_cookies.delete();
+        stream_ids.delete();
+        hold_sources(1'b1);
+        for (int unsigned tag = random_word(); stream_keys.size() < 340; tag++) begin
+          stream_key = make_key(16'h0c50 + 16'(unit), 24'h1, 32'(tag));
+          if (key_bank(stream_key) == unit && !target[key_set(stream_key)] && posting_safe(stream_key, 1'b0, 1'b0)) begin
+            stream_keys.push_back(stream_key);
+            stream_cookies.push_back(post_push(stream_key, 1'b0, 1'b0, buffer_address(0), 0));
+          end
+        end
+        hold_sources(1'b0);
+        step(10);
+
+        // first errors, and the lookups that find them
+        apb_write(REG_INJ_BIT_A, 32'(bits[0]) | 32'h100);
+        apb_write(REG_INJ_BIT_B, 32'd0);
+        for (int i = 0; i < 5; i++) begin
+          apb_write(REG_INJ_TARGET, 32'(unit) | (32'(sets[i]) << 8));
+          apb_write(REG_INJ_GO, 32'd1);
+        end
+        step(100);
+        for (int i = 0; i < 30; i++) begin
+          if (i < 4 || i == 12) begin
+            void'(header_push(keys[(i < 4) ? i : 4] ^ 72'h715, 0));
+          end else begin
+            do begin
+              other_key = random_key(16'h0c60);
+            end while (key_bank(other_key) == unit);
+            void'(header_push(other_key, 0));
+          end
+        end
+        step(60);
+
+        // second errors
+        apb_write(REG_INJ_BIT_A, 32'(bits[1]) | 32'h100);
+        for (int i = 0; i < 5; i++) begin
+          apb_write(REG_INJ_TARGET, 32'(unit) | (32'(sets[i]) << 8));
+          apb_write(REG_INJ_GO, 32'd1);
+        end
+        step(100);
+        if (post_q.pending() == 0) begin
+          sb.error("write-backs not exercised: the postings to the bank ended before the lookups");
+        end
+        for (int i = 0; i < 5; i++) begin
+          ids[i] = header_push(keys[i], 0);
+        end
+        wait_idle(4000, "write-backs: postings matched");
+        foreach (stream_keys[i]) begin
+          stream_ids.push_back(header_push(stream_keys[i], 0));
+        end
+        wait_idle(4000, "write-backs: postings to the other sets matched");
+        for (int i = 0; i < 5; i++) begin
+          expect_outcome(ids[i], cookies[i], $sformatf("write-backs: bank %0d set %0d, errors at bits %0d and %0d in turn",
+                                                       unit, sets[i], bits[0], bits[1]));
+        end
+        foreach (stream_keys[i]) begin
+          expect_outcome(stream_ids[i], stream_cookies[i], "write-backs: postings to the other sets");
+        end
+      end
+      check_status("write-backs");
     endtask
 
     // error injection into the wildcard table. The mask goes onto the codeword as stored, so an injection into
