@@ -1099,6 +1099,7 @@ class tme_tb_test;
       logic [71:0] key;
       bit fits;
       int first;
+      logic [2:0] fold;
       logic [71:0] rotated[8];
       postings = 120;
       headers = 500;
@@ -1154,8 +1155,9 @@ class tme_tb_test;
       for (int s = 0; s < 2; s++) begin
         first = -1;
         for (int i = 7; i >= 0; i--) begin
-          if (key_fold(header_keys[s][i]) inside {key_fold(stored_keys[s][2]), key_fold(stored_keys[s][3])} &&
-              !(key_fold(header_keys[s][i]) inside {key_fold(stored_keys[s][0]), key_fold(stored_keys[s][1])})) begin
+          fold = key_fold(header_keys[s][i]);
+          if ((fold == key_fold(stored_keys[s][2]) || fold == key_fold(stored_keys[s][3])) &&
+              fold != key_fold(stored_keys[s][0]) && fold != key_fold(stored_keys[s][1])) begin
             first = i;
           end
         end
