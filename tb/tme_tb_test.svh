@@ -85,10 +85,10 @@ class tme_tb_test;
       "ecc": begin
         test_ecc();
         test_near_key();
-        test_key_errors();
-        test_write_backs();
         test_correction_sweep();
         test_wildcard_injection();
+        test_key_errors();
+        test_write_backs();
       end
       "payload": test_payload();
       "backpressure": test_backpressure();
