@@ -259,3 +259,18 @@ define simulate_source
 	  $(wildcard $(2)/models/*.v) $(call source_list,$(2),$(1),bench) $(3) > $(4) 2>&1
 	tail -1 $(4) | grep -q '^BENCH PASS'
 endef
+
+# the task $(2) of the proof tools/proofs/$(1).sby, run from the checkout's root since the proof
+# names its files from there, in the folder $(3)/$(1)_$(2); it prints the task's status (PASS,
+# FAIL, UNKNOWN, TIMEOUT or ERROR) and summary, and exits with the prover's code: 0 for PASS
+# alone, 2 for FAIL
+PROOF_TOOL := sby
+define proof
+	rm -rf $(3)/$(1)_$(2) $(3)/$(1)_$(2).log
+	mkdir -p $(3)
+	command -v $(PROOF_TOOL) > /dev/null || { echo "CHECK $(1):$(2) ERROR missing tool $(PROOF_TOOL)"; exit 1; }
+	start=$$(date +%s); $(PROOF_TOOL) -f -d $(3)/$(1)_$(2) tools/proofs/$(1).sby $(2) > $(3)/$(1)_$(2).log 2>&1; \
+	  code=$$?; status=$$(cut -d' ' -f1 $(3)/$(1)_$(2)/status 2> /dev/null); \
+	  echo "CHECK $(1):$(2) $${status:-ERROR} in $$(($$(date +%s) - start)) s"; \
+	  grep -h " summary: " $(3)/$(1)_$(2).log | grep -v "Elapsed\|engine_0 " | sed 's/.* summary: */  /'; exit $$code
+endef
