@@ -530,10 +530,31 @@ check-views-timed-cases:
 	  if grep -q '^CHECK tme_bank:shift FAIL' $$result; then echo "$$case: caught, $$(grep '^CHECK tme_bank:shift FAIL' $$result)"; \
 	  else echo "$$case: not caught"; exit 1; fi; done
 
+# proofs on the delivery partition's verdict queue under a sender of 32 credits: that the read
+# and write pointers stay within 0 to 30 and that no entry is written and read in one cycle, and
+# covers that reach a full queue, the wrap of each pointer and a push beside a refill. Its case
+# gives the sender 33 credits and must end in a counterexample from reset
+PROOF_FOLDER := $(BUILD)/proofs
+.PHONY: prove-delivery-queue prove-delivery-queue-cases prove-delivery-queue-case
+prove-delivery-queue:
+	$(call proof,delivery_queue,prove,$(PROOF_FOLDER))
+	$(call proof,delivery_queue,cover,$(PROOF_FOLDER))
+prove-delivery-queue-case:
+	$(call proof,delivery_queue,credits_33,$(PROOF_FOLDER))
+prove-delivery-queue-cases:
+	@if $(MAKE) --no-print-directory prove-delivery-queue-case > /dev/null 2>&1; then \
+	  echo "credits_33: not caught"; exit 1; fi; \
+	  log=$(PROOF_FOLDER)/delivery_queue_credits_33.log; \
+	  grep -qs "^FAIL" $(PROOF_FOLDER)/delivery_queue_credits_33/status && grep -q " summary: counterexample trace: " $$log \
+	    || { echo "credits_33: the run failed without a counterexample"; exit 1; }; \
+	  echo "credits_33: caught, $$(sed -n 's/.* summary: *\(failed assertion .*\)/\1/p' $$log | tr '\n' ' ')"
+
 # the project's own checks beside the sign-off command, and the cases that each is seen to fail on
 .PHONY: project-checks project-check-cases
-project-checks: scan-shift xcheck check-targets simulate-bench check-views-timed check-reset-paths
-project-check-cases: scan-shift-cases xcheck-cases check-target-cases pin-table-cases check-reset-paths-cases check-views-timed-cases
+project-checks: scan-shift xcheck check-targets simulate-bench check-views-timed check-reset-paths \
+  prove-delivery-queue
+project-check-cases: scan-shift-cases xcheck-cases check-target-cases pin-table-cases check-reset-paths-cases check-views-timed-cases \
+  prove-delivery-queue-cases
 
 # picture of the release's merged top for the documents: its partitions' cells, memories and
 # wires beside the top's own, drawn from the streamed layout

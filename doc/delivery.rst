@@ -147,11 +147,14 @@ Each kind of verdict reads only some of the verdict fields, and the partition ig
        0 and ``dlv_status`` in bits 83:80.
 
 The sender starts with 32 credits after each core reset, spends one for each verdict and gets one
-back for each pulse of ``dlv_credit``. The partition holds 33 verdicts at most (its verdict
-register, a head register and 31 queue entries), so it never overflows at 32. A verdict leaves the
-head, and its credit pulses in the next cycle, when the partition starts the message. An
-unexpected verdict that needs ring lines waits at the head while the ring copy differs from the
-configuration and lines are held (see Ring configuration), and every verdict behind it waits too.
+back for each pulse of ``dlv_credit``. The partition holds 32 verdicts at most, in a head register
+and 31 queue entries, since every verdict leaves the verdict register in the cycle after it
+arrives. ``make prove-delivery-queue`` proves that with 32 credits, even if a credit is spent in
+the cycle of its pulse, the queue's read and write pointers stay within 0 to 30 and no entry is
+written and read in the same cycle. A verdict leaves the head, and its credit pulses in the next
+cycle, when the partition starts the message. An unexpected verdict that needs ring lines waits at
+the head while the ring copy differs from the configuration and lines are held (see Ring
+configuration), and every verdict behind it waits too.
 
 Payload and host writes
 -----------------------
