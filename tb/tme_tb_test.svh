@@ -891,6 +891,7 @@ class tme_tb_test;
       for (int i = 1; i < 4; i++) begin
         burst_two_sets((bank + i) % 4);
       end
+      wildcard_drain_flush();
       check_status("burst");
     endtask
 
@@ -990,6 +991,64 @@ class tme_tb_test;
       end
       for (int i = 0; i < 12; i++) begin
         expect_outcome(queued_ids[i], queued_cookies[i], "wildcard posting queued behind lookups");
+      end
+    endtask
+
+    // seven wildcard sets hold a tag-wildcard posting each, and headers of other sources rotate over them every
+    // cycle, so that every lookup reads the wildcard SRAM; twelve wildcard postings to other empty sets follow, and
+    // the last six wait in the insert queue until the headers end, then drain one a cycle. A flush then starts and
+    // must end, which needs every queue slot freed. A round takes 19 wildcard postings, so the tail of the queue
+    // moves by three slots, and the four rounds start their drains at four different slots
+    task wildcard_drain_flush();
+      logic [15:0] contexts[$];
+      logic [31:0] cookie;
+      longint unsigned seq;
+      int low;
+      int high;
+      int mode;
+      string name;
+      for (int k = 0; k < 64 && contexts.size() < 19; k++) begin
+        model.count_bounds(WILDCARD_UNIT, wildcard_set(16'h0b00 + 16'(k << 4)), sb.cycle, low, high);
+        if (high == 0) begin
+          contexts.push_back(16'h0b00 + 16'(k << 4));
+        end
+      end
+      if (contexts.size() < 19) begin
+        sb.error($sformatf("wildcard drain: only %0d empty wildcard sets", contexts.size()));
+        return;
+      end
+      mode = post_q.count_mode;
+      for (int round = 0; round < 4; round++) begin
+        name = $sformatf("wildcard drain, round %0d", round);
+        for (int s = 0; s < 7; s++) begin
+          void'(post_push(make_key(contexts[s], 24'h77, 32'h0), 1'b0, 1'b1, buffer_address(0), 0));
+        end
+        wait_idle(1000, {name, ": postings read by every lookup"});
+        hold_sources(1'b1);
+        for (int i = 0; i < 12; i++) begin
+          void'(post_push(make_key(contexts[7 + i], 24'h0, 32'h0000_00cc), 1'b1, 1'b0, buffer_address(0), 0));
+        end
+        for (int i = 0; i < 60; i++) begin
+          void'(header_push(make_key(contexts[i % 7], 24'(i % 5 + 1), 32'(i + 1)), 0));
+        end
+        header_q.hold = 1'b0;
+        payload_q.hold = 1'b0;
+        step(16);
+        post_q.hold = 1'b0;
+        wait_idle(2000, {name, ": postings behind lookups"});
+
+        // a posting whose count misses the unexpected headers starts a flush at once
+        seq = model.sequence_number;
+        post_q.count_mode = COUNT_FIXED;
+        cookie = post_push(random_key(16'h0b80), 1'b0, 1'b0, buffer_address(0), 0, 16'(model.count_unexpected) ^ 16'h0100);
+        wait_idle(2000, {name, ": flush"});
+        post_q.count_mode = mode;
+        wait_flush_end(name);
+        expect_returned(cookie, seq, CPL_RETURN_OVERFLOW, {name, ": the posting itself is returned"});
+        sb.check_flush(name, 0);
+        expect_flush_status(1'b0, name);
+        overflow_clear(sb.returns_seen, 1'b1, {name, ": OVF_CLEAR after the flush"});
+        sb.host_release();
       end
     endtask
 
