@@ -36,5 +36,7 @@ Excerpt of the run's log::
 The figures equal signoff-8's for the top: setup +32.5 ps at SS (u_wildcard.u_queue.tag_pointer[0]
 to the wildcard SRAM's write data), hold +9.7 ps at FF, power 336.42 mW at TT on the workload run,
 static drop 1.35% (9.41 mV at u_delivery), mutants 27 of 30 and 17 of 20 in the default draw,
-gate-level simulation 24 of 24, DRC 258 rules with no marker, the levels check reading both
-partitions' PASS. The lock check passed in this clone, which has the locked limits beside it.
+gate-level simulation 24 of 24, the levels check reading both partitions' PASS. The DRC deck ran
+258 rules on 426 of the die's 2,128 windows (the command's sample; ``--seed`` draws others) and
+judged 0 violations; 344,816 markers in 15 rules that stock blocks break too are not judged by the
+command, and the two SRAM kinds without layout were taken as their LEF pins. The lock check passed in this clone, which has the locked limits beside it.
