@@ -24,9 +24,9 @@ The figures below come from the runs named with them. Timing is given at the slo
 0.63 V, 100 C) and the fast corner (FF), with 5% OCV and 30 ps of setup and 10 ps of hold
 uncertainty. The sign-off command's figures of release 1.2 (setup +33.8, +18.0 and +32.5 ps SS,
 hold +9.9, +11.4 and +9.7 ps FF for bank, delivery partition and top; static drop 0.18%, 0.15%
-and 1.35%; power 61.3, 54.3 and 336.4 mW) are those of runs/signoff-8.rst, where the top's run
-failed its record check alone; figures below marked release 1.0's or 1.1's come from earlier
-runs. Open items are listed in the README's Status
+and 1.35%; power 61.3, 54.3 and 336.4 mW) are those of the release runs in runs/signoff-8.rst
+and runs/signoff-9.rst, which signed off every level; figures below marked release 1.0's or 1.1's
+come from earlier runs. Open items are listed in the README's Status
 section and in ``signoff/pending``.
 
 Release 1.2

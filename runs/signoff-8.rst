@@ -38,9 +38,8 @@ The top's record run had been made in another clone, where the partitions' own r
 be found, and the sign-off command counts each partition's power from the partition's own run, so
 that run wrote the top's power without the partitions' 299 mW. Every other figure of the top
 matched its record. The power was recorded again with ``--record --only power`` in the release
-run's clone, beside the partitions' release runs (power_mw 336.42, committed with this record); a run of the top with the release
-bars on that record is what remains to sign the top off. It takes about 110 minutes, most of it
-in the constraint audit of both modes and the DRC deck.
+run's clone, beside the partitions' release runs (power_mw 336.42, committed with this record).
+The top's run with the release bars on that record passed (runs/signoff-9.rst).
 
 The project steps ran after the sign-off command in the same make run; every one passed: views, project-checks, project-check-cases, flat-timing,
 flat-timing-cases, check-clock-targets and check-clock-target-cases, and the make run took

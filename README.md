@@ -42,12 +42,13 @@ run with the Makefile of commit 31aa62d, tagged `v1.1`.
 
 ## Targets and results
 
-**Release 1.2 is commit 67b019a; its top is not yet signed off (Status).** Release 1.1 is commit 31aa62d (`v1.1`), release
+**Release 1.2 is commit 04db901 (`v1.2`), signed off at every level (Status).** Release 1.1 is commit 31aa62d (`v1.1`), release
 1.0 commit 609ae66 (`v1.0`). Figures come from the runs named (runs/ has each run's record,
 runs/runs.csv the table of layout runs). signoff-8 is the release run of 1.2 (runs/signoff-8.rst):
 a clean checkout of 59d74ff built every level from an empty build folder (bank-route-9,
 delivery-route-8, top-route-14) and its hand-off views, was brought forward to 67b019a, whose two
-commits since change runs/signoff.csv alone, and ran `make signoff SIGNOFF_ARGS=--release`. Timing
+commits since change runs/signoff.csv alone, and ran `make signoff SIGNOFF_ARGS=--release`;
+signoff-9 is the top's run with the release bars in the same clone on 04db901 (runs/signoff-9.rst). Timing
 is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty unless a fast
 figure is given; figures that involve the SRAMs rest on their typical-only models and are
 estimates. Release 1.1's figures follow in brackets where they differ.
@@ -79,22 +80,20 @@ estimates. Release 1.1's figures follow in brackets where they differ.
 
 ## Status
 
-Release 1.2 (commit 67b019a) is not signed off yet. Its release run (runs/signoff-8.rst) gave
-SIGNOFF PASS with the release bars to both partitions and passed 29 of the top's 30 checks; the
-top failed the record check alone, on one figure:
+Release 1.2 (commit 04db901, tag `v1.2`) is signed off: every level has SIGNOFF PASS with the
+release bars.
 
-- `tme_bank`: SIGNOFF PASS, 28 checks, with its own design bench (tb/bank/), 12 runs.
-- `tme_delivery`: SIGNOFF PASS, 28 checks, with its own design bench (tb/delivery/).
-- `tme_top`: SIGNOFF FAIL, 29 passed, among them timing in both modes at every corner,
-  gate-level simulation (24 of 24), mutants, power, static drop, LVS, DRC, routing, clocks, lock
-  and levels; failed: record, `power_mw` 336.42 against 36.999 in runs/signoff.csv. The top's
-  record run had been made where the partitions' own runs were not to be found, and the sign-off
-  command counts a partition's power from its own run, so that run wrote the top's power without
-  the partitions'. The power is now recorded again where the partitions' release runs stand
-  (runs/signoff-8.rst); a run of the top with the release bars on the corrected record is the step
-  that remains.
-- Project steps of the same layouts: every one passed in the same run (views, project checks and
-  their cases, flat timing and its cases, the clock targets and their cases).
+- `tme_bank`: SIGNOFF PASS, 28 checks, with its own design bench (tb/bank/), 12 runs (signoff-8).
+- `tme_delivery`: SIGNOFF PASS, 28 checks, with its own design bench (tb/delivery/) (signoff-8).
+- `tme_top`: SIGNOFF PASS, 30 checks, among them timing in both modes at every corner,
+  gate-level simulation (24 of 24), mutants, power, static drop, LVS, DRC, routing, clocks, lock,
+  record and levels (signoff-9, 6,740 s). Its first release run in signoff-8 failed the record
+  check alone: the top's record run had been made where the partitions' own runs were not to be
+  found, and the sign-off command counts a partition's power from its own run, so that record
+  lacked the partitions' power. 04db901 records it again (336.42 mW), and signoff-9 ran the top on
+  it beside the partitions' release runs.
+- Project steps of the same layouts: every one passed in signoff-8's make run (views, project
+  checks and their cases, flat timing and its cases, the clock targets and their cases).
 
 The lock check ran in the release run's clone, which has the locked limits beside it, and passed
 at every level. The records in runs/signoff.csv were written by runs with `--record` on the same
@@ -103,7 +102,7 @@ layouts before the release run, since the sign-off command takes no `--record` w
 Release 1.1 (commit 31aa62d, tag `v1.1`) and release 1.0 (commit 609ae66, tag `v1.0`) were
 signed off by their release runs (runs/signoff-7.rst, runs/signoff-6.rst). `signoff/pending` is
 empty. The tags were made in the working checkout and may not be carried with the repository;
-`git tag -a v1.1 31aa62d` and `git tag -a v1.0 609ae66` make them again.
+`git tag -a v1.2 04db901`, `git tag -a v1.1 31aa62d` and `git tag -a v1.0 609ae66` make them again.
 
 Open, and what is known of it:
 
