@@ -892,6 +892,9 @@ class tme_tb_test;
         burst_two_sets((bank + i) % 4);
       end
       wildcard_drain_flush();
+      for (int i = 0; i < 4; i++) begin
+        burst_one_set_blocks(i);
+      end
       check_status("burst");
     endtask
 
@@ -1294,6 +1297,225 @@ class tme_tb_test;
       wait_idle(4000, "two-set postings matched");
       for (int unsigned i = 0; i < postings; i++) begin
         expect_outcome(post_ids[i], post_cookies[i], "two sets: posting to another set stored");
+      end
+    endtask
+
+    // the next key of a context in one bank set, with the given key signature unless any_fold. The crc-8 polynomial
+    // has the factor x + 1, so a key's bit parity is that of its crc, and a set takes only the four signatures of
+    // that parity
+    task fold_key(logic [15:0] context_id, int bank, int set, logic [2:0] fold, bit any_fold, inout int unsigned tag,
+                  output logic [71:0] key);
+      int unsigned first;
+      first = tag;
+      do begin
+        tag++;
+        key = make_key(context_id, 24'h1, 32'(tag));
+        if (tag - first > 100000) begin
+          sb.error($sformatf("no key in set %0d of bank %0d with key signature %0d", set, bank, fold));
+          return;
+        end
+      end while (key_bank(key) != bank || key_set(key) != set || (!any_fold && key_fold(key) != fold));
+    endtask
+
+    // headers every cycle go to one set of the bank, then to a second and then a third, while postings every fourth
+    // cycle go to its other sets, four to a set, so that every other one needs a read beside a stored entry. Each
+    // of the three sets holds four postings with one key signature in words 0 and 1 and two with another in word 2.
+    // Its first header has the word-2 signature and the others miss with that of words 0 and 1, so those words
+    // join the buffered set on a later read. Headers on three other occupied sets come first, so none of the three
+    // is buffered at its start and each replaces the least recently used set, which is a different entry each time
+    task burst_one_set_blocks(int bank);
+      logic [71:0] block_keys[3][6];
+      logic [71:0] block_headers[3][8];
+      logic [71:0] first_headers[3];
+      logic [71:0] lead_keys[3];
+      logic [71:0] lead_headers[3];
+      logic [71:0] stored_list[$];
+      logic [31:0] stored_cookies[$];
+      logic [71:0] post_keys[$];
+      logic [31:0] post_cookies[$];
+      int unsigned post_ids[$];
+      int unsigned stored_ids[$];
+      int used[64];
+      int sets[6];
+      int rates[3];
+      int found;
+      int unsigned tag;
+      int unsigned block;
+      int unsigned window;
+      int unsigned postings;
+      int unsigned stall;
+      int unsigned longest;
+      int unsigned waited;
+      int lowest;
+      longint header_base;
+      longint post_start;
+      logic [71:0] key;
+      logic [15:0] context_id;
+      bit wild_used;
+      logic [2:0] low_signature;
+      logic [2:0] high_signature;
+      block = 200;
+      window = 160;
+      postings = 152;
+
+      foreach (used[i]) begin
+        used[i] = 0;
+      end
+      foreach (model.stored[i]) begin
+        if (model.stored[i].unit == bank) begin
+          used[model.stored[i].set]++;
+        end
+      end
+
+      // a context whose wildcard set is empty, so that the headers reserve no place in the pool
+      context_id = 16'h0d00;
+      do begin
+        context_id++;
+        wild_used = 1'b0;
+        foreach (model.stored[i]) begin
+          if (model.stored[i].unit == WILDCARD_UNIT && model.stored[i].set == wildcard_set(context_id)) begin
+            wild_used = 1'b1;
+          end
+        end
+      end while (wild_used);
+
+      found = 0;
+      for (int set = 0; set < 64 && found < 6; set++) begin
+        if (used[set] == 0) begin
+          sets[found] = set;
+          used[set] = 1;
+          found++;
+        end
+      end
+      if (found < 6) begin
+        sb.error($sformatf("one set: only %0d empty sets in bank %0d", found, bank));
+        return;
+      end
+
+      // ways 0 to 3 on one signature, ways 4 and 5 on another of the set's four; the headers on other tags miss
+      tag = 0;
+      for (int s = 0; s < 3; s++) begin
+        fold_key(context_id, bank, sets[s], 3'd0, 1'b1, tag, block_keys[s][0]);
+        low_signature = key_fold(block_keys[s][0]);
+        high_signature = low_signature ^ 3'b011;
+        for (int k = 1; k < 6; k++) begin
+          fold_key(context_id, bank, sets[s], (k < 4) ? low_signature : high_signature, 1'b0, tag, block_keys[s][k]);
+        end
+        fold_key(context_id, bank, sets[s], high_signature, 1'b0, tag, first_headers[s]);
+        for (int i = 0; i < 8; i++) begin
+          fold_key(context_id, bank, sets[s], low_signature, 1'b0, tag, block_headers[s][i]);
+        end
+        fold_key(context_id, bank, sets[3 + s], 3'd0, 1'b1, tag, lead_keys[s]);
+        fold_key(context_id, bank, sets[3 + s], key_fold(lead_keys[s]), 1'b0, tag, lead_headers[s]);
+      end
+
+      // four postings to each empty set left, in turn
+      tag = 0;
+      for (int set = 0; set < 64 && post_keys.size() < postings; set++) begin
+        if (used[set] == 0) begin
+          for (int k = 0; k < 4; k++) begin
+            do begin
+              tag++;
+              key = make_key(context_id, 24'h3, 32'(tag));
+            end while (key_bank(key) != bank || key_set(key) != set);
+            post_keys.push_back(key);
+          end
+        end
+      end
+      if (post_keys.size() < postings) begin
+        sb.error($sformatf("one set: room for only %0d postings in bank %0d", post_keys.size(), bank));
+      end
+
+      for (int s = 0; s < 3; s++) begin
+        for (int k = 0; k < 6; k++) begin
+          stored_list.push_back(block_keys[s][k]);
+        end
+        stored_list.push_back(lead_keys[s]);
+      end
+      foreach (stored_list[i]) begin
+        stored_cookies.push_back(post_push(stored_list[i], 1'b0, 1'b0, buffer_address(0), 0));
+      end
+      wait_idle(1000, "one-set postings");
+      // every tag written: 21 inserts, each within 9 cycles
+      step(200);
+
+      hold_sources(1'b1);
+      post_q.gap = 4;
+      foreach (post_keys[i]) begin
+        post_cookies.push_back(post_push(post_keys[i], 1'b0, 1'b0, buffer_address(0), 0));
+      end
+      for (int s = 0; s < 3; s++) begin
+        void'(header_push(lead_headers[s], 0));
+      end
+      for (int s = 0; s < 3; s++) begin
+        void'(header_push(first_headers[s], 0));
+        for (int unsigned i = 1; i < block; i++) begin
+          void'(header_push(block_headers[s][i % 8], 0));
+        end
+      end
+      header_base = sb.count_header + 3;
+      hold_sources(1'b0);
+
+      // a window in each set's run of headers, from its twentieth header on
+      longest = 0;
+      for (int s = 0; s < 3; s++) begin
+        waited = 0;
+        while (sb.count_header < header_base + s * block + 20 && waited < 2000) begin
+          step(1);
+          waited++;
+        end
+        if (waited >= 2000) begin
+          sb.error($sformatf("one set: headers to set %0d of bank %0d not accepted", sets[s], bank));
+        end
+        post_start = sb.count_post;
+        stall = 0;
+        repeat (window) begin
+          step(1);
+          if (post_q.pending() > 0 && !seen_post_ready) begin
+            stall++;
+            if (stall > longest) begin
+              longest = stall;
+            end
+          end else begin
+            stall = 0;
+          end
+        end
+        rates[s] = (sb.count_post - post_start) * 1000 / window;
+      end
+      lowest = rates[0];
+      for (int s = 1; s < 3; s++) begin
+        if (rates[s] < lowest) begin
+          lowest = rates[s];
+        end
+      end
+      $display("RATE one_set_post_permille %0d", lowest);
+      $display("one set: bank %0d sets %0d %0d %0d, postings per 1000 cycles %0d %0d %0d, longest post_ready stall %0d cycles",
+               bank, sets[0], sets[1], sets[2], rates[0], rates[1], rates[2], longest);
+      for (int s = 0; s < 3; s++) begin
+        if (rates[s] < 245) begin
+          sb.error($sformatf("one set: %0d postings per 1000 cycles while headers go to set %0d of bank %0d, expected 245 or more",
+                             rates[s], sets[s], bank));
+        end
+      end
+      if (longest > 3) begin
+        sb.error($sformatf("one set: post_ready held a posting for %0d cycles", longest));
+      end
+      wait_idle(4000, "one-set headers");
+      post_q.gap = 1;
+
+      // every posting was stored: a header for each takes it, and the long-standing ones go too
+      foreach (post_keys[i]) begin
+        post_ids.push_back(header_push(post_keys[i], 0));
+      end
+      foreach (stored_list[i]) begin
+        stored_ids.push_back(header_push(stored_list[i], 0));
+      end
+      wait_idle(4000, "one-set postings matched");
+      foreach (post_keys[i]) begin
+        expect_outcome(post_ids[i], post_cookies[i], "one set: posting to another set stored");
+      end
+      foreach (stored_list[i]) begin
+        expect_outcome(stored_ids[i], stored_cookies[i], "one set: long-standing posting matched");
       end
     endtask
 
