@@ -892,6 +892,7 @@ class tme_tb_test;
         burst_two_sets((bank + i) % 4);
       end
       wildcard_drain_flush();
+      wildcard_written_neighbour();
       for (int i = 0; i < 4; i++) begin
         burst_one_set_blocks(i);
       end
@@ -1052,6 +1053,92 @@ class tme_tb_test;
         expect_flush_status(1'b0, name);
         overflow_clear(sb.returns_seen, 1'b1, {name, ": OVF_CLEAR after the flush"});
         sb.host_release();
+      end
+    endtask
+
+    // postings 0 to 3 take way 0 of four sets, 4 to 7 way 1 of the same sets, and 8 a fifth set
+    function logic [71:0] neighbour_key(logic [15:0] contexts[$], int index, logic [23:0] source);
+      return make_key(contexts[index == 8 ? 6 : 2 + index % 4], source, 32'h0000_0e00 + 32'(index));
+    endfunction
+
+    // headers hit two wildcard postings in each of two sets but consume older bank postings, so the descriptor port
+    // serves their reads while the two sets stay in the entry buffer and queued tag words are written. Wildcard
+    // postings then take way 0 of two empty sets and way 1 behind them; a way-1 insert held back by lookup reads
+    // finds its set evicted from the buffer and way 0 written but its slot not yet freed, and must keep that way.
+    // A round queues thirteen wildcard postings, so the eight rounds start at eight different queue slots
+    task wildcard_written_neighbour();
+      logic [15:0] contexts[$];
+      logic [71:0] bank_keys[$];
+      logic [31:0] bank_cookies[$];
+      int unsigned bank_ids[$];
+      logic [31:0] neighbour_cookies[9];
+      int unsigned neighbour_ids[9];
+      logic [31:0] hot_cookies[4];
+      int unsigned hot_ids[4];
+      int order[9];
+      int unsigned headers;
+      int low;
+      int high;
+      string name;
+      headers = 24;
+      order = '{0, 1, 4, 5, 2, 3, 6, 7, 8};
+      for (int k = 0; k < 64 && contexts.size() < 7; k++) begin
+        model.count_bounds(WILDCARD_UNIT, wildcard_set(16'h0a00 + 16'(k << 4)), sb.cycle, low, high);
+        if (high == 0) begin
+          contexts.push_back(16'h0a00 + 16'(k << 4));
+        end
+      end
+      if (contexts.size() < 7) begin
+        sb.error($sformatf("written neighbour: only %0d empty wildcard sets", contexts.size()));
+        return;
+      end
+      for (int round = 0; round < 8; round++) begin
+        name = $sformatf("written neighbour, round %0d", round);
+        bank_keys.delete();
+        bank_cookies.delete();
+        bank_ids.delete();
+
+        // bank postings older than the wildcard postings that the same headers hit
+        for (int unsigned i = 0; i < headers; i++) begin
+          bank_keys.push_back(make_key(contexts[i % 2], 24'h000100 + 24'(i), 32'h0000_0f00 + 32'((i / 2) % 2)));
+          bank_cookies.push_back(post_push(bank_keys[i], 1'b0, 1'b0, buffer_address(0), 0));
+        end
+        for (int i = 0; i < 4; i++) begin
+          hot_cookies[i] = post_push(make_key(contexts[i % 2], 24'h0, 32'h0000_0f00 + 32'(i / 2)), 1'b1, 1'b0,
+                                     buffer_address(0), 0);
+        end
+        wait_idle(2000, {name, ": postings stored"});
+
+        hold_sources(1'b1);
+        for (int unsigned i = 0; i < headers; i++) begin
+          bank_ids.push_back(header_push(bank_keys[i], 0));
+        end
+        for (int j = 0; j < 9; j++) begin
+          neighbour_cookies[order[j]] = post_push(neighbour_key(contexts, order[j], 24'h0), 1'b1, 1'b0,
+                                                  buffer_address(0), 0);
+        end
+        header_q.hold = 1'b0;
+        payload_q.hold = 1'b0;
+        step(6);
+        post_q.hold = 1'b0;
+        wait_idle(2000, {name, ": headers"});
+
+        for (int i = 0; i < 9; i++) begin
+          neighbour_ids[i] = header_push(neighbour_key(contexts, i, 24'h000005), 0);
+        end
+        for (int i = 0; i < 4; i++) begin
+          hot_ids[i] = header_push(make_key(contexts[i % 2], 24'h000006, 32'h0000_0f00 + 32'(i / 2)), 0);
+        end
+        wait_idle(2000, {name, ": postings matched"});
+        for (int unsigned i = 0; i < headers; i++) begin
+          expect_outcome(bank_ids[i], bank_cookies[i], {name, ": bank posting older than the wildcard hit"});
+        end
+        for (int i = 0; i < 9; i++) begin
+          expect_outcome(neighbour_ids[i], neighbour_cookies[i], {name, ": wildcard posting beside a written way"});
+        end
+        for (int i = 0; i < 4; i++) begin
+          expect_outcome(hot_ids[i], hot_cookies[i], {name, ": wildcard posting hit by every header"});
+        end
       end
     endtask
 
