@@ -893,6 +893,7 @@ class tme_tb_test;
       end
       wildcard_drain_flush();
       wildcard_written_neighbour();
+      burst_wildcard_two_sets();
       for (int i = 0; i < 4; i++) begin
         burst_one_set_blocks(i);
       end
@@ -1139,6 +1140,95 @@ class tme_tb_test;
         for (int i = 0; i < 4; i++) begin
           expect_outcome(hot_ids[i], hot_cookies[i], {name, ": wildcard posting hit by every header"});
         end
+      end
+    endtask
+
+    // two wildcard sets hold a tag-wildcard posting of source 0x77 each, and headers of other sources alternate
+    // over their contexts every cycle, so that both sets stay in the entry buffer and lookups read the SRAM only
+    // after an insert has taken a buffer entry; wildcard postings to other empty sets arrive every fourth cycle.
+    // A posting stamped with the unexpected count is presented only while post_ready is 1, so a stall is counted
+    // while postings wait
+    task burst_wildcard_two_sets();
+      logic [31:0] stored_cookies[2];
+      int unsigned stored_ids[2];
+      logic [31:0] post_cookies[$];
+      int unsigned post_ids[$];
+      logic [15:0] contexts[$];
+      int low;
+      int high;
+      int unsigned postings;
+      int unsigned headers;
+      int unsigned window;
+      int unsigned stall;
+      int unsigned longest;
+      longint post_start;
+      longint rate;
+      headers = 400;
+      window = 300;
+      for (int k = 0; k < 64; k++) begin
+        model.count_bounds(WILDCARD_UNIT, wildcard_set(16'h0900 + 16'(k << 4)), sb.cycle, low, high);
+        if (high == 0) begin
+          contexts.push_back(16'h0900 + 16'(k << 4));
+        end
+      end
+      postings = 2 * (contexts.size() - 2);
+      if (postings < 80) begin
+        sb.error($sformatf("wildcard two sets: only %0d empty wildcard sets", contexts.size()));
+        return;
+      end
+      for (int s = 0; s < 2; s++) begin
+        stored_cookies[s] = post_push(make_key(contexts[s], 24'h77, 32'h0), 1'b0, 1'b1, buffer_address(0), 0);
+      end
+      wait_idle(1000, "wildcard two sets: postings stored");
+      hold_sources(1'b1);
+      post_q.gap = 4;
+      for (int unsigned i = 0; i < postings; i++) begin
+        post_cookies.push_back(post_push(make_key(contexts[2 + i % (contexts.size() - 2)], 24'h0, 32'h0000_00ab),
+                                         1'b1, 1'b0, buffer_address(0), 0));
+      end
+      for (int unsigned i = 0; i < headers; i++) begin
+        void'(header_push(make_key(contexts[i % 2], 24'(i % 5 + 1), 32'(i % 64 + 1)), 0));
+      end
+      hold_sources(1'b0);
+      step(20);
+      post_start = sb.count_post;
+      stall = 0;
+      longest = 0;
+      repeat (window) begin
+        step(1);
+        if (post_q.pending() > 0 && !seen_post_ready) begin
+          stall++;
+          if (stall > longest) begin
+            longest = stall;
+          end
+        end else begin
+          stall = 0;
+        end
+      end
+      rate = (sb.count_post - post_start) * 1000 / window;
+      $display("RATE wildcard_two_set_post_permille %0d", rate);
+      $display("wildcard two sets: longest post_ready stall %0d cycles", longest);
+      if (rate < 245) begin
+        sb.error($sformatf("wildcard two sets: %0d postings per 1000 cycles while headers alternate over two wildcard sets that hold postings, expected 245 or more", rate));
+      end
+      if (longest > 3) begin
+        sb.error($sformatf("wildcard two sets: post_ready was 0 for %0d cycles while postings waited", longest));
+      end
+      wait_idle(4000, "wildcard two sets: headers");
+      post_q.gap = 1;
+
+      for (int s = 0; s < 2; s++) begin
+        stored_ids[s] = header_push(make_key(contexts[s], 24'h77, 32'h5), 0);
+      end
+      for (int unsigned i = 0; i < postings; i++) begin
+        post_ids.push_back(header_push(make_key(contexts[2 + i % (contexts.size() - 2)], 24'h5, 32'h0000_00ab), 0));
+      end
+      wait_idle(4000, "wildcard two sets: postings matched");
+      for (int s = 0; s < 2; s++) begin
+        expect_outcome(stored_ids[s], stored_cookies[s], "wildcard two sets: posting read by the headers");
+      end
+      for (int unsigned i = 0; i < postings; i++) begin
+        expect_outcome(post_ids[i], post_cookies[i], "wildcard two sets: posting stored");
       end
     endtask
 
