@@ -445,7 +445,10 @@ while headers alternate between two occupied sets of one bank and postings go to
 every fourth cycle, once in each bank. It is 250 in each, with no stall of ``post_ready``.
 ``one_set_post_permille`` is the lowest posting rate while 200 headers go to one set of a bank, then
 200 to a second and 200 to a third, the first header of each set reading one word of it and the
-others the rest, with postings every fourth cycle; it is 250 in each bank. The bank unit bench's
+others the rest, with postings every fourth cycle; it is 250 in each bank.
+``wildcard_two_set_post_permille`` is the rate of wildcard postings to empty sets, one every fourth
+cycle, while headers of other sources alternate every cycle over two wildcard sets that hold
+postings; it is 250. The bank unit bench's
 two_sets test runs the same case at the bank's ports. In the burst run's ``hot_set_post_permille`` and ``hot_set_header_permille``, headers rotate over four
 sets of one bank that hold 8 postings each, every header on its set's way-0 key with the tag XORed
 with 0x715 (the same set and key signature, so every lookup reads tag SRAM 0), and postings go to
