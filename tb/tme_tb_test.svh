@@ -89,6 +89,7 @@ class tme_tb_test;
         test_wildcard_injection();
         test_key_errors();
         test_write_backs();
+        test_corrector_place(3, 0, 114);
       end
       "payload": test_payload();
       "backpressure": test_backpressure();
@@ -4161,6 +4162,65 @@ class tme_tb_test;
         end
       end
       check_status("write-backs");
+    endtask
+
+    // one single-bit error at a given codeword bit of a given half (way parity) of one bank, found by the
+    // scrubber alone. With the default seed the correction sweep gives bit 114 of the even half to bank 2, so
+    // bank 3's read-modify-write corrector for that data bit (sequence-number bit 42) is met here.
+    task test_corrector_place(int unit, int half, int codeword_bit);
+      logic [71:0] keys[2];
+      logic [31:0] cookies[2];
+      int unsigned ids[2];
+      int set;
+      int low;
+      int high;
+      int waited;
+      logic [31:0] count_before;
+      logic [31:0] data;
+      string name;
+      name = $sformatf("corrector place: bank %0d, half %0d, codeword bit %0d", unit, half, codeword_bit);
+      post_q.count_mode = COUNT_STREAM;
+
+      // ways 0 and 1 of an empty set
+      do begin
+        set = random_range(0, 63);
+        model.count_bounds(unit, set, sb.cycle, low, high);
+      end while (high != 0);
+      for (int way = 0; way < 2; way++) begin
+        keys[way] = key_in_set(16'h0e00 + 16'(way), unit, set);
+        cookies[way] = post_push(keys[way], 1'b0, 1'b0, buffer_address(0), 0);
+      end
+      wait_idle(2000, {name, ": postings stored"});
+      model.count_bounds(unit, set, sb.cycle, low, high);
+      if (low != 2) begin
+        sb.error($sformatf("%s: set %0d holds %0d postings, 2 expected", name, set, low));
+      end
+
+      // no header until the scrubber has counted the error
+      status_settle();
+      apb_read(REG_CNT_ECC_CORR, count_before);
+      inject(unit, set, half, codeword_bit, -1);
+      config_settle();
+      waited = 0;
+      do begin
+        step(100);
+        waited += 100;
+        status_settle();
+        apb_read(REG_CNT_ECC_CORR, data);
+      end while (data == count_before && waited < 4000);
+      if (data != count_before + 1) begin
+        sb.error($sformatf("%s: CNT_ECC_CORR rose by %0d, 1 error injected", name, data - count_before));
+      end
+      step(300);
+
+      for (int way = 0; way < 2; way++) begin
+        ids[way] = header_push(keys[way], 0);
+      end
+      wait_idle(2000, {name, ": postings matched"});
+      for (int way = 0; way < 2; way++) begin
+        expect_outcome(ids[way], cookies[way], name);
+      end
+      check_status("corrector place");
     endtask
 
     // error injection into the wildcard table. The mask goes onto the codeword as stored, so an injection into
