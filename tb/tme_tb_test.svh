@@ -90,6 +90,7 @@ class tme_tb_test;
         test_key_errors();
         test_write_backs();
         test_corrector_place(3, 0, 114);
+        test_buffer_places(1);
       end
       "payload": test_payload();
       "backpressure": test_backpressure();
@@ -4221,6 +4222,97 @@ class tme_tb_test;
         expect_outcome(ids[way], cookies[way], name);
       end
       check_status("corrector place");
+    endtask
+
+    // a single-bit error that a lookup finds in a word of the bank's lookup buffer. Lookups of way 0 of three
+    // empty sets load word 0 of each set into the three buffer entries. A single-bit error at codeword bit 94 of
+    // way 1 (sequence-number bit 22, 0 in every stored entry) is then injected into each set, and the lookup of
+    // way 1 reads the buffered word, so it must find and count each error; a buffer bit that holds its old
+    // value hides one. Postings to the bank's other sets keep the scrubber from the words meanwhile.
+    task test_buffer_places(int unit);
+      logic [71:0] keys[3][2];
+      logic [31:0] cookies[3][2];
+      int unsigned ids[3][2];
+      int sets[3];
+      bit target[64];
+      logic [71:0] stream_key;
+      logic [71:0] stream_keys[$];
+      logic [31:0] stream_cookies[$];
+      int unsigned stream_ids[$];
+      int low;
+      int high;
+      logic [31:0] count_before;
+      logic [31:0] data;
+      post_q.count_mode = COUNT_STREAM;
+      foreach (target[i]) begin
+        target[i] = 1'b0;
+      end
+      for (int i = 0; i < 3; i++) begin
+        do begin
+          sets[i] = random_range(0, 63);
+          model.count_bounds(unit, sets[i], sb.cycle, low, high);
+        end while (high != 0 || target[sets[i]]);
+        target[sets[i]] = 1'b1;
+        for (int way = 0; way < 2; way++) begin
+          keys[i][way] = key_in_set(16'h0e10 + 16'(way), unit, sets[i]);
+          cookies[i][way] = post_push(keys[i][way], 1'b0, 1'b0, buffer_address(0), 0);
+        end
+      end
+      wait_idle(2000, "buffer places: postings stored");
+      // the queue writes the tags after the port is idle
+      step(100);
+
+      // word 0 of each set into the buffer
+      for (int i = 0; i < 3; i++) begin
+        ids[i][0] = header_push(keys[i][0], 0);
+      end
+      wait_idle(2000, "buffer places: way 0 of each set matched");
+      status_settle();
+      apb_read(REG_CNT_ECC_CORR, count_before);
+
+      // one set at a time: postings to the other sets keep the read-modify-write unit busy from before the
+      // injection until the lookup
+      apb_write(REG_INJ_BIT_A, 32'(ENTRY_SEQ_LSB + 22) | 32'h100);
+      apb_write(REG_INJ_BIT_B, 32'd0);
+      for (int i = 0; i < 3; i++) begin
+        hold_sources(1'b1);
+        for (int unsigned tag = random_word(); stream_keys.size() < 100 * (i + 1); tag++) begin
+          stream_key = make_key(16'h0e20, 24'h1, 32'(tag));
+          if (key_bank(stream_key) == unit && !target[key_set(stream_key)] && posting_safe(stream_key, 1'b0, 1'b0)) begin
+            stream_keys.push_back(stream_key);
+            stream_cookies.push_back(post_push(stream_key, 1'b0, 1'b0, buffer_address(0), 0));
+          end
+        end
+        hold_sources(1'b0);
+        step(10);
+        apb_write(REG_INJ_TARGET, 32'(unit) | (32'(sets[i]) << 8) | (32'd1 << 16));
+        apb_write(REG_INJ_GO, 32'd1);
+        config_settle();
+        ids[i][1] = header_push(keys[i][1], 0);
+        step(20);
+        if (post_q.pending() == 0) begin
+          sb.error("buffer places: the postings to the other sets ended before the lookup");
+        end
+      end
+      wait_idle(4000, "buffer places: way 1 of each set matched");
+      foreach (stream_keys[i]) begin
+        stream_ids.push_back(header_push(stream_keys[i], 0));
+      end
+      wait_idle(4000, "buffer places: postings to the other sets matched");
+      for (int i = 0; i < 3; i++) begin
+        for (int way = 0; way < 2; way++) begin
+          expect_outcome(ids[i][way], cookies[i][way], $sformatf("buffer places: bank %0d set %0d way %0d", unit, sets[i], way));
+        end
+      end
+      foreach (stream_keys[i]) begin
+        expect_outcome(stream_ids[i], stream_cookies[i], "buffer places: postings to the other sets");
+      end
+      status_settle();
+      apb_read(REG_CNT_ECC_CORR, data);
+      if (data != count_before + 3) begin
+        sb.error($sformatf("buffer places: CNT_ECC_CORR rose by %0d, 3 errors in buffered words", data - count_before));
+      end
+      check_status("buffer places");
     endtask
 
     // error injection into the wildcard table. The mask goes onto the codeword as stored, so an injection into
