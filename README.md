@@ -74,7 +74,7 @@ estimates. Release 1.1's figures follow in brackets where they differ.
 | Static drop | 1% in a partition, 2% in the top | bank 0.18%, delivery 0.15%, top 1.35% (worst rail) | signoff-8 |
 | Power, workload run at TT | none set | bank 61.3 mW (43.7 mW of it the SRAMs' Liberty figures), delivery 54.3 mW, top 336.4 mW in all, 315.9 mW of it the partitions and SRAMs (1.1: 61.1, 54.3, 333.5) | signoff-8 |
 | Utilization | 54% | bank 54.8%, delivery 55.0% | bank-route-9, delivery-route-8 |
-| Mutants caught by the level's own bench (all, control) | 85% / 70% | bank 96.7%, 95%; delivery 93.3%, 100%; top 90.0% (27 of 30), 85% (17 of 20) | signoff-8 |
+| Mutants caught by the level's own bench (all, control) | 85% / 70% | bank 96.7%, 95%; delivery 93.3%, 100%; top 90.0% (27 of 30), 85% (17 of 20); with the cases added after the release: bank 100%, 100%; top 93.3%, 100% | signoff-8, signoff-9; mutants-5 |
 | Cells at synthesis | planned 44,000 / 40,000 / 54,000 | bank 42,974, delivery 30,518, top own logic 48,113 | signoff-8 |
 | Outline | about 3:2, at most 209,130 um2 | 557.7 x 371.5 um, 207,201 um2 (1.50); 0.864 um wider than 1.1, since each bank grew by one width step | top-route-14 |
 
@@ -99,6 +99,11 @@ The lock check ran in the release run's clone, which has the locked limits besid
 at every level. The records in runs/signoff.csv were written by runs with `--record` on the same
 layouts before the release run, since the sign-off command takes no `--record` with `--release`.
 
+Commits after `v1.2` add bench cases for the surviving mutants, a proof of the delivery queue and
+documents; rtl/, constraints and the flow are release 1.2's. They are checked by CI, by the
+sign-off command's bench, coverage and mutants checks on their own (runs/mutants-5.rst) and by
+the proof; no whole sign-off run was made on them.
+
 Release 1.1 (commit 31aa62d, tag `v1.1`) and release 1.0 (commit 609ae66, tag `v1.0`) were
 signed off by their release runs (runs/signoff-7.rst, runs/signoff-6.rst). `signoff/pending` is
 empty. The tags were made in the working checkout and may not be carried with the repository;
@@ -106,13 +111,16 @@ empty. The tags were made in the working checkout and may not be carried with th
 
 Open, and what is known of it:
 
-- **Mutant survivors** of the release draws (runs/signoff-8.rst), none proved equivalent: at the
-  top a sequence bit of one pool slot, the return queue's claim count, a key-compare constant and
-  three control sites in the banks and the wildcard queue; in the bank a comparator of way 5 and
-  the new turn order of waiting inserts (`rtl/tme_bank_rmw.sv:270`, the update of `last_insert`),
-  which no case tells apart yet; in the delivery partition a clock gate's input and a read index
-  limit. On release 1.1 the top's second draw (`--seed 2`) caught 25 of 30 after three rounds of
-  cases (runs/mutants-4.rst); it was not run on 1.2.
+- **Mutant survivors.** Release 1.2's draws (runs/signoff-8.rst, signoff-9.rst) left ten
+  survivors; cases added to the benches after the release catch six of them, a proof of the
+  delivery queue (`make prove-delivery-queue`) shows two unreachable, and two at the top are argued
+  unreachable from the RTL without a proof (runs/mutants-5.rst). On those benches the default
+  draws catch bank 30 of 30 and 20 of 20, top 28 of 30 and 20 of 20; the top's second draw
+  (`--seed 2`) 28 of 30 and 18 of 20, where one survivor (`rtl/tme_bank_queue.sv:198`, a key
+  signature bit of one insert-queue slot) is open and three are argued unreachable; the bank's
+  second draw 27 of 30 and 18 of 20 (86.7% by its design bench alone, under the 85% bar only
+  with the unit bench), five survivors open; the delivery partition's 30 of 30 and 20 of 20. The
+  added cases came after the `v1.2` tag and are not part of its sign-off.
 - **Inserts that need a read** of their tag word reach 138 per 1000 cycles when lookups read
   every word every cycle, and the four_sets and five_sets runs reach 184 to 233, not the
   specification's 250. Where the insert needs no read, as into an empty set, the bank reaches 250
@@ -148,8 +156,13 @@ Open, and what is known of it:
     127.8 ps slow (doc/integration.rst).
   - The static drop budget of 3% is spent inside the block, 1.35% at the top with each
     partition one node and up to 0.18% inside a partition, so little is left to the chip's grid.
-  - Scripts that repeat code: the `result` proc of four check scripts in scripts/, and
-    flow/eco_procs.tcl beside flow/eco.tcl (release 1.1's ECO).
+  - Scripts that repeat code: the `result` proc of four check scripts in scripts/,
+    flow/eco_procs.tcl beside flow/eco.tcl (release 1.1's ECO), and the code's column order in
+    the bank bench beside the bank unit bench.
+  - The top bench's twelve runs take about 180 s in all in the sign-off command's simulator (186 s
+    on the bench of runs/mutants-5.rst), the bank's about 50 s; the command notes that more than
+    40 s makes gate-level simulation and mutant runs slow, and sets no bar on it. Several mutant
+    cases rest on the design's timing as built (runs/mutants-5.rst).
 
 ## Documents
 
@@ -184,10 +197,12 @@ every level; the parasitics under each corner's name, from the kit's one extract
 `make hot-sets` measures the inserts that get through while lookups rotate over three to five
 occupied sets of one bank and fails under its floors, `make pin-table PIN_TABLE_RUN=NAME` writes
 doc/pins.rst from the routed top's DEF, `make picture-routed-tme_top` draws the routed top and
-`make picture-release` the merged one. The tags `v1.0` and `v1.1` build the earlier releases.
+`make picture-release` the merged one. `make prove-delivery-queue` proves that the delivery
+partition's verdict queue never passes its depth under the sender's 32 credits (outside CI; also a
+project check). The tags `v1.0`, `v1.1` and `v1.2` build the releases.
 
 The project needs these installed tools: the sign-off command `signoff`, which is the project's
 sign-off; the synthesis, layout, simulation and equivalence tools, whose versions and steps are in
 `tools/README.rst` (every command line that names them is in `tools/`); OpenROAD, OpenSTA (`sta`), Yosys,
-Verilator and KLayout; ImageMagick (`magick`), for the routed picture; and the ASAP7 platform of OpenROAD-flow-scripts. The protocol models need
+Verilator and KLayout; ImageMagick (`magick`), for the routed picture; SBY with Yices, for the proofs in tools/proofs; and the ASAP7 platform of OpenROAD-flow-scripts. The protocol models need
 the Debian package `rumur`.
