@@ -118,8 +118,8 @@ Open, and what is known of it:
   draws catch bank 30 of 30 and 20 of 20, top 28 of 30 and 20 of 20; the top's second draw
   (`--seed 2`) 28 of 30 and 18 of 20, where one survivor (`rtl/tme_bank_queue.sv:198`, a key
   signature bit of one insert-queue slot) is open and three are argued unreachable; the bank's
-  second draw 27 of 30 and 18 of 20 (86.7% by its design bench alone, under the 85% bar only
-  with the unit bench), five survivors open; the delivery partition's 30 of 30 and 20 of 20. The
+  second draw 27 of 30 and 18 of 20 (86.7% and 90% by its design bench alone, over the bars of
+  85% and 70%), five survivors open; the delivery partition's 30 of 30 and 20 of 20. The
   added cases came after the `v1.2` tag and are not part of its sign-off.
 - **Inserts that need a read** of their tag word reach 138 per 1000 cycles when lookups read
   every word every cycle, and the four_sets and five_sets runs reach 184 to 233, not the
