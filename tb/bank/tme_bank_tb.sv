@@ -2137,6 +2137,37 @@ module tme_bank_tb;
     end
     damage_injection = 1'b0;
     reset_bank(200);
+
+    // a single-bit error at every key bit of every odd way, looked up by the entry's own key
+    // before anything else reads the word, so the match rests on that bit's column alone
+    commit_percent = 0;
+    pool_take_percent = 0;
+    set = 6'(rnd());
+    keys.delete();
+    for (int w = 0; w < WAYS; w++) begin
+      keys.push_back(fresh_key(set));
+    end
+    fill(set, keys);
+    wait_credits(300);
+    pulses = corrected_pulses;
+    for (int w = 1; w < WAYS; w += 2) begin
+      for (int b = 0; b < 72; b++) begin
+        int index;
+        index = find_way(set, w);
+        inject(set, w, 128'd1 << b);
+        step();
+        idle(13);
+        lookup(table_entries[set][index].key, set);
+        step();
+        drain_pool();
+        idle(30);
+        table_entries[set][index].error = 0;
+      end
+    end
+    if (corrected_pulses - pulses != WAYS / 2 * 72) begin
+      fail($sformatf("single-bit errors at every key bit of the odd ways gave %0d corrected pulses for %0d errors",
+                     corrected_pulses - pulses, WAYS / 2 * 72));
+    end
   endtask
 
   // flush: aged entries, uncorrectable errors, held entries and queued inserts
