@@ -2689,6 +2689,20 @@ module tme_bank_tb;
     settle();
   endtask
 
+  // with every insert written and no write-back or injection waiting the unit is idle, so the
+  // holds stop after at most one more
+  task automatic check_holds_stop();
+    drain_pool();
+    wait_credits(400);
+    idle(8);
+    for (int i = 0; i < 40; i++) begin
+      step();
+      if (rsp_lookup_hold === 1'b1) begin
+        fail($sformatf("rsp_lookup_hold %0d cycles after every insert credit was back, with no write waiting", 8 + i + 1));
+      end
+    end
+  endtask
+
   // sustained traffic as the top sends it
 
   int flush_per_mille;
@@ -3449,6 +3463,7 @@ module tme_bank_tb;
         test_hot_sets(5, 1000, HOT_WAY0);
         test_hot_sets(4, 800, HOT_WORDS);
         test_pinned_set();
+        check_holds_stop();
       end
       "random": test_random();
       "reset": test_reset();
