@@ -32,6 +32,7 @@ module tme_bank_unit_tb;
   logic         rsp_lookup_valid;
   logic         rsp_lookup_hit;
   logic         rsp_lookup_fault;
+  logic         rsp_lookup_hold;
   logic [2:0]   rsp_lookup_way;
   logic [45:0]  rsp_lookup_seq;
   logic [127:0] rsp_lookup_desc;
@@ -76,6 +77,7 @@ module tme_bank_unit_tb;
     .rsp_lookup_valid  (rsp_lookup_valid),
     .rsp_lookup_hit    (rsp_lookup_hit),
     .rsp_lookup_fault  (rsp_lookup_fault),
+    .rsp_lookup_hold   (rsp_lookup_hold),
     .rsp_lookup_way    (rsp_lookup_way),
     .rsp_lookup_seq    (rsp_lookup_seq),
     .rsp_lookup_desc   (rsp_lookup_desc),
@@ -317,8 +319,29 @@ module tme_bank_unit_tb;
     end
   endtask
 
-  // drive one cycle
+  // the bank's lookup holds, one bit a cycle, newest in bit 0, sampled mid-cycle
+  logic [4:0] hold_history = '0;
+
+  always @(negedge clk) begin
+    hold_history <= {hold_history[3:0], rst_n && rsp_lookup_hold === 1'b1};
+  end
+
+  // drive one cycle, and more while a hold defers a lookup. The simulators order this bench's
+  // drives at the clock edge a cycle apart, so a lookup waits in both cycles that may be the
+  // fourth after a hold.
   task automatic step();
+    bit deferred;
+    deferred = next_lookup && (hold_history[3] || hold_history[4]);
+    next_lookup = next_lookup && !deferred;
+    drive_cycle();
+    while (deferred) begin
+      deferred = hold_history[3] || hold_history[4];
+      next_lookup = !deferred;
+      drive_cycle();
+    end
+  endtask
+
+  task automatic drive_cycle();
     model_cycle();
     req_insert_valid <= next_insert;
     req_insert_key <= next_insert_key;
