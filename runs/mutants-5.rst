@@ -6,7 +6,8 @@ draws: two in the bank, two in the delivery partition and six at the top. This r
 its answer: a case in the level's own design bench that fails with the mutant and passes without
 it, or a reason why no run can see it. rtl/ is unchanged. The bench cases and the proof came after
 release 1.2 (tag v1.2, commit 04db901) and are not part of its sign-off; the draws below ran on
-commit d8c6b3c, which holds every case of this record, unless stated otherwise.
+commit d8c6b3c, which holds every case of this record but the bank's last three commits
+(18ec858, 0c98f74, c00af75), unless stated otherwise.
 
 Each mutant was applied by hand to one instance in a scratch copy of rtl/ (a parameter on the
 instance that the survivor names), the touched run was simulated with and without it, and the
@@ -163,7 +164,7 @@ is release 1.2's, so each draw picks the same mutants as before.
      - This bench
      - Bar
      - Survivors left
-   * - tme_bank, default (bd152fd, 570 s at 4 jobs)
+   * - tme_bank, default (bd152fd, 570 s at 4 jobs; c00af75 the same)
      - 29 of 30 / 19 of 20
      - 30 of 30 / 20 of 20
      - 26 / 14
@@ -173,6 +174,16 @@ is release 1.2's, so each draw picks the same mutants as before.
      - 28 of 30 / 20 of 20
      - 26 / 14
      - ``tme_top_select.sv:450`` and ``tme_top_returns.sv:334``, argued above
+   * - tme_bank, ``--seed 2`` (c00af75, 555 s at 5 jobs)
+     - not run
+     - 29 of 30 / 18 of 20 (27 of 30 / 18 of 20 on d8c6b3c)
+     - 26 / 14
+     - ``tme_bank_rmw.sv:489`` (open), ``tme_bank_rmw.sv:421``, ``tme_bank.sv:547`` (argued below)
+   * - tme_delivery, ``--seed 2`` (d8c6b3c, 156 s at 6 jobs)
+     - not run
+     - 30 of 30 / 20 of 20
+     - 26 / 14
+     - none
    * - tme_top, ``--seed 2`` (1,060 s at 5 jobs)
      - 25 of 30 / 16 of 20 (1a7f8e7)
      - 28 of 30 / 18 of 20
@@ -183,12 +194,52 @@ is release 1.2's, so each draw picks the same mutants as before.
 The delivery partition's bench is unchanged; its two survivors of the default draw are answered by
 the proof. Its second draw (``--seed 2``, d8c6b3c, 156 s at 6 jobs) caught 30 of 30 (2 more
 proved equivalent) and 20 of 20. The bank's second draw (d8c6b3c, 464 s at 6 jobs) caught 27 of
-30 and 18 of 20 with the bank unit bench, 86.7% of all by the design bench alone, which is what
-binds at a release; its survivors are ``rtl/tme_bank_key_compare.sv:46`` (a column bit of way 5's
-comparator), ``rtl/tme_bank_rmw.sv:421`` (``!walk_step`` stuck at 1 in ``flag``),
-``rtl/tme_bank_rmw.sv:486`` (the idle term of ``hold_active`` stuck at 0),
-``rtl/tme_bank_rmw.sv:489`` (``op != OP_SCRUB`` stuck at 1 in ``beside_q``) and
-``rtl/tme_bank.sv:547`` (a descriptor SRAM's enable stuck at 1); they are open.
+30 and 18 of 20. Cases for two of its survivors came next, and the bank unit bench (an extra bench
+of the configuration, counted for coverage and mutants but not at a release) was mended, since
+its run ``test=all`` seed 2 with a random start failed the bank's hold assertion
+(``rtl/tme_bank.sv:464``) in the sign-off command's coverage build: it had left
+``rsp_lookup_hold`` unconnected and presented lookups in the fourth cycle after a hold (c00af75;
+the two simulators order that bench's drives at the clock edge a cycle apart, so a lookup now
+waits in both cycles that may be the fourth). On c00af75 the bank's default draw caught 30 of 30
+and 20 of 20 (602 s), its second draw 29 of 30 (93.3% by the design bench alone) and 18 of 20
+(555 s), and ``--only bench,coverage`` passed (15 of 15 items; 99.46% of lines, 98.89% of
+branches), each run on the bench before a change of one comment line in c00af75.
+
+.. list-table:: Survivors of the bank's second draw and their answers
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Survivor
+     - Answer
+   * - ``rtl/tme_bank_key_compare.sv:46``, way 5: a bit of key bit 3's column inverted
+     - bank bench ecc run (18ec858): a single-bit error at every key bit of every odd way, each
+       looked up by the entry's own key before anything else reads the word; 288 corrections
+       must give exactly 288 corrected pulses and every lookup must hit. With the mutant: ``BENCH
+       FAIL cycle 145467 (ecc): lookup of set 23 key 91638eec10abc3795e: hit 0, expected 1``. The
+       older sweep reached it only where the simulator's draw led a lookup there first
+   * - ``rtl/tme_bank_rmw.sv:486``, the idle term of ``hold_active`` stuck at 0
+     - bank bench hot_sets run (0c98f74): once every credit is back and no write waits, no
+       ``rsp_lookup_hold`` may come after 8 cycles (doc/bank.rst, Lookup hold: the holds stop when
+       the unit is idle with no write waiting). With the mutant: ``BENCH FAIL cycle 6206
+       (hot_sets): rsp_lookup_hold 9 cycles after the last insert credit, with no write waiting``
+   * - ``rtl/tme_bank_rmw.sv:421``, ``!walk_step`` stuck at 1 in ``flag``
+     - no run can see it, by reading the RTL: the flag reaches ``rsp_flush_request`` only while no
+       flush is active (``rtl/tme_bank.sv:508``), every step of the flush walk falls while one is,
+       and the flag is loaded again in every check step, so a walk's flag never reaches a later
+       decision. All 12 runs pass with it. Not proved by a tool
+   * - ``rtl/tme_bank.sv:547``, descriptor SRAM 0's enable stuck at 1
+     - no run can see it: address and write enable are unchanged and a read changes no stored
+       word; only the read data after a read that nobody asked for changes, and the lookup and the
+       return path use that data only in the cycle after a read that they asked for
+       (``rtl/tme_bank_lookup.sv:650``, the return unit's capture step). Argued from the RTL; all 12
+       runs pass with it
+   * - ``rtl/tme_bank_rmw.sv:489``, ``op != OP_SCRUB`` stuck at 1 in ``beside_q``
+     - open: the mutant can only end the holds earlier, when a lookup lets a scrub access through
+       while at most one insert waits. doc/bank.rst (Lookup hold) says the holds stop "when a
+       lookup lets one of its accesses through", without saying whether a scrub access counts, and
+       lists scrub write-backs among the accesses that raise holds, while the RTL never lets a
+       scrub write-back end them. The 17-cycle bound holds with the mutant, and all 12 runs pass
+       with the same cycle counts; a case needs that sentence settled first
 
 Run time
 --------

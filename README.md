@@ -118,9 +118,14 @@ Open, and what is known of it:
   draws catch bank 30 of 30 and 20 of 20, top 28 of 30 and 20 of 20; the top's second draw
   (`--seed 2`) 28 of 30 and 18 of 20, where one survivor (`rtl/tme_bank_queue.sv:198`, a key
   signature bit of one insert-queue slot) is open and three are argued unreachable; the bank's
-  second draw 27 of 30 and 18 of 20 (86.7% and 90% by its design bench alone, over the bars of
-  85% and 70%), five survivors open; the delivery partition's 30 of 30 and 20 of 20. The
-  added cases came after the `v1.2` tag and are not part of its sign-off.
+  second draw 29 of 30 and 18 of 20, where one survivor (`rtl/tme_bank_rmw.sv:489`) is open until
+  doc/bank.rst says whether a scrub access let through ends the lookup holds, and two are argued
+  unreachable; the delivery partition's 30 of 30 and 20 of 20. The added cases came after the
+  `v1.2` tag and are not part of its sign-off.
+- **Bank unit bench at release 1.2**: it ignored `rsp_lookup_hold`, so outside the release bars
+  (which leave this extra bench out) the bank's coverage check failed on the bank's hold
+  assertion in its seed-2 run; mended after `v1.2` (runs/mutants-5.rst). Its drives at the clock
+  edge fall a cycle apart in the two simulators, so its lookups wait two cycles per hold.
 - **Inserts that need a read** of their tag word reach 138 per 1000 cycles when lookups read
   every word every cycle, and the four_sets and five_sets runs reach 184 to 233, not the
   specification's 250. Where the insert needs no read, as into an empty set, the bank reaches 250
