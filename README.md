@@ -99,8 +99,8 @@ The lock check ran in the release run's clone, which has the locked limits besid
 at every level. The records in runs/signoff.csv were written by runs with `--record` on the same
 layouts before the release run, since the sign-off command takes no `--record` with `--release`.
 
-Commits after `v1.2` add bench cases for the surviving mutants, a proof of the delivery queue and
-documents; rtl/, constraints and the flow are release 1.2's. They are checked by CI, by the
+Commits after `v1.2` add bench cases for the surviving mutants, mend the bank unit bench, add a
+proof of the delivery queue and change documents; rtl/, constraints and the flow are release 1.2's. They are checked by CI, by the
 sign-off command's bench, coverage and mutants checks on their own (runs/mutants-5.rst) and by
 the proof; no whole sign-off run was made on them.
 
