@@ -79,6 +79,7 @@ module tme_wildcard
   logic [1:0][WORD_WIDTH-1:0]      buffer_word;
   logic                            buffer_lru;
   logic                            buffer_victim;
+  logic                            buffer_full_dirty;
 
   // flush walk and returns
   logic                   flushing;
@@ -555,6 +556,7 @@ module tme_wildcard
   logic                   check_allocate;
   logic                   check_mark_dirty;
   logic                   check_counts;
+  logic                   check_kept;
 
   always_comb begin
     check_bits = w4_bits;
@@ -639,6 +641,7 @@ module tme_wildcard
   logic                   dirty_request;
   logic                   dirty_entry;
   logic                   dirty_grant;
+  logic                   check_holds_port;
   logic                   scrub_request;
   logic [SET_WIDTH-1:0]   scrub_set;
   logic                   scrub_grant;
@@ -730,8 +733,13 @@ module tme_wildcard
     dirty_entry = !(buffer_valid[0] && buffer_dirty[0]);
   end
 
-  assign write_grant = write_request && !lookup_read;
-  assign dirty_grant = dirty_request && !lookup_read && !write_request;
+  // a word at the check stage with a single-bit error keeps writes off the port for that cycle, so
+  // that its correction can reach the buffer; the read-modify-write unit's own write of that word
+  // holds the correction already
+  assign check_holds_port = fresh && w4_kind != KIND_INJECT && (w4_single & w4_bits) != 2'b00
+                            && !(rmw_state != RMW_IDLE && write_request);
+  assign write_grant = write_request && !lookup_read && !check_holds_port;
+  assign dirty_grant = dirty_request && !lookup_read && !write_request && !check_holds_port;
   assign background_read_grant = background_read_request && !lookup_read && !write_request && !dirty_request;
   // the flush walk takes the scrubber's place
   assign scan_request = flushing ? walk_request : scrub_request;
@@ -768,12 +776,18 @@ module tme_wildcard
     entry_write_data = write_request ? write_word : buffer_word[dirty_entry];
   end
 
-  // check-stage actions on the buffer happen only in a cycle without a word write
-  assign check_allocate = check_counts && !entry_write && !check_resident
+  // check-stage actions on the buffer happen only in a cycle without a word write, and never evict
+  // a corrected word that waits for its write-back
+  assign check_allocate = check_counts && !entry_write && !check_resident && !buffer_full_dirty
                           && (w4_kind == KIND_LOOKUP || w4_kind == KIND_DRAIN || singles != 2'b00);
   assign check_mark_dirty = check_counts && !entry_write && check_resident && singles != 2'b00;
 
   assign check_modify = check_allocate || check_mark_dirty;
+
+  // a correction counts once it is kept for the memory, in the buffer or by the read-modify-write
+  // unit's write; one that finds both entries waiting for their write-backs stays stored for a
+  // later read to correct and count
+  assign check_kept = check_modify || (write_grant && rmw_state != RMW_IDLE);
   assign dirty_set = buffer_set[dirty_entry];
 
   // changes that make a word in the read pipeline stale
@@ -839,7 +853,9 @@ module tme_wildcard
     inject_pending_mask <= inject_mask;
   end
 
-  // buffer updates, one per cycle
+  // buffer updates, one per cycle; an entry that waits for its write-back is never the victim
+  assign buffer_full_dirty = &(buffer_valid & buffer_dirty);
+
   always_comb begin
     if (!buffer_valid[0]) begin
       buffer_victim = 1'b0;
@@ -861,7 +877,7 @@ module tme_wildcard
       if (head_resident && rmw_state == RMW_IDLE) begin
         buffer_dirty[head_resident_entry[1]] <= 1'b0;
         buffer_lru <= !head_resident_entry[1];
-      end else if (!write_broken) begin
+      end else if (!write_broken && !buffer_full_dirty) begin
         buffer_valid[buffer_victim] <= 1'b1;
         buffer_dirty[buffer_victim] <= 1'b0;
         buffer_lru <= !buffer_victim;
@@ -895,8 +911,11 @@ module tme_wildcard
   logic [SET_WIDTH-1:0]  buffer_set_next;
   logic [WORD_WIDTH-1:0] buffer_word_next;
 
-  assign buffer_drain = write_grant && write_is_drain && !write_broken;
-  assign buffer_drain_entry = head_resident && rmw_state == RMW_IDLE ? head_resident_entry[1] : buffer_victim;
+  logic                  drain_resident;
+
+  assign drain_resident = head_resident && rmw_state == RMW_IDLE;
+  assign buffer_drain = write_grant && write_is_drain && !write_broken && (drain_resident || !buffer_full_dirty);
+  assign buffer_drain_entry = drain_resident ? head_resident_entry[1] : buffer_victim;
   assign buffer_set_next = buffer_drain ? write_set : w4_set;
   assign buffer_word_next = buffer_drain ? write_word : w4_word;
 
@@ -949,10 +968,14 @@ module tme_wildcard
       ecc_corrected <= 1'b0;
       extra_corrected <= 1'b0;
     end else begin
-      ecc_corrected <= (check_counts && singles != 2'b00) || extra_corrected;
-      extra_corrected <= check_counts && (&singles);
+      ecc_corrected <= (check_counts && check_kept && singles != 2'b00) || extra_corrected;
+      extra_corrected <= check_counts && check_kept && (&singles);
     end
   end
+
+  // no lookup runs during a flush and the walk reads one word at a time, so every correction that
+  // the flush meets is kept and counted
+  assert property (@(posedge clk) disable iff (!rst_n) !(flushing && check_counts && singles != 2'b00 && !check_kept));
 
   // flush walk and returns
   logic                   walk_double;
