@@ -601,6 +601,15 @@ corrected ways of one word count 2. An error corrected by a lookup and later by 
 to the scrubber, and is not counted if the entry is consumed before the scrubber writes it back.
 A correction in a cycle with ``rst_n`` low is not counted. doc/bank.rst gives each case.
 
+In the wildcard table an error is counted when its corrected word is kept for the memory: written
+by the table's read-modify-write of that word, or held in the table's buffer of two words until
+its write-back. A held word is never replaced before its write-back, so its errors count also when
+the entry is consumed first or returned by a flush. Two corrected ways of one word count 2, and an
+error corrected by a lookup and later by the scrubber counts 1. A correction that a lookup finds
+while both buffered words wait for their write-backs, neither of them its own, is not kept. It is
+left in the memory for the scrubber or a later lookup to correct and count, and is not counted if
+the entry is consumed first.
+
 Interrupt
 ~~~~~~~~~
 

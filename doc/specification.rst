@@ -221,13 +221,15 @@ entry holds the key in bits 71:0 and the sequence number in bits 117:72. A wildc
 the key, ``src_any`` in bit 72, ``tag_any`` in bit 73 and the sequence number in bits 119:74.
 
 A lookup that reads a word with a single-bit error uses the corrected word, and the corrected word
-is written back. CNT_ECC_CORR counts each corrected single-bit error once: when the corrected word
-is written back, by a lookup's write-back or by the scrubber, when the entry that a lookup corrected
-is consumed before its write-back, or when a flush returns the entry. A double-bit error starts a
-flush (see Flush), and the entry stays stored without matching until the flush returns its cookie
-with completion status 5. The patrol scrubber uses tag-SRAM cycles that no lookup needs. It
-corrects single-bit errors, and raises its unit's flush request for an aged entry or a double-bit
-error. Entries held by a header in flight are neither scrubbed nor aged.
+is written back. CNT_ECC_CORR counts each corrected single-bit error once. A bank counts it when
+the corrected word is written back, by a lookup's write-back or by the scrubber, when the entry
+that a lookup corrected is consumed before its write-back, or when a flush returns the entry. The
+wildcard unit counts it when the corrected word is kept for its write-back (see ECC counters in
+:doc:`interface`). A double-bit error starts a flush (see Flush), and the entry stays stored
+without matching until the flush returns its cookie with completion status 5. The patrol scrubber
+uses tag-SRAM cycles that no lookup needs. It corrects single-bit errors, and raises its unit's
+flush request for an aged entry or a double-bit error. Entries held by a header in flight are
+neither scrubbed nor aged.
 
 The tag SRAMs have no write mask and hold two ways in each word. Every write of a tag word (an
 insert into a word whose other way is in use, an ECC write-back, a scrub write-back, an error
