@@ -285,7 +285,9 @@ free cycle. A written slot is freed within 17 cycles as well, and a descriptor w
 within 19. While the holds go on, every fourth cycle is free of lookups, and an access waits at
 most 3 cycles. An insert without a read then takes one free cycle, so such inserts get through at
 one every fourth cycle, and an insert that needs a read takes two, so at least one such insert
-gets through every eighth cycle. The top then loses at most one header cycle in four.
+gets through every eighth cycle. One lookup cycle in four is the bank's own cost. The top can lose
+more header cycles, because the postings that the holds delayed fill the pool's reserve while they
+are in flight (see Throughput in :doc:`specification`).
 
 The design bench's hot_sets run rotates lookups over four and over five sets of 8 entries, each
 lookup on the way-0 key of its set with the tag XORed with 0x715, which keeps the set and the key

@@ -747,8 +747,10 @@ port, or states that their order is free.
      - ``hdr_ready`` is 0 until the drain ends. The outcome of every header is unchanged.
    * - Headers every cycle whose lookups read the tag SRAM that a bank needs for an insert, an
        ECC write-back or an error injection
-     - ``hdr_ready`` is 0 for single cycles, at most one in four, until the bank's writes are done
-       (see Throughput in :doc:`specification`). The outcome of every header is unchanged.
+     - ``hdr_ready`` is 0 in one cycle in four for the holds, and in further cycles while the
+       postings that the holds delayed are in flight and fill the pool's reserve (see Held entries
+       and the pool, and Throughput, in :doc:`specification`), until the bank's writes are done.
+       The outcome of every header is unchanged.
    * - A posting that crosses an unexpected header still in flight
      - The header, ahead of the posting, leaves as unexpected. If the posting would match that
        header, or more than 16 unexpected headers ahead of it are missing from its count, a flush

@@ -405,15 +405,17 @@ cycle. The reasons are as follows.
   entry needs a read and a write. A lookup wins the SRAMs, and inserts take the cycles that lookups
   leave. The descriptor SRAM is reserved only for a way whose key is equal to the header's or one
   bit off as read, so a signature match alone does not hold back a queued descriptor write. When
-  lookups have held back a tag-SRAM access of the bank's read-modify-write unit, a descriptor
-  write or the release of a written queue slot in 8 cycles running, the bank raises its lookup
-  hold, the top keeps ``hdr_ready`` at 0 for one cycle, and the bank's lookup port is empty 4
-  cycles later, which frees every tag SRAM for the access. The bank then asks for every fourth
-  cycle while its writes back up (see :doc:`bank`, Lookup hold). One insert every fourth cycle
-  therefore drains from the pending-insert queue (depth 8) while lookups arrive every cycle,
-  whatever sets they read, at a cost of at most one header cycle in four while the holds go on;
-  inserts that each need a read drain at one every eighth cycle or faster when every lookup reads
-  their SRAM. A posting is visible to lookups from the queue until its tag word is written.
+  lookups have held back a tag-SRAM access of the bank's read-modify-write unit, a descriptor write
+  or the release of a written queue slot in 8 cycles running, the bank raises its lookup hold, the
+  top keeps ``hdr_ready`` at 0 for one cycle, and the bank's lookup port is empty 4 cycles later,
+  which frees every tag SRAM for the access. The bank then asks for every fourth cycle while its
+  writes back up (see :doc:`bank`, Lookup hold). One insert every fourth cycle therefore drains
+  from the pending-insert queue (depth 8) while lookups arrive every cycle, whatever sets they
+  read, at a cost of one header cycle in four for the holds, and of further cycles while the
+  postings that the holds delayed are in flight and fill the pool's reserve (see Held entries and
+  the pool); inserts that each need a read drain at one every eighth cycle or faster when every
+  lookup reads their SRAM. A posting is visible to lookups from the queue until its tag word is
+  written.
 * The wildcard unit keeps each entry's valid bit and an 8-bit key signature in flip-flops, and its
   most recently read sets in a write-through buffer, so it reads its SRAM only for a likely hit
   outside that buffer.
@@ -424,10 +426,11 @@ cycle. The reasons are as follows.
   The flit rate of one a cycle is therefore specified for aligned buffers.
 
 Header admission stops during a pool drain and a flush, when verdict credits, insert credits or
-wildcard queue credits run out, while returns wait for cycles without a header verdict, and for
-single cycles, at most one in four, while a bank's tag writes wait for its lookups. The throughput figures hold for workloads in which drains are rare. The
-posting rate also needs wildcard postings spread over several wildcard sets (see Wildcard rate in
-one context).
+wildcard queue credits run out, while returns wait for cycles without a header verdict, while the
+pool's entries, the headers in flight that may add one and the pool's reserve fill the pool, and in
+one cycle in four while a bank's tag writes wait for its lookups. The throughput figures hold for
+workloads in which drains are rare. The posting rate also needs wildcard postings spread over
+several wildcard sets (see Wildcard rate in one context).
 
 With unexpected messages the rates also need the host to count every notification that it has
 accepted, because a posting whose count misses more than 16 unexpected verdicts starts a flush
@@ -445,19 +448,23 @@ rate of one key into one bank set, of any-source postings over eight contexts an
 headers on a set that holds a long-lived entry, and ``two_set_post_permille``, the posting rate
 while headers alternate between two occupied sets of one bank and postings go to its other sets
 every fourth cycle, once in each bank. It is 250 in each, with no stall of ``post_ready``.
-``one_set_post_permille`` is the lowest posting rate while 200 headers go to one set of a bank, then
-200 to a second and 200 to a third, the first header of each set reading one word of it and the
-others the rest, with postings every fourth cycle; it is 250 in each bank.
+``one_set_post_permille`` is the lowest posting rate while 200 headers go to one set of a bank,
+then 200 to a second and 200 to a third, the first header of each set reading one word of it and
+the others the rest, with postings every fourth cycle; it is 250 in each bank.
 ``wildcard_two_set_post_permille`` is the rate of wildcard postings to empty sets, one every fourth
 cycle, while headers of other sources alternate every cycle over two wildcard sets that hold
-postings; it is 250. The bank unit bench's
-two_sets test runs the same case at the bank's ports. In the burst run's ``hot_set_post_permille`` and ``hot_set_header_permille``, headers rotate over four
+postings; it is 250. The bank unit bench's two_sets test runs the same case at the bank's ports. In
+the burst run's ``hot_set_post_permille`` and ``hot_set_header_permille``, headers rotate over four
 sets of one bank that hold 8 postings each, every header on its set's way-0 key with the tag XORed
 with 0x715 (the same set and key signature, so every lookup reads tag SRAM 0), and postings go to
-empty sets of the bank every fourth cycle. Over a window of 160 cycles, 60 cycles after the
-streams start, postings were accepted at 250 and headers at 750 per 1000 cycles, with
-``post_ready`` never held at 0 for more than one cycle. The testbench's figures are not yet kept
-as a record in runs/.
+empty sets of the bank every fourth cycle. Over a window of 160 cycles, 60 cycles after the streams
+start, postings were accepted at 250 per 1000 cycles, with ``post_ready`` never held at 0 for more
+than one cycle, and headers at 750 (seeds 1 to 3 and 5 to 8, at 47bc82e). The postings that the holds delay are
+accepted in bursts, one every other cycle, and while one is in flight every header counts against
+the pool's reserve, so the top loses more than the holds' cycles: at the top's ports this workload
+took 687 to 750 headers per 1000 cycles over eight seeds with postings into empty sets, and about
+700 with postings into sets with room. The testbench's figures are not yet kept as a record in
+runs/.
 
 The bank's design bench (tb/bank/tme_bank_tb.sv) runs the case at the bank's ports: its two_sets
 run rotates lookups over two occupied sets of one bank and its three_sets run over three, each

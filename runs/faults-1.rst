@@ -70,7 +70,8 @@ raises the registered output ``rsp_lookup_hold``; the top closes hdr_ready for o
 lookup port is empty 4 cycles after the hold. The access is granted at most 17 cycles after its
 first refusal. Waiting inserts are taken in turn. Inserts that need a read of their word get 125 to
 140 per 1000 cycles, so the four_sets and five_sets runs reach 184 to 233 (seeds 1 to 8, was 79 to
-191 and 108 to 205), not 250. Headers lose at most one cycle in four while holds run.
+191 and 108 to 205), not 250. Headers lose one cycle in four to the holds, and the top can lose more while the postings
+that the holds delayed are in flight (doc/specification.rst, Throughput).
 
 Shift mode. The shift constraints leave scan_en free, so an outside timer passes the clock through
 every clock gate. The flow's own timer passes it even with the enable held at 1 (its shift pass

@@ -58,7 +58,7 @@ estimates. Release 1.1's figures follow in brackets where they differ.
 | Match rate (workload run) | 1000 per 1000 cycles | 1000 | top bench workload, signoff-8 |
 | Payload flit rate | 1000 per 1000 cycles | 1000 | top bench workload, signoff-8 |
 | Posting rate | 250 per 1000 cycles | 250 | top bench workload, signoff-8 |
-| Posting rate while headers rotate over occupied sets of one bank | 250 per 1000 cycles | two or three sets 250; four or five sets with every lookup on way 0's word 250, headers 750 to 772 per 1000 (1.1: 0); four_sets and five_sets runs 184 to 212 and 190 to 233 (1.1: 79 to 191, 108 to 205); inserts that need a read 138 | top bench burst, signoff-8; `make hot-sets`, seeds 1 to 8, at 59d74ff |
+| Posting rate while headers rotate over occupied sets of one bank | 250 per 1000 cycles | two or three sets 250; four or five sets with every lookup on way 0's word 250 (1.1: 0), headers 687 to 750 per 1000 with postings into empty sets and about 700 with postings into sets with room; four_sets and five_sets runs 184 to 212 and 190 to 233 (1.1: 79 to 191, 108 to 205); inserts that need a read 138 | top bench burst, signoff-8 (250 postings, 750 headers); header range at the top's ports over seeds 1 to 8 (doc/specification.rst, Throughput); `make hot-sets`, seeds 1 to 8, at 59d74ff |
 | Longest wait of a refused bank access | none set | 17 cycles from its first refusal (by the RTL), 63 cycles seen for an insert credit | doc/bank.rst; bank bench hot_sets |
 | Header accept to verdict at the delivery partition | 12 cycles | 11 | top bench latency, signoff-8 |
 | Bank, sign-off setup / hold | 0 ps | +33.8 at SS / +9.9 at FF (1.1: +41.6 / +9.9) | bank-route-9, signoff-8 |
