@@ -107,6 +107,7 @@ class tme_tb_test;
       "count_queue_full": test_count_queue_full();
       "count_scrub": test_count_scrub();
       "count_flush_reset": test_count_flush_reset();
+      "count_wildcard": test_count_wildcard();
       "counts": test_counts();
       default: sb.error($sformatf("unknown test %s", test_name));
     endcase
@@ -4518,6 +4519,7 @@ class tme_tb_test;
       test_count_two_ways();
       test_count_scrub();
       test_count_flush_reset();
+      test_count_wildcard();
     endtask
 
     task test_count_commit();
@@ -4852,6 +4854,254 @@ class tme_tb_test;
         count_check({name, ", after rst_n"});
         count_sets_used.delete();
       end
+    endtask
+
+    // the wildcard scrubber's last visit that the case saw
+    int scrub_seen_set;
+    longint scrub_seen_cycle;
+
+    // the set that the wildcard scrubber visits that many cycles from now. The scrubber takes one set every 65
+    // cycles while the table is idle, as built; a wrong guess only lengthens the wait for its next visit
+    function int scrub_set_ahead(int unsigned cycles);
+      return int'((longint'(scrub_seen_set) + (sb.cycle + longint'(cycles) - scrub_seen_cycle) / 65) % 64);
+    endfunction
+
+    function bit wildcard_free(int set);
+      foreach (model.stored[i]) begin
+        if (model.stored[i].unit == WILDCARD_UNIT && model.stored[i].set == set) begin
+          return 1'b0;
+        end
+      end
+      return 1'b1;
+    endfunction
+
+    function logic [15:0] wildcard_context(int set);
+      logic [5:0] high;
+      high = 6'(random_range(0, 63));
+      return {high, high ^ 6'(set), 4'h0};
+    endfunction
+
+    // the scrubber's visit of a set with an error, seen in the count; the count is checked 300 cycles later,
+    // so that a second count of an error in the set before it shows too. After headers, a visit seen at the
+    // first read may have come before their lookups
+    task scrub_visit(int set, bit after_headers, string name);
+      logic [31:0] data;
+      int reads;
+      model.errors_corrected();
+      data = 32'd0;
+      reads = 0;
+      while (reads < 80 && data < model.count_ecc_corrected) begin
+        status_settle();
+        apb_read(REG_CNT_ECC_CORR, data);
+        reads++;
+      end
+      if (after_headers && reads == 1) begin
+        sb.error($sformatf("%s not exercised: the scrubber passed the sets before the first count read", name));
+      end
+      scrub_seen_set = set;
+      scrub_seen_cycle = sb.cycle - 100;
+      step(300);
+      count_check(name);
+    endtask
+
+    // lookups that correct an error in a stored wildcard posting next to a word write or in a full entry
+    // buffer, and the scrubber's pass after them: each error counts once. A probe error in the set after the
+    // case's sets shows that the scrubber has passed them, and the sets are chosen so that it comes soon after
+    // the headers
+    task test_count_wildcard();
+      logic [71:0] bank_keys[6];
+      logic [71:0] wildcard_keys[6];
+      logic [31:0] bank_cookies[6];
+      logic [31:0] wildcard_cookies[6];
+      logic [71:0] probe_key;
+      logic [71:0] insert_key;
+      logic [31:0] probe_cookie;
+      logic [31:0] insert_cookie;
+      logic [15:0] context_id;
+      logic [23:0] source;
+      int unsigned ids[$];
+      int unsigned start;
+      int places[3][2] = '{'{0, 1}, '{2, 3}, '{0, 5}};
+      int sets[6];
+      int set;
+      int other_set;
+      string name;
+      post_q.count_mode = COUNT_HOST;
+
+      // the reset rounds before leave the overflow state set
+      wait_idle(2000, "wildcard count cases");
+      if (model.overflow) begin
+        overflow_clear(sb.returns_seen, 1'b1, "wildcard count cases: OVF_CLEAR");
+        sb.host_release();
+      end
+
+      // the scrubber's place
+      set = random_range(0, 63);
+      while (!wildcard_free(set)) begin
+        set = (set + 1) % 64;
+      end
+      probe_key = make_key(wildcard_context(set), 24'(random_word()), random_word());
+      probe_cookie = post_push(probe_key, 1'b0, 1'b1, buffer_address(0), 0);
+      wait_idle(2000, "wildcard scrubber's place: posting stored");
+      inject(WILDCARD_UNIT, set, 0, random_range(0, 119), -1);
+      model.single_error(probe_cookie);
+      scrub_visit(set, 1'b0, $sformatf("wildcard scrubber's place, set %0d", set));
+      ids.delete();
+      ids.push_back(header_push(wildcard_peer(probe_key, 1'b0, 1'b1), 0));
+      wait_idle(2000, "wildcard scrubber's place");
+      expect_outcome(ids[0], probe_cookie, "wildcard scrubber's place: the posting matched");
+
+      // a header's lookup corrects way 0, and an insert into another set is accepted 6 cycles before to 6 after
+      for (int offset = -6; offset <= 6; offset++) begin
+        set = scrub_set_ahead(900);
+        while (!wildcard_free(set) || !wildcard_free((set + 1) % 64)) begin
+          set = (set + 1) % 64;
+        end
+        do begin
+          other_set = random_range(0, 63);
+        end while (other_set == set || other_set == (set + 1) % 64 || !wildcard_free(other_set));
+        context_id = wildcard_context(set);
+        source = 24'(random_word());
+        do begin
+          bank_keys[0] = make_key(context_id, source, random_word());
+        end while (!posting_safe(bank_keys[0], 1'b0, 1'b0));
+        wildcard_keys[0] = make_key(context_id, source, random_word());
+        probe_key = make_key(wildcard_context((set + 1) % 64), 24'(random_word()), random_word());
+        insert_key = make_key(wildcard_context(other_set), 24'(random_word()), random_word());
+        name = $sformatf("wildcard insert round, set %0d, insert at header %s%0d", set, offset < 0 ? "-" : "+",
+                         offset < 0 ? -offset : offset);
+        bank_cookies[0] = post_push(bank_keys[0], 1'b0, 1'b0, buffer_address(0), 0);
+        wildcard_cookies[0] = post_push(wildcard_keys[0], 1'b0, 1'b1, buffer_address(0), 0);
+        probe_cookie = post_push(probe_key, 1'b0, 1'b1, buffer_address(0), 0);
+        wait_idle(2000, {name, ": postings stored"});
+        start = model.count_ecc_corrected;
+
+        // errors in the set and the probe's set
+        inject(WILDCARD_UNIT, set, 0, random_range(0, 119), -1);
+        model.single_error(wildcard_cookies[0]);
+        inject(WILDCARD_UNIT, (set + 1) % 64, 0, random_range(0, 119), -1);
+        model.single_error(probe_cookie);
+        step(120);
+        count_check({name, ", before the header"});
+
+        // the older bank posting wins, and the wildcard posting stays stored
+        hold_sources(1'b1);
+        ids.delete();
+        ids.push_back(header_push(bank_keys[0], 0));
+        insert_cookie = post_push(insert_key, 1'b0, 1'b1, buffer_address(0), 0);
+        model.error_corrected(wildcard_cookies[0]);
+        launch(6 + offset, 6, name);
+        scrub_visit((set + 1) % 64, 1'b1, {name, ", after the scrubber's visit"});
+        $display("count %s: CNT_ECC_CORR rose by %0d for one error and the probe", name,
+                 model.count_ecc_corrected - start);
+
+        // the postings afterwards
+        ids.push_back(header_push(bank_keys[0], 0));
+        ids.push_back(header_push(wildcard_peer(insert_key, 1'b0, 1'b1), 0));
+        ids.push_back(header_push(wildcard_peer(probe_key, 1'b0, 1'b1), 0));
+        wait_idle(2000, name);
+        expect_outcome(ids[0], bank_cookies[0], {name, ": the bank posting matched"});
+        expect_outcome(ids[1], wildcard_cookies[0], {name, ": the wildcard posting stayed stored"});
+        expect_outcome(ids[2], insert_cookie, {name, ": the inserted posting matched"});
+        expect_outcome(ids[3], probe_cookie, {name, ": the probe's posting matched"});
+      end
+
+      // six sets, two with errors, next to each other in the scrubber's order; headers in six consecutive
+      // cycles take the bank postings, the sets with errors at the given places
+      for (int round = 0; round < 3; round++) begin
+        int error_set;
+        error_set = scrub_set_ahead(1100);
+        while (!wildcard_free(error_set) || !wildcard_free((error_set + 1) % 64)
+               || !wildcard_free((error_set + 2) % 64)) begin
+          error_set = (error_set + 1) % 64;
+        end
+        foreach (sets[i]) begin
+          sets[i] = -1;
+        end
+        sets[places[round][0]] = error_set;
+        sets[places[round][1]] = (error_set + 1) % 64;
+        foreach (sets[i]) begin
+          bit used;
+          while (sets[i] < 0) begin
+            set = random_range(0, 63);
+            used = !wildcard_free(set) || (set - error_set + 64) % 64 < 3;
+            foreach (sets[j]) begin
+              used |= sets[j] == set;
+            end
+            if (!used) begin
+              sets[i] = set;
+            end
+          end
+        end
+        name = $sformatf("wildcard buffer round %0d, errors in sets %0d and %0d, headers %0d and %0d of 6", round,
+                         error_set, (error_set + 1) % 64, places[round][0] + 1, places[round][1] + 1);
+        probe_key = make_key(wildcard_context((error_set + 2) % 64), 24'(random_word()), random_word());
+        foreach (sets[i]) begin
+          context_id = wildcard_context(sets[i]);
+          source = 24'(random_word());
+          do begin
+            bank_keys[i] = make_key(context_id, source, random_word());
+          end while (!posting_safe(bank_keys[i], 1'b0, 1'b0));
+          wildcard_keys[i] = make_key(context_id, source, random_word());
+        end
+
+        // the sets with errors are written last, so that the buffer holds only their words, which the
+        // injections take out of it; every lookup then reads the memory
+        probe_cookie = post_push(probe_key, 1'b0, 1'b1, buffer_address(0), 0);
+        foreach (sets[i]) begin
+          bank_cookies[i] = post_push(bank_keys[i], 1'b0, 1'b0, buffer_address(0), 0);
+        end
+        foreach (sets[i]) begin
+          if (i != places[round][0] && i != places[round][1]) begin
+            wildcard_cookies[i] = post_push(wildcard_keys[i], 1'b0, 1'b1, buffer_address(0), 0);
+          end
+        end
+        for (int i = 0; i < 2; i++) begin
+          wildcard_cookies[places[round][i]] = post_push(wildcard_keys[places[round][i]], 1'b0, 1'b1,
+                                                         buffer_address(0), 0);
+        end
+        wait_idle(2000, {name, ": postings stored"});
+        start = model.count_ecc_corrected;
+
+        for (int i = 0; i < 2; i++) begin
+          inject(WILDCARD_UNIT, sets[places[round][i]], 0, random_range(0, 119), -1);
+          model.single_error(wildcard_cookies[places[round][i]]);
+        end
+        inject(WILDCARD_UNIT, (error_set + 2) % 64, 0, random_range(0, 119), -1);
+        model.single_error(probe_cookie);
+        step(120);
+        count_check({name, ", before the headers"});
+
+        // the older bank postings win
+        hold_sources(1'b1);
+        ids.delete();
+        foreach (sets[i]) begin
+          ids.push_back(header_push(bank_keys[i], 0));
+        end
+        for (int i = 0; i < 2; i++) begin
+          model.error_corrected(wildcard_cookies[places[round][i]]);
+        end
+        launch_headers(6, name);
+        scrub_visit((error_set + 2) % 64, 1'b1, {name, ", after the scrubber's visit"});
+        $display("count %s: CNT_ECC_CORR rose by %0d for two errors and the probe", name,
+                 model.count_ecc_corrected - start);
+
+        // the postings afterwards
+        foreach (sets[i]) begin
+          expect_outcome(ids[i], bank_cookies[i], {name, ": the bank posting matched"});
+        end
+        ids.delete();
+        foreach (sets[i]) begin
+          ids.push_back(header_push(bank_keys[i], 0));
+        end
+        ids.push_back(header_push(wildcard_peer(probe_key, 1'b0, 1'b1), 0));
+        wait_idle(2000, name);
+        foreach (sets[i]) begin
+          expect_outcome(ids[i], wildcard_cookies[i], {name, ": the wildcard posting stayed stored"});
+        end
+        expect_outcome(ids[6], probe_cookie, {name, ": the probe's posting matched"});
+      end
+      check_status("wildcard count cases");
     endtask
 
     task test_payload();
