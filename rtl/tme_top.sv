@@ -117,6 +117,8 @@ module tme_top
   logic [SEQ_WIDTH-1:0]   wild_insert_seq;
   logic [DESC_WIDTH-1:0]  wild_insert_desc;
   logic                   wild_insert_credit;
+  logic                   wild_lookup_hold;
+  logic                   wild_lookup_hold_q;
   logic                   wild_lookup_valid;
   logic [KEY_WIDTH-1:0]   wild_lookup_key;
   logic [SET_WIDTH-1:0]   wild_lookup_set;
@@ -315,17 +317,35 @@ module tme_top
 
   // ingress
   assign post_allowed = cfg_valid & credit_ok & post_return_ok;
-  assign hdr_allowed = cfg_valid & hdr_pool_ok & hdr_return_ok & ~flushing & ~flush_start & ~|bank_lookup_hold_q;
+  assign hdr_allowed = cfg_valid & hdr_pool_ok & hdr_return_ok & ~flushing & ~flush_start & ~|bank_lookup_hold_q
+                       & ~wild_lookup_hold_q;
 
-  // lookup holds of the banks, port registers; a hold keeps hdr_ready at 0 for one cycle, so the
-  // bank gets no lookup four cycles after it raised the hold
+  // lookup holds of the banks and the wildcard unit, port registers; a hold keeps hdr_ready at 0 for
+  // one cycle, so the bank gets no lookup four cycles after it raised the hold, and the wildcard
+  // unit none three cycles after (its stage 1 is empty a cycle later)
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       bank_lookup_hold_q <= '0;
+      wild_lookup_hold_q <= 1'b0;
     end else begin
       bank_lookup_hold_q <= bank_lookup_hold;
+      wild_lookup_hold_q <= wild_lookup_hold;
     end
   end
+
+  // the wildcard unit's write-back takes the cycle without a lookup that its hold asks for. The
+  // check starts at the first reset, as a random start state breaks it before; its flag drives no
+  // logic
+  bit wild_hold_checked = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      wild_hold_checked <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!core_rst_n || !wild_hold_checked)
+                   !(wild_lookup_valid && $past(wild_lookup_hold, 3)));
 
   tme_top_ingress u_ingress (
     .clk                (clk),
@@ -901,7 +921,8 @@ module tme_top
     .return_cookie   (wild_return_cookie),
     .return_status   (wild_return_status),
     .return_seq      (wild_return_seq),
-    .ecc_corrected   (wild_ecc_corrected)
+    .ecc_corrected   (wild_ecc_corrected),
+    .lookup_hold     (wild_lookup_hold)
   );
 
   // apb register file and crossings

@@ -56,7 +56,10 @@ module tme_wildcard
   output logic [DESC_COOKIE_WIDTH-1:0] return_cookie,
   output logic [3:0]                   return_status,
   output logic [SEQ_WIDTH-1:0]         return_seq,
-  output logic                         ecc_corrected
+  output logic                         ecc_corrected,
+
+  // a cycle without a lookup, asked of the top for a waiting write-back
+  output logic                         lookup_hold
 );
 
   localparam int WORD_WIDTH = 2 * ENTRY_WIDTH;
@@ -641,6 +644,7 @@ module tme_wildcard
   logic                   dirty_request;
   logic                   dirty_entry;
   logic                   dirty_grant;
+  logic                   writeback_first;
   logic                   check_holds_port;
   logic                   scrub_request;
   logic [SET_WIDTH-1:0]   scrub_set;
@@ -738,8 +742,11 @@ module tme_wildcard
   // holds the correction already
   assign check_holds_port = fresh && w4_kind != KIND_INJECT && (w4_single & w4_bits) != 2'b00
                             && !(rmw_state != RMW_IDLE && write_request);
-  assign write_grant = write_request && !lookup_read && !check_holds_port;
-  assign dirty_grant = dirty_request && !lookup_read && !write_request && !check_holds_port;
+  // while both buffered words wait for their write-backs, no lookup word can enter the buffer, so a
+  // write-back goes ahead of other writes
+  assign writeback_first = buffer_full_dirty && dirty_request;
+  assign write_grant = write_request && !lookup_read && !check_holds_port && !writeback_first;
+  assign dirty_grant = dirty_request && !lookup_read && (!write_request || writeback_first) && !check_holds_port;
   assign background_read_grant = background_read_request && !lookup_read && !write_request && !dirty_request;
   // the flush walk takes the scrubber's place
   assign scan_request = flushing ? walk_request : scrub_request;
@@ -759,7 +766,7 @@ module tme_wildcard
     if (lookup_read) begin
       entry_address = s1_set;
       read_kind = KIND_LOOKUP;
-    end else if (write_request) begin
+    end else if (write_request && !writeback_first) begin
       entry_address = write_set;
       read_kind = KIND_LOOKUP;
     end else if (dirty_request) begin
@@ -773,7 +780,7 @@ module tme_wildcard
       read_kind = KIND_SCRUB;
     end
     read_word_set = entry_address;
-    entry_write_data = write_request ? write_word : buffer_word[dirty_entry];
+    entry_write_data = (write_request && !writeback_first) ? write_word : buffer_word[dirty_entry];
   end
 
   // check-stage actions on the buffer happen only in a cycle without a word write, and never evict
@@ -957,6 +964,29 @@ module tme_wildcard
     end else if (!scrub_request) begin
       scrub_timer <= scrub_timer + 1'b1;
       scrub_request <= scrub_timer == SCRUB_WIDTH'(SCRUB_INTERVAL - 1);
+    end
+  end
+
+  // lookup hold. A write-back that lookup reads have kept from the port in 8 cycles running asks the
+  // top for a cycle without a lookup; the top keeps hdr_ready at 0 for one cycle, and stage 1 is then
+  // empty 4 cycles after the hold, which gives the port to the write-back
+  localparam int WRITEBACK_REFUSALS = 8;
+  logic       writeback_refused;
+  logic [2:0] writeback_refused_count;
+
+  assign writeback_refused = dirty_request && lookup_read;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      writeback_refused_count <= 3'd0;
+      lookup_hold <= 1'b0;
+    end else begin
+      if (!writeback_refused) begin
+        writeback_refused_count <= 3'd0;
+      end else begin
+        writeback_refused_count <= writeback_refused_count + 3'd1;
+      end
+      lookup_hold <= writeback_refused && writeback_refused_count == 3'(WRITEBACK_REFUSALS - 1);
     end
   end
 

@@ -50,6 +50,8 @@ module tme_wildcard_tb;
   logic [3:0]                   return_status;
   logic [SEQ_WIDTH-1:0]         return_seq;
   logic                         ecc_corrected;
+  // the unit's hold asks for a cycle without a lookup; this bench's lookups do not follow it
+  logic                         lookup_hold;
 
   tme_wildcard #(
     .SCRUB_INTERVAL (SCRUB_INTERVAL)
@@ -97,7 +99,8 @@ module tme_wildcard_tb;
     .return_cookie  (return_cookie),
     .return_status  (return_status),
     .return_seq     (return_seq),
-    .ecc_corrected  (ecc_corrected)
+    .ecc_corrected  (ecc_corrected),
+    .lookup_hold    (lookup_hold)
   );
 
   initial clk = 1'b0;
