@@ -108,6 +108,7 @@ class tme_tb_test;
       "count_scrub": test_count_scrub();
       "count_flush_reset": test_count_flush_reset();
       "count_wildcard": test_count_wildcard();
+      "count_wildcard_waiting": test_count_wildcard_waiting();
       "counts": test_counts();
       default: sb.error($sformatf("unknown test %s", test_name));
     endcase
@@ -4520,6 +4521,7 @@ class tme_tb_test;
       test_count_scrub();
       test_count_flush_reset();
       test_count_wildcard();
+      test_count_wildcard_waiting();
     endtask
 
     task test_count_commit();
@@ -5102,6 +5104,135 @@ class tme_tb_test;
         expect_outcome(ids[6], probe_cookie, {name, ": the probe's posting matched"});
       end
       check_status("wildcard count cases");
+    endtask
+
+    // four wildcard sets hold a tag-wildcard posting each, in way 0, and two of them a single-bit error. A header
+    // whose lookup corrects the word of the first, one that corrects the second, then headers of other sources
+    // alternating every cycle over the other two sets; from the first header, wildcard postings to empty sets
+    // arrive every fourth cycle. The corrected words wait in the entry buffer for their write-backs while the
+    // lookups of the other two sets read the memory; postings are counted over 160 cycles from the 40th cycle
+    // after the first header, and the count of corrected errors is read after the scrubber has passed every set.
+    // +waiting_errors=N injects N errors (0 to 2, default 2) for a run of the case alone
+    task test_count_wildcard_waiting();
+      logic [15:0] contexts[$];
+      logic [31:0] stored_cookies[4];
+      int unsigned stored_ids[4];
+      logic [31:0] post_cookies[$];
+      int unsigned post_ids[$];
+      int low;
+      int high;
+      int errors;
+      int unsigned postings;
+      int unsigned headers;
+      int unsigned early;
+      int unsigned window;
+      int unsigned stall;
+      int unsigned longest;
+      longint first_header;
+      longint post_start;
+      longint header_start;
+      longint rate;
+      string name;
+      errors = 2;
+      void'($value$plusargs("waiting_errors=%d", errors));
+      name = $sformatf("wildcard waiting write-backs, %0d errors", errors);
+      post_q.count_mode = COUNT_STREAM;
+      wait_idle(2000, {name, ": start"});
+      if (model.overflow) begin
+        overflow_clear(sb.returns_seen, 1'b1, {name, ": OVF_CLEAR"});
+        sb.host_release();
+      end
+      for (int k = 0; k < 64; k++) begin
+        model.count_bounds(WILDCARD_UNIT, wildcard_set(16'h0d00 + 16'(k << 4)), sb.cycle, low, high);
+        if (high == 0) begin
+          contexts.push_back(16'h0d00 + 16'(k << 4));
+        end
+      end
+      postings = contexts.size() - 4;
+      if (postings < 52) begin
+        sb.error($sformatf("%s: only %0d empty wildcard sets", name, contexts.size()));
+        return;
+      end
+      headers = 4 * postings + 40;
+      window = 160;
+      for (int s = 0; s < 4; s++) begin
+        stored_cookies[s] = post_push(make_key(contexts[s], 24'h000033, 32'h0), 1'b0, 1'b1, buffer_address(0), 0);
+      end
+      wait_idle(1000, {name, ": postings stored"});
+      for (int s = 0; s < errors; s++) begin
+        inject(WILDCARD_UNIT, wildcard_set(contexts[s]), 0, random_range(0, 119), -1);
+        model.single_error(stored_cookies[s]);
+      end
+      step(100);
+      count_check({name, ", before the headers"});
+
+      hold_sources(1'b1);
+      post_q.gap = 4;
+      for (int unsigned i = 0; i < postings; i++) begin
+        post_cookies.push_back(post_push(make_key(contexts[4 + i], 24'h000044, 32'h0), 1'b0, 1'b1,
+                                         buffer_address(0), 0));
+      end
+      for (int unsigned i = 0; i < headers; i++) begin
+        void'(header_push(make_key(contexts[i < 2 ? i : 2 + i % 2], 24'h000100 + 24'(i % 5), 32'(i % 64 + 1)), 0));
+      end
+      post_start = sb.count_post;
+      header_start = sb.count_header;
+      hold_sources(1'b0);
+      while (sb.count_header == header_start) begin
+        step(1);
+      end
+      first_header = sb.cycle;
+      step(28);
+      early = sb.count_post - post_start;
+      if (early < 8) begin
+        sb.error($sformatf("%s: %0d postings accepted in the 28 cycles after the first header, expected 8", name, early));
+      end
+      step(12);
+      post_start = sb.count_post;
+      header_start = sb.count_header;
+      stall = 0;
+      longest = 0;
+      repeat (window) begin
+        step(1);
+        if (post_q.pending() > 0 && !seen_post_ready) begin
+          stall++;
+          if (stall > longest) begin
+            longest = stall;
+          end
+        end else begin
+          stall = 0;
+        end
+      end
+      rate = (sb.count_post - post_start) * 1000 / window;
+      $display("RATE wildcard_waiting_post_permille %0d", rate);
+      $display("%s: %0d postings and %0d headers in %0d cycles from cycle 40 after the first header, longest post_ready stall %0d cycles",
+               name, sb.count_post - post_start, sb.count_header - header_start, window, longest);
+      if (sb.count_post - post_start < window / 4) begin
+        sb.error($sformatf("%s: %0d postings in %0d cycles while headers alternate over two wildcard sets that hold postings, expected %0d",
+                           name, sb.count_post - post_start, window, window / 4));
+      end
+      wait_idle(4000, {name, ": headers"});
+      post_q.gap = 1;
+
+      // the scrubber visits each set every 65 cycles while the table is idle
+      step(64 * 70);
+      model.errors_corrected();
+      count_check({name, ", after the scrubber's pass"});
+
+      for (int s = 0; s < 4; s++) begin
+        stored_ids[s] = header_push(make_key(contexts[s], 24'h000033, 32'h5), 0);
+      end
+      for (int unsigned i = 0; i < postings; i++) begin
+        post_ids.push_back(header_push(make_key(contexts[4 + i], 24'h000044, 32'h5), 0));
+      end
+      wait_idle(4000, {name, ": postings matched"});
+      for (int s = 0; s < 4; s++) begin
+        expect_outcome(stored_ids[s], stored_cookies[s], {name, ": stored posting"});
+      end
+      for (int unsigned i = 0; i < postings; i++) begin
+        expect_outcome(post_ids[i], post_cookies[i], {name, ": posting of the stream"});
+      end
+      check_status(name);
     endtask
 
     task test_payload();
