@@ -66,3 +66,4 @@ bank-route-9,tme_bank,8795.7,192.672 x 173.880,GDS,31.5,0.0,10.2,0,0 (router),32
 delivery-route-8,tme_delivery,7058.5,148.608 x 167.940,GDS,15.1,0.0,11.8,0,0 (router),24278.1,0.5500,0.0273,closure-2.rst
 top-route-14,tme_top,11224.2,557.712 x 371.520,GDS,-0.3 (port budgets 50 ps harder),-0.3,10.1,0,0 (router),207201.2,,0.1305,closure-2.rst
 top-route-15,tme_top,11335.4,557.712 x 371.520,GDS,-27.4 (port budgets 50 ps harder),-206.1,5.1,0,0 (router),207201.2,,0.1489,signoff-10.rst
+top-route-16,tme_top,11319.3,557.712 x 371.520,GDS,-1.5 (port budgets 50 ps harder),-1.5,3.7,0,0 (router),207201.2,,0.1352,signoff-11.rst
