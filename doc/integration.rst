@@ -2,7 +2,7 @@ Integration notes
 =================
 
 Greeneye-TME (``tme_top``) is a hard block of 557.712 x 371.520 um (207,201 um2) in ASAP7, with
-its long edge to the south (top-route-15). It sits between the receive pipeline, which drives its
+its long edge to the south (top-route-16). It sits between the receive pipeline, which drives its
 payload and header ports, and the host interface, which drives its posting port and takes its
 host writes, completions and unexpected notifications. What is seen at the ports and registers is
 specified in :doc:`interface`, and the matching rules in :doc:`specification`.
@@ -10,12 +10,12 @@ specified in :doc:`interface`, and the matching rules in :doc:`specification`.
 The block holds four match banks (``tme_bank``, 192.672 x 173.880 um each, bank-route-9) in its
 corners, the delivery partition (``tme_delivery``, 148.608 x 167.940 um, delivery-route-8) at the
 south of the centre column, and the top's own logic with its three SRAMs north of it. The layouts
-of release 1.3 are built from the RTL and scripts of commit 47bc82e.
+of release 1.4 are built from the RTL and scripts of commit 2160013.
 
 .. figure:: images/tme_top_routed.png
    :width: 100%
 
-   The routed top of top-route-15 (release 1.3), drawn by ``flow/picture_routed.tcl`` (``make
+   The routed top of top-route-16 (release 1.4), drawn by ``flow/picture_routed.tcl`` (``make
    picture-routed-tme_top``). The partitions are drawn as outlines with the top's wires over
    them. The supply grid, fill cells and vias are left out. The top's signal wires cover most of
    its own cells.
@@ -28,16 +28,19 @@ and +9.9 ps FF for bank, delivery partition and top; static drop 0.18%, 0.15% an
 every level; figures below marked release 1.0's, 1.1's or 1.2's come from earlier runs. Open items
 are listed in the README's Status section and in ``signoff/pending``.
 
-Release 1.3
+Release 1.4
 -----------
 
-Release 1.3 mends one fault of release 1.2. The wildcard table counted a corrected single-bit
-error twice when a lookup's correction met a write of its SRAM, or when a later word took the
-buffer place of a correction that waited for its write-back. A correction now counts only when its
-corrected word is kept for the memory (see ECC counters in :doc:`interface`). The top is laid out
-again from the RTL (top-route-15). The partitions' layouts are those of release 1.2 (bank-route-9,
-delivery-route-8), which the unchanged RTL and scripts rebuild byte for byte. runs/faults-2.rst
-gives the test, which fails on release 1.2 and passes on 1.3.
+Release 1.4 mends one fault of release 1.3. With two corrected words waiting in the wildcard
+table's buffer for their write-backs, headers that alternated every cycle over two other occupied
+wildcard sets read the table's SRAM in every cycle, so neither the write-backs nor any posting's
+write got the SRAM, and ``post_ready`` stayed 0 while the headers ran. The table now asks for a
+cycle without a lookup when lookup reads have kept a waiting write-back from its SRAM in 8 cycles
+running, and the top keeps ``hdr_ready`` at 0 for that cycle (see Throughput in
+:doc:`specification`). The top is laid out again from the RTL (top-route-16). The partitions'
+layouts are those of release 1.2 (bank-route-9, delivery-route-8), which the unchanged RTL and
+scripts rebuild byte for byte. runs/faults-3.rst gives the test, which fails on release 1.3 and
+passes on 1.4.
 
 The block's ports, registers, die and pin positions are those of release 1.2. Release 1.2 made
 each bank one width step (0.432 um) wider than in release 1.1, so the die is 0.864 um wider than
@@ -53,9 +56,9 @@ stand on the south edge from x = 18.924 to 538.764 um at a pitch of 0.288 um (si
 and the 137 clock, reset, APB and scan pins at the middle of the north edge from x = 264.444 to
 290.556 um at a pitch of 0.192 um (four M5 tracks). Every bus runs LSB first, from west to east.
 The order of every bus and single pin with its x range is generated from the final DEF of
-top-route-15 in :doc:`pins`.
+top-route-16 in :doc:`pins`.
 
-.. list-table:: South edge, west to east (top-route-15)
+.. list-table:: South edge, west to east (top-route-16)
    :header-rows: 1
    :widths: 20 48 10 22
 
@@ -89,7 +92,7 @@ top-route-15 in :doc:`pins`.
      - 643
      - 353.868 to 538.764
 
-.. list-table:: North edge, west to east (top-route-15)
+.. list-table:: North edge, west to east (top-route-16)
    :header-rows: 1
    :widths: 40 10 50
 
@@ -125,7 +128,7 @@ on M6 and M7, built by ``flow/htree.tcl``, with one tap on the clock pin of each
 sixth leaf (``htree_top``) that drives the tree of the top's own registers. Each partition builds
 its own tree to a common latency of 330 ps at the slow corner.
 
-.. list-table:: Tap arrivals from ``clk``, extracted (top-route-15, htree_taps_6_final.txt)
+.. list-table:: Tap arrivals from ``clk``, extracted (top-route-16, htree_taps_6_final.txt)
    :header-rows: 1
    :widths: 22 13 13 13 13 13 13
 
@@ -137,50 +140,50 @@ its own tree to a common latency of 330 ps at the slow corner.
      - Fast late (ps)
      - Fast mean (ps)
    * - ``u_bank0/clk``
-     - 186.4
-     - 212.5
-     - 199.4
-     - 119.5
-     - 136.1
-     - 127.8
+     - 185.3
+     - 211.2
+     - 198.2
+     - 118.9
+     - 135.4
+     - 127.1
    * - ``u_bank1/clk``
-     - 185.4
-     - 211.4
-     - 198.4
-     - 118.6
-     - 135.0
-     - 126.8
+     - 184.7
+     - 210.6
+     - 197.7
+     - 118.3
+     - 134.7
+     - 126.5
    * - ``u_bank2/clk``
-     - 185.9
-     - 211.9
-     - 198.9
-     - 119.1
-     - 135.5
-     - 127.3
-   * - ``u_bank3/clk``
-     - 184.4
-     - 210.2
-     - 197.3
+     - 183.8
+     - 209.6
+     - 196.7
      - 117.6
-     - 133.8
-     - 125.7
+     - 134.0
+     - 125.8
+   * - ``u_bank3/clk``
+     - 183.2
+     - 209.0
+     - 196.1
+     - 117.1
+     - 133.4
+     - 125.2
    * - ``u_delivery/clk``
-     - 183.6
-     - 209.5
-     - 196.5
-     - 117.7
-     - 134.1
-     - 125.9
+     - 182.6
+     - 208.4
+     - 195.5
+     - 117.6
+     - 134.0
+     - 125.8
    * - ``htree_top/Y`` (top registers)
-     - 187.6
-     - 213.9
-     - 200.8
-     - 118.8
-     - 135.3
-     - 127.0
+     - 185.8
+     - 212.1
+     - 199.0
+     - 117.8
+     - 134.2
+     - 126.0
 
-Early and late arrivals carry the 5% derates. The means of the six taps lie within 4.2 ps at the
-slow corner and 2.1 ps at the fast one, against the limit of 20 ps.
+Early and late arrivals carry the 5% derates. The means of the six taps lie within 3.4 ps at the
+slow corner and 1.9 ps at the fast one, against the limit of 20 ps.
 
 .. list-table:: Clock targets across both levels
    :header-rows: 1
@@ -193,29 +196,29 @@ slow corner and 2.1 ps at the fast one, against the limit of 20 ps.
      - Run
    * - Insertion delay, ``clk`` to any register or SRAM clock pin (latest late arrival)
      - 600 ps
-     - 576.88 ps
-     - 363.92 ps
-     - flat timing on top-route-15
+     - 575.62 ps
+     - 363.24 ps
+     - flat timing on top-route-16
    * - Skew, spread of register arrivals midway between early and late
      - 100 ps
-     - 58.5 ps (480.8 to 539.3)
-     - 39.0 ps (302.2 to 341.2)
-     - flat timing on top-route-15
+     - 50.5 ps (487.6 to 538.1)
+     - 38.0 ps (302.5 to 340.5)
+     - flat timing on top-route-16
    * - Top's own registers, mean arrival
      -
-     - 489.4 ps
-     - 310.0 ps
-     - top-route-15
+     - 495.3 ps
+     - 311.5 ps
+     - top-route-16
    * - ``pclk`` to APB registers, early to late
      -
-     - 148.0 to 177.0 ps
-     - 85.6 to 103.5 ps
-     - flat timing on top-route-15
+     - 149.9 to 181.3 ps
+     - 86.5 to 105.5 ps
+     - flat timing on top-route-16
 
-Flat timing counts 74,782 clock pins of both levels. The latest arrival is an SRAM clock pin in
-``u_bank0``, and the insertion delay leaves 23.1 ps to its limit, since the clock gates add a stage
+Flat timing counts 74,787 clock pins of both levels. The latest arrival is an SRAM clock pin in
+``u_bank0``, and the insertion delay leaves 24.4 ps to its limit, since the clock gates add a stage
 to every gated branch. With the derates counted as skew, from the earliest early to the latest late
-arrival, the spread is 131.5 ps at the slow corner and 82.6 ps at the fast one. ``clk`` and ``pclk``
+arrival, the spread is 123.9 ps at the slow corner and 82.5 ps at the fast one. ``clk`` and ``pclk``
 are asynchronous, and the block synchronizes every crossing itself.
 
 Interface budgets
@@ -297,23 +300,23 @@ that is bounded to one core period (see Resets).
    * - Analysis
      - Setup, slow / fast
      - Hold, slow / fast
-   * - Flat, both levels' netlists and parasitics (flat timing on top-route-15, with bank-route-9
+   * - Flat, both levels' netlists and parasitics (flat timing on top-route-16, with bank-route-9
        and delivery-route-8, ``make flat-timing``)
-     - +11.5 / +222.2 ps
-     - +28.3 / +10.2 ps
+     - +30.3 / +229.2 ps
+     - +28.3 / +10.0 ps
    * - Paths into or out of a partition, flat (same run)
-     - at least +22.2 / +256.6 ps
-     - at least +114.0 / +61.2 ps
+     - at least +43.5 / +252.9 ps
+     - at least +123.9 / +41.4 ps
    * - ``shift`` mode, flat (same run)
-     - +2484.9 / +3231.3 ps
-     - +28.3 / +10.2 ps
+     - +2059.8 / +3030.5 ps
+     - +28.3 / +10.0 ps
    * - Top with the partitions' timing views, flow, core port budgets 50 ps and 30 ps harder
-       (top-route-15)
-     - -27.4 / +175.7 ps
-     - +28.3 / +5.1 ps
-   * - ``shift`` mode, top with views, flow (top-route-15)
+       (top-route-16)
+     - -1.5 / +191.7 ps
+     - +29.3 / +3.7 ps
+   * - ``shift`` mode, top with views, flow (top-route-16)
      - +4.58 / +5.04 ns
-     - +28.3 / +7.2 ps
+     - +29.3 / +2.3 ps
    * - Top with the partitions' timing views, sign-off command, release 1.0 (signoff-4,
        signoff-6)
      - +35.9 ps at SS
@@ -323,13 +326,13 @@ that is bounded to one core period (see Resets).
      - +4.62 ns at SS
      - +9.3 ps at FF
 
-The worst flat setup path runs from ``hdr_data[66]`` into the header ingress register
-``u_ingress.hdr_stage_crc[7]``. Of the partition boundaries, the least setup margin is on the
-outputs of ``u_bank0`` at the slow corner and the least hold margin on the path from the top to
-``flush_valid`` of ``u_bank1`` at the fast corner. In the ``shift`` mode the worst setup path runs
-from ``scan_en`` to ``scan_out[1]`` (``scan_out[2]`` at the fast corner), which the flow's own
+The worst flat setup path runs from ``post_data[24]`` into the posting ingress register
+``u_ingress.post_stage_key[24]``. Of the partition boundaries, the least setup margin is on the
+path from ``unx_ready`` into ``u_delivery`` at the slow corner and the least hold margin on the
+path from ``u_delivery`` to ``unx_data[48]`` at the fast corner. In the ``shift`` mode the worst
+setup path runs from ``scan_en`` to ``scan_out[17]`` at both corners, which the flow's own
 ``shift`` figures leave out. The flow's worst setup path is the same as the flat one, from
-``hdr_data[66]``, against the budget made 50 ps harder. The flow and the sign-off command pick
+``post_data[24]``, against the budget made 50 ps harder. The flow and the sign-off command pick
 different reference registers for the budgets, which moves the top's host-write outputs by a few
 tens of ps between them (runs/closure-1.rst).
 
@@ -402,12 +405,12 @@ this. While ``scan_en`` is 0, ``scan_out[19:0]`` are 0.
      - 20 to 23
      - ``clk``
      - 4
-     - 3,735 (top-route-15)
+     - 3,736 or 3,737 (top-route-16)
    * - Top, APB domain
      - 24
      - ``pclk``
      - 1
-     - 843 (top-route-15)
+     - 843 (top-route-16)
 
 The scan shift simulation of ``make project-checks`` shifts a pattern through every chain of each
 level's routed netlist, the top's with the partitions inside.
@@ -421,7 +424,7 @@ at the same pitch and width and reach the east and west edges. The final DEF als
 ends of the M8 straps and of the edge rows' M1 and M2 rails at the east and west edges as pin
 shapes (:doc:`pins`).
 
-.. list-table:: Supply grid (flow/power.tcl, flow/settings_tme_top.tcl, pins from top-route-15)
+.. list-table:: Supply grid (flow/power.tcl, flow/settings_tme_top.tcl, pins from top-route-16)
    :header-rows: 1
    :widths: 14 28 58
 
@@ -556,9 +559,9 @@ Make targets
        every 30 s, peaked at 24.6 GB in the top's recorded run of release 1.0 (signoff-6), and a
        run at ten jobs once needed 47.6 GB of 48.
    * - ``make views``, ``make handoff``
-     - Builds the hand-off views of release 1.3 in build/views, as listed below.
+     - Builds the hand-off views of release 1.4 in build/views, as listed below.
    * - ``make picture-release``
-     - Draws the merged top of release 1.3 from its GDS (``flow/picture_merged.py``).
+     - Draws the merged top of release 1.4 from its GDS (``flow/picture_merged.py``).
    * - ``make flat-timing check-clock-targets``
      - Flat timing of the routed levels in the ``func`` and ``shift`` modes at both corners
        (``scripts/flat_timing.tcl``), each summary checked by ``scripts/check_flat_timing.tcl``,
@@ -613,7 +616,7 @@ Hand-off views
 ``make views`` builds the views from a clean checkout and the installed tools into build/views,
 one folder a level, from each level's final layout in build/<level>/flow/final and its timing
 views in build/blocks. None of them is kept in the repository. ``make signoff`` builds them as its
-first step. The views of release 1.3 come from bank-route-9, delivery-route-8 and top-route-15.
+first step. The views of release 1.4 come from bank-route-9, delivery-route-8 and top-route-16.
 
 .. list-table::
    :header-rows: 1

@@ -751,6 +751,10 @@ port, or states that their order is free.
        postings that the holds delayed are in flight and fill the pool's reserve (see Held entries
        and the pool, and Throughput, in :doc:`specification`), until the bank's writes are done.
        The outcome of every header is unchanged.
+   * - Headers every cycle whose wildcard lookups read the wildcard unit's SRAM while a corrected
+       wildcard word waits for its write-back
+     - ``hdr_ready`` is 0 for one cycle after every 8 cycles in which the write-back waited, until
+       it is written. The outcome of every header is unchanged.
    * - A posting that crosses an unexpected header still in flight
      - The header, ahead of the posting, leaves as unexpected. If the posting would match that
        header, or more than 16 unexpected headers ahead of it are missing from its count, a flush

@@ -417,8 +417,13 @@ cycle. The reasons are as follows.
   lookup reads their SRAM. A posting is visible to lookups from the queue until its tag word is
   written.
 * The wildcard unit keeps each entry's valid bit and an 8-bit key signature in flip-flops, and its
-  most recently read sets in a write-through buffer, so it reads its SRAM only for a likely hit
-  outside that buffer.
+  two most recently read sets in a write-through buffer, so it reads its SRAM only for a likely hit
+  outside that buffer. A word corrected by a lookup or the scrubber waits in the buffer for its
+  write-back, which takes a cycle that lookups leave. When lookup reads have kept a waiting
+  write-back from the SRAM in 8 cycles running, the unit raises its lookup hold, the top keeps
+  ``hdr_ready`` at 0 for one cycle, and the unit's lookup stage is empty 4 cycles later. While
+  both buffered words wait, a write-back goes ahead of postings' writes, so the hold frees a
+  buffered word for the lookups' words.
 * The staging SRAMs form two 512-bit pairs, with even flits in one and odd flits in the other, so
   one write and one read proceed each cycle. A one-flit buffer keeps the write and read pointers on
   different pairs.
@@ -428,7 +433,8 @@ cycle. The reasons are as follows.
 Header admission stops during a pool drain and a flush, when verdict credits, insert credits or
 wildcard queue credits run out, while returns wait for cycles without a header verdict, while the
 pool's entries, the headers in flight that may add one and the pool's reserve fill the pool, and in
-one cycle in four while a bank's tag writes wait for its lookups. The throughput figures hold for
+one cycle in four while a bank's tag writes wait for its lookups, and for one cycle each time the
+wildcard unit's write-back has waited 8 cycles for its lookups. The throughput figures hold for
 workloads in which drains are rare. The posting rate also needs wildcard postings spread over
 several wildcard sets (see Wildcard rate in one context).
 
@@ -453,7 +459,10 @@ then 200 to a second and 200 to a third, the first header of each set reading on
 the others the rest, with postings every fourth cycle; it is 250 in each bank.
 ``wildcard_two_set_post_permille`` is the rate of wildcard postings to empty sets, one every fourth
 cycle, while headers of other sources alternate every cycle over two wildcard sets that hold
-postings; it is 250. The bank unit bench's two_sets test runs the same case at the bank's ports. In
+postings; it is 250. The counts run's ``count_wildcard_waiting`` case runs it with two of the
+postings' words corrected by the first two headers and waiting in the unit's buffer: 40 postings
+and 160 headers in the 160 cycles from the 40th after the first header (2160013, one hold). The
+bank unit bench's two_sets test runs the same case at the bank's ports. In
 the burst run's ``hot_set_post_permille`` and ``hot_set_header_permille``, headers rotate over four
 sets of one bank that hold 8 postings each, every header on its set's way-0 key with the tag XORed
 with 0x715 (the same set and key signature, so every lookup reads tag SRAM 0), and postings go to
@@ -574,7 +583,7 @@ size, counting cells other than buffers and ties.
      - 54,000
      - 81,000
      - 53,335 cells, 13,746 registers (commit f67e528)
-     - 48,113 cells, 15,795 registers; routed 68,704 cells, 11,224 um2 (top-route-14)
+     - 49,446 cells, 15,800 registers; routed 68,710 cells, 11,319 um2 (top-route-16)
 
 The synthesis figures are read from each level's synthesis report, the routed ones from the
 runs named. The bank's three-set buffer (commit d18175b) added 2,527 cells to each bank, and the
@@ -737,7 +746,7 @@ each placed level. The scan shift simulation of ``make project-checks`` (``scrip
 shifts a pattern through every chain of every level's routed netlist and checks its length, its
 order and that every scan flop is passed. A bank's four chains hold 2,989 or 2,990 flops
 (bank-route-9), the delivery partition's 2,993 or 2,994 (delivery-route-8), and the top's own
-3,735 in the core domain and 843 in the APB domain (top-route-14). The top's 25 chains are shifted
+3,736 or 3,737 in the core domain and 843 in the APB domain (top-route-16). The top's 25 chains are shifted
 with the partitions inside. The run fails on the cases ``tests/cases/scan_cut_chain.awk`` and
 ``tests/cases/scan_extra_chain.mk``.
 
@@ -882,7 +891,7 @@ With clock gating the partitions were derived again at 54% utilization from thei
 areas: the bank keeps its height and is 192.672 um wide (bank-route-9), and the delivery
 partition keeps its width and is 167.940 um high, a height chosen to be a whole number of the
 top's M6 pitches (delivery-route-8, runs/closure-1.rst). With the same channels, strip, pin order
-and tap rules, the die is 557.712 x 371.520 um, 207,201 um2, ratio 1.50 (top-route-14), inside
+and tap rules, the die is 557.712 x 371.520 um, 207,201 um2, ratio 1.50 (top-route-16), inside
 the locked limit of 209,130 um2 that the first freeze's outline set.
 
 .. code-block:: text
@@ -1038,25 +1047,25 @@ after the registers' mean, and the delivery partition has them from delivery-rou
      - Measured, slow and fast corner
    * - Tap arrivals, spread
      - 20 ps
-     - 3.6 and 2.3 ps, extracted (top-route-14)
+     - 3.4 and 1.9 ps, extracted (top-route-16)
    * - Insertion delay, ``clk`` to any register
      - 600 ps
-     - 576.05 and 363.83 ps, latest late arrival (flat timing on top-route-14)
+     - 575.62 and 363.24 ps, latest late arrival (flat timing on top-route-16)
    * - Skew between any two registers
      - 100 ps
-     - 53.6 and 38.6 ps, register arrivals across both levels (flat timing on top-route-14)
+     - 50.5 and 38.0 ps, register arrivals across both levels (flat timing on top-route-16)
    * - Partition tree, mean register arrival
      - 330 ps
      - bank 321.0 and 199.4 ps (bank-route-9), delivery 309.8 and 187.0 ps (delivery-route-8)
    * - Hold cells, share of cell area
      - 10%
-     - bank 1.32% (bank-route-9), delivery 2.98% (delivery-route-8), top 1.70% (top-route-14)
+     - bank 1.32% (bank-route-9), delivery 2.98% (delivery-route-8), top 1.47% (top-route-16)
 
 In the first pass the bank taps arrived 12 to 16 ps after the delivery tap on extracted wires
 (top-route-1 to top-route-3), since the routed bank branches detoured in the channels, and a
 weaker delivery branch buffer took the derated skew to 100.9 ps (top-route-4), so the settings
-keep the buffers of top-route-3. In top-route-14 the taps lie within 3.6 ps. The insertion delay
-of 576.05 ps leaves 24.0 ps to its limit, since the gates add a stage to every gated branch.
+keep the buffers of top-route-3. In top-route-16 the taps lie within 3.4 ps. The insertion delay
+of 575.62 ps leaves 24.4 ps to its limit, since the gates add a stage to every gated branch.
 
 Partition port budgets
 ----------------------
@@ -1147,8 +1156,8 @@ top's pins. The timing views that the top reads are written without the driving 
 view would count the clock port's driver into every arc.
 
 Flat timing across both levels with extracted parasitics checks these budgets in both modes. On
-the final netlists of top-route-14, bank-route-9 and delivery-route-8, every path into or out of a
-partition meets setup by at least +59.2 ps at the slow corner and hold by at least +54.3 ps at the
+the final netlists of top-route-16, bank-route-9 and delivery-route-8, every path into or out of a
+partition meets setup by at least +43.5 ps at the slow corner and hold by at least +41.4 ps at the
 fast one in both modes. The whole figures are in :doc:`integration` (Interface budgets).
 
 Protocol models
