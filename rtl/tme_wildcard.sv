@@ -645,6 +645,7 @@ module tme_wildcard
   logic                   dirty_entry;
   logic                   dirty_grant;
   logic                   writeback_first;
+  logic                   writeback_held;
   logic                   check_holds_port;
   logic                   scrub_request;
   logic [SET_WIDTH-1:0]   scrub_set;
@@ -742,9 +743,9 @@ module tme_wildcard
   // holds the correction already
   assign check_holds_port = fresh && w4_kind != KIND_INJECT && (w4_single & w4_bits) != 2'b00
                             && !(rmw_state != RMW_IDLE && write_request);
-  // while both buffered words wait for their write-backs, no lookup word can enter the buffer, so a
-  // write-back goes ahead of other writes
-  assign writeback_first = buffer_full_dirty && dirty_request;
+  // a write-back goes ahead of other writes while both buffered words wait, since no lookup word can
+  // enter the buffer then, and in the cycle that its lookup hold frees
+  assign writeback_first = dirty_request && (buffer_full_dirty || writeback_held);
   assign write_grant = write_request && !lookup_read && !check_holds_port && !writeback_first;
   assign dirty_grant = dirty_request && !lookup_read && (!write_request || writeback_first) && !check_holds_port;
   assign background_read_grant = background_read_request && !lookup_read && !write_request && !dirty_request;
@@ -967,18 +968,21 @@ module tme_wildcard
     end
   end
 
-  // lookup hold. A write-back that lookup reads have kept from the port in 8 cycles running asks the
-  // top for a cycle without a lookup; the top keeps hdr_ready at 0 for one cycle, and stage 1 is then
-  // empty 4 cycles after the hold, which gives the port to the write-back
+  // lookup hold. A write-back that has waited for the port in 8 cycles running asks the top for a
+  // cycle without a lookup; the top keeps hdr_ready at 0 for one cycle, and stage 1 is then empty 4
+  // cycles after the hold. The write-back goes first from the hold until it is granted
   localparam int WRITEBACK_REFUSALS = 8;
   logic       writeback_refused;
+  logic       hold_start;
   logic [2:0] writeback_refused_count;
 
-  assign writeback_refused = dirty_request && lookup_read;
+  assign writeback_refused = dirty_request && !dirty_grant;
+  assign hold_start = writeback_refused && writeback_refused_count == 3'(WRITEBACK_REFUSALS - 1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       writeback_refused_count <= 3'd0;
+      writeback_held <= 1'b0;
       lookup_hold <= 1'b0;
     end else begin
       if (!writeback_refused) begin
@@ -986,7 +990,12 @@ module tme_wildcard
       end else begin
         writeback_refused_count <= writeback_refused_count + 3'd1;
       end
-      lookup_hold <= writeback_refused && writeback_refused_count == 3'(WRITEBACK_REFUSALS - 1);
+      if (dirty_grant) begin
+        writeback_held <= 1'b0;
+      end else if (hold_start) begin
+        writeback_held <= 1'b1;
+      end
+      lookup_hold <= hold_start;
     end
   end
 
