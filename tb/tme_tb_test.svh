@@ -5106,22 +5106,38 @@ class tme_tb_test;
       check_status("wildcard count cases");
     endtask
 
-    // four wildcard sets hold a tag-wildcard posting each, in way 0, and two of them a single-bit error. A header
-    // whose lookup corrects the word of the first, one that corrects the second, then headers of other sources
-    // alternating every cycle over the other two sets; from the first header, wildcard postings to empty sets
-    // arrive every fourth cycle. The corrected words wait in the entry buffer for their write-backs while the
-    // lookups of the other two sets read the memory; postings are counted over 160 cycles from the 40th cycle
-    // after the first header, and the count of corrected errors is read after the scrubber has passed every set.
-    // +waiting_errors=N injects N errors (0 to 2, default 2) for a run of the case alone
+    // wildcard sets hold a tag-wildcard posting each, in way 0, the first two of them a single-bit error each or
+    // only the first. A header whose lookup corrects the word of the first, one on the second, then headers of
+    // other sources rotating every cycle over the next two or three sets; from the first header, wildcard
+    // postings to empty sets arrive every fourth cycle. The corrected words wait in the entry buffer for their
+    // write-backs while the lookups of the other sets read the memory; postings are counted over 160 cycles from
+    // the 40th cycle after the first header, and the count of corrected errors is read after the scrubber has
+    // passed every set. +waiting_errors=N and +waiting_sets=M run one round alone
     task test_count_wildcard_waiting();
+      int errors;
+      int rotation;
+      if ($value$plusargs("waiting_errors=%d", errors) || $value$plusargs("waiting_sets=%d", rotation)) begin
+        errors = 2;
+        rotation = 2;
+        void'($value$plusargs("waiting_errors=%d", errors));
+        void'($value$plusargs("waiting_sets=%d", rotation));
+        wildcard_waiting_round(errors, rotation);
+      end else begin
+        wildcard_waiting_round(2, 2);
+        wildcard_waiting_round(1, 3);
+        wildcard_waiting_round(2, 3);
+      end
+    endtask
+
+    task wildcard_waiting_round(int errors, int rotation);
       logic [15:0] contexts[$];
-      logic [31:0] stored_cookies[4];
-      int unsigned stored_ids[4];
+      logic [31:0] stored_cookies[5];
+      int unsigned stored_ids[5];
       logic [31:0] post_cookies[$];
       int unsigned post_ids[$];
       int low;
       int high;
-      int errors;
+      int stored;
       int unsigned postings;
       int unsigned headers;
       int unsigned early;
@@ -5133,9 +5149,8 @@ class tme_tb_test;
       longint header_start;
       longint rate;
       string name;
-      errors = 2;
-      void'($value$plusargs("waiting_errors=%d", errors));
-      name = $sformatf("wildcard waiting write-backs, %0d errors", errors);
+      stored = 2 + rotation;
+      name = $sformatf("wildcard waiting write-backs, %0d errors, headers over %0d sets", errors, rotation);
       post_q.count_mode = COUNT_STREAM;
       wait_idle(2000, {name, ": start"});
       if (model.overflow) begin
@@ -5148,14 +5163,14 @@ class tme_tb_test;
           contexts.push_back(16'h0d00 + 16'(k << 4));
         end
       end
-      postings = contexts.size() - 4;
+      postings = contexts.size() - stored;
       if (postings < 52) begin
         sb.error($sformatf("%s: only %0d empty wildcard sets", name, contexts.size()));
         return;
       end
       headers = 4 * postings + 40;
       window = 160;
-      for (int s = 0; s < 4; s++) begin
+      for (int s = 0; s < stored; s++) begin
         stored_cookies[s] = post_push(make_key(contexts[s], 24'h000033, 32'h0), 1'b0, 1'b1, buffer_address(0), 0);
       end
       wait_idle(1000, {name, ": postings stored"});
@@ -5169,11 +5184,12 @@ class tme_tb_test;
       hold_sources(1'b1);
       post_q.gap = 4;
       for (int unsigned i = 0; i < postings; i++) begin
-        post_cookies.push_back(post_push(make_key(contexts[4 + i], 24'h000044, 32'h0), 1'b0, 1'b1,
+        post_cookies.push_back(post_push(make_key(contexts[stored + i], 24'h000044, 32'h0), 1'b0, 1'b1,
                                          buffer_address(0), 0));
       end
       for (int unsigned i = 0; i < headers; i++) begin
-        void'(header_push(make_key(contexts[i < 2 ? i : 2 + i % 2], 24'h000100 + 24'(i % 5), 32'(i % 64 + 1)), 0));
+        void'(header_push(make_key(contexts[i < 2 ? i : 2 + (i - 2) % rotation], 24'h000100 + 24'(i % 5),
+                                   32'(i % 64 + 1)), 0));
       end
       post_start = sb.count_post;
       header_start = sb.count_header;
@@ -5208,7 +5224,7 @@ class tme_tb_test;
       $display("%s: %0d postings and %0d headers in %0d cycles from cycle 40 after the first header, longest post_ready stall %0d cycles",
                name, sb.count_post - post_start, sb.count_header - header_start, window, longest);
       if (sb.count_post - post_start < window / 4) begin
-        sb.error($sformatf("%s: %0d postings in %0d cycles while headers alternate over two wildcard sets that hold postings, expected %0d",
+        sb.error($sformatf("%s: %0d postings in %0d cycles while headers rotate over wildcard sets that hold postings, expected %0d",
                            name, sb.count_post - post_start, window, window / 4));
       end
       wait_idle(4000, {name, ": headers"});
@@ -5219,14 +5235,14 @@ class tme_tb_test;
       model.errors_corrected();
       count_check({name, ", after the scrubber's pass"});
 
-      for (int s = 0; s < 4; s++) begin
+      for (int s = 0; s < stored; s++) begin
         stored_ids[s] = header_push(make_key(contexts[s], 24'h000033, 32'h5), 0);
       end
       for (int unsigned i = 0; i < postings; i++) begin
-        post_ids.push_back(header_push(make_key(contexts[4 + i], 24'h000044, 32'h5), 0));
+        post_ids.push_back(header_push(make_key(contexts[stored + i], 24'h000044, 32'h5), 0));
       end
       wait_idle(4000, {name, ": postings matched"});
-      for (int s = 0; s < 4; s++) begin
+      for (int s = 0; s < stored; s++) begin
         expect_outcome(stored_ids[s], stored_cookies[s], {name, ": stored posting"});
       end
       for (int unsigned i = 0; i < postings; i++) begin
