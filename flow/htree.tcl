@@ -27,7 +27,8 @@ foreach terminal [$core_clock_net getITerms] {
   }
 }
 estimate_parasitics -placement
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
+  -max_slew $clock_leaf_slew
 
 # memory clock pins on the core register tree
 foreach pin $memory_pins {

@@ -141,6 +141,10 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_pad_buffer BUFx4_ASAP7_75t_L
 set clock_max_skew 30
+# slew aim of the leaves of the top's register trees, the 33 ps that the tree builder took from the
+# libraries on top-route-15; on top-route-17 it took 37.5 ps, built a tree of 13 levels in
+# place of 9, and the top's registers came 38 ps later, past the insertion limit
+set clock_leaf_slew 33
 
 # repair after the tree
 # the memories' inputs need 50 ps of hold, so hold repair may use the kit's delay cells
