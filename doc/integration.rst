@@ -2,7 +2,7 @@ Integration notes
 =================
 
 Greeneye-TME (``tme_top``) is a hard block of 557.712 x 371.520 um (207,201 um2) in ASAP7, with
-its long edge to the south (top-route-16). It sits between the receive pipeline, which drives its
+its long edge to the south (top-route-18). It sits between the receive pipeline, which drives its
 payload and header ports, and the host interface, which drives its posting port and takes its
 host writes, completions and unexpected notifications. What is seen at the ports and registers is
 specified in :doc:`interface`, and the matching rules in :doc:`specification`.
@@ -10,12 +10,12 @@ specified in :doc:`interface`, and the matching rules in :doc:`specification`.
 The block holds four match banks (``tme_bank``, 192.672 x 173.880 um each, bank-route-9) in its
 corners, the delivery partition (``tme_delivery``, 148.608 x 167.940 um, delivery-route-8) at the
 south of the centre column, and the top's own logic with its three SRAMs north of it. The layouts
-of release 1.4 are built from the RTL and scripts of commit 2160013.
+of release 1.4 are built from the RTL and scripts of commit f439224.
 
 .. figure:: images/tme_top_routed.png
    :width: 100%
 
-   The routed top of top-route-16 (release 1.4), drawn by ``flow/picture_routed.tcl`` (``make
+   The routed top of top-route-18 (release 1.4), drawn by ``flow/picture_routed.tcl`` (``make
    picture-routed-tme_top``). The partitions are drawn as outlines with the top's wires over
    them. The supply grid, fill cells and vias are left out. The top's signal wires cover most of
    its own cells.
@@ -35,9 +35,9 @@ Release 1.4 mends one fault of release 1.3. With two corrected words waiting in 
 table's buffer for their write-backs, headers that alternated every cycle over two other occupied
 wildcard sets read the table's SRAM in every cycle, so neither the write-backs nor any posting's
 write got the SRAM, and ``post_ready`` stayed 0 while the headers ran. The table now asks for a
-cycle without a lookup when lookup reads have kept a waiting write-back from its SRAM in 8 cycles
-running, and the top keeps ``hdr_ready`` at 0 for that cycle (see Throughput in
-:doc:`specification`). The top is laid out again from the RTL (top-route-16). The partitions'
+cycle without a lookup when a write-back has waited for its SRAM in 8 cycles running, the top
+keeps ``hdr_ready`` at 0 for that cycle, and the write-back goes ahead of postings' writes until
+it is written (see Throughput in :doc:`specification`). The top is laid out again from the RTL (top-route-18). The partitions'
 layouts are those of release 1.2 (bank-route-9, delivery-route-8), which the unchanged RTL and
 scripts rebuild byte for byte. runs/faults-3.rst gives the test, which fails on release 1.3 and
 passes on 1.4.
@@ -56,9 +56,9 @@ stand on the south edge from x = 18.924 to 538.764 um at a pitch of 0.288 um (si
 and the 137 clock, reset, APB and scan pins at the middle of the north edge from x = 264.444 to
 290.556 um at a pitch of 0.192 um (four M5 tracks). Every bus runs LSB first, from west to east.
 The order of every bus and single pin with its x range is generated from the final DEF of
-top-route-16 in :doc:`pins`.
+top-route-18 in :doc:`pins`.
 
-.. list-table:: South edge, west to east (top-route-16)
+.. list-table:: South edge, west to east (top-route-18)
    :header-rows: 1
    :widths: 20 48 10 22
 
@@ -92,7 +92,7 @@ top-route-16 in :doc:`pins`.
      - 643
      - 353.868 to 538.764
 
-.. list-table:: North edge, west to east (top-route-16)
+.. list-table:: North edge, west to east (top-route-18)
    :header-rows: 1
    :widths: 40 10 50
 
@@ -128,7 +128,7 @@ on M6 and M7, built by ``flow/htree.tcl``, with one tap on the clock pin of each
 sixth leaf (``htree_top``) that drives the tree of the top's own registers. Each partition builds
 its own tree to a common latency of 330 ps at the slow corner.
 
-.. list-table:: Tap arrivals from ``clk``, extracted (top-route-16, htree_taps_6_final.txt)
+.. list-table:: Tap arrivals from ``clk``, extracted (top-route-18, htree_taps_6_final.txt)
    :header-rows: 1
    :widths: 22 13 13 13 13 13 13
 
@@ -140,50 +140,50 @@ its own tree to a common latency of 330 ps at the slow corner.
      - Fast late (ps)
      - Fast mean (ps)
    * - ``u_bank0/clk``
-     - 185.3
-     - 211.2
-     - 198.2
-     - 118.9
-     - 135.4
-     - 127.1
+     - 183.9
+     - 209.7
+     - 196.8
+     - 117.9
+     - 134.3
+     - 126.1
    * - ``u_bank1/clk``
-     - 184.7
-     - 210.6
-     - 197.7
-     - 118.3
-     - 134.7
-     - 126.5
+     - 183.6
+     - 209.4
+     - 196.5
+     - 117.6
+     - 133.9
+     - 125.8
    * - ``u_bank2/clk``
-     - 183.8
-     - 209.6
-     - 196.7
-     - 117.6
-     - 134.0
-     - 125.8
+     - 182.4
+     - 208.0
+     - 195.2
+     - 116.6
+     - 132.8
+     - 124.7
    * - ``u_bank3/clk``
-     - 183.2
-     - 209.0
-     - 196.1
-     - 117.1
-     - 133.4
-     - 125.2
+     - 181.6
+     - 207.2
+     - 194.4
+     - 115.8
+     - 131.9
+     - 123.9
    * - ``u_delivery/clk``
-     - 182.6
-     - 208.4
-     - 195.5
-     - 117.6
-     - 134.0
-     - 125.8
+     - 180.3
+     - 205.8
+     - 193.0
+     - 115.9
+     - 132.2
+     - 124.0
    * - ``htree_top/Y`` (top registers)
-     - 185.8
-     - 212.1
-     - 199.0
-     - 117.8
-     - 134.2
-     - 126.0
+     - 178.7
+     - 204.0
+     - 191.4
+     - 114.6
+     - 130.7
+     - 122.6
 
-Early and late arrivals carry the 5% derates. The means of the six taps lie within 3.4 ps at the
-slow corner and 1.9 ps at the fast one, against the limit of 20 ps.
+Early and late arrivals carry the 5% derates. The means of the six taps lie within 5.5 ps at the
+slow corner and 3.5 ps at the fast one, against the limit of 20 ps.
 
 .. list-table:: Clock targets across both levels
    :header-rows: 1
@@ -196,29 +196,30 @@ slow corner and 1.9 ps at the fast one, against the limit of 20 ps.
      - Run
    * - Insertion delay, ``clk`` to any register or SRAM clock pin (latest late arrival)
      - 600 ps
-     - 575.62 ps
-     - 363.24 ps
-     - flat timing on top-route-16
+     - 578.36 ps
+     - 362.16 ps
+     - flat timing on top-route-18
    * - Skew, spread of register arrivals midway between early and late
      - 100 ps
-     - 50.5 ps (487.6 to 538.1)
-     - 38.0 ps (302.5 to 340.5)
-     - flat timing on top-route-16
+     - 49.1 ps (490.2 to 539.3)
+     - 37.8 ps (301.7 to 339.5)
+     - flat timing on top-route-18
    * - Top's own registers, mean arrival
      -
-     - 495.3 ps
-     - 311.5 ps
-     - top-route-16
+     - 505.5 ps
+     - 314.6 ps
+     - top-route-18
    * - ``pclk`` to APB registers, early to late
      -
-     - 149.9 to 181.3 ps
-     - 86.5 to 105.5 ps
-     - flat timing on top-route-16
+     - 126.2 to 157.5 ps
+     - 78.1 to 95.9 ps
+     - flat timing on top-route-18
 
-Flat timing counts 74,787 clock pins of both levels. The latest arrival is an SRAM clock pin in
-``u_bank0``, and the insertion delay leaves 24.4 ps to its limit, since the clock gates add a stage
-to every gated branch. With the derates counted as skew, from the earliest early to the latest late
-arrival, the spread is 123.9 ps at the slow corner and 82.5 ps at the fast one. ``clk`` and ``pclk``
+Flat timing counts 74,788 clock pins of both levels. The latest arrival is the clock pin of the
+wildcard table's descriptor SRAM ``u_wildcard.u_desc_low``, and the insertion delay leaves 21.6 ps
+to its limit, since the clock gates add a stage to every gated branch. With the derates counted as
+skew, from the earliest early to the latest late arrival, the spread is 123.3 ps at the slow corner
+and 80.8 ps at the fast one. ``clk`` and ``pclk``
 are asynchronous, and the block synchronizes every crossing itself.
 
 Interface budgets
@@ -300,23 +301,23 @@ that is bounded to one core period (see Resets).
    * - Analysis
      - Setup, slow / fast
      - Hold, slow / fast
-   * - Flat, both levels' netlists and parasitics (flat timing on top-route-16, with bank-route-9
+   * - Flat, both levels' netlists and parasitics (flat timing on top-route-18, with bank-route-9
        and delivery-route-8, ``make flat-timing``)
-     - +30.3 / +229.2 ps
-     - +28.3 / +10.0 ps
+     - +24.9 / +222.1 ps
+     - +28.3 / +10.2 ps
    * - Paths into or out of a partition, flat (same run)
-     - at least +43.5 / +252.9 ps
-     - at least +123.9 / +41.4 ps
+     - at least +29.3 / +243.8 ps
+     - at least +110.5 / +51.4 ps
    * - ``shift`` mode, flat (same run)
-     - +2059.8 / +3030.5 ps
-     - +28.3 / +10.0 ps
+     - +2191.1 / +3104.3 ps
+     - +28.3 / +10.2 ps
    * - Top with the partitions' timing views, flow, core port budgets 50 ps and 30 ps harder
-       (top-route-16)
-     - -1.5 / +191.7 ps
-     - +29.3 / +3.7 ps
-   * - ``shift`` mode, top with views, flow (top-route-16)
+       (top-route-18)
+     - -24.4 / +175.8 ps
+     - +29.0 / +10.3 ps
+   * - ``shift`` mode, top with views, flow (top-route-18)
      - +4.58 / +5.04 ns
-     - +29.3 / +2.3 ps
+     - +29.0 / +9.2 ps
    * - Top with the partitions' timing views, sign-off command, release 1.0 (signoff-4,
        signoff-6)
      - +35.9 ps at SS
@@ -326,13 +327,15 @@ that is bounded to one core period (see Resets).
      - +4.62 ns at SS
      - +9.3 ps at FF
 
-The worst flat setup path runs from ``post_data[24]`` into the posting ingress register
-``u_ingress.post_stage_key[24]``. Of the partition boundaries, the least setup margin is on the
-path from ``unx_ready`` into ``u_delivery`` at the slow corner and the least hold margin on the
-path from ``u_delivery`` to ``unx_data[48]`` at the fast corner. In the ``shift`` mode the worst
-setup path runs from ``scan_en`` to ``scan_out[17]`` at both corners, which the flow's own
-``shift`` figures leave out. The flow's worst setup path is the same as the flat one, from
-``post_data[24]``, against the budget made 50 ps harder. The flow and the sign-off command pick
+The worst flat setup path ends at ``u_select.second_seq[41]`` in the final select. Of the
+partition boundaries, the least setup margin is on the path from ``u_bank0``'s return cookie into
+``u_returns`` at the slow corner and the least hold margin on the path from ``u_delivery`` to
+``cpl_data[63]`` at the fast corner. In the ``shift`` mode the worst setup path runs from
+``scan_en`` to ``scan_out[3]`` at both corners, which the flow's own ``shift`` figures leave out.
+The flow's worst setup path runs from ``hdr_data[63]`` into the header CRC register
+``u_ingress.hdr_stage_crc[3]``, against the budget made 50 ps harder; flat timing, which takes the
+budgets from the mean arrival of both levels' registers, gives it more margin than the worst flat
+path. The flow and the sign-off command pick
 different reference registers for the budgets, which moves the top's host-write outputs by a few
 tens of ps between them (runs/closure-1.rst).
 
@@ -405,12 +408,12 @@ this. While ``scan_en`` is 0, ``scan_out[19:0]`` are 0.
      - 20 to 23
      - ``clk``
      - 4
-     - 3,736 or 3,737 (top-route-16)
+     - 3,736 or 3,737 (top-route-18)
    * - Top, APB domain
      - 24
      - ``pclk``
      - 1
-     - 843 (top-route-16)
+     - 843 (top-route-18)
 
 The scan shift simulation of ``make project-checks`` shifts a pattern through every chain of each
 level's routed netlist, the top's with the partitions inside.
@@ -424,7 +427,7 @@ at the same pitch and width and reach the east and west edges. The final DEF als
 ends of the M8 straps and of the edge rows' M1 and M2 rails at the east and west edges as pin
 shapes (:doc:`pins`).
 
-.. list-table:: Supply grid (flow/power.tcl, flow/settings_tme_top.tcl, pins from top-route-16)
+.. list-table:: Supply grid (flow/power.tcl, flow/settings_tme_top.tcl, pins from top-route-18)
    :header-rows: 1
    :widths: 14 28 58
 
@@ -616,7 +619,7 @@ Hand-off views
 ``make views`` builds the views from a clean checkout and the installed tools into build/views,
 one folder a level, from each level's final layout in build/<level>/flow/final and its timing
 views in build/blocks. None of them is kept in the repository. ``make signoff`` builds them as its
-first step. The views of release 1.4 come from bank-route-9, delivery-route-8 and top-route-16.
+first step. The views of release 1.4 come from bank-route-9, delivery-route-8 and top-route-18.
 
 .. list-table::
    :header-rows: 1

@@ -419,11 +419,12 @@ cycle. The reasons are as follows.
 * The wildcard unit keeps each entry's valid bit and an 8-bit key signature in flip-flops, and its
   two most recently read sets in a write-through buffer, so it reads its SRAM only for a likely hit
   outside that buffer. A word corrected by a lookup or the scrubber waits in the buffer for its
-  write-back, which takes a cycle that lookups leave. When lookup reads have kept a waiting
-  write-back from the SRAM in 8 cycles running, the unit raises its lookup hold, the top keeps
-  ``hdr_ready`` at 0 for one cycle, and the unit's lookup stage is empty 4 cycles later. While
-  both buffered words wait, a write-back goes ahead of postings' writes, so the hold frees a
-  buffered word for the lookups' words.
+  write-back, which takes a cycle that lookups and postings' writes leave. When a write-back has
+  waited in 8 cycles running, the unit raises its lookup hold, the top keeps ``hdr_ready`` at 0
+  for one cycle, and the unit's lookup stage is empty 4 cycles later. From the hold until it is
+  written, and whenever both buffered words wait, the write-back goes ahead of postings' writes,
+  so it takes the cycle that the hold frees or an earlier one, and the buffer is free again for
+  the lookups' words.
 * The staging SRAMs form two 512-bit pairs, with even flits in one and odd flits in the other, so
   one write and one read proceed each cycle. A one-flit buffer keeps the write and read pointers on
   different pairs.
@@ -433,8 +434,8 @@ cycle. The reasons are as follows.
 Header admission stops during a pool drain and a flush, when verdict credits, insert credits or
 wildcard queue credits run out, while returns wait for cycles without a header verdict, while the
 pool's entries, the headers in flight that may add one and the pool's reserve fill the pool, and in
-one cycle in four while a bank's tag writes wait for its lookups, and for one cycle each time the
-wildcard unit's write-back has waited 8 cycles for its lookups. The throughput figures hold for
+one cycle in four while a bank's tag writes wait for its lookups, and for one cycle each time a
+write-back of the wildcard unit has waited 8 cycles. The throughput figures hold for
 workloads in which drains are rare. The posting rate also needs wildcard postings spread over
 several wildcard sets (see Wildcard rate in one context).
 
@@ -460,8 +461,9 @@ the others the rest, with postings every fourth cycle; it is 250 in each bank.
 ``wildcard_two_set_post_permille`` is the rate of wildcard postings to empty sets, one every fourth
 cycle, while headers of other sources alternate every cycle over two wildcard sets that hold
 postings; it is 250. The counts run's ``count_wildcard_waiting`` case runs it with two of the
-postings' words corrected by the first two headers and waiting in the unit's buffer: 40 postings
-and 160 headers in the 160 cycles from the 40th after the first header (2160013, one hold). The
+postings' words corrected by the first two headers and waiting in the unit's buffer, and with one
+or two corrected words and headers rotating over three other occupied sets: each round took 40
+postings and 160 headers in the 160 cycles from the 40th after the first header (03ebcc7). The
 bank unit bench's two_sets test runs the same case at the bank's ports. In
 the burst run's ``hot_set_post_permille`` and ``hot_set_header_permille``, headers rotate over four
 sets of one bank that hold 8 postings each, every header on its set's way-0 key with the tag XORed
@@ -583,7 +585,7 @@ size, counting cells other than buffers and ties.
      - 54,000
      - 81,000
      - 53,335 cells, 13,746 registers (commit f67e528)
-     - 49,446 cells, 15,800 registers; routed 68,710 cells, 11,319 um2 (top-route-16)
+     - 49,458 cells, 15,801 registers; routed 68,447 cells, 11,010 um2 (top-route-18)
 
 The synthesis figures are read from each level's synthesis report, the routed ones from the
 runs named. The bank's three-set buffer (commit d18175b) added 2,527 cells to each bank, and the
@@ -746,7 +748,7 @@ each placed level. The scan shift simulation of ``make project-checks`` (``scrip
 shifts a pattern through every chain of every level's routed netlist and checks its length, its
 order and that every scan flop is passed. A bank's four chains hold 2,989 or 2,990 flops
 (bank-route-9), the delivery partition's 2,993 or 2,994 (delivery-route-8), and the top's own
-3,736 or 3,737 in the core domain and 843 in the APB domain (top-route-16). The top's 25 chains are shifted
+3,736 or 3,737 in the core domain and 843 in the APB domain (top-route-18). The top's 25 chains are shifted
 with the partitions inside. The run fails on the cases ``tests/cases/scan_cut_chain.awk`` and
 ``tests/cases/scan_extra_chain.mk``.
 
@@ -891,7 +893,7 @@ With clock gating the partitions were derived again at 54% utilization from thei
 areas: the bank keeps its height and is 192.672 um wide (bank-route-9), and the delivery
 partition keeps its width and is 167.940 um high, a height chosen to be a whole number of the
 top's M6 pitches (delivery-route-8, runs/closure-1.rst). With the same channels, strip, pin order
-and tap rules, the die is 557.712 x 371.520 um, 207,201 um2, ratio 1.50 (top-route-16), inside
+and tap rules, the die is 557.712 x 371.520 um, 207,201 um2, ratio 1.50 (top-route-18), inside
 the locked limit of 209,130 um2 that the first freeze's outline set.
 
 .. code-block:: text
@@ -1047,25 +1049,28 @@ after the registers' mean, and the delivery partition has them from delivery-rou
      - Measured, slow and fast corner
    * - Tap arrivals, spread
      - 20 ps
-     - 3.4 and 1.9 ps, extracted (top-route-16)
+     - 5.5 and 3.5 ps, extracted (top-route-18)
    * - Insertion delay, ``clk`` to any register
      - 600 ps
-     - 575.62 and 363.24 ps, latest late arrival (flat timing on top-route-16)
+     - 578.36 and 362.16 ps, latest late arrival (flat timing on top-route-18)
    * - Skew between any two registers
      - 100 ps
-     - 50.5 and 38.0 ps, register arrivals across both levels (flat timing on top-route-16)
+     - 49.1 and 37.8 ps, register arrivals across both levels (flat timing on top-route-18)
    * - Partition tree, mean register arrival
      - 330 ps
      - bank 321.0 and 199.4 ps (bank-route-9), delivery 309.8 and 187.0 ps (delivery-route-8)
    * - Hold cells, share of cell area
      - 10%
-     - bank 1.32% (bank-route-9), delivery 2.98% (delivery-route-8), top 1.47% (top-route-16)
+     - bank 1.32% (bank-route-9), delivery 2.98% (delivery-route-8), top 1.43% (top-route-18)
 
 In the first pass the bank taps arrived 12 to 16 ps after the delivery tap on extracted wires
 (top-route-1 to top-route-3), since the routed bank branches detoured in the channels, and a
 weaker delivery branch buffer took the derated skew to 100.9 ps (top-route-4), so the settings
-keep the buffers of top-route-3. In top-route-16 the taps lie within 3.4 ps. The insertion delay
-of 575.62 ps leaves 24.4 ps to its limit, since the gates add a stage to every gated branch.
+keep the buffers of top-route-3. In top-route-18 the taps lie within 5.5 ps. The insertion delay
+of 578.36 ps leaves 21.6 ps to its limit, since the gates add a stage to every gated branch. The
+leaves of the top's own register trees aim at a slew of 33 ps, since with the aim that the tree
+builder took from the libraries on top-route-17 (37.5 ps) the tree came out 13 levels deep and
+the insertion delay reached 600.86 ps.
 
 Partition port budgets
 ----------------------
@@ -1156,8 +1161,8 @@ top's pins. The timing views that the top reads are written without the driving 
 view would count the clock port's driver into every arc.
 
 Flat timing across both levels with extracted parasitics checks these budgets in both modes. On
-the final netlists of top-route-16, bank-route-9 and delivery-route-8, every path into or out of a
-partition meets setup by at least +43.5 ps at the slow corner and hold by at least +41.4 ps at the
+the final netlists of top-route-18, bank-route-9 and delivery-route-8, every path into or out of a
+partition meets setup by at least +29.3 ps at the slow corner and hold by at least +51.4 ps at the
 fast one in both modes. The whole figures are in :doc:`integration` (Interface budgets).
 
 Protocol models

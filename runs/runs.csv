@@ -67,3 +67,5 @@ delivery-route-8,tme_delivery,7058.5,148.608 x 167.940,GDS,15.1,0.0,11.8,0,0 (ro
 top-route-14,tme_top,11224.2,557.712 x 371.520,GDS,-0.3 (port budgets 50 ps harder),-0.3,10.1,0,0 (router),207201.2,,0.1305,closure-2.rst
 top-route-15,tme_top,11335.4,557.712 x 371.520,GDS,-27.4 (port budgets 50 ps harder),-206.1,5.1,0,0 (router),207201.2,,0.1489,signoff-10.rst
 top-route-16,tme_top,11319.3,557.712 x 371.520,GDS,-1.5 (port budgets 50 ps harder),-1.5,3.7,0,0 (router),207201.2,,0.1352,signoff-11.rst
+top-route-17,tme_top,11243.0,557.712 x 371.520,GDS,-4.1 (port budgets 50 ps harder),-8.4,6.7,0,0 (router),207201.2,,,signoff-11.rst
+top-route-18,tme_top,11010.0,557.712 x 371.520,GDS,-24.4 (port budgets 50 ps harder),-40.5,10.3,0,0 (router),207201.2,,0.1048,signoff-11.rst
