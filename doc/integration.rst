@@ -22,9 +22,9 @@ of release 1.4 are built from the RTL and scripts of commit f439224.
 
 The figures below come from the runs named with them. Timing is given at the slow corner (SS,
 0.63 V, 100 C) and the fast corner (FF), with 5% OCV and 30 ps of setup and 10 ps of hold uncertainty.
-The sign-off command's figures of release 1.3 (setup +33.8, +18.0 and +20.6 ps SS, hold +9.9, +11.4
-and +9.9 ps FF for bank, delivery partition and top; static drop 0.18%, 0.15% and 1.35%; power
-61.3, 54.3 and 336.5 mW) are those of the release run in runs/signoff-10.rst, which signed off
+The sign-off command's figures of release 1.4 (setup +33.8, +18.0 and +29.5 ps SS, hold +9.9, +11.4
+and +10.2 ps FF for bank, delivery partition and top; static drop 0.18%, 0.15% and 1.35%; power
+61.3, 54.3 and 335.0 mW) are those of the release run in runs/signoff-11.rst, which signed off
 every level; figures below marked release 1.0's, 1.1's or 1.2's come from earlier runs. Open items
 are listed in the README's Status section and in ``signoff/pending``.
 

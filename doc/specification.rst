@@ -420,7 +420,7 @@ cycle. The reasons are as follows.
   two most recently read sets in a write-through buffer, so it reads its SRAM only for a likely hit
   outside that buffer. A word corrected by a lookup or the scrubber waits in the buffer for its
   write-back, which takes a cycle that lookups and postings' writes leave. When a write-back has
-  waited in 8 cycles running, the unit raises its lookup hold, the top keeps ``hdr_ready`` at 0
+  waited 8 cycles running, the unit raises its lookup hold, the top keeps ``hdr_ready`` at 0
   for one cycle, and the unit's lookup stage is empty 4 cycles later. From the hold until it is
   written, and whenever both buffered words wait, the write-back goes ahead of postings' writes,
   so it takes the cycle that the hold frees or an earlier one, and the buffer is free again for
@@ -1539,36 +1539,38 @@ Status
 ------
 
 The RTL was frozen at commit 5357aa4, reopened for clock gating, the unexpected count and the
-flush, and frozen again at commit d18175b (runs/rtl-freeze.rst). Release 1.2 changes it where a
-test of runs/faults-1.rst failed on release 1.1. Its layouts are bank-route-9, delivery-route-8
-and top-route-14, built from the RTL and scripts of commit 303d63a: a die of 557.712 x 371.520 um
-with banks of 192.672 x 173.880 um and a delivery partition of 148.608 x 167.940 um. Their flow
-and flat timing figures are in :doc:`integration`.
+flush, and frozen again at commit d18175b (runs/rtl-freeze.rst). Later releases change it only
+where a test failed: release 1.2 for the faults of runs/faults-1.rst, release 1.3 for the wildcard
+count of runs/faults-2.rst and release 1.4 for the wildcard write-back wait of runs/faults-3.rst.
+The layouts of release 1.4 are bank-route-9, delivery-route-8 and top-route-18, built from the
+RTL and scripts of commit f439224: a die of 557.712 x 371.520 um with banks of 192.672 x 173.880 um
+and a delivery partition of 148.608 x 167.940 um. Their flow and flat timing figures are in
+:doc:`integration`.
 
-Release 1.2 has not yet been through the sign-off command. Release 1.1's release run
-(runs/signoff-7.rst, commit 31aa62d) gave these results with the release bars.
+Release 1.4's release run (runs/signoff-11.rst, commit dcb0377) gave these results with the release
+bars.
 
 .. list-table::
    :header-rows: 1
    :widths: 24 76
 
-   * - Level and configuration
-     - Result in release 1.1
-   * - ``tme_bank``, ``tme_bank_eco1``
-     - SIGNOFF PASS, 29 checks passed, with its own design bench. Setup +41.6 ps at SS, hold
-       +9.9 ps at FF, static drop 0.21%, mutants 30 of 30 and 20 of 20.
-   * - ``tme_delivery``, ``tme_delivery``
-     - SIGNOFF PASS, 27 checks passed, with its own design bench. Setup +18.0 ps at SS, hold
-       +11.4 ps at FF, static drop 0.15%, mutants 29 of 30 and 20 of 20.
-   * - ``tme_top``, ``tme_top_eco1``
-     - SIGNOFF PASS, 30 checks passed. Setup +44.4 ps at SS, hold +9.1 ps at FF, static drop
-       1.33%, mutants 27 of 30 and 18 of 20.
+   * - Level
+     - Result in release 1.4
+   * - ``tme_bank``
+     - SIGNOFF PASS, 28 checks passed, with its own design bench. Setup +33.8 ps at SS, hold
+       +9.9 ps at FF, static drop 0.18%, mutants 30 of 30 and 20 of 20.
+   * - ``tme_delivery``
+     - SIGNOFF PASS, 28 checks passed, with its own design bench. Setup +18.0 ps at SS, hold
+       +11.4 ps at FF, static drop 0.15%, mutants 28 of 30 and 20 of 20.
+   * - ``tme_top``
+     - SIGNOFF PASS, 30 checks passed. Setup +29.5 ps at SS, hold +10.2 ps at FF, static drop
+       1.35%, mutants 28 of 30 and 20 of 20.
 
 The project's own checks (``make project-checks``) are the scan shift simulation of every chain
 of every level's routed netlist, a four-state simulation of the top's RTL in which all 35 control
 outputs are known after both resets, every bench run four-state, the shares of hold cells and
 SLVT cells, the channel widths, the latency, the timed hand-off views and the reset paths of the
-readies. Each is seen to fail on its bad case in tests/cases/. On release 1.2 the checks of flat
-timing in both modes and of the clock targets pass on the summaries of flat timing on
-top-route-14, and runs/faults-1.rst gives the timed views and the reset paths. ``make views``
-builds the hand-off views.
+readies. Each is seen to fail on its bad case in tests/cases/. On release 1.4 every one of them,
+and the checks of flat timing in both modes and of the clock targets on the summaries of flat
+timing on top-route-18, passed in the release run's clone (runs/signoff-11.rst); runs/faults-1.rst
+gives the timed views and the reset paths. ``make views`` builds the hand-off views.
