@@ -109,6 +109,7 @@ class tme_tb_test;
       "count_flush_reset": test_count_flush_reset();
       "count_wildcard": test_count_wildcard();
       "count_wildcard_waiting": test_count_wildcard_waiting();
+      "wildcard_rotation": test_wildcard_rotation();
       "counts": test_counts();
       default: sb.error($sformatf("unknown test %s", test_name));
     endcase
@@ -898,6 +899,7 @@ class tme_tb_test;
       wildcard_drain_flush();
       wildcard_written_neighbour();
       burst_wildcard_two_sets();
+      test_wildcard_rotation();
       for (int i = 0; i < 4; i++) begin
         burst_one_set_blocks(i);
       end
@@ -1307,6 +1309,122 @@ class tme_tb_test;
       wait_idle(4000, "wildcard-set postings matched");
       for (int unsigned i = 0; i < postings; i++) begin
         expect_outcome(post_ids[i], post_cookies[i], "wildcard sets: posting stored");
+      end
+    endtask
+
+    // n + 2 wildcard sets hold a tag-wildcard posting each, in way 0. A header of the first context, one of the
+    // second, then one a cycle rotating over the other n contexts, 240 in all, each from another source so that
+    // each misses and leaves as unexpected; from the first header, wildcard postings to empty sets arrive every
+    // fourth cycle. Over more sets than the table buffers or has in flight, every header reads the memory; the
+    // postings' writes must still get through at one every fourth cycle: 40 postings in the 160 cycles from the
+    // 40th cycle after the first header. +rotation_sets=N runs one rotation alone
+    task test_wildcard_rotation();
+      int rotation;
+      if ($value$plusargs("rotation_sets=%d", rotation)) begin
+        burst_wildcard_rotation(rotation);
+      end else begin
+        burst_wildcard_rotation(6);
+        burst_wildcard_rotation(8);
+      end
+    endtask
+
+    task burst_wildcard_rotation(int rotation);
+      logic [15:0] contexts[$];
+      logic [31:0] stored_cookies[$];
+      int unsigned stored_ids[$];
+      logic [31:0] post_cookies[$];
+      int unsigned post_ids[$];
+      int low;
+      int high;
+      int stored;
+      int unsigned postings;
+      int unsigned headers;
+      int unsigned window;
+      int unsigned stall;
+      int unsigned longest;
+      longint post_start;
+      longint header_start;
+      longint rate;
+      string name;
+      stored = 2 + rotation;
+      headers = 240;
+      window = 160;
+      name = $sformatf("wildcard rotation over %0d sets", rotation);
+      post_q.count_mode = COUNT_STREAM;
+      wait_idle(2000, {name, ": start"});
+      for (int k = 0; k < 64; k++) begin
+        model.count_bounds(WILDCARD_UNIT, wildcard_set(16'h1100 + 16'(k << 4)), sb.cycle, low, high);
+        if (high == 0) begin
+          contexts.push_back(16'h1100 + 16'(k << 4));
+        end
+      end
+      if (contexts.size() < stored + 50) begin
+        sb.error($sformatf("%s: only %0d empty wildcard sets", name, contexts.size()));
+        return;
+      end
+      postings = contexts.size() - stored;
+      for (int s = 0; s < stored; s++) begin
+        stored_cookies.push_back(post_push(make_key(contexts[s], 24'h000033, 32'h0), 1'b0, 1'b1, buffer_address(0), 0));
+      end
+      wait_idle(1000, {name, ": postings stored"});
+      step(100);
+
+      hold_sources(1'b1);
+      post_q.gap = 4;
+      for (int unsigned i = 0; i < postings; i++) begin
+        post_cookies.push_back(post_push(make_key(contexts[stored + i], 24'h000044, 32'h0), 1'b0, 1'b1,
+                                         buffer_address(0), 0));
+      end
+      for (int unsigned i = 0; i < headers; i++) begin
+        void'(header_push(make_key(contexts[i < 2 ? i : 2 + (i - 2) % rotation], 24'h000100 + 24'(i % 5),
+                                   32'(i % 64 + 1)), 0));
+      end
+      post_start = sb.count_post;
+      header_start = sb.count_header;
+      hold_sources(1'b0);
+      while (sb.count_header == header_start && sb.count_post == post_start) begin
+        step(1);
+      end
+      step(39);
+      post_start = sb.count_post;
+      header_start = sb.count_header;
+      stall = 0;
+      longest = 0;
+      repeat (window) begin
+        step(1);
+        if (post_q.pending() > 0 && !seen_post_ready) begin
+          stall++;
+          if (stall > longest) begin
+            longest = stall;
+          end
+        end else begin
+          stall = 0;
+        end
+      end
+      rate = (sb.count_post - post_start) * 1000 / window;
+      $display("RATE wildcard_rotation_%0d_post_permille %0d", rotation, rate);
+      $display("%s: %0d postings and %0d headers in %0d cycles from cycle 40 after the first header, longest post_ready stall %0d cycles",
+               name, sb.count_post - post_start, sb.count_header - header_start, window, longest);
+      if (sb.count_post - post_start < window / 4) begin
+        sb.error($sformatf("%s: %0d postings in %0d cycles while headers rotate over wildcard sets that hold postings, expected %0d",
+                           name, sb.count_post - post_start, window, window / 4));
+      end
+      wait_idle(4000, {name, ": headers"});
+      post_q.gap = 1;
+
+      // every posting was stored: the headers of their own sources take them
+      for (int s = 0; s < stored; s++) begin
+        stored_ids.push_back(header_push(make_key(contexts[s], 24'h000033, 32'h5), 0));
+      end
+      for (int unsigned i = 0; i < postings; i++) begin
+        post_ids.push_back(header_push(make_key(contexts[stored + i], 24'h000044, 32'h5), 0));
+      end
+      wait_idle(4000, {name, ": postings matched"});
+      foreach (stored_ids[s]) begin
+        expect_outcome(stored_ids[s], stored_cookies[s], {name, ": stored posting"});
+      end
+      foreach (post_ids[i]) begin
+        expect_outcome(post_ids[i], post_cookies[i], {name, ": posting of the stream"});
       end
     endtask
 
