@@ -333,7 +333,7 @@ module tme_top
     end
   end
 
-  // the wildcard unit's write-back takes the cycle without a lookup that its hold asks for. The
+  // the wildcard unit's waiting write takes the cycle without a lookup that its hold asks for. The
   // check starts at the first reset, as a random start state breaks it before; its flag drives no
   // logic
   bit wild_hold_checked = 1'b0;

@@ -58,7 +58,7 @@ module tme_wildcard
   output logic [SEQ_WIDTH-1:0]         return_seq,
   output logic                         ecc_corrected,
 
-  // a cycle without a lookup, asked of the top for a waiting write-back
+  // a cycle without a lookup, asked of the top for a waiting write
   output logic                         lookup_hold
 );
 
@@ -968,34 +968,52 @@ module tme_wildcard
     end
   end
 
-  // lookup hold. A write-back that has waited for the port in 8 cycles running asks the top for a
-  // cycle without a lookup; the top keeps hdr_ready at 0 for one cycle, and stage 1 is then empty 4
-  // cycles after the hold. The write-back goes first from the hold until it is granted
-  localparam int WRITEBACK_REFUSALS = 8;
+  // lookup hold. Once a write-back, a posting's write or read or an injection has waited for the
+  // port in 8 cycles running, the table asks the top for a cycle without a lookup, then for every
+  // fourth cycle until it is idle: no posting's entry word to write, no write-back, no injection and
+  // no read-modify-write under way. The top keeps hdr_ready at 0 for one cycle after each hold, and
+  // stage 1 is then empty 4 cycles after it. Holds fall on one phase of a count from reset. A
+  // write-back refused while the holds run goes first from then until it is granted
+  localparam int REFUSALS = 8;
+  logic       refused;
   logic       writeback_refused;
   logic       hold_start;
-  logic [2:0] writeback_refused_count;
+  logic       hold_active;
+  logic       table_idle;
+  logic [2:0] refused_count;
+  logic [1:0] hold_phase;
 
   assign writeback_refused = dirty_request && !dirty_grant;
-  assign hold_start = writeback_refused && writeback_refused_count == 3'(WRITEBACK_REFUSALS - 1);
+  assign refused = writeback_refused || (write_request && !write_grant)
+                   || (background_read_request && !background_read_grant);
+  assign hold_start = refused && refused_count == 3'(REFUSALS - 1);
+  assign table_idle = !head_valid && !dirty_request && !inject_pending && rmw_state == RMW_IDLE;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      writeback_refused_count <= 3'd0;
+      refused_count <= 3'd0;
+      hold_active <= 1'b0;
+      hold_phase <= 2'd0;
       writeback_held <= 1'b0;
       lookup_hold <= 1'b0;
     end else begin
-      if (!writeback_refused) begin
-        writeback_refused_count <= 3'd0;
-      end else begin
-        writeback_refused_count <= writeback_refused_count + 3'd1;
+      if (!refused) begin
+        refused_count <= 3'd0;
+      end else if (!hold_start) begin
+        refused_count <= refused_count + 3'd1;
+      end
+      if (hold_start) begin
+        hold_active <= 1'b1;
+      end else if (table_idle) begin
+        hold_active <= 1'b0;
       end
       if (dirty_grant) begin
         writeback_held <= 1'b0;
-      end else if (hold_start) begin
+      end else if (writeback_refused && (hold_start || hold_active)) begin
         writeback_held <= 1'b1;
       end
-      lookup_hold <= hold_start;
+      hold_phase <= hold_phase + 2'd1;
+      lookup_hold <= (hold_start || hold_active) && hold_phase == 2'd3;
     end
   end
 
