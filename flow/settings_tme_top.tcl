@@ -140,7 +140,13 @@ set partition_clock_latency 321
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_pad_buffer BUFx4_ASAP7_75t_L
-set clock_max_skew 30
+# skew limit of the top's own register trees. The tree builder keeps back a reserve for what cells,
+# legalizing and routing may add; where that reserve takes up the whole limit it balances the tree
+# with extra levels. At 30 ps, on top-route-19's placement, it kept back 45 ps and built the core
+# tree 13 levels deep (380 to 396 ps); at 53 ps, the limit that it gave as leaving room, the tree
+# stage on that placement built 10 levels (296 to 319 ps, skew 23.1 ps), and at 40, 45 and 60 ps
+# 10 levels as well
+set clock_max_skew 53
 # slew aim of the leaves of the top's register trees, the 33 ps that the tree builder took from the
 # libraries on top-route-15; on top-route-17 it took 37.5 ps, built a tree of 13 levels in
 # place of 9, and the top's registers came 38 ps later, past the insertion limit
