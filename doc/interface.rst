@@ -751,10 +751,14 @@ port, or states that their order is free.
        postings that the holds delayed are in flight and fill the pool's reserve (see Held entries
        and the pool, and Throughput, in :doc:`specification`), until the bank's writes are done.
        The outcome of every header is unchanged.
-   * - Headers every cycle whose wildcard lookups read the wildcard unit's SRAM while a corrected
-       wildcard word waits for its write-back
-     - ``hdr_ready`` is 0 for one cycle after every 8 cycles in which the write-back waited, until
-       it is written. The outcome of every header is unchanged.
+   * - Headers every cycle whose wildcard lookups read the wildcard unit's SRAM while a posting's
+       entry write, a corrected wildcard word's write-back or an error injection waits for it
+     - Once the write has waited 8 cycles running, ``hdr_ready`` is 0 in one cycle in four, until
+       no posting's entry word, write-back or injection of the wildcard unit is left. Wildcard
+       postings every fourth cycle then get through, and headers are accepted in three cycles of
+       four: one match a cycle is missed. With headers rotating over six or eight occupied wildcard
+       sets, 120 headers and 40 postings were accepted in 160 cycles (top bench, burst run). The
+       outcome of every header is unchanged.
    * - A posting that crosses an unexpected header still in flight
      - The header, ahead of the posting, leaves as unexpected. If the posting would match that
        header, or more than 16 unexpected headers ahead of it are missing from its count, a flush

@@ -392,7 +392,12 @@ Throughput
 ----------
 
 The engine sustains one header lookup and one payload flit per cycle, with a posting every fourth
-cycle. The reasons are as follows.
+cycle, except where lookups hold back the SRAM writes of the postings: there the posting rate
+stands and one match a cycle is missed. While headers every cycle read the SRAM that a bank's or
+the wildcard unit's writes need, the unit's lookup holds take one header cycle in four, so headers
+are accepted at 750 per 1000 cycles (burst run, ``hot_set_header_permille`` for a bank and the
+``wildcard_rotation`` case for the wildcard unit), and a bank's holds can cost more (below). The
+reasons are as follows.
 
 * Every header is looked up in one bank and in the wildcard unit, and neither ever stalls. The
   final select handles one header a cycle and resolves a later header's conflict with an earlier
@@ -418,13 +423,19 @@ cycle. The reasons are as follows.
   written.
 * The wildcard unit keeps each entry's valid bit and an 8-bit key signature in flip-flops, and its
   two most recently read sets in a write-through buffer, so it reads its SRAM only for a likely hit
-  outside that buffer. A word corrected by a lookup or the scrubber waits in the buffer for its
-  write-back, which takes a cycle that lookups and postings' writes leave. When a write-back has
-  waited 8 cycles running, the unit raises its lookup hold, the top keeps ``hdr_ready`` at 0
-  for one cycle, and the unit's lookup stage is empty 4 cycles later. From the hold until it is
-  written, and whenever both buffered words wait, the write-back goes ahead of postings' writes,
-  so it takes the cycle that the hold frees or an earlier one, and the buffer is free again for
-  the lookups' words.
+  outside that buffer and not in flight. A tag-wildcard entry's signature is its context's alone,
+  so headers that rotate over more occupied wildcard sets than the buffer and the reads in flight
+  cover read the SRAM in every cycle. A word corrected by a lookup or the scrubber waits in the
+  buffer for its write-back. A write-back, a posting's entry write (and the read before it, for a
+  posting beside a stored entry) and an injection take cycles that lookups leave. When any of them
+  has waited 8 cycles running, the unit raises its lookup hold, the top keeps ``hdr_ready`` at 0
+  for one cycle, and the unit's lookup stage is empty 4 cycles later, which frees the SRAM for the
+  waiting access. The unit then raises the hold every fourth cycle, on one phase of a count from
+  its reset, until no posting's entry word, write-back, injection or read-modify-write is left. A
+  write-back refused while the holds run, and one that waits while both buffered words wait, goes
+  ahead of postings' writes, so the buffer is free again for the lookups' words. One wildcard
+  posting every fourth cycle therefore gets through whatever wildcard sets the headers read, at a
+  cost of one header cycle in four while the holds run. A scrub read asks for no hold.
 * The staging SRAMs form two 512-bit pairs, with even flits in one and odd flits in the other, so
   one write and one read proceed each cycle. A one-flit buffer keeps the write and read pointers on
   different pairs.
@@ -434,8 +445,8 @@ cycle. The reasons are as follows.
 Header admission stops during a pool drain and a flush, when verdict credits, insert credits or
 wildcard queue credits run out, while returns wait for cycles without a header verdict, while the
 pool's entries, the headers in flight that may add one and the pool's reserve fill the pool, and in
-one cycle in four while a bank's tag writes wait for its lookups, and for one cycle each time a
-write-back of the wildcard unit has waited 8 cycles. The throughput figures hold for
+one cycle in four while a bank's tag writes or the wildcard unit's writes wait for their
+lookups. The throughput figures hold for
 workloads in which drains are rare. The posting rate also needs wildcard postings spread over
 several wildcard sets (see Wildcard rate in one context).
 
@@ -462,8 +473,16 @@ the others the rest, with postings every fourth cycle; it is 250 in each bank.
 cycle, while headers of other sources alternate every cycle over two wildcard sets that hold
 postings; it is 250. The counts run's ``count_wildcard_waiting`` case runs it with two of the
 postings' words corrected by the first two headers and waiting in the unit's buffer, and with one
-or two corrected words and headers rotating over three other occupied sets: each round took 40
-postings and 160 headers in the 160 cycles from the 40th after the first header (03ebcc7). The
+or two corrected words and headers rotating over three other occupied sets: the rounds took 40
+postings each and 158, 160 and 160 headers in the 160 cycles from the 40th after the first header
+(0dbccb7). The burst run's ``wildcard_rotation`` case stores a tag-wildcard posting in each of n +
+2 wildcard sets, sends one header of other sources on each of the first two and then one a cycle
+rotating over the other n, and offers wildcard postings to empty sets every fourth cycle: with n =
+6 and n = 8, 40 postings and 120 headers in the 160 cycles from the 40th after the first header
+(``RATE wildcard_rotation_6_post_permille`` and ``wildcard_rotation_8_post_permille`` 250, four-state
+simulator, 0dbccb7). The 40 header cycles lost are the holds': one match a cycle is missed by one
+header cycle in four, 750 headers per 1000 cycles. With n = 3 and n = 5 the headers' words stay
+buffered or in flight often enough, and the case took 40 postings and 160 headers. The
 bank unit bench's two_sets test runs the same case at the bank's ports. In
 the burst run's ``hot_set_post_permille`` and ``hot_set_header_permille``, headers rotate over four
 sets of one bank that hold 8 postings each, every header on its set's way-0 key with the tag XORed
