@@ -972,8 +972,11 @@ module tme_wildcard
   // port in 8 cycles running, the table asks the top for a cycle without a lookup, then for every
   // fourth cycle until it is idle: no posting's entry word to write, no write-back, no injection and
   // no read-modify-write under way. The top keeps hdr_ready at 0 for one cycle after each hold, and
-  // stage 1 is then empty 4 cycles after it. Holds fall on one phase of a count from reset. A
-  // write-back refused while the holds run goes first from then until it is granted
+  // stage 1 is then empty 4 cycles after it. Holds fall on one phase of a count from reset; the
+  // banks leave reset two cycles after the table (the top's partition reset register and their
+  // own), so the count starts at 2 and the table's holds fall in the banks' hold cycles, where one
+  // cycle without a header serves both. A write-back refused while the holds run goes first from
+  // then until it is granted
   localparam int REFUSALS = 8;
   logic       refused;
   logic       writeback_refused;
@@ -993,7 +996,7 @@ module tme_wildcard
     if (!rst_n) begin
       refused_count <= 3'd0;
       hold_active <= 1'b0;
-      hold_phase <= 2'd0;
+      hold_phase <= 2'd2;
       writeback_held <= 1'b0;
       lookup_hold <= 1'b0;
     end else begin
