@@ -30,9 +30,16 @@ estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
   -max_slew $clock_leaf_slew
 
-# memory clock pins on the core register tree
+# memory clock pins on the core register tree; each pin's buffer copies the master of the leaf
+# beside it and then takes the memory clock buffer of the settings, since an SRAM clock pin loads
+# far more than a leaf's registers
 foreach pin $memory_pins {
   hang_memory_clock $pin clknet*_[$core_clock_net getName]
+}
+foreach instance [[block] getInsts] {
+  if {[string match memory_clock* [$instance getName]]} {
+    replace_cell [$instance getName] $memory_clock_buffer
+  }
 }
 foreach terminal $held_pins {
   $terminal connect $core_clock_net

@@ -147,6 +147,11 @@ set clock_pad_buffer BUFx4_ASAP7_75t_L
 # stage on that placement built 10 levels (296 to 319 ps, skew 23.1 ps), and at 40, 45 and 60 ps
 # 10 levels as well
 set clock_max_skew 53
+# buffer of each SRAM clock pin on the top's register tree. An SRAM clock pin is 25 fF; on
+# top-route-21 the leaf's BUFx4 that drove the wildcard descriptor SRAM's took 74.8 ps, against
+# about 30 ps for a leaf, and made the latest arrival of the block (605.6 ps against the limit of
+# 600). In the tree stage on that placement, BUFx8 took 60.5 ps and BUFx12f 47.7 ps
+set memory_clock_buffer BUFx12f_ASAP7_75t_L
 # slew aim of the leaves of the top's register trees, the 33 ps that the tree builder took from the
 # libraries on top-route-15; on top-route-17 it took 37.5 ps, built a tree of 13 levels in
 # place of 9, and the top's registers came 38 ps later, past the insertion limit
