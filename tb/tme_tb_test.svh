@@ -110,6 +110,7 @@ class tme_tb_test;
       "count_wildcard": test_count_wildcard();
       "count_wildcard_waiting": test_count_wildcard_waiting();
       "wildcard_rotation": test_wildcard_rotation();
+      "wildcard_drain": wildcard_drain_flush();
       "counts": test_counts();
       default: sb.error($sformatf("unknown test %s", test_name));
     endcase
@@ -1006,10 +1007,12 @@ class tme_tb_test;
     endtask
 
     // seven wildcard sets hold a tag-wildcard posting each, and headers of other sources rotate over them every
-    // cycle, so that every lookup reads the wildcard SRAM; twelve wildcard postings to other empty sets follow, and
-    // the last six wait in the insert queue until the headers end, then drain one a cycle. A flush then starts and
-    // must end, which needs every queue slot freed. A round takes 19 wildcard postings, so the tail of the queue
-    // moves by three slots, and the four rounds start their drains at four different slots
+    // cycle, so that every lookup reads the wildcard SRAM; twelve wildcard postings to other empty sets follow, 16
+    // cycles after the headers start in rounds 0 to 3 and 36, 44 and 52 cycles after in rounds 4 to 6, so that the
+    // wildcard unit's lookup holds, which write one queued posting every fourth cycle, leave about six in the
+    // insert queue when the headers end, and these drain one a cycle. A flush then starts and must end, which needs
+    // every queue slot freed. A round takes 19 wildcard postings, so the tail of the queue moves by three slots,
+    // and the seven rounds start their drains at seven different slots
     task wildcard_drain_flush();
       logic [15:0] contexts[$];
       logic [31:0] cookie;
@@ -1029,7 +1032,7 @@ class tme_tb_test;
         return;
       end
       mode = post_q.count_mode;
-      for (int round = 0; round < 4; round++) begin
+      for (int round = 0; round < 7; round++) begin
         name = $sformatf("wildcard drain, round %0d", round);
         for (int s = 0; s < 7; s++) begin
           void'(post_push(make_key(contexts[s], 24'h77, 32'h0), 1'b0, 1'b1, buffer_address(0), 0));
@@ -1044,7 +1047,7 @@ class tme_tb_test;
         end
         header_q.hold = 1'b0;
         payload_q.hold = 1'b0;
-        step(16);
+        step(round < 4 ? 16 : 36 + 8 * (round - 4));
         post_q.hold = 1'b0;
         wait_idle(2000, {name, ": postings behind lookups"});
 
