@@ -2,7 +2,7 @@ Integration notes
 =================
 
 Greeneye-TME (``tme_top``) is a hard block of 557.712 x 371.520 um (207,201 um2) in ASAP7, with
-its long edge to the south (top-route-18). It sits between the receive pipeline, which drives its
+its long edge to the south (top-route-22). It sits between the receive pipeline, which drives its
 payload and header ports, and the host interface, which drives its posting port and takes its
 host writes, completions and unexpected notifications. What is seen at the ports and registers is
 specified in :doc:`interface`, and the matching rules in :doc:`specification`.
@@ -10,37 +10,39 @@ specified in :doc:`interface`, and the matching rules in :doc:`specification`.
 The block holds four match banks (``tme_bank``, 192.672 x 173.880 um each, bank-route-9) in its
 corners, the delivery partition (``tme_delivery``, 148.608 x 167.940 um, delivery-route-8) at the
 south of the centre column, and the top's own logic with its three SRAMs north of it. The layouts
-of release 1.4 are built from the RTL and scripts of commit f439224.
+of release 1.5 are built from the RTL and scripts of commit 4bbfdc1.
 
 .. figure:: images/tme_top_routed.png
    :width: 100%
 
-   The routed top of top-route-18 (release 1.4), drawn by ``flow/picture_routed.tcl`` (``make
+   The routed top of top-route-22 (release 1.5), drawn by ``flow/picture_routed.tcl`` (``make
    picture-routed-tme_top``). The partitions are drawn as outlines with the top's wires over
    them. The supply grid, fill cells and vias are left out. The top's signal wires cover most of
    its own cells.
 
 The figures below come from the runs named with them. Timing is given at the slow corner (SS,
 0.63 V, 100 C) and the fast corner (FF), with 5% OCV and 30 ps of setup and 10 ps of hold uncertainty.
-The sign-off command's figures of release 1.4 (setup +33.8, +18.0 and +29.5 ps SS, hold +9.9, +11.4
-and +10.2 ps FF for bank, delivery partition and top; static drop 0.18%, 0.15% and 1.35%; power
-61.3, 54.3 and 335.0 mW) are those of the release run in runs/signoff-11.rst, which signed off
+The sign-off command's figures of release 1.5 (setup +33.8, +18.0 and +29.0 ps SS, hold +9.9, +11.4
+and +0.66 ps FF for bank, delivery partition and top; static drop 0.18%, 0.15% and 1.35%; power
+61.3, 54.3 and 335.1 mW) are those of the release run in runs/signoff-12.rst, which signed off
 every level; figures below marked release 1.0's, 1.1's or 1.2's come from earlier runs. Open items
 are listed in the README's Status section and in ``signoff/pending``.
 
-Release 1.4
+Release 1.5
 -----------
 
-Release 1.4 mends one fault of release 1.3. With two corrected words waiting in the wildcard
-table's buffer for their write-backs, headers that alternated every cycle over two other occupied
-wildcard sets read the table's SRAM in every cycle, so neither the write-backs nor any posting's
-write got the SRAM, and ``post_ready`` stayed 0 while the headers ran. The table now asks for a
-cycle without a lookup when a write-back has waited for its SRAM in 8 cycles running, the top
-keeps ``hdr_ready`` at 0 for that cycle, and the write-back goes ahead of postings' writes until
-it is written (see Throughput in :doc:`specification`). The top is laid out again from the RTL (top-route-18). The partitions'
-layouts are those of release 1.2 (bank-route-9, delivery-route-8), which the unchanged RTL and
-scripts rebuild byte for byte. runs/faults-3.rst gives the test, which fails on release 1.3 and
-passes on 1.4.
+Release 1.5 mends one fault of releases 1.3 and 1.4. Headers that rotated every cycle over six or
+more occupied wildcard sets read the wildcard table's SRAM in every cycle, so a posting's write
+never got the SRAM, and ``post_ready`` stayed 0 while the headers ran. The table now asks for a
+cycle without a lookup once a write-back, a posting's write or read or an injection has waited for
+its SRAM in 8 cycles running, and then every fourth cycle, in the banks' hold cycles, until no such
+access is left; the top keeps ``hdr_ready`` at 0 a cycle after each hold (see Throughput in
+:doc:`specification`). While the holds run, one header cycle in four is lost: a neighbour that
+sends headers every cycle over many occupied wildcard sets while it posts wildcard receives sees
+``hdr_ready`` at 0 in those cycles. The top is laid out again from the RTL (top-route-22). The
+partitions' layouts are those of release 1.2 (bank-route-9, delivery-route-8), which the unchanged
+RTL and scripts rebuild. runs/faults-4.rst gives the test, which fails on release 1.4 and passes on
+1.5.
 
 The block's ports, registers, die and pin positions are those of release 1.2. Release 1.2 made
 each bank one width step (0.432 um) wider than in release 1.1, so the die is 0.864 um wider than
@@ -56,9 +58,9 @@ stand on the south edge from x = 18.924 to 538.764 um at a pitch of 0.288 um (si
 and the 137 clock, reset, APB and scan pins at the middle of the north edge from x = 264.444 to
 290.556 um at a pitch of 0.192 um (four M5 tracks). Every bus runs LSB first, from west to east.
 The order of every bus and single pin with its x range is generated from the final DEF of
-top-route-18 in :doc:`pins`.
+top-route-22 in :doc:`pins`.
 
-.. list-table:: South edge, west to east (top-route-18)
+.. list-table:: South edge, west to east (top-route-22)
    :header-rows: 1
    :widths: 20 48 10 22
 
@@ -92,7 +94,7 @@ top-route-18 in :doc:`pins`.
      - 643
      - 353.868 to 538.764
 
-.. list-table:: North edge, west to east (top-route-18)
+.. list-table:: North edge, west to east (top-route-22)
    :header-rows: 1
    :widths: 40 10 50
 
@@ -128,7 +130,7 @@ on M6 and M7, built by ``flow/htree.tcl``, with one tap on the clock pin of each
 sixth leaf (``htree_top``) that drives the tree of the top's own registers. Each partition builds
 its own tree to a common latency of 330 ps at the slow corner.
 
-.. list-table:: Tap arrivals from ``clk``, extracted (top-route-18, htree_taps_6_final.txt)
+.. list-table:: Tap arrivals from ``clk``, extracted (top-route-22, htree_taps_6_final.txt)
    :header-rows: 1
    :widths: 22 13 13 13 13 13 13
 
@@ -140,50 +142,50 @@ its own tree to a common latency of 330 ps at the slow corner.
      - Fast late (ps)
      - Fast mean (ps)
    * - ``u_bank0/clk``
-     - 183.9
-     - 209.7
-     - 196.8
-     - 117.9
-     - 134.3
-     - 126.1
+     - 185.9
+     - 212.0
+     - 198.9
+     - 120.2
+     - 136.9
+     - 128.6
    * - ``u_bank1/clk``
-     - 183.6
-     - 209.4
-     - 196.5
-     - 117.6
-     - 133.9
-     - 125.8
+     - 185.9
+     - 212.0
+     - 198.9
+     - 120.2
+     - 136.9
+     - 128.6
    * - ``u_bank2/clk``
-     - 182.4
-     - 208.0
-     - 195.2
-     - 116.6
-     - 132.8
-     - 124.7
+     - 182.5
+     - 208.2
+     - 195.4
+     - 116.9
+     - 133.2
+     - 125.1
    * - ``u_bank3/clk``
-     - 181.6
-     - 207.2
-     - 194.4
-     - 115.8
-     - 131.9
-     - 123.9
+     - 181.2
+     - 206.6
+     - 193.9
+     - 115.5
+     - 131.6
+     - 123.6
    * - ``u_delivery/clk``
-     - 180.3
-     - 205.8
-     - 193.0
-     - 115.9
-     - 132.2
-     - 124.0
+     - 184.2
+     - 210.1
+     - 197.1
+     - 118.7
+     - 135.3
+     - 127.0
    * - ``htree_top/Y`` (top registers)
-     - 178.7
-     - 204.0
-     - 191.4
-     - 114.6
-     - 130.7
-     - 122.6
+     - 181.5
+     - 207.1
+     - 194.3
+     - 116.2
+     - 132.5
+     - 124.3
 
-Early and late arrivals carry the 5% derates. The means of the six taps lie within 5.5 ps at the
-slow corner and 3.5 ps at the fast one, against the limit of 20 ps.
+Early and late arrivals carry the 5% derates. The means of the six taps lie within 5.0 ps at the
+slow corner and 5.0 ps at the fast one, against the limit of 20 ps.
 
 .. list-table:: Clock targets across both levels
    :header-rows: 1
@@ -196,30 +198,34 @@ slow corner and 3.5 ps at the fast one, against the limit of 20 ps.
      - Run
    * - Insertion delay, ``clk`` to any register or SRAM clock pin (latest late arrival)
      - 600 ps
-     - 578.36 ps
-     - 362.16 ps
-     - flat timing on top-route-18
+     - 581.02 ps
+     - 368.83 ps
+     - flat timing on top-route-22
    * - Skew, spread of register arrivals midway between early and late
      - 100 ps
-     - 49.1 ps (490.2 to 539.3)
-     - 37.8 ps (301.7 to 339.5)
-     - flat timing on top-route-18
+     - 49.9 ps (494.3 to 544.2)
+     - 40.9 ps (304.7 to 345.6)
+     - flat timing on top-route-22
    * - Top's own registers, mean arrival
      -
-     - 505.5 ps
-     - 314.6 ps
-     - top-route-18
+     - 512.9 ps
+     - 318.2 ps
+     - top-route-22
    * - ``pclk`` to APB registers, early to late
      -
-     - 126.2 to 157.5 ps
-     - 78.1 to 95.9 ps
-     - flat timing on top-route-18
+     - 127.2 to 157.3 ps
+     - 77.8 to 95.9 ps
+     - flat timing on top-route-22
 
-Flat timing counts 74,788 clock pins of both levels. The latest arrival is the clock pin of the
-wildcard table's descriptor SRAM ``u_wildcard.u_desc_low``, and the insertion delay leaves 21.6 ps
-to its limit, since the clock gates add a stage to every gated branch. With the derates counted as
-skew, from the earliest early to the latest late arrival, the spread is 123.3 ps at the slow corner
-and 80.8 ps at the fast one. ``clk`` and ``pclk``
+Flat timing counts 74,791 clock pins of both levels. The latest arrival is the clock pin of a
+wildcard table register, ``u_wildcard.s1_key[11]``, and the insertion delay leaves 19.0 ps to its
+limit, since the clock gates add a stage to every gated branch. With the derates counted as skew,
+from the earliest early to the latest late arrival, the spread is 122.0 ps at the slow corner and
+84.6 ps at the fast one. The top's register trees are built under a skew limit of 53 ps
+(``clock_max_skew`` in flow/settings_tme_top.tcl), since under 30 ps the tree builder's reserve
+for legalizing and routing took up the whole limit on top-route-19 and it built the core tree 13
+levels deep. Each SRAM clock pin of the top hangs on the tree through a BUFx12f
+(``memory_clock_buffer``), since an SRAM clock pin loads 25 fF. ``clk`` and ``pclk``
 are asynchronous, and the block synchronizes every crossing itself.
 
 Interface budgets
@@ -301,23 +307,23 @@ that is bounded to one core period (see Resets).
    * - Analysis
      - Setup, slow / fast
      - Hold, slow / fast
-   * - Flat, both levels' netlists and parasitics (flat timing on top-route-18, with bank-route-9
+   * - Flat, both levels' netlists and parasitics (flat timing on top-route-22, with bank-route-9
        and delivery-route-8, ``make flat-timing``)
-     - +24.9 / +222.1 ps
-     - +28.3 / +10.2 ps
+     - +29.0 / +218.4 ps
+     - +28.3 / +10.0 ps
    * - Paths into or out of a partition, flat (same run)
-     - at least +29.3 / +243.8 ps
-     - at least +110.5 / +51.4 ps
+     - at least +29.1 / +263.7 ps
+     - at least +109.0 / +38.2 ps
    * - ``shift`` mode, flat (same run)
-     - +2191.1 / +3104.3 ps
-     - +28.3 / +10.2 ps
+     - +1834.0 / +2944.1 ps
+     - +28.3 / +10.0 ps
    * - Top with the partitions' timing views, flow, core port budgets 50 ps and 30 ps harder
-       (top-route-18)
-     - -24.4 / +175.8 ps
-     - +29.0 / +10.3 ps
-   * - ``shift`` mode, top with views, flow (top-route-18)
-     - +4.58 / +5.04 ns
-     - +29.0 / +9.2 ps
+       (top-route-22)
+     - -7.5 / +184.9 ps
+     - +7.8 / -32.2 ps
+   * - ``shift`` mode, top with views, flow (top-route-22)
+     - +4.64 / +5.07 ns
+     - +15.7 / -27.9 ps
    * - Top with the partitions' timing views, sign-off command, release 1.0 (signoff-4,
        signoff-6)
      - +35.9 ps at SS
@@ -327,15 +333,20 @@ that is bounded to one core period (see Resets).
      - +4.62 ns at SS
      - +9.3 ps at FF
 
-The worst flat setup path ends at ``u_select.second_seq[41]`` in the final select. Of the
-partition boundaries, the least setup margin is on the path from ``u_bank0``'s return cookie into
-``u_returns`` at the slow corner and the least hold margin on the path from ``u_delivery`` to
-``cpl_data[63]`` at the fast corner. In the ``shift`` mode the worst setup path runs from
-``scan_en`` to ``scan_out[3]`` at both corners, which the flow's own ``shift`` figures leave out.
-The flow's worst setup path runs from ``hdr_data[63]`` into the header CRC register
-``u_ingress.hdr_stage_crc[3]``, against the budget made 50 ps harder; flat timing, which takes the
-budgets from the mean arrival of both levels' registers, gives it more margin than the worst flat
-path. The flow and the sign-off command pick
+The worst flat setup path ends at ``u_wildcard.head_other_valid`` in the wildcard table. Of the
+partition boundaries, the least setup margin is on the path from ``u_admission`` into
+``u_bank2``'s insert key at the slow corner and the least hold margin on the path from
+``u_delivery`` to ``unx_data[77]`` at the fast corner. In the ``shift`` mode the worst setup path
+ends at ``scan_out[13]`` at both corners, which the flow's own ``shift`` figures leave out. The
+flow's worst paths run from ``hdr_data`` into the header CRC register ``u_ingress.hdr_stage_crc``,
+against the budgets made harder: setup -7.5 ps from ``hdr_data[53]`` at the slow corner, hold
+-32.2 ps from ``hdr_data[40]`` into ``hdr_stage_crc[0]`` at the fast corner (-2.2 ps against the
+specified budget with the flow's reference register). The CRC terms give some of a register's
+inputs long paths and others short ones, so a hold delay at the register's input takes setup from
+the long ones, and the repair round found no hold repair that kept their setup. The sign-off
+command, with its own reference register, gives that path +0.66 ps of hold at FF, with the 10 ps
+hold uncertainty counted, and flat timing, which takes the budgets from the mean arrival of both
+levels' registers, at least +10.0 ps. The flow and the sign-off command pick
 different reference registers for the budgets, which moves the top's host-write outputs by a few
 tens of ps between them (runs/closure-1.rst).
 
@@ -408,12 +419,12 @@ this. While ``scan_en`` is 0, ``scan_out[19:0]`` are 0.
      - 20 to 23
      - ``clk``
      - 4
-     - 3,736 or 3,737 (top-route-18)
+     - 3,737 or 3,738 (top-route-22)
    * - Top, APB domain
      - 24
      - ``pclk``
      - 1
-     - 843 (top-route-18)
+     - 843 (top-route-22)
 
 The scan shift simulation of ``make project-checks`` shifts a pattern through every chain of each
 level's routed netlist, the top's with the partitions inside.
@@ -427,7 +438,7 @@ at the same pitch and width and reach the east and west edges. The final DEF als
 ends of the M8 straps and of the edge rows' M1 and M2 rails at the east and west edges as pin
 shapes (:doc:`pins`).
 
-.. list-table:: Supply grid (flow/power.tcl, flow/settings_tme_top.tcl, pins from top-route-18)
+.. list-table:: Supply grid (flow/power.tcl, flow/settings_tme_top.tcl, pins from top-route-22)
    :header-rows: 1
    :widths: 14 28 58
 
@@ -562,9 +573,9 @@ Make targets
        every 30 s, peaked at 24.6 GB in the top's recorded run of release 1.0 (signoff-6), and a
        run at ten jobs once needed 47.6 GB of 48.
    * - ``make views``, ``make handoff``
-     - Builds the hand-off views of release 1.4 in build/views, as listed below.
+     - Builds the hand-off views of release 1.5 in build/views, as listed below.
    * - ``make picture-release``
-     - Draws the merged top of release 1.4 from its GDS (``flow/picture_merged.py``).
+     - Draws the merged top of release 1.5 from its GDS (``flow/picture_merged.py``).
    * - ``make flat-timing check-clock-targets``
      - Flat timing of the routed levels in the ``func`` and ``shift`` modes at both corners
        (``scripts/flat_timing.tcl``), each summary checked by ``scripts/check_flat_timing.tcl``,
@@ -619,7 +630,7 @@ Hand-off views
 ``make views`` builds the views from a clean checkout and the installed tools into build/views,
 one folder a level, from each level's final layout in build/<level>/flow/final and its timing
 views in build/blocks. None of them is kept in the repository. ``make signoff`` builds them as its
-first step. The views of release 1.4 come from bank-route-9, delivery-route-8 and top-route-18.
+first step. The views of release 1.5 come from bank-route-9, delivery-route-8 and top-route-22.
 
 .. list-table::
    :header-rows: 1

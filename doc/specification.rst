@@ -430,8 +430,9 @@ reasons are as follows.
   posting beside a stored entry) and an injection take cycles that lookups leave. When any of them
   has waited 8 cycles running, the unit raises its lookup hold, the top keeps ``hdr_ready`` at 0
   for one cycle, and the unit's lookup stage is empty 4 cycles later, which frees the SRAM for the
-  waiting access. The unit then raises the hold every fourth cycle, on one phase of a count from
-  its reset, until no posting's entry word, write-back, injection or read-modify-write is left. A
+  waiting access. The unit then raises the hold every fourth cycle, in the same cycles as the
+  banks' holds, until no posting's entry word, write-back, injection or read-modify-write is left,
+  so where a bank and the unit both hold, one cycle without a header serves both. A
   write-back refused while the holds run, and one that waits while both buffered words wait, goes
   ahead of postings' writes, so the buffer is free again for the lookups' words. One wildcard
   posting every fourth cycle therefore gets through whatever wildcard sets the headers read, at a
@@ -474,13 +475,13 @@ cycle, while headers of other sources alternate every cycle over two wildcard se
 postings; it is 250. The counts run's ``count_wildcard_waiting`` case runs it with two of the
 postings' words corrected by the first two headers and waiting in the unit's buffer, and with one
 or two corrected words and headers rotating over three other occupied sets: the rounds took 40
-postings each and 158, 160 and 160 headers in the 160 cycles from the 40th after the first header
-(0dbccb7). The burst run's ``wildcard_rotation`` case stores a tag-wildcard posting in each of n +
+postings each and 159, 160 and 160 headers in the 160 cycles from the 40th after the first header
+(e7c90fd). The burst run's ``wildcard_rotation`` case stores a tag-wildcard posting in each of n +
 2 wildcard sets, sends one header of other sources on each of the first two and then one a cycle
 rotating over the other n, and offers wildcard postings to empty sets every fourth cycle: with n =
 6 and n = 8, 40 postings and 120 headers in the 160 cycles from the 40th after the first header
-(``RATE wildcard_rotation_6_post_permille`` and ``wildcard_rotation_8_post_permille`` 250, four-state
-simulator, 0dbccb7). The 40 header cycles lost are the holds': one match a cycle is missed by one
+(``RATE wildcard_rotation_6_post_permille`` and ``wildcard_rotation_8_post_permille`` 250,
+four-state simulator, e7c90fd). The 40 header cycles lost are the holds': one match a cycle is missed by one
 header cycle in four, 750 headers per 1000 cycles. With n = 3 and n = 5 the headers' words stay
 buffered or in flight often enough, and the case took 40 postings and 160 headers. The
 bank unit bench's two_sets test runs the same case at the bank's ports. In
@@ -604,7 +605,7 @@ size, counting cells other than buffers and ties.
      - 54,000
      - 81,000
      - 53,335 cells, 13,746 registers (commit f67e528)
-     - 49,458 cells, 15,801 registers; routed 68,447 cells, 11,010 um2 (top-route-18)
+     - 49,474 cells, 15,804 registers; routed 68,916 cells, 11,087 um2 (top-route-22)
 
 The synthesis figures are read from each level's synthesis report, the routed ones from the
 runs named. The bank's three-set buffer (commit d18175b) added 2,527 cells to each bank, and the
@@ -767,7 +768,7 @@ each placed level. The scan shift simulation of ``make project-checks`` (``scrip
 shifts a pattern through every chain of every level's routed netlist and checks its length, its
 order and that every scan flop is passed. A bank's four chains hold 2,989 or 2,990 flops
 (bank-route-9), the delivery partition's 2,993 or 2,994 (delivery-route-8), and the top's own
-3,736 or 3,737 in the core domain and 843 in the APB domain (top-route-18). The top's 25 chains are shifted
+3,737 or 3,738 in the core domain and 843 in the APB domain (top-route-22). The top's 25 chains are shifted
 with the partitions inside. The run fails on the cases ``tests/cases/scan_cut_chain.awk`` and
 ``tests/cases/scan_extra_chain.mk``.
 
@@ -912,7 +913,7 @@ With clock gating the partitions were derived again at 54% utilization from thei
 areas: the bank keeps its height and is 192.672 um wide (bank-route-9), and the delivery
 partition keeps its width and is 167.940 um high, a height chosen to be a whole number of the
 top's M6 pitches (delivery-route-8, runs/closure-1.rst). With the same channels, strip, pin order
-and tap rules, the die is 557.712 x 371.520 um, 207,201 um2, ratio 1.50 (top-route-18), inside
+and tap rules, the die is 557.712 x 371.520 um, 207,201 um2, ratio 1.50 (top-route-22), inside
 the locked limit of 209,130 um2 that the first freeze's outline set.
 
 .. code-block:: text
@@ -1068,28 +1069,33 @@ after the registers' mean, and the delivery partition has them from delivery-rou
      - Measured, slow and fast corner
    * - Tap arrivals, spread
      - 20 ps
-     - 5.5 and 3.5 ps, extracted (top-route-18)
+     - 5.0 and 5.0 ps, extracted (top-route-22)
    * - Insertion delay, ``clk`` to any register
      - 600 ps
-     - 578.36 and 362.16 ps, latest late arrival (flat timing on top-route-18)
+     - 581.02 and 368.83 ps, latest late arrival (flat timing on top-route-22)
    * - Skew between any two registers
      - 100 ps
-     - 49.1 and 37.8 ps, register arrivals across both levels (flat timing on top-route-18)
+     - 49.9 and 40.9 ps, register arrivals across both levels (flat timing on top-route-22)
    * - Partition tree, mean register arrival
      - 330 ps
      - bank 321.0 and 199.4 ps (bank-route-9), delivery 309.8 and 187.0 ps (delivery-route-8)
    * - Hold cells, share of cell area
      - 10%
-     - bank 1.32% (bank-route-9), delivery 2.98% (delivery-route-8), top 1.43% (top-route-18)
+     - bank 1.32% (bank-route-9), delivery 2.98% (delivery-route-8), top 1.38% (top-route-22)
 
 In the first pass the bank taps arrived 12 to 16 ps after the delivery tap on extracted wires
 (top-route-1 to top-route-3), since the routed bank branches detoured in the channels, and a
 weaker delivery branch buffer took the derated skew to 100.9 ps (top-route-4), so the settings
-keep the buffers of top-route-3. In top-route-18 the taps lie within 5.5 ps. The insertion delay
-of 578.36 ps leaves 21.6 ps to its limit, since the gates add a stage to every gated branch. The
+keep the buffers of top-route-3. In top-route-22 the taps lie within 5.0 ps. The insertion delay
+of 581.02 ps leaves 19.0 ps to its limit, since the gates add a stage to every gated branch. The
 leaves of the top's own register trees aim at a slew of 33 ps, since with the aim that the tree
 builder took from the libraries on top-route-17 (37.5 ps) the tree came out 13 levels deep and
-the insertion delay reached 600.86 ps.
+the insertion delay reached 600.86 ps. The tree builder takes a skew limit of 53 ps for the top's
+trees, since under 30 ps its reserve for legalizing and routing took up the whole limit on
+top-route-19 and it built the tree 13 levels deep again (latest arrival 658.06 ps). Each SRAM
+clock pin of the top hangs on the tree through a BUFx12f, since an SRAM clock pin loads 25 fF and
+the leaf's BUFx4 before the wildcard descriptor SRAM made the latest arrival on top-route-21
+(605.60 ps).
 
 Partition port budgets
 ----------------------
@@ -1180,8 +1186,8 @@ top's pins. The timing views that the top reads are written without the driving 
 view would count the clock port's driver into every arc.
 
 Flat timing across both levels with extracted parasitics checks these budgets in both modes. On
-the final netlists of top-route-18, bank-route-9 and delivery-route-8, every path into or out of a
-partition meets setup by at least +29.3 ps at the slow corner and hold by at least +51.4 ps at the
+the final netlists of top-route-22, bank-route-9 and delivery-route-8, every path into or out of a
+partition meets setup by at least +29.1 ps at the slow corner and hold by at least +38.2 ps at the
 fast one in both modes. The whole figures are in :doc:`integration` (Interface budgets).
 
 Protocol models
@@ -1560,21 +1566,21 @@ Status
 The RTL was frozen at commit 5357aa4, reopened for clock gating, the unexpected count and the
 flush, and frozen again at commit d18175b (runs/rtl-freeze.rst). Later releases change it only
 where a test failed: release 1.2 for the faults of runs/faults-1.rst, release 1.3 for the wildcard
-count of runs/faults-2.rst and release 1.4 for the wildcard write-back wait of runs/faults-3.rst.
-The layouts of release 1.4 are bank-route-9, delivery-route-8 and top-route-18, built from the
-RTL and scripts of commit f439224: a die of 557.712 x 371.520 um with banks of 192.672 x 173.880 um
-and a delivery partition of 148.608 x 167.940 um. Their flow and flat timing figures are in
-:doc:`integration`.
+count of runs/faults-2.rst, release 1.4 for the wildcard write-back wait of runs/faults-3.rst and
+release 1.5 for the wildcard postings' wait of runs/faults-4.rst. The layouts of release 1.5 are
+bank-route-9, delivery-route-8 and top-route-22, built from the RTL and scripts of commit 4bbfdc1:
+a die of 557.712 x 371.520 um with banks of 192.672 x 173.880 um and a delivery partition of
+148.608 x 167.940 um. Their flow and flat timing figures are in :doc:`integration`.
 
-Release 1.4's release run (runs/signoff-11.rst, commit dcb0377) gave these results with the release
-bars.
+Release 1.5's release run (runs/signoff-12.rst, commit aa06eba) gave these results with the
+release bars.
 
 .. list-table::
    :header-rows: 1
    :widths: 24 76
 
    * - Level
-     - Result in release 1.4
+     - Result in release 1.5
    * - ``tme_bank``
      - SIGNOFF PASS, 28 checks passed, with its own design bench. Setup +33.8 ps at SS, hold
        +9.9 ps at FF, static drop 0.18%, mutants 30 of 30 and 20 of 20.
@@ -1582,14 +1588,14 @@ bars.
      - SIGNOFF PASS, 28 checks passed, with its own design bench. Setup +18.0 ps at SS, hold
        +11.4 ps at FF, static drop 0.15%, mutants 28 of 30 and 20 of 20.
    * - ``tme_top``
-     - SIGNOFF PASS, 30 checks passed. Setup +29.5 ps at SS, hold +10.2 ps at FF, static drop
-       1.35%, mutants 28 of 30 and 20 of 20.
+     - SIGNOFF PASS, 30 checks passed. Setup +29.0 ps at SS, hold +0.66 ps at FF, static drop
+       1.35%, mutants 28 of 30 and 19 of 20.
 
 The project's own checks (``make project-checks``) are the scan shift simulation of every chain
 of every level's routed netlist, a four-state simulation of the top's RTL in which all 35 control
 outputs are known after both resets, every bench run four-state, the shares of hold cells and
 SLVT cells, the channel widths, the latency, the timed hand-off views and the reset paths of the
-readies. Each is seen to fail on its bad case in tests/cases/. On release 1.4 every one of them,
+readies. Each is seen to fail on its bad case in tests/cases/. On release 1.5 every one of them,
 and the checks of flat timing in both modes and of the clock targets on the summaries of flat
-timing on top-route-18, passed in the release run's clone (runs/signoff-11.rst); runs/faults-1.rst
+timing on top-route-22, passed in the release run's clone (runs/signoff-12.rst); runs/faults-1.rst
 gives the timed views and the reset paths. ``make views`` builds the hand-off views.

@@ -71,3 +71,5 @@ top-route-17,tme_top,11243.0,557.712 x 371.520,GDS,-4.1 (port budgets 50 ps hard
 top-route-18,tme_top,11010.0,557.712 x 371.520,GDS,-24.4 (port budgets 50 ps harder),-40.5,10.3,0,0 (router),207201.2,,0.1048,signoff-11.rst
 top-route-19,tme_top,11262.2,557.712 x 371.520,GDS,-39.5 (port budgets 50 ps harder),-1483.5,-13.3 (port budgets 30 ps harder),0,0 (router),207201.2,,0.1176,signoff-12.rst
 top-route-20,tme_top,11120.2,557.712 x 371.520,GDS,-10.1 (port budgets 50 ps harder),-20.2,-13.4 (port budgets 30 ps harder),0,0 (router),207201.2,,0.1123,signoff-12.rst
+top-route-21,tme_top,11076.5,557.712 x 371.520,GDS,0.0 (port budgets 50 ps harder),0.0,-11.3 (port budgets 30 ps harder),0,0 (router),207201.2,,,signoff-12.rst
+top-route-22,tme_top,11087.1,557.712 x 371.520,GDS,-7.5 (port budgets 50 ps harder),-7.9,-32.2 (port budgets 30 ps harder),0,0 (router),207201.2,,0.1106,signoff-12.rst

@@ -9,26 +9,32 @@ notifications, with their payload in a ring in host memory. The design is built 
 (`tme_delivery`) under the top level (`tme_top`), which holds the wildcard table, the final
 select and the APB registers. It has 31 SRAM macros.
 
-![Merged layout of release 1.4: the four match banks in the corners with their SRAMs as the blank blocks, the delivery partition at the south of the centre column, and the top's own M7 wires in red over the centre](doc/images/tme_top_merged.png)
+![Merged layout of release 1.5: the four match banks in the corners with their SRAMs as the blank blocks, the delivery partition at the south of the centre column, and the top's own M7 wires in red over the centre](doc/images/tme_top_merged.png)
 
-The picture is drawn from the merged GDS of release 1.4 (`make picture-release`, flow/picture_merged.py),
+The picture is drawn from the merged GDS of release 1.5 (`make picture-release`, flow/picture_merged.py),
 with the metal layers M1 to M4 and M7; the SRAMs have no layout in the kit.
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 mends one fault of release 1.3: with two corrected words waiting in the wildcard
-table's buffer for their write-backs, headers that alternated every cycle over two other occupied
-wildcard sets read the table's SRAM in every cycle, no write-back and no posting's write got the
-SRAM, and `post_ready` stayed 0 for every posting while the headers ran. A write-back that has
-waited 8 cycles now asks for a cycle without a lookup, the top keeps `hdr_ready` at 0 for that
-cycle, and the write-back goes ahead of postings' writes until it is written
-(doc/specification.rst, Throughput). The count rule of release 1.3 is unchanged. The top bench's
-counts run has the case, with headers over two and over three sets, which fails on release 1.3 and
-passes on 1.4 (runs/faults-3.rst). The top is laid out again from RTL (top-route-18). The
-partitions' RTL and scripts did not change, and their layouts are release 1.2's byte for byte
-(bank-route-9, delivery-route-8).
+Release 1.5 mends one fault of releases 1.3 and 1.4: headers that rotated every cycle over six or
+more occupied wildcard sets read the wildcard table's SRAM in every cycle, a posting's write
+waited for a cycle without a lookup read without bound, and `post_ready` stayed 0 for every
+posting while the headers ran. The table now raises its lookup hold once a write-back, a
+posting's write or read or an injection has waited 8 cycles running, and then every fourth cycle
+until no such access is left; the top keeps `hdr_ready` at 0 a cycle after each hold
+(doc/specification.rst, Throughput). Release 1.4's write-back priority and the count rule of
+release 1.3 are unchanged. The cost is one header cycle in four while the holds run: in the
+failing workload 40 postings and 120 headers are accepted in 160 cycles, so one match a cycle is
+missed there (750 headers per 1000 cycles). The top bench's burst run has the case, with headers
+over six and over eight sets, which fails on release 1.4 and passes on 1.5 (runs/faults-4.rst).
+The top is laid out again from RTL (top-route-22), with the top's register trees built under a
+skew limit of 53 ps in place of 30 and each SRAM clock pin of the top behind a BUFx12f
+(runs/signoff-12.rst). The partitions' RTL and scripts did not change; their layouts are rebuilt
+from the inputs of release 1.2 (bank-route-9, delivery-route-8), and their sign-off figures equal
+release 1.4's.
 
-Release 1.3 (tag `v1.3`) mended the wildcard table's double count of CNT_ECC_CORR
+Release 1.4 (tag `v1.4`) mended the wait of wildcard write-backs under headers over two or three
+occupied sets (runs/faults-3.rst). Release 1.3 (tag `v1.3`) mended the wildcard table's double count of CNT_ECC_CORR
 (runs/faults-2.rst). Release 1.2 (tag `v1.2`) laid out every level again and mended five faults of
 release 1.1 (runs/faults-1.rst). Release 1.1 was release 1.0 with a functional ECO on the bank and
 a timing ECO on the top, made on the routed databases (runs/eco-1.rst). Its ECO scripts and patches
@@ -37,81 +43,85 @@ and run with the Makefile of commit 31aa62d, tagged `v1.1`.
 
 ## Targets and results
 
-**Release 1.4 is commit dcb0377 (`v1.4`), signed off at every level (Status).** Release 1.3 is
-commit 956c74a (`v1.3`), release 1.2 commit 04db901 (`v1.2`), release 1.1 commit 31aa62d (`v1.1`),
-release 1.0 commit 609ae66 (`v1.0`). Figures come from the runs named (runs/ has each run's
-record, runs/runs.csv the table of layout runs). signoff-11 is the release run of 1.4
-(runs/signoff-11.rst): a clean checkout built every level and its hand-off views from an empty
-build folder (bank-route-9, delivery-route-8, top-route-18), ran the sign-off command with the
-release bars on every level and ran the project's steps. Timing is at the slow corner (SS, 0.63 V,
-100 C) with 5% OCV and 30 ps setup uncertainty unless a fast figure is given; figures that involve
-the SRAMs rest on their typical-only models and are estimates. Release 1.3's figures follow in
-brackets where they differ.
+**Release 1.5 is commit aa06eba (`v1.5`), signed off at every level (Status).** Release
+1.4 is commit dcb0377 (`v1.4`), release 1.3 commit 956c74a (`v1.3`), release 1.2 commit 04db901
+(`v1.2`), release 1.1 commit 31aa62d (`v1.1`), release 1.0 commit 609ae66 (`v1.0`). Figures come
+from the runs named (runs/ has each run's record, runs/runs.csv the table of layout runs).
+signoff-12 is the release run of 1.5 (runs/signoff-12.rst): a clean checkout built every level and
+its hand-off views from an empty build folder (bank-route-9, delivery-route-8, top-route-22), ran
+the sign-off command with the release bars on every level and ran the project's steps. Timing is
+at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty unless a fast
+figure is given; figures that involve the SRAMs rest on their typical-only models and are
+estimates. Release 1.4's figures follow in brackets where they differ.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Match rate (workload run) | 1000 per 1000 cycles | 1000 | top bench workload, signoff-11 |
-| Payload flit rate | 1000 per 1000 cycles | 1000 | top bench workload, signoff-11 |
-| Posting rate | 250 per 1000 cycles | 250 | top bench workload, signoff-11 |
-| Posting rate while headers rotate over occupied sets of one bank | 250 per 1000 cycles | two or three sets 250; four or five sets with every lookup on way 0's word 250, headers 687 to 750 per 1000 with postings into empty sets and about 700 with postings into sets with room; four_sets and five_sets runs 184 to 212 and 190 to 233; inserts that need a read 138 | top bench burst, signoff-11 (250 postings, 750 headers); header range at the top's ports over seeds 1 to 8 (doc/specification.rst, Throughput); `make hot-sets`, seeds 1 to 8, at 59d74ff |
-| Wildcard posting rate while headers alternate over two occupied wildcard sets | 250 per 1000 cycles | 250; with one or two corrected words waiting for their write-backs, headers over two or three sets, 250 (40 postings and 160 headers in 160 cycles in each of three rounds) | top bench burst and counts, signoff-11 (1.3: 0 postings with two corrected words) |
+| Match rate (workload run) | 1000 per 1000 cycles | 1000 | top bench workload, signoff-12 |
+| Payload flit rate | 1000 per 1000 cycles | 1000 | top bench workload, signoff-12 |
+| Posting rate | 250 per 1000 cycles | 250 | top bench workload, signoff-12 |
+| Posting rate while headers rotate over occupied sets of one bank | 250 per 1000 cycles | two or three sets 250; four or five sets with every lookup on way 0's word 250, headers 687 to 750 per 1000 with postings into empty sets and about 700 with postings into sets with room; four_sets and five_sets runs 184 to 212 and 190 to 233; inserts that need a read 138 | top bench burst, signoff-12 (250 postings, 750 headers); header range at the top's ports over seeds 1 to 8 (doc/specification.rst, Throughput); `make hot-sets`, seeds 1 to 8, at 59d74ff |
+| Wildcard posting rate while headers rotate over occupied wildcard sets | 250 per 1000 cycles | two sets 250; with one or two corrected words waiting for their write-backs, headers over two or three sets, 250 (40 postings and 159, 160 and 160 headers in 160 cycles); headers over six or eight sets 250, with 750 headers per 1000 cycles (40 postings and 120 headers in 160 cycles: one match a cycle is missed while the holds run) | top bench burst and counts, signoff-12 (1.4: 0 postings over six or eight sets) |
 | Longest wait of a refused bank access | none set | 17 cycles from its first refusal (by the RTL), 63 cycles seen for an insert credit | doc/bank.rst; bank bench hot_sets |
-| Header accept to verdict at the delivery partition | 12 cycles | 11 | top bench latency, signoff-11 |
-| Bank, sign-off setup / hold | 0 ps | +33.8 at SS / +9.9 at FF | bank-route-9, signoff-11 |
-| Delivery, sign-off setup / hold | 0 ps | +18.0 at SS / +11.4 at FF | delivery-route-8, signoff-11 |
-| Top, routed setup / hold with partition views | 0 ps | flow -24.4 slow / +10.3 fast against port budgets 50 ps (setup) and 30 ps (hold) harder; sign-off +29.5 at SS / +10.2 at FF (1.3: +20.6 / +9.9) | top-route-18, signoff-11 |
-| Flat timing across both levels, setup / hold | 0 ps | func +24.9, +222.1 / +28.3, +10.2; shift +2191.1, +3104.3 / as func (1.3: func +11.5, +222.2 / +28.3, +10.2; shift +2484.9, +3231.3); every partition boundary at least +29.3 ps setup slow and +51.4 ps hold fast; no endpoint untimed | top-route-18, signoff-11 (make flat-timing) |
-| Every endpoint of the hand-off views timed, both modes | 0 untimed | 0 at every level | signoff-11 (`make check-views-timed`) |
-| H-tree tap arrivals | within 20 ps | 5.5 slow, 3.5 fast | top-route-18, signoff-11 |
-| Insertion delay | 600 ps | 578.4 slow, 362.2 fast (latest late arrival) | top-route-18, signoff-11 (flat timing) |
-| Skew over all registers of both levels | 100 ps | 49.1 slow, 37.8 fast | top-route-18, signoff-11 (flat timing) |
-| Hold buffers | under 10% of cell area | bank 1.45%, delivery 4.37%, top 1.88% (every delay cell counted) | signoff-11 (`make project-checks`) |
-| SLVT cells | at most 25% | bank 3.52%, delivery 2.73%, top 10.48% | signoff-11 (`make project-checks`) |
-| Static drop | 1% in a partition, 2% in the top | bank 0.18%, delivery 0.15%, top 1.35% (worst rail) | signoff-11 |
-| Power, workload run at TT | none set | bank 61.3 mW (43.7 mW of it the SRAMs' Liberty figures), delivery 54.3 mW, top 335.0 mW in all, 315.9 mW of it the partitions and SRAMs (1.3: 336.5) | signoff-11 |
+| Header accept to verdict at the delivery partition | 12 cycles | 11 | top bench latency, signoff-12 |
+| Bank, sign-off setup / hold | 0 ps | +33.8 at SS / +9.9 at FF | bank-route-9, signoff-12 |
+| Delivery, sign-off setup / hold | 0 ps | +18.0 at SS / +11.4 at FF | delivery-route-8, signoff-12 |
+| Top, routed setup / hold with partition views | 0 ps | flow -7.5 slow / -32.2 fast against port budgets 50 ps (setup) and 30 ps (hold) harder; sign-off +29.0 at SS / +0.66 at FF, on `hdr_data[40]` into the header CRC register (1.4: +29.5 / +10.2) | top-route-22, signoff-12 |
+| Flat timing across both levels, setup / hold | 0 ps | func +29.0, +218.4 / +28.3, +10.0; shift +1834.0, +2944.1 / as func (1.4: func +24.9, +222.1 / +28.3, +10.2; shift +2191.1, +3104.3); every partition boundary at least +29.1 ps setup slow and +38.2 ps hold fast; no endpoint untimed | top-route-22, signoff-12 (make flat-timing) |
+| Every endpoint of the hand-off views timed, both modes | 0 untimed | 0 at every level | signoff-12 (`make check-views-timed`) |
+| H-tree tap arrivals | within 20 ps | 5.0 slow, 5.0 fast | top-route-22, signoff-12 |
+| Insertion delay | 600 ps | 581.0 slow, 368.8 fast (latest late arrival) | top-route-22, signoff-12 (flat timing) |
+| Skew over all registers of both levels | 100 ps | 49.9 slow, 40.9 fast | top-route-22, signoff-12 (flat timing) |
+| Hold buffers | under 10% of cell area | bank 1.45%, delivery 4.37%, top 1.76% (every delay cell counted) | signoff-12 (`make project-checks`) |
+| SLVT cells | at most 25% | bank 3.52%, delivery 2.73%, top 11.06% | signoff-12 (`make project-checks`) |
+| Static drop | 1% in a partition, 2% in the top | bank 0.18%, delivery 0.15%, top 1.35% (worst rail) | signoff-12 |
+| Power, workload run at TT | none set | bank 61.3 mW (43.7 mW of it the SRAMs' Liberty figures), delivery 54.3 mW, top 335.1 mW in all, 315.9 mW of it the partitions and SRAMs (1.4: 335.0) | signoff-12 |
 | Utilization | 54% | bank 54.8%, delivery 55.0% | bank-route-9, delivery-route-8 |
-| Mutants caught by the level's own bench (all, control) | 85% / 70% | bank 100% (30 of 30), 100%; delivery 93.3% (28 of 30), 100%; top 93.3% (28 of 30), 100% (20 of 20) (1.3: the same) | signoff-11 |
-| Cells at synthesis | planned 44,000 / 40,000 / 54,000 | bank 42,968, delivery 30,514, top own logic 49,450 (1.3: 49,597) | signoff-11 |
-| Outline | about 3:2, at most 209,130 um2 | 557.7 x 371.5 um, 207,201 um2 (1.50) | top-route-18 |
+| Mutants caught by the level's own bench (all, control) | 85% / 70% | bank 100% (30 of 30), 100%; delivery 93.3% (28 of 30), 100%; top 93.3% (28 of 30), 95% (19 of 20; 1.4: 20 of 20, see Status) | signoff-12 |
+| Cells at synthesis | planned 44,000 / 40,000 / 54,000 | bank 42,968, delivery 30,514, top own logic 49,474 (1.4: 49,450) | signoff-12 |
+| Outline | about 3:2, at most 209,130 um2 | 557.7 x 371.5 um, 207,201 um2 (1.50) | top-route-22 |
 
 ## Status
 
-Release 1.4 (commit dcb0377, tag `v1.4`) is signed off: every level has SIGNOFF PASS with the
-release bars, each run from a clean checkout (runs/signoff-11.rst).
+Release 1.5 (commit aa06eba, tag `v1.5`) is signed off: every level has SIGNOFF PASS with
+the release bars, each run from a clean checkout (runs/signoff-12.rst).
 
 - `tme_bank`: SIGNOFF PASS, 28 checks, with its own design bench (tb/bank/), 12 runs.
 - `tme_delivery`: SIGNOFF PASS, 28 checks, with its own design bench (tb/delivery/).
 - `tme_top`: SIGNOFF PASS, 30 checks, among them timing in both modes at every corner,
   gate-level simulation (24 of 24), mutants, power, static drop, LVS, DRC, routing, clocks, lock,
-  record and levels (5,964 s).
+  record and levels (5,434 s).
 - Project steps of the same layouts: every one passed (views, project checks and their cases, flat
   timing and its cases, the clock targets and their cases).
 
 The lock check ran in the release run's clone, which has the locked limits beside it, and passed
 at every level. The top's record in runs/signoff.csv was written by runs with `--record` on the
 same layout, since the sign-off command takes no `--record` with `--release`: bench, size,
-placement, routing and slack in the working checkout, and power in the release run's clone beside
-the partitions' release runs, since the command counts a partition's power from a run of its own
-that judged the same GDS file. The four figures of the constraint audit (timed and excepted
-endpoints, exceptions, max delays) were not recorded again and are release 1.3's; the release run
-compared its own with them (88,402 timed endpoints against 88,372, the other three equal). The partitions' records are release 1.2's, whose layouts
-theirs equal byte for byte.
+placement, routing, slack and the constraint audit in the working checkout, and power in the
+release run's clone, since the command counts a partition's power from a run of its own that
+judged the same GDS file. The partitions' records are release 1.2's, which their release runs
+met.
 
-Releases 1.3 (commit 956c74a, tag `v1.3`), 1.2 (commit 04db901, tag `v1.2`), 1.1 (commit 31aa62d,
-tag `v1.1`) and 1.0 (commit 609ae66, tag `v1.0`) were signed off by their release runs
-(runs/signoff-10.rst, signoff-8.rst and signoff-9.rst, signoff-7.rst, signoff-6.rst).
-`signoff/pending` is empty. The tags were made in the working checkout and may not be carried with
-the repository; `git tag -a v1.4 dcb0377`, `git tag -a v1.3 956c74a`, `git tag -a v1.2 04db901`,
-`git tag -a v1.1 31aa62d` and `git tag -a v1.0 609ae66` make them again.
+Releases 1.4 (commit dcb0377, tag `v1.4`), 1.3 (commit 956c74a, tag `v1.3`), 1.2 (commit 04db901,
+tag `v1.2`), 1.1 (commit 31aa62d, tag `v1.1`) and 1.0 (commit 609ae66, tag `v1.0`) were signed off
+by their release runs (runs/signoff-11.rst, signoff-10.rst, signoff-8.rst and signoff-9.rst,
+signoff-7.rst, signoff-6.rst). `signoff/pending` is empty. The tags were made in the working
+checkout and may not be carried with the repository; `git tag -a v1.5 aa06eba`, `git tag -a
+v1.4 dcb0377`, `git tag -a v1.3 956c74a`, `git tag -a v1.2 04db901`, `git tag -a v1.1 31aa62d` and
+`git tag -a v1.0 609ae66` make them again.
 
 Open, and what is known of it:
 
-- **Mutant survivors.** Release 1.4's default draws (runs/signoff-11.rst) catch bank 30 of 30 and
-  20 of 20, delivery 28 of 30 and 20 of 20, and top 28 of 30 and 20 of 20. The delivery partition's two
+- **Mutant survivors.** Release 1.5's default draws (runs/signoff-12.rst) catch bank 30 of 30 and
+  20 of 20, delivery 28 of 30 and 20 of 20, and top 28 of 30 and 19 of 20. The top's control survivor,
+  `rtl/tme_wildcard_queue.sv:224` (the insert queue's free pointer), was caught on release 1.4 by
+  the burst run's wildcard drain case, whose six queued postings the wildcard lookup holds no
+  longer let gather; 0a2babe, after the release, adds rounds that gather them again, which fail
+  with the mutant applied by hand and pass on the RTL (runs/signoff-12.rst). On 0a2babe `signoff run signoff/tme_top.toml --only bench,mutants` catches 28 of 30 and 20 of
+  20, with the two survivors above. The delivery partition's two
   survivors are the two that `make prove-delivery-queue` shows unreachable; the top's two
   (`rtl/tme_top_select.sv:450`, a sequence bit of pool slot 6, and `rtl/tme_top_returns.sv:334`,
   the claim count's bit 1) are argued unreachable from the RTL without a proof
-  (runs/mutants-5.rst). The second draws (`--seed 2`) were not run on release 1.3 or 1.4. On
+  (runs/mutants-5.rst). The second draws (`--seed 2`) were not run on releases 1.3, 1.4 or 1.5. On
   release 1.2's RTL with the same bank bench and the top bench without the later count cases they
   caught top 28 of 30 and 18 of 20, where one survivor (`rtl/tme_bank_queue.sv:198`, a key
   signature bit of one insert-queue slot) is open and three are argued unreachable, and bank 29 of
@@ -122,13 +132,17 @@ Open, and what is known of it:
   them for its word, and a wildcard correction found while both of the table's buffered words wait
   for their write-backs, neither of them its own. Either is counted once the scrubber or a later
   lookup corrects the word, and not at all if the entry is consumed first.
-- **Wildcard write-back hold.** A write-back that has waited 8 cycles costs one header cycle for
-  its hold, and the write-back then goes ahead of postings' writes. The counts run measures the
-  cases of runs/faults-3.rst (two and three occupied sets); other rotations of wildcard lookups are
-  not measured. The wildcard unit bench (tb/unit) does not follow the hold.
+- **Wildcard lookup holds cost header cycles.** While a write of the wildcard table waits for
+  its SRAM, the table's holds take one header cycle in four, so where headers rotate over six or
+  more occupied wildcard sets while wildcard postings arrive every fourth cycle, one match a cycle
+  is missed: 120 headers and 40 postings in 160 cycles (750 headers per 1000 cycles; top bench,
+  burst run, `wildcard_rotation`). The table's holds fall in the banks' hold cycles only because
+  the banks leave reset a fixed two cycles after the table (a probe, runs/faults-4.rst). The
+  bench measures rotations over 2, 3, 5, 6, 8 and 12 sets; others are not measured. The wildcard
+  unit bench (tb/unit) does not follow the hold.
 - **Top bench, count_wildcard_waiting alone with no error over three sets**
   (`+test=count_wildcard_waiting +waiting_errors=0 +waiting_sets=3`) fails in the four-state
-  simulator on release 1.3 and on 1.4 alike (6 errors): the scrubber reads an SRAM word that no earlier
+  simulator on releases 1.3, 1.4 and 1.5 alike (6 errors): the scrubber reads an SRAM word that no earlier
   case wrote, under a way whose posting still waits in the queue, and the port's hold for a fresh
   correction takes that way's unknown single-error flag without masking the queued way
   (runs/faults-3.rst). The committed rounds and the design file's runs do not meet it; the RTL is
@@ -146,18 +160,21 @@ Open, and what is known of it:
 - The unit benches in tb/unit (wildcard table, APB registers, top units) are part of no sign-off
   configuration of the top and were run by hand. The bank unit bench's drives at the clock edge
   fall a cycle apart in the two simulators, so its lookups wait two cycles per hold.
-- The top's layout times its port budgets 50 ps (setup) and 30 ps (hold) harder than specified,
-  set from the two shifts of the reference register seen between the top's own timing and flat
-  timing on release 1.2's first tops (runs/closure-2.rst). On top-route-18 the flow ends at
-  -24.4 ps against the harder budgets (+25.6 ps against the specified ones) on input paths into
-  the header CRC register, which carry hold delay cells ahead of the register, out of reach of
-  the repair round, which takes out delay cells only on the buffer chain behind an input port;
-  flat timing gives at least +24.9 ps everywhere, on another path. The flow's own shift-mode
-  figures read the shift constraints over the func ones and keep scan_en at 0; the shift mode's
-  figures are those of sign-off and flat timing.
-- The top's register trees aim at a leaf slew of 33 ps, given in the settings since the tree
-  builder's own aim rose to 37.5 ps on top-route-17 and the tree then broke the insertion limit
-  (600.86 ps). The aim is set from that one observation.
+- **Top hold at the header CRC register.** The top's layout times its port budgets 50 ps (setup)
+  and 30 ps (hold) harder than specified, set from the two shifts of the reference register seen
+  between the top's own timing and flat timing on release 1.2's first tops (runs/closure-2.rst).
+  On top-route-22 the flow ends at -7.5 ps setup and -32.2 ps hold against the harder budgets on
+  input paths from `hdr_data` into the header CRC register, whose CRC terms give some inputs long
+  paths and others short ones, so that no hold repair at the register kept setup. The sign-off
+  command gives the hold path `hdr_data[40]` to `hdr_stage_crc[0]` +0.66 ps at FF, with the
+  10 ps hold uncertainty counted (runs/signoff-12.rst); flat timing gives at least +10.0 ps. No
+  repair that delays only that input's branch was tried. The flow's own shift-mode figures read
+  the shift constraints over the func ones and keep scan_en at 0; the shift mode's figures are
+  those of sign-off and flat timing.
+- The top's register trees aim at a leaf slew of 33 ps (from top-route-17) and take a skew limit
+  of 53 ps (from top-route-19), each set from one observation of the tree builder on one
+  placement, and each SRAM clock pin of the top gets a BUFx12f (from top-route-21). The insertion
+  delay of top-route-22 leaves 19.0 ps to its limit.
 - `make model` runs both protocol models and nine planted faults and passes (831 s). With the
   host duty for every overflow, the message model's runs with a fault were cut to 3 receives
   and 2 headers (and 4 and 1); faults that meet three headers, or two headers and four receives,
@@ -169,19 +186,20 @@ Open, and what is known of it:
   A top run beside both partitions' runs ran the machine out of memory in release 1.3's first
   record run (runs/signoff-10.rst); the two partitions' runs fit side by side.
 - Known weaknesses:
-  - The insertion delay leaves 21.6 ps to its 600 ps limit, since the clock gates add a stage to
-    every gated branch. The skew of 49.1 ps uses mid arrivals; with the 5% derates the spread is
-    123.3 ps slow (doc/integration.rst).
+  - The insertion delay leaves 19.0 ps to its 600 ps limit, since the clock gates add a stage to
+    every gated branch. The skew of 49.9 ps uses mid arrivals; with the 5% derates the spread is
+    122.0 ps slow (doc/integration.rst).
   - The static drop budget of 3% is spent inside the block, 1.35% at the top with each
     partition one node and up to 0.18% inside a partition, so little is left to the chip's grid.
-  - Scripts that repeat code: the `result` proc of four check scripts in scripts/,
-    flow/eco_procs.tcl beside flow/eco.tcl (release 1.1's ECO), and the code's column order in
-    the bank bench beside the bank unit bench.
-  - The top bench's twelve runs take about 230 s in all in the sign-off command's simulator,
-    the counts run alone the most since its wildcard cases wait for the scrubber, and the bank's
-    about 60 s; the command notes that more than 40 s makes gate-level simulation and mutant runs
+  - Code that repeats: the `result` proc of four check scripts in scripts/,
+    flow/eco_procs.tcl beside flow/eco.tcl (release 1.1's ECO), the code's column order in
+    the bank bench beside the bank unit bench, and the wildcard table's hold count
+    (rtl/tme_wildcard.sv) beside the bank's (rtl/tme_bank_rmw.sv), in two levels.
+  - The top bench's twelve runs took 83 s in all in the sign-off command's simulator on 4bbfdc1
+    and on 0a2babe, the counts run alone the most since its wildcard cases wait for the scrubber,
+    and the bank's took 25 s of simulation (signoff-12); the command notes that more than 40 s makes gate-level simulation and mutant runs
     slow, and sets no bar on it. Several bench cases rest on the design's timing as built
-    (runs/mutants-5.rst, runs/faults-2.rst, runs/faults-3.rst).
+    (runs/mutants-5.rst, runs/faults-2.rst, runs/faults-3.rst, runs/faults-4.rst).
 
 ## Documents
 
@@ -218,7 +236,7 @@ occupied sets of one bank and fails under its floors, `make pin-table PIN_TABLE_
 doc/pins.rst from the routed top's DEF, `make picture-routed-tme_top` draws the routed top and
 `make picture-release` the merged one. `make prove-delivery-queue` proves that the delivery
 partition's verdict queue never passes its depth under the sender's 32 credits (outside CI; also a
-project check). The tags `v1.0` to `v1.4` build the releases.
+project check). The tags `v1.0` to `v1.5` build the releases.
 
 The project needs these installed tools: the sign-off command `signoff`, which is the project's
 sign-off; the synthesis, layout, simulation and equivalence tools, whose versions and steps are in
