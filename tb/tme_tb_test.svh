@@ -3457,6 +3457,81 @@ class tme_tb_test;
       expect_outcome(probe_id, cookie, {name, ": matching after the clear"});
     endtask
 
+    // returns queued behind one another keep their own status. In the overflow state, with completions stopped,
+    // postings returned at admission use up the verdict credits and fill the return queue. A flush for an
+    // uncorrectable error then returns a full set while completions are taken in about one cycle of 50.
+    task ecc_flush_queued(string name);
+      logic [71:0] key;
+      logic [71:0] other_keys[$];
+      logic [31:0] cookie;
+      longint unsigned seq;
+      int unsigned probe_id;
+      int unsigned returns_before;
+      int unit;
+      int set;
+      int way;
+      int bit_a;
+      int bit_b;
+      unit = random_range(0, 3);
+      set = random_range(0, 63);
+      key = key_in_set(16'h04b0, unit, set);
+      for (int i = 0; i < BANK_WAYS; i++) begin
+        void'(post_push(key, 1'b0, 1'b0, buffer_address(0), 0));
+      end
+      wait_idle(2000, {name, ": set filled"});
+      store_others(random_range(4, 12), 16'h04c0, unit, set, other_keys);
+      wait_idle(4000, {name, ": other postings stored"});
+      if (model.overflow) begin
+        sb.error($sformatf("%s not exercised: the overflow state is set before the set is overfilled", name));
+      end
+
+      // one more posting of the set's key finds the set full and is returned
+      seq = model.sequence_number;
+      cookie = post_push(key, 1'b0, 1'b0, buffer_address(0), 0);
+      wait_idle(2000, {name, ": set overfilled"});
+      if (!model.overflow) begin
+        sb.error($sformatf("%s not exercised: the overflow state is not set", name));
+      end
+      expect_returned(cookie, seq, CPL_RETURN_OVERFLOW, {name, ": the posting that found the set full"});
+
+      // completions stopped: returns at admission until the credits are used up and the queue is full
+      returns_before = sb.returns_seen;
+      cpl_sink.ready_percent = 0;
+      for (int i = 0; i < 48; i++) begin
+        void'(post_push(random_key(16'h04d0), 1'b0, 1'b0, buffer_address(0), 0));
+      end
+      step(400);
+      if (post_q.pending() == 0) begin
+        sb.error($sformatf("%s not exercised: all 48 postings were taken while completions were stopped", name));
+      end
+      $display("%s: %0d postings wait at the port, %0d returns received, with completions stopped", name, post_q.pending(),
+               sb.returns_seen - returns_before);
+
+      // no posting is taken between the model's flush point and the injection, since the queue is full
+      way = random_range(0, BANK_WAYS - 1);
+      random_bit_pair(bit_a, bit_b);
+      $display("%s: bits %0d and %0d of way %0d of set %0d of unit %0d, %0d postings stored", name, bit_a, bit_b, way, set,
+               unit, model.stored.size());
+      model.flush_ecc(unit, set);
+      inject(unit, set, way, bit_a, bit_b);
+      cpl_sink.ready_percent = 2;
+      wait_idle(40000, {name, ": flush with completions slowed"});
+      cpl_sink.ready_percent = 100;
+      wait_flush_end(name);
+      expect_flush_status(1'b0, {name, ": after the flush"});
+      sb.check_flush(name, 1);
+      apb_expect(REG_RETURNED, model.returned_count, 32'h0000_ffff, {name, ": RETURNED"});
+      overflow_clear(sb.returns_seen, 1'b1, {name, ": OVF_CLEAR after the flush"});
+      sb.host_release();
+
+      // matching as usual afterwards
+      cookie = post_push(key, 1'b0, 1'b0, buffer_address(0), 0);
+      wait_idle(2000, name);
+      probe_id = header_push(key, 0);
+      wait_idle(2000, name);
+      expect_outcome(probe_id, cookie, {name, ": matching after the clear"});
+    endtask
+
     // an uncorrectable error in every way of the set of a posting, so that the posting's own entry is broken
     // whichever way holds it; injections into free ways change nothing that is read
     task inject_set(int unit, int set, int bit_a, int bit_b);
@@ -3699,6 +3774,7 @@ class tme_tb_test;
       unit = random_range(0, 3);
       ecc_flush(unit, key_in_set(16'h0460, unit, random_range(0, 63)), 1'b0, 1'b0, 1'b0, 1'b0, 1'b1,
                 "uncorrectable bank error found by the scrubber");
+      ecc_flush_queued("uncorrectable bank error flushed behind a full return queue");
       ecc_message_cases();
 
       // a single-bit error in a random key bit of a random way of a full bank set, looked up while postings to the
