@@ -4323,13 +4323,16 @@ class tme_tb_test;
           apb_write(REG_INJ_GO, 32'd1);
         end
         step(100);
+
+        // headers of other banks pass this bank's lookup stages too, and their sets keep off the five,
+        // so that a waiting write-back's set never matches a later header's by chance
         for (int i = 0; i < 30; i++) begin
           if (i < 4 || i == 12) begin
             void'(header_push(keys[(i < 4) ? i : 4] ^ 72'h715, 0));
           end else begin
             do begin
               other_key = random_key(16'h0c60);
-            end while (key_bank(other_key) == unit);
+            end while (key_bank(other_key) == unit || target[key_set(other_key)]);
             void'(header_push(other_key, 0));
           end
         end
