@@ -116,12 +116,21 @@ Open, and what is known of it:
   `rtl/tme_wildcard_queue.sv:224` (the insert queue's free pointer), was caught on release 1.4 by
   the burst run's wildcard drain case, whose six queued postings the wildcard lookup holds no
   longer let gather; 0a2babe, after the release, adds rounds that gather them again, which fail
-  with the mutant applied by hand and pass on the RTL (runs/signoff-12.rst). On 0a2babe `signoff run signoff/tme_top.toml --only bench,mutants` catches 28 of 30 and 20 of
-  20, with the two survivors above. The delivery partition's two
+  with the mutant applied by hand and pass on the RTL (runs/signoff-12.rst). On 0a2babe and on
+  7bab5f4 `signoff run signoff/tme_top.toml --only bench,mutants` catches 28 of 30 and 20 of 20,
+  with the two survivors below. On 8f817d5 it caught 19 of 20, since the new case moved the ecc
+  run's random draw and the write-back case then missed control mutant 95
+  (`rtl/tme_bank_rmw.sv:727`) by a one-in-64 chance, which 7bab5f4 takes away
+  (runs/mutants-6.rst). The delivery partition's two
   survivors are the two that `make prove-delivery-queue` shows unreachable; the top's two
   (`rtl/tme_top_select.sv:450`, a sequence bit of pool slot 6, and `rtl/tme_top_returns.sv:334`,
   the claim count's bit 1) are argued unreachable from the RTL without a proof
-  (runs/mutants-5.rst). The second draws (`--seed 2`) were not run on releases 1.3, 1.4 or 1.5. On
+  (runs/mutants-5.rst). A one-line fault outside the draws, a return queue entry that keeps its
+  status when the queue moves up (`rtl/tme_top_returns.sv:233`), passed every run until 8f817d5,
+  after release 1.5, added the ecc run's flush behind a full return queue, which fails with the
+  fault applied by hand and passes on the RTL (runs/mutants-6.rst). Both bench changes came after
+  release 1.5 and are not part of its sign-off. The second draws (`--seed 2`)
+  were not run on releases 1.3, 1.4 or 1.5. On
   release 1.2's RTL with the same bank bench and the top bench without the later count cases they
   caught top 28 of 30 and 18 of 20, where one survivor (`rtl/tme_bank_queue.sv:198`, a key
   signature bit of one insert-queue slot) is open and three are argued unreachable, and bank 29 of
@@ -196,10 +205,10 @@ Open, and what is known of it:
     the bank bench beside the bank unit bench, and the wildcard table's hold count
     (rtl/tme_wildcard.sv) beside the bank's (rtl/tme_bank_rmw.sv), in two levels.
   - The top bench's twelve runs took 83 s in all in the sign-off command's simulator on 4bbfdc1
-    and on 0a2babe, the counts run alone the most since its wildcard cases wait for the scrubber,
+    and on 0a2babe, and 74 s on 8f817d5 (`--only bench`), the counts run alone the most since its wildcard cases wait for the scrubber,
     and the bank's took 25 s of simulation (signoff-12); the command notes that more than 40 s makes gate-level simulation and mutant runs
     slow, and sets no bar on it. Several bench cases rest on the design's timing as built
-    (runs/mutants-5.rst, runs/faults-2.rst, runs/faults-3.rst, runs/faults-4.rst).
+    (runs/mutants-5.rst, runs/mutants-6.rst, runs/faults-2.rst, runs/faults-3.rst, runs/faults-4.rst).
 
 ## Documents
 
