@@ -10,11 +10,13 @@ the queue pops with two or more entries whose statuses differ. rtl/ is unchanged
 
 No run of the top bench made such a pop before 8f817d5. The queue pops in every cycle without a
 header verdict while three verdict credits are left, so it holds a second entry only while the
-credits are used up. A monitor bound to the queue (a scratch file, not committed) counted 2 pops
-with two or more entries in each of the ecc, backpressure, overflow and random (``+seed=1``)
-runs, all of them between returns of status 3. The ecc run's case that stops completions during a
-flush reopens the port at full rate after 300 cycles. The queue holds three returns then and
-empties in three cycles, and the flush's status 5 return came 58th of 72 (seed 1), well after that.
+credits are used up or verdicts take the cycles. A monitor bound to the queue (a scratch file, not
+committed) counted the pops with two or more entries in the twelve runs of bd4595f's bench in the
+four-state simulator: 227 in the random run, 147 in the burst run, 5, 3, 2 and 1 in the reset_both,
+overflow, ecc and resets runs, and none in the other six, every one between entries of status 3.
+The ecc run's case that stops completions during a flush reopens the port at full rate after 300
+cycles, when the queue holds three returns and empties in three cycles, and the flush's status 5
+return came 58th of 72 (seed 1), well after that.
 
 The case
 --------
@@ -46,8 +48,9 @@ that must take it.
        return arriving with status 3
      - ``BENCH PASS`` on every seed, 73,834 cycles on seed 1 (69,834 on bd4595f)
    * - Sign-off command's bench check (``--only bench``, its own simulator)
-     - 15 of 16 items, ``fail run/test=ecc: BENCH FAIL`` (``ERROR cycle 18158``, same message)
-     - 16 of 16 items, the runs 74 s in all
+     - 15 of 16 items on 8f817d5 and on 7bab5f4, ``fail run/test=ecc: BENCH FAIL`` (``ERROR cycle
+       18158``, same message)
+     - 16 of 16 items, the runs 74 s in all (87 s on 7bab5f4)
    * - Monitor, ecc run seed 1
      - not run
      - 31 pops with two or more entries, two of them between statuses 3 and 5
@@ -55,9 +58,16 @@ that must take it.
      - not run
      - every run passes
 
-The sign-off check with the fault ran in a clone of 8f817d5 with line 233 edited, and the
-four-state runs in the working checkout with the edited file put in place of the RTL file on the
-simulator's command line. Both edits were scratch and are gone.
+The same fault on the shifts of the unit and set fields (lines 234 and 235), tried by hand in the
+same way, also passed all twelve runs of bd4595f's bench in the four-state simulator. On 7bab5f4
+each fails the ecc run and passes the other eleven, in the four-state simulator and in a scratch
+build of the sign-off command's simulator, as the status fault does there. The fault on the cookie
+or the sequence number field (lines 232 and 236) fails the burst, ecc, overflow, random, reset_both
+and resets runs (four-state, 7bab5f4).
+
+The sign-off check with the fault ran in a clone with line 233 edited, and the four-state runs in
+the working checkout with an edited copy of the file put in place of the RTL file on the
+simulator's command line. Both edits stayed outside the repository.
 
 The case checks that postings still wait at the port after 400 cycles, which shows the credits
 used up, but not by itself that the queue pops between entries of two statuses. That rests on the
