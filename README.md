@@ -126,11 +126,13 @@ Open, and what is known of it:
   (`rtl/tme_top_select.sv:450`, a sequence bit of pool slot 6, and `rtl/tme_top_returns.sv:334`,
   the claim count's bit 1) are argued unreachable from the RTL without a proof
   (runs/mutants-5.rst). A one-line fault outside the draws, a return queue entry that keeps its
-  status when the queue moves up (`rtl/tme_top_returns.sv:233`), passed every run until 8f817d5,
+  status when the queue moves up (`rtl/tme_top_returns.sv:233`), passed every run until 8f817d5, as
+  did the same fault on the unit and set fields (lines 234 and 235, tried by hand),
   after release 1.5, added the ecc run's flush behind a full return queue, which fails with the
   fault applied by hand and passes on the RTL (runs/mutants-6.rst). Both bench changes came after
-  release 1.5 and are not part of its sign-off. The second draws (`--seed 2`)
-  were not run on releases 1.3, 1.4 or 1.5. On
+  release 1.5 and are not part of its sign-off. A whole run on e558ba9 without the release bars
+  gave SIGNOFF PASS at every level, the top's draw at 28 of 30 and 20 of 20 (runs/signoff-13.rst).
+  The second draws (`--seed 2`) were not run on releases 1.3, 1.4 or 1.5, nor after them. On
   release 1.2's RTL with the same bank bench and the top bench without the later count cases they
   caught top 28 of 30 and 18 of 20, where one survivor (`rtl/tme_bank_queue.sv:198`, a key
   signature bit of one insert-queue slot) is open and three are argued unreachable, and bank 29 of
