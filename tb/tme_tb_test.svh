@@ -111,6 +111,7 @@ class tme_tb_test;
       "count_wildcard_waiting": test_count_wildcard_waiting();
       "wildcard_rotation": test_wildcard_rotation();
       "wildcard_drain": wildcard_drain_flush();
+      "wildcard_free_cycles": wildcard_free_cycles();
       "counts": test_counts();
       default: sb.error($sformatf("unknown test %s", test_name));
     endcase
@@ -901,6 +902,7 @@ class tme_tb_test;
       wildcard_written_neighbour();
       burst_wildcard_two_sets();
       test_wildcard_rotation();
+      wildcard_free_cycles();
       for (int i = 0; i < 4; i++) begin
         burst_one_set_blocks(i);
       end
@@ -1320,23 +1322,36 @@ class tme_tb_test;
     // each misses and leaves as unexpected; from the first header, wildcard postings to empty sets arrive every
     // fourth cycle. Over more sets than the table buffers or has in flight, every header reads the memory; the
     // postings' writes must still get through at one every fourth cycle: 40 postings in the 160 cycles from the
-    // 40th cycle after the first header. +rotation_sets=N runs one rotation alone
+    // 40th cycle after the first header. With beside set, each set that the postings go to already holds a
+    // tag-wildcard posting of another source in way 0, so each posting of the stream needs a read and a write
+    // of its word; the table's holds must free both, and the headers then take at least half of the cycles.
+    // +rotation_sets=N runs one rotation alone, +rotation_beside=1 with postings beside stored entries
     task test_wildcard_rotation();
       int rotation;
+      int beside;
       if ($value$plusargs("rotation_sets=%d", rotation)) begin
-        burst_wildcard_rotation(rotation);
+        beside = 0;
+        void'($value$plusargs("rotation_beside=%d", beside));
+        burst_wildcard_rotation(rotation, beside != 0);
       end else begin
         burst_wildcard_rotation(6);
         burst_wildcard_rotation(8);
+        burst_wildcard_rotation(2, 1'b1);
+        burst_wildcard_rotation(3, 1'b1);
+        burst_wildcard_rotation(5, 1'b1);
+        burst_wildcard_rotation(6, 1'b1);
+        burst_wildcard_rotation(8, 1'b1);
       end
     endtask
 
-    task burst_wildcard_rotation(int rotation);
+    task burst_wildcard_rotation(int rotation, bit beside = 1'b0);
       logic [15:0] contexts[$];
       logic [31:0] stored_cookies[$];
       int unsigned stored_ids[$];
       logic [31:0] post_cookies[$];
       int unsigned post_ids[$];
+      logic [31:0] neighbour_cookies[$];
+      int unsigned neighbour_ids[$];
       int low;
       int high;
       int stored;
@@ -1352,7 +1367,7 @@ class tme_tb_test;
       stored = 2 + rotation;
       headers = 240;
       window = 160;
-      name = $sformatf("wildcard rotation over %0d sets", rotation);
+      name = $sformatf("wildcard rotation over %0d sets%s", rotation, beside ? ", postings beside stored entries" : "");
       post_q.count_mode = COUNT_STREAM;
       wait_idle(2000, {name, ": start"});
       for (int k = 0; k < 64; k++) begin
@@ -1369,7 +1384,13 @@ class tme_tb_test;
       for (int s = 0; s < stored; s++) begin
         stored_cookies.push_back(post_push(make_key(contexts[s], 24'h000033, 32'h0), 1'b0, 1'b1, buffer_address(0), 0));
       end
-      wait_idle(1000, {name, ": postings stored"});
+      if (beside) begin
+        for (int unsigned i = 0; i < postings; i++) begin
+          neighbour_cookies.push_back(post_push(make_key(contexts[stored + i], 24'h000055, 32'h0), 1'b0, 1'b1,
+                                                buffer_address(0), 0));
+        end
+      end
+      wait_idle(2000, {name, ": postings stored"});
       step(100);
 
       hold_sources(1'b1);
@@ -1405,12 +1426,23 @@ class tme_tb_test;
         end
       end
       rate = (sb.count_post - post_start) * 1000 / window;
-      $display("RATE wildcard_rotation_%0d_post_permille %0d", rotation, rate);
+      if (!beside) begin
+        $display("RATE wildcard_rotation_%0d_post_permille %0d", rotation, rate);
+      end
       $display("%s: %0d postings and %0d headers in %0d cycles from cycle 40 after the first header, longest post_ready stall %0d cycles",
                name, sb.count_post - post_start, sb.count_header - header_start, window, longest);
       if (sb.count_post - post_start < window / 4) begin
         sb.error($sformatf("%s: %0d postings in %0d cycles while headers rotate over wildcard sets that hold postings, expected %0d",
                            name, sb.count_post - post_start, window, window / 4));
+      end
+      if (beside) begin
+        $display("RATE wildcard_rotation_beside_%0d_post_permille %0d", rotation, rate);
+        $display("RATE wildcard_rotation_beside_%0d_header_permille %0d", rotation,
+                 (sb.count_header - header_start) * 1000 / window);
+        if (sb.count_header - header_start < window / 2) begin
+          sb.error($sformatf("%s: %0d headers in %0d cycles, expected %0d or more", name, sb.count_header - header_start,
+                             window, window / 2));
+        end
       end
       wait_idle(4000, {name, ": headers"});
       post_q.gap = 1;
@@ -1422,12 +1454,220 @@ class tme_tb_test;
       for (int unsigned i = 0; i < postings; i++) begin
         post_ids.push_back(header_push(make_key(contexts[stored + i], 24'h000044, 32'h5), 0));
       end
+      foreach (neighbour_cookies[i]) begin
+        neighbour_ids.push_back(header_push(make_key(contexts[stored + i], 24'h000055, 32'h5), 0));
+      end
       wait_idle(4000, {name, ": postings matched"});
       foreach (stored_ids[s]) begin
         expect_outcome(stored_ids[s], stored_cookies[s], {name, ": stored posting"});
       end
       foreach (post_ids[i]) begin
         expect_outcome(post_ids[i], post_cookies[i], {name, ": posting of the stream"});
+      end
+      foreach (neighbour_ids[i]) begin
+        expect_outcome(neighbour_ids[i], neighbour_cookies[i], {name, ": posting beside which the stream's went"});
+      end
+    endtask
+
+    // four contexts hold a tag-wildcard posting each, in a wildcard set of its own, and three sets of each bank hold
+    // four postings of those contexts from other sources. For 3000 cycles a header of length 64 and its flit are
+    // offered every cycle and a posting, with a 64-byte buffer, every fourth cycle: at cycle j with j mod 16 = 4 a
+    // tag-wildcard posting into one of sixteen empty wildcard sets in turn, a single word write, and otherwise a
+    // bank posting into the twelve occupied bank sets in turn. At j mod 4 = 2 the header takes the oldest posting
+    // offered 40 cycles or more before it; the others are of the four contexts, chosen at random, from other
+    // sources and into empty bank sets, and miss. Every header's wildcard lookup is a likely hit in one of the four
+    // sets, two of which the table buffers, so the table's writes find cycles that the lookups leave: the 1000
+    // cycles from cycle 1000 must take 1000 headers, 1000 flits and 250 postings. Three rounds, each with its own
+    // draw; +free_cycles_rounds=N sets their number
+    task wildcard_free_cycles();
+      int rounds;
+      rounds = 3;
+      void'($value$plusargs("free_cycles_rounds=%d", rounds));
+      for (int round = 0; round < rounds; round++) begin
+        wildcard_free_cycles_round(round);
+      end
+    endtask
+
+    task wildcard_free_cycles_round(int round);
+      logic [15:0] contexts[$];
+      logic [15:0] others[$];
+      logic [23:0] own_source;
+      logic [31:0] own_cookies[$];
+      int unsigned own_ids[$];
+      int bank_sets[$];
+      bit free_set[256];
+      int free_sets[$];
+      logic [71:0] stored_keys[$];
+      logic [31:0] stored_cookies[$];
+      int unsigned stored_ids[$];
+      logic [71:0] stream_keys[$];
+      logic [31:0] stream_cookies[$];
+      int unsigned stream_ids[$];
+      int unsigned expected_ids[$];
+      logic [31:0] expected_cookies[$];
+      int low;
+      int high;
+      int unsigned cycles;
+      int unsigned window;
+      int unsigned next_taken;
+      int unsigned bank_turn;
+      int pick;
+      longint start;
+      longint header_start;
+      longint flit_start;
+      longint post_start;
+      longint headers;
+      longint flits;
+      longint posts;
+      int flushes;
+      string name;
+      logic [71:0] key;
+      cycles = 3000;
+      window = 1000;
+      own_source = 24'h000700;
+      name = $sformatf("wildcard free cycles, round %0d", round);
+      post_q.count_mode = COUNT_STREAM;
+      wait_idle(4000, {name, ": start"});
+      ring_read_pointer(model.write_pointer);
+
+      // four contexts for the stored tag-wildcard postings and sixteen for the stream's, drawn from the contexts of
+      // empty wildcard sets
+      for (int k = 0; k < 64; k++) begin
+        logic [15:0] context_id;
+        context_id = 16'h2100 + 16'(k << 4);
+        model.count_bounds(WILDCARD_UNIT, wildcard_set(context_id), sb.cycle, low, high);
+        if (high == 0) begin
+          others.push_back(context_id);
+        end
+      end
+      if (others.size() < 20) begin
+        sb.error($sformatf("%s: only %0d empty wildcard sets", name, others.size()));
+        return;
+      end
+      while (contexts.size() < 20) begin
+        pick = random_range(0, others.size() - 1);
+        contexts.push_back(others[pick]);
+        others.delete(pick);
+      end
+      others = contexts[4:19];
+      contexts = contexts[0:3];
+
+      // three empty sets of each bank for the stored postings; the other empty sets take the headers that miss
+      for (int index = 0; index < 256; index++) begin
+        model.count_bounds(index / 64, index % 64, sb.cycle, low, high);
+        free_set[index] = high == 0;
+      end
+      for (int bank = 0; bank < 4; bank++) begin
+        for (int n = 0; n < 3; n++) begin
+          int set;
+          set = random_range(0, 63);
+          while (!free_set[bank * 64 + set]) begin
+            set = (set + 1) % 64;
+          end
+          free_set[bank * 64 + set] = 1'b0;
+          bank_sets.push_back(bank * 64 + set);
+        end
+      end
+      foreach (free_set[index]) begin
+        if (free_set[index]) begin
+          free_sets.push_back(index);
+        end
+      end
+      if (free_sets.size() < 100) begin
+        sb.error($sformatf("%s: only %0d empty bank sets", name, free_sets.size()));
+        return;
+      end
+      for (int c = 0; c < 4; c++) begin
+        own_cookies.push_back(post_push(make_key(contexts[c], own_source + 24'(c), 32'h0), 1'b0, 1'b1, buffer_address(0), 64));
+      end
+      foreach (bank_sets[n]) begin
+        for (int i = 0; i < 4; i++) begin
+          key = key_in_set(contexts[(n + i) % 4], bank_sets[n] / 64, bank_sets[n] % 64);
+          stored_keys.push_back(key);
+          stored_cookies.push_back(post_push(key, 1'b0, 1'b0, buffer_address(0), 64));
+        end
+      end
+      wait_idle(4000, {name, ": postings stored"});
+      step(20);
+      flushes = model.flush_count;
+
+      // the streams, pushed ahead and released together
+      hold_sources(1'b1);
+      post_q.gap = 4;
+      bank_turn = 0;
+      for (int unsigned j = 0; j < cycles; j += 4) begin
+        if (j % 16 == 4) begin
+          key = make_key(others[(j / 16) % 16], 24'h000800 + 24'(j % 4096), 32'h0);
+          stream_cookies.push_back(post_push(key, 1'b0, 1'b1, buffer_address(0), 64));
+          key[31:0] = random_word();
+        end else begin
+          key = key_in_set(contexts[random_range(0, 3)], bank_sets[bank_turn % 12] / 64, bank_sets[bank_turn % 12] % 64);
+          bank_turn++;
+          stream_cookies.push_back(post_push(key, 1'b0, 1'b0, buffer_address(0), 64));
+        end
+        stream_keys.push_back(key);
+      end
+      next_taken = 0;
+      for (int unsigned j = 0; j < cycles; j++) begin
+        if (j % 4 == 2 && j >= 40 + 4 * next_taken) begin
+          stream_ids.push_back(header_push(stream_keys[next_taken], 64));
+          next_taken++;
+        end else begin
+          pick = random_range(0, 3);
+          key = make_key(contexts[pick], 24'h000900 + 24'(random_range(0, 255)), random_word());
+          while (!free_set[key_bank(key) * 64 + key_set(key)]) begin
+            key[31:0] = key[31:0] + 32'd1;
+          end
+          void'(header_push(key, 64));
+        end
+      end
+      start = sb.cycle;
+      hold_sources(1'b0);
+      while (sb.cycle < start + 1000) begin
+        step(1);
+      end
+      header_start = sb.count_header;
+      flit_start = sb.count_flit;
+      post_start = sb.count_post;
+      step(window);
+      headers = sb.count_header - header_start;
+      flits = sb.count_flit - flit_start;
+      posts = sb.count_post - post_start;
+      $display("RATE wildcard_free_cycles_%0d_header_permille %0d", round, headers * 1000 / window);
+      $display("RATE wildcard_free_cycles_%0d_flit_permille %0d", round, flits * 1000 / window);
+      $display("RATE wildcard_free_cycles_%0d_post_permille %0d", round, posts * 1000 / window);
+      if (headers < window || flits < window || posts < window / 4) begin
+        sb.error($sformatf("%s: %0d headers, %0d flits and %0d postings in %0d cycles, expected %0d, %0d and %0d",
+                           name, headers, flits, posts, window, window, window, window / 4));
+      end
+      wait_idle(20000, {name, ": streams"});
+      if (model.flush_count != flushes || model.overflow) begin
+        sb.error($sformatf("%s: a flush or the overflow state was met", name));
+      end
+      post_q.gap = 1;
+
+      // every posting that no header took is taken by its own key now
+      foreach (stream_keys[i]) begin
+        if (i >= next_taken) begin
+          expected_ids.push_back(header_push(stream_keys[i], 64));
+          expected_cookies.push_back(stream_cookies[i]);
+        end
+      end
+      foreach (stored_keys[i]) begin
+        stored_ids.push_back(header_push(stored_keys[i], 64));
+      end
+      for (int c = 0; c < 4; c++) begin
+        own_ids.push_back(header_push(make_key(contexts[c], own_source + 24'(c), random_word()), 64));
+      end
+      wait_idle(8000, {name, ": postings taken"});
+      foreach (expected_ids[i]) begin
+        expect_outcome(expected_ids[i], expected_cookies[i], {name, ": posting of the stream"});
+      end
+      foreach (stored_ids[i]) begin
+        expect_outcome(stored_ids[i], stored_cookies[i], {name, ": stored bank posting"});
+      end
+      foreach (own_ids[c]) begin
+        expect_outcome(own_ids[c], own_cookies[c], {name, ": stored tag-wildcard posting"});
       end
     endtask
 
