@@ -105,6 +105,7 @@ module tme_wildcard
   logic                       read_query_hit;
   logic [DESC_WIDTH-1:0]      read_query_desc;
   logic                       head_valid;
+  logic                       queue_backlog;
   logic [2:0]                 head_slot;
   logic [SET_WIDTH-1:0]       head_set;
   logic                       head_way;
@@ -968,33 +969,46 @@ module tme_wildcard
     end
   end
 
-  // lookup hold. Once a write-back, a posting's write or read or an injection has waited for the
-  // port in 8 cycles running, the table asks the top for a cycle without a lookup, then for every
-  // fourth cycle until it is idle: no posting's entry word to write, no write-back, no injection and
-  // no read-modify-write under way. The top keeps hdr_ready at 0 for one cycle after each hold, and
-  // stage 1 is then empty 4 cycles after it. Holds fall on one phase of a count from reset; the
-  // banks leave reset two cycles after the table (the top's partition reset register and their
-  // own), so the count starts at 2 and the table's holds fall in the banks' hold cycles, where one
-  // cycle without a header serves both. A write-back refused while the holds run goes first from
-  // then until it is granted
+  // lookup hold. Once a write-back or an injection has waited for the port in 8 cycles running, or
+  // the queue's head posting has waited 8 cycles for its entry word while three or more postings
+  // wait for theirs, or 32 cycles alone, the table asks the top for a cycle without a lookup, then
+  // for every fourth cycle until it is idle: no posting's entry word to write, no write-back, no
+  // injection and no read-modify-write under way. A shorter wait costs no posting rate, since the
+  // queue and its credits take the postings, so the holds start only once the queue falls behind.
+  // The top keeps hdr_ready at 0 for one cycle after each hold, and stage 1 is then empty 4 cycles
+  // after it. Holds fall on one phase of a count from reset; the banks leave reset two cycles after
+  // the table (the top's partition reset register and their own), so the count starts at 2 and the
+  // table's holds fall in the banks' hold cycles, where one cycle without a header serves both. A
+  // posting beside a stored entry and an injection need a read and then a write: while the queue's
+  // head is such a posting, or an injection waits, or a read-modify-write is under way, the table
+  // also asks for the cycle after the banks' hold cycle, so that one word's write takes the first
+  // freed cycle and the next one's read the second. A write-back refused while the holds run goes
+  // first from then until it is granted
   localparam int REFUSALS = 8;
+  localparam int HEAD_WAIT = 8;
+  localparam int LONE_WAIT = 32;
   logic       refused;
   logic       writeback_refused;
   logic       hold_start;
   logic       hold_active;
+  logic       hold_two;
   logic       table_idle;
   logic [2:0] refused_count;
+  logic [4:0] head_wait;
   logic [1:0] hold_phase;
 
   assign writeback_refused = dirty_request && !dirty_grant;
   assign refused = writeback_refused || (write_request && !write_grant)
                    || (background_read_request && !background_read_grant);
-  assign hold_start = refused && refused_count == 3'(REFUSALS - 1);
+  assign hold_start = (refused && (writeback_refused || inject_pending) && refused_count == 3'(REFUSALS - 1))
+                      || (queue_backlog && head_wait >= 5'(HEAD_WAIT - 1)) || head_wait == 5'(LONE_WAIT - 1);
+  assign hold_two = (head_valid && head_preserve) || inject_pending || rmw_state != RMW_IDLE;
   assign table_idle = !head_valid && !dirty_request && !inject_pending && rmw_state == RMW_IDLE;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       refused_count <= 3'd0;
+      head_wait <= 5'd0;
       hold_active <= 1'b0;
       hold_phase <= 2'd2;
       writeback_held <= 1'b0;
@@ -1004,6 +1018,11 @@ module tme_wildcard
         refused_count <= 3'd0;
       end else if (!hold_start) begin
         refused_count <= refused_count + 3'd1;
+      end
+      if (!head_valid || head_done) begin
+        head_wait <= 5'd0;
+      end else if (head_wait != 5'(LONE_WAIT - 1)) begin
+        head_wait <= head_wait + 5'd1;
       end
       if (hold_start) begin
         hold_active <= 1'b1;
@@ -1016,7 +1035,7 @@ module tme_wildcard
         writeback_held <= 1'b1;
       end
       hold_phase <= hold_phase + 2'd1;
-      lookup_hold <= (hold_start || hold_active) && hold_phase == 2'd3;
+      lookup_hold <= (hold_start || hold_active) && (hold_phase == 2'd3 || (hold_phase == 2'd0 && hold_two));
     end
   end
 
@@ -1104,6 +1123,7 @@ module tme_wildcard
     .read_query_hit       (read_query_hit),
     .read_query_desc      (read_query_desc),
     .empty                (queue_empty),
+    .backlog              (queue_backlog),
     .head_valid           (head_valid),
     .head_slot            (head_slot),
     .head_set             (head_set),

@@ -38,6 +38,8 @@ module tme_wildcard_queue
 
   // no posting left to write
   output logic                        empty,
+  // three or more postings wait for their entry words
+  output logic                        backlog,
 
   // oldest entry word to write
   output logic                        head_valid,
@@ -133,6 +135,15 @@ module tme_wildcard_queue
   end
 
   assign empty = occupied == '0;
+
+  always_comb begin
+    logic [3:0] waiting;
+    waiting = '0;
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      waiting = waiting + 4'(occupied[slot] & live[slot] & ~tag_done[slot]);
+    end
+    backlog = waiting >= 4'd3;
+  end
 
   // heads
   assign head_valid = occupied[tag_pointer] & live[tag_pointer] & ~tag_done[tag_pointer] & ~head_fresh;
