@@ -52,19 +52,19 @@ tme_top,bench_match_permille,1000
 tme_top,bench_post_permille,250
 tme_top,bench_window_end_ns,4905
 tme_top,bench_window_start_ns,3905
-tme_top,cell_area_um2,11087.1
+tme_top,cell_area_um2,11362.4
 tme_top,core_area_um2,207201
 tme_top,die_area_um2,207201
 tme_top,excepted_endpoints,3590
 tme_top,exceptions,8
-tme_top,hold_slack_ns,0.000658
+tme_top,hold_slack_ns,0.00746
 tme_top,max_delays_ns,11
 tme_top,period_ns,1
-tme_top,power_mw,335.122
-tme_top,setup_slack_ns,0.028959
-tme_top,synth_cells,49474
-tme_top,timed_endpoints,88417
-tme_top,wire_length_um,1.3094e+06
+tme_top,power_mw,336.232
+tme_top,setup_slack_ns,0.043593
+tme_top,synth_cells,49642
+tme_top,timed_endpoints,88442
+tme_top,wire_length_um,1.29709e+06
 tme_top_eco1,bench_flit_permille,1000
 tme_top_eco1,bench_latency_cycles,11
 tme_top_eco1,bench_match_permille,1000
