@@ -47,13 +47,16 @@ unit benches by their file in tb/unit/, and layout runs by their record in runs/
      - serious
      - Valid bits and key signatures in flip-flops, a write-through buffer of recently read sets,
        and write-only inserts into words whose other way is free. Where lookups still read the
-       SRAM every cycle, a bank or the wildcard unit whose write has waited 8 cycles asks for a
-       cycle without a lookup every fourth cycle, at the cost of one header cycle in four (the
-       wildcard unit since release 1.5, runs/faults-4.rst).
+       SRAM every cycle, a bank whose write has waited 8 cycles asks for a cycle without a lookup
+       every fourth cycle, at the cost of one header cycle in four; the wildcard unit does so once
+       its oldest posting has waited 8 cycles with three or more waiting (or a write-back or
+       injection 8 cycles), and for postings beside stored entries, which need a read and a
+       write, asks for two cycles in four (runs/faults-4.rst, runs/faults-5.rst).
      - burst (one key into one bank set, one context's headers every cycle on a set with a
        long-lived entry while wildcard postings go to other contexts, hot_set and
        wildcard_rotation: headers over four bank sets and over six and eight wildcard sets that
-       every lookup reads)
+       every lookup reads, with postings into empty sets and beside stored entries;
+       wildcard_free_cycles: no hold where the lookups leave the SRAM free cycles)
    * - R4
      - Eight postings fill a set, the ninth is returned, a header frees a way, and a tenth is
        stored. A later header matches the tenth although the host holds the older ninth. With

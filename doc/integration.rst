@@ -2,7 +2,7 @@ Integration notes
 =================
 
 Greeneye-TME (``tme_top``) is a hard block of 557.712 x 371.520 um (207,201 um2) in ASAP7, with
-its long edge to the south (top-route-22). It sits between the receive pipeline, which drives its
+its long edge to the south (top-route-23). It sits between the receive pipeline, which drives its
 payload and header ports, and the host interface, which drives its posting port and takes its
 host writes, completions and unexpected notifications. What is seen at the ports and registers is
 specified in :doc:`interface`, and the matching rules in :doc:`specification`.
@@ -10,45 +10,69 @@ specified in :doc:`interface`, and the matching rules in :doc:`specification`.
 The block holds four match banks (``tme_bank``, 192.672 x 173.880 um each, bank-route-9) in its
 corners, the delivery partition (``tme_delivery``, 148.608 x 167.940 um, delivery-route-8) at the
 south of the centre column, and the top's own logic with its three SRAMs north of it. The layouts
-of release 1.5 are built from the RTL and scripts of commit 4bbfdc1.
+of release 1.6 are built from the RTL and scripts of commit 10c08b3.
 
 .. figure:: images/tme_top_routed.png
    :width: 100%
 
-   The routed top of top-route-22 (release 1.5), drawn by ``flow/picture_routed.tcl`` (``make
+   The routed top of top-route-23 (release 1.6), drawn by ``flow/picture_routed.tcl`` (``make
    picture-routed-tme_top``). The partitions are drawn as outlines with the top's wires over
    them. The supply grid, fill cells and vias are left out. The top's signal wires cover most of
    its own cells.
 
-The figures below come from the runs named with them. Timing is given at the slow corner (SS,
-0.63 V, 100 C) and the fast corner (FF), with 5% OCV and 30 ps of setup and 10 ps of hold uncertainty.
-The sign-off command's figures of release 1.5 (setup +33.8, +18.0 and +29.0 ps SS, hold +9.9, +11.4
-and +0.66 ps FF for bank, delivery partition and top; static drop 0.18%, 0.15% and 1.35%; power
-61.3, 54.3 and 335.1 mW) are those of the release run in runs/signoff-12.rst, which signed off
-every level; figures below marked release 1.0's, 1.1's or 1.2's come from earlier runs. Open items
-are listed in the README's Status section and in ``signoff/pending``.
+The figures below come from the runs named with them. Timing is given at the slow corner
+(SS, 0.63 V, 100 C) and the fast corner (FF), with 5% OCV and 30 ps of setup and 10 ps of hold
+uncertainty. The sign-off command's figures of release 1.6, listed below, come from its release
+run (runs/signoff-14.rst), which signed off every level; the partitions' layouts are those of
+release 1.5 and gave the same figures. Figures below marked release 1.0's or 1.1's come from
+earlier runs. Open items are listed in the README's Status
+section and in ``signoff/pending``.
 
-Release 1.5
+.. list-table:: Sign-off command, release 1.6
+   :header-rows: 1
+   :widths: 18 14 14 14 14 26
+
+   * - Level
+     - Setup, SS
+     - Hold, FF
+     - Static drop
+     - Power, TT
+     - Run
+   * - ``tme_bank``
+     - +33.8 ps
+     - +9.9 ps
+     - 0.18%
+     - 61.3 mW
+     - signoff-14
+   * - ``tme_delivery``
+     - +18.0 ps
+     - +11.4 ps
+     - 0.15%
+     - 54.3 mW
+     - signoff-14
+   * - ``tme_top``
+     - +43.6 ps
+     - +7.5 ps
+     - 1.35%
+     - 336.2 mW
+     - signoff-14
+
+Release 1.6
 -----------
 
-Release 1.5 mends one fault of releases 1.3 and 1.4. Headers that rotated every cycle over six or
-more occupied wildcard sets read the wildcard table's SRAM in every cycle, so a posting's write
-never got the SRAM, and ``post_ready`` stayed 0 while the headers ran. The table now asks for a
-cycle without a lookup once a write-back, a posting's write or read or an injection has waited for
-its SRAM in 8 cycles running, and then every fourth cycle, in the banks' hold cycles, until no such
-access is left; the top keeps ``hdr_ready`` at 0 a cycle after each hold (see Throughput in
-:doc:`specification`). While the holds run, one header cycle in four is lost: a neighbour that
-sends headers every cycle over many occupied wildcard sets while it posts wildcard receives sees
-``hdr_ready`` at 0 in those cycles. The top is laid out again from the RTL (top-route-22). The
-partitions' layouts are those of release 1.2 (bank-route-9, delivery-route-8), which the unchanged
-RTL and scripts rebuild. runs/faults-4.rst gives the test, which fails on release 1.4 and passes on
-1.5.
+Release 1.6 mends two faults of release 1.5 in the wildcard table's lookup holds. A posting beside
+a stored entry needs a read and then a write of its word, and the holds now free two cycles in four
+for such postings, so while they are served under lookups in every cycle, headers lose two cycles
+in four and are accepted at 500 per 1000 cycles. The holds for postings start only once the
+queue's head posting has waited 8 cycles while three or more postings wait, or 32 cycles alone, so
+where the lookups leave free cycles no header is lost. The rules are given in Throughput in
+:doc:`specification`, and runs/faults-5.rst gives the tests, which fail on release 1.5 and pass on
+1.6.
 
-The block's ports, registers, die and pin positions are those of release 1.2. Release 1.2 made
-each bank one width step (0.432 um) wider than in release 1.1, so the die is 0.864 um wider than
-release 1.1's and every signal pin stands 0.432 um further east, in the same order. The ECO scripts and patches of release 1.1 (eco/,
-``flow/eco_*.tcl``, ``scripts/eco_*.py``, ``signoff/*_eco1.toml``) stay in the tree outside the
-build and run with the Makefile of commit 31aa62d (tag ``v1.1``).
+Only the top's RTL changed, and only the top is laid out again (top-route-23). The block's ports,
+registers, die and pin positions are those of release 1.5. The ECO scripts and patches of release
+1.1 (eco/, ``flow/eco_*.tcl``, ``scripts/eco_*.py``, ``signoff/*_eco1.toml``) stay in the tree
+outside the build and run with the Makefile of commit 31aa62d (tag ``v1.1``).
 
 Pins
 ----
@@ -58,9 +82,9 @@ stand on the south edge from x = 18.924 to 538.764 um at a pitch of 0.288 um (si
 and the 137 clock, reset, APB and scan pins at the middle of the north edge from x = 264.444 to
 290.556 um at a pitch of 0.192 um (four M5 tracks). Every bus runs LSB first, from west to east.
 The order of every bus and single pin with its x range is generated from the final DEF of
-top-route-22 in :doc:`pins`.
+top-route-23 in :doc:`pins`.
 
-.. list-table:: South edge, west to east (top-route-22)
+.. list-table:: South edge, west to east (top-route-23)
    :header-rows: 1
    :widths: 20 48 10 22
 
@@ -94,7 +118,7 @@ top-route-22 in :doc:`pins`.
      - 643
      - 353.868 to 538.764
 
-.. list-table:: North edge, west to east (top-route-22)
+.. list-table:: North edge, west to east (top-route-23)
    :header-rows: 1
    :widths: 40 10 50
 
@@ -130,7 +154,7 @@ on M6 and M7, built by ``flow/htree.tcl``, with one tap on the clock pin of each
 sixth leaf (``htree_top``) that drives the tree of the top's own registers. Each partition builds
 its own tree to a common latency of 330 ps at the slow corner.
 
-.. list-table:: Tap arrivals from ``clk``, extracted (top-route-22, htree_taps_6_final.txt)
+.. list-table:: Tap arrivals from ``clk``, extracted (top-route-23, htree_taps_6_final.txt)
    :header-rows: 1
    :widths: 22 13 13 13 13 13 13
 
@@ -142,50 +166,50 @@ its own tree to a common latency of 330 ps at the slow corner.
      - Fast late (ps)
      - Fast mean (ps)
    * - ``u_bank0/clk``
-     - 185.9
-     - 212.0
-     - 198.9
-     - 120.2
-     - 136.9
-     - 128.6
+     - 185.2
+     - 211.2
+     - 198.2
+     - 119.0
+     - 135.4
+     - 127.2
    * - ``u_bank1/clk``
-     - 185.9
-     - 212.0
-     - 198.9
-     - 120.2
-     - 136.9
-     - 128.6
+     - 184.1
+     - 209.9
+     - 197.0
+     - 117.8
+     - 134.1
+     - 126.0
    * - ``u_bank2/clk``
-     - 182.5
-     - 208.2
-     - 195.4
-     - 116.9
-     - 133.2
-     - 125.1
-   * - ``u_bank3/clk``
-     - 181.2
-     - 206.6
-     - 193.9
-     - 115.5
-     - 131.6
-     - 123.6
-   * - ``u_delivery/clk``
      - 184.2
      - 210.1
-     - 197.1
-     - 118.7
-     - 135.3
-     - 127.0
+     - 197.2
+     - 118.0
+     - 134.4
+     - 126.2
+   * - ``u_bank3/clk``
+     - 183.7
+     - 209.5
+     - 196.6
+     - 117.5
+     - 133.9
+     - 125.7
+   * - ``u_delivery/clk``
+     - 182.3
+     - 208.0
+     - 195.1
+     - 117.1
+     - 133.5
+     - 125.3
    * - ``htree_top/Y`` (top registers)
-     - 181.5
-     - 207.1
-     - 194.3
-     - 116.2
-     - 132.5
-     - 124.3
+     - 186.4
+     - 212.6
+     - 199.5
+     - 117.8
+     - 134.2
+     - 126.0
 
-Early and late arrivals carry the 5% derates. The means of the six taps lie within 5.0 ps at the
-slow corner and 5.0 ps at the fast one, against the limit of 20 ps.
+Early and late arrivals carry the 5% derates. The means of the six taps lie within 4.4 ps at the
+slow corner and 1.9 ps at the fast one, against the limit of 20 ps.
 
 .. list-table:: Clock targets across both levels
    :header-rows: 1
@@ -198,35 +222,36 @@ slow corner and 5.0 ps at the fast one, against the limit of 20 ps.
      - Run
    * - Insertion delay, ``clk`` to any register or SRAM clock pin (latest late arrival)
      - 600 ps
-     - 581.02 ps
-     - 368.83 ps
-     - flat timing on top-route-22
+     - 575.59 ps
+     - 363.31 ps
+     - flat timing on top-route-23
    * - Skew, spread of register arrivals midway between early and late
      - 100 ps
-     - 49.9 ps (494.3 to 544.2)
-     - 40.9 ps (304.7 to 345.6)
-     - flat timing on top-route-22
+     - 66.8 ps (471.3 to 538.1)
+     - 47.4 ps (293.2 to 340.6)
+     - flat timing on top-route-23
    * - Top's own registers, mean arrival
      -
-     - 512.9 ps
-     - 318.2 ps
-     - top-route-22
+     - 484.9 ps
+     - 304.3 ps
+     - top-route-23
    * - ``pclk`` to APB registers, early to late
      -
-     - 127.2 to 157.3 ps
-     - 77.8 to 95.9 ps
-     - flat timing on top-route-22
+     - 129.4 to 161.5 ps
+     - 79.2 to 98.0 ps
+     - flat timing on top-route-23
 
-Flat timing counts 74,791 clock pins of both levels. The latest arrival is the clock pin of a
-wildcard table register, ``u_wildcard.s1_key[11]``, and the insertion delay leaves 19.0 ps to its
-limit, since the clock gates add a stage to every gated branch. With the derates counted as skew,
-from the earliest early to the latest late arrival, the spread is 122.0 ps at the slow corner and
-84.6 ps at the fast one. The top's register trees are built under a skew limit of 53 ps
-(``clock_max_skew`` in flow/settings_tme_top.tcl), since under 30 ps the tree builder's reserve
-for legalizing and routing took up the whole limit on top-route-19 and it built the core tree 13
-levels deep. Each SRAM clock pin of the top hangs on the tree through a BUFx12f
-(``memory_clock_buffer``), since an SRAM clock pin loads 25 fF. ``clk`` and ``pclk``
-are asynchronous, and the block synchronizes every crossing itself.
+Flat timing counts 74,796 clock pins of both levels. The latest arrival is the clock pin of a
+descriptor SRAM of ``u_bank0`` (``u_bank0/g_desc[0].u_sram.u_macro``) at the slow corner and of one
+of its tag SRAMs (``u_bank0/g_tag[1].u_sram.u_macro``) at the fast corner, and the insertion delay
+leaves 24.4 ps to its limit. With the derates counted as skew, from the earliest early to the latest
+late arrival, the spread is 139.3 ps at the slow corner and 90.6 ps at the fast one. The top's
+register trees are built under a skew limit of 53 ps (``clock_max_skew`` in
+flow/settings_tme_top.tcl), since under 30 ps the tree builder's reserve for legalizing and routing
+took up the whole limit on top-route-19 and it built the core tree 13 levels deep. Each SRAM clock
+pin of the top hangs on the tree through a BUFx12f (``memory_clock_buffer``), since an SRAM clock
+pin loads 25 fF. ``clk`` and ``pclk`` are asynchronous, and the block synchronizes every crossing
+itself.
 
 Interface budgets
 -----------------
@@ -307,23 +332,23 @@ that is bounded to one core period (see Resets).
    * - Analysis
      - Setup, slow / fast
      - Hold, slow / fast
-   * - Flat, both levels' netlists and parasitics (flat timing on top-route-22, with bank-route-9
+   * - Flat, both levels' netlists and parasitics (flat timing on top-route-23, with bank-route-9
        and delivery-route-8, ``make flat-timing``)
-     - +29.0 / +218.4 ps
+     - +15.1 / +221.8 ps
      - +28.3 / +10.0 ps
    * - Paths into or out of a partition, flat (same run)
-     - at least +29.1 / +263.7 ps
-     - at least +109.0 / +38.2 ps
+     - at least +38.2 / +260.8 ps
+     - at least +108.3 / +36.6 ps
    * - ``shift`` mode, flat (same run)
-     - +1834.0 / +2944.1 ps
+     - +2147.2 / +3082.9 ps
      - +28.3 / +10.0 ps
    * - Top with the partitions' timing views, flow, core port budgets 50 ps and 30 ps harder
-       (top-route-22)
-     - -7.5 / +184.9 ps
-     - +7.8 / -32.2 ps
-   * - ``shift`` mode, top with views, flow (top-route-22)
-     - +4.64 / +5.07 ns
-     - +15.7 / -27.9 ps
+       (top-route-23)
+     - -0.4 / +188.5 ps
+     - +30.3 / +4.3 ps
+   * - ``shift`` mode, top with views, flow (top-route-23)
+     - +4.66 / +5.07 ns
+     - +30.3 / +0.7 ps
    * - Top with the partitions' timing views, sign-off command, release 1.0 (signoff-4,
        signoff-6)
      - +35.9 ps at SS
@@ -333,20 +358,18 @@ that is bounded to one core period (see Resets).
      - +4.62 ns at SS
      - +9.3 ps at FF
 
-The worst flat setup path ends at ``u_wildcard.head_other_valid`` in the wildcard table. Of the
-partition boundaries, the least setup margin is on the path from ``u_admission`` into
-``u_bank2``'s insert key at the slow corner and the least hold margin on the path from
-``u_delivery`` to ``unx_data[77]`` at the fast corner. In the ``shift`` mode the worst setup path
-ends at ``scan_out[13]`` at both corners, which the flow's own ``shift`` figures leave out. The
-flow's worst paths run from ``hdr_data`` into the header CRC register ``u_ingress.hdr_stage_crc``,
-against the budgets made harder: setup -7.5 ps from ``hdr_data[53]`` at the slow corner, hold
--32.2 ps from ``hdr_data[40]`` into ``hdr_stage_crc[0]`` at the fast corner (-2.2 ps against the
-specified budget with the flow's reference register). The CRC terms give some of a register's
-inputs long paths and others short ones, so a hold delay at the register's input takes setup from
-the long ones, and the repair round found no hold repair that kept their setup. The sign-off
-command, with its own reference register, gives that path +0.66 ps of hold at FF, with the 10 ps
-hold uncertainty counted, and flat timing, which takes the budgets from the mean arrival of both
-levels' registers, at least +10.0 ps. The flow and the sign-off command pick
+The worst flat setup path runs from ``post_data[132]`` into the posting register
+``u_ingress.post_stage_desc[4]``. Of the partition boundaries, the least setup margin is on the
+path from ``unx_ready`` into ``u_delivery``'s notification fields at the slow corner and the least
+hold margin on the path from ``u_delivery`` to ``cpl_data[67]`` at the fast corner. In the
+``shift`` mode the worst setup path ends at ``scan_out[15]`` at the slow corner and at
+``scan_out[14]`` at the fast one, which the flow's own ``shift`` figures leave out. Against the
+budgets made harder, the flow's worst setup path is the same, -0.45 ps from ``post_data[132]``
+through four hold cells at the slow corner, and its worst hold path runs from ``hdr_data[61]``
+into the header CRC register ``u_ingress.hdr_stage_crc[5]``, +4.26 ps at the fast corner. The
+sign-off command, with its own reference register and the 10 ps hold uncertainty counted, gives
+the top +7.46 ps of hold at FF, on ``scan_in[24]`` into an APB crossing register (signoff-14), and flat timing, which takes the budgets from the mean
+arrival of both levels' registers, at least +10.0 ps. The flow and the sign-off command pick
 different reference registers for the budgets, which moves the top's host-write outputs by a few
 tens of ps between them (runs/closure-1.rst).
 
@@ -419,12 +442,12 @@ this. While ``scan_en`` is 0, ``scan_out[19:0]`` are 0.
      - 20 to 23
      - ``clk``
      - 4
-     - 3,737 or 3,738 (top-route-22)
+     - 3,738 or 3,739 (top-route-23)
    * - Top, APB domain
      - 24
      - ``pclk``
      - 1
-     - 843 (top-route-22)
+     - 843 (top-route-23)
 
 The scan shift simulation of ``make project-checks`` shifts a pattern through every chain of each
 level's routed netlist, the top's with the partitions inside.
@@ -438,7 +461,7 @@ at the same pitch and width and reach the east and west edges. The final DEF als
 ends of the M8 straps and of the edge rows' M1 and M2 rails at the east and west edges as pin
 shapes (:doc:`pins`).
 
-.. list-table:: Supply grid (flow/power.tcl, flow/settings_tme_top.tcl, pins from top-route-22)
+.. list-table:: Supply grid (flow/power.tcl, flow/settings_tme_top.tcl, pins from top-route-23)
    :header-rows: 1
    :widths: 14 28 58
 
@@ -573,9 +596,9 @@ Make targets
        every 30 s, peaked at 24.6 GB in the top's recorded run of release 1.0 (signoff-6), and a
        run at ten jobs once needed 47.6 GB of 48.
    * - ``make views``, ``make handoff``
-     - Builds the hand-off views of release 1.5 in build/views, as listed below.
+     - Builds the hand-off views of release 1.6 in build/views, as listed below.
    * - ``make picture-release``
-     - Draws the merged top of release 1.5 from its GDS (``flow/picture_merged.py``).
+     - Draws the merged top of release 1.6 from its GDS (``flow/picture_merged.py``).
    * - ``make flat-timing check-clock-targets``
      - Flat timing of the routed levels in the ``func`` and ``shift`` modes at both corners
        (``scripts/flat_timing.tcl``), each summary checked by ``scripts/check_flat_timing.tcl``,
@@ -630,7 +653,7 @@ Hand-off views
 ``make views`` builds the views from a clean checkout and the installed tools into build/views,
 one folder a level, from each level's final layout in build/<level>/flow/final and its timing
 views in build/blocks. None of them is kept in the repository. ``make signoff`` builds them as its
-first step. The views of release 1.5 come from bank-route-9, delivery-route-8 and top-route-22.
+first step. The views of release 1.6 come from bank-route-9, delivery-route-8 and top-route-23.
 
 .. list-table::
    :header-rows: 1

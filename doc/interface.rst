@@ -753,12 +753,22 @@ port, or states that their order is free.
        The outcome of every header is unchanged.
    * - Headers every cycle whose wildcard lookups read the wildcard unit's SRAM while a posting's
        entry write, a corrected wildcard word's write-back or an error injection waits for it
-     - Once the write has waited 8 cycles running, ``hdr_ready`` is 0 in one cycle in four, until
-       no posting's entry word, write-back or injection of the wildcard unit is left. Wildcard
-       postings every fourth cycle then get through, and headers are accepted in three cycles of
-       four: one match a cycle is missed. With headers rotating over six or eight occupied wildcard
-       sets, 120 headers and 40 postings were accepted in 160 cycles (top bench, burst run). The
-       outcome of every header is unchanged.
+     - The unit's holds start once its oldest queued posting has waited 8 cycles for its entry
+       word while three or more wildcard postings wait for theirs, or 32 cycles alone, and once a
+       write-back or an injection has waited 8 cycles running. ``hdr_ready`` is then 0 in
+       one cycle in four, and in two cycles in four while a posting beside a stored entry (which
+       needs a read and then a write of its word) or an injection is served, until no posting's
+       entry word, write-back or injection of the wildcard unit is left. Wildcard postings every
+       fourth cycle then get through, and one match a cycle is missed: with headers rotating over
+       six or eight occupied wildcard sets, 40 postings and 120 headers were accepted in 160 cycles
+       with postings into empty sets, and 40 postings and 80 headers (500 headers per 1000 cycles)
+       with postings beside stored entries, also over three sets (top bench, burst run,
+       ``wildcard_rotation``, four-state simulator, seeds 1 to 3 and 5 to 8, 10c08b3). Where the
+       lookups leave free cycles often enough that the queue stays below three waiting postings, no
+       hold is raised: with headers over four occupied sets, two of them buffered, a posting every
+       fourth cycle and one of them in four a wildcard posting, 1000 headers, 1000 flits and 250
+       postings were accepted in 1000 cycles (burst run, ``wildcard_free_cycles``, the same runs).
+       The outcome of every header is unchanged.
    * - A posting that crosses an unexpected header still in flight
      - The header, ahead of the posting, leaves as unexpected. If the posting would match that
        header, or more than 16 unexpected headers ahead of it are missing from its count, a flush

@@ -396,8 +396,10 @@ cycle, except where lookups hold back the SRAM writes of the postings: there the
 stands and one match a cycle is missed. While headers every cycle read the SRAM that a bank's or
 the wildcard unit's writes need, the unit's lookup holds take one header cycle in four, so headers
 are accepted at 750 per 1000 cycles (burst run, ``hot_set_header_permille`` for a bank and the
-``wildcard_rotation`` case for the wildcard unit), and a bank's holds can cost more (below). The
-reasons are as follows.
+``wildcard_rotation`` case for the wildcard unit), and a bank's holds can cost more (below). Where
+the wildcard unit's postings go beside stored entries, each needs a read and a write, and its
+holds take two header cycles in four: headers are then accepted at 500 per 1000 cycles (the same
+case with postings beside stored entries). The reasons are as follows.
 
 * Every header is looked up in one bank and in the wildcard unit, and neither ever stalls. The
   final select handles one header a cycle and resolves a later header's conflict with an earlier
@@ -423,20 +425,27 @@ reasons are as follows.
   written.
 * The wildcard unit keeps each entry's valid bit and an 8-bit key signature in flip-flops, and its
   two most recently read sets in a write-through buffer, so it reads its SRAM only for a likely hit
-  outside that buffer and not in flight. A tag-wildcard entry's signature is its context's alone,
-  so headers that rotate over more occupied wildcard sets than the buffer and the reads in flight
-  cover read the SRAM in every cycle. A word corrected by a lookup or the scrubber waits in the
-  buffer for its write-back. A write-back, a posting's entry write (and the read before it, for a
-  posting beside a stored entry) and an injection take cycles that lookups leave. When any of them
-  has waited 8 cycles running, the unit raises its lookup hold, the top keeps ``hdr_ready`` at 0
-  for one cycle, and the unit's lookup stage is empty 4 cycles later, which frees the SRAM for the
-  waiting access. The unit then raises the hold every fourth cycle, in the same cycles as the
-  banks' holds, until no posting's entry word, write-back, injection or read-modify-write is left,
-  so where a bank and the unit both hold, one cycle without a header serves both. A
-  write-back refused while the holds run, and one that waits while both buffered words wait, goes
-  ahead of postings' writes, so the buffer is free again for the lookups' words. One wildcard
-  posting every fourth cycle therefore gets through whatever wildcard sets the headers read, at a
-  cost of one header cycle in four while the holds run. A scrub read asks for no hold.
+  outside that buffer and not in flight. A tag-wildcard entry's signature is its context's alone, so
+  headers that rotate over more occupied wildcard sets than the buffer and the reads in flight cover
+  read the SRAM in every cycle. A word corrected by a lookup or the scrubber waits in the buffer for
+  its write-back. A write-back, a posting's entry write (and the read before it, for a posting
+  beside a stored entry) and an injection take cycles that lookups leave. The unit's insert queue
+  (depth 8) and its credits take postings whose writes wait, so a wait costs posting rate only once
+  the queue falls behind. When a write-back or an injection has waited 8 cycles running, or the
+  queue's head posting has waited 8 cycles for its entry word (its read and write together) while
+  three or more postings wait for theirs, or 32 cycles alone, the unit raises its lookup hold, the
+  top keeps ``hdr_ready`` at 0 for one cycle, and the unit's lookup stage is empty 4 cycles later,
+  which frees the SRAM for the waiting access. The unit then raises the hold every fourth cycle, in
+  the same cycles as the banks' holds, until no posting's entry word, write-back, injection or
+  read-modify-write is left, so where a bank and the unit both hold, one cycle without a header
+  serves both. While the queue's head is a posting beside a stored entry, an injection waits or a
+  read-modify-write is under way, the unit also raises the hold in the cycle after, since such an
+  access needs a read and then a write: one word's write takes the first cycle freed and the next
+  word's read the second. A write-back refused while the holds run, and one that waits while both
+  buffered words wait, goes ahead of postings' writes, so the buffer is free again for the lookups'
+  words. One wildcard posting every fourth cycle therefore gets through whatever wildcard sets the
+  headers read, at a cost of one header cycle in four while the holds run, or two for postings
+  beside stored entries. A scrub read asks for no hold.
 * The staging SRAMs form two 512-bit pairs, with even flits in one and odd flits in the other, so
   one write and one read proceed each cycle. A one-flit buffer keeps the write and read pointers on
   different pairs.
@@ -445,9 +454,10 @@ reasons are as follows.
 
 Header admission stops during a pool drain and a flush, when verdict credits, insert credits or
 wildcard queue credits run out, while returns wait for cycles without a header verdict, while the
-pool's entries, the headers in flight that may add one and the pool's reserve fill the pool, and in
+pool's entries, the headers in flight that may add one and the pool's reserve fill the pool, in
 one cycle in four while a bank's tag writes or the wildcard unit's writes wait for their
-lookups. The throughput figures hold for
+lookups, and in two cycles in four while the wildcard unit serves postings beside stored entries
+or an injection under its holds. The throughput figures hold for
 workloads in which drains are rare. The posting rate also needs wildcard postings spread over
 several wildcard sets (see Wildcard rate in one context).
 
@@ -475,15 +485,32 @@ cycle, while headers of other sources alternate every cycle over two wildcard se
 postings; it is 250. The counts run's ``count_wildcard_waiting`` case runs it with two of the
 postings' words corrected by the first two headers and waiting in the unit's buffer, and with one
 or two corrected words and headers rotating over three other occupied sets: the rounds took 40
-postings each and 159, 160 and 160 headers in the 160 cycles from the 40th after the first header
-(e7c90fd). The burst run's ``wildcard_rotation`` case stores a tag-wildcard posting in each of n +
-2 wildcard sets, sends one header of other sources on each of the first two and then one a cycle
-rotating over the other n, and offers wildcard postings to empty sets every fourth cycle: with n =
-6 and n = 8, 40 postings and 120 headers in the 160 cycles from the 40th after the first header
-(``RATE wildcard_rotation_6_post_permille`` and ``wildcard_rotation_8_post_permille`` 250,
-four-state simulator, e7c90fd). The 40 header cycles lost are the holds': one match a cycle is missed by one
-header cycle in four, 750 headers per 1000 cycles. With n = 3 and n = 5 the headers' words stay
-buffered or in flight often enough, and the case took 40 postings and 160 headers. The
+postings and 160 headers each in the 160 cycles from the 40th after the first header (10c08b3). The burst run's ``wildcard_rotation`` case
+stores a tag-wildcard posting in each of n + 2 wildcard sets, sends one header of other sources on
+each of the first two and then one a cycle rotating over the other n, and offers wildcard postings
+to empty sets every fourth cycle: with n = 6 and n = 8, 40 postings and 120 headers in the 160
+cycles from the 40th after the first header (``RATE wildcard_rotation_6_post_permille`` and
+``wildcard_rotation_8_post_permille`` 250). The 40 header cycles lost are the holds': one match a
+cycle is missed by one header cycle in four, 750 headers per 1000 cycles. With n = 2, 3, 4 and 5
+the headers' words stay buffered or in flight often enough, and the case took 40 postings and 160
+headers; with n = 12, 40 and 120. The case runs again with n = 2, 3, 5, 6 and 8 where each set
+that the stream's postings go to holds a tag-wildcard posting of another source in way 0, so that
+every posting of the stream needs a read and a write of its word: 40 postings and 80 headers in
+the 160 cycles for every n (``RATE wildcard_rotation_beside_N_post_permille`` 250 and
+``wildcard_rotation_beside_N_header_permille`` 500), and the same with n = 4 and 12 (by hand,
+``+rotation_sets=N +rotation_beside=1``, default seed, as the rotations over empty sets with n = 2
+to 5 and 12). Two header
+cycles in four are the holds': one match a cycle is missed there by half the headers. The burst
+run's ``wildcard_free_cycles`` case has four contexts with a tag-wildcard posting each and three
+sets of each bank with four postings of those contexts; for 3000 cycles a 64-byte header and flit
+arrive every cycle and a posting every fourth, one in four of them a tag-wildcard posting into one
+of sixteen empty wildcard sets and the others bank postings into the occupied bank sets, every
+fourth header takes the posting offered 40 cycles before it and the others miss in the four
+contexts. Their wildcard lookups leave the SRAM free often enough, the queue takes the waiting
+writes, and the holds take no header cycle in the window: 1000 headers, 1000 flits and 250 postings in the 1000
+cycles from cycle 1000 in each of its three rounds, and in 80 rounds over seeds 1 to 8 with
+``+test=wildcard_free_cycles +free_cycles_rounds=10``. These figures are the four-state
+simulator's, burst run with seeds 1 to 3 and 5 to 8, at 10c08b3. The
 bank unit bench's two_sets test runs the same case at the bank's ports. In
 the burst run's ``hot_set_post_permille`` and ``hot_set_header_permille``, headers rotate over four
 sets of one bank that hold 8 postings each, every header on its set's way-0 key with the tag XORed
@@ -605,7 +632,7 @@ size, counting cells other than buffers and ties.
      - 54,000
      - 81,000
      - 53,335 cells, 13,746 registers (commit f67e528)
-     - 49,474 cells, 15,804 registers; routed 68,916 cells, 11,087 um2 (top-route-22)
+     - 49,642 cells, 15,809 registers; routed 69,481 cells, 11,362 um2 (top-route-23)
 
 The synthesis figures are read from each level's synthesis report, the routed ones from the
 runs named. The bank's three-set buffer (commit d18175b) added 2,527 cells to each bank, and the
@@ -768,7 +795,7 @@ each placed level. The scan shift simulation of ``make project-checks`` (``scrip
 shifts a pattern through every chain of every level's routed netlist and checks its length, its
 order and that every scan flop is passed. A bank's four chains hold 2,989 or 2,990 flops
 (bank-route-9), the delivery partition's 2,993 or 2,994 (delivery-route-8), and the top's own
-3,737 or 3,738 in the core domain and 843 in the APB domain (top-route-22). The top's 25 chains are shifted
+3,738 or 3,739 in the core domain and 843 in the APB domain (top-route-23). The top's 25 chains are shifted
 with the partitions inside. The run fails on the cases ``tests/cases/scan_cut_chain.awk`` and
 ``tests/cases/scan_extra_chain.mk``.
 
@@ -913,7 +940,7 @@ With clock gating the partitions were derived again at 54% utilization from thei
 areas: the bank keeps its height and is 192.672 um wide (bank-route-9), and the delivery
 partition keeps its width and is 167.940 um high, a height chosen to be a whole number of the
 top's M6 pitches (delivery-route-8, runs/closure-1.rst). With the same channels, strip, pin order
-and tap rules, the die is 557.712 x 371.520 um, 207,201 um2, ratio 1.50 (top-route-22), inside
+and tap rules, the die is 557.712 x 371.520 um, 207,201 um2, ratio 1.50 (top-route-23), inside
 the locked limit of 209,130 um2 that the first freeze's outline set.
 
 .. code-block:: text
@@ -1069,25 +1096,25 @@ after the registers' mean, and the delivery partition has them from delivery-rou
      - Measured, slow and fast corner
    * - Tap arrivals, spread
      - 20 ps
-     - 5.0 and 5.0 ps, extracted (top-route-22)
+     - 4.4 and 1.9 ps, extracted (top-route-23)
    * - Insertion delay, ``clk`` to any register
      - 600 ps
-     - 581.02 and 368.83 ps, latest late arrival (flat timing on top-route-22)
+     - 575.59 and 363.31 ps, latest late arrival (flat timing on top-route-23)
    * - Skew between any two registers
      - 100 ps
-     - 49.9 and 40.9 ps, register arrivals across both levels (flat timing on top-route-22)
+     - 66.8 and 47.4 ps, register arrivals across both levels (flat timing on top-route-23)
    * - Partition tree, mean register arrival
      - 330 ps
      - bank 321.0 and 199.4 ps (bank-route-9), delivery 309.8 and 187.0 ps (delivery-route-8)
    * - Hold cells, share of cell area
      - 10%
-     - bank 1.32% (bank-route-9), delivery 2.98% (delivery-route-8), top 1.38% (top-route-22)
+     - bank 1.32% (bank-route-9), delivery 2.98% (delivery-route-8), top 1.21% (top-route-23)
 
 In the first pass the bank taps arrived 12 to 16 ps after the delivery tap on extracted wires
 (top-route-1 to top-route-3), since the routed bank branches detoured in the channels, and a
 weaker delivery branch buffer took the derated skew to 100.9 ps (top-route-4), so the settings
-keep the buffers of top-route-3. In top-route-22 the taps lie within 5.0 ps. The insertion delay
-of 581.02 ps leaves 19.0 ps to its limit, since the gates add a stage to every gated branch. The
+keep the buffers of top-route-3. In top-route-23 the taps lie within 4.4 ps. The insertion delay
+of 575.59 ps leaves 24.4 ps to its limit, since the gates add a stage to every gated branch. The
 leaves of the top's own register trees aim at a slew of 33 ps, since with the aim that the tree
 builder took from the libraries on top-route-17 (37.5 ps) the tree came out 13 levels deep and
 the insertion delay reached 600.86 ps. The tree builder takes a skew limit of 53 ps for the top's
@@ -1186,8 +1213,8 @@ top's pins. The timing views that the top reads are written without the driving 
 view would count the clock port's driver into every arc.
 
 Flat timing across both levels with extracted parasitics checks these budgets in both modes. On
-the final netlists of top-route-22, bank-route-9 and delivery-route-8, every path into or out of a
-partition meets setup by at least +29.1 ps at the slow corner and hold by at least +38.2 ps at the
+the final netlists of top-route-23, bank-route-9 and delivery-route-8, every path into or out of a
+partition meets setup by at least +38.2 ps at the slow corner and hold by at least +36.6 ps at the
 fast one in both modes. The whole figures are in :doc:`integration` (Interface budgets).
 
 Protocol models
@@ -1567,12 +1594,13 @@ The RTL was frozen at commit 5357aa4, reopened for clock gating, the unexpected 
 flush, and frozen again at commit d18175b (runs/rtl-freeze.rst). Later releases change it only
 where a test failed: release 1.2 for the faults of runs/faults-1.rst, release 1.3 for the wildcard
 count of runs/faults-2.rst, release 1.4 for the wildcard write-back wait of runs/faults-3.rst and
-release 1.5 for the wildcard postings' wait of runs/faults-4.rst. The layouts of release 1.5 are
-bank-route-9, delivery-route-8 and top-route-22, built from the RTL and scripts of commit 4bbfdc1:
+release 1.5 for the wildcard postings' wait of runs/faults-4.rst and release 1.6 for the wildcard
+lookup holds of runs/faults-5.rst. The layouts of release 1.6 are bank-route-9, delivery-route-8
+and top-route-23, built from the RTL and scripts of commit 10c08b3:
 a die of 557.712 x 371.520 um with banks of 192.672 x 173.880 um and a delivery partition of
 148.608 x 167.940 um. Their flow and flat timing figures are in :doc:`integration`.
 
-Release 1.5's release run (runs/signoff-12.rst, commit aa06eba) gave these results with the
+Release 1.6's release run (runs/signoff-14.rst, commit 26146c1) gave these results with the
 release bars.
 
 .. list-table::
@@ -1580,22 +1608,22 @@ release bars.
    :widths: 24 76
 
    * - Level
-     - Result in release 1.5
+     - Result in release 1.6
    * - ``tme_bank``
      - SIGNOFF PASS, 28 checks passed, with its own design bench. Setup +33.8 ps at SS, hold
        +9.9 ps at FF, static drop 0.18%, mutants 30 of 30 and 20 of 20.
    * - ``tme_delivery``
      - SIGNOFF PASS, 28 checks passed, with its own design bench. Setup +18.0 ps at SS, hold
-       +11.4 ps at FF, static drop 0.15%, mutants 28 of 30 and 20 of 20.
+       +11.4 ps at FF, static drop 0.15%, mutants 29 of 30 and 20 of 20.
    * - ``tme_top``
-     - SIGNOFF PASS, 30 checks passed. Setup +29.0 ps at SS, hold +0.66 ps at FF, static drop
-       1.35%, mutants 28 of 30 and 19 of 20.
+     - SIGNOFF PASS, 30 checks passed. Setup +43.6 ps at SS, hold +7.5 ps at FF, static drop
+       1.35%, mutants 28 of 30 and 20 of 20.
 
 The project's own checks (``make project-checks``) are the scan shift simulation of every chain
 of every level's routed netlist, a four-state simulation of the top's RTL in which all 35 control
 outputs are known after both resets, every bench run four-state, the shares of hold cells and
 SLVT cells, the channel widths, the latency, the timed hand-off views and the reset paths of the
-readies. Each is seen to fail on its bad case in tests/cases/. On release 1.5 every one of them,
+readies. Each is seen to fail on its bad case in tests/cases/. On release 1.6 every one of them,
 and the checks of flat timing in both modes and of the clock targets on the summaries of flat
-timing on top-route-22, passed in the release run's clone (runs/signoff-12.rst); runs/faults-1.rst
+timing on top-route-23, passed in the release run's clone (runs/signoff-14.rst); runs/faults-1.rst
 gives the timed views and the reset paths. ``make views`` builds the hand-off views.

@@ -73,3 +73,4 @@ top-route-19,tme_top,11262.2,557.712 x 371.520,GDS,-39.5 (port budgets 50 ps har
 top-route-20,tme_top,11120.2,557.712 x 371.520,GDS,-10.1 (port budgets 50 ps harder),-20.2,-13.4 (port budgets 30 ps harder),0,0 (router),207201.2,,0.1123,signoff-12.rst
 top-route-21,tme_top,11076.5,557.712 x 371.520,GDS,0.0 (port budgets 50 ps harder),0.0,-11.3 (port budgets 30 ps harder),0,0 (router),207201.2,,,signoff-12.rst
 top-route-22,tme_top,11087.1,557.712 x 371.520,GDS,-7.5 (port budgets 50 ps harder),-7.9,-32.2 (port budgets 30 ps harder),0,0 (router),207201.2,,0.1106,signoff-12.rst
+top-route-23,tme_top,11362.4,557.712 x 371.520,GDS,-0.4 (port budgets 50 ps harder),-1.3,4.3 (port budgets 30 ps harder),0,0 (router),207201.2,,0.1251,signoff-14.rst
